@@ -1,0 +1,523 @@
+=========================
+Galeras-TSW specification
+=========================
+
+Galeras-TSW is the relay of a six-port 100BASE-T1 zonal Ethernet switch. It
+receives frames on six MII ports, runs the forwarding process of IEEE 802.1Q
+as a pipeline, stores every frame in an 8 KB shared buffer and sends it on the
+MII ports that the forwarding decision selects. Frames of traffic classes 6
+and 7 can leave before they have been received in full (cut-through). Every
+other frame leaves only after its FCS has been checked (store-and-forward).
+The block is one flat level, ``galeras_tsw``, in sky130hd with nine sky130
+SRAM macros, and its relay runs at 83.3 MHz.
+
+The relay performs the steps of the forwarding process described in "IEEE
+802.1Q: the bridge, its architecture, data-plane actions and forwarding
+process", section 4 (The forwarding process). Port state and VLAN membership
+enforce the active topology and ingress rules, the filtering database selects
+the output ports, egress filtering applies the output port's membership,
+per-stream filtering and policing extend flow metering, and every frame is
+queued by traffic class for transmission selection. Cut-through follows
+"Update on Cut-Through Forwarding (CTF)", section 3 (Cut-Through Forwarding
+Relay): a stage stalls until the bytes it needs have arrived, and a frame
+whose FCS fails is discarded late. An erroneous cut-through frame is shortened
+as in section 2.2.3.3 (Frame shortening) of that document, and the maximum-SDU
+filter, stream gate and flow meter are the policing tools of its section
+2.1.3.2 (Filtering and policing).
+
+Each unit is one module in one file. SRAMs, clock gates, clock multiplexers
+and synchronizers are used only through the wrappers ``sram_256x32``,
+``sram_512x32``, ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``
+and ``reset_stage``.
+
+.. table:: Units
+
+   ================  =============  ======================================================================  =============
+   Unit              Clock          Function                                                                Planned cells
+   ================  =============  ======================================================================  =============
+   mii_rx (x6)       rxN            preamble and SFD strip, nibbles to words, running CRC-32, frame status  700 each
+   async_fifo (x12)  rxN and core,  eight entries of 37 bits, Gray pointers                                 500 each
+                     core and txN
+   rx_port (x6)      core           header words, buffer writes, byte count, port-down detection            400 each
+   header_stage      core           arbitration, VLAN table, port state, filtering, decision                3,000
+   fdb               core           filtering database in four 256x32 SRAMs, learning, aging                4,500
+   psfp              core           maximum-SDU filter, stream gate and meter per stream                    9,000
+   queue_manager     core           buffer in four 512x32 SRAMs, free list, queues, start arbiters          6,500
+   tx_select         core           64-bit time, gate control lists, strict priority                        3,500
+   tx_port (x6)      core           buffer reads, transmit FIFO writes, cut-through abort                   500 each
+   mii_tx (x6)       txN            preamble, words to nibbles, CRC-32 of the bytes sent                    700 each
+   reg_port, csr     host, core     register port, host-to-core crossing, status and counters               3,000
+   clock_stop        host, core     core stop handshake                                                     100
+   pass_through      host           two register stages in each direction                                   600
+   ================  =============  ======================================================================  =============
+
+The planned cells add up to about 50,000 with 24 streams. The stream count
+(``NUM_STREAMS``, 16 to 40) is the size lever, and is set after the first
+synthesis to bring the block nearest 40,000 placed cells. If the block is off
+that figure with the stream count at a limit of its range, the planned size
+in this specification is corrected and no function is removed.
+
+Clocks, resets and modes
+========================
+
+Every functional clock is asynchronous to every other. A port clock can stop
+and restart at any phase, including in the middle of a frame. The core clock
+stops only after the core stop handshake on the host clock. The host clock
+never stops.
+
+.. table:: Clocks
+
+   ===========  ==========================  ========  ===================================================
+   SDC clock    Pin                         Period    Domain
+   ===========  ==========================  ========  ===================================================
+   core         core_clk                    12.0 ns   relay, buffer, tables, core sides of the FIFOs
+   host         host_clk                    20.0 ns   register port, host half of the stop handshake,
+                                                      pass-through registers
+   rx0 to rx5   mii0_rx_clk to mii5_rx_clk  40.0 ns   MII receive of one port
+   tx0 to tx5   mii0_tx_clk to mii5_tx_clk  40.0 ns   MII transmit of one port
+   test         test_clk                    40.0 ns   every clock pin in scan shift
+   ===========  ==========================  ========  ===================================================
+
+The block has two modes. In ``func`` the 14 functional clocks run and
+``test_clk`` is unused. In ``shift`` the inputs test_mode and scan_en are 1, a
+``clock_mux`` at each of the 14 clock roots selects test_clk, every reset input
+is held at 1, and the only clock is ``test``. Every flop is a scan flop and
+every domain has clock gates.
+
+Each domain has its own active-low reset input (core_rst_n, host_rst_n,
+miiN_rx_rst_n, miiN_tx_rst_n). A reset is asserted asynchronously and released
+through a two-flop ``reset_sync`` in its own domain. The core reset then passes
+one more registered stage (``reset_stage``) in each unit, so that every
+recovery path of the core is a single register-to-register cycle. The reset of
+one domain is carried into a neighbouring domain only as a synchronized reset
+indication, and is used there to clear the neighbouring side of a shared FIFO
+or handshake. In test_mode every reset synchronizer, registered reset stage
+and synchronized reset indication is bypassed at its output and passes the
+reset input of its domain, so that shifting through these flops never clears
+the flops behind them.
+
+Ports
+=====
+
+The MII ports are on the south edge in port order, port 0 at the west end.
+The register port, the clock-stop handshake and the clock, reset and test
+inputs are on the west edge. The pass-through bus enters and leaves at the
+north ends of the west and east edges. Every signal, its clock and its budget
+are listed in the interface manual.
+
+.. table:: Port groups
+
+   ===================  =====================  ===========  =====================================================
+   Group                Edge                   Clock        Signals
+   ===================  =====================  ===========  =====================================================
+   MII receive N        south                  rxN          miiN_rx_clk, miiN_rxd[3:0], miiN_rx_dv, miiN_rx_er,
+                                                            miiN_rx_rst_n
+   MII transmit N       south                  txN          miiN_tx_clk, miiN_txd[3:0], miiN_tx_en,
+                                                            miiN_tx_rst_n
+   Register port        west                   host         reg_req, reg_write, reg_addr[15:0], reg_wdata[31:0],
+                                                            reg_ack, reg_err, reg_rdata[31:0]
+   Core stop            west                   host         core_stop_req, core_stop_ack
+   Clocks, resets,      west                                core_clk, core_rst_n, host_clk, host_rst_n, test_clk,
+   test                                                     test_mode, scan_en, scan_in[15:0], scan_out[15:0]
+   Pass-through         west and east,         host         pt_wr_in[127:0], pt_rd_out[127:0] (west),
+                        north end                           pt_wr_out[127:0], pt_rd_in[127:0] (east)
+   ===================  =====================  ===========  =====================================================
+
+Data path
+=========
+
+A frame moves through the core in 32-bit words. Byte k of a frame, counted
+from the first destination address byte after the SFD, is carried in word k/4
+at bits [8(k mod 4)+7 : 8(k mod 4)]. The FCS is carried as the last four
+bytes of the frame like any other data, and the transmitter sends exactly the
+bytes it is given. MII carries the low nibble of each byte first.
+
+.. table:: Header words
+
+   ======  ==========  ===================================================================
+   Word    Bytes       Contents
+   ======  ==========  ===================================================================
+   0       0 to 3      DA bytes 0 to 3
+   1       4 to 7      DA bytes 4 and 5, SA bytes 0 and 1
+   2       8 to 11     SA bytes 2 to 5
+   3       12 to 15    TPID in bytes 12 and 13, TCI in bytes 14 and 15 (the C-TAG word)
+   ======  ==========  ===================================================================
+
+A MAC address is handled as a 48-bit value whose bits [47:40] are byte 0,
+the byte written first. The destination is a group address when bit 40 is 1.
+A frame is tagged when its TPID is 0x8100. The TCI gives the PCP in bits
+[15:13] and the VID in bits [11:0].
+
+Each MII receiver assembles words and writes them with a byte count and first,
+last and error flags into its receive FIFO. The core pops the words and writes
+every word into the shared buffer as it arrives, whatever the class of the
+frame. The header stage decides from words 0 to 3, and the frame is then
+either started on its egress ports at once (cut-through) or queued at its end
+(store-and-forward). Each transmitting port reads the frame from the buffer
+into its transmit FIFO, and its MII transmitter sends it.
+
+At line rate one port delivers a word every 320 ns, which is 26.7 core cycles.
+Six receivers and six transmitters at line rate make 12 buffer accesses in
+26.7 cycles, spread over four SRAMs that each take one access per cycle, so
+the buffer is about 11% busy. The header stage accepts one frame per cycle,
+and six ports of back-to-back 64-byte frames (64 bytes, 8 bytes of preamble
+and SFD, 12 bytes of gap) offer one frame every 1,120 ns, which is one
+forwarding decision every 93.3 core cycles. Neither the buffer nor the
+decision rate limits line rate.
+
+Forwarding decision
+===================
+
+The header stage takes one frame per cycle from the six receive ports in
+round-robin order. It classifies the frame to a VID and a priority, matches
+the VID in a 16-entry VLAN table, and looks up the destination address and
+VLAN in a 512-entry filtering database (FDB). A hit gives the port map of the
+entry, and a miss or a group address without a static entry floods the frame
+to the members of its VLAN. Ingress filtering drops a frame from a port that
+is not a member of the VLAN or not in forwarding state, and egress filtering
+keeps only member ports in forwarding state and never the source port. The
+traffic class is the PCP of the frame.
+
+The FDB has two ways of 256 sets, and each way is addressed by its own hash of
+the destination address and VLAN index, so that three stations that share one
+way's index can still be learned. Source addresses are learned at the end of
+a frame with a good FCS, and dynamic entries age out. Per-stream filtering and
+policing applies the maximum SDU, the stream gate and the token-bucket meter
+of the stream that the FDB entry names. The decision section below gives the
+pipeline, the hashes, learning, aging and the stream functions.
+
+Cut-through
+===========
+
+A frame is cut through to an egress port when all of these hold in the cycle
+of its start:
+
+* its traffic class is 6 or 7;
+* the egress port is up, has no frame in transmission and has nothing queued
+  at the frame's class or above;
+* the gate of the class is open with time left for the class's maximum SDU.
+
+Every other copy of the frame is queued at the frame end if the frame is good,
+and is dropped otherwise.
+
+Each egress port has one start arbiter, which sees the cut-through request of
+the decision and the queued start of the transmission selection in the same
+cycle, and the grants of the decision one cycle ahead. Two frames are
+therefore never started on one port. The cut-through request wins, and the
+queued frame stays queued.
+
+The cut-through latency counts core cycles from the pop of the C-TAG word
+(cycle 0) to the write of word 0 into a transmit FIFO, and must not exceed 12
+cycles. The budget contains two SRAM reads whose data comes after the falling
+edge of the clock, so neither read can be moved into a later stage.
+
+.. table:: Cut-through budget
+
+   =======  ==============================================================================
+   Cycle    Work
+   =======  ==============================================================================
+   0        C-TAG word popped. Any wait for the pipeline or the FDB SRAMs happens before.
+   1        hash of DA and VLAN to the FDB addresses, VLAN table match
+   2        FDB read, data captured in flops beside the SRAMs
+   3        way compare, port map or flood set, ingress filtering
+   4        egress filtering, PSFP verdict, traffic class, decision registered
+   5        start arbiters grant cut-through or enqueue
+   6 to 7   read request for word 0, at most one cycle of arbitration
+   7 to 8   buffer read, data captured beside the SRAM
+   8 to 9   word 0 written into the transmit FIFO of every granted port
+   =======  ==============================================================================
+
+The budget uses at most 10 cycles and leaves two. The relay section gives the
+cycles as built.
+
+A cut-through frame is read from the buffer only behind the receiver. Word w,
+other than the last, is read once word w+2 of the frame has been written or
+the frame has ended. The transmitter starts on the wire once its FIFO holds
+two words, so it runs at least eight bytes behind the receiver.
+
+Buffer and queues
+=================
+
+The buffer holds 128 cells of 64 bytes (8 KB) in four 512x32 SRAMs, BUF0 to
+BUF3. Word w of a frame's cell c is stored in SRAM (w mod 4) at address
+4c + (w mod 16)/4, so consecutive words of a frame go to consecutive SRAMs.
+Each SRAM serves one access per cycle in this order:
+
+#. the read of word 0 of a newly granted cut-through frame;
+#. other cut-through reads;
+#. store-and-forward reads;
+#. receive writes, which the receive FIFOs absorb while they wait.
+
+The header stage starts at most one decision per cycle, so two word-0 reads
+never meet, and the word-0 read of a new cut-through frame is never delayed
+by other ports refilling from the same SRAM. Reads of one address in one cycle
+are merged, and the captured word goes to every port that asked for it. A
+flooded cut-through frame therefore costs one read per word however many
+ports it goes to.
+
+A frame takes a new cell every 16 words from a free list of 128 cells, and
+its cells are linked in order. A frame of classes 0 to 5 takes a new cell only
+while more than 12 cells are free, and is dropped when a cell is refused.
+Classes 6 and 7 can also take the last 12 cells. The reserve guarantees the
+class 6 and 7 frames held in the buffer 12 cells (768 bytes) between them
+whatever the best-effort load. Each egress port also has a cap on the cells of
+its queued frames (64 after reset), and a frame that would pass the cap is
+not queued for that port.
+
+There are 48 queues, one for each class of each egress port. A frame carries
+a reference count of the ports that still have to send it, and its cells go
+back to the free list once the receiver has finished it and every port that
+takes it has sent or dropped it.
+
+Transmission selection and gates
+================================
+
+Each egress port sends the frame of its highest class that has a queued frame
+and an open gate (strict priority behind time-aware gates). The gates follow a
+gate control list of up to 32 entries for each port, held in one shared 256x32
+SRAM at addresses 32p to 32p+31 for port p, against a 64-bit time in
+nanoseconds that advances every core cycle. An entry holds the gate state of
+the eight classes and an interval. A class may start a frame only while its
+gate is open with time left for the class's maximum SDU, so a frame started
+under an open gate ends before the gate closes. While a port's list is
+disabled all its gates are open. The control section gives the list engine
+and the time registers.
+
+Frame shortening
+================
+
+A store-and-forward frame with a bad FCS, or one that is truncated, exceeds
+its maximum SDU, or loses its receive port, is dropped before transmission. A
+cut-through frame in the same case is cut short. Its transmitter sends none of
+the words it has not yet sent and ends the frame with the complement of the
+CRC of the bytes it did send. The read rule above keeps the last four bytes of
+the frame unsent when the error becomes known, so an erroneous frame is
+shortened by at least four bytes and never leaves with a good FCS. The
+transmitter never computes a good FCS for a frame, it only forwards the one
+it received.
+
+Reset of one domain
+===================
+
+A reset of one domain clears both sides of every FIFO it touches. A port reset
+clears the core side of its FIFO through the synchronized reset indication,
+and a core reset clears the port sides of all twelve FIFOs in the same way. A
+FIFO side in reset shows no free slot to its writer and no entry to its
+reader, so no port accepts a word while the logic behind it is in reset.
+
+.. table:: Reset of one domain alone
+
+   ================  ==============================  ==================================  ==================================
+   Reset             State cleared                   Seen at the other side              Register port
+   ================  ==============================  ==================================  ==================================
+   core_rst_n        every core flop: configuration  a frame on a transmit wire ends     core windows answer reg_err, an
+                     back to its defaults, FDB       early with an inverted FCS (FIFO    outstanding core access gets
+                     entries invalid, queues, free   underrun), frames arriving are      reg_err, window 0x0000 to 0x00FF
+                     list and stored frames, time,   dropped at the MII until the core   answers and shows the core in
+                     gate lists disabled, counters,  leaves reset                        reset
+                     both sides of all 12 FIFOs
+   host_rst_n        reg_port, host halves of the    forwarding goes on, pt_wr_out and   no request is acknowledged, and
+                     register crossing and of the    pt_rd_out are 0                     the core half of an access in
+                     stop handshake, pass-through                                        flight drops its acknowledge
+                     registers
+   miiN_rx_rst_n     mii_rx N, both sides of         the open frame of port N is         answered normally, port N reads
+                     receive FIFO N, port N marked   aborted: cut-through copies end     as receive down
+                     down in rx_port N               shortened with an inverted FCS,
+                                                     the stored copy is dropped
+   miiN_tx_rst_n     mii_tx N, both sides of         miiN_tx_en falls at once, so the    answered normally, port N reads
+                     transmit FIFO N, port N marked  frame on the wire stops without an  as transmit down
+                     down in tx_port N, its frame    FCS of its own, other ports send
+                     and queues released             their copies unchanged
+   ================  ==============================  ==================================  ==================================
+
+A port leaves reset as it leaves a clock stop (see below), and forwards a
+frame that starts 300 core cycles after its reset ends. After a core reset the
+switch forwards with its default configuration. Note that a transmit reset
+cuts the frame on the wire without the inverted FCS, because mii_tx itself is
+in reset. The link partner sees a frame whose last four bytes are arbitrary
+data, which it discards as a frame with a bad FCS.
+
+Clock stop and return
+=====================
+
+Port clocks
+-----------
+
+Every port clock has a clock-alive detector. A flop toggles on every rising
+edge of the port clock, is synchronized into the core, and the port is marked
+down after 16 core cycles without a change. A running port clock changes it
+every 3.3 core cycles. The port is also marked down while its synchronized
+reset indication is low. Traffic never judges a clock, because a transmit FIFO
+legitimately stays full for 160 core cycles across the gap and preamble
+between two frames.
+
+A receive port marked down has its open frame aborted and marked bad for every
+egress port, and its rx_port discards words until the next first word. A
+transmit port marked down releases the cells of its frame and its queues,
+counts as idle for the core stop, and drops new frames. Its abort reaches
+mii_tx as a level through a synchronizer of its own, not as a FIFO entry.
+mii_tx then flushes its FIFO and, if miiN_tx_en is high, ends the frame with
+the complement of the CRC of the bytes sent. It does the same when its FIFO
+runs empty in the middle of a frame.
+
+A port comes back when its detector sees the clock again and, for a transmit
+port, mii_tx has acknowledged the abort, with or without a reset in between.
+A frame that starts 300 core cycles after the port's clocks return is
+forwarded. The return takes well under that bound.
+
+.. table:: Return of a transmit port after its clock restarts
+
+   =================================================  ===========
+   Step                                               Core cycles
+   =================================================  ===========
+   toggle seen by the clock-alive detector            at most 6
+   abort level synchronized into mii_tx (2 tx edges)  7
+   end of an open frame with the inverted FCS         27
+   FIFO flush, at most 8 entries                      27
+   acknowledge synchronized back, abort released      at most 10
+   total                                              at most 77
+   =================================================  ===========
+
+A receive port is back once its detector sees the clock, within 6 core cycles
+of the first edge, and then waits for the next first word.
+
+Core stop
+---------
+
+The core clock stops only through the handshake on core_stop_req and
+core_stop_ack. After core_stop_req every rx_port accepts no new first word
+and the relay starts no new transmission. core_stop_ack rises once every
+rx_port is between frames and every frame in transmission has ended. The chip
+may then stop core_clk. Stored frames stay in the buffer SRAMs, and the
+frames that arrive while the core is stopped are dropped at the MII.
+
+core_stop_ack rises at most 125 us after core_stop_req. The worst case is a
+1522-byte class 7 frame that is received and cut through in parallel. Its
+transmission of 1,530 bytes with preamble takes 122.4 us and starts about
+24 byte times (1.9 us) after the start of its reception, and the request can
+arrive no earlier than the frame's first word, about 12 byte times into it.
+The request therefore waits at most 122.4 + 1.9 - 1.0 = 123.3 us, plus a few
+cycles of synchronization. The bound holds while no stream's maximum SDU is
+above 1522 bytes, and grows by 80 ns for every byte above it.
+
+To return, the chip restarts core_clk and then lowers core_stop_req. The core
+resumes, and core_stop_ack falls once the core has seen the request fall.
+reg_port passes core_stop_req to the core only while no core register access
+is outstanding, and answers every core access with reg_err from the first
+cycle of core_stop_req until core_stop_ack has fallen.
+
+Sizes and margins
+=================
+
+Area and outline
+----------------
+
+The cell area is estimated from about 20,000 scan flops at 28 um2 (between
+the 26.3 um2 of sdfxtp_1 and the 31.3 um2 of sdfrtp_1) and 30,000 other
+cells at 6.3 um2, 0.75 mm2 in all. The nine macros take 2.09 mm2.
+
+.. table:: Macro area
+
+   ====================================  =====  ==================  ==========
+   Macro                                 Count  Size (um)           Area (mm2)
+   ====================================  =====  ==================  ==========
+   sky130_sram_1kbyte_1rw1r_32x256_8     5      479.78 by 397.50    0.954
+   sky130_sram_2kbyte_1rw1r_32x512_8     4      683.10 by 416.54    1.138
+   total                                 9                          2.092
+   ====================================  =====  ==================  ==========
+
+At 45% utilization, counted as cells, taps and macros over the core area,
+2.84 mm2 needs a core of 6.31 mm2. A rectangle 1.4 times as wide as it is high
+then measures 2,972 by 2,123 um, which is rounded to 2,970 by 2,120 um. The
+outline is fixed at RTL freeze from the synthesized area by the same
+calculation.
+
+Floorplan
+---------
+
+.. table:: Regions from north to south
+
+   ==================  ===========  ================================================================
+   Region              Height (um)  Contents
+   ==================  ===========  ================================================================
+   Corridor            220          pass-through registers at both ends and their repeaters
+   FDB and GCL row     398          FDB0 (FN), FDB1 (N), FDB2 (FN), FDB3 (N), GCL (N), data pins
+                                    facing south
+   Row channel         80           capture flops and wiring of the FDB and GCL pins
+   Buffer pairs        923          west BUF0 (FN) over BUF1 (S), east BUF2 (N) over BUF3 (FS),
+                                    a 90 um data channel in each pair, centre logic between them
+   Port band           330          six port slices in port order, register port and reset logic
+                                    at the west end
+   ==================  ===========  ================================================================
+
+The regions take 1,951 um of the 2,120 um height, and the remaining 169 um
+holds the macro halos and the gaps between regions. The FDB and GCL row is
+five macros of 479.78 um and three 80 um channels, 2,639 um of the 2,970 um
+width. The buffer pairs take 683 um at each side and leave a centre 1,604 um
+wide for the header stage, PSFP, queue manager and transmission selection.
+The corridor lies along the north edge, so that no lookup or buffer path
+crosses it.
+
+The corridor height comes from its pins. Each end has 256 pass-through pins
+on met3 at one track pitch of 0.68 um, a span of 174 um, and the corridor
+adds 46 um to keep the span clear of the FDB row's halo. Its 256 horizontal
+wires run on met1 and met3 across the full width and are registered only at
+the two ends, so each direction crosses 2,970 um in one host cycle of 20 ns
+through repeaters.
+
+The port band holds six slices of about 3,300 planned cells each (mii_rx,
+mii_tx, two FIFOs, rx_port and tx_port) and the register port at the west
+end, about 0.30 mm2 of cells. A height of 330 um gives it 0.98 mm2 and keeps
+each slice within a 495 um column above its own pins.
+
+Read data of every SRAM arrives after the falling edge of the clock and is
+captured in flops placed within 100 um of the macro pins. No SRAM uses its
+second port, whose pins are tied inactive.
+
+Power grid and IR drop
+----------------------
+
+The grid is met4 vertical and met5 horizontal straps over the met1 rails, with
+the met4 supply pins of every SRAM joined to met5. It is fed from a ring at
+the block edge, and the drop is computed from that ring. The limit is 3% per
+rail, 54 mV at 1.80 V.
+
+The current is estimated at 6 mW for each of the nine SRAMs and 30 mW for the
+cells, 84 mW in all, or 47 mA at 1.80 V. Spread over the 6.31 mm2 core this is
+7.4 mA/mm2. If every milliampere had to reach the middle of the block along
+met5 from the west and east rings, across 2,970 um, a uniform load would drop
+J R L^2 / 8 = 8.2 mA times the effective sheet resistance of the met5 straps.
+With straps of 1.6 um at a pitch of 56 um that resistance is 0.0285 x 35 =
+1.0 ohm per square and the drop is 8 mV. The met1 rails between met4 straps
+add less than 1 mV. The estimate leaves most of the 54 mV for local current
+peaks at the SRAMs and is replaced by the sign-off analysis with the workload
+activity.
+
+Clock trees
+-----------
+
+Each clock has one tree from its ``clock_mux``, which is placed at the root
+near the clock pin. The core tree serves the centre, the SRAM clock pins and
+the core sides of the FIFOs in the port band. The host tree serves both ends
+of the corridor and the west end of the port band. Every chain of scan flops
+stays within one clock tree, or changes tree only through a lockup latch.
+
+.. table:: Clock tree targets at every corner
+
+   ===========  =================  ===========
+   Clock        Insertion delay    Skew
+   ===========  =================  ===========
+   core, host   at most 3.5 ns     at most 0.6 ns
+   rxN, txN     at most 3.0 ns     at most 0.5 ns
+   ===========  =================  ===========
+
+The port insertion bound protects hold at the MII inputs. Receive data can
+change 4 ns after the clock at the pin, and a capture clock that arrives
+3.0 ns late still leaves about 1 ns for the hold time and the 50 ps hold
+uncertainty without delay cells. The host budgets count from the mean clock
+arrival, so host insertion cancels out of them and only its skew counts. On
+the core tree the skew bound matters most at the SRAMs, where the read data
+captured at the rising edge arrives only half a cycle after the falling edge,
+and for the core reset, which must reach every flop of a unit from its
+registered stage within one 12 ns cycle at ss without arriving before the
+clock at ff.
