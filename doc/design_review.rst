@@ -1,0 +1,133 @@
+=========================
+Galeras-TSW design review
+=========================
+
+The plan of the block was reviewed before design work against the
+requirements alone. Each finding rests on a concrete case worked through the
+plan or on a recomputed budget. The plan was corrected for every finding
+except R14. Findings R15 and R16 were raised after the plan was fixed, in the
+relay units, and were reviewed and closed in the same way.
+
+The runs named in the last column are runs of the testbench
+``tb/galeras_tsw_tb.sv``. The unit tests are under ``tests/unit/``, the
+cut-through latency test is ``tests/latency``, the floorplan check is
+``tests/floorplan`` and the scan shift simulation is ``tests/scan``.
+
+.. table:: Findings
+
+   ===  ==================================  ===========  ==================================  ================================
+   ID   Failing case                        Severity     Fix                                 Covered by
+   ===  ==================================  ===========  ==================================  ================================
+   R1   Back-to-back 64-byte frames to one  serious      Every port clock has a clock-alive  workload run with no frame lost,
+        port keep its transmit FIFO full                 detector, a toggle flop             clockstop run
+        without a pop for 160 core cycles                synchronized into the core, and
+        at every frame boundary. A rule                  the port is marked down after 16
+        that judges the transmit clock by                core cycles without a change.
+        FIFO progress marks the healthy
+        port down and flushes its queue.
+   R2   The clock of transmit port 3 stops  serious      The abort reaches mii_tx as a       clockstop run, tests/unit/relay,
+        mid-frame without a reset. Its                   synchronized level, and mii_tx      tests/unit/ports
+        abort waits behind a full FIFO,                  flushes its FIFO and ends the
+        the port could only return through               frame with an inverted FCS, as it
+        a reset, and core_stop_ack waits                 also does on an underrun. A down
+        forever for the frame to end.                    port releases its cells, counts as
+                                                         idle for the core stop, and
+                                                         returns when its clock is seen and
+                                                         the abort is acknowledged.
+   R3   The core stops while port 1         serious      A core reset clears the port sides  resets run, clockstop run,
+        receives a 1,000-byte                            of all twelve FIFOs through         tests/unit/ports
+        store-and-forward frame, and the                 synchronized indications. mii_rx
+        tail of the next frame closes it                 keeps the last FIFO slot for a
+        with a good status, so a spliced                 last entry with the error flag.
+        frame leaves with a good FCS.                    core_stop_ack waits until every
+        After a core reset alone, stale                  rx_port is between frames, and no
+        FIFO entries are sent again.                     new frame is taken after
+                                                         core_stop_req.
+   R4   In scan shift the registered reset  serious      In test_mode the reset_stage        tests/scan (to come)
+        stage behind reset_sync is a scan                wrapper bypasses every registered
+        flop, so every 0 shifted through                 reset stage and every synchronized
+        it clears its whole unit and                     reset indication at its output.
+        breaks the chains.
+   R5   An FDB read and core_stop_req       serious      reg_port passes core_stop_req on    regport run, resets run,
+        arrive together. The core                        only with no core access            tests/unit/control
+        acknowledges the stop before the                 outstanding and answers core
+        read completes, so the host port                 accesses with reg_err until
+        hangs through the sleep, or an                   core_stop_ack has fallen. A
+        error answer leaves the crossing                 synchronized core-in-reset flag
+        armed and a phantom write                        answers an outstanding access with
+        completes after the restart.                     reg_err and clears the host half
+                                                         of the level handshake.
+   R6   Class 7 frames from ports 0 and 1   serious      Each egress port has one start      cutthrough run, tests/unit/relay
+        to idle port 5 are popped one                    arbiter that takes both requests
+        cycle apart. The second decision                 in one cycle and sees the grants
+        cannot see the grant of the first,               of the decision one cycle ahead.
+        so port 5 gets two starts, and the               The loser is enqueued.
+        transmission selection can start a
+        queued frame in the same cycle.
+   R7   A flooded class 7 frame goes to     serious      Reads of one SRAM address in one    tests/latency, cutthrough run,
+        five idle ports. Word 0 of every                 cycle are merged and the word goes  tests/unit/relay
+        frame is in BUF0, which serves one               to every port that asked for it.
+        read per cycle, so the fifth copy                Cut-through reads are served
+        enters its FIFO 13 cycles after                  first.
+        the pop.
+   R8   Six flows of 1522-byte              serious      Classes 0 to 5 take a new cell      admission run, tests/unit/relay
+        store-and-forward frames at line                 only while more than 12 cells are
+        rate hold at least 24 cells each,                free, classes 6 and 7 may use the
+        144 against 128, and a cut-through               last 12, and each egress port has
+        frame already on the wire is cut                 a cap on queued cells.
+        short when the free list runs out.
+   R9   With one index for both FDB ways,   minor        Each way has a hash of its own,     fdb run, tests/unit/decision
+        64 learned stations put three into               and a static entry may replace a
+        one set in about 42% of cases, and               dynamic one in a full set.
+        the third station is flooded for
+        as long as it sends.
+   R10  The clock, chip select and address  serious      The west pair is BUF0 (FN) over     tests/floorplan
+        pins of the 512x32 SRAM are on its               BUF1 (S) and the east pair BUF2
+        west side. In N or FS orientation                (N) over BUF3 (FS). An 80 um
+        at the west edge they face the die               channel below the FDB and GCL row
+        boundary.                                        takes the pins of the macros above
+                                                         the buffer pairs.
+   R11  The 256 pass-through pins at each   serious      The corridor is 220 um high with    tests/floorplan, runs/ record of
+        end need 174 um on met3 at one pin               the pins on met3 at one-track       the global route
+        per track. A 150 um corridor has                 pitch, and the height is taken
+        room for 220 at most, and the rest               from the port band.
+        would land beside FDB0 and GCL.
+   R12  0.55 mm2 of cells is 11 um2 a cell  minor        The plan uses 0.75 mm2 of cells     runs/ record of the first
+        at 50,000 cells, while a scan flop               and a core of about 2,970 by 2,120  synthesis
+        takes 26 to 31 um2. At the planned               um. The outline is fixed at RTL
+        unit sizes no stream count in                    freeze from the synthesized area,
+        range brings the block near 40,000               and the planned size is corrected
+        cells.                                           if the block is off it with the
+                                                         stream count in range.
+   R13  Running the PHY clocks 0.4% fast    serious      The workload runs the core 0.4%     workload run (FIGURE
+        to reach 93 cycles per decision                  slow (12.05 ns) with the PHY        decision_cycles and the activity
+        breaks the power check, which                    clocks at 40.0 ns, which gives      for power)
+        allows a clock only to run slower                92.95 core cycles per decision at
+        than its period.                                 line rate.
+   R14  The locked ceiling of 80,000 cells  not adopted  The cell counts of the              runs/ record of the first
+        is twice the planned size, so a                  requirements are estimates, and     synthesis
+        synthesis far above 40,000 cells                 synthesis settings alone move the
+        would still pass.                                count by half, so the limit is a
+                                                         ceiling at twice the planned size.
+                                                         The planned 40,000 placed cells
+                                                         are tracked by the project's own
+                                                         count and corrected in the
+                                                         specification if the block is off
+                                                         them.
+   R15  A one-clock receive reset pulse     serious      The synchronized port reset         clockstop run, tests/unit/relay
+        clears both FIFO sides while a                   indication marks the port down
+        cut-through frame is received, so                like a stopped clock, which aborts
+        the frame's last entry never                     the open frame.
+        comes. The toggle stops for fewer
+        than 16 core cycles and the
+        clock-alive detector does not
+        fire, so the egress port stays
+        busy and the core stop never
+        completes.
+   R16  Five tx_ports refill from one       serious      The word-0 read of a newly granted  tests/unit/relay, tests/latency
+        buffer SRAM in the cycle of a new                cut-through frame has priority
+        cut-through frame's word-0 read.                 over every other buffer access,
+        The read could be delayed by five                and the header pipeline starts at
+        cycles, 14 cycles in all.                        most one decision per cycle, so
+                                                         two such reads never meet.
+   ===  ==================================  ===========  ==================================  ================================

@@ -1,0 +1,205 @@
+=====================
+Galeras-TSW interface
+=====================
+
+The block is seen from outside through six MII ports, a register port and a
+core stop handshake on the host clock, the pass-through bus of the CPU
+subsystem, and the clock, reset and test inputs. Every output comes from a
+flop, and every input is captured in the domain of the clock it is listed
+with. Every port is driven by a sky130_fd_sc_hd__buf_2 and loaded with 20 fF
+for timing.
+
+Ports
+=====
+
+The MII budgets count from the clock at its pin, because the PHY sends clock
+and data together. The budgets of the register port, the core stop handshake
+and the pass-through bus count from the mean arrival of the host clock at the
+block's registers, because the chip balances its host tree to the block.
+
+.. table:: MII port N (N = 0 to 5)
+
+   =============  =========  =====  ================================  ==================================
+   Signal         Direction  Clock  Budget                            Function
+   =============  =========  =====  ================================  ==================================
+   miiN_rx_clk    in         rxN                                      receive clock from the PHY, 25 MHz
+   miiN_rxd[3:0]  in         rxN    input delay 4 ns min, 22 ns max   receive data, low nibble of each
+                                                                      byte first
+   miiN_rx_dv     in         rxN    input delay 4 ns min, 22 ns max   receive data valid
+   miiN_rx_er     in         rxN    input delay 4 ns min, 22 ns max   receive error, marks the frame bad
+   miiN_rx_rst_n  in         none                                     receive domain reset, active low
+   miiN_tx_clk    in         txN                                      transmit clock from the PHY, 25
+                                                                      MHz
+   miiN_txd[3:0]  out        txN    output delay 17 ns max, 0 ns min  transmit data, low nibble of each
+                                                                      byte first
+   miiN_tx_en     out        txN    output delay 17 ns max, 0 ns min  transmit enable
+   miiN_tx_rst_n  in         none                                     transmit domain reset, active low
+   =============  =========  =====  ================================  ==================================
+
+The 17 ns output delay is the PHY's setup time of 15 ns plus the pad path.
+
+.. table:: Register port, core stop and pass-through
+
+   ================  =========  =====  ==================  ==================================
+   Signal            Direction  Clock  Budget              Function
+   ================  =========  =====  ==================  ==================================
+   reg_req           in         host   input delay 9 ns    access request, held until reg_ack
+   reg_write         in         host   input delay 9 ns    1 for a write, 0 for a read
+   reg_addr[15:0]    in         host   input delay 9 ns    byte address of a 32-bit register
+   reg_wdata[31:0]   in         host   input delay 9 ns    write data
+   reg_ack           out        host   output delay 8 ns   access done, one cycle
+   reg_err           out        host   output delay 8 ns   access failed, valid with reg_ack
+   reg_rdata[31:0]   out        host   output delay 8 ns   read data, valid with reg_ack
+   core_stop_req     in         host   input delay 9 ns    request to stop the core clock
+   core_stop_ack     out        host   output delay 8 ns   the core clock may be stopped
+   pt_wr_in[127:0]   in         host   input delay 10 ns   pass-through write side, west edge
+   pt_wr_out[127:0]  out        host   output delay 11 ns  pass-through write side, east edge
+   pt_rd_in[127:0]   in         host   input delay 10 ns   pass-through read data, east edge
+   pt_rd_out[127:0]  out        host   output delay 11 ns  pass-through read data, west edge
+   ================  =========  =====  ==================  ==================================
+
+.. table:: Clocks, resets and test
+
+   ==============  =========  ======================================================
+   Signal          Direction  Function
+   ==============  =========  ======================================================
+   core_clk        in         core clock, 83.3 MHz, stopped only after core_stop_ack
+   core_rst_n      in         core domain reset, active low
+   host_clk        in         host clock, 50 MHz, never stopped
+   host_rst_n      in         host domain reset, active low
+   test_clk        in         scan shift clock, 25 MHz, drives every clock pin when
+                              test_mode is 1
+   test_mode       in         0 in functional operation, 1 in scan shift
+   scan_en         in         1 in scan shift, 0 in functional operation
+   scan_in[15:0]   in         scan chain inputs
+   scan_out[15:0]  out        scan chain outputs
+   ==============  =========  ======================================================
+
+Every reset input may be asserted at any time without a clock and is released
+through a synchronizer in its own domain. The reset inputs, test_mode and
+scan_en have no timing budget in functional operation.
+
+Pass-through bus
+================
+
+The pass-through bus carries the CPU subsystem's 128-bit path to the chip's
+shared SRAM across the block. The write side enters on pt_wr_in at the west
+edge and leaves on pt_wr_out at the east edge, and the read data returns from
+pt_rd_in at the east edge to pt_rd_out at the west edge. Each direction has
+two register stages on the host clock, so a value presented at an input in
+one host cycle appears at the output exactly two cycles later. The registers
+are cleared by host_rst_n and hold 0 while it is asserted. Nothing else in
+the block uses the bus.
+
+MII ports
+=========
+
+A receive port takes a frame as preamble nibbles 0x5 of any number, the SFD
+nibbles 0x5 and 0xD, and then the frame from the first destination address
+byte to the last FCS byte. A frame is marked bad when its FCS is wrong, when
+miiN_rx_er is 1 during the frame, when it has an odd number of nibbles or
+fewer than 64 bytes, or when the block had no room for it. A transmit port
+sends seven bytes 0x55, the SFD 0xD5 and the frame, and leaves at least 12
+byte times (24 clocks) between frames. A good frame leaves with the FCS it
+arrived with. An aborted or shortened frame ends with the complement of the
+CRC of the bytes that were sent, so it never leaves with a good FCS.
+
+Register port
+=============
+
+The register port is a request and acknowledge port on the host clock. Every
+access moves one 32-bit register at a word-aligned byte address.
+
+#. The host raises reg_req with reg_write, reg_addr and reg_wdata, and holds
+   all four until it sees reg_ack.
+#. The block raises reg_ack for one host cycle. In that cycle reg_err tells
+   whether the access failed, and reg_rdata holds the read data of a read
+   that did not fail.
+#. The host lowers reg_req in the cycle after reg_ack, or starts the next
+   access there.
+
+An access to window 0x0000 to 0x00FF is answered by the host domain itself
+within a few host cycles, whatever the state of the core. Every other access
+crosses into the core through a level handshake, is passed to the unit that
+owns its window, and comes back through a synchronizer. A unit answers within
+64 core cycles, or the core answers reg_err in its place, so every core access
+is answered within about 1 us.
+
+.. table:: Accesses answered with reg_err
+
+   ======================================================================================  =================================================
+   Case                                                                                    Outcome
+   ======================================================================================  =================================================
+   address not in a window, or not used in its window                                      reg_err, nothing written
+   reg_addr[1:0] not 0                                                                     reg_err, nothing written
+   core access from the first cycle of core_stop_req until core_stop_ack has fallen        reg_err, the access does not reach the core
+   core access while the core is in reset, or outstanding when the core reset is asserted  reg_err, the host half of the crossing is cleared
+   unit does not answer within 64 core cycles                                              reg_err
+   ======================================================================================  =================================================
+
+While host_rst_n is asserted no access is acknowledged. An access that is in
+flight when the host reset is asserted is lost, and a write of it may or may
+not have taken effect in the core.
+
+Register windows
+================
+
+.. table:: Register windows
+
+   ================  =============  =========================================
+   Window            Owner          Contents
+   ================  =============  =========================================
+   0x0000 to 0x00FF  reg_port       identification, handshake status, scratch
+   0x0100 to 0x0FFF  csr            port status and counters
+   0x1000 to 0x1FFF  header_stage   port configuration and VLAN table
+   0x2000 to 0x2FFF  fdb            filtering database commands and aging
+   0x3000 to 0x3FFF  psfp           stream filters, gates and meters
+   0x4000 to 0x4FFF  queue_manager  buffer, admission and queue status
+   0x5000 to 0x5FFF  tx_select      time and gate control lists
+   ================  =============  =========================================
+
+All other addresses answer reg_err. After reset the switch forwards without
+any configuration. Every port is in forwarding state with PVID 1 and default
+priority 0, VLAN table entry 0 holds VID 1 with every port a member, the FDB
+is empty with learning and aging on, no stream is configured, the gate control
+lists are disabled with every gate open, and each port's cap on queued cells
+is 64.
+
+Order of requests that meet
+===========================
+
+Where two requests can meet on one address or resource, the outcome is fixed
+as below, or the order is free where the table says so. The register sections
+give the details.
+
+.. table:: Requests that meet
+
+   =================  ===============================================  ======================================================
+   Resource           Requests                                         Outcome
+   =================  ===============================================  ======================================================
+   register port      core access and core_stop_req                    core_stop_req is passed to the core only once no core
+                                                                       access is outstanding; the outstanding access
+                                                                       completes normally and later core accesses get reg_err
+                                                                       until core_stop_ack has fallen
+   register port      core access and core reset                       the access gets reg_err and both halves of the
+                                                                       crossing leave reset idle
+   FDB SRAMs          header lookup, learning, aging, host command     the lookup is served first; learning, aging and host
+                                                                       commands go one at a time through one sequencer in the
+                                                                       cycles the lookups leave, and a lookup never sees a
+                                                                       half-written entry
+   buffer SRAM        reads and writes of one SRAM in one cycle        word-0 read of a newly granted cut-through frame, then
+                                                                       other cut-through reads, then store-and-forward reads,
+                                                                       then receive writes
+   buffer SRAM        reads of one address in one cycle                merged into one read whose data goes to every
+                                                                       requesting port
+   egress port start  cut-through grant and queued start in one cycle  the cut-through frame starts and the queued frame
+                                                                       stays queued
+   header stage       several receive ports ready in one cycle         one is taken per cycle in round-robin order
+   GCL SRAM           list engine and host access                      the engine is served first; a host write to an entry
+                                                                       takes effect at the engine's next read of that entry
+   =================  ===============================================  ======================================================
+
+Register sections
+=================
+
+Each window has its own section below, in address order.
