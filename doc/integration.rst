@@ -1,0 +1,215 @@
+=============================
+Galeras-TSW integration notes
+=============================
+
+The chip carries one instance of ``galeras_tsw``. The block faces the MII pads
+with its south edge, the CPU subsystem with its west edge, and the shared SRAM
+path with the north ends of its west and east edges. It contains the two
+register stages of each direction of the pass-through bus, which belong to the
+CPU subsystem. Its signals, budgets and registers are given in the interface
+manual, and the behaviour behind them in the specification.
+
+Clocks
+======
+
+Each of the 14 functional clock pins feeds a ``clock_mux`` placed near the
+pin, and the block's own tree for that clock starts there. The mux selects
+test_clk while test_mode is 1. The chip drives each pin from one source and
+does not balance the block's internal trees except for the host clock.
+
+.. table:: Clocks at the block pins
+
+   ===========  ====================================  =====================================  ========================================
+   Pin          Source in the chip                    Stops                                  Expected of the chip
+   ===========  ====================================  =====================================  ========================================
+   core_clk     chip clock generator                  in partial-network sleep, only during  a glitch-free gate that stops and starts
+                                                      the core stop handshake                the clock with whole high and low phases
+   host_clk     CPU subsystem                         never                                  the tree balanced to the mean arrival at
+                                                                                             the block's host registers, because the
+                                                                                             register port and pass-through budgets
+                                                                                             count from there
+   miiN_rx_clk  PHY N receive clock through its pad   on link loss, at any phase             the pad path of the clock matched to
+                                                                                             that of miiN_rxd, miiN_rx_dv and
+                                                                                             miiN_rx_er within the input window
+   miiN_tx_clk  PHY N transmit clock through its pad  with the PHY, at any phase             the pad path from miiN_txd and
+                                                                                             miiN_tx_en to the PHY within 2 ns of
+                                                                                             that of the clock, since the 17 ns
+                                                                                             output budget holds only 2 ns beyond the
+                                                                                             PHY's setup
+   test_clk     chip test clock                       outside scan shift                     held at 0 in functional operation
+   ===========  ====================================  =====================================  ========================================
+
+Every clock that stops must do so without a pulse shorter than the minimum
+pulse width of the sky130hd flops and of the SRAM clock pins at the slow
+corner. The block accepts a stop and a restart at any phase, but a runt pulse
+can leave a flop or an SRAM in an unknown state.
+
+The block meets the insertion and skew targets of the specification on its
+own trees. The chip adds its own tree delay in front of the block pins, and
+only the host tree delay enters a budget of the block.
+
+Resets
+======
+
+.. table:: Reset inputs
+
+   =============  ======  =====================================================
+   Pin            Domain  Release inside the block
+   =============  ======  =====================================================
+   core_rst_n     core    reset_sync on the core clock and one registered
+                          reset_stage in each unit, so the core leaves reset on
+                          the third core clock edge after the pin rises
+   host_rst_n     host    reset_sync on the host clock, two host clock edges
+   miiN_rx_rst_n  rxN     reset_sync on the receive clock, two receive clock
+                          edges
+   miiN_tx_rst_n  txN     reset_sync on the transmit clock, two transmit clock
+                          edges
+   =============  ======  =====================================================
+
+Every reset input is asserted asynchronously and needs no synchronization in
+the chip. Each can be asserted alone, at any time and for any length,
+including one clock, and the domains need no order of release. A reset that
+is released while its clock is stopped takes effect at the first edges after
+the clock returns. Every reset input must be free of glitches, because any
+low pulse is a reset. The specification gives what a reset of each domain
+alone does and what the register port answers meanwhile.
+
+The block carries a reset into a neighbouring domain only as a synchronized
+indication, which clears the shared FIFO or handshake on that side. The chip
+therefore never has to assert two resets together to bring the block to a
+consistent state.
+
+Core stop handshake
+===================
+
+The core clock is stopped only through the handshake, in this order:
+
+#. The chip raises core_stop_req and holds it.
+#. The block finishes the frames in progress and raises core_stop_ack within
+   the bound given in the specification.
+#. The chip stops core_clk.
+#. To wake, the chip restarts core_clk and then lowers core_stop_req.
+#. The block resumes and lowers core_stop_ack once the core has seen the
+   request fall.
+
+Core register accesses are answered with reg_err from the first cycle of
+core_stop_req until core_stop_ack has fallen, and the host register window
+stays available throughout. Frames that arrive while the core is stopped are
+dropped at the MII receivers. Stored frames stay in the buffer SRAMs, so the
+SRAM supply must stay on during the stop.
+
+Clock stop of ports
+===================
+
+A PHY can stop and restart either of its clocks at any time with no
+handshake. The block's clock-alive detector marks the port down, a frame in
+flight to or from the port is shortened or dropped, and the port comes back
+on its own once the clock runs again. The core clock must run for the block to
+see a port stop and return. A port reset is not needed for a return, and is
+allowed at any point of a stop.
+
+Scan
+====
+
+The block is tested with full scan. Every flop is a scan flop, and every
+clock gate is a sky130_fd_sc_hd__sdlclkp whose SCE pin is driven by scan_en.
+
+.. table:: Scan modes
+
+   =================  ====================  =======================
+   Input              Functional operation  Scan shift
+   =================  ====================  =======================
+   test_mode          0                     1
+   scan_en            0                     1
+   every reset input  operating             held at 1
+   test_clk           held at 0             running, the only clock
+   =================  ====================  =======================
+
+.. table:: Scan chains
+
+   =======  ============  ====================================================
+   Chain    Clock tree    Contents
+   =======  ============  ====================================================
+   0 to 5   rxN then txN  the receive domain flops of port N, a lockup latch
+                          (sky130_fd_sc_hd__dlxtn_1), then the transmit domain
+                          flops of port N
+   6        host          register port, host half of the handshake,
+                          pass-through registers
+   7 to 15  core          the core domain
+   =======  ============  ====================================================
+
+A chain stays within one clock tree or changes tree only through a lockup
+latch, and no chain ends on the first stage of a synchronizer. The chains are
+stitched by location after placement. In test_mode every reset synchronizer
+and registered reset stage passes its domain's reset input, which shift holds
+at 1, so a shifted pattern never clears flops. The block is timed in these two
+modes only.
+
+Pass-through bus
+================
+
+The bus is two host clock register stages in each direction on host_rst_n,
+exactly two host cycles from in to out. Its 512 flops are placed at the two
+ends of a corridor along the north edge of the block, and the 256 pins at
+each end are on met3. The CPU subsystem drives pt_wr_in and pt_rd_in from
+host clock registers and takes pt_wr_out and pt_rd_out into host clock
+registers, within the budgets of the interface manual. The bus holds 0 while
+host_rst_n is asserted, and a host reset therefore also cuts the CPU
+subsystem's path to the shared SRAM for its duration.
+
+Constraints
+===========
+
+The constraints are ``constraints/func.sdc`` for functional operation and
+``constraints/shift.sdc`` for scan shift, arranged by clock and interface.
+Both use 3% of each period as setup uncertainty, 50 ps as hold uncertainty,
+and 5% derating early and late on cells and nets.
+
+.. table:: Functional constraints
+
+   ======================================  ======================================================  =====================================================
+   Item                                    Constraint                                              Reason
+   ======================================  ======================================================  =====================================================
+   clocks                                  core, host, rx0 to rx5 and tx0 to tx5, each on its pin  every functional clock is asynchronous to every other
+                                           with the period of the specification
+   test_mode, scan_en                      case analysis 0                                         fixed in functional operation
+   MII inputs and outputs                  input and output delays against the port clock at its   the PHY sends clock and data together
+                                           pin
+   register port, core stop, pass-through  input and output delays against the mean arrival of     the chip balances its host tree to the block
+                                           the host clock
+   ======================================  ======================================================  =====================================================
+
+.. table:: Timing exceptions in functional operation
+
+   ==================================================================  =====================================================  ======================================================
+   Exception                                                           Paths                                                  Reason
+   ==================================================================  =====================================================  ======================================================
+   set_max_delay with -ignore_clock_latency, and set_false_path -hold  every path between two asynchronous clocks (Gray       the receiving side samples through sync_2ff or samples
+                                                                       pointers, synchronizer inputs, data held stable under  data that is stable, so only the delay and the skew
+                                                                       a synchronized handshake)                              between the bits of one crossing matter, and hold
+                                                                                                                              between unrelated clocks has no meaning
+   set_max_delay with -ignore_clock_latency, and set_false_path -hold  from each reset input to the flops it clears           the assertion is asynchronous by design, and release
+                                                                       asynchronously                                         is timed inside the domain as recovery and removal
+                                                                                                                              from the reset synchronizer
+   ==================================================================  =====================================================  ======================================================
+
+.. table:: Scan shift constraints
+
+   ==================  ====================================  =====================================================
+   Item                Constraint                            Reason
+   ==================  ====================================  =====================================================
+   clocks              test on test_clk, the only clock      the clock muxes select test_clk at all 14 roots
+   test_mode, scan_en  case analysis 1                       fixed in shift
+   reset inputs        case analysis 1                       held inactive in shift, and the bypassed reset stages
+                                                             pass the input
+   scan_in, scan_out   input and output delays against test  the tester drives and samples the chains
+   ==================  ====================================  =====================================================
+
+Power
+=====
+
+The block is fed from a ring at its edge, which the chip grid joins. Its
+static IR drop is computed from that ring and held to the specification's
+limit. The drop of the chip grid up to the ring adds to it, so
+the chip must budget its own share separately. The core stop leaves every
+supply on.
