@@ -32,24 +32,33 @@ and ``reset_stage``.
 
 .. table:: Units
 
-   ================  =============  ======================================================================  =============
-   Unit              Clock          Function                                                                Planned cells
-   ================  =============  ======================================================================  =============
-   mii_rx (x6)       rxN            preamble and SFD strip, nibbles to words, running CRC-32, frame status  700 each
-   async_fifo (x12)  rxN and core,  eight entries of 37 bits, Gray pointers                                 500 each
-                     core and txN
-   rx_port (x6)      core           header words, buffer writes, byte count, port-down detection            400 each
-   header_stage      core           arbitration, VLAN table, port state, filtering, decision                3,000
-   fdb               core           filtering database in four 256x32 SRAMs, learning, aging                4,500
-   psfp              core           maximum-SDU filter, stream gate and meter per stream                    9,000
-   queue_manager     core           buffer in four 512x32 SRAMs, free list, queues, start arbiters          6,500
-   tx_select         core           64-bit time, gate control lists, strict priority                        3,500
-   tx_port (x6)      core           buffer reads, transmit FIFO writes, cut-through abort                   500 each
-   mii_tx (x6)       txN            preamble, words to nibbles, CRC-32 of the bytes sent                    700 each
-   reg_port, csr     host, core     register port, host-to-core crossing, status and counters               3,000
-   clock_stop        host, core     core stop handshake                                                     100
-   pass_through      host           two register stages in each direction                                   600
-   ================  =============  ======================================================================  =============
+   ================  ==========================  ========================================  =============
+   Unit              Clock                       Function                                  Planned cells
+   ================  ==========================  ========================================  =============
+   mii_rx (x6)       rxN                         preamble and SFD strip, nibbles to        700 each
+                                                 words, running CRC-32, frame status
+   async_fifo (x12)  rxN and core, core and txN  eight entries of 37 bits, Gray pointers   500 each
+   rx_port (x6)      core                        header words, buffer writes, byte count,  400 each
+                                                 port-down detection
+   header_stage      core                        arbitration, VLAN table, port state,      3,000
+                                                 filtering, decision
+   fdb               core                        filtering database in four 256x32 SRAMs,  4,500
+                                                 learning, aging
+   psfp              core                        maximum-SDU filter, stream gate and       9,000
+                                                 meter per stream
+   queue_manager     core                        buffer in four 512x32 SRAMs, free list,   6,500
+                                                 queues, start arbiters
+   tx_select         core                        64-bit time, gate control lists, strict   3,500
+                                                 priority
+   tx_port (x6)      core                        buffer reads, transmit FIFO writes,       500 each
+                                                 cut-through abort
+   mii_tx (x6)       txN                         preamble, words to nibbles, CRC-32 of     700 each
+                                                 the bytes sent
+   reg_port, csr     host, core                  register port, host-to-core crossing,     3,000
+                                                 status and counters
+   clock_stop        host, core                  core stop handshake                       100
+   pass_through      host                        two register stages in each direction     600
+   ================  ==========================  ========================================  =============
 
 The planned cells add up to about 50,000 with 24 streams. The stream count
 (``NUM_STREAMS``, 16 to 40) is the size lever, and is set after the first
@@ -67,16 +76,17 @@ never stops.
 
 .. table:: Clocks
 
-   ===========  ==========================  ========  ===================================================
-   SDC clock    Pin                         Period    Domain
-   ===========  ==========================  ========  ===================================================
-   core         core_clk                    12.0 ns   relay, buffer, tables, core sides of the FIFOs
-   host         host_clk                    20.0 ns   register port, host half of the stop handshake,
-                                                      pass-through registers
-   rx0 to rx5   mii0_rx_clk to mii5_rx_clk  40.0 ns   MII receive of one port
-   tx0 to tx5   mii0_tx_clk to mii5_tx_clk  40.0 ns   MII transmit of one port
-   test         test_clk                    40.0 ns   every clock pin in scan shift
-   ===========  ==========================  ========  ===================================================
+   ==========  ==========================  =======  ========================================
+   SDC clock   Pin                         Period   Domain
+   ==========  ==========================  =======  ========================================
+   core        core_clk                    12.0 ns  relay, buffer, tables, core sides of the
+                                                    FIFOs
+   host        host_clk                    20.0 ns  register port, host half of the stop
+                                                    handshake, pass-through registers
+   rx0 to rx5  mii0_rx_clk to mii5_rx_clk  40.0 ns  MII receive of one port
+   tx0 to tx5  mii0_tx_clk to mii5_tx_clk  40.0 ns  MII transmit of one port
+   test        test_clk                    40.0 ns  every clock pin in scan shift
+   ==========  ==========================  =======  ========================================
 
 The block has two modes. In ``func`` the 14 functional clocks run and
 ``test_clk`` is unused. In ``shift`` the inputs test_mode and scan_en are 1, a
@@ -107,21 +117,24 @@ are listed in the interface manual.
 
 .. table:: Port groups
 
-   ===================  =====================  ===========  =====================================================
-   Group                Edge                   Clock        Signals
-   ===================  =====================  ===========  =====================================================
-   MII receive N        south                  rxN          miiN_rx_clk, miiN_rxd[3:0], miiN_rx_dv, miiN_rx_er,
-                                                            miiN_rx_rst_n
-   MII transmit N       south                  txN          miiN_tx_clk, miiN_txd[3:0], miiN_tx_en,
-                                                            miiN_tx_rst_n
-   Register port        west                   host         reg_req, reg_write, reg_addr[15:0], reg_wdata[31:0],
-                                                            reg_ack, reg_err, reg_rdata[31:0]
-   Core stop            west                   host         core_stop_req, core_stop_ack
-   Clocks, resets,      west                                core_clk, core_rst_n, host_clk, host_rst_n, test_clk,
-   test                                                     test_mode, scan_en, scan_in[15:0], scan_out[15:0]
-   Pass-through         west and east,         host         pt_wr_in[127:0], pt_rd_out[127:0] (west),
-                        north end                           pt_wr_out[127:0], pt_rd_in[127:0] (east)
-   ===================  =====================  ===========  =====================================================
+   ====================  ========================  =====  =======================================
+   Group                 Edge                      Clock  Signals
+   ====================  ========================  =====  =======================================
+   MII receive N         south                     rxN    miiN_rx_clk, miiN_rxd[3:0], miiN_rx_dv,
+                                                          miiN_rx_er, miiN_rx_rst_n
+   MII transmit N        south                     txN    miiN_tx_clk, miiN_txd[3:0], miiN_tx_en,
+                                                          miiN_tx_rst_n
+   Register port         west                      host   reg_req, reg_write, reg_addr[15:0],
+                                                          reg_wdata[31:0], reg_ack, reg_err,
+                                                          reg_rdata[31:0]
+   Core stop             west                      host   core_stop_req, core_stop_ack
+   Clocks, resets, test  west                             core_clk, core_rst_n, host_clk,
+                                                          host_rst_n, test_clk, test_mode,
+                                                          scan_en, scan_in[15:0], scan_out[15:0]
+   Pass-through          west and east, north end  host   pt_wr_in[127:0], pt_rd_out[127:0]
+                                                          (west), pt_wr_out[127:0],
+                                                          pt_rd_in[127:0] (east)
+   ====================  ========================  =====  =======================================
 
 Data path
 =========
@@ -134,14 +147,15 @@ bytes it is given. MII carries the low nibble of each byte first.
 
 .. table:: Header words
 
-   ======  ==========  ===================================================================
-   Word    Bytes       Contents
-   ======  ==========  ===================================================================
-   0       0 to 3      DA bytes 0 to 3
-   1       4 to 7      DA bytes 4 and 5, SA bytes 0 and 1
-   2       8 to 11     SA bytes 2 to 5
-   3       12 to 15    TPID in bytes 12 and 13, TCI in bytes 14 and 15 (the C-TAG word)
-   ======  ==========  ===================================================================
+   ====  ========  ====================================================
+   Word  Bytes     Contents
+   ====  ========  ====================================================
+   0     0 to 3    DA bytes 0 to 3
+   1     4 to 7    DA bytes 4 and 5, SA bytes 0 and 1
+   2     8 to 11   SA bytes 2 to 5
+   3     12 to 15  TPID in bytes 12 and 13, TCI in bytes 14 and 15 (the
+                   C-TAG word)
+   ====  ========  ====================================================
 
 A MAC address is handled as a 48-bit value whose bits [47:40] are byte 0,
 the byte written first. The destination is a group address when bit 40 is 1.
@@ -213,19 +227,24 @@ edge of the clock, so neither read can be moved into a later stage.
 
 .. table:: Cut-through budget
 
-   =======  ==============================================================================
-   Cycle    Work
-   =======  ==============================================================================
-   0        C-TAG word popped. Any wait for the pipeline or the FDB SRAMs happens before.
-   1        hash of DA and VLAN to the FDB addresses, VLAN table match
-   2        FDB read, data captured in flops beside the SRAMs
-   3        way compare, port map or flood set, ingress filtering
-   4        egress filtering, PSFP verdict, traffic class, decision registered
-   5        start arbiters grant cut-through or enqueue
-   6 to 7   read request for word 0, at most one cycle of arbitration
-   7 to 8   buffer read, data captured beside the SRAM
-   8 to 9   word 0 written into the transmit FIFO of every granted port
-   =======  ==============================================================================
+   ======  ======================================================
+   Cycle   Work
+   ======  ======================================================
+   0       C-TAG word popped. Any wait for the pipeline or the
+           FDB SRAMs happens before.
+   1       hash of DA and VLAN to the FDB addresses, VLAN table
+           match
+   2       FDB read, data captured in flops beside the SRAMs
+   3       way compare, port map or flood set, ingress filtering
+   4       egress filtering, PSFP verdict, traffic class,
+           decision registered
+   5       start arbiters grant cut-through or enqueue
+   6 to 7  read request for word 0, at most one cycle of
+           arbitration
+   7 to 8  buffer read, data captured beside the SRAM
+   8 to 9  word 0 written into the transmit FIFO of every granted
+           port
+   ======  ======================================================
 
 The budget uses at most 10 cycles and leaves two. The relay section gives the
 cycles as built.
@@ -307,28 +326,27 @@ reader, so no port accepts a word while the logic behind it is in reset.
 
 .. table:: Reset of one domain alone
 
-   ================  ==============================  ==================================  ==================================
-   Reset             State cleared                   Seen at the other side              Register port
-   ================  ==============================  ==================================  ==================================
-   core_rst_n        every core flop: configuration  a frame on a transmit wire ends     core windows answer reg_err, an
-                     back to its defaults, FDB       early with an inverted FCS (FIFO    outstanding core access gets
-                     entries invalid, queues, free   underrun), frames arriving are      reg_err, window 0x0000 to 0x00FF
-                     list and stored frames, time,   dropped at the MII until the core   answers and shows the core in
-                     gate lists disabled, counters,  leaves reset                        reset
-                     both sides of all 12 FIFOs
-   host_rst_n        reg_port, host halves of the    forwarding goes on, pt_wr_out and   no request is acknowledged, and
-                     register crossing and of the    pt_rd_out are 0                     the core half of an access in
-                     stop handshake, pass-through                                        flight drops its acknowledge
-                     registers
-   miiN_rx_rst_n     mii_rx N, both sides of         the open frame of port N is         answered normally, port N reads
-                     receive FIFO N, port N marked   aborted: cut-through copies end     as receive down
-                     down in rx_port N               shortened with an inverted FCS,
-                                                     the stored copy is dropped
-   miiN_tx_rst_n     mii_tx N, both sides of         miiN_tx_en falls at once, so the    answered normally, port N reads
-                     transmit FIFO N, port N marked  frame on the wire stops without an  as transmit down
-                     down in tx_port N, its frame    FCS of its own, other ports send
-                     and queues released             their copies unchanged
-   ================  ==============================  ==================================  ==================================
+   =============  ========================================  ========================================  ========================================
+   Reset          State cleared                             Seen at the other side                    Register port
+   =============  ========================================  ========================================  ========================================
+   core_rst_n     every core flop, so the configuration     a frame on a transmit wire ends early     core windows answer reg_err, an
+                  returns to its defaults, FDB entries are  with an inverted FCS (FIFO underrun),     outstanding core access gets reg_err,
+                  invalid, the queues, free list, stored    frames arriving are dropped at the MII    window 0x0000 to 0x00FF answers and
+                  frames, time and counters are lost and    until the core leaves reset               shows the core in reset
+                  the gate lists are disabled, and both
+                  sides of all 12 FIFOs
+   host_rst_n     reg_port, host halves of the register     forwarding goes on, pt_wr_out and         no request is acknowledged, and the core
+                  crossing and of the stop handshake,       pt_rd_out are 0                           half of an access in flight drops its
+                  pass-through registers                                                              acknowledge
+   miiN_rx_rst_n  mii_rx N, both sides of receive FIFO N,   the open frame of port N is aborted, so   answered normally, port N reads as
+                  port N marked down in rx_port N           its cut-through copies end shortened      receive down
+                                                            with an inverted FCS and its stored copy
+                                                            is dropped
+   miiN_tx_rst_n  mii_tx N, both sides of transmit FIFO N,  miiN_tx_en falls at once, so the frame    answered normally, port N reads as
+                  port N marked down in tx_port N, its      on the wire stops without an FCS of its   transmit down
+                  frame and queues released                 own, other ports send their copies
+                                                            unchanged
+   =============  ========================================  ========================================  ========================================
 
 A port leaves reset as it leaves a clock stop (see below), and forwards a
 frame that starts 300 core cycles after its reset ends. After a core reset the
@@ -418,13 +436,13 @@ cells at 6.3 um2, 0.75 mm2 in all. The nine macros take 2.09 mm2.
 
 .. table:: Macro area
 
-   ====================================  =====  ==================  ==========
-   Macro                                 Count  Size (um)           Area (mm2)
-   ====================================  =====  ==================  ==========
-   sky130_sram_1kbyte_1rw1r_32x256_8     5      479.78 by 397.50    0.954
-   sky130_sram_2kbyte_1rw1r_32x512_8     4      683.10 by 416.54    1.138
-   total                                 9                          2.092
-   ====================================  =====  ==================  ==========
+   =================================  =====  ================  ==========
+   Macro                              Count  Size (um)         Area (mm2)
+   =================================  =====  ================  ==========
+   sky130_sram_1kbyte_1rw1r_32x256_8  5      479.78 by 397.50  0.954
+   sky130_sram_2kbyte_1rw1r_32x512_8  4      683.10 by 416.54  1.138
+   total                              9                        2.092
+   =================================  =====  ================  ==========
 
 At 45% utilization, counted as cells, taps and macros over the core area,
 2.84 mm2 needs a core of 6.31 mm2. A rectangle 1.4 times as wide as it is high
@@ -437,18 +455,20 @@ Floorplan
 
 .. table:: Regions from north to south
 
-   ==================  ===========  ================================================================
-   Region              Height (um)  Contents
-   ==================  ===========  ================================================================
-   Corridor            220          pass-through registers at both ends and their repeaters
-   FDB and GCL row     398          FDB0 (FN), FDB1 (N), FDB2 (FN), FDB3 (N), GCL (N), data pins
-                                    facing south
-   Row channel         80           capture flops and wiring of the FDB and GCL pins
-   Buffer pairs        923          west BUF0 (FN) over BUF1 (S), east BUF2 (N) over BUF3 (FS),
-                                    a 90 um data channel in each pair, centre logic between them
-   Port band           330          six port slices in port order, register port and reset logic
-                                    at the west end
-   ==================  ===========  ================================================================
+   ===============  ===========  ======================================================
+   Region           Height (um)  Contents
+   ===============  ===========  ======================================================
+   Corridor         220          pass-through registers at both ends and their
+                                 repeaters
+   FDB and GCL row  398          FDB0 (FN), FDB1 (N), FDB2 (FN), FDB3 (N), GCL (N),
+                                 data pins facing south
+   Row channel      80           capture flops and wiring of the FDB and GCL pins
+   Buffer pairs     923          west BUF0 (FN) over BUF1 (S), east BUF2 (N) over BUF3
+                                 (FS), a 90 um data channel in each pair, centre logic
+                                 between them
+   Port band        330          six port slices in port order, register port and reset
+                                 logic at the west end
+   ===============  ===========  ======================================================
 
 The regions take 1,951 um of the 2,120 um height, and the remaining 169 um
 holds the macro halos and the gaps between regions. The FDB and GCL row is
@@ -504,12 +524,12 @@ stays within one clock tree, or changes tree only through a lockup latch.
 
 .. table:: Clock tree targets at every corner
 
-   ===========  =================  ===========
-   Clock        Insertion delay    Skew
-   ===========  =================  ===========
-   core, host   at most 3.5 ns     at most 0.6 ns
-   rxN, txN     at most 3.0 ns     at most 0.5 ns
-   ===========  =================  ===========
+   ==========  ===============  ==============
+   Clock       Insertion delay  Skew
+   ==========  ===============  ==============
+   core, host  at most 3.5 ns   at most 0.6 ns
+   rxN, txN    at most 3.0 ns   at most 0.5 ns
+   ==========  ===============  ==============
 
 The port insertion bound protects hold at the MII inputs. Receive data can
 change 4 ns after the clock at the pin, and a capture clock that arrives
