@@ -1,0 +1,585 @@
+module tx_select (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [47:0] queue_nonempty,
+  input  logic [5:0]  port_busy,
+  output logic [5:0]  sel_valid,
+  output logic [17:0] sel_class,
+  output logic [47:0] gate_ok,
+  input  logic [15:0] cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  input  logic        cfg_write,
+  input  logic        cfg_req,
+  output logic        cfg_ack,
+  output logic        cfg_err,
+  output logic [31:0] cfg_rdata
+);
+
+  localparam int NUM_PORTS = 6;
+  localparam int NUM_CLASSES = 8;
+  localparam logic [1:0] LIST_DISABLED = 2'd0;
+  localparam logic [1:0] LIST_PENDING = 2'd1;
+  localparam logic [1:0] LIST_RUNNING = 2'd2;
+  localparam logic [1:0] HOST_IDLE = 2'd0;
+  localparam logic [1:0] HOST_WAIT = 2'd1;
+  localparam logic [1:0] HOST_READ = 2'd2;
+
+  // time counter
+  logic [63:0] time_ns;
+  logic [15:0] time_fraction;
+  logic [7:0]  increment_ns;
+  logic [15:0] increment_fraction;
+  logic [16:0] fraction_sum;
+  logic [8:0]  step_now;
+  logic [8:0]  step_ns;
+  logic [31:0] time_set_low;
+  logic [31:0] time_high_snapshot;
+  logic        time_set;
+
+  // per class
+  logic [10:0] max_sdu [NUM_CLASSES];
+  logic [17:0] transmit_time [NUM_CLASSES];
+
+  // per port
+  logic [1:0]  list_state [NUM_PORTS];
+  logic [5:0]  list_length [NUM_PORTS];
+  logic [63:0] base_time [NUM_PORTS];
+  logic [7:0]  current_gates [NUM_PORTS];
+  logic [4:0]  current_index [NUM_PORTS];
+  logic [25:0] time_left [NUM_PORTS];
+  logic [4:0]  next_index [NUM_PORTS];
+  logic [NUM_PORTS-1:0] fetch_request;
+  logic [NUM_PORTS-1:0] base_reached;
+  logic [NUM_PORTS-1:0] entry_start;
+  logic [NUM_PORTS-1:0] entry_change;
+  logic [NUM_PORTS-1:0] enable_write;
+  logic [NUM_PORTS-1:0] disable_write;
+  logic [NUM_PORTS-1:0] next_load;
+  logic [25:0] time_after_step [NUM_PORTS];
+
+  // gate list memory and its pipeline
+  logic        gcl_enable;
+  logic        gcl_write;
+  logic [7:0]  gcl_addr;
+  logic [31:0] gcl_wdata;
+  logic [31:0] gcl_rdata;
+  logic        fetch_any;
+  logic [2:0]  fetch_port;
+  logic        host_grant;
+  logic        issue_fetch;
+  logic        issue_host_read;
+  logic [2:0]  issue_port;
+  logic [4:0]  issue_index;
+  logic        read_fetch;
+  logic        read_host;
+  logic [2:0]  read_port;
+  logic [4:0]  read_index;
+  logic        capture_fetch;
+  logic        capture_host;
+  logic [2:0]  capture_port;
+  logic [4:0]  capture_index;
+  logic [31:0] capture_data;
+  logic        capture_clk;
+  logic        gcl_wdata_clk;
+
+  // host access
+  logic [1:0]  host_state;
+  logic        host_start;
+  logic [11:0] offset;
+  logic        offset_global;
+  logic        offset_class;
+  logic        offset_port;
+  logic        offset_gcl;
+  logic [2:0]  class_select;
+  logic [2:0]  port_select;
+  logic [2:0]  register_select;
+  logic [7:0]  gcl_host_addr;
+  logic        port_enabled;
+  logic        register_error;
+  logic        register_write;
+  logic [31:0] register_rdata;
+
+  // time counter
+  assign fraction_sum = {1'b0, time_fraction} + {1'b0, increment_fraction};
+  assign step_now = {1'b0, increment_ns} + {8'd0, fraction_sum[16]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_ns <= '0;
+      time_fraction <= '0;
+      step_ns <= 9'd12;
+    end else if (time_set) begin
+      time_ns <= {cfg_wdata, time_set_low};
+      time_fraction <= '0;
+      step_ns <= step_now;
+    end else begin
+      time_ns <= time_ns + {55'd0, step_now};
+      time_fraction <= fraction_sum[15:0];
+      step_ns <= step_now;
+    end
+  end
+
+  // host decode
+  assign host_start = cfg_req & ~cfg_ack & (host_state == HOST_IDLE);
+  assign offset = cfg_addr[11:0];
+  assign offset_global = offset[11:5] == 7'd0;
+  assign offset_class = offset[11:5] == 7'd1;
+  assign offset_port = offset[11:8] == 4'h1 && offset[7:5] < 3'd6;
+  assign offset_gcl = offset[11:8] == 4'h8 || offset[11:8] == 4'h9 || offset[11:8] == 4'ha;
+  assign class_select = offset[4:2];
+  assign port_select = offset[7:5];
+  assign register_select = offset[4:2];
+  assign gcl_host_addr = offset[9:2];
+  assign port_enabled = list_state[port_select] != LIST_DISABLED;
+  assign register_write = host_start & cfg_write & ~offset_gcl & ~register_error;
+  assign time_set = register_write & offset_global & (offset[4:2] == 3'd3);
+
+  always_comb begin
+    register_rdata = '0;
+    register_error = 1'b0;
+    if (offset[1:0] != 2'b00) begin
+      register_error = 1'b1;
+    end else if (offset_global) begin
+      case (offset[4:2])
+        3'd0: begin
+          register_rdata = time_ns[31:0];
+          register_error = cfg_write;
+        end
+        3'd1: begin
+          register_rdata = time_high_snapshot;
+          register_error = cfg_write;
+        end
+        3'd2: begin
+          register_rdata = time_set_low;
+        end
+        3'd3: begin
+          register_error = ~cfg_write;
+        end
+        3'd4: begin
+          register_rdata = {8'd0, increment_ns, increment_fraction};
+        end
+        default: begin
+          register_error = 1'b1;
+        end
+      endcase
+    end else if (offset_class) begin
+      register_rdata = {21'd0, max_sdu[class_select]};
+    end else if (offset_port) begin
+      case (register_select)
+        3'd0: begin
+          register_rdata = {31'd0, port_enabled};
+        end
+        3'd1: begin
+          register_rdata = {26'd0, list_length[port_select]};
+          register_error = cfg_write & (port_enabled | cfg_wdata[5:0] == 6'd0 | cfg_wdata[5:0] > 6'd32 | cfg_wdata[31:6] != '0);
+        end
+        3'd2: begin
+          register_rdata = base_time[port_select][31:0];
+          register_error = cfg_write & port_enabled;
+        end
+        3'd3: begin
+          register_rdata = base_time[port_select][63:32];
+          register_error = cfg_write & port_enabled;
+        end
+        3'd4: begin
+          register_rdata = {8'd0, current_gates[port_select], 3'd0, current_index[port_select], 6'd0, list_state[port_select]};
+          register_error = cfg_write;
+        end
+        3'd5: begin
+          register_rdata = {{6{time_left[port_select][25]}}, time_left[port_select]};
+          register_error = cfg_write;
+        end
+        default: begin
+          register_error = 1'b1;
+        end
+      endcase
+    end else begin
+      register_error = 1'b1;
+    end
+  end
+
+  // host register writes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_set_low <= '0;
+      time_high_snapshot <= '0;
+      increment_ns <= 8'd12;
+      increment_fraction <= '0;
+    end else if (host_start & ~offset_gcl & ~register_error) begin
+      if (!cfg_write && offset_global && offset[4:2] == 3'd0) begin
+        time_high_snapshot <= time_ns[63:32];
+      end
+      if (cfg_write && offset_global && offset[4:2] == 3'd2) begin
+        time_set_low <= cfg_wdata;
+      end
+      if (cfg_write && offset_global && offset[4:2] == 3'd4) begin
+        increment_ns <= cfg_wdata[23:16];
+        increment_fraction <= cfg_wdata[15:0];
+      end
+    end
+  end
+
+  // maximum SDU and its transmission time
+  // (bytes + 8 preamble + 12 gap) * 80 ns, kept ready for the gate compare
+  for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_class
+    logic        class_write;
+    logic        class_clk;
+    logic [11:0] wire_bytes;
+
+    assign class_write = register_write & offset_class & (class_select == 3'(class_index));
+    assign wire_bytes = {1'b0, cfg_wdata[10:0]} + 12'd20;
+
+    clock_gate u_class_gate (
+      .clk       (clk),
+      .enable    (class_write),
+      .scan_en   (scan_en),
+      .clk_gated (class_clk)
+    );
+
+    logic [10:0] size;
+    logic [17:0] duration;
+
+    always_ff @(posedge class_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        size <= 11'd1522;
+        duration <= 18'd123360;
+      end else begin
+        size <= cfg_wdata[10:0];
+        duration <= {wire_bytes, 6'd0} + {2'd0, wire_bytes, 4'd0};
+      end
+    end
+
+    assign max_sdu[class_index] = size;
+    assign transmit_time[class_index] = duration;
+  end
+
+  // fetch arbiter, lowest port first, host only in a free cycle
+  always_comb begin
+    fetch_any = 1'b0;
+    fetch_port = '0;
+    for (int port = NUM_PORTS - 1; port >= 0; port--) begin
+      if (fetch_request[port]) begin
+        fetch_any = 1'b1;
+        fetch_port = 3'(port);
+      end
+    end
+  end
+
+  assign host_grant = (host_state == HOST_WAIT) & ~fetch_any;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gcl_enable <= 1'b0;
+      gcl_write <= 1'b0;
+      gcl_addr <= '0;
+      issue_fetch <= 1'b0;
+      issue_host_read <= 1'b0;
+      issue_port <= '0;
+      issue_index <= '0;
+    end else begin
+      gcl_enable <= fetch_any | host_grant;
+      gcl_write <= ~fetch_any & host_grant & cfg_write;
+      gcl_addr <= fetch_any ? {fetch_port, next_index[fetch_port]} : gcl_host_addr;
+      issue_fetch <= fetch_any;
+      issue_host_read <= ~fetch_any & host_grant & ~cfg_write;
+      issue_port <= fetch_port;
+      issue_index <= next_index[fetch_port];
+    end
+  end
+
+  clock_gate u_gcl_wdata_gate (
+    .clk       (clk),
+    .enable    (host_grant),
+    .scan_en   (scan_en),
+    .clk_gated (gcl_wdata_clk)
+  );
+
+  always_ff @(posedge gcl_wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gcl_wdata <= '0;
+    end else begin
+      gcl_wdata <= cfg_wdata;
+    end
+  end
+
+  sram_256x32 u_gcl (
+    .clk   (clk),
+    .enable(gcl_enable),
+    .write (gcl_write),
+    .addr  (gcl_addr),
+    .wdata (gcl_wdata),
+    .rdata (gcl_rdata)
+  );
+
+  // read data arrives after the falling edge of the cycle after the macro
+  // takes the address, so it is only captured here and used a cycle later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_fetch <= 1'b0;
+      read_host <= 1'b0;
+      read_port <= '0;
+      read_index <= '0;
+      capture_fetch <= 1'b0;
+      capture_host <= 1'b0;
+      capture_port <= '0;
+      capture_index <= '0;
+    end else begin
+      read_fetch <= issue_fetch;
+      read_host <= issue_host_read;
+      read_port <= issue_port;
+      read_index <= issue_index;
+      capture_fetch <= read_fetch;
+      capture_host <= read_host;
+      capture_port <= read_port;
+      capture_index <= read_index;
+    end
+  end
+
+  clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (read_fetch | read_host),
+    .scan_en   (scan_en),
+    .clk_gated (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_data <= '0;
+    end else begin
+      capture_data <= gcl_rdata;
+    end
+  end
+
+  // host access sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_state <= HOST_IDLE;
+      cfg_ack <= 1'b0;
+      cfg_err <= 1'b0;
+      cfg_rdata <= '0;
+    end else begin
+      cfg_ack <= 1'b0;
+      case (host_state)
+        HOST_IDLE: begin
+          if (host_start) begin
+            if (offset_gcl && offset[1:0] == 2'b00 && offset[9:2] < 8'd192) begin
+              host_state <= HOST_WAIT;
+            end else begin
+              cfg_ack <= 1'b1;
+              cfg_err <= ~offset_gcl & register_error | offset_gcl;
+              cfg_rdata <= cfg_write | register_error | offset_gcl ? 32'd0 : register_rdata;
+            end
+          end
+        end
+
+        HOST_WAIT: begin
+          if (host_grant & cfg_write) begin
+            cfg_ack <= 1'b1;
+            cfg_err <= 1'b0;
+            cfg_rdata <= '0;
+            host_state <= HOST_IDLE;
+          end else if (host_grant) begin
+            host_state <= HOST_READ;
+          end
+        end
+
+        default: begin
+          if (capture_host) begin
+            cfg_ack <= 1'b1;
+            cfg_err <= 1'b0;
+            cfg_rdata <= capture_data;
+            host_state <= HOST_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // list engine
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
+    logic        port_write;
+    logic        base_low_clk;
+    logic        base_high_clk;
+    logic        next_clk;
+    logic [1:0]  state;
+    logic [5:0]  length;
+    logic [31:0] base_low;
+    logic [31:0] base_high;
+    logic [7:0]  gates;
+    logic [4:0]  index;
+    logic [25:0] left;
+    logic [7:0]  following_gates;
+    logic [23:0] following_interval;
+    logic [4:0]  following_index;
+    logic [4:0]  index_after;
+    logic        following_valid;
+    logic        request;
+    logic        outstanding;
+
+    assign port_write = register_write & offset_port & (port_select == 3'(port));
+    assign enable_write[port] = port_write & (register_select == 3'd0) & cfg_wdata[0];
+    assign disable_write[port] = port_write & (register_select == 3'd0) & ~cfg_wdata[0];
+
+    // list configuration
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        length <= 6'd1;
+      end else if (port_write && register_select == 3'd1) begin
+        length <= cfg_wdata[5:0];
+      end
+    end
+
+    clock_gate u_base_low_gate (
+      .clk       (clk),
+      .enable    (port_write && register_select == 3'd2),
+      .scan_en   (scan_en),
+      .clk_gated (base_low_clk)
+    );
+
+    clock_gate u_base_high_gate (
+      .clk       (clk),
+      .enable    (port_write && register_select == 3'd3),
+      .scan_en   (scan_en),
+      .clk_gated (base_high_clk)
+    );
+
+    always_ff @(posedge base_low_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        base_low <= '0;
+      end else begin
+        base_low <= cfg_wdata;
+      end
+    end
+
+    always_ff @(posedge base_high_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        base_high <= '0;
+      end else begin
+        base_high <= cfg_wdata;
+      end
+    end
+
+    // entry timing
+    assign base_reached[port] = time_ns >= {base_high, base_low};
+    assign time_after_step[port] = left - {17'd0, step_ns};
+    assign entry_start[port] = state == LIST_PENDING && base_reached[port] && following_valid;
+    assign entry_change[port] = state == LIST_RUNNING && (time_after_step[port][25] || time_after_step[port] == '0) && following_valid;
+    assign index_after = following_index + 5'd1 == length[4:0] ? 5'd0 : following_index + 5'd1;
+
+    // a prefetched entry is loaded only if it is still the one wanted
+    assign next_load[port] = capture_fetch && capture_port == 3'(port) && outstanding && capture_index == following_index;
+
+    clock_gate u_next_gate (
+      .clk       (clk),
+      .enable    (next_load[port]),
+      .scan_en   (scan_en),
+      .clk_gated (next_clk)
+    );
+
+    always_ff @(posedge next_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        following_gates <= '0;
+        following_interval <= '0;
+      end else begin
+        following_gates <= capture_data[31:24];
+        following_interval <= capture_data[23:0];
+      end
+    end
+
+    // operating state
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        state <= LIST_DISABLED;
+        gates <= 8'hff;
+        index <= '0;
+        left <= '0;
+        following_index <= '0;
+        following_valid <= 1'b0;
+        request <= 1'b0;
+        outstanding <= 1'b0;
+      end else if (disable_write[port]) begin
+        state <= LIST_DISABLED;
+        gates <= 8'hff;
+        index <= '0;
+        left <= '0;
+        following_index <= '0;
+        following_valid <= 1'b0;
+        request <= 1'b0;
+        outstanding <= 1'b0;
+      end else if (enable_write[port] && state == LIST_DISABLED) begin
+        state <= LIST_PENDING;
+        following_index <= '0;
+        following_valid <= 1'b0;
+        request <= 1'b1;
+        outstanding <= 1'b1;
+      end else begin
+        if (fetch_any && fetch_port == 3'(port)) begin
+          request <= 1'b0;
+        end
+        if (next_load[port]) begin
+          following_valid <= 1'b1;
+          outstanding <= 1'b0;
+        end
+        if (entry_start[port] || entry_change[port]) begin
+          state <= LIST_RUNNING;
+          gates <= following_gates;
+          index <= following_index;
+          following_index <= index_after;
+          following_valid <= 1'b0;
+          request <= 1'b1;
+          outstanding <= 1'b1;
+        end
+        if (entry_start[port]) begin
+          left <= {2'd0, following_interval};
+        end else if (entry_change[port]) begin
+          left <= time_after_step[port] + {2'd0, following_interval};
+        end else if (state == LIST_RUNNING) begin
+          left <= time_after_step[port];
+        end
+      end
+    end
+
+    assign list_state[port] = state;
+    assign list_length[port] = length;
+    assign base_time[port] = {base_high, base_low};
+    assign current_gates[port] = gates;
+    assign current_index[port] = index;
+    assign time_left[port] = left;
+    assign next_index[port] = following_index;
+    assign fetch_request[port] = request;
+  end
+
+  // gate state and time left against each class
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_ok <= '1;
+    end else begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+          gate_ok[port * NUM_CLASSES + class_index] <= list_state[port] != LIST_RUNNING || (current_gates[port][class_index] && !time_left[port][25] && time_left[port][24:0] >= {7'd0, transmit_time[class_index]});
+        end
+      end
+    end
+  end
+
+  // strict priority behind the gates
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sel_valid <= '0;
+      sel_class <= '0;
+    end else begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        sel_valid[port] <= 1'b0;
+        sel_class[port * 3 +: 3] <= '0;
+        for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+          if (queue_nonempty[port * NUM_CLASSES + class_index] && gate_ok[port * NUM_CLASSES + class_index] && !port_busy[port]) begin
+            sel_valid[port] <= 1'b1;
+            sel_class[port * 3 +: 3] <= 3'(class_index);
+          end
+        end
+      end
+    end
+  end
+
+endmodule
