@@ -358,7 +358,7 @@ module loop_tb;
     end
   end
 
-  // helpers
+  // waits and count checks
   task automatic wait_drain();
     int quiet;
     quiet = 0;
