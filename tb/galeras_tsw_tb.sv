@@ -1,0 +1,1417 @@
+`timescale 1ns/1ps
+
+module galeras_tsw_tb;
+
+  localparam int NUM_PORTS = 6;
+  localparam int MAX_FRAMES = 4096;
+  localparam int SCRIPT_WORDS = 1 << 18;
+  localparam int MAX_NIBBLES = 8192;
+  localparam int MAX_ERRORS = 40;
+
+  // outcome codes written by the case generator
+  localparam logic [2:0] ABSENT = 3'd0;
+  localparam logic [2:0] INTACT = 3'd1;
+  localparam logic [2:0] SHORTENED = 3'd2;
+  localparam logic [2:0] INTACT_OR_ABSENT = 3'd3;
+  localparam logic [2:0] ANY = 3'd4;
+  localparam logic [2:0] SHORTENED_OR_ABSENT = 3'd5;
+
+  // script commands
+  localparam logic [3:0] OP_END = 4'd0;
+  localparam logic [3:0] OP_FRAME = 4'd1;
+  localparam logic [3:0] OP_WAIT = 4'd2;
+  localparam logic [3:0] OP_DRAIN = 4'd3;
+  localparam logic [3:0] OP_REG = 4'd4;
+  localparam logic [3:0] OP_EVENT = 4'd5;
+  localparam logic [3:0] OP_MARK = 4'd6;
+  localparam logic [3:0] OP_IDLE = 4'd7;
+  localparam logic [3:0] OP_SYNC = 4'd8;
+  localparam logic [3:0] OP_SYNC_TX = 4'd9;
+
+  // frame flags
+  localparam int FLAG_RX_ER = 0;
+  localparam int FLAG_DRIBBLE = 1;
+  localparam int FLAG_TRUNCATE = 2;
+
+  // timing expectations
+  localparam logic [3:0] TIMING_NONE = 4'd0;
+  localparam logic [3:0] TIMING_CUT = 4'd1;
+  localparam logic [3:0] TIMING_STORE = 4'd2;
+
+  localparam real FOREVER = 1.0e30;
+
+  // design ports
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         host_clk;
+  logic         host_rst_n;
+  logic         test_clk;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic         rx_clk [NUM_PORTS];
+  logic         rx_rst_n [NUM_PORTS];
+  logic [3:0]   rxd [NUM_PORTS];
+  logic         rx_dv [NUM_PORTS];
+  logic         rx_er [NUM_PORTS];
+  logic         tx_clk [NUM_PORTS];
+  logic         tx_rst_n [NUM_PORTS];
+  logic [3:0]   txd [NUM_PORTS];
+  logic         tx_en [NUM_PORTS];
+  logic         reg_req;
+  logic         reg_write;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic         reg_err;
+  logic [31:0]  reg_rdata;
+  logic         core_stop_req;
+  logic         core_stop_ack;
+  logic [127:0] pt_wr_in;
+  logic [127:0] pt_wr_out;
+  logic [127:0] pt_rd_in;
+  logic [127:0] pt_rd_out;
+
+  galeras_tsw dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .host_clk      (host_clk),
+    .host_rst_n    (host_rst_n),
+    .test_clk      (test_clk),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .mii0_rx_clk   (rx_clk[0]),
+    .mii0_rx_rst_n (rx_rst_n[0]),
+    .mii0_rxd      (rxd[0]),
+    .mii0_rx_dv    (rx_dv[0]),
+    .mii0_rx_er    (rx_er[0]),
+    .mii0_tx_clk   (tx_clk[0]),
+    .mii0_tx_rst_n (tx_rst_n[0]),
+    .mii0_txd      (txd[0]),
+    .mii0_tx_en    (tx_en[0]),
+    .mii1_rx_clk   (rx_clk[1]),
+    .mii1_rx_rst_n (rx_rst_n[1]),
+    .mii1_rxd      (rxd[1]),
+    .mii1_rx_dv    (rx_dv[1]),
+    .mii1_rx_er    (rx_er[1]),
+    .mii1_tx_clk   (tx_clk[1]),
+    .mii1_tx_rst_n (tx_rst_n[1]),
+    .mii1_txd      (txd[1]),
+    .mii1_tx_en    (tx_en[1]),
+    .mii2_rx_clk   (rx_clk[2]),
+    .mii2_rx_rst_n (rx_rst_n[2]),
+    .mii2_rxd      (rxd[2]),
+    .mii2_rx_dv    (rx_dv[2]),
+    .mii2_rx_er    (rx_er[2]),
+    .mii2_tx_clk   (tx_clk[2]),
+    .mii2_tx_rst_n (tx_rst_n[2]),
+    .mii2_txd      (txd[2]),
+    .mii2_tx_en    (tx_en[2]),
+    .mii3_rx_clk   (rx_clk[3]),
+    .mii3_rx_rst_n (rx_rst_n[3]),
+    .mii3_rxd      (rxd[3]),
+    .mii3_rx_dv    (rx_dv[3]),
+    .mii3_rx_er    (rx_er[3]),
+    .mii3_tx_clk   (tx_clk[3]),
+    .mii3_tx_rst_n (tx_rst_n[3]),
+    .mii3_txd      (txd[3]),
+    .mii3_tx_en    (tx_en[3]),
+    .mii4_rx_clk   (rx_clk[4]),
+    .mii4_rx_rst_n (rx_rst_n[4]),
+    .mii4_rxd      (rxd[4]),
+    .mii4_rx_dv    (rx_dv[4]),
+    .mii4_rx_er    (rx_er[4]),
+    .mii4_tx_clk   (tx_clk[4]),
+    .mii4_tx_rst_n (tx_rst_n[4]),
+    .mii4_txd      (txd[4]),
+    .mii4_tx_en    (tx_en[4]),
+    .mii5_rx_clk   (rx_clk[5]),
+    .mii5_rx_rst_n (rx_rst_n[5]),
+    .mii5_rxd      (rxd[5]),
+    .mii5_rx_dv    (rx_dv[5]),
+    .mii5_rx_er    (rx_er[5]),
+    .mii5_tx_clk   (tx_clk[5]),
+    .mii5_tx_rst_n (tx_rst_n[5]),
+    .mii5_txd      (txd[5]),
+    .mii5_tx_en    (tx_en[5]),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_err       (reg_err),
+    .reg_rdata     (reg_rdata),
+    .core_stop_req (core_stop_req),
+    .core_stop_ack (core_stop_ack),
+    .pt_wr_in      (pt_wr_in),
+    .pt_wr_out     (pt_wr_out),
+    .pt_rd_in      (pt_rd_in),
+    .pt_rd_out     (pt_rd_out)
+  );
+
+  // run settings
+  string test_name;
+  real core_period = 12.0;
+  real host_period = 20.0;
+  real phy_period = 40.0;
+  real test_period = 40.0;
+  longint unsigned seed;
+  int errors;
+  int checks;
+
+  // script and frame table
+  logic [31:0] script [SCRIPT_WORDS];
+  int frame_count;
+  int frame_offset [MAX_FRAMES];
+  int frame_length [MAX_FRAMES];
+  int frame_port [MAX_FRAMES];
+  logic [7:0] frame_flags [MAX_FRAMES];
+  int frame_gap [MAX_FRAMES];
+  int frame_error_byte [MAX_FRAMES];
+  logic [17:0] frame_expect [MAX_FRAMES];
+  logic [3:0] frame_timing [MAX_FRAMES];
+  logic [3:0] frame_group [MAX_FRAMES];
+  logic [7:0] frame_class [MAX_FRAMES];
+  bit frame_defined [MAX_FRAMES];
+  bit frame_started [MAX_FRAMES];
+  bit frame_ended [MAX_FRAMES];
+  bit frame_relaxed [MAX_FRAMES];
+  real rx_start_time [MAX_FRAMES];
+  real rx_end_time [MAX_FRAMES];
+  bit [5:0] frame_seen [MAX_FRAMES];
+  bit [5:0] frame_cut [MAX_FRAMES];
+
+  // receive drivers
+  int rx_queue [NUM_PORTS][MAX_FRAMES];
+  int rx_head [NUM_PORTS];
+  int rx_tail [NUM_PORTS];
+  bit rx_active [NUM_PORTS];
+  int rx_frame [NUM_PORTS];
+  int rx_nibble [NUM_PORTS];
+  int rx_total [NUM_PORTS];
+  int rx_idle [NUM_PORTS];
+  bit rx_abandon [NUM_PORTS];
+  real rx_delay [NUM_PORTS];
+
+  // transmit monitors
+  bit tx_in_frame [NUM_PORTS];
+  int tx_nibbles [NUM_PORTS];
+  real tx_first_time [NUM_PORTS];
+  logic [3:0] tx_nibble [NUM_PORTS][MAX_NIBBLES];
+  logic [7:0] tx_byte [NUM_PORTS][MAX_NIBBLES / 2];
+  real last_tx_time;
+  real last_rx_time;
+  int tx_frames [NUM_PORTS];
+  int fragments;
+  int shortened_seen;
+
+  // clock control
+  bit core_run = 1'b1;
+  bit rx_run [NUM_PORTS] = '{default: 1'b0};
+  bit tx_run [NUM_PORTS] = '{default: 1'b0};
+  bit test_run = 1'b0;
+  real core_restart_offset = 0.0;
+  real rx_restart_offset [NUM_PORTS];
+  real tx_restart_offset [NUM_PORTS];
+  longint unsigned core_cycles;
+  longint unsigned host_cycles;
+
+  // disturbance windows: frames that start before these times are relaxed
+  real rx_disturb_until [NUM_PORTS];
+  real tx_disturb_until [NUM_PORTS];
+  real stop_disturb_from;
+  real stop_disturb_until;
+  real reset_disturb_until;
+  bit fragments_allowed;
+
+  // pass-through
+  logic [127:0] pt_wr_history [3];
+  logic [127:0] pt_rd_history [3];
+  int pt_valid_cycles;
+  bit pt_random;
+
+  // workload window
+  real mark_start_time;
+  real mark_end_time;
+  longint unsigned mark_start_cycles;
+  longint unsigned mark_end_cycles;
+
+  // random numbers of the bench's own, so that runs repeat whatever the simulator seed
+  function automatic logic [31:0] random_word();
+    seed = seed ^ (seed << 13);
+    seed = seed ^ (seed >> 7);
+    seed = seed ^ (seed << 17);
+    return seed[31:0];
+  endfunction
+
+  function automatic real random_real(real low, real high);
+    return low + (high - low) * real'(random_word() & 32'hffff) / 65536.0;
+  endfunction
+
+  // error reporting
+  function automatic void error(string message);
+    errors++;
+    if (errors == 1) begin
+      $display("BENCH FAIL: %s at %0.1f ns in run %s", message, $realtime, test_name);
+    end else if (errors <= MAX_ERRORS) begin
+      $display("error: %s at %0.1f ns", message, $realtime);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("note: %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  // frame bytes from the script
+  function automatic logic [7:0] frame_byte(int id, int index);
+    logic [31:0] word;
+    word = script[frame_offset[id] + 4 + index / 4];
+    return word[8 * (index % 4) +: 8];
+  endfunction
+
+  function automatic logic [2:0] expected(int id, int port);
+    return frame_expect[id][3 * port +: 3];
+  endfunction
+
+  function automatic void set_expected(int id, int port, logic [2:0] code);
+    frame_expect[id][3 * port +: 3] = code;
+  endfunction
+
+  // crc of the first count bytes captured on a transmit port
+  function automatic logic [31:0] tx_fcs(int port, int count);
+    logic [31:0] crc;
+    crc = 32'hffffffff;
+    for (int index = 0; index < count; index++) begin
+      crc = crc ^ {24'd0, tx_byte[port][index]};
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        crc = crc[0] ? (crc >> 1) ^ 32'hedb88320 : crc >> 1;
+      end
+    end
+    return ~crc;
+  endfunction
+
+  function automatic logic [31:0] tx_tail(int port, int count);
+    return {tx_byte[port][count - 1], tx_byte[port][count - 2], tx_byte[port][count - 3], tx_byte[port][count - 4]};
+  endfunction
+
+  // relaxation of expectations around resets and clock stops
+  function automatic void relax(int id, int port, bit even_absent);
+    logic [2:0] code;
+    code = expected(id, port);
+    if (code != ABSENT || even_absent) begin
+      if (code != ANY) begin
+        frame_relaxed[id] = 1'b1;
+      end
+      set_expected(id, port, ANY);
+    end
+  endfunction
+
+  function automatic void relax_at_start(int id);
+    int port;
+    real now;
+    now = $realtime;
+    port = frame_port[id];
+    if (now < reset_disturb_until) begin
+      for (int egress = 0; egress < NUM_PORTS; egress++) begin
+        relax(id, egress, 1'b1);
+      end
+    end
+    if (now < rx_disturb_until[port] || (now >= stop_disturb_from && now < stop_disturb_until)) begin
+      for (int egress = 0; egress < NUM_PORTS; egress++) begin
+        relax(id, egress, 1'b0);
+      end
+    end
+    for (int egress = 0; egress < NUM_PORTS; egress++) begin
+      if (now < tx_disturb_until[egress]) begin
+        relax(id, egress, 1'b0);
+      end
+    end
+  endfunction
+
+  // receive side, one nibble per receive clock
+  function automatic void rx_drive_idle(int port);
+    rxd[port] = 4'd0;
+    rx_dv[port] = 1'b0;
+    rx_er[port] = 1'b0;
+  endfunction
+
+  function automatic void rx_finish(int port);
+    int id;
+    id = rx_frame[port];
+    rx_active[port] = 1'b0;
+    frame_ended[id] = 1'b1;
+    rx_end_time[id] = $realtime;
+    last_rx_time = $realtime;
+    rx_idle[port] = 0;
+    rx_drive_idle(port);
+  endfunction
+
+  function automatic void rx_step(int port);
+    int id;
+    int data_nibble;
+    logic [7:0] value;
+
+    if (rx_active[port] && rx_abandon[port]) begin
+      for (int egress = 0; egress < NUM_PORTS; egress++) begin
+        relax(rx_frame[port], egress, 1'b0);
+      end
+      rx_finish(port);
+    end
+    rx_abandon[port] = 1'b0;
+
+    if (!rx_active[port]) begin
+      rx_idle[port]++;
+      if (rx_head[port] == rx_tail[port]) begin
+        rx_drive_idle(port);
+        return;
+      end
+      id = rx_queue[port][rx_head[port]];
+      if (rx_idle[port] < 2 * frame_gap[id]) begin
+        rx_drive_idle(port);
+        return;
+      end
+      rx_head[port] = (rx_head[port] + 1) % MAX_FRAMES;
+      rx_active[port] = 1'b1;
+      rx_frame[port] = id;
+      rx_nibble[port] = 0;
+      rx_total[port] = 16 + 2 * frame_length[id] + (frame_flags[id][FLAG_DRIBBLE] ? 1 : 0);
+      if (frame_flags[id][FLAG_TRUNCATE]) begin
+        rx_total[port] = 16 + 2 * frame_error_byte[id];
+      end
+      frame_started[id] = 1'b1;
+      rx_start_time[id] = $realtime;
+      relax_at_start(id);
+    end else if (rx_nibble[port] + 1 >= rx_total[port]) begin
+      rx_finish(port);
+      return;
+    end else begin
+      rx_nibble[port]++;
+    end
+
+    id = rx_frame[port];
+    rx_dv[port] = 1'b1;
+    rx_er[port] = 1'b0;
+    if (rx_nibble[port] < 15) begin
+      rxd[port] = 4'h5;
+    end else if (rx_nibble[port] == 15) begin
+      rxd[port] = 4'hd;
+    end else begin
+      data_nibble = rx_nibble[port] - 16;
+      if (data_nibble / 2 < frame_length[id]) begin
+        value = frame_byte(id, data_nibble / 2);
+        rxd[port] = data_nibble[0] ? value[7:4] : value[3:0];
+      end else begin
+        rxd[port] = 4'ha;
+      end
+      if (frame_flags[id][FLAG_RX_ER] && data_nibble / 2 == frame_error_byte[id]) begin
+        rx_er[port] = 1'b1;
+      end
+    end
+  endfunction
+
+  // transmit side: the frame is judged when TX_EN falls
+  function automatic int frame_identity(int port, int count);
+    int offset;
+    offset = 14;
+    if (count >= 14 && tx_byte[port][12] == 8'h81 && tx_byte[port][13] == 8'h00) begin
+      offset = 18;
+    end
+    if (count < offset + 4) begin
+      return -1;
+    end
+    if (tx_byte[port][offset - 2] != 8'h88 || tx_byte[port][offset - 1] != 8'hb5) begin
+      return -1;
+    end
+    if (tx_byte[port][offset] != 8'h47 || tx_byte[port][offset + 1] != 8'h54) begin
+      return -1;
+    end
+    return {tx_byte[port][offset + 2], tx_byte[port][offset + 3]};
+  endfunction
+
+  function automatic int first_difference(int port, int id, int count);
+    for (int index = 0; index < count; index++) begin
+      if (index >= frame_length[id] || tx_byte[port][index] != frame_byte(id, index)) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string code_name(logic [2:0] code);
+    case (code)
+      ABSENT: return "absent";
+      INTACT: return "intact";
+      SHORTENED: return "shortened";
+      INTACT_OR_ABSENT: return "intact or absent";
+      ANY: return "any";
+      SHORTENED_OR_ABSENT: return "shortened or absent";
+      default: return "unknown";
+    endcase
+  endfunction
+
+  function automatic void tx_check(int port);
+    int count;
+    int id;
+    int mismatch;
+    int received;
+    bit good;
+    bit intact;
+    bit shortened;
+    bit cut;
+    logic [2:0] code;
+    string seen;
+
+    tx_frames[port]++;
+    checks++;
+    if (tx_nibbles[port] > MAX_NIBBLES) begin
+      error($sformatf("port %0d sent a burst of %0d nibbles", port, tx_nibbles[port]));
+      return;
+    end
+    // a transmit reset cuts the wire at any nibble, which the PHY discards as a fragment
+    if (tx_nibbles[port] < 16 || tx_nibbles[port] % 2 != 0) begin
+      if (fragments_allowed) begin
+        fragments++;
+      end else begin
+        error($sformatf("port %0d sent a burst of %0d nibbles", port, tx_nibbles[port]));
+      end
+      return;
+    end
+    for (int index = 0; index < 15; index++) begin
+      if (tx_nibble[port][index] != 4'h5) begin
+        error($sformatf("port %0d preamble nibble %0d is %h", port, index, tx_nibble[port][index]));
+        return;
+      end
+    end
+    if (tx_nibble[port][15] != 4'hd) begin
+      error($sformatf("port %0d start delimiter nibble is %h", port, tx_nibble[port][15]));
+      return;
+    end
+    count = (tx_nibbles[port] - 16) / 2;
+    for (int index = 0; index < count; index++) begin
+      tx_byte[port][index] = {tx_nibble[port][16 + 2 * index + 1], tx_nibble[port][16 + 2 * index]};
+    end
+    good = count >= 8 && tx_fcs(port, count - 4) == tx_tail(port, count);
+
+    id = frame_identity(port, count);
+    if (id <= 0 || id >= MAX_FRAMES || !frame_defined[id]) begin
+      if (good) begin
+        error($sformatf("port %0d sent a %0d-byte frame with a good FCS that the bench never sent", port, count));
+      end else if (fragments_allowed) begin
+        fragments++;
+      end else begin
+        error($sformatf("port %0d sent an unidentified %0d-byte frame with a bad FCS", port, count));
+      end
+      return;
+    end
+
+    if (frame_seen[id][port]) begin
+      error($sformatf("port %0d sent frame %0d twice", port, id));
+      return;
+    end
+    frame_seen[id][port] = 1'b1;
+    mismatch = first_difference(port, id, count);
+    intact = good && count == frame_length[id] && mismatch < 0;
+    received = frame_flags[id][FLAG_TRUNCATE] ? frame_error_byte[id] : frame_length[id];
+    shortened = !good && count >= 8 && count <= received - 4
+                && first_difference(port, id, count - 4) < 0
+                && ~tx_fcs(port, count - 4) == tx_tail(port, count);
+    cut = !frame_ended[id] || tx_first_time[port] < rx_end_time[id];
+    frame_cut[id][port] = cut;
+    if (shortened) begin
+      shortened_seen++;
+    end
+
+    seen = intact ? "intact" : shortened ? "shortened" : $sformatf("%0d bytes, FCS %s, first difference at byte %0d",
+                                                                 count, good ? "good" : "bad", mismatch);
+    code = expected(id, port);
+    case (code)
+      ABSENT: begin
+        error($sformatf("port %0d sent frame %0d from port %0d, which must not leave there (seen: %s)", port, id,
+                        frame_port[id], seen));
+      end
+      INTACT, INTACT_OR_ABSENT: begin
+        if (!intact) begin
+          error($sformatf("port %0d frame %0d from port %0d: expected intact (%0d bytes), seen %s", port, id,
+                          frame_port[id], frame_length[id], seen));
+        end
+      end
+      SHORTENED, SHORTENED_OR_ABSENT: begin
+        if (!shortened) begin
+          error($sformatf("port %0d frame %0d from port %0d: expected cut short with an inverted FCS, seen %s", port,
+                          id, frame_port[id], seen));
+        end
+      end
+      ANY: begin
+        if (good && !intact) begin
+          error($sformatf("port %0d frame %0d from port %0d left corrupted with a good FCS (%s)", port, id,
+                          frame_port[id], seen));
+        end
+      end
+      default: begin
+        error($sformatf("frame %0d has an unknown expectation %0d", id, code));
+      end
+    endcase
+
+    if (code == INTACT || code == SHORTENED) begin
+      if (frame_timing[id] == TIMING_CUT && !cut) begin
+        error($sformatf("port %0d frame %0d (class %0d) started at %0.1f ns, after its reception ended at %0.1f ns",
+                        port, id, frame_class[id], tx_first_time[port], rx_end_time[id]));
+      end
+      if (frame_timing[id] == TIMING_STORE && cut) begin
+        error($sformatf("port %0d frame %0d (class %0d) started at %0.1f ns, before its reception ended", port, id,
+                        frame_class[id], tx_first_time[port]));
+      end
+    end
+  endfunction
+
+  function automatic void tx_sample(int port);
+    if (tx_en[port] === 1'b1) begin
+      last_tx_time = $realtime;
+      if (!tx_in_frame[port]) begin
+        tx_in_frame[port] = 1'b1;
+        tx_nibbles[port] = 0;
+        tx_first_time[port] = $realtime;
+      end
+      if (tx_nibbles[port] < MAX_NIBBLES) begin
+        tx_nibble[port][tx_nibbles[port]] = txd[port];
+      end
+      tx_nibbles[port]++;
+    end else begin
+      if (tx_en[port] !== 1'b0 && core_rst_n && tx_rst_n[port]) begin
+        error($sformatf("port %0d TX_EN is unknown", port));
+      end
+      if (tx_in_frame[port]) begin
+        tx_in_frame[port] = 1'b0;
+        tx_check(port);
+      end
+    end
+  endfunction
+
+  // clocks
+  initial begin
+    core_clk = 1'b0;
+    host_clk = 1'b0;
+    test_clk = 1'b0;
+  end
+
+  always begin
+    #(core_period / 2.0);
+    if (core_run) begin
+      core_clk = ~core_clk;
+    end else begin
+      wait (core_run);
+      #(core_restart_offset);
+    end
+  end
+
+  always begin
+    #(host_period / 2.0);
+    host_clk = ~host_clk;
+  end
+
+  always begin
+    #(test_period / 2.0);
+    if (test_run) begin
+      test_clk = ~test_clk;
+    end else begin
+      wait (test_run);
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_cycles++;
+  end
+
+  always @(posedge host_clk) begin
+    host_cycles++;
+  end
+
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : phy
+    initial begin
+      rx_clk[port] = 1'b0;
+      tx_clk[port] = 1'b0;
+    end
+
+    // each clock starts at a random phase, as after a stop
+    always begin
+      #(phy_period / 2.0);
+      if (rx_run[port]) begin
+        rx_clk[port] = ~rx_clk[port];
+      end else begin
+        wait (rx_run[port]);
+        #(rx_restart_offset[port]);
+      end
+    end
+
+    // the PHY samples TXD and TX_EN at the rising edge, before the design moves them
+    always begin
+      #(phy_period / 2.0);
+      if (tx_run[port]) begin
+        if (!tx_clk[port]) begin
+          tx_sample(port);
+        end
+        tx_clk[port] = ~tx_clk[port];
+      end else begin
+        wait (tx_run[port]);
+        #(tx_restart_offset[port]);
+      end
+    end
+
+    // receive data moves 4 to 22 ns after the receive clock edge
+    always @(posedge rx_clk[port]) begin
+      #(rx_delay[port]);
+      rx_step(port);
+    end
+  end
+
+  // pass-through bus, checked in every host cycle
+  always @(posedge host_clk) begin
+    #1;
+    // after a host reset the comparison waits for the reset synchronizer to let go
+    if (!host_rst_n) begin
+      pt_valid_cycles = 0;
+    end else begin
+      if (pt_valid_cycles >= 5) begin
+        if (pt_wr_out !== pt_wr_history[1]) begin
+          error($sformatf("pass-through write side: out %h, in two cycles before %h", pt_wr_out, pt_wr_history[1]));
+        end
+        if (pt_rd_out !== pt_rd_history[1]) begin
+          error($sformatf("pass-through read side: out %h, in two cycles before %h", pt_rd_out, pt_rd_history[1]));
+        end
+      end
+      if (pt_valid_cycles < 5) begin
+        pt_valid_cycles++;
+      end
+    end
+    pt_wr_history[1] = pt_wr_history[0];
+    pt_rd_history[1] = pt_rd_history[0];
+    if (pt_random) begin
+      pt_wr_in = {random_word(), random_word(), random_word(), random_word()};
+      pt_rd_in = {random_word(), random_word(), random_word(), random_word()};
+    end
+    pt_wr_history[0] = pt_wr_in;
+    pt_rd_history[0] = pt_rd_in;
+  end
+
+  // register port
+  // the request is raised at once when aligned is set (one ns after a host edge), else after the next edge
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit failed, input bit aligned = 1'b0,
+                            input int limit = 2000);
+    int cycles;
+    cycles = 0;
+    if (!aligned) begin
+      host_cycle();
+    end
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = wdata;
+    do begin
+      @(posedge host_clk);
+      #1;
+      cycles++;
+    end while (reg_ack !== 1'b1 && cycles < limit);
+    rdata = reg_rdata;
+    failed = reg_err;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    if (reg_ack !== 1'b1) begin
+      error($sformatf("no reg_ack within %0d host cycles for %s of 0x%04h", limit, write ? "a write" : "a read",
+                      address));
+      failed = 1'b1;
+      return;
+    end
+    @(posedge host_clk);
+    #1;
+    if (reg_ack !== 1'b0) begin
+      error($sformatf("reg_ack held for a second cycle after an access to 0x%04h", address));
+    end
+  endtask
+
+  task automatic host_cycle();
+    @(posedge host_clk);
+    #1;
+  endtask
+
+  task automatic reg_check(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                           input bit expect_error, input bit check_data, input logic [31:0] expect_data,
+                           input logic [31:0] mask);
+    logic [31:0] rdata;
+    bit failed;
+    reg_access(write, address, wdata, rdata, failed);
+    if (failed != expect_error) begin
+      error($sformatf("%s of 0x%04h answered reg_err=%0d, expected %0d", write ? "write" : "read", address, failed,
+                      expect_error));
+    end else if (check_data && !failed && ((rdata ^ expect_data) & mask) != 0) begin
+      error($sformatf("read of 0x%04h gave 0x%08h, expected 0x%08h under mask 0x%08h", address, rdata, expect_data,
+                      mask));
+    end
+  endtask
+
+  // waits
+  task automatic wait_core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic bit receive_busy();
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (rx_active[port] || rx_head[port] != rx_tail[port]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic drain(real quiet, real limit);
+    real start;
+    start = $realtime;
+    while (receive_busy() && $realtime - start < limit) begin
+      #200;
+    end
+    while (($realtime - last_tx_time < quiet || $realtime - last_rx_time < quiet || receive_busy())
+           && $realtime - start < limit) begin
+      #200;
+    end
+    if ($realtime - start >= limit) begin
+      error($sformatf("traffic did not drain within %0.0f ns", limit));
+    end
+    check_outstanding();
+
+    // a core reset forgets the learned stations, so its window lasts until the traffic around it has drained
+    if (reset_disturb_until == FOREVER) begin
+      reset_disturb_until = $realtime;
+    end
+  endtask
+
+  function automatic void check_outstanding();
+    logic [2:0] code;
+    for (int id = 1; id < frame_count; id++) begin
+      if (frame_defined[id] && frame_ended[id]) begin
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          code = expected(id, port);
+          if ((code == INTACT || code == SHORTENED) && !frame_seen[id][port]) begin
+            error($sformatf("port %0d never sent frame %0d from port %0d (%0d bytes, class %0d, expected %s)", port,
+                            id, frame_port[id], frame_length[id], frame_class[id], code_name(code)));
+            set_expected(id, port, ANY);
+          end
+        end
+      end
+    end
+  endfunction
+
+  task automatic wait_frame_progress(int id, int bytes);
+    int port;
+    real start;
+    port = frame_port[id];
+    start = $realtime;
+    while (!(frame_ended[id] || (rx_active[port] && rx_frame[port] == id && rx_nibble[port] >= 16 + 2 * bytes))) begin
+      #10;
+      if ($realtime - start > 500000.0) begin
+        error($sformatf("frame %0d on port %0d did not reach byte %0d", id, port, bytes));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_transmit(int port);
+    real start;
+    start = $realtime;
+    while (!tx_in_frame[port] || tx_nibbles[port] < 40) begin
+      #10;
+      if ($realtime - start > 500000.0) begin
+        error($sformatf("port %0d started no frame to synchronize on", port));
+        return;
+      end
+    end
+  endtask
+
+  // resets, one domain at a time
+  task automatic reset_pulse(int domain, int port, real length);
+    real begin_time;
+    int unsigned offset;
+    begin_time = $realtime;
+    fragments_allowed = 1'b1;
+    case (domain)
+      1: begin
+        reset_disturb_until = FOREVER;
+        for (int id = 1; id < frame_count; id++) begin
+          if (frame_defined[id] && frame_started[id]) begin
+            for (int egress = 0; egress < NUM_PORTS; egress++) begin
+              if (!frame_seen[id][egress]) begin
+                relax(id, egress, 1'b1);
+              end
+            end
+          end
+        end
+        core_rst_n = 1'b0;
+      end
+      2: begin
+        host_rst_n = 1'b0;
+      end
+      3: begin
+        rx_disturb_until[port] = FOREVER;
+        if (rx_active[port]) begin
+          for (int egress = 0; egress < NUM_PORTS; egress++) begin
+            relax(rx_frame[port], egress, 1'b0);
+          end
+        end
+        rx_rst_n[port] = 1'b0;
+      end
+      default: begin
+        tx_disturb_until[port] = FOREVER;
+        relax_unseen(port);
+        tx_rst_n[port] = 1'b0;
+      end
+    endcase
+    #(length);
+    @(posedge host_clk);
+    #1;
+    case (domain)
+      1: core_rst_n = 1'b1;
+      2: host_rst_n = 1'b1;
+      3: rx_rst_n[port] = 1'b1;
+      default: tx_rst_n[port] = 1'b1;
+    endcase
+  endtask
+
+  function automatic void relax_unseen(int port);
+    for (int id = 1; id < frame_count; id++) begin
+      if (frame_defined[id] && frame_started[id] && !frame_seen[id][port]) begin
+        relax(id, port, 1'b0);
+      end
+    end
+  endfunction
+
+  function automatic void close_window(int domain, int port);
+    real window_end;
+    window_end = $realtime + 300.0 * core_period;
+    case (domain)
+      1: ;
+      3: rx_disturb_until[port] = window_end;
+      4: tx_disturb_until[port] = window_end;
+      default: ;
+    endcase
+  endfunction
+
+  // an access in the first host cycle after a reset ends, with the outcome that the specification gives
+  task automatic reset_event(int domain, int port, logic [15:0] address, bit expect_error, real length);
+    logic [31:0] rdata;
+    bit failed;
+    reset_pulse(domain, port, length);
+    reg_access(1'b0, address, 32'd0, rdata, failed, 1'b1);
+    if (failed != expect_error) begin
+      error($sformatf("read of 0x%04h in the first host cycle after reset %0d/%0d answered reg_err=%0d, expected %0d",
+                      address, domain, port, failed, expect_error));
+    end
+    close_window(domain, port);
+  endtask
+
+  // clock stops at random phases
+  task automatic stop_port_clocks(int port, bit receive, bit transmit, real length);
+    fragments_allowed = 1'b1;
+    if (receive) begin
+      rx_disturb_until[port] = FOREVER;
+      #(random_real(0.0, phy_period));
+      rx_run[port] = 1'b0;
+      rx_abandon[port] = rx_active[port];
+    end
+    if (transmit) begin
+      tx_disturb_until[port] = FOREVER;
+      relax_unseen(port);
+      #(random_real(0.0, phy_period));
+      tx_run[port] = 1'b0;
+    end
+    #(length);
+    if (receive) begin
+      rx_restart_offset[port] = random_real(0.0, phy_period);
+      rx_run[port] = 1'b1;
+    end
+    if (transmit) begin
+      tx_restart_offset[port] = random_real(0.0, phy_period);
+      #(random_real(0.0, phy_period));
+      tx_run[port] = 1'b1;
+    end
+    #(phy_period);
+    if (receive) begin
+      rx_disturb_until[port] = $realtime + 300.0 * core_period;
+    end
+    if (transmit) begin
+      tx_disturb_until[port] = $realtime + 300.0 * core_period;
+    end
+  endtask
+
+  task automatic core_stop(real length, real ack_limit);
+    real request_time;
+    int cycles;
+    host_cycle();
+    core_stop_req = 1'b1;
+    request_time = $realtime;
+    stop_disturb_from = request_time - 1000.0;
+    stop_disturb_until = FOREVER;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (rx_active[port] && rx_start_time[rx_frame[port]] >= stop_disturb_from) begin
+        for (int egress = 0; egress < NUM_PORTS; egress++) begin
+          relax(rx_frame[port], egress, 1'b0);
+        end
+      end
+    end
+    cycles = 0;
+    while (core_stop_ack !== 1'b1 && $realtime - request_time < ack_limit) begin
+      host_cycle();
+    end
+    if (core_stop_ack !== 1'b1) begin
+      error($sformatf("core_stop_ack did not rise within %0.0f ns of core_stop_req", ack_limit));
+    end else begin
+      #(random_real(0.0, core_period));
+      core_run = 1'b0;
+      #(length);
+      core_restart_offset = random_real(0.0, core_period);
+      core_run = 1'b1;
+      #(core_restart_offset + core_period);
+    end
+    host_cycle();
+    core_stop_req = 1'b0;
+    request_time = $realtime;
+    while (core_stop_ack !== 1'b0 && $realtime - request_time < 20000.0) begin
+      host_cycle();
+    end
+    if (core_stop_ack !== 1'b0) begin
+      error("core_stop_ack did not fall after core_stop_req fell");
+    end
+    stop_disturb_until = $realtime + 300.0 * core_period;
+  endtask
+
+  // register port cases that depend on cycle timing
+  task automatic stop_race(int lead, logic [15:0] address, int expect_error);
+    logic [31:0] rdata;
+    bit failed;
+    bit ack_seen;
+    real start;
+    host_cycle();
+    if (lead <= 0) begin
+      core_stop_req = 1'b1;
+      repeat (-lead) host_cycle();
+    end
+    fork
+      begin
+        reg_access(1'b0, address, 32'd0, rdata, failed, 1'b1);
+      end
+      begin
+        if (lead > 0) begin
+          repeat (lead) host_cycle();
+          core_stop_req = 1'b1;
+        end
+      end
+    join
+    if (expect_error >= 0 && failed != expect_error[0]) begin
+      error($sformatf("read of 0x%04h with core_stop_req %0d cycles %s answered reg_err=%0d, expected %0d", address,
+                      lead < 0 ? -lead : lead, lead > 0 ? "after" : "before or with", failed, expect_error));
+    end
+    start = $realtime;
+    while (core_stop_ack !== 1'b1 && $realtime - start < 200000.0) begin
+      host_cycle();
+    end
+    ack_seen = core_stop_ack === 1'b1;
+    if (!ack_seen) begin
+      error("core_stop_ack did not rise after a racing access");
+    end
+    reg_access(1'b0, address, 32'd0, rdata, failed);
+    if (!failed) begin
+      error($sformatf("read of 0x%04h while the core is stopped answered without reg_err", address));
+    end
+    host_cycle();
+    core_stop_req = 1'b0;
+    start = $realtime;
+    while (core_stop_ack !== 1'b0 && $realtime - start < 20000.0) begin
+      host_cycle();
+    end
+    if (core_stop_ack !== 1'b0) begin
+      error("core_stop_ack did not fall after a racing access");
+    end
+    repeat (4) host_cycle();
+  endtask
+
+  task automatic access_in_core_reset(logic [15:0] core_address, logic [15:0] host_address);
+    logic [31:0] rdata;
+    bit failed;
+    host_cycle();
+    core_rst_n = 1'b0;
+    repeat (8) host_cycle();
+    reg_access(1'b0, core_address, 32'd0, rdata, failed);
+    if (!failed) begin
+      error($sformatf("read of 0x%04h while the core is in reset answered without reg_err", core_address));
+    end
+    reg_access(1'b0, host_address, 32'd0, rdata, failed);
+    if (failed) begin
+      error($sformatf("read of 0x%04h (host window) while the core is in reset answered reg_err", host_address));
+    end
+    host_cycle();
+    core_rst_n = 1'b1;
+    wait_core_cycles(40);
+    repeat (8) host_cycle();
+    reg_access(1'b0, core_address, 32'd0, rdata, failed);
+    if (failed) begin
+      error($sformatf("read of 0x%04h after the core reset ended answered reg_err", core_address));
+    end
+  endtask
+
+  task automatic run_event(logic [7:0] kind, logic [15:0] argument, logic [31:0] extra);
+    int port;
+    port = argument[3:0];
+    case (kind)
+      8'd1: reset_event(1, 0, extra[15:0], extra[16], real'(argument) * 10.0);
+      8'd2: reset_event(2, 0, extra[15:0], extra[16], real'(argument) * 10.0);
+      8'd3: reset_event(3, port, extra[15:0], extra[16], real'(argument[15:4]) * 10.0);
+      8'd4: reset_event(4, port, extra[15:0], extra[16], real'(argument[15:4]) * 10.0);
+      8'd5: stop_port_clocks(port, 1'b1, 1'b0, real'(extra));
+      8'd6: stop_port_clocks(port, 1'b0, 1'b1, real'(extra));
+      8'd7: stop_port_clocks(port, 1'b1, 1'b1, real'(extra));
+      8'd8: core_stop(real'(extra), 130000.0);
+      8'd9: begin
+        // a reset of one receive clock period, then the link stays quiet
+        fragments_allowed = 1'b1;
+        rx_disturb_until[port] = FOREVER;
+        if (rx_active[port]) begin
+          for (int egress = 0; egress < NUM_PORTS; egress++) begin
+            relax(rx_frame[port], egress, 1'b0);
+          end
+        end
+        @(posedge rx_clk[port]);
+        #(rx_delay[port]);
+        rx_rst_n[port] = 1'b0;
+        rx_abandon[port] = 1'b1;
+        @(posedge rx_clk[port]);
+        #(rx_delay[port]);
+        rx_rst_n[port] = 1'b1;
+        rx_disturb_until[port] = $realtime + 300.0 * core_period;
+      end
+      8'd10: stop_race(int'(signed'(argument)), extra[15:0], extra[17] ? -1 : int'(extra[16]));
+      8'd11: access_in_core_reset(extra[15:0], extra[31:16]);
+      8'd12: begin
+        pt_random = argument[0];
+        test_run = argument[1];
+      end
+      8'd13: begin
+        // host reset with the pass-through bus under random data: outputs must be zero in reset
+        pt_random = 1'b1;
+        repeat (5) host_cycle();
+        host_rst_n = 1'b0;
+        #1;
+        if (pt_wr_out !== 128'd0 || pt_rd_out !== 128'd0) begin
+          error("pass-through outputs are not zero while host_rst_n is low");
+        end
+        repeat (3) host_cycle();
+        host_rst_n = 1'b1;
+      end
+      8'd14: begin
+        // move the receive clock of a port to a fixed offset behind port 0, holding it low for under 100 ns
+        @(negedge rx_clk[port]);
+        rx_run[port] = 1'b0;
+        @(posedge rx_clk[0]);
+        rx_restart_offset[port] = 0.0;
+        #(real'(extra) / 10.0 + phy_period / 2.0);
+        rx_run[port] = 1'b1;
+      end
+      default: error($sformatf("script event %0d is unknown", kind));
+    endcase
+  endtask
+
+  // script interpreter
+  task automatic run_script();
+    int pc;
+    logic [31:0] word;
+    int id;
+    int length;
+    int port;
+    logic [3:0] mark;
+    pc = 0;
+    forever begin
+      if (pc >= SCRIPT_WORDS) begin
+        error("script runs past its end");
+        return;
+      end
+      word = script[pc];
+      case (word[31:28])
+        OP_END: begin
+          return;
+        end
+        OP_FRAME: begin
+          port = word[27:24];
+          length = word[15:0];
+          id = script[pc + 1][15:0];
+          if (id <= 0 || id >= MAX_FRAMES || frame_defined[id] || port >= NUM_PORTS) begin
+            error($sformatf("script frame %0d on port %0d is malformed", id, port));
+            return;
+          end
+          frame_defined[id] = 1'b1;
+          frame_offset[id] = pc;
+          frame_length[id] = length;
+          frame_port[id] = port;
+          frame_flags[id] = word[23:16];
+          frame_gap[id] = script[pc + 1][31:16];
+          frame_expect[id] = script[pc + 2][17:0];
+          frame_timing[id] = script[pc + 2][23:20];
+          frame_group[id] = script[pc + 2][27:24];
+          frame_error_byte[id] = script[pc + 3][15:0];
+          frame_class[id] = script[pc + 3][23:16];
+          if (id >= frame_count) begin
+            frame_count = id + 1;
+          end
+          rx_queue[port][rx_tail[port]] = id;
+          rx_tail[port] = (rx_tail[port] + 1) % MAX_FRAMES;
+          pc += 4 + (length + 3) / 4;
+        end
+        OP_WAIT: begin
+          #(real'(word[27:0]));
+          pc += 1;
+        end
+        OP_DRAIN: begin
+          drain(real'(word[27:0]), 2000000.0);
+          pc += 1;
+        end
+        OP_REG: begin
+          reg_check(word[27], word[15:0], script[pc + 1], word[26], word[25], script[pc + 2], script[pc + 3]);
+          pc += 4;
+        end
+        OP_EVENT: begin
+          run_event(word[27:20], word[15:0], script[pc + 1]);
+          pc += 2;
+        end
+        OP_MARK: begin
+          mark = word[27:24];
+          if (mark == 4'd1) begin
+            mark_start_time = $realtime;
+            mark_start_cycles = core_cycles;
+          end else if (mark == 4'd2) begin
+            mark_end_time = $realtime;
+            mark_end_cycles = core_cycles;
+          end else begin
+            $display("%0.1f ns: step %0d", $realtime, word[15:0]);
+          end
+          pc += 1;
+        end
+        OP_IDLE: begin
+          wait_core_cycles(word[27:0]);
+          pc += 1;
+        end
+        OP_SYNC: begin
+          wait_frame_progress(word[15:0], script[pc + 1]);
+          pc += 2;
+        end
+        OP_SYNC_TX: begin
+          wait_transmit(word[3:0]);
+          pc += 1;
+        end
+        default: begin
+          error($sformatf("script word %0d (%h) is no command", pc, word));
+          return;
+        end
+      endcase
+      if (errors > 200) begin
+        return;
+      end
+    end
+  endtask
+
+  // workload figure: core cycles per forwarding decision between the two marks
+  task automatic report_decisions();
+    int decisions;
+    int lost;
+    logic [2:0] code;
+    decisions = 0;
+    lost = 0;
+    for (int id = 1; id < frame_count; id++) begin
+      if (frame_defined[id] && frame_ended[id] && rx_end_time[id] >= mark_start_time && rx_end_time[id] < mark_end_time) begin
+        decisions++;
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          code = expected(id, port);
+          if (code == INTACT && !frame_seen[id][port]) begin
+            lost++;
+          end
+        end
+      end
+    end
+    if (decisions == 0) begin
+      error("the workload window holds no frame");
+      return;
+    end
+    $display("workload: %0d decisions in %0d core cycles, %0d copies lost", decisions,
+             mark_end_cycles - mark_start_cycles, lost);
+    $display("FIGURE decision_cycles %0.2f", real'(mark_end_cycles - mark_start_cycles) / real'(decisions));
+  endtask
+
+  // watchdog
+  real watchdog_ns;
+
+  initial begin
+    #1;
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    $display("BENCH FAIL: watchdog expired at %0.1f ns in run %s", $realtime, test_name);
+    $finish;
+  end
+
+  // main sequence
+  initial begin
+    string path;
+    errors = 0;
+    checks = 0;
+    fragments = 0;
+    shortened_seen = 0;
+    frame_count = 1;
+    last_tx_time = 0.0;
+    last_rx_time = 0.0;
+    core_cycles = 0;
+    host_cycles = 0;
+    watchdog_ns = 0.0;
+    fragments_allowed = 1'b0;
+    reset_disturb_until = 0.0;
+    stop_disturb_from = FOREVER;
+    stop_disturb_until = 0.0;
+    mark_start_time = 0.0;
+    mark_end_time = 0.0;
+    mark_start_cycles = 0;
+    mark_end_cycles = 0;
+    pt_valid_cycles = 0;
+    pt_random = 1'b0;
+    for (int id = 0; id < MAX_FRAMES; id++) begin
+      frame_defined[id] = 1'b0;
+      frame_started[id] = 1'b0;
+      frame_ended[id] = 1'b0;
+      frame_relaxed[id] = 1'b0;
+      frame_seen[id] = '0;
+      frame_cut[id] = '0;
+      frame_expect[id] = '0;
+      rx_start_time[id] = 0.0;
+      rx_end_time[id] = 0.0;
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      rx_active[port] = 1'b0;
+      rx_head[port] = 0;
+      rx_tail[port] = 0;
+      rx_frame[port] = 0;
+      rx_nibble[port] = 0;
+      rx_total[port] = 0;
+      rx_idle[port] = 0;
+      rx_abandon[port] = 1'b0;
+      rx_restart_offset[port] = random_real(0.0, phy_period);
+      tx_restart_offset[port] = random_real(0.0, phy_period);
+      rx_run[port] = 1'b1;
+      tx_run[port] = 1'b1;
+      rx_disturb_until[port] = 0.0;
+      tx_disturb_until[port] = 0.0;
+      tx_in_frame[port] = 1'b0;
+      tx_nibbles[port] = 0;
+      tx_first_time[port] = 0.0;
+      tx_frames[port] = 0;
+      rx_rst_n[port] = 1'b0;
+      tx_rst_n[port] = 1'b0;
+      rx_drive_idle(port);
+    end
+    // data delays cover the 4 ns and 22 ns ends of the receive budget
+    rx_delay[0] = 4.0;
+    rx_delay[1] = 22.0;
+    rx_delay[2] = 9.5;
+    rx_delay[3] = 17.5;
+    rx_delay[4] = 13.0;
+    rx_delay[5] = 20.0;
+    core_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 16'd0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = 16'd0;
+    reg_wdata = 32'd0;
+    core_stop_req = 1'b0;
+    pt_wr_in = 128'd0;
+    pt_rd_in = 128'd0;
+    pt_wr_history[0] = 128'd0;
+    pt_wr_history[1] = 128'd0;
+    pt_wr_history[2] = 128'd0;
+    pt_rd_history[0] = 128'd0;
+    pt_rd_history[1] = 128'd0;
+    pt_rd_history[2] = 128'd0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 12.0;
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 64'd88172645463325252;
+    end
+    seed = seed ^ 64'h9e3779b97f4a7c15;
+    watchdog_ns = 3000000.0;
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    for (int index = 0; index < SCRIPT_WORDS; index++) begin
+      script[index] = 32'd0;
+    end
+    path = $sformatf("tests/cases/%s.hex", test_name);
+    $readmemh(path, script);
+    if (script[0] == 32'd0) begin
+      $display("BENCH FAIL: no script in %s", path);
+      $finish;
+    end
+    $display("run %s: core %0.2f ns, host %0.1f ns, MII %0.1f ns", test_name, core_period, host_period, phy_period);
+
+    // resets: asserted together, released one domain at a time
+    #100;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      rx_rst_n[port] = 1'b1;
+      #7;
+      tx_rst_n[port] = 1'b1;
+      #5;
+    end
+    @(posedge host_clk);
+    #1;
+    host_rst_n = 1'b1;
+    #30;
+    core_rst_n = 1'b1;
+    wait_core_cycles(100);
+
+    run_script();
+
+    drain(4000.0, 2000000.0);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (rx_head[port] != rx_tail[port]) begin
+        error($sformatf("port %0d still holds frames to send", port));
+      end
+    end
+    for (int group = 1; group < 16; group++) begin
+      bit found;
+      bit any;
+      found = 1'b0;
+      any = 1'b0;
+      for (int id = 1; id < frame_count; id++) begin
+        if (frame_defined[id] && frame_group[id] == group[3:0]) begin
+          any = 1'b1;
+          if (frame_cut[id] != 6'd0) begin
+            found = 1'b1;
+          end
+        end
+      end
+      if (any && !found) begin
+        error($sformatf("no frame of cut-through group %0d left before it was received in full", group));
+      end
+    end
+    if (mark_end_cycles > mark_start_cycles) begin
+      report_decisions();
+    end
+    $display("run %s: %0d frames checked, %0d cut short, %0d fragments, %0d core cycles, %0.1f ns", test_name,
+             checks, shortened_seen, fragments, core_cycles, $realtime);
+    if (errors != 0) begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
