@@ -162,17 +162,21 @@ Constraints
 
 The constraints are ``constraints/func.sdc`` for functional operation and
 ``constraints/shift.sdc`` for scan shift, arranged by clock and interface.
-Both use 3% of each period as setup uncertainty, 50 ps as hold uncertainty,
-and 5% derating early and late on cells and nets.
+Both use 3% of each period as setup uncertainty and 50 ps as hold
+uncertainty, derate cells and nets by 5% early and late, and derate the
+SRAM macros by 10% because only a typical model of them exists. Every input
+is driven by a sky130_fd_sc_hd__buf_2 and every output loaded with 20 fF.
 
-.. table:: Functional constraints
+.. table:: Functional operation
 
    ======================================  ======================================================  =====================================================
    Item                                    Constraint                                              Reason
    ======================================  ======================================================  =====================================================
    clocks                                  core, host, rx0 to rx5 and tx0 to tx5, each on its pin  every functional clock is asynchronous to every other
                                            with the period of the specification
-   test_mode, scan_en                      case analysis 0                                         fixed in functional operation
+   test_mode, scan_en                      case analysis 0                                         test_mode selects the functional clock at every root
+                                                                                                   and takes the reset bypasses out of the path, and
+                                                                                                   scan_en leaves the clock gates to their enables
    MII inputs and outputs                  input and output delays against the port clock at its   the PHY sends clock and data together
                                            pin
    register port, core stop, pass-through  input and output delays against the mean arrival of     the chip balances its host tree to the block
@@ -181,29 +185,46 @@ and 5% derating early and late on cells and nets.
 
 .. table:: Timing exceptions in functional operation
 
-   ==================================================================  =====================================================  ======================================================
-   Exception                                                           Paths                                                  Reason
-   ==================================================================  =====================================================  ======================================================
-   set_max_delay with -ignore_clock_latency, and set_false_path -hold  every path between two asynchronous clocks (Gray       the receiving side samples through sync_2ff or samples
-                                                                       pointers, synchronizer inputs, data held stable under  data that is stable, so only the delay and the skew
-                                                                       a synchronized handshake)                              between the bits of one crossing matter, and hold
-                                                                                                                              between unrelated clocks has no meaning
-   set_max_delay with -ignore_clock_latency, and set_false_path -hold  from each reset input to the flops it clears           the assertion is asynchronous by design, and release
-                                                                       asynchronously                                         is timed inside the domain as recovery and removal
-                                                                                                                              from the reset synchronizer
-   ==================================================================  =====================================================  ======================================================
+   ==============================================================  ===========================================  ======================================================
+   Exception                                                       Paths                                        Reason
+   ==============================================================  ===========================================  ======================================================
+   set_max_delay 12.0 -ignore_clock_latency, set_false_path -hold  from every reset input                       a reset is asserted asynchronously and released
+                                                                                                                through a two-flop synchronizer, so its wire is only
+                                                                                                                bounded, to one period of the fastest domain it
+                                                                                                                reaches, and its assertion has no hold relation to any
+                                                                                                                clock
+   set_max_delay 12.0 -ignore_clock_latency, set_false_path -hold  between core and each port clock, both ways  FIFO words, Gray pointers, clock-alive toggles, abort
+                                                                                                                levels and reset indications cross only through
+                                                                                                                two-flop synchronizers or under a synchronized
+                                                                                                                pointer, so only the skew among the bits matters and
+                                                                                                                is bounded to the core period
+   set_max_delay 12.0 -ignore_clock_latency, set_false_path -hold  between host and core, both ways             the register access and the stop handshake are levels
+                                                                                                                held under a synchronized request, so the skew among
+                                                                                                                the bits is bounded to the core period
+   set_max_delay 40.0 -ignore_clock_latency, set_false_path -hold  from rxN to txN                              the only such path is the lockup latch between the two
+                                                                                                                halves of the port chain, which carries data in scan
+                                                                                                                shift alone
+   set_false_path                                                  to scan_out                                  scan_out follows the last flop of its chain and is
+                                                                                                                read by the tester in scan shift alone
+   ==============================================================  ===========================================  ======================================================
 
-.. table:: Scan shift constraints
+Hold between two unrelated clocks has no meaning, which is the reason for
+every set_false_path -hold above.
 
-   ==================  ====================================  =====================================================
-   Item                Constraint                            Reason
-   ==================  ====================================  =====================================================
-   clocks              test on test_clk, the only clock      the clock muxes select test_clk at all 14 roots
-   test_mode, scan_en  case analysis 1                       fixed in shift
-   reset inputs        case analysis 1                       held inactive in shift, and the bypassed reset stages
-                                                             pass the input
-   scan_in, scan_out   input and output delays against test  the tester drives and samples the chains
-   ==================  ====================================  =====================================================
+.. table:: Scan shift
+
+   =============================  =====================================================  ==================================================
+   Item                           Constraint                                             Reason
+   =============================  =====================================================  ==================================================
+   clocks                         test on test_clk, the only clock                       test_mode puts test_clk on all 14 clock trees
+   test_mode, scan_en             case analysis 1                                        fixed in shift, and scan_en opens every clock gate
+   reset inputs                   case analysis 1                                        held released, so that no flop is cleared while
+                                                                                         shifting
+   scan_in, scan_out              10 ns input and output delay against the mean arrival  the tester drives and samples the chains
+                                  of test
+   functional inputs and outputs  10 ns input and 11 ns output delay on the west and     test_clk then drives every register behind them
+                                  east ports, and the MII budgets, all against test
+   =============================  =====================================================  ==================================================
 
 Power
 =====

@@ -1,6 +1,6 @@
-=========================
+#########################
 Galeras-TSW specification
-=========================
+#########################
 
 Galeras-TSW is the relay of a six-port 100BASE-T1 zonal Ethernet switch. It
 receives frames on six MII ports, runs the forwarding process of IEEE 802.1Q
@@ -66,6 +66,7 @@ synthesis to bring the block nearest 40,000 placed cells. If the block is off
 that figure with the stream count at a limit of its range, the planned size
 in this specification is corrected and no function is removed.
 
+========================
 Clocks, resets and modes
 ========================
 
@@ -106,6 +107,7 @@ and synchronized reset indication is bypassed at its output and passes the
 reset input of its domain, so that shifting through these flops never clears
 the flops behind them.
 
+=====
 Ports
 =====
 
@@ -136,6 +138,7 @@ are listed in the interface manual.
                                                           pt_rd_in[127:0] (east)
    ====================  ========================  =====  =======================================
 
+=========
 Data path
 =========
 
@@ -179,6 +182,7 @@ and SFD, 12 bytes of gap) offer one frame every 1,120 ns, which is one
 forwarding decision every 93.3 core cycles. Neither the buffer nor the
 decision rate limits line rate.
 
+===================
 Forwarding decision
 ===================
 
@@ -200,6 +204,7 @@ policing applies the maximum SDU, the stream gate and the token-bucket meter
 of the stream that the FDB entry names. The decision section below gives the
 pipeline, the hashes, learning, aging and the stream functions.
 
+===========
 Cut-through
 ===========
 
@@ -254,6 +259,7 @@ other than the last, is read once word w+2 of the frame has been written or
 the frame has ended. The transmitter starts on the wire once its FIFO holds
 two words, so it runs at least eight bytes behind the receiver.
 
+=================
 Buffer and queues
 =================
 
@@ -288,6 +294,7 @@ a reference count of the ports that still have to send it, and its cells go
 back to the free list once the receiver has finished it and every port that
 takes it has sent or dropped it.
 
+================================
 Transmission selection and gates
 ================================
 
@@ -302,6 +309,7 @@ under an open gate ends before the gate closes. While a port's list is
 disabled all its gates are open. The control section gives the list engine
 and the time registers.
 
+================
 Frame shortening
 ================
 
@@ -315,6 +323,7 @@ shortened by at least four bytes and never leaves with a good FCS. The
 transmitter never computes a good FCS for a frame, it only forwards the one
 it received.
 
+===================
 Reset of one domain
 ===================
 
@@ -355,11 +364,12 @@ cuts the frame on the wire without the inverted FCS, because mii_tx itself is
 in reset. The link partner sees a frame whose last four bytes are arbitrary
 data, which it discards as a frame with a bad FCS.
 
+=====================
 Clock stop and return
 =====================
 
 Port clocks
------------
+===========
 
 Every port clock has a clock-alive detector. A flop toggles on every rising
 edge of the port clock, is synchronized into the core, and the port is marked
@@ -385,22 +395,22 @@ forwarded. The return takes well under that bound.
 
 .. table:: Return of a transmit port after its clock restarts
 
-   =================================================  ===========
-   Step                                               Core cycles
-   =================================================  ===========
-   toggle seen by the clock-alive detector            at most 6
-   abort level synchronized into mii_tx (2 tx edges)  7
-   end of an open frame with the inverted FCS         27
-   FIFO flush, at most 8 entries                      27
-   acknowledge synchronized back, abort released      at most 10
-   total                                              at most 77
-   =================================================  ===========
+   ====================================================================================================================================  ===========
+   Step                                                                                                                                  Core cycles
+   ====================================================================================================================================  ===========
+   toggle seen by the clock-alive detector                                                                                               at most 6
+   abort level through the synchronizer in mii_tx, two transmit clocks                                                                   at most 7
+   open frame ended with the rest of its preamble, one byte and the inverted FCS, at most 26 transmit clocks, while the FIFO is flushed  at most 87
+   abort_ack through the synchronizer in the core                                                                                        at most 3
+   abort released and port marked up                                                                                                     at most 10
+   total                                                                                                                                 at most 113
+   ====================================================================================================================================  ===========
 
 A receive port is back once its detector sees the clock, within 6 core cycles
 of the first edge, and then waits for the next first word.
 
 Core stop
----------
+=========
 
 The core clock stops only through the handshake on core_stop_req and
 core_stop_ack. After core_stop_req every rx_port accepts no new first word
@@ -424,11 +434,12 @@ reg_port passes core_stop_req to the core only while no core register access
 is outstanding, and answers every core access with reg_err from the first
 cycle of core_stop_req until core_stop_ack has fallen.
 
+=================
 Sizes and margins
 =================
 
 Area and outline
-----------------
+================
 
 The cell area is estimated from about 20,000 scan flops at 28 um2 (between
 the 26.3 um2 of sdfxtp_1 and the 31.3 um2 of sdfrtp_1) and 30,000 other
@@ -451,7 +462,7 @@ outline is fixed at RTL freeze from the synthesized area by the same
 calculation.
 
 Floorplan
----------
+=========
 
 .. table:: Regions from north to south
 
@@ -495,7 +506,7 @@ captured in flops placed within 100 um of the macro pins. No SRAM uses its
 second port, whose pins are tied inactive.
 
 Power grid and IR drop
-----------------------
+======================
 
 The grid is met4 vertical and met5 horizontal straps over the met1 rails, with
 the met4 supply pins of every SRAM joined to met5. It is fed from a ring at
@@ -514,7 +525,7 @@ peaks at the SRAMs and is replaced by the sign-off analysis with the workload
 activity.
 
 Clock trees
------------
+===========
 
 Each clock has one tree from its ``clock_mux``, which is placed at the root
 near the clock pin. The core tree serves the centre, the SRAM clock pins and
@@ -541,3 +552,5 @@ captured at the rising edge arrives only half a cycle after the falling edge,
 and for the core reset, which must reach every flop of a unit from its
 registered stage within one 12 ns cycle at ss without arriving before the
 clock at ff.
+
+.. include:: specification/ports.rst
