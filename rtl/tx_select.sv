@@ -67,10 +67,10 @@ module tx_select (
   logic        fetch_any;
   logic [2:0]  fetch_port;
   logic        host_grant;
-  logic        issue_fetch;
-  logic        issue_host_read;
-  logic [2:0]  issue_port;
-  logic [4:0]  issue_index;
+  logic        sent_fetch;
+  logic        sent_host_read;
+  logic [2:0]  sent_port;
+  logic [4:0]  sent_index;
   logic        read_fetch;
   logic        read_host;
   logic [2:0]  read_port;
@@ -273,18 +273,18 @@ module tx_select (
       gcl_enable <= 1'b0;
       gcl_write <= 1'b0;
       gcl_addr <= '0;
-      issue_fetch <= 1'b0;
-      issue_host_read <= 1'b0;
-      issue_port <= '0;
-      issue_index <= '0;
+      sent_fetch <= 1'b0;
+      sent_host_read <= 1'b0;
+      sent_port <= '0;
+      sent_index <= '0;
     end else begin
       gcl_enable <= fetch_any | host_grant;
       gcl_write <= ~fetch_any & host_grant & cfg_write;
       gcl_addr <= fetch_any ? {fetch_port, next_index[fetch_port]} : gcl_host_addr;
-      issue_fetch <= fetch_any;
-      issue_host_read <= ~fetch_any & host_grant & ~cfg_write;
-      issue_port <= fetch_port;
-      issue_index <= next_index[fetch_port];
+      sent_fetch <= fetch_any;
+      sent_host_read <= ~fetch_any & host_grant & ~cfg_write;
+      sent_port <= fetch_port;
+      sent_index <= next_index[fetch_port];
     end
   end
 
@@ -325,10 +325,10 @@ module tx_select (
       capture_port <= '0;
       capture_index <= '0;
     end else begin
-      read_fetch <= issue_fetch;
-      read_host <= issue_host_read;
-      read_port <= issue_port;
-      read_index <= issue_index;
+      read_fetch <= sent_fetch;
+      read_host <= sent_host_read;
+      read_port <= sent_port;
+      read_index <= sent_index;
       capture_fetch <= read_fetch;
       capture_host <= read_host;
       capture_port <= read_port;

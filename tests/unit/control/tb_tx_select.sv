@@ -272,8 +272,8 @@ module tb_tx_select;
 
   always @(posedge clk) begin
     gate_ok_before <= gate_ok;
-    if (rst_n && dut.issue_fetch) begin
-      fetches[dut.issue_port]++;
+    if (rst_n && dut.sent_fetch) begin
+      fetches[dut.sent_port]++;
     end
     for (int bit_index = 0; bit_index < 48; bit_index++) begin
       if (count_edges && gate_ok[bit_index] && !gate_ok_before[bit_index]) begin
