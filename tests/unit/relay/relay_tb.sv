@@ -1,9 +1,9 @@
 module relay_tb;
 
   localparam int RING = 2048;
-  localparam int MAX_FRAMES = 256;
+  localparam int MAX_FRAMES = 1024;
   localparam int MAX_BYTES = 2048;
-  localparam int LOG_SIZE = 128;
+  localparam int LOG_SIZE = 512;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -295,6 +295,10 @@ module relay_tb;
       frame_data[id][12] = 8'h08;
       frame_data[id][13] = 8'h00;
     end
+    if (destination >= 256) begin
+      frame_data[id][4] = 8'hee;
+      frame_data[id][5] = 8'(destination & 8'h3f);
+    end
     frame_data[id][16] = 8'(id >> 8);
     frame_data[id][17] = 8'(id & 8'hff);
     return id;
@@ -421,7 +425,7 @@ module relay_tb;
         frame_class = ({tag[7:0], tag[15:8]} == 16'h8100) ? tag[23:21] : 3'd0;
         stage_valid[0] <= 1'b1;
         stage_port[0] <= 3'(p);
-        stage_egress[0] <= decision_egress[p];
+        stage_egress[0] <= (hdr_da[p*48 + 8 +: 8] == 8'hee) ? hdr_da[p*48 +: 6] : decision_egress[p];
         stage_class[0] <= frame_class;
         stage_cut[0] <= decision_cut_allowed[p] && (frame_class >= 3'd6);
         stage_max_sdu[0] <= 11'(decision_max_sdu[p]);
@@ -917,7 +921,8 @@ module relay_tb;
 
   // five ports are held full while refilling a long stored frame, each
   // waiting on a different SRAM 0 address, and are released so that their
-  // reads meet the word-0 read of the cut-through frame in the same cycle
+  // reads meet the word-0 read of the cut-through frame in the same cycle.
+  // The cut-through port is port 5, which is last in port order.
   int contenders = -1;
 
   always @(posedge clk) begin
@@ -939,11 +944,11 @@ module relay_tb;
     int ports [5];
     int waited;
     begin_test("cut_through_contention");
-    ports = '{0, 2, 3, 4, 5};
+    ports = '{0, 1, 2, 3, 4};
     for (int i = 0; i < 5; i++) begin
       tx_drain[ports[i]] = 1'b0;
     end
-    decision_egress[3] = 6'b111101;
+    decision_egress[3] = 6'b011111;
     stored = make_frame(1200, 255, 3, 1'b0, 0);
     send_frame(3, stored, 1'b0, 2);
     wait_cycles(200);
@@ -957,8 +962,8 @@ module relay_tb;
       end
     end
 
-    decision_egress[0] = 6'b000010;
-    id = make_frame(128, 1, 0, 1'b1, 7);
+    decision_egress[0] = 6'b100000;
+    id = make_frame(128, 5, 0, 1'b1, 7);
     contenders = -1;
     send_later(0, id, 1'b0, word_time);
     waited = 0;
@@ -966,21 +971,21 @@ module relay_tb;
       @(negedge clk);
       waited++;
     end
-    align_mask = 6'b111101;
+    align_mask = 6'b011111;
     align_cycle = pop_cycle[0] + 4;
     wait_cycles(20);
     $display("FIGURE cut_through_contention_sram0_readers %0d", contenders);
     if (contenders != 5) begin
       fail($sformatf("contention setup: %0d other SRAM 0 reads met the word-0 read, expected 5", contenders));
     end
-    check_latency("cut_through_contention", 0, 1);
+    check_latency("cut_through_contention", 0, 5);
     for (int i = 0; i < 5; i++) begin
       tx_drain[ports[i]] = 1'b1;
     end
     wait_sends();
     wait_quiet(40000);
-    expect_count(1, 1);
-    expect_frame(1, 0, id, 1'b0);
+    expect_count(5, 1);
+    expect_frame(5, 0, id, 1'b0);
     for (int i = 0; i < 5; i++) begin
       expect_count(ports[i], 1);
       expect_frame(ports[i], 0, stored, 1'b0);
@@ -1001,7 +1006,7 @@ module relay_tb;
       expect_frame(p, 0, id, 1'b1);
       if (log_count[p] > 0) begin
         $display("FIGURE cut_through_bad_fcs_sent_bytes_port%0d %0d of %0d", p, log_length[p][0], frame_length[id]);
-        if (log_length[p][0] > frame_length[id] - 4) begin
+        if (log_length[p][0] > 4 * ((frame_length[id] + 3) / 4 - 2)) begin
           fail($sformatf("bad frame on port %0d was sent with %0d of %0d bytes", p, log_length[p][0], frame_length[id]));
         end
       end
@@ -1311,6 +1316,138 @@ module relay_tb;
     end_test("core_stop");
   endtask
 
+  int drop_events = 0;
+  int cut_starts = 0;
+  int stored_starts = 0;
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 6; p++) begin
+      if (txq_start[p] && txq_start_cut[p]) begin
+        cut_starts++;
+      end
+      if (txq_start[p] && !txq_start_cut[p]) begin
+        stored_starts++;
+      end
+    end
+    for (int p = 0; p < 6; p++) begin
+      if (ev_drop_buffer[p]) begin
+        drop_events++;
+      end
+    end
+  end
+
+  int mixed_first_id;
+  int mixed_last_id;
+  int mixed_mask [MAX_FRAMES];
+  bit mixed_bad [MAX_FRAMES];
+
+  task automatic mixed_sender(input int port, input int frames, input int seed, input int gap);
+    int state;
+    state = seed;
+    for (int i = 0; i < frames; i++) begin
+      int length;
+      int pcp;
+      int mask;
+      int id;
+      bit bad;
+      length = 64 + int'($urandom(state) % 440);
+      state = state + 1;
+      pcp = int'($urandom(state) % 8);
+      state = state + 1;
+      if ($urandom(state) % 8 == 0) begin
+        mask = 6'h3f & ~(1 << port);
+      end else begin
+        mask = 1 << ((port + 1 + int'($urandom(state + 7) % 5)) % 6);
+      end
+      state = state + 1;
+      bad = ($urandom(state) % 10) == 0;
+      state = state + 1;
+      id = make_frame(length, 256 + mask, port, 1'b1, pcp);
+      mixed_mask[id] = mask;
+      mixed_bad[id] = bad;
+      repeat (int'($urandom(state) % gap)) @(negedge clk);
+      state = state + 1;
+      send_frame(port, id, bad, word_time);
+    end
+  endtask
+
+  task automatic test_mixed_traffic();
+    int delivered [MAX_FRAMES];
+    int frames;
+    int seed;
+    int gap;
+    int expected;
+    int seen;
+    begin_test("mixed_traffic");
+    for (int p = 0; p < 6; p++) begin
+      register_write(4 * p, 32'd255);
+    end
+    drop_events = 0;
+    cut_starts = 0;
+    stored_starts = 0;
+    if (!$value$plusargs("mixed_frames=%d", frames)) begin
+      frames = 10;
+    end
+    if (!$value$plusargs("mixed_seed=%d", seed)) begin
+      seed = 1000;
+    end
+    if (!$value$plusargs("mixed_gap=%d", gap)) begin
+      gap = 1200;
+    end
+    mixed_first_id = next_frame;
+    for (int p = 0; p < 6; p++) begin
+      sends_running++;
+      fork
+        automatic int port = p;
+        begin
+          mixed_sender(port, frames, seed + 77 * port, gap);
+          sends_running--;
+        end
+      join_none
+    end
+    wait_sends();
+    mixed_last_id = next_frame;
+    wait_quiet(200000);
+    for (int id = 0; id < MAX_FRAMES; id++) begin
+      delivered[id] = 0;
+    end
+    expected = 0;
+    seen = 0;
+    for (int p = 0; p < 6; p++) begin
+      for (int i = 0; i < log_count[p]; i++) begin
+        int id;
+        id = log_id[p][i];
+        if (id < mixed_first_id || id >= mixed_last_id || ((mixed_mask[id] >> p) & 1) == 0) begin
+          fail($sformatf("port %0d sent frame %0d, which was not for it", p, id));
+        end else if (!log_abort[p][i]) begin
+          if (mixed_bad[id]) begin
+            fail($sformatf("port %0d sent bad frame %0d as good", p, id));
+          end
+          delivered[id] = delivered[id] + (1 << (4 * p));
+          seen++;
+        end
+      end
+    end
+    for (int id = mixed_first_id; id < mixed_last_id; id++) begin
+      for (int p = 0; p < 6; p++) begin
+        int copies;
+        copies = (delivered[id] >> (4 * p)) & 15;
+        if (!mixed_bad[id] && ((mixed_mask[id] >> p) & 1) != 0) begin
+          expected++;
+          if (copies != 1) begin
+            fail($sformatf("good frame %0d reached port %0d %0d times", id, p, copies));
+          end
+        end
+      end
+    end
+    $display("FIGURE mixed_traffic_frames %0d delivered %0d of %0d, %0d drop events, %0d cut-through and %0d stored starts", mixed_last_id - mixed_first_id, seen, expected, drop_events, cut_starts, stored_starts);
+    if (drop_events != 0) begin
+      fail($sformatf("%0d frames were dropped for lack of buffer under a load that should fit", drop_events));
+    end
+    check_accounting("mixed_traffic");
+    end_test("mixed_traffic");
+  endtask
+
   initial begin
     test_store_forward_unicast();
     test_store_forward_flood();
@@ -1326,12 +1463,13 @@ module relay_tb;
     test_transmit_clock_stop();
     test_transmit_reset();
     test_core_stop();
+    test_mixed_traffic();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
 
   initial begin
-    #(12 * 400000);
+    #(12 * 1000000);
     $display("ERROR: simulation time limit reached");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
