@@ -67,10 +67,13 @@ Resets
    =============  ======  =====================================================
 
 Every reset input is asserted asynchronously and needs no synchronization in
-the chip. Each can be asserted alone, at any time and for any length,
-including one clock, and the domains need no order of release. A reset that
-is released while its clock is stopped takes effect at the first edges after
-the clock returns. Every reset input must be free of glitches, because any
+the chip. Each can be asserted alone and at any time, and the domains need no
+order of release. A port reset can be as short as one clock of its domain.
+core_rst_n must be held low for at least four host cycles, so that a
+register access answered with reg_err during the reset is never carried out
+afterwards (see the reg_port section of the interface manual). A reset that
+is released while its clock is stopped ends at the first edges after the
+clock returns. Every reset input must be free of glitches, because any
 low pulse is a reset. The specification gives what a reset of each domain
 alone does and what the register port answers meanwhile.
 
@@ -88,7 +91,7 @@ The core clock is stopped only through the handshake, in this order:
 #. The block finishes the frames in progress and raises core_stop_ack within
    the bound given in the specification.
 #. The chip stops core_clk.
-#. To wake, the chip restarts core_clk and then lowers core_stop_req.
+#. To wake, the chip lowers core_stop_req and runs core_clk again.
 #. The block resumes and lowers core_stop_ack once the core has seen the
    request fall.
 

@@ -112,34 +112,29 @@ access moves one 32-bit register at a word-aligned byte address.
 
 #. The host raises reg_req with reg_write, reg_addr and reg_wdata, and holds
    all four until it sees reg_ack.
+#. The block accepts the access in a cycle in which reg_req is high and
+   reg_ack is low.
 #. The block raises reg_ack for one host cycle. In that cycle reg_err tells
    whether the access failed, and reg_rdata holds the read data of a read
    that did not fail.
-#. The host lowers reg_req in the cycle after reg_ack, or starts the next
-   access there.
+#. In the cycle after reg_ack the host lowers reg_req, or presents the next
+   access, because a request that is still high there is taken as a new
+   access.
 
-An access to window 0x0000 to 0x00FF is answered by the host domain itself
-within a few host cycles, whatever the state of the core. Every other access
-crosses into the core through a level handshake, is passed to the unit that
-owns its window, and comes back through a synchronizer. A unit answers within
-64 core cycles, or the core answers reg_err in its place, so every core access
-is answered within about 1 us.
+An access to window 0x0000 to 0x00FF, or one whose reg_addr[1:0] is not 0,
+is answered by the host domain in the cycle after it is accepted, whatever
+the state of the core. Every other access crosses into the core through a
+level handshake, is passed to the unit that owns its window, and comes back
+through a synchronizer. It takes about 8 host cycles when the unit answers at
+once. A unit that does not answer within 64 core cycles is released and the
+access gets reg_err, so every core access is answered within about 1 us. A
+core access starts only after the handshake of the previous one has closed.
 
-.. table:: Accesses answered with reg_err
-
-   ======================================================================================  =================================================
-   Case                                                                                    Outcome
-   ======================================================================================  =================================================
-   address not in a window, or not used in its window                                      reg_err, nothing written
-   reg_addr[1:0] not 0                                                                     reg_err, nothing written
-   core access from the first cycle of core_stop_req until core_stop_ack has fallen        reg_err, the access does not reach the core
-   core access while the core is in reset, or outstanding when the core reset is asserted  reg_err, the host half of the crossing is cleared
-   unit does not answer within 64 core cycles                                              reg_err
-   ======================================================================================  =================================================
-
-While host_rst_n is asserted no access is acknowledged. An access that is in
-flight when the host reset is asserted is lost, and a write of it may or may
-not have taken effect in the core.
+reg_err answers an access that cannot complete, and such an access changes
+nothing. This covers a misaligned or unmapped address, a refused access in a
+unit's window, and a core access while the core is stopped or in reset. The
+reg_port section gives the exact outcomes against core_stop_req, the core
+reset and the host reset.
 
 Register windows
 ================
@@ -177,29 +172,47 @@ give the details.
    =================  ===============================================  ======================================================
    Resource           Requests                                         Outcome
    =================  ===============================================  ======================================================
-   register port      core access and core_stop_req                    core_stop_req is passed to the core only once no core
-                                                                       access is outstanding; the outstanding access
-                                                                       completes normally and later core accesses get reg_err
-                                                                       until core_stop_ack has fallen
-   register port      core access and core reset                       the access gets reg_err and both halves of the
-                                                                       crossing leave reset idle
-   FDB SRAMs          header lookup, learning, aging, host command     the lookup is served first; learning, aging and host
+   register port      core access and core_stop_req                    an access accepted before the request completes and
+                                                                       delays the stop, and a core access from the first
+                                                                       cycle of the request until core_stop_ack has fallen
+                                                                       gets reg_err without crossing
+   register port      core access and core reset                       reg_err while the host sees the core in reset, an
+                                                                       outstanding access gets reg_err and the host half is
+                                                                       cleared, and an access just after the reset waits and
+                                                                       is then carried out
+   register port      access and host reset                            no access is accepted during the host reset, and an
+                                                                       outstanding one is lost, although a write that had
+                                                                       crossed is carried out
+   csr counter        read and event in one cycle                      the read returns the count up to the previous cycle,
+                                                                       and the event shows in the next read
+   GCL SRAM           list engine and host access                      the engine is served first, and a written entry is
+                                                                       used the next time the engine reads it, except that
+                                                                       the order is free for the entry after the current one
+                                                                       shortly after an entry change
+   time               TIME_SET_HIGH write and a running list           the time is set in the cycle of the write, running
+                                                                       lists are not moved, and pending lists compare against
+                                                                       the new time
+   FDB SRAMs          header lookup, learning, aging, host command     the lookup is served first, learning, aging and host
                                                                        commands go one at a time through one sequencer in the
                                                                        cycles the lookups leave, and a lookup never sees a
                                                                        half-written entry
-   buffer SRAM        reads and writes of one SRAM in one cycle        word-0 read of a newly granted cut-through frame, then
-                                                                       other cut-through reads, then store-and-forward reads,
-                                                                       then receive writes
+   buffer SRAM        accesses to one SRAM in one cycle                the word-0 read of a newly granted cut-through frame,
+                                                                       then other cut-through reads, then store-and-forward
+                                                                       reads, then receive writes
    buffer SRAM        reads of one address in one cycle                merged into one read whose data goes to every
                                                                        requesting port
    egress port start  cut-through grant and queued start in one cycle  the cut-through frame starts and the queued frame
                                                                        stays queued
    header stage       several receive ports ready in one cycle         one is taken per cycle in round-robin order
-   GCL SRAM           list engine and host access                      the engine is served first; a host write to an entry
-                                                                       takes effect at the engine's next read of that entry
    =================  ===============================================  ======================================================
 
 Register sections
 =================
 
 Each window has its own section below, in address order.
+
+.. include:: interface/regs_reg_port.rst
+
+.. include:: interface/regs_csr.rst
+
+.. include:: interface/regs_tx_select.rst

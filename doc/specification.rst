@@ -345,8 +345,9 @@ reader, so no port accepts a word while the logic behind it is in reset.
                   the gate lists are disabled, and both
                   sides of all 12 FIFOs
    host_rst_n     reg_port, host halves of the register     forwarding goes on, pt_wr_out and         no request is acknowledged, and the core
-                  crossing and of the stop handshake,       pt_rd_out are 0                           half of an access in flight drops its
-                  pass-through registers                                                              acknowledge
+                  crossing and of the stop handshake,       pt_rd_out are 0, core_stop_ack is 0 and   half of an access in flight drops its
+                  pass-through registers                    a stop request is withdrawn from the      acknowledge
+                                                            core until the host leaves reset
    miiN_rx_rst_n  mii_rx N, both sides of receive FIFO N,   the open frame of port N is aborted, so   answered normally, port N reads as
                   port N marked down in rx_port N           its cut-through copies end shortened      receive down
                                                             with an inverted FCS and its stored copy
@@ -402,8 +403,8 @@ forwarded. The return takes well under that bound.
    abort level through the synchronizer in mii_tx, two transmit clocks                                                                   at most 7
    open frame ended with the rest of its preamble, one byte and the inverted FCS, at most 26 transmit clocks, while the FIFO is flushed  at most 87
    abort_ack through the synchronizer in the core                                                                                        at most 3
-   abort released and port marked up                                                                                                     at most 10
-   total                                                                                                                                 at most 113
+   abort released, abort_ack fallen and seen in the core, port marked up                                                                 at most 14
+   total                                                                                                                                 at most 117
    ====================================================================================================================================  ===========
 
 A receive port is back once its detector sees the clock, within 6 core cycles
@@ -428,7 +429,7 @@ The request therefore waits at most 122.4 + 1.9 - 1.0 = 123.3 us, plus a few
 cycles of synchronization. The bound holds while no stream's maximum SDU is
 above 1522 bytes, and grows by 80 ns for every byte above it.
 
-To return, the chip restarts core_clk and then lowers core_stop_req. The core
+To return, the chip lowers core_stop_req and runs core_clk again. The core
 resumes, and core_stop_ack falls once the core has seen the request fall.
 reg_port passes core_stop_req to the core only while no core register access
 is outstanding, and answers every core access with reg_err from the first
@@ -554,3 +555,5 @@ registered stage within one 12 ns cycle at ss without arriving before the
 clock at ff.
 
 .. include:: specification/ports.rst
+
+.. include:: specification/control.rst
