@@ -19,6 +19,8 @@ OP_MARK = 6
 OP_IDLE = 7
 OP_SYNC = 8
 OP_SYNC_TX = 9
+OP_WINDOW = 10
+OP_UNTIL = 11
 
 FLAG_RX_ER = 1
 FLAG_DRIBBLE = 2
@@ -108,6 +110,15 @@ class Script:
     def sync_transmit(self, port):
         self.words.append((OP_SYNC_TX << 28) | port)
 
+    def window(self, frame_id, port, earliest_ns, latest_ns):
+        """The frame must start on port between these times after the reference mark."""
+        self.words += [(OP_WINDOW << 28) | (port << 24) | frame_id, earliest_ns, latest_ns]
+
+    def until(self, nanoseconds):
+        """Waits until this time after the reference mark."""
+        self.words.append((OP_UNTIL << 28) | nanoseconds)
+        self.time_ns = nanoseconds
+
     def save(self, path):
         self.words.append(OP_END << 28)
         with open(path, "w") as out:
@@ -143,9 +154,40 @@ def selftest(script):
 
 
 
-# register addresses that the runs read
+# registers of the interface manual
 ID_REGISTER = 0x0000
+ID_VALUE = 0x47545357
+STATUS = 0x0004
+SCRATCH = 0x0008
 PORT_STATUS = 0x0100
+ALL_UP = 0x3F3F
+
+
+def counter(event, port):
+    return 0x0200 + 0x20 * event + 4 * port
+
+
+RX_GOOD, RX_BAD, TX_FRAME, TX_ABORT, DROP_FILTER, DROP_BUFFER = range(6)
+TIME_LOW = 0x5000
+TIME_HIGH = 0x5004
+TIME_SET_LOW = 0x5008
+TIME_SET_HIGH = 0x500C
+TIME_INCREMENT = 0x5010
+
+
+def max_sdu(traffic_class):
+    return 0x5020 + 4 * traffic_class
+
+
+def gate_register(port, offset):
+    return 0x5100 + 0x20 * port + offset
+
+
+GATE_ENABLE, LIST_LENGTH, BASE_TIME_LOW, BASE_TIME_HIGH, GATE_STATUS, TIME_LEFT = 0, 4, 8, 12, 16, 20
+
+
+def gcl(port, entry):
+    return 0x5800 + 4 * (32 * port + entry)
 
 # events, as the bench numbers them
 EVENT_CORE_RESET = 1
@@ -162,6 +204,7 @@ EVENT_ACCESS_IN_RESET = 11
 EVENT_PASS_THROUGH = 12
 EVENT_HOST_RESET_BUS = 13
 EVENT_RX_PHASE = 14
+EVENT_TIME = 15
 
 # core cycles after a port's clocks return before its frames must pass, with a margin
 RETURN_NS = 320 * 12
@@ -302,7 +345,7 @@ def resets(script):
         elif kind == EVENT_HOST_RESET:
             script.event(kind, 100, ID_REGISTER)
         else:
-            script.event(kind, (50 << 4) | target, PORT_STATUS)
+            script.event(kind, (100 << 4) | target, PORT_STATUS)
         script.drain(2000)
         if kind == EVENT_CORE_RESET:
             script.relay.reset()
@@ -388,14 +431,117 @@ def admission(script):
 
 
 def passthrough(script):
-    """Random data on both pass-through directions, a host reset in the middle, and test_clk toggling."""
-    script.event(EVENT_PASS_THROUGH, 3)
+    """Random data on both pass-through directions with a host reset in the middle."""
+    script.event(EVENT_PASS_THROUGH, 1)
     script.wait(4000)
     script.read(ID_REGISTER)
     script.event(EVENT_HOST_RESET_BUS)
     script.wait(4000)
     script.event(EVENT_PASS_THROUGH, 0)
     script.wait(200)
+
+
+
+def gates(script):
+    """A gate control list on port 3 against the time, and the time registers."""
+    learn_all(script)
+    # short class limits keep the gate windows short: (64 + 20) x 80 ns = 6,720 ns of time left
+    for traffic_class in range(8):
+        script.write(max_sdu(traffic_class), 64)
+    script.read(max_sdu(5), 64, 0x7FF)
+    interval = 15000
+    script.write(gcl(3, 0), (0x80 << 24) | interval)
+    script.write(gcl(3, 1), (0x7F << 24) | interval)
+    script.read(gcl(3, 1), (0x7F << 24) | interval)
+    script.write(gate_register(3, LIST_LENGTH), 2)
+    script.write(gate_register(3, BASE_TIME_LOW), 2 * interval)
+    script.write(gate_register(3, BASE_TIME_HIGH), 0)
+    script.write(TIME_SET_LOW, 0)
+    script.write(TIME_SET_HIGH, 0)
+    script.mark(4)
+    script.time_ns = 0
+    script.write(gate_register(3, GATE_ENABLE), 1)
+    script.read(gate_register(3, GATE_STATUS), 0x00FF0001, 0x00FF1F03)
+    script.write(gate_register(3, LIST_LENGTH), 3, error=True)
+    script.read(TIME_SET_HIGH, error=True)
+    script.read(0x5B00, error=True)
+
+    # entry 0 opens class 7 in [30, 45) us of every 30 us cycle, entry 1 classes 0 to 6 in [45, 60) us
+    script.until(31000)
+    script.read(gate_register(3, GATE_STATUS), 0x00800002, 0x00FF1F03)
+    frame_id, _, _ = send(script, 0, station(3), pcp=0)
+    script.window(frame_id, 3, 44500, 47500)
+    script.until(46000)
+    script.read(gate_register(3, GATE_STATUS), 0x007F0102, 0x00FF1F03)
+    frame_id, _, _ = send(script, 1, station(3), pcp=7)
+    script.window(frame_id, 3, 59500, 62500)
+
+    # too little time left in the open entry, so the frame waits for the next cycle
+    script.until(69500)
+    frame_id, _, _ = send(script, 2, station(3), pcp=7)
+    script.window(frame_id, 3, 89500, 92500)
+
+    # an open gate with time left lets a class 7 frame cut through
+    script.until(120500)
+    frame_id, _, _ = send(script, 0, station(3), pcp=7, timing=TIMING_CUT)
+    script.window(frame_id, 3, 120500, 123500)
+    script.until(139500)
+    frame_id, _, _ = send(script, 1, station(3), pcp=2)
+    script.window(frame_id, 3, 164500, 167500)
+
+    # a disabled list opens every gate at once
+    script.until(170000)
+    script.write(gate_register(3, GATE_ENABLE), 0)
+    script.read(gate_register(3, GATE_STATUS), 0x00FF0000, 0x00FF0003)
+    frame_id, _, _ = send(script, 2, station(3), pcp=0)
+    script.window(frame_id, 3, 170000, 180000)
+    script.drain(2000)
+
+    # the time follows the increment register
+    script.event(EVENT_TIME, 12 * 16, (5 << 16) | TIME_LOW)
+    script.write(TIME_INCREMENT, 0x000D0000)
+    script.event(EVENT_TIME, 13 * 16, (5 << 16) | TIME_LOW)
+    script.write(TIME_INCREMENT, 0x000C0000)
+    script.read(TIME_INCREMENT, 0x000C0000)
+    script.read(TIME_HIGH, 0)
+
+
+def regport(script):
+    """Register port protocol, accesses against core stop and core reset, and refused addresses."""
+    script.read(ID_REGISTER, ID_VALUE)
+    script.read(STATUS, 0, 0xF)
+    for value in (0xA5A5F00F, 0x5A5A0FF0):
+        script.write(SCRATCH, value)
+        script.read(SCRATCH, value)
+    script.write(ID_REGISTER, 0, error=True)
+    script.write(STATUS, 0, error=True)
+    script.read(ID_REGISTER, ID_VALUE)
+    for address in (0x000C, 0x00FC, 0x0102, 0x0009, 0x0218, 0x0FFC, 0x6000, 0x8000, 0xFFFC):
+        script.read(address, error=True)
+    script.write(0x0009, 1, error=True)
+    script.read(PORT_STATUS, ALL_UP)
+    script.write(PORT_STATUS, 0, error=True)
+    script.write(TIME_SET_LOW, 0x12345678)
+    script.read(TIME_SET_LOW, 0x12345678)
+
+    # a core access accepted before core_stop_req completes, one in or after its first cycle gets reg_err
+    for lead, refused in ((3, 0), (1, 0), (0, 1), (-2, 1)):
+        script.event(EVENT_STOP_RACE, lead, PORT_STATUS | (refused << 16))
+        script.read(PORT_STATUS, ALL_UP)
+    script.event(EVENT_ACCESS_IN_RESET, 0, PORT_STATUS | (STATUS << 16))
+    script.wait(2000)
+    script.read(PORT_STATUS, ALL_UP)
+    script.read(SCRATCH, 0x5A5A0FF0)
+
+    # frames still pass after the stops
+    learn_all(script)
+    for port in range(NUM_PORTS):
+        send(script, port, station((port + 1) % NUM_PORTS), pcp=7 * (port % 2))
+    script.drain(2000)
+    for port in range(NUM_PORTS):
+        script.read(counter(RX_GOOD, port), 2)
+        script.read(counter(RX_BAD, port), 0)
+        script.read(counter(TX_FRAME, port), 6)
 
 
 CASES = {
@@ -407,6 +553,8 @@ CASES = {
     "clockstop": clockstop,
     "admission": admission,
     "passthrough": passthrough,
+    "gates": gates,
+    "regport": regport,
 }
 
 

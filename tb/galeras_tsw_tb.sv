@@ -27,6 +27,8 @@ module galeras_tsw_tb;
   localparam logic [3:0] OP_IDLE = 4'd7;
   localparam logic [3:0] OP_SYNC = 4'd8;
   localparam logic [3:0] OP_SYNC_TX = 4'd9;
+  localparam logic [3:0] OP_WINDOW = 4'd10;
+  localparam logic [3:0] OP_UNTIL = 4'd11;
 
   // frame flags
   localparam int FLAG_RX_ER = 0;
@@ -182,6 +184,10 @@ module galeras_tsw_tb;
   real rx_start_time [MAX_FRAMES];
   real rx_end_time [MAX_FRAMES];
   bit [5:0] frame_seen [MAX_FRAMES];
+  int window_port [MAX_FRAMES];
+  real window_from [MAX_FRAMES];
+  real window_to [MAX_FRAMES];
+  real reference_time;
   bit [5:0] frame_cut [MAX_FRAMES];
 
   // receive drivers
@@ -555,6 +561,12 @@ module galeras_tsw_tb;
       end
     endcase
 
+    if (window_port[id] == port && (tx_first_time[port] - reference_time < window_from[id]
+                                    || tx_first_time[port] - reference_time > window_to[id])) begin
+      error($sformatf("port %0d frame %0d (class %0d) started %0.1f ns after the time was set, outside %0.0f to %0.0f ns",
+                      port, id, frame_class[id], tx_first_time[port] - reference_time, window_from[id], window_to[id]));
+    end
+
     if (code == INTACT || code == SHORTENED) begin
       if (frame_timing[id] == TIMING_CUT && !cut) begin
         error($sformatf("port %0d frame %0d (class %0d) started at %0.1f ns, after its reception ended at %0.1f ns",
@@ -830,9 +842,10 @@ module galeras_tsw_tb;
   endtask
 
   // resets, one domain at a time
-  task automatic reset_pulse(int domain, int port, real length);
+  task automatic reset_pulse(int domain, int port, real length, logic [15:0] status_address);
     real begin_time;
-    int unsigned offset;
+    logic [31:0] rdata;
+    bit failed;
     begin_time = $realtime;
     fragments_allowed = 1'b1;
     case (domain)
@@ -867,7 +880,24 @@ module galeras_tsw_tb;
         tx_rst_n[port] = 1'b0;
       end
     endcase
-    #(length);
+
+    // the reset shows in the status registers while it lasts
+    repeat (5) host_cycle();
+    if (domain == 1) begin
+      reg_access(1'b0, 16'h0004, 32'd0, rdata, failed);
+      if (failed || !rdata[2]) begin
+        error($sformatf("STATUS reads 0x%08h with reg_err=%0d during a core reset", rdata, failed));
+      end
+    end else if (domain >= 3) begin
+      reg_access(1'b0, status_address, 32'd0, rdata, failed);
+      if (failed || rdata[(domain == 3 ? 0 : 8) + port]) begin
+        error($sformatf("port status reads 0x%08h with reg_err=%0d during the %s reset of port %0d", rdata, failed,
+                        domain == 3 ? "receive" : "transmit", port));
+      end
+    end
+    if ($realtime - begin_time < length) begin
+      #(length - ($realtime - begin_time));
+    end
     @(posedge host_clk);
     #1;
     case (domain)
@@ -901,7 +931,7 @@ module galeras_tsw_tb;
   task automatic reset_event(int domain, int port, logic [15:0] address, bit expect_error, real length);
     logic [31:0] rdata;
     bit failed;
-    reset_pulse(domain, port, length);
+    reset_pulse(domain, port, length, address);
     reg_access(1'b0, address, 32'd0, rdata, failed, 1'b1);
     if (failed != expect_error) begin
       error($sformatf("read of 0x%04h in the first host cycle after reset %0d/%0d answered reg_err=%0d, expected %0d",
@@ -1023,6 +1053,10 @@ module galeras_tsw_tb;
     if (!failed) begin
       error($sformatf("read of 0x%04h while the core is stopped answered without reg_err", address));
     end
+    reg_access(1'b0, 16'h0004, 32'd0, rdata, failed);
+    if (failed || rdata[3:0] != 4'b1011) begin
+      error($sformatf("STATUS reads 0x%08h while the core is stopped, expected request, acknowledge and pass", rdata));
+    end
     host_cycle();
     core_stop_req = 1'b0;
     start = $realtime;
@@ -1046,8 +1080,9 @@ module galeras_tsw_tb;
       error($sformatf("read of 0x%04h while the core is in reset answered without reg_err", core_address));
     end
     reg_access(1'b0, host_address, 32'd0, rdata, failed);
-    if (failed) begin
-      error($sformatf("read of 0x%04h (host window) while the core is in reset answered reg_err", host_address));
+    if (failed || !rdata[2]) begin
+      error($sformatf("STATUS (0x%04h) reads 0x%08h with reg_err=%0d while the core is in reset", host_address, rdata,
+                      failed));
     end
     host_cycle();
     core_rst_n = 1'b1;
@@ -1056,6 +1091,28 @@ module galeras_tsw_tb;
     reg_access(1'b0, core_address, 32'd0, rdata, failed);
     if (failed) begin
       error($sformatf("read of 0x%04h after the core reset ended answered reg_err", core_address));
+    end
+  endtask
+
+  // the time register against the core cycles counted here
+  task automatic time_advance(logic [15:0] address, real interval, real increment);
+    logic [31:0] first;
+    logic [31:0] second;
+    longint unsigned first_cycles;
+    longint unsigned second_cycles;
+    bit failed;
+    real expected_step;
+    real seen_step;
+    reg_access(1'b0, address, 32'd0, first, failed);
+    first_cycles = core_cycles;
+    #(interval);
+    reg_access(1'b0, address, 32'd0, second, failed);
+    second_cycles = core_cycles;
+    expected_step = real'(second_cycles - first_cycles) * increment;
+    seen_step = real'(second - first);
+    if (failed || seen_step < expected_step - 4.0 * increment || seen_step > expected_step + 4.0 * increment) begin
+      error($sformatf("time advanced by %0.0f ns in %0d core cycles, expected %0.0f ns at %0.3f ns a cycle", seen_step,
+                      second_cycles - first_cycles, expected_step, increment));
     end
   endtask
 
@@ -1116,6 +1173,7 @@ module galeras_tsw_tb;
         #(real'(extra) / 10.0 + phy_period / 2.0);
         rx_run[port] = 1'b1;
       end
+      8'd15: time_advance(extra[15:0], real'(extra[31:16]) * 1000.0, real'(argument) / 16.0);
       default: error($sformatf("script event %0d is unknown", kind));
     endcase
   endtask
@@ -1189,6 +1247,8 @@ module galeras_tsw_tb;
           end else if (mark == 4'd2) begin
             mark_end_time = $realtime;
             mark_end_cycles = core_cycles;
+          end else if (mark == 4'd4) begin
+            reference_time = $realtime;
           end else begin
             $display("%0.1f ns: step %0d", $realtime, word[15:0]);
           end
@@ -1204,6 +1264,21 @@ module galeras_tsw_tb;
         end
         OP_SYNC_TX: begin
           wait_transmit(word[3:0]);
+          pc += 1;
+        end
+        OP_WINDOW: begin
+          id = word[15:0];
+          window_port[id] = word[27:24];
+          window_from[id] = real'(script[pc + 1]);
+          window_to[id] = real'(script[pc + 2]);
+          pc += 3;
+        end
+        OP_UNTIL: begin
+          if (reference_time + real'(word[27:0]) > $realtime) begin
+            #(reference_time + real'(word[27:0]) - $realtime);
+          end else begin
+            error($sformatf("script is %0.0f ns late for its step at %0d ns", $realtime - reference_time, word[27:0]));
+          end
           pc += 1;
         end
         default: begin
@@ -1273,6 +1348,7 @@ module galeras_tsw_tb;
     stop_disturb_from = FOREVER;
     stop_disturb_until = 0.0;
     mark_start_time = 0.0;
+    reference_time = 0.0;
     mark_end_time = 0.0;
     mark_start_cycles = 0;
     mark_end_cycles = 0;
@@ -1284,6 +1360,9 @@ module galeras_tsw_tb;
       frame_ended[id] = 1'b0;
       frame_relaxed[id] = 1'b0;
       frame_seen[id] = '0;
+      window_port[id] = -1;
+      window_from[id] = 0.0;
+      window_to[id] = 0.0;
       frame_cut[id] = '0;
       frame_expect[id] = '0;
       rx_start_time[id] = 0.0;
