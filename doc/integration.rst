@@ -36,7 +36,8 @@ does not balance the block's internal trees except for the host clock.
                                                                                              that of the clock, since the 17 ns
                                                                                              output budget holds only 2 ns beyond the
                                                                                              PHY's setup
-   test_clk     chip test clock                       outside scan shift                     held at 0 in functional operation
+   test_clk     chip test clock                       outside scan shift                     nothing in functional operation, where
+                                                                                             the muxes ignore it
    ===========  ====================================  =====================================  ========================================
 
 Every clock that stops must do so without a pulse shorter than the minimum
@@ -101,6 +102,14 @@ stays available throughout. Frames that arrive while the core is stopped are
 dropped at the MII receivers. Stored frames stay in the buffer SRAMs, so the
 SRAM supply must stay on during the stop.
 
+core_stop_ack is 0 while host_rst_n is asserted, whatever the state of the
+core, and the stop request is withdrawn from the core until the host reset
+ends. A core reset clears the acknowledge in the core, so core_stop_ack also
+falls during a core reset, even with core_clk stopped. The chip's clock
+control must not read such a fall as the end of a stop. It restarts core_clk
+by its own decision, and the block repeats the handshake as long as
+core_stop_req stays high.
+
 Clock stop of ports
 ===================
 
@@ -125,7 +134,7 @@ clock gate is a sky130_fd_sc_hd__sdlclkp whose SCE pin is driven by scan_en.
    test_mode          0                     1
    scan_en            0                     1
    every reset input  operating             held at 1
-   test_clk           held at 0             running, the only clock
+   test_clk           unused                running, the only clock
    =================  ====================  =======================
 
 .. table:: Scan chains
@@ -143,7 +152,9 @@ clock gate is a sky130_fd_sc_hd__sdlclkp whose SCE pin is driven by scan_en.
 
 A chain stays within one clock tree or changes tree only through a lockup
 latch, and no chain ends on the first stage of a synchronizer. The chains are
-stitched by location after placement. In test_mode every reset synchronizer
+stitched by location after placement. test_mode switches the clock muxes at
+all 14 roots, so it may change only while every clock of the block is stopped
+or every reset input is asserted. In test_mode every reset synchronizer
 and registered reset stage passes its domain's reset input, which shift holds
 at 1, so a shifted pattern never clears flops. The block is timed in these two
 modes only.

@@ -19,7 +19,7 @@ the output ports, egress filtering applies the output port's membership,
 per-stream filtering and policing extend flow metering, and every frame is
 queued by traffic class for transmission selection. Cut-through follows
 "Update on Cut-Through Forwarding (CTF)", section 3 (Cut-Through Forwarding
-Relay): a stage stalls until the bytes it needs have arrived, and a frame
+Relay). A stage stalls until the bytes it needs have arrived, and a frame
 whose FCS fails is discarded late. An erroneous cut-through frame is shortened
 as in section 2.2.3.3 (Frame shortening) of that document, and the maximum-SDU
 filter, stream gate and flow meter are the policing tools of its section
