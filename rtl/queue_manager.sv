@@ -142,6 +142,10 @@ module queue_manager (
   logic [7:0]   free_count;
   logic [6:0]   candidate;
   logic         candidate_valid;
+  logic         allocated;
+  logic [6:0]   allocated_cell;
+  logic [2:0]   allocated_port;
+  logic         allocated_first;
   logic [6:0]   link [128];
   logic [127:0] link_valid;
   logic [2:0]   reference [128];
@@ -267,7 +271,7 @@ module queue_manager (
     alloc_any = 1'b0;
     alloc_port = 3'd0;
     for (int r = 5; r >= 0; r--) begin
-      if (rxq_alloc_req[r] && (!rxq_alloc_first[r] || !record_busy[r])) begin
+      if (rxq_alloc_req[r] && (!rxq_alloc_first[r] || !record_busy[r]) && !(allocated && (allocated_port == 3'(r)))) begin
         alloc_any = 1'b1;
         alloc_port = 3'(r);
       end
@@ -283,33 +287,42 @@ module queue_manager (
   assign rxq_alloc_refuse = alloc_refuse ? (6'b000001 << alloc_port) : 6'd0;
   assign rxq_alloc_cell = candidate;
 
-  // the candidate is registered, so it is withheld for one cycle after each grant
+  // a grant is recorded one cycle later, off the arbitration path, so the
+  // registered candidate is withheld for two cycles after each grant
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate <= 7'd0;
       candidate_valid <= 1'b0;
+      allocated <= 1'b0;
+      allocated_cell <= 7'd0;
+      allocated_port <= 3'd0;
+      allocated_first <= 1'b0;
       cell_free <= {128{1'b1}};
       free_count <= 8'd128;
     end else begin
       candidate <= first_set_128(cell_free);
-      candidate_valid <= (|cell_free) && !alloc_grant;
-      if (alloc_grant) begin
-        cell_free[candidate] <= 1'b0;
+      candidate_valid <= (|cell_free) && !alloc_grant && !allocated;
+      allocated <= alloc_grant;
+      allocated_cell <= candidate;
+      allocated_port <= alloc_port;
+      allocated_first <= alloc_first;
+      if (allocated) begin
+        cell_free[allocated_cell] <= 1'b0;
       end
       if (walk_active) begin
         cell_free[walk_cell] <= 1'b1;
       end
-      free_count <= free_count + {7'd0, walk_active} - {7'd0, alloc_grant};
+      free_count <= free_count + {7'd0, walk_active} - {7'd0, allocated};
     end
   end
 
   // links
   always_ff @(posedge clk) begin
-    if (alloc_grant) begin
-      link_valid[candidate] <= 1'b0;
-      if (!alloc_first) begin
-        link[record_tail[alloc_port]] <= candidate;
-        link_valid[record_tail[alloc_port]] <= 1'b1;
+    if (allocated) begin
+      link_valid[allocated_cell] <= 1'b0;
+      if (!allocated_first) begin
+        link[record_tail[allocated_port]] <= allocated_cell;
+        link_valid[record_tail[allocated_port]] <= 1'b1;
       end
     end
   end
@@ -418,8 +431,8 @@ module queue_manager (
   end
 
   always_ff @(posedge clk) begin
-    if (alloc_grant && alloc_first) begin
-      reference[candidate] <= FULL_REFERENCE;
+    if (allocated && allocated_first) begin
+      reference[allocated_cell] <= FULL_REFERENCE;
     end
     if (release_execute) begin
       reference[release_cell] <= release_remaining;
@@ -457,16 +470,16 @@ module queue_manager (
         record_taken[r] <= 3'd0;
       end
     end else begin
-      if (alloc_grant && alloc_first) begin
-        record_busy[alloc_port] <= 1'b1;
-        record_decided[alloc_port] <= 1'b0;
-        record_ended[alloc_port] <= 1'b0;
-        record_head[alloc_port] <= candidate;
-        record_pending[alloc_port] <= 6'd0;
-        record_taken[alloc_port] <= 3'd0;
+      if (allocated && allocated_first) begin
+        record_busy[allocated_port] <= 1'b1;
+        record_decided[allocated_port] <= 1'b0;
+        record_ended[allocated_port] <= 1'b0;
+        record_head[allocated_port] <= allocated_cell;
+        record_pending[allocated_port] <= 6'd0;
+        record_taken[allocated_port] <= 3'd0;
       end
-      if (alloc_grant) begin
-        record_tail[alloc_port] <= candidate;
+      if (allocated) begin
+        record_tail[allocated_port] <= allocated_cell;
       end
 
       if (dec_valid && record_busy[dec_port] && !record_decided[dec_port]) begin

@@ -84,6 +84,8 @@ module rx_port #(
   logic        hold_load;
   logic        tag_load;
   logic        oversize;
+  logic        refused;
+  logic        length_over;
   logic        frame_bad;
   logic        decision_here;
   logic        end_now;
@@ -114,8 +116,20 @@ module rx_port #(
   assign head_tagged = ({head_data[7:0], head_data[15:8]} == 16'h8100);
 
   assign decision_here = dec_valid && (dec_port == 3'(PORT));
-  assign oversize = decided && (byte_count > {1'b0, max_sdu});
-  assign frame_bad = port_down || oversize || (hold_valid && hold_need_cell && rxq_alloc_refuse);
+  assign length_over = byte_count > {1'b0, max_sdu};
+
+  // judged one cycle after the count, to keep the comparison off the
+  // request path into the queue manager
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oversize <= 1'b0;
+      refused <= 1'b0;
+    end else begin
+      oversize <= (state == STREAM) && decided && (byte_count > {1'b0, max_sdu});
+      refused <= (state == STREAM) && !end_now && (refused || rxq_alloc_refuse);
+    end
+  end
+  assign frame_bad = port_down || oversize || refused;
 
   // header words and tag
   clock_gate u_gate_header (
@@ -411,7 +425,7 @@ module rx_port #(
       rxq_alloc_first = 1'b1;
     end
 
-    if (state == STREAM && hold_valid && hold_need_cell && !port_down && !oversize) begin
+    if (state == STREAM && hold_valid && hold_need_cell && !port_down && !oversize && !refused) begin
       rxq_alloc_req = 1'b1;
     end
 
@@ -426,7 +440,7 @@ module rx_port #(
     end
 
     // a last word waits for the decision, so that its length can be judged
-    if (state == STREAM && hold_valid && !hold_need_cell && (!hold_last || decided) && !frame_bad) begin
+    if (state == STREAM && hold_valid && !hold_need_cell && (!hold_last || decided) && !port_down && !oversize) begin
       rxq_write_req = 1'b1;
     end
   end
@@ -443,10 +457,10 @@ module rx_port #(
       ev_rx_bad <= 1'b0;
     end else begin
       end_valid <= end_now;
-      end_good <= end_now_good && !oversize;
+      end_good <= end_now_good && !oversize && !length_over;
       end_bytes <= (byte_count[11] ? 11'h7ff : byte_count[10:0]);
-      ev_rx_good <= end_now && end_now_good && !oversize;
-      ev_rx_bad <= (end_now && !(end_now_good && !oversize)) || drop_now;
+      ev_rx_good <= end_now && end_now_good && !oversize && !length_over;
+      ev_rx_bad <= (end_now && !(end_now_good && !oversize && !length_over)) || drop_now;
     end
   end
 

@@ -1067,10 +1067,31 @@ module relay_tb;
       fail($sformatf("cap of port 1 reads %0d after writing 255", value));
     end
     decision_egress[0] = 6'b000010;
-    for (int i = 0; i < 58; i++) begin
+    for (int i = 0; i < 57; i++) begin
       ids[i] = make_frame(100, 1, 0, 1'b0, 0);
       send_frame(0, ids[i], 1'b0, 1);
     end
+    wait_received(0);
+
+    // a four-cell frame with 14 cells free is refused its third cell
+    drops = 0;
+    refused = make_frame(200, 1, 0, 1'b0, 0);
+    send_later(0, refused, 1'b0, 1);
+    for (int waited = 0; waited < 1000; waited++) begin
+      @(posedge clk);
+      if (ev_drop_buffer[0]) begin
+        drops++;
+      end
+    end
+    wait_sends();
+    wait_received(0);
+    register_read(12'h020, value);
+    if (drops != 1 || value != 32'd14) begin
+      fail($sformatf("class 0 frame cut by the reserve: %0d drops, %0d cells free, expected 1 and 14", drops, value));
+    end
+
+    ids[57] = make_frame(100, 1, 0, 1'b0, 0);
+    send_frame(0, ids[57], 1'b0, 1);
     wait_received(0);
     register_read(12'h020, value);
     if (value != 32'd12) begin
