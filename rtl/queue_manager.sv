@@ -347,7 +347,7 @@ module queue_manager (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       txq_link_next <= 7'd0;
-    end else begin
+    end else if (link_any && !walk_active) begin
       txq_link_next <= link_data;
     end
   end

@@ -1469,12 +1469,126 @@ module relay_tb;
     end_test("mixed_traffic");
   endtask
 
+  int same_cycle_starts = 0;
+
+  always @(posedge clk) begin
+    if (dec_valid && dec_cut && dec_egress[5] && sel_valid[5]) begin
+      same_cycle_starts++;
+    end
+  end
+
+  task automatic test_start_arbiter();
+    int first;
+    int second;
+    int queued;
+    int cut;
+    begin_test("start_arbiter");
+
+    // two class 7 frames for idle port 5, decided one cycle apart
+    decision_egress[0] = 6'b100000;
+    decision_egress[1] = 6'b100000;
+    first = make_frame(200, 5, 0, 1'b1, 7);
+    second = make_frame(120, 5, 1, 1'b1, 7);
+    cut_starts = 0;
+    stored_starts = 0;
+    hdr_enable = 6'b111100;
+    send_later(0, first, 1'b0, word_time);
+    send_later(1, second, 1'b0, word_time);
+    while (hdr_valid[1:0] != 2'b11) begin
+      @(negedge clk);
+    end
+    hdr_enable = 6'h3f;
+    wait_sends();
+    wait_quiet(20000);
+    if (pop_cycle[1] - pop_cycle[0] != 1) begin
+      fail($sformatf("the two headers were popped %0d cycles apart", pop_cycle[1] - pop_cycle[0]));
+    end
+    if (cut_starts != 1 || stored_starts != 1) begin
+      fail($sformatf("%0d cut-through and %0d stored starts, expected one of each", cut_starts, stored_starts));
+    end
+    expect_count(5, 2);
+    expect_frame(5, 0, first, 1'b0);
+    expect_frame(5, 1, second, 1'b0);
+
+    // a cut-through request and a queued start for port 5 in one cycle
+    select_enable = 1'b0;
+    decision_egress[2] = 6'b100000;
+    queued = make_frame(100, 5, 2, 1'b0, 0);
+    send_frame(2, queued, 1'b0, 4);
+    wait_received(2);
+    cut = make_frame(160, 5, 0, 1'b1, 6);
+    for (int p = 0; p < 6; p++) begin
+      pop_cycle[p] = -1;
+    end
+    same_cycle_starts = 0;
+    send_later(0, cut, 1'b0, word_time);
+    while (pop_cycle[0] < 0) begin
+      @(negedge clk);
+    end
+    while (cycle < pop_cycle[0] + 4) begin
+      @(negedge clk);
+    end
+    select_enable = 1'b1;
+    wait_cycles(20);
+    check_latency("start_arbiter", 0, 5);
+    wait_sends();
+    wait_quiet(20000);
+    if (same_cycle_starts != 1) begin
+      fail($sformatf("the cut-through request met %0d queued starts in its cycle, expected 1", same_cycle_starts));
+    end
+    expect_count(5, 4);
+    expect_frame(5, 2, cut, 1'b0);
+    expect_frame(5, 3, queued, 1'b0);
+    check_accounting("start_arbiter");
+    end_test("start_arbiter");
+  endtask
+
+  task automatic expect_register(input int offset, input logic [31:0] expected);
+    logic [31:0] value;
+    register_read(offset, value);
+    if (value != expected) begin
+      fail($sformatf("register %03x reads %08x, expected %08x", offset, value, expected));
+    end
+  endtask
+
+  task automatic expect_refused(input bit write, input int offset);
+    logic [31:0] value;
+    logic error;
+    register_access(write, offset, 32'h5a, value, error);
+    if (!error) begin
+      fail($sformatf("%s of offset %03x was not answered with an error", write ? "write" : "read", offset));
+    end
+  endtask
+
+  task automatic test_registers();
+    begin_test("registers");
+    for (int p = 0; p < 6; p++) begin
+      expect_register(4 * p, 32'd64);
+      expect_register(12'h040 + 4 * p, 32'd0);
+      expect_register(12'h060 + 4 * p, 32'd0);
+    end
+    expect_register(12'h020, 32'd128);
+    expect_register(12'h024, 32'd64);
+    register_write(12'h014, 32'hffff_ff21);
+    expect_register(12'h014, 32'h21);
+    expect_register(12'h010, 32'd64);
+    expect_refused(1'b1, 12'h020);
+    expect_refused(1'b1, 12'h044);
+    expect_refused(1'b0, 12'h018);
+    expect_refused(1'b0, 12'h002);
+    expect_refused(1'b0, 12'h800);
+    expect_register(12'h014, 32'h21);
+    end_test("registers");
+  endtask
+
   initial begin
+    test_registers();
     test_store_forward_unicast();
     test_store_forward_flood();
     test_cut_through_unicast();
     test_cut_through_flood();
     test_cut_through_contention();
+    test_start_arbiter();
     test_cut_through_bad_fcs();
     test_store_forward_bad_fcs();
     test_oversize();
