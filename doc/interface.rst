@@ -204,6 +204,10 @@ give the details.
    egress port start  cut-through grant and queued start in one cycle  the cut-through frame starts and the queued frame
                                                                        stays queued
    header stage       several receive ports ready in one cycle         one is taken per cycle in round-robin order
+   queue_manager      CAP_PORT_p write and an enqueue for port p       the enqueue decided in the cycle of the write uses the
+                                                                       old cap, a later one the new cap
+   queue_manager      FREE_CELLS read and cell grants or returns       the value can lag the grants and returns by a few
+                                                                       cycles
    =================  ===============================================  ======================================================
 
 Register sections
@@ -214,5 +218,7 @@ Each window has its own section below, in address order.
 .. include:: interface/regs_reg_port.rst
 
 .. include:: interface/regs_csr.rst
+
+.. include:: interface/regs_queue_manager.rst
 
 .. include:: interface/regs_tx_select.rst

@@ -227,37 +227,44 @@ queued frame stays queued.
 
 The cut-through latency counts core cycles from the pop of the C-TAG word
 (cycle 0) to the write of word 0 into a transmit FIFO, and must not exceed 12
-cycles. The budget contains two SRAM reads whose data comes after the falling
-edge of the clock, so neither read can be moved into a later stage.
+cycles. The path contains two SRAM reads whose data comes after the falling
+edge of the clock and must be captured in flops beside the macro, so each
+read takes two cycles and neither can share a cycle with the logic around it.
 
 .. table:: Cut-through budget
 
-   ======  ======================================================
-   Cycle   Work
-   ======  ======================================================
-   0       C-TAG word popped. Any wait for the pipeline or the
-           FDB SRAMs happens before.
-   1       hash of DA and VLAN to the FDB addresses, VLAN table
-           match
-   2       FDB read, data captured in flops beside the SRAMs
-   3       way compare, port map or flood set, ingress filtering
-   4       egress filtering, PSFP verdict, traffic class,
-           decision registered
-   5       start arbiters grant cut-through or enqueue
-   6 to 7  read request for word 0, at most one cycle of
-           arbitration
-   7 to 8  buffer read, data captured beside the SRAM
-   8 to 9  word 0 written into the transmit FIFO of every granted
-           port
-   ======  ======================================================
+   =====  ======================================================
+   Cycle  Work
+   =====  ======================================================
+   0      C-TAG word popped (hdr_pop). Any wait for the pipeline
+          or the FDB SRAMs happens before this pop.
+   1      hash of DA and VLAN index to the FDB addresses, VLAN
+          table match
+   2      FDB read, data captured beside the SRAMs
+   3      way compare, port map or flood set, ingress filtering
+   4      egress filtering, PSFP verdict, traffic class,
+          decision registered
+   5      start arbiters grant cut-through or enqueue, start
+          registered
+   6      word-0 read requested and granted, SRAM pins
+          registered
+   7      address at the macro pins
+   8      read data after the falling edge, captured beside the
+          SRAM
+   9      word 0 written into the transmit FIFO of every granted
+          port
+   =====  ======================================================
 
-The budget uses at most 10 cycles and leaves two. The relay section gives the
-cycles as built.
+Word 0 reaches the transmit FIFO in cycle 9, which leaves three cycles (36 ns)
+against the limit. The word-0 read never waits, because it has first priority
+at its SRAM and the header stage starts at most one decision per cycle. The
+bound holds for an idle port with room in its transmit FIFO.
 
 A cut-through frame is read from the buffer only behind the receiver. Word w,
 other than the last, is read once word w+2 of the frame has been written or
-the frame has ended. The transmitter starts on the wire once its FIFO holds
-two words, so it runs at least eight bytes behind the receiver.
+the frame has ended. The transmitter starts on the wire once it holds one
+word and a second one waits in its FIFO, so it runs at least eight bytes
+behind the receiver.
 
 =================
 Buffer and queues
@@ -317,9 +324,12 @@ A store-and-forward frame with a bad FCS, or one that is truncated, exceeds
 its maximum SDU, or loses its receive port, is dropped before transmission. A
 cut-through frame in the same case is cut short. Its transmitter sends none of
 the words it has not yet sent and ends the frame with the complement of the
-CRC of the bytes it did send. The read rule above keeps the last four bytes of
-the frame unsent when the error becomes known, so an erroneous frame is
-shortened by at least four bytes and never leaves with a good FCS. The
+CRC of the bytes it did send. The read rule above keeps the end of the frame
+unsent when the error becomes known, so an erroneous frame leaves shorter
+than it arrived, by the margin that the relay section gives, and never with a
+good FCS. A chain of bridges that each shorten a bad frame removes it after a
+bounded number of hops, as section 2.2.3.3 of "Update on Cut-Through
+Forwarding (CTF)" shows. The
 transmitter never computes a good FCS for a frame, it only forwards the one
 it received.
 
@@ -555,5 +565,7 @@ registered stage within one 12 ns cycle at ss without arriving before the
 clock at ff.
 
 .. include:: specification/ports.rst
+
+.. include:: specification/relay.rst
 
 .. include:: specification/control.rst
