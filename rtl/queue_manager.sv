@@ -715,8 +715,9 @@ module queue_manager (
     end
   end
 
-  // buffer arbiter: newly granted cut-through word 0, other cut-through
-  // reads, stored-frame reads, then receive writes; equal reads are merged
+  // buffer arbiter
+  // every read of the winning address in an SRAM is granted with it, so
+  // that one captured word serves all ports that asked in that cycle
   always_comb begin
     txq_read_grant = 6'd0;
     rxq_write_grant = 6'd0;

@@ -171,8 +171,10 @@ start. A cut-through frame follows its receiver. Word w, other than the last,
 is read only once rxq_words of the receiver exceeds w+2, that is once word w+2
 has been written, or once the frame has ended good. When the frame ends bad,
 the port stops reading, writes the words already in flight and then one abort
-entry (last and error, no data). The frame therefore leaves at least five
-bytes short and with an inverted FCS. A frame of which no word was written
+entry (last and error, no data). rxq_words and end_valid change in the same
+cycle, so of a frame of n words that fails its FCS at most n-3 words are
+sent. The frame leaves at least nine bytes short, without its FCS, and mii_tx
+ends it with an inverted FCS. A frame of which no word was written
 before it turned bad leaves nothing in the FIFO. After the last entry the port
 returns its reference and is idle again.
 

@@ -919,38 +919,59 @@ module relay_tb;
     end_test("cut_through_flood");
   endtask
 
-  // five ports are held full while refilling a long stored frame, each
-  // waiting on a different SRAM 0 address, and are released so that their
-  // reads meet the word-0 read of the cut-through frame in the same cycle.
-  // The cut-through port is port 5, which is last in port order.
+  // five ports are held full while refilling long frames, stored or cut
+  // through, each waiting on a different SRAM 0 address, and are released so
+  // that their reads meet the word-0 read of the cut-through frame in the
+  // same cycle. The cut-through port is port 5, which is last in port order.
   int contenders = -1;
+  int cut_contenders_seen = -1;
 
   always @(posedge clk) begin
     if ((txq_read_req & txq_read_first) != 6'd0) begin
       int count;
+      int cut_count;
       count = 0;
+      cut_count = 0;
       for (int p = 0; p < 6; p++) begin
         if (txq_read_req[p] && !txq_read_first[p] && (txq_read_index[p*4 +: 2] == 2'd0)) begin
           count++;
+          if (txq_read_cut[p]) begin
+            cut_count++;
+          end
         end
       end
       contenders = count;
+      cut_contenders_seen = cut_count;
     end
   end
 
-  task automatic test_cut_through_contention();
-    int stored;
+  task automatic test_cut_through_contention(input bit cut_contenders);
+    string name;
+    int stored [5];
     int id;
     int ports [5];
-    int waited;
-    begin_test("cut_through_contention");
+    name = cut_contenders ? "cut_through_contention_cut" : "cut_through_contention_stored";
+    begin_test(name);
     ports = '{0, 1, 2, 3, 4};
     for (int i = 0; i < 5; i++) begin
       tx_drain[ports[i]] = 1'b0;
     end
-    decision_egress[3] = 6'b011111;
-    stored = make_frame(1200, 255, 3, 1'b0, 0);
-    send_frame(3, stored, 1'b0, 2);
+    if (cut_contenders) begin
+      // five class 7 frames, received from ports 1 to 5 and cut through to
+      // ports 0 to 4
+      for (int i = 0; i < 5; i++) begin
+        decision_egress[i + 1] = 6'b000001 << i;
+        stored[i] = make_frame(1200, i, i + 1, 1'b1, 7);
+        send_later(i + 1, stored[i], 1'b0, 2);
+      end
+    end else begin
+      decision_egress[3] = 6'b011111;
+      stored[0] = make_frame(1200, 255, 3, 1'b0, 0);
+      send_frame(3, stored[0], 1'b0, 2);
+      for (int i = 1; i < 5; i++) begin
+        stored[i] = stored[0];
+      end
+    end
     wait_cycles(200);
     for (int i = 0; i < 5; i++) begin
       tx_manual_pops[ports[i]] = 4 * i;
@@ -965,20 +986,21 @@ module relay_tb;
     decision_egress[0] = 6'b100000;
     id = make_frame(128, 5, 0, 1'b1, 7);
     contenders = -1;
+    for (int p = 0; p < 6; p++) begin
+      pop_cycle[p] = -1;
+    end
     send_later(0, id, 1'b0, word_time);
-    waited = 0;
-    while (pop_cycle[0] < 0 && waited < 2000) begin
+    while (pop_cycle[0] < 0) begin
       @(negedge clk);
-      waited++;
     end
     align_mask = 6'b011111;
     align_cycle = pop_cycle[0] + 4;
     wait_cycles(20);
-    $display("FIGURE cut_through_contention_sram0_readers %0d", contenders);
-    if (contenders != 5) begin
-      fail($sformatf("contention setup: %0d other SRAM 0 reads met the word-0 read, expected 5", contenders));
+    $display("FIGURE %s_sram0_readers %0d", name, contenders);
+    if (contenders != 5 || cut_contenders_seen != (cut_contenders ? 5 : 0)) begin
+      fail($sformatf("contention setup: %0d other SRAM 0 reads (%0d cut-through) met the word-0 read", contenders, cut_contenders_seen));
     end
-    check_latency("cut_through_contention", 0, 5);
+    check_latency(name, 0, 5);
     for (int i = 0; i < 5; i++) begin
       tx_drain[ports[i]] = 1'b1;
     end
@@ -988,10 +1010,10 @@ module relay_tb;
     expect_frame(5, 0, id, 1'b0);
     for (int i = 0; i < 5; i++) begin
       expect_count(ports[i], 1);
-      expect_frame(ports[i], 0, stored, 1'b0);
+      expect_frame(ports[i], 0, stored[i], 1'b0);
     end
-    check_accounting("cut_through_contention");
-    end_test("cut_through_contention");
+    check_accounting(name);
+    end_test(name);
   endtask
 
   task automatic test_cut_through_bad_fcs();
@@ -1006,7 +1028,9 @@ module relay_tb;
       expect_frame(p, 0, id, 1'b1);
       if (log_count[p] > 0) begin
         $display("FIGURE cut_through_bad_fcs_sent_bytes_port%0d %0d of %0d", p, log_length[p][0], frame_length[id]);
-        if (log_length[p][0] > 4 * ((frame_length[id] + 3) / 4 - 2)) begin
+        // word w is read once word w+2 is in the buffer, and reading stops
+        // when the last word ends the frame bad, so at most n-3 of n words leave
+        if (log_length[p][0] > 4 * ((frame_length[id] + 3) / 4 - 3)) begin
           fail($sformatf("bad frame on port %0d was sent with %0d of %0d bytes", p, log_length[p][0], frame_length[id]));
         end
       end
@@ -1587,7 +1611,8 @@ module relay_tb;
     test_store_forward_flood();
     test_cut_through_unicast();
     test_cut_through_flood();
-    test_cut_through_contention();
+    test_cut_through_contention(1'b0);
+    test_cut_through_contention(1'b1);
     test_start_arbiter();
     test_cut_through_bad_fcs();
     test_store_forward_bad_fcs();
