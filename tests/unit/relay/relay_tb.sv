@@ -498,6 +498,7 @@ module relay_tb;
   bit          log_port_abort [6][LOG_SIZE];
   int          log_count [6];
   int          underruns [6];
+  bit          underrun_allowed;
 
   // the model updates its own state at once and shows it to the design
   // through flops, so that no design flop samples a value from this edge
@@ -630,7 +631,9 @@ module relay_tb;
             if (tx_state[p] == TX_SEND && tx_timer[p] == 0) begin
               if (tx_count[p] == 0) begin
                 underruns[p]++;
-                fail($sformatf("port %0d ran empty in the middle of a frame", p));
+                if (!underrun_allowed) begin
+                  fail($sformatf("port %0d ran empty in the middle of a frame", p));
+                end
                 finish_frame(p, 1'b1, 1'b1);
                 tx_state[p] = TX_IDLE;
               end else begin
@@ -698,6 +701,7 @@ module relay_tb;
     select_enable = 1'b1;
     hdr_enable = 6'h3f;
     word_time = 27;
+    underrun_allowed = 1'b0;
     align_cycle = -1;
     align_mask = 6'd0;
     for (int s = 0; s < 5; s++) begin
@@ -1416,14 +1420,45 @@ module relay_tb;
     end
   endtask
 
-  task automatic test_mixed_traffic();
+  task automatic clock_stops(input int seed, input int count);
+    int state;
+    state = seed;
+    for (int i = 0; i < count; i++) begin
+      int port;
+      int length;
+      repeat (500 + int'($urandom(state) % 2000)) @(negedge clk);
+      state = state + 1;
+      port = int'($urandom(state) % 6);
+      state = state + 1;
+      length = 20 + int'($urandom(state) % 200);
+      state = state + 1;
+      if ($urandom(state) % 2 == 0) begin
+        rx_pause[port] = 1'b1;
+        rx_clock_run[port] = 1'b0;
+        repeat (length) @(negedge clk);
+        rx_clock_run[port] = 1'b1;
+        rx_pause[port] = 1'b0;
+      end else begin
+        tx_clock_run[port] = 1'b0;
+        repeat (length) @(negedge clk);
+        tx_clock_run[port] = 1'b1;
+      end
+      state = state + 1;
+    end
+  endtask
+
+  task automatic test_mixed_traffic(input bit with_stops);
+    string name;
     int delivered [MAX_FRAMES];
     int frames;
     int seed;
     int gap;
     int expected;
     int seen;
-    begin_test("mixed_traffic");
+    int stops_done;
+    name = with_stops ? "mixed_traffic_clock_stops" : "mixed_traffic";
+    begin_test(name);
+    underrun_allowed = with_stops;
     for (int p = 0; p < 6; p++) begin
       register_write(4 * p, 32'd255);
     end
@@ -1450,7 +1485,21 @@ module relay_tb;
         end
       join_none
     end
+    stops_done = 0;
+    if (with_stops) begin
+      fork
+        begin
+          clock_stops(seed + 5, frames);
+          stops_done = 1;
+        end
+      join_none
+    end else begin
+      stops_done = 1;
+    end
     wait_sends();
+    while (!stops_done) begin
+      @(negedge clk);
+    end
     mixed_last_id = next_frame;
     wait_quiet(200000);
     for (int id = 0; id < MAX_FRAMES; id++) begin
@@ -1462,7 +1511,9 @@ module relay_tb;
       for (int i = 0; i < log_count[p]; i++) begin
         int id;
         id = log_id[p][i];
-        if (id < mixed_first_id || id >= mixed_last_id || ((mixed_mask[id] >> p) & 1) == 0) begin
+        if (log_abort[p][i] && id == 0) begin
+          // cut before its identifier was sent
+        end else if (id < mixed_first_id || id >= mixed_last_id || ((mixed_mask[id] >> p) & 1) == 0) begin
           fail($sformatf("port %0d sent frame %0d, which was not for it", p, id));
         end else if (!log_abort[p][i]) begin
           if (mixed_bad[id]) begin
@@ -1473,24 +1524,31 @@ module relay_tb;
         end
       end
     end
+
+    // with clock stops a frame may be cut or lost, but never sent twice
     for (int id = mixed_first_id; id < mixed_last_id; id++) begin
       for (int p = 0; p < 6; p++) begin
         int copies;
         copies = (delivered[id] >> (4 * p)) & 15;
         if (!mixed_bad[id] && ((mixed_mask[id] >> p) & 1) != 0) begin
           expected++;
-          if (copies != 1) begin
+          if (copies > 1 || (copies == 0 && !with_stops)) begin
             fail($sformatf("good frame %0d reached port %0d %0d times", id, p, copies));
           end
         end
       end
     end
-    $display("FIGURE mixed_traffic_frames %0d delivered %0d of %0d, %0d drop events, %0d cut-through and %0d stored starts", mixed_last_id - mixed_first_id, seen, expected, drop_events, cut_starts, stored_starts);
-    if (drop_events != 0) begin
+    $display("FIGURE %s_frames %0d delivered %0d of %0d, %0d drop events, %0d cut-through and %0d stored starts", name, mixed_last_id - mixed_first_id, seen, expected, drop_events, cut_starts, stored_starts);
+    if (drop_events != 0 && !with_stops) begin
       fail($sformatf("%0d frames were dropped for lack of buffer under a load that should fit", drop_events));
     end
-    check_accounting("mixed_traffic");
-    end_test("mixed_traffic");
+    for (int p = 0; p < 6; p++) begin
+      if (!rx_up[p] || !tx_up[p]) begin
+        fail($sformatf("port %0d is not up again after the clock stops", p));
+      end
+    end
+    check_accounting(name);
+    end_test(name);
   endtask
 
   int same_cycle_starts = 0;
@@ -1623,7 +1681,8 @@ module relay_tb;
     test_transmit_clock_stop();
     test_transmit_reset();
     test_core_stop();
-    test_mixed_traffic();
+    test_mixed_traffic(1'b0);
+    test_mixed_traffic(1'b1);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
