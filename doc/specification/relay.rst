@@ -182,8 +182,9 @@ Cut-through timing
 ==================
 
 The cycles below count from the pop of the C-TAG word (cycle 0) and are the
-cycles as built. The unit testbench measures word 0 in the transmit FIFO in
-cycle 9 for a unicast frame, for a frame flooded to five idle ports and for a
+cycles as built, so a cut-through frame takes 10 cycles counted with both
+ends. The unit testbench measures word 0 in the transmit FIFO in cycle 9 for
+a unicast frame, for a frame flooded to five idle ports and for a
 frame whose word-0 read meets reads of five other ports refilling from BUF0 in
 the same cycle, with the cut-through port last in port order.
 

@@ -845,12 +845,14 @@ module relay_tb;
     return tx_first_cycle[port] - pop_cycle[source];
   endfunction
 
+  // the pop is cycle 0, and 12 cycles counted with both ends put the write
+  // of word 0 in cycle 11 at the latest
   task automatic check_latency(input string name, input int source, input int port);
     int value;
     value = latency(source, port);
-    $display("FIGURE %s_latency_port%0d %0d", name, port, value);
-    if (tx_first_cycle[port] < 0 || pop_cycle[source] < 0 || value > 12 || value < 1) begin
-      fail($sformatf("%s: cut-through latency to port %0d is %0d cycles", name, port, value));
+    $display("FIGURE %s_word0_cycle_port%0d %0d", name, port, value);
+    if (tx_first_cycle[port] < 0 || pop_cycle[source] < 0 || value > 11 || value < 1) begin
+      fail($sformatf("%s: word 0 reached the FIFO of port %0d in cycle %0d", name, port, value));
     end
   endtask
 

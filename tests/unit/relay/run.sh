@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Builds and runs the relay unit testbench. Exits non-zero on any failure,
-# and also when the simulator or a model is missing.
+# relay unit testbench; fails on any failed test, a missing tool or model, or a missing summary
 set -euo pipefail
 
 here="$(cd "$(dirname "$0")" && pwd)"
