@@ -226,8 +226,8 @@ therefore never started on one port. The cut-through request wins, and the
 queued frame stays queued.
 
 The cut-through latency counts core cycles from the pop of the C-TAG word
-(cycle 0) to the write of word 0 into a transmit FIFO, and must not exceed 12
-cycles. The path contains two SRAM reads whose data comes after the falling
+(cycle 0) to the write of word 0 into a transmit FIFO, both cycles included,
+and must not exceed 12 cycles. The path contains two SRAM reads whose data comes after the falling
 edge of the clock and must be captured in flops beside the macro, so each
 read takes two cycles and neither can share a cycle with the logic around it.
 
@@ -255,8 +255,8 @@ read takes two cycles and neither can share a cycle with the logic around it.
           port
    =====  ======================================================
 
-Word 0 reaches the transmit FIFO in cycle 9, which leaves three cycles (36 ns)
-against the limit. The word-0 read never waits, because it has first priority
+Word 0 reaches the transmit FIFO in cycle 9. Counted with both ends, as the
+limit is, the path takes 10 cycles and leaves two. The word-0 read never waits, because it has first priority
 at its SRAM and the header stage starts at most one decision per cycle. The
 bound holds for an idle port with room in its transmit FIFO.
 
