@@ -51,13 +51,14 @@ module psfp #(
   // verdict
   logic [5:0]  verdict_index;
 
-  // refill
-  logic [5:0]  refill_index;
-  logic        refill_active;
-  logic [5:0]  refill_select;
-  logic [25:0] refill_sum;
-  logic [25:0] refill_limit;
-  logic [24:0] refill_value;
+  // token slots
+  logic [5:0]  slot;
+  logic        refill_slot;
+  logic [5:0]  token_select;
+  logic [25:0] token_operand;
+  logic [25:0] token_sum;
+  logic [25:0] token_limit;
+  logic [24:0] token_value;
 
   // charge and count
   logic        charge_take;
@@ -67,7 +68,6 @@ module psfp #(
   logic        count_pass;
   logic        count_drop;
   logic        charge_tokens;
-  logic [24:0] charge_value;
   logic [31:0] passed_next;
   logic [31:0] dropped_next;
 
@@ -79,6 +79,7 @@ module psfp #(
   logic        stream_register;
   logic        count_register;
   logic        mapped;
+  logic        read_only;
   logic        host_write;
   logic [31:0] read_value;
 
@@ -97,26 +98,21 @@ module psfp #(
   assign stream_register = !cfg_addr[11] && register_stream < NUM_STREAMS && register <= REG_DROPPED;
   assign count_register = cfg_addr[11:2] == 10'h200;
   assign mapped = stream_register || count_register;
-  assign host_write = access && cfg_write && stream_register;
+  assign read_only = count_register || register == REG_PASSED || register == REG_DROPPED;
+  assign host_write = access && cfg_write && stream_register && !read_only;
 
-  // refill round of 64 cycles, one stream per cycle
+  // a round of 64 slots refills stream n in slot n, and the slots above the
+  // last stream take frame ends, so each cycle has one token update
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      refill_index <= '0;
+      slot <= '0;
     end else begin
-      refill_index <= refill_index + 6'd1;
+      slot <= slot + 6'd1;
     end
   end
 
-  assign refill_active = refill_index < NUM_STREAMS;
-  assign refill_select = refill_active ? refill_index : 6'd0;
-  assign refill_sum = {tokens[refill_select][24], tokens[refill_select]} + {10'd0, rate[refill_select]};
-  assign refill_limit = {2'b00, burst[refill_select], 8'd0};
-  assign refill_value = ($signed(refill_sum) > $signed(refill_limit)) ? refill_limit[24:0] : refill_sum[24:0];
-
-  // a frame end waits while its stream is refilled or the host writes, so
-  // that every token and counter update has a single source in a cycle
-  assign charge_ready = !(access && cfg_write) && charge_stream != refill_index;
+  assign refill_slot = slot < NUM_STREAMS;
+  assign charge_ready = !refill_slot && !(access && cfg_write);
   assign charge_take = charge_valid && charge_ready;
   assign charge_active = charge_take && charge_stream < NUM_STREAMS;
   assign charge_select = (charge_stream < NUM_STREAMS) ? charge_stream : 6'd0;
@@ -124,17 +120,22 @@ module psfp #(
   assign count_pass = charge_active && charge_pass && !charge_oversize;
   assign count_drop = charge_active && !(charge_pass && !charge_oversize);
   assign charge_tokens = count_pass && meter_enable[charge_select];
-  assign charge_value = tokens[charge_select] - {6'd0, charge_bytes, 8'd0};
   assign passed_next = passed_count[charge_select] + 32'd1;
   assign dropped_next = dropped_count[charge_select] + 32'd1;
+
+  // refill saturates at the burst size, a charge subtracts the frame bytes
+  assign token_select = refill_slot ? slot : charge_select;
+  assign token_operand = refill_slot ? {10'd0, rate[token_select]} : -{7'd0, charge_bytes, 8'd0};
+  assign token_sum = {tokens[token_select][24], tokens[token_select]} + token_operand;
+  assign token_limit = {2'b00, burst[token_select], 8'd0};
+  assign token_value = (refill_slot && $signed(token_sum) > $signed(token_limit)) ? token_limit[24:0] : token_sum[24:0];
 
   for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_stream
     logic config_load;
     logic rate_load;
     logic burst_load;
     logic tokens_write;
-    logic tokens_refill;
-    logic tokens_charge;
+    logic tokens_update;
     logic tokens_load;
     logic passed_load;
     logic dropped_load;
@@ -149,11 +150,10 @@ module psfp #(
     assign rate_load = host_write && register_stream == s && register == REG_RATE;
     assign burst_load = host_write && register_stream == s && register == REG_BURST;
     assign tokens_write = host_write && register_stream == s && register == REG_TOKENS;
-    assign tokens_refill = refill_index == s;
-    assign tokens_charge = charge_tokens && charge_stream == s;
-    assign tokens_load = tokens_write || tokens_refill || tokens_charge;
-    assign passed_load = (host_write && register_stream == s && register == REG_PASSED) || (count_pass && charge_stream == s);
-    assign dropped_load = (host_write && register_stream == s && register == REG_DROPPED) || (count_drop && charge_stream == s);
+    assign tokens_update = (refill_slot || charge_tokens) && token_select == s;
+    assign tokens_load = tokens_write || tokens_update;
+    assign passed_load = count_pass && charge_stream == s;
+    assign dropped_load = count_drop && charge_stream == s;
 
     clock_gate u_config_gate (
       .clk       (clk),
@@ -235,18 +235,14 @@ module psfp #(
         tokens[s] <= '0;
       end else if (tokens_write) begin
         tokens[s] <= cfg_wdata[24:0];
-      end else if (tokens_charge) begin
-        tokens[s] <= charge_value;
       end else begin
-        tokens[s] <= refill_value;
+        tokens[s] <= token_value;
       end
     end
 
     always_ff @(posedge passed_clk or negedge rst_n) begin
       if (!rst_n) begin
         passed_count[s] <= '0;
-      end else if (host_write) begin
-        passed_count[s] <= cfg_wdata;
       end else begin
         passed_count[s] <= passed_next;
       end
@@ -255,8 +251,6 @@ module psfp #(
     always_ff @(posedge dropped_clk or negedge rst_n) begin
       if (!rst_n) begin
         dropped_count[s] <= '0;
-      end else if (host_write) begin
-        dropped_count[s] <= cfg_wdata;
       end else begin
         dropped_count[s] <= dropped_next;
       end
@@ -298,7 +292,7 @@ module psfp #(
       cfg_done <= 1'b0;
     end else begin
       cfg_ack <= access;
-      cfg_err <= access && (!mapped || (cfg_write && count_register));
+      cfg_err <= access && (!mapped || (cfg_write && read_only));
       cfg_rdata <= (access && !cfg_write && mapped) ? read_value : '0;
       cfg_done <= cfg_req && (cfg_done || cfg_ack);
     end

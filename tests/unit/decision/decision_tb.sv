@@ -68,7 +68,7 @@ module decision_tb;
   int        read_waits = 0;
   int        write_waits = 0;
   int        ack_time = 0;
-  int        ack_refill = 0;
+  int        ack_slot = 0;
 
   always #6 clk = ~clk;
 
@@ -207,7 +207,7 @@ module decision_tb;
         read_data = cfg_rdata;
         error = cfg_err;
         ack_time = int'($time / 12);
-        ack_refill = int'(dut.u_psfp.refill_index);
+        ack_slot = int'(dut.u_psfp.slot);
         break;
       end
       waited++;
@@ -678,11 +678,13 @@ module decision_tb;
     frame(0, 48'h0200_0000_6005, talker, tag_word(3'd1, 12'd1), 1'b1, 64, record);
     check(record.egress == 6'h08, "open gate passes");
     check(record.class_value == 3'd6 && record.cut, "internal priority value overrides the pcp");
+    wait_cycles(64);
     expect_register(stream_register(5, 16), 32'd1, "stream 5 frames passed");
     expect_register(stream_register(5, 20), 32'd1, "stream 5 frames dropped");
 
     // maximum SDU
     frame(0, 48'h0200_0000_6005, talker, UNTAGGED, 1'b1, 1001, record);
+    wait_cycles(64);
     expect_register(stream_register(5, 16), 32'd1, "oversize frame not passed");
     expect_register(stream_register(5, 20), 32'd2, "oversize frame dropped");
     frame(0, 48'h0200_0000_6006, talker, UNTAGGED, 1'b1, 64, record);
@@ -694,9 +696,11 @@ module decision_tb;
     write_register(stream_register(NUM_STREAMS - 1, 0), stream_config(1522, 1'b1, 1'b0, 0, 1'b1));
     frame(0, 48'h0200_0000_6006, talker, UNTAGGED, 1'b1, 100, record);
     check(record.egress == 6'h10, "meter with zero tokens passes");
+    wait_cycles(64);
     expect_register(stream_register(NUM_STREAMS - 1, 12), -(100 * 256), "tokens after the charge");
     frame(0, 48'h0200_0000_6006, talker, UNTAGGED, 1'b1, 100, record);
     check(record.egress == 6'h00, "meter with negative tokens drops");
+    wait_cycles(64);
     expect_register(stream_register(NUM_STREAMS - 1, 12), -(100 * 256), "a dropped frame is not charged");
     expect_register(stream_register(NUM_STREAMS - 1, 16), 32'd1, "metered frames passed");
     expect_register(stream_register(NUM_STREAMS - 1, 20), 32'd1, "metered frames dropped");
@@ -716,8 +720,9 @@ module decision_tb;
     write_register(stream_register(NUM_STREAMS - 1, 12), -32'd5);
     frame(0, 48'h0200_0000_6006, talker, UNTAGGED, 1'b1, 64, record);
     check(record.egress == 6'h00, "written negative tokens drop");
-    write_register(stream_register(NUM_STREAMS - 1, 16), 32'd0);
-    expect_register(stream_register(NUM_STREAMS - 1, 16), 32'd0, "counter written");
+    expect_error(1'b1, stream_register(NUM_STREAMS - 1, 16));
+    expect_error(1'b1, stream_register(NUM_STREAMS - 1, 20));
+    expect_register(stream_register(NUM_STREAMS - 1, 20), 32'd2, "counters are read only");
     read_register(stream_register(NUM_STREAMS - 1, 0), data);
     check(data == stream_config(1522, 1'b1, 1'b0, 0, 1'b1), "stream configuration reads back");
   endtask
@@ -731,7 +736,7 @@ module decision_tb;
     localparam int RATE = 3;
     localparam int START = 4000000;
     int write_time;
-    int write_refill;
+    int write_slot;
     int refills;
     $display("-- charge and refill of one stream");
     fdb_write(48'h0200_0000_6102, 4'd0, 6'h08, 6'(STREAM), 1'b1, STATUS_OK);
@@ -740,7 +745,7 @@ module decision_tb;
     write_register(stream_register(STREAM, 0), stream_config(1522, 1'b1, 1'b0, 0, 1'b1));
     write_register(stream_register(STREAM, 12), START);
     write_time = ack_time;
-    write_refill = ack_refill;
+    write_slot = ack_slot;
     for (int k = 0; k < 10; k++) begin
       present(0, 48'h0200_0000_6102, 48'h0200_0000_6100, UNTAGGED);
       next_decision(record);
@@ -748,14 +753,15 @@ module decision_tb;
       do begin
         @(negedge clk);
         #5;
-      end while (int'(dut.u_psfp.refill_index) != (STREAM - k + 64) % 64);
+      end while (int'(dut.u_psfp.slot) != (STREAM - k + 64) % 64);
       finish_frame(0, 1'b1, 64);
       wait_cycles(10);
     end
+    wait_cycles(64);
     read_register(stream_register(STREAM, 12), data);
     refills = 0;
     for (int t = write_time; t <= ack_time - 2; t++) begin
-      if ((write_refill + t - write_time) % 64 == STREAM) begin
+      if ((write_slot + t - write_time) % 64 == STREAM) begin
         refills++;
       end
     end
