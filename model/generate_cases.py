@@ -50,6 +50,12 @@ class Script:
         self.frames = 0
         self.time_ns = 0
         self.port_free_ns = [0] * NUM_PORTS
+        self.clear_tallies()
+
+    def clear_tallies(self):
+        """Frame counts as the event counters see them; a core reset clears both."""
+        self.received = [[0, 0] for _ in range(NUM_PORTS)]
+        self.sent = [[0, 0] for _ in range(NUM_PORTS)]
 
     def frame(self, port, data, gap=GAP_BYTES, flags=0, error_byte=0, good=None, busy=(), timing=None,
               group=0, expect=None, at_ns=None):
@@ -76,6 +82,12 @@ class Script:
         for index in range(0, len(padded), 4):
             self.words.append(int.from_bytes(padded[index:index + 4], "little"))
         self.frames += 1
+        self.received[port][0 if good else 1] += 1
+        for egress, value in enumerate(outcome):
+            if value == INTACT:
+                self.sent[egress][0] += 1
+            elif value == SHORTENED:
+                self.sent[egress][1] += 1
         return frame_id, outcome, decision
 
     def wait(self, nanoseconds):
@@ -126,6 +138,17 @@ class Script:
             out.write(f"// {self.frames} frames, {len(self.words)} words\n")
             for word in self.words:
                 out.write(f"{word:08x}\n")
+
+
+def check_counters(script, transmit=True, aborts=False):
+    """Reads the receive and transmit event counters against the frames of the script."""
+    for port in range(NUM_PORTS):
+        script.read(counter(RX_GOOD, port), script.received[port][0])
+        script.read(counter(RX_BAD, port), script.received[port][1])
+        if transmit:
+            script.read(counter(TX_FRAME, port), script.sent[port][0])
+        if aborts:
+            script.read(counter(TX_ABORT, port), script.sent[port][1])
 
 
 def tagged(destination, source, frame_id, length=64, vid=1, pcp=0):
@@ -240,7 +263,7 @@ def send(script, port, destination, length=64, pcp=None, vid=1, gap=GAP_BYTES, b
 def workload(script):
     """Six ports at line rate with back-to-back 64-byte frames, each to the next port."""
     learn_all(script)
-    rounds = 26
+    rounds = 20
     first = last = None
     for number in range(rounds):
         for port in range(NUM_PORTS):
@@ -254,41 +277,38 @@ def workload(script):
     script.mark(1)
     script.sync(last, 64)
     script.mark(2)
-    script.drain()
+    script.drain(2000)
+    check_counters(script)
 
 
 def cutthrough(script):
-    """Cut-through against store-and-forward by class, two starts on one port, and a flooded frame."""
+    """Cut-through against store-and-forward by class, two starts on one port, and flooded frames."""
     learn_all(script)
-    for pcp in range(8):
-        for length in (64, 300):
-            timing = TIMING_CUT if pcp >= 6 else TIMING_STORE
-            send(script, pcp % NUM_PORTS, station((pcp + 1) % NUM_PORTS), length=length, pcp=pcp, timing=timing)
-            script.drain(2000)
-    send(script, 2, station(3), length=200, timing=TIMING_STORE)
-    script.drain(2000)
+    # every class on six idle ports at once
+    for classes in ((0, 1, 2, 3, 4, 5), (6, 7, 6, 7, 6, 7), (None, 6, 3, 7, None, 2)):
+        for port, pcp in enumerate(classes):
+            timing = TIMING_CUT if pcp is not None and pcp >= 6 else TIMING_STORE
+            send(script, port, station((port + 1) % NUM_PORTS), length=100 + 20 * port, pcp=pcp, timing=timing)
+        script.drain(1000)
 
     # two class 7 frames to idle port 5 whose tags reach the header stage together or one cycle apart
-    group = 1
-    for offset in (0, 60, 120, 0):
+    for group, offset in enumerate((0, 60, 120), start=1):
         script.event(EVENT_RX_PHASE, 1, offset)
-        send(script, 0, station(5), length=128, pcp=7, group=group)
-        send(script, 1, station(5), length=128, pcp=7, group=group)
-        script.drain(2000)
-        group += 1
+        send(script, 0, station(5), pcp=7, group=group)
+        send(script, 1, station(5), pcp=7, group=group)
+        script.drain(1000)
 
-    # flooded cut-through frames, to five idle ports
-    for port, length in ((2, 64), (4, 700)):
-        send(script, port, model.BROADCAST, length=length, pcp=7, timing=TIMING_CUT)
-        script.drain(2000)
-        send(script, port, station(9, 9), length=length, pcp=6, timing=TIMING_CUT)
-        script.drain(2000)
+    # flooded cut-through frames to five idle ports
+    send(script, 2, model.BROADCAST, pcp=7, timing=TIMING_CUT)
+    script.drain(1000)
+    send(script, 4, station(9, 9), length=90, pcp=6, timing=TIMING_CUT)
+    script.drain(1000)
 
-    # a class 7 frame to a port that is still sending a long frame is queued
-    send(script, 3, station(4), length=1000, pcp=7)
-    script.wait(frame_ns(200))
-    send(script, 2, station(4), length=100, pcp=7, busy=(4,), timing=TIMING_STORE)
-    script.drain(2000)
+    # a class 7 frame to a port that is sending another one is stored
+    send(script, 3, station(4), length=200, pcp=7, timing=TIMING_CUT)
+    script.wait(frame_ns(60))
+    send(script, 2, station(4), pcp=7, busy=(4,), timing=TIMING_STORE)
+    script.drain(1000)
 
 
 def badfcs(script):
@@ -301,25 +321,24 @@ def badfcs(script):
         dict(flags=FLAG_TRUNCATE, error_byte=70),
     ]
     for index, case in enumerate(cases):
-        for pcp, length in ((7, 120), (0, 120), (6, 400), (3, 400)):
-            port = (index + pcp) % NUM_PORTS
+        for port, pcp in enumerate((7, 0, 6, 3, 7, 5)):
             timing = TIMING_CUT if pcp >= 6 else TIMING_NONE
-            send(script, port, station((port + 2) % NUM_PORTS), length=length, pcp=pcp, timing=timing, **case)
-            script.drain(2000)
-        send(script, 5, model.BROADCAST, length=150, pcp=7, timing=TIMING_CUT, **case)
-        script.drain(2000)
+            send(script, port, station((port + 1 + index) % NUM_PORTS), length=120 + 16 * index, pcp=pcp,
+                 timing=timing, **case)
+        script.drain(1000)
+    send(script, 5, model.BROADCAST, length=150, pcp=7, timing=TIMING_CUT, corrupt=True)
+    script.drain(1000)
+    send(script, 1, model.BROADCAST, length=100, pcp=6, timing=TIMING_CUT, flags=FLAG_RX_ER, error_byte=90)
+    script.drain(1000)
 
-    # a runt with a good FCS
+    # runts with a good FCS, and a station whose only frame was bad, so that frames to it are flooded
     send(script, 1, station(2), length=60, pcp=7)
-    script.drain(2000)
-    send(script, 1, station(2), length=60, pcp=0)
-    script.drain(2000)
-
-    # a station whose only frame was bad is not learned, so frames to it are flooded
+    send(script, 2, station(3), length=60, pcp=0)
     send(script, 3, station(5), length=100, pcp=0, source=station(3, 7), corrupt=True)
-    script.drain(2000)
+    script.drain(1000)
     send(script, 0, station(3, 7), length=100, pcp=0)
-    script.drain(2000)
+    script.drain(1000)
+    check_counters(script, transmit=False, aborts=True)
 
 
 def resets(script):
@@ -328,40 +347,47 @@ def resets(script):
     plan = [(EVENT_CORE_RESET, 0), (EVENT_HOST_RESET, 0)]
     plan += [(EVENT_RX_RESET, port) for port in range(NUM_PORTS)]
     plan += [(EVENT_TX_RESET, port) for port in range(NUM_PORTS)]
-    for step, (kind, target) in enumerate(plan):
-        script.mark(3, step)
-        victim = None
+
+    def traffic(step):
+        frames = []
         for port in range(NUM_PORTS):
             pcp = 7 if (port + step) % 2 == 0 else 0
-            destination = station((port + 1) % NUM_PORTS)
-            frame_id, _, _ = send(script, port, destination, length=200, pcp=pcp)
-            if ((kind == EVENT_RX_RESET and port == target)
-                    or (kind == EVENT_TX_RESET and (port + 1) % NUM_PORTS == target)
-                    or (kind in (EVENT_CORE_RESET, EVENT_HOST_RESET) and port == 0)):
-                victim = frame_id
-        script.sync(victim, 120)
+            frame_id, _, _ = send(script, port, station((port + 1) % NUM_PORTS), length=120, pcp=pcp)
+            frames.append(frame_id)
+        return frames
+
+    # the frames of each step also show that the port of the step before forwards in both directions
+    for step, (kind, target) in enumerate(plan):
+        script.mark(3, step)
+        frames = traffic(step)
+        if kind == EVENT_TX_RESET:
+            victim = frames[(target - 1) % NUM_PORTS]
+        elif kind == EVENT_RX_RESET:
+            victim = frames[target]
+        else:
+            victim = frames[0]
+        script.sync(victim, 60)
         if kind == EVENT_CORE_RESET:
             script.event(kind, 100, PORT_STATUS | (1 << 16))
+            script.drain(1000)
+            script.relay.reset()
+            script.clear_tallies()
+            learn_all(script)
         elif kind == EVENT_HOST_RESET:
             script.event(kind, 100, ID_REGISTER)
         else:
             script.event(kind, (100 << 4) | target, PORT_STATUS)
-        script.drain(2000)
-        if kind == EVENT_CORE_RESET:
-            script.relay.reset()
-            learn_all(script)
         script.wait(RETURN_NS)
-        # the port forwards again, in both directions
-        for port in range(NUM_PORTS):
-            send(script, port, station((port + 3) % NUM_PORTS), length=64, pcp=7 if port % 2 else 0)
-        script.drain(2000)
+    traffic(len(plan))
+    script.drain(1000)
+    script.read(PORT_STATUS, ALL_UP)
 
 
 def clockstop(script):
     """Port and core clocks stopped and restarted at random phases under traffic."""
     learn_all(script)
 
-    def background(spare=(), length=120):
+    def background(spare=(), length=100):
         for port in range(NUM_PORTS):
             destination = (port + 1) % NUM_PORTS
             if destination in spare:
@@ -372,62 +398,59 @@ def clockstop(script):
 
     def probe(port):
         script.wait(RETURN_NS)
-        send(script, port, station((port + 2) % NUM_PORTS), length=100, pcp=7)
-        send(script, (port + 3) % NUM_PORTS, station(port), length=100, pcp=0)
-        script.drain(2000)
+        send(script, port, station((port + 2) % NUM_PORTS), pcp=7)
+        send(script, (port + 3) % NUM_PORTS, station(port), pcp=6)
+        script.drain(1000)
 
     # each port's receive and transmit clocks, while the other ports carry on
     for port in range(NUM_PORTS):
         background(spare=(port,))
-        send(script, port, station((port + 1) % NUM_PORTS), length=300, pcp=7)
-        victim, _, _ = send(script, (port + 4) % NUM_PORTS, station(port), length=300, pcp=0)
-        script.sync(victim, 200)
+        send(script, port, station((port + 1) % NUM_PORTS), length=150, pcp=7)
+        victim, _, _ = send(script, (port + 4) % NUM_PORTS, station(port), length=150, pcp=7)
+        script.sync(victim, 100)
         script.event(EVENT_PORT_STOP, port, 1000 + 300 * port)
         probe(port)
 
     # a transmit clock stopped in the middle of a frame, with no reset
-    send(script, 1, station(3), length=400, pcp=7)
+    send(script, 1, station(3), length=200, pcp=7)
     script.sync_transmit(3)
     script.event(EVENT_TX_STOP, 3, 3000)
     probe(3)
 
     # a receive reset of one clock in a cut-through frame, a quiet link, then a core stop that completes
-    victim, _, _ = send(script, 2, station(4), length=300, pcp=7)
-    script.sync(victim, 150)
+    victim, _, _ = send(script, 2, station(4), length=150, pcp=7)
+    script.sync(victim, 100)
     script.event(EVENT_RX_RESET_PULSE, 2)
-    script.wait(8000)
+    script.wait(4000)
     script.event(EVENT_CORE_STOP, 0, 3000)
     probe(2)
 
     # a core stop during a long store-and-forward frame, which is kept and sent after the restart
-    victim, _, _ = send(script, 1, station(5), length=700, pcp=0)
+    victim, _, _ = send(script, 1, station(5), length=400, pcp=0)
     background(spare=(1, 5))
-    script.sync(victim, 300)
+    script.sync(victim, 200)
     script.event(EVENT_CORE_STOP, 0, 2000)
-    script.drain(2000)
+    script.drain(1000)
 
     # core stops at random points of traffic
     for number in range(2):
         background()
-        script.wait(5000 + 3000 * number)
+        script.wait(4000 + 3000 * number)
         script.event(EVENT_CORE_STOP, 0, 1500)
         probe(number)
 
 
 def admission(script):
-    """Maximum-size best-effort load on every port with a class 7 flow that is never cut short."""
+    """Maximum-size best-effort load on five ports with a class 7 flow that is never cut short."""
     learn_all(script)
-    for number in range(2):
-        for port in range(1, 5):
-            send(script, port, station(0), length=1522, pcp=0, expect={0: INTACT_OR_ABSENT})
-        send(script, 0, station(5), length=1522, pcp=1, expect={5: INTACT_OR_ABSENT})
-        for index in range(2):
-            gap = GAP_BYTES if index else 200
-            send(script, 5, station(1), length=700, pcp=7, gap=gap)
-        send(script, 5, station(0), length=64, pcp=7, expect={0: INTACT_OR_ABSENT})
-    script.drain()
-    send(script, 5, station(1), length=300, pcp=7, timing=TIMING_CUT)
-    script.drain()
+    # five 1522-byte frames held at once need 120 cells, more than the 116 that best effort may take
+    for port, destination in enumerate((2, 3, 4, 0, 5)):
+        send(script, port, station(destination), length=1522, pcp=port % 4, expect={destination: INTACT_OR_ABSENT})
+    send(script, 5, station(1), length=700, pcp=7, gap=300, timing=TIMING_CUT)
+    send(script, 5, station(0), length=64, pcp=7)
+    send(script, 5, station(1), length=600, pcp=7, timing=TIMING_CUT)
+    send(script, 5, station(2), length=64, pcp=6)
+    script.drain(1000)
 
 
 def passthrough(script):
@@ -449,7 +472,7 @@ def gates(script):
     for traffic_class in range(8):
         script.write(max_sdu(traffic_class), 64)
     script.read(max_sdu(5), 64, 0x7FF)
-    interval = 15000
+    interval = 10000
     script.write(gcl(3, 0), (0x80 << 24) | interval)
     script.write(gcl(3, 1), (0x7F << 24) | interval)
     script.read(gcl(3, 1), (0x7F << 24) | interval)
@@ -466,41 +489,41 @@ def gates(script):
     script.read(TIME_SET_HIGH, error=True)
     script.read(0x5B00, error=True)
 
-    # entry 0 opens class 7 in [30, 45) us of every 30 us cycle, entry 1 classes 0 to 6 in [45, 60) us
-    script.until(31000)
+    # entry 0 opens class 7 in [20, 30) us of every 20 us cycle, entry 1 classes 0 to 6 in [30, 40) us
+    script.until(21000)
     script.read(gate_register(3, GATE_STATUS), 0x00800002, 0x00FF1F03)
     frame_id, _, _ = send(script, 0, station(3), pcp=0)
-    script.window(frame_id, 3, 44500, 47500)
-    script.until(46000)
+    script.window(frame_id, 3, 29500, 32500)
+    script.until(31000)
     script.read(gate_register(3, GATE_STATUS), 0x007F0102, 0x00FF1F03)
     frame_id, _, _ = send(script, 1, station(3), pcp=7)
-    script.window(frame_id, 3, 59500, 62500)
+    script.window(frame_id, 3, 39500, 42500)
 
     # too little time left in the open entry, so the frame waits for the next cycle
-    script.until(69500)
+    script.until(65000)
     frame_id, _, _ = send(script, 2, station(3), pcp=7)
-    script.window(frame_id, 3, 89500, 92500)
+    script.window(frame_id, 3, 79500, 82500)
 
     # an open gate with time left lets a class 7 frame cut through
-    script.until(120500)
+    script.until(100300)
     frame_id, _, _ = send(script, 0, station(3), pcp=7, timing=TIMING_CUT)
-    script.window(frame_id, 3, 120500, 123500)
-    script.until(139500)
+    script.window(frame_id, 3, 100300, 103300)
+    script.until(113000)
     frame_id, _, _ = send(script, 1, station(3), pcp=2)
-    script.window(frame_id, 3, 164500, 167500)
+    script.window(frame_id, 3, 129500, 132500)
 
     # a disabled list opens every gate at once
-    script.until(170000)
+    script.until(134000)
     script.write(gate_register(3, GATE_ENABLE), 0)
     script.read(gate_register(3, GATE_STATUS), 0x00FF0000, 0x00FF0003)
     frame_id, _, _ = send(script, 2, station(3), pcp=0)
-    script.window(frame_id, 3, 170000, 180000)
-    script.drain(2000)
+    script.window(frame_id, 3, 134000, 144000)
+    script.drain(1000)
 
     # the time follows the increment register
-    script.event(EVENT_TIME, 12 * 16, (5 << 16) | TIME_LOW)
+    script.event(EVENT_TIME, 12 * 16, (3 << 16) | TIME_LOW)
     script.write(TIME_INCREMENT, 0x000D0000)
-    script.event(EVENT_TIME, 13 * 16, (5 << 16) | TIME_LOW)
+    script.event(EVENT_TIME, 13 * 16, (3 << 16) | TIME_LOW)
     script.write(TIME_INCREMENT, 0x000C0000)
     script.read(TIME_INCREMENT, 0x000C0000)
     script.read(TIME_HIGH, 0)
@@ -529,6 +552,7 @@ def regport(script):
         script.event(EVENT_STOP_RACE, lead, PORT_STATUS | (refused << 16))
         script.read(PORT_STATUS, ALL_UP)
     script.event(EVENT_ACCESS_IN_RESET, 0, PORT_STATUS | (STATUS << 16))
+    script.clear_tallies()
     script.wait(2000)
     script.read(PORT_STATUS, ALL_UP)
     script.read(SCRATCH, 0x5A5A0FF0)
@@ -538,10 +562,7 @@ def regport(script):
     for port in range(NUM_PORTS):
         send(script, port, station((port + 1) % NUM_PORTS), pcp=7 * (port % 2))
     script.drain(2000)
-    for port in range(NUM_PORTS):
-        script.read(counter(RX_GOOD, port), 2)
-        script.read(counter(RX_BAD, port), 0)
-        script.read(counter(TX_FRAME, port), 6)
+    check_counters(script)
 
 
 CASES = {

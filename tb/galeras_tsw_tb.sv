@@ -163,6 +163,7 @@ module galeras_tsw_tb;
   longint unsigned seed;
   int errors;
   int checks;
+  bit verbose;
 
   // script and frame table
   logic [31:0] script [SCRIPT_WORDS];
@@ -210,6 +211,7 @@ module galeras_tsw_tb;
   logic [7:0] tx_byte [NUM_PORTS][MAX_NIBBLES / 2];
   real last_tx_time;
   real last_rx_time;
+  real last_event_time;
   int tx_frames [NUM_PORTS];
   int fragments;
   int shortened_seen;
@@ -350,6 +352,9 @@ module galeras_tsw_tb;
     rx_active[port] = 1'b0;
     frame_ended[id] = 1'b1;
     rx_end_time[id] = $realtime;
+    if (verbose) begin
+      note($sformatf("port %0d ends receiving frame %0d", port, id));
+    end
     last_rx_time = $realtime;
     rx_idle[port] = 0;
     rx_drive_idle(port);
@@ -389,6 +394,9 @@ module galeras_tsw_tb;
       end
       frame_started[id] = 1'b1;
       rx_start_time[id] = $realtime;
+      if (verbose) begin
+        note($sformatf("port %0d starts receiving frame %0d (%0d bytes)", port, id, frame_length[id]));
+      end
       relax_at_start(id);
     end else if (rx_nibble[port] + 1 >= rx_total[port]) begin
       rx_finish(port);
@@ -518,6 +526,9 @@ module galeras_tsw_tb;
       return;
     end
     frame_seen[id][port] = 1'b1;
+    if (verbose) begin
+      note($sformatf("port %0d sent frame %0d, %0d bytes, started at %0.1f ns", port, id, count, tx_first_time[port]));
+    end
     mismatch = first_difference(port, id, count);
     intact = good && count == frame_length[id] && mismatch < 0;
     received = frame_flags[id][FLAG_TRUNCATE] ? frame_error_byte[id] : frame_length[id];
@@ -784,8 +795,8 @@ module galeras_tsw_tb;
     while (receive_busy() && $realtime - start < limit) begin
       #200;
     end
-    while (($realtime - last_tx_time < quiet || $realtime - last_rx_time < quiet || receive_busy())
-           && $realtime - start < limit) begin
+    while (($realtime - last_tx_time < quiet || $realtime - last_rx_time < quiet || $realtime - last_event_time < quiet
+            || receive_busy()) && $realtime - start < limit) begin
       #200;
     end
     if ($realtime - start >= limit) begin
@@ -993,6 +1004,9 @@ module galeras_tsw_tb;
     while (core_stop_ack !== 1'b1 && $realtime - request_time < ack_limit) begin
       host_cycle();
     end
+    if (verbose) begin
+      note($sformatf("core_stop_ack %0d, %0.1f ns after core_stop_req", core_stop_ack, $realtime - request_time));
+    end
     if (core_stop_ack !== 1'b1) begin
       error($sformatf("core_stop_ack did not rise within %0.0f ns of core_stop_req", ack_limit));
     end else begin
@@ -1012,6 +1026,9 @@ module galeras_tsw_tb;
     if (core_stop_ack !== 1'b0) begin
       error("core_stop_ack did not fall after core_stop_req fell");
     end
+    if (verbose) begin
+      note("core stop over");
+    end
     stop_disturb_until = $realtime + 300.0 * core_period;
   endtask
 
@@ -1021,7 +1038,9 @@ module galeras_tsw_tb;
     bit failed;
     bit ack_seen;
     real start;
-    host_cycle();
+
+    // the previous core access closes its handshake first, or this one would wait for it
+    repeat (10) host_cycle();
     if (lead <= 0) begin
       core_stop_req = 1'b1;
       repeat (-lead) host_cycle();
@@ -1237,6 +1256,7 @@ module galeras_tsw_tb;
         end
         OP_EVENT: begin
           run_event(word[27:20], word[15:0], script[pc + 1]);
+          last_event_time = $realtime;
           pc += 2;
         end
         OP_MARK: begin
@@ -1340,6 +1360,7 @@ module galeras_tsw_tb;
     frame_count = 1;
     last_tx_time = 0.0;
     last_rx_time = 0.0;
+    last_event_time = 0.0;
     core_cycles = 0;
     host_cycles = 0;
     watchdog_ns = 0.0;
@@ -1417,6 +1438,7 @@ module galeras_tsw_tb;
     pt_rd_history[1] = 128'd0;
     pt_rd_history[2] = 128'd0;
 
+    verbose = $test$plusargs("verbose");
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
