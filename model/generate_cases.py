@@ -56,6 +56,7 @@ class Script:
         """Frame counts as the event counters see them; a core reset clears both."""
         self.received = [[0, 0] for _ in range(NUM_PORTS)]
         self.sent = [[0, 0] for _ in range(NUM_PORTS)]
+        self.filtered = [0] * NUM_PORTS
 
     def frame(self, port, data, gap=GAP_BYTES, flags=0, error_byte=0, good=None, busy=(), timing=None,
               group=0, expect=None, at_ns=None):
@@ -83,6 +84,8 @@ class Script:
             self.words.append(int.from_bytes(padded[index:index + 4], "little"))
         self.frames += 1
         self.received[port][0 if good else 1] += 1
+        if not decision.egress:
+            self.filtered[port] += 1
         for egress, value in enumerate(outcome):
             if value == INTACT:
                 self.sent[egress][0] += 1
@@ -191,6 +194,26 @@ def counter(event, port):
 
 
 RX_GOOD, RX_BAD, TX_FRAME, TX_ABORT, DROP_FILTER, DROP_BUFFER = range(6)
+PORT_CONFIG = 0x1000
+VLAN_ENTRY = 0x1100
+FDB_COMMAND = 0x2000
+FDB_MAC_HIGH = 0x2004
+FDB_MAC_LOW = 0x2008
+FDB_ENTRY = 0x200C
+FDB_INDEX = 0x2010
+FDB_CONTROL = 0x2014
+FDB_AGE_PERIOD = 0x2018
+FDB_LEARN_FULL = 0x201C
+WRITE_ENTRY, READ_BY_KEY, READ_BY_INDEX, DELETE_BY_KEY = 1, 2, 3, 4
+DONE, NOT_FOUND, SET_FULL = 0, 1, 2
+STREAM_COUNT = 0x3800
+
+
+def stream_register(stream, offset):
+    return 0x3000 + 32 * stream + offset
+
+
+STREAM_CONFIG, METER_RATE, METER_BURST, METER_TOKENS, FRAMES_PASSED, FRAMES_DROPPED = 0, 4, 8, 12, 16, 20
 TIME_LOW = 0x5000
 TIME_HIGH = 0x5004
 TIME_SET_LOW = 0x5008
@@ -565,6 +588,233 @@ def regport(script):
     check_counters(script)
 
 
+
+def port_config(state=model.FORWARDING, priority=0, pvid=1):
+    return (pvid << 16) | (priority << 4) | state
+
+
+def fdb_entry(vlan_index, port_map, stream=model.NO_STREAM, static=True):
+    return (int(static) << 24) | (stream << 16) | (port_map << 8) | vlan_index
+
+
+def fdb_command(script, command, mac, entry=0, status=DONE):
+    """One FDB command through the registers, polled once after it has had time to finish."""
+    script.write(FDB_MAC_HIGH, mac >> 32)
+    script.write(FDB_MAC_LOW, mac & 0xFFFFFFFF)
+    script.write(FDB_ENTRY, entry)
+    script.write(FDB_COMMAND, command)
+    script.wait(1000)
+    script.read(FDB_COMMAND, (status << 16) | command, 0x80030007)
+
+
+def static_entry(script, mac, port_map, stream=model.NO_STREAM, vlan_index=0, status=DONE):
+    fdb_command(script, WRITE_ENTRY, mac, fdb_entry(vlan_index, port_map, stream), status)
+    way = script.relay.write_entry(mac, vlan_index, port_map, stream)
+    assert (way is None) == (status == SET_FULL)
+
+
+def sharing_stations(count, way, avoid=()):
+    """Station addresses whose index in one way is equal and whose index in the other way differ."""
+    other = 1 - way
+    found = {}
+    for number in range(1, 1 << 16):
+        mac = 0x020000C00000 | number
+        key = model.hash_way(way, mac, 0)
+        found.setdefault(key, [])
+        if all(model.hash_way(other, mac, 0) != model.hash_way(other, known, 0) for known in found[key]):
+            found[key].append(mac)
+        if len(found[key]) == count:
+            return found[key]
+    raise RuntimeError("no stations share an index")
+
+
+def fdb(script):
+    """Learning, unicast after learning, stations sharing a set, VLAN membership, port states, static entries."""
+    relay = script.relay
+    script.read(PORT_CONFIG, 0x00010003)
+    script.read(VLAN_ENTRY, 0x803F0001)
+    script.read(VLAN_ENTRY + 4, 0)
+    script.read(FDB_CONTROL, 1)
+    script.read(FDB_AGE_PERIOD, 190735)
+
+    # a station is flooded until it has sent, and then reached by unicast
+    send(script, 0, station(1))
+    script.drain(1000)
+    send(script, 1, station(0))
+    script.drain(1000)
+    send(script, 0, station(1), pcp=7, timing=TIMING_CUT)
+    script.drain(1000)
+    fdb_command(script, READ_BY_KEY, station(0))
+    script.read(FDB_ENTRY, (1 << 31) | fdb_entry(0, 1 << 0, static=False), 0xFDFFFFFF)
+
+    # a station that moves is learned on its new port
+    send(script, 2, model.BROADCAST, source=station(0))
+    script.drain(1000)
+    send(script, 3, station(0))
+    script.drain(1000)
+
+    # three stations in one set of way 0 are all learned, a fourth that also fills way 1 is not
+    first, second, third = sharing_stations(3, 0)
+    for port, mac in ((1, first), (3, second), (4, third)):
+        send(script, port, model.BROADCAST, source=mac)
+        script.drain(1000)
+    for port, mac in ((0, first), (0, second), (0, third)):
+        send(script, port, mac)
+    script.drain(1000)
+    crowded = next(mac for mac in range(0x020000D00000, 0x020000E00000)
+                   if model.hash_way(0, mac, 0) == model.hash_way(0, first, 0)
+                   and model.hash_way(1, mac, 0) in (model.hash_way(1, second, 0), model.hash_way(1, third, 0))
+                   and mac not in (first, second, third))
+    send(script, 5, model.BROADCAST, source=crowded)
+    script.drain(1000)
+    script.read(FDB_LEARN_FULL, relay.learn_full)
+    send(script, 2, crowded)
+    script.drain(1000)
+
+    # static entries: unicast, a group address, a static entry that takes a dynamic one's place, a delete
+    unicast = 0x020000AA0001
+    group = 0x01005E000001
+    static_entry(script, unicast, 1 << 4)
+    static_entry(script, group, (1 << 1) | (1 << 3))
+    static_entry(script, crowded, 1 << 5)
+    send(script, 0, unicast)
+    send(script, 5, group)
+    send(script, 2, crowded)
+    script.drain(1000)
+    fdb_command(script, DELETE_BY_KEY, unicast)
+    relay.delete(unicast, 0)
+    fdb_command(script, READ_BY_KEY, unicast, status=NOT_FOUND)
+    send(script, 0, unicast)
+    script.drain(1000)
+
+    # learning switched off
+    script.write(FDB_CONTROL, 0)
+    relay.learning = False
+    send(script, 3, model.BROADCAST, source=station(3, 5))
+    script.drain(1000)
+    send(script, 0, station(3, 5))
+    script.drain(1000)
+    script.write(FDB_CONTROL, 1)
+    relay.learning = True
+
+    # VLAN membership and ingress filtering
+    members = (1 << 0) | (1 << 1) | (1 << 2) | (1 << 5)
+    script.write(VLAN_ENTRY + 4, (1 << 31) | (members << 16) | 10)
+    relay.set_vlan(1, 10, members)
+    send(script, 0, model.BROADCAST, vid=10, pcp=0)
+    send(script, 3, model.BROADCAST, vid=10, pcp=0)
+    send(script, 4, model.BROADCAST, vid=20, pcp=0)
+    script.drain(1000)
+    send(script, 1, station(3), vid=10, pcp=0)
+    script.drain(1000)
+
+    # PVID and default priority of untagged frames
+    script.write(PORT_CONFIG + 4 * 5, port_config(priority=7, pvid=10))
+    relay.pvid[5] = 10
+    relay.default_priority[5] = 7
+    send(script, 5, model.BROADCAST, timing=TIMING_CUT)
+    script.drain(1000)
+    script.write(PORT_CONFIG + 4 * 5, port_config())
+    relay.pvid[5] = 1
+    relay.default_priority[5] = 0
+
+    # port states: blocking neither forwards nor learns, learning learns only, disabled does neither
+    script.write(PORT_CONFIG + 4 * 2, port_config(model.BLOCKING))
+    script.write(PORT_CONFIG + 4 * 4, port_config(model.LEARNING))
+    script.write(PORT_CONFIG + 4 * 1, port_config(model.DISABLED))
+    relay.port_state[2] = model.BLOCKING
+    relay.port_state[4] = model.LEARNING
+    relay.port_state[1] = model.DISABLED
+    send(script, 2, model.BROADCAST, source=station(2, 5))
+    send(script, 4, model.BROADCAST, source=station(4, 5))
+    send(script, 1, model.BROADCAST, source=station(1, 5))
+    send(script, 0, model.BROADCAST)
+    script.drain(1000)
+    for port in (1, 2, 4):
+        script.write(PORT_CONFIG + 4 * port, port_config())
+        relay.port_state[port] = model.FORWARDING
+    send(script, 0, station(4, 5))
+    send(script, 3, station(2, 5))
+    script.drain(1000)
+    send(script, 5, station(1, 5))
+    script.drain(1000)
+
+    # aging registers; a removal takes at least two periods of 65,536 core cycles
+    script.write(FDB_AGE_PERIOD, 0)
+    script.read(FDB_AGE_PERIOD, 0)
+    script.write(FDB_AGE_PERIOD, 190735)
+    script.write(FDB_COMMAND, 5, error=True)
+    script.read(0x2020, error=True)
+    script.read(0x1018, error=True)
+    for port in range(NUM_PORTS):
+        script.read(counter(RX_GOOD, port), script.received[port][0])
+        script.read(counter(DROP_FILTER, port), script.filtered[port])
+
+
+def psfp(script):
+    """Maximum SDU, stream gate, meter and internal priority of streams named by static entries."""
+    learn_all(script)
+    script.read(STREAM_COUNT, model.NUM_STREAMS)
+    script.read(stream_register(0, STREAM_CONFIG), 0x000105F2)
+    script.read(stream_register(model.NUM_STREAMS, STREAM_CONFIG), error=True)
+    streams = script.relay.streams
+    targets = {1: 3, 2: 4, 3: 5, 4: 2}
+    macs = {stream: 0x020000B00000 | stream for stream in targets}
+    for stream, port in targets.items():
+        static_entry(script, macs[stream], 1 << port, stream)
+
+    # maximum SDU: stored frames above it are dropped, cut-through frames are cut short
+    script.write(stream_register(1, STREAM_CONFIG), (1 << 16) | 200)
+    streams[1].max_sdu = 200
+    send(script, 0, macs[1], length=150)
+    script.drain(1000)
+    send(script, 0, macs[1], length=300)
+    script.drain(1000)
+    send(script, 1, macs[1], length=300, pcp=7, timing=TIMING_CUT)
+    script.drain(1000)
+    send(script, 1, macs[1], length=200, pcp=7, timing=TIMING_CUT)
+    script.drain(1000)
+
+    # stream gate
+    script.write(stream_register(2, STREAM_CONFIG), 1522)
+    streams[2].gate_open = False
+    send(script, 0, macs[2], pcp=7)
+    script.drain(1000)
+    script.write(stream_register(2, STREAM_CONFIG), (1 << 16) | 1522)
+    streams[2].gate_open = True
+    send(script, 0, macs[2], pcp=7)
+    script.drain(1000)
+
+    # meter with no refill: frames pass while the count is not negative, and each end charges its length
+    script.write(stream_register(3, METER_RATE), 0)
+    script.write(stream_register(3, METER_BURST), 1000)
+    script.write(stream_register(3, METER_TOKENS), 500 * 256)
+    script.write(stream_register(3, STREAM_CONFIG), (1 << 31) | (1 << 16) | 1522)
+    streams[3].meter_on = True
+    streams[3].tokens = 500
+    for number in range(5):
+        send(script, 0, macs[3], length=200)
+    script.drain(1000)
+    script.read(stream_register(3, METER_TOKENS), (streams[3].tokens * 256) & 0xFFFFFFFF)
+    script.write(stream_register(3, METER_RATE), 0xFFFF)
+    script.wait(8000)
+    script.read(stream_register(3, METER_TOKENS), 1000 * 256)
+    streams[3].tokens = 1000
+    send(script, 0, macs[3], length=200)
+    script.drain(1000)
+
+    # internal priority value: an untagged frame of the stream is taken as class 7 and cut through
+    script.write(stream_register(4, STREAM_CONFIG), (7 << 24) | (1 << 20) | (1 << 16) | 1522)
+    streams[4].priority = 7
+    send(script, 0, macs[4], length=200, timing=TIMING_CUT)
+    script.drain(1000)
+
+    for stream in targets:
+        script.read(stream_register(stream, FRAMES_PASSED), streams[stream].passed)
+        script.read(stream_register(stream, FRAMES_DROPPED), streams[stream].dropped)
+    script.write(stream_register(1, FRAMES_PASSED), 0, error=True)
+
+
 CASES = {
     "selftest": selftest,
     "workload": workload,
@@ -576,6 +826,8 @@ CASES = {
     "passthrough": passthrough,
     "gates": gates,
     "regport": regport,
+    "fdb": fdb,
+    "psfp": psfp,
 }
 
 

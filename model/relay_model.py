@@ -66,32 +66,33 @@ def is_group(address):
     return bool((address >> 40) & 1)
 
 
-def fold(value, bits):
-    result = 0
-    while value:
-        result ^= value & ((1 << bits) - 1)
-        value >>= bits
-    return result
-
-
 def hash_way(way, mac, vlan_index):
-    """Set index of a station in one way of the filtering database."""
-    key = (mac << 4) | vlan_index
+    """Set of a key {VLAN index, MAC} in one way: the exclusive OR of the address bytes and the VLAN index
+    for way 0, a CRC-8 (polynomial 0x1D, from key bit 51 down to bit 0) for way 1."""
     if way == 0:
-        return fold(key, 8)
-    return fold(zlib.crc32(key.to_bytes(7, "big")), 8)
+        result = vlan_index & 0xF
+        for index in range(6):
+            result ^= (mac >> (8 * index)) & 0xFF
+        return result
+    key = ((vlan_index & 0xF) << 48) | mac
+    crc = 0
+    for bit_index in range(51, -1, -1):
+        feedback = ((crc >> 7) & 1) ^ ((key >> bit_index) & 1)
+        crc = (crc << 1) & 0xFF
+        if feedback:
+            crc ^= 0x1D
+    return crc
 
 
 class Stream:
     def __init__(self):
-        self.valid = False
         self.max_sdu = MAX_LENGTH
         self.gate_open = True
+        self.priority = None
         self.meter_on = False
-        self.rate_bytes_per_us = 0
-        self.burst_bytes = 0
         self.tokens = 0
-        self.last_ns = 0
+        self.passed = 0
+        self.dropped = 0
 
 
 class Entry:
@@ -128,8 +129,8 @@ class Relay:
         self.learning = True
         self.aging = True
         self.aging_ns = None
+        self.learn_full = 0
         self.streams = [Stream() for _ in range(NUM_STREAMS)]
-        self.gate_classes = [0xFF] * NUM_PORTS
 
     # configuration
 
@@ -149,21 +150,27 @@ class Relay:
                 return way, entry
         return None, None
 
-    def add_static(self, mac, vlan_index, port_map, stream=NO_STREAM):
+    def write_entry(self, mac, vlan_index, port_map, stream=NO_STREAM, static=True):
+        """The host's write command: the way holding the key, else a free way, else a dynamic one for a
+        static entry. Returns the way, or None when the set is full."""
+        way, entry = self.find(mac, vlan_index)
+        choices = [way] if entry is not None else []
+        choices += [way for way in range(2) if self.ways[way][hash_way(way, mac, vlan_index)] is None]
+        if static:
+            choices += [way for way in range(2)
+                        if self.ways[way][hash_way(way, mac, vlan_index)] is not None
+                        and not self.ways[way][hash_way(way, mac, vlan_index)].static]
+        if not choices:
+            return None
+        way = choices[0]
+        self.ways[way][hash_way(way, mac, vlan_index)] = Entry(mac, vlan_index, port_map, stream, static, 0)
+        return way
+
+    def delete(self, mac, vlan_index):
         way, entry = self.find(mac, vlan_index)
         if entry is not None:
             self.ways[way][hash_way(way, mac, vlan_index)] = None
-        for way in range(2):
-            index = hash_way(way, mac, vlan_index)
-            if self.ways[way][index] is None:
-                self.ways[way][index] = Entry(mac, vlan_index, port_map, stream, True, 0)
-                return way
-        for way in range(2):
-            index = hash_way(way, mac, vlan_index)
-            if not self.ways[way][index].static:
-                self.ways[way][index] = Entry(mac, vlan_index, port_map, stream, True, 0)
-                return way
-        return None
+        return entry is not None
 
     def age(self, now_ns):
         if not self.aging or self.aging_ns is None:
@@ -187,6 +194,7 @@ class Relay:
             if self.ways[way][index] is None:
                 self.ways[way][index] = Entry(source, vlan_index, 1 << port, NO_STREAM, False, now_ns)
                 return
+        self.learn_full += 1
 
     # forwarding
 
@@ -195,10 +203,10 @@ class Relay:
         decision = Decision()
         self.age(now_ns)
         destination, source, tagged, pcp, vid = parse(frame)
-        if not tagged or vid == 0:
-            vid = self.pvid[port]
         if not tagged:
             pcp = self.default_priority[port]
+        if not tagged or vid == 0:
+            vid = self.pvid[port]
         decision.traffic_class = pcp
         state = self.port_state[port]
         vlan_index = self.vlan_index(vid)
@@ -218,13 +226,10 @@ class Relay:
             decision.reason = "ingress port learning"
             return decision
         port_map = None
-        if not is_group(destination):
-            way, entry = self.find(destination, vlan_index)
-            if entry is not None:
-                port_map = entry.port_map
-                decision.stream = entry.stream
-                if not entry.static:
-                    entry.time_ns = entry.time_ns
+        way, entry = self.find(destination, vlan_index)
+        if entry is not None and (entry.static or not is_group(destination)):
+            port_map = entry.port_map
+            decision.stream = entry.stream
         if port_map is None:
             port_map = members
         port_map &= members
@@ -235,24 +240,22 @@ class Relay:
         if not decision.egress:
             decision.reason = "no egress port"
             return decision
-        if decision.stream != NO_STREAM and decision.stream < NUM_STREAMS:
+        if decision.stream < NUM_STREAMS:
             stream = self.streams[decision.stream]
-            if stream.valid:
-                if not stream.gate_open:
-                    decision.egress = set()
-                    decision.reason = "stream gate closed"
-                    return decision
-                if len(frame) > stream.max_sdu:
-                    decision.oversize = True
-                if stream.meter_on:
-                    elapsed = max(0, now_ns - stream.last_ns)
-                    stream.tokens = min(stream.burst_bytes, stream.tokens + elapsed * stream.rate_bytes_per_us // 1000)
-                    stream.last_ns = now_ns
-                    if len(frame) > stream.tokens:
-                        decision.egress = set()
-                        decision.reason = "meter"
-                        return decision
-                    stream.tokens -= len(frame)
+            if stream.priority is not None:
+                decision.traffic_class = stream.priority
+            if not stream.gate_open or (stream.meter_on and stream.tokens < 0):
+                decision.egress = set()
+                decision.reason = "stream gate closed" if not stream.gate_open else "meter"
+                stream.dropped += 1
+                return decision
+            if len(frame) > stream.max_sdu:
+                decision.oversize = True
+                stream.dropped += 1
+            else:
+                stream.passed += 1
+            if stream.meter_on and not decision.oversize:
+                stream.tokens -= len(frame)
         decision.cut_through = decision.traffic_class >= 6 and not set(busy) & decision.egress
         return decision
 
