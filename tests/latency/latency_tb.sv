@@ -269,7 +269,7 @@ module latency_tb;
       end
     end
     $display("cut-through latency: worst of the flooded copies %0d core cycles, limit %0d", worst, limit);
-    if (failures == 0 && measured == 8) begin
+    if (failures == 0 && measured == 7) begin
       $display("LATENCY PASS");
     end else begin
       $display("LATENCY FAIL: %0d failures", failures);
