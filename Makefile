@@ -1,0 +1,90 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build/flow
+NUM_THREADS ?= 8
+NUM_STREAMS ?= 24
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+export BUILD_DIR := $(BUILD)
+export NUM_THREADS NUM_STREAMS RTL_FILES
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -no_splash -exit
+VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib)
+FLOW_TCL := flow/common.tcl
+
+.PHONY: all synth floorplan pdn place floorplan_check early ci clean FORCE
+all: place
+
+# Each stage depends on a stamp that holds checksums of its inputs and
+# settings. The stamp is rewritten only when they change, so stages follow
+# content rather than dates.
+# A stage reads only its own sections of the settings.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); awk -v want='$(3)' \
+	  'BEGIN { split(want, names, "|") } /^# / { keep = 0; for (i in names) if (substr($$0, 3) == names[i]) keep = 1 } keep' \
+	  flow/settings.tcl; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# run-time views
+# The SRAM Liberty sets a 0.04 ns transition limit on its inputs that no
+# cell meets, so the flow reads a copy without it and the constraints give
+# the limit instead.
+$(BUILD)/views/%.lib:
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0.04 *;/d' $(wildcard $(SRAM_DIR)/lib/$*_TT_*.lib) > $@
+
+# synthesis
+$(BUILD)/synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) flow/synth.tcl,NUM_STREAMS=$(NUM_STREAMS),kit views|synthesis)
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	yosys -c flow/synth.tcl > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
+	cat $(BUILD)/synth_cells.txt
+
+synth: $(BUILD)/synth.v
+
+# floorplan: scan flops, outline, macros, keep-outs, pins, taps
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.v $(VIEWS) FORCE
+	$(call stamp,$(BUILD)/synth.v $(VIEWS) $(FLOW_TCL) flow/scan.tcl flow/floorplan.tcl,NUM_THREADS=$(NUM_THREADS),kit views|scan|floorplan)
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
+	$(OPENROAD) -log $(BUILD)/floorplan.log flow/floorplan.tcl > /dev/null
+
+floorplan: $(BUILD)/floorplan.odb
+
+# power grid
+$(BUILD)/pdn.stamp: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$(BUILD)/floorplan.odb $(FLOW_TCL) flow/pdn.tcl,NUM_THREADS=$(NUM_THREADS),kit views|power grid)
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
+	$(OPENROAD) -log $(BUILD)/pdn.log flow/pdn.tcl > /dev/null
+
+pdn: $(BUILD)/pdn.odb
+
+# global placement, scan stitching, repair and timing
+$(BUILD)/place.stamp: $(BUILD)/pdn.odb FORCE
+	$(call stamp,$(BUILD)/pdn.odb $(FLOW_TCL) flow/scan.tcl flow/place.tcl constraints/func.sdc,NUM_THREADS=$(NUM_THREADS),kit views|scan|floorplan|placement)
+
+$(BUILD)/place.odb: $(BUILD)/place.stamp
+	$(OPENROAD) -log $(BUILD)/place.log flow/place.tcl > /dev/null
+
+place: $(BUILD)/place.odb
+
+# checks
+floorplan_check: $(BUILD)/place.odb
+	$(OPENROAD) tests/floorplan/check.tcl
+
+early: $(BUILD)/place.odb
+	signoff run signoff/galeras_tsw.toml --early $(BUILD)/place.odb
+
+ci: floorplan_check early
+
+clean:
+	rm -rf $(BUILD)

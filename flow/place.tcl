@@ -1,0 +1,88 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+read_db $build_dir/pdn.odb
+set block [ord::get_db_block]
+load_libraries
+read_constraints func
+set_parasitic_estimates
+set_dont_use $place_dont_use
+
+# conb_1 abutting some cells breaks npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+global_placement -timing_driven -routability_driven -density $placement_density \
+  -pad_left $placement_padding -pad_right $placement_padding
+
+scan_stitch
+
+# root muxes
+# Each clock mux goes next to its pin, so that its tree starts there.
+set clock_ports {core_clk host_clk mii0_rx_clk mii1_rx_clk mii2_rx_clk mii3_rx_clk mii4_rx_clk mii5_rx_clk
+  mii0_tx_clk mii1_tx_clk mii2_tx_clk mii3_tx_clk mii4_tx_clk mii5_tx_clk}
+set core [$block getCoreArea]
+foreach name $clock_ports {
+  set pin [lindex [[$block findBTerm $name] getBPins] 0]
+  set box [$pin getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + [um $root_offset]), [$core xMax] - [um $root_offset])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + [um $root_offset]), [$core yMax] - [um $root_offset])}]
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {__mux2_} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A0"} {
+      $inst setLocation $x $y
+    }
+  }
+}
+
+estimate_parasitics -placement
+repair_design
+
+# repeaters that repair put on the pass-through bus join its fence
+set group [$block findGroup corridor]
+set added 1
+while {$added} {
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![is_repeater $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+      set touches 0
+      foreach bterm [$net getBTerms] {
+        if {[regexp {^pt_} [$bterm getName]]} {
+          set touches 1
+        }
+      }
+      foreach other [$net getITerms] {
+        if {[[$other getInst] getGroup] eq $group} {
+          set touches 1
+        }
+      }
+      if {$touches} {
+        $group addInst $inst
+        incr added
+        break
+      }
+    }
+  }
+}
+
+connect_supplies
+detailed_placement
+check_placement -verbose
+check_supplies
+check_macros
+
+# timing
+estimate_parasitics -placement
+utl::redirectStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+set problems [utl::redirectStringEnd]
+puts $problems
+report_timing_summary $build_dir/place_timing.txt
+if {[string trim $problems] ne ""} {
+  utl::error FLW 30 "check_setup found unconstrained or unclocked logic"
+}
+
+write_stage place
+write_def $build_dir/place.def

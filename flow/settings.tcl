@@ -1,0 +1,80 @@
+# kit views
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set slow_corner ss_100C_1v60
+set slow_lib $cell_lib_dir/sky130_fd_sc_hd__$slow_corner.lib
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+set num_threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
+
+# synthesis
+set top galeras_tsw
+set abc_period_ps 12000
+set abc_driver sky130_fd_sc_hd__buf_2
+set abc_load_ff 20
+set tie_cell {sky130_fd_sc_hd__conb_1 HI LO}
+set synth_dont_use {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
+}
+
+# scan
+set scan_prefix s
+set lockup_master sky130_fd_sc_hd__dlxtn_1
+set sync_first_stage {\.stage1(\[[0-9]+\])?_reg$}
+set scan_chains {
+  0 {rx0 tx0} 1 {rx1 tx1} 2 {rx2 tx2} 3 {rx3 tx3} 4 {rx4 tx4} 5 {rx5 tx5}
+  6 {host}
+  7 {core} 8 {core} 9 {core} 10 {core} 11 {core} 12 {core} 13 {core} 14 {core} 15 {core}
+}
+
+# floorplan
+set site unithd
+set utilization 0.45
+set aspect_ratio 1.4
+set core_margin_sites 44
+set core_margin_rows 8
+set tap_share 0.016
+set corridor_height 220.0
+set row_channel 80.0
+set fdb_side_channel 80.0
+set macro_spacing 60.0
+set buffer_data_channel 90.0
+set sram_row_grid 6.9
+set sram_row_offset 0.8
+set macro_halo 10.0
+set port_band_min 250.0
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set pin_track_horizontal 0.68
+set pin_track_vertical 0.46
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# power grid
+set rail_width 0.48
+set strap_width 1.6
+set strap_pitch_met4 27.14
+set strap_pitch_met5 27.2
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 2.0
+set sram_grid_halo 2.0
+
+# placement
+set placement_density 0.60
+set placement_padding 0
+set signal_layers {met1 met4}
+set clock_layers {met3 met4}
+set root_offset 15.0
+set place_dont_use {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__lpflow_*
+}
+
+# checks
+# repair buffers may add this much utilization over the floorplan figure
+set repair_allowance 0.04

@@ -1,0 +1,367 @@
+source flow/common.tcl
+source flow/scan.tcl
+
+set database [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build_dir/place.odb"}]
+if {![file exists $database]} {
+  puts "check: $database is missing"
+  exit 1
+}
+read_db $database
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set passed 0
+set failed 0
+
+proc result {name ok detail} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS $name: $detail"
+  } else {
+    incr ::failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+
+# outline and utilization
+set ratio [expr {double([$die dx]) / [$die dy]}]
+result outline [expr {abs($ratio - $aspect_ratio) < 0.01}] [format "die %.1f x %.1f um, %.3f:1" [microns [$die dx]] [microns [$die dy]] $ratio]
+
+set area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+}
+set used [expr {$area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
+result utilization [expr {$used >= $utilization - 0.01 && $used <= $utilization + $repair_allowance}] \
+  [format "%.1f%% of the core, cells, taps and macros" [expr {100.0 * $used}]]
+
+# macros
+# orientation, data pin edge, side pin edge, top edge grid and spacing
+set expected {
+  FDB0 {MY south east} FDB1 {R0 south west} FDB2 {MY south east} FDB3 {R0 south west} GCL {R0 south west}
+  BUF0 {MY south east} BUF1 {R180 north east} BUF2 {R0 south west} BUF3 {MX north west}
+}
+set roles {}
+foreach inst $macros {
+  set name [$inst getName]
+  if {[regexp {(^|[./])u_fdb([0-3])([./]|$)} $name -> - index]} {
+    dict set roles FDB$index $inst
+  } elseif {[regexp {(^|[./])u_gcl([./]|$)} $name]} {
+    dict set roles GCL $inst
+  } elseif {[regexp {(^|[./])u_buf([0-3])([./]|$)} $name -> - index]} {
+    dict set roles BUF$index $inst
+  }
+}
+result macro_count [expr {[dict size $roles] == 9 && [llength $macros] == 9}] "[dict size $roles] SRAMs found by role"
+
+proc pin_edge {inst pin} {
+  set box [$inst getBBox]
+  set pin_box [[$inst findITerm $pin] getBBox]
+  set distances [list \
+    west [expr {[$pin_box xMin] - [$box xMin]}] east [expr {[$box xMax] - [$pin_box xMax]}] \
+    south [expr {[$pin_box yMin] - [$box yMin]}] north [expr {[$box yMax] - [$pin_box yMax]}]]
+  set best ""
+  foreach {edge distance} $distances {
+    if {$best eq "" || $distance < $nearest} {
+      set best $edge
+      set nearest $distance
+    }
+  }
+  return $best
+}
+
+dict for {role spec} $expected {
+  if {![dict exists $roles $role]} {
+    result macro_$role 0 "not found"
+    continue
+  }
+  set inst [dict get $roles $role]
+  lassign $spec orient data side
+  set box [$inst getBBox]
+  set top [microns [$box yMax]]
+  set offset [expr {fmod($top - $sram_row_offset + 1e-6, $sram_row_grid)}]
+  set problems {}
+  if {[$inst getOrient] ne $orient} {
+    lappend problems "orientation [$inst getOrient], expected $orient"
+  }
+  if {[pin_edge $inst "dout0\[0\]"] ne $data} {
+    lappend problems "data pins face [pin_edge $inst {dout0[0]}], expected $data"
+  }
+  if {[pin_edge $inst csb0] ne $side} {
+    lappend problems "side pins face [pin_edge $inst csb0], expected $side"
+  }
+  if {$offset > 0.01} {
+    lappend problems [format "top edge %.2f um is off the %.1f um grid" $top $sram_row_grid]
+  }
+  result macro_$role [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems ", "] : "$orient, data $data, side $side, top [format %.2f $top]"}]
+}
+
+set closest ""
+foreach first $macros {
+  foreach second $macros {
+    if {$first eq $second} continue
+    set a [$first getBBox]
+    set b [$second getBBox]
+    set dx [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
+    set dy [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+    set gap [microns [expr {max($dx, $dy)}]]
+    if {$closest eq "" || $gap < $closest} {
+      set closest $gap
+    }
+  }
+}
+result macro_spacing [expr {$closest >= $macro_spacing - 0.5}] [format "closest SRAMs %.1f um apart" $closest]
+
+set flush {}
+foreach role {FDB0 BUF0 BUF1} {
+  if {[dict exists $roles $role] && abs([microns [[[dict get $roles $role] getBBox] xMin]] - $core_x0) > 0.01} {
+    lappend flush $role
+  }
+}
+foreach role {BUF2 BUF3} {
+  if {[dict exists $roles $role] && $core_x1 - [microns [[[dict get $roles $role] getBBox] xMax]] > 0.46} {
+    lappend flush $role
+  }
+}
+result macro_edges [expr {![llength $flush]}] [expr {[llength $flush] ? "not flush with the core edge: $flush" : "edge SRAMs flush with the core"}]
+
+# keep-outs
+# no row and no cell within the halo of an SRAM
+set halo [expr {round($macro_halo * $dbu) - 1}]
+set intrusions 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      incr intrusions
+    }
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      incr intrusions
+    }
+  }
+}
+result keep_out [expr {$intrusions == 0}] "$intrusions cells or rows inside an SRAM halo of $macro_halo um"
+
+set soft 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    incr soft
+  }
+}
+result channel_blockages [expr {$soft == 4}] "$soft soft blockages between the FDB row SRAMs"
+
+# corridor
+set region [$block findRegion corridor]
+if {$region eq "NULL"} {
+  result corridor 0 "no corridor region"
+} else {
+  set box [lindex [$region getBoundaries] 0]
+  set height [microns [expr {[$box yMax] - [$box yMin]}]]
+  set spans [expr {[$box xMin] == [$core xMin] && [$box xMax] == [$core xMax] && [$box yMax] == [$core yMax]}]
+  result corridor_size [expr {$spans && abs($height - $corridor_height) < 20.0}] [format "%.1f um high along the north edge" $height]
+  set group [$block findGroup corridor]
+  set members [corridor_cells]
+  set outside 0
+  foreach inst $members {
+    set center [inst_center $inst]
+    if {[lindex $center 1] < [$box yMin]} {
+      incr outside
+    }
+  }
+  set strangers 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq $group || [[$inst getMaster] getName] eq $tap_master} continue
+    set cell [$inst getBBox]
+    if {[$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]} {
+      incr strangers
+    }
+  }
+  result corridor_contents [expr {$outside == 0 && $strangers == 0}] \
+    "[llength $members] pass-through cells, $outside of them outside, $strangers other cells inside"
+}
+
+# pins
+proc pin_box {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return {}
+  }
+  set pin [lindex [$bterm getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]]
+}
+
+proc pin_side {box} {
+  lassign $box x0 y0 x1 y1
+  set die [$::block getDieArea]
+  if {$x0 <= [$die xMin]} {return west}
+  if {$x1 >= [$die xMax]} {return east}
+  if {$y0 <= [$die yMin]} {return south}
+  if {$y1 >= [$die yMax]} {return north}
+  return inside
+}
+
+set wrong {}
+set corridor_floor [expr {[$region getBoundaries] ne "" ? [[lindex [$region getBoundaries] 0] yMin] : 0}]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name in {VDD VSS}} continue
+  set box [pin_box $name]
+  set side [pin_side $box]
+  set layer [lindex $box 4]
+  if {[regexp {^pt_(wr_in|rd_out)} $name]} {
+    set want west
+    set want_layer $pin_layer_horizontal
+  } elseif {[regexp {^pt_(wr_out|rd_in)} $name]} {
+    set want east
+    set want_layer $pin_layer_horizontal
+  } elseif {[regexp {^mii[0-5]_} $name]} {
+    set want south
+    set want_layer $pin_layer_vertical
+  } else {
+    set want west
+    set want_layer $pin_layer_horizontal
+  }
+  if {$side ne $want || $layer ne $want_layer} {
+    lappend wrong "$name $side $layer"
+  } elseif {[regexp {^pt_} $name] && [lindex $box 1] < $corridor_floor} {
+    lappend wrong "$name below the corridor"
+  } elseif {![regexp {^(pt|mii)} $name] && [lindex $box 3] > [[[dict get $roles BUF1] getBBox] yMin]} {
+    lappend wrong "$name above the port band"
+  }
+}
+result pin_sides [expr {![llength $wrong]}] [expr {[llength $wrong] ? [lrange $wrong 0 9] : "every pin on its edge and layer"}]
+
+set pitches {}
+foreach side {in out} {
+  set ys {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp "^pt_(wr_$side|rd_[expr {$side eq "in" ? "out" : "in"}])" [$bterm getName]]} {
+      lappend ys [lindex [pin_box [$bterm getName]] 1]
+    }
+  }
+  set ys [lsort -integer $ys]
+  for {set index 1} {$index < [llength $ys]} {incr index} {
+    lappend pitches [expr {[lindex $ys $index] - [lindex $ys [expr {$index - 1}]]}]
+  }
+}
+set track [expr {round($pin_track_horizontal * $dbu)}]
+set off_track [llength [lsearch -all -integer -not $pitches $track]]
+result pass_through_pitch [expr {[llength $pitches] == 510 && $off_track == 0}] \
+  "[expr {[llength $pitches] + 2}] pass-through pins, $off_track gaps off the one-track pitch"
+
+set order_faults 0
+set slice [expr {([$core xMax] - [$core xMin]) / 6.0}]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^mii([0-5])_} [$bterm getName] -> port]} continue
+  set x [lindex [pin_box [$bterm getName]] 0]
+  set index [expr {int(($x - [$core xMin]) / $slice)}]
+  if {$index != $port} {
+    incr order_faults
+  }
+}
+result port_order [expr {$order_faults == 0}] "$order_faults MII pins outside their port slice, port 0 at the west"
+
+# routing layers
+set bad_layers {}
+foreach net [$block getNets] {
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ni {RING STRIPE FOLLOWPIN}} continue
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni {met1 met4 met5}} {
+        lappend bad_layers "[$net getName] $layer"
+      }
+    }
+  }
+}
+set layers_ok [expr {[lindex $signal_layers 0] eq "met1" && [lindex $signal_layers end] eq "met4" && ![llength $bad_layers]}]
+result routing_layers $layers_ok "signals [join $signal_layers -], grid on met1, met4 and met5[expr {[llength $bad_layers] ? ", stray: [lrange $bad_layers 0 4]" : ""}]"
+
+# scan chains
+# Each chain is followed from scan_in through SCD pins to scan_out, and
+# every register it passes must be on the tree that its plan names.
+set chain_faults {}
+set seen 0
+foreach {index domains} $scan_chains {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set trees {}
+  set last ""
+  set length 0
+  while {$net ne "NULL"} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set inst [$iterm getInst]
+      if {$pin eq "SCD" || ($pin eq "D" && [[$inst getMaster] getName] eq $lockup_master)} {
+        set next $inst
+      }
+    }
+    if {$next eq ""} break
+    if {[[$next getMaster] getName] eq $lockup_master} {
+      lappend trees lockup
+    } else {
+      set clock [$next findITerm CLK]
+      if {$clock eq "NULL"} {
+        set clock [$next findITerm CLK_N]
+      }
+      set tree [lindex [clock_domain [$clock getNet]] 0]
+      if {[lindex $trees end] ne $tree} {
+        lappend trees $tree
+      }
+      incr length
+      set last $next
+    }
+    set net [[$next findITerm Q] getNet]
+  }
+  set out [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set want [expr {[llength $domains] == 2 ? [list [lindex $domains 0] lockup [lindex $domains 1]] : $domains}]
+  if {$trees ne $want} {
+    lappend chain_faults "chain $index passes $trees, expected $want"
+  } elseif {$last eq "" || $out ne [[$last findITerm Q] getNet]} {
+    lappend chain_faults "chain $index does not reach scan_out"
+  } elseif {[regexp $sync_first_stage [$last getName]]} {
+    lappend chain_faults "chain $index ends on a synchronizer first stage"
+  }
+  incr seen $length
+}
+set registers 0
+set plain 0
+foreach inst [$block getInsts] {
+  if {[is_register $inst]} {
+    incr registers
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+      incr plain
+    }
+  }
+}
+result scan_chains [expr {![llength $chain_faults] && $seen == $registers && $plain == 0}] \
+  [expr {[llength $chain_faults] ? [join $chain_faults "; "] : "16 chains hold $seen of $registers registers, each on one tree"}]
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed ? 1 : 0}]
