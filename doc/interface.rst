@@ -169,46 +169,56 @@ give the details.
 
 .. table:: Requests that meet
 
-   =================  ===============================================  ======================================================
-   Resource           Requests                                         Outcome
-   =================  ===============================================  ======================================================
-   register port      core access and core_stop_req                    an access accepted before the request completes and
-                                                                       delays the stop, and a core access from the first
-                                                                       cycle of the request until core_stop_ack has fallen
-                                                                       gets reg_err without crossing
-   register port      core access and core reset                       reg_err while the host sees the core in reset, an
-                                                                       outstanding access gets reg_err and the host half is
-                                                                       cleared, and an access just after the reset waits and
-                                                                       is then carried out
-   register port      access and host reset                            no access is accepted during the host reset, and an
-                                                                       outstanding one is lost, although a write that had
-                                                                       crossed is carried out
-   csr counter        read and event in one cycle                      the read returns the count up to the previous cycle,
-                                                                       and the event shows in the next read
-   GCL SRAM           list engine and host access                      the engine is served first, and a written entry is
-                                                                       used the next time the engine reads it, except that
-                                                                       the order is free for the entry after the current one
-                                                                       shortly after an entry change
-   time               TIME_SET_HIGH write and a running list           the time is set in the cycle of the write, running
-                                                                       lists are not moved, and pending lists compare against
-                                                                       the new time
-   FDB SRAMs          header lookup, learning, aging, host command     the lookup is served first, learning, aging and host
-                                                                       commands go one at a time through one sequencer in the
-                                                                       cycles the lookups leave, and a lookup never sees a
-                                                                       half-written entry
-   buffer SRAM        accesses to one SRAM in one cycle                the word-0 read of a newly granted cut-through frame,
-                                                                       then other cut-through reads, then store-and-forward
-                                                                       reads, then receive writes
-   buffer SRAM        reads of one address in one cycle                merged into one read whose data goes to every
-                                                                       requesting port
-   egress port start  cut-through grant and queued start in one cycle  the cut-through frame starts and the queued frame
-                                                                       stays queued
-   header stage       several receive ports ready in one cycle         one is taken per cycle in round-robin order
-   queue_manager      CAP_PORT_p write and an enqueue for port p       the enqueue decided in the cycle of the write uses the
-                                                                       old cap, a later one the new cap
-   queue_manager      FREE_CELLS read and cell grants or returns       the value can lag the grants and returns by a few
-                                                                       cycles
-   =================  ===============================================  ======================================================
+   ==============================  =====================================================  ======================================================
+   Resource                        Requests                                               Outcome
+   ==============================  =====================================================  ======================================================
+   register port                   core access and core_stop_req                          an access accepted before the request completes and
+                                                                                          delays the stop, and a core access from the first
+                                                                                          cycle of the request until core_stop_ack has fallen
+                                                                                          gets reg_err without crossing
+   register port                   core access and core reset                             reg_err while the host sees the core in reset, an
+                                                                                          outstanding access gets reg_err and the host half is
+                                                                                          cleared, and an access just after the reset waits and
+                                                                                          is then carried out
+   register port                   access and host reset                                  no access is accepted during the host reset, and an
+                                                                                          outstanding one is lost, although a write that had
+                                                                                          crossed is carried out
+   csr counter                     read and event in one cycle                            the read returns the count up to the previous cycle,
+                                                                                          and the event shows in the next read
+   GCL SRAM                        list engine and host access                            the engine is served first, and a written entry is
+                                                                                          used the next time the engine reads it, except that
+                                                                                          the order is free for the entry after the current one
+                                                                                          shortly after an entry change
+   time                            TIME_SET_HIGH write and a running list                 the time is set in the cycle of the write, running
+                                                                                          lists are not moved, and pending lists compare against
+                                                                                          the new time
+   port configuration, VLAN table  register write and frames in the pipeline              each pipeline cycle uses the value of that cycle, so a
+                                                                                          frame in flight can see the old value in an early
+                                                                                          cycle and the new one in a later cycle
+   FDB SRAMs                       header lookup and the sequencer                        the lookup is served first, the sequencer uses the
+                                                                                          cycles the lookups leave, and a lookup sees an entry
+                                                                                          either wholly old or wholly new
+   FDB sequencer                   aging step, host command and learn waiting together    one at a time, each to its end, aging first, then the
+                                                                                          command, then the learn
+   FDB entry                       host write and learn of one key                        done in order of start, and the later one decides the
+                                                                                          port map
+   PSFP meter                      METER_TOKENS_s write and the refill or a charge of     the written value is kept, the refill of that round is
+                                   stream s                                               skipped, and a waiting charge is subtracted from the
+                                                                                          written value
+   PSFP stream                     STREAM_CONFIG_s write and a verdict in the same cycle  the verdict uses the old value
+   buffer SRAM                     accesses to one SRAM in one cycle                      the word-0 read of a newly granted cut-through frame,
+                                                                                          then other cut-through reads, then store-and-forward
+                                                                                          reads, then receive writes
+   buffer SRAM                     reads of one address in one cycle                      merged into one read whose data goes to every
+                                                                                          requesting port
+   egress port start               cut-through grant and queued start in one cycle        the cut-through frame starts and the queued frame
+                                                                                          stays queued
+   header stage                    several receive ports ready in one cycle               one is taken per cycle in round-robin order
+   queue_manager                   CAP_PORT_p write and an enqueue for port p             the enqueue decided in the cycle of the write uses the
+                                                                                          old cap, a later one the new cap
+   queue_manager                   FREE_CELLS read and cell grants or returns             the value can lag the grants and returns by a few
+                                                                                          cycles
+   ==============================  =====================================================  ======================================================
 
 Register sections
 =================
@@ -218,6 +228,10 @@ Each window has its own section below, in address order.
 .. include:: interface/regs_reg_port.rst
 
 .. include:: interface/regs_csr.rst
+
+.. include:: interface/regs_header_stage.rst
+
+.. include:: interface/regs_fdb.rst
 
 .. include:: interface/regs_queue_manager.rst
 

@@ -182,9 +182,9 @@ and SFD, 12 bytes of gap) offer one frame every 1,120 ns, which is one
 forwarding decision every 93.3 core cycles. Neither the buffer nor the
 decision rate limits line rate.
 
-===================
-Forwarding decision
-===================
+==========
+Forwarding
+==========
 
 The header stage takes one frame per cycle from the six receive ports in
 round-robin order. It classifies the frame to a VID and a priority, matches
@@ -194,7 +194,9 @@ entry, and a miss or a group address without a static entry floods the frame
 to the members of its VLAN. Ingress filtering drops a frame from a port that
 is not a member of the VLAN or not in forwarding state, and egress filtering
 keeps only member ports in forwarding state and never the source port. The
-traffic class is the PCP of the frame.
+traffic class is the priority of the frame (the PCP of its tag, or the
+default priority of its port), unless its stream sets an internal priority
+value.
 
 The FDB has two ways of 256 sets, and each way is addressed by its own hash of
 the destination address and VLAN index, so that three stations that share one
@@ -202,7 +204,8 @@ way's index can still be learned. Source addresses are learned at the end of
 a frame with a good FCS, and dynamic entries age out. Per-stream filtering and
 policing applies the maximum SDU, the stream gate and the token-bucket meter
 of the stream that the FDB entry names. The decision section below gives the
-pipeline, the hashes, learning, aging and the stream functions.
+pipeline, the hashes, the port states, learning, aging and the stream
+functions.
 
 ===========
 Cut-through
@@ -565,6 +568,8 @@ registered stage within one 12 ns cycle at ss without arriving before the
 clock at ff.
 
 .. include:: specification/ports.rst
+
+.. include:: specification/decision.rst
 
 .. include:: specification/relay.rst
 
