@@ -569,8 +569,6 @@ clock at ff.
 
 .. include:: specification/ports.rst
 
-.. include:: specification/decision.rst
-
 .. include:: specification/relay.rst
 
 .. include:: specification/control.rst
