@@ -469,11 +469,13 @@ cells at 6.3 um2, 0.75 mm2 in all. The nine macros take 2.09 mm2.
    total                              9                        2.092
    =================================  =====  ================  ==========
 
-At 45% utilization, counted as cells, taps and macros over the core area,
-2.84 mm2 needs a core of 6.31 mm2. A rectangle 1.4 times as wide as it is high
-then measures 2,972 by 2,123 um, which is rounded to 2,970 by 2,120 um. The
-outline is fixed at RTL freeze from the synthesized area by the same
-calculation.
+Utilization counts cells, taps and macros over the core area and is 45%.
+Taps take 1.6% of the row area beside the macros, so the core needs
+(0.75 + 2.09 x 0.984) / (0.45 - 0.016) = 6.47 mm2. The die adds a margin of
+20 um at the west and east edges and 22 um at the north and south edges for
+the ring, and is 1.4 times as wide as it is high. That gives a core of about
+3,020 by 2,143 um in a die of 3,061 by 2,186 um. The outline is fixed at RTL
+freeze by the same calculation from the synthesized cell area.
 
 Floorplan
 =========
@@ -491,29 +493,31 @@ Floorplan
    Buffer pairs     923          west BUF0 (FN) over BUF1 (S), east BUF2 (N) over BUF3
                                  (FS), a 90 um data channel in each pair, centre logic
                                  between them
-   Port band        330          six port slices in port order, register port and reset
+   Port band        about 510    six port slices in port order, register port and reset
                                  logic at the west end
    ===============  ===========  ======================================================
 
-The regions take 1,951 um of the 2,120 um height, and the remaining 169 um
-holds the macro halos and the gaps between regions. The FDB and GCL row is
-five macros of 479.78 um and three 80 um channels, 2,639 um of the 2,970 um
-width. The buffer pairs take 683 um at each side and leave a centre 1,604 um
-wide for the header stage, PSFP, queue manager and transmission selection.
-The corridor lies along the north edge, so that no lookup or buffer path
-crosses it.
+The port band takes the height that remains below a 10 um halo under the
+buffer pairs. The FDB and GCL row is five macros of 479.78 um with gaps of
+80, 60, 80 and 80 um, 2,699 um of the core width. The side pins of FDB0 and
+FDB1, and of FDB2 and FDB3, face each other across the 80 um gaps, and those
+of GCL face FDB3. The buffer pairs take 683 um at each side and leave a
+centre about 1,654 um wide for the header stage, PSFP, queue manager and
+transmission selection. The corridor lies along the north edge, so that no
+lookup or buffer path crosses it.
 
 The corridor height comes from its pins. Each end has 256 pass-through pins
 on met3 at one track pitch of 0.68 um, a span of 174 um, and the corridor
 adds 46 um to keep the span clear of the FDB row's halo. Its 256 horizontal
 wires run on met1 and met3 across the full width and are registered only at
-the two ends, so each direction crosses 2,970 um in one host cycle of 20 ns
+the two ends, so each direction crosses the core in one host cycle of 20 ns
 through repeaters.
 
 The port band holds six slices of about 3,300 planned cells each (mii_rx,
 mii_tx, two FIFOs, rx_port and tx_port) and the register port at the west
-end, about 0.30 mm2 of cells. A height of 330 um gives it 0.98 mm2 and keeps
-each slice within a 495 um column above its own pins.
+end, about 0.30 mm2 of cells. At a local density of 40% over the core width
+this needs 250 um, which is the smallest port band the floorplan accepts.
+Each slice keeps to a column of about 500 um above its own pins.
 
 Read data of every SRAM arrives after the falling edge of the clock and is
 captured in flops placed within 100 um of the macro pins. No SRAM uses its
@@ -528,12 +532,12 @@ the block edge, and the drop is computed from that ring. The limit is 3% per
 rail, 54 mV at 1.80 V.
 
 The current is estimated at 6 mW for each of the nine SRAMs and 30 mW for the
-cells, 84 mW in all, or 47 mA at 1.80 V. Spread over the 6.31 mm2 core this is
-7.4 mA/mm2. If every milliampere had to reach the middle of the block along
-met5 from the west and east rings, across 2,970 um, a uniform load would drop
-J R L^2 / 8 = 8.2 mA times the effective sheet resistance of the met5 straps.
-With straps of 1.6 um at a pitch of 56 um that resistance is 0.0285 x 35 =
-1.0 ohm per square and the drop is 8 mV. The met1 rails between met4 straps
+cells, 84 mW in all, or 47 mA at 1.80 V. Spread over the 6.47 mm2 core this is
+7.3 mA/mm2. If every milliampere had to reach the middle of the block along
+met5 from the west and east rings, across 3,020 um, a uniform load would drop
+J R L^2 / 8 = 8.3 mA times the effective sheet resistance of the met5 straps.
+With straps of 1.6 um at a pitch of 27.2 um that resistance is 0.0285 x 17 =
+0.48 ohm per square and the drop is 4 mV. The met1 rails between met4 straps
 add less than 1 mV. The estimate leaves most of the 54 mV for local current
 peaks at the SRAMs and is replaced by the sign-off analysis with the workload
 activity.
