@@ -354,9 +354,9 @@ reader, so no port accepts a word while the logic behind it is in reset.
    core_rst_n     every core flop, so the configuration     a frame on a transmit wire ends early     core windows answer reg_err, an
                   returns to its defaults, FDB entries are  with an inverted FCS (FIFO underrun),     outstanding core access gets reg_err,
                   invalid, the queues, free list, stored    frames arriving are dropped at the MII    window 0x0000 to 0x00FF answers and
-                  frames, time and counters are lost and    until the core leaves reset               shows the core in reset
-                  the gate lists are disabled, and both
-                  sides of all 12 FIFOs
+                  frames, time and counters are lost and    until the core leaves reset, and every    shows the core in reset
+                  the gate lists are disabled, and both     port counts as down until the core sees
+                  sides of all 12 FIFOs                     its clocks again
    host_rst_n     reg_port, host halves of the register     forwarding goes on, pt_wr_out and         no request is acknowledged, and the core
                   crossing and of the stop handshake,       pt_rd_out are 0, core_stop_ack is 0 and   half of an access in flight drops its
                   pass-through registers                    a stop request is withdrawn from the      acknowledge
