@@ -2,11 +2,11 @@
 Galeras-TSW design review
 =========================
 
-The plan of the block was reviewed before design work against the
-requirements alone. Each finding rests on a concrete case worked through the
-plan or on a recomputed budget. The plan was corrected for every finding
-except R14. Findings R15 and R16 were raised after the plan was fixed, in the
-relay units, and were reviewed and closed in the same way.
+The plan of the block was reviewed before design work against the requirements
+alone. Each finding rests on a concrete case worked through the plan or on a
+recomputed budget. The plan was corrected for every finding except R14.
+Findings R15 and R16 were raised after the plan was fixed, in the relay units,
+and were reviewed and closed in the same way.
 
 The runs named in the last column are runs of the testbench
 ``tb/galeras_tsw_tb.sv``. The unit tests are under ``tests/unit/``, the

@@ -45,9 +45,9 @@ pulse width of the sky130hd flops and of the SRAM clock pins at the slow
 corner. The block accepts a stop and a restart at any phase, but a runt pulse
 can leave a flop or an SRAM in an unknown state.
 
-The block meets the insertion and skew targets of the specification on its
-own trees. The chip adds its own tree delay in front of the block pins, and
-only the host tree delay enters a budget of the block.
+The block meets the insertion and skew targets of the specification on its own
+trees. The chip adds its own tree delay in front of the block pins, and only
+the host tree delay enters a budget of the block.
 
 Resets
 ======
@@ -70,13 +70,13 @@ Resets
 Every reset input is asserted asynchronously and needs no synchronization in
 the chip. Each can be asserted alone and at any time, and the domains need no
 order of release. A port reset can be as short as one clock of its domain.
-core_rst_n must be held low for at least four host cycles, so that a
-register access answered with reg_err during the reset is never carried out
-afterwards (see the reg_port section of the interface manual). A reset that
-is released while its clock is stopped ends at the first edges after the
-clock returns. Every reset input must be free of glitches, because any
-low pulse is a reset. The specification gives what a reset of each domain
-alone does and what the register port answers meanwhile.
+core_rst_n must be held low for at least four host cycles, so that a register
+access answered with reg_err during the reset is never carried out afterwards
+(see the reg_port section of the interface manual). A reset that is released
+while its clock is stopped ends at the first edges after the clock returns.
+Every reset input must be free of glitches, because any low pulse is a reset.
+The specification gives what a reset of each domain alone does and what the
+register port answers meanwhile.
 
 The block carries a reset into a neighbouring domain only as a synchronized
 indication, which clears the shared FIFO or handshake on that side. The chip
@@ -113,18 +113,18 @@ core_stop_req stays high.
 Clock stop of ports
 ===================
 
-A PHY can stop and restart either of its clocks at any time with no
-handshake. The block's clock-alive detector marks the port down, a frame in
-flight to or from the port is shortened or dropped, and the port comes back
-on its own once the clock runs again. The core clock must run for the block to
-see a port stop and return. A port reset is not needed for a return, and is
-allowed at any point of a stop.
+A PHY can stop and restart either of its clocks at any time with no handshake.
+The block's clock-alive detector marks the port down, a frame in flight to or
+from the port is shortened or dropped, and the port comes back on its own once
+the clock runs again. The core clock must run for the block to see a port stop
+and return. A port reset is not needed for a return, and is allowed at any
+point of a stop.
 
 Scan
 ====
 
-The block is tested with full scan. Every flop is a scan flop, and every
-clock gate is a sky130_fd_sc_hd__sdlclkp whose SCE pin is driven by scan_en.
+The block is tested with full scan. Every flop is a scan flop, and every clock
+gate is a sky130_fd_sc_hd__sdlclkp whose SCE pin is driven by scan_en.
 
 .. table:: Scan modes
 
@@ -154,9 +154,9 @@ A chain stays within one clock tree or changes tree only through a lockup
 latch, and no chain ends on the first stage of a synchronizer. The chains are
 stitched by location after placement. test_mode switches the clock muxes at
 all 14 roots, so it may change only while every clock of the block is stopped
-or every reset input is asserted. In test_mode every reset synchronizer
-and registered reset stage passes its domain's reset input, which shift holds
-at 1, so a shifted pattern never clears flops. The block is timed in these two
+or every reset input is asserted. In test_mode every reset synchronizer and
+registered reset stage passes its domain's reset input, which shift holds at
+1, so a shifted pattern never clears flops. The block is timed in these two
 modes only.
 
 Pass-through bus
@@ -164,22 +164,22 @@ Pass-through bus
 
 The bus is two host clock register stages in each direction on host_rst_n,
 exactly two host cycles from in to out. Its 512 flops are placed at the two
-ends of a corridor along the north edge of the block, and the 256 pins at
-each end are on met3. The CPU subsystem drives pt_wr_in and pt_rd_in from
-host clock registers and takes pt_wr_out and pt_rd_out into host clock
-registers, within the budgets of the interface manual. The bus holds 0 while
-host_rst_n is asserted, and a host reset therefore also cuts the CPU
-subsystem's path to the shared SRAM for its duration.
+ends of a corridor along the north edge of the block, and the 256 pins at each
+end are on met3. The CPU subsystem drives pt_wr_in and pt_rd_in from host
+clock registers and takes pt_wr_out and pt_rd_out into host clock registers,
+within the budgets of the interface manual. The bus holds 0 while host_rst_n
+is asserted, and a host reset therefore also cuts the CPU subsystem's path to
+the shared SRAM for its duration.
 
 Constraints
 ===========
 
 The constraints are ``constraints/func.sdc`` for functional operation and
 ``constraints/shift.sdc`` for scan shift, arranged by clock and interface.
-Both use 3% of each period as setup uncertainty and 50 ps as hold
-uncertainty, derate cells and nets by 5% early and late, and derate the
-SRAM macros by 10% because only a typical model of them exists. Every input
-is driven by a sky130_fd_sc_hd__buf_2 and every output loaded with 20 fF.
+Both use 3% of each period as setup uncertainty and 50 ps as hold uncertainty,
+derate cells and nets by 5% early and late, and derate the SRAM macros by 10%
+because only a typical model of them exists. Every input is driven by a
+sky130_fd_sc_hd__buf_2 and every output loaded with 20 fF.
 
 .. table:: Functional operation
 
@@ -245,6 +245,5 @@ Power
 
 The block is fed from a ring at its edge, which the chip grid joins. Its
 static IR drop is computed from that ring and held to the specification's
-limit. The drop of the chip grid up to the ring adds to it, so
-the chip must budget its own share separately. The core stop leaves every
-supply on.
+limit. The drop of the chip grid up to the ring adds to it, so the chip must
+budget its own share separately. The core stop leaves every supply on.

@@ -86,10 +86,10 @@ The pass-through bus carries the CPU subsystem's 128-bit path to the chip's
 shared SRAM across the block. The write side enters on pt_wr_in at the west
 edge and leaves on pt_wr_out at the east edge, and the read data returns from
 pt_rd_in at the east edge to pt_rd_out at the west edge. Each direction has
-two register stages on the host clock, so a value presented at an input in
-one host cycle appears at the output exactly two cycles later. The registers
-are cleared by host_rst_n and hold 0 while it is asserted. Nothing else in
-the block uses the bus.
+two register stages on the host clock, so a value presented at an input in one
+host cycle appears at the output exactly two cycles later. The registers are
+cleared by host_rst_n and hold 0 while it is asserted. Nothing else in the
+block uses the bus.
 
 MII ports
 =========
@@ -115,20 +115,20 @@ access moves one 32-bit register at a word-aligned byte address.
 #. The block accepts the access in a cycle in which reg_req is high and
    reg_ack is low.
 #. The block raises reg_ack for one host cycle. In that cycle reg_err tells
-   whether the access failed, and reg_rdata holds the read data of a read
-   that did not fail.
+   whether the access failed, and reg_rdata holds the read data of a read that
+   did not fail.
 #. In the cycle after reg_ack the host lowers reg_req, or presents the next
    access, because a request that is still high there is taken as a new
    access.
 
-An access to window 0x0000 to 0x00FF, or one whose reg_addr[1:0] is not 0,
-is answered by the host domain in the cycle after it is accepted, whatever
-the state of the core. Every other access crosses into the core through a
-level handshake, is passed to the unit that owns its window, and comes back
-through a synchronizer. It takes about 8 host cycles when the unit answers at
-once. A unit that does not answer within 64 core cycles is released and the
-access gets reg_err, so every core access is answered within about 1 us. A
-core access starts only after the handshake of the previous one has closed.
+An access to window 0x0000 to 0x00FF, or one whose reg_addr[1:0] is not 0, is
+answered by the host domain in the cycle after it is accepted, whatever the
+state of the core. Every other access crosses into the core through a level
+handshake, is passed to the unit that owns its window, and comes back through
+a synchronizer. It takes about 8 host cycles when the unit answers at once. A
+unit that does not answer within 64 core cycles is released and the access
+gets reg_err, so every core access is answered within about 1 us. A core
+access starts only after the handshake of the previous one has closed.
 
 reg_err answers an access that cannot complete, and such an access changes
 nothing. This covers a misaligned or unmapped address, a refused access in a

@@ -63,8 +63,8 @@ and ``reset_stage``.
 The planned cells add up to about 50,000 with 24 streams. The stream count
 (``NUM_STREAMS``, 16 to 40) is the size lever, and is set after the first
 synthesis to bring the block nearest 40,000 placed cells. If the block is off
-that figure with the stream count at a limit of its range, the planned size
-in this specification is corrected and no function is removed.
+that figure with the stream count at a limit of its range, the planned size in
+this specification is corrected and no function is removed.
 
 ========================
 Clocks, resets and modes
@@ -91,14 +91,14 @@ never stops.
 
 The block has two modes. In ``func`` the 14 functional clocks run and
 ``test_clk`` is unused. In ``shift`` the inputs test_mode and scan_en are 1, a
-``clock_mux`` at each of the 14 clock roots selects test_clk, every reset input
-is held at 1, and the only clock is ``test``. Every flop is a scan flop and
-every domain has clock gates.
+``clock_mux`` at each of the 14 clock roots selects test_clk, every reset
+input is held at 1, and the only clock is ``test``. Every flop is a scan flop
+and every domain has clock gates.
 
 Each domain has its own active-low reset input (core_rst_n, host_rst_n,
 miiN_rx_rst_n, miiN_tx_rst_n). A reset is asserted asynchronously and released
-through a two-flop ``reset_sync`` in its own domain. The core reset then passes
-one more registered stage (``reset_stage``) in each unit, so that every
+through a two-flop ``reset_sync`` in its own domain. The core reset then
+passes one more registered stage (``reset_stage``) in each unit, so that every
 recovery path of the core is a single register-to-register cycle. The reset of
 one domain is carried into a neighbouring domain only as a synchronized reset
 indication, and is used there to clear the neighbouring side of a shared FIFO
@@ -111,11 +111,11 @@ the flops behind them.
 Ports
 =====
 
-The MII ports are on the south edge in port order, port 0 at the west end.
-The register port, the clock-stop handshake and the clock, reset and test
-inputs are on the west edge. The pass-through bus enters and leaves at the
-north ends of the west and east edges. Every signal, its clock and its budget
-are listed in the interface manual.
+The MII ports are on the south edge in port order, port 0 at the west end. The
+register port, the clock-stop handshake and the clock, reset and test inputs
+are on the west edge. The pass-through bus enters and leaves at the north ends
+of the west and east edges. Every signal, its clock and its budget are listed
+in the interface manual.
 
 .. table:: Port groups
 
@@ -144,9 +144,9 @@ Data path
 
 A frame moves through the core in 32-bit words. Byte k of a frame, counted
 from the first destination address byte after the SFD, is carried in word k/4
-at bits [8(k mod 4)+7 : 8(k mod 4)]. The FCS is carried as the last four
-bytes of the frame like any other data, and the transmitter sends exactly the
-bytes it is given. MII carries the low nibble of each byte first.
+at bits [8(k mod 4)+7 : 8(k mod 4)]. The FCS is carried as the last four bytes
+of the frame like any other data, and the transmitter sends exactly the bytes
+it is given. MII carries the low nibble of each byte first.
 
 .. table:: Header words
 
@@ -160,10 +160,10 @@ bytes it is given. MII carries the low nibble of each byte first.
                    C-TAG word)
    ====  ========  ====================================================
 
-A MAC address is handled as a 48-bit value whose bits [47:40] are byte 0,
-the byte written first. The destination is a group address when bit 40 is 1.
-A frame is tagged when its TPID is 0x8100. The TCI gives the PCP in bits
-[15:13] and the VID in bits [11:0].
+A MAC address is handled as a 48-bit value whose bits [47:40] are byte 0, the
+byte written first. The destination is a group address when bit 40 is 1. A
+frame is tagged when its TPID is 0x8100. The TCI gives the PCP in bits [15:13]
+and the VID in bits [11:0].
 
 Each MII receiver assembles words and writes them with a byte count and first,
 last and error flags into its receive FIFO. The core pops the words and writes
@@ -194,14 +194,13 @@ entry, and a miss or a group address without a static entry floods the frame
 to the members of its VLAN. Ingress filtering drops a frame from a port that
 is not a member of the VLAN or not in forwarding state, and egress filtering
 keeps only member ports in forwarding state and never the source port. The
-traffic class is the priority of the frame (the PCP of its tag, or the
-default priority of its port), unless its stream sets an internal priority
-value.
+traffic class is the priority of the frame (the PCP of its tag, or the default
+priority of its port), unless its stream sets an internal priority value.
 
 The FDB has two ways of 256 sets, and each way is addressed by its own hash of
 the destination address and VLAN index, so that three stations that share one
-way's index can still be learned. Source addresses are learned at the end of
-a frame with a good FCS, and dynamic entries age out. Per-stream filtering and
+way's index can still be learned. Source addresses are learned at the end of a
+frame with a good FCS, and dynamic entries age out. Per-stream filtering and
 policing applies the maximum SDU, the stream gate and the token-bucket meter
 of the stream that the FDB entry names. The decision section below gives the
 pipeline, the hashes, the port states, learning, aging and the stream
@@ -230,9 +229,10 @@ queued frame stays queued.
 
 The cut-through latency counts core cycles from the pop of the C-TAG word
 (cycle 0) to the write of word 0 into a transmit FIFO, both cycles included,
-and must not exceed 12 cycles. The path contains two SRAM reads whose data comes after the falling
-edge of the clock and must be captured in flops beside the macro, so each
-read takes two cycles and neither can share a cycle with the logic around it.
+and must not exceed 12 cycles. The path contains two SRAM reads whose data
+comes after the falling edge of the clock and must be captured in flops beside
+the macro, so each read takes two cycles and neither can share a cycle with
+the logic around it.
 
 .. table:: Cut-through budget
 
@@ -259,24 +259,25 @@ read takes two cycles and neither can share a cycle with the logic around it.
    =====  ======================================================
 
 Word 0 reaches the transmit FIFO in cycle 9. Counted with both ends, as the
-limit is, the path takes 10 cycles and leaves two. The word-0 read never waits, because it has first priority
-at its SRAM and the header stage starts at most one decision per cycle. The
-bound holds for an idle port with room in its transmit FIFO.
+limit is, the path takes 10 cycles and leaves two. The word-0 read never
+waits, because it has first priority at its SRAM and the header stage starts
+at most one decision per cycle. The bound holds for an idle port with room in
+its transmit FIFO.
 
 A cut-through frame is read from the buffer only behind the receiver. Word w,
 other than the last, is read once word w+2 of the frame has been written or
-the frame has ended. The transmitter starts on the wire once it holds one
-word and a second one waits in its FIFO, so it runs at least eight bytes
-behind the receiver.
+the frame has ended. The transmitter starts on the wire once it holds one word
+and a second one waits in its FIFO, so it runs at least eight bytes behind the
+receiver.
 
 =================
 Buffer and queues
 =================
 
 The buffer holds 128 cells of 64 bytes (8 KB) in four 512x32 SRAMs, BUF0 to
-BUF3. Word w of a frame's cell c is stored in SRAM (w mod 4) at address
-4c + (w mod 16)/4, so consecutive words of a frame go to consecutive SRAMs.
-Each SRAM serves one access per cycle in this order:
+BUF3. Word w of a frame's cell c is stored in SRAM (w mod 4) at address 4c +
+(w mod 16)/4, so consecutive words of a frame go to consecutive SRAMs. Each
+SRAM serves one access per cycle in this order:
 
 #. the read of word 0 of a newly granted cut-through frame;
 #. other cut-through reads;
@@ -284,25 +285,25 @@ Each SRAM serves one access per cycle in this order:
 #. receive writes, which the receive FIFOs absorb while they wait.
 
 The header stage starts at most one decision per cycle, so two word-0 reads
-never meet, and the word-0 read of a new cut-through frame is never delayed
-by other ports refilling from the same SRAM. Reads of one address in one cycle
+never meet, and the word-0 read of a new cut-through frame is never delayed by
+other ports refilling from the same SRAM. Reads of one address in one cycle
 are merged, and the captured word goes to every port that asked for it. A
-flooded cut-through frame therefore costs one read per word however many
-ports it goes to.
+flooded cut-through frame therefore costs one read per word however many ports
+it goes to.
 
-A frame takes a new cell every 16 words from a free list of 128 cells, and
-its cells are linked in order. A frame of classes 0 to 5 takes a new cell only
+A frame takes a new cell every 16 words from a free list of 128 cells, and its
+cells are linked in order. A frame of classes 0 to 5 takes a new cell only
 while more than 12 cells are free, and is dropped when a cell is refused.
 Classes 6 and 7 can also take the last 12 cells. The reserve guarantees the
 class 6 and 7 frames held in the buffer 12 cells (768 bytes) between them
 whatever the best-effort load. Each egress port also has a cap on the cells of
-its queued frames (64 after reset), and a frame that would pass the cap is
-not queued for that port.
+its queued frames (64 after reset), and a frame that would pass the cap is not
+queued for that port.
 
-There are 48 queues, one for each class of each egress port. A frame carries
-a reference count of the ports that still have to send it, and its cells go
-back to the free list once the receiver has finished it and every port that
-takes it has sent or dropped it.
+There are 48 queues, one for each class of each egress port. A frame carries a
+reference count of the ports that still have to send it, and its cells go back
+to the free list once the receiver has finished it and every port that takes
+it has sent or dropped it.
 
 ================================
 Transmission selection and gates
@@ -316,8 +317,8 @@ nanoseconds that advances every core cycle. An entry holds the gate state of
 the eight classes and an interval. A class may start a frame only while its
 gate is open with time left for the class's maximum SDU, so a frame started
 under an open gate ends before the gate closes. While a port's list is
-disabled all its gates are open. The control section gives the list engine
-and the time registers.
+disabled all its gates are open. The control section gives the list engine and
+the time registers.
 
 ================
 Frame shortening
@@ -328,13 +329,12 @@ its maximum SDU, or loses its receive port, is dropped before transmission. A
 cut-through frame in the same case is cut short. Its transmitter sends none of
 the words it has not yet sent and ends the frame with the complement of the
 CRC of the bytes it did send. The read rule above keeps the end of the frame
-unsent when the error becomes known, so an erroneous frame leaves shorter
-than it arrived, by the margin that the relay section gives, and never with a
-good FCS. A chain of bridges that each shorten a bad frame removes it after a
+unsent when the error becomes known, so an erroneous frame leaves shorter than
+it arrived, by the margin that the relay section gives, and never with a good
+FCS. A chain of bridges that each shorten a bad frame removes it after a
 bounded number of hops, as section 2.2.3.3 of "Update on Cut-Through
-Forwarding (CTF)" shows. The
-transmitter never computes a good FCS for a frame, it only forwards the one
-it received.
+Forwarding (CTF)" shows. The transmitter never computes a good FCS for a
+frame, it only forwards the one it received.
 
 ===================
 Reset of one domain
@@ -403,9 +403,9 @@ the complement of the CRC of the bytes sent. It does the same when its FIFO
 runs empty in the middle of a frame.
 
 A port comes back when its detector sees the clock again and, for a transmit
-port, mii_tx has acknowledged the abort, with or without a reset in between.
-A frame that starts 300 core cycles after the port's clocks return is
-forwarded. The return takes well under that bound.
+port, mii_tx has acknowledged the abort, with or without a reset in between. A
+frame that starts 300 core cycles after the port's clocks return is forwarded.
+The return takes well under that bound.
 
 .. table:: Return of a transmit port after its clock restarts
 
@@ -427,16 +427,16 @@ Core stop
 =========
 
 The core clock stops only through the handshake on core_stop_req and
-core_stop_ack. After core_stop_req every rx_port accepts no new first word
-and the relay starts no new transmission. core_stop_ack rises once every
-rx_port is between frames and every frame in transmission has ended. The chip
-may then stop core_clk. Stored frames stay in the buffer SRAMs, and the
-frames that arrive while the core is stopped are dropped at the MII.
+core_stop_ack. After core_stop_req every rx_port accepts no new first word and
+the relay starts no new transmission. core_stop_ack rises once every rx_port
+is between frames and every frame in transmission has ended. The chip may then
+stop core_clk. Stored frames stay in the buffer SRAMs, and the frames that
+arrive while the core is stopped are dropped at the MII.
 
 core_stop_ack rises at most 125 us after core_stop_req. The worst case is a
 1522-byte class 7 frame that is received and cut through in parallel. Its
-transmission of 1,530 bytes with preamble takes 122.4 us and starts about
-24 byte times (1.9 us) after the start of its reception, and the request can
+transmission of 1,530 bytes with preamble takes 122.4 us and starts about 24
+byte times (1.9 us) after the start of its reception, and the request can
 arrive no earlier than the frame's first word, about 12 byte times into it.
 The request therefore waits at most 122.4 + 1.9 - 1.0 = 123.3 us, plus a few
 cycles of synchronization. The bound holds while no stream's maximum SDU is
@@ -455,9 +455,9 @@ Sizes and margins
 Area and outline
 ================
 
-The cell area is estimated from about 20,000 scan flops at 28 um2 (between
-the 26.3 um2 of sdfxtp_1 and the 31.3 um2 of sdfrtp_1) and 30,000 other
-cells at 6.3 um2, 0.75 mm2 in all. The nine macros take 2.09 mm2.
+The cell area is estimated from about 20,000 scan flops at 28 um2 (between the
+26.3 um2 of sdfxtp_1 and the 31.3 um2 of sdfrtp_1) and 30,000 other cells at
+6.3 um2, 0.75 mm2 in all. The nine macros take 2.09 mm2.
 
 .. table:: Macro area
 
@@ -469,13 +469,13 @@ cells at 6.3 um2, 0.75 mm2 in all. The nine macros take 2.09 mm2.
    total                              9                        2.092
    =================================  =====  ================  ==========
 
-Utilization counts cells, taps and macros over the core area and is 45%.
-Taps take 1.6% of the row area beside the macros, so the core needs
-(0.75 + 2.09 x 0.984) / (0.45 - 0.016) = 6.47 mm2. The die adds a margin of
-20 um at the west and east edges and 22 um at the north and south edges for
-the ring, and is 1.4 times as wide as it is high. That gives a core of about
-3,020 by 2,143 um in a die of 3,061 by 2,186 um. The outline is fixed at RTL
-freeze by the same calculation from the synthesized cell area.
+Utilization counts cells, taps and macros over the core area and is 45%. Taps
+take 1.6% of the row area beside the macros, so the core needs (0.75 + 2.09 x
+0.984) / (0.45 - 0.016) = 6.47 mm2. The die adds a margin of 20 um at the west
+and east edges and 22 um at the north and south edges for the ring, and is 1.4
+times as wide as it is high. That gives a core of about 3,020 by 2,143 um in a
+die of 3,061 by 2,186 um. The outline is fixed at RTL freeze by the same
+calculation from the synthesized cell area.
 
 Floorplan
 =========
@@ -498,26 +498,26 @@ Floorplan
    ===============  ===========  ======================================================
 
 The port band takes the height that remains below a 10 um halo under the
-buffer pairs. The FDB and GCL row is five macros of 479.78 um with gaps of
-80, 60, 80 and 80 um, 2,699 um of the core width. The side pins of FDB0 and
-FDB1, and of FDB2 and FDB3, face each other across the 80 um gaps, and those
-of GCL face FDB3. The buffer pairs take 683 um at each side and leave a
-centre about 1,654 um wide for the header stage, PSFP, queue manager and
-transmission selection. The corridor lies along the north edge, so that no
-lookup or buffer path crosses it.
+buffer pairs. The FDB and GCL row is five macros of 479.78 um with gaps of 80,
+60, 80 and 80 um, 2,699 um of the core width. The side pins of FDB0 and FDB1,
+and of FDB2 and FDB3, face each other across the 80 um gaps, and those of GCL
+face FDB3. The buffer pairs take 683 um at each side and leave a centre about
+1,654 um wide for the header stage, PSFP, queue manager and transmission
+selection. The corridor lies along the north edge, so that no lookup or buffer
+path crosses it.
 
-The corridor height comes from its pins. Each end has 256 pass-through pins
-on met3 at one track pitch of 0.68 um, a span of 174 um, and the corridor
-adds 46 um to keep the span clear of the FDB row's halo. Its 256 horizontal
-wires run on met1 and met3 across the full width and are registered only at
-the two ends, so each direction crosses the core in one host cycle of 20 ns
-through repeaters.
+The corridor height comes from its pins. Each end has 256 pass-through pins on
+met3 at one track pitch of 0.68 um, a span of 174 um, and the corridor adds 46
+um to keep the span clear of the FDB row's halo. Its 256 horizontal wires run
+on met1 and met3 across the full width and are registered only at the two
+ends, so each direction crosses the core in one host cycle of 20 ns through
+repeaters.
 
 The port band holds six slices of about 3,300 planned cells each (mii_rx,
-mii_tx, two FIFOs, rx_port and tx_port) and the register port at the west
-end, about 0.30 mm2 of cells. At a local density of 40% over the core width
-this needs 250 um, which is the smallest port band the floorplan accepts.
-Each slice keeps to a column of about 500 um above its own pins.
+mii_tx, two FIFOs, rx_port and tx_port) and the register port at the west end,
+about 0.30 mm2 of cells. At a local density of 40% over the core width this
+needs 250 um, which is the smallest port band the floorplan accepts. Each
+slice keeps to a column of about 500 um above its own pins.
 
 Read data of every SRAM arrives after the falling edge of the clock and is
 captured in flops placed within 100 um of the macro pins. No SRAM uses its
@@ -561,8 +561,8 @@ stays within one clock tree, or changes tree only through a lockup latch.
    ==========  ===============  ==============
 
 The port insertion bound protects hold at the MII inputs. Receive data can
-change 4 ns after the clock at the pin, and a capture clock that arrives
-3.0 ns late still leaves about 1 ns for the hold time and the 50 ps hold
+change 4 ns after the clock at the pin, and a capture clock that arrives 3.0
+ns late still leaves about 1 ns for the hold time and the 50 ps hold
 uncertainty without delay cells. The host budgets count from the mean clock
 arrival, so host insertion cancels out of them and only its skew counts. On
 the core tree the skew bound matters most at the SRAMs, where the read data
