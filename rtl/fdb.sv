@@ -249,7 +249,7 @@ module fdb (
   // capture beside the srams
   clock_gate u_capture_gate (
     .clk       (clk),
-    .enable    (read_pending),
+    .enable    (read_pending || !rst_n),
     .scan_en   (scan_en),
     .clk_gated (capture_clk)
   );

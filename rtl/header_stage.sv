@@ -185,15 +185,18 @@ module header_stage #(
   logic [31:0] psfp_rdata;
 
   // cycle 0: round-robin pop
-  assign pop_ready = hdr_valid & ~in_flight & ~end_pending & ~learn_pending;
+  // no pop while the unit is in reset
+  assign pop_ready = hdr_valid & ~in_flight & ~end_pending & ~learn_pending & {6{rst_n}};
   assign pop_grant = pick_next(pop_ready, last_pop);
   assign pop = pop_ready != '0;
   assign pop_port = port_number(pop_grant);
   assign hdr_pop = pop_grant;
 
+  // every clock gate is open in reset, so that a reset held from time zero
+  // also reaches the gated flops in simulation
   clock_gate u_stage1_gate (
     .clk       (clk),
-    .enable    (pop),
+    .enable    (pop || !rst_n),
     .scan_en   (scan_en),
     .clk_gated (stage1_clk)
   );
@@ -217,7 +220,7 @@ module header_stage #(
 
     clock_gate u_sa_gate (
       .clk       (clk),
-      .enable    (pop_grant[p]),
+      .enable    (pop_grant[p] || !rst_n),
       .scan_en   (scan_en),
       .clk_gated (sa_clk)
     );
@@ -255,7 +258,7 @@ module header_stage #(
 
   clock_gate u_stage2_gate (
     .clk       (clk),
-    .enable    (s1_valid),
+    .enable    (s1_valid || !rst_n),
     .scan_en   (scan_en),
     .clk_gated (stage2_clk)
   );
@@ -281,7 +284,7 @@ module header_stage #(
   // cycle 2: fdb read, nothing to do here
   clock_gate u_stage3_gate (
     .clk       (clk),
-    .enable    (s2_valid),
+    .enable    (s2_valid || !rst_n),
     .scan_en   (scan_en),
     .clk_gated (stage3_clk)
   );

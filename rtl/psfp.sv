@@ -155,44 +155,46 @@ module psfp #(
     assign passed_load = count_pass && charge_stream == s;
     assign dropped_load = count_drop && charge_stream == s;
 
+    // gates open in reset, so that a reset held from time zero also
+    // reaches these flops in simulation
     clock_gate u_config_gate (
       .clk       (clk),
-      .enable    (config_load),
+      .enable    (config_load || !rst_n),
       .scan_en   (scan_en),
       .clk_gated (config_clk)
     );
 
     clock_gate u_rate_gate (
       .clk       (clk),
-      .enable    (rate_load),
+      .enable    (rate_load || !rst_n),
       .scan_en   (scan_en),
       .clk_gated (rate_clk)
     );
 
     clock_gate u_burst_gate (
       .clk       (clk),
-      .enable    (burst_load),
+      .enable    (burst_load || !rst_n),
       .scan_en   (scan_en),
       .clk_gated (burst_clk)
     );
 
     clock_gate u_tokens_gate (
       .clk       (clk),
-      .enable    (tokens_load),
+      .enable    (tokens_load || !rst_n),
       .scan_en   (scan_en),
       .clk_gated (tokens_clk)
     );
 
     clock_gate u_passed_gate (
       .clk       (clk),
-      .enable    (passed_load),
+      .enable    (passed_load || !rst_n),
       .scan_en   (scan_en),
       .clk_gated (passed_clk)
     );
 
     clock_gate u_dropped_gate (
       .clk       (clk),
-      .enable    (dropped_load),
+      .enable    (dropped_load || !rst_n),
       .scan_en   (scan_en),
       .clk_gated (dropped_clk)
     );

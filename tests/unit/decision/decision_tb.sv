@@ -34,7 +34,7 @@ module decision_tb;
   } decision_t;
 
   logic         clk = 1'b0;
-  logic         rst_n = 1'b1;
+  logic         rst_n = 1'b0;
   logic [5:0]   hdr_valid = '0;
   logic [287:0] hdr_da = '0;
   logic [287:0] hdr_sa = '0;
@@ -782,6 +782,27 @@ module decision_tb;
     end
   endtask
 
+  event contention_start;
+  int   traffic_done = 0;
+
+  for (genvar p = 0; p < 6; p++) begin : g_traffic
+    initial begin
+      @(contention_start);
+      port_traffic(p, (p < 3) ? 60 : 30);
+      traffic_done++;
+    end
+  end
+
+  initial begin : host_traffic
+    int status;
+    @(contention_start);
+    for (int k = 0; k < 30; k++) begin
+      fdb_command(OP_WRITE, 48'h0200_0002_0000 + 48'(k), 4'd0, 6'h01, 6'd63, 1'b0, status);
+      check(status == STATUS_OK || status == STATUS_FULL, "host write during traffic");
+    end
+    traffic_done++;
+  end
+
   task automatic test_contention;
     decision_t record;
     int status;
@@ -792,32 +813,8 @@ module decision_tb;
     end
     read_waits = 0;
     write_waits = 0;
-    fork
-      begin
-        port_traffic(0, 60);
-      end
-      begin
-        port_traffic(1, 60);
-      end
-      begin
-        port_traffic(2, 60);
-      end
-      begin
-        port_traffic(3, 30);
-      end
-      begin
-        port_traffic(4, 30);
-      end
-      begin
-        port_traffic(5, 30);
-      end
-      begin
-        for (int k = 0; k < 30; k++) begin
-          fdb_command(OP_WRITE, 48'h0200_0002_0000 + 48'(k), 4'd0, 6'h01, 6'd63, 1'b0, status);
-          check(status == STATUS_OK || status == STATUS_FULL, "host write during traffic");
-        end
-      end
-    join
+    -> contention_start;
+    wait (traffic_done == 7);
     wait_cycles(40);
     count = 0;
     while (decisions.size() > 0) begin
@@ -838,8 +835,7 @@ module decision_tb;
 
   initial begin
     $display("decision_tb NUM_STREAMS %0d", NUM_STREAMS);
-    #1;
-    rst_n = 1'b0;
+    // reset is held from time zero, without an edge
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(negedge clk);

@@ -16,8 +16,7 @@ done
 rtl="$repo/rtl"
 sources=("$rtl/clock_gate.sv" "$rtl/sram_256x32.sv" "$rtl/fdb.sv" "$rtl/psfp.sv" "$rtl/header_stage.sv")
 kit=(-DFUNCTIONAL -DUNIT_DELAY=#0 "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram")
-# unsplit functions avoid a verilator fault with fork inside a split initial block
-flags=(--binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -O2 --timescale 1ns/1ps --output-split-cfuncs 0)
+flags=(--binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -O2 --timescale 1ns/1ps)
 
 run_test() {
   local streams="$1"

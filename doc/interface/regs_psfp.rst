@@ -1,0 +1,69 @@
+psfp registers (0x3000 to 0x3FFF)
+---------------------------------
+
+Each stream s, from 0 to NUM_STREAMS - 1, has eight register addresses from
+0x3000 + 32s, and six of them are used.
+
+.. table:: psfp registers
+
+   ================  ================  ======  ==========  ================================================
+   Address           Name              Access  Reset       Fields
+   ================  ================  ======  ==========  ================================================
+   0x3000 + 32s      STREAM_CONFIG_s   RW      0x000105F2  [10:0] maximum SDU in bytes, DA through FCS
+
+                                                           [16] gate open
+
+                                                           [20] internal priority value enabled
+
+                                                           [26:24] internal priority value
+
+                                                           [31] meter enabled
+   0x3004 + 32s      METER_RATE_s      RW      0           [15:0] tokens added per refill round, in
+                                                           1/256 byte
+   0x3008 + 32s      METER_BURST_s     RW      0           [15:0] burst size in bytes
+   0x300C + 32s      METER_TOKENS_s    RW      0           [24:0] token count in 1/256 byte, two's
+                                                           complement, read sign-extended to 32 bits
+   0x3010 + 32s      FRAMES_PASSED_s   R       0           [31:0] frames passed, wrapping
+   0x3014 + 32s      FRAMES_DROPPED_s  R       0           [31:0] frames dropped, wrapping
+   0x3800            STREAM_COUNT      R       fixed       [5:0] NUM_STREAMS, the number of streams
+   ================  ================  ======  ==========  ================================================
+
+Unused bits read as 0. A write to a read-only register, an address of a
+stream at or above NUM_STREAMS, and any other address of the window answer
+reg_err and change nothing.
+
+A refill round is 64 core cycles (768 ns), so a rate of R is R x 40.69
+kbit/s, and 100 Mbit/s is a rate of 2458. The token count saturates at the
+burst size on refill. A frame end charges the frame length in bytes (end_bytes)
+and may take the count below 0. A frame passes only while the count is not
+negative and each port has at most one frame between verdict and charge, so
+the count stays above -12,282 bytes (six frames of 2,047 bytes) unless the
+host writes a lower value.
+
+Register access against refill and charge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write takes effect at the clock edge that raises cfg_ack, and a read returns
+the value of the cycle before it. Each token count changes by at most one
+update per cycle. Stream s is refilled in slot s of the 64-slot round, and
+frame ends are charged and counted only in the slots from NUM_STREAMS to 63,
+one per slot and never in the cycle of a host write. A frame end therefore
+reaches the counters at most NUM_STREAMS + 8 cycles after end_valid.
+
+.. table:: Accesses that meet refill and charge
+
+   ===================================  ============================================================
+   Access                               Outcome
+   ===================================  ============================================================
+   write of METER_TOKENS_s in the slot  the written value is kept and the refill of that round is
+   of its refill                        skipped
+   write of METER_TOKENS_s while a      the charge waits for a later slot and is subtracted from
+   frame end of stream s waits          the written value
+   write of METER_RATE_s or             the refill in the cycle of the write uses the old value
+   METER_BURST_s
+   write of STREAM_CONFIG_s             a verdict in the cycle of the write uses the old value; a
+                                        charge uses the maximum SDU and meter enable of its own
+                                        slot
+   read of FRAMES_PASSED_s or           the value does not yet hold frame ends that wait for a
+   FRAMES_DROPPED_s                     free slot
+   ===================================  ============================================================
