@@ -229,6 +229,12 @@ Each window has its own section below, in address order.
 
 .. include:: interface/regs_csr.rst
 
+.. include:: interface/regs_header_stage.rst
+
+.. include:: interface/regs_fdb.rst
+
+.. include:: interface/regs_psfp.rst
+
 .. include:: interface/regs_queue_manager.rst
 
 .. include:: interface/regs_tx_select.rst

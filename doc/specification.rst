@@ -573,6 +573,8 @@ clock at ff.
 
 .. include:: specification/ports.rst
 
+.. include:: specification/decision.rst
+
 .. include:: specification/relay.rst
 
 .. include:: specification/control.rst
