@@ -285,23 +285,24 @@ On the integrated RTL, run through ``signoff run --only design,bench``:
 
 .. table:: Results on the integrated RTL
 
-   ===========  ===========  ================  ======================================================
-   Run          Outcome      Simulated (us)    Notes
-   ===========  ===========  ================  ======================================================
-   workload     pass         190               FIGURE decision_cycles 92.94
-   cutthrough   pass         233
-   fdb          pass         311
-   psfp         fail         324               STREAM_CONFIG_0 reads 0x00000000 after reset, against
-                                               0x000105F2 in the register table
-   gates        pass         207
-   badfcs       pass         158               23 copies cut short
-   resets       pass         274
-   clockstop    pass         416               7 copies cut short, 1 fragment
-   regport      pass         71
-   passthrough  pass         14
-   admission    pass         294               three of five best-effort frames dropped
-   ===========  ===========  ================  ======================================================
+   ===========  =======  ==============  ====================================================
+   Run          Outcome  Simulated (us)  Notes
+   ===========  =======  ==============  ====================================================
+   workload     pass     193             FIGURE decision_cycles 92.94
+   cutthrough   pass     233
+   fdb          pass     311
+   psfp         pass     324             two oversized frames counted as dropped
+   gates        pass     207
+   badfcs       pass     160             23 copies cut short
+   resets       pass     274             3 copies cut short, 2 fragments
+   clockstop    pass     383             7 copies cut short, 1 fragment, 31,277 core cycles
+   regport      pass     71
+   passthrough  pass     14
+   admission    pass     327             three of five best-effort frames dropped
+   ===========  =======  ==============  ====================================================
 
-The eleven runs took 31 s of simulation together. The latency test measured
-10 core cycles for every copy, unicast and flooded, and fails as expected
-when given a limit of 5.
+The eleven runs took 30.3 s of simulation together. After every run that
+drains its traffic the buffer reads empty (128 free cells, 64 free
+descriptors, no queued cell). The latency test measured 10 core cycles for
+every copy, unicast and flooded, and fails as expected when given a limit
+of 5.

@@ -207,6 +207,20 @@ FDB_LEARN_FULL = 0x201C
 WRITE_ENTRY, READ_BY_KEY, READ_BY_INDEX, DELETE_BY_KEY = 1, 2, 3, 4
 DONE, NOT_FOUND, SET_FULL = 0, 1, 2
 STREAM_COUNT = 0x3800
+FREE_CELLS = 0x4020
+FREE_DESCRIPTORS = 0x4024
+
+
+def cap_port(port):
+    return 0x4000 + 4 * port
+
+
+def queued_cells(port):
+    return 0x4040 + 4 * port
+
+
+def queue_status(port):
+    return 0x4060 + 4 * port
 
 
 def stream_register(stream, offset):
@@ -302,6 +316,7 @@ def workload(script):
     script.mark(2)
     script.drain(2000)
     check_counters(script)
+    check_buffer_empty(script)
 
 
 def cutthrough(script):
@@ -332,6 +347,7 @@ def cutthrough(script):
     script.wait(frame_ns(60))
     send(script, 2, station(4), pcp=7, busy=(4,), timing=TIMING_STORE)
     script.drain(1000)
+    check_buffer_empty(script)
 
 
 def badfcs(script):
@@ -362,6 +378,7 @@ def badfcs(script):
     send(script, 0, station(3, 7), length=100, pcp=0)
     script.drain(1000)
     check_counters(script, transmit=False, aborts=True)
+    check_buffer_empty(script)
 
 
 def resets(script):
@@ -404,13 +421,14 @@ def resets(script):
     traffic(len(plan))
     script.drain(1000)
     script.read(PORT_STATUS, ALL_UP)
+    check_buffer_empty(script)
 
 
 def clockstop(script):
     """Port and core clocks stopped and restarted at random phases under traffic."""
     learn_all(script)
 
-    def background(spare=(), length=100):
+    def background(spare=(), length=64):
         for port in range(NUM_PORTS):
             destination = (port + 1) % NUM_PORTS
             if destination in spare:
@@ -428,9 +446,9 @@ def clockstop(script):
     # each port's receive and transmit clocks, while the other ports carry on
     for port in range(NUM_PORTS):
         background(spare=(port,))
-        send(script, port, station((port + 1) % NUM_PORTS), length=150, pcp=7)
-        victim, _, _ = send(script, (port + 4) % NUM_PORTS, station(port), length=150, pcp=7)
-        script.sync(victim, 100)
+        send(script, port, station((port + 1) % NUM_PORTS), length=120, pcp=7)
+        victim, _, _ = send(script, (port + 4) % NUM_PORTS, station(port), length=120, pcp=7)
+        script.sync(victim, 80)
         script.event(EVENT_PORT_STOP, port, 1000 + 300 * port)
         probe(port)
 
@@ -461,6 +479,8 @@ def clockstop(script):
         script.wait(4000 + 3000 * number)
         script.event(EVENT_CORE_STOP, 0, 1500)
         probe(number)
+    script.read(PORT_STATUS, ALL_UP)
+    check_buffer_empty(script)
 
 
 def admission(script):
@@ -474,6 +494,21 @@ def admission(script):
     send(script, 5, station(1), length=600, pcp=7, timing=TIMING_CUT)
     send(script, 5, station(2), length=64, pcp=6)
     script.drain(1000)
+    check_buffer_empty(script)
+
+    # a cap of 0 queues nothing for the port, while cut-through to it goes on
+    script.read(cap_port(2), 64)
+    script.write(cap_port(2), 0)
+    send(script, 0, station(2), pcp=0, expect={2: ABSENT})
+    script.drain(1000)
+    send(script, 1, station(2), pcp=7, timing=TIMING_CUT)
+    script.drain(1000)
+    script.write(cap_port(2), 64)
+    send(script, 0, station(2), pcp=0)
+    script.drain(1000)
+    script.write(FREE_CELLS, 0, error=True)
+    script.read(0x4080, error=True)
+    check_buffer_empty(script)
 
 
 def passthrough(script):
@@ -587,6 +622,15 @@ def regport(script):
     script.drain(2000)
     check_counters(script)
 
+
+
+def check_buffer_empty(script):
+    """With no frame in the relay every cell and descriptor is free and no queue holds a frame."""
+    script.read(FREE_CELLS, 128)
+    script.read(FREE_DESCRIPTORS, 64)
+    for port in range(NUM_PORTS):
+        script.read(queued_cells(port), 0)
+        script.read(queue_status(port), 0)
 
 
 def port_config(state=model.FORWARDING, priority=0, pvid=1):

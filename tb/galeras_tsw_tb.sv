@@ -445,6 +445,15 @@ module galeras_tsw_tb;
     return {tx_byte[port][offset + 2], tx_byte[port][offset + 3]};
   endfunction
 
+  function automatic string head_bytes(int port, int count);
+    string text;
+    text = "";
+    for (int index = 0; index < count && index < 24; index++) begin
+      text = {text, $sformatf("%02h", tx_byte[port][index])};
+    end
+    return text;
+  endfunction
+
   function automatic int first_difference(int port, int id, int count);
     for (int index = 0; index < count; index++) begin
       if (index >= frame_length[id] || tx_byte[port][index] != frame_byte(id, index)) begin
@@ -512,11 +521,13 @@ module galeras_tsw_tb;
     id = frame_identity(port, count);
     if (id <= 0 || id >= MAX_FRAMES || !frame_defined[id]) begin
       if (good) begin
-        error($sformatf("port %0d sent a %0d-byte frame with a good FCS that the bench never sent", port, count));
+        error($sformatf("port %0d sent a %0d-byte frame with a good FCS that the bench never sent (%s)", port, count,
+                        head_bytes(port, count)));
       end else if (fragments_allowed) begin
         fragments++;
       end else begin
-        error($sformatf("port %0d sent an unidentified %0d-byte frame with a bad FCS", port, count));
+        error($sformatf("port %0d sent an unidentified %0d-byte frame with a bad FCS (%s)", port, count,
+                        head_bytes(port, count)));
       end
       return;
     end
