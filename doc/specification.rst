@@ -32,39 +32,38 @@ and ``reset_stage``.
 
 .. table:: Units
 
-   ================  ==========================  ========================================  =============
-   Unit              Clock                       Function                                  Planned cells
-   ================  ==========================  ========================================  =============
-   mii_rx (x6)       rxN                         preamble and SFD strip, nibbles to        700 each
-                                                 words, running CRC-32, frame status
-   async_fifo (x12)  rxN and core, core and txN  eight entries of 37 bits, Gray pointers   500 each
-   rx_port (x6)      core                        header words, buffer writes, byte count,  400 each
-                                                 port-down detection
-   header_stage      core                        arbitration, VLAN table, port state,      3,000
-                                                 filtering, decision
-   fdb               core                        filtering database in four 256x32 SRAMs,  4,500
-                                                 learning, aging
-   psfp              core                        maximum-SDU filter, stream gate and       9,000
-                                                 meter per stream
-   queue_manager     core                        buffer in four 512x32 SRAMs, free list,   6,500
-                                                 queues, start arbiters
-   tx_select         core                        64-bit time, gate control lists, strict   3,500
-                                                 priority
-   tx_port (x6)      core                        buffer reads, transmit FIFO writes,       500 each
-                                                 cut-through abort
-   mii_tx (x6)       txN                         preamble, words to nibbles, CRC-32 of     700 each
-                                                 the bytes sent
-   reg_port, csr     host, core                  register port, host-to-core crossing,     3,000
-                                                 status and counters
-   clock_stop        host, core                  core stop handshake                       100
-   pass_through      host                        two register stages in each direction     600
-   ================  ==========================  ========================================  =============
+   ================  ==========================  =====================================================
+   Unit              Clock                       Function
+   ================  ==========================  =====================================================
+   mii_rx (x6)       rxN                         preamble and SFD strip, nibbles to words, running
+                                                 CRC-32, frame status
+   async_fifo (x12)  rxN and core, core and txN  eight entries of 37 bits, Gray pointers
+   rx_port (x6)      core                        header words, buffer writes, byte count, port-down
+                                                 detection
+   header_stage      core                        arbitration, VLAN table, port state, filtering,
+                                                 decision
+   fdb               core                        filtering database in four 256x32 SRAMs, learning,
+                                                 aging
+   psfp              core                        maximum-SDU filter, stream gate and meter per stream
+   queue_manager     core                        buffer in four 512x32 SRAMs, free list, queues, start
+                                                 arbiters
+   tx_select         core                        64-bit time, gate control lists, strict priority
+   tx_port (x6)      core                        buffer reads, transmit FIFO writes, cut-through abort
+   mii_tx (x6)       txN                         preamble, words to nibbles, CRC-32 of the bytes sent
+   reg_port, csr     host, core                  register port, host-to-core crossing, status and
+                                                 counters
+   clock_stop        host, core                  core stop handshake
+   pass_through      host                        two register stages in each direction
+   ================  ==========================  =====================================================
 
-The planned cells add up to about 50,000 with 24 streams. The stream count
-(``NUM_STREAMS``, 16 to 40) is the size lever, and is set after the first
-synthesis to bring the block nearest 40,000 placed cells. If the block is off
-that figure with the stream count at a limit of its range, the planned size in
-this specification is corrected and no function is removed.
+The plan estimated about 50,000 cells with 24 streams, and the stream count
+(``NUM_STREAMS``, 16 to 40) was to be set after the first synthesis to bring
+the block nearest 40,000 placed cells. The first synthesis of the whole block
+gives 109,070 cells at 24 streams, and a stream costs about 520 cells, so no
+stream count in the range comes near 40,000. The planned size is therefore
+corrected to the synthesized figure, about 105,000 cells at 16 streams and
+109,000 at 24, and no function is removed. The unit sections give the sizes of
+their units.
 
 ========================
 Clocks, resets and modes
@@ -455,9 +454,13 @@ Sizes and margins
 Area and outline
 ================
 
-The cell area is estimated from about 20,000 scan flops at 28 um2 (between the
-26.3 um2 of sdfxtp_1 and the 31.3 um2 of sdfrtp_1) and 30,000 other cells at
-6.3 um2, 0.75 mm2 in all. The nine macros take 2.09 mm2.
+The first synthesis of the whole block at 24 streams, mapped at the slow
+corner with the SRAMs as black boxes and before scan replacement, gives
+109,070 cells (6,887 of them buffers), 21,659 flops and 355 clock gates in
+0.957 mm2. Scan replacement adds about 6.3 um2 to every flop (sdfrtp_1 against
+dfrtp_1), 0.14 mm2 in all, so the cells take about 1.09 mm2. The plan had
+estimated 0.75 mm2 from 20,000 scan flops at 28 um2 and 30,000 other cells.
+The nine macros take 2.09 mm2.
 
 .. table:: Macro area
 
@@ -470,12 +473,12 @@ The cell area is estimated from about 20,000 scan flops at 28 um2 (between the
    =================================  =====  ================  ==========
 
 Utilization counts cells, taps and macros over the core area and is 45%. Taps
-take 1.6% of the row area beside the macros, so the core needs (0.75 + 2.09 x
-0.984) / (0.45 - 0.016) = 6.47 mm2. The die adds a margin of 20 um at the west
+take 1.6% of the row area beside the macros, so the core needs (1.09 + 2.09 x
+0.984) / (0.45 - 0.016) = 7.25 mm2. The die adds a margin of 20 um at the west
 and east edges and 22 um at the north and south edges for the ring, and is 1.4
-times as wide as it is high. That gives a core of about 3,020 by 2,143 um in a
-die of 3,061 by 2,186 um. The outline is fixed at RTL freeze by the same
-calculation from the synthesized cell area.
+times as wide as it is high. That gives a core of about 3,196 by 2,268 um in a
+die of 3,237 by 2,312 um. These figures are estimates until the outline is
+fixed at RTL freeze by the same calculation from the synthesized cell area.
 
 Floorplan
 =========
@@ -493,18 +496,18 @@ Floorplan
    Buffer pairs     923          west BUF0 (FN) over BUF1 (S), east BUF2 (N) over BUF3
                                  (FS), a 90 um data channel in each pair, centre logic
                                  between them
-   Port band        about 510    six port slices in port order, register port and reset
+   Port band        about 640    six port slices in port order, register port and reset
                                  logic at the west end
    ===============  ===========  ======================================================
 
 The port band takes the height that remains below a 10 um halo under the
 buffer pairs. The FDB and GCL row is five macros of 479.78 um with gaps of 80,
-60, 80 and 80 um, 2,699 um of the core width. The side pins of FDB0 and FDB1,
-and of FDB2 and FDB3, face each other across the 80 um gaps, and those of GCL
-face FDB3. The buffer pairs take 683 um at each side and leave a centre about
-1,654 um wide for the header stage, PSFP, queue manager and transmission
-selection. The corridor lies along the north edge, so that no lookup or buffer
-path crosses it.
+60, 80 and 80 um, 2,699 um of the 3,196 um core width. The side pins of FDB0
+and FDB1, and of FDB2 and FDB3, face each other across the 80 um gaps, and
+those of GCL face FDB3. The buffer pairs take 683 um at each side and leave a
+centre about 1,830 um wide for the header stage, PSFP, queue manager and
+transmission selection. The corridor lies along the north edge, so that no
+lookup or buffer path crosses it.
 
 The corridor height comes from its pins. Each end has 256 pass-through pins on
 met3 at one track pitch of 0.68 um, a span of 174 um, and the corridor adds 46
@@ -513,11 +516,11 @@ on met1 and met3 across the full width and are registered only at the two
 ends, so each direction crosses the core in one host cycle of 20 ns through
 repeaters.
 
-The port band holds six slices of about 3,300 planned cells each (mii_rx,
-mii_tx, two FIFOs, rx_port and tx_port) and the register port at the west end,
-about 0.30 mm2 of cells. At a local density of 40% over the core width this
-needs 250 um, which is the smallest port band the floorplan accepts. Each
-slice keeps to a column of about 500 um above its own pins.
+The port band holds six slices (mii_rx, mii_tx, two FIFOs, rx_port and
+tx_port) and the register port at the west end, about 0.30 mm2 of cells as
+planned. At a local density of 40% over the core width this needs 250 um,
+which is the smallest port band the floorplan accepts, and the outline leaves
+about 640 um. Each slice keeps to a column of about 530 um above its own pins.
 
 Read data of every SRAM arrives after the falling edge of the clock and is
 captured in flops placed within 100 um of the macro pins. No SRAM uses its
@@ -532,9 +535,9 @@ the block edge, and the drop is computed from that ring. The limit is 3% per
 rail, 54 mV at 1.80 V.
 
 The current is estimated at 6 mW for each of the nine SRAMs and 30 mW for the
-cells, 84 mW in all, or 47 mA at 1.80 V. Spread over the 6.47 mm2 core this is
-7.3 mA/mm2. If every milliampere had to reach the middle of the block along
-met5 from the west and east rings, across 3,020 um, a uniform load would drop
+cells, 84 mW in all, or 47 mA at 1.80 V. Spread over the 7.25 mm2 core this is
+6.5 mA/mm2. If every milliampere had to reach the middle of the block along
+met5 from the west and east rings, across 3,196 um, a uniform load would drop
 J R L^2 / 8 = 8.3 mA times the effective sheet resistance of the met5 straps.
 With straps of 1.6 um at a pitch of 27.2 um that resistance is 0.0285 x 17 =
 0.48 ohm per square and the drop is 4 mV. The met1 rails between met4 straps
