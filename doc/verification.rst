@@ -186,7 +186,8 @@ Runs
    +test=fdb              reset values; flooding, learning and unicast; a station that moves; three
                           stations on one way 0 set and a fourth that is not learned (LEARN_FULL);
                           static unicast and group entries, a static entry that replaces a dynamic
-                          one, read by key and delete; learning off; VLAN membership, unknown VIDs
+                          one, a refused dynamic write, read by key and by index, a write in place
+                          and delete; learning off; VLAN membership, unknown VIDs
                           and ingress filtering; PVID and default priority; the blocking, learning
                           and disabled states; the filter drop counters
    +test=psfp             reset values; maximum SDU (a stored frame dropped, a cut-through frame cut
@@ -290,7 +291,7 @@ On the integrated RTL, run through ``signoff run --only design,bench``:
    ===========  =======  ==============  ====================================================
    workload     pass     193             FIGURE decision_cycles 92.94
    cutthrough   pass     233
-   fdb          pass     311
+   fdb          pass     330
    psfp         pass     324             two oversized frames counted as dropped
    gates        pass     207
    badfcs       pass     160             23 copies cut short
@@ -301,7 +302,8 @@ On the integrated RTL, run through ``signoff run --only design,bench``:
    admission    pass     327             three of five best-effort frames dropped
    ===========  =======  ==============  ====================================================
 
-The eleven runs took 30.3 s of simulation together. After every run that
+The eleven runs took about 30.5 s of simulation together and reach 94% of
+the RTL's lines and 92% of its branches in signoff's coverage check. After every run that
 drains its traffic the buffer reads empty (128 free cells, 64 free
 descriptors, no queued cell). The latency test measured 10 core cycles for
 every copy, unicast and flooded, and fails as expected when given a limit

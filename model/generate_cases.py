@@ -725,6 +725,23 @@ def fdb(script):
     send(script, 5, group)
     send(script, 2, crowded)
     script.drain(1000)
+
+    # read by index, a dynamic write into a full pair of sets, and a write of a known key in place
+    script.write(FDB_INDEX, (1 << 8) | model.hash_way(1, second, 0))
+    script.write(FDB_COMMAND, READ_BY_INDEX)
+    script.wait(1000)
+    script.read(FDB_COMMAND, READ_BY_INDEX, 0x80030007)
+    script.read(FDB_MAC_LOW, second & 0xFFFFFFFF)
+    script.read(FDB_MAC_HIGH, second >> 32)
+    script.read(FDB_ENTRY, (1 << 31) | fdb_entry(0, 1 << 3, static=False), 0xFDFFFFFF)
+    refused = next(mac for mac in range(0x020000E00000, 0x020000F00000)
+                   if model.hash_way(0, mac, 0) == model.hash_way(0, first, 0)
+                   and model.hash_way(1, mac, 0) == model.hash_way(1, second, 0))
+    fdb_command(script, WRITE_ENTRY, refused, fdb_entry(0, 1 << 2, static=False), SET_FULL)
+    assert relay.write_entry(refused, 0, 1 << 2, static=False) is None
+    static_entry(script, unicast, (1 << 4) | (1 << 5))
+    send(script, 1, unicast)
+    script.drain(1000)
     fdb_command(script, DELETE_BY_KEY, unicast)
     relay.delete(unicast, 0)
     fdb_command(script, READ_BY_KEY, unicast, status=NOT_FOUND)
