@@ -606,8 +606,8 @@ def regport(script):
     script.read(TIME_SET_LOW, 0x12345678)
 
     # a core access accepted before core_stop_req completes, one in or after its first cycle gets reg_err
-    for lead, refused in ((3, 0), (1, 0), (0, 1), (-2, 1)):
-        script.event(EVENT_STOP_RACE, lead, PORT_STATUS | (refused << 16))
+    for advance, refused in ((3, 0), (1, 0), (0, 1), (-2, 1)):
+        script.event(EVENT_STOP_RACE, advance, PORT_STATUS | (refused << 16))
         script.read(PORT_STATUS, ALL_UP)
     script.event(EVENT_ACCESS_IN_RESET, 0, PORT_STATUS | (STATUS << 16))
     script.clear_tallies()

@@ -1044,7 +1044,7 @@ module galeras_tsw_tb;
   endtask
 
   // register port cases that depend on cycle timing
-  task automatic stop_race(int lead, logic [15:0] address, int expect_error);
+  task automatic stop_race(int advance, logic [15:0] address, int expect_error);
     logic [31:0] rdata;
     bit failed;
     bit ack_seen;
@@ -1052,24 +1052,24 @@ module galeras_tsw_tb;
 
     // the previous core access closes its handshake first, or this one would wait for it
     repeat (10) host_cycle();
-    if (lead <= 0) begin
+    if (advance <= 0) begin
       core_stop_req = 1'b1;
-      repeat (-lead) host_cycle();
+      repeat (-advance) host_cycle();
     end
     fork
       begin
         reg_access(1'b0, address, 32'd0, rdata, failed, 1'b1);
       end
       begin
-        if (lead > 0) begin
-          repeat (lead) host_cycle();
+        if (advance > 0) begin
+          repeat (advance) host_cycle();
           core_stop_req = 1'b1;
         end
       end
     join
     if (expect_error >= 0 && failed != expect_error[0]) begin
       error($sformatf("read of 0x%04h with core_stop_req %0d cycles %s answered reg_err=%0d, expected %0d", address,
-                      lead < 0 ? -lead : lead, lead > 0 ? "after" : "before or with", failed, expect_error));
+                      advance < 0 ? -advance : advance, advance > 0 ? "after" : "before or with", failed, expect_error));
     end
     start = $realtime;
     while (core_stop_ack !== 1'b1 && $realtime - start < 200000.0) begin
