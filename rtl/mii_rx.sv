@@ -107,8 +107,14 @@ module mii_rx (
     .clk_gated (word_clk)
   );
 
+  // write each nibble through a constant slice, because Verilator misreads the
+  // negative shift that Yosys makes of a variable part-select write
   always_ff @(posedge word_clk) begin
-    word[4*nibble +: 4] <= rxd_in;
+    for (int index = 0; index < 8; index++) begin
+      if (nibble == 3'(index)) begin
+        word[4*index +: 4] <= rxd_in;
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
