@@ -175,13 +175,15 @@
     "plusargs": [
       "+test=workload +period_ns=12.05",
       "+test=cutthrough",
+      "+test=fdb",
+      "+test=psfp",
+      "+test=gates",
       "+test=badfcs",
       "+test=resets",
       "+test=clockstop",
       "+test=regport",
       "+test=passthrough",
-      "+test=admission",
-      "+test=gates"
+      "+test=admission"
     ]
   },
   "spec": "doc/specification.rst",

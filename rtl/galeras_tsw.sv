@@ -1,5 +1,5 @@
 module galeras_tsw #(
-  parameter int NUM_STREAMS = 24
+  parameter int NUM_STREAMS = 16
 ) (
   // clocks, resets and test
   input  logic         core_clk,
