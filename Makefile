@@ -70,7 +70,7 @@ pdn: $(BUILD)/pdn.odb
 
 # global placement, scan stitching, repair and timing
 $(BUILD)/place.stamp: $(BUILD)/pdn.odb FORCE
-	$(call stamp,$(BUILD)/pdn.odb $(FLOW_TCL) flow/scan.tcl flow/place.tcl constraints/func.sdc,NUM_THREADS=$(NUM_THREADS),kit views|scan|floorplan|placement)
+	$(call stamp,$(BUILD)/pdn.odb $(FLOW_TCL) flow/scan.tcl flow/fanout.tcl flow/place.tcl constraints/func.sdc,NUM_THREADS=$(NUM_THREADS),kit views|scan|floorplan|placement)
 
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(OPENROAD) -log $(BUILD)/place.log flow/place.tcl > /dev/null

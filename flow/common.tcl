@@ -219,14 +219,14 @@ proc report_timing_summary {file} {
     set row [list $group]
     set failing 0
     foreach delay {max min} {
-      set worst [find_timing_paths -path_group $group -path_delay $delay -group_path_count 1]
+      set worst [find_timing_paths -path_group [list $group] -path_delay $delay -group_path_count 1]
       if {![llength $worst]} {
         lappend row - -
         continue
       }
       set wns [sta::time_sta_ui [[lindex $worst 0] slack]]
       set tns 0.0
-      foreach end [find_timing_paths -path_group $group -path_delay $delay -group_path_count 1000000 \
+      foreach end [find_timing_paths -path_group [list $group] -path_delay $delay -group_path_count 1000000 \
           -endpoint_path_count 1 -slack_max 0] {
         set tns [expr {$tns + [sta::time_sta_ui [$end slack]]}]
         incr failing

@@ -1,5 +1,4 @@
 import os
-import sys
 
 import pya
 
@@ -22,5 +21,22 @@ config.cell_outline_layer = "OUTLINE"
 view = pya.LayoutView()
 view.load_layout(database, options, True)
 view.max_hier()
+
+# cell outlines, fences and pins only, so that the placement shows through the grid
+shown = {"OUTLINE": (0x6090e0, 0), "REGIONS": (0xe04040, 1), "PLACEMENT_BLK": (0x808080, 1),
+         "met2.PIN": (0xe04040, 0), "met3.PIN": (0xe04040, 0)}
+layers = view.begin_layers()
+while not layers.at_end():
+    node = layers.current()
+    name = node.source.split(" ")[0]
+    node.visible = name in shown
+    if name in shown:
+        color, pattern = shown[name]
+        node.fill_color = color
+        node.frame_color = color
+        node.dither_pattern = pattern
+    layers.next()
+
+view.set_config("background-color", "#ffffff")
 view.zoom_fit()
 view.save_image(picture, 1400, 1000)

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] fanout.tcl]
 
 read_db $build_dir/pdn.odb
 set block [ord::get_db_block]
@@ -11,7 +12,11 @@ set_dont_use $place_dont_use
 # conb_1 abutting some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-global_placement -timing_driven -routability_driven -density $placement_density \
+# high-fanout trees from a first quadratic placement
+global_placement -skip_nesterov_place -density $placement_density
+buffer_high_fanout $fanout_limit $fanout_leaf $fanout_buffer
+
+global_placement -skip_initial_place -timing_driven -routability_driven -density $placement_density \
   -pad_left $placement_padding -pad_right $placement_padding
 
 scan_stitch

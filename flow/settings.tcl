@@ -70,6 +70,9 @@ set placement_padding 0
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
 set root_offset 15.0
+set fanout_limit 64
+set fanout_leaf 32
+set fanout_buffer sky130_fd_sc_hd__buf_8
 set place_dont_use {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__lpflow_*

@@ -1,0 +1,203 @@
+Physical flow
+=============
+
+The block is built flat by its own OpenROAD scripts in ``flow/``, driven by
+``make``. Every stage reads the database of the stage before it and writes its
+own to ``build/flow/``. The outline, regions and power grid that the scripts
+build are those of the specification (sections "Area and outline",
+"Floorplan" and "Power grid and IR drop"). This document describes how the
+scripts build them and how they are checked.
+
+Stages
+------
+
+.. table:: Stages and their databases
+
+   ===========  ======================  =========================================================
+   Target       Database                Work
+   ===========  ======================  =========================================================
+   synth        ``synth.v``             Yosys with ``read_slang`` on the files of ``design.json``,
+                                        flattened and mapped at ss_100C_1v60, SRAMs as black boxes
+   floorplan    ``floorplan.odb``       scan flops, outline, SRAMs, keep-outs, corridor fence,
+                                        pins, taps
+   pdn          ``pdn.odb``             ring, straps, rails, SRAM grids, supply pins
+   place        ``place.odb``           global placement, scan chains, root muxes, repair,
+                                        legalization, timing
+   ===========  ======================  =========================================================
+
+A stage runs again only when the content of its inputs changes. Each stage has
+a stamp file that holds the checksums of its scripts and input databases, the
+``make`` variables it depends on and its own sections of
+``flow/settings.tcl``. The stamp is rewritten only when that text changes, so
+a resynthesis that gives the same netlist leaves the later stages alone.
+``NUM_THREADS`` (8 by default) is part of every stamp, because placement
+results depend on it. ``NUM_STREAMS`` (24 by default) is passed to the top.
+
+``make place`` builds the placed database, ``make floorplan_check`` holds it
+to the rules below and ``make early`` runs the sign-off command's early checks
+on it. ``make ci`` runs all three.
+
+Synthesis
+---------
+
+The delay-oriented mapping (``runs/synth_mapping.rst``) is used: generic
+synthesis without ABC, Kogge-Stone carry chains, flops mapped to the slow
+corner's Liberty, then ABC against the same Liberty with a 12 ns target.
+Flops are named after their registers. ``build/flow/synth_cells.txt`` gives
+the cell count with and without buffers, flops, clock gates and area.
+
+Floorplan
+---------
+
+Every flop is replaced by its scan twin of the same drive (``dfrtp_1`` by
+``sdfrtp_1``), with SCE on ``scan_en``. The outline is then computed from the
+cell area after replacement, as the specification derives it, and the core is
+rounded to whole sites and rows.
+
+The SRAMs are found by master and instance name (``u_fdb0`` to ``u_fdb3``,
+``u_gcl``, ``u_buf0`` to ``u_buf3``), never by full path.
+
+.. table:: SRAM placement
+
+   ======  =========  ==============================================================
+   Role    Orient     Position
+   ======  =========  ==============================================================
+   FDB0    MY (FN)    FDB row, flush with the west core edge
+   FDB1    R0 (N)     80 um east of FDB0
+   FDB2    MY (FN)    60 um east of FDB1
+   FDB3    R0 (N)     80 um east of FDB2
+   GCL     R0 (N)     80 um east of FDB3
+   BUF0    MY (FN)    west pair, upper, flush with the west core edge
+   BUF1    R180 (S)   west pair, lower, below a 90 um data channel
+   BUF2    R0 (N)     east pair, upper, flush with the east core edge
+   BUF3    MX (FS)    east pair, lower
+   ======  =========  ==============================================================
+
+The FDB row hangs 220 um below the north core edge and the buffer pairs 80 um
+below the FDB row. Every top edge is moved down to 0.8 um above a multiple of
+6.9 um, the grid on which a column of these SRAMs routed without overflow.
+Rows are cut 10 um around every SRAM, and soft blockages fill the four gaps of
+the FDB row, so that the placer leaves the channel mouths to the wiring.
+
+The corridor is an exclusive region from the FDB row halo to the north core
+edge. Its members are found by structure: every register and repeater on a
+path from a ``pt_*`` input to a ``pt_*`` output, two register stages deep.
+Repeaters that repair later puts on these nets join the region too.
+
+.. table:: Pins
+
+   ====================================  =====  =====  =========================================
+   Pins                                  Edge   Layer  Placement
+   ====================================  =====  =====  =========================================
+   pt_wr_in, pt_rd_out                   west   met3   centred in the corridor, one track (0.68
+                                                       um) apart, write and read bits alternating
+   pt_wr_out, pt_rd_in                   east   met3   opposite their partners, so each bit runs
+                                                       straight across
+   miiN_*                                south  met2   centred on port slice N of six, port 0 at
+                                                       the west, four tracks apart
+   reg_*, core_stop_*, clocks, resets,   west   met3   beside the port band, two tracks apart
+   test_mode, scan_en, scan_in, scan_out
+   ====================================  =====  =====  =========================================
+
+Taps (``tapvpwrvgnd_1``) are placed every 14 um with the same 10 um halo.
+
+Power grid
+----------
+
+.. table:: Grid
+
+   ========  =========  ===========  ==========  ======================================
+   Layer     Direction  Width (um)   Pitch (um)  Role
+   ========  =========  ===========  ==========  ======================================
+   met1      horizontal 0.48         row         rails
+   met4      vertical   1.6          27.14       straps, joined to the rails
+   met5      horizontal 1.6          27.2        straps, joined to met4
+   met4/met5 ring       5.0          spacing 2   ring between core and die, 2 um out
+   ========  =========  ===========  ==========  ======================================
+
+Each SRAM has a macro grid that joins its met4 ``vccd1`` and ``vssd1`` pins to
+the met5 straps above it. The ring shapes are the block's ``VDD`` and ``VSS``
+pins, so the chip grid joins the block there and the drop is computed from
+them. The stage fails if any supply pin is left unconnected or
+``check_power_grid`` finds a floating shape.
+
+Placement
+---------
+
+Global placement is timing-driven and routability-driven at a target density
+of 0.60. The chains are then stitched (below), each root clock mux is moved
+15 um inside its clock pin, ``repair_design`` fixes slew, capacitance and
+fanout, and the cells are legalized. The stage fails on an illegal placement,
+an illegal SRAM, an unconnected supply, a name in the constraints that matches
+nothing, or an endpoint that ``check_setup`` finds unconstrained. Timing is
+reported at ss_100C_1v60 with the slow Liberty, the derates and uncertainty of
+``constraints/func.sdc`` and parasitics estimated from placement with the
+kit's layer values, per path group, in ``build/flow/place_timing.txt``.
+``build/flow/place.png`` shows the placed block.
+
+The SRAM Liberty sets a 0.04 ns transition limit on the address and mask
+pins, which no cell meets, so the flow reads a run-time copy in
+``build/flow/views/`` without it. The constraints set a limit of 1.5 ns on
+the whole design, and the SRAM Liberty's own default of 0.5 ns applies to the
+SRAM pins in the flow.
+
+Scan chains
+-----------
+
+.. table:: Chains
+
+   ============  ======================================================================
+   Chain         Contents
+   ============  ======================================================================
+   0 to 5        port N: its receive domain, a ``dlxtn_1`` lockup latch, its transmit
+                 domain
+   6             host domain
+   7 to 15       core domain, in nine bands of equal length from south to north
+   ============  ======================================================================
+
+The domain of a flop is found by tracing its clock pin back through clock
+gates, buffers and inverters to the root mux, whose functional input names the
+clock. Falling-edge flops lead their chain. Within a chain or band the flops
+run east along the lower half and back west along the upper half, so that
+every chain starts and ends near its pins on the west edge. The lockup latch is
+open while the receive clock is low, which gives the first transmit flop half a
+cycle of hold margin against the skew between the two trees.
+
+A synchronizer's first stage (``stage1`` of ``sync_2ff`` or ``reset_sync``)
+always goes directly before its second stage, whose D pin it already drives,
+so its output gains no new load and no chain ends on it. The register that
+drives ``scan_out`` never drives another port.
+
+Floorplan check
+---------------
+
+``tests/floorplan/check.tcl`` reads ``build/flow/place.odb`` (or the database
+in ``FLOORPLAN_DB``) and the settings, and fails when it cannot read either.
+
+.. table:: Rules
+
+   ====================  ==================================================================
+   Rule                  Holds when
+   ====================  ==================================================================
+   outline               the die is 1.4 times as wide as high, within 0.01
+   utilization           cells, taps and macros fill 44% to 49% of the core, which allows
+                         for the repair buffers
+   macro roles           nine SRAMs are found by role
+   macro orientation     each role has its orientation, data pins and side pins on the
+                         edges in the SRAM placement table, and its top edge on the grid
+   macro spacing         no two SRAMs are closer than 60 um
+   macro edges           FDB0, BUF0 and BUF1 touch the west core edge, BUF2 and BUF3 the
+                         east
+   keep-outs             no cell and no row lies within 10 um of an SRAM, and the four
+                         soft blockages exist
+   corridor              the fence spans the core width along the north edge, about 220
+                         um high, holds every pass-through cell and nothing else but taps
+   pin sides             every pin is on its edge and layer, and the west pins lie
+                         beside the port band
+   pass-through pitch    the 512 pass-through pins are one met3 track apart
+   port order            every MII pin lies in its port's slice
+   routing layers        signals on met1 to met4, grid shapes only on met1, met4, met5
+   scan chains           every register is a scan flop on one of the 16 chains, each
+                         chain stays on its trees, reaches its scan_out and does not end
+                         on a synchronizer's first stage
+   ====================  ==================================================================
