@@ -6,7 +6,7 @@ import os
 import sys
 
 import relay_model as model
-from relay_model import ABSENT, ANY, INTACT, INTACT_OR_ABSENT, NUM_PORTS, SHORTENED
+from relay_model import ABSENT, ANY, INTACT, INTACT_OR_ABSENT, NUM_PORTS, SHORTENED, SHORTENED_OR_ABSENT
 
 # script commands, as the bench reads them
 OP_END = 0
@@ -25,6 +25,7 @@ OP_UNTIL = 11
 FLAG_RX_ER = 1
 FLAG_DRIBBLE = 2
 FLAG_TRUNCATE = 4
+FLAG_STRICT = 8
 
 TIMING_NONE = 0
 TIMING_CUT = 1
@@ -64,7 +65,7 @@ class Script:
         frame_id = self.next_id
         self.next_id += 1
         if good is None:
-            good = flags == 0 and data[-4:] == model.fcs(data[:-4])
+            good = (flags & ~FLAG_STRICT) == 0 and data[-4:] == model.fcs(data[:-4])
         start = max(self.time_ns if at_ns is None else at_ns, self.port_free_ns[port] + gap * 2 * NIBBLE_NS)
         self.port_free_ns[port] = start + (PREAMBLE_BYTES + len(data)) * 2 * NIBBLE_NS
         outcome, decision = self.relay.outcomes(port, data, good, busy, start)
@@ -265,6 +266,9 @@ EVENT_PASS_THROUGH = 12
 EVENT_HOST_RESET_BUS = 13
 EVENT_RX_PHASE = 14
 EVENT_TIME = 15
+EVENT_STOP_BEGIN = 16
+EVENT_STOP_END = 17
+EVENT_RX_ERROR_RESET = 18
 
 # core cycles after a port's clocks return before its frames must pass, with a margin
 RETURN_NS = 320 * 12
@@ -290,7 +294,7 @@ def send(script, port, destination, length=64, pcp=None, vid=1, gap=GAP_BYTES, b
         data = model.build_frame(destination, source, script.next_id, length)
     else:
         data = model.build_frame(destination, source, script.next_id, length, vid, pcp)
-    good = not corrupt and flags == 0 and length >= model.MIN_LENGTH
+    good = not corrupt and (flags & ~FLAG_STRICT) == 0 and length >= model.MIN_LENGTH
     if corrupt:
         data = model.corrupt_fcs(data)
     return script.frame(port, data, gap=gap, flags=flags, error_byte=error_byte, good=good, busy=busy,
@@ -336,6 +340,13 @@ def cutthrough(script):
         send(script, 1, station(5), pcp=7, group=group)
         script.drain(1000)
 
+    # six frames whose tags arrive in one core cycle
+    for port in range(1, NUM_PORTS):
+        script.event(EVENT_RX_PHASE, port, 0)
+    for port in range(NUM_PORTS):
+        send(script, port, station((port + 1) % NUM_PORTS), pcp=(7, 0)[port % 2])
+    script.drain(1000)
+
     # flooded cut-through frames to five idle ports
     send(script, 2, model.BROADCAST, pcp=7, timing=TIMING_CUT)
     script.drain(1000)
@@ -380,6 +391,12 @@ def badfcs(script):
     check_counters(script, transmit=False, aborts=True)
     check_buffer_empty(script)
 
+    # cut-through frames that end bad with their tag word, so the copy is aborted before its first word
+    send(script, 0, station(1), pcp=7, flags=FLAG_TRUNCATE, error_byte=16, expect={1: SHORTENED_OR_ABSENT})
+    send(script, 2, station(4), pcp=7, flags=FLAG_TRUNCATE, error_byte=16, expect={4: SHORTENED_OR_ABSENT})
+    script.drain(1000)
+    check_buffer_empty(script)
+
 
 def resets(script):
     """Each reset alone in traffic, with a register access in the first host cycle after it."""
@@ -419,6 +436,13 @@ def resets(script):
             script.event(kind, (100 << 4) | target, PORT_STATUS)
         script.wait(RETURN_NS)
     traffic(len(plan))
+    script.drain(1000)
+
+    # rx_dv and rx_er high across a receive reset, then a good frame from the port
+    for port in range(NUM_PORTS):
+        script.event(EVENT_RX_ERROR_RESET, port, 400)
+    script.wait(RETURN_NS)
+    traffic(len(plan) + 1)
     script.drain(1000)
     script.read(PORT_STATUS, ALL_UP)
     check_buffer_empty(script)
@@ -479,6 +503,17 @@ def clockstop(script):
         script.wait(4000 + 3000 * number)
         script.event(EVENT_CORE_STOP, 0, 1500)
         probe(number)
+
+    # frames that arrive while the core is stopped overflow their receive FIFOs and end bad
+    script.event(EVENT_STOP_BEGIN)
+    for port in range(NUM_PORTS):
+        destination = (port + 1) % NUM_PORTS
+        pcp = (7, 0)[port % 2]
+        send(script, port, station(destination), length=300, pcp=pcp, flags=FLAG_STRICT,
+             expect={destination: SHORTENED_OR_ABSENT if pcp == 7 else ABSENT})
+    script.wait(6000)
+    script.event(EVENT_STOP_END)
+    probe(4)
     script.read(PORT_STATUS, ALL_UP)
     check_buffer_empty(script)
 
@@ -537,6 +572,11 @@ def gates(script):
     script.write(gate_register(3, LIST_LENGTH), 2)
     script.write(gate_register(3, BASE_TIME_LOW), 2 * interval)
     script.write(gate_register(3, BASE_TIME_HIGH), 0)
+    script.write(gcl(2, 0), (0x80 << 24) | interval)
+    script.write(gcl(2, 1), (0x7F << 24) | interval)
+    script.write(gate_register(2, LIST_LENGTH), 2)
+    script.write(gate_register(2, BASE_TIME_LOW), 2 * interval)
+    script.write(gate_register(2, BASE_TIME_HIGH), 0)
     script.write(TIME_SET_LOW, 0)
     script.write(TIME_SET_HIGH, 0)
     script.mark(4)
@@ -547,11 +587,19 @@ def gates(script):
     script.read(TIME_SET_HIGH, error=True)
     script.read(0x5B00, error=True)
 
+    # port 2 runs the same list; a refused base time write while it is pending changes nothing, and
+    # nothing else is accessed until the list should have started
+    script.write(gate_register(2, GATE_ENABLE), 1)
+    script.write(gate_register(2, BASE_TIME_HIGH), 0xFFFFFFFF, error=True)
+
     # entry 0 opens class 7 in [20, 30) us of every 20 us cycle, entry 1 classes 0 to 6 in [30, 40) us
     script.until(21000)
+    script.read(gate_register(2, GATE_STATUS), 0x00800002, 0x00FF1F03)
     script.read(gate_register(3, GATE_STATUS), 0x00800002, 0x00FF1F03)
     frame_id, _, _ = send(script, 0, station(3), pcp=0)
     script.window(frame_id, 3, 29500, 32500)
+    frame_id, _, _ = send(script, 4, station(2), pcp=0)
+    script.window(frame_id, 2, 29900, 30800)
     script.until(31000)
     script.read(gate_register(3, GATE_STATUS), 0x007F0102, 0x00FF1F03)
     frame_id, _, _ = send(script, 1, station(3), pcp=7)
@@ -573,6 +621,7 @@ def gates(script):
     # a disabled list opens every gate at once
     script.until(134000)
     script.write(gate_register(3, GATE_ENABLE), 0)
+    script.write(gate_register(2, GATE_ENABLE), 0)
     script.read(gate_register(3, GATE_STATUS), 0x00FF0000, 0x00FF0003)
     frame_id, _, _ = send(script, 2, station(3), pcp=0)
     script.window(frame_id, 3, 134000, 144000)
@@ -870,10 +919,54 @@ def psfp(script):
     send(script, 0, macs[4], length=200, timing=TIMING_CUT)
     script.drain(1000)
 
-    for stream in targets:
+    # the other streams each drop a frame under a closed gate and pass one under an open gate
+    others = [stream for stream in range(model.NUM_STREAMS) if stream not in (1, 2, 3)]
+    for stream in others:
+        if stream not in macs:
+            macs[stream] = 0x020000B00000 | stream
+            static_entry(script, macs[stream], 1 << (stream % NUM_PORTS), stream)
+    for gate_open in (False, True):
+        for stream in others:
+            config = (7 << 24) | (1 << 20) | 1522 if stream == 4 else 1522
+            script.write(stream_register(stream, STREAM_CONFIG), config | (int(gate_open) << 16))
+            streams[stream].gate_open = gate_open
+        for stream in others:
+            send(script, (stream + 3) % NUM_PORTS, macs[stream], pcp=0)
+        script.drain(1000)
+
+    for stream in range(model.NUM_STREAMS):
         script.read(stream_register(stream, FRAMES_PASSED), streams[stream].passed)
         script.read(stream_register(stream, FRAMES_DROPPED), streams[stream].dropped)
     script.write(stream_register(1, FRAMES_PASSED), 0, error=True)
+
+
+def testmode(script):
+    """Test mode with scan_en low: every domain on test_clk and every reset taken from its pin."""
+    # the core runs at the 40 ns of test_clk, so a port returns 300 core cycles later than usual
+    return_ns = 300 * 40 + 1000
+    script.event(EVENT_PASS_THROUGH, 3)
+    script.read(ID_REGISTER, ID_VALUE)
+    script.write(SCRATCH, 0x3C3CA5A5)
+    script.read(SCRATCH, 0x3C3CA5A5)
+    script.read(PORT_STATUS, ALL_UP)
+    learn_all(script)
+    for port in range(NUM_PORTS):
+        send(script, port, station((port + 1) % NUM_PORTS), pcp=(7, 0)[port % 2])
+    script.drain(1000)
+
+    # each port reset reads as down at once and is answered normally in the first host cycle after it
+    for port in range(NUM_PORTS):
+        script.event(EVENT_RX_RESET, (20 << 4) | port, PORT_STATUS)
+        script.event(EVENT_TX_RESET, (20 << 4) | port, PORT_STATUS)
+    script.event(EVENT_HOST_RESET_BUS)
+    script.wait(return_ns)
+    script.read(PORT_STATUS, ALL_UP)
+    for port in range(NUM_PORTS):
+        send(script, port, station((port + 2) % NUM_PORTS), length=100, pcp=(0, 7)[port % 2])
+    script.drain(1000)
+    script.event(EVENT_PASS_THROUGH, 2)
+    check_counters(script)
+    check_buffer_empty(script)
 
 
 CASES = {
@@ -889,6 +982,7 @@ CASES = {
     "regport": regport,
     "fdb": fdb,
     "psfp": psfp,
+    "testmode": testmode,
 }
 
 

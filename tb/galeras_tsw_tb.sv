@@ -34,6 +34,7 @@ module galeras_tsw_tb;
   localparam int FLAG_RX_ER = 0;
   localparam int FLAG_DRIBBLE = 1;
   localparam int FLAG_TRUNCATE = 2;
+  localparam int FLAG_STRICT = 3;
 
   // timing expectations
   localparam logic [3:0] TIMING_NONE = 4'd0;
@@ -41,6 +42,8 @@ module galeras_tsw_tb;
   localparam logic [3:0] TIMING_STORE = 4'd2;
 
   localparam real FOREVER = 1.0e30;
+
+  localparam logic [15:0] PORT_STATUS = 16'h0100;
 
   // design ports
   logic         core_clk;
@@ -221,6 +224,8 @@ module galeras_tsw_tb;
   bit rx_run [NUM_PORTS] = '{default: 1'b0};
   bit tx_run [NUM_PORTS] = '{default: 1'b0};
   bit test_run = 1'b0;
+  bit clocks_go = 1'b0;
+  bit rx_error_hold [NUM_PORTS] = '{default: 1'b0};
   real core_restart_offset = 0.0;
   real rx_restart_offset [NUM_PORTS];
   real tx_restart_offset [NUM_PORTS];
@@ -322,6 +327,9 @@ module galeras_tsw_tb;
     real now;
     now = $realtime;
     port = frame_port[id];
+    if (frame_flags[id][FLAG_STRICT]) begin
+      return;
+    end
     if (now < reset_disturb_until) begin
       for (int egress = 0; egress < NUM_PORTS; egress++) begin
         relax(id, egress, 1'b1);
@@ -342,8 +350,8 @@ module galeras_tsw_tb;
   // receive side, one nibble per receive clock
   function automatic void rx_drive_idle(int port);
     rxd[port] = 4'd0;
-    rx_dv[port] = 1'b0;
-    rx_er[port] = 1'b0;
+    rx_dv[port] = rx_error_hold[port];
+    rx_er[port] = rx_error_hold[port];
   endfunction
 
   function automatic void rx_finish(int port);
@@ -463,6 +471,25 @@ module galeras_tsw_tb;
     return -1;
   endfunction
 
+  // a copy cut short before its frame number is matched against the frames expected cut short at the port
+  function automatic int short_copy(int port, int count);
+    logic [2:0] code;
+    int received;
+    if (count < 8 || ~tx_fcs(port, count - 4) != tx_tail(port, count)) begin
+      return -1;
+    end
+    for (int id = 1; id < frame_count; id++) begin
+      code = expected(id, port);
+      received = frame_flags[id][FLAG_TRUNCATE] ? frame_error_byte[id] : frame_length[id];
+      if (frame_defined[id] && frame_started[id] && !frame_seen[id][port]
+          && (code == SHORTENED || code == SHORTENED_OR_ABSENT) && count <= received - 4
+          && first_difference(port, id, count - 4) < 0) begin
+        return id;
+      end
+    end
+    return -1;
+  endfunction
+
   function automatic string code_name(logic [2:0] code);
     case (code)
       ABSENT: return "absent";
@@ -519,6 +546,9 @@ module galeras_tsw_tb;
     good = count >= 8 && tx_fcs(port, count - 4) == tx_tail(port, count);
 
     id = frame_identity(port, count);
+    if (!good && (id <= 0 || id >= MAX_FRAMES || !frame_defined[id])) begin
+      id = short_copy(port, count);
+    end
     if (id <= 0 || id >= MAX_FRAMES || !frame_defined[id]) begin
       if (good) begin
         error($sformatf("port %0d sent a %0d-byte frame with a good FCS that the bench never sent (%s)", port, count,
@@ -631,7 +661,9 @@ module galeras_tsw_tb;
     test_clk = 1'b0;
   end
 
+  // the generators wait until the run has set the periods
   always begin
+    wait (clocks_go);
     #(core_period / 2.0);
     if (core_run) begin
       core_clk = ~core_clk;
@@ -642,11 +674,13 @@ module galeras_tsw_tb;
   end
 
   always begin
+    wait (clocks_go);
     #(host_period / 2.0);
     host_clk = ~host_clk;
   end
 
   always begin
+    wait (clocks_go);
     #(test_period / 2.0);
     if (test_run) begin
       test_clk = ~test_clk;
@@ -671,6 +705,7 @@ module galeras_tsw_tb;
 
     // each clock starts at a random phase, as after a stop
     always begin
+      wait (clocks_go);
       #(phy_period / 2.0);
       if (rx_run[port]) begin
         rx_clk[port] = ~rx_clk[port];
@@ -682,6 +717,7 @@ module galeras_tsw_tb;
 
     // the PHY samples TXD and TX_EN at the rising edge, before the design moves them
     always begin
+      wait (clocks_go);
       #(phy_period / 2.0);
       if (tx_run[port]) begin
         if (!tx_clk[port]) begin
@@ -864,6 +900,13 @@ module galeras_tsw_tb;
   endtask
 
   // resets, one domain at a time
+  // a reset taken from its pin in test mode is released away from the clock edge
+  task automatic release_point();
+    if (test_mode) begin
+      @(negedge test_clk);
+    end
+  endtask
+
   task automatic reset_pulse(int domain, int port, real length, logic [15:0] status_address);
     real begin_time;
     logic [31:0] rdata;
@@ -977,6 +1020,25 @@ module galeras_tsw_tb;
       #(random_real(0.0, phy_period));
       tx_run[port] = 1'b0;
     end
+
+    // the alive flop can be left at either level, so the clocks stop a second time one rising edge later
+    wait_core_cycles(40);
+    check_port_down(port, receive, transmit);
+    if (receive) begin
+      rx_restart_offset[port] = 0.0;
+      rx_run[port] = 1'b1;
+      @(posedge rx_clk[port]);
+      rx_run[port] = 1'b0;
+    end
+    if (transmit) begin
+      tx_restart_offset[port] = 0.0;
+      tx_run[port] = 1'b1;
+      @(posedge tx_clk[port]);
+      tx_run[port] = 1'b0;
+    end
+    wait_core_cycles(40);
+    check_port_down(port, receive, transmit);
+
     #(length);
     if (receive) begin
       rx_restart_offset[port] = random_real(0.0, phy_period);
@@ -996,9 +1058,27 @@ module galeras_tsw_tb;
     end
   endtask
 
+  task automatic check_port_down(int port, bit receive, bit transmit);
+    logic [31:0] rdata;
+    bit failed;
+    reg_access(1'b0, PORT_STATUS, 32'd0, rdata, failed);
+    if (failed || (receive && rdata[port]) || (transmit && rdata[8 + port])) begin
+      error($sformatf("PORT_STATUS reads 0x%08h with reg_err=%0d while the %s clock of port %0d is stopped", rdata,
+                      failed, receive ? (transmit ? "receive and transmit" : "receive") : "transmit", port));
+    end
+  endtask
+
   task automatic core_stop(real length, real ack_limit);
+    bit stopped;
+    core_stop_begin(ack_limit, stopped);
+    if (stopped) begin
+      #(length);
+    end
+    core_stop_end();
+  endtask
+
+  task automatic core_stop_begin(real ack_limit, output bit stopped);
     real request_time;
-    int cycles;
     host_cycle();
     core_stop_req = 1'b1;
     request_time = $realtime;
@@ -1011,19 +1091,24 @@ module galeras_tsw_tb;
         end
       end
     end
-    cycles = 0;
     while (core_stop_ack !== 1'b1 && $realtime - request_time < ack_limit) begin
       host_cycle();
     end
     if (verbose) begin
       note($sformatf("core_stop_ack %0d, %0.1f ns after core_stop_req", core_stop_ack, $realtime - request_time));
     end
-    if (core_stop_ack !== 1'b1) begin
+    stopped = core_stop_ack === 1'b1;
+    if (!stopped) begin
       error($sformatf("core_stop_ack did not rise within %0.0f ns of core_stop_req", ack_limit));
     end else begin
       #(random_real(0.0, core_period));
       core_run = 1'b0;
-      #(length);
+    end
+  endtask
+
+  task automatic core_stop_end();
+    real request_time;
+    if (!core_run) begin
       core_restart_offset = random_real(0.0, core_period);
       core_run = 1'b1;
       #(core_restart_offset + core_period);
@@ -1204,6 +1289,25 @@ module galeras_tsw_tb;
         rx_run[port] = 1'b1;
       end
       8'd15: time_advance(extra[15:0], real'(extra[31:16]) * 1000.0, real'(argument) / 16.0);
+      8'd16: begin
+        bit stopped;
+        core_stop_begin(130000.0, stopped);
+      end
+      8'd17: core_stop_end();
+      8'd18: begin
+        // rx_dv and rx_er high from before a receive reset until after it, with no preamble
+        rx_disturb_until[port] = FOREVER;
+        rx_error_hold[port] = 1'b1;
+        repeat (4) @(posedge rx_clk[port]);
+        rx_rst_n[port] = 1'b0;
+        #(real'(extra));
+        @(posedge rx_clk[port]);
+        #(rx_delay[port]);
+        rx_rst_n[port] = 1'b1;
+        repeat (4) @(posedge rx_clk[port]);
+        rx_error_hold[port] = 1'b0;
+        rx_disturb_until[port] = $realtime + 300.0 * core_period;
+      end
       default: error($sformatf("script event %0d is unknown", kind));
     endcase
   endtask
@@ -1460,6 +1564,15 @@ module galeras_tsw_tb;
       seed = 64'd88172645463325252;
     end
     seed = seed ^ 64'h9e3779b97f4a7c15;
+    // scan_en stays 0 in test mode, so every clock root takes test_clk and every reset comes from its pin
+    if (test_name == "testmode") begin
+      test_mode = 1'b1;
+      core_period = test_period;
+      host_period = test_period;
+      phy_period = test_period;
+      test_run = 1'b1;
+    end
+    clocks_go = 1'b1;
     watchdog_ns = 3000000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     for (int index = 0; index < SCRIPT_WORDS; index++) begin
@@ -1476,8 +1589,10 @@ module galeras_tsw_tb;
     // resets: asserted together, released one domain at a time
     #100;
     for (int port = 0; port < NUM_PORTS; port++) begin
+      release_point();
       rx_rst_n[port] = 1'b1;
       #7;
+      release_point();
       tx_rst_n[port] = 1'b1;
       #5;
     end
