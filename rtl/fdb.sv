@@ -3,8 +3,9 @@ module fdb (
   input  logic        rst_n,
   input  logic        scan_en,
 
-  input  logic        lookup_valid,
+  input  logic        lookup_pop,
   input  logic [47:0] lookup_mac,
+  input  logic        lookup_valid,
   input  logic [3:0]  lookup_vlan,
   input  logic [47:0] compare_mac,
   input  logic [3:0]  compare_vlan,
@@ -60,20 +61,54 @@ module fdb (
   localparam logic [19:0] AGE_PERIOD_RESET = 20'd190735;
   localparam logic [5:0] NO_STREAM = 6'd63;
 
-  function automatic logic [7:0] hash_way0(input logic [47:0] mac, input logic [3:0] vlan);
-    hash_way0 = mac[47:40] ^ mac[39:32] ^ mac[31:24] ^ mac[23:16] ^ mac[15:8] ^ mac[7:0] ^ {4'd0, vlan};
-  endfunction
-
   // crc-8, polynomial 0x1d, over {vlan, mac} from the top bit, initial value 0
-  function automatic logic [7:0] hash_way1(input logic [47:0] mac, input logic [3:0] vlan);
-    logic [51:0] key;
+  function automatic logic [7:0] serial_crc(input logic [51:0] key);
     logic [7:0] crc;
-    key = {vlan, mac};
     crc = 8'd0;
     for (int i = 51; i >= 0; i--) begin
       crc = {crc[6:0], 1'b0} ^ ((crc[7] ^ key[i]) ? 8'h1d : 8'h00);
     end
-    hash_way1 = crc;
+    return crc;
+  endfunction
+
+  // key bits that feed one crc bit, so that each bit is a balanced xor tree
+  function automatic logic [51:0] crc_mask(input int crc_bit);
+    logic [7:0] crc;
+    for (int k = 0; k < 52; k++) begin
+      crc = serial_crc(52'd1 << k);
+      crc_mask[k] = crc[crc_bit];
+    end
+  endfunction
+
+  localparam logic [51:0] CRC_MASK [8] = '{
+    crc_mask(0), crc_mask(1), crc_mask(2), crc_mask(3),
+    crc_mask(4), crc_mask(5), crc_mask(6), crc_mask(7)
+  };
+
+  // both hashes are linear, so the address part is hashed a cycle before the
+  // vlan index is known and the two parts meet in a final xor
+  function automatic logic [7:0] mac_hash0(input logic [47:0] mac);
+    return mac[47:40] ^ mac[39:32] ^ mac[31:24] ^ mac[23:16] ^ mac[15:8] ^ mac[7:0];
+  endfunction
+
+  function automatic logic [7:0] vlan_hash0(input logic [3:0] vlan);
+    return {4'd0, vlan};
+  endfunction
+
+  function automatic logic [7:0] mac_hash1(input logic [47:0] mac);
+    logic [7:0] hash;
+    for (int b = 0; b < 8; b++) begin
+      hash[b] = ^({4'd0, mac} & CRC_MASK[b]);
+    end
+    return hash;
+  endfunction
+
+  function automatic logic [7:0] vlan_hash1(input logic [3:0] vlan);
+    logic [7:0] hash;
+    for (int b = 0; b < 8; b++) begin
+      hash[b] = ^({vlan, 48'd0} & CRC_MASK[b]);
+    end
+    return hash;
   endfunction
 
   // sequencer and host registers
@@ -99,7 +134,7 @@ module fdb (
   logic [15:0] learn_full_count;
   logic        aging_pending;
   logic [15:0] age_prescale;
-  logic [19:0] age_count;
+  logic [19:0] age_remaining;
 
   // entry flags
   logic [255:0] entry_valid [2];
@@ -107,6 +142,8 @@ module fdb (
   logic [255:0] entry_age [2];
 
   // sram ports
+  logic        mac_hash_clk;
+  logic [7:0]  lookup_mac_hash [2];
   logic [7:0]  lookup_set [2];
   logic [7:0]  way_set [2];
   logic [1:0]  way_enable;
@@ -128,6 +165,8 @@ module fdb (
   logic [1:0]  capture_age;
 
   // compare
+  logic        job_start;
+  logic        job_clk;
   logic [47:0] job_mac;
   logic [3:0]  job_vlan;
   logic [47:0] key_mac;
@@ -151,6 +190,9 @@ module fdb (
   logic        finish;
 
   // flag update
+  logic        flag_pending;
+  logic        flag_pending_way;
+  logic        flag_pending_delete;
   logic        flag_update;
   logic        flag_way;
   logic [7:0]  flag_set;
@@ -170,8 +212,25 @@ module fdb (
   logic [31:0] read_value;
 
   // lookup and job addresses
-  assign lookup_set[0] = hash_way0(lookup_mac, lookup_vlan);
-  assign lookup_set[1] = hash_way1(lookup_mac, lookup_vlan);
+  clock_gate u_mac_hash_gate (
+    .clk       (clk),
+    .enable    (lookup_pop || !rst_n),
+    .scan_en   (scan_en),
+    .clk_gated (mac_hash_clk)
+  );
+
+  always_ff @(posedge mac_hash_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_mac_hash[0] <= '0;
+      lookup_mac_hash[1] <= '0;
+    end else begin
+      lookup_mac_hash[0] <= mac_hash0(lookup_mac);
+      lookup_mac_hash[1] <= mac_hash1(lookup_mac);
+    end
+  end
+
+  assign lookup_set[0] = lookup_mac_hash[0] ^ vlan_hash0(lookup_vlan);
+  assign lookup_set[1] = lookup_mac_hash[1] ^ vlan_hash1(lookup_vlan);
 
   // the pipeline lookup owns the srams in every cycle it asks for them
   assign job_read = (state == STATE_READ) && !lookup_valid;
@@ -185,8 +244,25 @@ module fdb (
     end
   end
 
-  assign job_mac = (operation == OP_LEARN) ? learn_mac : host_mac;
-  assign job_vlan = (operation == OP_LEARN) ? learn_vlan : host_vlan;
+  // job key, held from the start of a command or learn
+  assign job_start = state == STATE_IDLE && !aging_pending && (command_pending || (learn_valid && learn_enable));
+
+  clock_gate u_job_gate (
+    .clk       (clk),
+    .enable    (job_start || !rst_n),
+    .scan_en   (scan_en),
+    .clk_gated (job_clk)
+  );
+
+  always_ff @(posedge job_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_mac <= '0;
+      job_vlan <= '0;
+    end else begin
+      job_mac <= command_pending ? host_mac : learn_mac;
+      job_vlan <= command_pending ? host_vlan : learn_vlan;
+    end
+  end
   assign learn_map = 6'd1 << learn_port;
 
   always_comb begin
@@ -387,8 +463,8 @@ module fdb (
             job_set[0] <= host_index[7:0];
             job_set[1] <= host_index[7:0];
           end else begin
-            job_set[0] <= hash_way0(job_mac, job_vlan);
-            job_set[1] <= hash_way1(job_mac, job_vlan);
+            job_set[0] <= mac_hash0(job_mac) ^ vlan_hash0(job_vlan);
+            job_set[1] <= mac_hash1(job_mac) ^ vlan_hash1(job_vlan);
           end
           state <= STATE_READ;
         end
@@ -421,12 +497,26 @@ module fdb (
   end
 
   // flag update
-  assign flag_update = (state == STATE_COMPARE && (compare_refresh || compare_delete)) || state == STATE_WRITE_WAIT;
-  assign flag_way = (state == STATE_WRITE_WAIT) ? job_way : hit_way;
+  // a refresh or delete changes flags only, so it is applied a cycle after
+  // the compare, before the next job can read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flag_pending <= 1'b0;
+      flag_pending_way <= 1'b0;
+      flag_pending_delete <= 1'b0;
+    end else begin
+      flag_pending <= state == STATE_COMPARE && (compare_refresh || compare_delete);
+      flag_pending_way <= hit_way;
+      flag_pending_delete <= compare_delete;
+    end
+  end
+
+  assign flag_update = flag_pending || state == STATE_WRITE_WAIT;
+  assign flag_way = flag_pending ? flag_pending_way : job_way;
   assign flag_set = job_set[flag_way];
-  assign flag_valid = !compare_delete;
-  assign flag_static = (state == STATE_WRITE_WAIT) && operation != OP_LEARN && host_static;
-  assign flag_age = !compare_delete;
+  assign flag_valid = !(flag_pending && flag_pending_delete);
+  assign flag_static = !flag_pending && operation != OP_LEARN && host_static;
+  assign flag_age = !(flag_pending && flag_pending_delete);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -447,11 +537,11 @@ module fdb (
     end
   end
 
-  // aging period
+  // aging period, counted down in units of 65,536 cycles
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       age_prescale <= '0;
-      age_count <= '0;
+      age_remaining <= AGE_PERIOD_RESET;
       aging_pending <= 1'b0;
     end else begin
       if (state == STATE_AGE) begin
@@ -459,17 +549,15 @@ module fdb (
       end
       if (host_write && register == REG_AGE_PERIOD) begin
         age_prescale <= '0;
-        age_count <= '0;
+        age_remaining <= cfg_wdata[19:0];
       end else begin
         age_prescale <= age_prescale + 16'd1;
-        if (age_prescale == 16'hffff) begin
-          if (age_period == '0) begin
-            age_count <= '0;
-          end else if (age_count >= age_period - 20'd1) begin
-            age_count <= '0;
+        if (age_prescale == 16'hffff && age_period != '0) begin
+          if (age_remaining <= 20'd1) begin
+            age_remaining <= age_period;
             aging_pending <= 1'b1;
           end else begin
-            age_count <= age_count + 20'd1;
+            age_remaining <= age_remaining - 20'd1;
           end
         end
       end

@@ -85,18 +85,19 @@ module header_stage #(
   logic        pop;
   logic [2:0]  pop_port;
   logic [2:0]  last_pop;
+  logic [31:0] pop_tag;
+  logic        frame_tagged;
+  logic [11:0] tag_vid;
+  logic [11:0] frame_vid;
+  logic [2:0]  frame_priority;
   logic        stage1_clk;
 
   // cycle 1
   logic        s1_valid;
   logic [2:0]  s1_port;
   logic [47:0] s1_da;
-  logic [31:0] s1_tag;
-  logic        frame_tagged;
-  logic [11:0] tag_vid;
-  logic [2:0]  tag_pcp;
-  logic [11:0] frame_vid;
-  logic [2:0]  frame_priority;
+  logic [11:0] s1_vid;
+  logic [2:0]  s1_priority;
   logic [15:0] vlan_match;
   logic        vlan_known;
   logic [3:0]  vlan_index;
@@ -162,6 +163,10 @@ module header_stage #(
   logic        learn_done;
 
   // register access
+  logic        request_valid;
+  logic        request_write;
+  logic [15:0] request_address;
+  logic [31:0] request_data;
   logic        window_local;
   logic        fdb_req;
   logic        psfp_req;
@@ -201,16 +206,25 @@ module header_stage #(
     .clk_gated (stage1_clk)
   );
 
+  // classify: a priority-tagged frame (vid 0) belongs to the vlan of its port
+  assign pop_tag = hdr_tag[pop_port*32 +: 32];
+  assign frame_tagged = {pop_tag[7:0], pop_tag[15:8]} == TPID_CTAG;
+  assign tag_vid = {pop_tag[19:16], pop_tag[31:24]};
+  assign frame_vid = (frame_tagged && tag_vid != '0) ? tag_vid : port_pvid[pop_port];
+  assign frame_priority = frame_tagged ? pop_tag[23:21] : port_priority[pop_port];
+
   always_ff @(posedge stage1_clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_port <= '0;
       s1_da <= '0;
-      s1_tag <= '0;
+      s1_vid <= '0;
+      s1_priority <= '0;
       last_pop <= 3'd5;
     end else begin
       s1_port <= pop_port;
       s1_da <= hdr_da[pop_port*48 +: 48];
-      s1_tag <= hdr_tag[pop_port*32 +: 32];
+      s1_vid <= frame_vid;
+      s1_priority <= frame_priority;
       last_pop <= pop_port;
     end
   end
@@ -234,18 +248,10 @@ module header_stage #(
     end
   end
 
-  // cycle 1: classify and match the vlan
-  assign frame_tagged = {s1_tag[7:0], s1_tag[15:8]} == TPID_CTAG;
-  assign tag_vid = {s1_tag[19:16], s1_tag[31:24]};
-  assign tag_pcp = s1_tag[23:21];
-
-  // a priority-tagged frame (vid 0) belongs to the vlan of its port
-  assign frame_vid = (frame_tagged && tag_vid != '0) ? tag_vid : port_pvid[s1_port];
-  assign frame_priority = frame_tagged ? tag_pcp : port_priority[s1_port];
-
+  // cycle 1: vlan match
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      vlan_match[i] = vlan_valid[i] && vlan_id[i] == frame_vid;
+      vlan_match[i] = vlan_valid[i] && vlan_id[i] == s1_vid;
     end
     vlan_known = vlan_match != '0;
     vlan_index = '0;
@@ -277,7 +283,7 @@ module header_stage #(
       s2_vlan_index <= vlan_index;
       s2_vlan_known <= vlan_known;
       s2_members <= vlan_known ? vlan_members[vlan_index] : 6'd0;
-      s2_priority <= frame_priority;
+      s2_priority <= s1_priority;
     end
   end
 
@@ -462,8 +468,9 @@ module header_stage #(
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
+    .lookup_pop      (pop),
+    .lookup_mac      (hdr_da[pop_port*48 +: 48]),
     .lookup_valid    (s1_valid),
-    .lookup_mac      (s1_da),
     .lookup_vlan     (vlan_index),
     .compare_mac     (s3_da),
     .compare_vlan    (s3_vlan_index),
@@ -477,9 +484,9 @@ module header_stage #(
     .learn_port      (learn_port),
     .learn_done      (learn_done),
     .cfg_req         (fdb_req),
-    .cfg_write       (cfg_write),
-    .cfg_addr        (cfg_addr[11:0]),
-    .cfg_wdata       (cfg_wdata),
+    .cfg_write       (request_write),
+    .cfg_addr        (request_address[11:0]),
+    .cfg_wdata       (request_data),
     .cfg_ack         (fdb_ack),
     .cfg_err         (fdb_err),
     .cfg_rdata       (fdb_rdata)
@@ -503,19 +510,33 @@ module header_stage #(
     .charge_bytes      (charge_bytes),
     .charge_ready      (charge_ready),
     .cfg_req           (psfp_req),
-    .cfg_write         (cfg_write),
-    .cfg_addr          (cfg_addr[11:0]),
-    .cfg_wdata         (cfg_wdata),
+    .cfg_write         (request_write),
+    .cfg_addr          (request_address[11:0]),
+    .cfg_wdata         (request_data),
     .cfg_ack           (psfp_ack),
     .cfg_err           (psfp_err),
     .cfg_rdata         (psfp_rdata)
   );
 
-  // register windows
-  assign fdb_req = cfg_req && cfg_addr[15:12] == 4'h2;
-  assign psfp_req = cfg_req && cfg_addr[15:12] == 4'h3;
-  assign local_req = cfg_req && !fdb_req && !psfp_req;
-  assign window_local = cfg_addr[15:12] == 4'h1;
+  // register windows, behind one register stage for the bus from the csr
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+      request_write <= 1'b0;
+      request_address <= '0;
+      request_data <= '0;
+    end else begin
+      request_valid <= cfg_req;
+      request_write <= cfg_write;
+      request_address <= cfg_addr;
+      request_data <= cfg_wdata;
+    end
+  end
+
+  assign fdb_req = request_valid && request_address[15:12] == 4'h2;
+  assign psfp_req = request_valid && request_address[15:12] == 4'h3;
+  assign local_req = request_valid && !fdb_req && !psfp_req;
+  assign window_local = request_address[15:12] == 4'h1;
 
   assign cfg_ack = local_ack || fdb_ack || psfp_ack;
   assign cfg_err = local_err || fdb_err || psfp_err;
@@ -523,10 +544,10 @@ module header_stage #(
 
   // port configuration and vlan table
   assign local_access = local_req && !local_ack && !local_done;
-  assign port_register = window_local && cfg_addr[11:8] == 4'h0 && cfg_addr[7:2] < 6'd6;
-  assign vlan_register = window_local && cfg_addr[11:8] == 4'h1 && cfg_addr[7:6] == 2'b00;
-  assign register_port = cfg_addr[4:2];
-  assign register_vlan = cfg_addr[5:2];
+  assign port_register = window_local && request_address[11:8] == 4'h0 && request_address[7:2] < 6'd6;
+  assign vlan_register = window_local && request_address[11:8] == 4'h1 && request_address[7:6] == 2'b00;
+  assign register_port = request_address[4:2];
+  assign register_vlan = request_address[5:2];
   assign local_mapped = port_register || vlan_register;
 
   always_comb begin
@@ -562,17 +583,17 @@ module header_stage #(
     end else begin
       local_ack <= local_access;
       local_err <= local_access && !local_mapped;
-      local_rdata <= (local_access && !cfg_write && local_mapped) ? read_value : '0;
+      local_rdata <= (local_access && !request_write && local_mapped) ? read_value : '0;
       local_done <= local_req && (local_done || local_ack);
-      if (local_access && cfg_write && port_register) begin
-        port_state[register_port] <= cfg_wdata[1:0];
-        port_priority[register_port] <= cfg_wdata[6:4];
-        port_pvid[register_port] <= cfg_wdata[27:16];
+      if (local_access && request_write && port_register) begin
+        port_state[register_port] <= request_data[1:0];
+        port_priority[register_port] <= request_data[6:4];
+        port_pvid[register_port] <= request_data[27:16];
       end
-      if (local_access && cfg_write && vlan_register) begin
-        vlan_id[register_vlan] <= cfg_wdata[11:0];
-        vlan_members[register_vlan] <= cfg_wdata[21:16];
-        vlan_valid[register_vlan] <= cfg_wdata[31];
+      if (local_access && request_write && vlan_register) begin
+        vlan_id[register_vlan] <= request_data[11:0];
+        vlan_members[register_vlan] <= request_data[21:16];
+        vlan_valid[register_vlan] <= request_data[31];
       end
     end
   end

@@ -51,16 +51,12 @@ module psfp #(
   // verdict
   logic [5:0]  verdict_index;
 
-  // token slots
+  // slots
   logic [5:0]  slot;
   logic        refill_slot;
-  logic [5:0]  token_select;
-  logic [25:0] token_operand;
-  logic [25:0] token_sum;
-  logic [25:0] token_limit;
-  logic [24:0] token_value;
+  logic        charge_slot;
 
-  // charge and count
+  // update, first cycle: select and read
   logic        charge_take;
   logic        charge_active;
   logic [5:0]  charge_select;
@@ -68,12 +64,35 @@ module psfp #(
   logic        count_pass;
   logic        count_drop;
   logic        charge_tokens;
-  logic [31:0] passed_next;
-  logic [31:0] dropped_next;
+  logic [5:0]  select;
+
+  // update, second cycle: add and write
+  logic        update_valid;
+  logic        update_tokens;
+  logic        update_refill;
+  logic        update_pass;
+  logic        update_drop;
+  logic [5:0]  update_stream;
+  logic [24:0] update_count_tokens;
+  logic [25:0] update_operand;
+  logic [15:0] update_burst;
+  logic [31:0] update_count;
+  logic [25:0] token_sum;
+  logic [25:0] token_limit;
+  logic [24:0] token_value;
+  logic [31:0] count_next;
 
   // register access
   logic        cfg_done;
   logic        access;
+  logic        write_allowed;
+  logic        write_waiting;
+  logic        response_pending;
+  logic        response_error;
+  logic        response_read;
+  logic [5:0]  response_stream;
+  logic [2:0]  response_register;
+  logic        response_count;
   logic [5:0]  register_stream;
   logic [2:0]  register;
   logic        stream_register;
@@ -91,8 +110,11 @@ module psfp #(
   assign verdict_ipv_valid = verdict_valid && ipv_enable[verdict_index];
   assign verdict_ipv = ipv[verdict_index];
 
-  // register decode
-  assign access = cfg_req && !cfg_ack && !cfg_done;
+  // register decode; a write waits for a free slot with no update in flight,
+  // so that it never meets a refill or a charge
+  assign write_allowed = !refill_slot && !update_valid;
+  assign write_waiting = cfg_req && cfg_write && !cfg_ack && !cfg_done && !response_pending;
+  assign access = cfg_req && !cfg_ack && !cfg_done && !response_pending && (!cfg_write || write_allowed);
   assign register_stream = cfg_addr[10:5];
   assign register = cfg_addr[4:2];
   assign stream_register = !cfg_addr[11] && register_stream < NUM_STREAMS && register <= REG_DROPPED;
@@ -101,8 +123,9 @@ module psfp #(
   assign read_only = count_register || register == REG_PASSED || register == REG_DROPPED;
   assign host_write = access && cfg_write && stream_register && !read_only;
 
-  // a round of 64 slots refills stream n in slot n, and the slots above the
-  // last stream take frame ends, so each cycle has one token update
+  // a round of 64 slots refills stream n in slot n, and slots from
+  // NUM_STREAMS to 62 take frame ends; slot 63 stays empty so that an update
+  // in its second cycle never meets the refill of stream 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot <= '0;
@@ -112,7 +135,11 @@ module psfp #(
   end
 
   assign refill_slot = slot < NUM_STREAMS;
-  assign charge_ready = !refill_slot && !(access && cfg_write);
+  assign charge_slot = !refill_slot && slot != 6'd63;
+
+  // an end of the stream in the second cycle waits, as it would read a
+  // token count that is about to change; a waiting host write goes first
+  assign charge_ready = charge_slot && !write_waiting && !(update_valid && update_stream == charge_stream);
   assign charge_take = charge_valid && charge_ready;
   assign charge_active = charge_take && charge_stream < NUM_STREAMS;
   assign charge_select = (charge_stream < NUM_STREAMS) ? charge_stream : 6'd0;
@@ -120,15 +147,40 @@ module psfp #(
   assign count_pass = charge_active && charge_pass && !charge_oversize;
   assign count_drop = charge_active && !(charge_pass && !charge_oversize);
   assign charge_tokens = count_pass && meter_enable[charge_select];
-  assign passed_next = passed_count[charge_select] + 32'd1;
-  assign dropped_next = dropped_count[charge_select] + 32'd1;
+
+  assign select = refill_slot ? slot : charge_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+      update_tokens <= 1'b0;
+      update_refill <= 1'b0;
+      update_pass <= 1'b0;
+      update_drop <= 1'b0;
+      update_stream <= '0;
+      update_count_tokens <= '0;
+      update_operand <= '0;
+      update_burst <= '0;
+      update_count <= '0;
+    end else begin
+      update_valid <= refill_slot || charge_active;
+      update_tokens <= refill_slot || charge_tokens;
+      update_refill <= refill_slot;
+      update_pass <= count_pass;
+      update_drop <= count_drop;
+      update_stream <= select;
+      update_count_tokens <= tokens[select];
+      update_operand <= refill_slot ? {10'd0, rate[select]} : -{7'd0, charge_bytes, 8'd0};
+      update_burst <= burst[select];
+      update_count <= count_pass ? passed_count[select] : dropped_count[select];
+    end
+  end
 
   // refill saturates at the burst size, a charge subtracts the frame bytes
-  assign token_select = refill_slot ? slot : charge_select;
-  assign token_operand = refill_slot ? {10'd0, rate[token_select]} : -{7'd0, charge_bytes, 8'd0};
-  assign token_sum = {tokens[token_select][24], tokens[token_select]} + token_operand;
-  assign token_limit = {2'b00, burst[token_select], 8'd0};
-  assign token_value = (refill_slot && $signed(token_sum) > $signed(token_limit)) ? token_limit[24:0] : token_sum[24:0];
+  assign token_sum = {update_count_tokens[24], update_count_tokens} + update_operand;
+  assign token_limit = {2'b00, update_burst, 8'd0};
+  assign token_value = (update_refill && $signed(token_sum) > $signed(token_limit)) ? token_limit[24:0] : token_sum[24:0];
+  assign count_next = update_count + 32'd1;
 
   for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_stream
     logic config_load;
@@ -150,10 +202,10 @@ module psfp #(
     assign rate_load = host_write && register_stream == s && register == REG_RATE;
     assign burst_load = host_write && register_stream == s && register == REG_BURST;
     assign tokens_write = host_write && register_stream == s && register == REG_TOKENS;
-    assign tokens_update = (refill_slot || charge_tokens) && token_select == s;
+    assign tokens_update = update_tokens && update_stream == s;
     assign tokens_load = tokens_write || tokens_update;
-    assign passed_load = count_pass && charge_stream == s;
-    assign dropped_load = count_drop && charge_stream == s;
+    assign passed_load = update_pass && update_stream == s;
+    assign dropped_load = update_drop && update_stream == s;
 
     // gates open in reset, so that a reset held from time zero also
     // reaches these flops in simulation
@@ -231,7 +283,6 @@ module psfp #(
       end
     end
 
-    // a host write wins over the refill of its stream in the same cycle
     always_ff @(posedge tokens_clk or negedge rst_n) begin
       if (!rst_n) begin
         tokens[s] <= '0;
@@ -246,7 +297,7 @@ module psfp #(
       if (!rst_n) begin
         passed_count[s] <= '0;
       end else begin
-        passed_count[s] <= passed_next;
+        passed_count[s] <= count_next;
       end
     end
 
@@ -254,32 +305,48 @@ module psfp #(
       if (!rst_n) begin
         dropped_count[s] <= '0;
       end else begin
-        dropped_count[s] <= dropped_next;
+        dropped_count[s] <= count_next;
       end
     end
   end
 
-  // register read
+  // register read, from the access registered a cycle before
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_pending <= 1'b0;
+      response_error <= 1'b0;
+      response_read <= 1'b0;
+      response_stream <= '0;
+      response_register <= '0;
+      response_count <= 1'b0;
+    end else begin
+      response_pending <= access;
+      response_error <= !mapped || (cfg_write && read_only);
+      response_read <= !cfg_write && mapped;
+      response_stream <= stream_register ? register_stream : 6'd0;
+      response_register <= register;
+      response_count <= count_register;
+    end
+  end
+
   always_comb begin
-    logic [5:0] index;
-    index = stream_register ? register_stream : 6'd0;
     read_value = '0;
-    if (count_register) begin
+    if (response_count) begin
       read_value[5:0] = 6'(NUM_STREAMS);
     end else begin
-      case (register)
+      case (response_register)
         REG_CONFIG: begin
-          read_value[10:0] = max_sdu[index];
-          read_value[16] = gate_open[index];
-          read_value[20] = ipv_enable[index];
-          read_value[26:24] = ipv[index];
-          read_value[31] = meter_enable[index];
+          read_value[10:0] = max_sdu[response_stream];
+          read_value[16] = gate_open[response_stream];
+          read_value[20] = ipv_enable[response_stream];
+          read_value[26:24] = ipv[response_stream];
+          read_value[31] = meter_enable[response_stream];
         end
-        REG_RATE: read_value[15:0] = rate[index];
-        REG_BURST: read_value[15:0] = burst[index];
-        REG_TOKENS: read_value = {{7{tokens[index][24]}}, tokens[index]};
-        REG_PASSED: read_value = passed_count[index];
-        REG_DROPPED: read_value = dropped_count[index];
+        REG_RATE: read_value[15:0] = rate[response_stream];
+        REG_BURST: read_value[15:0] = burst[response_stream];
+        REG_TOKENS: read_value = {{7{tokens[response_stream][24]}}, tokens[response_stream]};
+        REG_PASSED: read_value = passed_count[response_stream];
+        REG_DROPPED: read_value = dropped_count[response_stream];
         default: begin
         end
       endcase
@@ -293,9 +360,9 @@ module psfp #(
       cfg_rdata <= '0;
       cfg_done <= 1'b0;
     end else begin
-      cfg_ack <= access;
-      cfg_err <= access && (!mapped || (cfg_write && read_only));
-      cfg_rdata <= (access && !cfg_write && mapped) ? read_value : '0;
+      cfg_ack <= response_pending;
+      cfg_err <= response_pending && response_error;
+      cfg_rdata <= (response_pending && response_read) ? read_value : '0;
       cfg_done <= cfg_req && (cfg_done || cfg_ack);
     end
   end

@@ -43,27 +43,30 @@ host writes a lower value.
 Register access against refill and charge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write takes effect at the clock edge that raises cfg_ack, and a read returns
-the value of the cycle before it. Each token count changes by at most one
-update per cycle. Stream s is refilled in slot s of the 64-slot round, and
-frame ends are charged and counted only in the slots from NUM_STREAMS to 63,
-one per slot and never in the cycle of a host write. A frame end therefore
-reaches the counters at most NUM_STREAMS + 8 cycles after end_valid.
+Stream s is refilled in slot s of the 64-slot round, and frame ends are
+charged and counted in the slots from NUM_STREAMS to 62, one per slot. Each
+update reads its stream in its slot and writes the result at the end of the
+next cycle. A host write waits for a slot from NUM_STREAMS + 1 to 63 in which
+no update is in flight, and frame ends wait while it does, so a write never
+meets a refill or a charge in the same cycle.
+
+A write takes effect at the clock edge before the one that raises cfg_ack,
+and a read returns the value of the cycle between these two edges. A read is
+acknowledged three cycles after cfg_req, and a write within NUM_STREAMS + 4
+cycles. A frame end reaches the counters at most NUM_STREAMS + 16 cycles
+after end_valid while no host write intervenes.
 
 .. table:: Accesses that meet refill and charge
 
    ===================================  ============================================================
    Access                               Outcome
    ===================================  ============================================================
-   write of METER_TOKENS_s in the slot  the written value is kept and the refill of that round is
-   of its refill                        skipped
-   write of METER_TOKENS_s while a      the charge waits for a later slot and is subtracted from
-   frame end of stream s waits          the written value
-   write of METER_RATE_s or             the refill in the cycle of the write uses the old value
-   METER_BURST_s
-   write of STREAM_CONFIG_s             a verdict in the cycle of the write uses the old value; a
-                                        charge uses the maximum SDU and meter enable of its own
-                                        slot
-   read of FRAMES_PASSED_s or           the value does not yet hold frame ends that wait for a
-   FRAMES_DROPPED_s                     free slot
+   write of METER_TOKENS_s              the written value replaces every earlier refill and charge,
+                                        and later ones act on it
+   write of METER_RATE_s,               refills, charges and verdicts after the write use the new
+   METER_BURST_s or STREAM_CONFIG_s     value
+   frame end waiting during a write     the write goes first and the end takes a later slot
+   read of METER_TOKENS_s,              the value holds no frame end that still waits for a slot
+   FRAMES_PASSED_s or                   or is in the second cycle of its update
+   FRAMES_DROPPED_s
    ===================================  ============================================================

@@ -48,10 +48,11 @@ Pipeline
    =====  ===========================================================================
    Cycle  Work
    =====  ===========================================================================
-   0      round-robin choice of a ready port, hdr_pop, DA and word 3 registered, SA
-          into the port's context
-   1      classification, VLAN table match, both FDB hashes of {DA, VLAN index},
-          registered into the SRAMs at the end of the cycle
+   0      round-robin choice of a ready port, hdr_pop, classification to a VID and
+          priority, the address part of both FDB hashes, SA into the port's
+          context
+   1      VLAN table match, VLAN part of both hashes, FDB addresses registered into
+          the SRAMs at the end of the cycle
    2      FDB read of both ways, data and flags captured beside the SRAMs
    3      way compare, port map or flood set, ingress filtering
    4      egress filtering, PSFP verdict, traffic class, dec_* registered
@@ -139,7 +140,9 @@ Hashes
 ------
 
 The key is the 52-bit value {VLAN index, MAC address}. Each way has its own
-hash of the key, which gives its set.
+hash of the key, which gives its set. Both hashes are linear, so the part of
+the address is computed in cycle 0 and the part of the VLAN index is added in
+cycle 1.
 
 * Way 0 takes the exclusive OR of the six address bytes and the VLAN index
   (in the low four bits).
@@ -147,7 +150,7 @@ hash of the key, which gives its set.
   (0x1D), an initial value of 0 and no final inversion, fed from key bit 51
   down to bit 0.
 
-The two hashes are linear and together have rank 16, so the keys that share
+Together the two hashes have rank 16, so the keys that share
 a way 0 set spread evenly over the way 1 sets. Three stations in VLAN index 0
 that share way 0 set 3 are all learned:
 
@@ -257,8 +260,13 @@ Meter
 
 Tokens are counted in 1/256 byte. A round of 64 core cycles has one slot per
 cycle. Slot s refills stream s, adding its rate and saturating at its burst
-size. The slots from NUM_STREAMS to 63 serve frame ends, one per slot, so a
-token count changes by at most one update in a cycle.
+size. The slots from NUM_STREAMS to 62 serve frame ends, one per slot. An
+update reads the stream's values in its slot and writes the result at the
+end of the next cycle. A frame end waits while the update in its second
+cycle belongs to the same stream, and slot 63 stays empty, so an update never
+reads a token count that is about to change. A host write of the psfp
+registers waits for a slot with no update in either cycle, so it never meets
+a refill or a charge.
 
 A frame end is charged through the per-port context. The header stage takes
 the ends of its ports in round-robin order once their decision is made and
@@ -275,11 +283,12 @@ Timing
 ======
 
 Each cycle of the pipeline is one register-to-register path, built for the
-core cycle of 12.0 ns at the slow corner. The longest ones are:
+core cycle of 12.0 ns at the slow corner. The long ones are:
 
-* cycle 1, from the popped word 3 through the PVID choice, the 16 VID
-  comparators and the VLAN index into the two hashes and the SRAM address
-  pins, which have their own setup time;
+* cycle 0, from hdr_valid through the round-robin choice and the port
+  multiplexers into the address hashes and the VID;
+* cycle 1, from the VID through the 16 VLAN comparators and the VLAN index
+  into the final hash XOR and the SRAM address pins;
 * cycle 3, from the capture flops through the 52-bit compare of each way and
   the flood choice into the cycle 4 registers;
 * cycle 4, through the stream multiplexers of the verdict and the egress
@@ -287,7 +296,44 @@ core cycle of 12.0 ns at the slow corner. The longest ones are:
 
 SRAM read data arrives after the falling edge, so nothing but the capture
 flops sits after the data pins, and the compare is in cycle 3. The
-sequencer's hash and its write data also come from flops.
+sequencer's key, hash and write data come from flops. The register bus from
+the csr passes one register stage at the header_stage inputs, and the psfp
+registers are read through a second stage, because the stream multiplexers
+of a read are wide.
+
+A timing estimate was made on the three units alone at 24 streams. They were
+synthesized as in the project flow (Kogge-Stone adders, ABC against the
+ss_100C_1v60 library), the four SRAMs were placed in a row, and OpenROAD ran
+global placement, repair_design and repair_timing with placement
+parasitics and ideal clocks. The port budgets were 4.0 ns of input and output
+delay and 3% clock uncertainty.
+
+.. table:: Timing estimate, 24 streams
+
+   ==================================  ==========  ==========
+   Path                                Before      After
+   ==================================  ==========  ==========
+   worst setup slack                   -0.84 ns    0.00 ns
+   psfp register read                  -0.84 ns    +0.67 ns
+   psfp token update                   -0.68 ns    +0.87 ns
+   cycle 1 into the SRAM address pins  -0.21 ns    +2.68 ns
+   FDB flags                           -0.19 ns    above +2 ns
+   cells after synthesis               43,149      39,234
+   ==================================  ==========  ==========
+
+Before, the psfp token update, its counters and its register read took one
+cycle each, the learn key came through the context multiplexer into the
+compare, and the VID was classified in cycle 1. The updates now take two
+cycles, the read has its own stage, the sequencer holds its key in flops,
+and the VID is classified in cycle 0. An earlier estimate with ripple adders
+and the way 1 hash written as a serial CRC loop gave -7.01 ns into the SRAM
+address pins, which is why each hash bit is now a balanced XOR of a fixed set
+of key bits.
+
+The worst remaining paths run from hdr_valid through the pop choice into the
+cycle 0 registers and to hdr_pop, and depend on the 4.0 ns budget assumed for
+rx_port. The SRAM model is typical, so the SRAM address setup is an estimate.
+Hold, clock trees and the fast corner were not checked.
 
 Size
 ====
@@ -301,15 +347,17 @@ figures are estimates for the plan, and placement adds buffers.
    ===========  ============  ======  ======  ======
    NUM_STREAMS  header_stage  fdb     psfp    total
    ===========  ============  ======  ======  ======
-   16           4,385         10,020  8,900   23,305
-   24           4,758         10,150  13,068  27,976
-   40           4,688         10,150  20,988  35,826
+   16           4,530         9,569   7,981   22,080
+   24           4,431         9,516   12,087  26,034
+   40           4,461         10,035  19,280  33,776
    ===========  ============  ======  ======  ======
 
 The header_stage column counts its own cells without fdb and psfp, and the
-fdb column counts each SRAM as one cell. The flops are 6,457 at 24 streams,
+fdb column counts each SRAM as one cell. The flops are 6,677 at 24 streams,
 of which 1,536 are the FDB flags and 138 belong to each stream, so a stream
-costs about 520 cells.
+costs about 490 cells. The synthesis of the timing estimate, with the slow
+library, buffering and sizing, gives 39,234 cells at 24 streams, about one
+and a half times the figure above.
 
 Verification
 ============
@@ -328,11 +376,14 @@ and checks:
 * VLAN classification, ingress and egress filtering, group addresses;
 * the four port states;
 * the stream gate, internal priority value, maximum SDU, meter drop, refill
-  and saturation, and exact token accounting for frame ends placed around
-  the refill slot of their stream;
+  and saturation, and exact token accounting for pairs of frame ends placed
+  around the refill slot of their stream;
 * lookups in back-to-back cycles while the sequencer learns and host writes
-  run, with every decision checked.
+  run, with every decision checked;
+* lookups while a deleted place is written again with the same key and a
+  new port map, where no decision may use the old map.
 
 ``tests/unit/decision/run.sh`` runs it for 24, 16 and 40 streams (STREAMS
-selects others) and exits non-zero on any failure. Static timing, scan and
-the four-state behaviour after reset are not covered by it.
+selects others) and exits non-zero on any failure. The reset is held from
+time zero without an edge, as at the top level. Static timing, scan and the
+four-state behaviour after reset are not covered by it.

@@ -68,6 +68,7 @@ module decision_tb;
   int        read_waits = 0;
   int        write_waits = 0;
   int        ack_time = 0;
+  int        ack_latency = 0;
   int        ack_slot = 0;
 
   always #6 clk = ~clk;
@@ -207,6 +208,7 @@ module decision_tb;
         read_data = cfg_rdata;
         error = cfg_err;
         ack_time = int'($time / 12);
+        ack_latency = waited;
         ack_slot = int'(dut.u_psfp.slot);
         break;
       end
@@ -229,6 +231,9 @@ module decision_tb;
     logic error;
     cfg_access(1'b1, address, data, unused, error);
     check(!error, $sformatf("write of %h answered cfg_err", address));
+    if (address[15:12] == 4'h3) begin
+      check(ack_latency <= NUM_STREAMS + 4, $sformatf("psfp write acknowledged after %0d cycles", ack_latency));
+    end
   endtask
 
   task automatic read_register(input logic [15:0] address, output logic [31:0] data);
@@ -385,6 +390,9 @@ module decision_tb;
     expect_register(FDB_AGE_PERIOD, 32'd190735, "aging period after reset");
     expect_register(FDB_LEARN_FULL, 32'h0, "learn-full count after reset");
     expect_register(16'h3800, NUM_STREAMS, "stream count");
+    check(ack_latency == 3, $sformatf("psfp read acknowledged after %0d cycles", ack_latency));
+    expect_register(FDB_CONTROL, 32'h1, "learning on after reset");
+    check(ack_latency == 2, $sformatf("fdb read acknowledged after %0d cycles", ack_latency));
     expect_register(stream_register(0, 0), 32'h0001_05f2, "stream 0 configuration after reset");
     expect_register(stream_register(NUM_STREAMS - 1, 0), 32'h0001_05f2, "last stream configuration after reset");
     expect_error(1'b0, 16'h1018);
@@ -727,19 +735,20 @@ module decision_tb;
     check(data == stream_config(1522, 1'b1, 1'b0, 0, 1'b1), "stream configuration reads back");
   endtask
 
-  // frame ends timed around the refill of their stream: every refill and
-  // every charge must count exactly once
+  // pairs of frame ends of the last stream, timed around its refill slot:
+  // every refill and every charge must count exactly once
   task automatic test_charge_meets_refill;
     decision_t record;
     logic [31:0] data;
-    localparam int STREAM = 2;
+    logic [31:0] passed_before;
+    localparam int STREAM = NUM_STREAMS - 1;
     localparam int RATE = 3;
     localparam int START = 4000000;
     int write_time;
     int write_slot;
     int refills;
     $display("-- charge and refill of one stream");
-    fdb_write(48'h0200_0000_6102, 4'd0, 6'h08, 6'(STREAM), 1'b1, STATUS_OK);
+    read_register(stream_register(STREAM, 16), passed_before);
     write_register(stream_register(STREAM, 8), 32'd65535);
     write_register(stream_register(STREAM, 4), RATE);
     write_register(stream_register(STREAM, 0), stream_config(1522, 1'b1, 1'b0, 0, 1'b1));
@@ -747,27 +756,81 @@ module decision_tb;
     write_time = ack_time;
     write_slot = ack_slot;
     for (int k = 0; k < 10; k++) begin
-      present(0, 48'h0200_0000_6102, 48'h0200_0000_6100, UNTAGGED);
+      present(0, 48'h0200_0000_6006, 48'h0200_0000_6100, UNTAGGED);
+      present(1, 48'h0200_0000_6006, 48'h0200_0000_6101, UNTAGGED);
       next_decision(record);
-      check(record.egress == 6'h08, "metered stream passes");
+      check(record.egress == 6'h10, "metered stream passes");
+      next_decision(record);
+      check(record.egress == 6'h10, "metered stream passes");
       do begin
         @(negedge clk);
         #5;
-      end while (int'(dut.u_psfp.slot) != (STREAM - k + 64) % 64);
-      finish_frame(0, 1'b1, 64);
+      end while (int'(dut.u_psfp.slot) != (STREAM - 4 + k + 64) % 64);
+      @(negedge clk);
+      end_valid = 6'h03;
+      end_good = 6'h03;
+      end_bytes[10:0] = 11'd64;
+      end_bytes[21:11] = 11'd64;
+      @(negedge clk);
+      end_valid = '0;
       wait_cycles(10);
     end
     wait_cycles(64);
     read_register(stream_register(STREAM, 12), data);
+    // a refill read in cycle c is written at the end of cycle c+1, the write
+    // was accessed two cycles before its acknowledge and the read as well
     refills = 0;
-    for (int t = write_time; t <= ack_time - 2; t++) begin
-      if ((write_slot + t - write_time) % 64 == STREAM) begin
+    for (int t = write_time - 1; t <= ack_time - 3; t++) begin
+      if ((write_slot + t - write_time + 128) % 64 == STREAM) begin
         refills++;
       end
     end
-    check(data == START + refills * RATE - 10 * 64 * 256, $sformatf("tokens %0d after %0d refills and 10 charges", data, refills));
-    expect_register(stream_register(STREAM, 16), 32'd10, "charged frames passed");
+    check(data == START + refills * RATE - 20 * 64 * 256, $sformatf("tokens %0d after %0d refills and 20 charges", data, refills));
+    expect_register(stream_register(STREAM, 16), passed_before + 20, "charged frames passed");
     write_register(stream_register(STREAM, 0), stream_config(1522, 1'b1, 1'b0, 0, 1'b0));
+  endtask
+
+  // an entry is written into a place that still holds a deleted entry of the
+  // same key with another port map; lookups running during the write must
+  // never see the old map
+  localparam logic [47:0] REWRITE_KEY = 48'h0200_0000_8000;
+  bit rewrite_running = 1'b0;
+
+  for (genvar p = 0; p < 3; p++) begin : g_rewrite
+    initial begin
+      forever begin
+        wait (rewrite_running);
+        present(p, REWRITE_KEY, 48'h0200_0000_8100 + 48'(p), UNTAGGED);
+        finish_frame(p, 1'b0, 64);
+      end
+    end
+  end
+
+  task automatic test_rewrite_under_lookups;
+    decision_t record;
+    int status;
+    int count;
+    $display("-- rewrite of a deleted place under lookups");
+    count = 0;
+    for (int k = 0; k < 10; k++) begin
+      fdb_write(REWRITE_KEY, 4'd0, 6'h20, 6'd63, 1'b1, STATUS_OK);
+      fdb_command(OP_DELETE, REWRITE_KEY, 4'd0, 6'd0, 6'd0, 1'b0, status);
+      check(status == STATUS_OK, "delete before the rewrite");
+      rewrite_running = 1'b1;
+      wait_cycles(k);
+      fdb_write(REWRITE_KEY, 4'd0, 6'h08, 6'd63, 1'b1, STATUS_OK);
+      wait_cycles(20);
+      rewrite_running = 1'b0;
+      wait_cycles(40);
+      while (decisions.size() > 0) begin
+        next_decision(record);
+        check(record.egress == 6'h08 || record.egress == (6'h3f & ~(6'd1 << record.port)),
+              $sformatf("lookup during a rewrite: egress %b", record.egress));
+        count++;
+      end
+      fdb_command(OP_DELETE, REWRITE_KEY, 4'd0, 6'd0, 6'd0, 1'b0, status);
+    end
+    check(count > 100, $sformatf("only %0d lookups during rewrites", count));
   endtask
 
   // ports 0 to 2 send bad frames back to back, so their headers are popped
@@ -847,6 +910,7 @@ module decision_tb;
     test_port_states();
     test_psfp();
     test_charge_meets_refill();
+    test_rewrite_under_lookups();
     test_aging();
     test_contention();
     wait_cycles(20);
