@@ -33,6 +33,12 @@ module tx_select (
   logic [16:0] fraction_sum;
   logic [8:0]  step_now;
   logic [8:0]  step_ns;
+  logic [8:0]  bottom_plain;
+  logic [8:0]  bottom_carried;
+  logic [8:0]  bottom_sum;
+  logic [23:0] middle_plus_one;
+  logic        middle_full;
+  logic [31:0] high_plus_one;
   logic [31:0] time_set_low;
   logic [31:0] time_high_snapshot;
   logic        time_set;
@@ -98,11 +104,21 @@ module tx_select (
   logic        port_enabled;
   logic        register_error;
   logic        register_write;
+  logic        aligned_write;
   logic [31:0] register_rdata;
 
   // time counter
   assign fraction_sum = {1'b0, time_fraction} + {1'b0, increment_fraction};
   assign step_now = {1'b0, increment_ns} + {8'd0, fraction_sum[16]};
+
+  // the sum is split at bits 8 and 32, and each upper part is chosen between
+  // itself and its own increment, which keeps the carry chain to nine bits
+  assign bottom_plain = {1'b0, time_ns[7:0]} + {1'b0, increment_ns};
+  assign bottom_carried = {1'b0, time_ns[7:0]} + {1'b0, increment_ns} + 9'd1;
+  assign bottom_sum = fraction_sum[16] ? bottom_carried : bottom_plain;
+  assign middle_plus_one = time_ns[31:8] + 24'd1;
+  assign middle_full = &time_ns[31:8];
+  assign high_plus_one = time_ns[63:32] + 32'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,7 +130,9 @@ module tx_select (
       time_fraction <= '0;
       step_ns <= step_now;
     end else begin
-      time_ns <= time_ns + {55'd0, step_now};
+      time_ns[7:0] <= bottom_sum[7:0];
+      time_ns[31:8] <= bottom_sum[8] ? middle_plus_one : time_ns[31:8];
+      time_ns[63:32] <= bottom_sum[8] && middle_full ? high_plus_one : time_ns[63:32];
       time_fraction <= fraction_sum[15:0];
       step_ns <= step_now;
     end
@@ -133,7 +151,10 @@ module tx_select (
   assign gcl_host_addr = offset[9:2];
   assign port_enabled = list_state[port_select] != LIST_DISABLED;
   assign register_write = host_start & cfg_write & ~offset_gcl & ~register_error;
-  assign time_set = register_write & offset_global & (offset[4:2] == 3'd3);
+
+  // registers that refuse only a misaligned write skip the error decode
+  assign aligned_write = host_start & cfg_write & (offset[1:0] == 2'b00);
+  assign time_set = aligned_write & offset_global & (offset[4:2] == 3'd3);
 
   always_comb begin
     register_rdata = '0;
@@ -227,7 +248,7 @@ module tx_select (
     logic        class_clk;
     logic [11:0] wire_bytes;
 
-    assign class_write = register_write & offset_class & (class_select == 3'(class_index));
+    assign class_write = aligned_write & offset_class & (class_select == 3'(class_index));
     assign wire_bytes = {1'b0, cfg_wdata[10:0]} + 12'd20;
 
     clock_gate u_class_gate (
@@ -418,8 +439,8 @@ module tx_select (
     logic        outstanding;
 
     assign port_write = register_write & offset_port & (port_select == 3'(port));
-    assign enable_write[port] = port_write & (register_select == 3'd0) & cfg_wdata[0];
-    assign disable_write[port] = port_write & (register_select == 3'd0) & ~cfg_wdata[0];
+    assign enable_write[port] = aligned_write & offset_port & (port_select == 3'(port)) & (register_select == 3'd0) & cfg_wdata[0];
+    assign disable_write[port] = aligned_write & offset_port & (port_select == 3'(port)) & (register_select == 3'd0) & ~cfg_wdata[0];
 
     // list configuration
     always_ff @(posedge clk or negedge rst_n) begin
