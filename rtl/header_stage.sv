@@ -189,8 +189,7 @@ module header_stage #(
   logic        psfp_err;
   logic [31:0] psfp_rdata;
 
-  // cycle 0: round-robin pop
-  // no pop while the unit is in reset
+  // cycle 0: round-robin pop, none in reset
   assign pop_ready = hdr_valid & ~in_flight & ~end_pending & ~learn_pending & {6{rst_n}};
   assign pop_grant = pick_next(pop_ready, last_pop);
   assign pop = pop_ready != '0;
@@ -287,7 +286,7 @@ module header_stage #(
     end
   end
 
-  // cycle 2: fdb read, nothing to do here
+  // cycle 2: fdb read
   clock_gate u_stage3_gate (
     .clk       (clk),
     .enable    (s2_valid || !rst_n),

@@ -33,8 +33,13 @@ run on the core clock and reset, and their registers sit in the windows
    dec_max_sdu       11     length limit in bytes, DA through FCS
    ev_drop_filter    6      pulse for the source port of a decision with
                             dec_egress 0
-   cfg_*                    register bus of the csr, with the contract's
-                            request and acknowledge
+   cfg_req           1      register request, held until cfg_ack
+   cfg_write         1      write when 1, read when 0
+   cfg_addr          16     byte address, windows 0x1000 to 0x3FFF
+   cfg_wdata         32     write data
+   cfg_ack           1      one-cycle answer to a request
+   cfg_err           1      with cfg_ack, the address is unmapped or refused
+   cfg_rdata         32     with cfg_ack, the read data
    ================  =====  ====================================================
 
 The parameter NUM_STREAMS (default 24) sets the number of streams and may lie
@@ -150,9 +155,9 @@ cycle 1.
   (0x1D), an initial value of 0 and no final inversion, fed from key bit 51
   down to bit 0.
 
-Together the two hashes have rank 16, so the keys that share
-a way 0 set spread evenly over the way 1 sets. Three stations in VLAN index 0
-that share way 0 set 3 are all learned:
+Together the two hashes have rank 16, so the keys that share a way 0 set
+spread evenly over the way 1 sets. Three stations in VLAN index 0 that share
+way 0 set 3 are all learned:
 
 .. table:: Three stations on one way 0 set
 
@@ -366,7 +371,8 @@ The unit testbench in tests/unit/decision drives the header, frame end and
 register ports of header_stage with the PDK's SRAM and clock gate models,
 and checks:
 
-* reset values, unmapped addresses and cfg_err;
+* reset values, unmapped addresses, cfg_err and the answer time of a
+  register access;
 * the pop-to-decision timing in every decision, and a burst from all six
   ports served in round-robin order one per cycle;
 * flooding, learning, unicast, station moves, bad frames and group sources;
@@ -385,5 +391,5 @@ and checks:
 
 ``tests/unit/decision/run.sh`` runs it for 24, 16 and 40 streams (STREAMS
 selects others) and exits non-zero on any failure. The reset is held from
-time zero without an edge, as at the top level. Static timing, scan and the
+time zero without an edge. Static timing, scan and the
 four-state behaviour after reset are not covered by it.

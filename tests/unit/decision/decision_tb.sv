@@ -516,6 +516,21 @@ module decision_tb;
     logic [31:0] entry;
     logic [31:0] index;
     $display("-- three stations on one way 0 set, full set, static replacement");
+
+    // the example of the specification
+    frame(1, BROADCAST, 48'h0200_0000_0001, UNTAGGED, 1'b1, 64, record);
+    frame(2, BROADCAST, 48'h0200_0000_0100, UNTAGGED, 1'b1, 64, record);
+    frame(3, BROADCAST, 48'h0200_0001_0000, UNTAGGED, 1'b1, 64, record);
+    fdb_read_key(48'h0200_0000_0001, 4'd0, status, entry, index);
+    check(status == STATUS_OK && index[8:0] == 9'h003, $sformatf("example station 1 at index %h", index));
+    fdb_read_key(48'h0200_0000_0100, 4'd0, status, entry, index);
+    check(status == STATUS_OK && index[8:0] == 9'h1c0, $sformatf("example station 2 at index %h", index));
+    fdb_read_key(48'h0200_0001_0000, 4'd0, status, entry, index);
+    check(status == STATUS_OK && index[8:0] == 9'h103, $sformatf("example station 3 at index %h", index));
+    fdb_command(OP_DELETE, 48'h0200_0000_0001, 4'd0, 6'd0, 6'd0, 1'b0, status);
+    fdb_command(OP_DELETE, 48'h0200_0000_0100, 4'd0, 6'd0, 6'd0, 1'b0, status);
+    fdb_command(OP_DELETE, 48'h0200_0001_0000, 4'd0, 6'd0, 6'd0, 1'b0, status);
+
     find_stations();
 
     // learn three stations that share a way 0 set
