@@ -658,7 +658,30 @@ def regport(script):
     for advance, refused in ((3, 0), (1, 0), (0, 1), (-2, 1)):
         script.event(EVENT_STOP_RACE, advance, PORT_STATUS | (refused << 16))
         script.read(PORT_STATUS, ALL_UP)
+    # configuration written before a core reset reads its reset value after it
+    for port in range(NUM_PORTS):
+        script.write(PORT_CONFIG + 4 * port, port_config(model.LEARNING, 5, 7))
+        script.write(cap_port(port), 17)
+        script.write(gate_register(port, LIST_LENGTH), 9)
+        script.write(gate_register(port, BASE_TIME_LOW), 0x1000 + port)
+        script.write(gate_register(port, BASE_TIME_HIGH), 0x2000 + port)
+    for traffic_class in range(8):
+        script.write(max_sdu(traffic_class), 100 + traffic_class)
+    script.write(TIME_INCREMENT, 0x000D8000)
+    script.write(stream_register(0, STREAM_CONFIG), 200)
+    script.write(stream_register(0, METER_BURST), 300)
     script.event(EVENT_ACCESS_IN_RESET, 0, PORT_STATUS | (STATUS << 16))
+    for port in range(NUM_PORTS):
+        script.read(PORT_CONFIG + 4 * port, 0x00010003)
+        script.read(cap_port(port), 64)
+        script.read(gate_register(port, LIST_LENGTH), 1)
+        script.read(gate_register(port, BASE_TIME_LOW), 0)
+        script.read(gate_register(port, BASE_TIME_HIGH), 0)
+    for traffic_class in range(8):
+        script.read(max_sdu(traffic_class), 1522)
+    script.read(TIME_INCREMENT, 0x000C0000)
+    script.read(stream_register(0, STREAM_CONFIG), 0x000105F2)
+    script.read(stream_register(0, METER_BURST), 0)
     script.clear_tallies()
     script.wait(2000)
     script.read(PORT_STATUS, ALL_UP)
@@ -952,6 +975,12 @@ def testmode(script):
     learn_all(script)
     for port in range(NUM_PORTS):
         send(script, port, station((port + 1) % NUM_PORTS), pcp=(7, 0)[port % 2])
+    script.drain(1000)
+
+    # frames 2 bytes apart on every port, so each next header comes about 50 core cycles after a frame end
+    for number in range(4):
+        for port in range(NUM_PORTS):
+            send(script, port, station((port + 1) % NUM_PORTS), gap=2)
     script.drain(1000)
 
     # each port reset reads as down at once and is answered normally in the first host cycle after it
