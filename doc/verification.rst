@@ -35,15 +35,18 @@ Clocks and resets
    ================  ===========  =====================================================
    core_clk          12.0         from ``+period_ns``, 12.05 in the workload run
    host_clk          20.0         never stopped
-   miiN_rx_clk       40.0         random start phase; stopped and restarted in the
-                                  clockstop run
-   miiN_tx_clk       40.0         random start phase; stopped and restarted in the
-                                  clockstop run
-   test_clk          held at 0    test_mode and scan_en are held at 0 in every run
+   miiN_rx_clk       40.0         stopped and restarted in the clockstop run
+   miiN_tx_clk       40.0         stopped and restarted in the clockstop run
+   test_clk          40.0         runs only in the testmode run, held at 0 otherwise
    ================  ===========  =====================================================
 
-A stopped clock holds its level and restarts at a random phase, so that no
-pulse is shorter than half a period. The random numbers are the testbench's
+Every clock starts at time zero with its first rising edge half a period
+later. A stopped clock holds its level and restarts at a random phase, so that
+no pulse is shorter than half a period. In the testmode run test_mode is 1 and
+scan_en is 0, so the design takes every clock root from test_clk. The
+testbench then runs all its clocks at 40 ns in phase with test_clk, so that its
+drivers and monitors keep their usual edges, and releases each reset at a
+falling edge of test_clk because the reset then acts from its pin. The random numbers are the testbench's
 own (``+seed`` sets them), so a run repeats whatever the simulator's seed.
 All resets are asserted at time zero and released one domain at a time. A
 reset of one domain alone is released one nanosecond after a host clock edge,
@@ -83,7 +86,9 @@ its EtherType (0x88B5, then "GT" and a 16-bit number).
    ===================  ===============================================================
 
 A frame with a good FCS that the testbench never sent, or one that differs
-from the frame it names, fails in every case. The timing of a copy can also be
+from the frame it names, fails in every case. A copy with a bad FCS that ends
+before its frame number is matched against the frames expected to be cut
+short at that port that it is a shortened prefix of. The timing of a copy can also be
 checked. A cut-through copy must start on the wire before the last nibble of
 the frame has been driven on its receive port, and a store-and-forward copy
 only after. A frame can carry a window of times after a reference mark in
@@ -115,7 +120,15 @@ a good FCS) while every other frame keeps its expectation.
    ======================  ==================================================================
 
 Frames received before a core stop request, and frames between other ports,
-are not relaxed, so a port's stop that costs another port a frame fails.
+are not relaxed, so a port's stop that costs another port a frame fails. A
+frame queued with the strict flag keeps its expectation through every
+disturbance. The clockstop run uses it for frames that arrive while the core
+is stopped, which must end bad.
+
+A port's clocks are stopped twice, one rising edge apart, so that the alive
+flop of its clock-alive detector is left once at each level. Each time,
+PORT_STATUS is read 40 core cycles after the stop and must show the stopped
+direction as down.
 Fragments that cannot be identified are accepted only with a bad FCS and only
 after a disturbance.
 
@@ -143,14 +156,16 @@ on while they are on the wire.
    =======  ===========================================================================
    Command  Action
    =======  ===========================================================================
-   FRAME    queue a frame on a receive port, with its gap, flags, error byte, expected
-            outcome at each egress port, timing check and bytes (FCS included)
+   FRAME    queue a frame on a receive port, with its gap, flags (receive error, odd
+            length, truncation, strict), error byte, expected outcome at each egress
+            port, timing check and bytes (FCS included)
    WAIT     wait a number of nanoseconds
    DRAIN    wait until every queued frame has been sent and the wire has been quiet for
             a given time, then check that every expected copy has been seen
    REG      one register access with the expected reg_err and read data under a mask
-   EVENT    a reset, a clock stop, a core stop or a register case that depends on cycle
-            timing
+   EVENT    a reset, a clock stop, a core stop (whole, or its start and its end
+            apart), rx_dv and rx_er held across a receive reset, or a register case that
+            depends on cycle timing
    MARK     the start and end of the workload window, or the reference of the gate
             windows
    IDLE     wait a number of core cycles
@@ -181,8 +196,9 @@ Runs
    +test=cutthrough       every class on six idle ports at once, cut through for classes 6 and 7
                           and stored otherwise; pairs of class 7 frames from ports 0 and 1 to idle
                           port 5 whose tags arrive together or within one core cycle, of which one
-                          must cut through and both arrive intact; flooded class 6 and 7 frames cut
-                          through to five idle ports; a class 7 frame to a busy port is stored
+                          must cut through and both arrive intact; six frames whose tags arrive in
+                          one core cycle; flooded class 6 and 7 frames cut through to five idle
+                          ports; a class 7 frame to a busy port is stored
    +test=fdb              reset values; flooding, learning and unicast; a station that moves; three
                           stations on one way 0 set and a fourth that is not learned (LEARN_FULL);
                           static unicast and group entries, a static entry that replaces a dynamic
@@ -193,29 +209,48 @@ Runs
    +test=psfp             reset values; maximum SDU (a stored frame dropped, a cut-through frame cut
                           short); stream gate; meter with exact token accounting, refill and
                           saturation; internal priority value (an untagged frame cut through);
-                          frames passed and dropped per stream
+                          a frame dropped under a closed gate and one passed under an open gate
+                          for every other stream; frames passed and dropped read for all 16
+                          streams
    +test=gates            a gate control list on port 3 against the time: frames wait for their
                           gate and for time left, cut through under an open gate, and go at once
-                          when the list is disabled; list status, refused accesses, the time
-                          against the increment register
+                          when the list is disabled; the same list on port 2, where a refused
+                          write of BASE_TIME_HIGH while the list is pending is the last access
+                          before its base time, and a class 0 frame queued under the closed gate
+                          starts within 900 ns of its opening; list status, refused accesses, the
+                          time against the increment register
    +test=badfcs           bad FCS, receive error, odd length and truncation on classes 7 and 6 (cut
                           short) and classes 0 to 5 (dropped); flooded bad frames; runts; a station
-                          whose frame was bad is not learned; the receive and abort counters
+                          whose frame was bad is not learned; the receive and abort counters; class
+                          7 frames that end with their tag word, cut short or absent
    +test=resets           each reset alone in mid-frame (core, host, every receive and transmit
                           port), the status during it, a register access in the first host cycle
-                          after it, and frames in both directions of every port afterwards
-   +test=clockstop        each port's receive and transmit clocks stopped in mid-frame; a transmit
-                          clock stopped mid-frame without reset; a one-clock receive reset in a
+                          after it, and frames in both directions of every port afterwards; rx_dv
+                          and rx_er held high without a preamble across a 400 ns receive reset of
+                          every port, then a frame from each port intact
+   +test=clockstop        each port's receive and transmit clocks stopped in mid-frame, with the
+                          port read as down at both levels of the alive flop; a transmit clock
+                          stopped mid-frame without reset; a one-clock receive reset in a
                           cut-through frame, a quiet link and a core stop that completes; a core
                           stop during a long store-and-forward frame; core stops in traffic; a
-                          frame from and to each port 300 core cycles after its return; about
-                          34,000 core cycles
+                          300-byte frame on every port while the core is stopped for 6 us, which
+                          overflows the receive FIFO and must leave cut short (class 7) or not at
+                          all (class 0); a frame from and to each port 300 core cycles after its
+                          return; about 34,500 core cycles
    +test=regport          identification, scratch, refused addresses and writes, core accesses
                           against core_stop_req in four phases, accesses during a core reset,
-                          counters after traffic
+                          port, queue, gate list, class and stream registers written before the
+                          core reset and read at their reset values after it, counters after
+                          traffic
    +test=passthrough      random data on both pass-through directions and a host reset
    +test=admission        1522-byte best-effort frames on five ports at once with a class 7 flow;
                           no class 7 frame is cut short or lost
+   +test=testmode         test_mode 1 and scan_en 0 with every domain on test_clk: register and
+                          pass-through accesses, learning and unicast from every port, four
+                          frames 2 bytes apart on every port, each receive and transmit reset read
+                          as down while it is held and a register
+                          access in the first host cycle after it, a host reset of the
+                          pass-through bus, the counters and an empty buffer
    =====================  =========================================================================
 
 The register cases expect the outcomes of the interface manual. An access in
@@ -243,8 +278,8 @@ AGE_PERIOD is written, and only at the second period end if it was learned
 before the first. That is over 1.5 ms of simulation, about 20 s at the speed
 of the full design, which the 40 s budget of all runs cannot hold. The fdb run
 checks the aging registers only, and aging removal is left to the unit
-testbench of the decision. test_clk, test_mode and scan_en are held at 0, so
-scan shift is not exercised here.
+testbench of the decision. scan_en is held at 0 in every run, so scan shift is
+not exercised here.
 
 Reference model
 ===============
@@ -290,21 +325,70 @@ On the integrated RTL, run through ``signoff run --only design,bench``:
    Run          Outcome  Simulated (us)  Notes
    ===========  =======  ==============  ====================================================
    workload     pass     193             FIGURE decision_cycles 92.94
-   cutthrough   pass     233
-   fdb          pass     330
-   psfp         pass     324             two oversized frames counted as dropped
-   gates        pass     207
-   badfcs       pass     160             23 copies cut short
-   resets       pass     274             3 copies cut short, 2 fragments
-   clockstop    pass     383             7 copies cut short, 1 fragment, 31,277 core cycles
-   regport      pass     71
+   cutthrough   pass     247
+   fdb          pass     331
+   psfp         pass     407             two oversized frames counted as dropped
+   gates        pass     208
+   badfcs       pass     168             25 copies cut short, two of them 8 bytes long
+   resets       pass     304             3 copies cut short, 2 fragments
+   clockstop    pass     428             10 copies cut short, 1 fragment, 34,473 core cycles
+   regport      pass     88
    passthrough  pass     14
    admission    pass     327             three of five best-effort frames dropped
+   testmode     pass     164             4,089 core cycles of 40 ns
    ===========  =======  ==============  ====================================================
 
-The eleven runs took about 30.5 s of simulation together and reach 94% of
-the RTL's lines and 92% of its branches in signoff's coverage check. After every run that
+The twelve runs took between 28 and 34 s of simulation together, depending
+on the load of the machine. After every run that
 drains its traffic the buffer reads empty (128 free cells, 64 free
 descriptors, no queued cell). The latency test measured 10 core cycles for
 every copy, unicast and flooded, and fails as expected when given a limit
 of 5.
+
+Mutants
+-------
+
+The sign-off mutant check, run on the twelve runs, catches 25 of the 30
+mutants drawn over all modules (the bar is 85%, so one short) and 15 of the 20
+drawn in control logic. Every survivor was given a test in the runs above, and
+each of those tests passes with the mutant in place, because the changes below
+never reach a port.
+
+.. table:: Survivors that the ports cannot show
+
+   ==========================  ========================  ================================================
+   Place                       Change                    Reason
+   ==========================  ========================  ================================================
+   tx_port of port 4,          start_read stuck at 0     The word-0 read is then made from RUN two core
+   start_read                                            cycles later. Every copy still leaves intact, at
+                                                         most one transmit clock later, and a cut-through
+                                                         copy takes 12 cycles, which the budget allows.
+   rx_port of port 5, read in  pop without hdr_pop,      The pop differs only while a ready header waits
+   PRESENT                     port_up or fifo_valid     for hdr_pop. Header writes end with word 2 in
+                                                         BUF2, one per cycle, so two ports never become
+                                                         ready together, and a port's previous frame is
+                                                         finished long before its next header. A probe of
+                                                         the header handshake in a private build found no
+                                                         wait in the six-tag step or in the 2-byte gaps
+                                                         of the testmode run.
+   mii_rx of port 0, er_in     never reset               er_in is used only with dv_in, which is reset,
+                                                         and both load from the pins at the first edge
+                                                         after the release.
+   clock_monitor of receive    first synchronizer stage  After a core reset the stage passes the alive
+   port 1                      never reset               flop one core cycle sooner, so rx_up can change
+                                                         one cycle earlier.
+   receive FIFO 0, entry 7     clock gate CLK inverted   The entry loads in the middle of its write cycle
+                                                         the data that the next rising edge would load,
+                                                         and it is read only after the write pointer,
+                                                         which still moves at the rising edge, has crossed.
+   tx_port of ports 1 and 4,   abort entry written, or   An abort entry is then written for a copy aborted
+   wrote_any                   wrote_any kept, before    before its first word. It has no first flag, and
+                               the first word            mii_tx drops such an entry between frames.
+   transmit FIFO 1             write taken when full     tx_port writes only while fifo_free exceeds the
+                                                         reads in its pipeline, so a write never meets a
+                                                         full FIFO.
+   ==========================  ========================  ================================================
+
+Two survivors of the control draw were not analysed: the PSFP charge that
+waits for a host update of its stream in the same cycle, and the step counter
+of mii_tx 0 without reset. Neither has a test yet.
