@@ -99,7 +99,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -183,7 +183,8 @@
       "+test=clockstop",
       "+test=regport",
       "+test=passthrough",
-      "+test=admission"
+      "+test=admission",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",
