@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 BUILD ?= build/flow
 NUM_THREADS ?= 8
-NUM_STREAMS ?= 24
+NUM_STREAMS ?= 16
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -17,7 +17,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib)
 FLOW_TCL := flow/common.tcl
 
-.PHONY: all synth floorplan pdn place floorplan_check early ci clean FORCE
+.PHONY: all synth floorplan pdn place bench floorplan_check floorplan_check_fails early ci clean FORCE
 all: place
 
 # Each stage depends on a stamp that holds checksums of its inputs and
@@ -73,18 +73,32 @@ $(BUILD)/place.stamp: $(BUILD)/pdn.odb FORCE
 	$(call stamp,$(BUILD)/pdn.odb $(FLOW_TCL) flow/scan.tcl flow/fanout.tcl flow/place.tcl constraints/func.sdc,NUM_THREADS=$(NUM_THREADS),kit views|scan|floorplan|placement)
 
 $(BUILD)/place.odb: $(BUILD)/place.stamp
-	$(OPENROAD) -log $(BUILD)/place.log flow/place.tcl > /dev/null
+	$(OPENROAD) flow/place.tcl > $(BUILD)/place.log
 
-place: $(BUILD)/place.odb
+$(BUILD)/place.png: $(BUILD)/place.odb flow/picture.py
+	PICTURE_SOURCE=$(BUILD)/place.def PICTURE_FILE=$@ klayout -zz -r flow/picture.py
+
+place: $(BUILD)/place.odb $(BUILD)/place.png
 
 # checks
+bench:
+	signoff run signoff/galeras_tsw.toml --only lock,design,bench
+
 floorplan_check: $(BUILD)/place.odb
 	$(OPENROAD) tests/floorplan/check.tcl
+
+# The check must also reject a block with one SRAM turned.
+floorplan_check_fails: $(BUILD)/place.odb
+	$(OPENROAD) tests/floorplan/turned.tcl
+	if FLOORPLAN_DB=$(BUILD)/turned.odb $(OPENROAD) tests/floorplan/check.tcl > $(BUILD)/turned.log; then \
+	  echo "floorplan check passed a turned SRAM"; exit 1; fi
+	grep -q '^FAIL macro_FDB1: orientation R180' $(BUILD)/turned.log
+	grep '^FAIL' $(BUILD)/turned.log
 
 early: $(BUILD)/place.odb
 	signoff run signoff/galeras_tsw.toml --early $(BUILD)/place.odb
 
-ci: floorplan_check early
+ci: bench floorplan_check floorplan_check_fails early
 
 clean:
 	rm -rf $(BUILD)

@@ -70,6 +70,19 @@ foreach port $ports {
   set_output_delay -clock tx$port -min 0.0 $transmit
 }
 
+# scan ports
+# Each port is timed against the clock of its end of the chain with no outside
+# delay, which keeps the first and last register of every chain constrained
+# while the tester leaves the ports alone.
+set chain_clocks {0 rx0 tx0 1 rx1 tx1 2 rx2 tx2 3 rx3 tx3 4 rx4 tx4 5 rx5 tx5 6 host host}
+for {set chain 7} {$chain < 16} {incr chain} {
+  lappend chain_clocks $chain core core
+}
+foreach {chain first last} $chain_clocks {
+  set_input_delay {*}[at_mean_arrival $first] 0.0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}[at_mean_arrival $last] 0.0 [get_ports "scan_out\[$chain\]"]
+}
+
 # resets
 # each reset input is asserted asynchronously and released through a two-flop
 # synchronizer, so its wire is only bounded, to one period of the fastest
@@ -109,6 +122,3 @@ foreach port $ports {
   # no hold relation between unrelated clocks
   set_false_path -hold -from [get_clocks rx$port] -to [get_clocks tx$port]
 }
-# scan_out follows the last register of its chain and is read by the tester
-# only in shift mode
-set_false_path -to [get_ports {scan_out[*]}]

@@ -31,7 +31,7 @@ a stamp file that holds the checksums of its scripts and input databases, the
 ``flow/settings.tcl``. The stamp is rewritten only when that text changes, so
 a resynthesis that gives the same netlist leaves the later stages alone.
 ``NUM_THREADS`` (8 by default) is part of every stamp, because placement
-results depend on it. ``NUM_STREAMS`` (24 by default) is passed to the top.
+results depend on it. ``NUM_STREAMS`` (16 by default, as in the top) is passed to the top.
 
 ``make place`` builds the placed database, ``make floorplan_check`` holds it
 to the rules below and ``make early`` runs the sign-off command's early checks

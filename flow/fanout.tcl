@@ -14,15 +14,18 @@ proc split_points {points size} {
 }
 
 # Nets with more loads than the limit get a buffer tree built by location
-# before repair. repair_design rebuilds a Steiner tree of the whole net after
-# every buffer it adds, which took hours on scan_en and the reset nets with
-# their 20,000 loads.
+# before timing-driven placement and repair. Both rebuild a Steiner tree of
+# the whole net after every buffer they add, which stalled them for many
+# minutes on scan_en, with a load on every flop, and on the reset nets.
+# The tree nets are returned, so that placement can hold them out of its
+# own rebuffering, which would take each tree apart again.
 proc buffer_high_fanout {limit leaf master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set group [$block findGroup corridor]
   set count 0
   set trees 0
+  set tree_nets {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set iterms [$net getITerms]
@@ -47,6 +50,7 @@ proc buffer_high_fanout {limit leaf master_name} {
         incr count
         set buffer [odb::dbInst_create $block $master fanout_$count]
         set output [odb::dbNet_create $block fanout_net_$count]
+        lappend tree_nets $output
         [$buffer findITerm X] connect $output
         set sum_x 0
         set sum_y 0
@@ -80,7 +84,9 @@ proc buffer_high_fanout {limit leaf master_name} {
         $iterm connect $net
       }
     }
+    lappend tree_nets $net
     incr trees
   }
   puts "fanout: $count buffers in $trees trees"
+  return $tree_nets
 }

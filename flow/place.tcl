@@ -14,12 +14,25 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # high-fanout trees from a first quadratic placement
 global_placement -skip_nesterov_place -density $placement_density
-buffer_high_fanout $fanout_limit $fanout_leaf $fanout_buffer
+set tree_nets [buffer_high_fanout $fanout_limit $fanout_leaf $fanout_buffer]
+foreach net $tree_nets {
+  $net setDoNotTouch 1
+}
 
-global_placement -skip_initial_place -timing_driven -routability_driven -density $placement_density \
+# Timing-driven placement is left off. Its resizer step rebuffered 9,700 of
+# 97,236 driver pins in 15 minutes, over two hours for each of its two steps.
+set modes {-routability_driven}
+if {$placement_timing_driven} {
+  lappend modes -timing_driven
+}
+global_placement -skip_initial_place {*}$modes -density $placement_density \
   -pad_left $placement_padding -pad_right $placement_padding
+foreach net $tree_nets {
+  $net setDoNotTouch 0
+}
 
 scan_stitch
+write_stage global
 
 # root muxes
 # Each clock mux goes next to its pin, so that its tree starts there.
@@ -81,8 +94,24 @@ check_macros
 # timing
 estimate_parasitics -placement
 utl::redirectStringBegin
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks
 set problems [utl::redirectStringEnd]
+
+# The second-port clocks of the SRAMs are tied low and are the only pins
+# allowed to have no clock.
+utl::redirectStringBegin
+check_setup -verbose -no_clock
+set unclocked {}
+foreach line [split [utl::redirectStringEnd] \n] {
+  set pin [string trim $line]
+  if {$pin eq "" || [string match "Warning:*" $pin]} continue
+  set inst [lindex [split $pin /] 0]
+  if {[string match */clk1 $pin] && [lsearch -exact [lmap sram [sram_instances] {$sram getName}] $inst] >= 0} continue
+  lappend unclocked $pin
+}
+if {[llength $unclocked]} {
+  append problems "unclocked: [lrange $unclocked 0 19]\n"
+}
 puts $problems
 report_timing_summary $build_dir/place_timing.txt
 if {[string trim $problems] ne ""} {

@@ -66,6 +66,7 @@ set sram_grid_halo 2.0
 
 # placement
 set placement_density 0.60
+set placement_timing_driven 0
 set placement_padding 0
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
