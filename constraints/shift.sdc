@@ -39,12 +39,23 @@ set_output_delay {*}$test_edge -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$test_edge -min 0.0 [get_ports {scan_out[*]}]
 
 # functional ports
-# they carry no test data while the chains shift, and the tester neither
-# drives nor strobes them then
-set functional_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] core_stop_req pt_wr_in[*] pt_rd_in[*]
-  mii*_rxd[*] mii*_rx_dv mii*_rx_er}]
-set_false_path -from $functional_inputs
-# as above, for the outputs
-set functional_outputs [get_ports {reg_ack reg_err reg_rdata[*] core_stop_ack pt_wr_out[*] pt_rd_out[*]
-  mii*_txd[*] mii*_tx_en}]
-set_false_path -to $functional_outputs
+# They keep their functional budgets, now against the test clock, which
+# drives every register behind them while shifting.
+set west_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] core_stop_req}]
+set west_outputs [get_ports {reg_ack reg_err reg_rdata[*] core_stop_ack}]
+set_input_delay {*}$test_edge -max 9.0 $west_inputs
+set_input_delay {*}$test_edge -min 0.0 $west_inputs
+set_output_delay {*}$test_edge -max 8.0 $west_outputs
+set_output_delay {*}$test_edge -min 0.0 $west_outputs
+set bus_inputs [get_ports {pt_wr_in[*] pt_rd_in[*]}]
+set bus_outputs [get_ports {pt_wr_out[*] pt_rd_out[*]}]
+set_input_delay {*}$test_edge -max 10.0 $bus_inputs
+set_input_delay {*}$test_edge -min 0.0 $bus_inputs
+set_output_delay {*}$test_edge -max 11.0 $bus_outputs
+set_output_delay {*}$test_edge -min 0.0 $bus_outputs
+set receive [get_ports {mii*_rxd[*] mii*_rx_dv mii*_rx_er}]
+set transmit [get_ports {mii*_txd[*] mii*_tx_en}]
+set_input_delay -clock test -max 22.0 $receive
+set_input_delay -clock test -min 4.0 $receive
+set_output_delay -clock test -max 17.0 $transmit
+set_output_delay -clock test -min 0.0 $transmit

@@ -124,14 +124,20 @@ them. The stage fails if any supply pin is left unconnected or
 Placement
 ---------
 
-Global placement is timing-driven and routability-driven at a target density
-of 0.60. The chains are then stitched (below), each root clock mux is moved
-15 um inside its clock pin, ``repair_design`` fixes slew, capacitance and
-fanout, and the cells are legalized. The stage fails on an illegal placement,
-an illegal SRAM, an unconnected supply, a name in the constraints that matches
-nothing, or an endpoint that ``check_setup`` finds unconstrained. Timing is
-reported at ss_100C_1v60 with the slow Liberty, the derates and uncertainty of
-``constraints/func.sdc`` and parasitics estimated from placement with the
+A first quadratic placement gives every cell a location, and every net with
+more than 64 loads (``scan_en``, the resets, wide selects) then gets a tree of
+``buf_8`` built by location, at most 32 loads on each. Global placement is
+routability-driven at a target density of 0.60. It is not timing-driven,
+because the resizer step of timing-driven placement rebuffers every driver of
+the netlist and would take hours (``runs/place_fanout.rst``). The chains are
+then stitched (below), each root clock mux is moved 15 um inside its clock
+pin, ``repair_design`` fixes slew, capacitance and fanout, and the cells are
+legalized. The stage fails on an illegal placement, an illegal SRAM, an
+unconnected supply, a name in the constraints that matches nothing, an
+endpoint that ``check_setup`` finds unconstrained, or a register pin without
+a clock other than the tied second-port clocks of the SRAMs. Timing is
+reported at ss_100C_1v60 with the slow Liberty, the derates and uncertainty
+of ``constraints/func.sdc`` and parasitics estimated from placement with the
 kit's layer values, per path group, in ``build/flow/place_timing.txt``.
 ``build/flow/place.png`` shows the placed block.
 

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
-set build_dir $::env(BUILD_DIR)
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
 set_thread_count $num_threads
 
 proc load_libraries {} {

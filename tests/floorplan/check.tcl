@@ -304,8 +304,42 @@ set layers_ok [expr {[lindex $signal_layers 0] eq "met1" && [lindex $signal_laye
 result routing_layers $layers_ok "signals [join $signal_layers -], grid on met1, met4 and met5[expr {[llength $bad_layers] ? ", stray: [lrange $bad_layers 0 4]" : ""}]"
 
 # scan chains
-# Each chain is followed from scan_in through SCD pins to scan_out, and
-# every register it passes must be on the tree that its plan names.
+# Each chain is followed from scan_in through SCD pins to scan_out, across
+# any repeaters that repair put in, and every register it passes must be on
+# the tree that its plan names.
+proc chain_links {net} {
+  set links {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend links [list port $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend links [list register $inst]
+      } elseif {$pin eq "D" && [[$inst getMaster] getName] eq $::lockup_master} {
+        lappend links [list lockup $inst]
+      } elseif {[is_repeater $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $links
+}
+
 set chain_faults {}
 set seen 0
 foreach {index domains} $scan_chains {
@@ -313,17 +347,25 @@ foreach {index domains} $scan_chains {
   set trees {}
   set last ""
   set length 0
-  while {$net ne "NULL"} {
+  set reached_out 0
+  while {1} {
+    set links [chain_links $net]
     set next ""
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      set inst [$iterm getInst]
-      if {$pin eq "SCD" || ($pin eq "D" && [[$inst getMaster] getName] eq $lockup_master)} {
-        set next $inst
+    foreach link $links {
+      lassign $link kind object
+      if {$kind eq "port"} {
+        if {[$object getName] eq "scan_out\[$index\]"} {
+          set reached_out 1
+        }
+      } elseif {$next eq ""} {
+        set next $object
+        set next_kind $kind
+      } else {
+        lappend chain_faults "chain $index forks after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
       }
     }
-    if {$next eq ""} break
-    if {[[$next getMaster] getName] eq $lockup_master} {
+    if {$next eq "" || $reached_out} break
+    if {$next_kind eq "lockup"} {
       lappend trees lockup
     } else {
       set clock [$next findITerm CLK]
@@ -339,11 +381,10 @@ foreach {index domains} $scan_chains {
     }
     set net [[$next findITerm Q] getNet]
   }
-  set out [[$block findBTerm "scan_out\[$index\]"] getNet]
   set want [expr {[llength $domains] == 2 ? [list [lindex $domains 0] lockup [lindex $domains 1]] : $domains}]
   if {$trees ne $want} {
     lappend chain_faults "chain $index passes $trees, expected $want"
-  } elseif {$last eq "" || $out ne [[$last findITerm Q] getNet]} {
+  } elseif {!$reached_out} {
     lappend chain_faults "chain $index does not reach scan_out"
   } elseif {[regexp $sync_first_stage [$last getName]]} {
     lappend chain_faults "chain $index ends on a synchronizer first stage"

@@ -13,9 +13,13 @@ if {$turned eq ""} {
   puts "turned: no FDB1 SRAM"
   exit 1
 }
-set box [$turned getBBox]
+set before [$turned getBBox]
+set x0 [$before xMin]
+set y0 [$before yMin]
 $turned setPlacementStatus PLACED
 $turned setOrient R180
-$turned setLocation [$box xMin] [$box yMin]
+set after [$turned getBBox]
+lassign [$turned getLocation] x y
+$turned setLocation [expr {$x + $x0 - [$after xMin]}] [expr {$y + $y0 - [$after yMin]}]
 $turned setPlacementStatus FIRM
 write_db $build_dir/turned.odb

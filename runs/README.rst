@@ -1,0 +1,22 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is in
+ns at ss_100C_1v60 with the flow's estimated parasitics, for the core clock,
+which is the only one that fails. Overflow is the global placer's weighted
+routing congestion estimate, since no run has been routed yet.
+
+.. table:: Runs
+
+   =====================  ===============  ========  =========  ========  ========  =====  ===============
+   Run                    Stage reached    WNS       TNS        Hold      Overflow  DRC    Area (mm2)
+   =====================  ===============  ========  =========  ========  ========  =====  ===============
+   synth_mapping          synthesis        -3.55     -1,569     0.047     \-        \-     0.957 cells
+   place_fanout           global placement \-        \-         \-        \-        \-     \-
+   place_routability      placement        -7.05     -14,213    0.261     1.50      \-     see record
+   floorplan_check        check            \-        \-         \-        \-        \-     \-
+   =====================  ===============  ========  =========  ========  ========  =====  ===============
+
+The synthesis figures are before placement, with no wires, and include no
+scan replacement. The SRAM timing rests on their typical-only Liberty with a
+10% derate, so every slack that involves an SRAM is an estimate.
