@@ -71,16 +71,26 @@ foreach port $ports {
 }
 
 # scan ports
-# Each port is timed against the clock of its end of the chain with no outside
-# delay, which keeps the first and last register of every chain constrained
-# while the tester leaves the ports alone.
+# Each port is timed against the clock of its end of the chain with a token
+# outside delay, which keeps the first and last register of every chain
+# constrained while the tester leaves the ports alone.
 set chain_clocks {0 rx0 tx0 1 rx1 tx1 2 rx2 tx2 3 rx3 tx3 4 rx4 tx4 5 rx5 tx5 6 host host}
 for {set chain 7} {$chain < 16} {incr chain} {
   lappend chain_clocks $chain core core
 }
+set chain_edges [dict create host $host_edge]
 foreach {chain first last} $chain_clocks {
-  set_input_delay {*}[at_mean_arrival $first] 0.0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}[at_mean_arrival $last] 0.0 [get_ports "scan_out\[$chain\]"]
+  foreach clock [list $first $last] {
+    if {![dict exists $chain_edges $clock]} {
+      dict set chain_edges $clock [at_mean_arrival $clock]
+    }
+  }
+  set scan_in [get_ports "scan_in\[$chain\]"]
+  set scan_out [get_ports "scan_out\[$chain\]"]
+  set_input_delay {*}[dict get $chain_edges $first] -max 1.0 $scan_in
+  set_input_delay {*}[dict get $chain_edges $first] -min 0.0 $scan_in
+  set_output_delay {*}[dict get $chain_edges $last] -max 1.0 $scan_out
+  set_output_delay {*}[dict get $chain_edges $last] -min 0.0 $scan_out
 }
 
 # resets

@@ -55,7 +55,7 @@ set_output_delay {*}$test_edge -max 11.0 $bus_outputs
 set_output_delay {*}$test_edge -min 0.0 $bus_outputs
 set receive [get_ports {mii*_rxd[*] mii*_rx_dv mii*_rx_er}]
 set transmit [get_ports {mii*_txd[*] mii*_tx_en}]
-set_input_delay -clock test -max 22.0 $receive
-set_input_delay -clock test -min 4.0 $receive
-set_output_delay -clock test -max 17.0 $transmit
-set_output_delay -clock test -min 0.0 $transmit
+set_input_delay {*}$test_edge -max 22.0 $receive
+set_input_delay {*}$test_edge -min 4.0 $receive
+set_output_delay {*}$test_edge -max 17.0 $transmit
+set_output_delay {*}$test_edge -min 0.0 $transmit
