@@ -96,7 +96,7 @@ Repeaters that repair later puts on these nets join the region too.
    miiN_*                                south  met2   centred on port slice N of six, port 0 at
                                                        the west, four tracks apart
    reg_*, core_stop_*, clocks, resets,   west   met3   beside the port band, two tracks apart
-   test_mode, scan_en, scan_in, scan_out
+   test_mode, scan_en, scan ports
    ====================================  =====  =====  =========================================
 
 Taps (``tapvpwrvgnd_1``) are placed every 14 um with the same 10 um halo.
@@ -106,14 +106,15 @@ Power grid
 
 .. table:: Grid
 
-   ========  =========  ===========  ==========  ======================================
-   Layer     Direction  Width (um)   Pitch (um)  Role
-   ========  =========  ===========  ==========  ======================================
-   met1      horizontal 0.48         row         rails
-   met4      vertical   1.6          27.14       straps, joined to the rails
-   met5      horizontal 1.6          27.2        straps, joined to met4
-   met4/met5 ring       5.0          spacing 2   ring between core and die, 2 um out
-   ========  =========  ===========  ==========  ======================================
+   ==========  ==========  ==========  ==========  ======================================
+   Layer       Direction   Width (um)  Pitch (um)  Role
+   ==========  ==========  ==========  ==========  ======================================
+   met1        horizontal  0.48        row         rails
+   met4        vertical    1.6         27.14       straps, joined to the rails
+   met5        horizontal  1.6         27.2        straps, joined to met4
+   met4, met5  ring        5.0         \-          ring between core and die, 2 um out,
+                                                   2 um between its two rings
+   ==========  ==========  ==========  ==========  ======================================
 
 Each SRAM has a macro grid that joins its met4 ``vccd1`` and ``vssd1`` pins to
 the met5 straps above it. The ring shapes are the block's ``VDD`` and ``VSS``

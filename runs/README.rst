@@ -8,14 +8,14 @@ routing congestion estimate, since no run has been routed yet.
 
 .. table:: Runs
 
-   =====================  ===============  ========  =========  ========  ========  =====  ===============
-   Run                    Stage reached    WNS       TNS        Hold      Overflow  DRC    Area (mm2)
-   =====================  ===============  ========  =========  ========  ========  =====  ===============
-   synth_mapping          synthesis        -3.55     -1,569     0.047     \-        \-     0.957 cells
-   place_fanout           global placement \-        \-         \-        \-        \-     \-
-   place_routability      placement        -7.05     -14,213    0.261     1.50      \-     see record
-   floorplan_check        check            \-        \-         \-        \-        \-     \-
-   =====================  ===============  ========  =========  ========  ========  =====  ===============
+   =====================  ================  ========  =========  ========  ========  =====  ===============
+   Run                    Stage reached     WNS       TNS        Hold      Overflow  DRC    Area (mm2)
+   =====================  ================  ========  =========  ========  ========  =====  ===============
+   synth_mapping          synthesis         -3.55     -1,569     0.047     \-        \-     0.957 cells
+   place_fanout           global placement  \-        \-         \-        \-        \-     \-
+   place_routability      placement         -7.05     -14,213    0.261     1.50      \-     1.242 cells
+   floorplan_check        check             \-        \-         \-        \-        \-     \-
+   =====================  ================  ========  =========  ========  ========  =====  ===============
 
 The synthesis figures are before placement, with no wires, and include no
 scan replacement. The SRAM timing rests on their typical-only Liberty with a

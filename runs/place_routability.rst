@@ -31,17 +31,17 @@ placement, now with wires:
 
 .. table:: Failing core endpoints by unit after placement
 
-   =================================  =========  ========
-   Unit                               Endpoints  WNS (ns)
-   =================================  =========  ========
-   ``u_header_stage.u_fdb``           1,194      -6.58
-   ``u_header_stage.u_psfp``          984        -5.15
-   ``u_queue_manager``                about 1,500 -4.30
-   ``g_rx_port[N].u_rx_port``         317        -6.68
-   ``u_tx_select.g_port[N]``          264        -5.17
-   ``g_port[N].u_tx_fifo``            240        -2.21
-   ``g_tx_port[N].u_tx_port``         186        -7.05
-   =================================  =========  ========
+   =================================  ===========  ========
+   Unit                               Endpoints    WNS (ns)
+   =================================  ===========  ========
+   ``u_header_stage.u_fdb``           1,194        -6.58
+   ``u_header_stage.u_psfp``          984          -5.15
+   ``u_queue_manager``                about 1,500  -4.30
+   ``g_rx_port[N].u_rx_port``         317          -6.68
+   ``u_tx_select.g_port[N]``          264          -5.17
+   ``g_port[N].u_tx_fifo``            240          -2.21
+   ``g_tx_port[N].u_tx_port``         186          -7.05
+   =================================  ===========  ========
 
 The worst path runs from ``g_tx_port[1].u_tx_port.state[0]_reg`` to
 ``g_tx_port[4].u_tx_port.word[8]_reg`` through 34 gates, several of them
