@@ -33,9 +33,14 @@ a resynthesis that gives the same netlist leaves the later stages alone.
 ``NUM_THREADS`` (8 by default) is part of every stamp, because placement
 results depend on it. ``NUM_STREAMS`` (16 by default, as in the top) is passed to the top.
 
-``make place`` builds the placed database, ``make floorplan_check`` holds it
-to the rules below and ``make early`` runs the sign-off command's early checks
-on it. ``make ci`` runs all three.
+``make place`` builds the placed database and a picture of it
+(``place.png``), ``make floorplan_check`` holds it to the rules below,
+``make floorplan_check_fails`` shows that the check rejects a copy with one
+SRAM turned, and ``make early`` runs the sign-off command's early checks on
+it. ``make ci`` runs these and the sign-off command's lock, design and bench
+checks (``make bench``). A later clock tree stage sets ``::clock_tree_built``
+to 1 and calls ``read_constraints`` again, so that the port budgets follow
+the tree.
 
 Synthesis
 ---------
