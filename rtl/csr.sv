@@ -35,13 +35,15 @@ module csr (
 );
 
   localparam int NUM_COUNTERS = 36;
-  localparam logic [1:0] STATE_IDLE = 2'd0;
-  localparam logic [1:0] STATE_DECODE = 2'd1;
-  localparam logic [1:0] STATE_UNIT = 2'd2;
-  localparam logic [1:0] STATE_ACK = 2'd3;
+  localparam logic [2:0] STATE_IDLE = 3'd0;
+  localparam logic [2:0] STATE_DECODE = 3'd1;
+  localparam logic [2:0] STATE_UNIT = 3'd2;
+  localparam logic [2:0] STATE_ACK = 3'd3;
+  localparam logic [2:0] STATE_LOCAL = 3'd4;
+  localparam logic [2:0] STATE_ANSWER = 3'd5;
 
   logic        request_sync;
-  logic [1:0]  state;
+  logic [2:0]  state;
   logic        request_dropped;
   logic        request_clk;
   logic [5:0]  watchdog;
@@ -58,8 +60,16 @@ module csr (
   logic [2:0]  counter_event;
   logic [2:0]  counter_port;
   logic        counter_hit;
+  logic        local_aligned;
   logic        local_error;
+  logic [NUM_COUNTERS-1:0] counter_select;
+  logic        status_select;
+  logic        local_refused;
   logic [31:0] local_rdata;
+  logic        answer_clk;
+  logic        answer_ok;
+  logic        answer_error;
+  logic [31:0] answer_rdata;
 
   sync_2ff u_request_sync (
     .clk   (clk),
@@ -96,22 +106,25 @@ module csr (
   assign window_qm = cfg_addr[15:12] == 4'h4;
   assign window_ts = cfg_addr[15:12] == 4'h5;
 
-  always_comb begin
-    unit_ack = 1'b0;
-    unit_err = 1'b0;
-    unit_rdata = '0;
-    if (cfg_req_hs) begin
-      unit_ack = cfg_ack_hs;
-      unit_err = cfg_err_hs;
-      unit_rdata = cfg_rdata_hs;
-    end else if (cfg_req_qm) begin
-      unit_ack = cfg_ack_qm;
-      unit_err = cfg_err_qm;
-      unit_rdata = cfg_rdata_qm;
-    end else if (cfg_req_ts) begin
-      unit_ack = cfg_ack_ts;
-      unit_err = cfg_err_ts;
-      unit_rdata = cfg_rdata_ts;
+  // unit answers
+  assign unit_ack = cfg_req_hs & cfg_ack_hs | cfg_req_qm & cfg_ack_qm | cfg_req_ts & cfg_ack_ts;
+  assign unit_err = cfg_req_hs & cfg_err_hs | cfg_req_qm & cfg_err_qm | cfg_req_ts & cfg_err_ts;
+  assign unit_rdata = {32{cfg_req_hs}} & cfg_rdata_hs | {32{cfg_req_qm}} & cfg_rdata_qm | {32{cfg_req_ts}} & cfg_rdata_ts;
+
+  // the answer of a distant unit is only captured here and passed on in
+  // the next cycle, so its path across the die ends at these flops
+  clock_gate u_answer_gate (
+    .clk       (clk),
+    .enable    (state == STATE_UNIT),
+    .scan_en   (scan_en),
+    .clk_gated (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_rdata <= '0;
+    end else begin
+      answer_rdata <= unit_rdata;
     end
   end
 
@@ -120,15 +133,31 @@ module csr (
   assign counter_port = cfg_addr[4:2];
   assign counter_hit = cfg_addr[11:8] == 4'h2 && counter_event < 3'd6 && counter_port < 3'd6;
 
+  assign local_aligned = cfg_addr[1:0] == 2'b00 && window_local;
+  assign local_error = !local_aligned || cfg_write || cfg_addr[11:0] != 12'h100 && !counter_hit;
+
+  // the read select is registered in the decode cycle, and the counter is
+  // read through a plain and-or in the cycle after
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counter_select <= '0;
+      status_select <= 1'b0;
+      local_refused <= 1'b0;
+    end else if (state == STATE_DECODE) begin
+      for (int event_index = 0; event_index < 6; event_index++) begin
+        for (int port = 0; port < 6; port++) begin
+          counter_select[event_index * 6 + port] <= local_aligned && cfg_addr[11:8] == 4'h2 && counter_event == 3'(event_index) && counter_port == 3'(port);
+        end
+      end
+      status_select <= local_aligned && cfg_addr[11:0] == 12'h100;
+      local_refused <= local_error;
+    end
+  end
+
   always_comb begin
-    local_rdata = '0;
-    local_error = cfg_write;
-    if (cfg_addr[11:0] == 12'h100) begin
-      local_rdata = {18'd0, tx_up, 2'd0, rx_up};
-    end else if (counter_hit) begin
-      local_rdata = counter[counter_event * 6 + counter_port];
-    end else begin
-      local_error = 1'b1;
+    local_rdata = status_select ? {18'd0, tx_up, 2'd0, rx_up} : 32'd0;
+    for (int index = 0; index < NUM_COUNTERS; index++) begin
+      local_rdata = local_rdata | {32{counter_select[index]}} & counter[index];
     end
   end
 
@@ -181,6 +210,8 @@ module csr (
       cfg_req_hs <= 1'b0;
       cfg_req_qm <= 1'b0;
       cfg_req_ts <= 1'b0;
+      answer_ok <= 1'b0;
+      answer_error <= 1'b0;
       ch_ack <= 1'b0;
       ch_err <= 1'b0;
       ch_rdata <= '0;
@@ -205,8 +236,16 @@ module csr (
           end else if (!request_sync) begin
             state <= STATE_IDLE;
           end else begin
-            ch_err <= cfg_addr[1:0] != 2'b00 || !window_local || local_error;
-            ch_rdata <= cfg_addr[1:0] != 2'b00 || !window_local ? 32'd0 : local_rdata;
+            state <= STATE_LOCAL;
+          end
+        end
+
+        STATE_LOCAL: begin
+          if (!request_sync) begin
+            state <= STATE_IDLE;
+          end else begin
+            ch_err <= local_refused;
+            ch_rdata <= local_rdata;
             ch_ack <= 1'b1;
             state <= STATE_ACK;
           end
@@ -220,14 +259,20 @@ module csr (
             cfg_req_hs <= 1'b0;
             cfg_req_qm <= 1'b0;
             cfg_req_ts <= 1'b0;
-            ch_err <= ~unit_ack | unit_err;
-            ch_rdata <= unit_ack ? unit_rdata : 32'd0;
-            if (request_dropped || !request_sync) begin
-              state <= STATE_IDLE;
-            end else begin
-              ch_ack <= 1'b1;
-              state <= STATE_ACK;
-            end
+            answer_ok <= unit_ack;
+            answer_error <= ~unit_ack | unit_err;
+            state <= STATE_ANSWER;
+          end
+        end
+
+        STATE_ANSWER: begin
+          ch_err <= answer_error;
+          ch_rdata <= answer_ok ? answer_rdata : 32'd0;
+          if (request_dropped || !request_sync) begin
+            state <= STATE_IDLE;
+          end else begin
+            ch_ack <= 1'b1;
+            state <= STATE_ACK;
           end
         end
 

@@ -42,6 +42,17 @@ module tx_select (
   logic [31:0] time_set_low;
   logic [31:0] time_high_snapshot;
   logic        time_set;
+  logic        time_was_set;
+  logic        time_carried;
+  logic        increment_write;
+  logic [9:0]  pair_kept [3];
+  logic [9:0]  pair_written [3];
+  logic [9:0]  pair_plain;
+  logic [9:0]  pair_plus_one;
+  logic [9:0]  pair_plus_two;
+  logic [9:0]  step_pair;
+  logic [9:0]  step_pair_carried;
+  logic [55:0] upper_plus_one;
 
   // per class
   logic [10:0] max_sdu [NUM_CLASSES];
@@ -63,6 +74,8 @@ module tx_select (
   logic [NUM_PORTS-1:0] disable_write;
   logic [NUM_PORTS-1:0] next_load;
   logic [25:0] time_after_step [NUM_PORTS];
+  logic [NUM_PORTS-1:0] entry_ends;
+  logic [25:0] time_changed [NUM_PORTS];
 
   // gate list memory and its pipeline
   logic        gcl_enable;
@@ -90,6 +103,12 @@ module tx_select (
   logic        gcl_wdata_clk;
 
   // host access
+  logic        bus_clk;
+  logic        bus_request;
+  logic        bus_write;
+  logic [15:0] bus_addr;
+  logic [31:0] bus_wdata;
+  logic        bus_acked;
   logic [1:0]  host_state;
   logic        host_start;
   logic [11:0] offset;
@@ -119,6 +138,7 @@ module tx_select (
   assign middle_plus_one = time_ns[31:8] + 24'd1;
   assign middle_full = &time_ns[31:8];
   assign high_plus_one = time_ns[63:32] + 32'd1;
+  assign upper_plus_one = {middle_full ? high_plus_one : time_ns[63:32], middle_plus_one};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,7 +146,7 @@ module tx_select (
       time_fraction <= '0;
       step_ns <= 9'd12;
     end else if (time_set) begin
-      time_ns <= {cfg_wdata, time_set_low};
+      time_ns <= {bus_wdata, time_set_low};
       time_fraction <= '0;
       step_ns <= step_now;
     end else begin
@@ -138,9 +158,74 @@ module tx_select (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_was_set <= 1'b0;
+      time_carried <= 1'b0;
+    end else begin
+      time_was_set <= time_set;
+      time_carried <= bottom_sum[8];
+    end
+  end
+
+  // sum of this clock step and the next, for the entry end test
+  // every sum is formed for a kept and for a written increment, and for
+  // each carry out of the fraction, and the decode only selects
+  for (genvar extra = 0; extra < 3; extra++) begin : g_pair
+    assign pair_kept[extra] = {1'b0, increment_ns, 1'b0} + 10'(extra);
+    assign pair_written[extra] = {2'd0, increment_ns} + {2'd0, bus_wdata[23:16]} + 10'(extra);
+  end
+
+  assign pair_plain = increment_write ? pair_written[0] : pair_kept[0];
+  assign pair_plus_one = increment_write ? pair_written[1] : pair_kept[1];
+  assign pair_plus_two = increment_write ? pair_written[2] : pair_kept[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_pair <= 10'd24;
+      step_pair_carried <= 10'd25;
+    end else begin
+      step_pair <= fraction_sum[16] ? pair_plus_one : pair_plain;
+      step_pair_carried <= fraction_sum[16] ? pair_plus_two : pair_plus_one;
+    end
+  end
+
+  // register bus capture
+  // the bus comes from csr across the die and is registered before any
+  // decode; the registered request outlives the answer by a cycle, which
+  // bus_acked masks
+  clock_gate u_bus_gate (
+    .clk       (clk),
+    .enable    (cfg_req),
+    .scan_en   (scan_en),
+    .clk_gated (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_write <= 1'b0;
+      bus_addr <= '0;
+      bus_wdata <= '0;
+    end else begin
+      bus_write <= cfg_write;
+      bus_addr <= cfg_addr;
+      bus_wdata <= cfg_wdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_request <= 1'b0;
+      bus_acked <= 1'b0;
+    end else begin
+      bus_request <= cfg_req;
+      bus_acked <= cfg_ack;
+    end
+  end
+
   // host decode
-  assign host_start = cfg_req & ~cfg_ack & (host_state == HOST_IDLE);
-  assign offset = cfg_addr[11:0];
+  assign host_start = bus_request & ~cfg_ack & ~bus_acked & (host_state == HOST_IDLE);
+  assign offset = bus_addr[11:0];
   assign offset_global = offset[11:5] == 7'd0;
   assign offset_class = offset[11:5] == 7'd1;
   assign offset_port = offset[11:8] == 4'h1 && offset[7:5] < 3'd6;
@@ -150,11 +235,12 @@ module tx_select (
   assign register_select = offset[4:2];
   assign gcl_host_addr = offset[9:2];
   assign port_enabled = list_state[port_select] != LIST_DISABLED;
-  assign register_write = host_start & cfg_write & ~offset_gcl & ~register_error;
+  assign register_write = host_start & bus_write & ~offset_gcl & ~register_error;
 
   // registers that refuse only a misaligned write skip the error decode
-  assign aligned_write = host_start & cfg_write & (offset[1:0] == 2'b00);
+  assign aligned_write = host_start & bus_write & (offset[1:0] == 2'b00);
   assign time_set = aligned_write & offset_global & (offset[4:2] == 3'd3);
+  assign increment_write = aligned_write & offset_global & (offset[4:2] == 3'd4);
 
   always_comb begin
     register_rdata = '0;
@@ -165,17 +251,17 @@ module tx_select (
       case (offset[4:2])
         3'd0: begin
           register_rdata = time_ns[31:0];
-          register_error = cfg_write;
+          register_error = bus_write;
         end
         3'd1: begin
           register_rdata = time_high_snapshot;
-          register_error = cfg_write;
+          register_error = bus_write;
         end
         3'd2: begin
           register_rdata = time_set_low;
         end
         3'd3: begin
-          register_error = ~cfg_write;
+          register_error = ~bus_write;
         end
         3'd4: begin
           register_rdata = {8'd0, increment_ns, increment_fraction};
@@ -193,23 +279,23 @@ module tx_select (
         end
         3'd1: begin
           register_rdata = {26'd0, list_length[port_select]};
-          register_error = cfg_write & (port_enabled | cfg_wdata[5:0] == 6'd0 | cfg_wdata[5:0] > 6'd32 | cfg_wdata[31:6] != '0);
+          register_error = bus_write & (port_enabled | bus_wdata[5:0] == 6'd0 | bus_wdata[5:0] > 6'd32 | bus_wdata[31:6] != '0);
         end
         3'd2: begin
           register_rdata = base_time[port_select][31:0];
-          register_error = cfg_write & port_enabled;
+          register_error = bus_write & port_enabled;
         end
         3'd3: begin
           register_rdata = base_time[port_select][63:32];
-          register_error = cfg_write & port_enabled;
+          register_error = bus_write & port_enabled;
         end
         3'd4: begin
           register_rdata = {8'd0, current_gates[port_select], 3'd0, current_index[port_select], 6'd0, list_state[port_select]};
-          register_error = cfg_write;
+          register_error = bus_write;
         end
         3'd5: begin
           register_rdata = {{6{time_left[port_select][25]}}, time_left[port_select]};
-          register_error = cfg_write;
+          register_error = bus_write;
         end
         default: begin
           register_error = 1'b1;
@@ -227,16 +313,16 @@ module tx_select (
       time_high_snapshot <= '0;
       increment_ns <= 8'd12;
       increment_fraction <= '0;
-    end else if (host_start & ~offset_gcl & ~register_error) begin
-      if (!cfg_write && offset_global && offset[4:2] == 3'd0) begin
+    end else begin
+      if (host_start && !bus_write && offset[1:0] == 2'b00 && offset_global && offset[4:2] == 3'd0) begin
         time_high_snapshot <= time_ns[63:32];
       end
-      if (cfg_write && offset_global && offset[4:2] == 3'd2) begin
-        time_set_low <= cfg_wdata;
+      if (aligned_write && offset_global && offset[4:2] == 3'd2) begin
+        time_set_low <= bus_wdata;
       end
-      if (cfg_write && offset_global && offset[4:2] == 3'd4) begin
-        increment_ns <= cfg_wdata[23:16];
-        increment_fraction <= cfg_wdata[15:0];
+      if (increment_write) begin
+        increment_ns <= bus_wdata[23:16];
+        increment_fraction <= bus_wdata[15:0];
       end
     end
   end
@@ -245,11 +331,15 @@ module tx_select (
   // (bytes + 8 preamble + 12 gap) * 80 ns, kept ready for the gate compare
   for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_class
     logic        class_write;
+    logic        class_written;
     logic        class_clk;
+    logic        duration_clk;
+    logic [10:0] size;
+    logic [17:0] duration;
     logic [11:0] wire_bytes;
 
     assign class_write = aligned_write & offset_class & (class_select == 3'(class_index));
-    assign wire_bytes = {1'b0, cfg_wdata[10:0]} + 12'd20;
+    assign wire_bytes = {1'b0, size} + 12'd20;
 
     clock_gate u_class_gate (
       .clk       (clk),
@@ -258,15 +348,35 @@ module tx_select (
       .clk_gated (class_clk)
     );
 
-    logic [10:0] size;
-    logic [17:0] duration;
-
     always_ff @(posedge class_clk or negedge rst_n) begin
       if (!rst_n) begin
         size <= 11'd1522;
+      end else begin
+        size <= bus_wdata[10:0];
+      end
+    end
+
+    // the duration is formed from the stored size a cycle later to keep
+    // the multiply off the register bus path
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        class_written <= 1'b0;
+      end else begin
+        class_written <= class_write;
+      end
+    end
+
+    clock_gate u_duration_gate (
+      .clk       (clk),
+      .enable    (class_written),
+      .scan_en   (scan_en),
+      .clk_gated (duration_clk)
+    );
+
+    always_ff @(posedge duration_clk or negedge rst_n) begin
+      if (!rst_n) begin
         duration <= 18'd123360;
       end else begin
-        size <= cfg_wdata[10:0];
         duration <= {wire_bytes, 6'd0} + {2'd0, wire_bytes, 4'd0};
       end
     end
@@ -300,10 +410,10 @@ module tx_select (
       sent_index <= '0;
     end else begin
       gcl_enable <= fetch_any | host_grant;
-      gcl_write <= ~fetch_any & host_grant & cfg_write;
+      gcl_write <= ~fetch_any & host_grant & bus_write;
       gcl_addr <= fetch_any ? {fetch_port, next_index[fetch_port]} : gcl_host_addr;
       sent_fetch <= fetch_any;
-      sent_host_read <= ~fetch_any & host_grant & ~cfg_write;
+      sent_host_read <= ~fetch_any & host_grant & ~bus_write;
       sent_port <= fetch_port;
       sent_index <= next_index[fetch_port];
     end
@@ -320,7 +430,7 @@ module tx_select (
     if (!rst_n) begin
       gcl_wdata <= '0;
     end else begin
-      gcl_wdata <= cfg_wdata;
+      gcl_wdata <= bus_wdata;
     end
   end
 
@@ -389,13 +499,13 @@ module tx_select (
             end else begin
               cfg_ack <= 1'b1;
               cfg_err <= ~offset_gcl & register_error | offset_gcl;
-              cfg_rdata <= cfg_write | register_error | offset_gcl ? 32'd0 : register_rdata;
+              cfg_rdata <= bus_write | register_error | offset_gcl ? 32'd0 : register_rdata;
             end
           end
         end
 
         HOST_WAIT: begin
-          if (host_grant & cfg_write) begin
+          if (host_grant & bus_write) begin
             cfg_ack <= 1'b1;
             cfg_err <= 1'b0;
             cfg_rdata <= '0;
@@ -437,17 +547,26 @@ module tx_select (
     logic        following_valid;
     logic        request;
     logic        outstanding;
+    logic        upper_greater;
+    logic        upper_equal;
+    logic        upper_below_by_one;
+    logic        low_reached;
+    logic        now_greater;
+    logic        ends_plain;
+    logic        ends_carried;
+    logic        ends_next;
+    logic        now_equal;
 
     assign port_write = register_write & offset_port & (port_select == 3'(port));
-    assign enable_write[port] = aligned_write & offset_port & (port_select == 3'(port)) & (register_select == 3'd0) & cfg_wdata[0];
-    assign disable_write[port] = aligned_write & offset_port & (port_select == 3'(port)) & (register_select == 3'd0) & ~cfg_wdata[0];
+    assign enable_write[port] = aligned_write & offset_port & (port_select == 3'(port)) & (register_select == 3'd0) & bus_wdata[0];
+    assign disable_write[port] = aligned_write & offset_port & (port_select == 3'(port)) & (register_select == 3'd0) & ~bus_wdata[0];
 
     // list configuration
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         length <= 6'd1;
       end else if (port_write && register_select == 3'd1) begin
-        length <= cfg_wdata[5:0];
+        length <= bus_wdata[5:0];
       end
     end
 
@@ -469,7 +588,7 @@ module tx_select (
       if (!rst_n) begin
         base_low <= '0;
       end else begin
-        base_low <= cfg_wdata;
+        base_low <= bus_wdata;
       end
     end
 
@@ -477,15 +596,53 @@ module tx_select (
       if (!rst_n) begin
         base_high <= '0;
       end else begin
-        base_high <= cfg_wdata;
+        base_high <= bus_wdata;
       end
     end
 
-    // entry timing
-    assign base_reached[port] = time_ns >= {base_high, base_low};
+    // base time compare
+    // the coming low byte and the present bits 63 to 8 are compared a cycle
+    // early, and the carry into bit 8 picks the upper result that holds now;
+    // after a time set these flags are stale for a cycle, so a pending list
+    // is held back in that cycle
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        upper_greater <= 1'b0;
+        upper_equal <= 1'b0;
+        upper_below_by_one <= 1'b0;
+        low_reached <= 1'b0;
+      end else begin
+        upper_greater <= time_ns[63:8] > {base_high, base_low[31:8]};
+        upper_equal <= time_ns[63:8] == {base_high, base_low[31:8]};
+        upper_below_by_one <= upper_plus_one == {base_high, base_low[31:8]};
+        low_reached <= fraction_sum[16] ? bottom_carried[7:0] >= base_low[7:0] : bottom_plain[7:0] >= base_low[7:0];
+      end
+    end
+
+    assign now_greater = upper_greater | time_carried & upper_equal;
+    assign now_equal = time_carried ? upper_below_by_one : upper_equal;
+    assign base_reached[port] = now_greater | now_equal & low_reached;
+
+    // entry end
+    // the end test is made a cycle early against this step and the next;
+    // this is exact because a change can only follow a plain count-down, as
+    // every start or change clears following_valid for at least three cycles
+    assign ends_plain = left[9:0] <= step_pair;
+    assign ends_carried = left[9:0] <= step_pair_carried;
+    assign ends_next = left[25] | left[24:10] == '0 & (fraction_sum[16] ? ends_carried : ends_plain);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_ends[port] <= 1'b0;
+      end else begin
+        entry_ends[port] <= ends_next;
+      end
+    end
+
     assign time_after_step[port] = left - {17'd0, step_ns};
-    assign entry_start[port] = state == LIST_PENDING && base_reached[port] && following_valid;
-    assign entry_change[port] = state == LIST_RUNNING && (time_after_step[port][25] || time_after_step[port] == '0) && following_valid;
+    assign time_changed[port] = left + {2'd0, following_interval} - {17'd0, step_ns};
+    assign entry_start[port] = state == LIST_PENDING && base_reached[port] && following_valid && !time_was_set;
+    assign entry_change[port] = state == LIST_RUNNING && entry_ends[port] && following_valid;
     assign index_after = following_index + 5'd1 == length[4:0] ? 5'd0 : following_index + 5'd1;
 
     // a prefetched entry is loaded only if it is still the one wanted
@@ -512,18 +669,12 @@ module tx_select (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         state <= LIST_DISABLED;
-        gates <= 8'hff;
-        index <= '0;
-        left <= '0;
         following_index <= '0;
         following_valid <= 1'b0;
         request <= 1'b0;
         outstanding <= 1'b0;
       end else if (disable_write[port]) begin
         state <= LIST_DISABLED;
-        gates <= 8'hff;
-        index <= '0;
-        left <= '0;
         following_index <= '0;
         following_valid <= 1'b0;
         request <= 1'b0;
@@ -544,20 +695,36 @@ module tx_select (
         end
         if (entry_start[port] || entry_change[port]) begin
           state <= LIST_RUNNING;
-          gates <= following_gates;
-          index <= following_index;
           following_index <= index_after;
           following_valid <= 1'b0;
           request <= 1'b1;
           outstanding <= 1'b1;
         end
-        if (entry_start[port]) begin
-          left <= {2'd0, following_interval};
-        end else if (entry_change[port]) begin
-          left <= time_after_step[port] + {2'd0, following_interval};
-        end else if (state == LIST_RUNNING) begin
-          left <= time_after_step[port];
-        end
+      end
+    end
+
+    // current entry
+    // a disabled list clears its entry in the cycle after the disable, which
+    // keeps the host decode out of these registers
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gates <= 8'hff;
+        index <= '0;
+        left <= '0;
+      end else if (state == LIST_DISABLED) begin
+        gates <= 8'hff;
+        index <= '0;
+        left <= '0;
+      end else if (entry_start[port]) begin
+        gates <= following_gates;
+        index <= following_index;
+        left <= {2'd0, following_interval};
+      end else if (entry_change[port]) begin
+        gates <= following_gates;
+        index <= following_index;
+        left <= time_changed[port];
+      end else if (state == LIST_RUNNING) begin
+        left <= time_after_step[port];
       end
     end
 

@@ -36,8 +36,8 @@ from 0xFFFFFFFF to 0, and is cleared only by the core reset.
 Counter read against increment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The counter is read in the core cycle after csr has taken the request from
-the crossing. The read returns the count of events up to the cycle before
+The counter is read in the second core cycle after csr has taken the request
+from the crossing. The read returns the count of events up to the cycle before
 that read cycle. An event in the read cycle itself is counted and appears in
 the next read, so no event is lost or counted twice between two reads.
 

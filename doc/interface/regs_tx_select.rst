@@ -41,10 +41,10 @@ GATE_ENABLE of that port is 1, and any access to an unused address, including
 0x5B00 to 0x5FFF. Writing 1 to GATE_ENABLE of an enabled list leaves the list
 as it is. Writing 0 disables the list at once and opens every gate.
 
-A write to MAX_SDU_c is used by the gate check two cycles later. A write to
+A write to MAX_SDU_c is used by the gate check three cycles later. A write to
 TIME_INCREMENT is used from the next cycle. The time is set in the cycle that
 the write of TIME_SET_HIGH is taken. Pending lists compare against the new
-time, and running lists are not moved.
+time from the second cycle after the set, and running lists are not moved.
 
 List write against the list engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -70,6 +70,19 @@ LIST_LENGTH - 1 the list returns to entry 0. Setting the time moves neither a
 running list nor its time left, and a list is realigned by disabling and
 enabling it.
 
+The base time is compared in the cycle before its use, in two parts. The low
+byte that the time will have is compared with the low byte of the base. Bits
+63 to 8 are compared as they are and as they will be after a carry out of the
+low byte, and that carry selects the result. The comparison made in the cycle
+of a time set still sees the old time, so a pending list does not start in
+the cycle right after a set, even when the new time is at or past its base.
+It starts in the cycle after that.
+
+The end of an entry is also tested a cycle ahead, from the time left and the
+clock steps of that cycle and the next. The test is exact, because a list
+starts or changes entry only with the following entry prefetched, and a start
+or change leaves the prefetch flops empty for at least three cycles.
+
 The engine holds the current entry of each port in flops and prefetches the
 entry that follows. When an entry starts, the port requests a read of the
 following entry. Reads are granted one per cycle with the lowest port first,
@@ -81,13 +94,16 @@ shorter than 10 clock steps (120 ns at the reset increment) can end late. Its
 gates then stay as they are and its time left goes below zero until the next
 entry is loaded, and the next entry is shortened by the same amount.
 
-Host reads and writes of list entries use the cycles in which no port
-requests a read. A host read returns the SRAM contents. A host write reaches
-the SRAM in the cycle it is granted and is used the next time the engine
-reads that entry. The current entry and the prefetched entry of a running
-list keep the values read before the write until the list comes round to
-them again. The ordering rules are given with the registers of tx_select in
-the interface manual.
+tx_select registers cfg_req, cfg_write, cfg_addr and cfg_wdata before any
+decode, because the register bus comes from csr at the far side of the die. An
+access is therefore taken in the second cycle of cfg_req, and a register
+access is answered in the cycle after that. Host reads and writes of list
+entries use the cycles in which no port requests a read. A host read returns
+the SRAM contents. A host write reaches the SRAM in the cycle it is granted
+and is used the next time the engine reads that entry. The current entry and
+the prefetched entry of a running list keep the values read before the write
+until the list comes round to them again. The ordering rules are given with
+the registers of tx_select in the interface manual.
 
 Transmission selection
 ======================
@@ -200,20 +216,23 @@ that owns the window, or answers it from its own registers, and raises ch_ack
 with ch_err and ch_rdata already in their flops. reg_port synchronizes ch_ack,
 answers the host, and lowers hc_req. csr lowers ch_ack once it has seen hc_req
 fall, and reg_port starts the next core access only after it has seen ch_ack
-low. A core access takes about 8 host cycles with a unit that answers at
+low. A core access takes about 9 host cycles with a unit that answers at
 once.
 
-The register bus from csr to the units carries one access at a time. csr
-holds cfg_req_X high with cfg_addr, cfg_wdata and cfg_write stable until the
-unit answers with a one-cycle cfg_ack_X. cfg_addr is the full register port
-address, so a unit decodes only the low bits of its window. A unit that has
-not answered after 64 core cycles is released and the access gets ch_err. A
-unit must not answer after that.
+The register bus from csr to the units carries one access at a time. csr holds
+cfg_req_X high with cfg_addr, cfg_wdata and cfg_write stable until the unit
+answers with a one-cycle cfg_ack_X, and lowers cfg_req_X in the next cycle.
+The answer is captured in flops of csr and passed to the crossing one cycle
+later, so the path from a distant unit ends at those flops. cfg_addr is the
+full register port address, so a unit decodes only the low bits of its window.
+A unit that has not answered after 64 core cycles is released and the access
+gets ch_err. A unit must not answer after that.
 
 csr counts six events for each port in 32-bit counters that wrap and are
-cleared only by the core reset. A counter is read in the cycle after csr has
-taken the request. That read returns the count up to the previous cycle, and
-an event in the same cycle is counted and shows in the next read.
+cleared only by the core reset. The read select is decoded and registered in
+the cycle after csr has taken the request, and the counter is read in the
+cycle after that. The read returns the count up to the previous cycle, and an
+event in the read cycle is counted and shows in the next read.
 
 Clock stop handshake
 ====================

@@ -103,6 +103,8 @@ module tb_tx_select;
   logic [8:0]  model_step;
   logic [31:0] model_memory [256];
   logic [10:0] model_max_sdu [NUM_CLASSES];
+  logic [10:0] model_max_sdu_used [NUM_CLASSES];
+  logic        model_time_was_set;
   int          model_state [NUM_PORTS];
   int          model_length [NUM_PORTS];
   logic [63:0] model_base [NUM_PORTS];
@@ -123,7 +125,7 @@ module tb_tx_select;
   logic        count_edges = 1'b0;
 
   function automatic int transmit_time(input int class_index);
-    return (int'(model_max_sdu[class_index]) + 20) * 80;
+    return (int'(model_max_sdu_used[class_index]) + 20) * 80;
   endfunction
 
   // host writes as the model sees them, applied at the accepting edge
@@ -175,6 +177,7 @@ module tb_tx_select;
       model_time <= '0;
       model_fraction <= '0;
       model_step <= 9'd12;
+      model_time_was_set <= 1'b0;
       for (int port = 0; port < NUM_PORTS; port++) begin
         model_state[port] <= 0;
         model_length[port] <= 1;
@@ -186,6 +189,7 @@ module tb_tx_select;
       end
       for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
         model_max_sdu[class_index] <= 11'd1522;
+        model_max_sdu_used[class_index] <= 11'd1522;
       end
     end else begin
       logic [16:0] sum;
@@ -193,6 +197,11 @@ module tb_tx_select;
       sum = {1'b0, model_fraction} + {1'b0, model_increment_fraction};
       step_now = {1'b0, model_increment_ns} + 9'(sum[16]);
       model_step <= step_now;
+
+      // the transmission time follows MAX_SDU a cycle later, and a pending
+      // list is not started in the cycle after a time set
+      model_max_sdu_used <= model_max_sdu;
+      model_time_was_set <= dut.host_start && cfg_write && cfg_addr[11:0] == 12'h00c;
       if (!(dut.host_start && cfg_write && cfg_addr[11:0] == 12'h00c)) begin
         model_time <= model_time + 64'(step_now);
         model_fraction <= sum[15:0];
@@ -206,7 +215,7 @@ module tb_tx_select;
             model_left[port] <= 0;
             model_index[port] <= 0;
           end
-        end else if (model_state[port] == 1 && model_time >= model_base[port]) begin
+        end else if (model_state[port] == 1 && model_time >= model_base[port] && !model_time_was_set) begin
           model_state[port] <= 2;
           model_gates[port] <= model_next_entry[port][31:24];
           model_left[port] <= int'(model_next_entry[port][23:0]);
@@ -477,6 +486,35 @@ module tb_tx_select;
     checks++;
     if (gate_falls[1 * 8 + 7] < 10 || gate_falls[5 * 8 + 7] < 10 || gate_falls[5 * 8 + 6] < 10 || gate_rises[0 * 8 + 0] < 1 || gate_open_cycles[5 * 8 + 7] != gate_rises[5 * 8 + 7] || gate_open_cycles[5 * 8 + 6] != gate_rises[5 * 8 + 6]) begin
       fail($sformatf("gate edges: %0d %0d %0d %0d, one-cycle openings %0d of %0d and %0d of %0d", gate_falls[1 * 8 + 7], gate_falls[5 * 8 + 7], gate_falls[5 * 8 + 6], gate_rises[0 * 8 + 0], gate_open_cycles[5 * 8 + 7], gate_rises[5 * 8 + 7], gate_open_cycles[5 * 8 + 6], gate_rises[5 * 8 + 6]));
+    end
+
+    // maximum SDU changed under running lists
+    write_expect(16'h503c, 32'd20, 1'b0);
+    repeat (3000) @(posedge clk);
+    write_expect(16'h503c, 32'd100, 1'b0);
+
+    // port 4 restarted by a time set onto its base, then by the time counting
+    // up to a base on a 256 ns boundary and to one just above it
+    write_expect(port_register(4, 0), 32'd0, 1'b0);
+    write_expect(port_register(4, 2), 32'h0000_1000, 1'b0);
+    write_expect(port_register(4, 3), 32'd9, 1'b0);
+    write_expect(port_register(4, 0), 32'd1, 1'b0);
+    write_expect(16'h5008, 32'h0000_1000, 1'b0);
+    write_expect(16'h500c, 32'd9, 1'b0);
+    repeat (100) @(posedge clk);
+    for (int trial = 0; trial < 2; trial++) begin
+      logic [31:0] base_low;
+      base_low = trial == 0 ? 32'h0010_0000 : 32'h0010_0005;
+      write_expect(port_register(4, 0), 32'd0, 1'b0);
+      write_expect(port_register(4, 2), base_low, 1'b0);
+      write_expect(16'h5008, base_low - 32'd700, 1'b0);
+      write_expect(16'h500c, 32'd9, 1'b0);
+      write_expect(port_register(4, 0), 32'd1, 1'b0);
+      repeat (200) @(posedge clk);
+      checks++;
+      if (dut.list_state[4] != 2'd2) begin
+        fail($sformatf("port 4 did not start at base %h", base_low));
+      end
     end
 
     $display("tx_select: %0d checks, %0d port 1 class 7 gate closings, %0d list reads", checks, gate_falls[15], fetches[0] + fetches[1] + fetches[2] + fetches[3] + fetches[4] + fetches[5]);
