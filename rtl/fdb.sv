@@ -5,14 +5,13 @@ module fdb (
 
   input  logic        lookup_pop,
   input  logic [47:0] lookup_mac,
-  input  logic        lookup_valid,
   input  logic [3:0]  lookup_vlan,
-  input  logic [47:0] compare_mac,
-  input  logic [3:0]  compare_vlan,
   output logic        lookup_hit,
   output logic        lookup_static,
+  output logic        lookup_way,
   output logic [5:0]  lookup_port_map,
   output logic [5:0]  lookup_stream,
+  output logic [11:0] way_stream,
 
   input  logic        learn_valid,
   input  logic [47:0] learn_mac,
@@ -29,14 +28,16 @@ module fdb (
   output logic [31:0] cfg_rdata
 );
 
-  localparam logic [2:0] STATE_IDLE = 3'd0;
-  localparam logic [2:0] STATE_HASH = 3'd1;
-  localparam logic [2:0] STATE_READ = 3'd2;
-  localparam logic [2:0] STATE_READ_WAIT = 3'd3;
-  localparam logic [2:0] STATE_COMPARE = 3'd4;
-  localparam logic [2:0] STATE_WRITE = 3'd5;
-  localparam logic [2:0] STATE_WRITE_WAIT = 3'd6;
-  localparam logic [2:0] STATE_AGE = 3'd7;
+  localparam logic [3:0] STATE_IDLE = 4'd0;
+  localparam logic [3:0] STATE_HASH = 4'd1;
+  localparam logic [3:0] STATE_READ = 4'd2;
+  localparam logic [3:0] STATE_READ_ACCESS = 4'd3;
+  localparam logic [3:0] STATE_READ_WAIT = 4'd4;
+  localparam logic [3:0] STATE_COMPARE = 4'd5;
+  localparam logic [3:0] STATE_WRITE = 4'd6;
+  localparam logic [3:0] STATE_WRITE_ACCESS = 4'd7;
+  localparam logic [3:0] STATE_WRITE_WAIT = 4'd8;
+  localparam logic [3:0] STATE_AGE = 4'd9;
 
   localparam logic [2:0] OP_LEARN = 3'd0;
   localparam logic [2:0] OP_WRITE = 3'd1;
@@ -85,8 +86,8 @@ module fdb (
     crc_mask(4), crc_mask(5), crc_mask(6), crc_mask(7)
   };
 
-  // both hashes are linear, so the address part is hashed a cycle before the
-  // vlan index is known and the two parts meet in a final xor
+  // both hashes are linear, so the address part and the vlan part meet in a
+  // final xor after the vlan match
   function automatic logic [7:0] mac_hash0(input logic [47:0] mac);
     return mac[47:40] ^ mac[39:32] ^ mac[31:24] ^ mac[23:16] ^ mac[15:8] ^ mac[7:0];
   endfunction
@@ -112,7 +113,7 @@ module fdb (
   endfunction
 
   // sequencer and host registers
-  logic [2:0]  state;
+  logic [3:0]  state;
   logic [2:0]  operation;
   logic [7:0]  job_set [2];
   logic        job_way;
@@ -141,18 +142,27 @@ module fdb (
   logic [255:0] entry_static [2];
   logic [255:0] entry_age [2];
 
+  // lookup key, one register per pipeline cycle
+  logic        key1_clk;
+  logic        key2_clk;
+  logic        key3_clk;
+  logic [51:0] key1;
+  logic [51:0] key2;
+  logic [51:0] key3;
+
   // sram ports
-  logic        mac_hash_clk;
-  logic [7:0]  lookup_mac_hash [2];
   logic [7:0]  lookup_set [2];
+  logic        job_read;
+  logic        job_write;
   logic [7:0]  way_set [2];
   logic [1:0]  way_enable;
   logic [1:0]  way_write;
+  logic        way_read;
+  logic        lookup_access;
+  logic        lookup_read;
   logic [63:0] write_entry;
   logic [31:0] read_low [2];
   logic [31:0] read_high [2];
-  logic        job_read;
-  logic        job_write;
 
   // access cycle and capture
   logic        read_pending;
@@ -169,8 +179,7 @@ module fdb (
   logic        job_clk;
   logic [47:0] job_mac;
   logic [3:0]  job_vlan;
-  logic [47:0] key_mac;
-  logic [3:0]  key_vlan;
+  logic [51:0] key;
   logic [63:0] way_entry [2];
   logic [1:0]  way_hit;
   logic        any_hit;
@@ -188,10 +197,10 @@ module fdb (
   logic        compare_delete;
   logic        compare_full;
   logic        finish;
+  logic        learn_finish;
 
   // flag update
   logic        flag_pending;
-  logic        flag_pending_way;
   logic        flag_pending_delete;
   logic        flag_update;
   logic        flag_way;
@@ -211,41 +220,87 @@ module fdb (
   logic        host_write;
   logic [31:0] read_value;
 
-  // lookup and job addresses
-  clock_gate u_mac_hash_gate (
+  // lookup addresses
+  assign lookup_set[0] = mac_hash0(lookup_mac) ^ vlan_hash0(lookup_vlan);
+  assign lookup_set[1] = mac_hash1(lookup_mac) ^ vlan_hash1(lookup_vlan);
+
+  // lookup key pipeline
+  clock_gate u_key1_gate (
     .clk       (clk),
     .enable    (lookup_pop || !rst_n),
     .scan_en   (scan_en),
-    .clk_gated (mac_hash_clk)
+    .clk_gated (key1_clk)
   );
 
-  always_ff @(posedge mac_hash_clk or negedge rst_n) begin
+  clock_gate u_key2_gate (
+    .clk       (clk),
+    .enable    (lookup_access || !rst_n),
+    .scan_en   (scan_en),
+    .clk_gated (key2_clk)
+  );
+
+  // the last key register also takes the sequencer's key before its
+  // compare, so that the compare has a single key; the two never meet
+  // because each holds the srams in its own access cycle
+  clock_gate u_key3_gate (
+    .clk       (clk),
+    .enable    (lookup_read || state == STATE_READ_WAIT || !rst_n),
+    .scan_en   (scan_en),
+    .clk_gated (key3_clk)
+  );
+
+  always_ff @(posedge key1_clk or negedge rst_n) begin
     if (!rst_n) begin
-      lookup_mac_hash[0] <= '0;
-      lookup_mac_hash[1] <= '0;
+      key1 <= '0;
     end else begin
-      lookup_mac_hash[0] <= mac_hash0(lookup_mac);
-      lookup_mac_hash[1] <= mac_hash1(lookup_mac);
+      key1 <= {lookup_vlan, lookup_mac};
     end
   end
 
-  assign lookup_set[0] = lookup_mac_hash[0] ^ vlan_hash0(lookup_vlan);
-  assign lookup_set[1] = lookup_mac_hash[1] ^ vlan_hash1(lookup_vlan);
+  always_ff @(posedge key2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      key2 <= '0;
+    end else begin
+      key2 <= key1;
+    end
+  end
 
-  // the pipeline lookup owns the srams in every cycle it asks for them
-  assign job_read = (state == STATE_READ) && !lookup_valid;
-  assign job_write = (state == STATE_WRITE) && !lookup_valid;
+  always_ff @(posedge key3_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      key3 <= '0;
+    end else begin
+      key3 <= lookup_read ? key2 : {job_vlan, job_mac};
+    end
+  end
 
-  always_comb begin
-    for (int w = 0; w < 2; w++) begin
-      way_set[w] = lookup_valid ? lookup_set[w] : job_set[w];
-      way_enable[w] = lookup_valid || job_read || (job_write && job_way == w[0]);
-      way_write[w] = job_write && job_way == w[0];
+  // the sram inputs are flops, so an access is chosen a cycle ahead; the
+  // pipeline lookup owns the srams in every cycle after a pop
+  assign job_read = (state == STATE_READ) && !lookup_pop;
+  assign job_write = (state == STATE_WRITE) && !lookup_pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      way_set[0] <= '0;
+      way_set[1] <= '0;
+      way_enable <= '0;
+      way_write <= '0;
+      way_read <= 1'b0;
+      lookup_access <= 1'b0;
+      lookup_read <= 1'b0;
+    end else begin
+      for (int w = 0; w < 2; w++) begin
+        way_set[w] <= lookup_pop ? lookup_set[w] : job_set[w];
+        way_enable[w] <= lookup_pop || job_read || (job_write && job_way == w[0]);
+        way_write[w] <= job_write && job_way == w[0];
+      end
+      way_read <= lookup_pop || job_read;
+      lookup_access <= lookup_pop;
+      lookup_read <= lookup_access;
     end
   end
 
   // job key, held from the start of a command or learn
-  assign job_start = state == STATE_IDLE && !aging_pending && (command_pending || (learn_valid && learn_enable));
+  assign job_start = state == STATE_IDLE && !aging_pending && (command_pending || (learn_valid && learn_enable && !learn_done));
 
   clock_gate u_job_gate (
     .clk       (clk),
@@ -316,7 +371,7 @@ module fdb (
       read_set[0] <= '0;
       read_set[1] <= '0;
     end else begin
-      read_pending <= lookup_valid || job_read;
+      read_pending <= way_read;
       read_set[0] <= way_set[0];
       read_set[1] <= way_set[1];
     end
@@ -353,13 +408,12 @@ module fdb (
   end
 
   // way compare, shared by the pipeline and the sequencer
-  assign key_mac = (state == STATE_COMPARE) ? job_mac : compare_mac;
-  assign key_vlan = (state == STATE_COMPARE) ? job_vlan : compare_vlan;
+  assign key = key3;
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       way_entry[w] = {capture_high[w], capture_low[w]};
-      way_hit[w] = capture_valid[w] && way_entry[w][51:0] == {key_vlan, key_mac};
+      way_hit[w] = capture_valid[w] && way_entry[w][51:0] == key;
     end
   end
 
@@ -370,8 +424,10 @@ module fdb (
 
   assign lookup_hit = any_hit;
   assign lookup_static = hit_static;
+  assign lookup_way = hit_way;
   assign lookup_port_map = hit_entry[57:52];
   assign lookup_stream = hit_entry[63:58];
+  assign way_stream = {capture_high[1][31:26], capture_high[0][31:26]};
 
   // job decision on the captured set
   assign any_free = !capture_valid[0] || !capture_valid[1];
@@ -425,14 +481,16 @@ module fdb (
 
   assign finish = (state == STATE_COMPARE && !compare_write) || state == STATE_WRITE_WAIT;
 
-  // a disabled learn is answered at once
-  always_comb begin
-    learn_done = 1'b0;
-    if (operation == OP_LEARN && finish) begin
-      learn_done = 1'b1;
-    end
-    if (state == STATE_IDLE && !aging_pending && !command_pending && learn_valid && !learn_enable) begin
-      learn_done = 1'b1;
+  // learn_done is a flop, so the learn that it ends is still asked for in
+  // its cycle and must not start again; a disabled learn is answered at once
+  assign learn_finish = (operation == OP_LEARN && finish)
+                     || (state == STATE_IDLE && !aging_pending && !command_pending && learn_valid && !learn_enable && !learn_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      learn_done <= 1'b0;
+    end else begin
+      learn_done <= learn_finish;
     end
   end
 
@@ -453,7 +511,7 @@ module fdb (
           end else if (command_pending) begin
             operation <= host_operation;
             state <= STATE_HASH;
-          end else if (learn_valid && learn_enable) begin
+          end else if (learn_valid && learn_enable && !learn_done) begin
             operation <= OP_LEARN;
             state <= STATE_HASH;
           end
@@ -470,8 +528,11 @@ module fdb (
         end
         STATE_READ: begin
           if (job_read) begin
-            state <= STATE_READ_WAIT;
+            state <= STATE_READ_ACCESS;
           end
+        end
+        STATE_READ_ACCESS: begin
+          state <= STATE_READ_WAIT;
         end
         STATE_READ_WAIT: begin
           state <= STATE_COMPARE;
@@ -483,8 +544,11 @@ module fdb (
         end
         STATE_WRITE: begin
           if (job_write) begin
-            state <= STATE_WRITE_WAIT;
+            state <= STATE_WRITE_ACCESS;
           end
+        end
+        STATE_WRITE_ACCESS: begin
+          state <= STATE_WRITE_WAIT;
         end
         STATE_WRITE_WAIT: begin
           state <= STATE_IDLE;
@@ -498,22 +562,23 @@ module fdb (
 
   // flag update
   // a refresh or delete changes flags only, so it is applied a cycle after
-  // the compare, before the next job can read
+  // the compare, before the next job can read; the place of a written entry
+  // is registered in its sram write cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flag_pending <= 1'b0;
-      flag_pending_way <= 1'b0;
+      flag_way <= 1'b0;
+      flag_set <= '0;
       flag_pending_delete <= 1'b0;
     end else begin
       flag_pending <= state == STATE_COMPARE && (compare_refresh || compare_delete);
-      flag_pending_way <= hit_way;
+      flag_way <= (state == STATE_COMPARE) ? hit_way : job_way;
+      flag_set <= (state == STATE_COMPARE) ? job_set[hit_way] : job_set[job_way];
       flag_pending_delete <= compare_delete;
     end
   end
 
   assign flag_update = flag_pending || state == STATE_WRITE_WAIT;
-  assign flag_way = flag_pending ? flag_pending_way : job_way;
-  assign flag_set = job_set[flag_way];
   assign flag_valid = !(flag_pending && flag_pending_delete);
   assign flag_static = !flag_pending && operation != OP_LEARN && host_static;
   assign flag_age = !(flag_pending && flag_pending_delete);

@@ -38,14 +38,23 @@ module header_stage #(
   localparam logic [5:0] NO_STREAM = 6'd63;
   localparam logic [15:0] TPID_CTAG = 16'h8100;
 
+  function automatic logic [5:0] lowest(input logic [5:0] request);
+    logic [5:0] below;
+    below[0] = 1'b0;
+    for (int i = 1; i < 6; i++) begin
+      below[i] = below[i-1] || request[i-1];
+    end
+    lowest = request & ~below;
+  endfunction
+
   function automatic logic [5:0] pick_next(input logic [5:0] request, input logic [2:0] last);
     logic [5:0] after_last;
-    logic [5:0] candidates;
+    logic [5:0] first_after;
     for (int i = 0; i < 6; i++) begin
       after_last[i] = i > last;
     end
-    candidates = ((request & after_last) != '0) ? (request & after_last) : request;
-    pick_next = candidates & (~candidates + 6'd1);
+    first_after = lowest(request & after_last);
+    pick_next = (first_after != '0) ? first_after : lowest(request);
   endfunction
 
   function automatic logic [2:0] port_number(input logic [5:0] one_hot);
@@ -79,35 +88,48 @@ module header_stage #(
   logic [10:0] end_bytes_held [6];
   logic [5:0]  learn_pending;
 
+  // choice of the next pop
+  logic [5:0]  hdr_valid_held;
+  logic [11:0] held_vid [6];
+  logic [2:0]  held_priority [6];
+  logic [5:0]  choice_ready;
+  logic [5:0]  choice_after;
+  logic [5:0]  choice;
+  logic [2:0]  choice_port;
+  logic        choice_made;
+  logic [5:0]  after_last;
+  logic [47:0] choice_da;
+  logic [11:0] choice_vid;
+  logic [2:0]  choice_priority;
+  logic        stage0_clk;
+
   // cycle 0
-  logic [5:0]  pop_ready;
+  logic [5:0]  pop_select;
+  logic        pop_selected;
   logic [5:0]  pop_grant;
   logic        pop;
-  logic [2:0]  pop_port;
-  logic [2:0]  last_pop;
-  logic [31:0] pop_tag;
-  logic        frame_tagged;
-  logic [11:0] tag_vid;
-  logic [11:0] frame_vid;
-  logic [2:0]  frame_priority;
+  logic [2:0]  s0_port;
+  logic [47:0] s0_da;
+  logic [11:0] s0_vid;
+  logic [2:0]  s0_priority;
+  logic [15:0] vlan_match;
+  logic        vlan_known;
+  logic [3:0]  vlan_index;
   logic        stage1_clk;
 
   // cycle 1
   logic        s1_valid;
   logic [2:0]  s1_port;
-  logic [47:0] s1_da;
-  logic [11:0] s1_vid;
+  logic        s1_group;
+  logic [3:0]  s1_vlan_index;
+  logic        s1_vlan_known;
   logic [2:0]  s1_priority;
-  logic [15:0] vlan_match;
-  logic        vlan_known;
-  logic [3:0]  vlan_index;
   logic        stage2_clk;
 
   // cycle 2
   logic        s2_valid;
   logic [2:0]  s2_port;
-  logic [47:0] s2_da;
-  logic [3:0]  s2_vlan_index;
+  logic        s2_group;
   logic        s2_vlan_known;
   logic [5:0]  s2_members;
   logic [2:0]  s2_priority;
@@ -116,16 +138,18 @@ module header_stage #(
   // cycle 3
   logic        s3_valid;
   logic [2:0]  s3_port;
-  logic [47:0] s3_da;
-  logic [3:0]  s3_vlan_index;
+  logic        s3_group;
   logic        s3_vlan_known;
   logic [5:0]  s3_members;
   logic [2:0]  s3_priority;
   logic        lookup_hit;
   logic        lookup_static;
+  logic        lookup_way;
   logic [5:0]  lookup_port_map;
   logic [5:0]  lookup_stream;
+  logic [11:0] way_stream;
   logic        use_entry;
+  logic [1:0]  verdict_way_select;
   logic        source_member;
   logic [1:0]  source_state;
 
@@ -189,15 +213,106 @@ module header_stage #(
   logic        psfp_err;
   logic [31:0] psfp_rdata;
 
-  // cycle 0: round-robin pop, none in reset
-  assign pop_ready = hdr_valid & ~in_flight & ~end_pending & ~learn_pending & {6{rst_n}};
-  assign pop_grant = pick_next(pop_ready, last_pop);
-  assign pop = pop_ready != '0;
-  assign pop_port = port_number(pop_grant);
-  assign hdr_pop = pop_grant;
+  // every header is classified as it is held, so the choice of the next pop
+  // only selects; a priority-tagged frame (vid 0) belongs to the vlan of its
+  // port
+  for (genvar p = 0; p < 6; p++) begin : g_classify
+    logic [31:0] tag;
+    logic        tag_present;
+    logic [11:0] tag_vid;
+
+    assign tag = hdr_tag[p*32 +: 32];
+    assign tag_present = {tag[7:0], tag[15:8]} == TPID_CTAG;
+    assign tag_vid = {tag[19:16], tag[31:24]};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hdr_valid_held[p] <= 1'b0;
+        held_vid[p] <= '0;
+        held_priority[p] <= '0;
+      end else begin
+        hdr_valid_held[p] <= hdr_valid[p];
+        held_vid[p] <= (tag_present && tag_vid != '0) ? tag_vid : port_pvid[p];
+        held_priority[p] <= tag_present ? tag[23:21] : port_priority[p];
+      end
+    end
+  end
+
+  // the next pop is chosen a cycle ahead from the held requests, leaving out
+  // the port popped now and every port with a frame still in the pipeline
+  assign choice_ready = hdr_valid_held & ~pop_select & ~in_flight & ~end_pending & ~learn_pending;
+  assign choice_after = lowest(choice_ready & after_last);
+  assign choice = (choice_after != '0) ? choice_after : lowest(choice_ready);
+  assign choice_made = choice_ready != '0;
+  assign choice_port = port_number(choice);
+
+  always_comb begin
+    choice_da = '0;
+    choice_vid = '0;
+    choice_priority = '0;
+    for (int p = 0; p < 6; p++) begin
+      choice_da = choice_da | (hdr_da[p*48 +: 48] & {48{choice[p]}});
+      choice_vid = choice_vid | (held_vid[p] & {12{choice[p]}});
+      choice_priority = choice_priority | (held_priority[p] & {3{choice[p]}});
+    end
+  end
 
   // every clock gate is open in reset, so that a reset held from time zero
   // also reaches the gated flops in simulation
+  clock_gate u_stage0_gate (
+    .clk       (clk),
+    .enable    (choice_made || !rst_n),
+    .scan_en   (scan_en),
+    .clk_gated (stage0_clk)
+  );
+
+  // after_last marks the ports above the last choice
+  always_ff @(posedge stage0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s0_port <= '0;
+      s0_da <= '0;
+      s0_vid <= '0;
+      s0_priority <= '0;
+      after_last <= '0;
+    end else begin
+      s0_port <= choice_port;
+      s0_da <= choice_da;
+      s0_vid <= choice_vid;
+      s0_priority <= choice_priority;
+      for (int i = 0; i < 6; i++) begin
+        after_last[i] <= (choice & ((6'd1 << i) - 6'd1)) != '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_select <= '0;
+    end else begin
+      pop_select <= choice;
+    end
+  end
+
+  // cycle 0: pop; a choice whose port has lost hdr_valid is not popped
+  assign pop_grant = pop_select & hdr_valid;
+  assign pop = pop_grant != '0;
+  assign pop_selected = pop_select != '0;
+  assign hdr_pop = pop_grant;
+
+  // vlan match
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      vlan_match[i] = vlan_valid[i] && vlan_id[i] == s0_vid;
+    end
+    vlan_known = vlan_match != '0;
+    vlan_index = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (vlan_match[i]) begin
+        vlan_index = 4'(i);
+      end
+    end
+  end
+
   clock_gate u_stage1_gate (
     .clk       (clk),
     .enable    (pop || !rst_n),
@@ -205,26 +320,19 @@ module header_stage #(
     .clk_gated (stage1_clk)
   );
 
-  // classify: a priority-tagged frame (vid 0) belongs to the vlan of its port
-  assign pop_tag = hdr_tag[pop_port*32 +: 32];
-  assign frame_tagged = {pop_tag[7:0], pop_tag[15:8]} == TPID_CTAG;
-  assign tag_vid = {pop_tag[19:16], pop_tag[31:24]};
-  assign frame_vid = (frame_tagged && tag_vid != '0) ? tag_vid : port_pvid[pop_port];
-  assign frame_priority = frame_tagged ? pop_tag[23:21] : port_priority[pop_port];
-
   always_ff @(posedge stage1_clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_port <= '0;
-      s1_da <= '0;
-      s1_vid <= '0;
+      s1_group <= 1'b0;
+      s1_vlan_index <= '0;
+      s1_vlan_known <= 1'b0;
       s1_priority <= '0;
-      last_pop <= 3'd5;
     end else begin
-      s1_port <= pop_port;
-      s1_da <= hdr_da[pop_port*48 +: 48];
-      s1_vid <= frame_vid;
-      s1_priority <= frame_priority;
-      last_pop <= pop_port;
+      s1_port <= s0_port;
+      s1_group <= s0_da[40];
+      s1_vlan_index <= vlan_index;
+      s1_vlan_known <= vlan_known;
+      s1_priority <= s0_priority;
     end
   end
 
@@ -233,7 +341,7 @@ module header_stage #(
 
     clock_gate u_sa_gate (
       .clk       (clk),
-      .enable    (pop_grant[p] || !rst_n),
+      .enable    (pop_select[p] || !rst_n),
       .scan_en   (scan_en),
       .clk_gated (sa_clk)
     );
@@ -243,20 +351,6 @@ module header_stage #(
         context_sa[p] <= '0;
       end else begin
         context_sa[p] <= hdr_sa[p*48 +: 48];
-      end
-    end
-  end
-
-  // cycle 1: vlan match
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      vlan_match[i] = vlan_valid[i] && vlan_id[i] == s1_vid;
-    end
-    vlan_known = vlan_match != '0;
-    vlan_index = '0;
-    for (int i = 15; i >= 0; i--) begin
-      if (vlan_match[i]) begin
-        vlan_index = 4'(i);
       end
     end
   end
@@ -271,17 +365,15 @@ module header_stage #(
   always_ff @(posedge stage2_clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_port <= '0;
-      s2_da <= '0;
-      s2_vlan_index <= '0;
+      s2_group <= 1'b0;
       s2_vlan_known <= 1'b0;
       s2_members <= '0;
       s2_priority <= '0;
     end else begin
       s2_port <= s1_port;
-      s2_da <= s1_da;
-      s2_vlan_index <= vlan_index;
-      s2_vlan_known <= vlan_known;
-      s2_members <= vlan_known ? vlan_members[vlan_index] : 6'd0;
+      s2_group <= s1_group;
+      s2_vlan_known <= s1_vlan_known;
+      s2_members <= s1_vlan_known ? vlan_members[s1_vlan_index] : 6'd0;
       s2_priority <= s1_priority;
     end
   end
@@ -297,15 +389,13 @@ module header_stage #(
   always_ff @(posedge stage3_clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_port <= '0;
-      s3_da <= '0;
-      s3_vlan_index <= '0;
+      s3_group <= 1'b0;
       s3_vlan_known <= 1'b0;
       s3_members <= '0;
       s3_priority <= '0;
     end else begin
       s3_port <= s2_port;
-      s3_da <= s2_da;
-      s3_vlan_index <= s2_vlan_index;
+      s3_group <= s2_group;
       s3_vlan_known <= s2_vlan_known;
       s3_members <= s2_members;
       s3_priority <= s2_priority;
@@ -313,7 +403,8 @@ module header_stage #(
   end
 
   // cycle 3: port map or flood set, ingress filtering
-  assign use_entry = lookup_hit && (!s3_da[40] || lookup_static);
+  assign use_entry = lookup_hit && (!s3_group || lookup_static);
+  assign verdict_way_select = use_entry ? (lookup_way ? 2'b10 : 2'b01) : 2'b00;
   assign source_member = s3_members[s3_port];
   assign source_state = port_state[s3_port];
 
@@ -392,7 +483,7 @@ module header_stage #(
       context_learn <= '0;
     end else begin
       if (s1_valid) begin
-        context_vlan[s1_port] <= vlan_index;
+        context_vlan[s1_port] <= s1_vlan_index;
       end
       if (s4_valid) begin
         context_stream[s4_port] <= s4_stream;
@@ -467,16 +558,15 @@ module header_stage #(
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .lookup_pop      (pop),
-    .lookup_mac      (hdr_da[pop_port*48 +: 48]),
-    .lookup_valid    (s1_valid),
+    .lookup_pop      (pop_selected),
+    .lookup_mac      (s0_da),
     .lookup_vlan     (vlan_index),
-    .compare_mac     (s3_da),
-    .compare_vlan    (s3_vlan_index),
     .lookup_hit      (lookup_hit),
     .lookup_static   (lookup_static),
+    .lookup_way      (lookup_way),
     .lookup_port_map (lookup_port_map),
     .lookup_stream   (lookup_stream),
+    .way_stream      (way_stream),
     .learn_valid     (learn_active),
     .learn_mac       (context_sa[learn_port]),
     .learn_vlan      (context_vlan[learn_port]),
@@ -497,7 +587,8 @@ module header_stage #(
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
-    .verdict_stream    (s4_stream),
+    .verdict_way_stream (way_stream),
+    .verdict_way_select (verdict_way_select),
     .verdict_valid     (verdict_valid),
     .verdict_drop      (verdict_drop),
     .verdict_max_sdu   (verdict_max_sdu),

@@ -5,7 +5,8 @@ module psfp #(
   input  logic        rst_n,
   input  logic        scan_en,
 
-  input  logic [5:0]  verdict_stream,
+  input  logic [11:0] verdict_way_stream,
+  input  logic [1:0]  verdict_way_select,
   output logic        verdict_valid,
   output logic        verdict_drop,
   output logic [10:0] verdict_max_sdu,
@@ -48,39 +49,57 @@ module psfp #(
   logic [31:0] passed_count [NUM_STREAMS];
   logic [31:0] dropped_count [NUM_STREAMS];
 
-  // verdict
-  logic [5:0]  verdict_index;
+  // verdict of each way, a cycle ahead
+  logic [5:0]  way_index [2];
+  logic [1:0]  way_valid;
+  logic [1:0]  way_drop;
+  logic [10:0] way_max_sdu [2];
+  logic [1:0]  way_ipv_valid;
+  logic [2:0]  way_ipv [2];
+  logic [1:0]  verdict_select;
 
   // slots
   logic [5:0]  slot;
   logic        refill_slot;
   logic        charge_slot;
 
-  // update, first cycle: select and read
+  // update, first cycle: choose the stream
   logic        charge_take;
   logic        charge_active;
   logic [5:0]  charge_select;
+  logic        read_valid;
+  logic        read_refill;
+  logic        read_charge;
+  logic        read_pass;
+  logic [10:0] read_bytes;
+  logic [10:0] read_max_sdu;
+  logic        read_meter;
+  logic [5:0]  read_stream;
+
+  // update, second cycle: read
   logic        charge_oversize;
   logic        count_pass;
   logic        count_drop;
   logic        charge_tokens;
-  logic [5:0]  select;
+  logic [31:0] passed_next;
+  logic [31:0] dropped_next;
 
-  // update, second cycle: add and write
+  // update, third cycle: add and write
   logic        update_valid;
-  logic        update_tokens;
   logic        update_refill;
-  logic        update_pass;
-  logic        update_drop;
   logic [5:0]  update_stream;
+  logic [NUM_STREAMS-1:0] update_tokens;
+  logic [NUM_STREAMS-1:0] update_pass;
+  logic [NUM_STREAMS-1:0] update_drop;
   logic [24:0] update_count_tokens;
   logic [25:0] update_operand;
   logic [15:0] update_burst;
-  logic [31:0] update_count;
+  logic [31:0] update_passed;
+  logic [31:0] update_dropped;
   logic [25:0] token_sum;
-  logic [25:0] token_limit;
+  logic [26:0] token_excess;
+  logic [24:0] token_limit;
   logic [24:0] token_value;
-  logic [31:0] count_next;
 
   // register access
   logic        cfg_done;
@@ -100,19 +119,58 @@ module psfp #(
   logic        mapped;
   logic        read_only;
   logic        host_write;
+  logic        write_valid;
   logic [31:0] read_value;
 
-  // verdict, cycle 4 of the pipeline
-  assign verdict_valid = verdict_stream < NUM_STREAMS;
-  assign verdict_index = verdict_valid ? verdict_stream : 6'd0;
-  assign verdict_drop = verdict_valid && (!gate_open[verdict_index] || (meter_enable[verdict_index] && tokens[verdict_index][24]));
-  assign verdict_max_sdu = verdict_valid ? max_sdu[verdict_index] : DEFAULT_MAX_SDU;
-  assign verdict_ipv_valid = verdict_valid && ipv_enable[verdict_index];
-  assign verdict_ipv = ipv[verdict_index];
+  // the verdict of both ways is taken in cycle 3 from the captured stream
+  // handles, and cycle 4 only picks the way that hit
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      way_index[w] = (verdict_way_stream[w*6 +: 6] < NUM_STREAMS) ? verdict_way_stream[w*6 +: 6] : 6'd0;
+    end
+  end
 
-  // register decode; a write waits for a free slot with no update in flight,
-  // so that it never meets a refill or a charge
-  assign write_allowed = !refill_slot && !update_valid;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      way_valid <= '0;
+      way_drop <= '0;
+      way_ipv_valid <= '0;
+      verdict_select <= '0;
+      for (int w = 0; w < 2; w++) begin
+        way_max_sdu[w] <= DEFAULT_MAX_SDU;
+        way_ipv[w] <= '0;
+      end
+    end else begin
+      verdict_select <= verdict_way_select;
+      for (int w = 0; w < 2; w++) begin
+        way_valid[w] <= verdict_way_stream[w*6 +: 6] < NUM_STREAMS;
+        way_drop[w] <= !gate_open[way_index[w]] || (meter_enable[way_index[w]] && tokens[way_index[w]][24]);
+        way_max_sdu[w] <= max_sdu[way_index[w]];
+        way_ipv_valid[w] <= ipv_enable[way_index[w]];
+        way_ipv[w] <= ipv[way_index[w]];
+      end
+    end
+  end
+
+  assign verdict_valid = (verdict_select & way_valid) != '0;
+  assign verdict_drop = (verdict_select & way_valid & way_drop) != '0;
+  assign verdict_ipv_valid = (verdict_select & way_valid & way_ipv_valid) != '0;
+  assign verdict_ipv = verdict_select[1] ? way_ipv[1] : way_ipv[0];
+
+  always_comb begin
+    verdict_max_sdu = DEFAULT_MAX_SDU;
+    for (int w = 0; w < 2; w++) begin
+      if (verdict_select[w] && way_valid[w]) begin
+        verdict_max_sdu = way_max_sdu[w];
+      end
+    end
+  end
+
+  // register decode; a write lands at the end of the cycle after its access,
+  // from the held request, and waits while an update of its stream would be
+  // between its read and its write then, so that it never meets a refill or
+  // a charge
+  assign write_allowed = !(refill_slot && slot == register_stream) && !(read_valid && read_stream == register_stream);
   assign write_waiting = cfg_req && cfg_write && !cfg_ack && !cfg_done && !response_pending;
   assign access = cfg_req && !cfg_ack && !cfg_done && !response_pending && (!cfg_write || write_allowed);
   assign register_stream = cfg_addr[10:5];
@@ -124,8 +182,7 @@ module psfp #(
   assign host_write = access && cfg_write && stream_register && !read_only;
 
   // a round of 64 slots refills stream n in slot n, and slots from
-  // NUM_STREAMS to 62 take frame ends; slot 63 stays empty so that an update
-  // in its second cycle never meets the refill of stream 0
+  // NUM_STREAMS to 62 take frame ends; slot 63 stays empty
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot <= '0;
@@ -137,50 +194,82 @@ module psfp #(
   assign refill_slot = slot < NUM_STREAMS;
   assign charge_slot = !refill_slot && slot != 6'd63;
 
-  // an end of the stream in the second cycle waits, as it would read a
-  // token count that is about to change; a waiting host write goes first
-  assign charge_ready = charge_slot && !write_waiting && !(update_valid && update_stream == charge_stream);
+  // an end of the stream in the read cycle waits, as it would read a token
+  // count that is about to change; a waiting host write goes first
+  assign charge_ready = charge_slot && !write_waiting && !(read_valid && read_stream == charge_stream);
   assign charge_take = charge_valid && charge_ready;
   assign charge_active = charge_take && charge_stream < NUM_STREAMS;
   assign charge_select = (charge_stream < NUM_STREAMS) ? charge_stream : 6'd0;
-  assign charge_oversize = charge_bytes > max_sdu[charge_select];
-  assign count_pass = charge_active && charge_pass && !charge_oversize;
-  assign count_drop = charge_active && !(charge_pass && !charge_oversize);
-  assign charge_tokens = count_pass && meter_enable[charge_select];
 
-  assign select = refill_slot ? slot : charge_select;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_refill <= 1'b0;
+      read_charge <= 1'b0;
+      read_pass <= 1'b0;
+      read_bytes <= '0;
+      read_max_sdu <= DEFAULT_MAX_SDU;
+      read_meter <= 1'b0;
+      read_stream <= '0;
+    end else begin
+      read_valid <= refill_slot || charge_active;
+      read_refill <= refill_slot;
+      read_charge <= charge_active;
+      read_pass <= charge_pass;
+      read_bytes <= charge_bytes;
+      read_max_sdu <= max_sdu[charge_select];
+      read_meter <= meter_enable[charge_select];
+      read_stream <= refill_slot ? slot : charge_select;
+    end
+  end
+
+  // read cycle, from the registered stream; the limit and the meter enable
+  // of a charge are read a cycle earlier so that the length compare does not
+  // follow a stream multiplexer
+  assign charge_oversize = read_bytes > read_max_sdu;
+  assign count_pass = read_charge && read_pass && !charge_oversize;
+  assign count_drop = read_charge && !(read_pass && !charge_oversize);
+  assign charge_tokens = count_pass && read_meter;
+  assign passed_next = passed_count[read_stream] + 32'd1;
+  assign dropped_next = dropped_count[read_stream] + 32'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
-      update_tokens <= 1'b0;
       update_refill <= 1'b0;
-      update_pass <= 1'b0;
-      update_drop <= 1'b0;
       update_stream <= '0;
+      update_tokens <= '0;
+      update_pass <= '0;
+      update_drop <= '0;
       update_count_tokens <= '0;
       update_operand <= '0;
       update_burst <= '0;
-      update_count <= '0;
+      update_passed <= '0;
+      update_dropped <= '0;
     end else begin
-      update_valid <= refill_slot || charge_active;
-      update_tokens <= refill_slot || charge_tokens;
-      update_refill <= refill_slot;
-      update_pass <= count_pass;
-      update_drop <= count_drop;
-      update_stream <= select;
-      update_count_tokens <= tokens[select];
-      update_operand <= refill_slot ? {10'd0, rate[select]} : -{7'd0, charge_bytes, 8'd0};
-      update_burst <= burst[select];
-      update_count <= count_pass ? passed_count[select] : dropped_count[select];
+      update_valid <= read_valid;
+      update_refill <= read_refill;
+      update_stream <= read_stream;
+      for (int n = 0; n < NUM_STREAMS; n++) begin
+        update_tokens[n] <= (read_refill || charge_tokens) && read_stream == 6'(n);
+        update_pass[n] <= count_pass && read_stream == 6'(n);
+        update_drop[n] <= count_drop && read_stream == 6'(n);
+      end
+      update_count_tokens <= tokens[read_stream];
+      update_operand <= read_refill ? {10'd0, rate[read_stream]} : -{7'd0, read_bytes, 8'd0};
+      update_burst <= burst[read_stream];
+      update_passed <= passed_next;
+      update_dropped <= dropped_next;
     end
   end
 
-  // refill saturates at the burst size, a charge subtracts the frame bytes
+  // refill saturates at the burst size, a charge subtracts the frame bytes;
+  // the sum exceeds the limit when sum - limit - 1 is not negative, which is
+  // a three-input add beside the sum instead of a compare after it
   assign token_sum = {update_count_tokens[24], update_count_tokens} + update_operand;
-  assign token_limit = {2'b00, update_burst, 8'd0};
-  assign token_value = (update_refill && $signed(token_sum) > $signed(token_limit)) ? token_limit[24:0] : token_sum[24:0];
-  assign count_next = update_count + 32'd1;
+  assign token_limit = {1'b0, update_burst, 8'd0};
+  assign token_excess = {{2{update_count_tokens[24]}}, update_count_tokens} + {update_operand[25], update_operand} + ~{2'b00, token_limit};
+  assign token_value = (update_refill && !token_excess[26]) ? token_limit : token_sum[24:0];
 
   for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_stream
     logic config_load;
@@ -198,14 +287,14 @@ module psfp #(
     logic passed_clk;
     logic dropped_clk;
 
-    assign config_load = host_write && register_stream == s && register == REG_CONFIG;
-    assign rate_load = host_write && register_stream == s && register == REG_RATE;
-    assign burst_load = host_write && register_stream == s && register == REG_BURST;
-    assign tokens_write = host_write && register_stream == s && register == REG_TOKENS;
-    assign tokens_update = update_tokens && update_stream == s;
+    assign config_load = write_valid && register_stream == s && register == REG_CONFIG;
+    assign rate_load = write_valid && register_stream == s && register == REG_RATE;
+    assign burst_load = write_valid && register_stream == s && register == REG_BURST;
+    assign tokens_write = write_valid && register_stream == s && register == REG_TOKENS;
+    assign tokens_update = update_tokens[s];
     assign tokens_load = tokens_write || tokens_update;
-    assign passed_load = update_pass && update_stream == s;
-    assign dropped_load = update_drop && update_stream == s;
+    assign passed_load = update_pass[s];
+    assign dropped_load = update_drop[s];
 
     // gates open in reset, so that a reset held from time zero also
     // reaches these flops in simulation
@@ -297,7 +386,7 @@ module psfp #(
       if (!rst_n) begin
         passed_count[s] <= '0;
       end else begin
-        passed_count[s] <= count_next;
+        passed_count[s] <= update_passed;
       end
     end
 
@@ -305,7 +394,7 @@ module psfp #(
       if (!rst_n) begin
         dropped_count[s] <= '0;
       end else begin
-        dropped_count[s] <= count_next;
+        dropped_count[s] <= update_dropped;
       end
     end
   end
@@ -314,6 +403,7 @@ module psfp #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       response_pending <= 1'b0;
+      write_valid <= 1'b0;
       response_error <= 1'b0;
       response_read <= 1'b0;
       response_stream <= '0;
@@ -321,6 +411,7 @@ module psfp #(
       response_count <= 1'b0;
     end else begin
       response_pending <= access;
+      write_valid <= host_write;
       response_error <= !mapped || (cfg_write && read_only);
       response_read <= !cfg_write && mapped;
       response_stream <= stream_register ? register_stream : 6'd0;

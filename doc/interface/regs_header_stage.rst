@@ -41,11 +41,12 @@ the old value in an early cycle and the new value in a later one.
    =============================  ====================================================
    Access                         Outcome
    =============================  ====================================================
-   write of PORT_CONFIG_p         the PVID and default priority are used in cycle 1,
-                                  the source port state in cycle 3 and the egress
-                                  port states in cycle 4, each with the value of that
-                                  cycle
-   write of VLAN_ENTRY_i          the match in cycle 1 uses the value of that cycle
+   write of PORT_CONFIG_p         the PVID and default priority are used in cycle
+                                  -2, the source port state in cycle 3 and the
+                                  egress port states in cycle 4, each with the value
+                                  of that cycle
+   write of VLAN_ENTRY_i          the match in cycle 0 uses the VID and valid bit of
+                                  that cycle, and cycle 1 the member set
    change of the VID or member    FDB entries keyed on index i stay and keep their
    set of a used entry            port maps, so they are deleted by the host where the
                                   VLAN changes meaning

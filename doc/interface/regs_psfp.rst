@@ -45,16 +45,18 @@ Register access against refill and charge
 
 Stream s is refilled in slot s of the 64-slot round, and frame ends are
 charged and counted in the slots from NUM_STREAMS to 62, one per slot. Each
-update reads its stream in its slot and writes the result at the end of the
-next cycle. A host write waits for a slot from NUM_STREAMS + 1 to 63 in which
-no update is in flight, and frame ends wait while it does, so a write never
-meets a refill or a charge in the same cycle.
+update takes its stream in its slot, reads it in the next cycle and writes
+the result at the end of the cycle after. A host write is accepted in one
+cycle and lands at the end of the next. It is not accepted while a refill of
+its stream is taken or an update of its stream is in its read cycle, and
+frame ends wait while a write waits, so a write never falls between the read
+and the write of an update of its stream.
 
-A write takes effect at the clock edge before the one that raises cfg_ack,
-and a read returns the value of the cycle between these two edges. A read is
-acknowledged three cycles after cfg_req, and a write within NUM_STREAMS + 4
-cycles. A frame end reaches the counters at most NUM_STREAMS + 16 cycles
-after end_valid while no host write intervenes.
+A write takes effect at the clock edge that raises cfg_ack, and a read
+returns the value of the cycle before that edge. A read is acknowledged three
+cycles after cfg_req, and a write within six cycles. A frame end reaches the
+counters at most NUM_STREAMS + 17 cycles after end_valid while no host write
+intervenes.
 
 .. table:: Accesses that meet refill and charge
 
@@ -67,6 +69,6 @@ after end_valid while no host write intervenes.
    METER_BURST_s or STREAM_CONFIG_s     value
    frame end waiting during a write     the write goes first and the end takes a later slot
    read of METER_TOKENS_s,              the value holds no frame end that still waits for a slot
-   FRAMES_PASSED_s or                   or is in the second cycle of its update
+   FRAMES_PASSED_s or                   or whose update has not written its result
    FRAMES_DROPPED_s
    ===================================  ============================================================

@@ -53,22 +53,29 @@ Pipeline
    =====  ===========================================================================
    Cycle  Work
    =====  ===========================================================================
-   0      round-robin choice of a ready port, hdr_pop, classification to a VID and
-          priority, the address part of both FDB hashes, SA into the port's
-          context
-   1      VLAN table match, VLAN part of both hashes, FDB addresses registered into
-          the SRAMs at the end of the cycle
+   -2     hdr_valid registered, the held header classified to a VID and priority
+   -1     round-robin choice of a ready port from the registered requests, its DA,
+          VID and priority registered
+   0      hdr_pop, VLAN table match, both FDB hashes into the SRAM input flops, SA
+          into the port's context
+   1      FDB addresses registered into the SRAMs at the end of the cycle, member
+          set of the VLAN
    2      FDB read of both ways, data and flags captured beside the SRAMs
-   3      way compare, port map or flood set, ingress filtering
-   4      egress filtering, PSFP verdict, traffic class, dec_* registered
+   3      way compare, port map or flood set, ingress filtering, PSFP verdict of
+          the stream of each way
+   4      egress filtering, PSFP verdict of the way that forwards, traffic class,
+          dec_* registered
    =====  ===========================================================================
 
-dec_valid is therefore high in cycle 5, where the start arbiters use it. The
-pipeline never stalls and holds up to four frames. The FDB lookup has first
-use of the SRAMs, so a ready header is never held back by learning, aging or
-a host command. A ready port waits only for the round-robin order and while
-its previous frame is not finished (decision in the pipeline, frame end not
-yet charged, or its learn not yet done). At line rate the next header of a
+hdr_pop is a flop ANDed with hdr_valid, so a header is popped two cycles
+after hdr_valid rises at the earliest. dec_valid is high in cycle 5, where the
+start arbiters use it. The pipeline never stalls and holds up to four frames
+after their pop. The choice of cycle -1 leaves out the port popped in the
+same cycle, so a burst of ready ports is popped one per cycle. The FDB lookup
+has first use of the SRAMs, so a ready header is never held back by learning,
+aging or a host command. A ready port waits only for the round-robin order and
+while its previous frame is not finished (decision in the pipeline, frame end
+not yet charged, or its learn not yet done). At line rate the next header of a
 port arrives more than 200 cycles after the end of its previous frame, and
 that wait does not occur.
 
@@ -145,9 +152,8 @@ Hashes
 ------
 
 The key is the 52-bit value {VLAN index, MAC address}. Each way has its own
-hash of the key, which gives its set. Both hashes are linear, so the part of
-the address is computed in cycle 0 and the part of the VLAN index is added in
-cycle 1.
+hash of the key, which gives its set. Both hashes are linear, so each set is
+the XOR of a part from the address and a part from the VLAN index.
 
 * Way 0 takes the exclusive OR of the six address bytes and the VLAN index
   (in the low four bits).
@@ -177,8 +183,9 @@ Lookup against learning, aging and commands
 
 Learns, aging steps and host commands go through one sequencer, one at a
 time. It hashes the key into its own address registers, reads both ways,
-compares, and writes at most one way. It drives the SRAMs only in a cycle
-whose pipeline cycle 1 holds no frame, and otherwise waits.
+compares, and writes at most one way. The SRAM inputs are flops, so every
+access is claimed a cycle ahead. The sequencer claims one only in a cycle
+without a pop, and otherwise waits.
 
 The flags that a lookup compares are sampled in its SRAM read cycle (cycle
 2) and captured with the data. The sequencer changes an entry's flags at the
@@ -214,8 +221,10 @@ round-robin order. CONTROL[0] of the fdb registers turns learning off.
    no entry, both ways taken                        none, LEARN_FULL counts it
    ===============================================  ====================================
 
-A learn holds the sequencer for seven cycles when it writes and five when it
-does not, plus one cycle for every lookup that it waits for.
+A learn holds the sequencer for nine cycles when it writes and six when it
+does not, plus one cycle for every lookup that it waits for. learn_done is
+registered, so the learn ends for the header stage one cycle after the
+sequencer is free.
 
 Aging
 -----
@@ -253,8 +262,11 @@ frame with a maximum SDU of 1522.
 Verdict
 -------
 
-The verdict is taken in cycle 4 for every frame whose forward set is not
-empty after egress filtering. The frame is dropped when its stream's gate is
+The verdict applies to every frame whose forward set is not empty after
+egress filtering. In cycle 3 psfp reads the gate, meter, maximum SDU and
+internal priority value of the stream handle in each way's captured entry,
+and in cycle 4 it keeps the one of the way whose entry forwards the frame.
+The frame is dropped when its stream's gate is
 closed, or when the meter is enabled and the token count is negative. The
 meter is color-blind, and a frame passes on any count of 0 or more. The
 maximum SDU goes out on dec_max_sdu, and rx_port makes a frame bad when it
@@ -265,13 +277,14 @@ Meter
 
 Tokens are counted in 1/256 byte. A round of 64 core cycles has one slot per
 cycle. Slot s refills stream s, adding its rate and saturating at its burst
-size. The slots from NUM_STREAMS to 62 serve frame ends, one per slot. An
-update reads the stream's values in its slot and writes the result at the
-end of the next cycle. A frame end waits while the update in its second
-cycle belongs to the same stream, and slot 63 stays empty, so an update never
-reads a token count that is about to change. A host write of the psfp
-registers waits for a slot with no update in either cycle, so it never meets
-a refill or a charge.
+size. The slots from NUM_STREAMS to 62 serve frame ends, one per slot, and
+slot 63 stays empty. An update registers its stream in its slot, reads the
+stream's values in the next cycle and writes the result at the end of the
+cycle after. A frame end waits while an update of the same stream is in its
+read cycle, so an update never reads a token count that is about to change.
+A host write of the psfp registers lands at the end of the cycle after its
+access and waits while an update of its stream would be between its read and
+its write then, so it never meets a refill or a charge.
 
 A frame end is charged through the per-port context. The header stage takes
 the ends of its ports in round-robin order once their decision is made and
@@ -288,57 +301,63 @@ Timing
 ======
 
 Each cycle of the pipeline is one register-to-register path, built for the
-core cycle of 12.0 ns at the slow corner. The long ones are:
+core cycle of 12.0 ns at the slow corner. The receive ports sit in the south
+band up to 2.7 mm from the header stage, so every path from them ends in a
+flop after at most a few gates (hdr_valid and hdr_tag into the held requests
+and their classification, hdr_da into the cycle 0 registers), and the only
+path back is hdr_pop, one AND gate from hdr_valid.
 
-* cycle 0, from hdr_valid through the round-robin choice and the port
-  multiplexers into the address hashes and the VID;
-* cycle 1, from the VID through the 16 VLAN comparators and the VLAN index
-  into the final hash XOR and the SRAM address pins;
+The long paths inside the units are:
+
+* cycle 0, from the VID through the 16 VLAN comparators, the VLAN index and
+  the final hash XOR into the SRAM input flops;
 * cycle 3, from the capture flops through the 52-bit compare of each way and
-  the flood choice into the cycle 4 registers;
-* cycle 4, through the stream multiplexers of the verdict and the egress
-  masks into the decision flops.
+  the flood choice into the cycle 4 registers, and through the sequencer's
+  decision into learn_done;
+* the psfp read cycle, from the registered stream through the stream
+  multiplexers, the counter increments and the length compare into the
+  update registers and their per-stream load enables.
 
 SRAM read data arrives after the falling edge, so nothing but the capture
-flops sits after the data pins, and the compare is in cycle 3. The
-sequencer's key, hash and write data come from flops. The register bus from
-the csr passes one register stage at the header_stage inputs, and the psfp
-registers are read through a second stage, because the stream multiplexers
-of a read are wide.
+flops sits after the data pins. The SRAM address, enable and write pins are
+driven by flops beside the SRAMs, and the sequencer's key, hash and write data
+come from flops. The register bus from the csr passes one register stage at
+the header_stage inputs. psfp reads its registers through a second stage and
+writes them one cycle after the access, because the stream multiplexers and
+the per-stream decoders are wide.
 
-A timing estimate was made on the three units alone at 24 streams. They were
-synthesized as in the project flow (Kogge-Stone adders, ABC against the
-ss_100C_1v60 library), the four SRAMs were placed in a row, and OpenROAD ran
-global placement, repair_design and repair_timing with placement
-parasitics and ideal clocks. The port budgets were 4.0 ns of input and output
-delay and 3% clock uncertainty.
+The first placement of the whole block, with estimated wires at
+ss_100C_1v60, failed on paths of 24 to 33 logic levels from hdr_valid through
+the round-robin choice, the port multiplexers and the hash, and inside the
+psfp update and the FDB sequencer. Each unit was then synthesized alone with
+the flow's mapping and timed at 12.0 ns with 0.36 ns of uncertainty, 5% late
+derate and 2.0 ns of input and output delay.
 
-.. table:: Timing estimate, 24 streams
+.. table:: Units alone, 24 streams, before and after the pipeline change
 
-   ==================================  ==========  ==========
-   Path                                Before      After
-   ==================================  ==========  ==========
-   worst setup slack                   -0.84 ns    0.00 ns
-   psfp register read                  -0.84 ns    +0.67 ns
-   psfp token update                   -0.68 ns    +0.87 ns
-   cycle 1 into the SRAM address pins  -0.21 ns    +2.68 ns
-   FDB flags                           -0.19 ns    above +2 ns
-   cells after synthesis               43,149      39,234
-   ==================================  ==========  ==========
+   =============================================  ================  ================
+   Path                                           Before            After
+   =============================================  ================  ================
+   hdr_valid to the cycle 0 hash registers        27 levels, +1.06  2 levels, +7.15
+                                                                    (to hdr_pop)
+   hdr_valid to the VID (s1_vid)                  22 levels, +0.97  8 levels, +6.66
+                                                                    (hdr_tag to the
+                                                                    held VID)
+   psfp counter update into the counters          23 levels, +3.12  4 levels, +10.13
+   psfp read cycle into the update registers      24 levels, +4.84  21 levels, +6.36
+   FDB compare into state and learn_done          25 levels, +3.59  26 levels, +6.84
+   cycle 0 into the SRAM address flops            not registered    26 levels, +6.85
+   header_stage worst slack                       +0.97 ns          +4.98 ns
+   fdb worst slack                                +3.59 ns          +4.98 ns
+   psfp worst slack                               +2.21 ns          +5.76 ns
+   header_stage cells                             39,105            36,528
+   =============================================  ================  ================
 
-Before, the psfp token update, its counters and its register read took one
-cycle each, the learn key came through the context multiplexer into the
-compare, and the VID was classified in cycle 1. The updates now take two
-cycles, the read has its own stage, the sequencer holds its key in flops,
-and the VID is classified in cycle 0. An earlier estimate with ripple adders
-and the way 1 hash written as a serial CRC loop gave -7.01 ns into the SRAM
-address pins, which is why each hash bit is now a balanced XOR of a fixed set
-of key bits.
-
-The worst remaining paths run from hdr_valid through the pop choice into the
-cycle 0 registers and to hdr_pop, and depend on the 4.0 ns budget assumed for
-rx_port. The SRAM model is typical, so the SRAM address setup is an estimate.
-Hold, clock trees and the fast corner were not checked.
+The worst slack of header_stage and fdb is the read data of the FDB SRAMs into
+the capture flops, which arrives after the falling edge and is set by the SRAM
+model. The cut-through latency stays at 10 cycles, because the choice of the
+pop moved before cycle 0. The SRAM model is typical, so the SRAM address setup
+is an estimate. Hold, clock trees and the fast corner were not checked.
 
 Size
 ====
@@ -373,8 +392,9 @@ and checks:
 
 * reset values, unmapped addresses, cfg_err and the answer time of a
   register access;
-* the pop-to-decision timing in every decision, and a burst from all six
-  ports served in round-robin order one per cycle;
+* the pop-to-decision timing in every decision, no pop in the two cycles
+  after hdr_valid, and a burst from all six ports served in round-robin order
+  one per cycle;
 * flooding, learning, unicast, station moves, bad frames and group sources;
 * three stations on one way 0 set, a learn into a full set, a static entry
   that replaces a dynamic one, refused writes, read by index and delete;

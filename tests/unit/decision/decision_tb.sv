@@ -75,10 +75,10 @@ module decision_tb;
 
   // cycles in which a read or write of the sequencer waits for a lookup
   always @(posedge clk) begin
-    if (dut.u_fdb.lookup_valid && dut.u_fdb.state == 3'd2) begin
+    if (dut.u_fdb.lookup_pop && dut.u_fdb.state == 4'd2) begin
       read_waits++;
     end
-    if (dut.u_fdb.lookup_valid && dut.u_fdb.state == 3'd5) begin
+    if (dut.u_fdb.lookup_pop && dut.u_fdb.state == 4'd6) begin
       write_waits++;
     end
   end
@@ -232,7 +232,7 @@ module decision_tb;
     cfg_access(1'b1, address, data, unused, error);
     check(!error, $sformatf("write of %h answered cfg_err", address));
     if (address[15:12] == 4'h3) begin
-      check(ack_latency <= NUM_STREAMS + 4, $sformatf("psfp write acknowledged after %0d cycles", ack_latency));
+      check(ack_latency <= 6, $sformatf("psfp write acknowledged after %0d cycles", ack_latency));
     end
   endtask
 
@@ -421,7 +421,8 @@ module decision_tb;
     finish_frame(0, 1'b0, 64);
     wait_cycles(10);
 
-    // six ports at once: one pop per cycle, round robin, every decision four edges after its pop
+    // six ports at once: the first pop two cycles after hdr_valid, then one
+    // pop per cycle in round-robin order, every decision four edges after its pop
     @(negedge clk);
     for (int p = 0; p < 6; p++) begin
       hdr_da[p*48 +: 48] = 48'h02aa_0000_0002;
@@ -430,6 +431,11 @@ module decision_tb;
     end
     hdr_valid = 6'h3f;
     first = cycle + 1;
+    for (int k = 0; k < 2; k++) begin
+      #5;
+      check(hdr_pop == '0, $sformatf("pop %0d cycles after hdr_valid", k));
+      @(negedge clk);
+    end
     for (int k = 0; k < 6; k++) begin
       logic [5:0] popped;
       #5;
@@ -745,6 +751,7 @@ module decision_tb;
     check(record.egress == 6'h00, "written negative tokens drop");
     expect_error(1'b1, stream_register(NUM_STREAMS - 1, 16));
     expect_error(1'b1, stream_register(NUM_STREAMS - 1, 20));
+    wait_cycles(64);
     expect_register(stream_register(NUM_STREAMS - 1, 20), 32'd2, "counters are read only");
     read_register(stream_register(NUM_STREAMS - 1, 0), data);
     check(data == stream_config(1522, 1'b1, 1'b0, 0, 1'b1), "stream configuration reads back");
