@@ -67,6 +67,7 @@ module queue_manager (
   typedef enum logic [1:0] {
     ENGINE_IDLE,
     ENGINE_READ,
+    ENGINE_FETCH,
     ENGINE_EXECUTE
   } engine_state_t;
 
@@ -80,17 +81,6 @@ module queue_manager (
     logic [11:0] rounded;
     rounded = {1'b0, bytes} + 12'd63;
     return rounded[11:6];
-  endfunction
-
-  function automatic logic [2:0] lowest_set_6(input logic [5:0] bits);
-    logic [2:0] index;
-    index = 3'd0;
-    for (int b = 5; b >= 0; b--) begin
-      if (bits[b]) begin
-        index = 3'(b);
-      end
-    end
-    return index;
   endfunction
 
   function automatic logic [6:0] first_set_128(input logic [127:0] bits);
@@ -146,6 +136,12 @@ module queue_manager (
   logic [6:0]   allocated_cell;
   logic [2:0]   allocated_port;
   logic         allocated_first;
+  logic [7:0]   allocated_row;
+  logic [7:0]   allocated_first_row;
+  logic [15:0]  allocated_column;
+  logic [7:0]   link_row;
+  logic [15:0]  link_column;
+  logic [6:0]   link_value;
   logic [6:0]   link [128];
   logic [127:0] link_valid;
   logic [2:0]   reference [128];
@@ -158,6 +154,7 @@ module queue_manager (
   logic [6:0]   record_head [6];
   logic [6:0]   record_tail [6];
   logic [10:0]  record_bytes [6];
+  logic [5:0]   record_cells [6];
   logic [2:0]   record_class [6];
   logic [5:0]   record_pending [6];
   logic [2:0]   record_taken [6];
@@ -184,25 +181,35 @@ module queue_manager (
   logic [5:0]   dequeue_pending;
   logic [2:0]   dequeue_class [6];
   logic         decision_open;
+  logic [5:0]   record_open;
+  logic [5:0]   record_take;
+  logic [7:0]   class_clear [6];
+  logic [5:0]   select_ready;
+  logic         decision_taken;
+  logic [2:0]   decision_port;
   logic [2:0]   cut_count;
 
   // allocation
   logic         alloc_any;
   logic [2:0]   alloc_port;
-  logic [2:0]   alloc_class;
+  logic [5:0]   alloc_ask;
+  logic [5:0]   alloc_pick;
+  logic [5:0]   alloc_top;
   logic         alloc_first;
   logic         alloc_allowed;
   logic         alloc_grant;
   logic         alloc_refuse;
+  logic         free_any;
+  logic         free_above_reserve;
 
   // release engine and walker
   logic         walk_active;
   logic [6:0]   walk_cell;
-  logic [6:0]   link_address;
-  logic [6:0]   link_data;
-  logic         link_more;
+  logic [6:0]   walk_next;
+  logic         walk_more;
   logic         link_any;
   logic [2:0]   link_port;
+  logic [6:0]   link_cell;
   logic         release_valid;
   logic [6:0]   release_cell;
   logic [2:0]   release_amount;
@@ -227,6 +234,7 @@ module queue_manager (
   logic          engine_nonempty;
   logic [6:0]    engine_cell;
   logic [10:0]   engine_bytes;
+  logic [5:0]    engine_cells;
   logic          engine_release_pending;
   logic [6:0]    engine_release_cell;
   logic [5:0]    engine_queue;
@@ -243,6 +251,7 @@ module queue_manager (
   logic          execute_remove;
   logic          execute_enqueue;
   logic          enqueue_allowed;
+  logic          enqueue_port_open;
   logic [8:0]    enqueue_total;
 
   // buffer banks
@@ -256,39 +265,64 @@ module queue_manager (
   logic [3:0]   win_write;
   logic [8:0]   win_address [4];
   logic [31:0]  win_wdata [4];
+  logic [8:0]   read_address [6];
+  logic [8:0]   write_address [6];
+  logic [5:0]   read_bit;
+  logic [5:0]   write_bit;
+  logic [5:0]   same_address [6];
   logic [5:0]   read_hit [4];
   logic [5:0]   write_hit [4];
-  logic [2:0]   read_winner [4];
-  logic [2:0]   write_winner [4];
+  logic [5:0]   read_above [6];
+  logic [5:0]   read_winner [4];
+  logic [5:0]   write_winner [4];
+  logic [5:0]   read_grant;
+  logic [5:0]   read_won;
+  logic [5:0]   write_grant;
   logic [3:0]   clk_wdata;
   logic [3:0]   clk_capture;
 
   logic [5:0]   drop_ingress;
+
+  logic [19:0]  cfg_select;
+  logic [7:0]   cfg_source [20];
+  logic [19:0]  cfg_bit;
+  logic         cfg_decoded;
+  logic [19:0]  cfg_decoded_select;
+  logic         cfg_refused;
+  logic [31:0]  cfg_value;
   logic [5:0]   drop_egress;
 
   // cell allocation
   always_comb begin
-    alloc_any = 1'b0;
     alloc_port = 3'd0;
-    for (int r = 5; r >= 0; r--) begin
-      if (rxq_alloc_req[r] && (!rxq_alloc_first[r] || !record_busy[r]) && !(allocated && (allocated_port == 3'(r)))) begin
-        alloc_any = 1'b1;
-        alloc_port = 3'(r);
+    for (int r = 0; r < 6; r++) begin
+      alloc_ask[r] = rxq_alloc_req[r] && (!rxq_alloc_first[r] || !record_busy[r]) && !rxq_alloc_grant[r] && !rxq_alloc_refuse[r];
+      alloc_top[r] = rxq_alloc_class[r*3 + 2] && rxq_alloc_class[r*3 + 1];
+    end
+    for (int r = 0; r < 6; r++) begin
+      alloc_pick[r] = alloc_ask[r];
+      for (int q = 0; q < r; q++) begin
+        if (alloc_ask[q]) begin
+          alloc_pick[r] = 1'b0;
+        end
+      end
+      if (alloc_pick[r]) begin
+        alloc_port = alloc_port | 3'(r);
       end
     end
   end
 
-  assign alloc_class = rxq_alloc_class[alloc_port*3 +: 3];
-  assign alloc_first = rxq_alloc_first[alloc_port];
-  assign alloc_allowed = (alloc_class[2] && alloc_class[1]) ? (free_count != 8'd0) : (free_count > RESERVED_CELLS);
+  assign alloc_any = alloc_ask != 6'd0;
+  assign alloc_first = (alloc_pick & rxq_alloc_first) != 6'd0;
+  assign alloc_allowed = ((alloc_pick & alloc_top) != 6'd0) ? free_any : free_above_reserve;
   assign alloc_grant = alloc_any && alloc_allowed && candidate_valid;
   assign alloc_refuse = alloc_any && !alloc_allowed;
-  assign rxq_alloc_grant = alloc_grant ? (6'b000001 << alloc_port) : 6'd0;
-  assign rxq_alloc_refuse = alloc_refuse ? (6'b000001 << alloc_port) : 6'd0;
-  assign rxq_alloc_cell = candidate;
+  assign rxq_alloc_cell = allocated_cell;
 
-  // a grant is recorded one cycle later, off the arbitration path, so the
-  // registered candidate is withheld for two cycles after each grant
+  // the answer reaches rx_port one cycle after the arbitration and the pool
+  // is updated in that cycle, so the candidate is withheld for two cycles
+  // after each grant. A port is left out of the arbitration while its answer
+  // is out, because its request is still raised in that cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate <= 7'd0;
@@ -297,58 +331,96 @@ module queue_manager (
       allocated_cell <= 7'd0;
       allocated_port <= 3'd0;
       allocated_first <= 1'b0;
+      allocated_row <= 8'd0;
+      allocated_first_row <= 8'd0;
+      allocated_column <= 16'd0;
+      link_row <= 8'd0;
+      link_column <= 16'd0;
+      link_value <= 7'd0;
+      rxq_alloc_grant <= 6'd0;
+      rxq_alloc_refuse <= 6'd0;
       cell_free <= {128{1'b1}};
       free_count <= 8'd128;
+      free_any <= 1'b1;
+      free_above_reserve <= 1'b1;
     end else begin
       candidate <= first_set_128(cell_free);
       candidate_valid <= (|cell_free) && !alloc_grant && !allocated;
       allocated <= alloc_grant;
+      rxq_alloc_grant <= alloc_grant ? alloc_pick : 6'd0;
+      rxq_alloc_refuse <= alloc_refuse ? alloc_pick : 6'd0;
       allocated_cell <= candidate;
       allocated_port <= alloc_port;
       allocated_first <= alloc_first;
-      if (allocated) begin
-        cell_free[allocated_cell] <= 1'b0;
+
+      // granted cell as row and column selects
+      allocated_row <= alloc_grant ? (8'd1 << candidate[6:4]) : 8'd0;
+      allocated_first_row <= (alloc_grant && alloc_first) ? (8'd1 << candidate[6:4]) : 8'd0;
+      allocated_column <= 16'd1 << candidate[3:0];
+
+      // the link to a new cell is written one cycle after the grant is seen,
+      // which is long before word 16 of the frame can be read
+      link_row <= (allocated && !allocated_first) ? (8'd1 << record_tail[allocated_port][6:4]) : 8'd0;
+      link_column <= 16'd1 << record_tail[allocated_port][3:0];
+      link_value <= allocated_cell;
+
+      for (int c = 0; c < 128; c++) begin
+        if (allocated_row[c / 16] && allocated_column[c % 16]) begin
+          cell_free[c] <= 1'b0;
+        end
       end
       if (walk_active) begin
         cell_free[walk_cell] <= 1'b1;
       end
       free_count <= free_count + {7'd0, walk_active} - {7'd0, allocated};
+      free_any <= (free_count + {7'd0, walk_active} - {7'd0, allocated}) != 8'd0;
+      free_above_reserve <= (free_count + {7'd0, walk_active} - {7'd0, allocated}) > RESERVED_CELLS;
     end
   end
 
   // links
   always_ff @(posedge clk) begin
-    if (allocated) begin
-      link_valid[allocated_cell] <= 1'b0;
-      if (!allocated_first) begin
-        link[record_tail[allocated_port]] <= allocated_cell;
-        link_valid[record_tail[allocated_port]] <= 1'b1;
+    for (int c = 0; c < 128; c++) begin
+      if (allocated_row[c / 16] && allocated_column[c % 16]) begin
+        link_valid[c] <= 1'b0;
+      end
+      if (link_row[c / 16] && link_column[c % 16]) begin
+        link[c] <= link_value;
+        link_valid[c] <= 1'b1;
       end
     end
   end
 
-  // link lookups, the walker first
+  // link lookups
+  // the walker has its own read of the link table, so a transmit port's
+  // lookup is answered in the cycle after its grant even during a walk
   always_comb begin
     link_any = 1'b0;
     link_port = 3'd0;
     for (int p = 5; p >= 0; p--) begin
-      if (txq_link_req[p]) begin
+      if (txq_link_req[p] && !txq_link_grant[p]) begin
         link_any = 1'b1;
         link_port = 3'(p);
       end
     end
   end
 
-  assign link_address = walk_active ? walk_cell : txq_link_cell[link_port*7 +: 7];
-  assign link_data = link[link_address];
-  assign link_more = link_valid[link_address];
-  assign txq_link_grant = (link_any && !walk_active) ? (6'b000001 << link_port) : 6'd0;
+  assign walk_next = link[walk_cell];
+  assign walk_more = link_valid[walk_cell];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      txq_link_grant <= 6'd0;
+      link_cell <= 7'd0;
       txq_link_next <= 7'd0;
-    end else if (link_any && !walk_active) begin
-      txq_link_next <= link_data;
+    end else begin
+      txq_link_grant <= link_any ? (6'b000001 << link_port) : 6'd0;
+      if (link_any) begin
+        link_cell <= txq_link_cell[link_port*7 +: 7];
+      end
+      if (txq_link_grant != 6'd0) begin
+        txq_link_next <= link[link_cell];
+      end
     end
   end
 
@@ -419,8 +491,8 @@ module queue_manager (
       end
 
       if (walk_active) begin
-        walk_cell <= link_data;
-        if (!link_more) begin
+        walk_cell <= walk_next;
+        if (!walk_more) begin
           walk_active <= 1'b0;
         end
       end else if (release_execute && (release_remaining == 3'd0)) begin
@@ -431,24 +503,47 @@ module queue_manager (
   end
 
   always_ff @(posedge clk) begin
-    if (allocated && allocated_first) begin
-      reference[allocated_cell] <= FULL_REFERENCE;
+    for (int c = 0; c < 128; c++) begin
+      if (allocated_first_row[c / 16] && allocated_column[c % 16]) begin
+        reference[c] <= FULL_REFERENCE;
+      end
     end
-    if (release_execute) begin
-      reference[release_cell] <= release_remaining;
+    // every count takes its own difference, so the table read stays off the
+    // write data
+    for (int c = 0; c < 128; c++) begin
+      if (release_execute && (release_cell == 7'(c))) begin
+        reference[c] <= reference[c] - release_amount;
+      end
     end
   end
 
   // start arbiters
   always_comb begin
-    decision_open = record_busy[dec_port] && !record_decided[dec_port] && !record_ended[dec_port] && !rx_end_valid[dec_port];
-    cut_count = 3'd0;
+    for (int r = 0; r < 6; r++) begin
+      record_open[r] = record_busy[r] && !record_decided[r] && !record_ended[r] && !rx_end_valid[r];
+    end
+    decision_open = record_open[dec_port];
+    for (int r = 0; r < 6; r++) begin
+      record_take[r] = dec_valid && (dec_port == 3'(r)) && record_busy[r] && !record_decided[r];
+    end
     for (int p = 0; p < 6; p++) begin
       busy[p] = txq_start[p] || dequeue_pending[p] || txq_active[p];
       start_ready[p] = tx_port_up[p] && !flushing[p] && !busy[p] && !stop_req;
-      cut_grant[p] = dec_valid && dec_cut && decision_open && dec_egress[p] && start_ready[p] && gate_ok[p*8 + int'(dec_class)] && ((queue_nonempty[p*8 +: 8] & (8'hff << dec_class)) == 8'd0);
-      select_grant[p] = sel_valid[p] && start_ready[p] && !cut_grant[p] && queue_nonempty[p*8 + int'(sel_class[p*3 +: 3])];
-      cut_count = cut_count + {2'd0, cut_grant[p]};
+      for (int c = 0; c < 8; c++) begin
+        class_clear[p][c] = gate_ok[p*8 + c] && ((queue_nonempty[p*8 +: 8] >> c) == 8'd0);
+      end
+      cut_grant[p] = dec_valid && dec_cut && decision_open && dec_egress[p] && start_ready[p] && class_clear[p][dec_class];
+      select_ready[p] = sel_valid[p] && start_ready[p] && queue_nonempty[p*8 + int'(sel_class[p*3 +: 3])];
+      select_grant[p] = select_ready[p] && !cut_grant[p];
+    end
+  end
+
+  // the cut-through grants of a decision are taken a cycle later from the
+  // registered starts, and the record counts as decided only from then on
+  always_comb begin
+    cut_count = 3'd0;
+    for (int p = 0; p < 6; p++) begin
+      cut_count = cut_count + {2'd0, txq_start_cut[p]};
     end
   end
 
@@ -461,10 +556,13 @@ module queue_manager (
       record_decided <= 6'd0;
       record_ended <= 6'd0;
       record_good <= 6'd0;
+      decision_taken <= 1'b0;
+      decision_port <= 3'd0;
       for (int r = 0; r < 6; r++) begin
         record_head[r] <= 7'd0;
         record_tail[r] <= 7'd0;
         record_bytes[r] <= 11'd0;
+        record_cells[r] <= 6'd0;
         record_class[r] <= 3'd0;
         record_pending[r] <= 6'd0;
         record_taken[r] <= 3'd0;
@@ -482,11 +580,18 @@ module queue_manager (
         record_tail[allocated_port] <= allocated_cell;
       end
 
-      if (dec_valid && record_busy[dec_port] && !record_decided[dec_port]) begin
-        record_decided[dec_port] <= 1'b1;
-        record_class[dec_port] <= dec_class;
-        record_pending[dec_port] <= dec_egress & ~cut_grant & tx_port_up & ~flushing;
-        record_taken[dec_port] <= cut_count;
+      decision_taken <= record_take != 6'd0;
+      decision_port <= dec_port;
+      for (int r = 0; r < 6; r++) begin
+        if (record_take[r]) begin
+          record_class[r] <= dec_class;
+          record_pending[r] <= dec_egress & tx_port_up & ~flushing;
+        end
+      end
+      if (decision_taken) begin
+        record_decided[decision_port] <= 1'b1;
+        record_pending[decision_port] <= record_pending[decision_port] & ~txq_start_cut;
+        record_taken[decision_port] <= cut_count;
       end
 
       for (int r = 0; r < 6; r++) begin
@@ -494,6 +599,7 @@ module queue_manager (
           record_ended[r] <= 1'b1;
           record_good[r] <= rx_end_good[r];
           record_bytes[r] <= rx_end_bytes[r*11 +: 11];
+          record_cells[r] <= cells_of(rx_end_bytes[r*11 +: 11]);
         end
         if (record_release_grant[r]) begin
           record_busy[r] <= 1'b0;
@@ -509,7 +615,7 @@ module queue_manager (
     end
   end
 
-  // queue engine, one operation every three cycles
+  // queue engine, one operation every four cycles
   always_comb begin
     for (int p = 0; p < 6; p++) begin
       flush_wanted[p] = flushing[p] && (queue_nonempty[p*8 +: 8] != 8'd0);
@@ -566,12 +672,8 @@ module queue_manager (
   end
 
   assign engine_queue = {engine_port, engine_class};
-  assign node_cell_read = node_cell[engine_head];
-  assign node_bytes_read = node_bytes[engine_head];
-  assign node_next_read = node_next[engine_head];
   assign execute_remove = (engine_state == ENGINE_EXECUTE) && (engine_op != OP_ENQUEUE) && engine_nonempty;
-  assign enqueue_total = {1'b0, queued_cells[engine_port]} + {3'd0, cells_of(engine_bytes)};
-  assign enqueue_allowed = tx_port_up[engine_port] && !flushing[engine_port] && node_candidate_valid && (enqueue_total <= {1'b0, cap[engine_port]});
+  assign enqueue_total = {1'b0, queued_cells[engine_port]} + {3'd0, engine_cells};
   assign execute_enqueue = (engine_state == ENGINE_EXECUTE) && (engine_op == OP_ENQUEUE) && enqueue_allowed;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -586,8 +688,14 @@ module queue_manager (
       engine_nonempty <= 1'b0;
       engine_cell <= 7'd0;
       engine_bytes <= 11'd0;
+      engine_cells <= 6'd0;
+      node_cell_read <= 7'd0;
+      node_bytes_read <= 11'd0;
+      node_next_read <= 6'd0;
       engine_release_pending <= 1'b0;
       engine_release_cell <= 7'd0;
+      enqueue_allowed <= 1'b0;
+      enqueue_port_open <= 1'b0;
       queue_nonempty <= 48'd0;
       node_free <= {64{1'b1}};
       node_free_count <= 7'd64;
@@ -613,6 +721,8 @@ module queue_manager (
         flushing[p] <= !tx_port_up[p] || (flushing[p] && (queue_nonempty[p*8 +: 8] != 8'd0));
         if (select_grant[p]) begin
           dequeue_pending[p] <= 1'b1;
+        end
+        if (select_ready[p]) begin
           dequeue_class[p] <= sel_class[p*3 +: 3];
         end
       end
@@ -631,14 +741,27 @@ module queue_manager (
             engine_record <= pick_record;
             engine_cell <= record_head[pick_record];
             engine_bytes <= record_bytes[pick_record];
+            engine_cells <= record_cells[pick_record];
           end
         end
 
+        // admission is judged here, two cycles ahead of the enqueue, because
+        // nothing but a port loss or a cap write can change it in between
         ENGINE_READ: begin
-          engine_state <= ENGINE_EXECUTE;
+          engine_state <= ENGINE_FETCH;
+          enqueue_port_open <= tx_port_up[engine_port] && !flushing[engine_port];
+          enqueue_allowed <= tx_port_up[engine_port] && !flushing[engine_port] && node_candidate_valid && (enqueue_total <= {1'b0, cap[engine_port]});
           engine_head <= queue_head[engine_queue];
           engine_tail <= queue_tail[engine_queue];
           engine_nonempty <= queue_nonempty[engine_queue];
+        end
+
+        // head descriptor
+        ENGINE_FETCH: begin
+          engine_state <= ENGINE_EXECUTE;
+          node_cell_read <= node_cell[engine_head];
+          node_bytes_read <= node_bytes[engine_head];
+          node_next_read <= node_next[engine_head];
         end
 
         default: begin
@@ -672,7 +795,7 @@ module queue_manager (
             queued_cells[engine_port] <= enqueue_total[7:0];
           end
 
-          if ((engine_op == OP_ENQUEUE) && !enqueue_allowed && tx_port_up[engine_port] && !flushing[engine_port]) begin
+          if ((engine_op == OP_ENQUEUE) && !enqueue_allowed && enqueue_port_open) begin
             drop_egress[engine_port] <= 1'b1;
           end
         end
@@ -704,12 +827,16 @@ module queue_manager (
       for (int p = 0; p < 6; p++) begin
         txq_start[p] <= cut_grant[p] || (execute_remove && (engine_op == OP_DEQUEUE) && (engine_port == 3'(p)));
         txq_start_cut[p] <= cut_grant[p];
-        if (cut_grant[p]) begin
-          txq_start_cell[p*7 +: 7] <= record_head[dec_port];
-          txq_start_source[p*3 +: 3] <= dec_port;
-        end else if (execute_remove && (engine_op == OP_DEQUEUE) && (engine_port == 3'(p))) begin
+        // cell and source are loaded in every cycle without a dequeue and
+        // matter only with txq_start, which keeps the cut-through grant off
+        // these flops. A port with a pending dequeue gets no cut-through
+        // grant, so the two loads never meet.
+        txq_start_source[p*3 +: 3] <= dec_port;
+        if (execute_remove && (engine_op == OP_DEQUEUE) && (engine_port == 3'(p))) begin
           txq_start_cell[p*7 +: 7] <= node_cell_read;
           txq_start_bytes[p*11 +: 11] <= node_bytes_read;
+        end else begin
+          txq_start_cell[p*7 +: 7] <= record_head[dec_port];
         end
       end
     end
@@ -717,42 +844,75 @@ module queue_manager (
 
   // buffer arbiter
   // every read of the winning address in an SRAM is granted with it, so
-  // that one captured word serves all ports that asked in that cycle
+  // that one captured word serves all ports that asked in that cycle. The
+  // grants are registered with the SRAM pins and seen by the ports a cycle
+  // later, so a port is left out while its grant is on the way.
   always_comb begin
-    txq_read_grant = 6'd0;
-    rxq_write_grant = 6'd0;
+    for (int p = 0; p < 6; p++) begin
+      read_address[p] = {txq_read_cell[p*7 +: 7], txq_read_index[p*4 + 2 +: 2]};
+      write_address[p] = {rxq_write_cell[p*7 +: 7], rxq_write_index[p*4 + 2 +: 2]};
+    end
+    for (int p = 0; p < 6; p++) begin
+      for (int q = 0; q < 6; q++) begin
+        same_address[p][q] = ({read_address[p], txq_read_index[p*4 +: 2]} == {read_address[q], txq_read_index[q*4 +: 2]});
+        read_above[p][q] = (txq_read_first[p] && !txq_read_first[q]) || (txq_read_cut[p] && !txq_read_cut[q]);
+      end
+    end
+
+    read_won = 6'd0;
+    write_grant = 6'd0;
     for (int s = 0; s < 4; s++) begin
       for (int p = 0; p < 6; p++) begin
-        read_hit[s][p] = txq_read_req[p] && (txq_read_index[p*4 +: 2] == 2'(s));
-        write_hit[s][p] = rxq_write_req[p] && (rxq_write_index[p*4 +: 2] == 2'(s));
+        read_hit[s][p] = txq_read_req[p] && !txq_read_grant[p] && (txq_read_index[p*4 +: 2] == 2'(s));
+        write_hit[s][p] = rxq_write_req[p] && !rxq_write_grant[p] && (rxq_write_index[p*4 +: 2] == 2'(s));
       end
 
-      if ((read_hit[s] & txq_read_first) != 6'd0) begin
-        read_winner[s] = lowest_set_6(read_hit[s] & txq_read_first);
-      end else if ((read_hit[s] & txq_read_cut) != 6'd0) begin
-        read_winner[s] = lowest_set_6(read_hit[s] & txq_read_cut);
-      end else begin
-        read_winner[s] = lowest_set_6(read_hit[s]);
+      // one-hot winner by level, then port
+      for (int p = 0; p < 6; p++) begin
+        read_winner[s][p] = read_hit[s][p];
+        for (int q = 0; q < 6; q++) begin
+          if ((q < p) && read_hit[s][q] && !read_above[p][q]) begin
+            read_winner[s][p] = 1'b0;
+          end
+          if ((q > p) && read_hit[s][q] && read_above[q][p]) begin
+            read_winner[s][p] = 1'b0;
+          end
+        end
       end
-      write_winner[s] = lowest_set_6(write_hit[s]);
+      for (int p = 0; p < 6; p++) begin
+        write_winner[s][p] = write_hit[s][p];
+        for (int q = 0; q < p; q++) begin
+          if (write_hit[s][q]) begin
+            write_winner[s][p] = 1'b0;
+          end
+        end
+      end
 
       win_valid[s] = (read_hit[s] != 6'd0) || (write_hit[s] != 6'd0);
       win_write[s] = (read_hit[s] == 6'd0) && (write_hit[s] != 6'd0);
-      if (win_write[s]) begin
-        win_address[s] = {rxq_write_cell[write_winner[s]*7 +: 7], rxq_write_index[write_winner[s]*4 + 2 +: 2]};
-      end else begin
-        win_address[s] = {txq_read_cell[read_winner[s]*7 +: 7], txq_read_index[read_winner[s]*4 + 2 +: 2]};
-      end
-      win_wdata[s] = rxq_write_data[write_winner[s]*32 +: 32];
-
-      for (int p = 0; p < 6; p++) begin
-        if (read_hit[s][p] && ({txq_read_cell[p*7 +: 7], txq_read_index[p*4 + 2 +: 2]} == win_address[s])) begin
-          txq_read_grant[p] = 1'b1;
+      for (int b = 0; b < 9; b++) begin
+        for (int p = 0; p < 6; p++) begin
+          read_bit[p] = read_winner[s][p] && read_address[p][b];
+          write_bit[p] = write_winner[s][p] && write_address[p][b];
         end
+        win_address[s][b] = win_write[s] ? (write_bit != 6'd0) : (read_bit != 6'd0);
       end
+      for (int b = 0; b < 32; b++) begin
+        for (int p = 0; p < 6; p++) begin
+          write_bit[p] = write_winner[s][p] && rxq_write_data[p*32 + b];
+        end
+        win_wdata[s][b] = write_bit != 6'd0;
+      end
+
+      read_won = read_won | read_winner[s];
       if (win_write[s]) begin
-        rxq_write_grant[write_winner[s]] = 1'b1;
+        write_grant = write_grant | write_winner[s];
       end
+    end
+
+    // merged read grants
+    for (int p = 0; p < 6; p++) begin
+      read_grant[p] = txq_read_req[p] && !txq_read_grant[p] && ((read_won & same_address[p]) != 6'd0);
     end
   end
 
@@ -761,6 +921,8 @@ module queue_manager (
       bank_enable <= 4'd0;
       bank_write <= 4'd0;
       bank_read_stage <= 4'd0;
+      txq_read_grant <= 6'd0;
+      rxq_write_grant <= 6'd0;
       for (int s = 0; s < 4; s++) begin
         bank_address[s] <= 9'd0;
       end
@@ -768,6 +930,8 @@ module queue_manager (
       bank_enable <= win_valid;
       bank_write <= win_write;
       bank_read_stage <= bank_enable & ~bank_write;
+      txq_read_grant <= read_grant;
+      rxq_write_grant <= write_grant;
       for (int s = 0; s < 4; s++) begin
         if (win_valid[s]) begin
           bank_address[s] <= win_address[s];
@@ -845,7 +1009,7 @@ module queue_manager (
   );
 
   // drop events
-  assign drop_ingress = alloc_refuse ? (6'b000001 << alloc_port) : 6'd0;
+  assign drop_ingress = alloc_refuse ? alloc_pick : 6'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -856,45 +1020,59 @@ module queue_manager (
   end
 
   // registers
+  // the address is decoded into flops in the first cycle of cfg_req and the
+  // access is answered in the next, because the bus comes from csr across
+  // the die
+  always_comb begin
+    for (int p = 0; p < 6; p++) begin
+      cfg_select[p] = cfg_addr[11:0] == 12'(p*4);
+      cfg_select[6 + p] = cfg_addr[11:0] == 12'(12'h040 + p*4);
+      cfg_select[12 + p] = cfg_addr[11:0] == 12'(12'h060 + p*4);
+      cfg_source[p] = cap[p];
+      cfg_source[6 + p] = queued_cells[p];
+      cfg_source[12 + p] = queue_nonempty[p*8 +: 8];
+    end
+    cfg_select[18] = cfg_addr[11:0] == 12'h020;
+    cfg_select[19] = cfg_addr[11:0] == 12'h024;
+    cfg_source[18] = free_count;
+    cfg_source[19] = {1'b0, node_free_count};
+
+    cfg_value = 32'd0;
+    for (int b = 0; b < 8; b++) begin
+      for (int i = 0; i < 20; i++) begin
+        cfg_bit[i] = cfg_decoded_select[i] && cfg_source[i][b];
+      end
+      cfg_value[b] = cfg_bit != 20'd0;
+    end
+  end
+
+  assign cfg_refused = (cfg_decoded_select == 20'd0) || (cfg_write && (cfg_decoded_select[5:0] == 6'd0));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_ack <= 1'b0;
       cfg_err <= 1'b0;
       cfg_rdata <= 32'd0;
+      cfg_decoded <= 1'b0;
+      cfg_decoded_select <= 20'd0;
       for (int p = 0; p < 6; p++) begin
         cap[p] <= 8'd64;
       end
     end else begin
       cfg_ack <= 1'b0;
-      if (cfg_req && !cfg_ack) begin
+      cfg_decoded <= 1'b0;
+      if (cfg_req && !cfg_ack && !cfg_decoded) begin
+        cfg_decoded <= 1'b1;
+        cfg_decoded_select <= cfg_select;
+      end
+
+      if (cfg_decoded) begin
         cfg_ack <= 1'b1;
-        cfg_err <= 1'b1;
-        cfg_rdata <= 32'd0;
-        if (cfg_addr[1:0] == 2'd0) begin
-          for (int p = 0; p < 6; p++) begin
-            if (cfg_addr[11:0] == 12'(p*4)) begin
-              cfg_err <= 1'b0;
-              cfg_rdata <= {24'd0, cap[p]};
-              if (cfg_write) begin
-                cap[p] <= cfg_wdata[7:0];
-              end
-            end
-            if (!cfg_write && (cfg_addr[11:0] == 12'(12'h040 + p*4))) begin
-              cfg_err <= 1'b0;
-              cfg_rdata <= {24'd0, queued_cells[p]};
-            end
-            if (!cfg_write && (cfg_addr[11:0] == 12'(12'h060 + p*4))) begin
-              cfg_err <= 1'b0;
-              cfg_rdata <= {24'd0, queue_nonempty[p*8 +: 8]};
-            end
-          end
-          if (!cfg_write && (cfg_addr[11:0] == 12'h020)) begin
-            cfg_err <= 1'b0;
-            cfg_rdata <= {24'd0, free_count};
-          end
-          if (!cfg_write && (cfg_addr[11:0] == 12'h024)) begin
-            cfg_err <= 1'b0;
-            cfg_rdata <= {25'd0, node_free_count};
+        cfg_err <= cfg_refused;
+        cfg_rdata <= cfg_refused ? 32'd0 : cfg_value;
+        for (int p = 0; p < 6; p++) begin
+          if (cfg_write && cfg_decoded_select[p]) begin
+            cap[p] <= cfg_wdata[7:0];
           end
         end
       end

@@ -72,6 +72,7 @@ module rx_port #(
   logic [11:0] byte_count;
   logic        decided;
   logic [10:0] max_sdu;
+  logic        alloc_asked;
 
   logic        hold_valid;
   logic        hold_need_cell;
@@ -171,6 +172,8 @@ module rx_port #(
   assign hdr_sa = {word1[23:16], word1[31:24], word2[7:0], word2[15:8], word2[23:16], word2[31:24]};
 
   // fifo pops and state changes
+  // a write grant is seen a cycle after the request, and the next word is
+  // loaded in that cycle to keep one word every two cycles
   always_comb begin
     fifo_read = 1'b0;
     header_shift = 1'b0;
@@ -211,10 +214,13 @@ module rx_port #(
         end
       end
 
+      // the answer to a request comes a cycle later, so a port that goes
+      // down first withdraws the request and gives up only when no answer
+      // can still arrive
       ALLOCATE: begin
         if (rxq_alloc_refuse) begin
           drop_now = 1'b1;
-        end else if (!rxq_alloc_grant && port_down) begin
+        end else if (!rxq_alloc_grant && port_down && !alloc_asked) begin
           drop_now = 1'b1;
         end
       end
@@ -234,9 +240,9 @@ module rx_port #(
         end else if (hold_valid && rxq_write_grant && hold_last) begin
           end_now = 1'b1;
           end_now_good = !hold_error;
-        end else if (!hold_valid && fifo_valid && head_first) begin
+        end else if ((!hold_valid || rxq_write_grant) && fifo_valid && head_first) begin
           end_now = 1'b1;
-        end else if (!hold_valid && fifo_valid) begin
+        end else if ((!hold_valid || rxq_write_grant) && fifo_valid) begin
           fifo_read = 1'b1;
           hold_load = 1'b1;
         end
@@ -344,7 +350,10 @@ module rx_port #(
       decided <= 1'b0;
       max_sdu <= 11'd0;
       rxq_words <= 10'd0;
+      alloc_asked <= 1'b0;
     end else begin
+      alloc_asked <= rxq_alloc_req;
+
       if (tag_load) begin
         frame_class <= head_tagged ? head_data[23:21] : 3'd0;
       end
@@ -421,7 +430,7 @@ module rx_port #(
     rxq_write_data = hold_data;
 
     if (state == ALLOCATE) begin
-      rxq_alloc_req = 1'b1;
+      rxq_alloc_req = !port_down;
       rxq_alloc_first = 1'b1;
     end
 

@@ -74,10 +74,11 @@ module tx_port (
   logic        wrote_last;
   logic        wrote_any;
 
-  logic [2:0]  pipe_valid;
-  logic [1:0]  pipe_sram [3];
-  logic [2:0]  pipe_first;
-  logic [2:0]  pipe_last;
+  logic        read_asked;
+  logic [1:0]  pipe_valid;
+  logic [1:0]  pipe_sram [2];
+  logic [1:0]  pipe_first;
+  logic [1:0]  pipe_last;
 
   logic [9:0]  source_words;
   logic        source_end;
@@ -92,7 +93,7 @@ module tx_port (
   logic        read_granted;
   logic        frame_done;
   logic        abort_now;
-  logic        abort_write;
+  logic        abort_entry;
   logic        down_now;
   logic [9:0]  start_last_word;
 
@@ -153,11 +154,13 @@ module tx_port (
 
   assign read_done = last_known && (word > last_word);
   assign ready = !cut || last_known || ((word + 10'd2) < source_words);
-  assign pipe_count = {2'd0, pipe_valid[0]} + {2'd0, pipe_valid[1]} + {2'd0, pipe_valid[2]};
+  assign pipe_count = {2'd0, read_asked} + {2'd0, pipe_valid[0]} + {2'd0, pipe_valid[1]};
   assign space = ({1'b0, fifo_free} > ({2'd0, pipe_count} + {4'd0, wrote_last}));
   assign start_last_word = 10'((txq_start_bytes - 11'd1) >> 2);
 
   // buffer reads
+  // the grant of a request is seen in the next cycle, when the request may
+  // still be raised and is ignored by the arbiter
   always_comb begin
     start_read = (state == IDLE) && txq_start && port_up && space;
     txq_read_req = start_read || ((state == RUN) && read_ok && !need_link && !source_bad && port_up);
@@ -165,7 +168,7 @@ module tx_port (
     txq_read_first = txq_read_cut && ((state == IDLE) || (word == 10'd0));
     txq_read_cell = (state == IDLE) ? txq_start_cell : current_cell;
     txq_read_index = (state == IDLE) ? 4'd0 : index;
-    read_granted = txq_read_req && txq_read_grant;
+    read_granted = txq_read_grant;
   end
 
   assign txq_link_req = (state == RUN) && need_link && !link_wait && link_ok && port_up && !source_bad;
@@ -175,36 +178,39 @@ module tx_port (
   assign down_now = (state == RUN) && !port_up;
   assign frame_done = (state == RUN) && port_up && read_done && (pipe_count == 3'd0);
   assign abort_now = (state == RUN) && port_up && source_bad && (pipe_count == 3'd0) && (!wrote_any || (fifo_free > {3'd0, wrote_last}));
-  assign abort_write = abort_now && wrote_any;
 
+  // the abort entry is written in the cycle after the decision, and writes
+  // are gated by the registered link state instead of port_up, so that the
+  // FIFO controls come from flops. A port that goes down can therefore write
+  // one more entry, in the cycle before abort rises.
   always_comb begin
     fifo_write = 1'b0;
-    fifo_wdata = {1'b0, pipe_last[2], pipe_first[2], pipe_last[2] ? last_count : 2'd3, txq_read_data[pipe_sram[2]*32 +: 32]};
-    if (abort_write) begin
+    fifo_wdata = {1'b0, pipe_last[1], pipe_first[1], pipe_last[1] ? last_count : 2'd3, txq_read_data[pipe_sram[1]*32 +: 32]};
+    if (abort_entry && (link_state == LINK_UP)) begin
       fifo_write = 1'b1;
       fifo_wdata = {1'b1, 1'b1, 1'b0, 2'd0, 32'd0};
-    end else if ((state == RUN) && port_up && pipe_valid[2]) begin
+    end else if ((state == RUN) && (link_state == LINK_UP) && pipe_valid[1]) begin
       fifo_write = 1'b1;
     end
   end
 
-  // read pipeline, three cycles from grant to captured data
+  // read pipeline, two cycles from the registered grant to captured data
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pipe_valid <= 3'd0;
-      pipe_first <= 3'd0;
-      pipe_last <= 3'd0;
+      read_asked <= 1'b0;
+      pipe_valid <= 2'd0;
+      pipe_first <= 2'd0;
+      pipe_last <= 2'd0;
       pipe_sram[0] <= 2'd0;
       pipe_sram[1] <= 2'd0;
-      pipe_sram[2] <= 2'd0;
       wrote_last <= 1'b0;
     end else begin
-      pipe_valid <= {pipe_valid[1:0], read_granted} & {3{port_up}};
-      pipe_first <= {pipe_first[1:0], (state == IDLE) || (word == 10'd0)};
-      pipe_last <= {pipe_last[1:0], (state == IDLE) ? (!txq_start_cut && (start_last_word == 10'd0)) : (last_known && (word == last_word))};
-      pipe_sram[0] <= txq_read_index[1:0];
+      read_asked <= txq_read_req && !txq_read_grant;
+      pipe_valid <= {pipe_valid[0], read_granted} & {2{port_up}};
+      pipe_first <= {pipe_first[0], word == 10'd0};
+      pipe_last <= {pipe_last[0], last_known && (word == last_word)};
+      pipe_sram[0] <= index[1:0];
       pipe_sram[1] <= pipe_sram[0];
-      pipe_sram[2] <= pipe_sram[1];
       wrote_last <= fifo_write;
     end
   end
@@ -228,11 +234,13 @@ module tx_port (
       read_ok <= 1'b0;
       link_ok <= 1'b0;
       wrote_any <= 1'b0;
+      abort_entry <= 1'b0;
       ev_tx_frame <= 1'b0;
       ev_tx_abort <= 1'b0;
     end else begin
       ev_tx_frame <= frame_done;
       ev_tx_abort <= abort_now || down_now;
+      abort_entry <= abort_now && wrote_any;
 
       case (state)
         IDLE: begin
@@ -257,8 +265,8 @@ module tx_port (
             need_link <= 1'b0;
             link_wait <= 1'b0;
             wrote_any <= 1'b0;
-            index <= read_granted ? 4'd1 : 4'd0;
-            word <= read_granted ? 10'd1 : 10'd0;
+            index <= 4'd0;
+            word <= 10'd0;
             state <= port_up ? RUN : FINISH;
           end
           read_ok <= 1'b0;
@@ -279,7 +287,7 @@ module tx_port (
             need_link <= (index == 4'd15) && !(last_known && (word == last_word));
           end
 
-          if (txq_link_req && txq_link_grant) begin
+          if (txq_link_grant) begin
             link_wait <= 1'b1;
           end
 

@@ -25,8 +25,10 @@ cap of 255 leaves the buffer itself as the only limit.
 Register access against the relay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The registers are read and written in the cycle before cfg_ack. A read returns
-the value of that cycle, so counts read under traffic are a snapshot.
+The address is decoded into flops in the first cycle of cfg_req and the
+access is done in the second, so cfg_ack is asserted two cycles after cfg_req
+rises. The registers are read and written in the cycle before cfg_ack. A read
+returns the value of that cycle, so counts read under traffic are a snapshot.
 
 .. table:: Accesses that meet the relay's own use
 

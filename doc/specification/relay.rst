@@ -25,8 +25,9 @@ data is captured in 32 flops per SRAM at the rising edge after the data has
 appeared. These capture flops are placed beside the macro, because the data
 arrives only after the falling edge. A read granted in cycle n therefore
 reaches the macro pins in cycle n+1 and is available to the transmit ports
-from the capture flops in cycle n+3. The capture flops and the write data
-flops load through clock gates.
+from the capture flops in cycle n+3. The grants are registered together with
+the macro pins, so the requesting port sees its grant in cycle n+1. The
+capture flops and the write data flops load through clock gates.
 
 Receive
 =======
@@ -63,8 +64,8 @@ A frame turns bad when:
 
 A frame that turns bad before its last word ends there. rx_port writes no
 further word and discards FIFO entries up to the next first entry. When a
-frame ends, end_valid is asserted for one cycle, one cycle after the write of
-the last word is granted or after the frame turned bad, with end_good and
+frame ends, end_valid is asserted for one cycle, one cycle after rx_port sees
+the grant for its last word or after the frame turned bad, with end_good and
 end_bytes (the byte count, FCS included, saturating at 2047). rxq_words gives
 the number of words of the open frame written so far, and is valid for
 cut-through transmitters until the frame ends.
@@ -73,7 +74,10 @@ Admission and caps
 ==================
 
 Cells are handed out from a free set of 128 cells through a registered
-candidate, so one cell can be granted every three cycles. A request of
+candidate, so one cell can be granted every three cycles. The grant or refusal
+reaches rx_port one cycle after the arbitration. A receive port that goes
+down while it waits for its first cell withdraws the request and drops the
+frame only when no answer can still arrive. A request of
 classes 0 to 5 is granted only while more than 12 cells are free. Classes 6
 and 7 may take the last 12 cells. A refused first cell drops the frame before
 presentation, and a refused later cell ends the frame bad.
@@ -109,7 +113,7 @@ and is up. When no descriptor is free, or the cap would be exceeded, the frame
 is not queued for that port and ev_drop_buffer of that port is asserted for
 one cycle. A bad frame is queued nowhere.
 
-One queue engine performs every queue operation, each in three cycles, in
+One queue engine performs every queue operation, each in four cycles, in
 this order: the dequeue of a granted start, the removal of a frame from a port
 that is down, and the enqueue of a finished frame. queue_nonempty gives the
 state of each queue (index 8p + c for port p and class c).
@@ -147,24 +151,28 @@ Each SRAM serves one access per cycle, chosen in this order:
 #. reads of store-and-forward frames;
 #. receive writes.
 
-Within one level the lowest port number wins. A read is granted to every
-transmit port that asks for the winning address of that SRAM in that cycle,
-and all of them take the same captured word. The header stage decides at most
-one frame per cycle, so two word-0 reads never compete, and a flooded frame
-costs one read per word however many ports it goes to. Receive writes wait in
-rx_port, and the receive FIFO absorbs the wait.
+Within one level the lowest port number wins. Grants are registered, and a
+port sees its grant in the cycle after the arbitration. A request that is
+still raised in that cycle is left out of the arbitration. A read is granted
+to every transmit port that asks for the winning address of that SRAM in that
+cycle, and all of them take the same captured word. The header stage decides
+at most one frame per cycle, so two word-0 reads never compete, and a flooded
+frame costs one read per word however many ports it goes to. Receive writes
+wait in rx_port, and the receive FIFO absorbs the wait.
 
 Transmit
 ========
 
 A started tx_port reads its frame word by word, following the cell links. It
-asks for a link at each cell boundary, and the link arrives in the next cycle
-unless a cell walk is in progress. A read is requested only while the
-transmit FIFO has more free entries than the port has reads in flight, plus
-one for a write in the previous cycle. After the word-0 read, which is
-requested in the start cycle, a port requests at most one read every two
-cycles. Each captured word is written with first, last and count set from the
-frame position and length.
+asks for a link at each cell boundary. The link grant comes in the next cycle
+and the link one cycle after the grant. The cell walk has its own read of the
+link table and does not delay a link request. A read is requested only while
+the transmit FIFO has more free entries than the port has reads in flight (an
+unanswered request included), plus one for a write in the previous cycle.
+After the word-0 read, which is requested in the start cycle, a port requests
+at most one new read every three cycles, and a receive port writes at most one
+word every two cycles. Each captured word is written with first, last and
+count set from the frame position and length.
 
 A store-and-forward frame is known to be good and its length comes with the
 start. A cut-through frame follows its receiver. Word w, other than the last,
@@ -197,8 +205,9 @@ the same cycle, with the cut-through port last in port order.
    1-4    header stage, decision registered at the end of cycle 4
    5      dec_valid seen, start arbiter grants, start registered
    6      tx_port sees the start and requests word 0, buffer arbiter grants,
-          SRAM pins registered
-   7      address at the macro pins, sampled at the end of the cycle
+          SRAM pins and grant registered
+   7      address at the macro pins, sampled at the end of the cycle, tx_port
+          sees the grant
    8      read data after the falling edge, captured at the end of the cycle
    9      word 0 written into the transmit FIFO of every granted port
    =====  ==================================================================
@@ -222,14 +231,16 @@ entries until its port is up and a first entry is at the head of the FIFO. A
 frame already presented stays presented until hdr_pop and ends bad at the pop.
 
 A transmit port that goes down raises abort to mii_tx as a level and stops
-writing its FIFO. It returns the reference of its frame, queue_manager empties
-its queues and returns their references, and new frames are not queued for it.
-The port counts as idle for the core stop. abort stays high until the clock is
-seen again, the reset indication is high and the synchronized abort_ack is 1.
-The port then lowers abort and comes back up once abort_ack has fallen, so
-that no new entry meets a late abort. In the unit testbench the port is up 12
-cycles after its clock returns, and a frame sent 300 cycles after the return
-is forwarded.
+writing its FIFO from the cycle in which abort rises. FIFO writes are gated by
+the registered link state, so one more entry can be written in the cycle after
+the port is seen down. It returns the reference of its frame, queue_manager
+empties its queues and returns their references, and new frames are not queued
+for it. The port counts as idle for the core stop. abort stays high until the
+clock is seen again, the reset indication is high and the synchronized
+abort_ack is 1. The port then lowers abort and comes back up once abort_ack
+has fallen, so that no new entry meets a late abort. In the unit testbench the
+port is up 12 cycles after its clock returns, and a frame sent 300 cycles
+after the return is forwarded.
 
 Core stop
 =========
@@ -279,14 +290,15 @@ join the three units.
    rxq_alloc_req     1      out        cell request
    rxq_alloc_first   1      out        request is for the first cell of a frame
    rxq_alloc_class   3      out        class for admission
-   rxq_alloc_grant   1      in         cell granted on rxq_alloc_cell
-   rxq_alloc_refuse  1      in         cell refused
+   rxq_alloc_grant   1      in         cell granted on rxq_alloc_cell, one cycle
+                                       after arbitration
+   rxq_alloc_refuse  1      in         cell refused, one cycle after arbitration
    rxq_alloc_cell    7      in         granted cell, shared by all receive ports
    rxq_write_req     1      out        buffer write request
    rxq_write_cell    7      out        cell of the write
    rxq_write_index   4      out        word within the cell
    rxq_write_data    32     out        word to write
-   rxq_write_grant   1      in         write granted in this cycle
+   rxq_write_grant   1      in         write request of the previous cycle granted
    rxq_words         10     out        words of the open frame in the buffer
    ================  =====  =========  ==================================================
 
@@ -323,18 +335,20 @@ join the three units.
    txq_read_cut       1      out        request is for a cut-through frame
    txq_read_cell      7      out        cell of the read
    txq_read_index     4      out        word within the cell
-   txq_read_grant     1      in         read granted in this cycle
+   txq_read_grant     1      in         read request of the previous cycle granted
    txq_read_data      128    in         capture flops, BUF s in bits [s*32 +: 32]
    txq_link_req       1      out        link request for txq_link_cell
    txq_link_cell      7      out        cell whose successor is wanted
-   txq_link_grant     1      in         link granted, answer in the next cycle
+   txq_link_grant     1      in         link request of the previous cycle granted,
+                                        answer in the next cycle
    txq_link_next      7      in         successor cell, shared by all transmit ports
    txq_release_req    1      out        returns one reference of txq_release_cell
    txq_release_cell   7      out        head cell of the finished frame
    txq_release_grant  1      in         reference taken in this cycle
    =================  =====  =========  =================================================
 
-A granted read returns its word in txq_read_data three cycles after the grant.
+A granted read returns its word in txq_read_data two cycles after the port
+sees its grant.
 
 .. table:: queue_manager ports
 
@@ -375,7 +389,7 @@ its receiver, or when a good frame cannot be queued for it for lack of a
 descriptor or room under its cap. Two such events of one port in the same
 cycle give one pulse.
 
-The queue manager holds about 4,700 flops. The cells take 1,536 of them
+The queue manager holds about 4,900 flops. The cells take 1,536 of them
 (link, link valid, reference count and free bit for each of 128 cells), the
 descriptors 1,536 (64 of 24 bits), the queue heads and tails 624, and the
 capture and write data flops of the SRAMs 256.
