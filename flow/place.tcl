@@ -85,6 +85,10 @@ while {$added} {
   }
 }
 
+# setup repair on the estimated wires, ahead of legalization
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_repair_margin -max_passes $setup_repair_passes
+
 connect_supplies
 detailed_placement
 check_placement -verbose

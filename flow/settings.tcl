@@ -68,6 +68,8 @@ set sram_grid_halo 2.0
 set placement_density 0.60
 set placement_timing_driven 0
 set placement_padding 0
+set setup_repair_margin 0.0
+set setup_repair_passes 10
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
 set root_offset 15.0
