@@ -17,7 +17,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib)
 FLOW_TCL := flow/common.tcl
 
-.PHONY: all synth floorplan pdn place bench floorplan_check floorplan_check_fails early ci clean FORCE
+.PHONY: all synth floorplan pdn place bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
 all: place
 
 # Each stage depends on a stamp that holds checksums of its inputs and
@@ -98,7 +98,21 @@ floorplan_check_fails: $(BUILD)/place.odb
 early: $(BUILD)/place.odb
 	signoff run signoff/galeras_tsw.toml --early $(BUILD)/place.odb
 
-ci: bench floorplan_check floorplan_check_fails early
+# function checks of the sign-off command, mutants included
+function:
+	signoff run signoff/galeras_tsw.toml --only lock,design,bench,mutants --out build/signoff/function -j 6
+
+# unit tests and the cut-through latency, which must also fail at a limit of 5 cycles
+unit:
+	tests/unit/ports/run.sh
+	tests/unit/relay/run.sh
+	tests/unit/control/run.sh
+	tests/unit/decision/run.sh
+	tests/latency/run.sh
+	if tests/latency/run.sh 5 > build/latency_limit5.log; then \
+	  echo "latency test passed a limit of 5 cycles"; exit 1; fi
+
+ci: function unit floorplan_check floorplan_check_fails early
 
 clean:
 	rm -rf $(BUILD)
