@@ -269,6 +269,7 @@ EVENT_TIME = 15
 EVENT_STOP_BEGIN = 16
 EVENT_STOP_END = 17
 EVENT_RX_ERROR_RESET = 18
+EVENT_RX_RESET_STOP = 19
 
 # core cycles after a port's clocks return before its frames must pass, with a margin
 RETURN_NS = 320 * 12
@@ -421,6 +422,8 @@ def resets(script):
             victim = frames[(target - 1) % NUM_PORTS]
         elif kind == EVENT_RX_RESET:
             victim = frames[target]
+        elif kind == EVENT_CORE_RESET:
+            victim = frames[5]
         else:
             victim = frames[0]
         script.sync(victim, 60)
@@ -445,6 +448,24 @@ def resets(script):
     traffic(len(plan) + 1)
     script.drain(1000)
     script.read(PORT_STATUS, ALL_UP)
+    check_buffer_empty(script)
+
+    # receive resets held across a core stop: on port 0 swept in 3 ns steps over the request for the
+    # first cell, which comes about 100 ns after byte 16, and on port 2 between the first cell and
+    # the decision of a class 7 frame to idle port 4
+    for step in range(16):
+        victim, _, _ = send(script, 0, station(3), pcp=0)
+        script.sync(victim, 16)
+        script.wait(80 + 3 * step)
+        script.event(EVENT_RX_RESET_STOP, 0, 5000)
+    for delay in (150, 190, 230, 260):
+        victim, _, _ = send(script, 2, station(4), pcp=7)
+        script.sync(victim, 16)
+        script.wait(delay)
+        script.event(EVENT_RX_RESET_STOP, 2, 5000)
+    script.wait(RETURN_NS)
+    traffic(len(plan) + 2)
+    script.drain(1000)
     check_buffer_empty(script)
 
 
@@ -961,6 +982,14 @@ def psfp(script):
         script.read(stream_register(stream, FRAMES_PASSED), streams[stream].passed)
         script.read(stream_register(stream, FRAMES_DROPPED), streams[stream].dropped)
     script.write(stream_register(1, FRAMES_PASSED), 0, error=True)
+
+    # meter registers of every stream hold their own values
+    for stream in range(model.NUM_STREAMS):
+        script.write(stream_register(stream, METER_RATE), 0x0100 + stream)
+        script.write(stream_register(stream, METER_BURST), 0x0400 + 17 * stream)
+    for stream in range(model.NUM_STREAMS):
+        script.read(stream_register(stream, METER_RATE), 0x0100 + stream)
+        script.read(stream_register(stream, METER_BURST), 0x0400 + 17 * stream)
 
 
 def testmode(script):

@@ -1308,6 +1308,25 @@ module galeras_tsw_tb;
         rx_error_hold[port] = 1'b0;
         rx_disturb_until[port] = $realtime + 300.0 * core_period;
       end
+      8'd19: begin
+        // a core stop requested and completed while a receive port is held in reset
+        bit stopped;
+        fragments_allowed = 1'b1;
+        rx_disturb_until[port] = FOREVER;
+        if (rx_active[port]) begin
+          for (int egress = 0; egress < NUM_PORTS; egress++) begin
+            relax(rx_frame[port], egress, 1'b0);
+          end
+        end
+        rx_rst_n[port] = 1'b0;
+        rx_abandon[port] = 1'b1;
+        core_stop_begin(real'(extra), stopped);
+        core_stop_end();
+        @(posedge host_clk);
+        #1;
+        rx_rst_n[port] = 1'b1;
+        rx_disturb_until[port] = $realtime + 300.0 * core_period;
+      end
       default: error($sformatf("script event %0d is unknown", kind));
     endcase
   endtask
