@@ -17,7 +17,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib)
 FLOW_TCL := flow/common.tcl
 
-.PHONY: all synth floorplan pdn place bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
+.PHONY: all synth floorplan pdn global place bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
 all: place
 
 # Each stage depends on a stamp that holds checksums of its inputs and
@@ -68,9 +68,18 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
 
 pdn: $(BUILD)/pdn.odb
 
-# global placement, scan stitching, repair and timing
-$(BUILD)/place.stamp: $(BUILD)/pdn.odb FORCE
-	$(call stamp,$(BUILD)/pdn.odb $(FLOW_TCL) flow/scan.tcl flow/fanout.tcl flow/place.tcl constraints/func.sdc,NUM_THREADS=$(NUM_THREADS),kit views|scan|floorplan|placement)
+# global placement and scan stitching
+$(BUILD)/global.stamp: $(BUILD)/pdn.odb FORCE
+	$(call stamp,$(BUILD)/pdn.odb $(FLOW_TCL) flow/scan.tcl flow/fanout.tcl flow/global.tcl constraints/func.sdc,NUM_THREADS=$(NUM_THREADS),kit views|scan|floorplan|placement)
+
+$(BUILD)/global.odb: $(BUILD)/global.stamp
+	$(OPENROAD) flow/global.tcl > $(BUILD)/global.log
+
+global: $(BUILD)/global.odb
+
+# repair, legalization and timing
+$(BUILD)/place.stamp: $(BUILD)/global.odb FORCE
+	$(call stamp,$(BUILD)/global.odb $(FLOW_TCL) flow/scan.tcl flow/place.tcl constraints/func.sdc,NUM_THREADS=$(NUM_THREADS),kit views|scan|floorplan|placement)
 
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(OPENROAD) flow/place.tcl > $(BUILD)/place.log

@@ -1,8 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan.tcl]
-source [file join [file dirname [info script]] fanout.tcl]
 
-read_db $build_dir/pdn.odb
+read_db $build_dir/global.odb
 set block [ord::get_db_block]
 load_libraries
 read_constraints func
@@ -11,28 +10,6 @@ set_dont_use $place_dont_use
 
 # conb_1 abutting some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
-# high-fanout trees from a first quadratic placement
-global_placement -skip_nesterov_place -density $placement_density
-set tree_nets [buffer_high_fanout $fanout_limit $fanout_leaf $fanout_buffer]
-foreach net $tree_nets {
-  $net setDoNotTouch 1
-}
-
-# Timing-driven placement is left off. Its resizer step rebuffered 9,700 of
-# 97,236 driver pins in 15 minutes, over two hours for each of its two steps.
-set modes {-routability_driven}
-if {$placement_timing_driven} {
-  lappend modes -timing_driven
-}
-global_placement -skip_initial_place {*}$modes -density $placement_density \
-  -pad_left $placement_padding -pad_right $placement_padding
-foreach net $tree_nets {
-  $net setDoNotTouch 0
-}
-
-scan_stitch
-write_stage global
 
 # root muxes
 # Each clock mux goes next to its pin, so that its tree starts there.
@@ -90,7 +67,8 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_repair_margin -max_passes $setup_repair_passes
 
 connect_supplies
-detailed_placement
+# upsized cells in the densest bins need a wider search than the default window
+detailed_placement -max_displacement $legalize_displacement
 check_placement -verbose
 check_supplies
 check_macros

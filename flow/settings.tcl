@@ -70,6 +70,7 @@ set placement_timing_driven 0
 set placement_padding 0
 set setup_repair_margin 0.0
 set setup_repair_passes 10
+set legalize_displacement {2000 400}
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
 set root_offset 15.0

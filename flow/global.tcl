@@ -1,0 +1,35 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] fanout.tcl]
+
+read_db $build_dir/pdn.odb
+set block [ord::get_db_block]
+load_libraries
+read_constraints func
+set_parasitic_estimates
+set_dont_use $place_dont_use
+
+# conb_1 abutting some cells breaks npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# high-fanout trees from a first quadratic placement
+global_placement -skip_nesterov_place -density $placement_density
+set tree_nets [buffer_high_fanout $fanout_limit $fanout_leaf $fanout_buffer]
+foreach net $tree_nets {
+  $net setDoNotTouch 1
+}
+
+# Timing-driven placement is left off. Its resizer step rebuffered 9,700 of
+# 97,236 driver pins in 15 minutes, over two hours for each of its two steps.
+set modes {-routability_driven}
+if {$placement_timing_driven} {
+  lappend modes -timing_driven
+}
+global_placement -skip_initial_place {*}$modes -density $placement_density \
+  -pad_left $placement_padding -pad_right $placement_padding
+foreach net $tree_nets {
+  $net setDoNotTouch 0
+}
+
+scan_stitch
+write_stage global
