@@ -120,7 +120,10 @@ a good FCS) while every other frame keeps its expectation.
    ======================  ==================================================================
 
 Frames received before a core stop request, and frames between other ports,
-are not relaxed, so a port's stop that costs another port a frame fails. A
+are not relaxed, so a port's stop that costs another port a frame fails.
+A core stop requested while a receive port is held in reset must be
+acknowledged within 5 us, because the port drops its open frame and is then
+between frames. A
 frame queued with the strict flag keeps its expectation through every
 disturbance. The clockstop run uses it for frames that arrive while the core
 is stopped, which must end bad.
@@ -164,8 +167,8 @@ on while they are on the wire.
             a given time, then check that every expected copy has been seen
    REG      one register access with the expected reg_err and read data under a mask
    EVENT    a reset, a clock stop, a core stop (whole, or its start and its end
-            apart), rx_dv and rx_er held across a receive reset, or a register case that
-            depends on cycle timing
+            apart), rx_dv and rx_er held across a receive reset, a core stop inside a
+            receive reset, or a register case that depends on cycle timing
    MARK     the start and end of the workload window, or the reference of the gate
             windows
    IDLE     wait a number of core cycles
@@ -211,6 +214,7 @@ Runs
                           saturation; internal priority value (an untagged frame cut through);
                           a frame dropped under a closed gate and one passed under an open gate
                           for every other stream; frames passed and dropped read for all 16
+                          streams; meter rate and burst size written and read back for all 16
                           streams
    +test=gates            a gate control list on port 3 against the time: frames wait for their
                           gate and for time left, cut through under an open gate, and go at once
@@ -227,7 +231,10 @@ Runs
                           port), the status during it, a register access in the first host cycle
                           after it, and frames in both directions of every port afterwards; rx_dv
                           and rx_er held high without a preamble across a 400 ns receive reset of
-                          every port, then a frame from each port intact
+                          every port, then a frame from each port intact; receive resets held
+                          while a core stop completes, on port 0 at 16 points 3 ns apart around
+                          the request for the first cell and on port 2 at four points between
+                          the first cell and the decision of a class 7 frame to idle port 4
    +test=clockstop        each port's receive and transmit clocks stopped in mid-frame, with the
                           port read as down at both levels of the alive flop; a transmit clock
                           stopped mid-frame without reset; a one-clock receive reset in a
@@ -327,10 +334,10 @@ On the integrated RTL, run through ``signoff run --only design,bench``:
    workload     pass     193             FIGURE decision_cycles 92.94
    cutthrough   pass     247
    fdb          pass     331
-   psfp         pass     407             two oversized frames counted as dropped
+   psfp         pass     424             two oversized frames counted as dropped
    gates        pass     208
    badfcs       pass     168             25 copies cut short, two of them 8 bytes long
-   resets       pass     304             3 copies cut short, 2 fragments
+   resets       pass     393             3 copies cut short, 3 fragments
    clockstop    pass     428             10 copies cut short, 1 fragment, 34,473 core cycles
    regport      pass     88
    passthrough  pass     14
@@ -338,8 +345,9 @@ On the integrated RTL, run through ``signoff run --only design,bench``:
    testmode     pass     164             4,089 core cycles of 40 ns
    ===========  =======  ==============  ====================================================
 
-The twelve runs took between 28 and 34 s of simulation together, depending
-on the load of the machine. After every run that
+The twelve runs took 56 s of simulation together on a shared machine under
+load, above the 40 s that the sign-off check allows, and the clockstop run
+alone took 15 s of it. After every run that
 drains its traffic the buffer reads empty (128 free cells, 64 free
 descriptors, no queued cell). The latency test measured 10 core cycles for
 every copy, unicast and flooded, and fails as expected when given a limit
@@ -349,7 +357,7 @@ Mutants
 -------
 
 The sign-off mutant check, run on the twelve runs, catches 25 of the 30
-mutants drawn over all modules (the bar is 85%, so one short) and 15 of the 20
+mutants drawn over all modules (the bar is 26, so one short) and 18 of the 20
 drawn in control logic. Every survivor was given a test in the runs above, and
 each of those tests passes with the mutant in place, because the changes below
 never reach a port.
@@ -362,15 +370,14 @@ never reach a port.
    tx_port of port 4,          start_read stuck at 0     The word-0 read is then made from RUN two core
    start_read                                            cycles later. Every copy still leaves intact, at
                                                          most one transmit clock later, and a cut-through
-                                                         copy takes 12 cycles, which the budget allows.
-   rx_port of port 5, read in  pop without hdr_pop,      The pop differs only while a ready header waits
-   PRESENT                     port_up or fifo_valid     for hdr_pop. Header writes end with word 2 in
-                                                         BUF2, one per cycle, so two ports never become
-                                                         ready together, and a port's previous frame is
-                                                         finished long before its next header. A probe of
-                                                         the header handshake in a private build found no
-                                                         wait in the six-tag step or in the 2-byte gaps
-                                                         of the testmode run.
+                                                         copy takes 12 cycles, which the budget allows. A
+                                                         copy whose receiver ends bad in those two cycles
+                                                         leaves nothing instead of a short prefix, which
+                                                         the specification also allows.
+   rx_port of port 5,          never reset               The cell is loaded by every grant, and a write
+   current_cell                                          request that carries it is raised only after the
+                                                         grant of the frame's first cell, so a value left
+                                                         from before a core reset is never used.
    mii_rx of port 0, er_in     never reset               er_in is used only with dv_in, which is reset,
                                                          and both load from the pins at the first edge
                                                          after the release.
@@ -381,14 +388,10 @@ never reach a port.
                                                          the data that the next rising edge would load,
                                                          and it is read only after the write pointer,
                                                          which still moves at the rising edge, has crossed.
-   tx_port of ports 1 and 4,   abort entry written, or   An abort entry is then written for a copy aborted
+   tx_port of port 4,          abort entry written, or   An abort entry is then written for a copy aborted
    wrote_any                   wrote_any kept, before    before its first word. It has no first flag, and
                                the first word            mii_tx drops such an entry between frames.
    transmit FIFO 1             write taken when full     tx_port writes only while fifo_free exceeds the
                                                          reads in its pipeline, so a write never meets a
                                                          full FIFO.
    ==========================  ========================  ================================================
-
-Two survivors of the control draw were not analysed: the PSFP charge that
-waits for a host update of its stream in the same cycle, and the step counter
-of mii_tx 0 without reset. Neither has a test yet.
