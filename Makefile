@@ -85,7 +85,8 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(OPENROAD) flow/place.tcl > $(BUILD)/place.log
 
 $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.py
-	PICTURE_SOURCE=$(BUILD)/place.def PICTURE_FILE=$@ klayout -zz -r flow/picture.py
+	PICTURE_SOURCE=$(BUILD)/place.def PICTURE_FILE=$@ \
+	  PICTURE_LEFS="$(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" python3 flow/picture.py
 
 place: $(BUILD)/place.odb $(BUILD)/place.png
 

@@ -5,13 +5,14 @@ Galeras-TSW design review
 The plan of the block was reviewed before design work against the requirements
 alone. Each finding rests on a concrete case worked through the plan or on a
 recomputed budget. The plan was corrected for every finding except R14.
-Findings R15 and R16 were raised after the plan was fixed, in the relay units,
-and were reviewed and closed in the same way.
+Findings R15 and R16 come from a second reading of the plan, after it was
+fixed, and their fixes are in the relay units.
 
 The runs named in the last column are runs of the testbench
 ``tb/galeras_tsw_tb.sv``. The unit tests are under ``tests/unit/``, the
 cut-through latency test is ``tests/latency``, the floorplan check is
-``tests/floorplan`` and the scan shift simulation is ``tests/scan``.
+``tests/floorplan``. The scan shift simulation, ``tests/scan``, and the
+global route that R11 names are not written or run yet.
 
 .. table:: Findings
 

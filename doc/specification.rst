@@ -60,10 +60,11 @@ The plan estimated about 50,000 cells with 24 streams, and the stream count
 (``NUM_STREAMS``, 16 to 40) was to be set after the first synthesis to bring
 the block nearest 40,000 placed cells. The first synthesis of the whole block
 gives 109,070 cells at 24 streams, and a stream costs about 520 cells, so no
-stream count in the range comes near 40,000. The planned size is therefore
-corrected to the synthesized figure, about 105,000 cells at 16 streams and
-109,000 at 24, and no function is removed. The unit sections give the sizes of
-their units.
+stream count in the range comes near 40,000. ``NUM_STREAMS`` is therefore 16,
+the count nearest the plan, and the planned size is corrected to the
+synthesized figure: 104,350 cells (6,344 of them buffers) and 21,471 flops at
+16 streams, in 0.937 mm2 before scan replacement (``runs/place_pipelined.rst``).
+No function is removed. The unit sections give the sizes of their units.
 
 ========================
 Clocks, resets and modes

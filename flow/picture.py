@@ -1,69 +1,101 @@
 import os
+import re
+import struct
+import sys
+import zlib
 
-import pya
+import numpy
+
+# The picture is a density map drawn from the placed DEF: each pixel is
+# coloured by the unit that owns most of the cell area in it, and shaded by
+# how full it is. Standard cells are far below one pixel, so drawing their
+# outlines would show nothing.
 
 database = os.environ["PICTURE_SOURCE"]
 picture = os.environ["PICTURE_FILE"]
-kit = os.environ["FLOW_HOME"] + "/platforms/sky130hd/lef/"
-srams = os.environ["PDK_ROOT"] + "/sky130A/libs.ref/sky130_sram_macros/lef/"
+width = 700
+height = 500
 
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = [
-    kit + "sky130_fd_sc_hd.tlef",
-    kit + "sky130_fd_sc_hd_merged.lef",
-    srams + "sky130_sram_1kbyte_1rw1r_32x256_8.lef",
-    srams + "sky130_sram_2kbyte_1rw1r_32x512_8.lef",
+units = [
+    ("u_header_stage", (200, 90, 40)),
+    ("u_queue_manager", (40, 120, 60)),
+    ("u_tx_select", (150, 60, 150)),
+    ("u_csr", (200, 160, 30)),
+    ("u_reg_port", (200, 160, 30)),
+    ("u_pass_through", (200, 40, 40)),
+    ("g_rx_port", (30, 90, 200)),
+    ("g_tx_port", (30, 160, 200)),
+    ("g_port", (90, 90, 90)),
 ]
-placed = pya.Layout()
-placed.read(database, options)
-top = placed.top_cell()
+other = (150, 170, 200)
+sram = (110, 110, 110)
 
-# The picture is drawn afresh from the instance boxes, so that cells, flops,
-# SRAMs, the corridor and the pins each get a colour of their own.
-picture_layout = pya.Layout()
-picture_layout.dbu = placed.dbu
-canvas = picture_layout.create_cell("placed")
-kinds = {
-    "die": (0xf4f4f4, 0),
-    "cells": (0x7fa8e0, 0),
-    "flops": (0x2850a0, 0),
-    "srams": (0x909090, 0),
-    "corridor": (0xd03030, 1),
-    "pins": (0xd03030, 0),
-}
-layers = {name: picture_layout.layer(index, 0) for index, name in enumerate(kinds)}
+text = open(database).read()
+die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
+if not die:
+    sys.exit("picture: no DIEAREA in " + database)
+die_x, die_y = int(die.group(3)), int(die.group(4))
+scale_x = width / die_x
+scale_y = height / die_y
 
-canvas.shapes(layers["die"]).insert(top.bbox())
-for instance in top.each_inst():
-    name = instance.cell.name
-    if "tapvpwrvgnd" in name:
+components = re.findall(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", text, re.M)
+if not components:
+    sys.exit("picture: no placed components in " + database)
+
+fill = numpy.zeros((len(units) + 2, height, width))
+macros = []
+for name, master, x, y, orient in components:
+    if master.startswith("sky130_sram"):
+        macros.append((master, int(x), int(y), orient))
         continue
-    if name.startswith("sky130_sram"):
-        kind = "srams"
-    elif "__s" in name and "df" in name:
-        kind = "flops"
-    else:
-        kind = "cells"
-    canvas.shapes(layers[kind]).insert(instance.bbox())
-for layer_index in placed.layer_indexes():
-    info = placed.get_info(layer_index)
-    kind = {"REGIONS": "corridor", "met2.PIN": "pins", "met3.PIN": "pins"}.get(info.name)
-    if kind:
-        for shape in top.shapes(layer_index).each():
-            canvas.shapes(layers[kind]).insert(shape.bbox())
+    if "tapvpwrvgnd" in master or "fill" in master or "decap" in master:
+        continue
+    column = min(int(int(x) * scale_x), width - 1)
+    row = min(int(int(y) * scale_y), height - 1)
+    kind = len(units)
+    for index, (prefix, _) in enumerate(units):
+        if name.startswith(prefix):
+            kind = index
+            break
+    fill[kind, height - 1 - row, column] += 1
 
-view = pya.LayoutView()
-view.show_layout(picture_layout, False)
-view.max_hier()
-for name, (color, pattern) in kinds.items():
-    node = pya.LayerPropertiesNode()
-    node.source = f"{list(kinds).index(name)}/0@1"
-    node.fill_color = color
-    node.frame_color = color
-    node.dither_pattern = pattern
-    view.insert_layer(view.end_layers(), node)
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.zoom_fit()
-view.save_image(picture, 1400, 1000)
+# macro outlines from their LEF sizes
+sizes = {}
+for lef in os.environ.get("PICTURE_LEFS", "").split():
+    size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", open(lef).read())
+    sizes[os.path.basename(lef)[:-4]] = (float(size.group(1)), float(size.group(2)))
+
+# pool into blocks of a few pixels, about 25 um, so that density shows
+block = 5
+pooled = fill.reshape(fill.shape[0], height // block, block, width // block, block).sum(axis=(2, 4))
+fill = pooled.repeat(block, axis=1).repeat(block, axis=2)
+total = fill.sum(axis=0)
+peak = max(numpy.percentile(total[total > 0], 90), 1.0)
+named = fill[:len(units)]
+owner = numpy.where(named.sum(axis=0) > 0, named.argmax(axis=0), len(units))
+palette = numpy.array([color for _, color in units] + [other, other], dtype=float)
+shade = numpy.clip(total / peak, 0.0, 1.0)[..., None]
+image = (255 - shade * (255 - palette[owner])).astype(numpy.uint8)
+
+for master, x, y, orient in macros:
+    w, h = sizes.get(master, (0.0, 0.0))
+    if orient in ("E", "W", "FE", "FW"):
+        w, h = h, w
+    x0 = int(x * scale_x)
+    x1 = int((x + w * 1000) * scale_x)
+    y0 = height - int((y + h * 1000) * scale_y)
+    y1 = height - int(y * scale_y)
+    image[max(y0, 0):y1, max(x0, 0):x1] = sram
+
+rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+
+
+def chunk(kind, data):
+    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+
+png = b"\x89PNG\r\n\x1a\n"
+png += chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
+png += chunk(b"IDAT", zlib.compress(rows, 9))
+png += chunk(b"IEND", b"")
+open(picture, "wb").write(png)
