@@ -137,8 +137,9 @@ routability-driven at a target density of 0.60. It is not timing-driven,
 because the resizer step of timing-driven placement rebuffers every driver of
 the netlist and would take hours (``runs/place_fanout.rst``). The chains are
 then stitched (below), each root clock mux is moved 15 um inside its clock
-pin, ``repair_design`` fixes slew, capacitance and fanout, and the cells are
-legalized. The stage fails on an illegal placement, an illegal SRAM, an
+pin, ``repair_design`` fixes slew, capacitance and fanout,
+``repair_timing -setup`` works on the estimated wires for up to ten passes,
+and the cells are legalized. The stage fails on an illegal placement, an illegal SRAM, an
 unconnected supply, a name in the constraints that matches nothing, an
 endpoint that ``check_setup`` finds unconstrained, or a register pin without
 a clock other than the tied second-port clocks of the SRAMs. Timing is

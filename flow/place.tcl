@@ -32,17 +32,26 @@ foreach name $clock_ports {
 estimate_parasitics -placement
 repair_design
 
+# setup repair on the estimated wires, ahead of legalization
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_repair_margin -max_passes $setup_repair_passes
+
 # repeaters that repair put on the pass-through bus join its fence
+# A repeater joins when it lies in the corridor and shares a net with the bus,
+# so that a buffer of the host reset tree outside it is never pulled in.
 set group [$block findGroup corridor]
+set fence [lindex [[$block findRegion corridor] getBoundaries] 0]
 set added 1
 while {$added} {
   set added 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || ![is_repeater $inst]} continue
+    lassign [inst_center $inst] x y
+    if {$x < [$fence xMin] || $x > [$fence xMax] || $y < [$fence yMin] || $y > [$fence yMax]} continue
+    set touches 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
-      set touches 0
+      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
       foreach bterm [$net getBTerms] {
         if {[regexp {^pt_} [$bterm getName]]} {
           set touches 1
@@ -53,18 +62,13 @@ while {$added} {
           set touches 1
         }
       }
-      if {$touches} {
-        $group addInst $inst
-        incr added
-        break
-      }
+    }
+    if {$touches} {
+      $group addInst $inst
+      incr added
     }
   }
 }
-
-# setup repair on the estimated wires, ahead of legalization
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_repair_margin -max_passes $setup_repair_passes
 
 connect_supplies
 # upsized cells in the densest bins need a wider search than the default window
