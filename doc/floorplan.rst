@@ -21,8 +21,9 @@ Stages
    floorplan    ``floorplan.odb``       scan flops, outline, SRAMs, keep-outs, corridor fence,
                                         pins, taps
    pdn          ``pdn.odb``             ring, straps, rails, SRAM grids, supply pins
-   place        ``place.odb``           global placement, scan chains, root muxes, repair,
-                                        legalization, timing
+   global       ``global.odb``          fanout trees, global placement, scan chains
+   place        ``place.odb``           root muxes, repair, setup repair, legalization,
+                                        timing
    ===========  ======================  =========================================================
 
 A stage runs again only when the content of its inputs changes. Each stage has
@@ -37,8 +38,9 @@ results depend on it. ``NUM_STREAMS`` (16 by default, as in the top) is passed t
 (``place.png``), ``make floorplan_check`` holds it to the rules below,
 ``make floorplan_check_fails`` shows that the check rejects a copy with one
 SRAM turned, and ``make early`` runs the sign-off command's early checks on
-it. ``make ci`` runs these and the sign-off command's lock, design and bench
-checks (``make bench``). A later clock tree stage sets ``::clock_tree_built``
+it. ``make ci`` runs these, the sign-off command's lock, design, bench and
+mutant checks (``make function``), and the unit and latency tests
+(``make unit``). A later clock tree stage sets ``::clock_tree_built``
 to 1 and calls ``read_constraints`` again, so that the port budgets follow
 the tree.
 

@@ -64,9 +64,14 @@ increment from the path. That change, and a second stage for the csr read
 path, are the next RTL work. The bar of the trial (core WNS no worse than
 -0.6 ns) is not met by this run.
 
-The legalizer moved one cell 2,063 um (average 9.8 um), so global placement
-left at least one cell where no row had room. Which cell, and what it costs,
-was not looked at.
+The legalizer moved one cell 2,063 um (average 9.8 um). The loop that adds
+repair buffers of the pass-through bus to the corridor fence had also taken
+in a buffer of the host reset tree, because it shared a net with a bus
+register, and the legalizer then pulled it into the fence. Commit
+``86291af`` lets only repeaters that already lie in the corridor join it.
+From the same ``global.odb`` the largest move is then 404.6 um, and the
+timing summary is the same to the last digit (core -3.669 ns, TNS
+-25.356 ns, hold 0.237 ns).
 
 The picture ``runs/place.png`` is drawn from this run's DEF by
 ``flow/picture.py``. Each 25 um square is coloured by the unit whose named
