@@ -86,15 +86,10 @@ below the FDB row. Every top edge is moved down to 0.8 um above a multiple of
 Rows are cut 10 um around every SRAM, and soft blockages fill the four gaps of
 the FDB row, so that the placer leaves the channel mouths to the wiring.
 
-The corridor runs from the FDB row halo to the north core edge and is split
-into three exclusive fences: a west end and an east end 120 um wide, and the
-stretch between. Its cells are found by structure: every register and
-repeater on a path from a ``pt_*`` input to a ``pt_*`` output, two register
-stages deep. A register goes to the end whose pins it reaches through
-repeaters alone, so the first write stage and the second read stage sit at
-the west end and the other two at the east end, and each direction crosses
-the die once, between its two stages. Repeaters that repair later puts on
-these nets join the fence they lie in.
+The corridor is an exclusive region from the FDB row halo to the north core
+edge. Its members are found by structure: every register and repeater on a
+path from a ``pt_*`` input to a ``pt_*`` output, two register stages deep.
+Repeaters that repair later puts on these nets join the region too.
 
 .. table:: Pins
 
@@ -210,11 +205,8 @@ in ``FLOORPLAN_DB``) and the settings, and fails when it cannot read either.
                          east
    keep-outs             no cell and no row lies within 10 um of an SRAM, and the four
                          soft blockages exist
-   corridor              the three fences span the core width along the north edge,
-                         about 220 um high, and hold every pass-through cell and
-                         nothing else but taps
-   corridor ends         each of the 512 pass-through registers lies in the end fence
-                         beside its pins
+   corridor              the fence spans the core width along the north edge, about 220
+                         um high, holds every pass-through cell and nothing else but taps
    pin sides             every pin is on its edge and layer, and the west pins lie
                          beside the port band
    pass-through pitch    the 512 pass-through pins are one met3 track apart
