@@ -168,52 +168,6 @@ proc corridor_cells {} {
   return $members
 }
 
-# The end of the corridor that a pass-through cell belongs to: the side of
-# the pins it reaches through repeaters alone, or the middle when it reaches
-# none.
-proc corridor_side {inst} {
-  if {[is_register $inst]} {
-    set nets [list [[$inst findITerm D] getNet] [[$inst findITerm Q] getNet]]
-  } else {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
-        lappend nets [$iterm getNet]
-      }
-    }
-  }
-  set seen [dict create $inst 1]
-  set sides {}
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL" || [dict exists $seen $net]} continue
-    dict set seen $net 1
-    foreach bterm [$net getBTerms] {
-      if {[regexp {^pt_(wr_in|rd_out)\[} [$bterm getName]]} {
-        lappend sides west
-      } elseif {[regexp {^pt_(wr_out|rd_in)\[} [$bterm getName]]} {
-        lappend sides east
-      }
-    }
-    foreach iterm [$net getITerms] {
-      set other [$iterm getInst]
-      if {[dict exists $seen $other] || ![is_repeater $other]} continue
-      dict set seen $other 1
-      foreach pin [$other getITerms] {
-        if {[$pin isInputSignal] || [$pin isOutputSignal]} {
-          lappend nets [$pin getNet]
-        }
-      }
-    }
-  }
-  if {"west" in $sides} {
-    return west
-  } elseif {"east" in $sides} {
-    return east
-  }
-  return middle
-}
-
 # SRAMs must be fixed inside the core, on the manufacturing grid, apart
 # from each other.
 proc check_macros {} {

@@ -22,6 +22,7 @@ proc split_points {points size} {
 proc buffer_high_fanout {limit leaf master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
+  set group [$block findGroup corridor]
   set count 0
   set trees 0
   set tree_nets {}
@@ -53,7 +54,7 @@ proc buffer_high_fanout {limit leaf master_name} {
         [$buffer findITerm X] connect $output
         set sum_x 0
         set sum_y 0
-        set shared ""
+        set corridor 1
         foreach member $members {
           lassign $member iterm x y
           if {[$iterm getNet] ne "NULL"} {
@@ -62,19 +63,16 @@ proc buffer_high_fanout {limit leaf master_name} {
           $iterm connect $output
           incr sum_x $x
           incr sum_y $y
-          set group [[$iterm getInst] getGroup]
-          if {$shared eq ""} {
-            set shared $group
-          } elseif {$shared ne $group} {
-            set shared NULL
+          if {$group eq "NULL" || [[$iterm getInst] getGroup] ne $group} {
+            set corridor 0
           }
         }
         set x [expr {$sum_x / [llength $members]}]
         set y [expr {$sum_y / [llength $members]}]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        if {$shared ne "" && $shared ne "NULL"} {
-          $shared addInst $buffer
+        if {$corridor} {
+          $group addInst $buffer
         }
         lappend next [list [$buffer findITerm A] $x $y]
       }

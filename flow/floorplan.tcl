@@ -156,27 +156,18 @@ for {set index 0} {$index < 4} {incr index} {
 }
 
 # corridor
-# The pass-through registers are fenced into the two ends of the corridor,
-# each next to the pins that it serves, and their repeaters into the stretch
-# between. Nothing else may enter the corridor.
+# The pass-through registers and their repeaters are fenced into the
+# corridor and nothing else may enter it.
 set corridor_bottom [expr {$fdb_top + $macro_halo}]
-set end_west [snap_near [expr {$core_x0 + $corridor_end}] 0.46 $core_x0]
-set end_east [snap_near [expr {$core_x1 - $corridor_end}] 0.46 $core_x0]
-set groups {}
-foreach {name x0 x1} [list corridor_west $core_x0 $end_west corridor $end_west $end_east corridor_east $end_east $core_x1] {
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [um $x0] [um $corridor_bottom] [um $x1] [um $core_y1]
-  dict set groups $name [odb::dbGroup_create $region $name]
-}
+set corridor [odb::dbRegion_create $block corridor]
+$corridor setRegionType EXCLUSIVE
+odb::dbBox_create $corridor [um $core_x0] [um $corridor_bottom] [um $core_x1] [um $core_y1]
+set corridor_group [odb::dbGroup_create $corridor corridor]
 set members [corridor_cells]
-set counts {corridor_west 0 corridor 0 corridor_east 0}
 foreach inst $members {
-  set name [dict get {west corridor_west east corridor_east middle corridor} [corridor_side $inst]]
-  [dict get $groups $name] addInst $inst
-  dict incr counts $name
+  $corridor_group addInst $inst
 }
-puts "floorplan: [llength $members] pass-through cells fenced into the corridor, [join $counts { }]"
+puts "floorplan: [llength $members] pass-through cells fenced into the corridor"
 
 # pins
 # Pass-through pins take one met3 track each at the north end of the west

@@ -36,26 +36,18 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_repair_margin -max_passes $setup_repair_passes
 
-# repeaters that repair put on the pass-through bus join its fences
-# A repeater joins the fence it lies in when it shares a net with the bus, so
-# that a buffer of the host reset tree outside the corridor is never pulled in.
-set fences {}
-foreach name {corridor_west corridor corridor_east} {
-  lappend fences [$block findGroup $name] [lindex [[$block findRegion $name] getBoundaries] 0]
-}
+# repeaters that repair put on the pass-through bus join its fence
+# A repeater joins when it lies in the corridor and shares a net with the bus,
+# so that a buffer of the host reset tree outside it is never pulled in.
+set group [$block findGroup corridor]
+set fence [lindex [[$block findRegion corridor] getBoundaries] 0]
 set added 1
 while {$added} {
   set added 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || ![is_repeater $inst]} continue
     lassign [inst_center $inst] x y
-    set home ""
-    foreach {group fence} $fences {
-      if {$x >= [$fence xMin] && $x <= [$fence xMax] && $y >= [$fence yMin] && $y <= [$fence yMax]} {
-        set home $group
-      }
-    }
-    if {$home eq ""} continue
+    if {$x < [$fence xMin] || $x > [$fence xMax] || $y < [$fence yMin] || $y > [$fence yMax]} continue
     set touches 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -66,14 +58,13 @@ while {$added} {
         }
       }
       foreach other [$net getITerms] {
-        set group [[$other getInst] getGroup]
-        if {$group ne "NULL" && [$group getName] in {corridor_west corridor corridor_east}} {
+        if {[[$other getInst] getGroup] eq $group} {
           set touches 1
         }
       }
     }
     if {$touches} {
-      $home addInst $inst
+      $group addInst $inst
       incr added
     }
   }

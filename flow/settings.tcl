@@ -39,7 +39,6 @@ set core_margin_sites 44
 set core_margin_rows 8
 set tap_share 0.016
 set corridor_height 220.0
-set corridor_end 120.0
 set row_channel 80.0
 set fdb_side_channel 80.0
 set macro_spacing 60.0

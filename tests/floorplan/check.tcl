@@ -176,60 +176,33 @@ foreach blockage [$block getBlockages] {
 result channel_blockages [expr {$soft == 4}] "$soft soft blockages between the FDB row SRAMs"
 
 # corridor
-# three fences along the north edge: the west end, the stretch between and
-# the east end
-set fences {}
-foreach name {corridor_west corridor corridor_east} {
-  set region [$block findRegion $name]
-  if {$region ne "NULL"} {
-    dict set fences $name [lindex [$region getBoundaries] 0]
-  }
-}
-if {[dict size $fences] != 3} {
-  result corridor_size 0 "found fences [dict keys $fences], expected corridor_west, corridor and corridor_east"
-  set corridor_floor 0
+set region [$block findRegion corridor]
+if {$region eq "NULL"} {
+  result corridor 0 "no corridor region"
 } else {
-  set west [dict get $fences corridor_west]
-  set middle [dict get $fences corridor]
-  set east [dict get $fences corridor_east]
-  set corridor_floor [$middle yMin]
-  set height [microns [expr {[$middle yMax] - [$middle yMin]}]]
-  set spans [expr {[$west xMin] == [$core xMin] && [$east xMax] == [$core xMax] && [$middle yMax] == [$core yMax] &&
-    [$west xMax] == [$middle xMin] && [$middle xMax] == [$east xMin]}]
-  result corridor_size [expr {$spans && abs($height - $corridor_height) < 20.0}] \
-    [format "%.1f um high along the north edge, ends %.1f and %.1f um wide" $height \
-      [microns [expr {[$west xMax] - [$west xMin]}]] [microns [expr {[$east xMax] - [$east xMin]}]]]
-
+  set box [lindex [$region getBoundaries] 0]
+  set height [microns [expr {[$box yMax] - [$box yMin]}]]
+  set spans [expr {[$box xMin] == [$core xMin] && [$box xMax] == [$core xMax] && [$box yMax] == [$core yMax]}]
+  result corridor_size [expr {$spans && abs($height - $corridor_height) < 20.0}] [format "%.1f um high along the north edge" $height]
+  set group [$block findGroup corridor]
   set members [corridor_cells]
   set outside 0
-  set astray 0
-  set registers 0
   foreach inst $members {
-    lassign [inst_center $inst] x y
-    if {$y < $corridor_floor} {
+    set center [inst_center $inst]
+    if {[lindex $center 1] < [$box yMin]} {
       incr outside
-    }
-    if {[is_register $inst]} {
-      incr registers
-      set side [corridor_side $inst]
-      if {($side eq "west" && $x > [$west xMax]) || ($side eq "east" && $x < [$east xMin]) || $side eq "middle"} {
-        incr astray
-      }
     }
   }
   set strangers 0
   foreach inst [$block getInsts] {
-    set group [$inst getGroup]
-    if {($group ne "NULL" && [$group getName] in [dict keys $fences]) || [[$inst getMaster] getName] eq $tap_master} continue
+    if {[$inst getGroup] eq $group || [[$inst getMaster] getName] eq $tap_master} continue
     set cell [$inst getBBox]
-    if {[$cell yMax] > $corridor_floor && [$cell yMin] < [$middle yMax]} {
+    if {[$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]} {
       incr strangers
     }
   }
   result corridor_contents [expr {$outside == 0 && $strangers == 0}] \
     "[llength $members] pass-through cells, $outside of them outside, $strangers other cells inside"
-  result corridor_ends [expr {$registers == 512 && $astray == 0}] \
-    "$registers pass-through registers, $astray of them away from the end of their pins"
 }
 
 # pins
@@ -254,6 +227,7 @@ proc pin_side {box} {
 }
 
 set wrong {}
+set corridor_floor [expr {[$region getBoundaries] ne "" ? [[lindex [$region getBoundaries] 0] yMin] : 0}]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {$name in {VDD VSS}} continue
