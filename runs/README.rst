@@ -16,6 +16,7 @@ routing congestion estimate, since no run has been routed yet.
    place_routability      placement         -7.05     -14,213    0.261     1.50      \-     1.242 cells
    floorplan_check        check             \-        \-         \-        \-        \-     \-
    place_pipelined        placement         -3.67     -25.4      0.237     1.23      \-     1.26 cells
+   corridor_fences        global placement  \-        \-         \-        \-        \-     \-
    =====================  ================  ========  =========  ========  ========  =====  ===============
 
 The synthesis figures are before placement, with no wires, and include no
