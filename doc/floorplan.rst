@@ -86,10 +86,19 @@ below the FDB row. Every top edge is moved down to 0.8 um above a multiple of
 Rows are cut 10 um around every SRAM, and soft blockages fill the four gaps of
 the FDB row, so that the placer leaves the channel mouths to the wiring.
 
-The corridor is an exclusive region from the FDB row halo to the north core
-edge. Its members are found by structure: every register and repeater on a
-path from a ``pt_*`` input to a ``pt_*`` output, two register stages deep.
-Repeaters that repair later puts on these nets join the region too.
+The corridor runs from the FDB row halo to the north core edge. Its cells
+are found by structure: every register and repeater on a path from a
+``pt_*`` input to a ``pt_*`` output, two register stages deep. Each of the
+512 registers is fixed in the row of the pin it reaches through repeaters
+alone, in the first free sites from that edge, so the first write stage and
+the second read stage sit at the west end, the other two at the east end,
+and each direction crosses the die once, between its two stages. A soft
+blockage keeps global placement out of the corridor. After repair the
+corridor becomes an exclusive region that holds the registers, the repeaters
+on their paths and any other repeater of the bus that lies in it, and the
+registers are freed so that legalization can fit those that repair sized
+up. Fences put in before global placement stopped it
+(``runs/corridor_fences.rst``).
 
 .. table:: Pins
 
@@ -207,6 +216,8 @@ in ``FLOORPLAN_DB``) and the settings, and fails when it cannot read either.
                          soft blockages exist
    corridor              the fence spans the core width along the north edge, about 220
                          um high, holds every pass-through cell and nothing else but taps
+   corridor ends         every pass-through register lies within 120 um of the edge of
+                         its pin
    pin sides             every pin is on its edge and layer, and the west pins lie
                          beside the port band
    pass-through pitch    the 512 pass-through pins are one met3 track apart

@@ -168,6 +168,34 @@ proc corridor_cells {} {
   return $members
 }
 
+# The pass-through pin that a corridor register serves: the pt_* port it
+# reaches from its D or Q pin through repeaters alone.
+proc corridor_pin {inst} {
+  set nets [list [[$inst findITerm D] getNet] [[$inst findITerm Q] getNet]]
+  set seen [dict create $inst 1]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^pt_} [$bterm getName]]} {
+        return $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set other [$iterm getInst]
+      if {[dict exists $seen $other] || ![is_repeater $other]} continue
+      dict set seen $other 1
+      foreach pin [$other getITerms] {
+        if {[$pin isInputSignal] || [$pin isOutputSignal]} {
+          lappend nets [$pin getNet]
+        }
+      }
+    }
+  }
+  return ""
+}
+
 # SRAMs must be fixed inside the core, on the manufacturing grid, apart
 # from each other.
 proc check_macros {} {

@@ -156,18 +156,14 @@ for {set index 0} {$index < 4} {incr index} {
 }
 
 # corridor
-# The pass-through registers and their repeaters are fenced into the
-# corridor and nothing else may enter it.
+# A soft blockage keeps global placement out of the corridor, and the
+# pass-through registers are fixed at its ends (below). Placement fences the
+# corridor once repair has put in the repeaters, because global placement
+# diverged on fences that held little or nothing movable.
 set corridor_bottom [expr {$fdb_top + $macro_halo}]
-set corridor [odb::dbRegion_create $block corridor]
-$corridor setRegionType EXCLUSIVE
-odb::dbBox_create $corridor [um $core_x0] [um $corridor_bottom] [um $core_x1] [um $core_y1]
-set corridor_group [odb::dbGroup_create $corridor corridor]
+create_blockage -region [list $core_x0 $corridor_bottom $core_x1 $core_y1] -soft
 set members [corridor_cells]
-foreach inst $members {
-  $corridor_group addInst $inst
-}
-puts "floorplan: [llength $members] pass-through cells fenced into the corridor"
+puts "floorplan: [llength $members] pass-through cells in the corridor"
 
 # pins
 # Pass-through pins take one met3 track each at the north end of the west
@@ -242,6 +238,62 @@ if {[llength $unplaced]} {
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# corridor ends
+# Each pass-through register is fixed in the row of the pin that it serves,
+# in the first free sites from that edge, so that the first write stage and
+# the second read stage sit at the west end, the other two at the east end,
+# and each direction crosses the die once, between its two stages.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set taken {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tap_master} continue
+  set box [$inst getBBox]
+  if {[$box yMin] < [um $corridor_bottom]} continue
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set fixed 0
+foreach inst $members {
+  if {![is_register $inst]} continue
+  set pin [corridor_pin $inst]
+  if {$pin eq ""} {
+    utl::error FLW 26 "[$inst getName] reaches no pass-through pin"
+  }
+  set pin_box [[lindex [$pin getBPins] 0] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set west [expr {[$pin_box xMin] <= [[$block getDieArea] xMin]}]
+  set row ""
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {$pin_y >= [$box yMin] && $pin_y < [$box yMax] && [$box xMin] <= [um $core_x0] + 1 && [$box xMax] >= [um $core_x1] - 1} {
+      set row $candidate
+    }
+  }
+  if {$row eq ""} {
+    utl::error FLW 27 "no full row beside pin [$pin getName]"
+  }
+  set row_box [$row getBBox]
+  set width [[$inst getMaster] getWidth]
+  set used [expr {[dict exists $taken [$row_box yMin]] ? [dict get $taken [$row_box yMin]] : {}}]
+  set step [expr {$west ? $site_width : -$site_width}]
+  set x [expr {$west ? [$row_box xMin] : [$row_box xMax] - $width}]
+  while {1} {
+    set clear 1
+    foreach span $used {
+      if {$x < [lindex $span 1] && [lindex $span 0] < $x + $width} {
+        set clear 0
+      }
+    }
+    if {$clear} break
+    incr x $step
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [$row_box yMin]
+  $inst setPlacementStatus FIRM
+  dict lappend taken [$row_box yMin] [list $x [expr {$x + $width}]]
+  incr fixed
+}
+puts "floorplan: $fixed pass-through registers fixed at the corridor ends"
 
 set tap_area 0.0
 foreach inst [$block getInsts] {

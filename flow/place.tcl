@@ -36,6 +36,29 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_repair_margin -max_passes $setup_repair_passes
 
+# corridor fence
+# The pass-through registers and the repeaters on their paths are fenced
+# into the corridor above the FDB row halo, and nothing else may stay there.
+set corridor_bottom 0
+foreach inst [sram_instances] {
+  set corridor_bottom [expr {max($corridor_bottom, [[$inst getBBox] yMax] + [um $macro_halo])}]
+}
+set region [odb::dbRegion_create $block corridor]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [$core xMin] $corridor_bottom [$core xMax] [$core yMax]
+set group [odb::dbGroup_create $region corridor]
+foreach inst [corridor_cells] {
+  $group addInst $inst
+}
+
+# The registers fixed at the corridor ends are freed for legalization,
+# because repair may have sized them up in place.
+foreach inst [$group getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # repeaters that repair put on the pass-through bus join its fence
 # A repeater joins when it lies in the corridor and shares a net with the bus,
 # so that a buffer of the host reset tree outside it is never pulled in.

@@ -85,3 +85,5 @@ set place_dont_use {
 # checks
 # repair buffers may add this much utilization over the floorplan figure
 set repair_allowance 0.04
+# a pass-through register lies within this distance of the edge of its pin
+set corridor_end 120.0

@@ -168,9 +168,13 @@ foreach row [$block getRows] {
 result keep_out [expr {$intrusions == 0}] "$intrusions cells or rows inside an SRAM halo of $macro_halo um"
 
 set soft 0
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    incr soft
+if {[dict exists $roles FDB0]} {
+  set row [[dict get $roles FDB0] getBBox]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] && [$box yMin] >= [$row yMin] && [$box yMax] <= [$row yMax]} {
+      incr soft
+    }
   }
 }
 result channel_blockages [expr {$soft == 4}] "$soft soft blockages between the FDB row SRAMs"
@@ -204,6 +208,26 @@ if {$region eq "NULL"} {
   result corridor_contents [expr {$outside == 0 && $strangers == 0}] \
     "[llength $members] pass-through cells, $outside of them outside, $strangers other cells inside"
 }
+
+set registers 0
+set astray 0
+foreach inst [corridor_cells] {
+  if {![is_register $inst]} continue
+  incr registers
+  set pin [corridor_pin $inst]
+  set box [$inst getBBox]
+  if {$pin eq ""} {
+    incr astray
+  } elseif {[[[lindex [$pin getBPins] 0] getBBox] xMin] <= [$die xMin]} {
+    if {[microns [expr {[$box xMax] - [$die xMin]}]] > $corridor_end} {
+      incr astray
+    }
+  } elseif {[microns [expr {[$die xMax] - [$box xMin]}]] > $corridor_end} {
+    incr astray
+  }
+}
+result corridor_ends [expr {$registers == 512 && $astray == 0}] \
+  "$registers pass-through registers, $astray of them more than $corridor_end um from the edge of their pins"
 
 # pins
 proc pin_box {name} {
