@@ -4,26 +4,26 @@ Galeras-TSW is the relay of a six-port 100BASE-T1 zonal Ethernet switch. It rece
 
 ![Placed trial netlist](runs/place.png)
 
-The picture is the placed trial netlist of run `place_pipelined` (commit e7736e8), drawn by `flow/picture.py`: header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red, SRAMs dark grey.
+The picture is the placed trial netlist of run `corridor_fences, ends` (commit 95d341d), drawn by `flow/picture.py`: header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red (at the two corridor ends), SRAMs dark grey.
 
 The design is at its first placement. It is not signed off, the RTL is not frozen, and the outline is derived from the current synthesis.
 
 ## Targets and results
 
-The figures come from commit e7736e8 and the runs named. Timing is at ss_100C_1v60 with estimated wires and ideal clocks, so it is a placement estimate, and every slack that involves an SRAM rests on the macros' typical-only Liberty with a 10% derate.
+The placement figures come from commit 95d341d (`runs/corridor_fences.rst`), the others from the runs named. Timing is at ss_100C_1v60 with estimated wires and ideal clocks, so it is a placement estimate, and every slack that involves an SRAM rests on the macros' typical-only Liberty with a 10% derate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Forwarding decisions at line rate | at most 93 core cycles each | 92.94 | bench run `workload` (signoff bench) |
 | Cut-through latency, C-TAG pop to first transmit FIFO word | at most 12 core cycles | 10, unicast and each copy of a frame flooded to five idle ports | `tests/latency` |
 | Clock stop and restart under traffic | no corrupted frame with a good FCS, no cost to other ports, a frame 300 cycles after return forwarded | met in 34,669 core cycles | bench run `clockstop` |
-| Core setup at ss, placed trial | WNS no worse than -0.6 ns | -3.67 ns, 52 endpoints, TNS -25.4 ns | `runs/place_pipelined.rst` |
-| Host and port clocks setup at ss, placed trial | met | met (host +5.40 ns, rx +14.2 ns, tx +20.1 ns worst) | `runs/place_pipelined.rst` |
-| Hold at ss and ff | met | +0.237 ns at ss before the clock tree; ff not run | `runs/place_pipelined.rst` |
-| Recovery and removal at both corners | slack at least 0 | recovery +3.17 ns at ss before the clock tree; removal and ff not run | `runs/place_pipelined.rst` |
+| Core setup at ss, placed trial | WNS no worse than -0.6 ns | -2.86 ns, 30 endpoints, TNS -19.5 ns | `runs/corridor_fences.rst` |
+| Host and port clocks setup at ss, placed trial | met | met (host +4.58 ns, rx +14.5 ns, tx +20.1 ns worst) | `runs/corridor_fences.rst` |
+| Hold at ss and ff | met | +0.199 ns at ss before the clock tree; ff not run | `runs/corridor_fences.rst` |
+| Recovery and removal at both corners | slack at least 0 | recovery +3.50 ns at ss before the clock tree; removal and ff not run | `runs/corridor_fences.rst` |
 | Clock insertion and skew | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns | no clock tree yet | |
 | Static IR drop | at most 3% per rail | not run | |
-| Utilization and outline | 45%, 1.4:1 | 45.0% at the floorplan, 47.6% placed; die 3,228.7 by 2,306.6 um | `tests/floorplan` on `place_pipelined` |
+| Utilization and outline | 45%, 1.4:1 | 45.0% at the floorplan, 47.4% placed; die 3,228.7 by 2,306.6 um | `tests/floorplan`, 24 of 24 rules |
 | Size | about 40,000 placed cells, NUM_STREAMS in 16 to 40 | 104,350 cells after synthesis at NUM_STREAMS 16; the specification's planned size is corrected | `runs/place_pipelined.rst` |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30, 18 of 20 | signoff mutants, `signoff/pending` |
 
@@ -33,10 +33,10 @@ Closed at this commit: the specification, interface manual and review table unde
 
 Open, each listed in `signoff/pending` or in the run records:
 
-- Core setup at the placed trial misses the -0.6 ns bar. The worst path is tx_select's 56-bit time increment into its base-time comparison, then the csr read path (`runs/place_pipelined.rst`).
+- Core setup at the placed trial misses the -0.6 ns bar. The worst path is tx_select's 56-bit time increment into its base-time comparison, then the csr read path (`runs/place_pipelined.rst`, `runs/corridor_fences.rst`).
 - The mutant draw over all modules catches 25 of 30 against a bar of 26. The five survivors change nothing that the ports show (`doc/verification.rst`).
 - The block is three times the planned cell count, with a cell area 25% above the plan. The specification now gives the synthesized size.
-- The placer's routing congestion estimate is 1.23, so global routing may overflow. Nothing has been routed.
+- The placer's routing congestion estimate is 1.26, so global routing may overflow. Nothing has been routed.
 - Clock trees, routing, the fast corner, extracted parasitics, power, IR drop, gate-level simulation, equivalence, crossings, DRC, LVS and the whole sign-off run are the next milestone. So are the scan shift simulation through every chain, the four-state Icarus run, and the script that reports clock insertion and skew for each clock.
 
 There is one level, `galeras_tsw`, so flat timing across a hierarchy does not apply.
