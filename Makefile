@@ -14,7 +14,7 @@ export NUM_THREADS NUM_STREAMS RTL_FILES
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit
-VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib)
+VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib $(BUILD)/views/$(sram).lef)
 FLOW_TCL := flow/common.tcl
 
 .PHONY: all synth floorplan pdn global place bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
@@ -39,6 +39,14 @@ endef
 $(BUILD)/views/%.lib:
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0.04 *;/d' $(wildcard $(SRAM_DIR)/lib/$*_TT_*.lib) > $@
+
+# The SRAM LEF gives no antenna figures, so a long wire into one of its
+# inputs would pass the router's antenna check and break the rule in the GDS.
+# The flow reads a copy in which every input has a gate area to protect.
+$(BUILD)/views/%.lef:
+	@mkdir -p $(@D)
+	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $(SRAM_DIR)/lef/$*.lef > $@
+	test $$(grep -c ANTENNAGATEAREA $@) -eq $$(grep -c 'DIRECTION INPUT' $@)
 
 # synthesis
 $(BUILD)/synth.stamp: FORCE

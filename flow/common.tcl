@@ -11,11 +11,12 @@ proc load_libraries {} {
 }
 
 proc load_views {} {
-  global tech_lef cell_lef sram_dir sram_masters
+  global tech_lef cell_lef sram_masters build_dir
   read_lef $tech_lef
   read_lef $cell_lef
+  # run-time copies with an antenna gate area on every input (Makefile)
   foreach master $sram_masters {
-    read_lef $sram_dir/lef/$master.lef
+    read_lef $build_dir/views/$master.lef
   }
   load_libraries
 }

@@ -41,6 +41,7 @@ module csr (
   localparam logic [2:0] STATE_ACK = 3'd3;
   localparam logic [2:0] STATE_LOCAL = 3'd4;
   localparam logic [2:0] STATE_ANSWER = 3'd5;
+  localparam logic [2:0] STATE_GATHER = 3'd6;
 
   logic        request_sync;
   logic [2:0]  state;
@@ -66,6 +67,11 @@ module csr (
   logic        status_select;
   logic        local_refused;
   logic [31:0] local_rdata;
+  logic        gather_clk;
+  logic [31:0] port_rdata [6];
+  logic [31:0] gathered_rdata [6];
+  logic [11:0] status_rdata;
+  logic [11:0] gathered_status;
   logic        answer_clk;
   logic        answer_ok;
   logic        answer_error;
@@ -154,10 +160,40 @@ module csr (
     end
   end
 
+  // the counters of each port are gathered into one register per port in
+  // the gather cycle, since the counters lie near their ports across the
+  // die, and the answer is the or of those registers in the cycle after
   always_comb begin
-    local_rdata = status_select ? {18'd0, tx_up, 2'd0, rx_up} : 32'd0;
-    for (int index = 0; index < NUM_COUNTERS; index++) begin
-      local_rdata = local_rdata | {32{counter_select[index]}} & counter[index];
+    status_rdata = status_select ? {tx_up, rx_up} : 12'd0;
+    for (int port = 0; port < 6; port++) begin
+      port_rdata[port] = '0;
+      for (int event_index = 0; event_index < 6; event_index++) begin
+        port_rdata[port] = port_rdata[port] | {32{counter_select[event_index * 6 + port]}} & counter[event_index * 6 + port];
+      end
+    end
+  end
+
+  clock_gate u_gather_gate (
+    .clk       (clk),
+    .enable    (state == STATE_GATHER),
+    .scan_en   (scan_en),
+    .clk_gated (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gathered_rdata <= '{default: '0};
+      gathered_status <= '0;
+    end else begin
+      gathered_rdata <= port_rdata;
+      gathered_status <= status_rdata;
+    end
+  end
+
+  always_comb begin
+    local_rdata = {18'd0, gathered_status[11:6], 2'd0, gathered_status[5:0]};
+    for (int port = 0; port < 6; port++) begin
+      local_rdata = local_rdata | gathered_rdata[port];
     end
   end
 
@@ -234,6 +270,14 @@ module csr (
             cfg_req_ts <= window_ts;
             state <= STATE_UNIT;
           end else if (!request_sync) begin
+            state <= STATE_IDLE;
+          end else begin
+            state <= STATE_GATHER;
+          end
+        end
+
+        STATE_GATHER: begin
+          if (!request_sync) begin
             state <= STATE_IDLE;
           end else begin
             state <= STATE_LOCAL;

@@ -230,8 +230,11 @@ module psfp #(
   assign count_pass = read_charge && read_pass && !charge_oversize;
   assign count_drop = read_charge && !(read_pass && !charge_oversize);
   assign charge_tokens = count_pass && read_meter;
-  assign passed_next = passed_count[read_stream] + 32'd1;
-  assign dropped_next = dropped_count[read_stream] + 32'd1;
+  // the stream's counts are captured in the read cycle and incremented in
+  // the update cycle, so the stream multiplexer and the adder take a cycle
+  // each
+  assign passed_next = update_passed + 32'd1;
+  assign dropped_next = update_dropped + 32'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -258,8 +261,8 @@ module psfp #(
       update_count_tokens <= tokens[read_stream];
       update_operand <= read_refill ? {10'd0, rate[read_stream]} : -{7'd0, read_bytes, 8'd0};
       update_burst <= burst[read_stream];
-      update_passed <= passed_next;
-      update_dropped <= dropped_next;
+      update_passed <= passed_count[read_stream];
+      update_dropped <= dropped_count[read_stream];
     end
   end
 
@@ -386,7 +389,7 @@ module psfp #(
       if (!rst_n) begin
         passed_count[s] <= '0;
       end else begin
-        passed_count[s] <= update_passed;
+        passed_count[s] <= passed_next;
       end
     end
 
@@ -394,7 +397,7 @@ module psfp #(
       if (!rst_n) begin
         dropped_count[s] <= '0;
       end else begin
-        dropped_count[s] <= update_dropped;
+        dropped_count[s] <= dropped_next;
       end
     end
   end

@@ -52,7 +52,10 @@ module tx_select (
   logic [9:0]  pair_plus_two;
   logic [9:0]  step_pair;
   logic [9:0]  step_pair_carried;
-  logic [55:0] upper_plus_one;
+  logic [55:0] upper_next;
+  logic [23:0] set_middle_plus_one;
+  logic        set_middle_full;
+  logic [31:0] set_high_plus_one;
 
   // per class
   logic [10:0] max_sdu [NUM_CLASSES];
@@ -135,24 +138,33 @@ module tx_select (
   assign bottom_plain = {1'b0, time_ns[7:0]} + {1'b0, increment_ns};
   assign bottom_carried = {1'b0, time_ns[7:0]} + {1'b0, increment_ns} + 9'd1;
   assign bottom_sum = fraction_sum[16] ? bottom_carried : bottom_plain;
-  assign middle_plus_one = time_ns[31:8] + 24'd1;
-  assign middle_full = &time_ns[31:8];
-  assign high_plus_one = time_ns[63:32] + 32'd1;
-  assign upper_plus_one = {middle_full ? high_plus_one : time_ns[63:32], middle_plus_one};
+  // upper_next holds time_ns[63:8] + 1 at all times, so that a carry into
+  // bit 8 loads it and the base-time compare of each list engine reads it
+  // from a register
+  assign middle_plus_one = upper_next[23:0] + 24'd1;
+  assign middle_full = &upper_next[23:0];
+  assign high_plus_one = upper_next[55:24] + 32'd1;
+  assign set_middle_plus_one = time_set_low[31:8] + 24'd1;
+  assign set_middle_full = &time_set_low[31:8];
+  assign set_high_plus_one = bus_wdata + 32'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       time_ns <= '0;
+      upper_next <= 56'd1;
       time_fraction <= '0;
       step_ns <= 9'd12;
     end else if (time_set) begin
       time_ns <= {bus_wdata, time_set_low};
+      upper_next <= {set_middle_full ? set_high_plus_one : bus_wdata, set_middle_plus_one};
       time_fraction <= '0;
       step_ns <= step_now;
     end else begin
       time_ns[7:0] <= bottom_sum[7:0];
-      time_ns[31:8] <= bottom_sum[8] ? middle_plus_one : time_ns[31:8];
-      time_ns[63:32] <= bottom_sum[8] && middle_full ? high_plus_one : time_ns[63:32];
+      if (bottom_sum[8]) begin
+        time_ns[63:8] <= upper_next;
+        upper_next <= {middle_full ? high_plus_one : upper_next[55:24], middle_plus_one};
+      end
       time_fraction <= fraction_sum[15:0];
       step_ns <= step_now;
     end
@@ -614,7 +626,7 @@ module tx_select (
       end else begin
         upper_greater <= time_ns[63:8] > {base_high, base_low[31:8]};
         upper_equal <= time_ns[63:8] == {base_high, base_low[31:8]};
-        upper_below_by_one <= upper_plus_one == {base_high, base_low[31:8]};
+        upper_below_by_one <= upper_next == {base_high, base_low[31:8]};
         low_reached <= fraction_sum[16] ? bottom_carried[7:0] >= base_low[7:0] : bottom_plain[7:0] >= base_low[7:0];
       end
     end

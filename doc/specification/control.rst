@@ -231,8 +231,10 @@ gets ch_err. A unit must not answer after that.
 csr counts six events for each port in 32-bit counters that wrap and are
 cleared only by the core reset. The read select is decoded and registered in
 the cycle after csr has taken the request, and the counter is read in the
-cycle after that. The read returns the count up to the previous cycle, and an
-event in the read cycle is counted and shows in the next read.
+cycle after that into one register for each port, since the counters lie near
+their ports across the die; the answer is the or of those six registers in
+the next cycle. The read returns the count up to the cycle before the read
+cycle, and an event in the read cycle is counted and shows in the next read.
 
 Clock stop handshake
 ====================

@@ -280,7 +280,8 @@ module tb_control;
   endtask
 
   // event counters modelled in the core domain; a read returns the count
-  // before the increment of its own read cycle
+  // before the increment of its read cycle, which is the gather state (6)
+  // that follows the decode
   int          event_count [36];
   logic [31:0] decode_count [36];
   logic [35:0] event_vector;
@@ -288,7 +289,7 @@ module tb_control;
   assign event_vector = {ev_drop_buffer, ev_drop_filter, ev_tx_abort, ev_tx_frame, ev_rx_bad, ev_rx_good};
 
   always @(posedge core_clk) begin
-    if (u_csr.state == 3'd4) begin
+    if (u_csr.state == 3'd6) begin
       for (int index = 0; index < 36; index++) begin
         decode_count[index] = 32'(event_count[index]);
       end
