@@ -14,10 +14,15 @@ export NUM_THREADS NUM_STREAMS RTL_FILES
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+LEF_VIEWS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+  $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lef)
+GDS_VIEWS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+PYTHON_EXE ?= python3
 VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib $(BUILD)/views/$(sram).lef)
 FLOW_TCL := flow/common.tcl
 
-.PHONY: all synth floorplan pdn global place bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
+.PHONY: all synth floorplan pdn global place cts route final gds reports bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
 all: place
 
 # Each stage depends on a stamp that holds checksums of its inputs and
@@ -97,6 +102,63 @@ $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.py
 	  PICTURE_LEFS="$(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" python3 flow/picture.py
 
 place: $(BUILD)/place.odb $(BUILD)/place.png
+
+# clock trees, repair at both corners in functional mode, then hold in shift mode
+$(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
+	$(call stamp,$(BUILD)/place.odb $(FLOW_TCL) flow/scan.tcl flow/stages.tcl flow/cts.tcl flow/cts_shift.tcl constraints/func.sdc constraints/shift.sdc,NUM_THREADS=$(NUM_THREADS),kit views|placement|clock tree)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log
+	$(OPENROAD) flow/cts_shift.tcl > $(BUILD)/cts_shift.log
+
+cts: $(BUILD)/cts.odb
+
+# global route, repair on its wires and antenna diodes
+$(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.odb $(FLOW_TCL) flow/scan.tcl flow/stages.tcl flow/route.tcl constraints/func.sdc,NUM_THREADS=$(NUM_THREADS),kit views|placement|clock tree|routing)
+
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log
+	grep -A14 'Final congestion report' $(BUILD)/route.log | tail -15
+
+route: $(BUILD)/route.odb
+
+# detailed route, antenna repair and fill
+$(BUILD)/detail.stamp: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb $(FLOW_TCL) flow/stages.tcl flow/detail.tcl,NUM_THREADS=$(NUM_THREADS),kit views|placement|routing)
+
+$(BUILD)/final.odb: $(BUILD)/detail.stamp
+	$(OPENROAD) flow/detail.tcl > $(BUILD)/detail.log
+
+final: $(BUILD)/final.odb
+
+# GDS
+# The technology file's LEF paths count from the folder of the DEF.
+$(BUILD)/klayout.lyt: $(LEF_VIEWS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
+	  --output $@ --lef-files $(LEF_VIEWS) --reference-dir $(BUILD)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt flow/pins.py
+	klayout -zz -rd design_name=galeras_tsw -rd in_def=$(BUILD)/final.def -rd in_files="$(GDS_VIEWS)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; rm -f $@; exit 1; }
+	klayout -zz -rd gds=$@ -r flow/pins.py
+
+gds: $(BUILD)/final.gds
+
+# timing on extracted wires, one corner and mode a session
+$(BUILD)/report_func_%.txt: $(BUILD)/final.odb flow/report.tcl constraints/func.sdc
+	rm -f $(BUILD)/final_$*.spef
+	REPORT_MODE=func REPORT_CORNER=$* $(OPENROAD) flow/report.tcl > $(BUILD)/report_func_$*.log
+
+$(BUILD)/report_shift_%.txt: $(BUILD)/report_func_%.txt constraints/shift.sdc
+	REPORT_MODE=shift REPORT_CORNER=$* $(OPENROAD) flow/report.tcl > $(BUILD)/report_shift_$*.log
+
+reports: $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/report_$(mode)_$(corner).txt))
+
+$(BUILD)/final.png: $(BUILD)/final.odb flow/picture.py
+	PICTURE_SOURCE=$(BUILD)/final.def PICTURE_FILE=$@ \
+	  PICTURE_LEFS="$(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" python3 flow/picture.py
 
 # checks
 bench:

@@ -87,3 +87,27 @@ set place_dont_use {
 set repair_allowance 0.04
 # a pass-through register lies within this distance of the edge of its pin
 set corridor_end 120.0
+
+# clock tree
+set fast_corner ff_n40C_1v95
+set fast_lib $cell_lib_dir/sky130_fd_sc_hd__$fast_corner.lib
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_cluster_size 24
+set cts_cluster_diameter 50
+set cts_buffer_distance 200
+set cts_setup_margin 0.0
+set cts_setup_passes 10
+set cts_hold_margin 0.10
+set cts_hold_buffer_percent 10
+
+# routing
+set route_layer_adjustment {met1 0.45 met2 0.35 met3 0.15 met4 0.15}
+set route_congestion_iterations 100
+set diode_master sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_ratio_margin 30
+set route_end_iteration 64
+set route_seed 42
+set filler_masters {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_*}
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane

@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] stages.tcl]
+
+read_db $build_dir/route.odb
+set block [ord::get_db_block]
+
+# detailed route
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+  -droute_end_iter $route_end_iteration -or_seed $route_seed \
+  -output_drc $build_dir/detail_drc.rpt -verbose 1
+
+# Diodes for what the router's wires still break, then the touched nets
+# are routed again.
+check_antennas -report_file $build_dir/detail_antenna.rpt
+set antenna_nets [ant::antenna_violation_count]
+if {$antenna_nets > 0} {
+  repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  connect_supplies
+  detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+    -droute_end_iter $route_end_iteration -or_seed $route_seed \
+    -output_drc $build_dir/detail_drc_antenna.rpt -verbose 1
+  check_antennas -report_file $build_dir/detail_antenna_after.rpt
+}
+
+# fill
+filler_placement $filler_masters
+connect_supplies
+check_placement -verbose
+check_supplies
+check_macros
+
+write_stage final
+write_def $build_dir/final.def

@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] stages.tcl]
+
+read_db $build_dir/cts.odb
+load_corners
+set ::clock_tree_built 1
+read_constraints func
+set_parasitic_estimates
+set_dont_use $place_dont_use
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# global route
+# Lower layers are derated because the cells' own pins and the rails take
+# much of met1 and met2.
+foreach {layer adjustment} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+  -congestion_report_file $build_dir/route_congestion.rpt -verbose
+
+# timing on the routed estimate
+estimate_parasitics -global_routing
+report_timing_summary $build_dir/route_global_timing.txt
+
+# repair on global-route wires
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin -max_passes $cts_setup_passes
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+join_corridor
+connect_supplies
+detailed_placement -max_displacement $legalize_displacement
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+
+# antennas
+repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+connect_supplies
+check_placement -verbose
+check_supplies
+
+estimate_parasitics -global_routing
+check_constraints
+report_timing_summary $build_dir/route_timing.txt
+report_corners $build_dir/route
+write_stage route
