@@ -105,10 +105,11 @@ place: $(BUILD)/place.odb $(BUILD)/place.png
 
 # clock trees, repair at both corners in functional mode, then hold in shift mode
 $(BUILD)/cts.stamp: $(BUILD)/place.odb FORCE
-	$(call stamp,$(BUILD)/place.odb $(FLOW_TCL) flow/scan.tcl flow/stages.tcl flow/cts.tcl flow/cts_shift.tcl constraints/func.sdc constraints/shift.sdc,NUM_THREADS=$(NUM_THREADS),kit views|placement|clock tree)
+	$(call stamp,$(BUILD)/place.odb $(FLOW_TCL) flow/scan.tcl flow/stages.tcl flow/cts.tcl flow/cts_repair.tcl flow/cts_shift.tcl constraints/func.sdc constraints/shift.sdc,NUM_THREADS=$(NUM_THREADS),kit views|placement|clock tree)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log
+	$(OPENROAD) flow/cts_repair.tcl > $(BUILD)/cts_repair.log
 	$(OPENROAD) flow/cts_shift.tcl > $(BUILD)/cts_shift.log
 
 cts: $(BUILD)/cts.odb
