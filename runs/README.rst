@@ -18,6 +18,7 @@ routing congestion estimate, since no run has been routed yet.
    place_pipelined        placement         -3.67     -25.4      0.237     1.23      \-     1.26 cells
    corridor_fences        global placement  \-        \-         \-        \-        \-     \-
    corridor_fences, ends  placement         -2.86     -19.5      0.199     1.26      \-     1.25 cells
+   place_timing_fixes     placement         -0.293    -4.69      0.209     1.27      \-     1.26 cells
    =====================  ================  ========  =========  ========  ========  =====  ===============
 
 The synthesis figures are before placement, with no wires, and include no

@@ -41,6 +41,8 @@ set area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # fill and decap cells of a routed block are not counted
+  if {[regexp {__(fill|decap)_[0-9]+$} [$master getName]]} continue
   set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
