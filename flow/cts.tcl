@@ -16,6 +16,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # of the core tree like any register. The trees are built with the slow
 # corner alone, because the builder finds no master for its dummy loads in a
 # second corner's library (CTS-0118).
+# The root muxes stay beside their pins, where the placement put them,
+# because the builder would move them to the middle of their sinks.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {clk_mux\.u_mux$} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 repair_clock_inverters
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
