@@ -19,6 +19,25 @@ foreach net $tree_nets {
   $net setDoNotTouch 1
 }
 
+# port slices
+# The quadratic placement draws each port's MII side west, towards the
+# relay. Its registers start the main placement from random places in the
+# port's slice of the port band, below its pins.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set floorplan [open $build_dir/floorplan.txt]
+set port_band [dict get [read $floorplan] port_band_um]
+close $floorplan
+set slice [expr {[$core dx] / 6.0}]
+expr {srand(1)}
+foreach inst [$block getInsts] {
+  if {![regexp {^g_port\\\[([0-5])\\\]\.} [$inst getName] -> port]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set x [expr {round([$core xMin] + ($port + rand()) * $slice)}]
+  set y [expr {round([$core yMin] + rand() * [um $port_band])}]
+  $inst setLocation $x $y
+}
+
 # Timing-driven placement is left off. Its resizer step rebuffered 9,700 of
 # 97,236 driver pins in 15 minutes, over two hours for each of its two steps.
 set modes {-routability_driven}
