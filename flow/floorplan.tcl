@@ -165,30 +165,6 @@ create_blockage -region [list $core_x0 $corridor_bottom $core_x1 $core_y1] -soft
 set members [corridor_cells]
 puts "floorplan: [llength $members] pass-through cells in the corridor"
 
-# port slices
-# The registers of each port's MII side are fenced into its slice of the
-# port band, below its pins, so that the port clocks stay short and the MII
-# inputs meet hold against the clock at the pin.
-set slice [expr {$core_width / 6.0}]
-for {set port 0} {$port < 6} {incr port} {
-  set region [odb::dbRegion_create $block port$port]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [um [expr {$core_x0 + $port * $slice + $port_fence_gap}]] [um $core_y0] \
-    [um [expr {$core_x0 + ($port + 1) * $slice - $port_fence_gap}]] [um [expr {$core_y0 + $port_band}]]
-  set group [odb::dbGroup_create $region port$port]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[regexp "^g_port\\\\\\\[$port\\\\\\\]\\." [$inst getName]]} {
-      $group addInst $inst
-      incr count
-    }
-  }
-  if {$count == 0} {
-    utl::error FLW 25 "no cells of port $port found"
-  }
-  puts "floorplan: port $port fence holds $count cells"
-}
-
 # pins
 # Pass-through pins take one met3 track each at the north end of the west
 # and east edges, write and read bits alternating, so that every bit runs

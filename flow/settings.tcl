@@ -47,7 +47,6 @@ set sram_row_grid 6.9
 set sram_row_offset 0.8
 set macro_halo 10.0
 set port_band_min 250.0
-set port_fence_gap 10.0
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set pin_track_horizontal 0.68
