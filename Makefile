@@ -22,7 +22,7 @@ PYTHON_EXE ?= python3
 VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib $(BUILD)/views/$(sram).lef)
 FLOW_TCL := flow/common.tcl
 
-.PHONY: all synth floorplan pdn global place cts route final gds reports bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
+.PHONY: all synth floorplan pdn global place cts route final gds reports scan_check bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
 all: place
 
 # Each stage depends on a stamp that holds checksums of its inputs and
@@ -179,6 +179,11 @@ floorplan_check_fails: $(BUILD)/place.odb
 early: $(BUILD)/place.odb
 	signoff run signoff/galeras_tsw.toml --early $(BUILD)/place.odb
 
+# scan shift through every chain, on the placed database in CI and on the
+# final one for sign-off
+scan_check: $(BUILD)/place.odb
+	tests/scan/run.sh $(BUILD)/place.odb
+
 # function checks of the sign-off command, mutants included
 function:
 	signoff run signoff/galeras_tsw.toml --only lock,design,bench,mutants --out build/signoff/function -j 6
@@ -193,7 +198,7 @@ unit:
 	if tests/latency/run.sh 5 > build/latency_limit5.log; then \
 	  echo "latency test passed a limit of 5 cycles"; exit 1; fi
 
-ci: function unit floorplan_check floorplan_check_fails early
+ci: function unit floorplan_check floorplan_check_fails early scan_check
 
 clean:
 	rm -rf $(BUILD)

@@ -3,6 +3,7 @@ import re
 import sys
 
 CHAINS = 16
+SUPPLY_PINS = {"VPWR", "VGND", "VPB", "VNB", "KAPWR", "VPWRIN", "LOWLVPWR", "vccd1", "vssd1"}
 
 token_pattern = re.compile(
     r"\s+|//[^\n]*|/\*.*?\*/"
@@ -31,7 +32,9 @@ def tokenize(text):
             continue
         value = match.group(kind)
         if kind == "escaped":
-            value = value[1:]
+            # an escaped name such as \u_a.b[3] is one net, never a bit of a bus
+            if re.fullmatch(r"\\[A-Za-z_][A-Za-z0-9_$]*", value):
+                value = value[1:]
             kind = "name"
         tokens.append((kind, value))
     if position != len(text):
@@ -45,13 +48,14 @@ def read_models(paths):
     for path in paths:
         with open(path) as handle:
             text = handle.read()
-        for body in re.finditer(r"^\s*module\s+(\S+)\s*(.*?)^\s*endmodule", text, re.S | re.M):
+        for body in re.finditer(r"^\s*module\s+([A-Za-z_][\w$]*)(.*?)^\s*endmodule", text, re.S | re.M):
             pins = directions.setdefault(body.group(1), {})
             for declaration in re.finditer(
                     r"^\s*(input|output|inout)\s+(?:wire\s+|reg\s+)?(\[[^\]]*\]\s*)?([\w\s,]+?)\s*;",
                     body.group(2), re.M):
                 for pin in declaration.group(3).split(","):
-                    pins[pin.strip()] = declaration.group(1)
+                    if pin.strip() not in SUPPLY_PINS:
+                        pins[pin.strip()] = declaration.group(1)
     return directions
 
 
@@ -115,7 +119,7 @@ class Netlist:
 
     def parse(self):
         self.take("module")
-        self.module = self.take()
+        self.take()
         self.take("(")
         while self.take() != ")":
             pass
@@ -162,6 +166,8 @@ class Netlist:
                 self.take(")")
                 self.take(";")
                 self.instances[name] = (keyword, pins)
+        if self.peek()[0] != "end":
+            raise TraceError("netlist holds more than one module")
 
 
 class Design:
@@ -182,7 +188,6 @@ class Design:
             for member in members:
                 self.group[member] = start
         self.drivers = {}
-        self.loads = {}
         for name, (master, pins) in netlist.instances.items():
             model = directions.get(master)
             if model is None:
@@ -193,11 +198,8 @@ class Design:
                     raise TraceError(f"{name}: {master} has no pin {pin}")
                 for bit, net in enumerate(reversed(nets) if len(nets) > 1 else nets):
                     pin_bit = f"{pin}[{bit}]" if len(nets) > 1 else pin
-                    net = self.canonical(net)
                     if direction == "output":
-                        self.drivers.setdefault(net, []).append((name, pin_bit))
-                    else:
-                        self.loads.setdefault(net, []).append((name, pin_bit))
+                        self.drivers.setdefault(self.canonical(net), []).append((name, pin_bit))
         self.port_of = {}
         for port in netlist.ports:
             self.port_of.setdefault(self.canonical(port), []).append(port)
@@ -249,58 +251,58 @@ class Design:
             raise TraceError(f"tied to constant {net}")
         raise TraceError(f"net {net} has no driver")
 
-    def through_buffers(self, net, port):
+    def through_buffers(self, net):
         inverted = 0
         for _ in range(256):
             name, pin = self.driver(net)
             if name is None:
-                if pin != port:
-                    raise TraceError(f"reaches port {pin}, not {port}")
-                return inverted
+                return pin, inverted
             kind = self.kind(name)
             if kind not in ("buffer", "inverter"):
-                raise TraceError(f"reaches {self.master(name)} {name}, not {port}")
+                raise TraceError(f"reaches {self.master(name)} {name} before a port")
             inverted ^= kind == "inverter"
             net = self.pin_net(name, "A")
-        raise TraceError(f"no end found on the way to {port}")
+        raise TraceError(f"net {net} reaches no port")
 
-    # Whether the clock pin follows test_clk (0) or its inverse (1) in shift
-    # mode, with test_mode and scan_en at 1.
-    def clock_inversion(self, net):
+    # The clock tree of a clock pin, named by the functional clock of its root
+    # mux, and whether the pin follows test_clk (0) or its inverse (1) in
+    # shift mode, with test_mode and scan_en at 1.
+    def clock_source(self, net):
         if net in self.clock_cache:
             return self.clock_cache[net]
         start = net
         inverted = 0
+        tree = None
         for _ in range(256):
             name, pin = self.driver(net)
             if name is None:
                 if pin != "test_clk":
                     raise TraceError(f"clock reaches port {pin}, not test_clk")
-                self.clock_cache[start] = inverted
-                return inverted
+                self.clock_cache[start] = (tree or pin, inverted)
+                return self.clock_cache[start]
             kind = self.kind(name)
             if kind in ("buffer", "inverter"):
                 inverted ^= kind == "inverter"
                 net = self.pin_net(name, "A")
             elif kind == "gate":
                 net = self.pin_net(name, "CLK")
-            elif kind == "mux":
-                try:
-                    select_inverted = self.through_buffers(self.pin_net(name, "S"), "test_mode")
-                except TraceError as error:
-                    raise TraceError(f"clock mux {name} select {error}")
+            elif kind == "mux" and tree is None:
+                select, select_inverted = self.through_buffers(self.pin_net(name, "S"))
+                if select != "test_mode":
+                    raise TraceError(f"clock mux {name} is selected by {select}, not test_mode")
+                tree, _ = self.through_buffers(self.pin_net(name, "A1" if select_inverted else "A0"))
                 inverted ^= pin == "Y"
                 net = self.pin_net(name, "A0" if select_inverted else "A1")
             else:
                 raise TraceError(f"clock reaches {self.master(name)} {name}, not test_clk")
         raise TraceError(f"clock of net {start} has no end")
 
-    def capture_phase(self, name):
+    def clock(self, name):
         pins = self.netlist.instances[name][1]
-        if "CLK" in pins:
-            return self.clock_inversion(self.pin_net(name, "CLK"))
-        if "CLK_N" in pins:
-            return 1 ^ self.clock_inversion(self.pin_net(name, "CLK_N"))
+        for pin, inverting in (("CLK", 0), ("CLK_N", 1), ("GATE", 0), ("GATE_N", 1)):
+            if pin in pins:
+                tree, inverted = self.clock_source(self.pin_net(name, pin))
+                return tree, inverted ^ inverting
         raise TraceError(f"{name} has no clock pin connected")
 
     def trace(self, chain):
@@ -341,50 +343,70 @@ class Design:
 
     # Shift delay in whole test_clk cycles between a bit driven just after a
     # rising edge and its arrival at scan_out, sampled just before a rising
-    # edge. Times are in half cycles.
+    # edge. Times are in half cycles, a rising edge at even times. A flop
+    # takes a bit at its next edge and a latch passes it once it is open.
     def shift_delay(self, elements):
         time = 0
         for kind, name in elements:
             if kind == "flop":
-                phase = self.capture_phase(name)
+                phase = self.clock(name)[1]
                 time += 1
                 while time % 2 != phase:
                     time += 1
             elif kind == "latch":
-                pins = self.netlist.instances[name][1]
-                gate = "GATE_N" if "GATE_N" in pins else "GATE"
-                level = self.clock_inversion(self.pin_net(name, gate)) ^ (gate == "GATE_N")
-                open_phase = 0 if level == 0 else 1
+                open_phase = self.clock(name)[1]
                 if time % 2 != open_phase:
                     time += 1
         return time // 2
+
+    # A chain may leave a clock tree only through a latch on the launching
+    # tree that opens on the edge after the launch.
+    def trees(self, elements):
+        found = []
+        launch = None
+        latch = None
+        for kind, name in elements:
+            if kind == "latch":
+                latch = name
+            if kind != "flop":
+                continue
+            tree, phase = self.clock(name)
+            if launch is not None and tree != launch[0]:
+                if latch is None:
+                    raise TraceError(f"{name} on {tree} follows {launch[0]} without a lockup latch")
+                if self.clock(latch) != (launch[0], 1 - launch[1]):
+                    raise TraceError(f"lockup latch {latch} does not open after the {launch[0]} edge")
+            if not found or tree != found[-1]:
+                found.append(tree)
+            launch = (tree, phase)
+            latch = None
+        return found
 
     def sequential(self):
         return sorted(name for name in self.netlist.instances if self.kind(name) in ("scan", "flop"))
 
 
-def bypass(netlist_path, broken_path, design, elements, chain):
+def bypass(netlist_path, broken_path, elements, chain):
     flops = [name for kind, name in elements if kind == "flop"]
     if len(flops) < 3:
         raise TraceError(f"chain {chain} is too short to break")
     skipped = flops[len(flops) // 2]
     following = flops[len(flops) // 2 + 1]
-    source = design.netlist.instances[skipped][1]["SCD"][0]
     with open(netlist_path) as handle:
         text = handle.read()
-    pattern = re.compile(r"(\s" + re.escape(escape(following)) + r"\s*\((?:[^;]*?))\.SCD\(([^)]*)\)", re.S)
-    text, count = pattern.subn(lambda match: match.group(1) + ".SCD(" + escape(source) + ")", text, count=1)
-    if count != 1:
-        raise TraceError(f"cannot find the SCD pin of {following}")
+    source = scan_input(text, skipped)
+    start, end = scan_input(text, following, span=True)
     with open(broken_path, "w") as handle:
-        handle.write(text)
+        handle.write(text[:start] + source + text[end:])
     return skipped, following
 
 
-def escape(name):
-    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*(\[\d+\])?", name):
-        return name
-    return "\\" + name + " "
+def scan_input(text, name, span=False):
+    written = re.escape(name + " " if name.startswith("\\") else name)
+    match = re.search(r"\s" + written + r"\s*\([^;]*?\.SCD\(([^()]*)\)", text)
+    if match is None:
+        raise TraceError(f"cannot find the SCD pin of {name}")
+    return match.span(1) if span else match.group(1)
 
 
 def main():
@@ -394,7 +416,7 @@ def main():
     parser.add_argument("--header", required=True)
     parser.add_argument("--order", required=True)
     parser.add_argument("--margin", type=int, default=256)
-    parser.add_argument("--break-chain", type=int)
+    parser.add_argument("--break-chain", type=int, choices=range(CHAINS))
     parser.add_argument("--broken")
     arguments = parser.parse_args()
 
@@ -410,15 +432,16 @@ def main():
         try:
             elements = design.trace(chain)
             delay = design.shift_delay(elements)
+            trees = design.trees(elements)
         except TraceError as error:
             print(f"chain {chain:2d}: FAIL {error}")
             failed += 1
             continue
-        chains[chain] = (elements, delay)
+        chains[chain] = (elements, delay, trees)
 
     # every register must sit on exactly one chain
     on_chain = {}
-    for chain, (elements, delay) in chains.items():
+    for chain, (elements, delay, trees) in chains.items():
         for kind, name in elements:
             if kind == "flop":
                 on_chain.setdefault(name, []).append(chain)
@@ -433,22 +456,27 @@ def main():
         failed += 1
 
     with open(arguments.order, "w") as handle:
-        for chain, (elements, delay) in sorted(chains.items()):
+        for chain, (elements, delay, trees) in sorted(chains.items()):
             for position, (kind, name) in enumerate(elements):
                 handle.write(f"{chain} {position} {kind} {design.master(name)} {name}\n")
 
-    for chain, (elements, delay) in sorted(chains.items()):
+    for chain, (elements, delay, trees) in sorted(chains.items()):
         counts = {kind: sum(1 for element in elements if element[0] == kind)
                   for kind in ("flop", "latch", "buffer", "inverter")}
-        print(f"chain {chain:2d}: {counts['flop']:6d} flops, {counts['latch']} lockup latch, "
-              f"{counts['buffer'] + counts['inverter']:3d} buffers, shift {delay:6d} cycles")
+        print(f"chain {chain:2d}: flops {counts['flop']:5d}, lockup latches {counts['latch']}, "
+              f"buffers {counts['buffer'] + counts['inverter']:3d}, shift {delay:5d} cycles, "
+              f"trees {' then '.join(trees)}")
     print(f"registers: {len(registers)}, on chains: {len(on_chain)}")
     if failed:
         return 1
 
     if arguments.break_chain is not None:
-        skipped, following = bypass(arguments.netlist, arguments.broken, design,
-                                    chains[arguments.break_chain][0], arguments.break_chain)
+        try:
+            skipped, following = bypass(arguments.netlist, arguments.broken,
+                                        chains[arguments.break_chain][0], arguments.break_chain)
+        except TraceError as error:
+            print(f"FAIL: {error}")
+            return 1
         print(f"broken copy: chain {arguments.break_chain} skips {skipped}, whose successor {following} "
               f"now takes its SCD from the flop before")
 
