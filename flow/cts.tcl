@@ -29,6 +29,11 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets
 
+# The wire from each root mux at its pin to the tree's first buffer in the
+# middle of the sinks is left unbuffered by the builder. Only wires longer
+# than any inside a tree are buffered, so the trees keep their balance.
+repair_clock_nets -max_wire_length $cts_root_wire
+
 set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement

@@ -91,11 +91,12 @@ set corridor_end 120.0
 # clock tree
 set fast_corner ff_n40C_1v95
 set fast_lib $cell_lib_dir/sky130_fd_sc_hd__$fast_corner.lib
-set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
-set cts_cluster_size 24
-set cts_cluster_diameter 50
-set cts_buffer_distance 200
+set cts_cluster_size 20
+set cts_cluster_diameter 60
+set cts_buffer_distance 400
+set cts_root_wire 1000
 set cts_setup_margin 0.0
 set cts_setup_passes 10
 set cts_hold_margin 0.10
