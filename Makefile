@@ -188,7 +188,8 @@ scan_check: $(BUILD)/place.odb
 function:
 	signoff run signoff/galeras_tsw.toml --only lock,design,bench,mutants --out build/signoff/function -j 6
 
-# unit tests and the cut-through latency, which must also fail at a limit of 5 cycles
+# unit tests, the cut-through latency (which must also fail at a limit of 5
+# cycles), the four-state run and the clock-stop results
 unit:
 	tests/unit/ports/run.sh
 	tests/unit/relay/run.sh
@@ -197,6 +198,8 @@ unit:
 	tests/latency/run.sh
 	if tests/latency/run.sh 5 > build/latency_limit5.log; then \
 	  echo "latency test passed a limit of 5 cycles"; exit 1; fi
+	tests/xstate/run.sh
+	python3 tests/clockstop/check.py --build build/clockstop
 
 ci: function unit floorplan_check floorplan_check_fails early scan_check
 

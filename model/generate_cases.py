@@ -26,6 +26,8 @@ FLAG_RX_ER = 1
 FLAG_DRIBBLE = 2
 FLAG_TRUNCATE = 4
 FLAG_STRICT = 8
+FLAG_PREAMBLE_ERROR = 16
+FLAG_PREAMBLE_ONLY = 32
 
 TIMING_NONE = 0
 TIMING_CUT = 1
@@ -60,8 +62,9 @@ class Script:
         self.filtered = [0] * NUM_PORTS
 
     def frame(self, port, data, gap=GAP_BYTES, flags=0, error_byte=0, good=None, busy=(), timing=None,
-              group=0, expect=None, at_ns=None):
-        """Queues a frame on a receive port and records the model's outcome at every egress port."""
+              group=0, expect=None, at_ns=None, counted=True):
+        """Queues a frame on a receive port and records the model's outcome at every egress port; a burst
+        that is not counted never becomes a frame (a broken preamble)."""
         frame_id = self.next_id
         self.next_id += 1
         if good is None:
@@ -84,6 +87,8 @@ class Script:
         for index in range(0, len(padded), 4):
             self.words.append(int.from_bytes(padded[index:index + 4], "little"))
         self.frames += 1
+        if not counted:
+            return frame_id, outcome, decision
         self.received[port][0 if good else 1] += 1
         if not decision.egress:
             self.filtered[port] += 1
@@ -270,6 +275,8 @@ EVENT_STOP_BEGIN = 16
 EVENT_STOP_END = 17
 EVENT_RX_ERROR_RESET = 18
 EVENT_RX_RESET_STOP = 19
+EVENT_HOST_RESET_ACCESS = 20
+EVENT_CORE_RESET_ACCESS = 21
 
 # core cycles after a port's clocks return before its frames must pass, with a margin
 RETURN_NS = 320 * 12
@@ -288,7 +295,7 @@ def learn_all(script, vid=None, number=0):
 
 
 def send(script, port, destination, length=64, pcp=None, vid=1, gap=GAP_BYTES, busy=(), timing=None, source=None,
-         corrupt=False, flags=0, error_byte=0, expect=None, group=0):
+         corrupt=False, flags=0, error_byte=0, expect=None, group=0, counted=True):
     """One frame from the station of port; tagged when pcp is given."""
     source = station(port) if source is None else source
     if pcp is None:
@@ -299,7 +306,7 @@ def send(script, port, destination, length=64, pcp=None, vid=1, gap=GAP_BYTES, b
     if corrupt:
         data = model.corrupt_fcs(data)
     return script.frame(port, data, gap=gap, flags=flags, error_byte=error_byte, good=good, busy=busy,
-                        timing=timing, expect=expect, group=group)
+                        timing=timing, expect=expect, group=group, counted=counted)
 
 
 def workload(script):
@@ -388,6 +395,21 @@ def badfcs(script):
     send(script, 3, station(5), length=100, pcp=0, source=station(3, 7), corrupt=True)
     script.drain(1000)
     send(script, 0, station(3, 7), length=100, pcp=0)
+    script.drain(1000)
+
+    # fragments that end before the tag word are dropped and counted bad, and a burst whose preamble breaks
+    # off or holds another nibble is no frame at all
+    nowhere = {egress: ABSENT for egress in range(NUM_PORTS)}
+    for port, size in enumerate((2, 6, 10, 2, 6, 10)):
+        send(script, port, station((port + 1) % NUM_PORTS), pcp=7, flags=FLAG_TRUNCATE, error_byte=size,
+             expect=nowhere)
+    script.drain(1000)
+    for port in range(NUM_PORTS):
+        flags = FLAG_PREAMBLE_ERROR if port % 2 == 0 else FLAG_PREAMBLE_ONLY
+        send(script, port, station((port + 2) % NUM_PORTS), pcp=7, flags=flags, expect=nowhere, counted=False)
+    script.drain(1000)
+    for port in range(NUM_PORTS):
+        send(script, port, station((port + 2) % NUM_PORTS), pcp=7, timing=TIMING_CUT)
     script.drain(1000)
     check_counters(script, transmit=False, aborts=True)
     check_buffer_empty(script)
@@ -497,11 +519,16 @@ def clockstop(script):
         script.event(EVENT_PORT_STOP, port, 1000 + 300 * port)
         probe(port)
 
-    # a transmit clock stopped in the middle of a frame, with no reset
-    send(script, 1, station(3), length=200, pcp=7)
+    # a transmit clock stopped in the middle of a frame, with no reset, while two stored frames wait in its
+    # queues, which the port must release
+    send(script, 1, station(3), length=300, pcp=7)
+    send(script, 0, station(3), pcp=0)
+    waiting, _, _ = send(script, 2, station(3), pcp=2)
+    script.sync(waiting, 64)
     script.sync_transmit(3)
     script.event(EVENT_TX_STOP, 3, 3000)
     probe(3)
+    check_buffer_empty(script)
 
     # a receive reset of one clock in a cut-through frame, a quiet link, then a core stop that completes
     victim, _, _ = send(script, 2, station(4), length=150, pcp=7)
@@ -675,6 +702,20 @@ def regport(script):
     script.write(TIME_SET_LOW, 0x12345678)
     script.read(TIME_SET_LOW, 0x12345678)
 
+    # core accesses cut off by a host reset, swept in 4 ns steps over every step of the core half
+    for delay in range(1, 62, 4):
+        script.event(EVENT_HOST_RESET_ACCESS, delay, PORT_STATUS)
+        script.read(PORT_STATUS, ALL_UP)
+    for delay in range(1, 90, 4):
+        script.event(EVENT_HOST_RESET_ACCESS, delay, TIME_SET_LOW | (1 << 16))
+    script.read(SCRATCH, 0)
+    script.write(SCRATCH, 0x5A5A0FF0)
+
+    # core accesses met by a core reset, from before the crossing to after the answer, reads and writes in turn
+    for step, delay in enumerate(range(1, 200, 12)):
+        script.event(EVENT_CORE_RESET_ACCESS, delay, TIME_SET_LOW | (1 << 16) if step % 2 else PORT_STATUS)
+    script.read(PORT_STATUS, ALL_UP)
+
     # a core access accepted before core_stop_req completes, one in or after its first cycle gets reg_err
     for advance, refused in ((3, 0), (1, 0), (0, 1), (-2, 1)):
         script.event(EVENT_STOP_RACE, advance, PORT_STATUS | (refused << 16))
@@ -805,6 +846,17 @@ def fdb(script):
     send(script, 5, model.BROADCAST, source=crowded)
     script.drain(1000)
     script.read(FDB_LEARN_FULL, relay.learn_full)
+    fdb_command(script, READ_BY_KEY, second)
+    script.read(FDB_ENTRY, (1 << 31) | fdb_entry(0, 1 << 3, static=False), 0xFDFFFFFF)
+    script.read(FDB_INDEX, (1 << 8) | model.hash_way(1, second, 0))
+
+    # the refused learn count is written, and saturates
+    script.write(FDB_LEARN_FULL, 0xFFFF)
+    send(script, 5, model.BROADCAST, source=crowded)
+    script.drain(1000)
+    script.read(FDB_LEARN_FULL, 0xFFFF)
+    script.write(FDB_LEARN_FULL, 0)
+    relay.learn_full = 0
     send(script, 2, crowded)
     script.drain(1000)
 
@@ -838,6 +890,7 @@ def fdb(script):
     fdb_command(script, DELETE_BY_KEY, unicast)
     relay.delete(unicast, 0)
     fdb_command(script, READ_BY_KEY, unicast, status=NOT_FOUND)
+    fdb_command(script, DELETE_BY_KEY, unicast, status=NOT_FOUND)
     send(script, 0, unicast)
     script.drain(1000)
 

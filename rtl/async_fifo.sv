@@ -75,7 +75,7 @@ module async_fifo #(
 
     clock_gate u_entry_gate (
       .clk       (wr_clk),
-      .enable    (write_accept && (wr_pointer[2:0] == entry)),
+      .enable    (write_accept && (wr_pointer[2:0] == 3'(entry))),
       .scan_en   (scan_en),
       .clk_gated (entry_clk[entry])
     );

@@ -182,10 +182,14 @@ module csr (
 
   always_ff @(posedge gather_clk or negedge rst_n) begin
     if (!rst_n) begin
-      gathered_rdata <= '{default: '0};
+      for (int port = 0; port < 6; port++) begin
+        gathered_rdata[port] <= '0;
+      end
       gathered_status <= '0;
     end else begin
-      gathered_rdata <= port_rdata;
+      for (int port = 0; port < 6; port++) begin
+        gathered_rdata[port] <= port_rdata[port];
+      end
       gathered_status <= status_rdata;
     end
   end

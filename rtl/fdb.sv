@@ -81,9 +81,9 @@ module fdb (
     end
   endfunction
 
-  localparam logic [51:0] CRC_MASK [8] = '{
-    crc_mask(0), crc_mask(1), crc_mask(2), crc_mask(3),
-    crc_mask(4), crc_mask(5), crc_mask(6), crc_mask(7)
+  localparam logic [8*52-1:0] CRC_MASK = {
+    crc_mask(7), crc_mask(6), crc_mask(5), crc_mask(4),
+    crc_mask(3), crc_mask(2), crc_mask(1), crc_mask(0)
   };
 
   // both hashes are linear, so the address part and the vlan part meet in a
@@ -99,7 +99,7 @@ module fdb (
   function automatic logic [7:0] mac_hash1(input logic [47:0] mac);
     logic [7:0] hash;
     for (int b = 0; b < 8; b++) begin
-      hash[b] = ^({4'd0, mac} & CRC_MASK[b]);
+      hash[b] = ^({4'd0, mac} & CRC_MASK[b*52 +: 52]);
     end
     return hash;
   endfunction
@@ -107,7 +107,7 @@ module fdb (
   function automatic logic [7:0] vlan_hash1(input logic [3:0] vlan);
     logic [7:0] hash;
     for (int b = 0; b < 8; b++) begin
-      hash[b] = ^({vlan, 48'd0} & CRC_MASK[b]);
+      hash[b] = ^({vlan, 48'd0} & CRC_MASK[b*52 +: 52]);
     end
     return hash;
   endfunction

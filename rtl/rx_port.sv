@@ -273,8 +273,10 @@ module rx_port #(
         end
 
         HEADER: begin
-          if (drop_now && !header_shift) begin
-            state <= port_down ? DISCARD : IDLE;
+          if (drop_now && !header_shift && port_down) begin
+            state <= DISCARD;
+          end else if (drop_now && !header_shift) begin
+            state <= IDLE;
           end else if (header_shift) begin
             header_count <= header_count + 2'd1;
             if (head_last) begin
@@ -286,8 +288,10 @@ module rx_port #(
         end
 
         PEEK: begin
-          if (drop_now) begin
-            state <= port_down ? DISCARD : IDLE;
+          if (drop_now && port_down) begin
+            state <= DISCARD;
+          end else if (drop_now) begin
+            state <= IDLE;
           end else if (tag_load) begin
             state <= ALLOCATE;
           end

@@ -267,7 +267,11 @@ module tx_port (
             wrote_any <= 1'b0;
             index <= 4'd0;
             word <= 10'd0;
-            state <= port_up ? RUN : FINISH;
+            if (port_up) begin
+              state <= RUN;
+            end else begin
+              state <= FINISH;
+            end
           end
           read_ok <= 1'b0;
           link_ok <= 1'b0;

@@ -97,3 +97,43 @@ name = "pt_*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 11.0]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join the receive and transmit halves of each port's scan chain"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["ch_ack_reg", "hc_req_reg", "stop_req_pass_reg", "u_clock_stop.stop_ack_core_reg",
+  "g_port[*].u_mii_rx.alive_toggle_reg", "g_port[*].u_mii_tx.alive_toggle_reg",
+  "g_port[*].u_mii_tx.abort_reg", "g_port[*].u_mii_tx.abort_ack_reg",
+  "g_port[*].u_rx_fifo.rd_pointer[*]_reg", "g_port[*].u_rx_fifo.rd_pointer_gray[*]_reg",
+  "g_port[*].u_rx_fifo.u_wr_pointer_sync.d[*]_reg",
+  "g_port[*].u_tx_fifo.rd_pointer[*]_reg", "g_port[*].u_tx_fifo.rd_pointer_gray[*]_reg",
+  "g_port[*].u_tx_fifo.u_wr_pointer_sync.d[*]_reg"]
+reason = "handshake levels, clock-alive toggles and Gray-coded FIFO pointers, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ch_rdata[*]_reg", "ch_err_reg"]
+to = ["reg_rdata[*]_reg", "reg_err_reg"]
+reason = "the answer is held in csr's flops from before ch_ack rises until hc_req falls, and reg_port takes it on the synchronized ch_ack"
+
+[[crossing]]
+scheme = "qualified"
+from = ["hc_write_reg", "hc_wdata[*]_reg", "hc_addr[*]_reg"]
+to = ["cfg_write_reg", "cfg_wdata[*]_reg", "cfg_addr[*]_reg"]
+reason = "the request is held in reg_port's flops from before hc_req rises until ch_ack is seen, and csr takes it on the synchronized hc_req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_port[*].u_rx_fifo.entries[*]_reg", "g_port[*].u_tx_fifo.entries[*]_reg"]
+reason = "FIFO words are written before the Gray write pointer moves past them and read only under the synchronized pointer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "host_rst_n", "mii*_rx_rst_n", "mii*_tx_rst_n"]
+reason = "each reset input is asserted asynchronously and released through a two-flop reset synchronizer in every domain it reaches"

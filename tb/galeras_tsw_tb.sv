@@ -35,6 +35,8 @@ module galeras_tsw_tb;
   localparam int FLAG_DRIBBLE = 1;
   localparam int FLAG_TRUNCATE = 2;
   localparam int FLAG_STRICT = 3;
+  localparam int FLAG_PREAMBLE_ERROR = 4;
+  localparam int FLAG_PREAMBLE_ONLY = 5;
 
   // timing expectations
   localparam logic [3:0] TIMING_NONE = 4'd0;
@@ -193,6 +195,10 @@ module galeras_tsw_tb;
   real window_to [MAX_FRAMES];
   real reference_time;
   bit [5:0] frame_cut [MAX_FRAMES];
+  logic [17:0] frame_original [MAX_FRAMES];
+  bit [5:0] frame_intact [MAX_FRAMES];
+  bit [5:0] frame_shortened [MAX_FRAMES];
+  longint unsigned rx_start_cycle [MAX_FRAMES];
 
   // receive drivers
   int rx_queue [NUM_PORTS][MAX_FRAMES];
@@ -204,7 +210,8 @@ module galeras_tsw_tb;
   int rx_total [NUM_PORTS];
   int rx_idle [NUM_PORTS];
   bit rx_abandon [NUM_PORTS];
-  real rx_delay [NUM_PORTS];
+  event rx_stepped;
+  bit sync_waiting;
 
   // transmit monitors
   bit tx_in_frame [NUM_PORTS];
@@ -218,6 +225,7 @@ module galeras_tsw_tb;
   int tx_frames [NUM_PORTS];
   int fragments;
   int shortened_seen;
+  int corrupted_good;
 
   // clock control
   bit core_run = 1'b1;
@@ -231,6 +239,22 @@ module galeras_tsw_tb;
   real tx_restart_offset [NUM_PORTS];
   longint unsigned core_cycles;
   longint unsigned host_cycles;
+
+  // clock stops as the clockstop run reports them, the core as port -1
+  localparam int MAX_STOPS = 32;
+  int stop_count;
+  int stop_port [MAX_STOPS];
+  string stop_clocks [MAX_STOPS];
+  bit stop_receive [MAX_STOPS];
+  bit stop_transmit [MAX_STOPS];
+  int stop_busy [MAX_STOPS];
+  real stop_time [MAX_STOPS];
+  longint unsigned stop_cycle [MAX_STOPS];
+  real restart_time [MAX_STOPS];
+  longint unsigned restart_cycle [MAX_STOPS];
+  real return_time [MAX_STOPS];
+  longint unsigned return_cycle [MAX_STOPS];
+  int core_stop_record = -1;
 
   // disturbance windows: frames that start before these times are relaxed
   real rx_disturb_until [NUM_PORTS];
@@ -400,8 +424,12 @@ module galeras_tsw_tb;
       if (frame_flags[id][FLAG_TRUNCATE]) begin
         rx_total[port] = 16 + 2 * frame_error_byte[id];
       end
+      if (frame_flags[id][FLAG_PREAMBLE_ONLY]) begin
+        rx_total[port] = 10;
+      end
       frame_started[id] = 1'b1;
       rx_start_time[id] = $realtime;
+      rx_start_cycle[id] = core_cycles;
       if (verbose) begin
         note($sformatf("port %0d starts receiving frame %0d (%0d bytes)", port, id, frame_length[id]));
       end
@@ -416,7 +444,9 @@ module galeras_tsw_tb;
     id = rx_frame[port];
     rx_dv[port] = 1'b1;
     rx_er[port] = 1'b0;
-    if (rx_nibble[port] < 15) begin
+    if (rx_nibble[port] == 6 && frame_flags[id][FLAG_PREAMBLE_ERROR]) begin
+      rxd[port] = 4'h7;
+    end else if (rx_nibble[port] < 15) begin
       rxd[port] = 4'h5;
     end else if (rx_nibble[port] == 15) begin
       rxd[port] = 4'hd;
@@ -551,6 +581,7 @@ module galeras_tsw_tb;
     end
     if (id <= 0 || id >= MAX_FRAMES || !frame_defined[id]) begin
       if (good) begin
+        corrupted_good++;
         error($sformatf("port %0d sent a %0d-byte frame with a good FCS that the bench never sent (%s)", port, count,
                         head_bytes(port, count)));
       end else if (fragments_allowed) begin
@@ -581,6 +612,11 @@ module galeras_tsw_tb;
     if (shortened) begin
       shortened_seen++;
     end
+    if (good && !intact) begin
+      corrupted_good++;
+    end
+    frame_intact[id][port] = intact;
+    frame_shortened[id][port] = shortened;
 
     seen = intact ? "intact" : shortened ? "shortened" : $sformatf("%0d bytes, FCS %s, first difference at byte %0d",
                                                                  count, good ? "good" : "bad", mismatch);
@@ -730,10 +766,13 @@ module galeras_tsw_tb;
       end
     end
 
-    // receive data moves 4 to 22 ns after the receive clock edge
-    always @(posedge rx_clk[port]) begin
-      #(rx_delay[port]);
+    // receive data moves at the falling edge, 20 ns into the cycle and inside the input budget; a delay of
+    // each port's own would add a time step at every port edge and slow the runs by a fifth
+    always @(negedge rx_clk[port]) begin
       rx_step(port);
+      if (sync_waiting) begin
+        -> rx_stepped;
+      end
     end
   end
 
@@ -878,20 +917,23 @@ module galeras_tsw_tb;
     real start;
     port = frame_port[id];
     start = $realtime;
+    // woken by the receive drivers, so that the wait ends in the time step of the nibble
+    sync_waiting = 1'b1;
     while (!(frame_ended[id] || (rx_active[port] && rx_frame[port] == id && rx_nibble[port] >= 16 + 2 * bytes))) begin
-      #10;
+      @(rx_stepped);
       if ($realtime - start > 500000.0) begin
         error($sformatf("frame %0d on port %0d did not reach byte %0d", id, port, bytes));
-        return;
+        break;
       end
     end
+    sync_waiting = 1'b0;
   endtask
 
   task automatic wait_transmit(int port);
     real start;
     start = $realtime;
     while (!tx_in_frame[port] || tx_nibbles[port] < 40) begin
-      #10;
+      @(negedge host_clk);
       if ($realtime - start > 500000.0) begin
         error($sformatf("port %0d started no frame to synchronize on", port));
         return;
@@ -1005,12 +1047,58 @@ module galeras_tsw_tb;
     close_window(domain, port);
   endtask
 
+  // clock stop records
+  function automatic int busy_ports();
+    int count;
+    count = 0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (rx_active[port] || tx_in_frame[port]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int stop_open(int port, bit receive, bit transmit, string clocks, int busy);
+    if (stop_count >= MAX_STOPS) begin
+      error("too many clock stops to record");
+      return MAX_STOPS - 1;
+    end
+    stop_port[stop_count] = port;
+    stop_clocks[stop_count] = clocks;
+    stop_receive[stop_count] = receive;
+    stop_transmit[stop_count] = transmit;
+    stop_busy[stop_count] = busy;
+    stop_time[stop_count] = $realtime;
+    stop_cycle[stop_count] = core_cycles;
+    restart_cycle[stop_count] = 0;
+    return_cycle[stop_count] = 0;
+    stop_count++;
+    return stop_count - 1;
+  endfunction
+
+  function automatic void stop_restart(int record);
+    restart_time[record] = $realtime;
+    restart_cycle[record] = core_cycles;
+  endfunction
+
+  function automatic void stop_return(int record);
+    return_time[record] = $realtime;
+    return_cycle[record] = core_cycles;
+  endfunction
+
   // clock stops at random phases
   task automatic stop_port_clocks(int port, bit receive, bit transmit, real length);
+    int record;
+    string clocks;
     fragments_allowed = 1'b1;
+    clocks = receive ? (transmit ? $sformatf("rx%0d,tx%0d", port, port) : $sformatf("rx%0d", port))
+                     : $sformatf("tx%0d", port);
+    record = -1;
     if (receive) begin
       rx_disturb_until[port] = FOREVER;
       #(random_real(0.0, phy_period));
+      record = stop_open(port, receive, transmit, clocks, busy_ports());
       rx_run[port] = 1'b0;
       rx_abandon[port] = rx_active[port];
     end
@@ -1018,6 +1106,9 @@ module galeras_tsw_tb;
       tx_disturb_until[port] = FOREVER;
       relax_unseen(port);
       #(random_real(0.0, phy_period));
+      if (record < 0) begin
+        record = stop_open(port, receive, transmit, clocks, busy_ports());
+      end
       tx_run[port] = 1'b0;
     end
 
@@ -1039,17 +1130,27 @@ module galeras_tsw_tb;
     wait_core_cycles(40);
     check_port_down(port, receive, transmit);
 
+    // the port returns at the first rising edge of the later of its clocks
     #(length);
-    if (receive) begin
-      rx_restart_offset[port] = random_real(0.0, phy_period);
-      rx_run[port] = 1'b1;
-    end
-    if (transmit) begin
-      tx_restart_offset[port] = random_real(0.0, phy_period);
-      #(random_real(0.0, phy_period));
-      tx_run[port] = 1'b1;
-    end
-    #(phy_period);
+    stop_restart(record);
+    fork
+      begin
+        if (receive) begin
+          rx_restart_offset[port] = random_real(0.0, phy_period);
+          rx_run[port] = 1'b1;
+          @(posedge rx_clk[port]);
+        end
+      end
+      begin
+        if (transmit) begin
+          tx_restart_offset[port] = random_real(0.0, phy_period);
+          #(random_real(0.0, phy_period));
+          tx_run[port] = 1'b1;
+          @(posedge tx_clk[port]);
+        end
+      end
+    join
+    stop_return(record);
     if (receive) begin
       rx_disturb_until[port] = $realtime + 300.0 * core_period;
     end
@@ -1079,9 +1180,11 @@ module galeras_tsw_tb;
 
   task automatic core_stop_begin(real ack_limit, output bit stopped);
     real request_time;
+    int busy;
     host_cycle();
     core_stop_req = 1'b1;
     request_time = $realtime;
+    busy = busy_ports();
     stop_disturb_from = request_time - 1000.0;
     stop_disturb_until = FOREVER;
     for (int port = 0; port < NUM_PORTS; port++) begin
@@ -1102,6 +1205,7 @@ module galeras_tsw_tb;
       error($sformatf("core_stop_ack did not rise within %0.0f ns of core_stop_req", ack_limit));
     end else begin
       #(random_real(0.0, core_period));
+      core_stop_record = stop_open(-1, 1'b0, 1'b0, "core", busy);
       core_run = 1'b0;
     end
   endtask
@@ -1109,6 +1213,7 @@ module galeras_tsw_tb;
   task automatic core_stop_end();
     real request_time;
     if (!core_run) begin
+      stop_restart(core_stop_record);
       core_restart_offset = random_real(0.0, core_period);
       core_run = 1'b1;
       #(core_restart_offset + core_period);
@@ -1121,6 +1226,10 @@ module galeras_tsw_tb;
     end
     if (core_stop_ack !== 1'b0) begin
       error("core_stop_ack did not fall after core_stop_req fell");
+    end
+    if (core_stop_record >= 0) begin
+      stop_return(core_stop_record);
+      core_stop_record = -1;
     end
     if (verbose) begin
       note("core stop over");
@@ -1209,6 +1318,132 @@ module galeras_tsw_tb;
     end
   endtask
 
+  // a core access cut off by a host reset at a given time after the edge that accepted it
+  // a two-flop synchronizer and the capture cycle take at most three core cycles, so a write cut off later
+  // than that has crossed and must be carried out, and one cut off sooner may go either way
+  task automatic access_in_host_reset(bit write, logic [15:0] address, real delay);
+    logic [31:0] previous;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    bit failed;
+    real accept_time;
+
+    if (write) begin
+      reg_access(1'b0, address, 32'd0, previous, failed);
+    end
+    repeat (10) host_cycle();
+    wdata = 32'hc0de0000 | 32'(int'(delay));
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = wdata;
+    @(posedge host_clk);
+    accept_time = $realtime;
+    while ($realtime < accept_time + delay) begin
+      #(accept_time + delay - $realtime < 1.0 ? accept_time + delay - $realtime : 1.0);
+      if (reg_ack !== 1'b0) begin
+        error($sformatf("reg_ack rose %0.1f ns into an access to 0x%04h that a host reset cuts off",
+                        $realtime - accept_time, address));
+      end
+    end
+    host_rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    repeat (3) host_cycle();
+    host_rst_n = 1'b1;
+
+    // the lost access is never answered
+    repeat (12) begin
+      host_cycle();
+      if (reg_ack !== 1'b0) begin
+        error($sformatf("reg_ack rose after a host reset cut off an access to 0x%04h", address));
+      end
+    end
+
+    reg_access(1'b0, address, 32'd0, rdata, failed, 1'b1);
+    if (verbose && write) begin
+      note($sformatf("write of 0x%08h cut off %0.1f ns after acceptance by a host reset, 0x%04h then reads 0x%08h",
+                     wdata, delay, address, rdata));
+    end
+    if (failed) begin
+      error($sformatf("read of 0x%04h after a host reset answered reg_err", address));
+    end else if (write && rdata != wdata && (delay >= 3.0 * core_period || rdata != previous)) begin
+      error($sformatf("write of 0x%08h to 0x%04h cut off %0.1f ns after it was accepted left 0x%08h (before 0x%08h)",
+                      wdata, address, delay, rdata, previous));
+    end
+  endtask
+
+  // a core access met by a core reset at a given time after the edge that accepted it
+  // STATUS bit 2 rises within two host cycles of core_rst_n falling, so an answer later than that must be
+  // reg_err, and a write is never carried out since the reset lasts eight host cycles
+  task automatic access_against_core_reset(bit write, logic [15:0] address, real delay);
+    logic [31:0] rdata;
+    bit failed;
+    bit answered;
+    real accept_time;
+    real reset_time;
+    real answer_time;
+    int waited;
+
+    repeat (10) host_cycle();
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = 32'hc0de0000 | 32'(int'(delay));
+    @(posedge host_clk);
+    accept_time = $realtime;
+    answered = 1'b0;
+    failed = 1'b0;
+    answer_time = 0.0;
+    while (!answered && $realtime < accept_time + delay) begin
+      #(accept_time + delay - $realtime < 1.0 ? accept_time + delay - $realtime : 1.0);
+      if (reg_ack === 1'b1) begin
+        answered = 1'b1;
+        answer_time = $realtime;
+        failed = reg_err;
+      end
+    end
+    reset_time = $realtime;
+    core_rst_n = 1'b0;
+    waited = 0;
+    while (!answered && waited < 200) begin
+      host_cycle();
+      waited++;
+      if (reg_ack === 1'b1) begin
+        answered = 1'b1;
+        answer_time = $realtime;
+        failed = reg_err;
+      end
+    end
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    if (verbose) begin
+      note($sformatf("access to 0x%04h, core reset %0.1f ns after acceptance, answered %0.1f ns after it, reg_err=%0d",
+                     address, delay, answer_time - reset_time, failed));
+    end
+    if (!answered) begin
+      error($sformatf("no reg_ack for an access to 0x%04h met by a core reset %0.1f ns after it was accepted",
+                      address, delay));
+    end else if (answer_time > reset_time + 2.0 * host_period + 1.0 && !failed) begin
+      error($sformatf("access to 0x%04h answered without reg_err %0.1f ns after core_rst_n fell", address,
+                      answer_time - reset_time));
+    end else if (answer_time <= reset_time && failed) begin
+      error($sformatf("access to 0x%04h answered reg_err before core_rst_n fell", address));
+    end
+
+    repeat (8) host_cycle();
+    core_rst_n = 1'b1;
+    wait_core_cycles(40);
+    repeat (8) host_cycle();
+    reg_access(1'b0, address, 32'd0, rdata, failed);
+    if (failed) begin
+      error($sformatf("read of 0x%04h after a core reset answered reg_err", address));
+    end else if (write && rdata != 32'd0) begin
+      error($sformatf("0x%04h reads 0x%08h after a core reset met a write to it, expected its reset value 0",
+                      address, rdata));
+    end
+  endtask
+
   // the time register against the core cycles counted here
   task automatic time_advance(logic [15:0] address, real interval, real increment);
     logic [31:0] first;
@@ -1252,12 +1487,10 @@ module galeras_tsw_tb;
             relax(rx_frame[port], egress, 1'b0);
           end
         end
-        @(posedge rx_clk[port]);
-        #(rx_delay[port]);
+        @(negedge rx_clk[port]);
         rx_rst_n[port] = 1'b0;
         rx_abandon[port] = 1'b1;
-        @(posedge rx_clk[port]);
-        #(rx_delay[port]);
+        @(negedge rx_clk[port]);
         rx_rst_n[port] = 1'b1;
         rx_disturb_until[port] = $realtime + 300.0 * core_period;
       end
@@ -1301,8 +1534,7 @@ module galeras_tsw_tb;
         repeat (4) @(posedge rx_clk[port]);
         rx_rst_n[port] = 1'b0;
         #(real'(extra));
-        @(posedge rx_clk[port]);
-        #(rx_delay[port]);
+        @(negedge rx_clk[port]);
         rx_rst_n[port] = 1'b1;
         repeat (4) @(posedge rx_clk[port]);
         rx_error_hold[port] = 1'b0;
@@ -1327,6 +1559,8 @@ module galeras_tsw_tb;
         rx_rst_n[port] = 1'b1;
         rx_disturb_until[port] = $realtime + 300.0 * core_period;
       end
+      8'd20: access_in_host_reset(extra[16], extra[15:0], real'(argument));
+      8'd21: access_against_core_reset(extra[16], extra[15:0], real'(argument));
       default: error($sformatf("script event %0d is unknown", kind));
     endcase
   endtask
@@ -1365,6 +1599,7 @@ module galeras_tsw_tb;
           frame_flags[id] = word[23:16];
           frame_gap[id] = script[pc + 1][31:16];
           frame_expect[id] = script[pc + 2][17:0];
+          frame_original[id] = script[pc + 2][17:0];
           frame_timing[id] = script[pc + 2][23:20];
           frame_group[id] = script[pc + 2][27:24];
           frame_error_byte[id] = script[pc + 3][15:0];
@@ -1473,6 +1708,131 @@ module galeras_tsw_tb;
     $display("FIGURE decision_cycles %0.2f", real'(mark_end_cycles - mark_start_cycles) / real'(decisions));
   endtask
 
+  // clockstop figures, one line for each stop and one for each requirement
+  function automatic bit forwarded(int id, int port);
+    bit any;
+    any = 1'b0;
+    for (int egress = 0; egress < NUM_PORTS; egress++) begin
+      if ((port < 0 || egress == port) && frame_original[id][3 * egress +: 3] == INTACT) begin
+        any = 1'b1;
+        if (!frame_intact[id][egress]) begin
+          return 1'b0;
+        end
+      end
+    end
+    return any;
+  endfunction
+
+  // the first frame that starts 300 core cycles or more after a return, from the port (source) or with an
+  // intact copy expected at it (egress), or any frame with an intact copy after a core stop
+  function automatic int first_after(int record, int source, int egress);
+    int found;
+    real bound;
+    found = -1;
+    bound = return_time[record] + 300.0 * core_period;
+    for (int id = 1; id < frame_count; id++) begin
+      if (frame_defined[id] && frame_started[id] && rx_start_time[id] >= bound
+          && (source < 0 || frame_port[id] == source)
+          && (egress < 0 ? frame_original[id] != '0 : frame_port[id] != egress)
+          && (found < 0 || rx_start_time[id] < rx_start_time[found])) begin
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          if ((egress < 0 || port == egress) && frame_original[id][3 * port +: 3] == INTACT) begin
+            found = id;
+          end
+        end
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic int other_ports_lost(int record);
+    int lost;
+    int port;
+    logic [2:0] code;
+    lost = 0;
+    port = stop_port[record];
+    for (int id = 1; id < frame_count; id++) begin
+      if (frame_defined[id] && frame_started[id] && frame_port[id] != port
+          && rx_start_time[id] < return_time[record] + 300.0 * core_period
+          && (!frame_ended[id] || rx_end_time[id] > stop_time[record])) begin
+        for (int egress = 0; egress < NUM_PORTS; egress++) begin
+          code = frame_original[id][3 * egress +: 3];
+          if (egress != port && ((code == INTACT && !frame_intact[id][egress])
+                                 || (code == SHORTENED && !frame_shortened[id][egress]))) begin
+            lost++;
+          end
+        end
+      end
+    end
+    return lost;
+  endfunction
+
+  task automatic report_clock_stops();
+    int port;
+    int lost;
+    int total_lost;
+    int port_stops;
+    int passed;
+    int frames [2];
+    string lost_text;
+    string frame_text;
+    string outcome;
+    longint after;
+    total_lost = 0;
+    port_stops = 0;
+    passed = 0;
+    for (int record = 0; record < stop_count; record++) begin
+      port = stop_port[record];
+      frames[0] = -1;
+      frames[1] = -1;
+      if (port < 0) begin
+        frames[0] = first_after(record, -1, -1);
+        lost_text = "na";
+      end else begin
+        if (stop_receive[record]) begin
+          frames[0] = first_after(record, port, -1);
+        end
+        if (stop_transmit[record]) begin
+          frames[1] = first_after(record, -1, port);
+        end
+        lost = other_ports_lost(record);
+        total_lost += lost;
+        port_stops++;
+        lost_text = $sformatf("%0d", lost);
+      end
+      outcome = "forwarded";
+      frame_text = "";
+      after = 0;
+      for (int index = 0; index < 2; index++) begin
+        if (frames[index] >= 0) begin
+          frame_text = {frame_text, frame_text == "" ? "" : ",", $sformatf("%0d", frames[index])};
+          if (longint'(rx_start_cycle[frames[index]] - return_cycle[record]) > after) begin
+            after = longint'(rx_start_cycle[frames[index]] - return_cycle[record]);
+          end
+          if (!forwarded(frames[index], index == 0 ? -1 : port)) begin
+            outcome = "lost";
+          end
+        end
+      end
+      if (frame_text == "") begin
+        frame_text = "none";
+        outcome = "none";
+      end
+      if (port >= 0 && outcome == "forwarded") begin
+        passed++;
+      end
+      $write("CLOCKSTOP stop %0d clocks %s busy_ports %0d stop_cycle %0d restart_cycle %0d return_cycle %0d",
+             record + 1, stop_clocks[record], stop_busy[record], stop_cycle[record], restart_cycle[record],
+             return_cycle[record]);
+      $display(" stopped_ns %0.1f other_ports_lost %s first_frame %s after_cycles %0d first_frame_after_return %s",
+               restart_time[record] - stop_time[record], lost_text, frame_text, after, outcome);
+    end
+    $display("CLOCKSTOP requirement run_cycles %0d", core_cycles);
+    $display("CLOCKSTOP requirement corrupted_good_fcs %0d", corrupted_good);
+    $display("CLOCKSTOP requirement other_ports_lost %0d", total_lost);
+    $display("CLOCKSTOP requirement first_frame_forwarded %0d of %0d", passed, port_stops);
+  endtask
+
   // watchdog
   real watchdog_ns;
 
@@ -1491,6 +1851,8 @@ module galeras_tsw_tb;
     checks = 0;
     fragments = 0;
     shortened_seen = 0;
+    corrupted_good = 0;
+    stop_count = 0;
     frame_count = 1;
     last_tx_time = 0.0;
     last_rx_time = 0.0;
@@ -1519,6 +1881,10 @@ module galeras_tsw_tb;
       window_from[id] = 0.0;
       window_to[id] = 0.0;
       frame_cut[id] = '0;
+      frame_original[id] = '0;
+      frame_intact[id] = '0;
+      frame_shortened[id] = '0;
+      rx_start_cycle[id] = 0;
       frame_expect[id] = '0;
       rx_start_time[id] = 0.0;
       rx_end_time[id] = 0.0;
@@ -1546,13 +1912,6 @@ module galeras_tsw_tb;
       tx_rst_n[port] = 1'b0;
       rx_drive_idle(port);
     end
-    // data delays cover the 4 ns and 22 ns ends of the receive budget
-    rx_delay[0] = 4.0;
-    rx_delay[1] = 22.0;
-    rx_delay[2] = 9.5;
-    rx_delay[3] = 17.5;
-    rx_delay[4] = 13.0;
-    rx_delay[5] = 20.0;
     core_rst_n = 1'b0;
     host_rst_n = 1'b0;
     test_mode = 1'b0;
@@ -1649,6 +2008,9 @@ module galeras_tsw_tb;
     end
     if (mark_end_cycles > mark_start_cycles) begin
       report_decisions();
+    end
+    if (test_name == "clockstop") begin
+      report_clock_stops();
     end
     $display("run %s: %0d frames checked, %0d cut short, %0d fragments, %0d core cycles, %0.1f ns", test_name,
              checks, shortened_seen, fragments, core_cycles, $realtime);
