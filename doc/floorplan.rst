@@ -24,6 +24,15 @@ Stages
    global       ``global.odb``          fanout trees, global placement, scan chains
    place        ``place.odb``           root muxes, repair, setup repair, legalization,
                                         timing
+   cts          ``tree.odb``,           clock trees at the slow corner, then setup and hold
+                ``cts_func.odb``,       repair at both corners in functional mode, then hold
+                ``cts.odb``             repair in shift mode
+   route        ``route.odb``           global route, repair on its wires, antenna diodes
+   final        ``final.odb``,          detailed route, antenna repair, fill
+                ``final.def``
+   gds          ``final.gds``           KLayout stream of the DEF with the kit's cell and SRAM
+                                        GDS
+   reports      ``report_*.txt``        timing on extracted wires, one mode and corner a session
    ===========  ======================  =========================================================
 
 A stage runs again only when the content of its inputs changes. Each stage has
@@ -164,6 +173,48 @@ pins, which no cell meets, so the flow reads a run-time copy in
 ``build/flow/views/`` without it. The constraints set a limit of 1.5 ns on
 the whole design, and the SRAM Liberty's own default of 0.5 ns applies to the
 SRAM pins in the flow.
+
+Clock trees
+-----------
+
+Each of the 14 clocks gets its own tree from its root mux, built by
+``clock_tree_synthesis`` with ``clkbuf_8`` and ``clkbuf_16``, sinks clustered
+by 20 within 60 um and buffers at most 400 um apart. The SRAM clock pins are
+sinks of the core tree. The root muxes are fixed beside their pins first,
+because the builder otherwise moves a mux to the middle of its sinks and
+leaves the port's input wire unbuffered. The builder does not buffer the wire
+from a mux at the die's edge to the first buffer of its tree, so
+``repair_clock_nets`` then buffers every clock wire longer than 1,000 um,
+which no wire inside a tree reaches. The trees are built with the slow corner
+alone, since the builder finds no master for its dummy loads in a second
+corner's library (``CTS-0118``).
+
+The constraints are then read again with ``::clock_tree_built`` set, so that
+the port budgets count from the built trees. Setup and hold are repaired with
+the slow and fast Liberty loaded together (the SRAMs' typical view serves
+both), a hold margin of 0.1 ns, and legalization. Hold in shift mode is
+repaired in a session of its own with ``constraints/shift.sdc``, because the
+functional constraints hold ``scan_en`` at 0. Repeaters that repair puts on
+the pass-through bus join the corridor fence before each legalization.
+
+Routing
+-------
+
+Global routing derates met1 to met4 by 0.45, 0.35, 0.15 and 0.15, since the
+cells' pins and rails take much of met1 and met2. Setup and hold are repaired
+again on the global-route wires, and ``repair_antennas`` puts ``diode_2``
+cells on the nets that break the antenna rules, with a ratio margin of 30%.
+The SRAM inputs carry an antenna gate area of 0.06 um2 in the flow's LEF
+copies, since the kit's LEF gives none and the router would otherwise treat a
+wire into an SRAM pin as harmless. Detailed routing uses met1 to met4; the
+antenna check runs on the routed wires, and diodes and a second detailed route
+follow where it finds a violation. Fill and decap cells close the rows.
+
+The GDS is streamed by KLayout from ``final.def`` with the kit's cell GDS
+and the SRAM GDS, through a technology file whose LEF paths count from the
+DEF's folder. The DEF reader puts the block's pins on the pin datatype alone,
+so ``flow/pins.py`` copies the top cell's pin shapes to the drawing datatype
+that the DRC deck reads.
 
 Scan chains
 -----------
