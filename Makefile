@@ -22,7 +22,7 @@ PYTHON_EXE ?= python3
 VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib $(BUILD)/views/$(sram).lef)
 FLOW_TCL := flow/common.tcl
 
-.PHONY: all synth floorplan pdn global place cts route final gds reports scan_check bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
+.PHONY: all synth floorplan pdn global place cts route final gds reports scan_check final_checks signoff bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
 all: place
 
 # Each stage depends on a stamp that holds checksums of its inputs and
@@ -202,6 +202,17 @@ unit:
 	python3 tests/clockstop/check.py --build build/clockstop
 
 ci: function unit floorplan_check floorplan_check_fails early scan_check
+
+# the whole sign-off from a clean checkout: every stage to GDS, the timing
+# reports, the project's own checks on the final database, then the sign-off
+# command (run as make -k signoff, so that one failing check stops no other)
+final_checks: $(BUILD)/final.odb
+	tests/scan/run.sh $(BUILD)/final.odb
+	tests/clocks/run.sh $(BUILD)/final.odb
+	FLOORPLAN_DB=$(BUILD)/final.odb $(OPENROAD) tests/floorplan/check.tcl
+
+signoff: gds reports $(BUILD)/final.png unit final_checks
+	signoff run signoff/galeras_tsw.toml -j 4
 
 clean:
 	rm -rf $(BUILD)
