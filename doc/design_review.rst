@@ -10,9 +10,11 @@ fixed, and their fixes are in the relay units.
 
 The runs named in the last column are runs of the testbench
 ``tb/galeras_tsw_tb.sv``. The unit tests are under ``tests/unit/``, the
-cut-through latency test is ``tests/latency``, the floorplan check is
-``tests/floorplan``. The scan shift simulation, ``tests/scan``, and the
-global route that R11 names are not written or run yet.
+cut-through latency test is ``tests/latency``, the clock-stop check of the
+clockstop run is ``tests/clockstop`` and the floorplan check is
+``tests/floorplan``. The scan shift simulation, ``tests/scan``, has been run
+on the placed database only. The global route that R11 names has not been run
+yet.
 
 .. table:: Findings
 
@@ -26,8 +28,8 @@ global route that R11 names are not written or run yet.
         that judges the transmit clock by                core cycles without a change.
         FIFO progress marks the healthy
         port down and flushes its queue.
-   R2   The clock of transmit port 3 stops  serious      The abort reaches mii_tx as a       clockstop run, tests/unit/relay,
-        mid-frame without a reset. Its                   synchronized level, and mii_tx      tests/unit/ports
+   R2   The clock of transmit port 3 stops  serious      The abort reaches mii_tx as a       clockstop run, tests/clockstop,
+        mid-frame without a reset. Its                   synchronized level, and mii_tx      tests/unit/relay, tests/unit/ports
         abort waits behind a full FIFO,                  flushes its FIFO and ends the
         the port could only return through               frame with an inverted FCS, as it
         a reset, and core_stop_ack waits                 also does on an underrun. A down
@@ -44,8 +46,8 @@ global route that R11 names are not written or run yet.
         After a core reset alone, stale                  rx_port is between frames, and no
         FIFO entries are sent again.                     new frame is taken after
                                                          core_stop_req.
-   R4   In scan shift the registered reset  serious      In test_mode the reset_stage        tests/scan (to come)
-        stage behind reset_sync is a scan                wrapper bypasses every registered
+   R4   In scan shift the registered reset  serious      In test_mode the reset_stage        tests/scan on the placed
+        stage behind reset_sync is a scan                wrapper bypasses every registered   database
         flop, so every 0 shifted through                 reset stage and every synchronized
         it clears its whole unit and                     reset indication at its output.
         breaks the chains.

@@ -11,7 +11,10 @@ results come from a frame-level reference model in Python,
 ``model/relay_model.py``, through case scripts that
 ``model/generate_cases.py`` writes into ``tests/cases``. The cut-through
 latency, which cannot be seen at the ports, is measured by a separate project
-test in ``tests/latency``.
+test in ``tests/latency``. Further project tests hold the clockstop run to the
+clock stop requirements (``tests/clockstop``), run the RTL in four states
+(``tests/xstate``) and shift every scan chain of the placed netlist
+(``tests/scan``).
 
 Testbench
 =========
@@ -58,11 +61,13 @@ MII ports
 
 Each receive port sends the frames queued for it with seven preamble bytes,
 the SFD and the frame, low nibble first, followed by the gap that the script
-gives (12 bytes for back-to-back frames). Receive data changes a fixed time
-after the rising edge of the receive clock, chosen per port to cover both ends
-of the input budget (4.0, 22.0, 9.5, 17.5, 13.0 and 20.0 ns for ports 0 to 5).
-A frame can carry a receive error at a given byte, an extra nibble (odd
-length), or end early with rx_dv falling at a given byte (truncation).
+gives (12 bytes for back-to-back frames). Receive data changes at the falling
+edge of the receive clock, 20 ns after the rising edge and inside the input
+budget. A frame can carry a receive error at a given byte, an extra nibble
+(odd length), or end early with rx_dv falling at a given byte (truncation).
+Its preamble can also carry one bad nibble (0x7 in place of the seventh 0x5),
+or the burst can end after five preamble bytes. Neither burst is a frame, so
+neither may leave any port or be counted.
 
 Each transmit port is sampled as the PHY samples it, at the rising edge of its
 transmit clock before the design moves its outputs. A frame is judged when
@@ -160,19 +165,23 @@ on while they are on the wire.
    Command  Action
    =======  ===========================================================================
    FRAME    queue a frame on a receive port, with its gap, flags (receive error, odd
-            length, truncation, strict), error byte, expected outcome at each egress
-            port, timing check and bytes (FCS included)
+            length, truncation, strict, bad preamble nibble, burst that ends in the
+            preamble), error byte, expected outcome at each egress port, timing check
+            and bytes (FCS included)
    WAIT     wait a number of nanoseconds
    DRAIN    wait until every queued frame has been sent and the wire has been quiet for
             a given time, then check that every expected copy has been seen
    REG      one register access with the expected reg_err and read data under a mask
    EVENT    a reset, a clock stop, a core stop (whole, or its start and its end
             apart), rx_dv and rx_er held across a receive reset, a core stop inside a
-            receive reset, or a register case that depends on cycle timing
+            receive reset, a register case that depends on cycle timing, or a core
+            access cut off by a host reset or met by a core reset a given time after
+            it was accepted
    MARK     the start and end of the workload window, or the reference of the gate
             windows
    IDLE     wait a number of core cycles
-   SYNC     wait until a frame has reached a given byte on its receive port
+   SYNC     wait until a frame has reached a given byte on its receive port (the
+            wait ends in the time step of that nibble)
    SYNC_TX  wait until a transmit port is in the middle of a frame
    WINDOW   the times after the reference in which a frame must start
    UNTIL    wait until a time after the reference
@@ -205,10 +214,12 @@ Runs
    +test=fdb              reset values; flooding, learning and unicast; a station that moves; three
                           stations on one way 0 set and a fourth that is not learned (LEARN_FULL);
                           static unicast and group entries, a static entry that replaces a dynamic
-                          one, a refused dynamic write, read by key and by index, a write in place
-                          and delete; learning off; VLAN membership, unknown VIDs
-                          and ingress filtering; PVID and default priority; the blocking, learning
-                          and disabled states; the filter drop counters
+                          one, a refused dynamic write, read by key and by index, a read by key
+                          that hits in way 1, a write in place, delete, and a delete of a key that
+                          is not there; LEARN_FULL written, and saturating at 0xFFFF; learning
+                          off; VLAN membership, unknown VIDs and ingress filtering; PVID and
+                          default priority; the blocking, learning and disabled states; the
+                          filter drop counters
    +test=psfp             reset values; maximum SDU (a stored frame dropped, a cut-through frame cut
                           short); stream gate; meter with exact token accounting, refill and
                           saturation; internal priority value (an untagged frame cut through);
@@ -225,8 +236,11 @@ Runs
                           time against the increment register
    +test=badfcs           bad FCS, receive error, odd length and truncation on classes 7 and 6 (cut
                           short) and classes 0 to 5 (dropped); flooded bad frames; runts; a station
-                          whose frame was bad is not learned; the receive and abort counters; class
-                          7 frames that end with their tag word, cut short or absent
+                          whose frame was bad is not learned; class 7 frames that end with their
+                          tag word, cut short or absent; class 7 fragments of 2, 6 and 10 bytes,
+                          absent and counted bad; bursts with a bad preamble nibble or that end
+                          in the preamble, absent and not counted; then a good class 7 frame from
+                          every port, cut through; the receive and abort counters
    +test=resets           each reset alone in mid-frame (core, host, every receive and transmit
                           port), the status during it, a register access in the first host cycle
                           after it, and frames in both directions of every port afterwards; rx_dv
@@ -236,19 +250,23 @@ Runs
                           the request for the first cell and on port 2 at four points between
                           the first cell and the decision of a class 7 frame to idle port 4
    +test=clockstop        each port's receive and transmit clocks stopped in mid-frame, with the
-                          port read as down at both levels of the alive flop; a transmit clock
-                          stopped mid-frame without reset; a one-clock receive reset in a
-                          cut-through frame, a quiet link and a core stop that completes; a core
-                          stop during a long store-and-forward frame; core stops in traffic; a
-                          300-byte frame on every port while the core is stopped for 6 us, which
-                          overflows the receive FIFO and must leave cut short (class 7) or not at
-                          all (class 0); a frame from and to each port 300 core cycles after its
-                          return; about 34,500 core cycles
-   +test=regport          identification, scratch, refused addresses and writes, core accesses
-                          against core_stop_req in four phases, accesses during a core reset,
-                          port, queue, gate list, class and stream registers written before the
-                          core reset and read at their reset values after it, counters after
-                          traffic
+                          port read as down at both levels of the alive flop; the transmit clock
+                          of port 3 stopped mid-frame without reset while two stored frames wait
+                          in its queues, after which the buffer must read empty; a one-clock
+                          receive reset in a cut-through frame, a quiet link and a core stop that
+                          completes; a core stop during a long store-and-forward frame; core stops
+                          in traffic; a 300-byte frame on every port while the core is stopped
+                          for 6 us, which overflows the receive FIFO and must leave cut short
+                          (class 7) or not at all (class 0); a frame from and to each port 300
+                          core cycles after its return; prints the CLOCKSTOP lines
+   +test=regport          identification, scratch, refused addresses and writes; core accesses cut
+                          off by a host reset 1 to 61 ns (reads) and 1 to 89 ns (writes) after
+                          acceptance in 4 ns steps, with SCRATCH read as 0 afterwards; core
+                          accesses met by a core reset 1 to 193 ns after acceptance in 12 ns
+                          steps, reads and writes in turn; core accesses against core_stop_req in
+                          four phases, accesses during a core reset, port, queue, gate list, class
+                          and stream registers written before the core reset and read at their
+                          reset values after it, counters after traffic
    +test=passthrough      random data on both pass-through directions and a host reset
    +test=admission        1522-byte best-effort frames on five ports at once with a class 7 flow;
                           no class 7 frame is cut short or lost
@@ -265,6 +283,15 @@ the first host cycle after a core reset answers reg_err (STATUS bit 2 is
 still 1), one after a host reset is answered normally, and one after a port
 reset is answered normally. During a port reset the port reads as down, and
 during a core reset STATUS bit 2 reads 1.
+
+A core access cut off by a host reset must never be answered, and the read
+that follows is answered normally. A write cut off 3 core cycles (36 ns) or
+more after it was accepted must have been carried out, while one cut off
+sooner may leave the old value or the new one. A core access met by a core
+reset must be answered. The answer must be reg_err if it comes more than two
+host cycles after core_rst_n falls, because STATUS bit 2 has risen by then,
+and must not be reg_err if it comes before the reset. A register written in
+such an access reads its reset value of 0 once the reset is over.
 
 Figures
 -------
@@ -286,7 +313,16 @@ before the first. That is over 1.5 ms of simulation, about 20 s at the speed
 of the full design, which the 40 s budget of all runs cannot hold. The fdb run
 checks the aging registers only, and aging removal is left to the unit
 testbench of the decision. scan_en is held at 0 in every run, so scan shift is
-not exercised here.
+exercised only by ``tests/scan``.
+
+The interface manual does not say when a write has crossed into the core, so
+it leaves open the outcome of a write cut off by a host reset soon after it
+was accepted. In the regport run, writes cut off up to 29 ns after acceptance
+were dropped and those cut off from 33 ns on were carried out. The testbench
+takes a write as crossed after 3 core cycles, as described above, and accepts
+either outcome before that.
+
+Code that the runs do not reach is listed under the coverage results.
 
 Reference model
 ===============
@@ -321,46 +357,260 @@ core cycles from the pop through the write of word 0, both included, as the
 budget table counts them. It measures a unicast class 7 frame, a unicast class
 6 frame and a flooded class 7 frame to each of five idle ports.
 
+Clock-stop check
+================
+
+The clockstop run ends with one ``CLOCKSTOP stop`` line for each stop of the
+core clock or of a port's clocks, and four ``CLOCKSTOP requirement`` lines. A
+stop line gives the clocks stopped, the number of ports busy at the stop, the
+core cycle of the stop, of the restart and of the return, the copies lost
+between other ports, and the first frame that starts 300 core cycles or more
+after the return with its outcome. A port returns at the first rising edge of
+the later of its two clocks. An example from the run::
+
+   CLOCKSTOP stop 7 clocks tx3 busy_ports 2 stop_cycle 19351 restart_cycle 19709 return_cycle 19714 stopped_ns 4301.6 other_ports_lost 0 first_frame 65 after_cycles 324 first_frame_after_return forwarded
+   CLOCKSTOP requirement first_frame_forwarded 7 of 7
+
+``tests/clockstop/check.py`` builds the testbench with the kit models, makes
+the clockstop run with the seed and core period of the sign-off bench, and
+holds its lines to the clock stop requirements. Given a log, it checks that
+log instead. The check passes only when the run ends with ``BENCH PASS`` and
+all of the following hold:
+
+- The run takes fewer than 50,000 core cycles.
+- No corrupted frame leaves with a good FCS.
+- No port stop costs another port a copy, and the sum over the stops matches
+  the requirement line.
+- After every port stop the first frame is forwarded, and it starts 300 to
+  360 core cycles after the return.
+- The receive and transmit clocks of every port are stopped together at
+  least once, some port is busy at every port stop, and the core clock is
+  stopped at least once under traffic.
+
+A missing requirement line, a requirement reported twice, a CLOCKSTOP line
+that does not parse, a run that fails to build, fails or times out, and a
+missing log all fail the check.
+
+Four-state simulation
+=====================
+
+``tests/xstate/run.sh`` compiles the RTL with Icarus Verilog 13 or later,
+together with the kit cell models and quiet copies of the kit SRAM models, and
+runs ``tests/xstate/xstate_tb.sv`` in four states. The copies declare the SRAM
+array before its first use, which Icarus requires. Every input is driven to a
+known value and every clock runs from time zero, the port clocks at phases of
+their own. Every reset is held for 400 ns and then released one domain at a
+time.
+
+From 40 core cycles after the last release, the testbench samples the outputs
+at each falling edge of the core clock for 1,500 core cycles. It makes six
+register accesses, a core stop handshake and one broadcast frame on port 0.
+
+.. table:: Outputs judged by the four-state run
+
+   ==================  ==============================================================
+   Output              Must be known
+   ==================  ==============================================================
+   reg_ack, reg_err    at every sample
+   core_stop_ack       at every sample
+   miiN_tx_en          at every sample
+   pt_wr_out           at every sample
+   pt_rd_out           at every sample
+   scan_out            at every sample
+   reg_rdata           while reg_ack is 1
+   miiN_txd            while miiN_tx_en is 1
+   ==================  ==============================================================
+
+The run also fails unless all six accesses are answered, core_stop_ack rises
+and the frame leaves ports 1 to 5. A missing tool, model or design file, a
+compile error, a time-out and a log without exactly one verdict all fail it.
+The script takes another RTL folder with ``--rtl``, so an edited copy of the
+design can be run without touching ``rtl/``.
+
+Note that the check is weak against a missing reset on a control flop. In RTL
+simulation an unknown ``if`` condition takes the ``else`` branch, and the
+control flops reload from known inputs. No single missing reset that was tried
+put an X on a control output.
+
+Scan shift
+==========
+
+``tests/scan/run.sh [database]`` checks shift through every scan chain of a
+placed or routed database. OpenROAD writes the netlist from the database
+without the cells that have only supply pins. ``tests/scan/chains.py`` then
+traces the 16 chains from each scan_out back to its scan_in through the SCD
+pins of the scan flops, the lockup latches and the repair buffers, and gives
+the shift of each chain in clock cycles. The trace fails on a register that
+is on no chain or on two, a clock that does not come from test_clk through a
+mux selected by test_mode, a change of clock tree without a lockup latch, and
+a path that inverts the data. Verilator builds the netlist with the kit cell
+and SRAM models.
+
+The testbench holds test_mode, scan_en and every reset at 1. It shifts a
+pseudo-random stretch as long as the longest chain plus 256 cycles, then as
+many zeros, then as many ones, and compares every scan_out with its scan_in
+delayed by the traced shift of its chain. A chain passes with no mismatch. A
+missing tool, model or database, a netlist that is not written, a chain that
+cannot be traced, a model that does not build and a run that ends without its
+summary all fail the check.
+
+``tests/scan/fails.sh`` traces the chains as written but simulates a copy in
+which one flop of chain 3 is bypassed, its successor taking SCD from the flop
+before it. It passes only when chain 3 fails and the other 15 chains pass.
+
+.. table:: Chains on the placed database
+
+   =======  ===============  ==============  =============================
+   Chains   Flops per chain  Lockup latches  Clock trees
+   =======  ===============  ==============  =============================
+   0 to 5   510              1               miiN_rx_clk, then miiN_tx_clk
+   6        643              0               host_clk
+   7 to 15  1,999 to 2,014   0               core_clk
+   =======  ===============  ==============  =============================
+
+The simulation is two-state, so it shows nothing about unknown values. The
+SCE and SCD pins are checked only through the data that the chains shift, and
+capture is not simulated.
+
 Results
 =======
 
-On the integrated RTL, run through ``signoff run --only design,bench``:
+The figures below come from the bench check of the sign-off command, run by
+``make function`` on the integrated RTL at commit 11c7a4a.
 
 .. table:: Results on the integrated RTL
 
    ===========  =======  ==============  ====================================================
    Run          Outcome  Simulated (us)  Notes
    ===========  =======  ==============  ====================================================
-   workload     pass     193             FIGURE decision_cycles 92.94
+   workload     pass     193             FIGURE decision_cycles 92.95
    cutthrough   pass     247
-   fdb          pass     331
+   fdb          pass     354
    psfp         pass     424             two oversized frames counted as dropped
    gates        pass     208
-   badfcs       pass     168             25 copies cut short, two of them 8 bytes long
+   badfcs       pass     189             25 copies cut short
    resets       pass     393             3 copies cut short, 3 fragments
-   clockstop    pass     428             10 copies cut short, 1 fragment, 34,473 core cycles
-   regport      pass     88
+   clockstop    pass     438             11 copies cut short, 0 fragments, 35,297 core cycles
+   regport      pass     149
    passthrough  pass     14
-   admission    pass     327             three of five best-effort frames dropped
-   testmode     pass     164             4,089 core cycles of 40 ns
+   admission    pass     328
+   testmode     pass     170             4,250 core cycles of 40 ns
    ===========  =======  ==============  ====================================================
 
-The twelve runs took 56 s of simulation together on a shared machine under
-load, above the 40 s that the sign-off check allows, and the clockstop run
-alone took 15 s of it. After every run that
-drains its traffic the buffer reads empty (128 free cells, 64 free
+With receive data at the falling edge, the twelve runs took 33.6 s of
+simulation together, against 39.2 s with the fixed per-port delays, measured
+in alternation on the same machine. The sign-off command reported 43 s and
+47 s for them in two runs on a loaded machine, over the 40 s above which its
+note warns that the gate-level and mutant checks become slow. After every run
+that drains its traffic the buffer reads empty (128 free cells, 64 free
 descriptors, no queued cell). The latency test measured 10 core cycles for
 every copy, unicast and flooded, and fails as expected when given a limit
 of 5.
 
+Project tests
+-------------
+
+``make unit`` runs the four-state simulation and the clock-stop check after
+the unit and latency tests. ``make ci`` also runs the scan shift on the
+placed database. ``tests/scan/fails.sh`` is run by hand.
+
+.. table:: Results of the project tests
+
+   ===============  =======  ==========================================================
+   Test             Outcome  Figures
+   ===============  =======  ==========================================================
+   tests/clockstop  pass     12 stops in 35,297 core cycles, 0 corrupted frames with a
+                             good FCS, 0 copies lost at other ports, first frame
+                             forwarded after 7 of 7 port stops
+   tests/xstate     pass     0 unknown samples, 6 of 6 accesses answered, core stop
+                             acknowledged, the frame sent on ports 1 to 5
+   tests/scan       pass     16 of 16 chains on the placed database, 21,732 registers
+                             on the chains, about 6.6 minutes with a Verilator build of
+                             2.7 GB on 4 threads
+   ===============  =======  ==========================================================
+
+Each test was also seen to fail on a bad input.
+
+.. table:: Faults that the project tests were seen to catch
+
+   ===============  ==========================================================================
+   Test             Bad input and result
+   ===============  ==========================================================================
+   tests/clockstop  edited logs of the clockstop run, each failing: a lost count, a missing
+                    requirement line, a first frame marked lost, a garbled line, a run of
+                    51,234 core cycles, a missing file, and a log of another run
+   tests/xstate     the reset of core_reset_caught in reg_port removed (reg_rdata unknown
+                    while valid), and the reset of the list state in tx_select removed (no
+                    frame leaves)
+   tests/scan       one SCD in chain 3 reconnected by ``tests/scan/fails.sh``, so that chain
+                    3 fails with 1,183 errors and the other 15 chains pass
+   ===============  ==========================================================================
+
+Coverage
+--------
+
+The sign-off coverage check, over the twelve runs, gave these figures before
+and after the bench changes of commit 11c7a4a (the reset sweeps against
+register accesses, the FDB cases, and the preamble and fragment cases).
+
+.. table:: Coverage of the RTL
+
+   ========  ======================  ======================
+   Measure   Before                  After
+   ========  ======================  ======================
+   Lines     96.3% (2,272 of 2,360)  98.1% (2,314 of 2,360)
+   Branches  94.3% (884 of 937)      96.7% (906 of 937)
+   ========  ======================  ======================
+
+.. table:: Coverage by module at commit 11c7a4a
+
+   =============  =====  ========
+   Module         Lines  Branches
+   =============  =====  ========
+   csr            100%   97.8%
+   fdb            94.5%  92.4%
+   rx_port        94.3%  91.0%
+   queue_manager  100%   100%
+   reg_port       100%   100%
+   mii_rx         100%   100%
+   =============  =====  ========
+
+The code below is not reached by any run. Each item is a weakness of the
+testbench rather than an exclusion.
+
+.. table:: Code not reached
+
+   =========  ===============================================  ==========================================
+   Module     Code                                             Note
+   =========  ===============================================  ==========================================
+   csr        watchdog answer for a unit that does not answer  no port stimulus makes a unit miss its
+              within 64 cycles                                 answer
+   fdb        aging                                            one period is at least 786 us of
+                                                               simulation
+   fdb        sequencer waiting for a lookup cycle (near       needs a learn and a lookup that collide
+              lines 530 and 546 of fdb.sv)                     in exactly one cycle
+   fdb        case defaults                                    appear unreachable
+   rx_port    refusal of a frame's first cell
+   rx_port    frames of 2,048 bytes or more                    no run sends one
+   mii_tx     abort while waiting to start a frame
+   tx_select  read of TIME_LEFT                                no run reads it
+   tx_port    a few races
+   =========  ===============================================  ==========================================
+
 Mutants
 -------
 
-The sign-off mutant check, run on the twelve runs, catches 25 of the 30
-mutants drawn over all modules (the bar is 26, so one short) and 18 of the 20
-drawn in control logic. Every survivor was given a test in the runs above, and
-each of those tests passes with the mutant in place, because the changes below
-never reach a port.
+The sign-off mutant check, run by ``make function`` on the twelve runs at
+commit 11c7a4a, catches 26 of the 30 mutants drawn over all modules (86.7%,
+against a bar of 85%) and 18 of the 20 drawn in control logic (90%, against a
+bar of 70%). A further four mutants over all modules and two in control logic
+were proved equivalent and are not counted. On the testbench before that
+commit the check caught 25 of 30 and 18 of 20.
+
+The changes below survive because they never reach a port. The first five
+were each given a test in the runs above, which passes with the mutant in
+place. The survivor in mii_tx has been examined in the RTL only, and no run
+has been made with it in place.
 
 .. table:: Survivors that the ports cannot show
 
@@ -374,10 +624,6 @@ never reach a port.
                                                          copy whose receiver ends bad in those two cycles
                                                          leaves nothing instead of a short prefix, which
                                                          the specification also allows.
-   rx_port of port 5,          never reset               The cell is loaded by every grant, and a write
-   current_cell                                          request that carries it is raised only after the
-                                                         grant of the frame's first cell, so a value left
-                                                         from before a core reset is never used.
    mii_rx of port 0, er_in     never reset               er_in is used only with dv_in, which is reset,
                                                          and both load from the pins at the first edge
                                                          after the release.
@@ -388,10 +634,14 @@ never reach a port.
                                                          the data that the next rising edge would load,
                                                          and it is read only after the write pointer,
                                                          which still moves at the rising edge, has crossed.
-   tx_port of port 4,          abort entry written, or   An abort entry is then written for a copy aborted
-   wrote_any                   wrote_any kept, before    before its first word. It has no first flag, and
-                               the first word            mii_tx drops such an entry between frames.
    transmit FIFO 1             write taken when full     tx_port writes only while fifo_free exceeds the
                                                          reads in its pipeline, so a write never meets a
                                                          full FIFO.
+   mii_tx of port 0, step      never reset               step is cleared at every change of state. Reset
+                                                         leaves mii_tx in IDLE, where step is not used,
+                                                         and IDLE is left only through a change of state.
    ==========================  ========================  ================================================
+
+The change of wrote_any in tx_port 4 and the current_cell register of
+rx_port 5 without its reset survived on the earlier testbench and are now
+proved equivalent.
