@@ -478,8 +478,25 @@ take 1.6% of the row area beside the macros, so the core needs (1.09 + 2.09 x
 0.984) / (0.45 - 0.016) = 7.25 mm2. The die adds a margin of 20 um at the west
 and east edges and 22 um at the north and south edges for the ring, and is 1.4
 times as wide as it is high. That gives a core of about 3,196 by 2,268 um in a
-die of 3,237 by 2,312 um. These figures are estimates until the outline is
-fixed at RTL freeze by the same calculation from the synthesized cell area.
+die of 3,237 by 2,312 um.
+
+At RTL freeze the floorplan stage makes the same calculation from the frozen
+design at 16 streams (``build/flow/floorplan.txt``). Synthesis gives 104,746
+cells, 21,732 flops and 0.944 mm2, and scan replacement brings the cells to
+1.081 mm2. With the macros' 2.092 mm2 and the tap share of 1.6%, the core
+needs (1.081 + 2.092 x 0.984) / (0.45 - 0.016) = 7.234 mm2. The margins of 20
+um and 22 um and the ratio of 1.4 then give the outline below, which the
+floorplan check holds to 1.400:1. The 66,642 taps take 0.083 mm2, and cells,
+taps and macros fill 45.0% of the core.
+
+.. table:: Outline at RTL freeze
+
+   ======  ==================  ==========
+   Area    Size (um)           Area (mm2)
+   ======  ==================  ==========
+   core    3,192.4 by 2,265.8  7.233
+   die     3,232.9 by 2,309.3  7.466
+   ======  ==================  ==========
 
 Floorplan
 =========
