@@ -65,7 +65,7 @@ set ring_offset 2.0
 set sram_grid_halo 2.0
 
 # placement
-set placement_density 0.60
+set placement_density 0.50
 set placement_timing_driven 0
 set placement_padding 0
 set setup_repair_margin 0.0
