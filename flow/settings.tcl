@@ -38,7 +38,7 @@ set aspect_ratio 1.4
 set core_margin_sites 44
 set core_margin_rows 8
 set tap_share 0.016
-set corridor_height 220.0
+set corridor_height 300.0
 set row_channel 80.0
 set fdb_side_channel 80.0
 set macro_spacing 60.0
