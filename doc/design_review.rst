@@ -90,7 +90,7 @@ yet.
         at the west edge they face the die               channel below the FDB and GCL row
         boundary.                                        takes the pins of the macros above
                                                          the buffer pairs.
-   R11  The 256 pass-through pins at each   serious      The corridor is 220 um high with    tests/floorplan, runs/ record of
+   R11  The 256 pass-through pins at each   serious      The corridor is 300 um high with    tests/floorplan, runs/ record of
         end need 174 um on met3 at one pin               the pins on met3 at one-track       the global route
         per track. A 150 um corridor has                 pitch, and the height is taken
         room for 220 at most, and the rest               from the port band.

@@ -89,7 +89,7 @@ The SRAMs are found by master and instance name (``u_fdb0`` to ``u_fdb3``,
    BUF3    MX (FS)    east pair, lower
    ======  =========  ==============================================================
 
-The FDB row hangs 220 um below the north core edge and the buffer pairs 80 um
+The FDB row hangs 300 um below the north core edge and the buffer pairs 80 um
 below the FDB row. Every top edge is moved down to 0.8 um above a multiple of
 6.9 um, the grid on which a column of these SRAMs routed without overflow.
 Rows are cut 10 um around every SRAM, and soft blockages fill the four gaps of
@@ -265,7 +265,7 @@ in ``FLOORPLAN_DB``) and the settings, and fails when it cannot read either.
                          east
    keep-outs             no cell and no row lies within 10 um of an SRAM, and the four
                          soft blockages exist
-   corridor              the fence spans the core width along the north edge, about 220
+   corridor              the fence spans the core width along the north edge, about 300
                          um high, holds every pass-through cell and nothing else but taps
    corridor ends         every pass-through register lies within 120 um of the edge of
                          its pin

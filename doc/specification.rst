@@ -506,7 +506,7 @@ Floorplan
    ===============  ===========  ======================================================
    Region           Height (um)  Contents
    ===============  ===========  ======================================================
-   Corridor         220          pass-through registers at both ends and their
+   Corridor         300          pass-through registers at both ends and their
                                  repeaters
    FDB and GCL row  398          FDB0 (FN), FDB1 (N), FDB2 (FN), FDB3 (N), GCL (N),
                                  data pins facing south
@@ -514,7 +514,7 @@ Floorplan
    Buffer pairs     923          west BUF0 (FN) over BUF1 (S), east BUF2 (N) over BUF3
                                  (FS), a 90 um data channel in each pair, centre logic
                                  between them
-   Port band        about 640    six port slices in port order, register port and reset
+   Port band        about 540    six port slices in port order, register port and reset
                                  logic at the west end
    ===============  ===========  ======================================================
 
@@ -532,13 +532,15 @@ met3 at one track pitch of 0.68 um, a span of 174 um, and the corridor adds 46
 um to keep the span clear of the FDB row's halo. Its 256 horizontal wires run
 on met1 and met3 across the full width and are registered only at the two
 ends, so each direction crosses the core in one host cycle of 20 ns through
-repeaters.
+repeaters. Both directions take 512 horizontal tracks across the whole width,
+besides the repeaters' own wiring, so the corridor is 300 um high. At 220 um
+global routing overflowed at its north-west end (``runs/route_first.rst``).
 
 The port band holds six slices (mii_rx, mii_tx, two FIFOs, rx_port and
 tx_port) and the register port at the west end, about 0.30 mm2 of cells as
 planned. At a local density of 40% over the core width this needs 250 um,
 which is the smallest port band the floorplan accepts, and the outline leaves
-about 640 um. Each slice keeps to a column of about 530 um above its own pins.
+about 540 um. Each slice keeps to a column of about 530 um above its own pins.
 
 Read data of every SRAM arrives after the falling edge of the clock and is
 captured in flops placed within 100 um of the macro pins. No SRAM uses its
