@@ -481,8 +481,8 @@ times as wide as it is high. That gives a core of about 3,196 by 2,268 um in a
 die of 3,237 by 2,312 um.
 
 At RTL freeze the floorplan stage makes the same calculation from the frozen
-design at 16 streams (``build/flow/floorplan.txt``). Synthesis gives 104,746
-cells, 21,732 flops and 0.944 mm2, and scan replacement brings the cells to
+design at 16 streams (``build/flow/floorplan.txt``). Synthesis gives 104,313
+cells, 21,732 flops and 0.943 mm2, and scan replacement brings the cells to
 1.081 mm2. With the macros' 2.092 mm2 and the tap share of 1.6%, the core
 needs (1.081 + 2.092 x 0.984) / (0.45 - 0.016) = 7.234 mm2. The margins of 20
 um and 22 um and the ratio of 1.4 then give the outline below, which the
