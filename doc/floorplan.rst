@@ -200,8 +200,8 @@ the pass-through bus join the corridor fence before each legalization.
 Routing
 -------
 
-Global routing derates met1 to met4 by 0.45, 0.35, 0.15 and 0.15, since the
-cells' pins and rails take much of met1 and met2. Setup and hold are repaired
+Global routing keeps a fifth of every layer's tracks for the detailed router.
+Setup and hold are repaired
 again on the global-route wires, and ``repair_antennas`` puts ``diode_2``
 cells on the nets that break the antenna rules, with a ratio margin of 30%.
 The SRAM inputs carry an antenna gate area of 0.06 um2 in the flow's LEF

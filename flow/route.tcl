@@ -11,8 +11,9 @@ set_dont_use $place_dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # global route
-# Lower layers are derated because the cells' own pins and the rails take
-# much of met1 and met2.
+# Every layer keeps a fifth of its tracks for the detailed router. Heavier
+# derating of met1 and met2 (0.45 and 0.35) left more overflow after ten
+# extra iterations on the first placement (runs/route_first.rst).
 foreach {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }

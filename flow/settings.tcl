@@ -103,8 +103,8 @@ set cts_hold_margin 0.10
 set cts_hold_buffer_percent 10
 
 # routing
-set route_layer_adjustment {met1 0.45 met2 0.35 met3 0.15 met4 0.15}
-set route_congestion_iterations 100
+set route_layer_adjustment {met1 0.2 met2 0.2 met3 0.2 met4 0.2}
+set route_congestion_iterations 50
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_ratio_margin 30
