@@ -20,6 +20,7 @@ routing congestion estimate, since no run has been routed yet.
    corridor_fences, ends  placement         -2.86     -19.5      0.199     1.26      \-     1.25 cells
    place_timing_fixes     placement         -0.293    -4.69      0.209     1.27      \-     1.26 cells
    cts_first              clock trees       -0.058    -0.26      0.100     \-        \-     \-
+   route_first            global route      \-        \-         \-        42,133    \-     \-
    =====================  ================  ========  =========  ========  ========  =====  ===============
 
 The synthesis figures are before placement, with no wires, and include no
