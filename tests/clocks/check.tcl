@@ -33,7 +33,9 @@ foreach library $libraries {
 # constraints and parasitics
 set ::clock_tree_built 1
 read_constraints func
-set spef [file rootname $database]_$corner.spef
+# the flow names its extracted wires by corner role (final_slow.spef)
+set roles [dict create ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast]
+set spef [file rootname $database]_[dict get $roles $corner].spef
 if {[file exists $spef]} {
   read_spef $spef
   set parasitics "extracted ($spef)"
@@ -42,6 +44,8 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
   set parasitics "estimated from placement (no $spef)"
 }
+
+# clock ports
 set clock_ports [dict create]
 foreach clock [all_clocks] {
   dict set clock_ports [get_name $clock] [lmap pin [get_property $clock sources] {get_full_name $pin}]
@@ -132,7 +136,7 @@ foreach line [split $skew_log \n] {
     if {$clock eq ""} {
       error "report_clock_skew gives a skew before any clock: $line"
     }
-    dict set pair_skew $clock $value
+    dict set pair_skew $clock [format %.3f $value]
   }
 }
 
@@ -147,18 +151,19 @@ proc statistics {values} {
 }
 
 set faults {}
-set columns "%-5s %6s %5s %6s %6s %6s %6s %6s %5s %8s %8s %9s %6s %s"
+set columns "%-5s %6s %5s %7s %7s %7s %7s %8s %5s %8s %8s %9s %10s %s"
 set lines [list \
   "clock insertion and skew at $corner, [file tail $database]" \
   "parasitics: $parasitics" \
   "SRAM views: typical only at every corner, so the core figures are estimates" \
   "" \
   "Arrivals are late arrivals of the rising edge at the clock port, in ns from that port. Skew is global:" \
-  "the latest minus the earliest sink of the clock, whether or not the two share a path. The pair column" \
-  "is report_clock_skew -setup, which takes the worst launch-capture pair after CRPR. Clock gate inputs" \
-  "are no sinks and are given apart. The limits (insertion, skew) are scaled by $limit_scale." \
+  "the latest minus the earliest sink of the clock, whether or not the two share a path. Clock gate inputs" \
+  "are no sinks and are given apart. The pair column is report_clock_skew -setup for comparison only. It" \
+  "takes the worst launch-capture pair after CRPR, adds the setup uncertainty and counts a clock gate" \
+  "enable as a capture, so it can exceed the global skew. The limits are scaled by $limit_scale." \
   "" \
-  [format $columns clock sinks srams min mean max skew pair gates gate_min gate_max insertion skew result]]
+  [format $columns clock sinks srams min mean max skew pair gates gate_min gate_max max_limit skew_limit result]]
 set extremes [list [format "%-5s %7s %-56s %7s %s" clock min earliest max latest]]
 foreach clock [lsort [lmap defined [all_clocks] {get_name $defined}]] {
   if {![dict exists $limits $clock]} {
@@ -169,7 +174,10 @@ dict for {clock limit} $limits {
   lassign $limit insertion_limit skew_limit
   set insertion_limit [expr {$insertion_limit * $limit_scale}]
   set skew_limit [expr {$skew_limit * $limit_scale}]
-  set pair [expr {[dict exists $pair_skew $clock] ? [dict get $pair_skew $clock] : "none"}]
+  set pair none
+  if {[dict exists $pair_skew $clock]} {
+    set pair [dict get $pair_skew $clock]
+  }
   set gate_count 0
   set gate_range {- -}
   if {[dict exists $gates $clock]} {
