@@ -17,8 +17,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 foreach {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The router's extra iterations stop early and the overflow that remains is
+# reported, because on this placement they gained little after the tenth
+# (runs/route_first.rst) and each took minutes.
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
-  -congestion_report_file $build_dir/route_congestion.rpt -verbose
+  -congestion_report_file $build_dir/route_congestion.rpt -congestion_report_iter_step 5 -verbose
 
 # timing on the routed estimate
 estimate_parasitics -global_routing
