@@ -2,59 +2,62 @@
 
 Galeras-TSW is the relay of a six-port 100BASE-T1 zonal Ethernet switch. It receives frames on six MII ports, runs the IEEE 802.1Q forwarding process as a pipeline (VLAN classification, a two-way hashed filtering database with learning and aging, per-stream filtering and policing), keeps every frame in an 8 KB shared buffer, and sends it through strict priority behind time-aware gates. Frames of traffic classes 6 and 7 may leave before they have been received in full, and such a frame whose FCS fails is cut short and ends with an inverted FCS. The block is one flat level, `galeras_tsw`, in sky130hd with nine sky130 SRAM macros. The core runs at 83.3 MHz, and the port and core clocks can be stopped.
 
-![Placed trial netlist](runs/place.png)
+![Placed block](runs/place.png)
 
-The picture is the placed trial netlist of run `corridor_fences, ends` (commit 95d341d), drawn by `flow/picture.py`: header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red (at the two corridor ends), SRAMs dark grey.
+The picture is the placement of `runs/place_timing_fixes.rst`, drawn by `flow/picture.py`: header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red (at the two corridor ends), SRAMs dark grey.
 
-The design is at its first placement. It is not signed off, the RTL is not frozen, and the outline is derived from the current synthesis.
+The block is not signed off. The RTL is frozen at commit 11c7a4a, and the outline at freeze is derived in the specification (section "Area and outline"): core 3,192.4 by 2,265.8 um (7.233 mm2), die 3,232.9 by 2,309.3 um (7.466 mm2).
 
 ## Targets and results
 
-The placement figures come from commit 95d341d (`runs/corridor_fences.rst`), the others from the runs named. Timing is at ss_100C_1v60 with estimated wires and ideal clocks, so it is a placement estimate, and every slack that involves an SRAM rests on the macros' typical-only Liberty with a 10% derate.
+Timing figures are at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with wires estimated from placement, from the run named. Every slack that involves an SRAM rests on the macros' typical-only Liberty with a 10% derate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Forwarding decisions at line rate | at most 93 core cycles each | 92.94 | bench run `workload` (signoff bench) |
+| Forwarding decisions at line rate | at most 93 core cycles each | 92.95 | bench run `workload` (signoff bench, commit 11c7a4a) |
 | Cut-through latency, C-TAG pop to first transmit FIFO word | at most 12 core cycles | 10, unicast and each copy of a frame flooded to five idle ports | `tests/latency` |
-| Clock stop and restart under traffic | no corrupted frame with a good FCS, no cost to other ports, a frame 300 cycles after return forwarded | met in 34,669 core cycles | bench run `clockstop` |
-| Core setup at ss, placed trial | WNS no worse than -0.6 ns | -2.86 ns, 30 endpoints, TNS -19.5 ns | `runs/corridor_fences.rst` |
-| Host and port clocks setup at ss, placed trial | met | met (host +4.58 ns, rx +14.5 ns, tx +20.1 ns worst) | `runs/corridor_fences.rst` |
-| Hold at ss and ff | met | +0.199 ns at ss before the clock tree; ff not run | `runs/corridor_fences.rst` |
-| Recovery and removal at both corners | slack at least 0 | recovery +3.50 ns at ss before the clock tree; removal and ff not run | `runs/corridor_fences.rst` |
-| Clock insertion and skew | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns | no clock tree yet | |
-| Static IR drop | at most 3% per rail | not run | |
-| Utilization and outline | 45%, 1.4:1 | 45.0% at the floorplan, 47.4% placed; die 3,228.7 by 2,306.6 um | `tests/floorplan`, 24 of 24 rules |
-| Size | about 40,000 placed cells, NUM_STREAMS in 16 to 40 | 104,350 cells after synthesis at NUM_STREAMS 16; the specification's planned size is corrected | `runs/place_pipelined.rst` |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 25 of 30, 18 of 20 | signoff mutants, `signoff/pending` |
+| Clock stop and restart under traffic | under 50,000 cycles, no corrupted frame with a good FCS, no cost to other ports, a frame 300 cycles after return forwarded | 35,297 cycles, 0, 0, 7 of 7 | `tests/clockstop` on bench run `clockstop` |
+| Coverage of the RTL by the bench | 90% of lines and branches | 98.1% lines, 96.7% branches | signoff coverage, commit 11c7a4a |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 18 of 20 | signoff mutants, commit 11c7a4a |
+| No unknown control output after reset, four-state | none | none in 1,500 core cycles | `tests/xstate` |
+| Scan shift through every chain | all 16 chains | 16 of 16 on the placed database | `tests/scan` |
+| Core setup after clock trees and repair | WNS 0 | -0.058 ns, 6 endpoints (first trees); -0.434 ns, 3 endpoints (density 0.50, corridor 300 um) | `runs/cts_first.rst` |
+| Hold after repair, ff, both modes | at least 0 | +0.100 ns functional, +0.100 ns shift | `runs/cts_first.rst` |
+| Clock insertion and skew at ss | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns | core 6.77 and 1.22 ns, host 5.87 and 1.98 ns, ports up to 5.02 and 0.63 ns | `tests/clocks`, `runs/cts_first.rst` |
+| Routing on met1 to met4 | no overflow, no DRC | global routing of the first trees left 38,551 of overflow after 25 iterations | `runs/route_first.rst` |
+| Utilization and outline | 45%, 1.4:1 | 45.0% at the floorplan, 47.6% placed; 1.400:1 | `tests/floorplan`, 24 of 24 rules |
+| Size | about 40,000 placed cells, NUM_STREAMS in 16 to 40 | 104,313 cells after synthesis at NUM_STREAMS 16; the specification's planned size is corrected | `runs/place_pipelined.rst`, specification |
 
 ## Closed and open
 
-Closed at this commit: the specification, interface manual and review table under `doc/`; the full RTL at its full size; the self-checking bench of twelve runs, which passes on the RTL (`signoff run --only lock,design,bench`); the unit tests; the cut-through latency test; the constraints of both modes, which pass the sign-off command's early checks on the placed database; the flow through placement with scan chains stitched; and the floorplan rules check.
+Closed: the specification, interface manual and review table under `doc/`; the full RTL, frozen at commit 11c7a4a; the self-checking bench of twelve runs with 98.1% line and 96.7% branch coverage; mutants above both bars; the unit tests, the cut-through latency test, the four-state run and the clock-stop check; the constraints of both modes; the flow through clock trees with repair at both corners in both modes; the scan chains, shifted through in simulation; the floorplan rules check; the outline at freeze.
 
-Open, each listed in `signoff/pending` or in the run records:
+Open:
 
-- Core setup at the placed trial misses the -0.6 ns bar. The worst path is tx_select's 56-bit time increment into its base-time comparison, then the csr read path (`runs/place_pipelined.rst`, `runs/corridor_fences.rst`).
-- The mutant draw over all modules catches 25 of 30 against a bar of 26. The five survivors change nothing that the ports show (`doc/verification.rst`).
-- The block is three times the planned cell count, with a cell area 25% above the plan. The specification now gives the synthesized size.
-- The placer's routing congestion estimate is 1.26, so global routing may overflow. Nothing has been routed.
-- Clock trees, routing, the fast corner, extracted parasitics, power, IR drop, gate-level simulation, equivalence, crossings, DRC, LVS and the whole sign-off run are the next milestone. So are the scan shift simulation through every chain, the four-state Icarus run, and the script that reports clock insertion and skew for each clock.
+- Routing. Global routing of the first clock-tree database did not converge (`runs/route_first.rst`); the overflow sits over the PSFP stream counters in the centre of the core, the receive ports and, at 220 um, the north-west end of the corridor. The corridor is now 300 um high and the placement density 0.50.
+- Clock insertion and skew miss their limits at ss in every domain but three transmit clocks, and the port registers are placed near x = 900 um whatever their port. Fencing them into their slices made global placement diverge.
+- The GDS, DRC, LVS, power, IR drop, extracted timing and the whole sign-off run.
+- The block is 2.6 times the planned cell count; the specification gives the synthesized size.
 
 There is one level, `galeras_tsw`, so flat timing across a hierarchy does not apply.
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is its sign-off (only `SIGNOFF PASS` signs off). It also needs Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and the sky130A PDK with `sky130_fd_sc_hd` and `sky130_sram_macros` under `$PDK_ROOT`.
+The project needs the machine's `signoff` command, which is its sign-off (only `SIGNOFF PASS` signs off). It also needs Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13, KLayout with its Python module, Python 3 with NumPy and docutils, GNU make, OpenROAD-flow-scripts under `$FLOW_HOME` (its sky130hd platform views and its KLayout stream script are read in place), and the sky130A PDK with `sky130_fd_sc_hd` and `sky130_sram_macros` under `$PDK_ROOT`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks with mutants, unit tests, the latency test and its failure at a limit of 5, the flow through placement, the floorplan rules check and its failure on a turned SRAM, and the sign-off early checks |
+| `make ci` | the test command: sign-off function checks with mutants, unit tests, the latency test and its failure at a limit of 5, the four-state run, the clock-stop check, the flow through placement, the floorplan rules check and its failure on a turned SRAM, the scan shift on the placed database, and the sign-off early checks |
 | `make place` | synthesis, floorplan, power grid, global placement and scan stitching, repair and legalization, into `build/flow/` |
+| `make gds` | clock trees, repair, routing, fill and the GDS, from the placed database |
+| `make reports` | timing on extracted wires in both modes at the slow and fast corners |
+| `make -k signoff` | every stage to GDS, the reports, the unit tests, the scan, clock and floorplan checks on the final database, then `signoff run` |
 | `make bench` | the bench on the RTL through the sign-off command |
 | `python3 model/generate_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
 
-`build/` is a link to a folder outside the checkout when made by hand, and an ordinary folder in a fresh clone. Every stage is redone when the content of its inputs changes. `make ci` has not been timed end to end. Global placement alone took 25 minutes on 8 threads and the mutant check 18 minutes on 5.
+`build/` is a link to a folder outside the checkout when made by hand, and an ordinary folder in a fresh clone. Every stage is redone when the content of its inputs changes. On 8 threads synthesis took 4 minutes, global placement 13, placement 10 and the clock-tree stage 15. `make ci` took 35 minutes in CI before the scan check and the clock-tree stages were added.
 
 ## Contents
 
@@ -62,9 +65,10 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; the top is `galeras_tsw.sv` |
 | `tb/`, `model/`, `tests/cases/` | the top-level bench, the frame-level reference model and its generated cases |
-| `tests/unit/`, `tests/latency/`, `tests/floorplan/` | unit tests, the latency test and the floorplan rules check |
+| `tests/unit/`, `tests/latency/` | unit tests and the cut-through latency test |
+| `tests/scan/`, `tests/xstate/`, `tests/clockstop/`, `tests/clocks/`, `tests/floorplan/` | scan shift, four-state run, clock-stop results, clock insertion and skew, floorplan rules |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | synthesis, scan, floorplan, power grid and placement scripts, with their settings |
+| `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing and stream scripts, with their settings |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface manual, design review, integration notes, verification and flow |
 | `runs/` | the run table and a record of each run that decided something |
