@@ -3,8 +3,10 @@ Runs
 
 Each run that decided something has a record beside this table. Slack is in
 ns at ss_100C_1v60 with the flow's estimated parasitics, for the core clock,
-which is the only one that fails. Overflow is the global placer's weighted
-routing congestion estimate, since no run has been routed yet.
+which is the only one that fails; hold is at ff_n40C_1v95 from the clock-tree
+stage on, at ss before it. Overflow is the global placer's weighted routing
+congestion estimate up to placement, and the global router's total overflow
+after its fifth or tenth extra iteration from route_first on.
 
 .. table:: Runs
 
@@ -21,6 +23,7 @@ routing congestion estimate, since no run has been routed yet.
    place_timing_fixes     placement         -0.293    -4.69      0.209     1.27      \-     1.26 cells
    cts_first              clock trees       -0.058    -0.26      0.100     \-        \-     \-
    route_first            global route      \-        \-         \-        42,133    \-     \-
+   place_spread           clock trees       -0.434    -0.47      0.094     62,062    \-     \-
    =====================  ================  ========  =========  ========  ========  =====  ===============
 
 The synthesis figures are before placement, with no wires, and include no
