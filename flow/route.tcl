@@ -18,8 +18,8 @@ foreach {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 # The router's extra iterations stop early and the overflow that remains is
-# reported, because on this placement they gained little after the tenth
-# (runs/route_first.rst) and each took minutes.
+# reported, because on the placements so far they gained little after the
+# tenth (runs/route_first.rst) and each took minutes.
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file $build_dir/route_congestion.rpt -congestion_report_iter_step 5 -verbose
 
@@ -28,14 +28,18 @@ estimate_parasitics -global_routing
 report_timing_summary $build_dir/route_global_timing.txt
 
 # repair on global-route wires
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $cts_setup_margin -max_passes $cts_setup_passes
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
-join_corridor
-connect_supplies
-detailed_placement -max_displacement $legalize_displacement
-global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+# Left out while the global route overflows, since each incremental route
+# then repeats the extra iterations.
+if {$route_repair} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $cts_setup_margin -max_passes $cts_setup_passes
+  repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+  join_corridor
+  connect_supplies
+  detailed_placement -max_displacement $legalize_displacement
+  global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+}
 
 # antennas
 repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin

@@ -104,11 +104,12 @@ set cts_hold_buffer_percent 10
 
 # routing
 set route_layer_adjustment {met1 0.2 met2 0.2 met3 0.2 met4 0.2}
-set route_congestion_iterations 10
+set route_congestion_iterations 2
+set route_repair 0
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_ratio_margin 30
-set route_end_iteration 20
+set route_end_iteration 8
 set route_seed 42
 set filler_masters {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_*}
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
