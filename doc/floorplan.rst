@@ -200,13 +200,15 @@ the pass-through bus join the corridor fence before each legalization.
 Routing
 -------
 
-Global routing keeps a fifth of every layer's tracks for the detailed router.
-Setup and hold are repaired
-again on the global-route wires, and ``repair_antennas`` puts ``diode_2``
+Global routing keeps a fifth of every layer's tracks for the detailed router,
+and stops after two extra iterations with its overflow reported. Setup and
+hold repair on the global-route wires (``route_repair``) is left out while the
+route overflows, because each incremental route repeats the extra iterations.
+``repair_antennas`` puts ``diode_2``
 cells on the nets that break the antenna rules, with a ratio margin of 30%.
 The SRAM inputs carry an antenna gate area of 0.06 um2 in the flow's LEF
 copies, since the kit's LEF gives none and the router would otherwise treat a
-wire into an SRAM pin as harmless. Detailed routing uses met1 to met4; the
+wire into an SRAM pin as harmless. Detailed routing uses met1 to met4 and stops after eight iterations; the
 antenna check runs on the routed wires, and diodes and a second detailed route
 follow where it finds a violation. Fill and decap cells close the rows.
 
