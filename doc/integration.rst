@@ -45,9 +45,13 @@ pulse width of the sky130hd flops and of the SRAM clock pins at the slow
 corner. The block accepts a stop and a restart at any phase, but a runt pulse
 can leave a flop or an SRAM in an unknown state.
 
-The block meets the insertion and skew targets of the specification on its own
-trees. The chip adds its own tree delay in front of the block pins, and only
-the host tree delay enters a budget of the block.
+The specification sets the insertion and skew targets of the block's own
+trees. The trees built so far miss them at the slow corner (core 6.8 ns of
+insertion and 1.2 ns of skew, host 5.9 and 2.0 ns, port clocks up to 5.0 and
+0.6 ns, ``runs/cts_first.rst``), so the chip must allow for those figures
+until a later layout meets the targets. The chip adds its own tree delay in
+front of the block pins, and only the host tree delay enters a budget of the
+block.
 
 Resets
 ======
