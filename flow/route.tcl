@@ -10,6 +10,18 @@ set_parasitic_estimates
 set_dont_use $place_dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# The clock nets' non-default rules are dropped. With the route overflowing,
+# the router gave them up a few nets at a time, each time after another two
+# extra iterations, and had done so 49 times after 15 minutes.
+set rules_dropped 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rules_dropped
+  }
+}
+puts "route: non-default rules dropped from $rules_dropped nets"
+
 # global route
 # Every layer keeps a fifth of its tracks for the detailed router. Heavier
 # derating of met1 and met2 (0.45 and 0.35) left more overflow after ten
