@@ -14,7 +14,7 @@ detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_laye
 check_antennas -report_file $build_dir/detail_antenna.rpt
 set antenna_nets [ant::antenna_violation_count]
 if {$antenna_nets > 0} {
-  repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin {*}$antenna_options
   connect_supplies
   detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
     -droute_end_iter $route_end_iteration -or_seed $route_seed \

@@ -54,7 +54,9 @@ if {$route_repair} {
 }
 
 # antennas
-repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+# Jumpers only in this pass: the diodes for 3,949 nets could not be
+# legalized in the congested centre (DPL-0036).
+repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin {*}$antenna_options
 connect_supplies
 check_placement -verbose
 check_supplies
