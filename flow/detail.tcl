@@ -10,10 +10,11 @@ detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_laye
   -output_drc $build_dir/detail_drc.rpt -verbose 1
 
 # Diodes for what the router's wires still break, then the touched nets
-# are routed again.
+# are routed again. The first full pass leaves this out and reports the
+# violations, since the second detailed route would double its time.
 check_antennas -report_file $build_dir/detail_antenna.rpt
 set antenna_nets [ant::antenna_violation_count]
-if {$antenna_nets > 0} {
+if {$antenna_nets > 0 && $antenna_after_route} {
   repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin {*}$antenna_options
   connect_supplies
   detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
