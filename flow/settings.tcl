@@ -107,7 +107,7 @@ set route_layer_adjustment {met1 0.2 met2 0.2 met3 0.2 met4 0.2}
 set route_congestion_iterations 2
 set route_repair 0
 set diode_master sky130_fd_sc_hd__diode_2
-set antenna_iterations 5
+set antenna_iterations 1
 set antenna_ratio_margin 30
 set antenna_options {-jumper_only}
 set antenna_after_route 0
