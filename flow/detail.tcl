@@ -5,8 +5,8 @@ read_db $build_dir/route.odb
 set block [ord::get_db_block]
 
 # detailed route
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-  -droute_end_iter $route_end_iteration -or_seed $route_seed \
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -droute_end_iter $route_end_iteration -or_seed $route_seed \
   -output_drc $build_dir/detail_drc.rpt -verbose 1
 
 # Diodes for what the router's wires still break, then the touched nets
@@ -17,8 +17,7 @@ set antenna_nets [ant::antenna_violation_count]
 if {$antenna_nets > 0 && $antenna_after_route} {
   repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin {*}$antenna_options
   connect_supplies
-  detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-    -droute_end_iter $route_end_iteration -or_seed $route_seed \
+  detailed_route -droute_end_iter $route_end_iteration -or_seed $route_seed \
     -output_drc $build_dir/detail_drc_antenna.rpt -verbose 1
   check_antennas -report_file $build_dir/detail_antenna_after.rpt
 }
