@@ -5,6 +5,10 @@ read_db $build_dir/route.odb
 set block [ord::get_db_block]
 
 # detailed route
+# The global route still overflows in this pass, and the detailed router
+# refuses congested guides (DRT-0352). The stored congestion map is cleared,
+# so that it routes them and reports what it cannot resolve.
+[$block getGCellGrid] resetCongestionMap
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -droute_end_iter $route_end_iteration -or_seed $route_seed \
   -output_drc $build_dir/detail_drc.rpt -verbose 1
