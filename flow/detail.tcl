@@ -5,11 +5,15 @@ read_db $build_dir/route.odb
 set block [ord::get_db_block]
 
 # detailed route
-# The global route still overflows in this pass, and the detailed router
-# refuses congested guides (DRT-0352). The stored congestion map is cleared,
-# so that it routes them and reports what it cannot resolve.
-[$block getGCellGrid] resetCongestionMap
+# The detailed router refuses the overflowing guides of a global route from
+# another session (DRT-0352), so the global route is made again here with
+# congestion allowed, and the detailed router reports what it cannot resolve.
+load_libraries
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion -verbose
 detailed_route -droute_end_iter $route_end_iteration -or_seed $route_seed \
   -output_drc $build_dir/detail_drc.rpt -verbose 1
 
