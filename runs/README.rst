@@ -24,6 +24,7 @@ after its fifth or tenth extra iteration from route_first on.
    cts_first              clock trees       -0.058    -0.26      0.100     \-        \-     \-
    route_first            global route      \-        \-         \-        42,133    \-     \-
    place_spread           clock trees       -0.434    -0.47      0.094     62,062    \-     \-
+   route_pass1            global route      -5.99     -1,632     0.063     22,083    \-     \-
    =====================  ================  ========  =========  ========  ========  =====  ===============
 
 The synthesis figures are before placement, with no wires, and include no

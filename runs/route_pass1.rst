@@ -1,0 +1,86 @@
+Routing, first full pass
+========================
+
+The placement at density 0.50 with the 300 um corridor
+(``runs/place_spread.rst``) was routed by the flow of the commits that follow
+it, in a clean worktree on 8 threads. The aim of this pass is a routed and
+streamed block for a whole sign-off run, however dirty, so the routing stages
+were cut to fit the session where they did not converge.
+
+Global route
+------------
+
+With 0.2 on every layer and up to 10 extra iterations, the router gave up
+the clock nets' non-default rules a few nets at a time (``GRT-0273``), each
+time after another round of extra iterations, and had done so 49 times in 15
+minutes. The flow now drops the rules from all 747 such nets first. The global
+route then took under two minutes::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1           1225717        647628           52.84%             7 /  2 / 5261
+   met2           1108959        525876           47.42%             1 / 10 / 7836
+   met3            833317        437780           52.53%             4 /  1 / 5058
+   met4            509783        176994           34.72%             1 /  5 / 3928
+   Total          3677776       1788278           48.62%            13 / 18 / 22083
+
+The overflow of the final congestion report, summed in squares of 400 um,
+still lies around the PSFP stream table and the receive ports::
+
+       63      0      0      0      0      0      0     55      0
+        3     76      2      0    108     21      0      1      0
+        0    116   1240   3966   1101    877    204      0      0
+       10   1706   2928   2583    325    248    522    724      0
+        3    231    875    135     98    346    795    884      0
+        0     14      8     98    742     67     36      0      0
+
+On the global-route wires the core misses setup by 5.99 ns (1,355
+endpoints, TNS -1,632 ns) and the crossing bounds by 3.77 ns (84 paths), from
+detours through the congested centre; hold is +0.063 ns at ff. Repair on
+these wires was left out (``route_repair``), because each incremental route
+repeats the extra iterations.
+
+Antennas
+--------
+
+``repair_antennas`` found 5,307 nets over the ratio. Its jumpers mended 1,838
+and its diodes for the other 3,949 could not be legalized in the congested
+centre (``DPL-0036``), which stopped the stage. With jumpers alone four more
+rounds mended 11 nets at 3 to 4 minutes each, so the flow makes one round.
+The 3,938 nets left go to the detailed route unmended.
+
+Detailed route
+--------------
+
+The detailed router refused the overflowing guides (``DRT-0352``, ``Input
+route guides are congested``) after eight minutes of pin access, and again
+with the stored congestion map cleared. It accepts them when the global route
+is made in its own session with congestion allowed, so the detailed-route
+stage now does that. It then started routing with four iterations; its first
+iteration had reached 10% after four minutes with no violation counted yet.
+The result of that route, the GDS and a whole sign-off run are not part of
+this record.
+
+Checks on the databases of this pass
+------------------------------------
+
+The floorplan check on ``route.odb`` passed every rule it reached, with
+cells, taps and macros at 48.8% of the core after the trees, repair and
+jumpers. The clock script on ``cts.odb`` with estimated wires::
+
+   corner        clock  min    mean   max    skew
+   ss_100C_1v60  core   5.473  6.207  6.932  1.459
+   ss_100C_1v60  host   3.931  5.369  5.976  2.044
+   tt_025C_1v80  core   3.097  3.538  3.939  0.842
+   tt_025C_1v80  host   2.161  3.074  3.432  1.271
+   ff_n40C_1v95  core   2.110  2.422  2.702  0.593
+   ff_n40C_1v95  host   1.454  2.109  2.355  0.901
+
+The port clocks reach 2.8 to 4.8 ns of insertion and 0.08 to 0.96 ns of
+skew at ss. Every clock fails at ss, and only the core passes at ff.
+
+The sign-off command's logic group ran on this pass's ``cts.odb`` and
+``synth.v`` through a temporary copy of the configuration that named them,
+as a preview and not as a sign-off run: size, structure (with the six
+lockup latches listed), equivalence of the netlist with the synthesized one,
+and crossings passed in both modes; the comparison with the RTL had not
+finished.

@@ -4,13 +4,13 @@ Galeras-TSW is the relay of a six-port 100BASE-T1 zonal Ethernet switch. It rece
 
 ![Placed block](runs/place.png)
 
-The picture is the placement of `runs/place_timing_fixes.rst`, drawn by `flow/picture.py`: header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red (at the two corridor ends), SRAMs dark grey.
+The picture is the placement that was routed in the first full pass (`runs/place_spread.rst`, density 0.50, corridor 300 um), drawn by `flow/picture.py`: header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red (at the two corridor ends), SRAMs dark grey.
 
 The block is not signed off. The RTL is frozen at commit 11c7a4a, and the outline at freeze is derived in the specification (section "Area and outline"): core 3,192.4 by 2,265.8 um (7.233 mm2), die 3,232.9 by 2,309.3 um (7.466 mm2).
 
 ## Targets and results
 
-Timing figures are at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with wires estimated from placement, from the run named. Every slack that involves an SRAM rests on the macros' typical-only Liberty with a 10% derate.
+Figures come from commit 11c7a4a for the RTL and bench, and from the runs named for the layout. Timing is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with wires estimated from placement or global routing; nothing has been extracted yet. Every slack that involves an SRAM rests on the macros' typical-only Liberty with a 10% derate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -21,22 +21,25 @@ Timing figures are at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with wir
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 18 of 20 | signoff mutants, commit 11c7a4a |
 | No unknown control output after reset, four-state | none | none in 1,500 core cycles | `tests/xstate` |
 | Scan shift through every chain | all 16 chains | 16 of 16 on the placed database | `tests/scan` |
-| Core setup after clock trees and repair | WNS 0 | -0.058 ns, 6 endpoints (first trees); -0.434 ns, 3 endpoints (density 0.50, corridor 300 um) | `runs/cts_first.rst` |
-| Hold after repair, ff, both modes | at least 0 | +0.100 ns functional, +0.100 ns shift | `runs/cts_first.rst` |
-| Clock insertion and skew at ss | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns | core 6.77 and 1.22 ns, host 5.87 and 1.98 ns, ports up to 5.02 and 0.63 ns | `tests/clocks`, `runs/cts_first.rst` |
-| Routing on met1 to met4 | no overflow, no DRC | global routing of the first trees left 38,551 of overflow after 25 iterations | `runs/route_first.rst` |
-| Utilization and outline | 45%, 1.4:1 | 45.0% at the floorplan, 47.6% placed; 1.400:1 | `tests/floorplan`, 24 of 24 rules |
+| Core setup after clock trees and repair, estimated wires | WNS 0 | -0.434 ns, 3 endpoints | `runs/place_spread.rst` |
+| Core setup on global-route wires | WNS 0 | -5.99 ns, 1,355 endpoints, from detours around the overflow | `runs/route_pass1.rst` |
+| Hold after repair, ff, both modes | at least 0 | +0.094 ns functional, +0.100 ns shift; +0.063 ns on global-route wires | `runs/place_spread.rst`, `runs/route_pass1.rst` |
+| Clock insertion and skew at ss | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns | core 6.93 and 1.46 ns, host 5.98 and 2.04 ns, ports up to 4.80 and 0.96 ns | `tests/clocks` on the clock-tree database, `runs/route_pass1.rst` |
+| Global routing on met1 to met4 | no overflow | 22,083 after two extra iterations, around the PSFP stream table and the receive ports | `runs/route_pass1.rst` |
+| Antennas | none | 3,938 nets over the ratio after one round of jumpers; diodes could not be legalized | `runs/route_pass1.rst` |
+| Utilization and outline | 45%, 1.4:1 | 45.0% at the floorplan, 48.8% after trees and repair; 1.400:1 | `tests/floorplan` |
 | Size | about 40,000 placed cells, NUM_STREAMS in 16 to 40 | 104,313 cells after synthesis at NUM_STREAMS 16; the specification's planned size is corrected | `runs/place_pipelined.rst`, specification |
 
 ## Closed and open
 
 Closed: the specification, interface manual and review table under `doc/`; the full RTL, frozen at commit 11c7a4a; the self-checking bench of twelve runs with 98.1% line and 96.7% branch coverage; mutants above both bars; the unit tests, the cut-through latency test, the four-state run and the clock-stop check; the constraints of both modes; the flow through clock trees with repair at both corners in both modes; the scan chains, shifted through in simulation; the floorplan rules check; the outline at freeze.
 
-Open:
+Open, with their figures in the table above and in `signoff/pending`:
 
-- Routing. Global routing of the first clock-tree database did not converge (`runs/route_first.rst`); the overflow sits over the PSFP stream counters in the centre of the core, the receive ports and, at 220 um, the north-west end of the corridor. The corridor is now 300 um high and the placement density 0.50.
-- Clock insertion and skew miss their limits at ss in every domain but three transmit clocks, and the port registers are placed near x = 900 um whatever their port. Fencing them into their slices made global placement diverge.
-- The GDS, DRC, LVS, power, IR drop, extracted timing and the whole sign-off run.
+- Routing. Global routing overflows around the PSFP stream table in the centre of the core and around the receive ports (`runs/route_pass1.rst`). The detailed route of the first full pass was running when this commit was made; its result, the GDS, DRC, LVS, extracted timing, power, IR drop and the whole sign-off run are not in this commit.
+- Clock insertion and skew miss their limits at ss in every domain. The port registers are placed near x = 900 um whatever their port; fencing them into their slices made global placement diverge, and starting them in their slices did not keep them there.
+- Antennas: 3,938 nets over the ratio after the jumpers, since the diodes could not be legalized in the congested centre.
+- Setup on global-route wires misses by 5.99 ns, because of the detours, and repair on those wires is left out while the route overflows.
 - The block is 2.6 times the planned cell count; the specification gives the synthesized size.
 
 There is one level, `galeras_tsw`, so flat timing across a hierarchy does not apply.
