@@ -111,7 +111,7 @@ set antenna_iterations 1
 set antenna_ratio_margin 30
 set antenna_options {-jumper_only}
 set antenna_after_route 0
-set route_end_iteration 4
+set route_end_iteration 1
 set route_seed 42
 set filler_masters {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_*}
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
