@@ -208,8 +208,8 @@ route overflows, because each incremental route repeats the extra iterations.
 cells on the nets that break the antenna rules, with a ratio margin of 30%.
 The SRAM inputs carry an antenna gate area of 0.06 um2 in the flow's LEF
 copies, since the kit's LEF gives none and the router would otherwise treat a
-wire into an SRAM pin as harmless. Detailed routing uses met1 to met4 and stops after its first iteration in the first full pass; the
-antenna check runs on the routed wires, and diodes and a second detailed route
+wire into an SRAM pin as harmless. Detailed routing uses met1 to met4 and
+stops after its first iteration in the first full pass; the antenna check runs on the routed wires, and diodes and a second detailed route
 follow where it finds a violation. Fill and decap cells close the rows.
 
 The GDS is streamed by KLayout from ``final.def`` with the kit's cell GDS

@@ -55,8 +55,8 @@ The detailed router refused the overflowing guides (``DRT-0352``, ``Input
 route guides are congested``) after eight minutes of pin access, and again
 with the stored congestion map cleared. It accepts them when the global route
 is made in its own session with congestion allowed, so the detailed-route
-stage now does that. It then started routing with four iterations; its first
-iteration had reached 10% after four minutes with no violation counted yet.
+stage now does that. Its first iteration then counted 75,484 violations at
+40%, after 18 minutes, so the stage stops after that iteration in this pass.
 The result of that route, the GDS and a whole sign-off run are not part of
 this record.
 
@@ -82,5 +82,6 @@ The sign-off command's logic group ran on this pass's ``cts.odb`` and
 ``synth.v`` through a temporary copy of the configuration that named them,
 as a preview and not as a sign-off run: size, structure (with the six
 lockup latches listed), equivalence of the netlist with the synthesized one,
-and crossings passed in both modes; the comparison with the RTL had not
-finished.
+crossings in both modes, and the comparison of the netlist with the RTL of
+commit 11c7a4a (2,974 s), passed. The last shows that the RTL rewritten for
+Icarus is the logic that was laid out.
