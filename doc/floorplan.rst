@@ -204,13 +204,18 @@ Global routing keeps a fifth of every layer's tracks for the detailed router,
 and stops after two extra iterations with its overflow reported. Setup and
 hold repair on the global-route wires (``route_repair``) is left out while the
 route overflows, because each incremental route repeats the extra iterations.
-``repair_antennas`` puts ``diode_2``
-cells on the nets that break the antenna rules, with a ratio margin of 30%.
-The SRAM inputs carry an antenna gate area of 0.06 um2 in the flow's LEF
-copies, since the kit's LEF gives none and the router would otherwise treat a
-wire into an SRAM pin as harmless. Detailed routing uses met1 to met4 and
-stops after its first iteration in the first full pass; the antenna check runs on the routed wires, and diodes and a second detailed route
-follow where it finds a violation. Fill and decap cells close the rows.
+``repair_antennas`` mends the nets that break the antenna rules, with a ratio
+margin of 30%. In the first full pass it uses jumpers alone, because the
+diodes could not be legalized in the congested centre (``DPL-0036``). The SRAM
+inputs carry an antenna gate area of 0.06 um2 in the flow's LEF copies, since
+the kit's LEF gives none and the router would otherwise treat a wire into an
+SRAM pin as harmless.
+
+The detailed router refuses overflowing guides from another session
+(``DRT-0352``), so the detailed-route stage makes the global route again with
+congestion allowed before it routes on met1 to met4. In the first full pass it
+stops after its first iteration, and the antenna violations of the routed
+wires are reported rather than repaired with a second route. Fill and decap cells close the rows.
 
 The GDS is streamed by KLayout from ``final.def`` with the kit's cell GDS
 and the SRAM GDS, through a technology file whose LEF paths count from the
