@@ -10,23 +10,25 @@ after its fifth or tenth extra iteration from route_first on.
 
 .. table:: Runs
 
-   =====================  ================  ========  =========  ========  ========  =====  ===============
-   Run                    Stage reached     WNS       TNS        Hold      Overflow  DRC    Area (mm2)
-   =====================  ================  ========  =========  ========  ========  =====  ===============
-   synth_mapping          synthesis         -3.55     -1,569     0.047     \-        \-     0.957 cells
-   place_fanout           global placement  \-        \-         \-        \-        \-     \-
-   place_routability      placement         -7.05     -14,213    0.261     1.50      \-     1.242 cells
-   floorplan_check        check             \-        \-         \-        \-        \-     \-
-   place_pipelined        placement         -3.67     -25.4      0.237     1.23      \-     1.26 cells
-   corridor_fences        global placement  \-        \-         \-        \-        \-     \-
-   corridor_fences, ends  placement         -2.86     -19.5      0.199     1.26      \-     1.25 cells
-   place_timing_fixes     placement         -0.293    -4.69      0.209     1.27      \-     1.26 cells
-   cts_first              clock trees       -0.058    -0.26      0.100     \-        \-     \-
-   route_first            global route      \-        \-         \-        42,133    \-     \-
-   place_spread           clock trees       -0.434    -0.47      0.094     62,062    \-     \-
-   route_pass1            global route      -5.99     -1,632     0.063     22,083    \-     \-
-   =====================  ================  ========  =========  ========  ========  =====  ===============
+   =====================  ================  ========  =========  ========  ========  =======  ===============
+   Run                    Stage reached     WNS       TNS        Hold      Overflow  DRC      Area (mm2)
+   =====================  ================  ========  =========  ========  ========  =======  ===============
+   synth_mapping          synthesis         -3.55     -1,569     0.047     \-        \-       0.957 cells
+   place_fanout           global placement  \-        \-         \-        \-        \-       \-
+   place_routability      placement         -7.05     -14,213    0.261     1.50      \-       1.242 cells
+   floorplan_check        check             \-        \-         \-        \-        \-       \-
+   place_pipelined        placement         -3.67     -25.4      0.237     1.23      \-       1.26 cells
+   corridor_fences        global placement  \-        \-         \-        \-        \-       \-
+   corridor_fences, ends  placement         -2.86     -19.5      0.199     1.26      \-       1.25 cells
+   place_timing_fixes     placement         -0.293    -4.69      0.209     1.27      \-       1.26 cells
+   cts_first              clock trees       -0.058    -0.26      0.100     \-        \-       \-
+   route_first            global route      \-        \-         \-        42,133    \-       \-
+   place_spread           clock trees       -0.434    -0.47      0.094     62,062    \-       \-
+   route_pass1            detailed route    -5.99     -1,632     0.063     22,083    317,186  \-
+   =====================  ================  ========  =========  ========  ========  =======  ===============
 
 The synthesis figures are before placement, with no wires, and include no
 scan replacement. The SRAM timing rests on their typical-only Liberty with a
 10% derate, so every slack that involves an SRAM is an estimate.
+
+DRC is the detailed router's violation count after its first iteration.

@@ -56,9 +56,24 @@ route guides are congested``) after eight minutes of pin access, and again
 with the stored congestion map cleared. It accepts them when the global route
 is made in its own session with congestion allowed, so the detailed-route
 stage now does that. Its first iteration then counted 75,484 violations at
-40%, after 18 minutes, so the stage stops after that iteration in this pass.
-The result of that route, the GDS and a whole sign-off run are not part of
-this record.
+40%, after 18 minutes, so the stage was set to stop early. The first
+iteration took about an hour on 8 threads and ended with 317,186 violations,
+most of them shorts on met1::
+
+   Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
+   Cut Spacing          0    275      0     10      0     81      0     72      0
+   Metal Spacing        0      0  27138      0  14037      0  10917      0   1007
+   Min Hole             0      0     70      0      0      0      0      0      0
+   Recheck            104      0   7448      0   4318      0   3798      0   1379
+   Short                0     18 164148    328  50350    255  25104    294   6034
+   Total wire length = 12881188 um.
+   Total number of vias = 1273995.
+
+The detailed router's ``-droute_end_iter 1`` runs a second iteration as well,
+which had started when this record was written. A route this far from clean
+cannot be repaired by more iterations; the placement has to change first (the
+PSFP stream table and the receive ports). The GDS and a whole sign-off run
+are not part of this record.
 
 Checks on the databases of this pass
 ------------------------------------
