@@ -88,8 +88,9 @@ proc is_register {inst} {
   return [regexp {__s?e?df[a-z]+_[0-9]+$} [[$inst getMaster] getName]]
 }
 
+# Delay cells count, since hold repair puts them on the pass-through inputs.
 proc is_repeater {inst} {
-  return [regexp {__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
+  return [regexp {__((clk)?(buf|inv)|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]]
 }
 
 # Cells of the pass-through bus: on a path from a pt_* input to a pt_*

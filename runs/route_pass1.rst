@@ -78,13 +78,21 @@ are not part of this record.
 Checks on the databases of this pass
 ------------------------------------
 
-The floorplan check on ``route.odb`` passed its first 17 rules, with cells,
-taps and macros at 48.8% of the core after the trees, repair and jumpers, and
-then stopped (``FLW-0004``, no pass-through cells found). Its trace of the
-pass-through bus follows registers, buffers and inverters only, and hold
-repair has since put delay cells on the bus inputs, so the corridor, pin,
-port and chain rules were not judged on this database. That is a fault of
-the check, to be mended with the trace in ``flow/common.tcl``. The clock script on ``cts.odb`` with estimated wires::
+The floorplan check on ``route.odb`` first stopped after 17 rules
+(``FLW-0004``, no pass-through cells found): its trace of the pass-through
+bus followed registers, buffers and inverters only, and hold repair had put
+delay cells on the bus inputs. With delay cells counted as repeaters
+(``is_repeater`` in ``flow/common.tcl``) it ran to the end and passed 23 of 24
+rules, with cells, taps and macros at 48.8% of the core after the trees,
+repair and jumpers::
+
+   FAIL corridor_contents: 1290 pass-through cells, 265 of them outside, 0 other cells inside
+
+The same trace let the corridor fence leave out the 265 delay cells that hold
+repair put on the bus, so they were legalized outside the corridor. The
+flow's corridor join now takes them in as well; that was not rerun here.
+
+The clock script on ``cts.odb`` with estimated wires::
 
    corner        clock  min    mean   max    skew
    ss_100C_1v60  core   5.473  6.207  6.932  1.459
