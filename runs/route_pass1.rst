@@ -92,6 +92,9 @@ The same trace let the corridor fence leave out the 265 delay cells that hold
 repair put on the bus, so they were legalized outside the corridor. The
 flow's corridor join now takes them in as well; that was not rerun here.
 
+The scan shift simulation (``tests/scan``) on ``route.odb``, after the
+trees, both hold repairs and the antenna jumpers, passed all 16 chains.
+
 The clock script on ``cts.odb`` with estimated wires::
 
    corner        clock  min    mean   max    skew

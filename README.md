@@ -20,7 +20,7 @@ Figures come from commit 11c7a4a for the RTL and bench, and from the runs named 
 | Coverage of the RTL by the bench | 90% of lines and branches | 98.1% lines, 96.7% branches | signoff coverage, commit 11c7a4a |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 18 of 20 | signoff mutants, commit 11c7a4a |
 | No unknown control output after reset, four-state | none | none in 1,500 core cycles | `tests/xstate` |
-| Scan shift through every chain | all 16 chains | 16 of 16 on the placed database | `tests/scan` |
+| Scan shift through every chain | all 16 chains | 16 of 16 on the globally routed database, after clock trees and hold repair in both modes | `tests/scan`, `runs/route_pass1.rst` |
 | Core setup after clock trees and repair, estimated wires | WNS 0 | -0.434 ns, 3 endpoints | `runs/place_spread.rst` |
 | Core setup on global-route wires | WNS 0 | -5.99 ns, 1,355 endpoints, from detours around the overflow | `runs/route_pass1.rst` |
 | Hold after repair, ff, both modes | at least 0 | +0.094 ns functional, +0.100 ns shift; +0.063 ns on global-route wires | `runs/place_spread.rst`, `runs/route_pass1.rst` |
