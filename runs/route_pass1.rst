@@ -70,7 +70,8 @@ most of them shorts on met1::
    Total number of vias = 1273995.
 
 The detailed router's ``-droute_end_iter 1`` runs a second iteration as well,
-which had started when this record was written. A route this far from clean
+which counted 296,150 violations at 60% after 29 minutes and had not ended
+when this record was written. A route this far from clean
 cannot be repaired by more iterations; the placement has to change first (the
 PSFP stream table and the receive ports). The GDS and a whole sign-off run
 are not part of this record.
