@@ -24,11 +24,11 @@ after its fifth or tenth extra iteration from route_first on.
    cts_first              clock trees       -0.058    -0.26      0.100     \-        \-       \-
    route_first            global route      \-        \-         \-        42,133    \-       \-
    place_spread           clock trees       -0.434    -0.47      0.094     62,062    \-       \-
-   route_pass1            detailed route    -5.99     -1,632     0.063     22,083    317,186  \-
+   route_pass1            detailed route    -5.99     -1,632     0.063     22,083    268,906  \-
    =====================  ================  ========  =========  ========  ========  =======  ===============
 
 The synthesis figures are before placement, with no wires, and include no
 scan replacement. The SRAM timing rests on their typical-only Liberty with a
 10% derate, so every slack that involves an SRAM is an estimate.
 
-DRC is the detailed router's violation count after its first iteration.
+DRC is the detailed router's violation count at the end of its last iteration.

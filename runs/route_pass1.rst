@@ -70,11 +70,20 @@ most of them shorts on met1::
    Total number of vias = 1273995.
 
 The detailed router's ``-droute_end_iter 1`` runs a second iteration as well,
-which counted 296,150 violations at 60% after 29 minutes and had not ended
-when this record was written. A route this far from clean
-cannot be repaired by more iterations; the placement has to change first (the
-PSFP stream table and the receive ports). The GDS and a whole sign-off run
-are not part of this record.
+which took 53 minutes and left 268,906 violations::
+
+   Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4
+   Cut Spacing        398      0     12      0     65      0      0      0
+   Metal Spacing        0  28960      0  11348      0   7910      0    800
+   Short                0 162248     91  41682     30  12484     50   2772
+   Total wire length = 12851363 um.
+
+The antenna check on the routed wires found 3,505 nets (5,379 pins) over the
+ratio. Fill placed 356,428 cells, and ``final.odb``, ``final.def`` and a
+277 MB ``final.gds`` (735 top pin shapes copied to the drawing layers) were
+written. A route this far from clean cannot be repaired by more iterations;
+the placement has to change first (the PSFP stream table and the receive
+ports). A whole sign-off run is not part of this record.
 
 Checks on the databases of this pass
 ------------------------------------

@@ -26,8 +26,8 @@ Figures come from commit 11c7a4a for the RTL and bench, and from the runs named 
 | Hold after repair, ff, both modes | at least 0 | +0.094 ns functional, +0.100 ns shift; +0.063 ns on global-route wires | `runs/place_spread.rst`, `runs/route_pass1.rst` |
 | Clock insertion and skew at ss | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns | core 6.93 and 1.46 ns, host 5.98 and 2.04 ns, ports up to 4.80 and 0.96 ns | `tests/clocks` on the clock-tree database, `runs/route_pass1.rst` |
 | Global routing on met1 to met4 | no overflow | 22,083 after two extra iterations, around the PSFP stream table and the receive ports | `runs/route_pass1.rst` |
-| Detailed routing | no violation | 317,186 violations after the first iteration, 164,148 of them met1 shorts | `runs/route_pass1.rst` |
-| Antennas | none | 3,938 nets over the ratio after one round of jumpers; diodes could not be legalized | `runs/route_pass1.rst` |
+| Detailed routing | no violation | 268,906 violations after two iterations, 162,248 of them met1 shorts; a GDS was streamed from it | `runs/route_pass1.rst` |
+| Antennas | none | 3,505 nets over the ratio on the routed wires after one round of jumpers; diodes could not be legalized | `runs/route_pass1.rst` |
 | Utilization and outline | 45%, 1.4:1 | 45.0% at the floorplan, 48.8% after trees and repair; 1.400:1 | `tests/floorplan` |
 | Size | about 40,000 placed cells, NUM_STREAMS in 16 to 40 | 104,313 cells after synthesis at NUM_STREAMS 16; the specification's planned size is corrected | `runs/place_pipelined.rst`, specification |
 
@@ -37,9 +37,9 @@ Closed: the specification, interface manual and review table under `doc/`; the f
 
 Open, with their figures in the table above and in `signoff/pending`:
 
-- Routing. Global routing overflows around the PSFP stream table in the centre of the core and around the receive ports, and the first iteration of the detailed route ended with 317,186 violations (`runs/route_pass1.rst`). The placement has to change before the route can close. The GDS, DRC, LVS, extracted timing, power, IR drop and the whole sign-off run are not in this commit.
+- Routing. Global routing overflows around the PSFP stream table in the centre of the core and around the receive ports, and the detailed route ended with 268,906 violations after two iterations (`runs/route_pass1.rst`). The placement has to change before the route can close. A GDS was streamed from that route; DRC, LVS, extracted timing, power, IR drop and the whole sign-off run are not in this commit.
 - Clock insertion and skew miss their limits at ss in every domain. The port registers are placed near x = 900 um whatever their port; fencing them into their slices made global placement diverge, and starting them in their slices did not keep them there.
-- Antennas: 3,938 nets over the ratio after the jumpers, since the diodes could not be legalized in the congested centre.
+- Antennas: 3,505 nets over the ratio on the routed wires after the jumpers, since the diodes could not be legalized in the congested centre.
 - Setup on global-route wires misses by 5.99 ns, because of the detours, and repair on those wires is left out while the route overflows.
 - The block is 2.6 times the planned cell count; the specification gives the synthesized size.
 
