@@ -125,3 +125,14 @@ lockup latches listed), equivalence of the netlist with the synthesized one,
 crossings in both modes, and the comparison of the netlist with the RTL of
 commit 11c7a4a (2,974 s), passed. The last shows that the RTL rewritten for
 Icarus is the logic that was laid out.
+
+Sign-off checks on the final database
+-------------------------------------
+
+The sign-off command's placement, macros and grid checks ran on this
+``final.odb`` (``--only placement,macros,grid``, so not a sign-off run) and
+passed: 4 of 4, 11 of 11 and 7 of 7 items. Its figures: 119,778 placed cells
+(fill, decap and taps aside) in 1.355 mm2, macros 2.092 mm2, core 3,192.4 by
+2,265.8 um (7.233 mm2), die 3,232.9 by 2,309.3 um (7.466 mm2), utilization
+48.8%. The other groups were started on the same database and had not ended
+when this record was written.

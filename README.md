@@ -28,7 +28,8 @@ Figures come from commit 11c7a4a for the RTL and bench, and from the runs named 
 | Global routing on met1 to met4 | no overflow | 22,083 after two extra iterations, around the PSFP stream table and the receive ports | `runs/route_pass1.rst` |
 | Detailed routing | no violation | 268,906 violations after two iterations, 162,248 of them met1 shorts; a GDS was streamed from it | `runs/route_pass1.rst` |
 | Antennas | none | 3,505 nets over the ratio on the routed wires after one round of jumpers; diodes could not be legalized | `runs/route_pass1.rst` |
-| Utilization and outline | 45%, 1.4:1 | 45.0% at the floorplan, 48.8% after trees and repair; 1.400:1 | `tests/floorplan` |
+| Utilization and outline | 45%, 1.4:1 | 45.0% at the floorplan, 48.8% on the routed database (119,778 placed cells, 1.355 mm2); 1.400:1 | `tests/floorplan`, signoff placement on the routed database |
+| Placement, macros and supply grid of the routed database | legal, every supply pin on the grid | pass, 4 of 4, 11 of 11 and 7 of 7 items | signoff `--only placement,macros,grid`, `runs/route_pass1.rst` |
 | Size | about 40,000 placed cells, NUM_STREAMS in 16 to 40 | 104,313 cells after synthesis at NUM_STREAMS 16; the specification's planned size is corrected | `runs/place_pipelined.rst`, specification |
 
 ## Closed and open
