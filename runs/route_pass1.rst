@@ -134,5 +134,10 @@ The sign-off command's placement, macros and grid checks ran on this
 passed: 4 of 4, 11 of 11 and 7 of 7 items. Its figures: 119,778 placed cells
 (fill, decap and taps aside) in 1.355 mm2, macros 2.092 mm2, core 3,192.4 by
 2,265.8 um (7.233 mm2), die 3,232.9 by 2,309.3 um (7.466 mm2), utilization
-48.8%. The other groups were started on the same database and had not ended
-when this record was written.
+48.8%. Its antenna check failed on the same 3,505 nets that the flow
+counted::
+
+   fail nets: 3505 nets break an antenna rule: _000004_ on met1 at end_bytes[0]_reg/D (ratio 481.61, at most 400.00), ...
+
+Its routing, sdc, constrained, exceptions and slack checks were started on
+the same database and had not ended when this record was written.
