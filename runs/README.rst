@@ -25,6 +25,7 @@ after its fifth or tenth extra iteration from route_first on.
    route_first            global route      \-        \-         \-        42,133    \-       \-
    place_spread           clock trees       -0.434    -0.47      0.094     62,062    \-       \-
    route_pass1            detailed route    -5.99     -1,632     0.063     22,083    268,906  \-
+   signoff_pass1          whole sign-off    -6.65     -3,510     -0.0008   \-        \-       1.355 cells
    =====================  ================  ========  =========  ========  ========  =======  ===============
 
 The synthesis figures are before placement, with no wires, and include no
@@ -32,3 +33,5 @@ scan replacement. The SRAM timing rests on their typical-only Liberty with a
 10% derate, so every slack that involves an SRAM is an estimate.
 
 DRC is the detailed router's violation count at the end of its last iteration.
+The signoff_pass1 row is the sign-off command's own timing on extracted wires
+of the route_pass1 database; its DRC and LVS counts are in its record.
