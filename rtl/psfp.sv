@@ -81,8 +81,6 @@ module psfp #(
   logic        count_pass;
   logic        count_drop;
   logic        charge_tokens;
-  logic [31:0] passed_next;
-  logic [31:0] dropped_next;
 
   // update, third cycle: add and write
   logic        update_valid;
@@ -94,8 +92,6 @@ module psfp #(
   logic [24:0] update_count_tokens;
   logic [25:0] update_operand;
   logic [15:0] update_burst;
-  logic [31:0] update_passed;
-  logic [31:0] update_dropped;
   logic [25:0] token_sum;
   logic [26:0] token_excess;
   logic [24:0] token_limit;
@@ -120,6 +116,7 @@ module psfp #(
   logic        read_only;
   logic        host_write;
   logic        write_valid;
+  logic [NUM_STREAMS-1:0][31:0] stream_word;
   logic [31:0] read_value;
 
   // the verdict of both ways is taken in cycle 3 from the captured stream
@@ -230,11 +227,6 @@ module psfp #(
   assign count_pass = read_charge && read_pass && !charge_oversize;
   assign count_drop = read_charge && !(read_pass && !charge_oversize);
   assign charge_tokens = count_pass && read_meter;
-  // the stream's counts are captured in the read cycle and incremented in
-  // the update cycle, so the stream multiplexer and the adder take a cycle
-  // each
-  assign passed_next = update_passed + 32'd1;
-  assign dropped_next = update_dropped + 32'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -247,8 +239,6 @@ module psfp #(
       update_count_tokens <= '0;
       update_operand <= '0;
       update_burst <= '0;
-      update_passed <= '0;
-      update_dropped <= '0;
     end else begin
       update_valid <= read_valid;
       update_refill <= read_refill;
@@ -261,8 +251,6 @@ module psfp #(
       update_count_tokens <= tokens[read_stream];
       update_operand <= read_refill ? {10'd0, rate[read_stream]} : -{7'd0, read_bytes, 8'd0};
       update_burst <= burst[read_stream];
-      update_passed <= passed_count[read_stream];
-      update_dropped <= dropped_count[read_stream];
     end
   end
 
@@ -389,7 +377,7 @@ module psfp #(
       if (!rst_n) begin
         passed_count[s] <= '0;
       end else begin
-        passed_count[s] <= passed_next;
+        passed_count[s] <= passed_count[s] + 32'd1;
       end
     end
 
@@ -397,8 +385,30 @@ module psfp #(
       if (!rst_n) begin
         dropped_count[s] <= '0;
       end else begin
-        dropped_count[s] <= dropped_next;
+        dropped_count[s] <= dropped_count[s] + 32'd1;
       end
+    end
+
+    // each stream selects its own register for a read, so that only one
+    // 32-bit word a stream crosses the table to the read multiplexer
+    always_comb begin
+      stream_word[s] = '0;
+      case (response_register)
+        REG_CONFIG: begin
+          stream_word[s][10:0] = max_sdu[s];
+          stream_word[s][16] = gate_open[s];
+          stream_word[s][20] = ipv_enable[s];
+          stream_word[s][26:24] = ipv[s];
+          stream_word[s][31] = meter_enable[s];
+        end
+        REG_RATE: stream_word[s][15:0] = rate[s];
+        REG_BURST: stream_word[s][15:0] = burst[s];
+        REG_TOKENS: stream_word[s] = {{7{tokens[s][24]}}, tokens[s]};
+        REG_PASSED: stream_word[s] = passed_count[s];
+        REG_DROPPED: stream_word[s] = dropped_count[s];
+        default: begin
+        end
+      endcase
     end
   end
 
@@ -428,22 +438,7 @@ module psfp #(
     if (response_count) begin
       read_value[5:0] = 6'(NUM_STREAMS);
     end else begin
-      case (response_register)
-        REG_CONFIG: begin
-          read_value[10:0] = max_sdu[response_stream];
-          read_value[16] = gate_open[response_stream];
-          read_value[20] = ipv_enable[response_stream];
-          read_value[26:24] = ipv[response_stream];
-          read_value[31] = meter_enable[response_stream];
-        end
-        REG_RATE: read_value[15:0] = rate[response_stream];
-        REG_BURST: read_value[15:0] = burst[response_stream];
-        REG_TOKENS: read_value = {{7{tokens[response_stream][24]}}, tokens[response_stream]};
-        REG_PASSED: read_value = passed_count[response_stream];
-        REG_DROPPED: read_value = dropped_count[response_stream];
-        default: begin
-        end
-      endcase
+      read_value = stream_word[response_stream];
     end
   end
 
