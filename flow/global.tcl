@@ -40,7 +40,14 @@ foreach inst [$block getInsts] {
 
 # Timing-driven placement is left off. Its resizer step rebuffered 9,700 of
 # 97,236 driver pins in 15 minutes, over two hours for each of its two steps.
-set modes {-routability_driven}
+# Routability-driven placement is left off too: on the placement of commit
+# 9bf4461 its inflation diverged at the end (GPL-0324) and the placer went
+# back to an iteration at an overflow of 0.197, which left 20% more wire after
+# legalization and twice the global-route overflow (runs/route_pass2.rst).
+set modes {}
+if {$placement_routability_driven} {
+  lappend modes -routability_driven
+}
 if {$placement_timing_driven} {
   lappend modes -timing_driven
 }

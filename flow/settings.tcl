@@ -67,6 +67,7 @@ set sram_grid_halo 2.0
 # placement
 set placement_density 0.50
 set placement_timing_driven 0
+set placement_routability_driven 0
 set placement_padding 0
 set setup_repair_margin 0.0
 set setup_repair_passes 10
