@@ -22,7 +22,7 @@ PYTHON_EXE ?= python3
 VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib $(BUILD)/views/$(sram).lef)
 FLOW_TCL := flow/common.tcl
 
-.PHONY: all synth floorplan pdn global place cts route final gds reports scan_check final_checks signoff bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
+.PHONY: all synth floorplan pdn global place judge cts route final gds reports scan_check final_checks signoff bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
 all: place
 
 # Each stage depends on a stamp that holds checksums of its inputs and
@@ -160,6 +160,12 @@ reports: $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/report_$(
 $(BUILD)/final.png: $(BUILD)/final.odb flow/picture.py
 	PICTURE_SOURCE=$(BUILD)/final.def PICTURE_FILE=$@ \
 	  PICTURE_LEFS="$(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" python3 flow/picture.py
+
+# a global route of the placed database, to judge congestion before the
+# clock-tree stage
+judge: $(BUILD)/place.odb
+	$(OPENROAD) -log $(BUILD)/judge.log flow/judge_route.tcl > /dev/null
+	python3 flow/congestion.py $(BUILD)/judge_congestion.rpt
 
 # checks
 bench:

@@ -40,13 +40,20 @@ foreach inst [$block getInsts] {
 
 # Timing-driven placement is left off. Its resizer step rebuffered 9,700 of
 # 97,236 driver pins in 15 minutes, over two hours for each of its two steps.
-# Routability-driven placement is left off too: on the placement of commit
-# 9bf4461 its inflation diverged at the end (GPL-0324) and the placer went
-# back to an iteration at an overflow of 0.197, which left 20% more wire after
-# legalization and twice the global-route overflow (runs/route_pass2.rst).
+# Routability-driven placement judges congestion with the global router.
+# With its own estimate, on the placement of commit 9bf4461, it read 1.24
+# where the router found twice the overflow of the pass before at 1.27, and
+# its inflation diverged at the end (GPL-0324); without the mode the
+# overflow tripled (runs/route_pass2.rst).
 set modes {}
 if {$placement_routability_driven} {
   lappend modes -routability_driven
+  if {$placement_routability_grt} {
+    lappend modes -routability_use_grt
+    foreach {layer adjustment} $route_layer_adjustment {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
 }
 if {$placement_timing_driven} {
   lappend modes -timing_driven

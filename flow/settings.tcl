@@ -67,7 +67,11 @@ set sram_grid_halo 2.0
 # placement
 set placement_density 0.50
 set placement_timing_driven 0
-set placement_routability_driven 0
+set placement_routability_driven 1
+set placement_routability_grt 0
+# global-route capacity kept for the detailed router, read by the placer's
+# congestion estimate as well as by the global router
+set route_layer_adjustment {met1 0.2 met2 0.2 met3 0.2 met4 0.2}
 set placement_padding 0
 set setup_repair_margin 0.0
 set setup_repair_passes 10
@@ -104,7 +108,6 @@ set cts_hold_margin 0.10
 set cts_hold_buffer_percent 10
 
 # routing
-set route_layer_adjustment {met1 0.2 met2 0.2 met3 0.2 met4 0.2}
 set route_congestion_iterations 2
 set route_repair 0
 set diode_master sky130_fd_sc_hd__diode_2
