@@ -154,6 +154,16 @@ for {set index 0} {$index < 4} {incr index} {
   set region [list [expr {[$left xMax] / double($dbu)}] $fdb_bottom [expr {[$right xMin] / double($dbu)}] $fdb_top]
   create_blockage -region $region -soft
 }
+# The data channel of each buffer pair is kept for the wires to the SRAM
+# pins that face it: logic placed there overflowed global routing at the
+# channel mouths (runs/route_pass2.rst).
+foreach {upper lower} {BUF0 BUF1 BUF2 BUF3} {
+  set top [[dict get $roles $upper] getBBox]
+  set bottom [[dict get $roles $lower] getBBox]
+  set region [list [expr {min([$top xMin], [$bottom xMin]) / double($dbu)}] [expr {[$bottom yMax] / double($dbu)}] \
+    [expr {max([$top xMax], [$bottom xMax]) / double($dbu)}] [expr {[$top yMin] / double($dbu)}]]
+  create_blockage -region $region -soft
+}
 
 # corridor
 # A soft blockage keeps global placement out of the corridor, and the

@@ -40,11 +40,12 @@ foreach inst [$block getInsts] {
 
 # Timing-driven placement is left off. Its resizer step rebuffered 9,700 of
 # 97,236 driver pins in 15 minutes, over two hours for each of its two steps.
-# Routability-driven placement judges congestion with the global router.
-# With its own estimate, on the placement of commit 9bf4461, it read 1.24
-# where the router found twice the overflow of the pass before at 1.27, and
-# its inflation diverged at the end (GPL-0324); without the mode the
-# overflow tripled (runs/route_pass2.rst).
+# Routability-driven placement inflates cells where its congestion estimate
+# overflows. Without the mode the PSFP stream table overflowed three times as
+# much; with its estimate taken from the global router
+# (placement_routability_grt) it inflated the cells by 18% and left the
+# longest wires and the most overflow of the placements tried
+# (runs/route_pass2.rst).
 set modes {}
 if {$placement_routability_driven} {
   lappend modes -routability_driven

@@ -83,19 +83,11 @@ module psfp #(
   logic        charge_tokens;
 
   // update, third cycle: add and write
-  logic        update_valid;
   logic        update_refill;
-  logic [5:0]  update_stream;
   logic [NUM_STREAMS-1:0] update_tokens;
   logic [NUM_STREAMS-1:0] update_pass;
   logic [NUM_STREAMS-1:0] update_drop;
-  logic [24:0] update_count_tokens;
-  logic [25:0] update_operand;
-  logic [15:0] update_burst;
-  logic [25:0] token_sum;
-  logic [26:0] token_excess;
-  logic [24:0] token_limit;
-  logic [24:0] token_value;
+  logic [25:0] update_charge;
 
   // register access
   logic        cfg_done;
@@ -230,37 +222,28 @@ module psfp #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      update_valid <= 1'b0;
       update_refill <= 1'b0;
-      update_stream <= '0;
       update_tokens <= '0;
       update_pass <= '0;
       update_drop <= '0;
-      update_count_tokens <= '0;
-      update_operand <= '0;
-      update_burst <= '0;
+      update_charge <= '0;
     end else begin
-      update_valid <= read_valid;
       update_refill <= read_refill;
-      update_stream <= read_stream;
       for (int n = 0; n < NUM_STREAMS; n++) begin
         update_tokens[n] <= (read_refill || charge_tokens) && read_stream == 6'(n);
         update_pass[n] <= count_pass && read_stream == 6'(n);
         update_drop[n] <= count_drop && read_stream == 6'(n);
       end
-      update_count_tokens <= tokens[read_stream];
-      update_operand <= read_refill ? {10'd0, rate[read_stream]} : -{7'd0, read_bytes, 8'd0};
-      update_burst <= burst[read_stream];
+      update_charge <= -{7'd0, read_bytes, 8'd0};
     end
   end
 
-  // refill saturates at the burst size, a charge subtracts the frame bytes;
-  // the sum exceeds the limit when sum - limit - 1 is not negative, which is
-  // a three-input add beside the sum instead of a compare after it
-  assign token_sum = {update_count_tokens[24], update_count_tokens} + update_operand;
-  assign token_limit = {1'b0, update_burst, 8'd0};
-  assign token_excess = {{2{update_count_tokens[24]}}, update_count_tokens} + {update_operand[25], update_operand} + ~{2'b00, token_limit};
-  assign token_value = (update_refill && !token_excess[26]) ? token_limit : token_sum[24:0];
+  // Each stream updates its own token count in the update cycle, from its
+  // own rate and burst and the frame bytes broadcast to all, so that no
+  // stream multiplexer or token broadcast crosses the table. No host write
+  // and no other update of the stream lands between the read cycle and the
+  // update (write_allowed, charge_ready), so the counts read here are those
+  // of the read cycle.
 
   for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_stream
     logic config_load;
@@ -277,6 +260,11 @@ module psfp #(
     logic tokens_clk;
     logic passed_clk;
     logic dropped_clk;
+    logic [25:0] token_operand;
+    logic [25:0] token_sum;
+    logic [26:0] token_excess;
+    logic [24:0] token_limit;
+    logic [24:0] token_value;
 
     assign config_load = write_valid && register_stream == s && register == REG_CONFIG;
     assign rate_load = write_valid && register_stream == s && register == REG_RATE;
@@ -286,6 +274,15 @@ module psfp #(
     assign tokens_load = tokens_write || tokens_update;
     assign passed_load = update_pass[s];
     assign dropped_load = update_drop[s];
+
+    // refill saturates at the burst size, a charge subtracts the frame
+    // bytes; the sum exceeds the limit when sum - limit - 1 is not negative,
+    // which is a three-input add beside the sum instead of a compare after it
+    assign token_operand = update_refill ? {10'd0, rate[s]} : update_charge;
+    assign token_sum = {tokens[s][24], tokens[s]} + token_operand;
+    assign token_limit = {1'b0, burst[s], 8'd0};
+    assign token_excess = {{2{tokens[s][24]}}, tokens[s]} + {token_operand[25], token_operand} + ~{2'b00, token_limit};
+    assign token_value = (update_refill && !token_excess[26]) ? token_limit : token_sum[24:0];
 
     // gates open in reset, so that a reset held from time zero also
     // reaches these flops in simulation
