@@ -165,6 +165,18 @@ foreach {upper lower} {BUF0 BUF1 BUF2 BUF3} {
   create_blockage -region $region -soft
 }
 
+# Routing keep-outs over the SRAMs on met1 and met2: the macros' own
+# obstructions stop 0.62 um inside their outline, and wires routed in that
+# margin touched their inner met1 in the GDS (LVS, runs/signoff_pass1.rst).
+set tech [[ord::get_db] getTech]
+foreach inst [sram_instances] {
+  set box [$inst getBBox]
+  foreach layer {met1 met2} {
+    odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 # corridor
 # A soft blockage keeps global placement out of the corridor, and the
 # pass-through registers are fixed at its ends (below). Placement fences the

@@ -29,6 +29,12 @@ foreach name $clock_ports {
   }
 }
 
+# port buffers
+# Every input but the clocks and every output gets a buffer beside its pin,
+# so that no port meets logic directly (signoff electrical, 374 ports in
+# runs/signoff_pass1.rst).
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+
 estimate_parasitics -placement
 repair_design
 
