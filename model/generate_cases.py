@@ -1030,6 +1030,10 @@ def psfp(script):
         for stream in others:
             send(script, (stream + 3) % NUM_PORTS, macs[stream], pcp=0)
         script.drain(1000)
+    # stream 5 passes a second frame, so that its passed count (2) and dropped
+    # count (1) share no bit and a read of one cannot return the other's bits
+    send(script, (5 + 3) % NUM_PORTS, macs[5], pcp=0)
+    script.drain(1000)
 
     for stream in range(model.NUM_STREAMS):
         script.read(stream_register(stream, FRAMES_PASSED), streams[stream].passed)
