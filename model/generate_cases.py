@@ -356,7 +356,13 @@ def cutthrough(script):
     script.drain(1000)
 
     # flooded cut-through frames to five idle ports
-    send(script, 2, model.BROADCAST, pcp=7, timing=TIMING_CUT)
+    frame_id, _, _ = send(script, 2, model.BROADCAST, pcp=7, timing=TIMING_CUT)
+
+    # every copy gets word 0 from one merged read and the transmit clocks run in phase, so all five
+    # start on one edge, 540 ns after byte 16 begins on port 2, and the copy on port 4 is held to it
+    script.window(frame_id, 4, 520, 560)
+    script.sync(frame_id, 16)
+    script.mark(4)
     script.drain(1000)
     send(script, 4, station(9, 9), length=90, pcp=6, timing=TIMING_CUT)
     script.drain(1000)
