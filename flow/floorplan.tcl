@@ -154,6 +154,28 @@ for {set index 0} {$index < 4} {incr index} {
   set region [list [expr {[$left xMax] / double($dbu)}] $fdb_bottom [expr {[$right xMin] / double($dbu)}] $fdb_top]
   create_blockage -region $region -soft
 }
+# The data channel of each buffer pair is kept for the wires to the SRAM
+# pins that face it: logic placed there overflowed global routing at the
+# channel mouths (runs/route_pass2.rst).
+foreach {upper lower} {BUF0 BUF1 BUF2 BUF3} {
+  set top [[dict get $roles $upper] getBBox]
+  set bottom [[dict get $roles $lower] getBBox]
+  set region [list [expr {min([$top xMin], [$bottom xMin]) / double($dbu)}] [expr {[$bottom yMax] / double($dbu)}] \
+    [expr {max([$top xMax], [$bottom xMax]) / double($dbu)}] [expr {[$top yMin] / double($dbu)}]]
+  create_blockage -region $region -soft
+}
+
+# Routing keep-outs over the SRAMs on met1 and met2: the macros' own
+# obstructions stop 0.62 um inside their outline, and wires routed in that
+# margin touched their inner met1 in the GDS (LVS, runs/signoff_pass1.rst).
+set tech [[ord::get_db] getTech]
+foreach inst [sram_instances] {
+  set box [$inst getBBox]
+  foreach layer {met1 met2} {
+    odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
 
 # corridor
 # A soft blockage keeps global placement out of the corridor, and the

@@ -40,7 +40,22 @@ foreach inst [$block getInsts] {
 
 # Timing-driven placement is left off. Its resizer step rebuffered 9,700 of
 # 97,236 driver pins in 15 minutes, over two hours for each of its two steps.
-set modes {-routability_driven}
+# Routability-driven placement inflates cells where its congestion estimate
+# overflows. Without the mode the PSFP stream table overflowed three times as
+# much; with its estimate taken from the global router
+# (placement_routability_grt) it inflated the cells by 18% and left the
+# longest wires and the most overflow of the placements tried
+# (runs/route_pass2.rst).
+set modes {}
+if {$placement_routability_driven} {
+  lappend modes -routability_driven
+  if {$placement_routability_grt} {
+    lappend modes -routability_use_grt
+    foreach {layer adjustment} $route_layer_adjustment {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+}
 if {$placement_timing_driven} {
   lappend modes -timing_driven
 }

@@ -81,25 +81,13 @@ module psfp #(
   logic        count_pass;
   logic        count_drop;
   logic        charge_tokens;
-  logic [31:0] passed_next;
-  logic [31:0] dropped_next;
 
   // update, third cycle: add and write
-  logic        update_valid;
   logic        update_refill;
-  logic [5:0]  update_stream;
   logic [NUM_STREAMS-1:0] update_tokens;
   logic [NUM_STREAMS-1:0] update_pass;
   logic [NUM_STREAMS-1:0] update_drop;
-  logic [24:0] update_count_tokens;
-  logic [25:0] update_operand;
-  logic [15:0] update_burst;
-  logic [31:0] update_passed;
-  logic [31:0] update_dropped;
-  logic [25:0] token_sum;
-  logic [26:0] token_excess;
-  logic [24:0] token_limit;
-  logic [24:0] token_value;
+  logic [25:0] update_charge;
 
   // register access
   logic        cfg_done;
@@ -120,6 +108,7 @@ module psfp #(
   logic        read_only;
   logic        host_write;
   logic        write_valid;
+  logic [NUM_STREAMS-1:0][31:0] stream_word;
   logic [31:0] read_value;
 
   // the verdict of both ways is taken in cycle 3 from the captured stream
@@ -230,49 +219,31 @@ module psfp #(
   assign count_pass = read_charge && read_pass && !charge_oversize;
   assign count_drop = read_charge && !(read_pass && !charge_oversize);
   assign charge_tokens = count_pass && read_meter;
-  // the stream's counts are captured in the read cycle and incremented in
-  // the update cycle, so the stream multiplexer and the adder take a cycle
-  // each
-  assign passed_next = update_passed + 32'd1;
-  assign dropped_next = update_dropped + 32'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      update_valid <= 1'b0;
       update_refill <= 1'b0;
-      update_stream <= '0;
       update_tokens <= '0;
       update_pass <= '0;
       update_drop <= '0;
-      update_count_tokens <= '0;
-      update_operand <= '0;
-      update_burst <= '0;
-      update_passed <= '0;
-      update_dropped <= '0;
+      update_charge <= '0;
     end else begin
-      update_valid <= read_valid;
       update_refill <= read_refill;
-      update_stream <= read_stream;
       for (int n = 0; n < NUM_STREAMS; n++) begin
         update_tokens[n] <= (read_refill || charge_tokens) && read_stream == 6'(n);
         update_pass[n] <= count_pass && read_stream == 6'(n);
         update_drop[n] <= count_drop && read_stream == 6'(n);
       end
-      update_count_tokens <= tokens[read_stream];
-      update_operand <= read_refill ? {10'd0, rate[read_stream]} : -{7'd0, read_bytes, 8'd0};
-      update_burst <= burst[read_stream];
-      update_passed <= passed_count[read_stream];
-      update_dropped <= dropped_count[read_stream];
+      update_charge <= -{7'd0, read_bytes, 8'd0};
     end
   end
 
-  // refill saturates at the burst size, a charge subtracts the frame bytes;
-  // the sum exceeds the limit when sum - limit - 1 is not negative, which is
-  // a three-input add beside the sum instead of a compare after it
-  assign token_sum = {update_count_tokens[24], update_count_tokens} + update_operand;
-  assign token_limit = {1'b0, update_burst, 8'd0};
-  assign token_excess = {{2{update_count_tokens[24]}}, update_count_tokens} + {update_operand[25], update_operand} + ~{2'b00, token_limit};
-  assign token_value = (update_refill && !token_excess[26]) ? token_limit : token_sum[24:0];
+  // Each stream updates its own token count in the update cycle, from its
+  // own rate and burst and the frame bytes broadcast to all, so that no
+  // stream multiplexer or token broadcast crosses the table. No host write
+  // and no other update of the stream lands between the read cycle and the
+  // update (write_allowed, charge_ready), so the counts read here are those
+  // of the read cycle.
 
   for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_stream
     logic config_load;
@@ -289,6 +260,11 @@ module psfp #(
     logic tokens_clk;
     logic passed_clk;
     logic dropped_clk;
+    logic [25:0] token_operand;
+    logic [25:0] token_sum;
+    logic [26:0] token_excess;
+    logic [24:0] token_limit;
+    logic [24:0] token_value;
 
     assign config_load = write_valid && register_stream == s && register == REG_CONFIG;
     assign rate_load = write_valid && register_stream == s && register == REG_RATE;
@@ -298,6 +274,15 @@ module psfp #(
     assign tokens_load = tokens_write || tokens_update;
     assign passed_load = update_pass[s];
     assign dropped_load = update_drop[s];
+
+    // refill saturates at the burst size, a charge subtracts the frame
+    // bytes; the sum exceeds the limit when sum - limit - 1 is not negative,
+    // which is a three-input add beside the sum instead of a compare after it
+    assign token_operand = update_refill ? {10'd0, rate[s]} : update_charge;
+    assign token_sum = {tokens[s][24], tokens[s]} + token_operand;
+    assign token_limit = {1'b0, burst[s], 8'd0};
+    assign token_excess = {{2{tokens[s][24]}}, tokens[s]} + {token_operand[25], token_operand} + ~{2'b00, token_limit};
+    assign token_value = (update_refill && !token_excess[26]) ? token_limit : token_sum[24:0];
 
     // gates open in reset, so that a reset held from time zero also
     // reaches these flops in simulation
@@ -389,7 +374,7 @@ module psfp #(
       if (!rst_n) begin
         passed_count[s] <= '0;
       end else begin
-        passed_count[s] <= passed_next;
+        passed_count[s] <= passed_count[s] + 32'd1;
       end
     end
 
@@ -397,8 +382,30 @@ module psfp #(
       if (!rst_n) begin
         dropped_count[s] <= '0;
       end else begin
-        dropped_count[s] <= dropped_next;
+        dropped_count[s] <= dropped_count[s] + 32'd1;
       end
+    end
+
+    // each stream selects its own register for a read, so that only one
+    // 32-bit word a stream crosses the table to the read multiplexer
+    always_comb begin
+      stream_word[s] = '0;
+      case (response_register)
+        REG_CONFIG: begin
+          stream_word[s][10:0] = max_sdu[s];
+          stream_word[s][16] = gate_open[s];
+          stream_word[s][20] = ipv_enable[s];
+          stream_word[s][26:24] = ipv[s];
+          stream_word[s][31] = meter_enable[s];
+        end
+        REG_RATE: stream_word[s][15:0] = rate[s];
+        REG_BURST: stream_word[s][15:0] = burst[s];
+        REG_TOKENS: stream_word[s] = {{7{tokens[s][24]}}, tokens[s]};
+        REG_PASSED: stream_word[s] = passed_count[s];
+        REG_DROPPED: stream_word[s] = dropped_count[s];
+        default: begin
+        end
+      endcase
     end
   end
 
@@ -428,22 +435,7 @@ module psfp #(
     if (response_count) begin
       read_value[5:0] = 6'(NUM_STREAMS);
     end else begin
-      case (response_register)
-        REG_CONFIG: begin
-          read_value[10:0] = max_sdu[response_stream];
-          read_value[16] = gate_open[response_stream];
-          read_value[20] = ipv_enable[response_stream];
-          read_value[26:24] = ipv[response_stream];
-          read_value[31] = meter_enable[response_stream];
-        end
-        REG_RATE: read_value[15:0] = rate[response_stream];
-        REG_BURST: read_value[15:0] = burst[response_stream];
-        REG_TOKENS: read_value = {{7{tokens[response_stream][24]}}, tokens[response_stream]};
-        REG_PASSED: read_value = passed_count[response_stream];
-        REG_DROPPED: read_value = dropped_count[response_stream];
-        default: begin
-        end
-      endcase
+      read_value = stream_word[response_stream];
     end
   end
 
