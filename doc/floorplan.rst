@@ -93,7 +93,11 @@ The FDB row hangs 300 um below the north core edge and the buffer pairs 80 um
 below the FDB row. Every top edge is moved down to 0.8 um above a multiple of
 6.9 um, the grid on which a column of these SRAMs routed without overflow.
 Rows are cut 10 um around every SRAM, and soft blockages fill the four gaps of
-the FDB row, so that the placer leaves the channel mouths to the wiring.
+the FDB row and the data channels of both buffer pairs, so that the placer
+leaves the channel mouths to the wiring (``runs/route_pass2.rst``). Routing
+obstructions on met1 and met2 cover each SRAM's whole outline, because the
+macros' own obstructions stop 0.62 um inside it and wires in that margin
+touched their inner met1 in the GDS (``runs/signoff_pass1.rst``).
 
 The corridor runs from the FDB row halo to the north core edge. Its cells
 are found by structure: every register and repeater on a path from a
@@ -153,11 +157,15 @@ Placement
 A first quadratic placement gives every cell a location, and every net with
 more than 64 loads (``scan_en``, the resets, wide selects) then gets a tree of
 ``buf_8`` built by location, at most 32 loads on each. Global placement is
-routability-driven at a target density of 0.60. It is not timing-driven,
-because the resizer step of timing-driven placement rebuffers every driver of
-the netlist and would take hours (``runs/place_fanout.rst``). The chains are
-then stitched (below), each root clock mux is moved 15 um inside its clock
-pin, ``repair_design`` fixes slew, capacitance and fanout,
+routability-driven, with the placer's own congestion estimate, at a target
+density of 0.50. It is not timing-driven, because the resizer step of
+timing-driven placement rebuffers every driver of the netlist and would take
+hours (``runs/place_fanout.rst``). Without the routability mode, with the
+global router's estimate in it, or at a density of 0.38, the global route
+overflowed more (``runs/route_pass2.rst``). The chains are then stitched
+(below), each root clock mux is moved 15 um inside its clock pin, every input
+but the clocks and every output gets a buffer (``buffer_ports``),
+``repair_design`` fixes slew, capacitance and fanout,
 ``repair_timing -setup`` works on the estimated wires for up to ten passes,
 and the cells are legalized. The stage fails on an illegal placement, an illegal SRAM, an
 unconnected supply, a name in the constraints that matches nothing, an
@@ -166,7 +174,10 @@ a clock other than the tied second-port clocks of the SRAMs. Timing is
 reported at ss_100C_1v60 with the slow Liberty, the derates and uncertainty
 of ``constraints/func.sdc`` and parasitics estimated from placement with the
 kit's layer values, per path group, in ``build/flow/place_timing.txt``.
-``build/flow/place.png`` shows the placed block.
+``build/flow/place.png`` shows the placed block. ``make judge`` routes the
+placed database globally with the route stage's settings and sums the
+overflow in squares of 400 um and by net (``flow/congestion.py``), so that a
+placement can be judged before the clock trees.
 
 The SRAM Liberty sets a 0.04 ns transition limit on the address and mask
 pins, which no cell meets, so the flow reads a run-time copy in

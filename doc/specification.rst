@@ -498,6 +498,27 @@ taps and macros fill 45.0% of the core.
    die     3,232.9 by 2,309.3  7.466
    ======  ==================  ==========
 
+The RTL changed twice after the freeze, for the reason of a routing report:
+the first full pass overflowed global routing most on the PSFP stream table's
+multiplexers and broadcasts (``runs/route_pass1.rst``). In commit ``9bf4461``
+each stream increments its own passed and dropped counts and selects its own
+register for a host read; in commit ``55dad42`` each stream refills and
+charges its own token count from its own rate and burst, with only the frame
+bytes broadcast. The function and the register map are unchanged. Synthesis
+of commit ``55dad42`` gives 109,346 cells (6,033 of them buffers), 21,619
+flops and 0.965 mm2, and scan replacement 1.102 mm2, so the floorplan stage
+derives the outline below by the same calculation, (1.102 + 2.092 x 0.984) /
+(0.45 - 0.016) = 7.283 mm2 at 45.0% (``runs/route_pass2.rst``).
+
+.. table:: Outline from commit 55dad42
+
+   ======  ==================  ==========
+   Area    Size (um)           Area (mm2)
+   ======  ==================  ==========
+   core    3,203.0 by 2,273.9  7.283
+   die     3,243.5 by 2,317.4  7.516
+   ======  ==================  ==========
+
 Floorplan
 =========
 

@@ -601,29 +601,38 @@ Mutants
 -------
 
 The sign-off mutant check, run by ``make function`` on the twelve runs at
-commit 11c7a4a, catches 26 of the 30 mutants drawn over all modules (86.7%,
-against a bar of 85%) and 18 of the 20 drawn in control logic (90%, against a
-bar of 70%). A further four mutants over all modules and two in control logic
-were proved equivalent and are not counted. On the testbench before that
-commit the check caught 25 of 30 and 18 of 20.
+commit 5312fa7 (RTL of commit 55dad42), catches 26 of the 30 mutants drawn
+over all modules (86.7%, against a bar of 85%) and 18 of the 20 drawn in
+control logic (90%, against a bar of 70%). A further four mutants over all
+modules and two in control logic were proved equivalent and are not counted.
+The PSFP changes after the freeze brought a new draw, of which the bench at
+commit 55dad42 caught 25 of 30. The cutthrough run then holds the flooded
+copy on port 4 to the transmit edge on which every copy starts, 520 to 560
+ns after byte 16 begins on port 2, and that catches the mutant that delays
+tx_port's word-0 read by two core cycles (it starts 40 ns later). The psfp
+run reads the counts of a stream whose passed and dropped counts share no
+bit.
 
-The changes below survive because they never reach a port. The first five
-were each given a test in the runs above, which passes with the mutant in
-place. The survivor in mii_tx has been examined in the RTL only, and no run
-has been made with it in place.
+The window pins the copy to one transmit edge, so any change of a cycle on
+the cut-through path, or of the transmit clocks' phase in that run, fails it
+and the 540 ns must be measured again; the failure prints the measured time.
+
+The changes below survive because they never reach a port, or only after
+about a million frames. The survivors from mii_rx to the transmit FIFO were
+each given a test in the runs above, which passes with the mutant in place.
+The psfp survivor has been examined in the mutated netlist and the mii_tx one
+in the RTL only, and no run has been made with either in place.
 
 .. table:: Survivors that the ports cannot show
 
    ==========================  ========================  ================================================
    Place                       Change                    Reason
    ==========================  ========================  ================================================
-   tx_port of port 4,          start_read stuck at 0     The word-0 read is then made from RUN two core
-   start_read                                            cycles later. Every copy still leaves intact, at
-                                                         most one transmit clock later, and a cut-through
-                                                         copy takes 12 cycles, which the budget allows. A
-                                                         copy whose receiver ends bad in those two cycles
-                                                         leaves nothing instead of a short prefix, which
-                                                         the specification also allows.
+   psfp, read select of        response_register[0]      In the mutated netlist the compare drives one
+   REG_DROPPED                 stuck at 1                select only, bit 20 of stream 4's read word, which
+                                                         then returns the dropped count for a read of the
+                                                         passed count. The two counts differ in bit 20
+                                                         only after about a million frames.
    mii_rx of port 0, er_in     never reset               er_in is used only with dv_in, which is reset,
                                                          and both load from the pins at the first edge
                                                          after the release.

@@ -26,6 +26,8 @@ after its fifth or tenth extra iteration from route_first on.
    place_spread           clock trees       -0.434    -0.47      0.094     62,062    \-       \-
    route_pass1            detailed route    -5.99     -1,632     0.063     22,083    268,906  \-
    signoff_pass1          whole sign-off    -6.65     -3,510     -0.0008   \-        \-       1.355 cells
+   route_pass2, i         global route      -0.551    -3.31      -0.205    21,314    \-       \-
+   route_pass2, j         global route      -0.524    -2.66      0.091     23,139    \-       \-
    =====================  ================  ========  =========  ========  ========  =======  ===============
 
 The synthesis figures are before placement, with no wires, and include no

@@ -2,47 +2,47 @@
 
 Galeras-TSW is the relay of a six-port 100BASE-T1 zonal Ethernet switch. It receives frames on six MII ports, runs the IEEE 802.1Q forwarding process as a pipeline (VLAN classification, a two-way hashed filtering database with learning and aging, per-stream filtering and policing), keeps every frame in an 8 KB shared buffer, and sends it through strict priority behind time-aware gates. Frames of traffic classes 6 and 7 may leave before they have been received in full, and such a frame whose FCS fails is cut short and ends with an inverted FCS. The block is one flat level, `galeras_tsw`, in sky130hd with nine sky130 SRAM macros. The core runs at 83.3 MHz, and the port and core clocks can be stopped.
 
-![Placed block](runs/place.png)
+![Routed block](runs/final_pass1.png)
 
-The picture is the placement that was routed in the first full pass (`runs/place_spread.rst`, density 0.50, corridor 300 um), drawn by `flow/picture.py`: header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red (at the two corridor ends), SRAMs dark grey.
+The picture is the routed database of the first full pass (`runs/route_pass1.rst`), drawn by `flow/picture.py` from its DEF: cells are coloured by unit (header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red at the two corridor ends), SRAMs dark grey, wires not drawn.
 
-The block is not signed off. The RTL is frozen at commit 11c7a4a, and the outline at freeze is derived in the specification (section "Area and outline"): core 3,192.4 by 2,265.8 um (7.233 mm2), die 3,232.9 by 2,309.3 um (7.466 mm2).
+The block is not signed off. The whole sign-off run on the first full pass ended `SIGNOFF FAIL`: 22 checks pass, and routing, antenna, drc, lvs, slack, clocks and electrical fail, all from a route that did not converge (`runs/signoff_pass1.rst`). The RTL was frozen at commit 11c7a4a and changed after the freeze in commits 9bf4461 and 55dad42, which take the PSFP stream table's multiplexers off the congested centre (`runs/route_pass2.rst`). The specification (section "Area and outline") derives the outline from the synthesized design: at commit 55dad42 the core is 3,203.0 by 2,273.9 um (7.283 mm2) and the die 3,243.5 by 2,317.4 um (7.516 mm2), against 3,192.4 by 2,265.8 um and 3,232.9 by 2,309.3 um at the freeze.
 
 ## Targets and results
 
-Figures come from commit 11c7a4a for the RTL and bench, and from the runs named for the layout. Timing is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with wires estimated from placement or global routing; nothing has been extracted yet. Every slack that involves an SRAM rests on the macros' typical-only Liberty with a 10% derate.
+Figures marked pass 1 come from the whole sign-off run of commit 30a92fe on the database of the first full pass (RTL of commit 11c7a4a), with extracted wires. Figures marked 55dad42 come from the RTL and bench of that commit, and 5312fa7 marks the bench's case data of the merge. The other layout figures name their runs. Setup is at ss_100C_1v60 and hold at ff_n40C_1v95. Every slack that involves an SRAM rests on the macros' typical-only Liberty with a 10% derate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Forwarding decisions at line rate | at most 93 core cycles each | 92.95 | bench run `workload` (signoff bench, commit 11c7a4a) |
-| Cut-through latency, C-TAG pop to first transmit FIFO word | at most 12 core cycles | 10, unicast and each copy of a frame flooded to five idle ports | `tests/latency` |
-| Clock stop and restart under traffic | under 50,000 cycles, no corrupted frame with a good FCS, no cost to other ports, a frame 300 cycles after return forwarded | 35,297 cycles, 0, 0, 7 of 7 | `tests/clockstop` on bench run `clockstop` |
-| Coverage of the RTL by the bench | 90% of lines and branches | 98.1% lines, 96.7% branches | signoff coverage, commit 11c7a4a |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30, 18 of 20 | signoff mutants, commit 11c7a4a |
-| No unknown control output after reset, four-state | none | none in 1,500 core cycles | `tests/xstate` |
-| Scan shift through every chain | all 16 chains | 16 of 16 on the globally routed database, after clock trees and hold repair in both modes | `tests/scan`, `runs/route_pass1.rst` |
-| Core setup after clock trees and repair, estimated wires | WNS 0 | -0.434 ns, 3 endpoints | `runs/place_spread.rst` |
-| Core setup on global-route wires | WNS 0 | -5.99 ns, 1,355 endpoints, from detours around the overflow | `runs/route_pass1.rst` |
-| Hold after repair, ff, both modes | at least 0 | +0.094 ns functional, +0.100 ns shift; +0.063 ns on global-route wires | `runs/place_spread.rst`, `runs/route_pass1.rst` |
-| Clock insertion and skew at ss | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns | core 6.93 and 1.46 ns, host 5.98 and 2.04 ns, ports up to 4.80 and 0.96 ns | `tests/clocks` on the clock-tree database, `runs/route_pass1.rst` |
-| Global routing on met1 to met4 | no overflow | 22,083 after two extra iterations, around the PSFP stream table and the receive ports | `runs/route_pass1.rst` |
-| Detailed routing | no violation | 268,906 violations after two iterations, 162,248 of them met1 shorts; a GDS was streamed from it | `runs/route_pass1.rst` |
-| Antennas | none | 3,505 nets over the ratio on the routed wires after one round of jumpers; diodes could not be legalized | `runs/route_pass1.rst` |
-| Utilization and outline | 45%, 1.4:1 | 45.0% at the floorplan, 48.8% on the routed database (119,778 placed cells, 1.355 mm2); 1.400:1 | `tests/floorplan`, signoff placement on the routed database |
-| Placement, macros and supply grid of the routed database | legal, every supply pin on the grid | pass, 4 of 4, 11 of 11 and 7 of 7 items | signoff `--only placement,macros,grid`, `runs/route_pass1.rst` |
-| Size | about 40,000 placed cells, NUM_STREAMS in 16 to 40 | 104,313 cells after synthesis at NUM_STREAMS 16; the specification's planned size is corrected | `runs/place_pipelined.rst`, specification |
+| Forwarding decisions at line rate | at most 93 core cycles each | 92.95 | signoff bench, 55dad42 and pass 1 |
+| Cut-through latency, C-TAG pop to first transmit FIFO word | at most 12 core cycles | 10, unicast and each copy of a frame flooded to five idle ports | `tests/latency`, 55dad42 |
+| Clock stop and restart under traffic | under 50,000 cycles, no corrupted frame with a good FCS, no cost to other ports, a frame 300 cycles after return forwarded | 35,297 cycles, 0, 0, 7 of 7 | `tests/clockstop`, 55dad42 |
+| Coverage of the RTL by the bench | 90% of lines and branches | 97.8% lines, 96.8% branches | signoff coverage, 55dad42 (97.8% and 96.8% in pass 1) |
+| Mutants | 85% over all modules, 70% in control logic | 26 of 30 (86.7%), 18 of 20 (90%); the four survivors never reach a port, or only after about a million frames (`doc/verification.rst`) | signoff mutants, 5312fa7 |
+| No unknown control output after reset, four-state | none | none in 1,500 core cycles | `tests/xstate`, 55dad42 |
+| Scan shift through every chain | all 16 chains | 16 of 16 on the globally routed database of pass 1 and on the placed database of commit 2120f4a | `tests/scan` |
+| Setup, extracted wires | WNS 0 | -6.653 ns, 2,373 endpoints, from the detours of the unconverged route | pass 1, signoff slack |
+| Hold, extracted wires | at least 0 | -0.0008 ns, one endpoint | pass 1, signoff slack |
+| Clock port skew at ss (sign-off) | core 0.5 ns, host 0.6 ns, test clock 1.2 ns | 0.510, 1.544 and 2.676 ns | pass 1, signoff clocks |
+| Clock insertion and skew at ss (`tests/clocks`) | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns | core 7.50 and 1.58 ns, host 5.89 and 2.03 ns, ports up to 4.54 and 0.88 ns (rx0, tx1, tx2 and tx3 pass); at ff only host fails, on skew | `tests/clocks` on placement i's globally routed database, `runs/route_pass2.rst` |
+| Global routing on met1 to met4 | no overflow | 22,083 (pass 1); 21,314 after the PSFP changes (placement i); 23,139 with the port buffers and SRAM obstructions (placement j) | `runs/route_pass1.rst`, `runs/route_pass2.rst` |
+| Routing, DRC and LVS | clean | 96,972 router shorts; 18 of 21 DRC rule items fail (m1.2 22,974); LVS 2,579 shorts and 11,179 wires against the SRAMs' inner met1 | pass 1, signoff routing, drc, lvs |
+| Antennas | none | 3,505 nets over the ratio | pass 1, signoff antenna |
+| Slew and capacitance | Liberty and sign-off limits | 22,794 slew and 2,489 capacitance pins over at ss; 374 ports without a buffer (the flow buffers them from commit 2120f4a) | pass 1, signoff electrical |
+| Power and static IR drop | drop at most 3% | 169.4 mW at tt on the workload (SRAMs 71.3 mW); 0.82% on VDD, 0.79% on VSS | pass 1, signoff power and ir |
+| Utilization and outline | 45%, 1.4:1 | 45.0% at the floorplan, 48.8% routed (119,778 placed cells, 1.355 mm2) in pass 1; 1.400:1 | `tests/floorplan`, signoff placement |
+| Size | about 40,000 placed cells, NUM_STREAMS in 16 to 40 | 109,346 cells after synthesis at NUM_STREAMS 16 (55dad42); the specification's planned size is corrected | specification |
 
 ## Closed and open
 
-Closed: the specification, interface manual and review table under `doc/`; the full RTL, frozen at commit 11c7a4a; the self-checking bench of twelve runs with 98.1% line and 96.7% branch coverage; mutants above both bars; the unit tests, the cut-through latency test, the four-state run and the clock-stop check; the constraints of both modes; the flow through clock trees with repair at both corners in both modes; the scan chains, shifted through in simulation; the floorplan rules check; the outline at freeze.
+Closed: the specification, interface manual and review table under `doc/`; the full RTL with the two PSFP changes after the freeze; the self-checking bench of twelve runs with 97.8% line and 96.8% branch coverage; the unit tests, the cut-through latency test, the four-state run and the clock-stop check; the constraints of both modes; the flow through routing, fill and the GDS, with clock trees and repair at both corners in both modes; the scan chains, shifted through in simulation; the floorplan rules check; the outline; a whole sign-off run in both modes, recorded in `runs/signoff.csv` and `runs/signoff_pass1.rst`.
 
 Open, with their figures in the table above and in `signoff/pending`:
 
-- Routing. Global routing overflows around the PSFP stream table in the centre of the core and around the receive ports, and the detailed route ended with 268,906 violations after two iterations (`runs/route_pass1.rst`). The placement has to change before the route can close. A GDS was streamed from that route; DRC, LVS, extracted timing, power, IR drop and the whole sign-off run are not in this commit.
-- Clock insertion and skew miss their limits at ss in every domain. The port registers are placed near x = 900 um whatever their port; fencing them into their slices made global placement diverge, and starting them in their slices did not keep them there.
-- Antennas: 3,505 nets over the ratio on the routed wires after the jumpers, since the diodes could not be legalized in the congested centre.
-- Setup on global-route wires misses by 5.99 ns, because of the detours, and repair on those wires is left out while the route overflows.
-- The block is 2.6 times the planned cell count; the specification gives the synthesized size.
+- Routing. Global routing overflows by about 21,000 in both passes, and the first pass's detailed route ended with 268,906 violations, so routing, DRC, LVS, antennas, slew and setup on extracted wires all fail. After the PSFP changes the overflow lies in the north-east, below GCL and west of BUF2, on transmission selection's time registers and the FDB's age bits (`runs/route_pass2.rst`). No placement mode tried beat the first pass; a blockage of the pocket east of GCL made global placement diverge. The second pass was not routed in detail.
+- Clock insertion and skew miss their limits at ss in every domain, and the sign-off's port skew fails for core (by 0.01 ns), host and the test clock. The port registers are placed near x = 900 um whatever their port.
+- `make -k signoff` has not been run from a clean checkout, so its run time is not known; the stages it runs took 4 minutes (synthesis), 13 to 25 (global placement), 10 (placement), 15 (clock trees), 5 (global route) and about an hour for each detailed-route iteration on 8 threads, and the whole sign-off command 2 hours on 6 cores.
+- The block is 2.7 times the planned cell count; the specification gives the synthesized size.
 
 There is one level, `galeras_tsw`, so flat timing across a hierarchy does not apply.
 
@@ -56,13 +56,14 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 |---|---|
 | `make ci` | the test command: sign-off function checks with mutants, unit tests, the latency test and its failure at a limit of 5, the four-state run, the clock-stop check, the flow through placement, the floorplan rules check and its failure on a turned SRAM, the scan shift on the placed database, and the sign-off early checks |
 | `make place` | synthesis, floorplan, power grid, global placement and scan stitching, repair and legalization, into `build/flow/` |
+| `make judge` | a global route of the placed database, its overflow summed in squares of 400 um and by net |
 | `make gds` | clock trees, repair, routing, fill and the GDS, from the placed database |
 | `make reports` | timing on extracted wires in both modes at the slow and fast corners |
 | `make -k signoff` | every stage to GDS, the reports, the unit tests, the scan, clock and floorplan checks on the final database, then `signoff run` |
 | `make bench` | the bench on the RTL through the sign-off command |
 | `python3 model/generate_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
 
-`build/` is a link to a folder outside the checkout when made by hand, and an ordinary folder in a fresh clone. Every stage is redone when the content of its inputs changes. On 8 threads synthesis took 4 minutes, global placement 13, placement 10 and the clock-tree stage 15. `make ci` took 35 minutes in CI before the scan check and the clock-tree stages were added.
+`build/` is a link to a folder outside the checkout when made by hand, and an ordinary folder in a fresh clone. Every stage is redone when the content of its inputs changes. `make ci` took 28 minutes in CI at commit 30a92fe.
 
 ## Contents
 
