@@ -149,4 +149,11 @@ on the global-route wires the core misses by 7.10 ns on 1,618 endpoints.
 A placement with a soft blockage over the pocket east of GCL and above BUF2
 was started to keep transmission selection out of it; its global placement
 had not converged after 3,700 iterations (overflow 0.26, wire length rising
-past 36 m), and it was stopped.
+past 36 m), and it was stopped. A placement with a row channel of 200 um in
+place of 80 (the buffer pairs 117 um lower, the port band 436 um high), to
+widen the 85 um gap between BUF2 and the FDB row through which the pocket's
+wires pass, ended the same way: its routability stage reached 1.290 on the
+placer's estimate, against 1.473 for i, but afterwards the overflow stayed
+near 0.26 and the wire length passed 49 m by iteration 2,900, and it was
+stopped. Both runs left the placer less free area than i; why it did not
+converge after its routability stage was not found.
