@@ -40,7 +40,7 @@ Closed: the specification, interface manual and review table under `doc/`; the f
 Open, with their figures in the table above and in `signoff/pending`:
 
 - Routing. Global routing overflows by about 21,000 in both passes, and the first pass's detailed route ended with 268,906 violations, so routing, DRC, LVS, antennas, slew and setup on extracted wires all fail. After the PSFP changes the overflow lies in the north-east, below GCL and west of BUF2, on transmission selection's time registers and the FDB's age bits (`runs/route_pass2.rst`). No placement mode tried beat the first pass; a blockage of the pocket east of GCL, and a row channel of 200 um, each left global placement unconverged. The second pass was not routed in detail.
-- Clock insertion and skew miss their limits at ss in every domain, and the sign-off's port skew fails for core (by 0.01 ns), host and the test clock. The port registers are placed near x = 900 um whatever their port.
+- Clock insertion and skew miss their limits at ss in ten of the fourteen domains, and the sign-off's port skew fails for core (by 0.01 ns), host and the test clock. In the first pass the port registers were placed near x = 900 um whatever their port.
 - `make -k signoff` has not been run from a clean checkout, so its run time is not known; the stages it runs took 4 minutes (synthesis), 13 to 25 (global placement), 10 (placement), 15 (clock trees), 5 (global route) and about an hour for each detailed-route iteration on 8 threads, and the whole sign-off command 2 hours on 6 cores.
 - The block is 2.7 times the planned cell count; the specification gives the synthesized size.
 
