@@ -183,7 +183,10 @@ The constraints are ``constraints/func.sdc`` for functional operation and
 Both use 3% of each period as setup uncertainty and 50 ps as hold uncertainty,
 derate cells and nets by 5% early and late, and derate the SRAM macros by 10%
 because only a typical model of them exists. Every input is driven by a
-sky130_fd_sc_hd__buf_2 and every output loaded with 20 fF.
+sky130_fd_sc_hd__buf_2 and every output loaded with 20 fF. Inside the block
+every input but the clocks, and every output, has a sky130_fd_sc_hd__buf_4
+beside its pin, so each such pin presents one buffer input or output to the
+chip (from commit 2120f4a).
 
 .. table:: Functional operation
 
