@@ -2,7 +2,7 @@
 Galeras-TSW verification
 =========================
 
-The block is verified at its ports by one self-checking testbench,
+The block is tested at its ports by one self-checking testbench,
 ``tb/galeras_tsw_tb.sv``, written from the specification and the interface
 manual without reference to the RTL. The testbench drives the six MII ports,
 the register port, the core stop handshake and the pass-through bus, and
