@@ -28,8 +28,11 @@ proc join_corridor {} {
     set added 0
     foreach inst [$block getInsts] {
       if {[$inst getGroup] ne "NULL" || ![is_repeater $inst]} continue
+      # Hold delay cells that repair put outside the fence join it as well,
+      # so that legalization moves them in; clock buffers outside stay out.
       lassign [inst_center $inst] x y
-      if {$x < [$fence xMin] || $x > [$fence xMax] || $y < [$fence yMin] || $y > [$fence yMax]} continue
+      set inside [expr {$x >= [$fence xMin] && $x <= [$fence xMax] && $y >= [$fence yMin] && $y <= [$fence yMax]}]
+      if {!$inside && ![regexp {__(dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} continue
       set touches 0
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

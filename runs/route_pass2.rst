@@ -146,6 +146,15 @@ functional and +0.091 ns in shift mode at ff. Global routing after the tree
 left 23,139 of overflow (met1 7,637, met2 8,728, met3 3,962, met4 2,812), and
 on the global-route wires the core misses by 7.10 ns on 1,618 endpoints.
 
+The corridor join took in only repeaters that lay inside the fence, so the
+hold delay cells that repair put just below it stayed out (all 160 cells
+outside on placement i are ``dlygate4sd3_1``). The join now takes delay cells
+outside the fence too, and legalization moves them in. With that, the
+clock-tree stage of placement j passes the floorplan check's corridor rule
+(2,018 pass-through cells, none outside) and fails only utilization (49.1%);
+core setup after repair is -0.524 ns on 11 endpoints, hold +0.100 ns, shift
+hold +0.081 ns.
+
 A placement with a soft blockage over the pocket east of GCL and above BUF2
 was started to keep transmission selection out of it; its global placement
 had not converged after 3,700 iterations (overflow 0.26, wire length rising
