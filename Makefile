@@ -211,14 +211,21 @@ ci: function unit floorplan_check floorplan_check_fails early scan_check
 
 # the whole sign-off from a clean checkout: every stage to GDS, the timing
 # reports, the project's own checks on the final database, then the sign-off
-# command (run as make -k signoff, so that one failing check stops no other)
+# command. The command runs even when one of the project's checks fails, the
+# target fails if any part did, and the run time goes to signoff_time.txt.
 final_checks: $(BUILD)/final.odb
-	tests/scan/run.sh $(BUILD)/final.odb
-	tests/clocks/run.sh $(BUILD)/final.odb
-	FLOORPLAN_DB=$(BUILD)/final.odb $(OPENROAD) tests/floorplan/check.tcl
+	status=0; \
+	tests/scan/run.sh $(BUILD)/final.odb || status=1; \
+	tests/clocks/run.sh $(BUILD)/final.odb || status=1; \
+	FLOORPLAN_DB=$(BUILD)/final.odb $(OPENROAD) tests/floorplan/check.tcl || status=1; \
+	exit $$status
 
-signoff: gds reports $(BUILD)/final.png unit final_checks
-	signoff run signoff/galeras_tsw.toml -j 4
+signoff:
+	start=$$(date +%s); status=0; \
+	$(MAKE) -k gds reports $(BUILD)/final.png unit final_checks || status=1; \
+	signoff run signoff/galeras_tsw.toml -j 6 --record || status=1; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, exit $$status" | tee $(BUILD)/signoff_time.txt; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -59,7 +59,7 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 | `make judge` | a global route of the placed database, its overflow summed in squares of 400 um and by net |
 | `make gds` | clock trees, repair, routing, fill and the GDS, from the placed database |
 | `make reports` | timing on extracted wires in both modes at the slow and fast corners |
-| `make -k signoff` | every stage to GDS, the reports, the unit tests, the scan, clock and floorplan checks on the final database, then `signoff run` |
+| `make signoff` | every stage to GDS, the reports, the unit tests, the scan, clock and floorplan checks on the final database, then `signoff run --record` even when one of those fails; the run time goes to `build/flow/signoff_time.txt` |
 | `make bench` | the bench on the RTL through the sign-off command |
 | `python3 model/generate_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
 
