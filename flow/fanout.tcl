@@ -14,11 +14,10 @@ proc split_points {points size} {
 }
 
 # Nets with more loads than the limit get a buffer tree built by location
-# before timing-driven placement and repair. Both rebuild a Steiner tree of
-# the whole net after every buffer they add, which stalled them for many
+# after global placement, ahead of repair. Repair rebuilds a Steiner tree of
+# the whole net after every buffer it adds, which stalled it for many
 # minutes on scan_en, with a load on every flop, and on the reset nets.
-# The tree nets are returned, so that placement can hold them out of its
-# own rebuffering, which would take each tree apart again.
+# The tree nets are returned.
 proc buffer_high_fanout {limit leaf master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -89,4 +88,44 @@ proc buffer_high_fanout {limit leaf master_name} {
   }
   puts "fanout: $count buffers in $trees trees"
   return $tree_nets
+}
+
+# Nets with more loads than the limit are held out of global placement:
+# their loads are disconnected, and the list of {net loads} returned for
+# attach_high_fanout. A tree built before global placement tied each group
+# of 32 loads together, wherever their own logic drew them.
+proc detach_high_fanout {limit} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] <= $limit} continue
+    set loads {}
+    set clock 0
+    foreach iterm $iterms {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] in {CLK CLK_N GATE GATE_N}} {
+        set clock 1
+        break
+      }
+      lappend loads $iterm
+    }
+    if {$clock || [llength $loads] <= $limit} continue
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    lappend held [list $net $loads]
+  }
+  puts "fanout: [llength $held] nets held out of placement"
+  return $held
+}
+
+proc attach_high_fanout {held} {
+  foreach entry $held {
+    lassign $entry net loads
+    foreach iterm $loads {
+      $iterm connect $net
+    }
+  }
 }

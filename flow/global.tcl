@@ -12,12 +12,10 @@ set_dont_use $place_dont_use
 # conb_1 abutting some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# high-fanout trees from a first quadratic placement
+# High-fanout nets are held out of global placement and get their buffer
+# trees from the placed cells afterwards.
+set held [detach_high_fanout $fanout_limit]
 global_placement -skip_nesterov_place -density $placement_density
-set tree_nets [buffer_high_fanout $fanout_limit $fanout_leaf $fanout_buffer]
-foreach net $tree_nets {
-  $net setDoNotTouch 1
-}
 
 # port slices
 # The quadratic placement draws each port's MII side west, towards the
@@ -61,9 +59,8 @@ if {$placement_timing_driven} {
 }
 global_placement -skip_initial_place {*}$modes -density $placement_density \
   -pad_left $placement_padding -pad_right $placement_padding
-foreach net $tree_nets {
-  $net setDoNotTouch 0
-}
+attach_high_fanout $held
+set tree_nets [buffer_high_fanout $fanout_limit $fanout_leaf $fanout_buffer]
 
 scan_stitch
 write_stage global
