@@ -1,0 +1,94 @@
+Routing, third pass: high-fanout nets and global placement
+==========================================================
+
+Placement j (``runs/route_pass2.rst``) left 18,450 of overflow in the judged
+global route, and the detailed route of the first pass ended with 268,906
+violations spread over the whole logic area, not only at the hot spots. This
+pass looked at where the wire goes, found the cause in the high-fanout
+trees, and changed how global placement treats them (commit ``19c87b9``).
+Every run here used placement j's floorplan, power grid and netlist (commit
+``2120f4a`` with the corridor join of ``5c1420b``), in a worktree of its
+own.
+
+Where the wire goes
+-------------------
+
+Half-perimeter lengths of every signal net of placement j's placed
+database, each traced back through buffers and inverters to the cell or
+port that drives it (``flow/wire_sources.tcl``, summed by
+``flow/wire_sources.py``): the 118,380 signal nets sum to 10.76 m, and the
+5,284 longer than 500 um to 4.58 m (43%):
+
+.. table:: Signal nets of placement j longer than 500 um, by source
+
+   ===================================  ======  ===========
+   Source (through buffers)             Nets    Length (m)
+   ===================================  ======  ===========
+   ``scan_en``                          863     0.966
+   one reset gate (``nand2_1``)         489     0.530
+   other gates                          1,073   0.730
+   pass-through registers               778     0.820
+   other registers and ports            2,081   1.537
+   ===================================  ======  ===========
+
+The ``fanout_*`` buffer trees that the flow built for the 36 nets of more
+than 64 loads held 1.63 m in 1,725 nets, about 940 um a net. The trees were
+built by location from the first quadratic placement and held through
+global placement, so every leaf tied 32 loads together, and global placement
+then drew the loads of each leaf towards one another, wherever their own
+logic was, while their logic drew them apart: each leaf still spanned about
+a millimetre at the end.
+
+Placements
+----------
+
+.. table:: Placements judged by a global route of the placed database
+
+   ===  ==============================================  =======  ==========  =========  ==========
+   Run  High-fanout nets                                Threads  Wire (m)    Core WNS   Overflow
+   ===  ==============================================  =======  ==========  =========  ==========
+   j    trees from the quadratic placement, held        8        9.59        -1.161     18,450
+   k    j's global placement, trees built again after   6        9.59        -1.155     9,938
+   l    loads detached during global placement, trees   6        8.07        -0.096     1,414
+        built after it
+   ===  ==============================================  =======  ==========  =========  ==========
+
+Wire is the legalized half-perimeter length, core WNS is at ss_100C_1v60 on
+placement estimates before the clock trees, and overflow is the global
+router's total over met1 to met4, judged as in ``runs/route_pass2.rst``
+(``make judge``).
+
+- k took j's globally placed database, removed the 1,725 tree buffers, put
+  their loads back on the 36 root nets and built the trees again from the
+  placed cells (1,755 buffers). The overflow halved. Of the 9,938 left,
+  8,275 lay in tiles of no capacity inside GCL, BUF2 and BUF3: 41 nets,
+  transmission selection's among them, crossed GCL straight from the pocket
+  east of it, and a band of about 56 a tile ran up through BUF3 and BUF2.
+  The pocket's only other way out is the 85 um channel below GCL.
+- l holds the loads of the 36 nets out of global placement altogether
+  (``detach_high_fanout`` in ``flow/fanout.tcl``), and builds the trees from
+  the placed cells once it ends (``attach_high_fanout``, then
+  ``buffer_high_fanout``). Global placement converged without the divergence
+  warning (``GPL-0324``) that j and i had, repair inserted 5,345 buffers
+  where j's inserted 6,219, and the per-layer usage of the global route fell
+  from 56.5, 51.1, 54.0 and 33.6% to 41.6, 38.2, 35.2 and 23.3% on met1 to
+  met4. Transmission selection no longer fills the pocket, and the overflow
+  left sits in the centre, on the PSFP table and the FDB's entry bits::
+
+      overflow in the report: 1414
+          29      0      0      0      0      0      0      2
+           2      0      2     34      0      2      0      0
+           0      0      0    321    286      2      0      0
+          10     10     41    192    384      0      3      3
+           0      0      0      3     19      2      6      5
+           0      0      0      0      0      8     18     30
+
+On l's placed database the same script finds 117,446 signal nets of
+7.94 m, 2,661 of them longer than 500 um (2.20 m); the tree nets hold 0.27 m
+in their 1,725 nets (156 um a net), and ``scan_en`` keeps 23 nets over
+500 um (0.02 m) of its 863.
+
+The flow keeps l's treatment (commit ``19c87b9``). A row cut over the
+pocket east of GCL was written for k's case but not run, since l no longer
+places logic there. The commit also lets the detailed router run up to 21
+iterations, where it stopped after two on the unconverged first pass.
