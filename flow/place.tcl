@@ -12,7 +12,11 @@ set_dont_use $place_dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # root muxes
-# Each clock mux goes next to its pin, so that its tree starts there.
+# Each clock mux goes next to its pin, so that its tree starts there. It is
+# sized up to mux2_8: the RTL's mux2_2 drove the wire to its tree's first
+# buffer with a slew of 1.4 ns and took 1.4 ns at ss on the receive clocks
+# (runs/route_pass3.rst).
+set root_mux_master [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
 set clock_ports {core_clk host_clk mii0_rx_clk mii1_rx_clk mii2_rx_clk mii3_rx_clk mii4_rx_clk mii5_rx_clk
   mii0_tx_clk mii1_tx_clk mii2_tx_clk mii3_tx_clk mii4_tx_clk mii5_tx_clk}
 set core [$block getCoreArea]
@@ -25,6 +29,7 @@ foreach name $clock_ports {
     set inst [$iterm getInst]
     if {[regexp {__mux2_} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A0"} {
       $inst setLocation $x $y
+      $inst swapMaster $root_mux_master
     }
   }
 }

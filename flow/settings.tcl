@@ -106,6 +106,11 @@ set cts_setup_margin 0.0
 set cts_setup_passes 10
 set cts_hold_margin 0.10
 set cts_hold_buffer_percent 10
+# delay cells on each root mux's test clock input, until every tree's mean
+# arrival in shift mode is within the tolerance (ns) of the latest tree's;
+# one clkdlybuf4s50_1 adds about 0.83 ns at ss (runs/route_pass3.rst)
+set test_delay_master sky130_fd_sc_hd__clkdlybuf4s50_1
+set test_balance_tolerance 0.45
 
 # routing
 set route_congestion_iterations 2

@@ -92,3 +92,73 @@ The flow keeps l's treatment (commit ``19c87b9``). A row cut over the
 pocket east of GCL was written for k's case but not run, since l no longer
 places logic there. The commit also lets the detailed router run up to 21
 iterations, where it stopped after two on the unconverged first pass.
+
+Clock roots
+-----------
+
+``tests/clocks`` on l's clock-tree database (``tree.odb``, placement
+parasitics, ss_100C_1v60) gave core 6.450 ns of insertion and 1.373 ns of
+skew, host 5.978 and 2.083, and the port clocks 2.886 to 4.177 ns, with
+rx0, rx1, rx2, rx4, rx5 and tx4 over their 3.0 ns. On rx0 the root mux alone took
+1.369 ns: the RTL's ``mux2_2`` drove the 0.180 pF wire to its tree's first
+buffer with a slew of 1.444 ns, and that buffer then took 0.724 ns.
+
+Run cx2 sized the 14 root muxes of l's placed database up to ``mux2_8`` and
+built the trees again:
+
+.. table:: Insertion and skew at ss_100C_1v60 on the tree database, in ns
+
+   ======  ===============  ===============
+   Clock   mux2_2 (l)       mux2_8 (cx2)
+   ======  ===============  ===============
+   core    6.450, 1.373     6.094, 1.458
+   host    5.978, 2.083     5.390, 1.512
+   rx0     3.486, 0.106     2.512, 0.111
+   rx1     3.095, 0.253     2.345, 0.256
+   rx2     3.359, 0.515     2.616, 0.196
+   rx3     2.991, 0.560     2.702, 0.172
+   rx4     3.360, 0.398     3.114, 0.390
+   rx5     4.177, 0.948     3.549, 0.564
+   tx0     2.886, 0.426     2.628, 0.426
+   tx1     2.999, 0.166     2.215, 0.174
+   tx2     2.384, 0.166     1.974, 0.167
+   tx3     2.804, 0.179     2.150, 0.183
+   tx4     3.521, 0.368     2.393, 0.367
+   tx5     2.983, 0.412     2.609, 0.025
+   ======  ===============  ===============
+
+Ten port clocks meet both limits with ``mux2_8`` (five with ``mux2_2``); rx4
+and rx5 still miss insertion, rx5 skew, and core and host both. The
+placement stage now sizes the root muxes up (``flow/place.tcl``).
+
+Shift-mode hold repair and the test clock
+-----------------------------------------
+
+On l's database after the clock-tree stage, a global route with timing on
+its wires (the route stage's settings) left the core at -7.088 ns on 1,356
+endpoints, though repair after the tree had left -0.008 ns on placement
+parasitics. The worst paths ran through chains of up to six
+``dlygate4sd3_1`` (1.2 to 1.9 ns each at ss), for example from
+``g_port[0].u_rx_fifo.rd_pointer[0]_reg`` to
+``g_rx_port[0].u_rx_port.hdr_tag[28]_reg``: -5.806 ns already on placement
+parasitics. The shift-mode session of the clock-tree stage had put them
+there: in shift mode test_clk drives all 14 trees, whose mean arrivals at
+ss lay between 3.613 ns (tx0) and 6.826 ns (core), so every functional path
+between two trees was a hold path of up to -2.685 ns in shift mode. The
+Liberty gives the scan flops' D pin its hold check whatever SCE is, so the
+timer checks these paths although scan_en selects SCD; the session repaired
+737 endpoints with 1,309 delay cells, and it cannot see functional setup.
+
+The clock-tree stage now balances the test clock before that repair
+(``balance_test_clock`` in ``flow/stages.tcl``): it measures each tree's
+mean arrival in shift mode, and puts ``clkdlybuf4s50_1`` cells in front of
+each root mux's test clock input until every tree lies within 0.45 ns of the
+latest tree's mean before balancing. Run cx4 did this on l's database after
+functional repair: one cell added 0.832 ns at ss, 34 cells took every tree
+to 6.461 to 7.235 ns (core 6.830), and the shift-mode hold before repair
+went from -2.685 to -0.429 ns, with 863 delay cells inserted on 573
+endpoints. The same global route then left the core at -1.849 ns (path
+delay group +1.89 ns, was -4.10); the worst path now has ``o21ai_0`` cells
+driving long wires with slews of 1.4 to 2.9 ns, which repair on the global
+route's wires is meant for. In functional mode the delay cells sit on the
+muxes' unselected inputs.
