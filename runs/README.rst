@@ -28,11 +28,20 @@ after its fifth or tenth extra iteration from route_first on.
    signoff_pass1          whole sign-off    -6.65     -3,510     -0.0008   \-        \-       1.355 cells
    route_pass2, i         global route      -0.551    -3.31      -0.205    21,314    \-       \-
    route_pass2, j         global route      -0.524    -2.66      0.091     23,139    \-       \-
+   route_pass3, k         placement         -1.155    -8.96      0.577     9,938     \-       \-
+   route_pass3, l         global route      -0.008    -0.008     0.100     2,295     \-       \-
+   route_pass3, cx4       global route      -1.849    \-         \-        \-        \-       \-
    =====================  ================  ========  =========  ========  ========  =======  ===============
 
 The synthesis figures are before placement, with no wires, and include no
 scan replacement. The SRAM timing rests on their typical-only Liberty with a
 10% derate, so every slack that involves an SRAM is an estimate.
+
+The route_pass3 k row is placement timing and the judged overflow of the
+placed database; the l row is timing after the clock-tree stage on
+placement parasitics and the overflow of the global route after it; the cx4
+row is the core's setup on that global route's wires, after the test clock
+balance (l's own was -7.088 ns there).
 
 DRC is the detailed router's violation count at the end of its last iteration.
 The signoff_pass1 row is the sign-off command's own timing on extracted wires
