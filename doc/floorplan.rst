@@ -154,16 +154,20 @@ them. The stage fails if any supply pin is left unconnected or
 Placement
 ---------
 
-A first quadratic placement gives every cell a location, and every net with
-more than 64 loads (``scan_en``, the resets, wide selects) then gets a tree of
-``buf_8`` built by location, at most 32 loads on each. Global placement is
+Every net with more than 64 loads (``scan_en``, the resets, wide selects)
+is held out of global placement: its loads are disconnected before the first
+quadratic placement and connected again once global placement ends, and the
+net then gets a tree of ``buf_8`` built from the placed loads, at most 32 on
+each. Trees built before global placement tied each leaf's loads together
+and left the leaves about a millimetre long (``runs/route_pass3.rst``). Global placement is
 routability-driven, with the placer's own congestion estimate, at a target
 density of 0.50. It is not timing-driven, because the resizer step of
 timing-driven placement rebuffers every driver of the netlist and would take
 hours (``runs/place_fanout.rst``). Without the routability mode, with the
 global router's estimate in it, or at a density of 0.38, the global route
 overflowed more (``runs/route_pass2.rst``). The chains are then stitched
-(below), each root clock mux is moved 15 um inside its clock pin, every input
+(below), each root clock mux is moved 15 um inside its clock pin and sized up
+to ``mux2_8``, every input
 but the clocks and every output gets a buffer (``buffer_ports``),
 ``repair_design`` fixes slew, capacitance and fanout,
 ``repair_timing -setup`` works on the estimated wires for up to ten passes,
@@ -205,16 +209,24 @@ the port budgets count from the built trees. Setup and hold are repaired with
 the slow and fast Liberty loaded together (the SRAMs' typical view serves
 both), a hold margin of 0.1 ns, and legalization. Hold in shift mode is
 repaired in a session of its own with ``constraints/shift.sdc``, because the
-functional constraints hold ``scan_en`` at 0. Repeaters that repair puts on
+functional constraints hold ``scan_en`` at 0. Before that repair the session
+balances the test clock: in shift mode ``test_clk`` drives all 14 trees,
+whose mean arrivals differ by up to 3.2 ns at ss, so ``clkdlybuf4s50_1``
+cells go in front of each root mux's test clock input until every tree's
+mean arrival lies within 0.45 ns of the latest tree's. Without it the
+shift-mode repair put delay cells on functional paths between trees that the
+core clock also times (``runs/route_pass3.rst``). Repeaters that repair puts on
 the pass-through bus join the corridor fence before each legalization.
 
 Routing
 -------
 
 Global routing keeps a fifth of every layer's tracks for the detailed router,
-and stops after two extra iterations with its overflow reported. Setup and
-hold repair on the global-route wires (``route_repair``) is left out while the
-route overflows, because each incremental route repeats the extra iterations.
+and stops after two extra iterations with its overflow reported. Slew,
+capacitance, setup and hold are then repaired on the global route's wires
+(``route_repair``), with an incremental global route; this was left out while
+the route overflowed, because each incremental route repeats the extra
+iterations.
 ``repair_antennas`` mends the nets that break the antenna rules, with a ratio
 margin of 30%. In the first full pass it uses jumpers alone, because the
 diodes could not be legalized in the congested centre (``DPL-0036``). The SRAM
@@ -224,9 +236,9 @@ SRAM pin as harmless.
 
 The detailed router refuses overflowing guides from another session
 (``DRT-0352``), so the detailed-route stage makes the global route again with
-congestion allowed before it routes on met1 to met4. In the first full pass it
-stops after its first iteration, and the antenna violations of the routed
-wires are reported rather than repaired with a second route. Fill and decap cells close the rows.
+congestion allowed before it routes on met1 to met4. It stops after iteration 20
+if it has not converged, and the antenna violations of the routed wires are
+reported rather than repaired with a second route. Fill and decap cells close the rows.
 
 The GDS is streamed by KLayout from ``final.def`` with the kit's cell GDS
 and the SRAM GDS, through a technology file whose LEF paths count from the
