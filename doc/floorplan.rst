@@ -222,11 +222,12 @@ Routing
 -------
 
 Global routing keeps a fifth of every layer's tracks for the detailed router,
-and stops after two extra iterations with its overflow reported. Slew,
-capacitance, setup and hold are then repaired on the global route's wires
-(``route_repair``), with an incremental global route; this was left out while
-the route overflowed, because each incremental route repeats the extra
-iterations.
+and stops after two extra iterations with its overflow reported. Repair of
+slew, capacitance, setup and hold on the global route's wires
+(``route_repair``) is left out: while the route overflowed, each incremental
+route repeated the extra iterations, and on placement m its
+``repair_design`` printed no progress past its first row in 25 minutes
+(``runs/route_pass3.rst``).
 ``repair_antennas`` mends the nets that break the antenna rules, with a ratio
 margin of 30%. In the first full pass it uses jumpers alone, because the
 diodes could not be legalized in the congested centre (``DPL-0036``). The SRAM

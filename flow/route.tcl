@@ -40,10 +40,10 @@ estimate_parasitics -global_routing
 report_timing_summary $build_dir/route_global_timing.txt
 
 # repair on global-route wires
-# Left out while the global route overflowed, since each incremental route
-# then repeats the extra iterations; on the third pass's placement it left
-# 2,295 of overflow, and the core missed setup by 1.849 ns on these wires
-# through weak cells driving long wires (runs/route_pass3.rst).
+# Left out: while the global route overflowed, each incremental route
+# repeated the extra iterations, and on placement m, with 2,628 of overflow,
+# repair_design printed no progress past its first row in 25 minutes
+# (runs/route_pass3.rst).
 if {$route_repair} {
   global_route -start_incremental
   repair_design

@@ -114,9 +114,9 @@ set test_balance_tolerance 0.45
 
 # routing
 set route_congestion_iterations 2
-# repair on the global route's wires, once it no longer overflows much
-# (runs/route_pass3.rst)
-set route_repair 1
+# repair on the global route's wires: on placement m its repair_design
+# printed no progress past its first row in 25 minutes (runs/route_pass3.rst)
+set route_repair 0
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_iterations 1
 set antenna_ratio_margin 30

@@ -162,3 +162,105 @@ delay group +1.89 ns, was -4.10); the worst path now has ``o21ai_0`` cells
 driving long wires with slews of 1.4 to 2.9 ns, which repair on the global
 route's wires is meant for. In functional mode the delay cells sit on the
 muxes' unselected inputs.
+
+make signoff from a clean clone
+-------------------------------
+
+``make signoff NUM_THREADS=8`` started at 02:06:48 on a clean clone of commit
+``19c87b9`` (placement l's flow), in a folder under ``/var/cache`` with an
+empty ``build/``. Each stage's database was written at:
+
+.. table:: Stage times of the clean-clone run
+
+   ==============  ==========  =========
+   Stage           Written     Minutes
+   ==============  ==========  =========
+   synth           02:10:37    3.8
+   floorplan       02:11:10    0.6
+   pdn             02:11:43    0.6
+   global          02:17:59    6.3
+   place           02:24:15    6.3
+   cts (3 parts)   02:37:44    13.5
+   route           02:45:15    7.5
+   ==============  ==========  =========
+
+Its databases were the same as l's at 6 threads: 1,716 hold buffers in
+functional and 1,309 in shift mode, 2,295 of overflow after the tree, and the
+core at -7.088 ns on the global route's wires. The detailed route's pin
+access took 10 minutes and its first iteration 54, and ended with 190,995
+violations, 107,423 of them met1 shorts::
+
+   Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
+   Cut Spacing          0    266      0      5      0      6      0      2      0
+   Metal Spacing        0      0  21599      0   8042      0   4440      0     44
+   Min Hole             0      0     67      0      1      0      0      0      0
+   Recheck            244      0   9363      0   4581      0   1850      0    829
+   Short                0     28 107423    265  22095     17   8679      7   1142
+   Total wire length = 10121376 um.
+   Total wire length on LAYER met1 = 3822929 um.
+
+A route this far from clean would have needed many more iterations of about
+the same length, so the run was stopped at 03:59 in the second iteration,
+and the stages after it (GDS, reports, the project's checks and the sign-off
+command) did not run. Its run time is therefore not known; the stages up to
+the global route took 38.5 minutes on 8 threads.
+
+Run m: root muxes, test clock balance and repair on the route
+--------------------------------------------------------------
+
+Run m took the clean-clone run's globally placed database and ran the
+placement, clock-tree and route stages of commit ``9d14c20`` (root muxes
+sized up, test clock balance, repair on the global route's wires) on 8
+threads. After the tree, functional repair inserted 1,832 hold buffers and
+left setup at -0.004 ns (slow) and hold at +0.100 ns (fast); the test clock
+balance put in 37 delay cells (0.835 ns each at ss) and brought every tree's
+mean shift-mode arrival to 5.891 to 6.631 ns (core 6.227); shift-mode hold
+was -0.334 ns before its repair, which then inserted 994 delay cells and
+left +0.083 ns. The global route after the tree left 2,628 of overflow, and
+on its wires the core missed setup by 2.074 ns on 836 endpoints and the host
+by 1.559 ns on 11; hold was positive in every group.
+
+The repair on those wires (``route_repair``) then ran ``repair_design``,
+which printed no progress past its first row (125,375 nets left) in 25
+minutes; the stage was stopped, and the flow leaves that repair out again.
+
+``tests/clocks`` on m's clock-tree database, in ns (insertion, skew):
+
+.. table:: Insertion and skew of run m, placement parasitics
+
+   ======  ============  ============  ============
+   Clock   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+   ======  ============  ============  ============
+   core    6.094, 1.458  3.501, 0.856  2.405, 0.595
+   host    5.390, 1.512  3.143, 0.981  2.166, 0.702
+   ======  ============  ============  ============
+
+At ss ten of the twelve port clocks meet both limits, as in cx2; rx4 misses
+insertion (3.114) and rx5 both (3.549, 0.564). At ff every clock passes but
+host, on skew (0.702).
+
+Global-route capacity on met1
+-----------------------------
+
+The global route kept a fifth of every layer (0.2), and met1 carried 3.82 m
+of the detailed route's 10.12 m, with met1 shorts the largest class. The
+closing notes of the sign-off tool report that adjustments of 0.6, 0.45, 0.2
+and 0.15 on met1 to met4 halved a tile's detailed routing. Global routes of
+placement m's clock-tree database with heavier adjustments, two extra
+iterations, as the route stage:
+
+.. table:: Global route of m's clock-tree database by layer adjustment
+
+   ========================  ==========  ======================================
+   met1, met2, met3, met4    Overflow    Where
+   ========================  ==========  ======================================
+   0.2, 0.2, 0.2, 0.2        2,628       the route stage of m
+   0.45, 0.35, 0.2, 0.1      23,317      centre: PSFP ``tokens``, ``rate``,
+                                         FDB ``entry_age``, ``entry_static``
+   0.6, 0.45, 0.2, 0.15      40,071      the same
+   ========================  ==========  ======================================
+
+So the centre holds more wiring than met1 to met4 can carry once met1 is
+left to pin access, although its cells fill only 37 to 54% of the rows in
+each 400 um square. Placements at lower density were started next
+(below).
