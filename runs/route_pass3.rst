@@ -264,3 +264,48 @@ So the centre holds more wiring than met1 to met4 can carry once met1 is
 left to pin access, although its cells fill only 37 to 54% of the rows in
 each 400 um square. Placements at lower density were started next
 (below).
+
+Placements at lower density
+---------------------------
+
+Three placements from the clean-clone run's power-grid database, on 4
+threads, judged by ``make judge`` with met1 to met4 derated by 0.45, 0.35,
+0.2 and 0.1, against l's placed database judged the same way:
+
+.. table:: Placements judged with met1 derated
+
+   ===  =======  ============  ==========  =========  ==========
+   Run  Density  Routability   Wire (m)    Core WNS   Overflow
+   ===  =======  ============  ==========  =========  ==========
+   l    0.50     yes           8.07        -0.096     20,013
+   n1   0.40     yes, GPL-0324 8.67        -0.294     17,265
+   n2   0.35     yes           9.37        -0.443     17,322
+   n3   0.40     no            8.12        -0.093     23,269
+   ===  =======  ============  ==========  =========  ==========
+
+On l, 16,904 of the 20,013 are horizontal: met1 and met3 carry the
+horizontal wiring, while met4 stays about a quarter used. Lower density took
+off about a seventh and brought transmission selection back into the
+pocket east of GCL (3,079 in n1's square there); without the routability
+mode it was worse. None of these is near a route that the detailed router
+can finish, so the flow keeps density 0.50, and none went further.
+
+Where this pass leaves the route
+--------------------------------
+
+The global route of the flow's placement now overflows little with a fifth
+of each layer kept (2,295 on l, 2,628 on m), against 21,000 to 23,000 before,
+and the core setup on its wires improved from -7.088 to -2.074 ns. The
+detailed router still cannot finish it: the first iteration left 190,995
+violations, most of them met1 shorts, and derating met1 for the global route
+shows about 20,000 of horizontal overflow in the centre, on the PSFP stream
+table and the FDB's entry bits, at 37 to 54% row use. Closing the route
+needs less horizontal wiring there than the placements tried give, or more
+horizontal capacity than met1 and met3 leave.
+
+Every database of this pass was built under ``/var/cache`` and is not kept
+in the repository; the figures above come from their logs and from
+``tests/clocks``, ``tests/floorplan`` and ``tests/scan`` run on them. On m's
+clock-tree database the floorplan check passes every rule (utilization
+48.6%, 2,051 pass-through cells in the corridor, none outside), and the scan
+shift passes all 16 chains.

@@ -6,7 +6,9 @@ Galeras-TSW is the relay of a six-port 100BASE-T1 zonal Ethernet switch. It rece
 
 The picture is the routed database of the first full pass (`runs/route_pass1.rst`), drawn by `flow/picture.py` from its DEF: cells are coloured by unit (header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red at the two corridor ends), SRAMs dark grey, wires not drawn.
 
-The block is not signed off. The whole sign-off run on the first full pass ended `SIGNOFF FAIL`: 22 checks pass, and routing, antenna, drc, lvs, slack, clocks and electrical fail, all from a route that did not converge (`runs/signoff_pass1.rst`). The RTL was frozen at commit 11c7a4a and changed after the freeze in commits 9bf4461 and 55dad42, which take the PSFP stream table's multiplexers off the congested centre (`runs/route_pass2.rst`). The specification (section "Area and outline") derives the outline from the synthesized design: at commit 55dad42 the core is 3,203.0 by 2,273.9 um (7.283 mm2) and the die 3,243.5 by 2,317.4 um (7.516 mm2), against 3,192.4 by 2,265.8 um and 3,232.9 by 2,309.3 um at the freeze.
+The block is not signed off. The last whole sign-off run, on the first full pass, ended `SIGNOFF FAIL`: 22 checks pass, and routing, antenna, drc, lvs, slack, clocks and electrical fail, all from a route that did not converge (`runs/signoff_pass1.rst`). The third routing pass (`runs/route_pass3.rst`, commits 19c87b9 to c3de0f9) holds the high-fanout nets out of global placement, which took the global route's overflow after the clock trees from about 23,000 to 2,295; sizes up the root clock muxes; and balances the test clock before shift-mode hold repair, which took the core's setup on global-route wires from -7.088 to -2.074 ns. Its detailed route still ended its first iteration with 190,995 violations, so no routed database of the current flow exists and no sign-off was run on it. The RTL was frozen at commit 11c7a4a and changed after the freeze in commits 9bf4461 and 55dad42, which take the PSFP stream table's multiplexers off the congested centre (`runs/route_pass2.rst`). The specification (section "Area and outline") derives the outline from the synthesized design: at commit 55dad42 the core is 3,203.0 by 2,273.9 um (7.283 mm2) and the die 3,243.5 by 2,317.4 um (7.516 mm2), against 3,192.4 by 2,265.8 um and 3,232.9 by 2,309.3 um at the freeze.
+
+The placement of the current flow (run m of `runs/route_pass3.rst`, same colours) is in `runs/place_pass3_m.png`.
 
 ## Targets and results
 
@@ -20,17 +22,17 @@ Figures marked pass 1 come from the whole sign-off run of commit 30a92fe on the 
 | Coverage of the RTL by the bench | 90% of lines and branches | 97.8% lines, 96.8% branches | signoff coverage, 55dad42 (97.8% and 96.8% in pass 1) |
 | Mutants | 85% over all modules, 70% in control logic | 26 of 30 (86.7%), 18 of 20 (90%); the four survivors never reach a port, or only after about a million frames (`doc/verification.rst`) | signoff mutants, 5312fa7 |
 | No unknown control output after reset, four-state | none | none in 1,500 core cycles | `tests/xstate`, 55dad42 |
-| Scan shift through every chain | all 16 chains | 16 of 16 on the globally routed database of pass 1 and on the placed database of commit 2120f4a | `tests/scan` |
+| Scan shift through every chain | all 16 chains | 16 of 16 on the globally routed database of pass 1, the placed database of commit 2120f4a and run m's clock-tree database (commit 9d14c20) | `tests/scan` |
 | Setup, extracted wires | WNS 0 | -6.653 ns, 2,373 endpoints, from the detours of the unconverged route | pass 1, signoff slack |
 | Hold, extracted wires | at least 0 | -0.0008 ns, one endpoint | pass 1, signoff slack |
 | Clock port skew at ss (sign-off) | core 0.5 ns, host 0.6 ns, test clock 1.2 ns | 0.510, 1.544 and 2.676 ns | pass 1, signoff clocks |
-| Clock insertion and skew at ss (`tests/clocks`) | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns | core 7.50 and 1.58 ns, host 5.89 and 2.03 ns, ports up to 4.54 and 0.88 ns (rx0, tx1, tx2 and tx3 pass); at ff only host fails, on skew | `tests/clocks` on placement i's globally routed database, `runs/route_pass2.rst` |
-| Global routing on met1 to met4 | no overflow | 22,083 (pass 1); 21,314 after the PSFP changes (placement i); 23,139 with the port buffers and SRAM obstructions (placement j) | `runs/route_pass1.rst`, `runs/route_pass2.rst` |
-| Routing, DRC and LVS | clean | 96,972 router shorts; 18 of 21 DRC rule items fail (m1.2 22,974); LVS 2,579 shorts and 11,179 wires against the SRAMs' inner met1 | pass 1, signoff routing, drc, lvs |
+| Clock insertion and skew at ss (`tests/clocks`) | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns | core 6.09 and 1.46 ns, host 5.39 and 1.51 ns; ten of twelve port clocks pass, rx4 3.11 ns and rx5 3.55 and 0.56 ns fail; at ff only host fails, on skew (0.70 ns) | `tests/clocks` on run m's clock-tree database, placement parasitics, `runs/route_pass3.rst` |
+| Global routing on met1 to met4 | no overflow | 2,628 after the trees (run m) and 2,295 (placement l), with a fifth of each layer kept; about 20,000 in the centre with met1 derated to 0.45; 22,083 in pass 1 | `runs/route_pass3.rst`, `runs/route_pass1.rst` |
+| Routing, DRC and LVS | clean | 96,972 router shorts; 18 of 21 DRC rule items fail (m1.2 22,974); LVS 2,579 shorts and 11,179 wires against the SRAMs' inner met1 (pass 1). Placement l: 190,995 detailed-route violations after the first iteration | pass 1, signoff routing, drc, lvs; `runs/route_pass3.rst` |
 | Antennas | none | 3,505 nets over the ratio | pass 1, signoff antenna |
 | Slew and capacitance | Liberty and sign-off limits | 22,794 slew and 2,489 capacitance pins over at ss; 374 ports without a buffer (the flow buffers them from commit 2120f4a) | pass 1, signoff electrical |
 | Power and static IR drop | drop at most 3% | 169.4 mW at tt on the workload (SRAMs 71.3 mW); 0.82% on VDD, 0.79% on VSS | pass 1, signoff power and ir |
-| Utilization and outline | 45%, 1.4:1 | 45.0% at the floorplan, 48.8% routed (119,778 placed cells, 1.355 mm2) in pass 1; 1.400:1 | `tests/floorplan`, signoff placement |
+| Utilization and outline | 45%, 1.4:1 | 45.0% at the floorplan, 48.6% after the trees (run m) and after the route stage (placement l), 48.8% routed in pass 1 (119,778 placed cells, 1.355 mm2); 1.400:1 | `tests/floorplan`, signoff placement |
 | Size | about 40,000 placed cells, NUM_STREAMS in 16 to 40 | 109,346 cells after synthesis at NUM_STREAMS 16 (55dad42); the specification's planned size is corrected | specification |
 
 ## Closed and open
@@ -39,9 +41,10 @@ Closed: the specification, interface manual and review table under `doc/`; the f
 
 Open, with their figures in the table above and in `signoff/pending`:
 
-- Routing. Global routing overflows by about 21,000 in both passes, and the first pass's detailed route ended with 268,906 violations, so routing, DRC, LVS, antennas, slew and setup on extracted wires all fail. After the PSFP changes the overflow lies in the north-east, below GCL and west of BUF2, on transmission selection's time registers and the FDB's age bits (`runs/route_pass2.rst`). No placement mode tried beat the first pass; a blockage of the pocket east of GCL, and a row channel of 200 um, each left global placement unconverged. The second pass was not routed in detail.
-- Clock insertion and skew miss their limits at ss in ten of the fourteen domains, and the sign-off's port skew fails for core (by 0.01 ns), host and the test clock. In the first pass the port registers were placed near x = 900 um whatever their port.
-- `make -k signoff` has not been run from a clean checkout, so its run time is not known; the stages it runs took 4 minutes (synthesis), 13 to 25 (global placement), 10 (placement), 15 (clock trees), 5 (global route) and about an hour for each detailed-route iteration on 8 threads, and the whole sign-off command 2 hours on 6 cores.
+- Routing. The detailed route does not converge: on placement l its first iteration left 190,995 violations, 107,423 of them met1 shorts, and met1 carried 3.8 of 10.1 m of wire. With met1 left to pin access (derated to 0.45 for the global route), about 20,000 of horizontal overflow shows in the centre, on the PSFP stream table and the FDB's entry bits; placements at density 0.40 and 0.35 took off about a seventh of it (`runs/route_pass3.rst`). Routing, DRC, LVS, antennas, slew and setup on extracted wires therefore fail or have not been run on the current flow.
+- Setup on the global route's wires: the core misses by 2.074 ns on 836 endpoints and the host by 1.559 ns (run m); repair on those wires made no progress in 25 minutes and is left out.
+- Clock insertion and skew miss their limits at ss for core, host, rx4 and rx5, and the last sign-off's port skew failed for core, host and the test clock; the test clock balance of commit d9bce20 brings every tree's mean shift-mode arrival within 0.45 ns of the core's, which no sign-off run has judged yet.
+- `make signoff` from a clean clone (commit 19c87b9) ran through the global route in 38.5 minutes on 8 threads and was stopped in the detailed route's second iteration, so the whole run's time is not known; the sign-off command took 2 hours on 6 cores in pass 1.
 - The block is 2.7 times the planned cell count; the specification gives the synthesized size.
 
 There is one level, `galeras_tsw`, so flat timing across a hierarchy does not apply.
