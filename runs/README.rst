@@ -31,6 +31,11 @@ after its fifth or tenth extra iteration from route_first on.
    route_pass3, k         placement         -1.155    -8.96      0.577     9,938     \-       \-
    route_pass3, l         global route      -0.008    -0.008     0.100     2,295     \-       \-
    route_pass3, cx4       global route      -1.849    \-         \-        \-        \-       \-
+   route_pass3, clone     detailed route    -0.008    -0.008     0.100     2,295     190,995  \-
+   route_pass3, m         global route      -0.004    \-         0.083     2,628     \-       \-
+   route_pass3, n1        placement         -0.294    \-         \-        17,265    \-       \-
+   route_pass3, n2        placement         -0.443    \-         \-        17,322    \-       \-
+   route_pass3, n3        placement         -0.093    \-         \-        23,269    \-       \-
    =====================  ================  ========  =========  ========  ========  =======  ===============
 
 The synthesis figures are before placement, with no wires, and include no
@@ -42,6 +47,12 @@ placed database; the l row is timing after the clock-tree stage on
 placement parasitics and the overflow of the global route after it; the cx4
 row is the core's setup on that global route's wires, after the test clock
 balance (l's own was -7.088 ns there).
+
+The clone row is the clean-clone ``make signoff`` run, stopped in the
+detailed route's second iteration; its DRC figure is the count after the
+first. The m row is after the clock-tree stage, with shift-mode hold; the
+n rows are judged with met1 to met4 derated by 0.45, 0.35, 0.2 and 0.1
+(l: 20,013 so).
 
 DRC is the detailed router's violation count at the end of its last iteration.
 The signoff_pass1 row is the sign-off command's own timing on extracted wires

@@ -274,14 +274,14 @@ threads, judged by ``make judge`` with met1 to met4 derated by 0.45, 0.35,
 
 .. table:: Placements judged with met1 derated
 
-   ===  =======  ============  ==========  =========  ==========
-   Run  Density  Routability   Wire (m)    Core WNS   Overflow
-   ===  =======  ============  ==========  =========  ==========
-   l    0.50     yes           8.07        -0.096     20,013
-   n1   0.40     yes, GPL-0324 8.67        -0.294     17,265
-   n2   0.35     yes           9.37        -0.443     17,322
-   n3   0.40     no            8.12        -0.093     23,269
-   ===  =======  ============  ==========  =========  ==========
+   ===  =======  ===============  ==========  =========  ==========
+   Run  Density  Routability      Wire (m)    Core WNS   Overflow
+   ===  =======  ===============  ==========  =========  ==========
+   l    0.50     yes              8.07        -0.096     20,013
+   n1   0.40     yes, GPL-0324    8.67        -0.294     17,265
+   n2   0.35     yes              9.37        -0.443     17,322
+   n3   0.40     no               8.12        -0.093     23,269
+   ===  =======  ===============  ==========  =========  ==========
 
 On l, 16,904 of the 20,013 are horizontal: met1 and met3 carry the
 horizontal wiring, while met4 stays about a quarter used. Lower density took
