@@ -239,6 +239,11 @@ At ss ten of the twelve port clocks meet both limits, as in cx2; rx4 misses
 insertion (3.114) and rx5 both (3.549, 0.564). At ff every clock passes but
 host, on skew (0.702).
 
+Run cx5 built m's trees again with sinks clustered by 30 within 100 um (the
+flow's 20 within 60), to make the core tree shallower: at ss the core went to
+6.202 ns and 1.751 ns of skew, host to 5.113 and 1.235, and the port clocks
+stayed as they were, so the flow keeps its clustering.
+
 Global-route capacity on met1
 -----------------------------
 
