@@ -237,7 +237,11 @@ minutes; the stage was stopped, and the flow leaves that repair out again.
 
 At ss ten of the twelve port clocks meet both limits, as in cx2; rx4 misses
 insertion (3.114) and rx5 both (3.549, 0.564). At ff every clock passes but
-host, on skew (0.702).
+host, on skew (0.702). rx5's latest register,
+``g_port[5].u_rx_fifo.entries[102]_reg``, takes 0.623 ns in its root mux (0.196
+pF) and 0.955 ns in two repeaters that ``repair_clock_nets`` put on the wire
+to its tree's first buffer, which it puts only on wires longer than 1,000
+um: port 5's receive registers lie over a millimetre from its pins.
 
 Run cx5 built m's trees again with sinks clustered by 30 within 100 um (the
 flow's 20 within 60), to make the core tree shallower: at ss the core went to
