@@ -199,10 +199,11 @@ violations, 107,423 of them met1 shorts::
    Total wire length = 10121376 um.
    Total wire length on LAYER met1 = 3822929 um.
 
-A route this far from clean would have needed many more iterations of about
-the same length, so the run was stopped at 03:59 in the second iteration,
-and the stages after it (GDS, reports, the project's checks and the sign-off
-command) did not run. Its run time is therefore not known; the stages up to
+The run was stopped at 03:59, early in the second iteration, because
+iterations of about that length from that count would not have ended within
+the session; how far later iterations would have taken the count down was
+not measured there. The stages after it (GDS, reports, the project's checks
+and the sign-off command) did not run. Its run time is therefore not known; the stages up to
 the global route took 38.5 minutes on 8 threads.
 
 Run m: root muxes, test clock balance and repair on the route
@@ -273,6 +274,35 @@ So the centre holds more wiring than met1 to met4 can carry once met1 is
 left to pin access, although its cells fill only 37 to 54% of the rows in
 each 400 um square. Placements at lower density were started next
 (below).
+
+Run d1 made the detailed route's first iteration alone on the clean-clone
+run's route database, with its global route redone at 0.45, 0.35, 0.2 and
+0.1 (25,785 of overflow): 139,278 violations against 190,995; the iteration
+took 46 minutes on 8 threads. met1 shorts fell from 107,423 to 48,307, met3 shorts rose from
+8,679 to 25,534::
+
+   Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
+   Cut Spacing          0    141      0      2      0     45      0      4      0
+   Metal Spacing        0      0  14667      0   5759      0   8018      0    230
+   Min Hole             0      0     52      0      1      0      0      0      0
+   Recheck            257      0   8657      0   4674      0   3130      0   1451
+   Short                0     29  48307    336  12027    227  25534     81   5649
+
+Its 30,918 markers, summed in 400 um squares (north row first), lie all over
+the logic, in the port band as much as in the centre; in the square at x 400
+to 800 um, y 0 to 400 um most are met1 spacing and shorts between the CSR's
+statistics counter nets::
+
+      194     42     20      1      0     14     26     51      4
+        1      1      0    703    391     39      0      0      0
+        2     16    756   2341   2475    855    183      0      0
+       19    254   2113   2114   2634   1140    337     40      0
+       33    814   1835   1856   1794   1388    600    102      0
+      183    824    822   1041    696   1310    571    283      0
+
+A run with 0.6, 0.45, 0.2 and 0.15 (d2, 73,241 of global overflow) had
+100,639 violations at 80% of its first iteration, against 90,266 for d1 at
+the same point, and was stopped.
 
 Placements at lower density
 ---------------------------
