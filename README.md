@@ -63,6 +63,7 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 | `make gds` | clock trees, repair, routing, fill and the GDS, from the placed database |
 | `make reports` | timing on extracted wires in both modes at the slow and fast corners |
 | `make signoff` | every stage to GDS, the reports, the unit tests, the scan, clock and floorplan checks on the final database, then `signoff run --record` even when one of those fails; the run time goes to `build/flow/signoff_time.txt` |
+| `WIRE_DB=db.odb WIRE_OUT=f openroad -exit flow/wire_sources.tcl`, then `python3 flow/wire_sources.py f` | each signal net's length with the cell or port behind its buffers, and the nets over 500 um summed by source |
 | `make bench` | the bench on the RTL through the sign-off command |
 | `python3 model/generate_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
 
