@@ -33,6 +33,8 @@ after its fifth or tenth extra iteration from route_first on.
    route_pass3, cx4       global route      -1.849    \-         \-        \-        \-       \-
    route_pass3, clone     detailed route    -0.008    -0.008     0.100     2,295     190,995  \-
    route_pass3, m         global route      -0.004    \-         0.083     2,628     \-       \-
+   route_pass3, d1        detailed route    \-        \-         \-        25,785    139,278  \-
+   route_pass3, d3        detailed route    \-        \-         \-        25,785    76,169   \-
    route_pass3, n1        placement         -0.294    \-         \-        17,265    \-       \-
    route_pass3, n2        placement         -0.443    \-         \-        17,322    \-       \-
    route_pass3, n3        placement         -0.093    \-         \-        23,269    \-       \-
@@ -52,7 +54,9 @@ The clone row is the clean-clone ``make signoff`` run, stopped in the
 detailed route's second iteration; its DRC figure is the count after the
 first. The m row is after the clock-tree stage, with shift-mode hold; the
 n rows are judged with met1 to met4 derated by 0.45, 0.35, 0.2 and 0.1
-(l: 20,013 so).
+(l: 20,013 so). The d rows are detailed routes of the clone's route
+database with met1 to met4 derated the same way for their global route,
+one iteration (d1) and two (d3).
 
 DRC is the detailed router's violation count at the end of its last iteration.
 The signoff_pass1 row is the sign-off command's own timing on extracted wires

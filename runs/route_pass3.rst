@@ -304,6 +304,21 @@ A run with 0.6, 0.45, 0.2 and 0.15 (d2, 73,241 of global overflow) had
 100,639 violations at 80% of its first iteration, against 90,266 for d1 at
 the same point, and was stopped.
 
+Run d3 repeated d1 on 14 threads with a second iteration. The first ended
+at the same 139,278 violations (about 40 minutes, after 10 of pin access); the
+second took 38 minutes and left 76,169, 45% fewer, where the first full
+pass's second iteration had taken off 15%::
+
+   Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4
+   Cut Spacing        126      0      2      0      8      0      1      0
+   Metal Spacing        0  10793      0   2834      0   4476      0    266
+   Min Hole             0     11      0      1      0      0      0      0
+   Recheck              0      7      0      4      0      0      0      0
+   Short                0  41062      9   7407      3   7786      1   1372
+
+At that rate the route would need several more iterations of half an hour
+or more each; no run went further in this pass.
+
 Placements at lower density
 ---------------------------
 
@@ -335,10 +350,12 @@ Where this pass leaves the route
 The global route of the flow's placement now overflows little with a fifth
 of each layer kept (2,295 on l, 2,628 on m), against 21,000 to 23,000 before,
 and the core setup on its wires improved from -7.088 to -2.074 ns. The
-detailed router still cannot finish it: the first iteration left 190,995
-violations, most of them met1 shorts, and derating met1 for the global route
-shows about 20,000 of horizontal overflow in the centre, on the PSFP stream
-table and the FDB's entry bits, at 37 to 54% row use. Closing the route
+detailed router has not finished it: the first iteration left 190,995
+violations, most of them met1 shorts; with met1 derated for the global route
+the first iteration left 139,278 and the second 76,169 (run d3), and the
+derated global route shows about 20,000 of horizontal overflow in the
+centre, on the PSFP stream table and the FDB's entry bits, at 37 to 54% row
+use. Closing the route
 needs less horizontal wiring there than the placements tried give, or more
 horizontal capacity than met1 and met3 leave.
 

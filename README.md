@@ -41,7 +41,7 @@ Closed: the specification, interface manual and review table under `doc/`; the f
 
 Open, with their figures in the table above and in `signoff/pending`:
 
-- Routing. The detailed route does not converge: on placement l its first iteration left 190,995 violations, 107,423 of them met1 shorts, and met1 carried 3.8 of 10.1 m of wire. With met1 left to pin access (derated to 0.45 for the global route), about 20,000 of horizontal overflow shows in the centre, on the PSFP stream table and the FDB's entry bits; placements at density 0.40 and 0.35 took off about a seventh of it. Derating met1 for the global route cut the first iteration's violations to 139,278 (met1 shorts 48,307, met3 shorts up to 25,534), spread over the whole logic (`runs/route_pass3.rst`). Routing, DRC, LVS, antennas, slew and setup on extracted wires therefore fail or have not been run on the current flow.
+- Routing. The detailed route does not converge: on placement l its first iteration left 190,995 violations, 107,423 of them met1 shorts, and met1 carried 3.8 of 10.1 m of wire. With met1 left to pin access (derated to 0.45 for the global route), about 20,000 of horizontal overflow shows in the centre, on the PSFP stream table and the FDB's entry bits; placements at density 0.40 and 0.35 took off about a seventh of it. Derating met1 for the global route cut the first iteration's violations to 139,278 (met1 shorts 48,307, met3 shorts up to 25,534), spread over the whole logic, and a second iteration took them to 76,169 in 38 minutes on 14 threads (`runs/route_pass3.rst`). Routing, DRC, LVS, antennas, slew and setup on extracted wires therefore fail or have not been run on the current flow.
 - Setup on the global route's wires: the core misses by 2.074 ns on 836 endpoints and the host by 1.559 ns (run m); repair on those wires made no progress in 25 minutes and is left out.
 - Clock insertion and skew miss their limits at ss for core, host, rx4 and rx5, and the last sign-off's port skew failed for core, host and the test clock; the test clock balance of commit d9bce20 brings every tree's mean shift-mode arrival within 0.45 ns of the core's, which no sign-off run has judged yet.
 - `make signoff` from a clean clone (commit 19c87b9) ran through the global route in 38.5 minutes on 8 threads and was stopped in the detailed route's second iteration, so the whole run's time is not known; the sign-off command took 2 hours on 6 cores in pass 1.
