@@ -221,8 +221,9 @@ the pass-through bus join the corridor fence before each legalization.
 Routing
 -------
 
-Global routing keeps a fifth of every layer's tracks for the detailed router,
-and stops after two extra iterations with its overflow reported. Repair of
+Global routing keeps 45, 35, 20 and 10% of the tracks of met1 to met4 for
+the detailed router, so that met1 stays mostly for pin access, and stops
+after two extra iterations with its overflow reported. Repair of
 slew, capacitance, setup and hold on the global route's wires
 (``route_repair``) is left out: while the route overflowed, each incremental
 route repeated the extra iterations, and on placement m its

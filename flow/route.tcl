@@ -23,9 +23,10 @@ foreach net [[ord::get_db_block] getNets] {
 puts "route: non-default rules dropped from $rules_dropped nets"
 
 # global route
-# Every layer keeps a fifth of its tracks for the detailed router. Heavier
-# derating of met1 and met2 (0.45 and 0.35) left more overflow after ten
-# extra iterations on the first placement (runs/route_first.rst).
+# met1 to met4 keep 45, 35, 20 and 10% of their tracks for the detailed
+# router, which then left 27% fewer violations after its first iteration
+# than with a fifth of every layer, though the global route overflows more
+# (runs/route_pass3.rst).
 foreach {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }

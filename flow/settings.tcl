@@ -69,9 +69,11 @@ set placement_density 0.50
 set placement_timing_driven 0
 set placement_routability_driven 1
 set placement_routability_grt 0
-# global-route capacity kept for the detailed router, read by the placer's
-# congestion estimate as well as by the global router
-set route_layer_adjustment {met1 0.2 met2 0.2 met3 0.2 met4 0.2}
+# global-route capacity kept for the detailed router on met1 to met4; met1
+# is left mostly to pin access: on placement l the detailed route's first
+# iteration left 139,278 violations with these, against 190,995 with 0.2 on
+# every layer (runs/route_pass3.rst)
+set route_layer_adjustment {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
 set placement_padding 0
 set setup_repair_margin 0.0
 set setup_repair_passes 10

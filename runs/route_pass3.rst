@@ -317,7 +317,9 @@ pass's second iteration had taken off 15%::
    Short                0  41062      9   7407      3   7786      1   1372
 
 At that rate the route would need several more iterations of half an hour
-or more each; no run went further in this pass.
+or more each; no run went further in this pass. The flow now derates met1
+to met4 by 0.45, 0.35, 0.2 and 0.1 for its global routes (``make judge``,
+the route stage and the detailed-route stage).
 
 Placements at lower density
 ---------------------------
