@@ -27,7 +27,7 @@ Figures marked pass 1 come from the whole sign-off run of commit 30a92fe on the 
 | Hold, extracted wires | at least 0 | -0.0008 ns, one endpoint | pass 1, signoff slack |
 | Clock port skew at ss (sign-off) | core 0.5 ns, host 0.6 ns, test clock 1.2 ns | 0.510, 1.544 and 2.676 ns | pass 1, signoff clocks |
 | Clock insertion and skew at ss (`tests/clocks`) | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns | core 6.09 and 1.46 ns, host 5.39 and 1.51 ns; ten of twelve port clocks pass, rx4 3.11 ns and rx5 3.55 and 0.56 ns fail; at ff only host fails, on skew (0.70 ns) | `tests/clocks` on run m's clock-tree database, placement parasitics, `runs/route_pass3.rst` |
-| Global routing on met1 to met4 | no overflow | 25,785 after the trees on placement l with the flow's derating of met1 to met4 (0.45, 0.35, 0.2, 0.1, from commit HEADCOMMIT), mostly horizontal in the centre; 2,628 (run m) and 2,295 (placement l) with a fifth of each layer kept; 22,083 in pass 1 | `runs/route_pass3.rst`, `runs/route_pass1.rst` |
+| Global routing on met1 to met4 | no overflow | 25,785 after the trees on placement l with the flow's derating of met1 to met4 (0.45, 0.35, 0.2, 0.1, from commit 0bb8bc5), mostly horizontal in the centre; 2,628 (run m) and 2,295 (placement l) with a fifth of each layer kept; 22,083 in pass 1 | `runs/route_pass3.rst`, `runs/route_pass1.rst` |
 | Routing, DRC and LVS | clean | 96,972 router shorts; 18 of 21 DRC rule items fail (m1.2 22,974); LVS 2,579 shorts and 11,179 wires against the SRAMs' inner met1 (pass 1). Placement l: 190,995 detailed-route violations after the first iteration | pass 1, signoff routing, drc, lvs; `runs/route_pass3.rst` |
 | Antennas | none | 3,505 nets over the ratio | pass 1, signoff antenna |
 | Slew and capacitance | Liberty and sign-off limits | 22,794 slew and 2,489 capacitance pins over at ss; 374 ports without a buffer (the flow buffers them from commit 2120f4a) | pass 1, signoff electrical |
