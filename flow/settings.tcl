@@ -125,9 +125,12 @@ set antenna_ratio_margin 30
 set antenna_options {-jumper_only}
 set antenna_after_route 0
 # The detailed router stops after this iteration (counted from 0) if it has
-# not converged; each of the first iterations took about an hour on the
-# unconverged first pass (runs/route_pass1.rst).
-set route_end_iteration 20
+# not converged. On placement l it left 139,278 violations after its first
+# iteration and 76,169 after its second, about 40 minutes each
+# (runs/route_pass3.rst), so more iterations would not end within a working
+# session; two keep make signoff to about five hours until a placement
+# routes.
+set route_end_iteration 1
 set route_seed 42
 set filler_masters {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_*}
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
