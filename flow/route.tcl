@@ -30,9 +30,9 @@ puts "route: non-default rules dropped from $rules_dropped nets"
 foreach {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# The router's extra iterations stop early and the overflow that remains is
-# reported, because on the placements so far they gained little after the
-# tenth (runs/route_first.rst) and each took minutes.
+# The overflow that remains after the extra iterations is reported. With the
+# high-fanout nets held out of global placement, later iterations still take
+# the overflow down (runs/route_pass4.rst).
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file $build_dir/route_congestion.rpt -congestion_report_iter_step 5 -verbose
 

@@ -115,7 +115,11 @@ set test_delay_master sky130_fd_sc_hd__clkdlybuf4s50_1
 set test_balance_tolerance 0.45
 
 # routing
-set route_congestion_iterations 2
+# extra iterations of each global route: with met1 to met4 derated as above,
+# placement l's overflow fell from 20,013 after 2 to 12,626 after 5, 4,034
+# after 10 and 1,952 after 15, about a minute each on 4 threads
+# (runs/route_pass4.rst)
+set route_congestion_iterations 30
 # repair on the global route's wires: on placement m its repair_design
 # printed no progress past its first row in 25 minutes (runs/route_pass3.rst)
 set route_repair 0
