@@ -28,12 +28,18 @@ all: place
 # Each stage depends on a stamp that holds checksums of its inputs and
 # settings. The stamp is rewritten only when they change, so stages follow
 # content rather than dates.
-# A stage reads only its own sections of the settings.
+# A stage reads only its own sections of the settings. A section runs from
+# its heading to the next heading; comment lines inside it belong to it.
+SETTINGS_SECTIONS := kit views|synthesis|scan|floorplan|power grid|placement|checks|clock tree|routing
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); awk -v want='$(3)' \
-	  'BEGIN { split(want, names, "|") } /^# / { keep = 0; for (i in names) if (substr($$0, 3) == names[i]) keep = 1 } keep' \
+	@{ echo '$(2)'; sha256sum $(1); awk -v want='$(3)' -v all='$(SETTINGS_SECTIONS)' \
+	  'BEGIN { split(want, names, "|"); split(all, headings, "|") } \
+	   /^# / { for (h in headings) if (substr($$0, 3) == headings[h]) { keep = 0; for (i in names) if (substr($$0, 3) == names[i]) keep = 1 } } keep' \
 	  flow/settings.tcl; } > $@.new
+	@headings=$$(printf '%s\n' '$(SETTINGS_SECTIONS)' | tr '|' '\n' | sed 's/^/# /'); \
+	  test "$$(grep -cxF "$$headings" flow/settings.tcl)" -eq "$$(printf '%s\n' "$$headings" | wc -l)" \
+	  || { echo "flow/settings.tcl: its section headings differ from SETTINGS_SECTIONS"; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

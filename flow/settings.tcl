@@ -117,8 +117,9 @@ set test_balance_tolerance 0.45
 # routing
 # extra iterations of each global route: with met1 to met4 derated as above,
 # placement l's overflow fell from 20,013 after 2 to 12,626 after 5, 4,034
-# after 10 and 1,952 after 15 (eight minutes on 4 threads), and was 2,371
-# after 20, whose last five took another 20 minutes (runs/route_pass4.rst)
+# after 10 and 1,952 after 15 (13 minutes on 4 threads with the first
+# route), and was 2,371 after 20 and 3,597 after 25, which took another 24
+# minutes (runs/route_pass4.rst)
 set route_congestion_iterations 15
 # repair on the global route's wires: on placement m its repair_design
 # printed no progress past its first row in 25 minutes (runs/route_pass3.rst)
