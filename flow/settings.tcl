@@ -75,6 +75,12 @@ set placement_routability_grt 0
 # every layer (runs/route_pass3.rst)
 set route_layer_adjustment {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
 set placement_padding 0
+# a blockage (x0 y0 x1 y1 in um) over the PSFP table and the FDB's flag bits
+# that only the global placer sees, and the share of its area that cells may
+# fill (percent): 35% blocked took placement l's judged overflow from 1,952
+# to 722 and 50% to 2,148 (runs/route_pass4.rst)
+set placement_centre_blockage {1150 650 2150 1700}
+set placement_centre_density 65.0
 set setup_repair_margin 0.0
 set setup_repair_passes 10
 set legalize_displacement {2000 400}
