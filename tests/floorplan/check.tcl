@@ -199,9 +199,18 @@ if {$region eq "NULL"} {
       incr outside
     }
   }
+  # Taps, filler and decap cells join no group and may stand anywhere.
   set strangers 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] eq $group || [[$inst getMaster] getName] eq $tap_master} continue
+    set master_name [[$inst getMaster] getName]
+    if {[$inst getGroup] eq $group || $master_name eq $tap_master} continue
+    set filler 0
+    foreach pattern $filler_masters {
+      if {[string match $pattern $master_name]} {
+        set filler 1
+      }
+    }
+    if {$filler} continue
     set cell [$inst getBBox]
     if {[$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]} {
       incr strangers
