@@ -38,6 +38,14 @@ after its fifth or tenth extra iteration from route_first on.
    route_pass3, n1        placement         -0.294    \-         \-        17,265    \-       \-
    route_pass3, n2        placement         -0.443    \-         \-        17,322    \-       \-
    route_pass3, n3        placement         -0.093    \-         \-        23,269    \-       \-
+   route_pass4, l15       global route      \-        \-         \-        1,952     \-       \-
+   route_pass4, a         placement         -1.196    \-         \-        \-        \-       \-
+   route_pass4, b         placement         -0.183    -0.834     0.633     722       \-       \-
+   route_pass4, c         placement         -0.101    -0.802     0.654     2,148     \-       \-
+   route_pass4, clone     detailed route    -16.138   -10,923    -0.640    5,924     54,010   \-
+   route_pass4, b         detailed route    -4.506    -1,293     -0.223    2,737     46,962   \-
+   route_pass4, e         detailed route    \-        \-         \-        3,737     99,427   \-
+   route_pass4, f         global route      \-        \-         \-        29,421    \-       \-
    =====================  ================  ========  =========  ========  ========  =======  ===============
 
 The synthesis figures are before placement, with no wires, and include no
@@ -57,6 +65,19 @@ n rows are judged with met1 to met4 derated by 0.45, 0.35, 0.2 and 0.1
 (l: 20,013 so). The d rows are detailed routes of the clone's route
 database with met1 to met4 derated the same way for their global route,
 one iteration (d1) and two (d3).
+
+The route_pass4 rows judge overflow with met1 to met4 derated by 0.45,
+0.35, 0.2 and 0.1 and 15 extra iterations (f: 0.6, 0.45, 0.2, 0.15). l15 is
+placement l's placed database judged so; a was stopped in repair, and its
+WNS is the last that repair printed; the b and c placement rows are
+placement timing and the judged overflow of the placed database. The
+clone row is the clean-clone ``make signoff`` run of commit ``441f6f1``: its
+WNS and TNS are the project's reports on extracted wires (core, ss), its
+hold the core's at ff there, its overflow the detailed-route stage's global
+route, and its DRC the count after two iterations. The b detailed-route row
+gives the core's timing on the route stage's global-route wires, its
+overflow that of the detailed-route stage's global route, and the count
+after two iterations; e is one iteration.
 
 DRC is the detailed router's violation count at the end of its last iteration.
 The signoff_pass1 row is the sign-off command's own timing on extracted wires

@@ -2,17 +2,17 @@
 
 Galeras-TSW is the relay of a six-port 100BASE-T1 zonal Ethernet switch. It receives frames on six MII ports, runs the IEEE 802.1Q forwarding process as a pipeline (VLAN classification, a two-way hashed filtering database with learning and aging, per-stream filtering and policing), keeps every frame in an 8 KB shared buffer, and sends it through strict priority behind time-aware gates. Frames of traffic classes 6 and 7 may leave before they have been received in full, and such a frame whose FCS fails is cut short and ends with an inverted FCS. The block is one flat level, `galeras_tsw`, in sky130hd with nine sky130 SRAM macros. The core runs at 83.3 MHz, and the port and core clocks can be stopped.
 
-![Routed block](runs/final_pass1.png)
+![Routed block](runs/final_pass4.png)
 
-The picture is the routed database of the first full pass (`runs/route_pass1.rst`), drawn by `flow/picture.py` from its DEF: cells are coloured by unit (header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red at the two corridor ends), SRAMs dark grey, wires not drawn.
+The picture is the routed database of the clean-clone `make signoff` run of commit 441f6f1 (`runs/route_pass4.rst`), drawn by `flow/picture.py` from its DEF: cells are coloured by unit (header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red at the two corridor ends), SRAMs dark grey, wires not drawn.
 
-The block is not signed off. The last whole sign-off run, on the first full pass, ended `SIGNOFF FAIL`: 22 checks pass, and routing, antenna, drc, lvs, slack, clocks and electrical fail, all from a route that did not converge (`runs/signoff_pass1.rst`). The third routing pass (`runs/route_pass3.rst`, commits 19c87b9 to c3de0f9) holds the high-fanout nets out of global placement, which took the global route's overflow after the clock trees from about 23,000 to 2,295; sizes up the root clock muxes; and balances the test clock before shift-mode hold repair, which took the core's setup on global-route wires from -7.088 to -2.074 ns. Its detailed route still ended its first iteration with 190,995 violations, so no routed database of the current flow exists and no sign-off was run on it. The RTL was frozen at commit 11c7a4a and changed after the freeze in commits 9bf4461 and 55dad42, which take the PSFP stream table's multiplexers off the congested centre (`runs/route_pass2.rst`). The specification (section "Area and outline") derives the outline from the synthesized design: at commit 55dad42 the core is 3,203.0 by 2,273.9 um (7.283 mm2) and the die 3,243.5 by 2,317.4 um (7.516 mm2), against 3,192.4 by 2,265.8 um and 3,232.9 by 2,309.3 um at the freeze.
+The block is not signed off. The detailed route does not converge, and every result that rests on routed wires fails. `make signoff` ran from a clean clone of commit 441f6f1 (`runs/route_pass4.rst`): synthesis to the final database took 2 h 52 min on 8 threads, of which 112 minutes are the detailed-route stage, stopped after its second iteration with 54,010 violations spread evenly over the logic; the GDS, the timing reports, the unit tests and the project's checks followed, then the sign-off command. The last whole sign-off run that ended is the first full pass's (`runs/signoff_pass1.rst`, `SIGNOFF FAIL`, 22 checks pass). Since commit 441f6f1 the global routes run 15 extra iterations, which took the global route's overflow after the trees from 25,785 to 5,924 and the first detailed-route iteration's count from 139,278 to 112,426; commit 51d78f2 adds a partial blockage over the centre that only the global placer sees, which took the judged overflow of the placement from 1,952 to 722 and the second iteration's count from 54,010 to 46,962 (run b, not yet run through `make signoff`). The RTL was frozen at commit 11c7a4a and changed after the freeze in commits 9bf4461 and 55dad42, which take the PSFP stream table's multiplexers off the congested centre (`runs/route_pass2.rst`). The specification (section "Area and outline") derives the outline from the synthesized design: at commit 55dad42 the core is 3,203.0 by 2,273.9 um (7.283 mm2) and the die 3,243.5 by 2,317.4 um (7.516 mm2), against 3,192.4 by 2,265.8 um and 3,232.9 by 2,309.3 um at the freeze.
 
-The placement of the current flow (run m of `runs/route_pass3.rst`, same colours) is in `runs/place_pass3_m.png`.
+The placement with the centre blockage (run b of `runs/route_pass4.rst`, same colours) is in `runs/place_pass4_b.png`.
 
 ## Targets and results
 
-Figures marked pass 1 come from the whole sign-off run of commit 30a92fe on the database of the first full pass (RTL of commit 11c7a4a), with extracted wires. Figures marked 55dad42 come from the RTL and bench of that commit, and 5312fa7 marks the bench's case data of the merge. The other layout figures name their runs. Setup is at ss_100C_1v60 and hold at ff_n40C_1v95. Every slack that involves an SRAM rests on the macros' typical-only Liberty with a 10% derate.
+Figures marked pass 1 come from the whole sign-off run of commit 30a92fe on the database of the first full pass (RTL of commit 11c7a4a), with extracted wires. Figures marked clone come from the clean-clone `make signoff` run of commit 441f6f1 (`runs/route_pass4.rst`): its final database, its timing reports on extracted wires (`make reports`) and the project's checks on it. Figures marked 55dad42 come from the RTL and bench of that commit, and 5312fa7 marks the bench's case data of the merge. The other layout figures name their runs. Setup is at ss_100C_1v60 and hold at ff_n40C_1v95. Every slack that involves an SRAM rests on the macros' typical-only Liberty with a 10% derate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -22,17 +22,17 @@ Figures marked pass 1 come from the whole sign-off run of commit 30a92fe on the 
 | Coverage of the RTL by the bench | 90% of lines and branches | 97.8% lines, 96.8% branches | signoff coverage, 55dad42 (97.8% and 96.8% in pass 1) |
 | Mutants | 85% over all modules, 70% in control logic | 26 of 30 (86.7%), 18 of 20 (90%); the four survivors never reach a port, or only after about a million frames (`doc/verification.rst`) | signoff mutants, 5312fa7 |
 | No unknown control output after reset, four-state | none | none in 1,500 core cycles | `tests/xstate`, 55dad42 |
-| Scan shift through every chain | all 16 chains | 16 of 16 on the globally routed database of pass 1, the placed database of commit 2120f4a and run m's clock-tree database (commit 9d14c20) | `tests/scan` |
-| Setup, extracted wires | WNS 0 | -6.653 ns, 2,373 endpoints, from the detours of the unconverged route | pass 1, signoff slack |
-| Hold, extracted wires | at least 0 | -0.0008 ns, one endpoint | pass 1, signoff slack |
+| Scan shift through every chain | all 16 chains | 16 of 16 on the final database of the clone, the globally routed database of pass 1, the placed database of commit 2120f4a and run m's clock-tree database (commit 9d14c20) | `tests/scan` |
+| Setup, extracted wires | WNS 0 | -16.138 ns on 3,702 core endpoints (clone, `make reports`); -6.653 ns on 2,373 endpoints in pass 1; both from the wires of an unconverged route, with no repair after the global route | clone reports; pass 1, signoff slack |
+| Hold, extracted wires | at least 0 | -0.640 ns (core) and -0.592 ns (host) in functional mode, -0.640 ns in shift mode (clone, `make reports`); -0.0008 ns on one endpoint in pass 1 | clone reports; pass 1, signoff slack |
 | Clock port skew at ss (sign-off) | core 0.5 ns, host 0.6 ns, test clock 1.2 ns | 0.510, 1.544 and 2.676 ns | pass 1, signoff clocks |
-| Clock insertion and skew at ss (`tests/clocks`) | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns | core 6.09 and 1.46 ns, host 5.39 and 1.51 ns; ten of twelve port clocks pass, rx4 3.11 ns and rx5 3.55 and 0.56 ns fail; at ff only host fails, on skew (0.70 ns) | `tests/clocks` on run m's clock-tree database, placement parasitics, `runs/route_pass3.rst` |
-| Global routing on met1 to met4 | no overflow | 25,785 after the trees on placement l with the flow's derating of met1 to met4 (0.45, 0.35, 0.2, 0.1, from commit 0bb8bc5), mostly horizontal in the centre; 2,628 (run m) and 2,295 (placement l) with a fifth of each layer kept; 22,083 in pass 1 | `runs/route_pass3.rst`, `runs/route_pass1.rst` |
-| Routing, DRC and LVS | clean | 96,972 router shorts; 18 of 21 DRC rule items fail (m1.2 22,974); LVS 2,579 shorts and 11,179 wires against the SRAMs' inner met1 (pass 1). Placement l: 190,995 detailed-route violations after the first iteration | pass 1, signoff routing, drc, lvs; `runs/route_pass3.rst` |
-| Antennas | none | 3,505 nets over the ratio | pass 1, signoff antenna |
+| Clock insertion and skew at ss (`tests/clocks`) | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns | on the clone's routed wires, extracted: core 8.22 and 3.38 ns, host 7.66 and 4.04 ns; ten of twelve port clocks pass, rx4 3.25 ns and rx5 3.69 and 0.58 ns fail; at ff core and host fail on skew (1.51 and 1.41 ns). On run m's clock-tree database (placement parasitics): core 6.09 and 1.46 ns, host 5.39 and 1.51 ns | `tests/clocks`, `runs/route_pass4.rst`, `runs/route_pass3.rst` |
+| Global routing on met1 to met4 | no overflow | 5,924 after the trees with the flow's derating of met1 to met4 (0.45, 0.35, 0.2, 0.1) and 15 extra iterations (clone); 2,737 with the centre blockage (run b); 25,785 with two iterations (third pass); 22,083 in pass 1 | `runs/route_pass4.rst`, `runs/route_pass3.rst`, `runs/route_pass1.rst` |
+| Routing, DRC and LVS | clean | 96,972 router shorts; 18 of 21 DRC rule items fail (m1.2 22,974); LVS 2,579 shorts and 11,179 wires against the SRAMs' inner met1 (pass 1). The clone's detailed route: 112,426 violations after the first iteration, 54,010 after the second (run b: 104,197 and 46,962) | pass 1, signoff routing, drc, lvs; `runs/route_pass4.rst` |
+| Antennas | none | 2,504 nets over the ratio in the router's check after the clone's detailed route; 3,505 in pass 1 | clone `flow/detail.tcl`; pass 1, signoff antenna |
 | Slew and capacitance | Liberty and sign-off limits | 22,794 slew and 2,489 capacitance pins over at ss; 374 ports without a buffer (the flow buffers them from commit 2120f4a) | pass 1, signoff electrical |
 | Power and static IR drop | drop at most 3% | 169.4 mW at tt on the workload (SRAMs 71.3 mW); 0.82% on VDD, 0.79% on VSS | pass 1, signoff power and ir |
-| Utilization and outline | 45%, 1.4:1 | 45.0% at the floorplan, 48.6% after the trees (run m) and after the route stage (placement l), 48.8% routed in pass 1 (119,778 placed cells, 1.355 mm2); 1.400:1 | `tests/floorplan`, signoff placement |
+| Utilization and outline | 45%, 1.4:1 | 45.0% at the floorplan, 48.6% on the clone's final database (every floorplan rule passes there), 48.8% routed in pass 1 (119,778 placed cells, 1.355 mm2); 1.400:1 | `tests/floorplan`, signoff placement |
 | Size | about 40,000 placed cells, NUM_STREAMS in 16 to 40 | 109,346 cells after synthesis at NUM_STREAMS 16 (55dad42); the specification's planned size is corrected | specification |
 
 ## Closed and open
@@ -41,10 +41,10 @@ Closed: the specification, interface manual and review table under `doc/`; the f
 
 Open, with their figures in the table above and in `signoff/pending`:
 
-- Routing. The detailed route does not converge: on placement l its first iteration left 190,995 violations, 107,423 of them met1 shorts, and met1 carried 3.8 of 10.1 m of wire. With met1 left to pin access (derated to 0.45 for the global route), about 20,000 of horizontal overflow shows in the centre, on the PSFP stream table and the FDB's entry bits; placements at density 0.40 and 0.35 took off about a seventh of it. Derating met1 for the global route cut the first iteration's violations to 139,278 (met1 shorts 48,307, met3 shorts up to 25,534), spread over the whole logic, and a second iteration took them to 76,169 in 38 minutes on 14 threads (`runs/route_pass3.rst`). Routing, DRC, LVS, antennas, slew and setup on extracted wires therefore fail or have not been run on the current flow.
-- Setup on the global route's wires: the core misses by 2.074 ns on 836 endpoints and the host by 1.559 ns (run m); repair on those wires made no progress in 25 minutes and is left out.
-- Clock insertion and skew miss their limits at ss for core, host, rx4 and rx5, and the last sign-off's port skew failed for core, host and the test clock; the test clock balance of commit d9bce20 brings every tree's mean shift-mode arrival within 0.45 ns of the core's, which no sign-off run has judged yet.
-- `make signoff` from a clean clone (commit 19c87b9) ran through the global route in 38.5 minutes on 8 threads and was stopped in the detailed route's second iteration, so the whole run's time is not known; the sign-off command took 2 hours on 6 cores in pass 1.
+- Routing. The detailed route does not converge. In the clone it left 112,426 violations after its first iteration and 54,010 after its second, most of them met1 shorts (30,622), spread evenly over the whole logic at about 1,200 to 1,800 markers a 400 um square, also where the global route shows no overflow; each iteration takes about 40 minutes on 8 threads. More global-route iterations, the centre blockage (run b, 46,962 after two iterations) and one site of padding either side of every cell (run e) each take off a few to a fifth of the count, and heavier derating of met1 overflows the global route (29,421). So the logic area at placement density 0.5 holds more wire than met1 to met4 carry; spreading the logic over the free area that the placement leaves empty in the south-west and south-east is the next step to judge at the detailed route (`runs/route_pass4.rst`). Routing, DRC, LVS, antennas, slew and setup and hold on extracted wires fail as long as the route does not converge.
+- Timing on routed wires: the clone's core misses setup by 16.138 ns and hold by 0.640 ns on extracted wires, on nets that the unconverged route lengthened (a flop driving 0.672 pF with an 8.7 ns slew); the global route's 15 iterations already left the core at -10.863 ns on its own wires (b: -4.506 ns). Repair after the global route made no progress in 25 minutes on placement m and is left out of the flow.
+- Clock insertion and skew miss their limits at ss for core, host, rx4 and rx5 on the clone's routed wires, and core and host miss skew at ff; the last sign-off's port skew failed for core, host and the test clock. On run m's clock-tree database the latest core register's clock took 2.6 ns at ss from the port to the root of the register tree (root mux, a repeated root wire, a balancing delay buffer), then seven buffer levels of 0.40 to 0.75 ns each (`runs/route_pass4.rst`).
+- `make signoff` from a clean clone of commit 441f6f1 reached the final database in 2 h 52 min on 8 threads with the detailed route stopped after two iterations (`flow/settings.tcl`, `route_end_iteration`); its whole run time is in `runs/route_pass4.rst`.
 - The block is 2.7 times the planned cell count; the specification gives the synthesized size.
 
 There is one level, `galeras_tsw`, so flat timing across a hierarchy does not apply.
