@@ -165,7 +165,11 @@ density of 0.50. It is not timing-driven, because the resizer step of
 timing-driven placement rebuffers every driver of the netlist and would take
 hours (``runs/place_fanout.rst``). Without the routability mode, with the
 global router's estimate in it, or at a density of 0.38, the global route
-overflowed more (``runs/route_pass2.rst``). The chains are then stitched
+overflowed more (``runs/route_pass2.rst``). During the main global
+placement a blockage of 1,000 by 1,050 um over the centre, which cells may
+fill to 65%, keeps the PSFP table and the FDB's flag bits from crowding
+there; it is removed before legalization, so only the global placer sees it
+(judged overflow 722 against 1,952, ``runs/route_pass4.rst``). The chains are then stitched
 (below), each root clock mux is moved 15 um inside its clock pin and sized up
 to ``mux2_8``, every input
 but the clocks and every output gets a buffer (``buffer_ports``),
@@ -223,7 +227,9 @@ Routing
 
 Global routing keeps 45, 35, 20 and 10% of the tracks of met1 to met4 for
 the detailed router, so that met1 stays mostly for pin access, and stops
-after two extra iterations with its overflow reported. Repair of
+after 15 extra iterations with its overflow reported: on placement l the
+overflow fell from 20,013 after two to 1,952 after 15 and rose again after
+that (``runs/route_pass4.rst``). Repair of
 slew, capacitance, setup and hold on the global route's wires
 (``route_repair``) is left out: while the route overflowed, each incremental
 route repeated the extra iterations, and on placement m its
@@ -238,8 +244,10 @@ SRAM pin as harmless.
 
 The detailed router refuses overflowing guides from another session
 (``DRT-0352``), so the detailed-route stage makes the global route again with
-congestion allowed before it routes on met1 to met4. It stops after iteration 20
-if it has not converged, and the antenna violations of the routed wires are
+congestion allowed before it routes on met1 to met4. It stops after its
+second iteration (``route_end_iteration`` 1) if it has not converged, which
+keeps ``make signoff`` within a working session while the route does not
+converge (54,010 violations after two iterations in ``runs/route_pass4.rst``), and the antenna violations of the routed wires are
 reported rather than repaired with a second route. Fill and decap cells close the rows.
 
 The GDS is streamed by KLayout from ``final.def`` with the kit's cell GDS
