@@ -26,7 +26,7 @@ set scan_prefix s
 set lockup_master sky130_fd_sc_hd__dlxtn_1
 # a synchronizer's first stage; the database escapes the brackets of a bus
 # index, which the first pattern missed, so that chains 3 and 4 of the clean
-# clone ended on one (signoff crossings, runs/signoff_pass4.rst)
+# clone ended on one (signoff crossings, runs/route_pass4.rst)
 set sync_first_stage {\.stage1(\\?\[[0-9]+\\?\])?_reg$}
 set scan_chains {
   0 {rx0 tx0} 1 {rx1 tx1} 2 {rx2 tx2} 3 {rx3 tx3} 4 {rx4 tx4} 5 {rx5 tx5}

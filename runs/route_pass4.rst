@@ -245,8 +245,14 @@ output was written at:
 
 The route stage's global route took 19.9 of its 26.3 minutes, and the
 detailed-route stage's own global route 20.7 minutes before pin access. The
-unit tests, the project's checks on the final database and the sign-off
-command followed; their times are below.
+unit tests and the project's checks on the final database followed, and
+the sign-off command started at about 12:25. By 13:30 it had reported
+``crossings`` as failing: scan chains 3 and 4 ended on the first stage of
+a bus synchronizer, ``g_port[3].u_tx_fifo.u_wr_pointer_sync.stage1[1]_reg``
+and its port 4 twin, whose escaped brackets the flow's pattern missed
+(fixed in commit ``dc486ea``). The session's end then stopped the run, so
+neither the sign-off's other results nor the whole run time were
+recorded; its log was lost with the machine.
 
 On the extracted wires of its final database (``make reports``), the core
 misses setup at ss by 16.138 ns on 3,702 endpoints and the asynchronous

@@ -6,7 +6,7 @@ Galeras-TSW is the relay of a six-port 100BASE-T1 zonal Ethernet switch. It rece
 
 The picture is the routed database of the clean-clone `make signoff` run of commit 441f6f1 (`runs/route_pass4.rst`), drawn by `flow/picture.py` from its DEF: cells are coloured by unit (header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red at the two corridor ends), SRAMs dark grey, wires not drawn.
 
-The block is not signed off. The detailed route does not converge, and every result that rests on routed wires fails. `make signoff` ran from a clean clone of commit 441f6f1 (`runs/route_pass4.rst`): synthesis to the final database took 2 h 52 min on 8 threads, of which 112 minutes are the detailed-route stage, stopped after its second iteration with 54,010 violations spread evenly over the logic; the GDS, the timing reports, the unit tests and the project's checks followed, then the sign-off command. The last whole sign-off run that ended is the first full pass's (`runs/signoff_pass1.rst`, `SIGNOFF FAIL`, 22 checks pass). Since commit 441f6f1 the global routes run 15 extra iterations, which took the global route's overflow after the trees from 25,785 to 5,924 and the first detailed-route iteration's count from 139,278 to 112,426; commit 51d78f2 adds a partial blockage over the centre that only the global placer sees, which took the judged overflow of the placement from 1,952 to 722 and the second iteration's count from 54,010 to 46,962 (run b, not yet run through `make signoff`). The RTL was frozen at commit 11c7a4a and changed after the freeze in commits 9bf4461 and 55dad42, which take the PSFP stream table's multiplexers off the congested centre (`runs/route_pass2.rst`). The specification (section "Area and outline") derives the outline from the synthesized design: at commit 55dad42 the core is 3,203.0 by 2,273.9 um (7.283 mm2) and the die 3,243.5 by 2,317.4 um (7.516 mm2), against 3,192.4 by 2,265.8 um and 3,232.9 by 2,309.3 um at the freeze.
+The block is not signed off. The detailed route does not converge, and every result that rests on routed wires fails. `make signoff` ran from a clean clone of commit 441f6f1 (`runs/route_pass4.rst`): synthesis to the final database took 2 h 52 min on 8 threads, of which 112 minutes are the detailed-route stage, stopped after its second iteration with 54,010 violations spread evenly over the logic; the GDS, the timing reports, the unit tests and the project's checks followed, then the sign-off command, which the session's end stopped. The last whole sign-off run that ended is the first full pass's (`runs/signoff_pass1.rst`, `SIGNOFF FAIL`, 22 checks pass). Since commit 441f6f1 the global routes run 15 extra iterations, which took the global route's overflow after the trees from 25,785 to 5,924 and the first detailed-route iteration's count from 139,278 to 112,426; commit 51d78f2 adds a partial blockage over the centre that only the global placer sees, which took the judged overflow of the placement from 1,952 to 722 and the second iteration's count from 54,010 to 46,962 (run b, not yet run through `make signoff`). The RTL was frozen at commit 11c7a4a and changed after the freeze in commits 9bf4461 and 55dad42, which take the PSFP stream table's multiplexers off the congested centre (`runs/route_pass2.rst`). The specification (section "Area and outline") derives the outline from the synthesized design: at commit 55dad42 the core is 3,203.0 by 2,273.9 um (7.283 mm2) and the die 3,243.5 by 2,317.4 um (7.516 mm2), against 3,192.4 by 2,265.8 um and 3,232.9 by 2,309.3 um at the freeze.
 
 The placement with the centre blockage (run b of `runs/route_pass4.rst`, same colours) is in `runs/place_pass4_b.png`.
 
@@ -44,7 +44,7 @@ Open, with their figures in the table above and in `signoff/pending`:
 - Routing. The detailed route does not converge. In the clone it left 112,426 violations after its first iteration and 54,010 after its second, most of them met1 shorts (30,622), spread evenly over the whole logic at about 1,200 to 1,800 markers a 400 um square, also where the global route shows no overflow; each iteration takes about 40 minutes on 8 threads. More global-route iterations, the centre blockage (run b, 46,962 after two iterations) and one site of padding either side of every cell (run e) each take off a few to a fifth of the count, and heavier derating of met1 overflows the global route (29,421). So the logic area at placement density 0.5 holds more wire than met1 to met4 carry; spreading the logic over the free area that the placement leaves empty in the south-west and south-east is the next step to judge at the detailed route (`runs/route_pass4.rst`). Routing, DRC, LVS, antennas, slew and setup and hold on extracted wires fail as long as the route does not converge.
 - Timing on routed wires: the clone's core misses setup by 16.138 ns and hold by 0.640 ns on extracted wires, on nets that the unconverged route lengthened (a flop driving 0.672 pF with an 8.7 ns slew); the global route's 15 iterations already left the core at -10.863 ns on its own wires (b: -4.506 ns). Repair after the global route made no progress in 25 minutes on placement m and is left out of the flow.
 - Clock insertion and skew miss their limits at ss for core, host, rx4 and rx5 on the clone's routed wires, and core and host miss skew at ff; the last sign-off's port skew failed for core, host and the test clock. On run m's clock-tree database the latest core register's clock took 2.6 ns at ss from the port to the root of the register tree (root mux, a repeated root wire, a balancing delay buffer), then seven buffer levels of 0.40 to 0.75 ns each (`runs/route_pass4.rst`).
-- `make signoff` from a clean clone of commit 441f6f1 reached the final database in 2 h 52 min on 8 threads with the detailed route stopped after two iterations (`flow/settings.tcl`, `route_end_iteration`); its whole run time is in `runs/route_pass4.rst`.
+- The whole run time of `make signoff` is not recorded yet. From a clean clone of commit 441f6f1 it reached the final database in 2 h 52 min on 8 threads with the detailed route stopped after two iterations (`flow/settings.tcl`, `route_end_iteration`); the session's end stopped its sign-off command after about an hour, once `crossings` had failed on two scan chains that ended on a synchronizer's first stage (fixed in commit dc486ea, `runs/route_pass4.rst`).
 - The block is 2.7 times the planned cell count; the specification gives the synthesized size.
 
 There is one level, `galeras_tsw`, so flat timing across a hierarchy does not apply.
