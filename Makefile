@@ -22,7 +22,7 @@ PYTHON_EXE ?= python3
 VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib $(BUILD)/views/$(sram).lef)
 FLOW_TCL := flow/common.tcl
 
-.PHONY: all synth floorplan pdn global place judge cts route final gds reports scan_check final_checks signoff bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
+.PHONY: all synth floorplan pdn global place judge judge_detail cts route final gds reports scan_check final_checks signoff bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
 all: place
 
 # Each stage depends on a stamp that holds checksums of its inputs and
@@ -172,6 +172,13 @@ $(BUILD)/final.png: $(BUILD)/final.odb flow/picture.py
 judge: $(BUILD)/place.odb
 	$(OPENROAD) -log $(BUILD)/judge.log flow/judge_route.tcl > /dev/null
 	python3 flow/congestion.py $(BUILD)/judge_congestion.rpt
+
+# the same global route, then the detailed router's first iteration: its
+# count of violations judges a placement where the overflow says too little
+judge_detail: $(BUILD)/place.odb
+	$(OPENROAD) -log $(BUILD)/judge_detail.log flow/judge_detail.tcl > /dev/null
+	python3 flow/congestion.py $(BUILD)/judge_congestion.rpt
+	grep 'Number of violations' $(BUILD)/judge_detail.log | tail -1
 
 # checks
 bench:
