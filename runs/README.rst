@@ -46,6 +46,11 @@ after its fifth or tenth extra iteration from route_first on.
    route_pass4, b         detailed route    -4.506    -1,293     -0.223    2,737     46,962   \-
    route_pass4, e         detailed route    \-        \-         \-        3,737     99,427   \-
    route_pass4, f         global route      \-        \-         \-        29,421    \-       \-
+   route_pass5, L         detailed route    -0.197    -0.854    0.633     779       95,957   \-
+   route_pass5, G         detailed route    -2.384    -591.7    0.588     3,454     104,758  \-
+   route_pass5, H         detailed route    -0.307    -1.765    0.654     1,537     99,776   \-
+   route_pass5, K         detailed route    -0.134    -1.166    0.655     6,374     103,664  \-
+   route_pass5, clone     detailed route    -9.708    -2,489    -0.176    2,714     47,563   \-
    =====================  ================  ========  =========  ========  ========  =======  ===============
 
 The synthesis figures are before placement, with no wires, and include no
@@ -78,6 +83,12 @@ route, and its DRC the count after two iterations. The b detailed-route row
 gives the core's timing on the route stage's global-route wires, its
 overflow that of the detailed-route stage's global route, and the count
 after two iterations; e is one iteration.
+
+The route_pass5 L, G, H and K rows are placements judged by ``make
+judge_detail``: placement timing, the overflow of the judge's global route
+(no clock tree, the flow's derating and 15 extra iterations) and the count
+after one detailed-route iteration. The clone row is the clean-clone ``make
+signoff`` run of commit ``dc486ea``, given as in route_pass4.
 
 DRC is the detailed router's violation count at the end of its last iteration.
 The signoff_pass1 row is the sign-off command's own timing on extracted wires
