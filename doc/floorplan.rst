@@ -247,8 +247,12 @@ The detailed router refuses overflowing guides from another session
 congestion allowed before it routes on met1 to met4. It stops after its
 second iteration (``route_end_iteration`` 1) if it has not converged, which
 keeps ``make signoff`` within a working session while the route does not
-converge (54,010 violations after two iterations in ``runs/route_pass4.rst``), and the antenna violations of the routed wires are
-reported rather than repaired with a second route. Fill and decap cells close the rows.
+converge (47,563 violations after two iterations in the clean clone of
+commit ``dc486ea``, and 43,465 after a third, ``runs/route_pass5.rst``),
+and the antenna violations of the routed wires are reported rather than
+repaired with a second route. ``make judge_detail`` runs the global route
+and the first detailed-route iteration on a placed database, to judge a
+placement by the router's own count. Fill and decap cells close the rows.
 
 The GDS is streamed by KLayout from ``final.def`` with the kit's cell GDS
 and the SRAM GDS, through a technology file whose LEF paths count from the

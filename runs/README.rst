@@ -51,6 +51,7 @@ after its fifth or tenth extra iteration from route_first on.
    route_pass5, H         detailed route    -0.307    -1.765    0.654     1,537     99,776   \-
    route_pass5, K         detailed route    -0.134    -1.166    0.655     6,374     103,664  \-
    route_pass5, clone     detailed route    -9.708    -2,489    -0.176    2,714     47,563   \-
+   signoff_pass5          whole sign-off    -9.722    -2,491    -0.163    \-        \-       \-
    =====================  ================  ========  =========  ========  ========  =======  ===============
 
 The synthesis figures are before placement, with no wires, and include no
@@ -91,5 +92,7 @@ after one detailed-route iteration. The clone row is the clean-clone ``make
 signoff`` run of commit ``dc486ea``, given as in route_pass4.
 
 DRC is the detailed router's violation count at the end of its last iteration.
-The signoff_pass1 row is the sign-off command's own timing on extracted wires
+The signoff_pass5 row is the sign-off command's timing on the clean clone
+of ``dc486ea``, over two runs (the first was killed for want of memory);
+its DRC and LVS counts are in its record. The signoff_pass1 row is the sign-off command's own timing on extracted wires
 of the route_pass1 database; its DRC and LVS counts are in its record.

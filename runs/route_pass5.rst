@@ -109,6 +109,36 @@ units' places relative to their SRAMs and to each other in the floorplan,
 judged by the same table and ``make judge_detail``. No run of this pass
 tried that.
 
+Later iterations
+----------------
+
+The fourth pass stopped every detailed route after two iterations. The
+detailed-route stage was run again on the clean clone's route database
+(``flow/detail.tcl`` with ``route_end_iteration`` 9, 8 threads) to see
+whether later iterations converge:
+
+::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 104927.
+    [INFO DRT-0267] cpu time = 02:14:31, elapsed time = 00:17:31, memory = 10966.53 (MB), peak = 11107.25 (MB)
+    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 47563.
+    [INFO DRT-0267] cpu time = 02:03:23, elapsed time = 00:16:03, memory = 10998.11 (MB), peak = 11354.98 (MB)
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [INFO DRT-0199]   Number of violations = 43465.
+    [INFO DRT-0267] cpu time = 01:52:43, elapsed time = 00:14:44, memory = 11059.22 (MB), peak = 11354.98 (MB)
+
+The first two counts equal the clone's own. The third iteration took off
+only 8.6% in 15 minutes. This run started at 16:14, while the clean clone's
+sign-off command was running; at 16:18 the kernel's out-of-memory killer
+stopped the sign-off (its process held 14.4 GB, this route up to 11 GB),
+which was not seen until an hour later (``runs/signoff_pass5.rst``). The
+route was then stopped in its fourth iteration so that the sign-off's
+remaining checks could run alone. At that rate the route would not converge in any number of
+iterations that a session holds, which agrees with the placements above:
+the wire has to get shorter.
+
 Run times
 ---------
 

@@ -2,17 +2,17 @@
 
 Galeras-TSW is the relay of a six-port 100BASE-T1 zonal Ethernet switch. It receives frames on six MII ports, runs the IEEE 802.1Q forwarding process as a pipeline (VLAN classification, a two-way hashed filtering database with learning and aging, per-stream filtering and policing), keeps every frame in an 8 KB shared buffer, and sends it through strict priority behind time-aware gates. Frames of traffic classes 6 and 7 may leave before they have been received in full, and such a frame whose FCS fails is cut short and ends with an inverted FCS. The block is one flat level, `galeras_tsw`, in sky130hd with nine sky130 SRAM macros. The core runs at 83.3 MHz, and the port and core clocks can be stopped.
 
-![Routed block](runs/final_pass4.png)
+![Routed block](runs/final_pass5.png)
 
-The picture is the routed database of the clean-clone `make signoff` run of commit 441f6f1 (`runs/route_pass4.rst`), drawn by `flow/picture.py` from its DEF: cells are coloured by unit (header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red at the two corridor ends), SRAMs dark grey, wires not drawn.
+The picture is the routed database of the clean-clone `make signoff` run of commit dc486ea (`runs/signoff_pass5.rst`), drawn by `flow/picture.py` from its DEF: cells are coloured by unit (header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red at the two corridor ends), SRAMs dark grey, wires not drawn.
 
-The block is not signed off. The detailed route does not converge, and every result that rests on routed wires fails. `make signoff` ran from a clean clone of commit 441f6f1 (`runs/route_pass4.rst`): synthesis to the final database took 2 h 52 min on 8 threads, of which 112 minutes are the detailed-route stage, stopped after its second iteration with 54,010 violations spread evenly over the logic; the GDS, the timing reports, the unit tests and the project's checks followed, then the sign-off command, which the session's end stopped. The last whole sign-off run that ended is the first full pass's (`runs/signoff_pass1.rst`, `SIGNOFF FAIL`, 22 checks pass). Since commit 441f6f1 the global routes run 15 extra iterations, which took the global route's overflow after the trees from 25,785 to 5,924 and the first detailed-route iteration's count from 139,278 to 112,426; commit 51d78f2 adds a partial blockage over the centre that only the global placer sees, which took the judged overflow of the placement from 1,952 to 722 and the second iteration's count from 54,010 to 46,962 (run b, not yet run through `make signoff`). The RTL was frozen at commit 11c7a4a and changed after the freeze in commits 9bf4461 and 55dad42, which take the PSFP stream table's multiplexers off the congested centre (`runs/route_pass2.rst`). The specification (section "Area and outline") derives the outline from the synthesized design: at commit 55dad42 the core is 3,203.0 by 2,273.9 um (7.283 mm2) and the die 3,243.5 by 2,317.4 um (7.516 mm2), against 3,192.4 by 2,265.8 um and 3,232.9 by 2,309.3 um at the freeze.
+The block is not signed off. The detailed route does not converge, and every result that rests on routed wires fails. `make signoff` ran from a clean clone of commit dc486ea (`runs/signoff_pass5.rst`): synthesis to the final database took 1 h 35 min on 8 threads, of which 57 minutes are the detailed-route stage, stopped after its second iteration with 47,563 violations over the whole logic; the GDS, the timing reports, the unit tests and the project's checks followed, by 1 h 58 min. Its sign-off command was killed by the kernel's out-of-memory killer 40 minutes in, once a detailed route had been started beside it, and the checks it had not finished were run again alone (1 h 3 min); the whole run takes about 3 h 40 min, a sum of the parts, not one measured figure. Over the two sign-off runs, 20 checks passed, the seven that rest on routed wires failed (routing, antenna, drc, lvs, slack, clocks, electrical), goals could not be judged in the second run (its figure comes from the bench, which passed in the first), and record failed on the route's length (11.37 m against the 12.85 m that pass 1 recorded); neither run was a whole sign-off, and `runs/signoff.csv` still holds pass 1's figures. A third detailed-route iteration took the count only from 47,563 to 43,465 in 15 minutes, and placements at density 0.35 and 0.6 and one without the routability mode each left 4 to 9% more violations after the first iteration than the flow's (`runs/route_pass5.rst`). Nets of 200 um and more carry 60% of the placed wire, so the next step is to shorten the connections between units and SRAMs rather than to spread the logic. The RTL was frozen at commit 11c7a4a and changed after the freeze in commits 9bf4461 and 55dad42, which take the PSFP stream table's multiplexers off the congested centre (`runs/route_pass2.rst`). The specification (section "Area and outline") derives the outline from the synthesized design: at commit 55dad42 the core is 3,203.0 by 2,273.9 um (7.283 mm2) and the die 3,243.5 by 2,317.4 um (7.516 mm2), against 3,192.4 by 2,265.8 um and 3,232.9 by 2,309.3 um at the freeze.
 
 The placement with the centre blockage (run b of `runs/route_pass4.rst`, same colours) is in `runs/place_pass4_b.png`.
 
 ## Targets and results
 
-Figures marked pass 1 come from the whole sign-off run of commit 30a92fe on the database of the first full pass (RTL of commit 11c7a4a), with extracted wires. Figures marked clone come from the clean-clone `make signoff` run of commit 441f6f1 (`runs/route_pass4.rst`): its final database, its timing reports on extracted wires (`make reports`) and the project's checks on it. Figures marked 55dad42 come from the RTL and bench of that commit, and 5312fa7 marks the bench's case data of the merge. The other layout figures name their runs. Setup is at ss_100C_1v60 and hold at ff_n40C_1v95. Every slack that involves an SRAM rests on the macros' typical-only Liberty with a 10% derate.
+Figures marked pass 1 come from the whole sign-off run of commit 30a92fe on the database of the first full pass (RTL of commit 11c7a4a), with extracted wires. Figures marked clone come from the clean-clone `make signoff` run of commit dc486ea (`runs/signoff_pass5.rst`): its final database, its timing reports on extracted wires (`make reports`), the project's checks on it and the sign-off command's two runs. Figures marked 441f6f1 come from the clean clone of that commit (`runs/route_pass4.rst`). Figures marked 55dad42 come from the RTL and bench of that commit, and 5312fa7 marks the bench's case data of the merge. The other layout figures name their runs. Setup is at ss_100C_1v60 and hold at ff_n40C_1v95. Every slack that involves an SRAM rests on the macros' typical-only Liberty with a 10% derate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -22,29 +22,29 @@ Figures marked pass 1 come from the whole sign-off run of commit 30a92fe on the 
 | Coverage of the RTL by the bench | 90% of lines and branches | 97.8% lines, 96.8% branches | signoff coverage, 55dad42 (97.8% and 96.8% in pass 1) |
 | Mutants | 85% over all modules, 70% in control logic | 26 of 30 (86.7%), 18 of 20 (90%); the four survivors never reach a port, or only after about a million frames (`doc/verification.rst`) | signoff mutants, 5312fa7 |
 | No unknown control output after reset, four-state | none | none in 1,500 core cycles | `tests/xstate`, 55dad42 |
-| Scan shift through every chain | all 16 chains | 16 of 16 on the final database of the clone, the globally routed database of pass 1, the placed database of commit 2120f4a and run m's clock-tree database (commit 9d14c20) | `tests/scan` |
-| Setup, extracted wires | WNS 0 | -16.138 ns on 3,702 core endpoints (clone, `make reports`); -6.653 ns on 2,373 endpoints in pass 1; both from the wires of an unconverged route, with no repair after the global route | clone reports; pass 1, signoff slack |
-| Hold, extracted wires | at least 0 | -0.640 ns (core) and -0.592 ns (host) in functional mode, -0.640 ns in shift mode (clone, `make reports`); -0.0008 ns on one endpoint in pass 1 | clone reports; pass 1, signoff slack |
-| Clock port skew at ss (sign-off) | core 0.5 ns, host 0.6 ns, test clock 1.2 ns | 0.510, 1.544 and 2.676 ns | pass 1, signoff clocks |
-| Clock insertion and skew at ss (`tests/clocks`) | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns | on the clone's routed wires, extracted: core 8.22 and 3.38 ns, host 7.66 and 4.04 ns; ten of twelve port clocks pass, rx4 3.25 ns and rx5 3.69 and 0.58 ns fail; at ff core and host fail on skew (1.51 and 1.41 ns). On run m's clock-tree database (placement parasitics): core 6.09 and 1.46 ns, host 5.39 and 1.51 ns | `tests/clocks`, `runs/route_pass4.rst`, `runs/route_pass3.rst` |
-| Global routing on met1 to met4 | no overflow | 5,924 after the trees with the flow's derating of met1 to met4 (0.45, 0.35, 0.2, 0.1) and 15 extra iterations (clone); 2,737 with the centre blockage (run b); 25,785 with two iterations (third pass); 22,083 in pass 1 | `runs/route_pass4.rst`, `runs/route_pass3.rst`, `runs/route_pass1.rst` |
-| Routing, DRC and LVS | clean | 96,972 router shorts; 18 of 21 DRC rule items fail (m1.2 22,974); LVS 2,579 shorts and 11,179 wires against the SRAMs' inner met1 (pass 1). The clone's detailed route: 112,426 violations after the first iteration, 54,010 after the second (run b: 104,197 and 46,962) | pass 1, signoff routing, drc, lvs; `runs/route_pass4.rst` |
-| Antennas | none | 2,504 nets over the ratio in the router's check after the clone's detailed route; 3,505 in pass 1 | clone `flow/detail.tcl`; pass 1, signoff antenna |
-| Slew and capacitance | Liberty and sign-off limits | 22,794 slew and 2,489 capacitance pins over at ss; 374 ports without a buffer (the flow buffers them from commit 2120f4a) | pass 1, signoff electrical |
-| Power and static IR drop | drop at most 3% | 169.4 mW at tt on the workload (SRAMs 71.3 mW); 0.82% on VDD, 0.79% on VSS | pass 1, signoff power and ir |
-| Utilization and outline | 45%, 1.4:1 | 45.0% at the floorplan, 48.6% on the clone's final database (every floorplan rule passes there), 48.8% routed in pass 1 (119,778 placed cells, 1.355 mm2); 1.400:1 | `tests/floorplan`, signoff placement |
+| Scan shift through every chain | all 16 chains | 16 of 16 on the final databases of the clone and of 441f6f1, the globally routed database of pass 1, the placed database of commit 2120f4a and run m's clock-tree database (commit 9d14c20) | `tests/scan` |
+| Setup, extracted wires | WNS 0 | -9.722 ns at ss on 2,051 endpoints and -1.434 ns at tt on 25 (clone; `make reports` -9.708 ns on 2,066 core endpoints); -16.138 ns (441f6f1, `make reports`); -6.653 ns in pass 1; all from the wires of an unconverged route, with no repair after the global route | clone, signoff slack and reports; pass 1, signoff slack |
+| Hold, extracted wires | at least 0 | -0.163 ns at ff, -0.206 ns at tt and -0.133 ns at ss, on 32, 30 and 15 endpoints, all into the gate control list SRAM's data inputs, in both modes (clone); -0.640 ns (441f6f1, `make reports`); -0.0008 ns on one endpoint in pass 1 | clone, signoff slack; pass 1 |
+| Clock port skew at ss (sign-off) | core 0.5 ns, host 0.6 ns, test clock 1.2 ns | 0.673, 1.738 and 1.263 ns (clone; host 0.984 ns at tt and 0.616 ns at ff; clock slew 620 ps at tt on 215 of 21,625 pins); 0.510, 1.544 and 2.676 ns in pass 1 | clone and pass 1, signoff clocks |
+| Clock insertion and skew at ss (`tests/clocks`) | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns | on the clone's routed wires, extracted: core 6.77 and 1.46 ns, host 6.09 and 2.23 ns; eleven of twelve port clocks pass, rx5 fails at 3.34 ns; at tt core and host fail on skew (0.73 and 0.83 ns), at ff host (0.78 ns). 441f6f1: core 8.22 and 3.38 ns, host 7.66 and 4.04 ns | `tests/clocks`, `runs/signoff_pass5.rst`, `runs/route_pass4.rst` |
+| Global routing on met1 to met4 | no overflow | 2,714 after the trees with the flow's derating of met1 to met4 (0.45, 0.35, 0.2, 0.1), 15 extra iterations and the centre blockage (clone); 5,924 without the blockage (441f6f1); 25,785 with two iterations (third pass); 22,083 in pass 1 | `runs/route_pass4.rst`, `runs/route_pass3.rst`, `runs/route_pass1.rst` |
+| Routing, DRC and LVS | clean | routing 15 of 19 items fail, 20,789 met1 shorts and 8,600 met1 spacing faults; DRC 12 of 15 rule items fail (m1.2 8,433, m3.2 2,504, m2.2 1,898); LVS 4,868 shorts and 17 wires against a 2 kbyte SRAM's inner met1 (clone). The clone's detailed route: 104,927 violations after the first iteration, 47,563 after the second; pass 1: 96,972 router shorts, 18 of 21 DRC rule items, LVS 2,579 shorts | clone and pass 1, signoff routing, drc, lvs; `runs/route_pass5.rst` |
+| Antennas | none | 2,788 nets, worst ratio 3,838.89 against 2,775.60 (clone); 3,505 in pass 1 | clone and pass 1, signoff antenna |
+| Slew and capacitance | Liberty and sign-off limits | 13,501 slew pins (worst 28.93 ns) and 1,995 capacitance pins over at ss; every port buffered (clone); 22,794 and 2,489 in pass 1 | clone and pass 1, signoff electrical |
+| Power and static IR drop | drop at most 3% | drop 0.74% on VDD and on VSS; power passes, its figure not written, since the run that had it was killed before `--record` (clone); 169.4 mW at tt on the workload (SRAMs 71.3 mW) in pass 1 | clone and pass 1, signoff power and ir |
+| Utilization and outline | 45%, 1.4:1 | 45.0% at the floorplan, 48.7% on the clone's final database (every floorplan rule passes there), 48.8% routed in pass 1 (119,778 placed cells, 1.355 mm2); 1.400:1 | `tests/floorplan`, signoff placement |
 | Size | about 40,000 placed cells, NUM_STREAMS in 16 to 40 | 109,346 cells after synthesis at NUM_STREAMS 16 (55dad42); the specification's planned size is corrected | specification |
 
 ## Closed and open
 
-Closed: the specification, interface manual and review table under `doc/`; the full RTL with the two PSFP changes after the freeze; the self-checking bench of twelve runs with 97.8% line and 96.8% branch coverage; the unit tests, the cut-through latency test, the four-state run and the clock-stop check; the constraints of both modes; the flow through routing, fill and the GDS, with clock trees and repair at both corners in both modes; the scan chains, shifted through in simulation; the floorplan rules check; the outline; a whole sign-off run in both modes, recorded in `runs/signoff.csv` and `runs/signoff_pass1.rst`.
+Closed: the specification, interface manual and review table under `doc/`; the full RTL with the two PSFP changes after the freeze; the self-checking bench of twelve runs with 97.8% line and 96.8% branch coverage; the unit tests, the cut-through latency test, the four-state run and the clock-stop check; the constraints of both modes; the flow through routing, fill and the GDS, with clock trees and repair at both corners in both modes; the scan chains, shifted through in simulation; the floorplan rules check; the outline; a whole sign-off run in both modes, recorded in `runs/signoff.csv` and `runs/signoff_pass1.rst`, and every sign-off check on the clean clone of commit dc486ea, over two runs (`runs/signoff_pass5.rst`).
 
 Open, with their figures in the table above and in `signoff/pending`:
 
-- Routing. The detailed route does not converge. In the clone it left 112,426 violations after its first iteration and 54,010 after its second, most of them met1 shorts (30,622), spread evenly over the whole logic at about 1,200 to 1,800 markers a 400 um square, also where the global route shows no overflow; each iteration takes about 40 minutes on 8 threads. More global-route iterations, the centre blockage (run b, 46,962 after two iterations) and one site of padding either side of every cell (run e) each take off a few to a fifth of the count, and heavier derating of met1 overflows the global route (29,421). So the logic area at placement density 0.5 holds more wire than met1 to met4 carry; spreading the logic over the free area that the placement leaves empty in the south-west and south-east is the next step to judge at the detailed route (`runs/route_pass4.rst`). Routing, DRC, LVS, antennas, slew and setup and hold on extracted wires fail as long as the route does not converge.
-- Timing on routed wires: the clone's core misses setup by 16.138 ns and hold by 0.640 ns on extracted wires, on nets that the unconverged route lengthened (a flop driving 0.672 pF with an 8.7 ns slew); the global route's 15 iterations already left the core at -10.863 ns on its own wires (b: -4.506 ns). Repair after the global route made no progress in 25 minutes on placement m and is left out of the flow.
-- Clock insertion and skew miss their limits at ss for core, host, rx4 and rx5 on the clone's routed wires, and core and host miss skew at ff; the last sign-off's port skew failed for core, host and the test clock. On run m's clock-tree database the latest core register's clock took 2.6 ns at ss from the port to the root of the register tree (root mux, a repeated root wire, a balancing delay buffer), then seven buffer levels of 0.40 to 0.75 ns each (`runs/route_pass4.rst`).
-- The whole run time of `make signoff` is not recorded yet. From a clean clone of commit 441f6f1 it reached the final database in 2 h 52 min on 8 threads with the detailed route stopped after two iterations (`flow/settings.tcl`, `route_end_iteration`); the session's end stopped its sign-off command after about an hour, once `crossings` had failed on two scan chains that ended on a synchronizer's first stage (fixed in commit dc486ea, `runs/route_pass4.rst`).
+- Routing. The detailed route does not converge. In the clone it left 104,927 violations after its first iteration and 47,563 after its second, most of them met1 shorts (26,976), over the whole logic; a third iteration took off 8.6% in 15 minutes on 8 threads. Placement density 0.35 and 0.6 and placement without the routability mode were each judged worse than the flow's placement at the first iteration (`runs/route_pass5.rst`), so the fourth pass's guess that the logic is too dense is wrong. Nets of 200 um and more are a tenth of the nets and carry 60% of the placed wire, most of it in repair buffers' nets between units and SRAMs; shortening those connections in the floorplan is the next step, judged with `make judge_detail`. Routing, DRC, LVS, antennas, slew and setup and hold on extracted wires fail as long as the route does not converge.
+- Timing on routed wires: the clone's core misses setup by 9.722 ns at ss on nets that the unconverged route lengthened, and hold by 0.163 ns at ff into the gate control list SRAM's data inputs. Repair after the global route made no progress in 25 minutes on placement m and is left out of the flow.
+- Clock insertion and skew miss their limits at ss for core, host and rx5 on the clone's routed wires, core and host miss skew at tt and host at ff, and sign-off's port skew fails for core, host and the test clock. On run m's clock-tree database the latest core register's clock took 2.6 ns at ss from the port to the root of the register tree (root mux, a repeated root wire, a balancing delay buffer), then seven buffer levels of 0.40 to 0.75 ns each (`runs/route_pass4.rst`).
+- The whole run time of `make signoff` is a sum of parts, not one measured figure: the sign-off command of the clean-clone run was killed for want of memory, and its remaining checks were run again alone (`runs/signoff_pass5.rst`).
 - The block is 2.7 times the planned cell count; the specification gives the synthesized size.
 
 There is one level, `galeras_tsw`, so flat timing across a hierarchy does not apply.
@@ -60,10 +60,12 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 | `make ci` | the test command: sign-off function checks with mutants, unit tests, the latency test and its failure at a limit of 5, the four-state run, the clock-stop check, the flow through placement, the floorplan rules check and its failure on a turned SRAM, the scan shift on the placed database, and the sign-off early checks |
 | `make place` | synthesis, floorplan, power grid, global placement and scan stitching, repair and legalization, into `build/flow/` |
 | `make judge` | a global route of the placed database, its overflow summed in squares of 400 um and by net |
+| `make judge_detail` | the same global route, then one detailed-route iteration; the log's last violation count judges the placement (about an hour on 4 threads) |
 | `make gds` | clock trees, repair, routing, fill and the GDS, from the placed database |
 | `make reports` | timing on extracted wires in both modes at the slow and fast corners |
-| `make signoff` | every stage to GDS, the reports, the unit tests, the scan, clock and floorplan checks on the final database, then `signoff run --record` even when one of those fails; the run time goes to `build/flow/signoff_time.txt` |
+| `make signoff` | every stage to GDS, the reports, the unit tests, the scan, clock and floorplan checks on the final database, then `signoff run --record` even when one of those fails; the run time goes to `build/flow/signoff_time.txt`. Run nothing large beside it: its sign-off command's own process held 14.4 GB when the kernel killed it beside an 8-thread detailed route |
 | `WIRE_DB=db.odb WIRE_OUT=f openroad -exit flow/wire_sources.tcl`, then `python3 flow/wire_sources.py f` | each signal net's length with the cell or port behind its buffers, and the nets over 500 um summed by source |
+| `openroad -exit flow/net_lengths.tcl`, then `python3 flow/net_lengths.py build/flow/net_lengths.txt` | each signal net's half-perimeter length on the placed database (`NET_STAGE` names another stage), summed by length band, driver and unit |
 | `make bench` | the bench on the RTL through the sign-off command |
 | `python3 model/generate_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
 
