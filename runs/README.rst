@@ -46,12 +46,12 @@ after its fifth or tenth extra iteration from route_first on.
    route_pass4, b         detailed route    -4.506    -1,293     -0.223    2,737     46,962   \-
    route_pass4, e         detailed route    \-        \-         \-        3,737     99,427   \-
    route_pass4, f         global route      \-        \-         \-        29,421    \-       \-
-   route_pass5, L         detailed route    -0.197    -0.854    0.633     779       95,957   \-
-   route_pass5, G         detailed route    -2.384    -591.7    0.588     3,454     104,758  \-
-   route_pass5, H         detailed route    -0.307    -1.765    0.654     1,537     99,776   \-
-   route_pass5, K         detailed route    -0.134    -1.166    0.655     6,374     103,664  \-
-   route_pass5, clone     detailed route    -9.708    -2,489    -0.176    2,714     47,563   \-
-   signoff_pass5          whole sign-off    -9.722    -2,491    -0.163    \-        \-       \-
+   route_pass5, L         detailed route    -0.197    -0.854     0.633     779       95,957   \-
+   route_pass5, G         detailed route    -2.384    -591.7     0.588     3,454     104,758  \-
+   route_pass5, H         detailed route    -0.307    -1.765     0.654     1,537     99,776   \-
+   route_pass5, K         detailed route    -0.134    -1.166     0.655     6,374     103,664  \-
+   route_pass5, clone     detailed route    -9.708    -2,489     -0.176    2,714     47,563   \-
+   signoff_pass5          whole sign-off    -9.722    -2,491     -0.163    \-        \-       \-
    =====================  ================  ========  =========  ========  ========  =======  ===============
 
 The synthesis figures are before placement, with no wires, and include no

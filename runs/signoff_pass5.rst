@@ -30,8 +30,9 @@ Stage times
    timing reports (4)     15:23:18    8.1
    =====================  ==========  =========
 
-Synthesis to the final database took 1 h 35 min; the same flow of commit
-``441f6f1`` took 2 h 52 min beside more runs (``runs/route_pass4.rst``).
+Synthesis to the final database took 1 h 35 min; the clone of commit
+``441f6f1``, without the centre blockage, took 2 h 52 min beside more runs
+(``runs/route_pass4.rst``).
 The detailed-route stage's own global route took 11.2 minutes, its first
 iteration 20.3 and its second 18.1. The unit tests, the scan, clock and
 floorplan checks followed, and the sign-off command started at 15:38.
@@ -89,7 +90,8 @@ Limits are 3.5 and 0.6 ns for core and host, 3.0 and 0.5 ns for the port
 clocks. At ss core and host fail both and rx5 fails insertion; at tt core
 and host fail skew; at ff host fails skew. Against the clone of
 ``441f6f1`` the core's ss insertion fell from 8.219 to 6.770 ns and host's
-from 7.655 to 6.094 ns, on a route with less detour.
+from 7.655 to 6.094 ns, on a route that left fewer violations (47,563
+against 54,010).
 
 ``make reports`` on the extracted wires: the core misses setup at ss by
 9.708 ns on 2,066 endpoints (TNS -2,488.9 ns), host by 1.582 ns on one;
