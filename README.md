@@ -69,7 +69,7 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 | `make bench` | the bench on the RTL through the sign-off command |
 | `python3 model/generate_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
 
-`build/` is a link to a folder outside the checkout when made by hand, and an ordinary folder in a fresh clone. Every stage is redone when the content of its inputs changes. `make -j3 ci` (through `.ci/run`, with an empty HOME, at nice 19 beside other runs) passed in a clean clone of commit dc486ea in 1,235 s, and in one of commit 8f692e6 in 3,225 s.
+`build/` is a link to a folder outside the checkout when made by hand, and an ordinary folder in a fresh clone. Every stage is redone when the content of its inputs changes. `make -j3 ci` (through `.ci/run`, with an empty HOME) passed in a clean clone of commit b933b85 in 1,190 s with nothing else running, and in one of commit dc486ea in 1,235 s and of commit 8f692e6 in 3,225 s, both at nice 19 beside other runs.
 
 ## Contents
 
