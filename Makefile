@@ -22,7 +22,7 @@ PYTHON_EXE ?= python3
 VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib $(BUILD)/views/$(sram).lef)
 FLOW_TCL := flow/common.tcl
 
-.PHONY: all synth floorplan pdn global place judge judge_detail cts route final gds reports scan_check final_checks signoff bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
+.PHONY: all synth floorplan pdn global place judge judge_detail cts route final gds reports resets resets_fails scan_check final_checks signoff bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
 all: place
 
 # Each stage depends on a stamp that holds checksums of its inputs and
@@ -181,6 +181,19 @@ judge_detail: $(BUILD)/place.odb
 	grep 'Number of violations' $(BUILD)/judge_detail.log | tail -1
 
 # checks
+# recovery and removal on every reset endpoint, on the wires of the reports
+resets: $(BUILD)/report_func_slow.txt $(BUILD)/report_func_fast.txt
+	tests/resets/run.sh $(BUILD)/final.odb
+
+# The check must also reject a database with one reset pin left open.
+resets_fails: $(BUILD)/report_func_slow.txt $(BUILD)/report_func_fast.txt
+	mkdir -p build/resets
+	RESET_BROKEN_DB=build/resets/disconnected.odb $(OPENROAD) tests/resets/disconnect.tcl
+	if tests/resets/run.sh build/resets/disconnected.odb $(BUILD)/final > build/resets/disconnected.log; then \
+	  echo "reset check passed a database with an open reset pin"; exit 1; fi
+	grep -q '^fault: .*/RESET_B is untimed$$' build/resets/disconnected.log
+	grep '^fault' build/resets/disconnected.log
+
 bench:
 	signoff run signoff/galeras_tsw.toml --only lock,design,bench
 
@@ -230,6 +243,7 @@ final_checks: $(BUILD)/final.odb
 	status=0; \
 	tests/scan/run.sh $(BUILD)/final.odb || status=1; \
 	tests/clocks/run.sh $(BUILD)/final.odb || status=1; \
+	tests/resets/run.sh $(BUILD)/final.odb || status=1; \
 	FLOORPLAN_DB=$(BUILD)/final.odb $(OPENROAD) tests/floorplan/check.tcl || status=1; \
 	exit $$status
 
