@@ -22,7 +22,7 @@ PYTHON_EXE ?= python3
 VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib $(BUILD)/views/$(sram).lef)
 FLOW_TCL := flow/common.tcl
 
-.PHONY: all synth floorplan pdn global place judge judge_detail cts route final gds reports resets resets_fails scan_check final_checks signoff bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
+.PHONY: all synth floorplan pdn global place judge judge_detail cts route final gds reports views resets resets_fails scan_check final_checks signoff bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
 all: place
 
 # Each stage depends on a stamp that holds checksums of its inputs and
@@ -163,6 +163,26 @@ $(BUILD)/report_shift_%.txt: $(BUILD)/report_func_%.txt constraints/shift.sdc
 
 reports: $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/report_$(mode)_$(corner).txt))
 
+# hand-off views, one corner and mode a session, each view read back once
+VIEW_DIR := $(BUILD)/views_out
+views: $(BUILD)/final.odb $(BUILD)/final.gds $(VIEWS)
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)
+	for session in func_slow func_typical func_fast shift_slow; do \
+	  log=$(BUILD)/views_$$session.log; \
+	  VIEW_MODE=$${session%_*} VIEW_CORNER=$${session#*_} VIEW_DIR=$(VIEW_DIR) \
+	    $(OPENROAD) flow/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
+	cp $(BUILD)/final.gds $(VIEW_DIR)/galeras_tsw.gds
+	klayout -zz -rd gds=$(VIEW_DIR)/galeras_tsw.gds -r flow/views_gds.py > $(BUILD)/views_gds.log 2>&1 \
+	  || { cat $(BUILD)/views_gds.log; exit 1; }
+	for part in models netlist supplies; do \
+	  log=$(BUILD)/views_check_$$part.log; \
+	  VIEW_CHECK=$$part VIEW_DIR=$(VIEW_DIR) $(OPENROAD) flow/views_check.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
+	grep -h '^views:' $(BUILD)/views_*.log
+	ls -l $(VIEW_DIR)
+
 $(BUILD)/final.png: $(BUILD)/final.odb flow/picture.py
 	PICTURE_SOURCE=$(BUILD)/final.def PICTURE_FILE=$@ \
 	  PICTURE_LEFS="$(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" python3 flow/picture.py
@@ -236,9 +256,10 @@ unit:
 ci: function unit floorplan_check floorplan_check_fails early scan_check
 
 # the whole sign-off from a clean checkout: every stage to GDS, the timing
-# reports, the project's own checks on the final database, then the sign-off
-# command. The command runs even when one of the project's checks fails, the
-# target fails if any part did, and the run time goes to signoff_time.txt.
+# reports, the project's own checks and the hand-off views on the final
+# database, then the sign-off command. The command runs even when one of the
+# project's checks fails, the target fails if any part did, and the run time
+# goes to signoff_time.txt.
 final_checks: $(BUILD)/final.odb
 	status=0; \
 	tests/scan/run.sh $(BUILD)/final.odb || status=1; \
@@ -249,7 +270,7 @@ final_checks: $(BUILD)/final.odb
 
 signoff:
 	start=$$(date +%s); status=0; \
-	$(MAKE) -k gds reports $(BUILD)/final.png unit final_checks || status=1; \
+	$(MAKE) -k gds reports $(BUILD)/final.png unit final_checks views || status=1; \
 	signoff run signoff/galeras_tsw.toml -j 6 --record || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, exit $$status" | tee $(BUILD)/signoff_time.txt; \
 	exit $$status
