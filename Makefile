@@ -22,7 +22,7 @@ PYTHON_EXE ?= python3
 VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib $(BUILD)/views/$(sram).lef)
 FLOW_TCL := flow/common.tcl
 
-.PHONY: all synth floorplan pdn global place judge judge_detail cts route final gds reports views resets resets_fails scan_check final_checks signoff bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
+.PHONY: all synth floorplan pdn global place judge judge_detail cts route final gds reports views resets resets_fails clockstop_netlist scan_check final_checks signoff bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
 all: place
 
 # Each stage depends on a stamp that holds checksums of its inputs and
@@ -214,6 +214,17 @@ resets_fails: $(BUILD)/report_func_slow.txt $(BUILD)/report_func_fast.txt
 	grep -q '^fault: .*/RESET_B is untimed$$' build/resets/disconnected.log
 	grep '^fault' build/resets/disconnected.log
 
+# The clock-stop results on the final netlist, read from the sign-off's
+# gatesim runs of the bench (cells without delay, three random starts and
+# all ones). A missing log fails.
+SIGNOFF_OUT ?= build/signoff/galeras_tsw
+clockstop_netlist:
+	status=0; \
+	for start in seed1 seed2 seed3 ones; do \
+	  python3 tests/clockstop/check.py $(SIGNOFF_OUT)/gatesim/final/run.test=clockstop.$$start.log || status=1; \
+	done; \
+	exit $$status
+
 bench:
 	signoff run signoff/galeras_tsw.toml --only lock,design,bench
 
@@ -257,9 +268,10 @@ ci: function unit floorplan_check floorplan_check_fails early scan_check
 
 # the whole sign-off from a clean checkout: every stage to GDS, the timing
 # reports, the project's own checks and the hand-off views on the final
-# database, then the sign-off command. The command runs even when one of the
-# project's checks fails, the target fails if any part did, and the run time
-# goes to signoff_time.txt.
+# database, then the sign-off command and the clock-stop results of its
+# netlist runs. The command runs even when one of the project's checks fails,
+# the target fails if any part did, and the run time goes to
+# signoff_time.txt.
 final_checks: $(BUILD)/final.odb
 	status=0; \
 	tests/scan/run.sh $(BUILD)/final.odb || status=1; \
@@ -272,6 +284,7 @@ signoff:
 	start=$$(date +%s); status=0; \
 	$(MAKE) -k gds reports $(BUILD)/final.png unit final_checks views || status=1; \
 	signoff run signoff/galeras_tsw.toml -j 6 --record || status=1; \
+	$(MAKE) clockstop_netlist || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, exit $$status" | tee $(BUILD)/signoff_time.txt; \
 	exit $$status
 
