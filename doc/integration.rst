@@ -9,6 +9,12 @@ register stages of each direction of the pass-through bus, which belong to the
 CPU subsystem. Its signals, budgets and registers are given in the interface
 manual, and the behaviour behind them in the specification.
 
+The block is not signed off, because its detailed route does not converge.
+Every figure below that rests on routed wires comes from the final database of
+the clean-clone ``make signoff`` run of commit dc486ea
+(``runs/signoff_pass5.rst``), read as recorded in ``runs/handoff_pass5.rst``,
+and will move once the route converges.
+
 Clocks
 ======
 
@@ -45,66 +51,151 @@ pulse width of the sky130hd flops and of the SRAM clock pins at the slow
 corner. The block accepts a stop and a restart at any phase, but a runt pulse
 can leave a flop or an SRAM in an unknown state.
 
-The specification sets the insertion and skew targets of the block's own
-trees. The trees built so far miss them at the slow corner (core 6.8 ns of
-insertion and 1.2 ns of skew, host 5.9 and 2.0 ns, port clocks up to 5.0 and
-0.6 ns, ``runs/cts_first.rst``), so the chip must allow for those figures
-until a later layout meets the targets. The chip adds its own tree delay in
-front of the block pins, and only the host tree delay enters a budget of the
-block.
+Clock insertion
+---------------
+
+The table gives the insertion of each tree from its pin to the clock pins of
+its registers, as ``tests/clocks`` measured it on the extracted wires of the
+unconverged route (``runs/handoff_pass5.rst``). The specification limits it
+to 3.5 ns for core and host and 3.0 ns for the port clocks, with 0.6 and 0.5
+ns of skew, and the trees miss those limits at ss, so the chip must allow for
+the figures below until a later layout meets them.
+
+.. table:: Insertion from the pin, mean and latest register, in ns
+
+   ======  ============  ============  ============
+   Clock   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+   ======  ============  ============  ============
+   core    6.12, 6.77    3.38, 3.74    2.19, 2.44
+   host    5.66, 6.09    3.15, 3.40    2.03, 2.18
+   rx0     2.25, 2.33    1.23, 1.26    0.81, 0.84
+   rx1     2.24, 2.32    1.23, 1.27    0.81, 0.83
+   rx2     2.42, 2.51    1.32, 1.37    0.86, 0.89
+   rx3     2.51, 2.58    1.38, 1.42    0.91, 0.94
+   rx4     2.90, 3.00    1.59, 1.68    1.04, 1.09
+   rx5     3.21, 3.33    1.77, 1.83    1.15, 1.19
+   tx0     2.22, 2.50    1.23, 1.37    0.81, 0.90
+   tx1     1.99, 2.11    1.09, 1.14    0.72, 0.75
+   tx2     1.91, 1.94    1.06, 1.07    0.70, 0.71
+   tx3     1.92, 2.01    1.06, 1.09    0.70, 0.72
+   tx4     2.19, 2.23    1.21, 1.22    0.79, 0.80
+   tx5     2.43, 2.46    1.36, 1.37    0.90, 0.91
+   ======  ============  ============  ============
+
+The register port, the core stop handshake and the pass-through bus are timed
+from the mean arrival of the host clock at the block's host registers, which
+is the first figure of the host row at each corner. The chip must balance its
+host tree so that its own registers on these paths are clocked at that time,
+which means that host_clk reaches the block pin earlier than those registers
+by the block's mean insertion, at every corner. The budgets of the interface
+manual then hold as written, and the block's own timing of these ports
+includes the spread of its host registers around that mean.
+
+The MII budgets count from the clock at the block pin, so the port trees'
+insertion is inside the block's budgets and the chip only matches the pad
+paths as the clock table says. The core clock reaches no port, and its
+insertion matters to the chip only when it plans the gate that stops it.
 
 Resets
 ======
 
+Each clock domain has its own active-low reset input. A reset is asserted
+asynchronously at its pin and released through a two-flop ``reset_sync`` on
+the clock of its domain. The core reset then passes one more registered
+``reset_stage``, so that every recovery path of the core is one core cycle
+from a flop. A reset reaches a neighbouring domain only as a synchronized
+indication, which clears that domain's side of the FIFO or handshake between
+the two, so the chip never has to assert two resets together to bring the
+block to a consistent state.
+
 .. table:: Reset inputs
 
-   =============  ======  =====================================================
-   Pin            Domain  Release inside the block
-   =============  ======  =====================================================
-   core_rst_n     core    reset_sync on the core clock and one registered
-                          reset_stage in each unit, so the core leaves reset on
-                          the third core clock edge after the pin rises
-   host_rst_n     host    reset_sync on the host clock, two host clock edges
-   miiN_rx_rst_n  rxN     reset_sync on the receive clock, two receive clock
-                          edges
-   miiN_tx_rst_n  txN     reset_sync on the transmit clock, two transmit clock
-                          edges
-   =============  ======  =====================================================
+   =============  ========================================  ==============================================================
+   Pin            Release inside the block                  Seen at the ports while the reset of this domain alone is low
+   =============  ========================================  ==============================================================
+   core_rst_n     reset_sync and reset_stage on the core    A frame on a transmit wire ends early with an inverted FCS,
+                  clock, so the core leaves reset on the    then miiN_tx_en stays low. Frames arriving are dropped at the
+                  third core clock edge after the pin       MII. Core register windows answer reg_err, window 0x0000 to
+                  rises. The port sides of all 12 FIFOs     0x00FF answers and shows the core in reset, and core_stop_ack
+                  leave reset through a reset_sync on each  is 0. The pass-through bus and the host registers work on.
+                  port clock.
+   host_rst_n     reset_sync on the host clock, two host    No register request is acknowledged, pt_wr_out, pt_rd_out and
+                  clock edges                               core_stop_ack are 0, and a stop request is withdrawn from the
+                                                            core. Forwarding goes on.
+   miiN_rx_rst_n  reset_sync on the receive clock, two      miiN_rxd, miiN_rx_dv and miiN_rx_er are ignored. The open frame
+                  receive clock edges, and on the core      of port N is aborted, so its cut-through copies end shortened
+                  clock for the core side of receive FIFO   with an inverted FCS and its stored copy is dropped. The
+                  N                                         register port reads port N as receive down.
+   miiN_tx_rst_n  reset_sync on the transmit clock, two     miiN_tx_en falls at once, so the frame on the wire stops
+                  transmit clock edges, and on the core     without an FCS of its own, and the frames and queues of port N
+                  clock for the core side of transmit FIFO  are released. Other ports send their copies unchanged. The
+                  N                                         register port reads port N as transmit down.
+   =============  ========================================  ==============================================================
 
-Every reset input is asserted asynchronously and needs no synchronization in
-the chip. Each can be asserted alone and at any time, and the domains need no
-order of release. A port reset can be as short as one clock of its domain.
+A FIFO side in reset shows no free slot to its writer and no entry to its
+reader, so no port accepts a word while the logic behind it is in reset. The
+same holds at the register port, where a core access during a core reset is
+answered with reg_err and not carried out, and no access is acknowledged
+during a host reset. A port leaves reset as it leaves a clock stop, and
+forwards a frame that starts 300 core cycles after its reset ends. After a
+core reset the switch forwards with its default configuration, and the FDB,
+queues, stored frames, time and counters are lost.
+
+Every reset input can be asserted alone and at any time, and the domains need
+no order of release. A port reset can be as short as one clock of its domain.
 core_rst_n must be held low for at least four host cycles, so that a register
 access answered with reg_err during the reset is never carried out afterwards
 (see the reg_port section of the interface manual). A reset that is released
 while its clock is stopped ends at the first edges after the clock returns.
 Every reset input must be free of glitches, because any low pulse is a reset.
-The specification gives what a reset of each domain alone does and what the
-register port answers meanwhile.
 
-The block carries a reset into a neighbouring domain only as a synchronized
-indication, which clears the shared FIFO or handshake on that side. The chip
-therefore never has to assert two resets together to bring the block to a
-consistent state.
+The wire from each reset pin to the two flops of each of its synchronizers is
+bounded to 12 ns, and every flop behind a synchronizer or stage is timed for
+recovery and removal against its own clock. ``make resets`` lists them by
+domain. On the unconverged route (``runs/handoff_pass5.rst``) all 13,511
+asynchronous reset pins are timed and none fails at ss_100C_1v60 or
+ff_n40C_1v95. The worst recovery slack is 2.438 ns at ss, on the core reset
+tree, and the worst removal slack 0.082 ns at ff, in the transmit FIFO of
+port 2. The core reset reaches its latest flop 8.65 ns after the clock edge
+at its stage flop at ss, within the 12 ns cycle, and at ff its earliest
+arrival in that tree comes 2.0 ns after the capture clock at the flop.
 
 Core stop handshake
 ===================
 
-The core clock is stopped only through the handshake, in this order:
+The core clock is stopped only through the handshake on core_stop_req and
+core_stop_ack, both on the host clock with the budgets of the interface
+manual. The steps are these:
 
-#. The chip raises core_stop_req and holds it.
-#. The block finishes the frames in progress and raises core_stop_ack within
-   the bound given in the specification.
-#. The chip stops core_clk.
-#. To wake, the chip lowers core_stop_req and runs core_clk again.
-#. The block resumes and lowers core_stop_ack once the core has seen the
-   request fall.
+#. The chip raises core_stop_req and holds it. From the first host clock edge
+   that samples it, reg_port answers every new core register access with
+   reg_err, while the host window stays available.
+#. reg_port passes the request to the core at the first host clock edge with
+   no core access outstanding, so an access already accepted completes
+   first.
+#. The request passes a two-flop synchronizer on the core clock. From then
+   every rx_port accepts no new first word and the relay starts no new
+   transmission.
+#. Once every rx_port is between frames and every frame in transmission has
+   ended, the core raises its acknowledge and holds it while the request
+   stays. It reaches core_stop_ack through a two-flop synchronizer on the
+   host clock, at most 125 us after core_stop_req rose.
+#. The chip may then stop core_clk, with whole high and low phases, at any
+   phase.
+#. To wake, the chip lowers core_stop_req and runs core_clk again, in either
+   order. The core needs its clock to see the request fall.
+#. The core resumes and drops its acknowledge, and core_stop_ack falls two
+   host clock edges after that. Core register accesses are served again from
+   then.
 
-Core register accesses are answered with reg_err from the first cycle of
-core_stop_req until core_stop_ack has fallen, and the host register window
-stays available throughout. Frames that arrive while the core is stopped are
-dropped at the MII receivers. Stored frames stay in the buffer SRAMs, so the
-SRAM supply must stay on during the stop.
+Before it stops core_clk the chip must have seen core_stop_ack high, and it
+must keep every supply on during the stop, the SRAM supply included, because
+the stored frames stay in the buffer SRAMs. While the core is stopped, frames
+that arrive are dropped at the MII receivers, and port clocks may stop and
+restart, since the clock-alive detectors judge them once the core runs again.
+After core_clk restarts the chip waits for core_stop_ack to fall before it
+relies on a core register access. A frame that starts 300 core cycles after
+the core returns is forwarded.
 
 core_stop_ack is 0 while host_rst_n is asserted, whatever the state of the
 core, and the stop request is withdrawn from the core until the host reset
@@ -117,12 +208,22 @@ core_stop_req stays high.
 Clock stop of ports
 ===================
 
-A PHY can stop and restart either of its clocks at any time with no handshake.
-The block's clock-alive detector marks the port down, a frame in flight to or
-from the port is shortened or dropped, and the port comes back on its own once
-the clock runs again. The core clock must run for the block to see a port stop
-and return. A port reset is not needed for a return, and is allowed at any
-point of a stop.
+A PHY can stop and restart either of its clocks at any time and at any phase,
+also in the middle of a frame, with no handshake. The block's clock-alive
+detector marks the port down after 16 core cycles in which the toggle flop on
+the port clock has not changed. A receive port then aborts its open frame,
+whose cut-through copies end shortened with an inverted FCS and whose stored
+copy is dropped. A transmit port releases its frame and queues and counts as
+idle for the core stop. When the transmit clock returns, mii_tx first ends an
+open frame with the complement of the CRC of the bytes sent, so the link
+partner discards it.
+
+The port comes back on its own once the clock runs again, with no reset. A
+receive port is back within 6 core cycles of the clock's first edge and a
+transmit port within 117 core cycles, and a frame that starts 300 core cycles
+after the clocks return is forwarded. The core clock must run for the block
+to see a port stop and return. A port reset is allowed at any point of a stop,
+and a stop of one port costs the other ports nothing.
 
 Scan
 ====
@@ -132,14 +233,14 @@ gate is a sky130_fd_sc_hd__sdlclkp whose SCE pin is driven by scan_en.
 
 .. table:: Scan modes
 
-   =================  ====================  =======================
+   =================  ====================  ================================
    Input              Functional operation  Scan shift
-   =================  ====================  =======================
+   =================  ====================  ================================
    test_mode          0                     1
    scan_en            0                     1
    every reset input  operating             held at 1
-   test_clk           unused                running, the only clock
-   =================  ====================  =======================
+   test_clk           unused                40 ns period, the only clock
+   =================  ====================  ================================
 
 .. table:: Scan chains
 
@@ -159,9 +260,13 @@ latch, and no chain ends on the first stage of a synchronizer. The chains are
 stitched by location after placement. test_mode switches the clock muxes at
 all 14 roots, so it may change only while every clock of the block is stopped
 or every reset input is asserted. In test_mode every reset synchronizer and
-registered reset stage passes its domain's reset input, which shift holds at
-1, so a shifted pattern never clears flops. The block is timed in these two
-modes only.
+registered reset stage passes its domain's reset input, which the tester
+holds at 1 through shift, so a shifted pattern never clears flops. A reset
+input pulsed low in test_mode clears its domain at once, with no
+synchronizer. The block is timed in functional operation and in scan shift
+only. Capture cycles (test_mode 1, scan_en 0) are not timed by either set of
+constraints, and in them test_clk clocks both ends of the paths between
+domains that are asynchronous in functional operation.
 
 Pass-through bus
 ================
@@ -188,64 +293,101 @@ every input but the clocks, and every output, has a sky130_fd_sc_hd__buf_4
 beside its pin, so each such pin presents one buffer input or output to the
 chip (from commit 2120f4a).
 
-.. table:: Functional operation
+.. table:: Clocks and budgets
 
-   ======================================  ======================================================  =====================================================
-   Item                                    Constraint                                              Reason
-   ======================================  ======================================================  =====================================================
-   clocks                                  core, host, rx0 to rx5 and tx0 to tx5, each on its pin  every functional clock is asynchronous to every other
-                                           with the period of the specification
-   test_mode, scan_en                      case analysis 0                                         test_mode selects the functional clock at every root
-                                                                                                   and takes the reset bypasses out of the path, and
-                                                                                                   scan_en leaves the clock gates to their enables
-   MII inputs and outputs                  input and output delays against the port clock at its   the PHY sends clock and data together
-                                           pin
-   register port, core stop, pass-through  input and output delays against the mean arrival of     the chip balances its host tree to the block
-                                           the host clock
-   ======================================  ======================================================  =====================================================
+   ======================================  ======  ======================================================  =====================================================
+   Item                                    Mode    Constraint                                              Reason
+   ======================================  ======  ======================================================  =====================================================
+   clocks                                  func    core, host, rx0 to rx5 and tx0 to tx5, each on its pin  every functional clock is asynchronous to every other
+                                                   with the period of the specification
+   MII inputs and outputs                  func    22 ns and 4 ns input delay, 17 ns output delay,         the PHY sends clock and data together
+                                                   against the port clock at its pin
+   register port, core stop, pass-through  func    9 ns input and 8 ns output delay, 10 ns input and 11    the chip balances its host tree to the block
+                                                   ns output delay on the bus, against the mean arrival
+                                                   of the host clock
+   scan_in, scan_out                       func    1 ns against the mean arrival of the clock at each      keeps the ends of every chain constrained while the
+                                                   end of the chain                                        tester leaves the ports alone
+   clocks                                  shift   test on test_clk, the only clock                        test_mode puts test_clk on all 14 clock trees
+   scan_in, scan_out                       shift   10 ns input and output delay against the mean arrival   the tester drives and samples the chains
+                                                   of test
+   functional inputs and outputs           shift   the functional budgets, against the mean arrival of     test_clk then drives every register behind them
+                                                   test
+   ======================================  ======  ======================================================  =====================================================
 
-.. table:: Timing exceptions in functional operation
+Every timing exception of the two files is in the table below, with the
+reason that its comment in the file gives. No exception lies inside one
+clock: each one either fixes a mode input or bounds a path that starts at a
+reset input or crosses between two asynchronous clocks. No proof or testbench
+assertion covers any of them. The last column gives what checks each one
+instead, and says so where nothing does.
 
-   ==============================================================  ===========================================  ======================================================
-   Exception                                                       Paths                                        Reason
-   ==============================================================  ===========================================  ======================================================
-   set_max_delay 12.0 -ignore_clock_latency, set_false_path -hold  from every reset input                       a reset is asserted asynchronously and released
-                                                                                                                through a two-flop synchronizer, so its wire is only
-                                                                                                                bounded, to one period of the fastest domain it
-                                                                                                                reaches, and its assertion has no hold relation to any
-                                                                                                                clock
-   set_max_delay 12.0 -ignore_clock_latency, set_false_path -hold  between core and each port clock, both ways  FIFO words, Gray pointers, clock-alive toggles, abort
-                                                                                                                levels and reset indications cross only through
-                                                                                                                two-flop synchronizers or under a synchronized
-                                                                                                                pointer, so only the skew among the bits matters and
-                                                                                                                is bounded to the core period
-   set_max_delay 12.0 -ignore_clock_latency, set_false_path -hold  between host and core, both ways             the register access and the stop handshake are levels
-                                                                                                                held under a synchronized request, so the skew among
-                                                                                                                the bits is bounded to the core period
-   set_max_delay 40.0 -ignore_clock_latency, set_false_path -hold  from rxN to txN                              the only such path is the lockup latch between the two
-                                                                                                                halves of the port chain, which carries data in scan
-                                                                                                                shift alone
-   set_false_path                                                  to scan_out                                  scan_out follows the last flop of its chain and is
-                                                                                                                read by the tester in scan shift alone
-   ==============================================================  ===========================================  ======================================================
+.. table:: Timing exceptions
 
-Hold between two unrelated clocks has no meaning, which is the reason for
-every set_false_path -hold above.
+   ==============================  ======  ======================================  =========================================================  =========================================================
+   Exception                       Mode    Ports or clocks                         Reason                                                     Checked by
+   ==============================  ======  ======================================  =========================================================  =========================================================
+   set_case_analysis 0             func    test_mode                               selects the functional clock at all 14 root muxes and      every functional testbench run holds test_mode at 0; no
+                                                                                   takes the reset bypasses out of the path                   assertion
+   set_case_analysis 0             func    scan_en                                 leaves every clock gate to its enable                      every testbench run holds scan_en at 0; no assertion
+   set_max_delay 12.0              func    from core_rst_n, host_rst_n,            a reset is asserted asynchronously and released through a  ``make resets`` finds the 78 synchronizer flops that it
+   -ignore_clock_latency                   miiN_rx_rst_n, miiN_tx_rst_n            two-flop reset_sync, so its wire is only bounded, to one   times and every other reset pin timed by recovery and
+                                                                                   period of the fastest domain that it reaches               removal
+   set_false_path -hold            func    from the same reset inputs              an asynchronous assertion has no hold relation to any      none; the crossings check of the sign-off takes each
+                                                                                   clock                                                      reset input as a reset crossing
+   set_max_delay 12.0              func    between core and rxN, core and txN,     FIFO words, Gray pointers, clock-alive toggles, abort      the crossings check of the sign-off (7 of 7 in
+   -ignore_clock_latency                   both ways                               levels and reset indications cross only through two-flop   ``runs/signoff_pass5.rst``); no proof that each bus
+                                                                                   synchronizers or under a synchronized pointer, so the      keeps its skew
+                                                                                   skew among the bits is bounded to the core period
+   set_false_path -hold            func    the same clock pairs                    no hold relation between unrelated clocks                  none needed beyond the crossings check
+   set_max_delay 12.0              func    between host and core, both ways        the register access and the stop handshake are levels      the crossings check of the sign-off; the register and
+   -ignore_clock_latency                                                           held under a synchronized request, so the skew among the   resets runs of the testbench exercise the handshake; no
+                                                                                   bits is bounded to the core period                         assertion
+   set_false_path -hold            func    the same clock pairs                    no hold relation between unrelated clocks                  none needed beyond the crossings check
+   set_max_delay 40.0              func    from rxN to txN                         the only such path is the lockup latch that joins the two  on the clone's database the latch is each port's only
+   -ignore_clock_latency                                                           halves of the port chain, which carries data in scan       such path (``runs/handoff_pass5.rst``); no check
+                                                                                   shift alone                                                repeats it
+   set_false_path -hold            func    from rxN to txN                         no hold relation between unrelated clocks                  none needed
+   set_case_analysis 1             shift   test_mode                               puts test_clk on all 14 clock trees and bypasses every     ``tests/scan`` shifts every chain with test_mode at 1
+                                                                                   reset synchronizer and registered reset stage
+   set_case_analysis 1             shift   scan_en                                 shifts every chain and opens every clock gate              ``tests/scan`` shifts every chain with scan_en at 1
+   set_case_analysis 1             shift   every reset input                       reset inputs stay released while shifting, so that no      ``tests/scan`` holds every reset input at 1
+                                                                                   flop is cleared
+   ==============================  ======  ======================================  =========================================================  =========================================================
 
-.. table:: Scan shift
+Hand-off views
+==============
 
-   =============================  =====================================================  ==================================================
-   Item                           Constraint                                             Reason
-   =============================  =====================================================  ==================================================
-   clocks                         test on test_clk, the only clock                       test_mode puts test_clk on all 14 clock trees
-   test_mode, scan_en             case analysis 1                                        fixed in shift, and scan_en opens every clock gate
-   reset inputs                   case analysis 1                                        held released, so that no flop is cleared while
-                                                                                         shifting
-   scan_in, scan_out              10 ns input and output delay against the mean arrival  the tester drives and samples the chains
-                                  of test
-   functional inputs and outputs  10 ns input and 11 ns output delay on the west and     test_clk then drives every register behind them
-                                  east ports, and the MII budgets, all against test
-   =============================  =====================================================  ==================================================
+``make views`` writes the views from the final database into
+``build/flow/views_out``, and ``make signoff`` builds them too. Each corner
+and mode is written in an OpenROAD session of its own, and each view is read
+back once before the target ends.
+
+.. table:: Views
+
+   ============================  ====================================================================
+   File                          Contents
+   ============================  ====================================================================
+   galeras_tsw.gds               the layout, with the kit's cells and the SRAMs merged in
+   galeras_tsw.lef               abstract from write_abstract_lef, with the occupied layers bloated
+   galeras_tsw_ss.lib,           timing models from write_timing_model at ss_100C_1v60, tt_025C_1v80
+   galeras_tsw_tt.lib,           and ff_n40C_1v95, functional mode
+   galeras_tsw_ff.lib
+   galeras_tsw.v                 netlist without supply pins or filler, decap and tap cells
+   galeras_tsw_supplies.v        netlist with supply pins and every cell
+   galeras_tsw_ss.spef,          extracted wires at each corner, with the kit's max, nominal and min
+   galeras_tsw_tt.spef,          rules
+   galeras_tsw_ff.spef
+   galeras_tsw_func.sdc,         each mode's constraints as applied after the clock trees (write_sdc)
+   galeras_tsw_shift.sdc
+   ============================  ====================================================================
+
+The timing models include the block's clock insertion in every arc from a
+clock pin, and the buf_2 drive that the constraints put on every input, clock
+pins included. The written SDC names the reference pin of each port budget
+as chosen at the slow corner. The models and wires come from the unconverged
+route, and every figure that involves an SRAM rests on the SRAMs' typical
+Liberty with a 10% derate, so the views are fit for planning the chip but not
+for its sign-off.
 
 Power
 =====

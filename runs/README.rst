@@ -52,6 +52,7 @@ after its fifth or tenth extra iteration from route_first on.
    route_pass5, K         detailed route    -0.134    -1.166     0.655     6,374     103,664  \-
    route_pass5, clone     detailed route    -9.708    -2,489     -0.176    2,714     47,563   \-
    signoff_pass5          whole sign-off    -9.722    -2,491     -0.163    \-        \-       \-
+   handoff_pass5          hand-off views    -9.708    \-         -0.176    \-        \-       \-
    =====================  ================  ========  =========  ========  ========  =======  ===============
 
 The synthesis figures are before placement, with no wires, and include no

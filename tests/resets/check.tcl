@@ -39,7 +39,7 @@ set reset_ports [lmap port [get_ports {core_rst_n host_rst_n mii*_rx_rst_n mii*_
 
 # A reset pin is grouped by the flop that launches its reset, which is the
 # last stage of a reset_sync or the flop of a reset_stage, or by the reset
-# input for the first stages of the synchronizers.
+# input for the two flops of each reset_sync.
 proc reset_source {pin} {
   set name [get_full_name $pin]
   if {[regexp {^(.*)/[A-Z_]+$} $name -> inst]} {
@@ -72,7 +72,7 @@ foreach delay {max min} {
 }
 
 # every pin must be timed: recovery and removal against its own clock, or,
-# for a synchronizer's first stages, the bound of the reset input
+# for the flops of a reset_sync, the bound of the reset input
 set rows [dict create]
 set untimed 0
 foreach pin $reset_pins {
@@ -113,7 +113,7 @@ foreach pin $reset_pins {
 set out [open $report_file w]
 puts $out "reset endpoints at $corner, functional mode, wires from $spef"
 puts $out "source: the flop that launches the worst recovery path, or the reset input for the"
-puts $out "first stages of a reset_sync, which only the 12 ns bound times (max_delay)"
+puts $out "two flops of a reset_sync, which only the 12 ns bound times (max_delay)"
 puts $out ""
 puts $out [format "%-6s %-36s %-10s %9s %12s %11s" domain source check endpoints recovery_ns removal_ns]
 set listed 0

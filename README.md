@@ -18,7 +18,8 @@ Figures marked pass 1 come from the whole sign-off run of commit 30a92fe on the 
 |---|---|---|---|
 | Forwarding decisions at line rate | at most 93 core cycles each | 92.95 | signoff bench, 55dad42 and pass 1 |
 | Cut-through latency, C-TAG pop to first transmit FIFO word | at most 12 core cycles | 10, unicast and each copy of a frame flooded to five idle ports | `tests/latency`, 55dad42 |
-| Clock stop and restart under traffic | under 50,000 cycles, no corrupted frame with a good FCS, no cost to other ports, a frame 300 cycles after return forwarded | 35,297 cycles, 0, 0, 7 of 7 | `tests/clockstop`, 55dad42 |
+| Clock stop and restart under traffic | under 50,000 cycles, no corrupted frame with a good FCS, no cost to other ports, a frame 300 cycles after return forwarded | 35,297 cycles, 0, 0, 7 of 7; the same on the clone's final netlist, from each of the sign-off's four gatesim starts (cells without delay) | `tests/clockstop`, 55dad42; clone, `runs/handoff_pass5.rst` |
+| Recovery and removal on every reset endpoint | slack at least 0 at ss and ff | all 13,511 asynchronous reset pins timed and met on the clone's extracted wires: recovery 2.438 ns at ss, removal 0.082 ns at ff (unconverged route) | `tests/resets`, `runs/handoff_pass5.rst` |
 | Coverage of the RTL by the bench | 90% of lines and branches | 97.8% lines, 96.8% branches | signoff coverage, 55dad42 (97.8% and 96.8% in pass 1) |
 | Mutants | 85% over all modules, 70% in control logic | 26 of 30 (86.7%), 18 of 20 (90%); the four survivors never reach a port, or only after about a million frames (`doc/verification.rst`) | signoff mutants, 5312fa7 |
 | No unknown control output after reset, four-state | none | none in 1,500 core cycles | `tests/xstate`, 55dad42 |
@@ -37,7 +38,7 @@ Figures marked pass 1 come from the whole sign-off run of commit 30a92fe on the 
 
 ## Closed and open
 
-Closed: the specification, interface manual and review table under `doc/`; the full RTL with the two PSFP changes after the freeze; the self-checking bench of twelve runs with 97.8% line and 96.8% branch coverage; the unit tests, the cut-through latency test, the four-state run and the clock-stop check; the constraints of both modes; the flow through routing, fill and the GDS, with clock trees and repair at both corners in both modes; the scan chains, shifted through in simulation; the floorplan rules check; the outline; a whole sign-off run in both modes, recorded in `runs/signoff.csv` and `runs/signoff_pass1.rst`, and every sign-off check on the clean clone of commit dc486ea, over two runs (`runs/signoff_pass5.rst`).
+Closed: the specification, interface manual and review table under `doc/`; the full RTL with the two PSFP changes after the freeze; the self-checking bench of twelve runs with 97.8% line and 96.8% branch coverage; the unit tests, the cut-through latency test, the four-state run and the clock-stop check; the constraints of both modes; the flow through routing, fill and the GDS, with clock trees and repair at both corners in both modes; the hand-off views and the reset timing check on the final database; the scan chains, shifted through in simulation; the floorplan rules check; the outline; a whole sign-off run in both modes, recorded in `runs/signoff.csv` and `runs/signoff_pass1.rst`, and every sign-off check on the clean clone of commit dc486ea, over two runs (`runs/signoff_pass5.rst`).
 
 Open, with their figures in the table above and in `signoff/pending`:
 
@@ -63,7 +64,9 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 | `make judge_detail` | the same global route, then one detailed-route iteration; the log's last violation count judges the placement (about an hour on 4 threads) |
 | `make gds` | clock trees, repair, routing, fill and the GDS, from the placed database |
 | `make reports` | timing on extracted wires in both modes at the slow and fast corners |
-| `make signoff` | every stage to GDS, the reports, the unit tests, the scan, clock and floorplan checks on the final database, then `signoff run --record` even when one of those fails; the run time goes to `build/flow/signoff_time.txt`. Run nothing large beside it: its sign-off command's own process held 14.4 GB when the kernel killed it beside an 8-thread detailed route |
+| `make resets` | recovery and removal on every reset pin of the final database at ss and ff, listed by domain (`make resets_fails` shows it failing on an open reset pin) |
+| `make views` | the hand-off views from the final database into `build/flow/views_out` (GDS, abstract LEF, Liberty at ss, tt and ff, netlists with and without supplies, SPEF at each corner, the SDC of each mode), each read back once; about 12 minutes on one thread |
+| `make signoff` | every stage to GDS, the reports, the unit tests, the scan, clock, reset and floorplan checks on the final database and the hand-off views, then `signoff run --record` even when one of those fails, and the clock-stop check of its netlist runs; the run time goes to `build/flow/signoff_time.txt`. Run nothing large beside it: its sign-off command's own process held 14.4 GB when the kernel killed it beside an 8-thread detailed route |
 | `WIRE_DB=db.odb WIRE_OUT=f openroad -exit flow/wire_sources.tcl`, then `python3 flow/wire_sources.py f` | each signal net's length with the cell or port behind its buffers, and the nets over 500 um summed by source |
 | `openroad -exit flow/net_lengths.tcl`, then `python3 flow/net_lengths.py build/flow/net_lengths.txt` | each signal net's half-perimeter length on the placed database (`NET_STAGE` names another stage), summed by length band, driver and unit |
 | `make bench` | the bench on the RTL through the sign-off command |
@@ -78,9 +81,9 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 | `rtl/` | SystemVerilog, one module per file; the top is `galeras_tsw.sv` |
 | `tb/`, `model/`, `tests/cases/` | the top-level bench, the frame-level reference model and its generated cases |
 | `tests/unit/`, `tests/latency/` | unit tests and the cut-through latency test |
-| `tests/scan/`, `tests/xstate/`, `tests/clockstop/`, `tests/clocks/`, `tests/floorplan/` | scan shift, four-state run, clock-stop results, clock insertion and skew, floorplan rules |
+| `tests/scan/`, `tests/xstate/`, `tests/clockstop/`, `tests/clocks/`, `tests/resets/`, `tests/floorplan/` | scan shift, four-state run, clock-stop results, clock insertion and skew, recovery and removal, floorplan rules |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing and stream scripts, with their settings |
+| `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, stream and view scripts, with their settings |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface manual, design review, integration notes, verification and flow |
 | `runs/` | the run table and a record of each run that decided something |
