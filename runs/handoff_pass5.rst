@@ -140,7 +140,9 @@ The netlist with its written SDC and the three SPEF files gives the same
 worst setup at ss (-9.708 ns) and hold at ff (-0.176 ns) as the clone's
 ``make reports`` on the database, and at tt -1.415 ns of setup against the
 sign-off's -1.434 ns. The netlist without supplies leaves out 432,738
-filler, decap and tap cells. Two faults of the first attempts were fixed
+filler, decap and tap cells. Each model carries its own corner's delays:
+reg_ack follows host_clk by 7.18, 3.94 and 2.52 ns at the smallest load in
+the ss, tt and ff models. Two faults of the first attempts were fixed
 before this run: Tcl's ``file copy`` copied the link to the clone's SPEF
 instead of the file, and a ``return`` at the top of an OpenROAD script stops
 it with an error. KLayout also ends with status 0 when a script raises
