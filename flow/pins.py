@@ -1,6 +1,8 @@
 # The DEF reader puts the block's pins on the pin datatype (16) alone. The
 # DRC deck reads the drawing datatype (20), so the top cell's pin shapes are
 # copied there.
+import sys
+
 import pya
 
 layout = pya.Layout()
@@ -15,7 +17,10 @@ for layer in (68, 69, 70, 71, 72):
     for shape in top.shapes(pin).each():
         top.shapes(drawing).insert(shape)
         copied += 1
+# KLayout exits with status 0 on SystemExit with a message, so the fault is
+# printed and the status set by hand.
 if copied == 0:
-    raise SystemExit("pins.py: no pin shapes in the top cell")
+    print("pins.py: no pin shapes in the top cell", file=sys.stderr)
+    sys.exit(1)
 layout.write(gds)
 print(f"pins.py: {copied} pin shapes copied to the drawing layers")
