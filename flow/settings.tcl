@@ -58,9 +58,15 @@ set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 
 # power grid
+# Few wide met4 straps, set side by side in VDD and VSS pairs, leave met4
+# tracks and met2 and met3 around the rail stacks to the signals. met5
+# carries no signals and stays dense (runs/grid_budget.rst).
 set rail_width 0.48
-set strap_width 1.6
-set strap_pitch_met4 27.14
+set strap_width_met4 5.6
+set strap_pitch_met4 140.0
+set strap_pair_spacing 0.8
+set strap_via_columns 2
+set strap_width_met5 1.6
 set strap_pitch_met5 27.2
 set ring_width 5.0
 set ring_spacing 2.0
