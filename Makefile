@@ -22,7 +22,7 @@ PYTHON_EXE ?= python3
 VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib $(BUILD)/views/$(sram).lef)
 FLOW_TCL := flow/common.tcl
 
-.PHONY: all synth floorplan pdn global place judge judge_detail cts route final gds reports scan_check final_checks signoff bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
+.PHONY: all synth floorplan pdn global place judge judge_detail ir cts route final gds reports scan_check final_checks signoff bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
 all: place
 
 # Each stage depends on a stamp that holds checksums of its inputs and
@@ -179,6 +179,11 @@ judge_detail: $(BUILD)/place.odb
 	$(OPENROAD) -log $(BUILD)/judge_detail.log flow/judge_detail.tcl > /dev/null
 	python3 flow/congestion.py $(BUILD)/judge_congestion.rpt
 	grep 'Number of violations' $(BUILD)/judge_detail.log | tail -1
+
+# static drop on the clock-tree database, at the last sign-off's cell power
+ir: $(BUILD)/cts.odb
+	$(OPENROAD) flow/ir.tcl > $(BUILD)/ir.log || { tail -5 $(BUILD)/ir.log; exit 1; }
+	grep -E '^(cell activity|VDD drop|VSS drop)' $(BUILD)/ir.log
 
 # checks
 bench:

@@ -109,6 +109,16 @@ set place_dont_use {
 set repair_allowance 0.04
 # a pass-through register lies within this distance of the edge of its pin
 set corridor_end 120.0
+# Static drop on the clock-tree database (make ir) at the cell power of the
+# last sign-off's workload and 6 mW more in each SRAM, against the block's
+# half of the 3% limit (runs/grid_budget.rst)
+set typical_lib $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
+set ir_supply 1.80
+set ir_cell_power_mw 90.2
+set ir_sram_power_mw 6.0
+set ir_budget_pct 1.5
+# ohms a cut, from the kit's Magic technology file
+set ir_via_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 
 # clock tree
 set fast_corner ff_n40C_1v95
