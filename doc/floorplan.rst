@@ -139,17 +139,35 @@ Power grid
    Layer       Direction   Width (um)  Pitch (um)  Role
    ==========  ==========  ==========  ==========  ======================================
    met1        horizontal  0.48        row         rails
-   met4        vertical    1.6         27.14       straps, joined to the rails
+   met4        vertical    5.6         140         straps in VDD and VSS pairs, 0.8 um
+                                                   apart, joined to the rails
    met5        horizontal  1.6         27.2        straps, joined to met4
    met4, met5  ring        5.0         \-          ring between core and die, 2 um out,
                                                    2 um between its two rings
    ==========  ==========  ==========  ==========  ======================================
 
-Each SRAM has a macro grid that joins its met4 ``vccd1`` and ``vssd1`` pins to
-the met5 straps above it. The ring shapes are the block's ``VDD`` and ``VSS``
-pins, so the chip grid joins the block there and the drop is computed from
-them. The stage fails if any supply pin is left unconnected or
-``check_power_grid`` finds a floating shape.
+Each pair of met4 straps is centred on the channel between the first two
+SRAMs of the top row, found by query, and the pitch puts a pair in every
+channel of that row. ``pdngen`` adds a pair of its own to any channel that
+has none, off the pitch, so that its rails reach a strap (with the pairs
+moved by 70 um it drew 26 straps of each net instead of 23). The via stacks from the
+rails to met4 are two cuts wide, so that their met2 and met3 pads are 0.58
+to 0.78 um wide. Each SRAM has a macro grid that joins its met4 ``vccd1``
+and ``vssd1`` pins to the met5 straps above it, with 14 or 15 vias on each
+pin. The ring shapes are the block's ``VDD`` and ``VSS`` pins, so the chip
+grid joins the block there and the drop is computed from them. The stage
+fails if any supply pin is left unconnected or ``check_power_grid`` finds a
+floating shape.
+
+``make ir`` estimates the static drop on the clock-tree database with
+``analyze_power_grid``, fed at the met5 sides of the ring as the sign-off
+feeds it. Every net but the clocks gets one switching activity, set so
+that the cells draw the cell power of the last sign-off, or none when the
+clocks alone draw more at their full rate, as they do here. Each SRAM draws
+its Liberty power and 6 mW. Vias get the kit's resistances (mcon, via,
+via2, via3 and via4 at 9.3, 4.5, 3.41, 3.41 and 0.38 ohm a cut). The target
+fails when either rail drops more than 1.5%, the block's share of the
+limit.
 
 Placement
 ---------

@@ -570,21 +570,58 @@ second port, whose pins are tied inactive.
 Power grid and IR drop
 ======================
 
-The grid is met4 vertical and met5 horizontal straps over the met1 rails, with
-the met4 supply pins of every SRAM joined to met5. It is fed from a ring at
-the block edge, and the drop is computed from that ring. The limit is 3% per
-rail, 54 mV at 1.80 V.
+The grid is met1 rails under vertical met4 straps and horizontal met5
+straps, with the met4 supply pins of every SRAM joined to met5. It is fed
+from a ring at the block edge, whose shapes are the block's supply pins.
+The limit is 3% per rail, 54 mV at 1.80 V. The chip grid's drop adds to the
+block's, so the block takes half, 27 mV (1.5%), and leaves 27 mV to the chip.
 
-The current is estimated at 6 mW for each of the nine SRAMs and 30 mW for the
-cells, 84 mW in all, or 47 mA at 1.80 V. Spread over the 7.25 mm2 core this is
-6.5 mA/mm2. If every milliampere had to reach the middle of the block along
-met5 from the west and east rings, across 3,196 um, a uniform load would drop
-J R L^2 / 8 = 8.3 mA times the effective sheet resistance of the met5 straps.
-With straps of 1.6 um at a pitch of 27.2 um that resistance is 0.0285 x 17 =
-0.48 ohm per square and the drop is 4 mV. The met1 rails between met4 straps
-add less than 1 mV. The estimate leaves most of the 54 mV for local current
-peaks at the SRAMs and is replaced by the sign-off analysis with the workload
-activity.
+.. table:: Grid sizes
+
+   =====  ==========  ==========  ======================  ======================
+   Layer  Width (um)  Pitch (um)  Sheet (ohm per square)  Per net (ohm per
+                                                          square)
+   =====  ==========  ==========  ======================  ======================
+   met1   0.48        row         0.125                   \-
+   met4   5.6         140         0.047                   1.18
+   met5   1.6         27.2        0.0285                  0.48
+   =====  ==========  ==========  ======================  ======================
+
+The current is that of the last sign-off run's workload with 6 mW more in
+each SRAM: 90.2 mW in the cells and 71.3 mW in the nine SRAMs, 161.5 mW or
+89.7 mA on each rail (``runs/grid_budget.rst``). The drop is taken from the met5 sides of the ring, on
+the north and south edges, so the current reaches the logic down the met4
+straps. The FDB and GCL row stops the straps over 2,700 um of the core
+width, and the logic below it is fed from the south edge over L = 1,575 um.
+The cells' 50.1 mA over the 5.19 mm2 that the SRAMs leave is J = 9.65
+mA/mm2, and a uniform load fed from one edge drops J R L^2 / 2 = 12.0 mA
+times the met4 straps' resistance per net, R = 0.047 x pitch / width. At
+1.18 ohm per square that is 14.1 mV.
+
+A met1 rail serves two rows, 9.65 mA/mm2 over 5.44 um, and fed from strap
+pairs 140 um apart at 0.26 ohm/um it drops I R p^2 / 8 = 0.03 mV.
+A rail stack of two cuts on each of via, via2 and via3 is 5.7 ohm and
+carries 7.4 uA, 0.04 mV. The grid of 1.6 um met4 straps at 27.14 um (0.80
+ohm per square) dropped 13.3 mV in that sign-off run, against 9.5 mV from
+the sum above. Scaling the whole of that drop with the met4 resistance
+gives at most 19.6 mV (1.09%) for this grid, 7 mV inside the block's half.
+
+Straps of one width share per pitch give the same resistance in any number,
+but every strap costs a band of met4 tracks and a via stack down to met1 at
+each rail of its net, and these stacks block met2 and met3. The met4
+straps are therefore few and wide, set in VDD and VSS pairs 0.8 um apart so
+that each pair blocks one band, and the rail stacks are only two cuts wide.
+met5 carries no signals, so dense met5 straps cost no routing. They spread
+the current across the SRAM rows, where no met4 strap passes, and carry it
+into the SRAMs' met4 pins.
+
+The static drop is checked before routing with ``make ir``, on the
+clock-tree database, against the block's 1.5%. Every clock runs there at
+its full rate, so the cells draw 163.7 mW, more than in the workload, and
+the drop is 25.6 mV (1.42%) on both rails. The same estimate gives 20.7 mV
+for the earlier grid. Scaled to 161.5 mW these are 17.6 and 14.2 mV, and
+the earlier grid's sign-off figure was 13.3 mV, so this grid is expected
+near 16.5 mV (0.92%) at sign-off (``runs/grid_budget.rst``).
 
 Clock trees
 ===========

@@ -30,6 +30,7 @@ foreach name {VDD VSS} {
   }
   $pin setPlacementStatus FIRM
 }
+
 read_liberty $typical_lib
 foreach master $sram_masters {
   read_liberty $build_dir/views/$master.lib

@@ -7,8 +7,9 @@ connect_supplies
 # strap pair offset
 # Each VDD and VSS pair of met4 straps is centred on the channel between the
 # first two SRAMs of the top row. The pitch is about a quarter of that row's
-# SRAM pitch, so a pair lands in every channel of the row. A channel without
-# one has rails that no strap reaches, and check_power_grid below fails.
+# SRAM pitch, so a pair lands in every channel of the row. pdngen would
+# otherwise add a pair of its own, off the pitch, to each channel without
+# one, so that its rails reach a strap.
 set top_row {}
 set top_edge 0
 foreach inst [sram_instances] {

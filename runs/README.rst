@@ -52,6 +52,8 @@ after its fifth or tenth extra iteration from route_first on.
    route_pass5, K         detailed route    -0.134    -1.166     0.655     6,374     103,664  \-
    route_pass5, clone     detailed route    -9.708    -2,489     -0.176    2,714     47,563   \-
    signoff_pass5          whole sign-off    -9.722    -2,491     -0.163    \-        \-       \-
+   grid_budget, 27.14     placement         -0.197    -0.854     0.633     779       \-       \-
+   grid_budget, 140       placement         -0.369    -1.187     0.634     11        \-       \-
    =====================  ================  ========  =========  ========  ========  =======  ===============
 
 The synthesis figures are before placement, with no wires, and include no
@@ -90,6 +92,11 @@ judge_detail``: placement timing, the overflow of the judge's global route
 (no clock tree, the flow's derating and 15 extra iterations) and the count
 after one detailed-route iteration. The clone row is the clean-clone ``make
 signoff`` run of commit ``dc486ea``, given as in route_pass4.
+
+The grid_budget rows are placements of one netlist on the earlier grid
+(met4 straps at 27.14 um) and on the present one (140 um): placement
+timing and the overflow of ``make judge`` (the flow's derating and 15 extra
+iterations).
 
 DRC is the detailed router's violation count at the end of its last iteration.
 The signoff_pass5 row is the sign-off command's timing on the clean clone

@@ -1,0 +1,166 @@
+Power grid from its IR budget
+=============================
+
+The detailed route of the fifth pass did not converge, and 3,295 of its
+first-iteration markers named a supply net, mostly met3 and met2 spacing
+where signal wires pass the via stacks between the met1 rails and the met4
+straps (``runs/route_pass5.rst``). That grid was the platform's stock one:
+1.6 um met4 straps at 27.14 um, 118 of each net, each with a stack four
+or five cuts wide at every rail of its net. Its drop in the sign-off run of
+``runs/signoff_pass5.rst`` was a quarter of the limit::
+
+   VDD: Worstcase IR drop: 1.33e-02 V   Percentage drop  : 0.74 %
+   VSS: Worstcase IR drop: 1.34e-02 V   Percentage drop  : 0.74 %
+
+The same run's power report (``power/instances.tsv``) gives 107.5 mW on
+the workload, 90.2 mW of it in the cells and 17.3 mW in the SRAMs'
+Liberty, and the IR check adds 6 mW to each SRAM (161.5 mW). The specification (section "Power grid and IR
+drop") gives the block half of the 3% limit, 27 mV, and derives the new
+grid from that figure. The met4 straps are 5.6 um wide at 140 um, in VDD
+and VSS pairs 0.8 um apart, centred on the channels of the FDB row, and the
+rail stacks are two cuts wide. met5 is unchanged.
+
+Both grids were built from the same synthesized netlist (the synthesis
+files of that run's clone, the same RTL and script), the earlier one from
+a copy of commit ``4cdcac4`` in a folder of its own, with ``make place``,
+``make judge`` and ``make cts`` on 4 threads each, at nice 19.
+
+Grid
+----
+
+Counted on each ``pdn.odb`` and read from the global router's resource
+table (``make judge``):
+
+.. table:: The two grids
+
+   ==============================  ==================  ==================
+   Figure                          27.14 um, 1.6 um    140 um, 5.6 um
+   ==============================  ==================  ==================
+   met4 straps, VDD and VSS        118 and 118         23 and 23
+   rail stacks                     68,278              13,741
+   stack pads on met2 and met3     1.53 to 1.6 um      0.58 to 0.78 um
+   met2 resources                  1,454,634           1,655,115
+   met3 resources                  1,077,776           1,134,975
+   met4 resources                  708,306             753,034
+   ==============================  ==================  ==================
+
+The pairs are centred on the FDB row's channels so that none needs a strap
+off the pitch. With the pairs moved by 70 um, ``pdngen`` added a pair of its
+own to each of those channels and drew 26 straps of each net, and
+``check_power_grid`` found every shape connected either way.
+
+Every SRAM's ``vccd1`` and ``vssd1`` are two met4 shapes each, and in both
+grids each shape is joined to met5 by 14 or 15 vias (a query on the
+databases). ``check_power_grid`` finds every shape connected on both nets,
+and the 14 ``PDN-0110`` warnings of a via left out at an SRAM's edge are the
+same in both.
+
+Global route
+------------
+
+The router's final report (``make judge``, 15 extra iterations, met1 to
+met4 derated by 0.45, 0.35, 0.2 and 0.1)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+
+   27.14 um grid
+   met1            820058        467733           57.04%             2 /  1 / 117
+   met2            895506        456732           51.00%             1 /  2 / 290
+   met3            842639        430323           51.07%             2 /  1 / 216
+   met4            597810        190186           31.81%             0 /  2 / 156
+   Total          3156013       1544974           48.95%             5 /  6 / 779
+
+   140 um grid
+   met1            820617        420374           51.23%             1 /  0 /  5
+   met2            995441        429245           43.12%             0 /  0 /  0
+   met3            893361        433368           48.51%             1 /  0 /  4
+   met4            649256        178420           27.48%             0 /  1 /  2
+   Total          3358675       1461407           43.51%             2 /  1 / 11
+
+.. table:: Placement and global route
+
+   ============================  ================  ================
+   Figure                        27.14 um grid     140 um grid
+   ============================  ================  ================
+   core WNS, TNS at placement    -0.197, -0.854    -0.369, -1.187
+   legalized HPWL                8.59 m            8.44 m
+   overflow                      779               11
+   global-route wire             13.72 m           12.93 m
+   ============================  ================  ================
+
+The earlier grid's placement repeats the fifth pass's placement L (WNS,
+TNS and an overflow of 779). The two placements ran from their own
+power-grid databases and differ, so part of the gain may be the
+placement's. The derated capacity rose by 100,000 on met2,
+51,000 on met3 and 51,000 on met4, and the demand on met1 fell by 47,000.
+
+Static drop
+-----------
+
+``make ir`` ran on the new grid's clock-tree database, and the same
+``flow/ir.tcl`` on the earlier grid's. Every clock runs at its full rate
+there, and the cells draw 163.7 mW with every other net
+still, more than the workload's 90.2 mW::
+
+   cell activity 0.0000, cell power 163.7 mW, clocks alone 163.7 mW
+   Total power      : 2.35e-01 W
+   Worstcase IR drop: 2.56e-02 V
+   Percentage drop  : 1.42 %
+   VDD drop 25.60 mV, 1.42% (budget 1.5%)
+   VSS drop 25.60 mV, 1.42% (budget 1.5%)
+
+.. table:: Static drop, worst node
+
+   =========================  ================  ================
+   Run                        27.14 um grid     140 um grid
+   =========================  ================  ================
+   sign-off, 161.5 mW         13.3, 13.4 mV     not run
+   ``flow/ir.tcl``, 235 mW    20.7, 20.6 mV     25.6, 25.6 mV
+   ``flow/ir.tcl``, scaled    14.2 mV           17.6 mV
+   to 161.5 mW
+   =========================  ================  ================
+
+The worst node of both estimates is the ``vccd1`` pin of buffer SRAM 0 at
+(361.8, 1303.6) um, where the sign-off had its worst node too. Scaled to the
+sign-off's power the estimate of the earlier grid is 7% above the sign-off's
+figure, so the new grid is expected near 16.5 mV (0.92%), 10 mV inside
+the block's half.
+
+Two things had to be found before the estimate agreed with the sign-off.
+On the placed database ``analyze_power_grid`` drew 3.614 mA from the node of
+the two root muxes of the core and host clocks, 93 mV on that node with the
+new grid, however small a power the muxes, the SRAMs or even every
+instance (0.1 uW each) were given. On the clock-tree database that node is
+unremarkable. And with the ring's met4 sides in the supply pins the tool
+fed the grid from all four sides, and gave 7.2 mV (earlier grid) and 8.8
+mV (new grid). The sign-off feeds each net at its pins' highest layer, so
+``flow/ir.tcl`` leaves only the met5 sides in the pins it reads, which
+gave the figures above.
+
+The check fails as it should on a bad input: given the new grid's placed
+database in place of the clock-tree one, it stopped with::
+
+   VDD drop 191.00 mV, 10.61% (budget 1.5%)
+   VSS drop 172.00 mV, 9.56% (budget 1.5%)
+   [ERROR FLW-0074] static drop over the block's budget of 1.5% on VDD VSS
+
+The sign-off's own check cannot run before routing. ``signoff run
+signoff/galeras_tsw.toml --only ir`` stopped at once::
+
+   ERROR ir           0 of 1 items passed, 0 s
+           error run: files.odb: there is no file build/flow/final.odb
+
+and it takes its power from the workload on the final netlist with
+extracted parasitics.
+
+Not run or not checked
+----------------------
+
+No detailed route was run on the new grid, so its count of supply-net
+markers is unknown, and the sign-off's ir, grid, macros and DRC checks have
+not seen it. The wide met4 straps have not been through the kit's DRC
+deck. Current density was not judged. The estimate's cell power is the
+clocks' at full rate, 1.8 times the workload's, and its margin to the 1.5%
+budget is 0.08%. A large clock buffer midway between two pairs draws its
+current over 70 um of met1 rail, which the estimate includes but no sum in
+the specification does.
