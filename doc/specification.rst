@@ -618,10 +618,11 @@ into the SRAMs' met4 pins.
 The static drop is checked before routing with ``make ir``, on the
 clock-tree database, against the block's 1.5%. Every clock runs there at
 its full rate, so the cells draw 163.7 mW, more than in the workload, and
-the drop is 25.6 mV (1.42%) on both rails. The same estimate gives 20.7 mV
-for the earlier grid. Scaled to 161.5 mW these are 17.6 and 14.2 mV, and
-the earlier grid's sign-off figure was 13.3 mV, so this grid is expected
-near 16.5 mV (0.92%) at sign-off (``runs/grid_budget.rst``).
+the drop is 23.2 mV (1.29%) on VDD and 23.0 mV on VSS. The same estimate
+gives 18.5 mV for the earlier grid. Scaled to 161.5 mW these are 15.9 and
+12.7 mV, and the earlier grid's sign-off figure was 13.3 mV, so this grid
+is expected near 16.7 mV (0.93%) at sign-off, 10 mV inside the block's
+half (``runs/grid_budget.rst``).
 
 Clock trees
 ===========

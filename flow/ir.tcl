@@ -1,9 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # The drop is taken on the clock-tree database. On the placed one each root
-# mux drives its whole clock as one net, and analyze_power_grid put 3.6 mA at
-# the core clock's mux whatever power the instances were given, which made
-# that node the worst by far (runs/grid_budget.rst).
+# mux drives its whole clock as one net, and the core clock's mux drew 3.6 mA
+# from one node, 93 mV below the supply (runs/grid_budget.rst).
 read_db $build_dir/cts.odb
 set block [ord::get_db_block]
 
@@ -74,10 +73,12 @@ set cells [cell_power_mw $activity]
 puts "cell activity [format %.4f $activity], cell power [format %.1f $cells] mW, clocks alone [format %.1f $clocks_only] mW"
 
 # SRAM power
-set scene [sta::cmd_scene]
+# analyze_power_grid adds a power given with set_pdnsim_inst_power to the
+# instance's Liberty power instead of replacing it (a mux given 1 mW drew
+# 0.555 mA more, runs/grid_budget.rst), so each SRAM is given only the 6 mW
+# that its Liberty lacks.
 foreach inst [sram_instances] {
-  set liberty_w [lindex [sta::instance_power [get_cells [$inst getName]] $scene] 3]
-  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$liberty_w + $ir_sram_power_mw * 1e-3}]
+  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$ir_sram_power_mw * 1e-3}]
 }
 
 # drop from the ring

@@ -54,6 +54,7 @@ after its fifth or tenth extra iteration from route_first on.
    signoff_pass5          whole sign-off    -9.722    -2,491     -0.163    \-        \-       \-
    grid_budget, 27.14     placement         -0.197    -0.854     0.633     779       \-       \-
    grid_budget, 140       placement         -0.369    -1.187     0.634     11        \-       \-
+   grid_budget, L on 140  placement         -0.197    -0.854     0.633     7         \-       \-
    =====================  ================  ========  =========  ========  ========  =======  ===============
 
 The synthesis figures are before placement, with no wires, and include no
@@ -96,7 +97,9 @@ signoff`` run of commit ``dc486ea``, given as in route_pass4.
 The grid_budget rows are placements of one netlist on the earlier grid
 (met4 straps at 27.14 um) and on the present one (140 um): placement
 timing and the overflow of ``make judge`` (the flow's derating and 15 extra
-iterations).
+iterations). The L on 140 row is the earlier grid's placement, which
+repeats route_pass5 L, judged with the present grid put in place of its
+own.
 
 DRC is the detailed router's violation count at the end of its last iteration.
 The signoff_pass5 row is the sign-off command's timing on the clean clone

@@ -90,24 +90,40 @@ met4 derated by 0.45, 0.35, 0.2 and 0.1)::
 
 The earlier grid's placement repeats the fifth pass's placement L (WNS,
 TNS and an overflow of 779). The two placements ran from their own
-power-grid databases and differ, so part of the gain may be the
-placement's. The derated capacity rose by 100,000 on met2,
-51,000 on met3 and 51,000 on met4, and the demand on met1 fell by 47,000.
+power-grid databases and differ. To tell the grid's share from the
+placement's, the earlier placed database was given the new grid in a
+scratch folder (its supply wires and pins removed, then the commands of
+``flow/pdn.tcl``) and judged the same way::
+
+   met1            820360        431718           52.63%             1 /  0 /  3
+   met2            995441        436836           43.88%             0 /  0 /  0
+   met3            893361        441070           49.37%             1 /  0 /  3
+   met4            649256        177934           27.41%             0 /  1 /  1
+   Total          3358418       1487558           44.29%             2 /  1 /  7
+
+   [INFO GRT-0018] Total wirelength: 13114133 um
+
+So the overflow fell with the grid alone, from 779 to 7, and so did 0.61 m
+of the global-route wire; the new placement took off another 0.18 m. The
+derated capacity rose by 100,000 on met2, 51,000 on met3 and 51,000 on
+met4.
 
 Static drop
 -----------
 
 ``make ir`` ran on the new grid's clock-tree database, and the same
 ``flow/ir.tcl`` on the earlier grid's. Every clock runs at its full rate
-there, and the cells draw 163.7 mW with every other net
-still, more than the workload's 90.2 mW::
+there, and the cells draw 163.7 mW with every other net still, more than
+the workload's 90.2 mW. With the SRAMs (17.3 mW in their Liberty and 6 mW
+each) that is 235 mW, of which the tool's total leaves out the SRAMs'
+Liberty share (below)::
 
    cell activity 0.0000, cell power 163.7 mW, clocks alone 163.7 mW
-   Total power      : 2.35e-01 W
-   Worstcase IR drop: 2.56e-02 V
-   Percentage drop  : 1.42 %
-   VDD drop 25.60 mV, 1.42% (budget 1.5%)
-   VSS drop 25.60 mV, 1.42% (budget 1.5%)
+   Total power      : 2.18e-01 W
+   Worstcase IR drop: 2.32e-02 V
+   Percentage drop  : 1.29 %
+   VDD drop 23.20 mV, 1.29% (budget 1.5%)
+   VSS drop 23.00 mV, 1.28% (budget 1.5%)
 
 .. table:: Static drop, worst node
 
@@ -115,32 +131,41 @@ still, more than the workload's 90.2 mW::
    Run                        27.14 um grid     140 um grid
    =========================  ================  ================
    sign-off, 161.5 mW         13.3, 13.4 mV     not run
-   ``flow/ir.tcl``, 235 mW    20.7, 20.6 mV     25.6, 25.6 mV
-   ``flow/ir.tcl``, scaled    14.2 mV           17.6 mV
+   ``flow/ir.tcl``, 235 mW    18.5, 18.5 mV     23.2, 23.0 mV
+   ``flow/ir.tcl``, scaled    12.7 mV           15.9 mV
    to 161.5 mW
    =========================  ================  ================
 
-The worst node of both estimates is the ``vccd1`` pin of buffer SRAM 0 at
-(361.8, 1303.6) um, where the sign-off had its worst node too. Scaled to the
-sign-off's power the estimate of the earlier grid is 7% above the sign-off's
-figure, so the new grid is expected near 16.5 mV (0.92%), 10 mV inside
-the block's half.
+Scaled to the sign-off's power the estimate of the earlier grid is 5%
+below the sign-off's figure, so the new grid is expected near 16.7 mV
+(0.93%), 10 mV inside the block's half. The earlier grid's worst node is
+the ``vccd1`` pin of buffer SRAM 0 at (361.8, 1303.6) um, as in the
+sign-off. The new grid's is a host clock buffer at (719.0, 1324.6) um,
+just east of that SRAM, where the nearest strap pair is 95 um away at
+814 um (the pair before it stops at the SRAM).
 
-Two things had to be found before the estimate agreed with the sign-off.
-On the placed database ``analyze_power_grid`` drew 3.614 mA from the node of
-the two root muxes of the core and host clocks, 93 mV on that node with the
-new grid, however small a power the muxes, the SRAMs or even every
-instance (0.1 uW each) were given. On the clock-tree database that node is
-unremarkable. And with the ring's met4 sides in the supply pins the tool
-fed the grid from all four sides, and gave 7.2 mV (earlier grid) and 8.8
-mV (new grid). The sign-off feeds each net at its pins' highest layer, so
-``flow/ir.tcl`` leaves only the met5 sides in the pins it reads, which
-gave the figures above.
+Three things had to be found before the estimate agreed with the
+sign-off:
+
+- On the placed database the core clock's root mux drives the whole clock
+  as one net, and ``analyze_power_grid`` drew 3.614 mA from its node, 93
+  mV below the supply with the new grid. On the clock-tree database that
+  node is unremarkable.
+- A power given with ``set_pdnsim_inst_power`` is added to the instance's
+  Liberty power in the solution, though the report's total shows the given
+  figure. That mux drew 3.614 mA with no power given, with 1 nW, and with
+  every instance given 0.1 uW, and 4.169 mA with 1 mW. Each SRAM is
+  therefore given only its 6 mW.
+- With the ring's met4 sides in the supply pins the tool fed the grid from
+  all four sides, and gave 7.2 mV (earlier grid) and 8.8 mV (new grid)
+  before the SRAM power was corrected. The sign-off feeds each net at its
+  pins' highest layer, so ``flow/ir.tcl`` leaves only the met5 sides in the
+  pins it reads.
 
 The check fails as it should on a bad input: given the new grid's placed
 database in place of the clock-tree one, it stopped with::
 
-   VDD drop 191.00 mV, 10.61% (budget 1.5%)
+   VDD drop 190.00 mV, 10.56% (budget 1.5%)
    VSS drop 172.00 mV, 9.56% (budget 1.5%)
    [ERROR FLW-0074] static drop over the block's budget of 1.5% on VDD VSS
 
@@ -161,6 +186,6 @@ markers is unknown, and the sign-off's ir, grid, macros and DRC checks have
 not seen it. The wide met4 straps have not been through the kit's DRC
 deck. Current density was not judged. The estimate's cell power is the
 clocks' at full rate, 1.8 times the workload's, and its margin to the 1.5%
-budget is 0.08%. A large clock buffer midway between two pairs draws its
-current over 70 um of met1 rail, which the estimate includes but no sum in
-the specification does.
+budget is 0.21%. Its worst node is a large clock buffer 95 um from its
+strap pair, a local drop on the met1 rails that the estimate includes but
+no sum in the specification does.

@@ -31,7 +31,7 @@ Figures marked pass 1 come from the whole sign-off run of commit 30a92fe on the 
 | Routing, DRC and LVS | clean | routing 15 of 19 items fail, 20,789 met1 shorts and 8,600 met1 spacing faults; DRC 12 of 15 rule items fail (m1.2 8,433, m3.2 2,504, m2.2 1,898); LVS 4,868 shorts and 17 wires against a 2 kbyte SRAM's inner met1 (clone). The clone's detailed route: 104,927 violations after the first iteration, 47,563 after the second; pass 1: 96,972 router shorts, 18 of 21 DRC rule items, LVS 2,579 shorts | clone and pass 1, signoff routing, drc, lvs; `runs/route_pass5.rst` |
 | Antennas | none | 2,788 nets, worst ratio 3,838.89 against 2,775.60 (clone); 3,505 in pass 1 | clone and pass 1, signoff antenna |
 | Slew and capacitance | Liberty and sign-off limits | 13,501 slew pins (worst 28.93 ns) and 1,995 capacitance pins over at ss; every port buffered (clone); 22,794 and 2,489 in pass 1 | clone and pass 1, signoff electrical |
-| Power and static IR drop | drop at most 3% | drop 0.74% on VDD and on VSS on the earlier grid; power passes, its figure not written, since the run that had it was killed before `--record` (clone); 169.4 mW at tt on the workload (SRAMs 71.3 mW) in pass 1. The present grid, not yet signed off, is estimated at 1.42% on both rails by `make ir` at a higher power than the workload's, where the earlier grid gave 1.15% | clone and pass 1, signoff power and ir; `runs/grid_budget.rst` |
+| Power and static IR drop | drop at most 3% | drop 0.74% on VDD and on VSS on the earlier grid; power passes, its figure not written, since the run that had it was killed before `--record` (clone); 169.4 mW at tt on the workload (SRAMs 71.3 mW) in pass 1. The present grid, not yet signed off, is estimated at 1.29% on VDD and 1.28% on VSS by `make ir` at a higher power than the workload's, where the earlier grid gave 1.03% | clone and pass 1, signoff power and ir; `runs/grid_budget.rst` |
 | Utilization and outline | 45%, 1.4:1 | 45.0% at the floorplan, 48.7% on the clone's final database (every floorplan rule passes there), 48.8% routed in pass 1 (119,778 placed cells, 1.355 mm2); 1.400:1 | `tests/floorplan`, signoff placement |
 | Size | about 40,000 placed cells, NUM_STREAMS in 16 to 40 | 109,346 cells after synthesis at NUM_STREAMS 16 (55dad42); the specification's planned size is corrected | specification |
 
