@@ -14,16 +14,16 @@ or five cuts wide at every rail of its net. Its drop in the sign-off run of
 
 The same run's power report (``power/instances.tsv``) gives 107.5 mW on
 the workload, 90.2 mW of it in the cells and 17.3 mW in the SRAMs'
-Liberty, and the IR check adds 6 mW to each SRAM (161.5 mW). The specification (section "Power grid and IR
-drop") gives the block half of the 3% limit, 27 mV, and derives the new
-grid from that figure. The met4 straps are 5.6 um wide at 140 um, in VDD
+Liberty, and the IR check adds 6 mW to each SRAM (161.5 mW). The
+specification (section "Power grid and IR drop") gives the block half of
+the 3% limit, 27 mV, and derives the new grid from that figure. The met4 straps are 5.6 um wide at 140 um, in VDD
 and VSS pairs 0.8 um apart, centred on the channels of the FDB row, and the
 rail stacks are two cuts wide. met5 is unchanged.
 
 Both grids were built from the same synthesized netlist (the synthesis
 files of that run's clone, the same RTL and script), the earlier one from
 a copy of commit ``4cdcac4`` in a folder of its own, with ``make place``,
-``make judge`` and ``make cts`` on 4 threads each, at nice 19.
+``make judge`` and ``make cts`` on 4 threads each, under ``nice``.
 
 Grid
 ----
@@ -38,7 +38,7 @@ table (``make judge``):
    ==============================  ==================  ==================
    met4 straps, VDD and VSS        118 and 118         23 and 23
    rail stacks                     68,278              13,741
-   stack pads on met2 and met3     1.53 to 1.6 um      0.58 to 0.78 um
+   stack pads on met2 and met3     1.48 to 1.58 um     0.58 to 0.78 um
    met2 resources                  1,454,634           1,655,115
    met3 resources                  1,077,776           1,134,975
    met4 resources                  708,306             753,034
@@ -103,16 +103,16 @@ scratch folder (its supply wires and pins removed, then the commands of
 
    [INFO GRT-0018] Total wirelength: 13114133 um
 
-So the overflow fell with the grid alone, from 779 to 7, and so did 0.61 m
-of the global-route wire; the new placement took off another 0.18 m. The
+The grid alone took the overflow from 779 to 7 and the global-route wire
+from 13.72 to 13.11 m, and the new placement took off another 0.18 m. The
 derated capacity rose by 100,000 on met2, 51,000 on met3 and 51,000 on
 met4.
 
 Static drop
 -----------
 
-``make ir`` ran on the new grid's clock-tree database, and the same
-``flow/ir.tcl`` on the earlier grid's. Every clock runs at its full rate
+``make ir`` ran on the new grid's clock-tree database, and a copy of
+``flow/ir.tcl`` that reads another database on the earlier grid's. Every clock runs at its full rate
 there, and the cells draw 163.7 mW with every other net still, more than
 the workload's 90.2 mW. With the SRAMs (17.3 mW in their Liberty and 6 mW
 each) that is 235 mW, of which the tool's total leaves out the SRAMs'
@@ -184,7 +184,9 @@ Not run or not checked
 No detailed route was run on the new grid, so its count of supply-net
 markers is unknown, and the sign-off's ir, grid, macros and DRC checks have
 not seen it. The wide met4 straps have not been through the kit's DRC
-deck. Current density was not judged. The estimate's cell power is the
+deck. Current density was not judged. ``make ci`` was not run. Its
+floorplan check passes every rule on the new placed database, and its
+early sign-off checks were not run. The estimate's cell power is the
 clocks' at full rate, 1.8 times the workload's, and its margin to the 1.5%
 budget is 0.21%. Its worst node is a large clock buffer 95 um from its
 strap pair, a local drop on the met1 rails that the estimate includes but
