@@ -58,9 +58,15 @@ set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 
 # power grid
+# Few wide met4 straps, set side by side in VDD and VSS pairs, leave met4
+# tracks and met2 and met3 around the rail stacks to the signals. met5
+# carries no signals and stays dense (runs/grid_budget.rst).
 set rail_width 0.48
-set strap_width 1.6
-set strap_pitch_met4 27.14
+set strap_width_met4 5.6
+set strap_pitch_met4 140.0
+set strap_pair_spacing 0.8
+set strap_via_columns 2
+set strap_width_met5 1.6
 set strap_pitch_met5 27.2
 set ring_width 5.0
 set ring_spacing 2.0
@@ -103,6 +109,16 @@ set place_dont_use {
 set repair_allowance 0.04
 # a pass-through register lies within this distance of the edge of its pin
 set corridor_end 120.0
+# Static drop on the clock-tree database (make ir) at the cell power of the
+# last sign-off's workload and 6 mW more in each SRAM, against the block's
+# half of the 3% limit (runs/grid_budget.rst)
+set typical_lib $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
+set ir_supply 1.80
+set ir_cell_power_mw 90.2
+set ir_sram_power_mw 6.0
+set ir_budget_pct 1.5
+# ohms a cut, from the kit's Magic technology file
+set ir_via_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 
 # clock tree
 set fast_corner ff_n40C_1v95
