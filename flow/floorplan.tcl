@@ -75,10 +75,10 @@ source $platform_dir/make_tracks.tcl
 
 # macros by role
 # The FDB and gate list SRAMs form one row under the corridor, data pins
-# south. Side pins of FDB0 and FDB1, and of FDB2 and FDB3, face each other,
-# and those of GCL face FDB3. The buffer pairs sit at the west and east
-# edges with their data pins facing a shared channel and their side pins
-# facing the centre.
+# south, and the packet buffer SRAMs one row along the south edge, data pins
+# north, so that every data pin faces one open logic field between the rows.
+# Side pins of FDB0 and FDB1, FDB2 and FDB3, BUF0 and BUF1, and BUF2 and BUF3
+# share a gap; the gate list faces the gap to FDB3.
 set roles {}
 foreach inst [sram_instances] {
   set name [$inst getName]
@@ -109,60 +109,59 @@ proc macro_size {inst} {
   return [list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]]
 }
 
+# Each row spreads its macros evenly between its two ends, the last one
+# flush with the east core edge.
+proc place_row {roles names orients x0 bottom} {
+  set widths 0.0
+  foreach role $names {
+    lassign [macro_size [dict get $roles $role]] width height
+    set widths [expr {$widths + $width}]
+  }
+  set gap [expr {floor(($::core_x1 - $x0 - $widths) / ([llength $names] - 1) / 0.46) * 0.46}]
+  if {$gap < $::macro_spacing} {
+    utl::error FLW 23 [format "gaps of %.1f um in the row of %s, at least %.1f needed" $gap $names $::macro_spacing]
+  }
+  set x $x0
+  foreach role $names orient $orients {
+    set inst [dict get $roles $role]
+    lassign [macro_size $inst] width height
+    if {$role eq [lindex $names end]} {
+      set x [expr {$::core_x1 - $width}]
+    }
+    place_sram $inst $x $bottom $orient
+    set x [expr {$x + $width + $gap}]
+  }
+  return $gap
+}
+
 # SRAM top edges sit 0.8 um above a multiple of 6.9 um, where global routing
 # found the most tracks free between the macro pins and the grid.
 lassign [macro_size [dict get $roles FDB0]] fdb_width fdb_height
 set fdb_top [snap_down [expr {$core_y1 - $corridor_height}] $sram_row_grid $sram_row_offset]
 set fdb_bottom [expr {$fdb_top - $fdb_height}]
-set x $core_x0
-foreach {role orient gap} [list FDB0 MY $fdb_side_channel FDB1 R0 $macro_spacing FDB2 MY $fdb_side_channel \
-    FDB3 R0 $fdb_side_channel GCL R0 0] {
-  place_sram [dict get $roles $role] $x $fdb_bottom $orient
-  set x [snap_up [expr {$x + $fdb_width + $gap}] 0.46 $core_x0]
-}
-set fdb_row_end [expr {$x}]
-if {$fdb_row_end > $core_x1} {
-  utl::error FLW 23 [format "FDB and GCL row is %.1f um wide, core only %.1f um" [expr {$fdb_row_end - $core_x0}] $core_width]
-}
+set fdb_gap [place_row $roles {FDB0 FDB1 FDB2 FDB3 GCL} {MY R0 MY R0 R0} [expr {$core_x0 + $host_column}] $fdb_bottom]
 
 lassign [macro_size [dict get $roles BUF0]] buffer_width buffer_height
-set upper_top [snap_down [expr {$fdb_bottom - $row_channel}] $sram_row_grid $sram_row_offset]
-set upper_bottom [expr {$upper_top - $buffer_height}]
-set lower_top [snap_down [expr {$upper_bottom - $buffer_data_channel}] $sram_row_grid $sram_row_offset]
-set lower_bottom [expr {$lower_top - $buffer_height}]
-set east_x [snap_down [expr {$core_x1 - $buffer_width}] 0.46 $core_x0]
-place_sram [dict get $roles BUF0] $core_x0 $upper_bottom MY
-place_sram [dict get $roles BUF1] $core_x0 $lower_bottom R180
-place_sram [dict get $roles BUF2] $east_x $upper_bottom R0
-place_sram [dict get $roles BUF3] $east_x $lower_bottom MX
-set port_band [expr {$lower_bottom - $macro_halo - $core_y0}]
-if {$port_band < $port_band_min} {
-  utl::error FLW 24 [format "port band is %.1f um high, at least %.1f needed" $port_band $port_band_min]
-}
-puts [format "floorplan: corridor %.1f um, FDB row top %.1f um, buffer pairs %.1f to %.1f um, port band %.1f um" \
-  [expr {$core_y1 - $fdb_top}] $fdb_top $lower_bottom $upper_top $port_band]
+set buffer_top [snap_up [expr {$core_y0 + $buffer_height}] $sram_row_grid $sram_row_offset]
+set buffer_bottom [expr {$buffer_top - $buffer_height}]
+set buffer_gap [place_row $roles {BUF0 BUF1 BUF2 BUF3} $buffer_orients $core_x0 $buffer_bottom]
+set field [expr {$fdb_bottom - $buffer_top - 2 * $macro_halo}]
+set port_band_bottom [expr {$buffer_top + $macro_halo}]
+puts [format "floorplan: corridor %.1f um, FDB row %.1f to %.1f um with %.1f um gaps, logic field %.1f um, buffer row %.1f to %.1f um with %.1f um gaps" \
+  [expr {$core_y1 - $fdb_top}] $fdb_bottom $fdb_top $fdb_gap $field $buffer_bottom $buffer_top $buffer_gap]
 
 # keep-outs
-# Rows are cut around every SRAM by the halo. The channels between the FDB
-# row macros get soft blockages, because logic packed there overflowed
+# Rows are cut around every SRAM by the halo. The gaps between the macros
+# of each row get soft blockages, because logic packed there overflowed
 # global routing at their mouths.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-set fdb_row {FDB0 FDB1 FDB2 FDB3 GCL}
-for {set index 0} {$index < 4} {incr index} {
-  set left [[dict get $roles [lindex $fdb_row $index]] getBBox]
-  set right [[dict get $roles [lindex $fdb_row [expr {$index + 1}]]] getBBox]
-  set region [list [expr {[$left xMax] / double($dbu)}] $fdb_bottom [expr {[$right xMin] / double($dbu)}] $fdb_top]
-  create_blockage -region $region -soft
-}
-# The data channel of each buffer pair is kept for the wires to the SRAM
-# pins that face it: logic placed there overflowed global routing at the
-# channel mouths (runs/route_pass2.rst).
-foreach {upper lower} {BUF0 BUF1 BUF2 BUF3} {
-  set top [[dict get $roles $upper] getBBox]
-  set bottom [[dict get $roles $lower] getBBox]
-  set region [list [expr {min([$top xMin], [$bottom xMin]) / double($dbu)}] [expr {[$bottom yMax] / double($dbu)}] \
-    [expr {max([$top xMax], [$bottom xMax]) / double($dbu)}] [expr {[$top yMin] / double($dbu)}]]
-  create_blockage -region $region -soft
+foreach row {{FDB0 FDB1 FDB2 FDB3 GCL} {BUF0 BUF1 BUF2 BUF3}} {
+  for {set index 0} {$index < [llength $row] - 1} {incr index} {
+    set left [[dict get $roles [lindex $row $index]] getBBox]
+    set right [[dict get $roles [lindex $row [expr {$index + 1}]]] getBBox]
+    create_blockage -soft -region [list [expr {[$left xMax] / double($dbu)}] [expr {[$left yMin] / double($dbu)}] \
+      [expr {[$right xMin] / double($dbu)}] [expr {[$left yMax] / double($dbu)}]]
+  }
 }
 
 # Routing keep-outs over the SRAMs on met1 and met2: the macros' own
@@ -191,7 +190,7 @@ puts "floorplan: [llength $members] pass-through cells in the corridor"
 # Pass-through pins take one met3 track each at the north end of the west
 # and east edges, write and read bits alternating, so that every bit runs
 # straight across the corridor. The MII ports take the south edge in port
-# order, and the rest of the west pins sit beside the port band.
+# order.
 proc place_edge_pin {name layer x y} {
   if {$layer eq $::pin_layer_horizontal} {
     set size {1.0 0.3}
@@ -211,28 +210,46 @@ for {set bit 127} {$bit >= 0} {incr bit -1} {
   set track_y [expr {$track_y - $pin_track_horizontal}]
 }
 
-set west_pins {}
-for {set bit 0} {$bit < 16} {incr bit} {
-  lappend west_pins "scan_in\[$bit\]" "scan_out\[$bit\]"
-}
-lappend west_pins test_clk test_mode scan_en core_clk core_rst_n host_clk host_rst_n core_stop_req core_stop_ack
-lappend west_pins reg_req reg_write reg_ack reg_err
-for {set bit 0} {$bit < 16} {incr bit} {
-  lappend west_pins "reg_addr\[$bit\]"
-}
-for {set bit 0} {$bit < 32} {incr bit} {
-  lappend west_pins "reg_wdata\[$bit\]" "reg_rdata\[$bit\]"
-}
-set step [expr {2 * $pin_track_horizontal}]
-set track_y [snap_down [expr {$core_y0 + ($port_band - [llength $west_pins] * $step) / 2.0}] $pin_track_horizontal 0.34]
-foreach name $west_pins {
-  place_edge_pin $name $pin_layer_horizontal 0.5 $track_y
-  set track_y [expr {$track_y + $step}]
+# west pins in three groups, two tracks apart, each centred on the logic
+# that it serves: the register port and the core stop handshake beside the
+# FDB row, under the west end of the corridor, so that the host domain stays
+# in the north-west corner; the core clock and reset beside the centre band;
+# the scan and test pins beside the port band
+proc place_west_group {names centre} {
+  set step [expr {2 * $::pin_track_horizontal}]
+  set track_y [snap_down [expr {$centre - [llength $names] * $step / 2.0}] $::pin_track_horizontal 0.34]
+  foreach name $names {
+    place_edge_pin $name $::pin_layer_horizontal 0.5 $track_y
+    set track_y [expr {$track_y + $step}]
+  }
 }
 
-set slice [expr {$core_width / 6.0}]
+set host_pins {host_clk host_rst_n core_stop_req core_stop_ack reg_req reg_write reg_ack reg_err}
+for {set bit 0} {$bit < 16} {incr bit} {
+  lappend host_pins "reg_addr\[$bit\]"
+}
+for {set bit 0} {$bit < 32} {incr bit} {
+  lappend host_pins "reg_wdata\[$bit\]" "reg_rdata\[$bit\]"
+}
+place_west_group $host_pins [expr {($fdb_bottom + $fdb_top) / 2.0}]
+place_west_group {core_clk core_rst_n} [expr {($buffer_top + $fdb_bottom) / 2.0}]
+
+set test_pins {}
+for {set bit 0} {$bit < 16} {incr bit} {
+  lappend test_pins "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+lappend test_pins test_clk test_mode scan_en
+place_west_group $test_pins [expr {$port_band_bottom + $port_band / 2.0}]
+
+# MII pins come up through the gaps of the buffer row, two ports a gap in
+# port order, each port centred on its half of the gap
 set step [expr {4 * $pin_track_vertical}]
 for {set port 0} {$port < 6} {incr port} {
+  set west [[dict get $roles BUF[expr {$port / 2}]] getBBox]
+  set east [[dict get $roles BUF[expr {$port / 2 + 1}]] getBBox]
+  set gap_x0 [expr {[$west xMax] / double($dbu)}]
+  set gap_x1 [expr {[$east xMin] / double($dbu)}]
+  set centre [expr {$gap_x0 + (0.25 + 0.5 * ($port % 2)) * ($gap_x1 - $gap_x0)}]
   set names [list mii${port}_rx_clk mii${port}_rx_rst_n]
   for {set bit 0} {$bit < 4} {incr bit} {
     lappend names "mii${port}_rxd\[$bit\]"
@@ -242,7 +259,7 @@ for {set port 0} {$port < 6} {incr port} {
     lappend names "mii${port}_txd\[$bit\]"
   }
   lappend names mii${port}_tx_en
-  set track_x [snap_down [expr {$core_x0 + ($port + 0.5) * $slice - [llength $names] * $step / 2.0}] $pin_track_vertical 0.23]
+  set track_x [snap_down [expr {$centre - [llength $names] * $step / 2.0}] $pin_track_vertical 0.23]
   foreach name $names {
     place_edge_pin $name $pin_layer_vertical $track_x 0.5
     set track_x [expr {$track_x + $step}]
@@ -262,10 +279,11 @@ if {[llength $unplaced]} {
 tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # corridor ends
-# Each pass-through register is fixed in the row of the pin that it serves,
-# in the first free sites from that edge, so that the first write stage and
-# the second read stage sit at the west end, the other two at the east end,
-# and each direction crosses the die once, between its two stages.
+# Both stages of both directions are fixed at the west end, beside the
+# register port, in the row of the pins of their bit and the first free
+# sites from the edge, so that the host tree stays in the north-west corner.
+# Each direction crosses the die once, through repeaters, between the east
+# pins and the registers.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set taken {}
 foreach inst [$block getInsts] {
@@ -283,7 +301,6 @@ foreach inst $members {
   }
   set pin_box [[lindex [$pin getBPins] 0] getBBox]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set west [expr {[$pin_box xMin] <= [[$block getDieArea] xMin]}]
   set row ""
   foreach candidate [$block getRows] {
     set box [$candidate getBBox]
@@ -297,8 +314,8 @@ foreach inst $members {
   set row_box [$row getBBox]
   set width [[$inst getMaster] getWidth]
   set used [expr {[dict exists $taken [$row_box yMin]] ? [dict get $taken [$row_box yMin]] : {}}]
-  set step [expr {$west ? $site_width : -$site_width}]
-  set x [expr {$west ? [$row_box xMin] : [$row_box xMax] - $width}]
+  set step $site_width
+  set x [$row_box xMin]
   while {1} {
     set clear 1
     foreach span $used {
@@ -331,7 +348,7 @@ set file [open $build_dir/floorplan.txt w]
 foreach {key value} [list cell_area_um2 $cell_area macro_area_um2 $macro_area tap_area_um2 $tap_area \
     core_width_um $core_width core_height_um $core_height die_width_um $die_width die_height_um $die_height \
     utilization [format %.4f $used] corridor_bottom_um $corridor_bottom fdb_top_um $fdb_top \
-    buffer_top_um $upper_top buffer_bottom_um $lower_bottom port_band_um $port_band] {
+    buffer_top_um $buffer_top buffer_bottom_um $buffer_bottom port_band_bottom_um $port_band_bottom port_band_um $port_band field_um $field] {
   puts $file "$key $value"
 }
 close $file

@@ -24,15 +24,17 @@ global_placement -skip_nesterov_place -density $placement_density
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set floorplan [open $build_dir/floorplan.txt]
-set port_band [dict get [read $floorplan] port_band_um]
+set floorplan_figures [read $floorplan]
 close $floorplan
+set port_band [dict get $floorplan_figures port_band_um]
+set port_band_bottom [dict get $floorplan_figures port_band_bottom_um]
 set slice [expr {[$core dx] / 6.0}]
 expr {srand(1)}
 foreach inst [$block getInsts] {
   if {![regexp {^g_port\\\[([0-5])\\\]\.} [$inst getName] -> port]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   set x [expr {round([$core xMin] + ($port + rand()) * $slice)}]
-  set y [expr {round([$core yMin] + rand() * [um $port_band])}]
+  set y [expr {round([um $port_band_bottom] + rand() * [um $port_band])}]
   $inst setLocation $x $y
 }
 

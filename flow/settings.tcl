@@ -42,14 +42,13 @@ set core_margin_sites 44
 set core_margin_rows 8
 set tap_share 0.016
 set corridor_height 300.0
-set row_channel 80.0
-set fdb_side_channel 80.0
+set host_column 150.0
+set buffer_orients {R180 MX R180 MX}
+set port_band 300.0
 set macro_spacing 60.0
-set buffer_data_channel 90.0
 set sram_row_grid 6.9
 set sram_row_offset 0.8
 set macro_halo 10.0
-set port_band_min 250.0
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set pin_track_horizontal 0.68
@@ -82,7 +81,7 @@ set placement_padding 0
 # that only the global placer sees, and the share of its area that cells may
 # fill (percent): 35% blocked took placement l's judged overflow from 1,952
 # to 722 and 50% to 2,148 (runs/route_pass4.rst)
-set placement_centre_blockage {1150 650 2150 1700}
+set placement_centre_blockage {}
 set placement_centre_density 65.0
 set setup_repair_margin 0.0
 set setup_repair_passes 10
@@ -101,8 +100,10 @@ set place_dont_use {
 # checks
 # repair buffers may add this much utilization over the floorplan figure
 set repair_allowance 0.04
-# a pass-through register lies within this distance of the edge of its pin
-set corridor_end 120.0
+# a pass-through register lies within this distance of the west edge: each
+# row of the pin span holds the eight registers of two write and two read
+# bits
+set corridor_end 150.0
 
 # clock tree
 set fast_corner ff_n40C_1v95

@@ -56,7 +56,7 @@ result utilization [expr {$used >= $utilization - 0.01 && $used <= $utilization 
 # orientation, data pin edge, side pin edge, top edge grid and spacing
 set expected {
   FDB0 {MY south east} FDB1 {R0 south west} FDB2 {MY south east} FDB3 {R0 south west} GCL {R0 south west}
-  BUF0 {MY south east} BUF1 {R180 north east} BUF2 {R0 south west} BUF3 {MX north west}
+  BUF0 {R180 north east} BUF1 {MX north west} BUF2 {R180 north east} BUF3 {MX north west}
 }
 set roles {}
 foreach inst $macros {
@@ -130,12 +130,10 @@ foreach first $macros {
 result macro_spacing [expr {$closest >= $macro_spacing - 0.5}] [format "closest SRAMs %.1f um apart" $closest]
 
 set flush {}
-foreach role {FDB0 BUF0 BUF1} {
-  if {[dict exists $roles $role] && abs([microns [[[dict get $roles $role] getBBox] xMin]] - $core_x0) > 0.01} {
-    lappend flush $role
-  }
+if {[dict exists $roles BUF0] && abs([microns [[[dict get $roles BUF0] getBBox] xMin]] - $core_x0) > 0.01} {
+  lappend flush BUF0
 }
-foreach role {BUF2 BUF3} {
+foreach role {GCL BUF3} {
   if {[dict exists $roles $role] && $core_x1 - [microns [[[dict get $roles $role] getBBox] xMax]] > 0.46} {
     lappend flush $role
   }
@@ -170,8 +168,9 @@ foreach row [$block getRows] {
 result keep_out [expr {$intrusions == 0}] "$intrusions cells or rows inside an SRAM halo of $macro_halo um"
 
 set soft 0
-if {[dict exists $roles FDB0]} {
-  set row [[dict get $roles FDB0] getBBox]
+foreach first {FDB0 BUF0} count {4 3} {
+  if {![dict exists $roles $first]} continue
+  set row [[dict get $roles $first] getBBox]
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     if {[$blockage isSoft] && [$box yMin] >= [$row yMin] && [$box yMax] <= [$row yMax]} {
@@ -179,7 +178,7 @@ if {[dict exists $roles FDB0]} {
     }
   }
 }
-result channel_blockages [expr {$soft == 4}] "$soft soft blockages between the FDB row SRAMs"
+result gap_blockages [expr {$soft == 7}] "$soft soft blockages in the gaps of the two SRAM rows"
 
 # corridor
 set region [$block findRegion corridor]
@@ -227,18 +226,12 @@ foreach inst [corridor_cells] {
   incr registers
   set pin [corridor_pin $inst]
   set box [$inst getBBox]
-  if {$pin eq ""} {
-    incr astray
-  } elseif {[[[lindex [$pin getBPins] 0] getBBox] xMin] <= [$die xMin]} {
-    if {[microns [expr {[$box xMax] - [$die xMin]}]] > $corridor_end} {
-      incr astray
-    }
-  } elseif {[microns [expr {[$die xMax] - [$box xMin]}]] > $corridor_end} {
+  if {$pin eq "" || [microns [expr {[$box xMax] - [$die xMin]}]] > $corridor_end} {
     incr astray
   }
 }
 result corridor_ends [expr {$registers == 512 && $astray == 0}] \
-  "$registers pass-through registers, $astray of them more than $corridor_end um from the edge of their pins"
+  "$registers pass-through registers, $astray of them more than $corridor_end um from the west edge"
 
 # pins
 proc pin_box {name} {
@@ -261,6 +254,9 @@ proc pin_side {box} {
   return inside
 }
 
+set fdb_floor [[[dict get $roles FDB0] getBBox] yMin]
+set fdb_roof [[[dict get $roles FDB0] getBBox] yMax]
+set field_floor [[[dict get $roles BUF0] getBBox] yMax]
 set wrong {}
 set corridor_floor [expr {[$region getBoundaries] ne "" ? [[lindex [$region getBoundaries] 0] yMin] : 0}]
 foreach bterm [$block getBTerms] {
@@ -286,8 +282,12 @@ foreach bterm [$block getBTerms] {
     lappend wrong "$name $side $layer"
   } elseif {[regexp {^pt_} $name] && [lindex $box 1] < $corridor_floor} {
     lappend wrong "$name below the corridor"
-  } elseif {![regexp {^(pt|mii)} $name] && [lindex $box 3] > [[[dict get $roles BUF1] getBBox] yMin]} {
-    lappend wrong "$name above the port band"
+  } elseif {[regexp {^(host_|reg_|core_stop_)} $name] && ([lindex $box 1] < $fdb_floor || [lindex $box 3] > $fdb_roof)} {
+    lappend wrong "$name not beside the FDB row"
+  } elseif {[regexp {^(core_clk|core_rst_n)$} $name] && ([lindex $box 1] < $field_floor || [lindex $box 3] > $fdb_floor)} {
+    lappend wrong "$name not beside the logic field"
+  } elseif {[regexp {^(scan_|test_)} $name] && ([lindex $box 1] < $field_floor || [lindex $box 3] > $field_floor + [um $port_band])} {
+    lappend wrong "$name not beside the port band"
   }
 }
 result pin_sides [expr {![llength $wrong]}] [expr {[llength $wrong] ? [lrange $wrong 0 9] : "every pin on its edge and layer"}]
@@ -310,17 +310,28 @@ set off_track [llength [lsearch -all -integer -not $pitches $track]]
 result pass_through_pitch [expr {[llength $pitches] == 510 && $off_track == 0}] \
   "[expr {[llength $pitches] + 2}] pass-through pins, $off_track gaps off the one-track pitch"
 
+# MII pins of ports 2k and 2k+1 lie in the gap between BUFk and BUFk+1,
+# in port order from the west
 set order_faults 0
-set slice [expr {([$core xMax] - [$core xMin]) / 6.0}]
+set last_x -1
+set last_port 0
+set pins {}
 foreach bterm [$block getBTerms] {
-  if {![regexp {^mii([0-5])_} [$bterm getName] -> port]} continue
-  set x [lindex [pin_box [$bterm getName]] 0]
-  set index [expr {int(($x - [$core xMin]) / $slice)}]
-  if {$index != $port} {
-    incr order_faults
+  if {[regexp {^mii([0-5])_} [$bterm getName] -> port]} {
+    lappend pins [list [lindex [pin_box [$bterm getName]] 0] $port]
   }
 }
-result port_order [expr {$order_faults == 0}] "$order_faults MII pins outside their port slice, port 0 at the west"
+foreach pin [lsort -integer -index 0 $pins] {
+  lassign $pin x port
+  set west [[dict get $roles BUF[expr {$port / 2}]] getBBox]
+  set east [[dict get $roles BUF[expr {$port / 2 + 1}]] getBBox]
+  if {$x < [$west xMax] || $x > [$east xMin] || $port < $last_port} {
+    incr order_faults
+  }
+  set last_port $port
+}
+result port_order [expr {[llength $pins] == 90 && $order_faults == 0}] \
+  "[llength $pins] MII pins, $order_faults outside their gap of the buffer row or out of port order"
 
 # routing layers
 set bad_layers {}
