@@ -78,40 +78,40 @@ The SRAMs are found by master and instance name (``u_fdb0`` to ``u_fdb3``,
    ======  =========  ==============================================================
    Role    Orient     Position
    ======  =========  ==============================================================
-   FDB0    MY (FN)    FDB row, flush with the west core edge
-   FDB1    R0 (N)     80 um east of FDB0
-   FDB2    MY (FN)    60 um east of FDB1
-   FDB3    R0 (N)     80 um east of FDB2
-   GCL     R0 (N)     80 um east of FDB3
-   BUF0    MY (FN)    west pair, upper, flush with the west core edge
-   BUF1    R180 (S)   west pair, lower, below a 90 um data channel
-   BUF2    R0 (N)     east pair, upper, flush with the east core edge
-   BUF3    MX (FS)    east pair, lower
+   FDB0    MY (FN)    FDB row, 150 um from the west core edge
+   FDB1    R0 (N)     FDB row, one gap east of FDB0
+   FDB2    MY (FN)    FDB row
+   FDB3    R0 (N)     FDB row
+   GCL     R0 (N)     FDB row, flush with the east core edge
+   BUF0    R180 (S)   buffer row, flush with the west core edge
+   BUF1    MX (FS)    buffer row, one gap east of BUF0
+   BUF2    R180 (S)   buffer row
+   BUF3    MX (FS)    buffer row, flush with the east core edge
    ======  =========  ==============================================================
 
-The FDB row hangs 300 um below the north core edge and the buffer pairs 80 um
-below the FDB row. Every top edge is moved down to 0.8 um above a multiple of
-6.9 um, the grid on which a column of these SRAMs routed without overflow.
-Rows are cut 10 um around every SRAM, and soft blockages fill the four gaps of
-the FDB row and the data channels of both buffer pairs, so that the placer
-leaves the channel mouths to the wiring (``runs/route_pass2.rst``). Routing
-obstructions on met1 and met2 cover each SRAM's whole outline, because the
-macros' own obstructions stop 0.62 um inside it and wires in that margin
-touched their inner met1 in the GDS (``runs/signoff_pass1.rst``).
+The FDB row hangs 300 um below the north core edge and the buffer row stands
+on the south core edge, each row's macros spread evenly between its ends.
+Every top edge is moved to 0.8 um above a multiple of 6.9 um, the grid on
+which a column of these SRAMs routed without overflow. Rows are cut 10 um
+around every SRAM, and soft blockages fill the four gaps of the FDB row and
+the three gaps of the buffer row, so that the placer leaves the gap mouths to
+the wiring (``runs/route_pass2.rst``). Routing obstructions on met1 and met2
+cover each SRAM's whole outline, because the macros' own obstructions stop
+0.62 um inside it and wires in that margin touched their inner met1 in the
+GDS (``runs/signoff_pass1.rst``).
 
 The corridor runs from the FDB row halo to the north core edge. Its cells
 are found by structure: every register and repeater on a path from a
-``pt_*`` input to a ``pt_*`` output, two register stages deep. Each of the
-512 registers is fixed in the row of the pin it reaches through repeaters
-alone, in the first free sites from that edge, so the first write stage and
-the second read stage sit at the west end, the other two at the east end,
-and each direction crosses the die once, between its two stages. A soft
-blockage keeps global placement out of the corridor. After repair the
-corridor becomes an exclusive region that holds the registers, the repeaters
-on their paths and any other repeater of the bus that lies in it, and the
-registers are freed so that legalization can fit those that repair sized
-up. Fences put in before global placement stopped it
-(``runs/corridor_fences.rst``).
+``pt_*`` input to a ``pt_*`` output, two register stages deep. All 512
+registers are fixed at the west end. The registers of each bit go into the
+row at the same share of the corridor height as their pins hold in the pin
+span, in the first free sites from the west edge, each followed by a free
+space of its own width. A soft blockage keeps global placement out of the
+corridor. After repair the corridor becomes an exclusive region that holds
+the registers, the repeaters on their paths and any other repeater of the bus
+that lies in it, and the registers are freed so that legalization can fit
+those that repair sized up. Fences put in before global placement stopped
+it (``runs/corridor_fences.rst``).
 
 .. table:: Pins
 
@@ -122,10 +122,13 @@ up. Fences put in before global placement stopped it
                                                        um) apart, write and read bits alternating
    pt_wr_out, pt_rd_in                   east   met3   opposite their partners, so each bit runs
                                                        straight across
-   miiN_*                                south  met2   centred on port slice N of six, port 0 at
-                                                       the west, four tracks apart
-   reg_*, core_stop_*, clocks, resets,   west   met3   beside the port band, two tracks apart
-   test_mode, scan_en, scan ports
+   miiN_*                                south  met2   in the gaps of the buffer row, ports 0 and
+                                                       1 in the first, each port centred on its
+                                                       half of the gap, four tracks apart
+   host_clk, host_rst_n, reg_*,          west   met3   beside the FDB row, two tracks apart
+   core_stop_*
+   core_clk, core_rst_n                  west   met3   beside the middle of the logic field
+   test_clk, test_mode, scan_en, scan    west   met3   beside the port band, two tracks apart
    ====================================  =====  =====  =========================================
 
 Taps (``tapvpwrvgnd_1``) are placed every 14 um with the same 10 um halo.
@@ -165,11 +168,9 @@ density of 0.50. It is not timing-driven, because the resizer step of
 timing-driven placement rebuffers every driver of the netlist and would take
 hours (``runs/place_fanout.rst``). Without the routability mode, with the
 global router's estimate in it, or at a density of 0.38, the global route
-overflowed more (``runs/route_pass2.rst``). During the main global
-placement a blockage of 1,000 by 1,050 um over the centre, which cells may
-fill to 65%, keeps the PSFP table and the FDB's flag bits from crowding
-there; it is removed before legalization, so only the global placer sees it
-(judged overflow 722 against 1,952, ``runs/route_pass4.rst``). The chains are then stitched
+overflowed more (``runs/route_pass2.rst``). The partial blockage over the
+centre that the earlier floorplan needed (``runs/route_pass4.rst``) is not
+used in the open logic field. The chains are then stitched
 (below), each root clock mux is moved 15 um inside its clock pin and sized up
 to ``mux2_8``, every input
 but the clocks and every output gets a buffer (``buffer_ports``),
@@ -305,18 +306,18 @@ in ``FLOORPLAN_DB``) and the settings, and fails when it cannot read either.
    macro orientation     each role has its orientation, data pins and side pins on the
                          edges in the SRAM placement table, and its top edge on the grid
    macro spacing         no two SRAMs are closer than 60 um
-   macro edges           FDB0, BUF0 and BUF1 touch the west core edge, BUF2 and BUF3 the
-                         east
-   keep-outs             no cell and no row lies within 10 um of an SRAM, and the four
-                         soft blockages exist
+   macro edges           BUF0 touches the west core edge, GCL and BUF3 the east
+   keep-outs             no cell and no row lies within 10 um of an SRAM, and the seven
+                         soft blockages in the row gaps exist
    corridor              the fence spans the core width along the north edge, about 300
                          um high, holds every pass-through cell and nothing else but taps
-   corridor ends         every pass-through register lies within 120 um of the edge of
-                         its pin
-   pin sides             every pin is on its edge and layer, and the west pins lie
-                         beside the port band
+   corridor ends         every pass-through register lies within 200 um of the west
+                         edge
+   pin sides             every pin is on its edge and layer, and each west group lies
+                         beside its region
    pass-through pitch    the 512 pass-through pins are one met3 track apart
-   port order            every MII pin lies in its port's slice
+   port order            every MII pin lies in its gap of the buffer row, in port
+                         order
    routing layers        signals on met1 to met4, grid shapes only on met1, met4, met5
    scan chains           every register is a scan flop on one of the 16 chains, each
                          chain stays on its trees, reaches its scan_out and does not end

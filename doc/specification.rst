@@ -527,45 +527,54 @@ Floorplan
    ===============  ===========  ======================================================
    Region           Height (um)  Contents
    ===============  ===========  ======================================================
-   Corridor         300          pass-through registers at both ends and their
-                                 repeaters
+   Corridor         301          pass-through registers at the west end and the
+                                 repeaters of both directions
    FDB and GCL row  398          FDB0 (FN), FDB1 (N), FDB2 (FN), FDB3 (N), GCL (N),
                                  data pins facing south
-   Row channel      80           capture flops and wiring of the FDB and GCL pins
-   Buffer pairs     923          west BUF0 (FN) over BUF1 (S), east BUF2 (N) over BUF3
-                                 (FS), a 90 um data channel in each pair, centre logic
-                                 between them
-   Port band        about 540    six port slices in port order, register port and reset
-                                 logic at the west end
+   Logic field      1,135        header stage, PSFP, FDB control, transmission
+                                 selection, queue manager, and in its lowest 300 um
+                                 the six port slices and the buffer datapath
+   Buffer row       417          BUF0 (S), BUF1 (FS), BUF2 (S), BUF3 (FS), data pins
+                                 facing north
    ===============  ===========  ======================================================
 
-The port band takes the height that remains below a 10 um halo under the
-buffer pairs. The FDB and GCL row is five macros of 479.78 um with gaps of 80,
-60, 80 and 80 um, 2,699 um of the 3,196 um core width. The side pins of FDB0
-and FDB1, and of FDB2 and FDB3, face each other across the 80 um gaps, and
-those of GCL face FDB3. The buffer pairs take 683 um at each side and leave a
-centre about 1,830 um wide for the header stage, PSFP, queue manager and
-transmission selection. The corridor lies along the north edge, so that no
-lookup or buffer path crosses it.
+Every SRAM has its port 0 pins on one long edge and the adjacent short side,
+all on met4 or met3, and obstructs met1 to met4 over nearly its whole area.
+Both rows therefore face their pin edges into one open logic field, so that
+each data pin is reached by a short vertical wire on met2 or met4, and no
+signal has to run along a channel between macros. The FDB and GCL row starts
+150 um from the west core edge and ends flush with the east edge, five macros
+of 479.78 um with gaps of 163 um. The buffer row spans the core width, four
+macros of 683.10 um flush with both edges and gaps of 156 um, and sits on the
+south core edge. The side pins of FDB0 and FDB1, FDB2 and FDB3, BUF0 and
+BUF1, and BUF2 and BUF3 face each other across a shared gap, and those of GCL
+face FDB3. Every top edge lies 0.8 um above a multiple of 6.9 um.
+
+The receive words enter the buffer and the transmit words leave it in the
+port band just above the buffer row, and the header words of all six ports
+reach the header stage without crossing a macro. The MII pins come up to the
+port band through the gaps of the buffer row, ports 0 and 1 in the first gap,
+2 and 3 in the second, 4 and 5 in the third. Each port uses 15 of the about
+340 met2 tracks of its gap. The register port and the core stop handshake
+have their pins on the west edge beside the FDB row, in the 150 um column
+that the row leaves free, and the core clock and reset beside the middle of
+the field.
 
 The corridor height comes from its pins. Each end has 256 pass-through pins on
-met3 at one track pitch of 0.68 um, a span of 174 um, and the corridor adds 46
-um to keep the span clear of the FDB row's halo. Its 256 horizontal wires run
-on met1 and met3 across the full width and are registered only at the two
-ends, so each direction crosses the core in one host cycle of 20 ns through
-repeaters. Both directions take 512 horizontal tracks across the whole width,
-besides the repeaters' own wiring, so the corridor is 300 um high. At 220 um
-global routing overflowed at its north-west end (``runs/route_first.rst``).
+met3 at one track pitch of 0.68 um, a span of 174 um, and the corridor adds
+clearance above the FDB row's halo. Its 256 horizontal wires in each direction
+run on met1 and met3 across the full width, so both directions take 512
+horizontal tracks besides the repeaters' own wiring, and the corridor is 300
+um high. At 220 um global routing overflowed at its north-west end
+(``runs/route_first.rst``). Both register stages of both directions sit at
+the west end, beside the register port, so that the host tree stays in the
+north-west corner, and each direction crosses the die once through repeaters
+between the east pins and its registers.
 
-The port band holds six slices (mii_rx, mii_tx, two FIFOs, rx_port and
-tx_port) and the register port at the west end, about 0.30 mm2 of cells as
-planned. At a local density of 40% over the core width this needs 250 um,
-which is the smallest port band the floorplan accepts, and the outline leaves
-about 540 um. Each slice keeps to a column of about 530 um above its own pins.
-
-Read data of every SRAM arrives after the falling edge of the clock and is
-captured in flops placed within 100 um of the macro pins. No SRAM uses its
-second port, whose pins are tied inactive.
+The port slices hold mii_rx, mii_tx, both FIFOs, rx_port and tx_port, about
+0.30 mm2 of cells. Read data of every SRAM arrives after the falling edge of
+the clock and is captured in flops placed within 100 um of the macro pins. No
+SRAM uses its second port, whose pins are tied inactive.
 
 Power grid and IR drop
 ======================

@@ -213,7 +213,7 @@ for {set bit 127} {$bit >= 0} {incr bit -1} {
 # west pins in three groups, two tracks apart, each centred on the logic
 # that it serves: the register port and the core stop handshake beside the
 # FDB row, under the west end of the corridor, so that the host domain stays
-# in the north-west corner; the core clock and reset beside the centre band;
+# in the north-west corner; the core clock and reset beside the logic field;
 # the scan and test pins beside the port band
 proc place_west_group {names centre} {
   set step [expr {2 * $::pin_track_horizontal}]
@@ -280,10 +280,12 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x $macro
 
 # corridor ends
 # Both stages of both directions are fixed at the west end, beside the
-# register port, in the row of the pins of their bit and the first free
-# sites from the edge, so that the host tree stays in the north-west corner.
-# Each direction crosses the die once, through repeaters, between the east
-# pins and the registers.
+# register port, so that the host tree stays in the north-west corner. Each
+# direction crosses the die once, through repeaters, between the east pins
+# and the registers. The registers of a bit sit in the row at the same share
+# of the corridor height as their pins in the pin span, each followed by a
+# free space of its own width: packed into the rows of the pin span alone,
+# they overflowed the judged global route there (345 of 365).
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set taken {}
 foreach inst [$block getInsts] {
@@ -291,6 +293,19 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[$box yMin] < [um $corridor_bottom]} continue
   dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set span_low ""
+set span_high ""
+foreach bterm [$block getBTerms] {
+  if {![regexp {^pt_} [$bterm getName]]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$span_low eq "" || $y < $span_low} {
+    set span_low $y
+  }
+  if {$span_high eq "" || $y > $span_high} {
+    set span_high $y
+  }
 }
 set fixed 0
 foreach inst $members {
@@ -301,20 +316,21 @@ foreach inst $members {
   }
   set pin_box [[lindex [$pin getBPins] 0] getBBox]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set share [expr {double($pin_y - $span_low) / ($span_high - $span_low)}]
+  set target_y [expr {round([um [expr {$corridor_bottom + 2.72}]] + $share * [um [expr {$core_y1 - $corridor_bottom - 5.44}]])}]
   set row ""
   foreach candidate [$block getRows] {
     set box [$candidate getBBox]
-    if {$pin_y >= [$box yMin] && $pin_y < [$box yMax] && [$box xMin] <= [um $core_x0] + 1 && [$box xMax] >= [um $core_x1] - 1} {
+    if {$target_y >= [$box yMin] && $target_y < [$box yMax] && [$box xMin] <= [um $core_x0] + 1 && [$box xMax] >= [um $core_x1] - 1} {
       set row $candidate
     }
   }
   if {$row eq ""} {
-    utl::error FLW 27 "no full row beside pin [$pin getName]"
+    utl::error FLW 27 "no full row for the register of pin [$pin getName]"
   }
   set row_box [$row getBBox]
   set width [[$inst getMaster] getWidth]
   set used [expr {[dict exists $taken [$row_box yMin]] ? [dict get $taken [$row_box yMin]] : {}}]
-  set step $site_width
   set x [$row_box xMin]
   while {1} {
     set clear 1
@@ -324,12 +340,12 @@ foreach inst $members {
       }
     }
     if {$clear} break
-    incr x $step
+    incr x $site_width
   }
   $inst setOrient [$row getOrient]
   $inst setLocation $x [$row_box yMin]
   $inst setPlacementStatus FIRM
-  dict lappend taken [$row_box yMin] [list $x [expr {$x + $width}]]
+  dict lappend taken [$row_box yMin] [list $x [expr {$x + 2 * $width}]]
   incr fixed
 }
 puts "floorplan: $fixed pass-through registers fixed at the corridor ends"

@@ -59,22 +59,8 @@ if {$placement_routability_driven} {
 if {$placement_timing_driven} {
   lappend modes -timing_driven
 }
-# partial blockage over the centre
-# The PSFP table and the FDB's flag bits overflowed the global route in the
-# centre. A blockage that only the global placer sees keeps part of that
-# area free of cells, so that they spread over more rows: 722 of overflow
-# against 1,952 without it (runs/route_pass4.rst).
-set centre_blockage {}
-if {[llength $placement_centre_blockage]} {
-  lassign $placement_centre_blockage x0 y0 x1 y1
-  set centre_blockage [odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]]
-  $centre_blockage setMaxDensity $placement_centre_density
-}
 global_placement -skip_initial_place {*}$modes -density $placement_density \
   -pad_left $placement_padding -pad_right $placement_padding
-if {$centre_blockage ne ""} {
-  odb::dbBlockage_destroy $centre_blockage
-}
 attach_high_fanout $held
 set tree_nets [buffer_high_fanout $fanout_limit $fanout_leaf $fanout_buffer]
 

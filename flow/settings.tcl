@@ -77,12 +77,6 @@ set placement_routability_grt 0
 # every layer (runs/route_pass3.rst)
 set route_layer_adjustment {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
 set placement_padding 0
-# a blockage (x0 y0 x1 y1 in um) over the PSFP table and the FDB's flag bits
-# that only the global placer sees, and the share of its area that cells may
-# fill (percent): 35% blocked took placement l's judged overflow from 1,952
-# to 722 and 50% to 2,148 (runs/route_pass4.rst)
-set placement_centre_blockage {}
-set placement_centre_density 65.0
 set setup_repair_margin 0.0
 set setup_repair_passes 10
 set legalize_displacement {2000 400}
@@ -100,10 +94,10 @@ set place_dont_use {
 # checks
 # repair buffers may add this much utilization over the floorplan figure
 set repair_allowance 0.04
-# a pass-through register lies within this distance of the west edge: each
-# row of the pin span holds the eight registers of two write and two read
-# bits
-set corridor_end 150.0
+# a pass-through register lies within this distance of the west edge: the
+# corridor rows hold about five registers each, with a free space after
+# each
+set corridor_end 200.0
 
 # clock tree
 set fast_corner ff_n40C_1v95
