@@ -24,15 +24,17 @@ global_placement -skip_nesterov_place -density $placement_density
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set floorplan [open $build_dir/floorplan.txt]
-set port_band [dict get [read $floorplan] port_band_um]
+set floorplan_figures [read $floorplan]
 close $floorplan
+set port_band [dict get $floorplan_figures port_band_um]
+set port_band_bottom [dict get $floorplan_figures port_band_bottom_um]
 set slice [expr {[$core dx] / 6.0}]
 expr {srand(1)}
 foreach inst [$block getInsts] {
   if {![regexp {^g_port\\\[([0-5])\\\]\.} [$inst getName] -> port]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   set x [expr {round([$core xMin] + ($port + rand()) * $slice)}]
-  set y [expr {round([$core yMin] + rand() * [um $port_band])}]
+  set y [expr {round([um $port_band_bottom] + rand() * [um $port_band])}]
   $inst setLocation $x $y
 }
 
@@ -57,22 +59,8 @@ if {$placement_routability_driven} {
 if {$placement_timing_driven} {
   lappend modes -timing_driven
 }
-# partial blockage over the centre
-# The PSFP table and the FDB's flag bits overflowed the global route in the
-# centre. A blockage that only the global placer sees keeps part of that
-# area free of cells, so that they spread over more rows: 722 of overflow
-# against 1,952 without it (runs/route_pass4.rst).
-set centre_blockage {}
-if {[llength $placement_centre_blockage]} {
-  lassign $placement_centre_blockage x0 y0 x1 y1
-  set centre_blockage [odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]]
-  $centre_blockage setMaxDensity $placement_centre_density
-}
 global_placement -skip_initial_place {*}$modes -density $placement_density \
   -pad_left $placement_padding -pad_right $placement_padding
-if {$centre_blockage ne ""} {
-  odb::dbBlockage_destroy $centre_blockage
-}
 attach_high_fanout $held
 set tree_nets [buffer_high_fanout $fanout_limit $fanout_leaf $fanout_buffer]
 
