@@ -17,9 +17,8 @@ global_route -congestion_iterations $route_congestion_iterations -allow_congesti
 detailed_route -droute_end_iter $route_end_iteration -or_seed $route_seed \
   -output_drc $build_dir/detail_drc.rpt -verbose 1
 
-# Diodes for what the router's wires still break, then the touched nets
-# are routed again. The first full pass leaves this out and reports the
-# violations, since the second detailed route would double its time.
+# diodes for what the routed wires still break, then the touched nets
+# routed again
 check_antennas -report_file $build_dir/detail_antenna.rpt
 set antenna_nets [ant::antenna_violation_count]
 if {$antenna_nets > 0 && $antenna_after_route} {

@@ -41,10 +41,9 @@ estimate_parasitics -global_routing
 report_timing_summary $build_dir/route_global_timing.txt
 
 # repair on global-route wires
-# Left out: while the global route overflowed, each incremental route
-# repeated the extra iterations, and on placement m, with 2,628 of overflow,
-# repair_design printed no progress past its first row in 25 minutes
-# (runs/route_pass3.rst).
+# Each incremental route repeats the extra iterations while the route
+# overflows, which stalled repair_design on an earlier floorplan
+# (runs/route_pass3.rst), so the setting keeps it switchable.
 if {$route_repair} {
   global_route -start_incremental
   repair_design
@@ -57,9 +56,6 @@ if {$route_repair} {
 }
 
 # antennas
-# Jumpers only in this pass: the diodes for 3,949 nets could not be
-# legalized in the congested centre (DPL-0036). Rounds after the first
-# added 20 jumpers and took 3 to 4 minutes each.
 repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin {*}$antenna_options
 connect_supplies
 check_placement -verbose

@@ -141,21 +141,18 @@ set test_balance_tolerance 0.45
 # route), and was 2,371 after 20 and 3,597 after 25, which took another 24
 # minutes (runs/route_pass4.rst)
 set route_congestion_iterations 15
-# repair on the global route's wires: on placement m its repair_design
-# printed no progress past its first row in 25 minutes (runs/route_pass3.rst)
-set route_repair 0
+# repair on the global route's wires, left out while the route overflowed
+# (runs/route_pass3.rst), comes back with the grid that gave the judged
+# global route an overflow of 11 (runs/grid_budget.rst)
+set route_repair 1
 set diode_master sky130_fd_sc_hd__diode_2
-set antenna_iterations 1
+set antenna_iterations 3
 set antenna_ratio_margin 30
-set antenna_options {-jumper_only}
-set antenna_after_route 0
-# The detailed router stops after this iteration (counted from 0) if it has
-# not converged. On placement l it left 139,278 violations after its first
-# iteration and 76,169 after its second, about 40 minutes each
-# (runs/route_pass3.rst), so more iterations would not end within a working
-# session; two keep make signoff to about five hours until a placement
-# routes.
-set route_end_iteration 1
+set antenna_options {}
+set antenna_after_route 1
+# The detailed router runs until it converges or gives up (its own limit of
+# 64 iterations); each iteration's count and time is in detail.log.
+set route_end_iteration -1
 set route_seed 42
 set filler_masters {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_*}
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
