@@ -56,6 +56,9 @@ after its fifth or tenth extra iteration from route_first on.
    grid_budget, 27.14     placement         -0.197    -0.854     0.633     779       \-       \-
    grid_budget, 140       placement         -0.369    -1.187     0.634     11        \-       \-
    grid_budget, L on 140  placement         -0.197    -0.854     0.633     7         \-       \-
+   floorplan_pass6, L     detailed route    -0.197    -0.854     0.633     117       76,633   \-
+   floorplan_pass6, B     global route      -0.499    -3.598     0.335     27,195    \-       \-
+   floorplan_pass6, I     detailed route    -0.167    -2.195     0.271     365       72,905   \-
    =====================  ================  ========  =========  ========  ========  =======  ===============
 
 The synthesis figures are before placement, with no wires, and include no
@@ -101,6 +104,11 @@ timing and the overflow of ``make judge`` (the flow's derating and 15 extra
 iterations). The L on 140 row is the earlier grid's placement, which
 repeats route_pass5 L, judged with the present grid put in place of its
 own.
+
+The floorplan_pass6 rows judge floorplans L, B and I of the flat netlist
+with ``make judge_detail`` on 4 threads, clock nets left out of its routes:
+placement timing, the judge's global-route overflow (B's with clock nets)
+and the count after one detailed-route iteration.
 
 DRC is the detailed router's violation count at the end of its last iteration.
 The signoff_pass5 row is the sign-off command's timing on the clean clone
