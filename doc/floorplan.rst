@@ -204,7 +204,10 @@ kit's layer values, per path group, in ``build/flow/place_timing.txt``.
 ``build/flow/place.png`` shows the placed block. ``make judge`` routes the
 placed database globally with the route stage's settings and sums the
 overflow in squares of 400 um and by net (``flow/congestion.py``), so that a
-placement can be judged before the clock trees.
+placement can be judged before the clock trees. The clock nets are left out
+of that route, because before the trees the core clock is one net of 9,930
+pins, on which the global router's edge count overflowed (``GRT-0229``,
+``runs/floorplan_pass6.rst``).
 
 The SRAM Liberty sets a 0.04 ns transition limit on the address and mask
 pins, which no cell meets, so the flow reads a run-time copy in
