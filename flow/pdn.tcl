@@ -4,33 +4,52 @@ read_db $build_dir/floorplan.odb
 set block [ord::get_db_block]
 connect_supplies
 
-# strap pair offset
-# Each VDD and VSS pair of met4 straps is centred on the channel between the
-# first two SRAMs of the top row. The pitch is about a quarter of that row's
-# SRAM pitch, so a pair lands in every channel of the row. pdngen would
-# otherwise add a pair of its own, off the pitch, to each channel without
-# one, so that its rails reach a strap.
-set top_row {}
-set top_edge 0
+# strap places
+# Every gap of an SRAM row, and the free column beside a row's first macro,
+# carries a wide feed pair of met4 straps, because only there can the
+# current of the ring's north and south sides reach the logic field between
+# the rows. Pairs of the regular width fill the rest at about the pitch,
+# none nearer to a feed pair than half a pitch.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set rows {}
 foreach inst [sram_instances] {
   set box [$inst getBBox]
-  if {[$box yMax] > $top_edge} {
-    set top_edge [$box yMax]
-    set top_row {}
+  dict lappend rows [$box yMax] [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+}
+set feeds {}
+dict for {top spans} $rows {
+  set edge $core_left
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span x0 x1
+    if {$x0 - $edge >= 2 * $feed_width_met4 + $strap_pair_spacing + 2 * $sram_grid_halo} {
+      lappend feeds [expr {($edge + $x0) / 2.0}]
+    }
+    set edge $x1
   }
-  if {[$box yMax] == $top_edge} {
-    lappend top_row [list [$box xMin] [$box xMax]]
+  if {$core_right - $edge >= 2 * $feed_width_met4 + $strap_pair_spacing + 2 * $sram_grid_halo} {
+    lappend feeds [expr {($edge + $core_right) / 2.0}]
   }
 }
-set top_row [lsort -integer -index 0 $top_row]
-if {[llength $top_row] < 2} {
-  utl::error FLW 28 "top SRAM row has [llength $top_row] SRAMs, two are needed to place the met4 straps"
+set feeds [lsort -real $feeds]
+set regular {}
+set count [expr {int(floor(($core_right - $core_left) / $strap_pitch_met4))}]
+set first [expr {$core_left + (($core_right - $core_left) - ($count - 1) * $strap_pitch_met4) / 2.0}]
+for {set index 0} {$index < $count} {incr index} {
+  set x [expr {$first + $index * $strap_pitch_met4}]
+  set clear 1
+  foreach feed $feeds {
+    if {abs($x - $feed) < $strap_pitch_met4 / 2.0} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    lappend regular $x
+  }
 }
-set dbu [$block getDbUnitsPerMicron]
-set channel_centre [expr {([lindex $top_row 0 1] + [lindex $top_row 1 0]) / 2.0 / $dbu}]
-set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set pair_offset [expr {fmod($channel_centre - $core_left, $strap_pitch_met4) - ($strap_width_met4 + $strap_pair_spacing) / 2}]
-set pair_offset [expr {round($pair_offset / 0.005) * 0.005}]
+puts "pdn: [llength $feeds] feed pairs at [lmap x $feeds {format %.1f $x}], [llength $regular] regular pairs"
 
 # core grid
 # met1 rails under met4 strap pairs and met5 straps, fed from a ring in the
@@ -39,7 +58,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {met4 met5} -widths $ring_width -spacings $ring_spacing -core_offsets $ring_offset
 add_pdn_stripe -grid core_grid -layer met1 -width $rail_width -followpins
-add_pdn_stripe -grid core_grid -layer met4 -width $strap_width_met4 -pitch $strap_pitch_met4 -spacing $strap_pair_spacing -offset $pair_offset -extend_to_core_ring
+foreach {width centres} [list $feed_width_met4 $feeds $strap_width_met4 $regular] {
+  foreach x $centres {
+    set offset [expr {round(($x - $core_left - $width - $strap_pair_spacing / 2.0) / 0.005) * 0.005}]
+    add_pdn_stripe -grid core_grid -layer met4 -width $width -spacing $strap_pair_spacing -offset $offset \
+      -pitch [expr {$core_right - $core_left}] -number_of_straps 1 -extend_to_core_ring
+  }
+}
 add_pdn_stripe -grid core_grid -layer met5 -width $strap_width_met5 -pitch $strap_pitch_met5 -offset [expr {$strap_pitch_met5 / 2}] -extend_to_core_ring
 
 # The rail stacks carry microamperes, so they are kept a few cuts wide to

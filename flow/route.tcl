@@ -41,12 +41,12 @@ estimate_parasitics -global_routing
 report_timing_summary $build_dir/route_global_timing.txt
 
 # repair on global-route wires
-# Each incremental route repeats the extra iterations while the route
-# overflows, which stalled repair_design on an earlier floorplan
-# (runs/route_pass3.rst), so the setting keeps it switchable.
+# Setup and hold only. repair_design reroutes each net that it buffers
+# through the global router's maze stage at once, and on floorplan I it had
+# buffered nothing after 6 minutes (runs/closure_pass6.rst); slew and
+# capacitance are repaired at placement and after the trees.
 if {$route_repair} {
   global_route -start_incremental
-  repair_design
   repair_timing -setup -setup_margin $cts_setup_margin -max_passes $cts_setup_passes
   repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
   join_corridor

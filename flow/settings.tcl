@@ -59,9 +59,12 @@ set tap_distance 14
 # power grid
 # Few wide met4 straps, set side by side in VDD and VSS pairs, leave met4
 # tracks and met2 and met3 around the rail stacks to the signals. met5
-# carries no signals and stays dense (runs/grid_budget.rst).
+# carries no signals and stays dense (runs/grid_budget.rst). The feed pairs
+# in the SRAM rows' gaps carry the ring's current past the rows: with pairs
+# of the regular width alone the drop was 40.5 mV on floorplan I.
 set rail_width 0.48
 set strap_width_met4 5.6
+set feed_width_met4 20.0
 set strap_pitch_met4 140.0
 set strap_pair_spacing 0.8
 set strap_via_columns 2
