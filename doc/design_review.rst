@@ -134,3 +134,62 @@ yet.
         cycles, 14 cycles in all.                        most one decision per cycle, so
                                                          two such reads never meet.
    ===  ==================================  ===========  ==================================  ================================
+
+Closure floorplan
+-----------------
+
+The floorplan of the closure work (both SRAM rows facing one logic field,
+the buffer row on the south edge with the MII pins in its gaps, the host
+pins and both pass-through stages at the north-west, met4 straps in 5.6 um
+pairs at 140 um) was reviewed again against the requirements and the changed
+specification, with the placed database of the first closure run to check
+the stated numbers. The cases that held are the outline and local density
+(the field at 33%, no 200 um bin above 51%), the track counts in every gap
+(at most 50 of 221 met2 and 20 of about 140 met4 tracks that the global
+route leaves), the cut-through count of 10 cycles with positive slack on the
+long paths, the pass-through budgets (+6.98 ns on input and +5.19 ns on
+output across 3.2 mm), the MII budgets and the host tree (farthest sink 875
+um from its root).
+
+.. table:: Findings on the closure floorplan
+
+   ===  ==================================  ===========  ==================================  ================================
+   ID   Failing case                        Severity     Fix                                 Covered by
+   ===  ==================================  ===========  ==================================  ================================
+   F1   The field is fed only through the   serious      A 20 um feed pair in every gap of   make ir on the clock-tree
+        gaps of the two SRAM rows, eight                 both rows and in the host column.   database (16.2 mV, 0.90%), the
+        straps a net. A resistor model of                The derivation in the               sign-off ir check
+        the placed grid gives 24.2 mV                    specification counts the two
+        against 11.9 mV for the derivation               blocked edges.
+        that assumed a feed along the
+        south edge, about 30 mV at
+        sign-off against the block's 27.
+   F2   Read data capture flops and the     moderate     Open. The flops that a dout0 pin    not covered
+        flops that drive SRAM inputs are                 drives, and those that drive an
+        placed freely. Every capture flop                SRAM input, are to be found by
+        of FDB3 lies beyond 100 um, the                  query and placed beside their
+        farthest 1,723 um away, and the                  macro, with a floorplan check
+        FDB3 half-cycle read keeps 1.09 ns               rule of 100 um.
+        at ss with ideal clocks.
+   F3   The farthest core flop is 3,573     serious      An insertion budget for every       tests/clocks on the clock-tree
+        um from the west-edge root mux.                  tree, a met4 trunk with long        database
+        With buffers every 400 um a                      buffer spacing and a strong buffer
+        straight path already takes 3.9                  after the root mux.
+        ns at ss, over the 3.5 ns limit.
+   F4   Port slices spread over 1.5 mm,     moderate     Each port's receive and transmit    tests/clocks on the clock-tree
+        so the receive trees of ports 4                  registers are placed in a slice     database
+        and 5 reach 2.2 to 2.3 mm from                   of the port band beside the gap of
+        their roots, 2.95 to 3.19 ns                     their pins.
+        against the 3.0 ns limit.
+   F5   The specification counts 512        minor        The texts are corrected.            \-
+        corridor tracks for 256 wires, has
+        the host tree serve both corridor
+        ends, and a grid comment gives the
+        wrong pitch ratio.
+   F6   Synthesis merges the registered     minor        Each reset stage is kept as its     count of reset stage flops in
+        core reset stages of the units                   own flop through synthesis.         the synthesized netlist
+        into one flop, which drives the
+        reset pins of 11,022 flops, so
+        the structure of the
+        specification is not built.
+   ===  ==================================  ===========  ==================================  ================================

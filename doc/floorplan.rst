@@ -144,16 +144,19 @@ Power grid
    met1        horizontal  0.48        row         rails
    met4        vertical    5.6         140         straps in VDD and VSS pairs, 0.8 um
                                                    apart, joined to the rails
+   met4        vertical    20          \-          feed pairs, one in every gap of the
+                                                   SRAM rows and in the host column
    met5        horizontal  1.6         27.2        straps, joined to met4
    met4, met5  ring        5.0         \-          ring between core and die, 2 um out,
                                                    2 um between its two rings
    ==========  ==========  ==========  ==========  ======================================
 
-Each pair of met4 straps is centred on the channel between the first two
-SRAMs of the top row, found by query, and the pitch puts a pair in every
-channel of that row. ``pdngen`` adds a pair of its own to any channel that
-has none, off the pitch, so that its rails reach a strap (with the pairs
-moved by 70 um it drew 26 straps of each net instead of 23). The via stacks from the
+The SRAM rows are found by query, and a feed pair is centred in every gap
+between two macros of a row and in any free column of at least 45 um beside
+a row's end, eight in all. Regular pairs are spread evenly over the core
+width at the pitch, leaving out any that would come within half a pitch of
+a feed pair, 15 in all. Each pair is one ``add_pdn_stripe`` of one strap a
+net. The via stacks from the
 rails to met4 are two cuts wide, so that their met2 and met3 pads are 0.58
 to 0.78 um wide. Each SRAM has a macro grid that joins its met4 ``vccd1``
 and ``vssd1`` pins to the met5 straps above it, with 14 or 15 vias on each

@@ -562,10 +562,9 @@ the field.
 
 The corridor height comes from its pins. Each end has 256 pass-through pins on
 met3 at one track pitch of 0.68 um, a span of 174 um, and the corridor adds
-clearance above the FDB row's halo. Its 256 horizontal wires in each direction
-run on met1 and met3 across the full width, so both directions take 512
-horizontal tracks besides the repeaters' own wiring, and the corridor is 300
-um high. At 220 um global routing overflowed at its north-west end
+clearance above the FDB row's halo. The 128 wires of each direction run on
+met1 and met3 across the full width, 256 horizontal tracks besides the
+repeaters' own wiring, and the corridor is 300 um high. At 220 um global routing overflowed at its north-west end
 (``runs/route_first.rst``). Both register stages of both directions sit at
 the west end, beside the register port, so that the host tree stays in the
 north-west corner, and each direction crosses the die once through repeaters
@@ -598,40 +597,48 @@ block's, so the block takes half, 27 mV (1.5%), and leaves 27 mV to the chip.
 
 The current is that of the last sign-off run's workload with 6 mW more in
 each SRAM: 90.2 mW in the cells and 71.3 mW in the nine SRAMs, 161.5 mW or
-89.7 mA on each rail (``runs/grid_budget.rst``). The drop is taken from the met5 sides of the ring, on
-the north and south edges, so the current reaches the logic down the met4
-straps. The FDB and GCL row stops the straps over 2,700 um of the core
-width, and the logic below it is fed from the south edge over L = 1,575 um.
-The cells' 50.1 mA over the 5.19 mm2 that the SRAMs leave is J = 9.65
-mA/mm2, and a uniform load fed from one edge drops J R L^2 / 2 = 12.0 mA
-times the met4 straps' resistance per net, R = 0.047 x pitch / width. At
-1.18 ohm per square that is 14.1 mV.
+89.7 mA on each rail (``runs/grid_budget.rst``). The drop is taken from the
+met5 sides of the ring, on the north and south edges, so the current reaches
+the logic down the met4 straps. Both SRAM rows stop the straps over most of
+the core width, the FDB and GCL row over 2,399 um and the buffer row over
+2,732 um, so the logic field between them is fed only through the gaps of
+the rows and the 150 um column beside FDB0, eight places in all. Each of
+them carries a feed pair of 20 um straps, and 5.6 um pairs at about 140 um
+fill the rest of the width.
+
+A uniform load fed from one edge drops J R L^2 / 2, where R is the met4
+straps' resistance per net, 0.047 x pitch / width ohm per square. The cells'
+50.1 mA over the 5.19 mm2 that the SRAMs leave is J = 9.65 mA/mm2. Over the
+field's 1,135 um, fed from both rows, L is about 570 um and the drop along
+the 5.6 um pairs (1.18 ohm per square) is 1.8 mV. The current of the field
+then has to pass the rows in the feed pairs: about 50 mA over some 420 um of
+row height in eight pairs of 20 um (0.047 x 420 / 20 = 1.0 ohm a strap, 0.12
+ohm for eight in parallel) drops 6 mV. The met5 straps carry the current
+sideways from the feed pairs to the regular ones, where J R L^2 / 8 over the
+longest 800 um between feeds at 0.48 ohm per square adds about 0.4 mV.
 
 A met1 rail serves two rows, 9.65 mA/mm2 over 5.44 um, and fed from strap
 pairs 140 um apart at 0.26 ohm/um it drops I R p^2 / 8 = 0.03 mV.
 A rail stack of two cuts on each of via, via2 and via3 is 5.7 ohm and
-carries 7.4 uA, 0.04 mV. The grid of 1.6 um met4 straps at 27.14 um (0.80
-ohm per square) dropped 13.3 mV in that sign-off run, against 9.5 mV from
-the sum above. Scaling the whole of that drop with the met4 resistance
-gives at most 19.6 mV (1.09%) for this grid, 7 mV inside the block's half.
+carries 7.4 uA, 0.04 mV. The sums leave out the local peaks at the SRAMs
+and the clock buffers, which the analysis on the clock-tree database
+includes.
 
 Straps of one width share per pitch give the same resistance in any number,
 but every strap costs a band of met4 tracks and a via stack down to met1 at
 each rail of its net, and these stacks block met2 and met3. The met4
 straps are therefore few and wide, set in VDD and VSS pairs 0.8 um apart so
 that each pair blocks one band, and the rail stacks are only two cuts wide.
-met5 carries no signals, so dense met5 straps cost no routing. They spread
-the current across the SRAM rows, where no met4 strap passes, and carry it
-into the SRAMs' met4 pins.
+The feed pairs sit in the gaps, where the signals need few met4 tracks. met5
+carries no signals, so dense met5 straps cost no routing. They spread the
+current across the SRAM rows and into the SRAMs' met4 pins.
 
 The static drop is checked before routing with ``make ir``, on the
 clock-tree database, against the block's 1.5%. Every clock runs there at
-its full rate, so the cells draw 163.7 mW, more than in the workload, and
-the drop is 23.2 mV (1.29%) on VDD and 23.0 mV on VSS. The same estimate
-gives 18.5 mV for the earlier grid. Scaled to 161.5 mW these are 15.9 and
-12.7 mV, and the earlier grid's sign-off figure was 13.3 mV, so this grid
-is expected near 16.7 mV (0.93%) at sign-off, 10 mV inside the block's
-half (``runs/grid_budget.rst``).
+its full rate, so the cells draw 159.7 mW, more than in the workload. On the
+clock-tree database of floorplan I the grid without feed pairs dropped 40.5
+mV (2.25%) on VDD, and with them 16.2 mV (0.90%) on VDD and 16.9 mV (0.94%)
+on VSS (``runs/closure_pass6.rst``).
 
 Clock trees
 ===========
