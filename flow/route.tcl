@@ -52,7 +52,7 @@ if {$route_repair} {
   join_corridor
   connect_supplies
   detailed_placement -max_displacement $legalize_displacement
-  global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/route_congestion_repair.rpt
 }
 
 # antennas
