@@ -144,10 +144,10 @@ set test_balance_tolerance 0.45
 # route), and was 2,371 after 20 and 3,597 after 25, which took another 24
 # minutes (runs/route_pass4.rst)
 set route_congestion_iterations 15
-# repair on the global route's wires, left out while the route overflowed
-# (runs/route_pass3.rst), comes back with the grid that gave the judged
-# global route an overflow of 11 (runs/grid_budget.rst)
-set route_repair 1
+# repair on the global route's wires: on floorplan I with an overflow of
+# 1,034, repair_timing had made no move after 7 minutes, each move
+# waiting on the incremental global route (runs/closure_pass6.rst)
+set route_repair 0
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_iterations 3
 set antenna_ratio_margin 30
