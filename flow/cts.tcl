@@ -11,35 +11,58 @@ set_dont_use $place_dont_use
 # conb_1 abutting some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# trees
-# One tree for each clock from its root mux. The SRAM clock pins are sinks
-# of the core tree like any register. The trees are built with the slow
-# corner alone, because the builder finds no master for its dummy loads in a
-# second corner's library (CTS-0118).
-# The root muxes stay beside their pins, where the placement put them,
-# because the builder would move them to the middle of their sinks.
+# root muxes stay beside their pins
+set roots [clock_roots]
+dict for {domain mux} $roots {
+  $mux setPlacementStatus FIRM
+}
+
+# clock gates
+set gate_master [[ord::get_db] findMaster $cts_gate_master]
+set resized 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {clk_mux\.u_mux$} [$inst getName]]} {
-    $inst setPlacementStatus FIRM
+  if {[regexp {__sdlclkp_[0-9]+$} [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+    $inst swapMaster $gate_master
+    incr resized
   }
 }
-repair_clock_inverters
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+puts "clock gates: $resized resized to $cts_gate_master"
 
-# The wire from each root mux at its pin to the tree's first buffer in the
-# middle of the sinks is left unbuffered by the builder. Only wires longer
-# than any inside a tree are buffered, so the trees keep their balance.
-repair_clock_nets -max_wire_length $cts_root_wire
+# trunks and trees
+# The trees are built by the flow's own procedures (stages.tcl). The tree
+# builder put seven to eight clkbuf_16 levels under the core trunk and
+# kept the clock gates and SRAMs on a tree of their own, which left 2.2 ns
+# of core skew at ss (runs/clock_trees.rst).
+# A tree gets as many levels of splits as bring its taps under the tap
+# size, and an even count, so that every register sees the clock's own
+# polarity; at least two, so that its gates have a net to hang on above
+# the taps.
+create_ndr -name clock_trunk -spacing {*2} -width {*2}
+dict for {domain mux} $roots {
+  set root_net [[$mux findITerm X] getNet]
+  set points {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {__s?dlclkp_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+      lappend points [list $iterm {*}[iterm_location $iterm]]
+    }
+  }
+  set levels 2
+  while {[llength $points] > $cts_tap_sinks * (1 << $levels)} {
+    incr levels 2
+  }
+  lassign [build_trunk $domain $mux [box_middle $points] $cts_trunk_step $cts_inverter clock_trunk] net inverters length
+  build_tree $domain $net $levels $cts_leaf_sinks $cts_gate_span $cts_gate_leaves $cts_inverter $cts_leaf_buffer clock_trunk
+  puts [format "trunk: %-5s %.0f um from the mux, %d inverters" $domain [expr {$length / 1000.0}] $inverters]
+}
 
 set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
+report_clock_arrivals $roots
 join_corridor
 connect_supplies
 detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
+report_clock_arrivals $roots
 report_timing_summary $build_dir/cts_tree_timing.txt
 write_stage tree

@@ -108,12 +108,16 @@ set corridor_end 150.0
 # clock tree
 set fast_corner ff_n40C_1v95
 set fast_lib $cell_lib_dir/sky130_fd_sc_hd__$fast_corner.lib
-set cts_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
-set cts_cluster_size 20
-set cts_cluster_diameter 60
-set cts_buffer_distance 400
-set cts_root_wire 1000
+# Trunks and splits are clkinv_16 pairs: at ss one drives 800 um of clock
+# wire and the next inverter in 0.26 ns, where a clkbuf_16 takes 0.48.
+set cts_inverter sky130_fd_sc_hd__clkinv_16
+set cts_trunk_step 800
+set cts_tap_sinks 160
+set cts_leaf_sinks 22
+set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_gate_master sky130_fd_sc_hd__sdlclkp_4
+set cts_gate_leaves 3
+set cts_gate_span 600
 set cts_setup_margin 0.0
 set cts_setup_passes 10
 set cts_hold_margin 0.10

@@ -237,3 +237,341 @@ proc balance_test_clock {master tolerance} {
     }
   }
 }
+
+# clock trees
+
+# The root mux of each clock, found from its functional input, which comes
+# from the clock pin: {domain mux}.
+proc clock_roots {} {
+  set roots {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {__mux2_} [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A0] getNet]
+    if {$input eq "NULL"} continue
+    foreach bterm [$input getBTerms] {
+      set domain [port_domain [$bterm getName]]
+      if {$domain ne ""} {
+        dict set roots $domain $inst
+      }
+    }
+  }
+  if {[dict size $roots] != 14} {
+    utl::error FLW 60 "[dict size $roots] root clock muxes found, 14 expected"
+  }
+  return $roots
+}
+
+# Clock pins below a net, through clock buffers, inverters and clock gates:
+# {sinks gates}, where sinks are the register, latch and SRAM clock pins and
+# gates the clock gate instances.
+proc clock_sinks {net} {
+  set sinks {}
+  set gates {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__s?dlclkp_[0-9]+$} $master]} {
+        lappend gates $inst
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {__(clk)?(buf|inv)_[0-9]+$} $master]} {
+        foreach output {X Y} {
+          set out [$inst findITerm $output]
+          if {$out ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] in {CLK GATE_N clk0}} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $sinks $gates]
+}
+
+proc iterm_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [inst_center [$iterm getInst]] x y
+  }
+  return [list $x $y]
+}
+
+# Trunk from a root mux to the middle of its sinks, along an L that leaves
+# the mux's edge square. The first inverter sits beside the mux, which is
+# too weak to drive a long wire, and the others at most step apart, in
+# pairs; the last drives the first splits. A trunk shorter than half a step
+# is left to the mux. The trunk nets get the rule. Returns the net that
+# carries the sinks, the inverter count and the length.
+proc build_trunk {domain mux centre step master_name rule} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set die [$block getDieArea]
+  lassign [inst_center $mux] x0 y0
+  lassign $centre x1 y1
+  set to_side [expr {min($x0 - [$die xMin], [$die xMax] - $x0)}]
+  set to_floor [expr {min($y0 - [$die yMin], [$die yMax] - $y0)}]
+  set across [expr {$to_side < $to_floor ? "x" : "y"}]
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set count [expr {int(ceil($length / double([um $step])))}]
+  if {$count % 2} {
+    incr count
+  }
+  set first_index [expr {$length > [um $step] / 2 ? 0 : $count}]
+  set output [$mux findITerm X]
+  set sink_net [$output getNet]
+  set driver $output
+  for {set index $first_index} {$index < $count} {incr index} {
+    set distance [expr {$length * $index / double($count)}]
+    if {$across eq "x"} {
+      set first [expr {min($distance, abs($dx))}]
+      set x [expr {$x0 + ($dx < 0 ? -$first : $first)}]
+      set second [expr {$distance - $first}]
+      set y [expr {$y0 + ($dy < 0 ? -$second : $second)}]
+    } else {
+      set first [expr {min($distance, abs($dy))}]
+      set y [expr {$y0 + ($dy < 0 ? -$first : $first)}]
+      set second [expr {$distance - $first}]
+      set x [expr {$x0 + ($dx < 0 ? -$second : $second)}]
+    }
+    set name clock_trunk_${domain}_[expr {$index + 1}]
+    set inverter [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_in]
+    $net setSigType CLOCK
+    $driver disconnect
+    $driver connect $net
+    [$inverter findITerm A] connect $net
+    [$inverter findITerm Y] connect $sink_net
+    $inverter setLocation [expr {round($x)}] [expr {round($y)}]
+    $inverter setPlacementStatus PLACED
+    assign_ndr -ndr $rule -net [$net getName]
+    set driver [$inverter findITerm Y]
+  }
+  return [list $sink_net [expr {$count - $first_index}] $length]
+}
+
+# Late rising arrival at every clock pin, by instance name without escapes,
+# with the loaded constraints.
+proc clock_pin_arrivals {} {
+  set arrivals {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+    set name [sta::get_full_name $pin]
+    dict set arrivals [string range $name 0 [expr {[string last / $name] - 1}]] $arrival
+  }
+  return $arrivals
+}
+
+proc value_range {values} {
+  set values [lsort -real $values]
+  return [list [llength $values] [lindex $values 0] [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] [lindex $values end]]
+}
+
+# Insertion of each tree at its sinks, gated and free apart.
+proc report_clock_arrivals {roots} {
+  set arrivals [clock_pin_arrivals]
+  dict for {domain mux} $roots {
+    set free {}
+    set gated {}
+    lassign [clock_sinks [[$mux findITerm X] getNet]] sinks gates
+    set behind {}
+    foreach gate $gates {
+      foreach iterm [lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0] {
+        dict set behind [$iterm getInst] 1
+      }
+    }
+    foreach iterm $sinks {
+      set name [string map {\\ {}} [[$iterm getInst] getName]]
+      if {![dict exists $arrivals $name]} continue
+      if {[dict exists $behind [$iterm getInst]]} {
+        lappend gated [dict get $arrivals $name]
+      } else {
+        lappend free [dict get $arrivals $name]
+      }
+    }
+    set all [concat $free $gated]
+    lassign [value_range $all] count low mean high
+    set line [format "clock arrivals: %-5s %6d sinks %.3f to %.3f ns, mean %.3f, skew %.3f" $domain $count $low $high $mean [expr {$high - $low}]]
+    if {[llength $gated]} {
+      lassign [value_range $free] - free_low free_mean free_high
+      lassign [value_range $gated] - gated_low gated_mean gated_high
+      append line [format ", free %.3f to %.3f, gated %.3f to %.3f" $free_low $free_high $gated_low $gated_high]
+    }
+    puts $line
+  }
+}
+
+# Splits a list of {iterm x y} at the median of the longer side of its box.
+proc split_half {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set middle [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+}
+
+proc add_driver {master name input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm [expr {[$master findMTerm X] ne "NULL" ? "X" : "Y"}]] connect $output
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# Tree of inverters below a trunk, two at each node, one for each half of
+# the node's sinks. Each split halves the sinks at the median of the longer
+# side of their box, so that every tap serves the same number of sinks, and
+# each inverter drives to the middle of its half's box, where the next
+# level sits. The nets get the rule, if one is given. Returns the nodes of
+# every level, level 0 being the input net: {level {{net points} ...} ...}.
+proc build_splits {domain net points levels master_name rule} {
+  set master [[ord::get_db] findMaster $master_name]
+  set nodes [list [list $net $points]]
+  set tree [list 0 $nodes]
+  set count 0
+  for {set level 1} {$level <= $levels} {incr level} {
+    set next {}
+    foreach node $nodes {
+      lassign $node input members
+      lassign [box_middle $members] x y
+      foreach half [split_half $members] {
+        if {![llength $half]} continue
+        set output [add_driver $master clock_split_${domain}_[incr count] $input $x $y]
+        if {$rule ne ""} {
+          assign_ndr -ndr $rule -net [$output getName]
+        }
+        lappend next [list $output $half]
+      }
+    }
+    set nodes $next
+    lappend tree $level $nodes
+  }
+  return $tree
+}
+
+# Sinks in groups of at most size, each within a box of at most span
+# (half perimeter, dbu), halved along the longer side.
+proc leaf_groups {points size span} {
+  set groups [list $points]
+  set done {}
+  while {[llength $groups]} {
+    set groups [lassign $groups group]
+    set xs [lmap point $group {lindex $point 1}]
+    set ys [lmap point $group {lindex $point 2}]
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $group] > 1 && ([llength $group] > $size || $extent > $span)} {
+      lappend groups {*}[split_half $group]
+    } else {
+      lappend done $group
+    }
+  }
+  return $done
+}
+
+# Leaf buffers below a net, one for each group of its sinks, in the middle
+# of the group's box.
+proc build_leaves {domain net groups master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  foreach group $groups {
+    lassign [box_middle $group] x y
+    set output [add_driver $master clock_leaf_${domain}_[incr ::clock_leaf_count] $net $x $y]
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  return [llength $groups]
+}
+
+# The tree of a clock below its trunk. Registers and SRAMs are split down
+# to the taps and hang on leaf buffers there. The clock gates get a tree of
+# splits of their own, two levels shorter, since a gate and its leaves take
+# about as long as two splits and a leaf. Each gate moves to the middle of
+# its registers, which hang on its own leaf buffers. Where these are more
+# than gate_leaves, or its registers spread over more than gate_span (half
+# perimeter), the gate drives two levels of splits to the leaves and its
+# tree is four levels shorter than the registers', which get at least four
+# levels then. Hung six levels short, on the trunk's own net, such gates
+# loaded it with wires across the core and made every register 0.9 ns
+# later.
+proc build_tree {domain net levels leaf_size gate_span gate_leaves inverter buffer rule} {
+  set points {}
+  set gate_points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {__s?dlclkp_[0-9]+$} [[$inst getMaster] getName]]} {
+      set gated {}
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend gated [list $load {*}[iterm_location $load]]
+        }
+      }
+      lassign [box_middle $gated] x y
+      $inst setLocation [expr {round($x)}] [expr {round($y)}]
+      set gclk [[$inst findITerm GCLK] getNet]
+      if {[llength [leaf_groups $gated $leaf_size inf]] > $gate_leaves || [llength [leaf_groups $gated inf [um $gate_span]]] > 1} {
+        foreach point $gated {
+          [lindex $point 0] disconnect
+        }
+        set gate_tree [build_splits ${domain}_gate[incr ::clock_gate_count] $gclk $gated 2 $inverter ""]
+        foreach node [dict get $gate_tree 2] {
+          lassign $node tap members
+          build_leaves $domain $tap [leaf_groups $members $leaf_size inf] $buffer
+        }
+        set class 4
+      } else {
+        build_leaves $domain $gclk [leaf_groups $gated $leaf_size inf] $buffer
+        set class 2
+      }
+      $iterm disconnect
+      dict lappend gate_points $class [list $iterm [expr {round($x)}] [expr {round($y)}]]
+    } else {
+      lappend points [list $iterm {*}[iterm_location $iterm]]
+    }
+  }
+  set levels [tcl::mathfunc::max $levels {*}[dict keys $gate_points]]
+  set tree [build_splits $domain $net $points $levels $inverter $rule]
+  set leaves 0
+  foreach node [dict get $tree $levels] {
+    lassign $node tap members
+    incr leaves [build_leaves $domain $tap [leaf_groups $members $leaf_size inf] $buffer]
+  }
+
+  set gates 0
+  dict for {class members} $gate_points {
+    set gate_levels [expr {max(0, $levels - $class)}]
+    set gate_tree [build_splits ${domain}_gates$class $net $members $gate_levels $inverter $rule]
+    foreach node [dict get $gate_tree $gate_levels] {
+      lassign $node tap members
+      foreach point $members {
+        [lindex $point 0] connect $tap
+        incr gates
+      }
+    }
+  }
+  puts [format "tree: %-5s %d levels of splits, %d leaf buffers, %d clock gates" $domain $levels $leaves $gates]
+}
+
+proc box_middle {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+}
