@@ -30,9 +30,9 @@ puts "clock gates: $resized resized to $cts_gate_master"
 
 # trunks and trees
 # The trees are built by the flow's own procedures (stages.tcl). The tree
-# builder put seven to eight clkbuf_16 levels under the core trunk and
-# kept the clock gates and SRAMs on a tree of their own, which left 2.2 ns
-# of core skew at ss (runs/clock_trees.rst).
+# builder put six to seven buffer levels under the core root, kept the
+# clock gates and SRAMs on a tree of their own, balanced by 93 delay
+# buffers, and left 1.4 ns of core skew at ss (runs/clock_trees.rst).
 # A tree gets as many levels of splits as bring its taps under the tap
 # size, and an even count, so that every register sees the clock's own
 # polarity; at least two, so that its gates have a net to hang on above

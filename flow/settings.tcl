@@ -109,9 +109,10 @@ set corridor_end 150.0
 set fast_corner ff_n40C_1v95
 set fast_lib $cell_lib_dir/sky130_fd_sc_hd__$fast_corner.lib
 # Trunks and splits are clkinv_16 pairs: at ss one drives 800 um of clock
-# wire and the next inverter in 0.26 ns, where a clkbuf_16 takes 0.48.
+# wire and the next inverters in 0.27 ns, where a clkbuf_16 takes 0.48. The
+# core trunk of 1,600 um took 0.16 ns less in two steps than in four.
 set cts_inverter sky130_fd_sc_hd__clkinv_16
-set cts_trunk_step 800
+set cts_trunk_step 1000
 set cts_tap_sinks 160
 set cts_leaf_sinks 22
 set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_16
