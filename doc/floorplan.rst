@@ -196,17 +196,50 @@ SRAM pins in the flow.
 Clock trees
 -----------
 
-Each of the 14 clocks gets its own tree from its root mux, built by
-``clock_tree_synthesis`` with ``clkbuf_8`` and ``clkbuf_16``, sinks clustered
-by 20 within 60 um and buffers at most 400 um apart. The SRAM clock pins are
-sinks of the core tree. The root muxes are fixed beside their pins first,
-because the builder otherwise moves a mux to the middle of its sinks and
-leaves the port's input wire unbuffered. The builder does not buffer the wire
-from a mux at the die's edge to the first buffer of its tree, so
-``repair_clock_nets`` then buffers every clock wire longer than 1,000 um,
-which no wire inside a tree reaches. The trees are built with the slow corner
-alone, since the builder finds no master for its dummy loads in a second
-corner's library (``CTS-0118``).
+The trees follow the budget of the specification (section "Clock trees")
+and are built by the flow's own procedures in ``flow/stages.tcl`` rather
+than by ``clock_tree_synthesis``. On this floorplan the builder put six to
+seven buffer levels of 0.38 to 0.74 ns under the core root, kept the 261
+clock gates and nine SRAMs on a tree of their own, balanced by 93 delay
+buffers, and left 6.27 ns of insertion and 1.43 ns of skew on the core at
+ss (``runs/clock_trees.rst``).
+
+The root muxes, found from their functional input at a clock pin, stay
+fixed beside their pins, where placement put them. The 323 clock gates are
+sized up to ``sdlclkp_4``. For each clock the trunk runs from the mux along
+an L, first away from the mux's edge, to the middle of the box of the
+registers on the mux's output, with a ``clkinv_16`` beside the mux and
+others at most 1,000 um apart (``cts_trunk_step``), in pairs. Its nets get the
+rule ``clock_trunk``, of double width and spacing. Below the trunk the
+registers and SRAM clock pins are split at the median of the longer side of
+their box, with two ``clkinv_16`` at each node that drive to the middle of
+each half. The number of levels is even, at least two, and large enough
+that a tap serves at most 160 registers (``cts_tap_sinks``), six for the
+core. Each tap drives ``clkbuf_16`` leaves of at most 22 registers
+(``cts_leaf_sinks``), which the same median split forms.
+
+Each clock gate moves to the middle of its registers and drives them
+through leaves of its own. Where those would be more than three
+(``cts_gate_leaves``), or the registers spread over more than 400 um of half
+perimeter (``cts_gate_span``), the gate drives two levels of splits to its
+leaves instead. The gates of a clock form a split tree of their own from
+the end of the trunk, two levels shorter than the registers' tree, or four
+for gates with splits, so that a gate's registers are clocked with the
+free ones. A gate's clock pin hung on a net of the registers' tree above
+its tap, the first arrangement tried, loaded those nets with long wires to
+far gates and made the free registers up to 2 ns later.
+
+Each port's receive and transmit registers and clock gates are placed in a
+slice of the port band, 250 um wide and as high as the band, beside the
+buffer-row gap that the port's pins come through, even ports west of the
+gap's middle and odd ports east of it. Global placement moves them there
+after its main run, keeping their order in x and in y, and places the rest
+again around them while they stay fixed (``flow/global.tcl``). The registers
+are found by tracing clock pins to the root muxes, so the slices do not
+depend on instance names. The placer's regions diverged on this block
+(``GPL-0305``), and the detailed placer keeps every other cell out of a
+region, which pushed the slices' other logic up to 275 um away and left
+the core 12 ns short, so no region is kept.
 
 The constraints are then read again with ``::clock_tree_built`` set, so that
 the port budgets count from the built trees. Setup and hold are repaired with

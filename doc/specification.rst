@@ -589,11 +589,27 @@ activity.
 Clock trees
 ===========
 
-Each clock has one tree from its ``clock_mux``, which is placed at the root
-near the clock pin. The core tree serves the centre, the SRAM clock pins and
-the core sides of the FIFOs in the port band. The host tree serves both ends
-of the corridor and the west end of the port band. Every chain of scan flops
-stays within one clock tree, or changes tree only through a lockup latch.
+Each clock has one tree from its ``clock_mux``, which is placed beside the
+clock pin. A trunk of ``clkinv_16`` pairs, on wires of double width and
+spacing, runs from the mux to the middle of the tree's registers. From there
+the registers are split in halves of equal count, two inverters at each
+node, until a tap serves at most 160 of them, and each tap drives
+``clkbuf_16`` leaves of at most 22 registers. The SRAM clock pins are
+registers of the core tree. An inverter pair is used because at ss it
+drives a clock wire about twice as fast as a ``clkbuf_16``, and the even
+count of splits keeps the clock's polarity at every register.
+
+Each clock gate sits in the middle of its own registers and drives them
+through its own leaves. The gates have a tree of splits of their own from
+the end of the trunk, two levels shorter than the registers' tree, because a
+gate and its leaves take about as long as two splits and a leaf. A gate
+whose registers need more than three leaves, or lie more than 400 um apart,
+drives two levels of splits to them and hangs four levels short.
+
+Each port's receive and transmit registers sit in a slice of the port band
+beside the buffer-row gap of their pins, so that the port trees are short.
+Every chain of scan flops stays within one clock tree, or changes tree only
+through a lockup latch.
 
 .. table:: Clock tree targets at every corner
 
@@ -614,6 +630,39 @@ captured at the rising edge arrives only half a cycle after the falling edge,
 and for the core reset, which must reach every flop of a unit from its
 registered stage within one 12 ns cycle at ss without arriving before the
 clock at ff.
+
+The budget below takes the stage delays from the kit's ss_100C_1v60
+Liberty for the rising edge at the clock pin, with wires at the kit's
+estimate for clock nets (0.157 ohm and 0.215 fF per um). A ``clkinv_16``
+driving 400 um and two inverters takes 0.21 ns, and 0.27 ns at 800 um. The
+``mux2_8`` takes 0.38 ns into the first trunk inverter, a ``sdlclkp_4``
+0.45 ns into 0.04 pF, and a ``clkbuf_16`` leaf 0.35 ns into 0.1 pF, which is
+22 register clock pins and about 250 um of wire (0.12 ns of slew at tt).
+The sums include the 5% late derate of the constraints.
+
+.. table:: Insertion budget at ss_100C_1v60 (ns)
+
+   ==============================  =====  =====  =====  =====
+   Stage                           core   host   rxN    txN
+   ==============================  =====  =====  =====  =====
+   Clock pin (buf_2 drive)         0.09   0.09   0.09   0.09
+   Root mux, ``mux2_8``            0.38   0.38   0.38   0.38
+   Trunk, inverters                0.56   0.44   0.42   0.42
+   Register splits                 1.30   0.85   0.80   0.40
+   Gate splits and ``sdlclkp_4``   1.35   0.85   0.85   0.45
+   Leaf, ``clkbuf_16``             0.35   0.35   0.35   0.35
+   Sum to a free register          2.81   2.22   2.14   1.72
+   Sum to a gated register         2.87   2.22   2.19   1.77
+   Limit                           3.50   3.50   3.00   3.00
+   ==============================  =====  =====  =====  =====
+
+The core trunk runs 1,600 um in two steps of 800 um, and its registers
+take six levels of splits; the host, receive and transmit trees take four,
+four and two (two for receive ports whose gates all drive their registers
+directly). The skew budget is the difference between the gated and free
+paths (0.1 ns), the spread of leaf loads between 0.05 and 0.12 pF (0.07 ns)
+and of split wires (0.15 ns), 0.32 ns in all against 0.6 and 0.5 ns.
+Measured trees are in the clock tree record of the runs.
 
 .. include:: specification/ports.rst
 
