@@ -220,7 +220,7 @@ core. Each tap drives ``clkbuf_16`` leaves of at most 22 registers
 
 Each clock gate moves to the middle of its registers and drives them
 through leaves of its own. Where those would be more than three
-(``cts_gate_leaves``), or the registers spread over more than 400 um of half
+(``cts_gate_leaves``), or the registers spread over more than 600 um of half
 perimeter (``cts_gate_span``), the gate drives two levels of splits to its
 leaves instead. The gates of a clock form a split tree of their own from
 the end of the trunk, two levels shorter than the registers' tree, or four

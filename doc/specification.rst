@@ -603,8 +603,9 @@ Each clock gate sits in the middle of its own registers and drives them
 through its own leaves. The gates have a tree of splits of their own from
 the end of the trunk, two levels shorter than the registers' tree, because a
 gate and its leaves take about as long as two splits and a leaf. A gate
-whose registers need more than three leaves, or lie more than 400 um apart,
-drives two levels of splits to them and hangs four levels short.
+whose registers need more than three leaves, or lie more than 600 um apart
+(half perimeter), drives two levels of splits to them and hangs four levels
+short.
 
 Each port's receive and transmit registers sit in a slice of the port band
 beside the buffer-row gap of their pins, so that the port trees are short.
@@ -642,27 +643,32 @@ The sums include the 5% late derate of the constraints.
 
 .. table:: Insertion budget at ss_100C_1v60 (ns)
 
-   ==============================  =====  =====  =====  =====
-   Stage                           core   host   rxN    txN
-   ==============================  =====  =====  =====  =====
-   Clock pin (buf_2 drive)         0.09   0.09   0.09   0.09
-   Root mux, ``mux2_8``            0.38   0.38   0.38   0.38
-   Trunk, inverters                0.56   0.44   0.42   0.42
-   Register splits                 1.30   0.85   0.80   0.40
-   Gate splits and ``sdlclkp_4``   1.35   0.85   0.85   0.45
-   Leaf, ``clkbuf_16``             0.35   0.35   0.35   0.35
-   Sum to a free register          2.81   2.22   2.14   1.72
-   Sum to a gated register         2.87   2.22   2.19   1.77
-   Limit                           3.50   3.50   3.00   3.00
-   ==============================  =====  =====  =====  =====
+   ==============================  =====  =====  ==========
+   Stage                           core   host   rxN, txN
+   ==============================  =====  =====  ==========
+   Clock pin (buf_2 drive)         0.09   0.09   0.09
+   Root mux, ``mux2_8``            0.38   0.38   0.38
+   Trunk, inverters                0.56   0.44   0.42
+   Register splits                 1.30   0.85   0.40
+   Gate splits and ``sdlclkp_4``   1.35   0.85   0.45
+   Leaf, ``clkbuf_16``             0.35   0.35   0.35
+   Sum to a free register          2.81   2.22   1.72
+   Sum to a gated register         2.87   2.22   1.77
+   Limit                           3.50   3.50   3.00
+   ==============================  =====  =====  ==========
 
 The core trunk runs 1,600 um in two steps of 800 um, and its registers
-take six levels of splits; the host, receive and transmit trees take four,
-four and two (two for receive ports whose gates all drive their registers
-directly). The skew budget is the difference between the gated and free
-paths (0.1 ns), the spread of leaf loads between 0.05 and 0.12 pF (0.07 ns)
-and of split wires (0.15 ns), 0.32 ns in all against 0.6 and 0.5 ns.
-Measured trees are in the clock tree record of the runs.
+take six levels of splits; the host tree takes four and every port tree
+two. The skew budget is the difference between the gated and free
+paths (0.06 ns), the spread of leaf loads between 0.05 and 0.12 pF (0.07
+ns) and of split wires (0.15 ns), 0.28 ns in all against 0.6 and 0.5 ns.
+
+On the estimated wires of the clock tree stage the core tree arrives
+between 3.14 and 3.84 ns at ss, 0.34 ns over its insertion limit and 0.10
+ns over its skew limit, because the splits carry more wire than the budget
+allows and a gate and its leaves take 0.2 to 0.5 ns longer than two splits
+and a leaf. Every other tree at ss, and every tree at tt and ff, meets its
+limits (``runs/clock_trees.rst``).
 
 .. include:: specification/ports.rst
 
