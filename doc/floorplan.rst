@@ -229,17 +229,12 @@ free ones. A gate's clock pin hung on a net of the registers' tree above
 its tap, the first arrangement tried, loaded those nets with long wires to
 far gates and made the free registers up to 2 ns later.
 
-Each port's receive and transmit registers and clock gates are placed in a
-slice of the port band, 250 um wide and as high as the band, beside the
-buffer-row gap that the port's pins come through, even ports west of the
-gap's middle and odd ports east of it. Global placement moves them there
-after its main run, keeping their order in x and in y, and places the rest
-again around them while they stay fixed (``flow/global.tcl``). The registers
-are found by tracing clock pins to the root muxes, so the slices do not
-depend on instance names. The placer's regions diverged on this block
-(``GPL-0305``), and the detailed placer keeps every other cell out of a
-region, which pushed the slices' other logic up to 275 um away and left
-the core 12 ns short, so no region is kept.
+The port registers are left where global placement puts them, some of
+them over a millimetre west of their pins, and the port trees reach them
+within their limits. Slices of the port band beside each port's pins, held
+through a second global placement, shortened the port trees by about
+0.4 ns but packed the centre again and raised the judged global-route
+overflow from 365 to 12,956 (``runs/clock_trees.rst``).
 
 The constraints are then read again with ``::clock_tree_built`` set, so that
 the port budgets count from the built trees. Setup and hold are repaired with

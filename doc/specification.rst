@@ -607,9 +607,8 @@ whose registers need more than three leaves, or lie more than 600 um apart
 (half perimeter), drives two levels of splits to them and hangs four levels
 short.
 
-Each port's receive and transmit registers sit in a slice of the port band
-beside the buffer-row gap of their pins, so that the port trees are short.
-Every chain of scan flops stays within one clock tree, or changes tree only
+The port registers stay where placement puts them, and each port tree
+reaches them from its pin in the buffer-row gap. Every chain of scan flops stays within one clock tree, or changes tree only
 through a lockup latch.
 
 .. table:: Clock tree targets at every corner
@@ -664,11 +663,12 @@ paths (0.06 ns), the spread of leaf loads between 0.05 and 0.12 pF (0.07
 ns) and of split wires (0.15 ns), 0.28 ns in all against 0.6 and 0.5 ns.
 
 On the estimated wires of the clock tree stage the core tree arrives
-between 3.14 and 3.84 ns at ss, 0.34 ns over its insertion limit and 0.10
-ns over its skew limit, because the splits carry more wire than the budget
-allows and a gate and its leaves take 0.2 to 0.5 ns longer than two splits
-and a leaf. Every other tree at ss, and every tree at tt and ff, meets its
-limits (``runs/clock_trees.rst``).
+between 3.13 and 4.02 ns at ss, 0.52 ns over its insertion limit and
+0.29 ns over its skew limit, because the splits carry more wire than the
+budget allows and a gate and its leaves take 0.2 to 0.6 ns longer than two
+splits and a leaf. The host tree misses its skew limit at ss by 0.10 ns on
+one gate whose 49 registers lie far apart. Every port tree at ss, and every
+tree at tt and ff, meets its limits (``runs/clock_trees.rst``).
 
 .. include:: specification/ports.rst
 

@@ -52,9 +52,10 @@ after its fifth or tenth extra iteration from route_first on.
    route_pass5, K         detailed route    -0.134    -1.166     0.655     6,374     103,664  \-
    route_pass5, clone     detailed route    -9.708    -2,489     -0.176    2,714     47,563   \-
    signoff_pass5          whole sign-off    -9.722    -2,491     -0.163    \-        \-       \-
-   clock_trees, slices    placement         -0.140    -0.478     0.256     \-        \-       \-
+   clock_trees, slices    placement         -0.140    -0.478     0.256     12,956    \-       \-
+   clock_trees, slices    clock trees       0.002     0          0.100     \-        \-       \-
    clock_trees, stock     clock trees       -0.536    -6.27      0.100     \-        \-       \-
-   clock_trees            clock trees       0.002     0          0.100     \-        \-       \-
+   clock_trees            clock trees       -0.142    -0.217     0.100     \-        \-       \-
    =====================  ================  ========  =========  ========  ========  =======  ===============
 
 The synthesis figures are before placement, with no wires, and include no
@@ -95,9 +96,11 @@ after one detailed-route iteration. The clone row is the clean-clone ``make
 signoff`` run of commit ``dc486ea``, given as in route_pass4.
 
 The clock_trees rows start from the placed database of commit ``499cfec``
-(the stock row, with that commit's clock tree stage) or from the placement
-with port slices of the same netlist (the slices and last rows), and give
-timing after functional repair on estimated wires.
+(the stock row with that commit's clock tree stage, the last row with the
+flow's own trees) or from the placement with port slices of the same
+netlist, since taken back (the slices rows: placement timing and its judged
+overflow, then the own trees). The clock tree rows give timing after
+functional repair on estimated wires.
 
 DRC is the detailed router's violation count at the end of its last iteration.
 The signoff_pass5 row is the sign-off command's timing on the clean clone

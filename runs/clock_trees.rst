@@ -3,11 +3,12 @@ Clock trees by design
 
 The clock tree stage was rebuilt on the floorplan of commit ``499cfec``
 (corridor at the north edge, one logic field, buffer SRAMs along the south
-edge). Every run started from that commit's placed database or from a
-placement of the same netlist, on 4 threads, with ``flow/cts.tcl``,
-``flow/cts_repair.tcl`` and ``flow/cts_shift.tcl`` run directly on the copied
-database. Insertion and skew are those of ``tests/clocks/run.sh`` on
-``cts.odb``, with wires estimated from placement, since no route was made.
+edge). Every run started from that commit's placed database, or from a
+placement of the same netlist with port slices (below), on 4 threads, with
+``flow/cts.tcl``, ``flow/cts_repair.tcl`` and ``flow/cts_shift.tcl`` run
+directly on the copied database. Insertion and skew are those of
+``tests/clocks/run.sh`` on ``cts.odb``, with wires estimated from placement,
+since no route was made.
 
 Stock trees on the new floorplan
 --------------------------------
@@ -70,8 +71,8 @@ Port slices
 
 The receive registers of each port (FIFO storage, ``mii_rx``, synchronizers
 and clock monitor toggles, 408 with 9 gates) and its transmit registers (103
-with one gate) are placed in a 250 um slice beside their pins. Three ways
-failed first:
+with one gate) were to be kept in a 250 um slice beside their pins. Four
+ways failed, and the flow keeps none:
 
 - Placer regions, one a port, stopped global placement: each region read the
   fixed area of the whole core (1.39 mm2 against 0.075 mm2) as its own::
@@ -87,10 +88,18 @@ failed first:
   region each, made the detailed placer move every other cell out of the
   slices, up to 275 um and into the buffer-row gaps, and the core missed
   setup by 12.1 ns.
+- The registers moved into their slices after the main global placement,
+  keeping their order, with the rest placed again around them in the
+  placer's plain mode while they stayed fixed (commit ``b33d62d``, taken
+  back in ``8c70195``). Placement timing and the port trees improved, but
+  the second placement packed the centre again and the judged global route
+  overflowed 35 times as much, on the FDB's age, static and valid bits and
+  the PSFP table::
 
-The flow moves them after the main global placement, keeping their order,
-and places the rest again around them in the placer's plain mode while they
-stay fixed. It keeps no region.
+     Total          3153928       1455872           46.16%            12 / 10 / 12956
+
+  With the routability mode the second placement cycled between 0.32 and
+  0.87 of overflow for 4,800 iterations and was stopped.
 
 .. table:: Placement, same netlist
 
@@ -101,85 +110,94 @@ stay fixed. It keeps no region.
    core TNS (ns)               -2.195          -0.478
    legalized wirelength (m)    8.75            7.49
    repair buffers              4,609           4,043
+   judged overflow             365             12,956
+   judged wirelength (m)       13.14           12.95
    floorplan check             24 of 24        24 of 24
    ==========================  ==============  ==============
 
 Result
 ------
 
-The stage ran in 87 s for the trees, 148 s for functional repair and 127 s
-for shift-mode repair. It made 26 trunk inverters, 434 split inverters and
-1,267 leaf buffers (the stock trees 2,623 buffers and 1,615 dummy loads),
-and put the rule ``clock_trunk`` on 292 nets. The core
-tree has six levels of splits, the host four, every port tree two. From
-``build/flow/cts.log`` after legalization::
+On the placement of ``499cfec`` the stage ran in 79 s for the trees, 157 s
+for functional repair and 108 s for shift-mode repair. It made 26 trunk
+inverters, 530 split inverters and 1,307 leaf buffers (the stock trees
+2,623 buffers and 1,615 dummy loads), and put the rule ``clock_trunk`` on
+292 nets. The core tree has six levels of splits, the host four, every port
+tree two. From ``build/flow/cts.log`` after legalization::
 
-   clock arrivals: core   17925 sinks 3.136 to 3.838 ns, mean 3.293, skew 0.702, free 3.136 to 3.444, gated 3.160 to 3.838
-   clock arrivals: host     643 sinks 1.935 to 2.288 ns, mean 2.154, skew 0.353, free 2.107 to 2.288, gated 1.935 to 2.283
+   clock arrivals: core   17925 sinks 3.125 to 4.020 ns, mean 3.320, skew 0.894, free 3.125 to 3.434, gated 3.154 to 4.020
+   clock arrivals: host     643 sinks 2.145 to 2.847 ns, mean 2.384, skew 0.701, free 2.275 to 2.431, gated 2.145 to 2.847
 
 .. table:: Insertion and global skew at ss_100C_1v60 (ns)
 
-   =====  ======================  ======================  ======================
-   Clock  last full build, old    stock trees,            own trees,
-          floorplan, extracted    placement of 499cfec    port slices
-   =====  ======================  ======================  ======================
-   core   6.770 / 1.459           6.266 / 1.428           3.838 / 0.702
-   host   6.094 / 2.232           2.810 / 0.331           2.288 / 0.353
-   rx0-5  2.33 to 3.335           2.771 to 3.775 /        1.896 to 1.955 /
-                                  0.392 to 0.601          0.339 to 0.400
-   tx0-5  1.94 to 2.50            2.220 to 2.462 /        1.690 to 1.793 /
-                                  0.018 to 0.361          0.228 to 0.318
-   =====  ======================  ======================  ======================
+   =====  ==============  ==============  ==============  ==============
+   Clock  last full       stock trees,    own trees,      own trees,
+          build, old      placement of    placement of    port slices
+          floorplan,      499cfec         499cfec         (taken back)
+          extracted
+   =====  ==============  ==============  ==============  ==============
+   core   6.770 / 1.459   6.266 / 1.428   4.020 / 0.894   3.838 / 0.702
+   host   6.094 / 2.232   2.810 / 0.331   2.847 / 0.701   2.288 / 0.353
+   rx0-5  2.33 to 3.335   2.771 to 3.775  2.032 to 2.366  1.896 to 1.955
+                          / 0.392 to      / 0.160 to      / 0.339 to
+                          0.601           0.242           0.400
+   tx0-5  1.94 to 2.50    2.220 to 2.462  1.735 to 1.850  1.690 to 1.793
+                          / 0.018 to      / 0.221 to      / 0.228 to
+                          0.361           0.300           0.318
+   =====  ==============  ==============  ==============  ==============
 
-.. table:: tests/clocks at every corner
+.. table:: tests/clocks at every corner, placement of 499cfec
 
-   =============  ==================================  =====================
-   Corner         stock trees, placement of 499cfec   own trees, slices
-   =============  ==================================  =====================
-   ss_100C_1v60   FAIL: core, rx2 to rx5              FAIL: core (3.838 ns,
-                                                      0.702 ns)
-   tt_025C_1v80   FAIL: core (3.564 ns, 0.808 ns)     PASS (core 2.257 ns,
-                                                      0.416 ns)
-   ff_n40C_1v95   PASS                                PASS
-   =============  ==================================  =====================
+   =============  ===============================  ===============================
+   Corner         stock trees                      own trees
+   =============  ===============================  ===============================
+   ss_100C_1v60   FAIL: core, rx2 to rx5           FAIL: core (4.020 ns, 0.894 ns),
+                                                   host skew (0.701 ns)
+   tt_025C_1v80   FAIL: core (3.564 ns, 0.808 ns)  PASS (core 2.350 ns, 0.513 ns)
+   ff_n40C_1v95   PASS                             PASS
+   =============  ===============================  ===============================
 
-.. table:: Timing after each step of the stage, core at ss, hold at ff (ns)
+.. table:: Timing after each step of the stage, placement of 499cfec, core at ss, hold at ff (ns)
 
    =========================  ==================  ==================
    Step                       stock trees         own trees
    =========================  ==================  ==================
-   trees, before repair       -0.761 / -61.54     -1.086 / -47.78
-   functional repair          -0.536 / -6.270     +0.002 / 0
-   hold buffers, functional   1,658               254
-   host setup                 +0.182              +4.264
+   trees, before repair       -0.761 / -61.54     -1.349 / -114.06
+   functional repair          -0.536 / -6.270     -0.142 / -0.217
+   failing core endpoints     37                  7
+   hold buffers, functional   1,658               408
+   host setup                 +0.182              +0.150
    hold at ff                 0.100               0.100
-   shift mode, hold buffers   180                 90
-   shift mode, hold           0.088               0.099
-   test clock delay cells     34                  13
+   shift mode, hold buffers   180                 109
+   shift mode, hold           0.088               0.095
+   test clock delay cells     34                  9
    =========================  ==================  ==================
 
 Before repair the worst core paths end at clock gate enables, which are
-longer now that each gate sits at its registers; repair resized 59 cells and
-added six buffers.
+longer now that each gate sits at its registers; repair resized 196 cells
+and added 21 buffers. The last column of the insertion table is the same
+flow on the slice placement, whose functional repair met every core path
+(+0.002 ns).
 
 Open and unchecked
 ------------------
 
-The core misses its limits at ss by 0.34 ns of insertion and 0.10 ns of
-skew. Its free registers arrive between 3.14 and 3.44 ns. The late ones are
+The core misses its limits at ss by 0.52 ns of insertion and 0.29 ns of
+skew. Its free registers arrive between 3.13 and 3.43 ns. The late ones are
 gated: a ``sdlclkp_4`` driving two or three leaves takes 0.55 to 0.65 ns,
 more than the two splits it stands for, and gates whose registers lie apart
-reach them through two splits and up to 400 um of leaf wire (the tx_select
-bus gate, 45 registers, is the latest at 3.838 ns). The free paths are 0.3
-to 0.6 ns longer than the budget's 2.81 ns and the gated ones up to 1.0 ns
+reach them through two splits and long leaf wires. The free paths are 0.3
+to 0.6 ns longer than the budget's 2.81 ns and the gated ones up to 1.2 ns
 longer than its 2.87 ns: the splits carry more wire than the budget's 400
-and 800 um, and a gate takes 0.55 to 0.65 ns in place of 0.45.
+and 800 um, and a gate takes 0.55 to 0.65 ns in place of 0.45. The host
+misses its skew limit at ss by 0.10 ns on the register port's request gate,
+whose 49 registers lie far apart (2.847 ns against 2.43 for the latest free
+register). The port registers stay over a millimetre west of their pins on
+this placement, and the port trees meet their limits there.
 
 Every figure here is on wires estimated from placement; no route or
 extraction was made and the sign-off command was not run. The route stage
 (``flow/route.tcl``) still drops every non-default rule before its global
 route, so the trunk rule reaches ``cts.odb`` but not yet the routed wires.
-The placement of the rest around the port slices is wirelength-driven only,
-and its global route was not judged (``make judge`` not run). The old
-floorplan's figures in the first column are those of its last full build and
-were not made again.
+The old floorplan's figures in the first column are those of its last full
+build and were not made again.
