@@ -209,7 +209,8 @@ fixed beside their pins, where placement put them. The 323 clock gates are
 sized up to ``sdlclkp_4``. For each clock the trunk runs from the mux along
 an L, first away from the mux's edge, to the middle of the box of the
 registers on the mux's output, with a ``clkinv_16`` beside the mux and
-others at most 1,000 um apart (``cts_trunk_step``), in pairs. Its nets get the
+others at most 1,000 um apart (``cts_trunk_step``), in pairs; a trunk under
+half a step is left to the mux. The trunk's nets and the splits' get the
 rule ``clock_trunk``, of double width and spacing. Below the trunk the
 registers and SRAM clock pins are split at the median of the longer side of
 their box, with two ``clkinv_16`` at each node that drive to the middle of
@@ -243,7 +244,7 @@ both), a hold margin of 0.1 ns, and legalization. Hold in shift mode is
 repaired in a session of its own with ``constraints/shift.sdc``, because the
 functional constraints hold ``scan_en`` at 0. Before that repair the session
 balances the test clock: in shift mode ``test_clk`` drives all 14 trees,
-whose mean arrivals differ by up to 3.2 ns at ss, so ``clkdlybuf4s50_1``
+whose mean arrivals differ by up to 1.1 ns at ss, so ``clkdlybuf4s50_1``
 cells go in front of each root mux's test clock input until every tree's
 mean arrival lies within 0.45 ns of the latest tree's. Without it the
 shift-mode repair put delay cells on functional paths between trees that the
