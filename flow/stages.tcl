@@ -171,15 +171,7 @@ proc delay_test_input {mux count master} {
 # of its tree lies within the tolerance of the latest tree's, so that paths
 # between two trees need no hold repair in shift mode (runs/route_pass3.rst).
 proc balance_test_clock {master tolerance} {
-  set muxes {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {clk_mux\.u_mux$} [$inst getName]]} {
-      lappend muxes $inst
-    }
-  }
-  if {[llength $muxes] != 14} {
-    utl::error FLW 51 "[llength $muxes] root clock muxes found, 14 expected"
-  }
+  set muxes [dict values [clock_roots]]
   set master [[ord::get_db] findMaster $master]
   if {$master eq "NULL"} {
     utl::error FLW 53 "no delay cell master for the test clock"
