@@ -643,11 +643,27 @@ on VSS (``runs/closure_pass6.rst``).
 Clock trees
 ===========
 
-Each clock has one tree from its ``clock_mux``, which is placed at the root
-near the clock pin. The core tree serves the centre, the SRAM clock pins and
-the core sides of the FIFOs in the port band. The host tree serves both ends
-of the corridor and the west end of the port band. Every chain of scan flops
-stays within one clock tree, or changes tree only through a lockup latch.
+Each clock has one tree from its ``clock_mux``, which is placed beside the
+clock pin. A trunk of ``clkinv_16`` pairs, on wires of double width and
+spacing, runs from the mux to the middle of the tree's registers. From there
+the registers are split in halves of equal count, two inverters at each
+node, until a tap serves at most 160 of them, and each tap drives
+``clkbuf_16`` leaves of at most 22 registers. The SRAM clock pins are
+registers of the core tree. An inverter pair is used because at ss it
+drives a clock wire about twice as fast as a ``clkbuf_16``, and the even
+count of splits keeps the clock's polarity at every register.
+
+Each clock gate sits in the middle of its own registers and drives them
+through its own leaves. The gates have a tree of splits of their own from
+the end of the trunk, two levels shorter than the registers' tree, because a
+gate and its leaves take about as long as two splits and a leaf. A gate
+whose registers need more than three leaves, or lie more than 600 um apart
+(half perimeter), drives two levels of splits to them and hangs four levels
+short.
+
+The port registers stay where placement puts them, and each port tree
+reaches them from its pin in the buffer-row gap. Every chain of scan flops stays within one clock tree, or changes tree only
+through a lockup latch.
 
 .. table:: Clock tree targets at every corner
 
@@ -668,6 +684,45 @@ captured at the rising edge arrives only half a cycle after the falling edge,
 and for the core reset, which must reach every flop of a unit from its
 registered stage within one 12 ns cycle at ss without arriving before the
 clock at ff.
+
+The budget below takes the stage delays from the kit's ss_100C_1v60
+Liberty for the rising edge at the clock pin, with wires at the kit's
+estimate for clock nets (0.157 ohm and 0.215 fF per um). A ``clkinv_16``
+driving 400 um and two inverters takes 0.21 ns, and 0.27 ns at 800 um. The
+``mux2_8`` takes 0.38 ns into the first trunk inverter, a ``sdlclkp_4``
+0.45 ns into 0.04 pF, and a ``clkbuf_16`` leaf 0.35 ns into 0.1 pF, which is
+22 register clock pins and about 250 um of wire (0.12 ns of slew at tt).
+The sums include the 5% late derate of the constraints.
+
+.. table:: Insertion budget at ss_100C_1v60 (ns)
+
+   ==============================  =====  =====  ==========
+   Stage                           core   host   rxN, txN
+   ==============================  =====  =====  ==========
+   Clock pin (buf_2 drive)         0.09   0.09   0.09
+   Root mux, ``mux2_8``            0.38   0.38   0.38
+   Trunk, inverters                0.56   0.44   0.42
+   Register splits                 1.30   0.85   0.40
+   Gate splits and ``sdlclkp_4``   1.35   0.85   0.45
+   Leaf, ``clkbuf_16``             0.35   0.35   0.35
+   Sum to a free register          2.81   2.22   1.72
+   Sum to a gated register         2.87   2.22   1.77
+   Limit                           3.50   3.50   3.00
+   ==============================  =====  =====  ==========
+
+The core trunk runs 1,600 um in two steps of 800 um, and its registers
+take six levels of splits; the host tree takes four and every port tree
+two. The skew budget is the difference between the gated and free
+paths (0.06 ns), the spread of leaf loads between 0.05 and 0.12 pF (0.07
+ns) and of split wires (0.15 ns), 0.28 ns in all against 0.6 and 0.5 ns.
+
+On the estimated wires of the clock tree stage the core tree arrives
+between 3.13 and 4.02 ns at ss, 0.52 ns over its insertion limit and
+0.29 ns over its skew limit, because the splits carry more wire than the
+budget allows and a gate and its leaves take 0.2 to 0.6 ns longer than two
+splits and a leaf. The host tree misses its skew limit at ss by 0.10 ns on
+one gate whose 49 registers lie far apart. Every port tree at ss, and every
+tree at tt and ff, meets its limits (``runs/clock_trees.rst``).
 
 .. include:: specification/ports.rst
 

@@ -59,6 +59,10 @@ after its fifth or tenth extra iteration from route_first on.
    floorplan_pass6, L     detailed route    -0.197    -0.854     0.633     117       76,633   \-
    floorplan_pass6, B     global route      -0.499    -3.598     0.335     27,195    \-       \-
    floorplan_pass6, I     detailed route    -0.167    -2.195     0.271     365       72,905   \-
+   clock_trees, slices    placement         -0.140    -0.478     0.256     12,956    \-       \-
+   clock_trees, slices    clock trees       0.002     0          0.100     \-        \-       \-
+   clock_trees, stock     clock trees       -0.536    -6.27      0.100     \-        \-       \-
+   clock_trees            clock trees       -0.142    -0.217     0.100     \-        \-       \-
    =====================  ================  ========  =========  ========  ========  =======  ===============
 
 The synthesis figures are before placement, with no wires, and include no
@@ -109,6 +113,12 @@ The floorplan_pass6 rows judge floorplans L, B and I of the flat netlist
 with ``make judge_detail`` on 4 threads, clock nets left out of its routes:
 placement timing, the judge's global-route overflow (B's with clock nets)
 and the count after one detailed-route iteration.
+The clock_trees rows start from the placed database of commit ``499cfec``
+(the stock row with that commit's clock tree stage, the last row with the
+flow's own trees) or from the placement with port slices of the same
+netlist, since taken back (the slices rows: placement timing and its judged
+overflow, then the own trees). The clock tree rows give timing after
+functional repair on estimated wires.
 
 DRC is the detailed router's violation count at the end of its last iteration.
 The signoff_pass5 row is the sign-off command's timing on the clean clone

@@ -1,0 +1,65 @@
+Closure runs on floorplan I
+===========================
+
+Two clean-clone ``make signoff`` runs on 8 threads took floorplan I
+(``runs/floorplan_pass6.rst``) and the power grid of ``runs/grid_budget.rst``
+through the flow, with repair on the global route's wires, antenna diodes
+and a detailed route without an iteration cap. Both used the flat netlist
+(109,346 cells).
+
+First run: commit 6835244
+-------------------------
+
+The run was stopped in the route stage, after the global route, because two
+things had to change before the detailed route was worth its time.
+
+.. table:: First run up to the global route (8 threads)
+
+   ==========================  ================
+   Figure                      Value
+   ==========================  ================
+   global placement HPWL       7.22 m
+   core WNS, TNS at placement  -0.163, -1.444 ns
+   utilization at placement    46.9%
+   floorplan check             every rule passes
+   core WNS, TNS after trees   -0.123, -0.149 ns
+   core hold after trees       -0.089 ns
+   global route overflow       456 (met4 235, met3 140)
+   global route wire           13.54 m
+   ==========================  ================
+
+The global route carried the clock trees, with their non-default rules
+dropped as the route stage does::
+
+    met1            820536        453421           55.26%             3 /  1 / 52
+    met2            995480        454659           45.67%             0 /  2 / 29
+    met3            892489        448409           50.24%             3 /  1 / 140
+    met4            652284        174772           26.79%             1 /  3 / 235
+    Total          3360789       1531261           45.56%             7 /  7 / 456
+
+``make ir`` on the run's clock-tree database read 40.5 mV (2.25%) on VDD and
+40.6 mV on VSS, against the block's 27 mV: on floorplan I both SRAM rows
+stop the met4 straps, and only the eight pairs that pass the gaps and the
+host column reach the ring. The same database with a 20 um feed pair in
+each of those places and 5.6 um pairs elsewhere (the grid rebuilt on it by
+a scratch copy of ``flow/pdn.tcl``) read 16.2 mV (0.90%) on VDD and 16.9 mV
+(0.94%) on VSS, so the feed pairs went into the flow.
+
+Repair on the global route's wires printed its first row and then nothing
+for six minutes. A stack sample of the process showed where it was::
+
+    grt::FastRouteCore::mazeRouteMSMD
+    grt::GlobalRouter::updateDirtyRoutes(bool)
+    est::EstimateParasitics::ensureWireParasitic
+    rsz::Resizer::resizeToTargetSlew
+    rsz::RepairDesign::makeRepeater
+
+``repair_design`` reroutes every net that it buffers through the router's
+maze stage before it goes on, so the route stage now repairs only setup and
+hold on the global route's wires.
+
+``tests/clocks`` on the run's clock-tree database (the stock tree builder)
+at ss: host 2.484 ns insertion and 0.539 ns skew, which passes now that the
+host sinks sit in the north-west corner; core 6.054 and 1.512 ns; rx2, rx4
+and rx5 over the 3.0 ns insertion limit (3.098, 3.268 and 3.482 ns); every
+transmit clock passes.
