@@ -172,15 +172,15 @@ um from its root).
         FDB3 half-cycle read keeps 1.09 ns               rule of 100 um.
         at ss with ideal clocks.
    F3   The farthest core flop is 3,573     serious      An insertion budget for every       tests/clocks on the clock-tree
-        um from the west-edge root mux.                  tree, a met4 trunk with long        database
-        With buffers every 400 um a                      buffer spacing and a strong buffer
-        straight path already takes 3.9                  after the root mux.
-        ns at ss, over the 3.5 ns limit.
-   F4   Port slices spread over 1.5 mm,     moderate     Each port's receive and transmit    tests/clocks on the clock-tree
-        so the receive trees of ports 4                  registers are placed in a slice     database
-        and 5 reach 2.2 to 2.3 mm from                   of the port band beside the gap of
-        their roots, 2.95 to 3.19 ns                     their pins.
-        against the 3.0 ns limit.
+        um from the west-edge root mux.                  tree and designed trees: an         database. Open: core 4.020 ns
+        With buffers every 400 um a                      inverter trunk of double width and  and 0.894 ns skew at ss
+        straight path already takes 3.9                  spacing with 1,000 um steps,        (runs/clock_trees.rst)
+        ns at ss, over the 3.5 ns limit.                 median splits and leaves of 22.
+   F4   Port slices spread over 1.5 mm,     moderate     Port slices held in global          tests/clocks on the clock-tree
+        so the receive trees of ports 4                  placement were tried and taken      database: every port clock
+        and 5 reach 2.2 to 2.3 mm from                   back (judged overflow 12,956); the  passes, rx at most 2.366 ns
+        their roots, 2.95 to 3.19 ns                     designed port trees of two levels
+        against the 3.0 ns limit.                        meet the limits without them.
    F5   The specification counts 512        minor        The texts are corrected.            \-
         corridor tracks for 256 wires, has
         the host tree serve both corridor
