@@ -56,7 +56,9 @@ if {$route_repair} {
 }
 
 # antennas
-repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin {*}$antenna_options
+if {$antenna_iterations > 0} {
+  repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin {*}$antenna_options
+}
 connect_supplies
 check_placement -verbose
 check_supplies
