@@ -198,6 +198,88 @@ proc corridor_pin {inst} {
   return ""
 }
 
+# Flops beside the SRAMs: each flop whose D pin a port-0 read data pin
+# drives, and each flop that drives a port-0 address, data, mask, select or
+# write pin, across buffers and inverters alone. Returns a dictionary from
+# flop to the SRAM pins it serves, read data pins first.
+proc sram_neighbours {} {
+  set served [dict create]
+  foreach sram [sram_instances] {
+    foreach iterm [$sram getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[regexp {^dout0\[} $pin]} {
+        foreach flop [capture_flops $net] {
+          dict set served $flop [linsert [expr {[dict exists $served $flop] ? [dict get $served $flop] : {}}] 0 $iterm]
+        }
+      } elseif {[regexp {^(addr0|din0|wmask0)\[|^(csb0|web0)$} $pin]} {
+        set flop [input_flop $net]
+        if {$flop ne ""} {
+          dict lappend served $flop $iterm
+        }
+      }
+    }
+  }
+  return $served
+}
+
+proc capture_flops {net} {
+  set flops {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend flops $inst
+        }
+      } elseif {[is_repeater $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+proc input_flop {net} {
+  set seen [dict create]
+  while {$net ne "NULL" && ![dict exists $seen $net]} {
+    dict set seen $net 1
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[is_register $driver]} {
+      return $driver
+    }
+    if {![is_repeater $driver]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # SRAMs must be fixed inside the core, on the manufacturing grid, apart
 # from each other.
 proc check_macros {} {

@@ -350,6 +350,135 @@ foreach inst $members {
 }
 puts "floorplan: $fixed pass-through registers fixed at the corridor ends"
 
+# SRAM neighbours
+# Read data arrives after the falling edge, so its capture flops and the
+# flops on the SRAM inputs are fixed in the free sites nearest their pins,
+# each with a free space of its own width after it, and global placement
+# builds the logic around them. A flop that serves two SRAMs goes midway
+# between its pins when that point lies within reach of both, as for the
+# address flops that two SRAMs share across a gap, and otherwise beside its
+# westernmost pin.
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set fragments [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend fragments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set row_ys [lsort -integer [dict keys $fragments]]
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc nearest_site {x y width} {
+  global row_ys fragments taken site_width row_height
+  set best ""
+  set best_cost ""
+  set start [lsearch -integer -sorted -bisect $row_ys [expr {$y - $row_height / 2}]]
+  set below [expr {max($start, 0)}]
+  set above [expr {$below + 1}]
+  while {$below >= 0 || $above < [llength $row_ys]} {
+    set dy_below [expr {$below >= 0 ? abs([lindex $row_ys $below] + $row_height / 2 - $y) : 1e18}]
+    set dy_above [expr {$above < [llength $row_ys] ? abs([lindex $row_ys $above] + $row_height / 2 - $y) : 1e18}]
+    if {$dy_below <= $dy_above} {
+      set row_y [lindex $row_ys $below]
+      set dy $dy_below
+      incr below -1
+    } else {
+      set row_y [lindex $row_ys $above]
+      set dy $dy_above
+      incr above
+    }
+    if {$best_cost ne "" && $dy >= $best_cost} break
+    set used [lsort -integer -index 0 [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]]
+    foreach fragment [dict get $fragments $row_y] {
+      lassign $fragment row_x0 row_x1 orient
+      set free_x0 $row_x0
+      foreach span [concat $used [list [list $row_x1 $row_x1]]] {
+        lassign $span span_x0 span_x1
+        set low [expr {$row_x0 + int(ceil(double($free_x0 - $row_x0) / $site_width)) * $site_width}]
+        set high [expr {$row_x0 + int(floor(double(min($span_x0, $row_x1) - 2 * $width - $row_x0) / $site_width)) * $site_width}]
+        if {$low <= $high} {
+          set want [expr {$row_x0 + round(double($x - $width / 2 - $row_x0) / $site_width) * $site_width}]
+          set site_x [expr {min(max($want, $low), $high)}]
+          set cost [expr {abs($site_x + $width / 2 - $x) + $dy}]
+          if {$best_cost eq "" || $cost < $best_cost} {
+            set best_cost $cost
+            set best [list $site_x $row_y $orient]
+          }
+        }
+        set free_x0 [expr {max($free_x0, $span_x1)}]
+        if {$free_x0 >= $row_x1} break
+      }
+    }
+  }
+  return $best
+}
+
+set reach [um $sram_neighbour_reach]
+set counts [dict create]
+foreach {flop pins} [sram_neighbours] {
+  set centers [lmap iterm $pins {iterm_center $iterm}]
+  if {[regexp {^dout0} [[[lindex $pins 0] getMTerm] getName]]} {
+    set target [lindex $centers 0]
+  } else {
+    set x [expr {round([tcl::mathop::+ {*}[lmap center $centers {lindex $center 0}]] / double([llength $centers]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap center $centers {lindex $center 1}]] / double([llength $centers]))}]
+    set target [list $x $y]
+    foreach center $centers {
+      if {abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y) > $reach} {
+        set target [lindex [lsort -integer -index 0 $centers] 0]
+      }
+    }
+  }
+  lassign $target x y
+  set width [[$flop getMaster] getWidth]
+  set site [nearest_site $x $y $width]
+  if {$site eq ""} {
+    utl::error FLW 28 "no free site for [$flop getName]"
+  }
+  lassign $site site_x row_y orient
+  $flop setOrient $orient
+  $flop setLocation $site_x $row_y
+  $flop setPlacementStatus FIRM
+  dict lappend taken $row_y [list $site_x [expr {$site_x + 2 * $width}]]
+  set nearest ""
+  foreach iterm $pins center $centers {
+    set to_pin [expr {abs($site_x + $width / 2 - [lindex $center 0]) + abs($row_y + $row_height / 2 - [lindex $center 1])}]
+    if {$nearest eq "" || $to_pin < $nearest} {
+      set nearest $to_pin
+      set beside [[$iterm getInst] getName]
+    }
+  }
+  if {$nearest > $reach} {
+    utl::error FLW 29 [format "%s lies %.1f um from its nearest SRAM pin" [$flop getName] [expr {$nearest / double($dbu)}]]
+  }
+  if {![dict exists $counts "$beside farthest"] || $nearest > [dict get $counts "$beside farthest"]} {
+    dict set counts "$beside farthest" $nearest
+  }
+  set srams [lsort -unique [lmap iterm $pins {[$iterm getInst] getName}]]
+  set kind [expr {[regexp {^dout0} [[[lindex $pins 0] getMTerm] getName]] ? "capture" : "input"}]
+  foreach sram $srams {
+    dict incr counts "$sram $kind"
+    if {[llength $srams] > 1} {
+      dict incr counts "$sram shared"
+    }
+  }
+}
+dict for {role inst} $roles {
+  set name [$inst getName]
+  foreach key {capture input shared farthest} {
+    if {![dict exists $counts "$name $key"]} {
+      dict set counts "$name $key" 0
+    }
+  }
+  puts [format "floorplan: %s has %d capture and %d input flops fixed beside the SRAMs, %d of them shared with another SRAM, farthest beside it %.1f um" \
+    $role [dict get $counts "$name capture"] [dict get $counts "$name input"] [dict get $counts "$name shared"] \
+    [expr {[dict get $counts "$name farthest"] / double($dbu)}]]
+}
+
 set tap_area 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tap_master} {

@@ -70,6 +70,13 @@ foreach inst [$group getInsts] {
   }
 }
 
+# The flops fixed beside the SRAMs are freed for the same reason.
+foreach flop [dict keys [sram_neighbours]] {
+  if {[$flop getPlacementStatus] eq "FIRM"} {
+    $flop setPlacementStatus PLACED
+  }
+}
+
 # repeaters that repair put on the pass-through bus join its fence
 # A repeater joins when it lies in the corridor and shares a net with the bus,
 # so that a buffer of the host reset tree outside it is never pulled in.

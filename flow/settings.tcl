@@ -55,6 +55,9 @@ set pin_track_horizontal 0.68
 set pin_track_vertical 0.46
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
+# capture and input flops of the SRAMs lie within this distance (um,
+# Manhattan) of their pins
+set sram_neighbour_reach 100.0
 
 # power grid
 # Few wide met4 straps, set side by side in VDD and VSS pairs, leave met4
