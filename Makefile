@@ -236,12 +236,14 @@ bench:
 floorplan_check: $(BUILD)/place.odb
 	$(OPENROAD) tests/floorplan/check.tcl
 
-# The check must also reject a block with one SRAM turned.
+# The check must also reject a block with one SRAM turned and one SRAM
+# capture flop moved away from its pin.
 floorplan_check_fails: $(BUILD)/place.odb
 	$(OPENROAD) tests/floorplan/turned.tcl
 	if FLOORPLAN_DB=$(BUILD)/turned.odb $(OPENROAD) tests/floorplan/check.tcl > $(BUILD)/turned.log; then \
 	  echo "floorplan check passed a turned SRAM"; exit 1; fi
 	grep -q '^FAIL macro_FDB1: orientation R180' $(BUILD)/turned.log
+	grep -q '^FAIL neighbours_BUF2: .* 1 of them more than' $(BUILD)/turned.log
 	grep '^FAIL' $(BUILD)/turned.log
 
 early: $(BUILD)/place.odb

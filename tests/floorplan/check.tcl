@@ -233,6 +233,47 @@ foreach inst [corridor_cells] {
 result corridor_ends [expr {$registers == 512 && $astray == 0}] \
   "$registers pass-through registers, $astray of them more than $corridor_end um from the west edge"
 
+# SRAM neighbours
+# A flop that serves pins of two SRAMs is held to the nearer of them.
+set reach [um $sram_neighbour_reach]
+set neighbours [dict create]
+foreach {flop pins} [sram_neighbours] {
+  lassign [inst_center $flop] x y
+  set nearest ""
+  foreach iterm $pins {
+    lassign [iterm_center $iterm] pin_x pin_y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  set kind [expr {[regexp {^dout0} [[[lindex $pins 0] getMTerm] getName]] ? "capture" : "input"}]
+  foreach sram [lsort -unique [lmap iterm $pins {$iterm getInst}]] {
+    dict lappend neighbours $sram [list $flop $kind $nearest]
+  }
+}
+dict for {role inst} $roles {
+  set capture 0
+  set input 0
+  set astray 0
+  set farthest ""
+  foreach entry [expr {[dict exists $neighbours $inst] ? [dict get $neighbours $inst] : {}}] {
+    lassign $entry flop kind distance
+    incr $kind
+    if {$distance > $reach} {
+      incr astray
+    }
+    if {$farthest eq "" || $distance > [lindex $farthest 1]} {
+      set farthest [list $flop $distance]
+    }
+  }
+  set detail "$capture capture and $input input flops, $astray of them more than $sram_neighbour_reach um from their pins"
+  if {$farthest ne ""} {
+    append detail [format ", farthest %.1f um (%s)" [microns [lindex $farthest 1]] [[lindex $farthest 0] getName]]
+  }
+  result neighbours_$role [expr {$capture > 0 && $input > 0 && $astray == 0}] $detail
+}
+
 # pins
 proc pin_box {name} {
   set bterm [$::block findBTerm $name]

@@ -1,5 +1,5 @@
-# A copy of the placed block with FDB1 turned upside down, which the check
-# must reject.
+# A copy of the placed block with FDB1 turned upside down and one capture
+# flop of BUF2 moved 150 um into the field, which the check must reject.
 source flow/common.tcl
 
 read_db $build_dir/place.odb
@@ -22,4 +22,21 @@ set after [$turned getBBox]
 lassign [$turned getLocation] x y
 $turned setLocation [expr {$x + $x0 - [$after xMin]}] [expr {$y + $y0 - [$after yMin]}]
 $turned setPlacementStatus FIRM
+
+set moved ""
+foreach {flop pins} [sram_neighbours] {
+  set iterm [lindex $pins 0]
+  if {[regexp {(^|[./])u_buf2([./]|$)} [[$iterm getInst] getName]] && [regexp {^dout0} [[$iterm getMTerm] getName]]} {
+    set moved $flop
+    break
+  }
+}
+if {$moved eq ""} {
+  puts "turned: no capture flop of BUF2"
+  exit 1
+}
+lassign [$moved getLocation] x y
+$moved setLocation $x [expr {$y + [um 150.0]}]
+puts "turned: [$moved getName] moved 150 um north"
+
 write_db $build_dir/turned.odb
