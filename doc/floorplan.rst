@@ -46,8 +46,8 @@ results depend on it. ``NUM_STREAMS`` (16 by default, as in the top) is passed t
 ``make place`` builds the placed database and a picture of it
 (``place.png``), ``make floorplan_check`` holds it to the rules below,
 ``make floorplan_check_fails`` shows that the check rejects a copy with one
-SRAM turned, and ``make early`` runs the sign-off command's early checks on
-it. ``make ci`` runs these, the sign-off command's lock, design, bench and
+SRAM turned and one capture flop moved 150 um from its pin, and ``make
+early`` runs the sign-off command's early checks on it. ``make ci`` runs these, the sign-off command's lock, design, bench and
 mutant checks (``make function``), and the unit and latency tests
 (``make unit``). A later clock tree stage sets ``::clock_tree_built``
 to 1 and calls ``read_constraints`` again, so that the port budgets follow
@@ -112,6 +112,57 @@ the registers, the repeaters on their paths and any other repeater of the bus
 that lies in it, and the registers are freed so that legalization can fit
 those that repair sized up. Fences put in before global placement stopped
 it (``runs/corridor_fences.rst``).
+
+Read data of every SRAM arrives after the falling edge of the clock, so the
+flops on the SRAM pins are fixed beside the macros before global placement,
+which builds the logic around them. They are found by structure: every flop
+whose D pin a port 0 read data pin (``dout0``) drives, and every flop that
+drives a port 0 input (``addr0``, ``din0``, ``wmask0``, ``csb0``, ``web0``),
+in both cases across buffers and inverters alone. Each flop goes into the
+free sites nearest its pin by Manhattan distance, outside the halo, and is
+followed by a free space of its own width. Flops on data pins therefore sit
+in the rows below the FDB row and above the buffer row, at the x of their
+pins, and flops on the side pins sit in the rows of the gap beside them,
+because those address pins lie up to 184 um from the data edge. The soft
+blockages of the gaps keep out global placement only, not fixed cells.
+
+Synthesis merges registers of the same function, so some flops serve two
+SRAMs. A flop goes midway between its pins when that point lies within 100
+um of each of them, and otherwise beside its westernmost pin. The shared
+address, select and write flops of FDB0 and FDB1, and of FDB2 and FDB3,
+therefore sit in the middle of the gap that both SRAMs' side pins face,
+while the write data flops shared by FDB0 and FDB2 sit beside FDB0 and those
+shared by FDB1 and FDB3 beside FDB1. Flops that also drive other logic are
+placed by their SRAM pins alone. The floorplan log gives the counts.
+
+.. table:: Flops fixed beside the SRAMs
+
+   ========  =======  =====  ==========================
+   SRAM      Capture  Input  Input shared with another
+   ========  =======  =====  ==========================
+   FDB0      32       42     42 (FDB1 10, FDB2 32)
+   FDB1      32       30     30 (FDB0 10, FDB3 20)
+   FDB2      32       42     42 (FDB3 10, FDB0 32)
+   FDB3      32       30     30 (FDB2 10, FDB1 20)
+   GCL       32       42     0
+   BUF0      32       43     0
+   BUF1      32       43     0
+   BUF2      32       43     0
+   BUF3      32       43     0
+   ========  =======  =====  ==========================
+
+The 574 flops (288 capture and 286 input) stay fixed through global
+placement and are freed before legalization, as the corridor registers are.
+The chains are stitched by location after global placement, so these flops
+join the chain band in which they stand. Their clock gates are placed by
+global placement, and the FDB capture gate, which clocks the 128 capture
+flops of all four FDB SRAMs, lands between FDB1 and FDB2. Every read data
+net then reaches its capture flop without a repeater, and the worst read
+keeps 4.57 ns at ss with ideal clocks, against 1.26 ns without the fixed
+flops. The cost is in the packet buffer's bank address logic, which stays
+near the queue manager about 1.3 mm from the address flops of BUF2 and
+BUF3, so the core's worst slack at placement falls from -0.21 to -1.18 ns
+(``runs/sram_neighbours.rst``).
 
 .. table:: Pins
 
@@ -191,14 +242,17 @@ hours (``runs/place_fanout.rst``). Without the routability mode, with the
 global router's estimate in it, or at a density of 0.38, the global route
 overflowed more (``runs/route_pass2.rst``). The partial blockage over the
 centre that the earlier floorplan needed (``runs/route_pass4.rst``) is not
-used in the open logic field. The chains are then stitched
-(below), each root clock mux is moved 15 um inside its clock pin and sized up
-to ``mux2_8``, every input
-but the clocks and every output gets a buffer (``buffer_ports``),
+used in the open logic field. The pass-through registers and the flops
+beside the SRAMs stay fixed through global placement, so the logic that
+feeds and reads the SRAMs is drawn to the macro edges. The chains are then
+stitched (below), each root clock mux is moved 15 um inside its clock pin
+and sized up to ``mux2_8``, every input but the clocks and every output gets
+a buffer (``buffer_ports``),
 ``repair_design`` fixes slew, capacitance and fanout,
 ``repair_timing -setup`` works on the estimated wires for up to ten passes,
-and the cells are legalized. The stage fails on an illegal placement, an illegal SRAM, an
-unconnected supply, a name in the constraints that matches nothing, an
+the corridor registers and the flops beside the SRAMs are freed, and the
+cells are legalized. The stage fails on an illegal placement, an illegal
+SRAM, an unconnected supply, a name in the constraints that matches nothing, an
 endpoint that ``check_setup`` finds unconstrained, or a register pin without
 a clock other than the tied second-port clocks of the SRAMs. Timing is
 reported at ss_100C_1v60 with the slow Liberty, the derates and uncertainty
@@ -337,6 +391,9 @@ in ``FLOORPLAN_DB``) and the settings, and fails when it cannot read either.
                          um high, holds every pass-through cell and nothing else but taps
    corridor ends         every pass-through register lies within 200 um of the west
                          edge
+   SRAM neighbours       every SRAM has capture and input flops, and each of them lies
+                         within 100 um (Manhattan, cell centre to pin centre) of the
+                         nearest SRAM pin that it serves
    pin sides             every pin is on its edge and layer, and each west group lies
                          beside its region
    pass-through pitch    the 512 pass-through pins are one met3 track apart

@@ -10,56 +10,58 @@ after its fifth or tenth extra iteration from route_first on.
 
 .. table:: Runs
 
-   =====================  ================  ========  =========  ========  ========  =======  ===============
-   Run                    Stage reached     WNS       TNS        Hold      Overflow  DRC      Area (mm2)
-   =====================  ================  ========  =========  ========  ========  =======  ===============
-   synth_mapping          synthesis         -3.55     -1,569     0.047     \-        \-       0.957 cells
-   place_fanout           global placement  \-        \-         \-        \-        \-       \-
-   place_routability      placement         -7.05     -14,213    0.261     1.50      \-       1.242 cells
-   floorplan_check        check             \-        \-         \-        \-        \-       \-
-   place_pipelined        placement         -3.67     -25.4      0.237     1.23      \-       1.26 cells
-   corridor_fences        global placement  \-        \-         \-        \-        \-       \-
-   corridor_fences, ends  placement         -2.86     -19.5      0.199     1.26      \-       1.25 cells
-   place_timing_fixes     placement         -0.293    -4.69      0.209     1.27      \-       1.26 cells
-   cts_first              clock trees       -0.058    -0.26      0.100     \-        \-       \-
-   route_first            global route      \-        \-         \-        42,133    \-       \-
-   place_spread           clock trees       -0.434    -0.47      0.094     62,062    \-       \-
-   route_pass1            detailed route    -5.99     -1,632     0.063     22,083    268,906  \-
-   signoff_pass1          whole sign-off    -6.65     -3,510     -0.0008   \-        \-       1.355 cells
-   route_pass2, i         global route      -0.551    -3.31      -0.205    21,314    \-       \-
-   route_pass2, j         global route      -0.524    -2.66      0.091     23,139    \-       \-
-   route_pass3, k         placement         -1.155    -8.96      0.577     9,938     \-       \-
-   route_pass3, l         global route      -0.008    -0.008     0.100     2,295     \-       \-
-   route_pass3, cx4       global route      -1.849    \-         \-        \-        \-       \-
-   route_pass3, clone     detailed route    -0.008    -0.008     0.100     2,295     190,995  \-
-   route_pass3, m         global route      -0.004    \-         0.083     2,628     \-       \-
-   route_pass3, d1        detailed route    \-        \-         \-        25,785    139,278  \-
-   route_pass3, d3        detailed route    \-        \-         \-        25,785    76,169   \-
-   route_pass3, n1        placement         -0.294    \-         \-        17,265    \-       \-
-   route_pass3, n2        placement         -0.443    \-         \-        17,322    \-       \-
-   route_pass3, n3        placement         -0.093    \-         \-        23,269    \-       \-
-   route_pass4, l15       global route      \-        \-         \-        1,952     \-       \-
-   route_pass4, a         placement         -1.196    \-         \-        \-        \-       \-
-   route_pass4, b         placement         -0.183    -0.834     0.633     722       \-       \-
-   route_pass4, c         placement         -0.101    -0.802     0.654     2,148     \-       \-
-   route_pass4, clone     detailed route    -16.138   -10,923    -0.640    5,924     54,010   \-
-   route_pass4, b         detailed route    -4.506    -1,293     -0.223    2,737     46,962   \-
-   route_pass4, e         detailed route    \-        \-         \-        3,737     99,427   \-
-   route_pass4, f         global route      \-        \-         \-        29,421    \-       \-
-   route_pass5, L         detailed route    -0.197    -0.854     0.633     779       95,957   \-
-   route_pass5, G         detailed route    -2.384    -591.7     0.588     3,454     104,758  \-
-   route_pass5, H         detailed route    -0.307    -1.765     0.654     1,537     99,776   \-
-   route_pass5, K         detailed route    -0.134    -1.166     0.655     6,374     103,664  \-
-   route_pass5, clone     detailed route    -9.708    -2,489     -0.176    2,714     47,563   \-
-   signoff_pass5          whole sign-off    -9.722    -2,491     -0.163    \-        \-       \-
-   handoff_pass5          hand-off views    -9.708    \-         -0.176    \-        \-       \-
-   grid_budget, 27.14     placement         -0.197    -0.854     0.633     779       \-       \-
-   grid_budget, 140       placement         -0.369    -1.187     0.634     11        \-       \-
-   grid_budget, L on 140  placement         -0.197    -0.854     0.633     7         \-       \-
-   floorplan_pass6, L     detailed route    -0.197    -0.854     0.633     117       76,633   \-
-   floorplan_pass6, B     global route      -0.499    -3.598     0.335     27,195    \-       \-
-   floorplan_pass6, I     detailed route    -0.167    -2.195     0.271     365       72,905   \-
-   =====================  ================  ========  =========  ========  ========  =======  ===============
+   =======================  ================  ========  =========  ========  ========  =======  ===============
+   Run                      Stage reached     WNS       TNS        Hold      Overflow  DRC      Area (mm2)
+   =======================  ================  ========  =========  ========  ========  =======  ===============
+   synth_mapping            synthesis         -3.55     -1,569     0.047     \-        \-       0.957 cells
+   place_fanout             global placement  \-        \-         \-        \-        \-       \-
+   place_routability        placement         -7.05     -14,213    0.261     1.50      \-       1.242 cells
+   floorplan_check          check             \-        \-         \-        \-        \-       \-
+   place_pipelined          placement         -3.67     -25.4      0.237     1.23      \-       1.26 cells
+   corridor_fences          global placement  \-        \-         \-        \-        \-       \-
+   corridor_fences, ends    placement         -2.86     -19.5      0.199     1.26      \-       1.25 cells
+   place_timing_fixes       placement         -0.293    -4.69      0.209     1.27      \-       1.26 cells
+   cts_first                clock trees       -0.058    -0.26      0.100     \-        \-       \-
+   route_first              global route      \-        \-         \-        42,133    \-       \-
+   place_spread             clock trees       -0.434    -0.47      0.094     62,062    \-       \-
+   route_pass1              detailed route    -5.99     -1,632     0.063     22,083    268,906  \-
+   signoff_pass1            whole sign-off    -6.65     -3,510     -0.0008   \-        \-       1.355 cells
+   route_pass2, i           global route      -0.551    -3.31      -0.205    21,314    \-       \-
+   route_pass2, j           global route      -0.524    -2.66      0.091     23,139    \-       \-
+   route_pass3, k           placement         -1.155    -8.96      0.577     9,938     \-       \-
+   route_pass3, l           global route      -0.008    -0.008     0.100     2,295     \-       \-
+   route_pass3, cx4         global route      -1.849    \-         \-        \-        \-       \-
+   route_pass3, clone       detailed route    -0.008    -0.008     0.100     2,295     190,995  \-
+   route_pass3, m           global route      -0.004    \-         0.083     2,628     \-       \-
+   route_pass3, d1          detailed route    \-        \-         \-        25,785    139,278  \-
+   route_pass3, d3          detailed route    \-        \-         \-        25,785    76,169   \-
+   route_pass3, n1          placement         -0.294    \-         \-        17,265    \-       \-
+   route_pass3, n2          placement         -0.443    \-         \-        17,322    \-       \-
+   route_pass3, n3          placement         -0.093    \-         \-        23,269    \-       \-
+   route_pass4, l15         global route      \-        \-         \-        1,952     \-       \-
+   route_pass4, a           placement         -1.196    \-         \-        \-        \-       \-
+   route_pass4, b           placement         -0.183    -0.834     0.633     722       \-       \-
+   route_pass4, c           placement         -0.101    -0.802     0.654     2,148     \-       \-
+   route_pass4, clone       detailed route    -16.138   -10,923    -0.640    5,924     54,010   \-
+   route_pass4, b           detailed route    -4.506    -1,293     -0.223    2,737     46,962   \-
+   route_pass4, e           detailed route    \-        \-         \-        3,737     99,427   \-
+   route_pass4, f           global route      \-        \-         \-        29,421    \-       \-
+   route_pass5, L           detailed route    -0.197    -0.854     0.633     779       95,957   \-
+   route_pass5, G           detailed route    -2.384    -591.7     0.588     3,454     104,758  \-
+   route_pass5, H           detailed route    -0.307    -1.765     0.654     1,537     99,776   \-
+   route_pass5, K           detailed route    -0.134    -1.166     0.655     6,374     103,664  \-
+   route_pass5, clone       detailed route    -9.708    -2,489     -0.176    2,714     47,563   \-
+   signoff_pass5            whole sign-off    -9.722    -2,491     -0.163    \-        \-       \-
+   handoff_pass5            hand-off views    -9.708    \-         -0.176    \-        \-       \-
+   grid_budget, 27.14       placement         -0.197    -0.854     0.633     779       \-       \-
+   grid_budget, 140         placement         -0.369    -1.187     0.634     11        \-       \-
+   grid_budget, L on 140    placement         -0.197    -0.854     0.633     7         \-       \-
+   floorplan_pass6, L       detailed route    -0.197    -0.854     0.633     117       76,633   \-
+   floorplan_pass6, B       global route      -0.499    -3.598     0.335     27,195    \-       \-
+   floorplan_pass6, I       detailed route    -0.167    -2.195     0.271     365       72,905   \-
+   sram_neighbours, main    placement         -0.209    -1.553     0.295     1         \-       \-
+   sram_neighbours, beside  placement         -1.177    -8.490     0.276     12        \-       \-
+   =======================  ================  ========  =========  ========  ========  =======  ===============
 
 The synthesis figures are before placement, with no wires, and include no
 scan replacement. The SRAM timing rests on their typical-only Liberty with a
@@ -109,6 +111,10 @@ The floorplan_pass6 rows judge floorplans L, B and I of the flat netlist
 with ``make judge_detail`` on 4 threads, clock nets left out of its routes:
 placement timing, the judge's global-route overflow (B's with clock nets)
 and the count after one detailed-route iteration.
+
+The sram_neighbours rows are placements of one netlist on 2 threads, without
+and with the SRAM capture and input flops fixed beside their pins: placement
+timing and the overflow of ``make judge``.
 
 DRC is the detailed router's violation count at the end of its last iteration.
 The signoff_pass5 row is the sign-off command's timing on the clean clone
