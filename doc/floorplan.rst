@@ -161,7 +161,8 @@ net then reaches its capture flop without a repeater, and the worst read
 keeps 4.57 ns at ss with ideal clocks, against 1.26 ns without the fixed
 flops. The cost is in the packet buffer's bank address logic, which stays
 near the queue manager about 1.3 mm from the address flops of BUF2 and
-BUF3, so the core's worst slack at placement falls from -0.21 to -1.18 ns
+BUF3, so the core's worst slack falls from -0.21 to -1.18 ns at placement
+and from -0.33 to -1.06 ns after the clock-tree stage
 (``runs/sram_neighbours.rst``).
 
 .. table:: Pins

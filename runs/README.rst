@@ -61,6 +61,8 @@ after its fifth or tenth extra iteration from route_first on.
    floorplan_pass6, I       detailed route    -0.167    -2.195     0.271     365       72,905   \-
    sram_neighbours, main    placement         -0.209    -1.553     0.295     1         \-       \-
    sram_neighbours, beside  placement         -1.177    -8.490     0.276     12        \-       \-
+   sram_neighbours, main    clock trees       -0.328    -1.310     -0.064    \-        \-       \-
+   sram_neighbours, beside  clock trees       -1.060    -2.744     0.100     \-        \-       \-
    =======================  ================  ========  =========  ========  ========  =======  ===============
 
 The synthesis figures are before placement, with no wires, and include no
@@ -112,9 +114,11 @@ with ``make judge_detail`` on 4 threads, clock nets left out of its routes:
 placement timing, the judge's global-route overflow (B's with clock nets)
 and the count after one detailed-route iteration.
 
-The sram_neighbours rows are placements of one netlist on 2 threads, without
-and with the SRAM capture and input flops fixed beside their pins: placement
-timing and the overflow of ``make judge``.
+The sram_neighbours placement rows are placements of one netlist on 2
+threads, without and with the SRAM capture and input flops fixed beside
+their pins: placement timing and the overflow of ``make judge``. The clock
+tree rows are the clock-tree stage after repair at both corners, main's
+from its reference run on 8 threads.
 
 DRC is the detailed router's violation count at the end of its last iteration.
 The signoff_pass5 row is the sign-off command's timing on the clean clone

@@ -100,12 +100,44 @@ block. The judged overflow rises from 1 to 12: 9 in the band above the
 buffer row (``bank_wdata`` and the read data of BUF2) and 3 below the FDB
 row.
 
+After the clock trees
+---------------------
+
+``make cts NUM_THREADS=2`` was then run on the new placement and compared
+with the clock-tree stage of the reference run of commit ``1ca4e7c``, which
+was made on 8 threads, so that the two trees need not come from equal
+settings. Slack is with propagated clocks after setup and hold repair at
+both corners (``cts_repair.log``, ``cts_func_timing.txt``), the reads again
+through the ``dout0`` pins at ss::
+
+   slow: setup -1.060 hold 0.262
+   fast: setup 4.639 hold 0.100
+
+.. table:: After the clock-tree stage
+
+   ===================================  ==============  ==============
+   Figure                               main            beside
+   ===================================  ==============  ==============
+   FDB3 read slack, ss (ns)             0.202           3.561
+   worst read slack of any SRAM (ns)    0.202 (FDB3)    3.533 (FDB2)
+   core WNS, ss (ns)                    -0.328          -1.060
+   core TNS (ns)                        -1.310          -2.744
+   failing core endpoints               9               7
+   hold WNS, ff (ns)                    -0.064          0.100
+   shift-mode hold WNS (ns)             0.084           0.088
+   ===================================  ==============  ==============
+
+On main the trees took another 1.06 ns from the FDB3 read. With the flops
+beside the SRAMs every read keeps more than 3.5 ns, and five of the seven
+failing endpoints are ``bank_address`` flops, on all four buffer SRAMs (-1.060,
+-0.911, -0.546, -0.193 and -0.005 ns). The two others are FDB host
+registers at -0.016 and -0.014 ns, which fail on main as well.
+
 Not run or not checked
 ----------------------
 
-The clock trees, repair at the fast corner, the route and the sign-off
-command were not run on the new placement, so the hold at ff, the skew at
-the capture flops and the clock gates' insertion are unknown. The FDB
+The route and the sign-off command were not run on the new placement, and
+the clock skew at the capture flops was not reported alone. The FDB
 capture gate clocks the 128 capture flops of all four FDB SRAMs and landed
 between FDB1 and FDB2. Every SRAM figure rests on the typical-only SRAM
 Liberty and is an estimate. The bank address paths need either logic that
