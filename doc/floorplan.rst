@@ -145,13 +145,13 @@ placed by their SRAM pins alone. The floorplan log gives the counts.
    FDB2      32       42     42 (FDB3 10, FDB0 32)
    FDB3      32       30     30 (FDB2 10, FDB1 20)
    GCL       32       42     0
-   BUF0      32       43     0
-   BUF1      32       43     0
-   BUF2      32       43     0
-   BUF3      32       43     0
+   BUF0      32       0      \-
+   BUF1      32       0      \-
+   BUF2      32       0      \-
+   BUF3      32       0      \-
    ========  =======  =====  ==========================
 
-The 574 flops (288 capture and 286 input) stay fixed through global
+The 434 flops (288 capture and 146 input) stay fixed through global
 placement and are freed before legalization, as the corridor registers are.
 The chains are stitched by location after global placement, so these flops
 join the chain band in which they stand. Their clock gates are placed by
@@ -159,11 +159,11 @@ global placement, and the FDB capture gate, which clocks the 128 capture
 flops of all four FDB SRAMs, lands between FDB1 and FDB2. Every read data
 net then reaches its capture flop without a repeater, and the worst read
 keeps 4.57 ns at ss with ideal clocks, against 1.26 ns without the fixed
-flops. The cost is in the packet buffer's bank address logic, which stays
-near the queue manager about 1.3 mm from the address flops of BUF2 and
-BUF3, so the core's worst slack falls from -0.21 to -1.18 ns at placement
-and from -0.33 to -1.06 ns after the clock-tree stage
-(``runs/sram_neighbours.rst``).
+flops. The input flops of the four buffer SRAMs are left to the placer
+(``sram_input_masters``): fixed beside the buffer row, the bank address
+flops ended paths from the queue manager's address multiplexers 1.3 mm away,
+and the core's worst slack after the clock-tree stage fell from -0.33 to
+-1.06 ns, where with them free it is -0.22 ns (``runs/sram_neighbours.rst``).
 
 .. table:: Pins
 
@@ -392,7 +392,8 @@ in ``FLOORPLAN_DB``) and the settings, and fails when it cannot read either.
                          um high, holds every pass-through cell and nothing else but taps
    corridor ends         every pass-through register lies within 200 um of the west
                          edge
-   SRAM neighbours       every SRAM has capture and input flops, and each of them lies
+   SRAM neighbours       every connected read pin of every SRAM has a capture flop, the
+                         FDB and GCL SRAMs have input flops, and each of them lies
                          within 100 um (Manhattan, cell centre to pin centre) of the
                          nearest SRAM pin that it serves
    pin sides             every pin is on its edge and layer, and each west group lies

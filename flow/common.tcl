@@ -199,8 +199,9 @@ proc corridor_pin {inst} {
 }
 
 # Flops beside the SRAMs: each flop whose D pin a port-0 read data pin
-# drives, and each flop that drives a port-0 address, data, mask, select or
-# write pin, across buffers and inverters alone. Returns a dictionary from
+# drives, and, for the masters in sram_input_masters, each flop that drives
+# a port-0 address, data, mask, select or write pin, across buffers and
+# inverters alone. Returns a dictionary from
 # flop to the SRAM pins it serves, read data pins first.
 proc sram_neighbours {} {
   set served [dict create]
@@ -213,7 +214,7 @@ proc sram_neighbours {} {
         foreach flop [capture_flops $net] {
           dict set served $flop [linsert [expr {[dict exists $served $flop] ? [dict get $served $flop] : {}}] 0 $iterm]
         }
-      } elseif {[regexp {^(addr0|din0|wmask0)\[|^(csb0|web0)$} $pin]} {
+      } elseif {[regexp {^(addr0|din0|wmask0)\[|^(csb0|web0)$} $pin] && [[$sram getMaster] getName] in $::sram_input_masters} {
         set flop [input_flop $net]
         if {$flop ne ""} {
           dict lappend served $flop $iterm

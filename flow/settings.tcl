@@ -58,6 +58,11 @@ set tap_distance 14
 # capture and input flops of the SRAMs lie within this distance (um,
 # Manhattan) of their pins
 set sram_neighbour_reach 100.0
+# SRAMs whose input flops are placed beside them. The packet buffer's bank
+# address flops are left to the placer, because beside the buffer row they
+# ended paths from the queue manager's address multiplexers 1.3 mm away and
+# failed setup by 1.06 ns after the trees (runs/sram_neighbours.rst).
+set sram_input_masters {sky130_sram_1kbyte_1rw1r_32x256_8}
 
 # power grid
 # Few wide met4 straps, set side by side in VDD and VSS pairs, leave met4

@@ -133,6 +133,32 @@ failing endpoints are ``bank_address`` flops, on all four buffer SRAMs (-1.060,
 -0.911, -0.546, -0.193 and -0.005 ns). The two others are FDB host
 registers at -0.016 and -0.014 ns, which fail on main as well.
 
+Buffer input flops left to the placer
+-------------------------------------
+
+The flow then placed only the capture flops of the four buffer SRAMs
+beside them and left their input flops to the placer
+(``sram_input_masters`` in ``flow/settings.tcl``), and the check asks for
+input flops only on the FDB and GCL SRAMs and for a capture flop for every
+connected read pin of every SRAM. On 4 threads, from the same netlist:
+
+.. table:: Buffer input flops free (stock trees)
+
+   ============================  ==============  ==============  ==============
+   Figure                        main            beside          capture beside
+   ============================  ==============  ==============  ==============
+   core WNS at placement (ns)    -0.209          -1.177          -0.588
+   core WNS after trees (ns)     -0.328          -1.060          -0.222
+   core TNS after trees (ns)     -1.310          -2.744          -0.338
+   failing core endpoints        9               7               4
+   hold WNS after trees (ns)     -0.064          0.100           0.099
+   ============================  ==============  ==============  ==============
+
+Every rule of the floorplan check passed, the farthest flop of an FDB 81.0
+um from its pin and every buffer capture flop within 24 um. The core after
+the trees is 0.1 ns better than main's, so this is the flow's setting. The
+SRAM read slack of this run was not reported.
+
 Not run or not checked
 ----------------------
 

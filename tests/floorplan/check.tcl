@@ -267,11 +267,18 @@ dict for {role inst} $roles {
       set farthest [list $flop $distance]
     }
   }
-  set detail "$capture capture and $input input flops, $astray of them more than $sram_neighbour_reach um from their pins"
+  set read_pins 0
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^dout0\[} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      incr read_pins
+    }
+  }
+  set wants_input [expr {[[$inst getMaster] getName] in $sram_input_masters}]
+  set detail "$capture capture flops for $read_pins read pins and $input input flops, $astray of them more than $sram_neighbour_reach um from their pins"
   if {$farthest ne ""} {
     append detail [format ", farthest %.1f um (%s)" [microns [lindex $farthest 1]] [[lindex $farthest 0] getName]]
   }
-  result neighbours_$role [expr {$capture > 0 && $input > 0 && $astray == 0}] $detail
+  result neighbours_$role [expr {$capture >= $read_pins && $read_pins > 0 && (!$wants_input || $input > 0) && $astray == 0}] $detail
 }
 
 # pins
