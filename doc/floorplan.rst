@@ -151,7 +151,7 @@ placed by their SRAM pins alone. The floorplan log gives the counts.
    BUF3      32       0      \-
    ========  =======  =====  ==========================
 
-The 434 flops (288 capture and 146 input) stay fixed through global
+The 402 flops (288 capture and 114 input) stay fixed through global
 placement and are freed before legalization, as the corridor registers are.
 The chains are stitched by location after global placement, so these flops
 join the chain band in which they stand. Their clock gates are placed by
