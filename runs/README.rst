@@ -118,6 +118,7 @@ The floorplan_pass6 rows judge floorplans L, B and I of the flat netlist
 with ``make judge_detail`` on 4 threads, clock nets left out of its routes:
 placement timing, the judge's global-route overflow (B's with clock nets)
 and the count after one detailed-route iteration.
+
 The clock_trees rows start from the placed database of commit ``499cfec``
 (the stock row with that commit's clock tree stage, the last row with the
 flow's own trees) or from the placement with port slices of the same
@@ -129,7 +130,8 @@ The sram_neighbours placement rows are placements of one netlist on 2
 threads, without and with the SRAM capture and input flops fixed beside
 their pins: placement timing and the overflow of ``make judge``. The clock
 tree rows are the clock-tree stage after repair at both corners, main's
-from its reference run on 8 threads.
+from its reference run on 8 threads; the capture row places only the
+capture flops of the buffer SRAMs beside them, on 4 threads.
 
 DRC is the detailed router's violation count at the end of its last iteration.
 The signoff_pass5 row is the sign-off command's timing on the clean clone
