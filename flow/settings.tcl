@@ -170,9 +170,10 @@ set antenna_iterations 0
 set antenna_ratio_margin 30
 set antenna_options {}
 set antenna_after_route 0
-# The detailed router runs until it converges or gives up (its own limit of
-# 64 iterations); each iteration's count and time is in detail.log.
-set route_end_iteration -1
+# The detailed router runs until it converges or reaches the last of its
+# 64 iterations, counted from 0; each iteration's count and time is in
+# detail.log.
+set route_end_iteration 63
 set route_seed 42
 set filler_masters {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_*}
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
