@@ -63,3 +63,40 @@ at ss: host 2.484 ns insertion and 0.539 ns skew, which passes now that the
 host sinks sit in the north-west corner; core 6.054 and 1.512 ns; rx2, rx4
 and rx5 over the 3.0 ns insertion limit (3.098, 3.268 and 3.482 ns); every
 transmit clock passes.
+
+Second run: commits 11ea91e to f93acff
+---------------------------------------
+
+The second run started from a clean clone of commit ``11ea91e`` (the feed
+pairs in the grid, repair on the global route's wires without
+``repair_design``) and was continued in the same clone as the flow was
+mended, each stage redone only where its inputs had changed:
+
+* ``global_route -end_incremental`` after repair stopped on the overflow
+  (``GRT-0232``); it allows congestion now, like the first global route.
+* ``repair_timing`` on the global route's wires then made no move in seven
+  minutes: the global route put the core at -3.000 ns on 981 endpoints
+  (``u_header_stage.u_fdb.learn_full_count[14]_reg/D``), and each move waited
+  on the incremental global route (a stack sample again showed
+  ``updateDirtyRoutes`` under ``repairSetup``). Repair on the global route's
+  wires is left out (``route_repair`` 0).
+* Antenna repair found 4,034 nets over the ratio, put in 10,752 diodes, all
+  legalized, and the incremental global route after them had not finished
+  27 minutes later (``updateDirtyRoutes`` under ``repairAntennas``). Antenna
+  repair is left out, at the global route and after the detailed route.
+* The detailed router refused ``-droute_end_iter -1`` (``STA-0574``); the
+  limit is now its own 64 iterations.
+
+The clock trees of commit ``2d423ec`` came in with the continuation. With
+them the run reached, after the trees and functional repair, core -0.183 ns
+on 2 endpoints and hold 0.100 ns, shift-mode hold 0.098 ns. The route
+stage's global route overflowed by 967 (met4 786, met3 152), 13.33 m of
+wire, and put the core at -1.649 ns on its wires; the detailed-route stage's
+own global route overflowed by 957 in 3 min 35 s. The feed pairs take met4
+capacity from the field: 586,684 met4 resources against 652,284 in the first
+run, and met4 carries most of the overflow, though it is the least used
+layer (28%).
+
+The continuation pulled in the SRAM neighbours of commit ``5bb8ec6``, whose
+floorplan change restarted the flow from the floorplan stage, so the third
+run below is the clone at commit ``f93acff`` from the floorplan on.
