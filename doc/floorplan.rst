@@ -17,7 +17,8 @@ Stages
    Target       Database                Work
    ===========  ======================  =========================================================
    synth        ``synth.v``             Yosys with ``read_slang`` on the files of ``design.json``,
-                                        flattened and mapped at ss_100C_1v60, SRAMs as black boxes
+                                        units kept as modules, mapped at ss_100C_1v60, SRAMs as
+                                        black boxes
    floorplan    ``floorplan.odb``       scan flops, outline, SRAMs, keep-outs, corridor fence,
                                         pins, taps
    pdn          ``pdn.odb``             ring, straps, rails, SRAM grids, supply pins
@@ -61,6 +62,16 @@ synthesis without ABC, Kogge-Stone carry chains, flops mapped to the slow
 corner's Liberty, then ABC against the same Liberty with a 12 ns target.
 Flops are named after their registers. ``build/flow/synth_cells.txt`` gives
 the cell count with and without buffers, flops, clock gates and area.
+
+The units listed in ``synth_units`` (``flow/settings.tcl``) stay modules
+through mapping, and ABC maps each of them alone. The elaborator gives every
+instance a module of its own, so no module is shared. Clock gates, clock
+muxes, synchronizers, reset stages and SRAM wrappers are flattened into the
+unit that holds them. ``link_design`` flattens the netlist by name, so a
+cell is named by its unit path with ``/`` between units and ``.`` inside a
+generate block or a flattened wrapper
+(``g_port[0].u_rx_fifo/u_wr_pointer_sync.stage1[0]_reg``). Cells that the
+flow adds later have no unit path.
 
 Floorplan
 ---------

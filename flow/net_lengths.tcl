@@ -20,7 +20,7 @@ foreach net [$block getNets] {
     if {[$iterm isOutputSignal]} {
       set driver [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] ""]
     }
-    if {[regexp {^([a-z_]+(\\\[[0-9]+\\\])?\.[a-z_]+)} [$inst getName] -> unit]} {
+    if {[regexp {^([a-z_]+(\\\[[0-9]+\\\])?[./][a-z_]+)} [$inst getName] -> unit]} {
       lappend units [regsub -all {\\\[[0-9]+\\\]} $unit {[]}]
     }
   }

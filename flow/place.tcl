@@ -125,7 +125,7 @@ set unclocked {}
 foreach line [split [utl::redirectStringEnd] \n] {
   set pin [string trim $line]
   if {$pin eq "" || [string match "Warning:*" $pin]} continue
-  set inst [lindex [split $pin /] 0]
+  set inst [string range $pin 0 [expr {[string last / $pin] - 1}]]
   if {[string match */clk1 $pin] && [lsearch -exact [lmap sram [sram_instances] {$sram getName}] $inst] >= 0} continue
   lappend unclocked $pin
 }

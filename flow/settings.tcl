@@ -15,6 +15,12 @@ set abc_period_ps 12000
 set abc_driver sky130_fd_sc_hd__buf_2
 set abc_load_ff 20
 set tie_cell {sky130_fd_sc_hd__conb_1 HI LO}
+set synth_units {
+  mii_rx mii_tx async_fifo rx_port tx_port header_stage fdb psfp
+  queue_manager tx_select reg_port csr clock_stop pass_through
+}
+# ABC mapping for delay against the slow corner
+set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 set synth_dont_use {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__lpflow_*

@@ -8,8 +8,17 @@ foreach master $sram_masters {
   read_liberty -lib -overwrite [glob $sram_dir/lib/${master}_TT_*.lib]
 }
 
-read_slang --top $top -G NUM_STREAMS=$::env(NUM_STREAMS) --ignore-assertions {*}$::env(RTL_FILES)
+read_slang --top $top -G NUM_STREAMS=$::env(NUM_STREAMS) --ignore-assertions --keep-hierarchy {*}$::env(RTL_FILES)
 hierarchy -check -top $top
+
+# units kept as modules
+# The elaborator gives every instance its own module, named after its
+# path. Units stay modules through mapping, so that each cell keeps its
+# unit's path once the flow flattens the netlist by name, and the wrappers
+# are flattened into their parents.
+foreach unit $synth_units {
+  setattr -mod -set keep_hierarchy 1 $unit\$*
+}
 
 # generic synthesis
 # ABC is held back until after flop mapping, where it maps against the slow
@@ -34,8 +43,11 @@ set file [open $constraints w]
 puts $file "set_driving_cell $abc_driver"
 puts $file "set_load [expr {$abc_load_ff / 1000.0}]"
 close $file
-abc -liberty $slow_lib {*}$dont_use_args -constr $constraints -D $abc_period_ps \
-  -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+set abc_args {}
+if {$abc_script ne ""} {
+  lappend abc_args -script $abc_script
+}
+abc -liberty $slow_lib {*}$dont_use_args -constr $constraints -D $abc_period_ps {*}$abc_args
 
 splitnets
 opt_clean -purge
@@ -48,6 +60,9 @@ tee -o $build_dir/synth_stat.txt stat -liberty $slow_lib
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v
 
 # cell counts
+# counted on a flat copy, so that every instance of the netlist counts
+setattr -mod -unset keep_hierarchy
+flatten
 proc count_cells {args} {
   set listed [tee -q -s result.string select -list {*}$args]
   return [llength [regexp -all -inline -line {^\S+/\S+$} $listed]]

@@ -52,6 +52,8 @@ after its fifth or tenth extra iteration from route_first on.
    route_pass5, K         detailed route    -0.134    -1.166     0.655     6,374     103,664  \-
    route_pass5, clone     detailed route    -9.708    -2,489     -0.176    2,714     47,563   \-
    signoff_pass5          whole sign-off    -9.722    -2,491     -0.163    \-        \-       \-
+   synth_hierarchy, flat  placement         -0.197    -0.854     0.268     779       \-       0.965 cells
+   synth_hierarchy, unit  placement         -0.059    -0.244     0.325     371       \-       1.040 cells
    =====================  ================  ========  =========  ========  ========  =======  ===============
 
 The synthesis figures are before placement, with no wires, and include no
@@ -96,3 +98,7 @@ The signoff_pass5 row is the sign-off command's timing on the clean clone
 of ``dc486ea``, over two runs (the first was killed for want of memory);
 its DRC and LVS counts are in its record. The signoff_pass1 row is the sign-off command's own timing on extracted wires
 of the route_pass1 database; its DRC and LVS counts are in its record.
+
+The synth_hierarchy rows place the flat netlist and the one with the units
+kept, both on 4 threads: placement timing, the overflow of ``make judge`` on
+the placed database, and the synthesized cell area before scan replacement.

@@ -33,7 +33,7 @@ Figures marked pass 1 come from the whole sign-off run of commit 30a92fe on the 
 | Slew and capacitance | Liberty and sign-off limits | 13,501 slew pins (worst 28.93 ns) and 1,995 capacitance pins over at ss; every port buffered (clone); 22,794 and 2,489 in pass 1 | clone and pass 1, signoff electrical |
 | Power and static IR drop | drop at most 3% | drop 0.74% on VDD and on VSS; power passes, its figure not written, since the run that had it was killed before `--record` (clone); 169.4 mW at tt on the workload (SRAMs 71.3 mW) in pass 1 | clone and pass 1, signoff power and ir |
 | Utilization and outline | 45%, 1.4:1 | 45.0% at the floorplan, 48.7% on the clone's final database (every floorplan rule passes there), 48.8% routed in pass 1 (119,778 placed cells, 1.355 mm2); 1.400:1 | `tests/floorplan`, signoff placement |
-| Size | about 40,000 placed cells, NUM_STREAMS in 16 to 40 | 109,346 cells after synthesis at NUM_STREAMS 16 (55dad42); the specification's planned size is corrected | specification |
+| Size | about 40,000 placed cells, NUM_STREAMS in 16 to 40 | 125,729 cells after synthesis with the units kept at NUM_STREAMS 16, 109,346 flat (`runs/synth_hierarchy.rst`); the specification's planned size is corrected | specification |
 
 ## Closed and open
 
