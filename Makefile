@@ -22,7 +22,7 @@ PYTHON_EXE ?= python3
 VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib $(BUILD)/views/$(sram).lef)
 FLOW_TCL := flow/common.tcl
 
-.PHONY: all synth floorplan pdn global place judge judge_detail cts route final gds reports scan_check final_checks signoff bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
+.PHONY: all synth floorplan pdn global place judge judge_detail unit_sizes cts route final gds reports scan_check final_checks signoff bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
 all: place
 
 # Each stage depends on a stamp that holds checksums of its inputs and
@@ -179,6 +179,10 @@ judge_detail: $(BUILD)/place.odb
 	$(OPENROAD) -log $(BUILD)/judge_detail.log flow/judge_detail.tcl > /dev/null
 	python3 flow/congestion.py $(BUILD)/judge_congestion.rpt
 	grep 'Number of violations' $(BUILD)/judge_detail.log | tail -1
+
+# cells, area and flops by unit, written into the specification
+unit_sizes: $(BUILD)/floorplan.odb
+	$(OPENROAD) -log $(BUILD)/unit_sizes.log flow/unit_sizes.tcl > /dev/null
 
 # checks
 bench:

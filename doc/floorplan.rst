@@ -71,7 +71,9 @@ unit that holds them. ``link_design`` flattens the netlist by name, so a
 cell is named by its unit path with ``/`` between units and ``.`` inside a
 generate block or a flattened wrapper
 (``g_port[0].u_rx_fifo/u_wr_pointer_sync.stage1[0]_reg``). Cells that the
-flow adds later have no unit path.
+flow adds later have no unit path. ``make unit_sizes`` counts the cells,
+area and flops of each unit on the floorplan database and writes the table
+of the specification (section "Size by unit").
 
 Floorplan
 ---------

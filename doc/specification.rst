@@ -519,6 +519,22 @@ derives the outline below by the same calculation, (1.102 + 2.092 x 0.984) /
    die     3,243.5 by 2,317.4  7.516
    ======  ==================  ==========
 
+Size by unit
+============
+
+Synthesis keeps every unit as a module of its own, so every cell carries the
+path of its unit instance (``u_header_stage/u_fdb``) once the flow has
+flattened the netlist. The table counts the cells of each unit after scan
+replacement, as the floorplan stage holds them, with the SRAMs by their
+floorplan role. The six instances of a port unit share a row, and the top
+level (``top``, and ``g_port[0:5]`` for each port) holds the clock muxes,
+reset synchronizers and reset stages. The figures come from the
+hierarchical synthesis of run ``synth_hierarchy``
+(``runs/synth_hierarchy.rst``), and ``make unit_sizes`` writes the table
+again from the floorplan database.
+
+.. include:: specification/unit_sizes.rst
+
 Floorplan
 =========
 

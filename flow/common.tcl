@@ -274,3 +274,26 @@ proc report_timing_summary {file} {
   close $out
   puts [exec cat $file]
 }
+
+# The unit of a cell from its name: the path of the module instance that
+# holds it, the port of glue in a port's generate block, or top. SRAMs go by
+# their floorplan role.
+proc cell_unit {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[[$inst getMaster] isBlock]} {
+    if {[regexp {(^|[./])u_(fdb|buf)([0-3])([./]|$)} $name -> - kind index]} {
+      return [string toupper $kind]$index
+    }
+    if {[regexp {(^|[./])u_gcl([./]|$)} $name]} {
+      return GCL
+    }
+  }
+  set slash [string last / $name]
+  if {$slash >= 0} {
+    return [string range $name 0 [expr {$slash - 1}]]
+  }
+  if {[regexp {^(g_port\[[0-9]+\])\.} $name -> port]} {
+    return $port
+  }
+  return top
+}
