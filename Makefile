@@ -22,7 +22,7 @@ PYTHON_EXE ?= python3
 VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib $(BUILD)/views/$(sram).lef)
 FLOW_TCL := flow/common.tcl
 
-.PHONY: all synth floorplan pdn global place judge judge_detail unit_sizes cts route final gds reports scan_check final_checks signoff bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
+.PHONY: all synth floorplan pdn global place judge judge_detail unit_sizes unit_flows cts route final gds reports scan_check final_checks signoff bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
 all: place
 
 # Each stage depends on a stamp that holds checksums of its inputs and
@@ -183,6 +183,11 @@ judge_detail: $(BUILD)/place.odb
 # cells, area and flops by unit, written into the specification
 unit_sizes: $(BUILD)/floorplan.odb
 	$(OPENROAD) -log $(BUILD)/unit_sizes.log flow/unit_sizes.tcl > /dev/null
+
+# wire of the long nets by the pair of units they join
+unit_flows: $(BUILD)/place.odb
+	$(OPENROAD) -log $(BUILD)/unit_flows.log flow/unit_flows.tcl > /dev/null
+	python3 flow/unit_flows.py $(BUILD)/unit_flows.txt | tee $(BUILD)/unit_flows_report.txt
 
 # checks
 bench:

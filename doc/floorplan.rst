@@ -73,7 +73,11 @@ generate block or a flattened wrapper
 (``g_port[0].u_rx_fifo/u_wr_pointer_sync.stage1[0]_reg``). Cells that the
 flow adds later have no unit path. ``make unit_sizes`` counts the cells,
 area and flops of each unit on the floorplan database and writes the table
-of the specification (section "Size by unit").
+of the specification (section "Size by unit"). ``make unit_flows`` sums the
+placed wire of the nets of 200 um or more by the pair of units that each
+net joins. A net's bounding box is shared among its load units by their
+input pins, and a cell that the flow added counts with the unit that drives
+it and the units that it feeds.
 
 Floorplan
 ---------

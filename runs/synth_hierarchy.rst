@@ -93,6 +93,78 @@ roles, the synchronizer first stages and the port slices ``g_port[N].``)
 are unchanged, because the wrappers and generate blocks still join names
 with ``.``.
 
+Wire by unit pair
+-----------------
+
+``make unit_flows`` (``flow/unit_flows.tcl``, summed by
+``flow/unit_flows.py``) read the hierarchical placed database. Of the
+10,696 nets of 200 um or more, which carry 5.05 m of half-perimeter wire,
+20.4% of the wire joins two units and the rest stays within one. The
+largest flows between units::
+
+   10696 nets of 200 um or more, 3.539 m horizontal and 1.506 m vertical
+   each net's bounding box is split over driver-to-load unit pairs by load pins; cells added by the
+   flow count with the unit that drives them and the units that they feed
+   
+   between units: 264 pairs, 20.4% of the wire
+   unit pair                                                 horiz m   vert m   nets
+   u_header_stage - u_header_stage/u_psfp                     0.0389   0.0359    180
+   BUF3 - u_queue_manager                                     0.0384   0.0174     79
+   BUF2 - u_queue_manager                                     0.0351   0.0168     74
+   u_csr - u_tx_select                                        0.0378   0.0088    113
+   u_header_stage - u_header_stage/u_fdb                      0.0072   0.0389    182
+   BUF0 - u_queue_manager                                     0.0208   0.0188     63
+   u_csr - u_header_stage                                     0.0233   0.0071     92
+   BUF1 - u_queue_manager                                     0.0151   0.0145     75
+   FDB3 - u_header_stage/u_fdb                                0.0245   0.0033     48
+   u_csr - u_queue_manager                                    0.0155   0.0046     63
+   u_pass_through - u_reg_port                                0.0003   0.0194     28
+   u_header_stage/u_psfp - u_queue_manager                    0.0117   0.0050     54
+   g_tx_port[1].u_tx_port - u_queue_manager                   0.0120   0.0037    166
+   g_port[3].u_rx_fifo - g_rx_port[3].u_rx_port               0.0060   0.0097     39
+   g_tx_port[3].u_tx_port - u_queue_manager                   0.0112   0.0038    162
+   g_tx_port[2].u_tx_port - u_queue_manager                   0.0114   0.0035    161
+   g_tx_port[0].u_tx_port - u_queue_manager                   0.0112   0.0036    165
+   g_tx_port[4].u_tx_port - u_queue_manager                   0.0113   0.0035    164
+   g_tx_port[5].u_tx_port - u_queue_manager                   0.0107   0.0034    160
+   FDB0 - u_header_stage/u_fdb                                0.0111   0.0029     44
+   top - u_pass_through                                       0.0052   0.0074     24
+   GCL - u_tx_select                                          0.0012   0.0107     41
+   pins_west - top                                            0.0112   0.0007     15
+   g_port[0].u_rx_fifo - g_rx_port[0].u_rx_port               0.0099   0.0020     32
+   g_port[4].u_rx_fifo - g_rx_port[4].u_rx_port               0.0061   0.0057     33
+   FDB2 - u_header_stage/u_fdb                                0.0075   0.0031     46
+   u_header_stage - u_queue_manager                           0.0073   0.0033     50
+   g_port[5].u_mii_rx - pins_mii5                             0.0100   0.0005      6
+   pins_west - u_reg_port                                     0.0042   0.0062     43
+   FDB1 - u_header_stage/u_fdb                                0.0079   0.0023     42
+
+The units that spread furthest over their own wire::
+
+   within one unit: 44 units
+   unit pair                                                 horiz m   vert m   nets
+   u_header_stage/u_psfp                                      0.7033   0.3064   2283
+   u_pass_through                                             0.8125   0.0111    773
+   u_queue_manager                                            0.5491   0.2632   2305
+   u_header_stage/u_fdb                                       0.3690   0.2002   1550
+   u_tx_select                                                0.1985   0.1949   1092
+   u_header_stage                                             0.0691   0.0750    486
+
+The PSFP table, the queue manager and the FDB hold 2.4 m of long wire among
+their own cells, against 1.0 m between all pairs of units, so a floorplan
+that only brings units together leaves most of the long wire in place.
+The pass-through bus is the corridor crossing, 256 bits across the die.
+
+The script fails on a bad input, as these runs showed::
+
+   [ERROR FLW-0070] no database build/missing.odb
+   unit_flows.py: build/try/empty.txt is empty
+   unit_flows.py: line 2 unreadable: u_x u_y 3.0 x n2
+   unit_flows.py: [Errno 2] No such file or directory: 'build/try/none.txt'
+
+Each of them exited with status 1. On the flat placed database every gate
+falls into ``top``, and 91% of the long wire counted as within one unit.
+
 Checks
 ------
 
