@@ -519,6 +519,12 @@ derives the outline below by the same calculation, (1.102 + 2.092 x 0.984) /
    die     3,243.5 by 2,317.4  7.516
    ======  ==================  ==========
 
+Synthesis with the units kept as modules gives 125,729 cells in 1.040 mm2,
+and 1.177 mm2 after scan replacement, because ABC maps each unit alone. The
+same calculation then gives a core of 3,240.7 by 2,301.1 um and a die of
+3,281.2 by 2,344.6 um (7.693 mm2), which is larger than the outline fixed at
+RTL freeze allows (``runs/synth_hierarchy.rst``).
+
 Size by unit
 ============
 
