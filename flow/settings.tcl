@@ -19,7 +19,9 @@ set synth_units {
   mii_rx mii_tx async_fifo rx_port tx_port header_stage fdb psfp
   queue_manager tx_select reg_port csr clock_stop pass_through
 }
-# ABC mapping for delay against the slow corner
+# ABC mapping for delay against the slow corner; an empty script takes
+# ABC's stock script, which maps for area and left the core 5.9 ns short at
+# placement (runs/synth_mapping.rst)
 set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 set synth_dont_use {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*

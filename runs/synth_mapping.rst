@@ -50,3 +50,49 @@ units.
 No mapping choice recovers 3 ns, so these paths need pipelining or a
 shallower structure in the RTL (the FDB hash and its address selection, the
 PSFP meter update and the 64-bit time adder).
+
+Mapping with the units kept
+---------------------------
+
+With the units kept as modules (``runs/synth_hierarchy.rst``), ABC maps
+each unit alone, and the delay mapping was judged again against two others
+under the same 12 ns target: ABC's stock script, which maps for area with
+``&nf`` and then buffers and sizes, and the delay mapping behind the stock
+script's logic optimization (``&fraig -x``, ``scorr`` and ``dc2`` ahead of
+``dch`` and ``map``). Each netlist went through ``make place`` and ``make
+judge`` on 4 threads in a build folder of its own, with the scripts of
+commit ``64cff34``. Only ``abc_script`` (``flow/settings.tcl``) differed.
+
+.. table:: Mappings of the hierarchical netlist
+
+   ==============================  ==================  ==================  ==================
+   Figure                          Delay mapping       Stock script        Optimized, delay
+   ==============================  ==================  ==================  ==================
+   cells                           125,729             85,844              113,844
+   buffers                         6,313               5,698               6,084
+   cell area (mm2)                 1.040               0.950               0.997
+   die (um)                        3,281.2 by 2,344.6  3,235.6 by 2,312.0  3,259.6 by 2,328.3
+   placed signal nets              134,134             94,728              122,350
+   placed wire, HPWL (m)           8.983               7.751               8.524
+   core WNS, TNS (ns)              -0.059, -0.244      -5.859, -1,000.4    -0.386, -1.144
+   failing core endpoints          10                  794                 10
+   host WNS (ns)                   6.716               4.219               6.721
+   judged overflow                 371                 55                  1,574
+   judged global-route wire (m)    14.42               12.22               13.72
+   ==============================  ==================  ==================  ==================
+
+The stock script gives 32% fewer cells and 9% less area, 14% less placed
+wire and a seventh of the overflow, and its die stays inside the goal of
+7,520,000 um2. Its core misses timing by 5.9 ns, which placement repair did
+not recover. The worst path lies inside the queue manager, from
+``u_queue_manager/record_pending[23]_reg`` to
+``u_queue_manager/engine_class[1]_reg``, and the failing endpoints are in
+the PSFP table (433), tx_select (185), the queue manager (153), the FDB (19)
+and one receive FIFO (4). The optimized delay mapping saves 9% of the cells
+but loses 0.33 ns of core slack, and its global route overflows four times
+as much as the delay mapping's.
+
+The flow keeps the delay mapping. It is the only one of the three that
+comes within 0.1 ns of the core period at placement, and it routes second
+best. The stock script routes best, but its 794 failing paths would have
+to be mended first, in the RTL or by a tighter target.
