@@ -54,6 +54,7 @@ after its fifth or tenth extra iteration from route_first on.
    signoff_pass5          whole sign-off    -9.722    -2,491     -0.163    \-        \-       \-
    synth_hierarchy, flat  placement         -0.197    -0.854     0.268     779       \-       0.965 cells
    synth_hierarchy, unit  placement         -0.059    -0.244     0.325     371       \-       1.040 cells
+   synth_hierarchy, d1    detailed route    -0.059    -0.244     0.325     371       103,094  \-
    synth_mapping, stock   placement         -5.859    -1,000     0.286     55        \-       0.950 cells
    synth_mapping, dc2     placement         -0.386    -1.144     0.365     1,574     \-       0.997 cells
    =====================  ================  ========  =========  ========  ========  =======  ===============
@@ -103,7 +104,9 @@ of the route_pass1 database; its DRC and LVS counts are in its record.
 
 The synth_hierarchy rows place the flat netlist and the one with the units
 kept, both on 4 threads: placement timing, the overflow of ``make judge`` on
-the placed database, and the synthesized cell area before scan replacement.
+the placed database, and the synthesized cell area before scan replacement;
+the d1 row adds the count after the first iteration of ``make judge_detail``
+on the unit row's placed database.
 The synth_mapping stock and dc2 rows give the same figures for ABC's stock
 script and for the delay mapping behind ``dc2``, both with the units kept;
 the unit row is the delay mapping.

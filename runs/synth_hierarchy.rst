@@ -35,15 +35,18 @@ and placement settings are the same.
    host WNS (ns)                   4.962               6.716
    judged overflow                 779                 371
    judged global-route wire (m)    13.72               14.42
+   first detailed iteration        95,957              103,094
    ==============================  ==================  ==================
 
 The cell figures are ``build/flow/synth_cells.txt``, the die is the
 floorplan stage's, the wire is ``flow/net_lengths.tcl`` on the placed
 database, and the slack is ``build/flow/place_timing.txt`` (ss_100C_1v60,
 placement parasitics). The judged figures are ``make judge`` on the placed
-database (the route stage's global route without clock trees, 4 threads).
-The flat run reproduces placement L of ``runs/route_pass5.rst`` in every
-figure.
+database (the route stage's global route without clock trees, 4 threads),
+and the detailed figure is the violation count after the first iteration of
+``make judge_detail``. The flat run reproduces placement L of
+``runs/route_pass5.rst`` in every figure, so L's detailed count stands for
+it.
 
 The generic netlists differ little (119,450 cells flat, 120,958 with the
 units kept), so the growth comes from ABC, and the mapped netlist has
@@ -63,8 +66,21 @@ netlist until the outline is fixed or the logic shrinks. The sign-off's
 
 The placed core slack is better with the units kept, and the global route
 overflows half as much for 5% more wire, on a die that is 2.4% larger. The
-larger die and the different netlist both move the placement, so the gain
-is not credited to the hierarchy alone.
+detailed router does not follow the overflow: ``make judge_detail`` on the
+hierarchical placed database (31 minutes of detailed routing on 4 threads,
+10.5 GB at its peak) left 103,094 violations after the first iteration,
+40,014 of them met1 shorts, against 95,957 and 35,159 for placement L
+(``runs/route_pass5.rst``). The larger die and the different netlist both
+move the placement, so none of these differences is credited to the
+hierarchy alone.
+
+::
+
+   Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
+   Metal Spacing        0      0  14471      0   4859      0   5242      0     20
+   Recheck            227      0  10161      0   5319      0   2535      0   1223
+   Short                0     31  40014    207   6843      0  10042      3   1704
+   [INFO DRT-0199]   Number of violations = 103094.
 
 Flow changes
 ------------
@@ -188,7 +204,7 @@ The sign-off's equiv, structure and crossings read the final netlist from
 ``files.odb``, and no final database was built. They were run with a copy
 of ``signoff/galeras_tsw.toml`` under ``build/`` whose ``files.odb`` is
 the placed database, so equiv proved the placed netlist (scan flops, repair
-and fanout buffers) equal to the hierarchical ``synth.v``. The route, the
-clock trees and every routed check were not run. The RTL checks of ``make
+and fanout buffers) equal to the hierarchical ``synth.v``. The clock trees,
+the route stage and every routed check were not run. The RTL checks of ``make
 ci`` (``make function`` and ``make unit``) do not read the netlist and were
 not run again.

@@ -94,5 +94,7 @@ as much as the delay mapping's.
 
 The flow keeps the delay mapping. It is the only one of the three that
 comes within 0.1 ns of the core period at placement, and it routes second
-best. The stock script routes best, but its 794 failing paths would have
+best. Its first detailed-route iteration (``make judge_detail``) left
+103,094 violations, 7% more than the flat netlist's placement L
+(``runs/synth_hierarchy.rst``); the other two were not routed in detail. The stock script routes best, but its 794 failing paths would have
 to be mended first, in the RTL or by a tighter target.
