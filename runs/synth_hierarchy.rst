@@ -170,6 +170,8 @@ The PSFP table, the queue manager and the FDB hold 2.4 m of long wire among
 their own cells, against 1.0 m between all pairs of units, so a floorplan
 that only brings units together leaves most of the long wire in place.
 The pass-through bus is the corridor crossing, 256 bits across the die.
+Scan links are few among the long nets: nets whose only loads are scan
+inputs carry 0.031 m of the 1.03 m between units.
 
 The script fails on a bad input, as these runs showed::
 
