@@ -94,12 +94,14 @@ The first hierarchical placement stopped at its last step::
 instance name, and took the instance as the part of the pin name before the
 first ``/``. It now takes the part before the last one.
 
-Flops are still named after the register that they hold, but now in the
-unit where the register is written. Fourteen of the sign-off's crossing names
-had been the top level's net names (``ch_ack_reg``, ``hc_req_reg``,
-``g_port[*].u_mii_tx.abort_reg``), and are now the unit's
+Flops are still named after the register that they hold, but now always
+in the unit where the register is written. The flat synthesis had named 14
+of the sign-off's crossing registers after a wire of the top level or of the
+unit that reads them (``ch_ack_reg``, ``hc_req_reg``,
+``g_port[*].u_mii_tx.abort_reg``), and they are now the writing unit's
 (``u_csr.ch_ack_reg``, ``u_reg_port.hc_req_reg``,
-``g_tx_port[*].u_tx_port.abort_reg``). Crossings failed on them once::
+``g_tx_port[*].u_tx_port.abort_reg``). Crossings failed on the old names
+once::
 
    FAIL  crossings    3 of 7 items passed, 115 s
            fail unlisted/func: 91 crossings with no [[crossing]] entry: g_tx_port[0].u_tx_port.abort_reg (core) to g_port[0].u_mii_tx.u_abort_sync.stage1_reg (tx0), ...
