@@ -199,6 +199,7 @@ On the hierarchical placed database:
    ``make floorplan_check_fails``                          pass      FDB1 turned is rejected
    ``make early``                                          partial   placement, exceptions, constrained, sdc pass
    ``make scan_check``                                     pass      16 chains, 21,633 flops
+   ``tests/scan/fails.sh``                                 pass      chain 3 with a bypassed flop fails alone
    sign-off design, structure, equiv, crossings            pass      equiv 6 of 6, crossings 7 of 7
    sign-off size                                           pass      119,407 logic cells, bar 120,000
    sign-off lock, levels                                   n/a       no lock to compare here, one level
