@@ -519,6 +519,28 @@ derives the outline below by the same calculation, (1.102 + 2.092 x 0.984) /
    die     3,243.5 by 2,317.4  7.516
    ======  ==================  ==========
 
+Synthesis with the units kept as modules gives 125,729 cells in 1.040 mm2,
+and 1.177 mm2 after scan replacement, because ABC maps each unit alone. The
+same calculation then gives a core of 3,240.7 by 2,301.1 um and a die of
+3,281.2 by 2,344.6 um (7.693 mm2), which is larger than the outline fixed at
+RTL freeze allows (``runs/synth_hierarchy.rst``).
+
+Size by unit
+============
+
+Synthesis keeps every unit as a module of its own, so every cell carries the
+path of its unit instance (``u_header_stage/u_fdb``) once the flow has
+flattened the netlist. The table counts the cells of each unit after scan
+replacement, as the floorplan stage holds them, with the SRAMs by their
+floorplan role. The six instances of a port unit share a row, and the top
+level (``top``, and ``g_port[0:5]`` for each port) holds the clock muxes,
+reset synchronizers and reset stages. The figures come from the
+hierarchical synthesis of run ``synth_hierarchy``
+(``runs/synth_hierarchy.rst``), and ``make unit_sizes`` writes the table
+again from the floorplan database.
+
+.. include:: specification/unit_sizes.rst
+
 Floorplan
 =========
 

@@ -56,6 +56,11 @@ after its fifth or tenth extra iteration from route_first on.
    grid_budget, 27.14     placement         -0.197    -0.854     0.633     779       \-       \-
    grid_budget, 140       placement         -0.369    -1.187     0.634     11        \-       \-
    grid_budget, L on 140  placement         -0.197    -0.854     0.633     7         \-       \-
+   synth_hierarchy, flat  placement         -0.197    -0.854     0.268     779       \-       0.965 cells
+   synth_hierarchy, unit  placement         -0.059    -0.244     0.325     371       \-       1.040 cells
+   synth_hierarchy, d1    detailed route    -0.059    -0.244     0.325     371       103,094  \-
+   synth_mapping, stock   placement         -5.859    -1,000     0.286     55        \-       0.950 cells
+   synth_mapping, dc2     placement         -0.386    -1.144     0.365     1,574     \-       0.997 cells
    =====================  ================  ========  =========  ========  ========  =======  ===============
 
 The synthesis figures are before placement, with no wires, and include no
@@ -107,3 +112,12 @@ The signoff_pass5 row is the sign-off command's timing on the clean clone
 of ``dc486ea``, over two runs (the first was killed for want of memory);
 its DRC and LVS counts are in its record. The signoff_pass1 row is the sign-off command's own timing on extracted wires
 of the route_pass1 database; its DRC and LVS counts are in its record.
+
+The synth_hierarchy rows place the flat netlist and the one with the units
+kept, both on 4 threads: placement timing, the overflow of ``make judge`` on
+the placed database, and the synthesized cell area before scan replacement;
+the d1 row adds the count after the first iteration of ``make judge_detail``
+on the unit row's placed database.
+The synth_mapping stock and dc2 rows give the same figures for ABC's stock
+script and for the delay mapping behind ``dc2``, both with the units kept;
+the unit row is the delay mapping.
