@@ -83,9 +83,11 @@ Floorplan
 ---------
 
 Every flop is replaced by its scan twin of the same drive (``dfrtp_1`` by
-``sdfrtp_1``), with SCE on ``scan_en``. The outline is then computed from the
-cell area after replacement, as the specification derives it, and the core is
-rounded to whole sites and rows.
+``sdfrtp_1``), with SCE on ``scan_en``. The outline is the one fixed at RTL
+freeze (specification, section "Area and outline"): a core of 6,963 sites
+by 836 rows from ``core_size``, and the ring margins around it. The stage
+stops when the core is off the site or row grid, and writes the utilization
+that the netlist gives to ``build/flow/floorplan.txt``.
 
 The SRAMs are found by master and instance name (``u_fdb0`` to ``u_fdb3``,
 ``u_gcl``, ``u_buf0`` to ``u_buf3``), never by full path.

@@ -38,8 +38,6 @@ if {$root_muxes != [llength $clock_ports]} {
 }
 
 # outline
-# Utilization counts cells, taps and macros over the core. Taps take a fixed
-# share of the row area left beside the macros.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -51,14 +49,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($utilization - $tap_share)}]
+lassign $core_size core_width core_height
+if {abs([snap_near $core_width 0.46] - $core_width) > 1e-6 || abs([snap_near $core_height 2.72] - $core_height) > 1e-6} {
+  utl::error FLW 77 "core of $core_width by $core_height um is off the site and row grid"
+}
 set margin_x [expr {$core_margin_sites * 0.46}]
 set margin_y [expr {$core_margin_rows * 2.72}]
-set linear [expr {2.0 * $margin_y * $aspect_ratio + 2.0 * $margin_x}]
-set constant [expr {4.0 * $margin_x * $margin_y - $core_area}]
-set die_height [expr {($linear + sqrt($linear * $linear - 4.0 * $aspect_ratio * $constant)) / (2.0 * $aspect_ratio)}]
-set core_height [snap_near [expr {$die_height - 2.0 * $margin_y}] 2.72]
-set core_width [snap_near [expr {$aspect_ratio * $die_height - 2.0 * $margin_x}] 0.46]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 set core_x0 $margin_x

@@ -44,11 +44,15 @@ set scan_chains {
 
 # floorplan
 set site unithd
-set utilization 0.45
-set aspect_ratio 1.4
+# The outline is the one fixed at RTL freeze (specification, Area and
+# outline): 6,963 sites by 836 rows, and margins for the ring that give a
+# die of 3,243.5 by 2,317.4 um. The stage reports the utilization that the
+# netlist gives, and the floorplan check holds it to the target below.
+set core_size {3202.98 2273.92}
 set core_margin_sites 44
 set core_margin_rows 8
-set tap_share 0.016
+set utilization 0.45
+set aspect_ratio 1.4
 set corridor_height 300.0
 set host_column 150.0
 set buffer_orients {R180 MX R180 MX}
