@@ -63,6 +63,11 @@ corner's Liberty, then ABC against the same Liberty with a 12 ns target.
 Flops are named after their registers. ``build/flow/synth_cells.txt`` gives
 the cell count with and without buffers, flops, clock gates and area.
 
+The flops of every ``reset_stage`` and ``reset_sync`` carry the ``keep``
+attribute, so that each stays a flop of its own. Without it, Yosys merges
+the 17 core reset stages that share their clock and input into one flop,
+which then drives the reset pins of all their units.
+
 The units listed in ``synth_units`` (``flow/settings.tcl``) stay modules
 through mapping, and ABC maps each of them alone. The elaborator gives every
 instance a module of its own, so no module is shared. Clock gates, clock

@@ -99,7 +99,9 @@ Each domain has its own active-low reset input (core_rst_n, host_rst_n,
 miiN_rx_rst_n, miiN_tx_rst_n). A reset is asserted asynchronously and released
 through a two-flop ``reset_sync`` in its own domain. The core reset then
 passes one more registered stage (``reset_stage``) in each unit, so that every
-recovery path of the core is a single register-to-register cycle. The reset of
+recovery path of the core is a single register-to-register cycle. Every stage
+and synchronizer flop stays a flop of its own in the netlist, also where
+stages share their clock and input. The reset of
 one domain is carried into a neighbouring domain only as a synchronized reset
 indication, and is used there to clear the neighbouring side of a shared FIFO
 or handshake. In test_mode every reset synchronizer, registered reset stage

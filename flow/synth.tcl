@@ -20,6 +20,11 @@ foreach unit $synth_units {
   setattr -mod -set keep_hierarchy 1 $unit\$*
 }
 
+# reset stages kept apart
+# Stage and synchronizer flops carry keep, because opt_merge folds the 17
+# core reset stages, which share their clock and input, into one flop.
+setattr -set keep 1 reset_stage\$*/t:\$*dff* reset_sync\$*/t:\$*dff*
+
 # generic synthesis
 # ABC is held back until after flop mapping, where it maps against the slow
 # corner for delay; the generic pass would otherwise build ripple adders
