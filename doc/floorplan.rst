@@ -57,11 +57,14 @@ the tree.
 Synthesis
 ---------
 
-The delay-oriented mapping (``runs/synth_mapping.rst``) is used: generic
-synthesis without ABC, Kogge-Stone carry chains, flops mapped to the slow
-corner's Liberty, then ABC against the same Liberty with a 12 ns target.
-Flops are named after their registers. ``build/flow/synth_cells.txt`` gives
-the cell count with and without buffers, flops, clock gates and area.
+Synthesis runs without ABC first, with Kogge-Stone carry chains, and maps
+the flops to the slow corner's Liberty. ABC then maps each unit against the
+same Liberty with a 12 ns target. The units in ``abc_delay_units``
+(``flow/settings.tcl``) are mapped for delay, and the other units and the
+top level by ABC's stock script, which maps for area
+(``runs/synth_mapping.rst``). Flops are named after their registers.
+``build/flow/synth_cells.txt`` gives the cell count with and without
+buffers, flops, clock gates and area.
 
 The flops of every ``reset_stage`` and ``reset_sync`` carry the ``keep``
 attribute, so that each stays a flop of its own. Without it, Yosys merges

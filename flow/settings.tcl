@@ -19,10 +19,15 @@ set synth_units {
   mii_rx mii_tx async_fifo rx_port tx_port header_stage fdb psfp
   queue_manager tx_select reg_port csr clock_stop pass_through
 }
-# ABC mapping for delay against the slow corner; an empty script takes
-# ABC's stock script, which maps for area and left the core 5.9 ns short at
-# placement (runs/synth_mapping.rst)
-set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+# ABC maps the units below for delay against the slow corner, and the other
+# units and the top level by its stock script, which maps for area. The
+# stock script alone left the core 5.9 ns short at placement, in the PSFP
+# table, tx_select and the queue manager. With those three for delay, paths
+# from tx_port into the queue manager and from the header stage into the FDB
+# hash still missed by 1.02 and 0.33 ns, so those units follow
+# (runs/synth_mapping.rst).
+set abc_delay_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+set abc_delay_units {psfp tx_select queue_manager tx_port header_stage fdb}
 set synth_dont_use {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__lpflow_*

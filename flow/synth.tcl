@@ -26,8 +26,8 @@ foreach unit $synth_units {
 setattr -set keep 1 reset_stage\$*/t:\$*dff* reset_sync\$*/t:\$*dff*
 
 # generic synthesis
-# ABC is held back until after flop mapping, where it maps against the slow
-# corner for delay; the generic pass would otherwise build ripple adders
+# ABC is held back until after flop mapping, because the generic pass would
+# build ripple adders
 synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v
 opt_clean -purge
 
@@ -48,11 +48,18 @@ set file [open $constraints w]
 puts $file "set_driving_cell $abc_driver"
 puts $file "set_load [expr {$abc_load_ff / 1000.0}]"
 close $file
-set abc_args {}
-if {$abc_script ne ""} {
-  lappend abc_args -script $abc_script
+
+# mapping by unit
+foreach unit $abc_delay_units {
+  if {$unit ni $synth_units} {
+    error "$unit is mapped for delay but is not kept as a unit"
+  }
+  select -assert-min 1 $unit\$*
+  setattr -mod -set abc_delay 1 $unit\$*
 }
-abc -liberty $slow_lib {*}$dont_use_args -constr $constraints -D $abc_period_ps {*}$abc_args
+set abc_args [list -liberty $slow_lib {*}$dont_use_args -constr $constraints -D $abc_period_ps]
+abc {*}$abc_args -script $abc_delay_script A:abc_delay
+abc {*}$abc_args A:abc_delay %n
 
 splitnets
 opt_clean -purge
