@@ -509,7 +509,7 @@ charges its own token count from its own rate and burst, with only the frame
 bytes broadcast. The function and the register map are unchanged. Synthesis
 of commit ``55dad42`` gives 109,346 cells (6,033 of them buffers), 21,619
 flops and 0.965 mm2, and scan replacement 1.102 mm2, so the floorplan stage
-derives the outline below by the same calculation, (1.102 + 2.092 x 0.984) /
+derived the outline below by the same calculation, (1.102 + 2.092 x 0.984) /
 (0.45 - 0.016) = 7.283 mm2 at 45.0% (``runs/route_pass2.rst``).
 
 .. table:: Outline from commit 55dad42
@@ -521,11 +521,18 @@ derives the outline below by the same calculation, (1.102 + 2.092 x 0.984) /
    die     3,243.5 by 2,317.4  7.516
    ======  ==================  ==========
 
-Synthesis with the units kept as modules gives 125,729 cells in 1.040 mm2,
-and 1.177 mm2 after scan replacement, because ABC maps each unit alone. The
-same calculation then gives a core of 3,240.7 by 2,301.1 um and a die of
-3,281.2 by 2,344.6 um (7.693 mm2), which is larger than the outline fixed at
-RTL freeze allows (``runs/synth_hierarchy.rst``).
+This outline is the frozen one, and the sign-off goal ``die_area_um2`` holds
+the die to it. The floorplan stage takes the core of 3,203.0 by 2,273.9 um
+(6,963 sites by 836 rows) and the margins from its settings, so the
+utilization follows the netlist, and the floorplan check holds it near the
+45% target at placement (physical flow, section "Floorplan check").
+
+Synthesis keeps the units as modules, and ABC maps six of them for delay and
+the others for area (``runs/synth_mapping.rst``, section "Mapping by
+unit"). It gives 111,943 cells in 1.006 mm2, and scan replacement brings the
+cells to 1.143 mm2. With the macros and 0.084 mm2 of taps, the block fills
+45.6% of the core at the floorplan and 47.5% after placement repair. With
+every unit mapped for delay the figures would be 46.0% and 47.9%.
 
 Size by unit
 ============
@@ -536,10 +543,11 @@ flattened the netlist. The table counts the cells of each unit after scan
 replacement, as the floorplan stage holds them, with the SRAMs by their
 floorplan role. The six instances of a port unit share a row, and the top
 level (``top``, and ``g_port[0:5]`` for each port) holds the clock muxes,
-reset synchronizers and reset stages. The figures come from the
-hierarchical synthesis of run ``synth_hierarchy``
-(``runs/synth_hierarchy.rst``), and ``make unit_sizes`` writes the table
-again from the floorplan database.
+reset synchronizers and reset stages. The PSFP table, tx_select, the queue
+manager, tx_port, the header stage and the FDB are mapped for delay, and the
+other units for area. The figures come from the synthesis of run
+``synth_mapping`` (``runs/synth_mapping.rst``, section "Mapping by unit"),
+and ``make unit_sizes`` writes the table again from the floorplan database.
 
 .. include:: specification/unit_sizes.rst
 

@@ -61,6 +61,12 @@ after its fifth or tenth extra iteration from route_first on.
    synth_hierarchy, d1    detailed route    -0.059    -0.244     0.325     371       103,094  \-
    synth_mapping, stock   placement         -5.859    -1,000     0.286     55        \-       0.950 cells
    synth_mapping, dc2     placement         -0.386    -1.144     0.365     1,574     \-       0.997 cells
+   synth_mapping, flat    placement         -0.163    -1.444     0.295     7         \-       0.965 cells
+   synth_mapping, delay   placement         -0.269    -0.514     0.297     240       \-       1.041 cells
+   synth_mapping, A       placement         -1.023    -11.507    0.279     8         \-       0.996 cells
+   synth_mapping, B       placement         -0.469    -0.662     0.274     66        \-       1.006 cells
+   synth_mapping, C       placement         -0.659    -1.196     0.308     6         \-       1.003 cells
+   synth_mapping, D       placement         -0.294    -2.749     0.306     1         \-       1.008 cells
    =====================  ================  ========  =========  ========  ========  =======  ===============
 
 The synthesis figures are before placement, with no wires, and include no
@@ -121,3 +127,8 @@ on the unit row's placed database.
 The synth_mapping stock and dc2 rows give the same figures for ABC's stock
 script and for the delay mapping behind ``dc2``, both with the units kept;
 the unit row is the delay mapping.
+The synth_mapping flat, delay and A to D rows are placements on the frozen
+outline, with the same figures: the flat netlist of commit ``6835244``
+placed on 8 threads, every unit mapped for delay, and four lists of units
+mapped for delay with the rest for area, all with the reset stages kept. B
+is the flow's list.

@@ -6,7 +6,7 @@ Galeras-TSW is the relay of a six-port 100BASE-T1 zonal Ethernet switch. It rece
 
 The picture is the routed database of the clean-clone `make signoff` run of commit dc486ea (`runs/signoff_pass5.rst`), drawn by `flow/picture.py` from its DEF: cells are coloured by unit (header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red at the two corridor ends), SRAMs dark grey, wires not drawn.
 
-The block is not signed off. The detailed route does not converge, and every result that rests on routed wires fails. `make signoff` ran from a clean clone of commit dc486ea (`runs/signoff_pass5.rst`): synthesis to the final database took 1 h 35 min on 8 threads, of which 57 minutes are the detailed-route stage, stopped after its second iteration with 47,563 violations over the whole logic; the GDS, the timing reports, the unit tests and the project's checks followed, by 1 h 58 min. Its sign-off command was killed by the kernel's out-of-memory killer 40 minutes in, once a detailed route had been started beside it, and the checks it had not finished were run again alone (1 h 3 min); the whole run takes about 3 h 40 min, a sum of the parts, not one measured figure. Over the two sign-off runs, 20 checks passed, the seven that rest on routed wires failed (routing, antenna, drc, lvs, slack, clocks, electrical), goals could not be judged in the second run (its figure comes from the bench, which passed in the first), and record failed on the route's length (11.37 m against the 12.85 m that pass 1 recorded); neither run was a whole sign-off, and `runs/signoff.csv` still holds pass 1's figures. A third detailed-route iteration took the count only from 47,563 to 43,465 in 15 minutes, and placements at density 0.35 and 0.6 and one without the routability mode each left 4 to 9% more violations after the first iteration than the flow's (`runs/route_pass5.rst`). Nets of 200 um and more carry 60% of the placed wire, so the next step is to shorten the connections between units and SRAMs rather than to spread the logic. The RTL was frozen at commit 11c7a4a and changed after the freeze in commits 9bf4461 and 55dad42, which take the PSFP stream table's multiplexers off the congested centre (`runs/route_pass2.rst`). The specification (section "Area and outline") derives the outline from the synthesized design: at commit 55dad42 the core is 3,203.0 by 2,273.9 um (7.283 mm2) and the die 3,243.5 by 2,317.4 um (7.516 mm2), against 3,192.4 by 2,265.8 um and 3,232.9 by 2,309.3 um at the freeze.
+The block is not signed off. The detailed route does not converge, and every result that rests on routed wires fails. `make signoff` ran from a clean clone of commit dc486ea (`runs/signoff_pass5.rst`): synthesis to the final database took 1 h 35 min on 8 threads, of which 57 minutes are the detailed-route stage, stopped after its second iteration with 47,563 violations over the whole logic; the GDS, the timing reports, the unit tests and the project's checks followed, by 1 h 58 min. Its sign-off command was killed by the kernel's out-of-memory killer 40 minutes in, once a detailed route had been started beside it, and the checks it had not finished were run again alone (1 h 3 min); the whole run takes about 3 h 40 min, a sum of the parts, not one measured figure. Over the two sign-off runs, 20 checks passed, the seven that rest on routed wires failed (routing, antenna, drc, lvs, slack, clocks, electrical), goals could not be judged in the second run (its figure comes from the bench, which passed in the first), and record failed on the route's length (11.37 m against the 12.85 m that pass 1 recorded); neither run was a whole sign-off, and `runs/signoff.csv` still holds pass 1's figures. A third detailed-route iteration took the count only from 47,563 to 43,465 in 15 minutes, and placements at density 0.35 and 0.6 and one without the routability mode each left 4 to 9% more violations after the first iteration than the flow's (`runs/route_pass5.rst`). Nets of 200 um and more carry 60% of the placed wire, so the next step is to shorten the connections between units and SRAMs rather than to spread the logic. The RTL was frozen at commit 11c7a4a and changed after the freeze in commits 9bf4461 and 55dad42, which take the PSFP stream table's multiplexers off the congested centre (`runs/route_pass2.rst`). The outline is fixed at the one that the floorplan stage derived at commit 55dad42 (specification, section "Area and outline"): the core is 3,203.0 by 2,273.9 um (7.283 mm2) and the die 3,243.5 by 2,317.4 um (7.516 mm2), against 3,192.4 by 2,265.8 um and 3,232.9 by 2,309.3 um at the freeze.
 
 The placement with the centre blockage (run b of `runs/route_pass4.rst`, same colours) is in `runs/place_pass4_b.png`.
 
