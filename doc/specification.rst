@@ -482,14 +482,14 @@ and east edges and 22 um at the north and south edges for the ring, and is 1.4
 times as wide as it is high. That gives a core of about 3,196 by 2,268 um in a
 die of 3,237 by 2,312 um.
 
-At RTL freeze the floorplan stage makes the same calculation from the frozen
-design at 16 streams (``build/flow/floorplan.txt``). Synthesis gives 104,313
-cells, 21,732 flops and 0.943 mm2, and scan replacement brings the cells to
+At RTL freeze the floorplan stage made the same calculation from the frozen
+design at 16 streams (``build/flow/floorplan.txt``). Synthesis gave 104,313
+cells, 21,732 flops and 0.943 mm2, and scan replacement brought the cells to
 1.081 mm2. With the macros' 2.092 mm2 and the tap share of 1.6%, the core
 needs (1.081 + 2.092 x 0.984) / (0.45 - 0.016) = 7.234 mm2. The margins of 20
-um and 22 um and the ratio of 1.4 then give the outline below, which the
+um and 22 um and the ratio of 1.4 then gave the outline below, which the
 floorplan check holds to 1.400:1. The 66,642 taps take 0.083 mm2, and cells,
-taps and macros fill 45.0% of the core.
+taps and macros filled 45.0% of the core.
 
 .. table:: Outline at RTL freeze
 
@@ -507,7 +507,7 @@ each stream increments its own passed and dropped counts and selects its own
 register for a host read; in commit ``55dad42`` each stream refills and
 charges its own token count from its own rate and burst, with only the frame
 bytes broadcast. The function and the register map are unchanged. Synthesis
-of commit ``55dad42`` gives 109,346 cells (6,033 of them buffers), 21,619
+of commit ``55dad42`` gave 109,346 cells (6,033 of them buffers), 21,619
 flops and 0.965 mm2, and scan replacement 1.102 mm2, so the floorplan stage
 derived the outline below by the same calculation, (1.102 + 2.092 x 0.984) /
 (0.45 - 0.016) = 7.283 mm2 at 45.0% (``runs/route_pass2.rst``).
@@ -527,10 +527,10 @@ the die to it. The floorplan stage takes the core of 3,203.0 by 2,273.9 um
 utilization follows the netlist, and the floorplan check holds it near the
 45% target at placement (physical flow, section "Floorplan check").
 
-Synthesis keeps the units as modules, and ABC maps six of them for delay and
-the others for area (``runs/synth_mapping.rst``, section "Mapping by
-unit"). It gives 111,943 cells in 1.006 mm2, and scan replacement brings the
-cells to 1.143 mm2. With the macros and 0.084 mm2 of taps, the block fills
+Synthesis keeps the units as modules, and ABC maps seven of them for delay
+and the others for area (``runs/synth_mapping.rst``, section "Mapping by
+unit"). It gives 113,581 cells in 1.011 mm2, and scan replacement brings the
+cells to 1.148 mm2. With the macros and 0.084 mm2 of taps, the block fills
 45.6% of the core at the floorplan and 47.5% after placement repair. With
 every unit mapped for delay the figures would be 46.0% and 47.9%.
 
@@ -544,10 +544,11 @@ replacement, as the floorplan stage holds them, with the SRAMs by their
 floorplan role. The six instances of a port unit share a row, and the top
 level (``top``, and ``g_port[0:5]`` for each port) holds the clock muxes,
 reset synchronizers and reset stages. The PSFP table, tx_select, the queue
-manager, tx_port, the header stage and the FDB are mapped for delay, and the
-other units for area. The figures come from the synthesis of run
-``synth_mapping`` (``runs/synth_mapping.rst``, section "Mapping by unit"),
-and ``make unit_sizes`` writes the table again from the floorplan database.
+manager, tx_port, rx_port, the header stage and the FDB are mapped for
+delay, and the other units for area. The figures come from the synthesis
+of run ``synth_mapping`` (``runs/synth_mapping.rst``, section "Mapping by
+unit"), and ``make unit_sizes`` writes the table again from the floorplan
+database.
 
 .. include:: specification/unit_sizes.rst
 

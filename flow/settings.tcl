@@ -24,10 +24,11 @@ set synth_units {
 # stock script alone left the core 5.9 ns short at placement, in the PSFP
 # table, tx_select and the queue manager. With those three for delay, paths
 # from tx_port into the queue manager and from the header stage into the FDB
-# hash still missed by 1.02 and 0.33 ns, so those units follow
+# hash still missed by 1.02 and 0.33 ns, and without the FDB one from rx_port
+# into the queue manager missed by 0.66 ns, so those units follow
 # (runs/synth_mapping.rst).
 set abc_delay_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
-set abc_delay_units {psfp tx_select queue_manager tx_port header_stage fdb}
+set abc_delay_units {psfp tx_select queue_manager tx_port rx_port header_stage fdb}
 set synth_dont_use {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__lpflow_*

@@ -67,6 +67,7 @@ after its fifth or tenth extra iteration from route_first on.
    synth_mapping, B       placement         -0.469    -0.662     0.274     66        \-       1.006 cells
    synth_mapping, C       placement         -0.659    -1.196     0.308     6         \-       1.003 cells
    synth_mapping, D       placement         -0.294    -2.749     0.306     1         \-       1.008 cells
+   synth_mapping, E       placement         -0.152    -0.608     0.324     15        \-       1.011 cells
    =====================  ================  ========  =========  ========  ========  =======  ===============
 
 The synthesis figures are before placement, with no wires, and include no
@@ -127,8 +128,8 @@ on the unit row's placed database.
 The synth_mapping stock and dc2 rows give the same figures for ABC's stock
 script and for the delay mapping behind ``dc2``, both with the units kept;
 the unit row is the delay mapping.
-The synth_mapping flat, delay and A to D rows are placements on the frozen
+The synth_mapping flat, delay and A to E rows are placements on the frozen
 outline, with the same figures: the flat netlist of commit ``6835244``
-placed on 8 threads, every unit mapped for delay, and four lists of units
-mapped for delay with the rest for area, all with the reset stages kept. B
+placed on 8 threads, every unit mapped for delay, and five lists of units
+mapped for delay with the rest for area, all with the reset stages kept. E
 is the flow's list.

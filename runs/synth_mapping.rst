@@ -111,13 +111,13 @@ on paths inside three units. Synthesis now maps the units in
 ``abc_delay_units`` (``flow/settings.tcl``) with the delay script, and the
 other units and the top level with the stock script, both against the 12
 ns target. Two ``abc`` passes do this, each on its own selection of
-modules. For list B (below) the first maps 11 module instances and the
-second 35::
+modules. For list E (below) the first maps 17 module instances and the
+second 29::
 
    12.1. Extracting gate netlist of module `\tx_select$galeras_tsw.u_tx_select' to `<abc-temp-dir>/input.blif'..
    12.2. Extracting gate netlist of module `\header_stage$galeras_tsw.u_header_stage' to `<abc-temp-dir>/input.blif'..
    ...
-   12.11. Extracting gate netlist of module `\queue_manager$galeras_tsw.u_queue_manager' to `<abc-temp-dir>/input.blif'..
+   12.17. Extracting gate netlist of module `\rx_port$galeras_tsw.g_rx_port[0].u_rx_port' to `<abc-temp-dir>/input.blif'..
    13.1. Extracting gate netlist of module `\csr$galeras_tsw.u_csr' to `<abc-temp-dir>/input.blif'..
 
 The list was settled by the placed timing. With the PSFP table, tx_select
@@ -130,80 +130,88 @@ area mapping takes 5.4 ns before the path enters the queue manager::
    0.000   11.993 v u_queue_manager/bank_address[27]_reg/D (sky130_fd_sc_hd__sdfrtp_1)
                   -1.023   slack (VIOLATED)
 
-Two more lie in the FDB, the worst on a path that spends 7 ns in the
-header stage before the FDB hash (-0.326 ns at ``u_fdb2.addr[6]_reg``).
-Adding tx_port, the header stage and the FDB (list B) leaves 7 failing
-endpoints, all in
-units mapped for delay: 3 in the PSFP table, worst -0.469 ns on its host
-read data (``cfg_rdata[1]_reg``), and 4 in the queue manager at up to -0.065 ns.
-Two more lists were placed to see whether the FDB is needed. Without it
-(list C) the core ends at -0.659 ns, on a path from a port reset synchronizer
-through rx_port into the queue manager. With rx_port instead (list D) the
-FDB path fails again at -0.294 ns, and 21 queue manager endpoints at up to
--0.249 ns. The flow keeps list B, the only one whose failing endpoints all
-lie in units mapped for delay.
+Two more lie in the FDB, the worst on a path that spends 7 ns in the header
+stage before the FDB hash (-0.326 ns at ``u_fdb2.addr[6]_reg``). Adding
+tx_port, the header stage and the FDB (list B) leaves 7 failing endpoints,
+all in units mapped for delay: 3 in the PSFP table, worst -0.469 ns on its
+host read data (``cfg_rdata[1]_reg``), and 4 in the queue manager at up to
+-0.065 ns. Two more lists were placed to see whether the FDB is needed.
+Without it (list C) the core ends at -0.659 ns, on a path from a port reset
+synchronizer through rx_port into the queue manager. With rx_port instead
+(list D) the FDB path fails again at -0.294 ns, and 21 queue manager
+endpoints at up to -0.249 ns. List B with rx_port added (list E) leaves 11
+failing endpoints, 5 in the PSFP table at up to -0.152 ns and 6 in the queue
+manager at up to -0.113 ns. Lists B and E are the only ones whose failing
+endpoints all lie in units mapped for delay, and the flow keeps E, which has
+the better worst slack and a quarter of B's overflow.
 
-The four lists and the delay mapping of every unit went through ``make
+The five lists and the delay mapping of every unit went through ``make
 place`` and ``make judge`` on 4 threads, each in a build folder of its own,
 on floorplan I, the present grid and the frozen outline, with the reset
-stages kept (below). The flat netlist is the
-reference of commit ``6835244``, placed on 8 threads from its own checkout
-with the same outline. Its judged route and wire were taken here on 4
-threads from its placed database. Placements on 8 and 4 threads differ, and
-the four lists show how far the core slack moves with a small change of the
-netlist, so a difference of a few tenths of a nanosecond, or of a few tens
-of overflow, is noise.
+stages kept (below). The flat netlist is the reference of commit
+``6835244``, placed on 8 threads from its own checkout with the same
+outline. Its judged route and wire were taken here on 4 threads from its
+placed database. Placements on 8 and 4 threads differ, and the five lists
+show how far the core slack moves with a small change of the netlist, so a
+difference of a few tenths of a nanosecond, or of a few tens of overflow, is
+noise.
 
 .. table:: Mapping by unit at the frozen outline
 
-   ==============================  ========  ========  ========  ========  ========  ========
-   Figure                          Flat      Delay     List A    List B    List C    List D
-   ==============================  ========  ========  ========  ========  ========  ========
-   units mapped for delay          \-        14        3         6         5         6
-   cells                           109,346   125,848   104,799   111,943   109,705   111,343
-   cells without buffers           103,313   119,515   99,264    105,992   104,015   105,581
-   flops                           21,619    21,649    21,649    21,649    21,649    21,649
-   cell area (mm2)                 0.965     1.041     0.996     1.006     1.003     1.008
-   cell area after scan (mm2)      1.102     1.178     1.133     1.143     1.140     1.145
-   size check logic cells          103,304   119,506   99,255    105,983   104,006   105,572
-   size check margin               13.9%     0.4%      17.3%     11.7%     13.3%     12.0%
-   utilization, floorplan          45.0%     46.0%     45.4%     45.6%     45.5%     45.6%
-   utilization, placed             46.9%     47.9%     47.3%     47.5%     47.3%     47.4%
-   core WNS (ns)                   -0.163    -0.269    -1.023    -0.469    -0.659    -0.294
-   core TNS (ns)                   -1.444    -0.514    -11.507   -0.662    -1.196    -2.749
-   failing core endpoints          26        10        25        7         13        23
-   host WNS (ns)                   4.607     5.226     4.250     4.153     4.686     3.975
-   placed signal nets              116,622   133,108   112,136   119,193   116,594   118,398
-   placed wire, HPWL (m)           8.304     8.972     8.300     8.856     8.160     8.245
-   judged overflow                 7         240       8         66        6         1
-   judged global-route wire (m)    12.28     14.12     12.23     13.51     12.13     12.21
-   ==============================  ========  ========  ========  ========  ========  ========
+   ==============================  ========  ========  ========  ========  ========  ========  ========
+   Figure                          Flat      Delay     List A    List B    List C    List D    List E
+   ==============================  ========  ========  ========  ========  ========  ========  ========
+   units mapped for delay          \-        14        3         6         5         6         7
+   cells                           109,346   125,848   104,799   111,943   109,705   111,343   113,581
+   cells without buffers           103,313   119,515   99,264    105,992   104,015   105,581   107,558
+   flops                           21,619    21,649    21,649    21,649    21,649    21,649    21,649
+   cell area (mm2)                 0.965     1.041     0.996     1.006     1.003     1.008     1.011
+   cell area after scan (mm2)      1.102     1.178     1.133     1.143     1.140     1.145     1.148
+   size check logic cells          103,304   119,506   99,255    105,983   104,006   105,572   107,549
+   size check margin               13.9%     0.4%      17.3%     11.7%     13.3%     12.0%     10.4%
+   utilization, floorplan          45.0%     46.0%     45.4%     45.6%     45.5%     45.6%     45.6%
+   utilization, placed             46.9%     47.9%     47.3%     47.5%     47.3%     47.4%     47.5%
+   core WNS (ns)                   -0.163    -0.269    -1.023    -0.469    -0.659    -0.294    -0.152
+   core TNS (ns)                   -1.444    -0.514    -11.507   -0.662    -1.196    -2.749    -0.608
+   failing core endpoints          26        10        25        7         13        23        11
+   host WNS (ns)                   4.607     5.226     4.250     4.153     4.686     3.975     4.375
+   placed signal nets              116,622   133,108   112,136   119,193   116,594   118,398   120,724
+   placed wire, HPWL (m)           8.304     8.972     8.300     8.856     8.160     8.245     8.819
+   judged overflow                 7         240       8         66        6         1         15
+   judged global-route wire (m)    12.28     14.12     12.23     13.51     12.13     12.21     13.08
+   ==============================  ========  ========  ========  ========  ========  ========  ========
 
 List A is the PSFP table, tx_select and the queue manager. B adds tx_port,
-the header stage and the FDB, C adds tx_port and the header stage, and D
-adds tx_port, rx_port and the header stage. The cell figures are
+the header stage and the FDB, C adds tx_port and the header stage, D adds
+tx_port, rx_port and the header stage, and E adds all four. The cell figures are
 ``build/flow/synth_cells.txt``. The size check counts cells without buffers
-and ties against its bar of 120,000. Its figure for list B is its own
+and ties against its bar of 120,000. Its figure for list E is its own
 (below), and the others are the cells without buffers less the nine SRAMs,
-which gave its figure for B and for the earlier hierarchical netlist. The
+which gave its figure for E and for the earlier hierarchical netlist. The
 floorplan utilization is ``build/flow/floorplan.txt``, and the placed utilization counts cells, taps
 and macros of the placed database as the floorplan check does. Slack is
 ``build/flow/place_timing.txt`` (ss_100C_1v60, placement parasitics), the
 wire is ``flow/net_lengths.tcl`` on the placed database, and the judged
 figures are ``make judge`` (clock nets left out).
 
-Against the delay mapping of every unit, list B has 11% fewer cells, 3.4%
-less area and 1.3% less wire, and its judged overflow is 66 against 240.
-Its core slack is 0.2 ns worse, with fewer failing endpoints. Against the
-flat netlist it has 2.4% more cells and 4.3% more area, and 6.6% more
-placed wire. Its worst core slack is 0.31 ns worse, but its total is better
-and it fails on 7 endpoints against 26. The flat netlist judges 7 overflow
-against 66, so list B does not beat the flat netlist on area or overflow,
-and on timing only by its total. Mapping the FDB for delay costs most of
-that wire: nets of 200 um or more among the FDB's own cells carry 0.711 m
-in list B against 0.451 m in list A. Lists C and D route better than the flat netlist (6 and 1) with less wire, but each
-fails an endpoint outside its list. List B with rx_port added was not
-placed.
+Against the delay mapping of every unit, list E has 9.7% fewer cells,
+2.9% less area and 1.7% less wire, and its judged overflow is 15 against
+240. Its core slack is as good, within the noise. Against the flat netlist
+it has 3.9% more cells, 4.8% more area and 6.2% more placed wire, and its
+size check margin is 10.4% against 13.9%. Its worst core slack is the same
+(-0.152 against -0.163 ns), its total is less than half and it fails on 11
+endpoints against 26. The flat netlist judges 7 overflow against 15. List
+E therefore beats the flat netlist on timing only, by its total, and not on
+area or overflow. Mapping the FDB for delay costs most of the wire: nets of
+200 um or more among the FDB's own cells carry 0.711 m in list B against
+0.451 m in list A. Lists C and D route better than the flat netlist (6 and
+1) with less wire, but each fails an endpoint outside its list.
+
+``make unit_flows`` on list E counts 10,719 nets of 200 um or more with
+5.32 m of wire, 34.6% of it between units. The largest share between units
+is the pass-through bus from its east pins to its registers at the west end
+(0.75 m), and the header stage's links to the PSFP table and the FDB
+follow (0.08 and 0.07 m).
 
 Reset stages
 ------------
@@ -219,7 +227,7 @@ flops were counted by instance name in ``synth.v``:
 .. table:: Reset flops in the netlist
 
    ==========================  ==========  ==========  ===========
-   Flops                       Flat        Units kept  Keep (B)
+   Flops                       Flat        Units kept  Keep (E)
    ==========================  ==========  ==========  ===========
    ``reset_stage`` (29)        13          13          29
    ``reset_sync`` (39 by 2)    78          78          78
@@ -231,9 +239,9 @@ The 16 flops more are the whole rise in the flop count, from 21,633 to
 Checks
 ------
 
-On the placed database of list B:
+On the placed database of list E:
 
-.. table:: Checks on list B
+.. table:: Checks on list E
 
    ======================================================  ========  =========================================
    Check                                                   Result    Figures
@@ -242,7 +250,7 @@ On the placed database of list B:
    sign-off ``--early`` (the command of ``make early``)    partial   placement, constrained, exceptions, sdc pass
    ``make scan_check``                                     pass      16 chains, 21,649 flops
    sign-off design, structure, equiv, crossings            pass      equiv 6 of 6, crossings 7 of 7
-   sign-off size                                           pass      105,983 logic cells, bar 120,000
+   sign-off size                                           pass      107,549 logic cells, bar 120,000
    ======================================================  ========  =========================================
 
 A list that names a unit that is not kept as a module stops synthesis::
