@@ -17,7 +17,8 @@ Stages
    Target       Database                Work
    ===========  ======================  =========================================================
    synth        ``synth.v``             Yosys with ``read_slang`` on the files of ``design.json``,
-                                        flattened and mapped at ss_100C_1v60, SRAMs as black boxes
+                                        units kept as modules, mapped at ss_100C_1v60, SRAMs as
+                                        black boxes
    floorplan    ``floorplan.odb``       scan flops, outline, SRAMs, keep-outs, corridor fence,
                                         pins, taps
    pdn          ``pdn.odb``             ring, straps, rails, SRAM grids, supply pins
@@ -56,19 +57,45 @@ the tree.
 Synthesis
 ---------
 
-The delay-oriented mapping (``runs/synth_mapping.rst``) is used: generic
-synthesis without ABC, Kogge-Stone carry chains, flops mapped to the slow
-corner's Liberty, then ABC against the same Liberty with a 12 ns target.
-Flops are named after their registers. ``build/flow/synth_cells.txt`` gives
-the cell count with and without buffers, flops, clock gates and area.
+Synthesis runs without ABC first, with Kogge-Stone carry chains, and maps
+the flops to the slow corner's Liberty. ABC then maps each unit against the
+same Liberty with a 12 ns target. The units in ``abc_delay_units``
+(``flow/settings.tcl``) are mapped for delay, and the other units and the
+top level by ABC's stock script, which maps for area
+(``runs/synth_mapping.rst``). Flops are named after their registers.
+``build/flow/synth_cells.txt`` gives the cell count with and without
+buffers, flops, clock gates and area.
+
+The flops of every ``reset_stage`` and ``reset_sync`` carry the ``keep``
+attribute, so that each stays a flop of its own. Without it, Yosys merges
+the 17 core reset stages that share their clock and input into one flop,
+which then drives the reset pins of all their units.
+
+The units listed in ``synth_units`` (``flow/settings.tcl``) stay modules
+through mapping, and ABC maps each of them alone. The elaborator gives every
+instance a module of its own, so no module is shared. Clock gates, clock
+muxes, synchronizers, reset stages and SRAM wrappers are flattened into the
+unit that holds them. ``link_design`` flattens the netlist by name, so a
+cell is named by its unit path with ``/`` between units and ``.`` inside a
+generate block or a flattened wrapper
+(``g_port[0].u_rx_fifo/u_wr_pointer_sync.stage1[0]_reg``). Cells that the
+flow adds later have no unit path. ``make unit_sizes`` counts the cells,
+area and flops of each unit on the floorplan database and writes the table
+of the specification (section "Size by unit"). ``make unit_flows`` sums the
+placed wire of the nets of 200 um or more by the pair of units that each
+net joins. A net's bounding box is shared among its load units by their
+input pins, and a cell that the flow added counts with the unit that drives
+it and the units that it feeds.
 
 Floorplan
 ---------
 
 Every flop is replaced by its scan twin of the same drive (``dfrtp_1`` by
-``sdfrtp_1``), with SCE on ``scan_en``. The outline is then computed from the
-cell area after replacement, as the specification derives it, and the core is
-rounded to whole sites and rows.
+``sdfrtp_1``), with SCE on ``scan_en``. The outline is the one fixed at RTL
+freeze (specification, section "Area and outline"): a core of 6,963 sites
+by 836 rows from ``core_size``, and the ring margins around it. The stage
+stops when the core is off the site or row grid, and writes the utilization
+that the netlist gives to ``build/flow/floorplan.txt``.
 
 The SRAMs are found by master and instance name (``u_fdb0`` to ``u_fdb3``,
 ``u_gcl``, ``u_buf0`` to ``u_buf3``), never by full path.

@@ -15,6 +15,20 @@ set abc_period_ps 12000
 set abc_driver sky130_fd_sc_hd__buf_2
 set abc_load_ff 20
 set tie_cell {sky130_fd_sc_hd__conb_1 HI LO}
+set synth_units {
+  mii_rx mii_tx async_fifo rx_port tx_port header_stage fdb psfp
+  queue_manager tx_select reg_port csr clock_stop pass_through
+}
+# ABC maps the units below for delay against the slow corner, and the other
+# units and the top level by its stock script, which maps for area. The
+# stock script alone left the core 5.9 ns short at placement, in the PSFP
+# table, tx_select and the queue manager. With those three for delay, paths
+# from tx_port into the queue manager and from the header stage into the FDB
+# hash still missed by 1.02 and 0.33 ns, and without the FDB one from rx_port
+# into the queue manager missed by 0.66 ns, so those units follow
+# (runs/synth_mapping.rst).
+set abc_delay_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+set abc_delay_units {psfp tx_select queue_manager tx_port rx_port header_stage fdb}
 set synth_dont_use {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__lpflow_*
@@ -36,11 +50,15 @@ set scan_chains {
 
 # floorplan
 set site unithd
-set utilization 0.45
-set aspect_ratio 1.4
+# The outline is the one fixed at RTL freeze (specification, Area and
+# outline): 6,963 sites by 836 rows, and margins for the ring that give a
+# die of 3,243.5 by 2,317.4 um. The stage reports the utilization that the
+# netlist gives, and the floorplan check holds it to the target below.
+set core_size {3202.98 2273.92}
 set core_margin_sites 44
 set core_margin_rows 8
-set tap_share 0.016
+set utilization 0.45
+set aspect_ratio 1.4
 set corridor_height 300.0
 set host_column 150.0
 set buffer_orients {R180 MX R180 MX}

@@ -10,9 +10,9 @@ after its fifth or tenth extra iteration from route_first on.
 
 .. table:: Runs
 
-   ========================  ================  =======  =======  =======  ========  =======  ===============
+   ========================  ================  =======  =======  =======  ========  =======  ===========
    Run                       Stage reached     WNS      TNS      Hold     Overflow  DRC      Area (mm2)
-   ========================  ================  =======  =======  =======  ========  =======  ===============
+   ========================  ================  =======  =======  =======  ========  =======  ===========
    synth_mapping             synthesis         -3.55    -1,569   0.047    \-        \-       0.957 cells
    place_fanout              global placement  \-       \-       \-       \-        \-       \-
    place_routability         placement         -7.05    -14,213  0.261    1.50      \-       1.242 cells
@@ -68,7 +68,19 @@ after its fifth or tenth extra iteration from route_first on.
    sram_neighbours, main     clock trees       -0.328   -1.310   -0.064   \-        \-       \-
    sram_neighbours, beside   clock trees       -1.060   -2.744   0.100    \-        \-       \-
    sram_neighbours, capture  clock trees       -0.222   -0.338   0.099    \-        \-       \-
-   ========================  ================  =======  =======  =======  ========  =======  ===============
+   synth_hierarchy, flat     placement         -0.197   -0.854   0.268    779       \-       0.965 cells
+   synth_hierarchy, unit     placement         -0.059   -0.244   0.325    371       \-       1.040 cells
+   synth_hierarchy, d1       detailed route    -0.059   -0.244   0.325    371       103,094  \-
+   synth_mapping, stock      placement         -5.859   -1,000   0.286    55        \-       0.950 cells
+   synth_mapping, dc2        placement         -0.386   -1.144   0.365    1,574     \-       0.997 cells
+   synth_mapping, flat       placement         -0.163   -1.444   0.295    7         \-       0.965 cells
+   synth_mapping, delay      placement         -0.269   -0.514   0.297    240       \-       1.041 cells
+   synth_mapping, A          placement         -1.023   -11.507  0.279    8         \-       0.996 cells
+   synth_mapping, B          placement         -0.469   -0.662   0.274    66        \-       1.006 cells
+   synth_mapping, C          placement         -0.659   -1.196   0.308    6         \-       1.003 cells
+   synth_mapping, D          placement         -0.294   -2.749   0.306    1         \-       1.008 cells
+   synth_mapping, E          placement         -0.152   -0.608   0.324    15        \-       1.011 cells
+   ========================  ================  =======  =======  =======  ========  =======  ===========
 
 The synthesis figures are before placement, with no wires, and include no
 scan replacement. The SRAM timing rests on their typical-only Liberty with a
@@ -138,3 +150,17 @@ The signoff_pass5 row is the sign-off command's timing on the clean clone
 of ``dc486ea``, over two runs (the first was killed for want of memory);
 its DRC and LVS counts are in its record. The signoff_pass1 row is the sign-off command's own timing on extracted wires
 of the route_pass1 database; its DRC and LVS counts are in its record.
+
+The synth_hierarchy rows place the flat netlist and the one with the units
+kept, both on 4 threads: placement timing, the overflow of ``make judge`` on
+the placed database, and the synthesized cell area before scan replacement;
+the d1 row adds the count after the first iteration of ``make judge_detail``
+on the unit row's placed database.
+The synth_mapping stock and dc2 rows give the same figures for ABC's stock
+script and for the delay mapping behind ``dc2``, both with the units kept;
+the unit row is the delay mapping.
+The synth_mapping flat, delay and A to E rows are placements on the frozen
+outline, with the same figures: the flat netlist of commit ``6835244``
+placed on 8 threads, every unit mapped for delay, and five lists of units
+mapped for delay with the rest for area, all with the reset stages kept. E
+is the flow's list.
