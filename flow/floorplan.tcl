@@ -182,6 +182,43 @@ create_blockage -region [list $core_x0 $corridor_bottom $core_x1 $core_y1] -soft
 set members [corridor_cells]
 puts "floorplan: [llength $members] pass-through cells in the corridor"
 
+# ties of the unused ports
+# The second port of every SRAM is tied inactive. One tie cell for the
+# whole netlist left a constant net that ran past every macro, with 6 ns of
+# slew at its far pins, so each SRAM gets a tie cell of its own, which
+# global placement puts beside it.
+lassign $tie_cell tie_master tie_high tie_low
+set tie_lib_master [[ord::get_db] findMaster $tie_master]
+dict for {role inst} $roles {
+  set tie ""
+  set tie_nets [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    set level ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $tie_master} {
+        set level [[$other getMTerm] getName]
+      }
+    }
+    if {$level eq ""} continue
+    if {$tie eq ""} {
+      set tie [odb::dbInst_create $block $tie_lib_master tie_$role]
+    }
+    if {![dict exists $tie_nets $level]} {
+      set own [odb::dbNet_create $block tie_${role}_[string tolower $level]]
+      [$tie findITerm $level] connect $own
+      dict set tie_nets $level $own
+    }
+    $iterm disconnect
+    $iterm connect [dict get $tie_nets $level]
+  }
+  if {$tie eq ""} {
+    utl::error FLW 29 "SRAM $role has no tied input"
+  }
+}
+connect_supplies
+
 # pins
 # Pass-through pins take one met3 track each at the north end of the west
 # and east edges, write and read bits alternating, so that every bit runs

@@ -6,9 +6,9 @@ Galeras-TSW is the relay of a six-port 100BASE-T1 zonal Ethernet switch. It rece
 
 The picture is the routed database of the clean-clone `make signoff` run of commit dc486ea (`runs/signoff_pass5.rst`), drawn by `flow/picture.py` from its DEF: cells are coloured by unit (header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red at the two corridor ends), SRAMs dark grey, wires not drawn.
 
-The block is not signed off. The detailed route does not converge, and every result that rests on routed wires fails. `make signoff` ran from a clean clone of commit dc486ea (`runs/signoff_pass5.rst`): synthesis to the final database took 1 h 35 min on 8 threads, of which 57 minutes are the detailed-route stage, stopped after its second iteration with 47,563 violations over the whole logic; the GDS, the timing reports, the unit tests and the project's checks followed, by 1 h 58 min. Its sign-off command was killed by the kernel's out-of-memory killer 40 minutes in, once a detailed route had been started beside it, and the checks it had not finished were run again alone (1 h 3 min); the whole run takes about 3 h 40 min, a sum of the parts, not one measured figure. Over the two sign-off runs, 20 checks passed, the seven that rest on routed wires failed (routing, antenna, drc, lvs, slack, clocks, electrical), goals could not be judged in the second run (its figure comes from the bench, which passed in the first), and record failed on the route's length (11.37 m against the 12.85 m that pass 1 recorded); neither run was a whole sign-off, and `runs/signoff.csv` still holds pass 1's figures. A third detailed-route iteration took the count only from 47,563 to 43,465 in 15 minutes, and placements at density 0.35 and 0.6 and one without the routability mode each left 4 to 9% more violations after the first iteration than the flow's (`runs/route_pass5.rst`). Nets of 200 um and more carry 60% of the placed wire, so the next step is to shorten the connections between units and SRAMs rather than to spread the logic. The RTL was frozen at commit 11c7a4a and changed after the freeze in commits 9bf4461 and 55dad42, which take the PSFP stream table's multiplexers off the congested centre (`runs/route_pass2.rst`). The outline is fixed at the one that the floorplan stage derived at commit 55dad42 (specification, section "Area and outline"): the core is 3,203.0 by 2,273.9 um (7.283 mm2) and the die 3,243.5 by 2,317.4 um (7.516 mm2), against 3,192.4 by 2,265.8 um and 3,232.9 by 2,309.3 um at the freeze.
+The block is not signed off. The closure work of this pass rearranged the floorplan so that both SRAM rows face one open logic field (`runs/floorplan_pass6.rst`), derived the power grid from its IR budget with feed straps through the rows' gaps (`runs/grid_budget.rst`, `runs/closure_pass6.rst`), built every clock tree by the flow's own procedures against a written insertion budget (`runs/clock_trees.rst`), fixed each SRAM's read capture flops beside its pins (`runs/sram_neighbours.rst`), and kept the units' names through synthesis with a mapping chosen per unit on the outline frozen at commit 55dad42 (`runs/synth_hierarchy.rst`, `runs/synth_mapping.rst`). A clean clone of commit f93acff (flat netlist, before the hierarchical synthesis was merged) is running `make signoff` on 8 threads: its detailed router left 75,611 violations after the first iteration (8 min 38 s) and 33,500 after the second, against 104,927 and 47,563 for the clean clone of commit dc486ea; the figures of the routed database below are still those of dc486ea (`runs/signoff_pass5.rst`) unless a row names the closure run. Repair on the global route's wires and antenna repair are left out of the flow, because the incremental global route that each of their moves waits on did not finish in 7 and 27 minutes (`runs/closure_pass6.rst`). The RTL was frozen at commit 11c7a4a and changed after the freeze in commits 9bf4461 and 55dad42, which take the PSFP stream table's multiplexers off the congested centre (`runs/route_pass2.rst`). The outline is the one that the floorplan stage derived at commit 55dad42 and now takes from its settings (specification, section "Area and outline"): the core is 3,203.0 by 2,273.9 um (7.283 mm2) and the die 3,243.5 by 2,317.4 um (7.516 mm2).
 
-The placement with the centre blockage (run b of `runs/route_pass4.rst`, same colours) is in `runs/place_pass4_b.png`.
+The placement of floorplan I (run I of `runs/floorplan_pass6.rst`, same colours) is in `runs/place_pass6_i.png`.
 
 ## Targets and results
 
@@ -27,14 +27,14 @@ Figures marked pass 1 come from the whole sign-off run of commit 30a92fe on the 
 | Setup, extracted wires | WNS 0 | -9.722 ns at ss on 2,051 endpoints and -1.434 ns at tt on 25 (clone; `make reports` -9.708 ns on 2,066 core endpoints); -16.138 ns (441f6f1, `make reports`); -6.653 ns in pass 1; all from the wires of an unconverged route, with no repair after the global route | clone, signoff slack and reports; pass 1, signoff slack |
 | Hold, extracted wires | at least 0 | -0.163 ns at ff, -0.206 ns at tt and -0.133 ns at ss, on 32, 30 and 15 endpoints, all into the gate control list SRAM's data inputs, in both modes (clone); -0.640 ns (441f6f1, `make reports`); -0.0008 ns on one endpoint in pass 1 | clone, signoff slack; pass 1 |
 | Clock port skew at ss (sign-off) | core 0.5 ns, host 0.6 ns, test clock 1.2 ns | 0.673, 1.738 and 1.263 ns (clone; host 0.984 ns at tt and 0.616 ns at ff; clock slew 620 ps at tt on 215 of 21,625 pins); 0.510, 1.544 and 2.676 ns in pass 1 | clone and pass 1, signoff clocks |
-| Clock insertion and skew at ss (`tests/clocks`) | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns | on the clone's routed wires, extracted: core 6.77 and 1.46 ns, host 6.09 and 2.23 ns; eleven of twelve port clocks pass, rx5 fails at 3.34 ns; at tt core and host fail on skew (0.73 and 0.83 ns), at ff host (0.78 ns). 441f6f1: core 8.22 and 3.38 ns, host 7.66 and 4.04 ns | `tests/clocks`, `runs/signoff_pass5.rst`, `runs/route_pass4.rst` |
-| Global routing on met1 to met4 | no overflow | 2,714 after the trees with the flow's derating of met1 to met4 (0.45, 0.35, 0.2, 0.1), 15 extra iterations and the centre blockage (clone); 5,924 without the blockage (441f6f1); 25,785 with two iterations (third pass); 22,083 in pass 1 | `runs/route_pass4.rst`, `runs/route_pass3.rst`, `runs/route_pass1.rst` |
+| Clock insertion and skew (`tests/clocks`) | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns, every corner | with the flow's own trees on the clock-tree database of floorplan I, estimated wires: at ss core 4.020 and 0.894 ns and host skew 0.701 ns fail, host insertion 2.847 ns and every port clock pass (rx at most 2.366 ns); every clock passes at tt and ff (`runs/clock_trees.rst`). On the clone's routed wires, extracted, with the earlier trees and floorplan: core 6.77 and 1.46 ns, host 6.09 and 2.23 ns at ss | `tests/clocks`, `runs/clock_trees.rst`, `runs/signoff_pass5.rst` |
+| Global routing on met1 to met4 | no overflow | 1,002 after the trees in the closure run of f93acff (met4 807, met3 173) with the flow's derating of met1 to met4 (0.45, 0.35, 0.2, 0.1) and 15 extra iterations; 7 to 15 in the judged routes of placements without clock trees on the present grid (`runs/grid_budget.rst`, `runs/synth_mapping.rst`); 2,714 in the clone of dc486ea | `runs/closure_pass6.rst`, `runs/signoff_pass5.rst` |
 | Routing, DRC and LVS | clean | routing 15 of 19 items fail, 20,789 met1 shorts and 8,600 met1 spacing faults; DRC 12 of 15 rule items fail (m1.2 8,433, m3.2 2,504, m2.2 1,898); LVS 4,868 shorts and 17 wires against a 2 kbyte SRAM's inner met1 (clone). The clone's detailed route: 104,927 violations after the first iteration, 47,563 after the second; pass 1: 96,972 router shorts, 18 of 21 DRC rule items, LVS 2,579 shorts | clone and pass 1, signoff routing, drc, lvs; `runs/route_pass5.rst` |
 | Antennas | none | 2,788 nets, worst ratio 3,838.89 against 2,775.60 (clone); 3,505 in pass 1 | clone and pass 1, signoff antenna |
 | Slew and capacitance | Liberty and sign-off limits | 13,501 slew pins (worst 28.93 ns) and 1,995 capacitance pins over at ss; every port buffered (clone); 22,794 and 2,489 in pass 1 | clone and pass 1, signoff electrical |
-| Power and static IR drop | drop at most 3% | drop 0.74% on VDD and on VSS on the earlier grid; power passes, its figure not written, since the run that had it was killed before `--record` (clone); 169.4 mW at tt on the workload (SRAMs 71.3 mW) in pass 1. The present grid, not yet signed off, is estimated at 1.29% on VDD and 1.28% on VSS by `make ir` at a higher power than the workload's, where the earlier grid gave 1.03% | clone and pass 1, signoff power and ir; `runs/grid_budget.rst` |
-| Utilization and outline | 45%, 1.4:1 | 45.0% at the floorplan, 48.7% on the clone's final database (every floorplan rule passes there), 48.8% routed in pass 1 (119,778 placed cells, 1.355 mm2); 1.400:1 | `tests/floorplan`, signoff placement |
-| Size | about 40,000 placed cells, NUM_STREAMS in 16 to 40 | 125,729 cells after synthesis with the units kept at NUM_STREAMS 16, 109,346 flat (`runs/synth_hierarchy.rst`); the specification's planned size is corrected | specification |
+| Power and static IR drop | drop at most 3% per rail | `make ir` on the clock-tree database of floorplan I with the feed straps: 16.2 mV (0.90%) on VDD and 16.9 mV (0.94%) on VSS, at more cell power than the workload's (40.5 mV without the feed straps); not yet run by the sign-off command on this grid. 0.74% on both rails on the earlier grid and floorplan (clone); 169.4 mW at tt on the workload (SRAMs 71.3 mW) in pass 1 | `runs/closure_pass6.rst`, clone and pass 1, signoff power and ir |
+| Utilization and outline | 45%, 1.4:1 | 45.6% at the floorplan and 47.4% placed with the units kept (every floorplan rule passes, 33 of 33), 46.9% placed flat; 48.7% on the clone's final database; 1.400:1, the outline frozen at 55dad42 | `tests/floorplan`, `runs/synth_mapping.rst` |
+| Size | about 40,000 placed cells, NUM_STREAMS in 16 to 40 | 113,581 cells after synthesis with the units kept and mapped by unit at NUM_STREAMS 16, 109,346 flat (`runs/synth_mapping.rst`); the specification's planned size is corrected | specification |
 
 ## Closed and open
 
