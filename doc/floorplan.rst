@@ -345,8 +345,13 @@ through a second global placement, shortened the port trees by about
 overflow from 365 to 12,956 (``runs/clock_trees.rst``).
 
 The constraints are then read again with ``::clock_tree_built`` set, so that
-the port budgets count from the built trees. Setup and hold are repaired with
-the slow and fast Liberty loaded together (the SRAMs' typical view serves
+the port budgets count from the built trees. Slew and capacitance are
+repaired again first, because the trees move every clock gate to its
+registers and leave the gate enables long (817 violations on estimated
+wires without this repair, 3 with it, ``runs/closure_pass6.rst``); the case
+analysis of ``scan_en`` and ``test_mode`` is lifted for it, since the
+resizer leaves constant nets alone and their trees span the die. Setup and
+hold are then repaired with the slow and fast Liberty loaded together (the SRAMs' typical view serves
 both), a hold margin of 0.1 ns, and legalization. Hold in shift mode is
 repaired in a session of its own with ``constraints/shift.sdc``, because the
 functional constraints hold ``scan_en`` at 0. Before that repair the session

@@ -100,3 +100,45 @@ layer (28%).
 The continuation pulled in the SRAM neighbours of commit ``5bb8ec6``, whose
 floorplan change restarted the flow from the floorplan stage, so the third
 run below is the clone at commit ``f93acff`` from the floorplan on.
+
+Electrical repair after the trees
+---------------------------------
+
+The third run's global route put the core at -3.331 ns on its wires. A
+timing session on its route database, with the same global route, showed
+the worst path ending at a PSFP stream's configuration gate: its enable's
+driver, an ``o21ai_0``, drove 0.159 pF at 8.4 ns of slew::
+
+     1    0.159    8.400    6.739   16.038 ^ _165648_/Y (sky130_fd_sc_hd__o21ai_0)
+                   8.400    0.016   16.054 ^ u_header_stage.u_psfp.g_stream[14].u_config_gate.u_gate/GATE
+
+The clock-tree stage moves every clock gate to the middle of its registers,
+after the placement stage's repair, so the gate enables were left long.
+On the run's clock-tree database with estimated wires 853 pins broke the
+slew or capacitance limit: the top of the ``scan_en`` tree (16 ns, a
+constant net in both modes, which the resizer leaves alone), the gate
+enables, and the port-1 tie pins of the SRAMs, which one tie cell drove
+across the whole block (6.1 ns).
+
+The clock-tree stage now repairs slew and capacitance before its timing
+repair, with the case analysis of ``scan_en`` and ``test_mode`` lifted, and
+the floorplan stage gives every SRAM a tie cell of its own. On main's
+netlist with the units kept (commit ``e92db7c`` and these changes, 4
+threads):
+
+.. table:: Clock-tree database of main, estimated wires at ss
+
+   ==================================  ==========  ==========
+   Figure                              Before      After
+   ==================================  ==========  ==========
+   slew and capacitance violations     817         3
+   core WNS after repair (ns)          -0.042      -0.178
+   failing core endpoints              1           2
+   hold WNS at ff (ns)                 0.100       0.100
+   floorplan check                     33 of 33    33 of 33
+   ==================================  ==========  ==========
+
+The three left are the first ``fanout`` buffers of one tree at 1.67 to 1.78
+ns against 1.5. The placement moved with the new tie cells (core -0.095 ns
+before, -0.126 after), so the two WNS figures are within the placement's
+noise. Neither change has been through a route yet.
