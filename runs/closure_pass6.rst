@@ -114,8 +114,8 @@ driver, an ``o21ai_0``, drove 0.159 pF at 8.4 ns of slew::
 
 The clock-tree stage moves every clock gate to the middle of its registers,
 after the placement stage's repair, so the gate enables were left long.
-On the run's clock-tree database with estimated wires 853 pins broke the
-slew or capacitance limit: the top of the ``scan_en`` tree (16 ns, a
+On the run's clock-tree database with estimated wires the report listed
+853 slew and capacitance violations: the top of the ``scan_en`` tree (16 ns, a
 constant net in both modes, which the resizer leaves alone), the gate
 enables, and the port-1 tie pins of the SRAMs, which one tie cell drove
 across the whole block (6.1 ns).
