@@ -12,7 +12,7 @@ The placement of floorplan I (run I of `runs/floorplan_pass6.rst`, same colours)
 
 ## Targets and results
 
-Figures marked pass 1 come from the whole sign-off run of commit 30a92fe on the database of the first full pass (RTL of commit 11c7a4a), with extracted wires. Figures marked clone come from the clean-clone `make signoff` run of commit dc486ea (`runs/signoff_pass5.rst`): its final database, its timing reports on extracted wires (`make reports`), the project's checks on it and the sign-off command's two runs. Figures marked 441f6f1 come from the clean clone of that commit (`runs/route_pass4.rst`). Figures marked 55dad42 come from the RTL and bench of that commit, and 5312fa7 marks the bench's case data of the merge. The other layout figures name their runs. Setup is at ss_100C_1v60 and hold at ff_n40C_1v95. Every slack that involves an SRAM rests on the macros' typical-only Liberty with a 10% derate.
+Figures marked f93acff come from the closure run of that commit on floorplan I (`runs/closure_pass6.rst`), still running when this table was written. Figures marked pass 1 come from the whole sign-off run of commit 30a92fe on the database of the first full pass (RTL of commit 11c7a4a), with extracted wires. Figures marked clone come from the clean-clone `make signoff` run of commit dc486ea (`runs/signoff_pass5.rst`): its final database, its timing reports on extracted wires (`make reports`), the project's checks on it and the sign-off command's two runs. Figures marked 441f6f1 come from the clean clone of that commit (`runs/route_pass4.rst`). Figures marked 55dad42 come from the RTL and bench of that commit, and 5312fa7 marks the bench's case data of the merge. The other layout figures name their runs. Setup is at ss_100C_1v60 and hold at ff_n40C_1v95. Every slack that involves an SRAM rests on the macros' typical-only Liberty with a 10% derate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -38,15 +38,17 @@ Figures marked pass 1 come from the whole sign-off run of commit 30a92fe on the 
 
 ## Closed and open
 
-Closed: the specification, interface manual and review table under `doc/`; the full RTL with the two PSFP changes after the freeze; the self-checking bench of twelve runs with 97.8% line and 96.8% branch coverage; the unit tests, the cut-through latency test, the four-state run and the clock-stop check; the constraints of both modes; the flow through routing, fill and the GDS, with clock trees and repair at both corners in both modes; the hand-off views and the reset timing check on the final database; the scan chains, shifted through in simulation; the floorplan rules check; the outline; a whole sign-off run in both modes, recorded in `runs/signoff.csv` and `runs/signoff_pass1.rst`, and every sign-off check on the clean clone of commit dc486ea, over two runs (`runs/signoff_pass5.rst`).
+Closed: the specification, interface manual and review table under `doc/`; the full RTL with the two PSFP changes after the freeze; the self-checking bench of twelve runs with 97.8% line and 96.8% branch coverage; the unit tests, the cut-through latency test, the four-state run and the clock-stop check; the constraints of both modes; the flow through routing, fill and the GDS, with clock trees and repair at both corners in both modes; the hand-off views and the reset timing check on the final database; floorplan I with both SRAM rows facing one logic field, judged against the earlier floorplan and two other arrangements, and its second design review (`doc/design_review.rst`, findings F1 to F6); the power grid derived from its IR budget with feed straps through the rows' gaps; the clock trees built by the flow against a written insertion budget; unit names on every cell; the scan chains, shifted through in simulation; the floorplan rules check; the outline; a whole sign-off run in both modes, recorded in `runs/signoff.csv` and `runs/signoff_pass1.rst`, and every sign-off check on the clean clone of commit dc486ea, over two runs (`runs/signoff_pass5.rst`).
 
 Open, with their figures in the table above and in `signoff/pending`:
 
-- Routing. The detailed route does not converge. In the clone it left 104,927 violations after its first iteration and 47,563 after its second, most of them met1 shorts (26,976), over the whole logic; a third iteration took off 8.6% in 15 minutes on 8 threads. Placement density 0.35 and 0.6 and placement without the routability mode were each judged worse than the flow's placement at the first iteration (`runs/route_pass5.rst`), so the fourth pass's guess that the logic is too dense is wrong. Nets of 200 um and more are a tenth of the nets and carry 60% of the placed wire, most of it in repair buffers' nets between units and SRAMs; shortening those connections in the floorplan is the next step, judged with `make judge_detail`. Routing, DRC, LVS, antennas, slew and setup and hold on extracted wires fail as long as the route does not converge.
-- Timing on routed wires: the clone's core misses setup by 9.722 ns at ss on nets that the unconverged route lengthened, and hold by 0.163 ns at ff into the gate control list SRAM's data inputs. Repair after the global route made no progress in 25 minutes on placement m and is left out of the flow.
-- Clock insertion and skew miss their limits at ss for core, host and rx5 on the clone's routed wires, core and host miss skew at tt and host at ff, and sign-off's port skew fails for core, host and the test clock. On run m's clock-tree database the latest core register's clock took 2.6 ns at ss from the port to the root of the register tree (root mux, a repeated root wire, a balancing delay buffer), then seven buffer levels of 0.40 to 0.75 ns each (`runs/route_pass4.rst`).
-- The whole run time of `make signoff` is a sum of parts, not one measured figure: the sign-off command of the clean-clone run was killed for want of memory, and its remaining checks were run again alone (`runs/signoff_pass5.rst`).
-- The block is 2.7 times the planned cell count; the specification gives the synthesized size.
+- Routing. The closure run of commit f93acff is the first on floorplan I and the new grid. Its detailed router took 75,611 violations after the first iteration to 33,500 after the second and 31,737 after the third, about 9 minutes each on 8 threads, so it converges faster than on the earlier floorplan (104,927 and 47,563) but has not converged; the global route after the trees overflows by 1,002, most of it on met4, where the feed straps take capacity (`runs/closure_pass6.rst`). Routing, DRC, LVS, antennas, slew and setup and hold on extracted wires fail until it does.
+- Repair on the global route's wires and antenna repair are left out of the flow, because the incremental global route that each of their moves waits on had not finished after 7 and 27 minutes (`runs/closure_pass6.rst`). The last fixes are to come from a scripted ECO stage on the routed database, which the flow does not have yet.
+- Timing. The closure run's global route put the core at -3.331 ns at ss, from gate enables that the clock trees left long and unrepaired. The clock-tree stage now repairs slew and capacitance after the trees and every SRAM has its own tie cell (817 violations on estimated wires down to 3); no route has run with these changes. The hold misses of the clean clone of dc486ea into the gate control list SRAM were on the earlier floorplan.
+- Clock trees: with the flow's own trees the core misses its limits at ss (4.020 ns insertion, 0.894 ns skew on estimated wires) and the host its skew (0.701 ns); every port clock passes, and every clock passes at tt and ff (`runs/clock_trees.rst`). The written budget is 0.3 to 1.2 ns short of the measured paths, mostly in the gated branches.
+- The hierarchical synthesis with a mapping per unit, the SRAM capture flops beside their pins, the electrical repair after the trees and the SRAM tie cells were merged after the closure run started, so no run of main's head has gone past the clock-tree stage (on 4 threads: every floorplan rule, core -0.178 ns on 2 endpoints after the trees).
+- The whole run time of `make signoff` has not been measured in one run: the clean clone of dc486ea was split over two sign-off runs (`runs/signoff_pass5.rst`), and the closure runs were continued in their clone as the flow was mended.
+- The block is 2.8 times the planned cell count; the specification gives the synthesized size.
 
 There is one level, `galeras_tsw`, so flat timing across a hierarchy does not apply.
 
@@ -73,7 +75,7 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 | `make bench` | the bench on the RTL through the sign-off command |
 | `python3 model/generate_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
 
-`build/` is a link to a folder outside the checkout when made by hand, and an ordinary folder in a fresh clone. Every stage is redone when the content of its inputs changes. `make -j3 ci` (through `.ci/run`, with an empty HOME) passed in a clean clone of commit b933b85 in 1,190 s with nothing else running, and in one of commit dc486ea in 1,235 s and of commit 8f692e6 in 3,225 s, both at nice 19 beside other runs.
+`build/` is a link to a folder outside the checkout when made by hand, and an ordinary folder in a fresh clone. Every stage is redone when the content of its inputs changes. `make -j3 ci` (through `.ci/run`, with an empty HOME) passed in a clean clone of commit b933b85 in 1,190 s with nothing else running, and in one of commit 96ca8c0 (floorplan I, the new grid, clock trees and SRAM neighbours, before the hierarchical synthesis) in 1,126 s with `NUM_THREADS=4` at nice 19 beside a closure run.
 
 ## Contents
 
