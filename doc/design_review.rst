@@ -164,13 +164,14 @@ um from its root).
         that assumed a feed along the
         south edge, about 30 mV at
         sign-off against the block's 27.
-   F2   Read data capture flops and the     moderate     Open. The flops that a dout0 pin    not covered
-        flops that drive SRAM inputs are                 drives, and those that drive an
-        placed freely. Every capture flop                SRAM input, are to be found by
-        of FDB3 lies beyond 100 um, the                  query and placed beside their
-        farthest 1,723 um away, and the                  macro, with a floorplan check
-        FDB3 half-cycle read keeps 1.09 ns               rule of 100 um.
-        at ss with ideal clocks.
+   F2   Read data capture flops and the     moderate     Every capture flop and the input    floorplan check rule
+        flops that drive SRAM inputs are                 flops of the FDB and GCL SRAMs are  neighbours_* (100 um), seen to
+        placed freely. Every capture flop                found by query and fixed beside     fail on a moved flop;
+        of FDB3 lies beyond 100 um, the                  their pins before placement.        runs/sram_neighbours.rst
+        farthest 1,723 um away, and the                  The buffer SRAMs' bank address
+        FDB3 half-cycle read keeps 1.09 ns               flops stay with the placer, since
+        at ss with ideal clocks.                         beside the row they cost 1.06 ns
+                                                         of core setup.
    F3   The farthest core flop is 3,573     serious      An insertion budget for every       tests/clocks on the clock-tree
         um from the west-edge root mux.                  tree and designed trees: an         database. Open: core 4.020 ns
         With buffers every 400 um a                      inverter trunk of double width and  and 0.894 ns skew at ss
