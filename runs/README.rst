@@ -80,6 +80,9 @@ after its fifth or tenth extra iteration from route_first on.
    synth_mapping, C          placement         -0.659   -1.196   0.308    6         \-       1.003 cells
    synth_mapping, D          placement         -0.294   -2.749   0.306    1         \-       1.008 cells
    synth_mapping, E          placement         -0.152   -0.608   0.324    15        \-       1.011 cells
+   closure_pass6, first      global route      -0.123   -0.149   -0.089   456       \-       \-
+   closure_pass6, second     global route      -1.649   -473.3   0.010    967       \-       \-
+   closure_pass6, third      detailed route    -6.969   -1,860   -0.067   1,033     0        \-
    ========================  ================  =======  =======  =======  ========  =======  ===========
 
 The synthesis figures are before placement, with no wires, and include no
@@ -144,6 +147,12 @@ their pins: placement timing and the overflow of ``make judge``. The clock
 tree rows are the clock-tree stage after repair at both corners, main's
 from its reference run on 8 threads; the capture row places only the
 capture flops of the buffer SRAMs beside them, on 4 threads.
+
+The closure_pass6 rows are the closure runs on floorplan I: the first and
+second give the clock-tree stage's timing and the route stage's global
+route (the second's WNS and TNS on that route's wires), the third the
+project's reports on extracted wires (core setup at ss, hold at ff), the
+detailed-route stage's global route and the router's final count.
 
 DRC is the detailed router's violation count at the end of its last iteration.
 The signoff_pass5 row is the sign-off command's timing on the clean clone

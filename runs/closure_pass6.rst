@@ -142,3 +142,54 @@ The three left are the first ``fanout`` buffers of one tree at 1.67 to 1.78
 ns against 1.5. The placement moved with the new tie cells (core -0.095 ns
 before, -0.126 after), so the two WNS figures are within the placement's
 noise. Neither change has been through a route yet.
+
+Third run: commit f93acff
+-------------------------
+
+The third run is the second run's clone at commit ``f93acff``, redone from
+the floorplan stage on the same flat netlist: floorplan I with the SRAM
+neighbours (``runs/sram_neighbours.rst``), the grid with feed pairs, the
+flow's own clock trees (``runs/clock_trees.rst``), no repair on the global
+route's wires and no antenna repair. Its detailed route converged.
+
+.. table:: Third run, 8 threads
+
+   ================================  ==========================
+   Figure                            Value
+   ================================  ==========================
+   core WNS, TNS at placement        -0.588, -2.966 ns (42)
+   core WNS, TNS after the trees     -0.431, -0.893 ns (7)
+   hold after the trees, ff          0.100 ns, shift 0.095 ns
+   route stage's global route        overflow 1,002, 13.62 m
+   core WNS on its wires             -3.331 ns
+   detailed stage's global route     overflow 1,033, 13.51 m
+   detailed route                    0 violations in 38 min
+   antenna check after the route     2,339 nets, 3,790 pins
+   core setup, extracted, ss         -6.969 ns, 2,089 endpoints
+   hold, extracted, ss               -0.108 ns
+   slew and capacitance, ss          12,943 violations
+   ================================  ==========================
+
+The detailed router, iteration by iteration::
+
+    Start 0th optimization iteration.   Number of violations = 75611.   elapsed 00:08:38
+    Start 1st optimization iteration.   Number of violations = 33500.   elapsed 00:09:20
+    Start 2nd optimization iteration.   Number of violations = 31737.   elapsed 00:09:02
+    Start 3rd optimization iteration.   Number of violations = 4079.    elapsed 00:07:56
+    Start 4th optimization iteration.   Number of violations = 376.     elapsed 00:01:59
+    Start 5th optimization iteration.   Number of violations = 30.      elapsed 00:00:19
+    (three more iterations: 14, 14, 0)
+    Complete detail routing.            cpu time = 04:38:32, elapsed time = 00:38:11, peak = 10675.17 (MB)
+
+The clean clone of commit ``dc486ea`` had 104,927 and 47,563 after its
+first two iterations and took 8.6% off in a third; here the third
+iteration (the router's second stage of rip-up) took 87% off and the route
+closed in nine iterations.
+
+The timing on extracted wires fails for the reason that the second run's
+global route showed: the worst path ends at a PSFP configuration gate whose
+enable's ``o21ai_0`` drives 0.216 pF at 11.4 ns of slew, and the
+12,943 slew and capacitance violations are the gate enables, the
+``scan_en`` tree and the SRAM tie nets. The electrical repair after the trees
+and the SRAM tie cells (above) came after this run's clock-tree stage; they
+are the next run's first test.
