@@ -6,7 +6,7 @@ Galeras-TSW is the relay of a six-port 100BASE-T1 zonal Ethernet switch. It rece
 
 The picture is the routed database of the clean-clone `make signoff` run of commit dc486ea (`runs/signoff_pass5.rst`), drawn by `flow/picture.py` from its DEF: cells are coloured by unit (header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red at the two corridor ends), SRAMs dark grey, wires not drawn.
 
-The block is not signed off. The closure work of this pass rearranged the floorplan so that both SRAM rows face one open logic field (`runs/floorplan_pass6.rst`), derived the power grid from its IR budget with feed straps through the rows' gaps (`runs/grid_budget.rst`, `runs/closure_pass6.rst`), built every clock tree by the flow's own procedures against a written insertion budget (`runs/clock_trees.rst`), fixed each SRAM's read capture flops beside its pins (`runs/sram_neighbours.rst`), and kept the units' names through synthesis with a mapping chosen per unit on the outline frozen at commit 55dad42 (`runs/synth_hierarchy.rst`, `runs/synth_mapping.rst`). A clean clone of commit f93acff (flat netlist, before the hierarchical synthesis was merged) is running `make signoff` on 8 threads: its detailed router left 75,611 violations after the first iteration (8 min 38 s) and 33,500 after the second, against 104,927 and 47,563 for the clean clone of commit dc486ea; the figures of the routed database below are still those of dc486ea (`runs/signoff_pass5.rst`) unless a row names the closure run. Repair on the global route's wires and antenna repair are left out of the flow, because the incremental global route that each of their moves waits on did not finish in 7 and 27 minutes (`runs/closure_pass6.rst`). The RTL was frozen at commit 11c7a4a and changed after the freeze in commits 9bf4461 and 55dad42, which take the PSFP stream table's multiplexers off the congested centre (`runs/route_pass2.rst`). The outline is the one that the floorplan stage derived at commit 55dad42 and now takes from its settings (specification, section "Area and outline"): the core is 3,203.0 by 2,273.9 um (7.283 mm2) and the die 3,243.5 by 2,317.4 um (7.516 mm2).
+The block is not signed off. The closure work of this pass rearranged the floorplan so that both SRAM rows face one open logic field (`runs/floorplan_pass6.rst`), derived the power grid from its IR budget with feed straps through the rows' gaps (`runs/grid_budget.rst`, `runs/closure_pass6.rst`), built every clock tree by the flow's own procedures against a written insertion budget (`runs/clock_trees.rst`), fixed each SRAM's read capture flops beside its pins (`runs/sram_neighbours.rst`), and kept the units' names through synthesis with a mapping chosen per unit on the outline frozen at commit 55dad42 (`runs/synth_hierarchy.rst`, `runs/synth_mapping.rst`). A clean clone of commit f93acff (flat netlist, before the hierarchical synthesis was merged) ran `make signoff` on 8 threads, and its detailed route converged for the first time: 75,611 violations after the first iteration, 33,500 after the second, 4,079 after the fourth and none after the ninth, in 38 minutes (the clean clone of commit dc486ea had 104,927 and 47,563 after two and did not converge). Its timing on extracted wires fails: the core misses setup by 6.969 ns at ss on 2,089 endpoints and hold by 0.067 ns at ff, and 12,943 pins break the slew or capacitance limit, because the clock trees move every clock gate after the placement's repair and leave the gate enables long, and constant nets (scan_en, the SRAM ties) were never repaired. The clock-tree stage now repairs slew and capacitance again and each SRAM has its own tie cell (817 violations on estimated wires down to 3), but no route has run with that yet (`runs/closure_pass6.rst`). Repair on the global route's wires and antenna repair are left out of the flow, because the incremental global route that each of their moves waits on did not finish in 7 and 27 minutes (`runs/closure_pass6.rst`). The RTL was frozen at commit 11c7a4a and changed after the freeze in commits 9bf4461 and 55dad42, which take the PSFP stream table's multiplexers off the congested centre (`runs/route_pass2.rst`). The outline is the one that the floorplan stage derived at commit 55dad42 and now takes from its settings (specification, section "Area and outline"): the core is 3,203.0 by 2,273.9 um (7.283 mm2) and the die 3,243.5 by 2,317.4 um (7.516 mm2).
 
 The placement of floorplan I (run I of `runs/floorplan_pass6.rst`, same colours) is in `runs/place_pass6_i.png`.
 
@@ -24,14 +24,14 @@ Figures marked f93acff come from the closure run of that commit on floorplan I (
 | Mutants | 85% over all modules, 70% in control logic | 26 of 30 (86.7%), 18 of 20 (90%); the four survivors never reach a port, or only after about a million frames (`doc/verification.rst`) | signoff mutants, 5312fa7 |
 | No unknown control output after reset, four-state | none | none in 1,500 core cycles | `tests/xstate`, 55dad42 |
 | Scan shift through every chain | all 16 chains | 16 of 16 on the final databases of the clone and of 441f6f1, the globally routed database of pass 1, the placed database of commit 2120f4a and run m's clock-tree database (commit 9d14c20) | `tests/scan` |
-| Setup, extracted wires | WNS 0 | -9.722 ns at ss on 2,051 endpoints and -1.434 ns at tt on 25 (clone; `make reports` -9.708 ns on 2,066 core endpoints); -16.138 ns (441f6f1, `make reports`); -6.653 ns in pass 1; all from the wires of an unconverged route, with no repair after the global route | clone, signoff slack and reports; pass 1, signoff slack |
-| Hold, extracted wires | at least 0 | -0.163 ns at ff, -0.206 ns at tt and -0.133 ns at ss, on 32, 30 and 15 endpoints, all into the gate control list SRAM's data inputs, in both modes (clone); -0.640 ns (441f6f1, `make reports`); -0.0008 ns on one endpoint in pass 1 | clone, signoff slack; pass 1 |
+| Setup, extracted wires | WNS 0 | -6.969 ns at ss on 2,089 core endpoints, TNS -1,860 ns (f93acff, `make reports`), from gate enables and constant nets left unrepaired after the trees; -9.722 ns at ss on 2,051 endpoints (clone of dc486ea, signoff slack); -6.653 ns in pass 1 | f93acff, `make reports`; clone and pass 1, signoff slack |
+| Hold, extracted wires | at least 0 | -0.067 ns at ff on 56 core endpoints and -0.108 ns at ss (f93acff, `make reports`); -0.163 ns at ff into the gate control list SRAM (clone of dc486ea); -0.0008 ns on one endpoint in pass 1 | f93acff, `make reports`; clone and pass 1, signoff slack |
 | Clock port skew at ss (sign-off) | core 0.5 ns, host 0.6 ns, test clock 1.2 ns | 0.673, 1.738 and 1.263 ns (clone; host 0.984 ns at tt and 0.616 ns at ff; clock slew 620 ps at tt on 215 of 21,625 pins); 0.510, 1.544 and 2.676 ns in pass 1 | clone and pass 1, signoff clocks |
 | Clock insertion and skew (`tests/clocks`) | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns, every corner | with the flow's own trees on the clock-tree database of floorplan I, estimated wires: at ss core 4.020 and 0.894 ns and host skew 0.701 ns fail, host insertion 2.847 ns and every port clock pass (rx at most 2.366 ns); every clock passes at tt and ff (`runs/clock_trees.rst`). On the clone's routed wires, extracted, with the earlier trees and floorplan: core 6.77 and 1.46 ns, host 6.09 and 2.23 ns at ss | `tests/clocks`, `runs/clock_trees.rst`, `runs/signoff_pass5.rst` |
 | Global routing on met1 to met4 | no overflow | 1,002 after the trees in the closure run of f93acff (met4 807, met3 173) with the flow's derating of met1 to met4 (0.45, 0.35, 0.2, 0.1) and 15 extra iterations; 7 to 15 in the judged routes of placements without clock trees on the present grid (`runs/grid_budget.rst`, `runs/synth_mapping.rst`); 2,714 in the clone of dc486ea | `runs/closure_pass6.rst`, `runs/signoff_pass5.rst` |
-| Routing, DRC and LVS | clean | routing 15 of 19 items fail, 20,789 met1 shorts and 8,600 met1 spacing faults; DRC 12 of 15 rule items fail (m1.2 8,433, m3.2 2,504, m2.2 1,898); LVS 4,868 shorts and 17 wires against a 2 kbyte SRAM's inner met1 (clone). The clone's detailed route: 104,927 violations after the first iteration, 47,563 after the second; pass 1: 96,972 router shorts, 18 of 21 DRC rule items, LVS 2,579 shorts | clone and pass 1, signoff routing, drc, lvs; `runs/route_pass5.rst` |
-| Antennas | none | 2,788 nets, worst ratio 3,838.89 against 2,775.60 (clone); 3,505 in pass 1 | clone and pass 1, signoff antenna |
-| Slew and capacitance | Liberty and sign-off limits | 13,501 slew pins (worst 28.93 ns) and 1,995 capacitance pins over at ss; every port buffered (clone); 22,794 and 2,489 in pass 1 | clone and pass 1, signoff electrical |
+| Routing, DRC and LVS | clean | the detailed route of f93acff converged to 0 violations in nine iterations (38 min on 8 threads); its sign-off routing, DRC and LVS follow in `runs/closure_pass6.rst`. Clone of dc486ea: routing 15 of 19 items fail, 20,789 met1 shorts and 8,600 met1 spacing faults; DRC 12 of 15 rule items fail (m1.2 8,433, m3.2 2,504, m2.2 1,898); LVS 4,868 shorts and 17 wires against a 2 kbyte SRAM's inner met1 (clone). The clone's detailed route: 104,927 violations after the first iteration, 47,563 after the second; pass 1: 96,972 router shorts, 18 of 21 DRC rule items, LVS 2,579 shorts | clone and pass 1, signoff routing, drc, lvs; `runs/route_pass5.rst` |
+| Antennas | none | 2,339 nets and 3,790 pins in the router's check after the route of f93acff, with antenna repair left out of the flow; 2,788 nets, worst ratio 3,838.89 against 2,775.60 (clone); 3,505 in pass 1 | clone and pass 1, signoff antenna |
+| Slew and capacitance | Liberty and sign-off limits | 12,943 violations at ss on the extracted wires of f93acff (`make reports`); the flow now repairs after the trees (3 left on estimated wires of main); 13,501 slew pins (worst 28.93 ns) and 1,995 capacitance pins over at ss; every port buffered (clone); 22,794 and 2,489 in pass 1 | clone and pass 1, signoff electrical |
 | Power and static IR drop | drop at most 3% per rail | `make ir` on the clock-tree database of floorplan I with the feed straps: 16.2 mV (0.90%) on VDD and 16.9 mV (0.94%) on VSS, at more cell power than the workload's (40.5 mV without the feed straps); not yet run by the sign-off command on this grid. 0.74% on both rails on the earlier grid and floorplan (clone); 169.4 mW at tt on the workload (SRAMs 71.3 mW) in pass 1 | `runs/closure_pass6.rst`, clone and pass 1, signoff power and ir |
 | Utilization and outline | 45%, 1.4:1 | 45.6% at the floorplan and 47.4% placed with the units kept (every floorplan rule passes, 33 of 33), 46.9% placed flat; 48.7% on the clone's final database; 1.400:1, the outline frozen at 55dad42 | `tests/floorplan`, `runs/synth_mapping.rst` |
 | Size | about 40,000 placed cells, NUM_STREAMS in 16 to 40 | 113,581 cells after synthesis with the units kept and mapped by unit at NUM_STREAMS 16, 109,346 flat (`runs/synth_mapping.rst`); the specification's planned size is corrected | specification |
@@ -42,9 +42,9 @@ Closed: the specification, interface manual and review table under `doc/`; the f
 
 Open, with their figures in the table above and in `signoff/pending`:
 
-- Routing. The closure run of commit f93acff is the first on floorplan I and the new grid. Its detailed router took 75,611 violations after the first iteration to 33,500 after the second and 31,737 after the third, about 9 minutes each on 8 threads, so it converges faster than on the earlier floorplan (104,927 and 47,563) but has not converged; the global route after the trees overflows by 1,002, most of it on met4, where the feed straps take capacity (`runs/closure_pass6.rst`). Routing, DRC, LVS, antennas, slew and setup and hold on extracted wires fail until it does.
+- Routing. The detailed route of the closure run of commit f93acff converged (0 violations after nine iterations in 38 minutes), though its global route after the trees still overflows by 1,002, most of it on met4, where the feed straps take capacity (`runs/closure_pass6.rst`). Its sign-off routing, DRC and LVS results are in its record.
 - Repair on the global route's wires and antenna repair are left out of the flow, because the incremental global route that each of their moves waits on had not finished after 7 and 27 minutes (`runs/closure_pass6.rst`). The last fixes are to come from a scripted ECO stage on the routed database, which the flow does not have yet.
-- Timing. The closure run's global route put the core at -3.331 ns at ss, from gate enables that the clock trees left long and unrepaired. The clock-tree stage now repairs slew and capacitance after the trees and every SRAM has its own tie cell (817 violations on estimated wires down to 3); no route has run with these changes. The hold misses of the clean clone of dc486ea into the gate control list SRAM were on the earlier floorplan.
+- Timing and electrical. On the extracted wires of f93acff the core misses setup by 6.969 ns at ss and hold by 0.067 ns at ff, with 12,943 slew and capacitance violations, from gate enables that the clock trees left long and unrepaired and from constant nets. The clock-tree stage now repairs slew and capacitance after the trees and every SRAM has its own tie cell (817 violations on estimated wires down to 3); no route has run with these changes.
 - Clock trees: with the flow's own trees the core misses its limits at ss (4.020 ns insertion, 0.894 ns skew on estimated wires) and the host its skew (0.701 ns); every port clock passes, and every clock passes at tt and ff (`runs/clock_trees.rst`). The written budget is 0.3 to 1.2 ns short of the measured paths, mostly in the gated branches.
 - The hierarchical synthesis with a mapping per unit, the SRAM capture flops beside their pins, the electrical repair after the trees and the SRAM tie cells were merged after the closure run started, so no run of main's head has gone past the clock-tree stage (on 4 threads: every floorplan rule, core -0.178 ns on 2 endpoints after the trees).
 - The whole run time of `make signoff` has not been measured in one run: the clean clone of dc486ea was split over two sign-off runs (`runs/signoff_pass5.rst`), and the closure runs were continued in their clone as the flow was mended.
