@@ -2,9 +2,9 @@
 
 Galeras-TSW is the relay of a six-port 100BASE-T1 zonal Ethernet switch. It receives frames on six MII ports, runs the IEEE 802.1Q forwarding process as a pipeline (VLAN classification, a two-way hashed filtering database with learning and aging, per-stream filtering and policing), keeps every frame in an 8 KB shared buffer, and sends it through strict priority behind time-aware gates. Frames of traffic classes 6 and 7 may leave before they have been received in full, and such a frame whose FCS fails is cut short and ends with an inverted FCS. The block is one flat level, `galeras_tsw`, in sky130hd with nine sky130 SRAM macros. The core runs at 83.3 MHz, and the port and core clocks can be stopped.
 
-![Routed block](runs/final_pass5.png)
+![Routed block](runs/final_pass6.png)
 
-The picture is the routed database of the clean-clone `make signoff` run of commit dc486ea (`runs/signoff_pass5.rst`), drawn by `flow/picture.py` from its DEF: cells are coloured by unit (header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red at the two corridor ends), SRAMs dark grey, wires not drawn.
+The picture is the routed database of the closure run of commit f93acff (`runs/closure_pass6.rst`), drawn by `flow/picture.py` from its DEF: cells are coloured by unit (header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red at the corridor's west end), SRAMs dark grey (the FDB and gate list row under the corridor, the packet buffer row on the south edge), wires not drawn.
 
 The block is not signed off. The closure work of this pass rearranged the floorplan so that both SRAM rows face one open logic field (`runs/floorplan_pass6.rst`), derived the power grid from its IR budget with feed straps through the rows' gaps (`runs/grid_budget.rst`, `runs/closure_pass6.rst`), built every clock tree by the flow's own procedures against a written insertion budget (`runs/clock_trees.rst`), fixed each SRAM's read capture flops beside its pins (`runs/sram_neighbours.rst`), and kept the units' names through synthesis with a mapping chosen per unit on the outline frozen at commit 55dad42 (`runs/synth_hierarchy.rst`, `runs/synth_mapping.rst`). A clean clone of commit f93acff (flat netlist, before the hierarchical synthesis was merged) ran `make signoff` on 8 threads, and its detailed route converged for the first time: 75,611 violations after the first iteration, 33,500 after the second, 4,079 after the fourth and none after the ninth, in 38 minutes (the clean clone of commit dc486ea had 104,927 and 47,563 after two and did not converge). Its timing on extracted wires fails: the core misses setup by 6.969 ns at ss on 2,089 endpoints and hold by 0.067 ns at ff, and 12,943 pins break the slew or capacitance limit, because the clock trees move every clock gate after the placement's repair and leave the gate enables long, and constant nets (scan_en, the SRAM ties) were never repaired. The clock-tree stage now repairs slew and capacitance again and each SRAM has its own tie cell (817 violations on estimated wires down to 3), but no route has run with that yet (`runs/closure_pass6.rst`). Repair on the global route's wires and antenna repair are left out of the flow, because the incremental global route that each of their moves waits on did not finish in 7 and 27 minutes (`runs/closure_pass6.rst`). The RTL was frozen at commit 11c7a4a and changed after the freeze in commits 9bf4461 and 55dad42, which take the PSFP stream table's multiplexers off the congested centre (`runs/route_pass2.rst`). The outline is the one that the floorplan stage derived at commit 55dad42 and now takes from its settings (specification, section "Area and outline"): the core is 3,203.0 by 2,273.9 um (7.283 mm2) and the die 3,243.5 by 2,317.4 um (7.516 mm2).
 
