@@ -193,3 +193,45 @@ enable's ``o21ai_0`` drives 0.216 pF at 11.4 ns of slew, and the
 ``scan_en`` tree and the SRAM tie nets. The electrical repair after the trees
 and the SRAM tie cells (above) came after this run's clock-tree stage; they
 are the next run's first test.
+
+The project's checks on the third run's final database, extracted wires:
+
+.. table:: Third run, project checks
+
+   ===============================  =============================================
+   Check                            Result
+   ===============================  =============================================
+   tests/clocks at ss               core 4.819 ns insertion, 1.328 ns skew: fail;
+                                    host 2.360 and 0.503 ns, every port clock
+                                    (at most 2.482 and 0.422 ns): pass
+   tests/clocks at tt and ff        every clock passes (core 2.342 and 0.462 ns at
+                                    tt, 1.757 and 0.449 ns at ff)
+   tests/resets at ss and ff        pass; recovery at least 2.452 ns at ss,
+                                    removal at least 0.094 ns at ff
+   floorplan check                  every rule passes
+   pass-through inputs, ss          +5.911 ns (pt_rd_in to rd_stage)
+   pass-through outputs, ss         +4.178 ns (wr_stage to pt_wr_out)
+   pass-through hold, ff            +0.373 ns in, +0.270 ns out
+   ===============================  =============================================
+
+The pass-through figures are a timing session of their own on the final
+database with the run's SPEF, one corner a session, from and to the
+``pt_*`` ports with the functional constraints, whose budgets count from
+the host tree's mean arrival.
+
+Main's head to the global route
+-------------------------------
+
+Main's head (commit ``e92db7c`` with the electrical repair after the trees
+and the SRAM tie cells: units kept and mapped by unit) was taken to the
+route stage on 4 threads, to see the changes before a full run. Its global
+route after the trees overflowed by 1,928 (met4 936, met3 634, met1 244),
+against 1,002 for the flat netlist of the third run, and the core's setup
+on its wires was -4.650 ns on 1,311 endpoints, hold -0.483 ns. The worst
+paths now end in the queue manager (``walk_cell``) and the header stage's
+forwarding registers, through weak cells on long wires (an ``inv_1`` with
+0.131 pF), no longer at clock gate enables. The hierarchical netlist's
+wire is 6% longer at placement (``runs/synth_mapping.rst``) and its first
+detailed iteration was 7% worse on the earlier floorplan
+(``runs/synth_hierarchy.rst``), so whether the next full run takes the
+flat netlist or the units kept is still to be judged.
