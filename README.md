@@ -19,15 +19,16 @@ Figures marked f93acff come from the closure run of that commit on floorplan I (
 | Forwarding decisions at line rate | at most 93 core cycles each | 92.95 | signoff bench, 55dad42 and pass 1 |
 | Cut-through latency, C-TAG pop to first transmit FIFO word | at most 12 core cycles | 10, unicast and each copy of a frame flooded to five idle ports | `tests/latency`, 55dad42 |
 | Clock stop and restart under traffic | under 50,000 cycles, no corrupted frame with a good FCS, no cost to other ports, a frame 300 cycles after return forwarded | 35,297 cycles, 0, 0, 7 of 7; the same on the clone's final netlist, from each of the sign-off's four gatesim starts (cells without delay) | `tests/clockstop`, 55dad42; clone, `runs/handoff_pass5.rst` |
-| Recovery and removal on every reset endpoint | slack at least 0 at ss and ff | all 13,511 asynchronous reset pins timed and met on the clone's extracted wires: recovery 2.438 ns at ss, removal 0.082 ns at ff (unconverged route) | `tests/resets`, `runs/handoff_pass5.rst` |
+| Recovery and removal on every reset endpoint | slack at least 0 at ss and ff | every asynchronous reset pin timed and met on the extracted wires of f93acff, whose route converged: recovery at least 2.452 ns at ss, removal at least 0.094 ns at ff; also on the clone of dc486ea (2.438 and 0.082 ns) | `tests/resets`, `runs/closure_pass6.rst`, `runs/handoff_pass5.rst` |
 | Coverage of the RTL by the bench | 90% of lines and branches | 97.8% lines, 96.8% branches | signoff coverage, 55dad42 (97.8% and 96.8% in pass 1) |
 | Mutants | 85% over all modules, 70% in control logic | 26 of 30 (86.7%), 18 of 20 (90%); the four survivors never reach a port, or only after about a million frames (`doc/verification.rst`) | signoff mutants, 5312fa7 |
 | No unknown control output after reset, four-state | none | none in 1,500 core cycles | `tests/xstate`, 55dad42 |
 | Scan shift through every chain | all 16 chains | 16 of 16 on the final databases of the clone and of 441f6f1, the globally routed database of pass 1, the placed database of commit 2120f4a and run m's clock-tree database (commit 9d14c20) | `tests/scan` |
+| Pass-through budgets (10 ns in, 11 ns out) | met at ss, hold at ff | +5.911 ns into the read stage and +4.178 ns out of the write stage at ss, hold +0.373 ns in and +0.270 ns out at ff, both stages at the west end (f93acff) | `runs/closure_pass6.rst` |
 | Setup, extracted wires | WNS 0 | -6.969 ns at ss on 2,089 core endpoints, TNS -1,860 ns (f93acff, `make reports`), from gate enables and constant nets left unrepaired after the trees; -9.722 ns at ss on 2,051 endpoints (clone of dc486ea, signoff slack); -6.653 ns in pass 1 | f93acff, `make reports`; clone and pass 1, signoff slack |
 | Hold, extracted wires | at least 0 | -0.067 ns at ff on 56 core endpoints and -0.108 ns at ss (f93acff, `make reports`); -0.163 ns at ff into the gate control list SRAM (clone of dc486ea); -0.0008 ns on one endpoint in pass 1 | f93acff, `make reports`; clone and pass 1, signoff slack |
 | Clock port skew at ss (sign-off) | core 0.5 ns, host 0.6 ns, test clock 1.2 ns | 0.673, 1.738 and 1.263 ns (clone; host 0.984 ns at tt and 0.616 ns at ff; clock slew 620 ps at tt on 215 of 21,625 pins); 0.510, 1.544 and 2.676 ns in pass 1 | clone and pass 1, signoff clocks |
-| Clock insertion and skew (`tests/clocks`) | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns, every corner | with the flow's own trees on the clock-tree database of floorplan I, estimated wires: at ss core 4.020 and 0.894 ns and host skew 0.701 ns fail, host insertion 2.847 ns and every port clock pass (rx at most 2.366 ns); every clock passes at tt and ff (`runs/clock_trees.rst`). On the clone's routed wires, extracted, with the earlier trees and floorplan: core 6.77 and 1.46 ns, host 6.09 and 2.23 ns at ss | `tests/clocks`, `runs/clock_trees.rst`, `runs/signoff_pass5.rst` |
+| Clock insertion and skew (`tests/clocks`) | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns, every corner | on the routed, extracted wires of f93acff with the flow's own trees: at ss the core fails (4.819 ns, skew 1.328 ns), the host (2.360 and 0.503 ns) and every port clock (at most 2.482 and 0.422 ns) pass; every clock passes at tt and ff. On the clone of dc486ea with the earlier trees and floorplan: core 6.77 and 1.46 ns, host 6.09 and 2.23 ns at ss | `tests/clocks`, `runs/closure_pass6.rst`, `runs/clock_trees.rst` |
 | Global routing on met1 to met4 | no overflow | 1,002 after the trees in the closure run of f93acff (met4 807, met3 173) with the flow's derating of met1 to met4 (0.45, 0.35, 0.2, 0.1) and 15 extra iterations; 7 to 15 in the judged routes of placements without clock trees on the present grid (`runs/grid_budget.rst`, `runs/synth_mapping.rst`); 2,714 in the clone of dc486ea | `runs/closure_pass6.rst`, `runs/signoff_pass5.rst` |
 | Routing, DRC and LVS | clean | the detailed route of f93acff converged to 0 violations in nine iterations (38 min on 8 threads); its sign-off routing, DRC and LVS follow in `runs/closure_pass6.rst`. Clone of dc486ea: routing 15 of 19 items fail, 20,789 met1 shorts and 8,600 met1 spacing faults; DRC 12 of 15 rule items fail (m1.2 8,433, m3.2 2,504, m2.2 1,898); LVS 4,868 shorts and 17 wires against a 2 kbyte SRAM's inner met1 (clone). The clone's detailed route: 104,927 violations after the first iteration, 47,563 after the second; pass 1: 96,972 router shorts, 18 of 21 DRC rule items, LVS 2,579 shorts | clone and pass 1, signoff routing, drc, lvs; `runs/route_pass5.rst` |
 | Antennas | none | 2,339 nets and 3,790 pins in the router's check after the route of f93acff, with antenna repair left out of the flow; 2,788 nets, worst ratio 3,838.89 against 2,775.60 (clone); 3,505 in pass 1 | clone and pass 1, signoff antenna |
