@@ -83,6 +83,7 @@ after its fifth or tenth extra iteration from route_first on.
    closure_pass6, first      global route      -0.123   -0.149   -0.089   456       \-       \-
    closure_pass6, second     global route      -1.649   -473.3   0.010    967       \-       \-
    closure_pass6, third      detailed route    -6.969   -1,860   -0.067   1,033     0        \-
+   closure_pass6, sign-off   whole sign-off    -6.980   -1,878   -0.086   \-        \-       1.294 cells
    ========================  ================  =======  =======  =======  ========  =======  ===========
 
 The synthesis figures are before placement, with no wires, and include no
@@ -152,7 +153,9 @@ The closure_pass6 rows are the closure runs on floorplan I: the first and
 second give the clock-tree stage's timing and the route stage's global
 route (the second's WNS and TNS on that route's wires), the third the
 project's reports on extracted wires (core setup at ss, hold at ff), the
-detailed-route stage's global route and the router's final count.
+detailed-route stage's global route and the router's final count. The
+sign-off row is the sign-off command's timing on the third run (setup at ss,
+hold at ff in functional mode) and its recorded cell area.
 
 DRC is the detailed router's violation count at the end of its last iteration.
 The signoff_pass5 row is the sign-off command's timing on the clean clone

@@ -235,3 +235,54 @@ wire is 6% longer at placement (``runs/synth_mapping.rst``) and its first
 detailed iteration was 7% worse on the earlier floorplan
 (``runs/synth_hierarchy.rst``), so whether the next full run takes the
 flat netlist or the units kept is still to be judged.
+
+Sign-off of the third run
+-------------------------
+
+``make signoff`` ran to its end in the third run's clone: from the
+floorplan stage to the sign-off command and the clock-stop check of its
+netlist runs in 8,728 s (2 h 25 min) on 8 threads, with the synthesis of
+the same clone before it (the netlist did not change). It is the first
+whole sign-off with ``--record`` since pass 1, and ``runs/signoff.csv``
+holds its figures::
+
+    SIGNOFF FAIL galeras_tsw (not signed off): 20 passed; failed: routing, drc, lvs, goals, record; open: antenna, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+    make signoff: 8728 s, exit 1
+
+Routing, DRC, LVS, goals and record failed only on their pending rows::
+
+    FAIL  routing      6 of 7 items passed, 1556 s
+            fail pending/*: nothing fails under the pending row galeras_tsw:routing: remove the row
+    FAIL  lvs          11 of 12 items passed, 1503 s
+            fail pending/*: nothing fails under the pending row galeras_tsw:lvs: remove the row
+    FAIL  drc          3 of 4 items passed, 2826 s
+            fail pending/*: nothing fails under the pending row galeras_tsw:drc: remove the row
+
+so the route, its GDS and its netlist are clean, and those five rows have
+left ``signoff/pending``. The misses that remain:
+
+.. table:: Sign-off of the third run against the clean clone of dc486ea
+
+   ===========  ==========================================  ==========================================
+   Check        dc486ea                                     f93acff
+   ===========  ==========================================  ==========================================
+   routing      40,105 markers                              pass
+   drc          12 of 15 rule items fail                    pass
+   lvs          4,868 shorts, 17 wires at an SRAM edge      pass
+   antenna      2,788 nets                                  2,339 nets (no antenna repair)
+   slack        setup -9.722 ns at ss on 2,051 endpoints,   setup -6.980 ns at ss on 2,094, hold
+                hold -0.163 ns at ff                        -0.086 ns at ff (68), shift-mode hold
+                                                            -0.177 ns at ff (119)
+   clocks       port skew core 0.673, host 1.738, test      port skew passes; clock slew 396 ps at
+                1.263 ns; clock slew 620 ps at tt           tt on 819 pins
+   electrical   13,501 slew and 1,995 capacitance pins      11,231 slew and 1,786 capacitance pins
+   ir           0.74% on both rails (earlier grid)          0.59% on VDD, 0.60% on VSS
+   record       not recorded                                recorded
+   ===========  ==========================================  ==========================================
+
+The project's own checks passed in the same run but for ``tests/clocks``
+(core at ss): the scan shift through all 16 chains, the unit tests, the
+latency test and its failure at 5 cycles, the four-state run, the reset
+check at ss and ff, the floorplan check, the hand-off views with their
+read-back, and the clock-stop check on all four gatesim runs of the
+netlist (12 stops in 35,297 core cycles, 7 of 7 first frames forwarded).
