@@ -6,7 +6,7 @@ Galeras-TSW is the relay of a six-port 100BASE-T1 zonal Ethernet switch. It rece
 
 The picture is the routed database of the closure run of commit f93acff (`runs/closure_pass6.rst`), drawn by `flow/picture.py` from its DEF: cells are coloured by unit (header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red at the corridor's west end), SRAMs dark grey (the FDB and gate list row under the corridor, the packet buffer row on the south edge), wires not drawn.
 
-The block is not signed off. The closure work of this pass rearranged the floorplan so that both SRAM rows face one open logic field (`runs/floorplan_pass6.rst`), derived the power grid from its IR budget with feed straps through the rows' gaps (`runs/grid_budget.rst`, `runs/closure_pass6.rst`), built every clock tree by the flow's own procedures against a written insertion budget (`runs/clock_trees.rst`), fixed each SRAM's read capture flops beside its pins (`runs/sram_neighbours.rst`), and kept the units' names through synthesis with a mapping chosen per unit on the outline frozen at commit 55dad42 (`runs/synth_hierarchy.rst`, `runs/synth_mapping.rst`). A clean clone of commit f93acff (flat netlist, before the hierarchical synthesis was merged) ran `make signoff` on 8 threads, and its detailed route converged for the first time: 75,611 violations after the first iteration, 33,500 after the second, 4,079 after the fourth and none after the ninth, in 38 minutes (the clean clone of commit dc486ea had 104,927 and 47,563 after two and did not converge). Its timing on extracted wires fails: the core misses setup by 6.969 ns at ss on 2,089 endpoints and hold by 0.067 ns at ff, and 12,943 pins break the slew or capacitance limit, because the clock trees move every clock gate after the placement's repair and leave the gate enables long, and constant nets (scan_en, the SRAM ties) were never repaired. The clock-tree stage now repairs slew and capacitance again and each SRAM has its own tie cell (817 violations on estimated wires down to 3), but no route has run with that yet (`runs/closure_pass6.rst`). Repair on the global route's wires and antenna repair are left out of the flow, because the incremental global route that each of their moves waits on did not finish in 7 and 27 minutes (`runs/closure_pass6.rst`). The RTL was frozen at commit 11c7a4a and changed after the freeze in commits 9bf4461 and 55dad42, which take the PSFP stream table's multiplexers off the congested centre (`runs/route_pass2.rst`). The outline is the one that the floorplan stage derived at commit 55dad42 and now takes from its settings (specification, section "Area and outline"): the core is 3,203.0 by 2,273.9 um (7.283 mm2) and the die 3,243.5 by 2,317.4 um (7.516 mm2).
+The block is not signed off. The closure work of this pass rearranged the floorplan so that both SRAM rows face one open logic field (`runs/floorplan_pass6.rst`), derived the power grid from its IR budget with feed straps through the rows' gaps (`runs/grid_budget.rst`), built every clock tree by the flow's own procedures against a written insertion budget (`runs/clock_trees.rst`), fixed each SRAM's read capture flops beside its pins (`runs/sram_neighbours.rst`), and kept the units' names through synthesis with a mapping chosen per unit on the outline frozen at commit 55dad42 (`runs/synth_hierarchy.rst`, `runs/synth_mapping.rst`). A clean clone of commit f93acff (flat netlist, before the hierarchical synthesis was merged) ran `make signoff` to its end on 8 threads, 8,728 s from the floorplan on (`runs/closure_pass6.rst`): its detailed route converged in nine iterations and 38 minutes, and routing, DRC, LVS, IR drop (0.59% and 0.60%), port skew, power and every other sign-off check pass except antenna (2,339 nets), slack (setup -6.980 ns at ss on 2,094 endpoints, hold -0.086 ns at ff), clock slew at tt (396 ps on 819 pins) and electrical (11,231 slew and 1,786 capacitance pins). The timing and electrical misses come from gate enables that the clock trees left long and from constant nets (scan_en, the SRAM ties); the clock-tree stage now repairs them and each SRAM has its own tie cell (817 violations on estimated wires down to 3), but no route has run with that yet. Repair on the global route's wires and antenna repair are left out of the flow, because the incremental global route that each of their moves waits on did not finish in 7 and 27 minutes. The RTL was frozen at commit 11c7a4a and changed after the freeze in commits 9bf4461 and 55dad42 (`runs/route_pass2.rst`). The outline is the one that the floorplan stage derived at commit 55dad42 and now takes from its settings (specification, section "Area and outline"): the core is 3,203.0 by 2,273.9 um (7.283 mm2) and the die 3,243.5 by 2,317.4 um (7.516 mm2).
 
 The placement of floorplan I (run I of `runs/floorplan_pass6.rst`, same colours) is in `runs/place_pass6_i.png`.
 
@@ -25,30 +25,30 @@ Figures marked f93acff come from the closure run of that commit on floorplan I (
 | No unknown control output after reset, four-state | none | none in 1,500 core cycles | `tests/xstate`, 55dad42 |
 | Scan shift through every chain | all 16 chains | 16 of 16 on the final databases of the clone and of 441f6f1, the globally routed database of pass 1, the placed database of commit 2120f4a and run m's clock-tree database (commit 9d14c20) | `tests/scan` |
 | Pass-through budgets (10 ns in, 11 ns out) | met at ss, hold at ff | +5.911 ns into the read stage and +4.178 ns out of the write stage at ss, hold +0.373 ns in and +0.270 ns out at ff, both stages at the west end (f93acff) | `runs/closure_pass6.rst` |
-| Setup, extracted wires | WNS 0 | -6.969 ns at ss on 2,089 core endpoints, TNS -1,860 ns (f93acff, `make reports`), from gate enables and constant nets left unrepaired after the trees; -9.722 ns at ss on 2,051 endpoints (clone of dc486ea, signoff slack); -6.653 ns in pass 1 | f93acff, `make reports`; clone and pass 1, signoff slack |
-| Hold, extracted wires | at least 0 | -0.067 ns at ff on 56 core endpoints and -0.108 ns at ss (f93acff, `make reports`); -0.163 ns at ff into the gate control list SRAM (clone of dc486ea); -0.0008 ns on one endpoint in pass 1 | f93acff, `make reports`; clone and pass 1, signoff slack |
-| Clock port skew at ss (sign-off) | core 0.5 ns, host 0.6 ns, test clock 1.2 ns | 0.673, 1.738 and 1.263 ns (clone; host 0.984 ns at tt and 0.616 ns at ff; clock slew 620 ps at tt on 215 of 21,625 pins); 0.510, 1.544 and 2.676 ns in pass 1 | clone and pass 1, signoff clocks |
+| Setup, extracted wires | WNS 0 | -6.980 ns at ss on 2,094 endpoints (f93acff, signoff slack; `make reports` -6.969 ns), from gate enables and constant nets left unrepaired after the trees; -9.722 ns on the clone of dc486ea | signoff slack, `runs/closure_pass6.rst` |
+| Hold, extracted wires | at least 0 | -0.086 ns at ff on 68 endpoints and -0.120 ns at ss on 1 in functional mode; shift-mode hold -0.177 ns at ff on 119 endpoints and pt_rd_out output hold -0.062 ns at ff (f93acff); -0.163 ns at ff on the clone of dc486ea | signoff slack |
+| Clock port skew and slew (sign-off) | port skew core 0.5 ns, host 0.6 ns, test clock 1.2 ns; clock slew 150 ps | port skew passes at every corner on f93acff; clock slew 396 ps at tt on 819 of 21,625 pins (f93acff). Clone of dc486ea: port skew 0.673, 1.738 and 1.263 ns at ss | signoff clocks |
 | Clock insertion and skew (`tests/clocks`) | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns, every corner | on the routed, extracted wires of f93acff with the flow's own trees: at ss the core fails (4.819 ns, skew 1.328 ns), the host (2.360 and 0.503 ns) and every port clock (at most 2.482 and 0.422 ns) pass; every clock passes at tt and ff. On the clone of dc486ea with the earlier trees and floorplan: core 6.77 and 1.46 ns, host 6.09 and 2.23 ns at ss | `tests/clocks`, `runs/closure_pass6.rst`, `runs/clock_trees.rst` |
 | Global routing on met1 to met4 | no overflow | 1,002 after the trees in the closure run of f93acff (met4 807, met3 173) with the flow's derating of met1 to met4 (0.45, 0.35, 0.2, 0.1) and 15 extra iterations; 7 to 15 in the judged routes of placements without clock trees on the present grid (`runs/grid_budget.rst`, `runs/synth_mapping.rst`); 2,714 in the clone of dc486ea | `runs/closure_pass6.rst`, `runs/signoff_pass5.rst` |
-| Routing, DRC and LVS | clean | the detailed route of f93acff converged to 0 violations in nine iterations (38 min on 8 threads); its sign-off routing, DRC and LVS follow in `runs/closure_pass6.rst`. Clone of dc486ea: routing 15 of 19 items fail, 20,789 met1 shorts and 8,600 met1 spacing faults; DRC 12 of 15 rule items fail (m1.2 8,433, m3.2 2,504, m2.2 1,898); LVS 4,868 shorts and 17 wires against a 2 kbyte SRAM's inner met1 (clone). The clone's detailed route: 104,927 violations after the first iteration, 47,563 after the second; pass 1: 96,972 router shorts, 18 of 21 DRC rule items, LVS 2,579 shorts | clone and pass 1, signoff routing, drc, lvs; `runs/route_pass5.rst` |
-| Antennas | none | 2,339 nets and 3,790 pins in the router's check after the route of f93acff, with antenna repair left out of the flow; 2,788 nets, worst ratio 3,838.89 against 2,775.60 (clone); 3,505 in pass 1 | clone and pass 1, signoff antenna |
-| Slew and capacitance | Liberty and sign-off limits | 12,943 violations at ss on the extracted wires of f93acff (`make reports`); the flow now repairs after the trees (3 left on estimated wires of main); 13,501 slew pins (worst 28.93 ns) and 1,995 capacitance pins over at ss; every port buffered (clone); 22,794 and 2,489 in pass 1 | clone and pass 1, signoff electrical |
-| Power and static IR drop | drop at most 3% per rail | `make ir` on the clock-tree database of floorplan I with the feed straps: 16.2 mV (0.90%) on VDD and 16.9 mV (0.94%) on VSS, at more cell power than the workload's (40.5 mV without the feed straps); not yet run by the sign-off command on this grid. 0.74% on both rails on the earlier grid and floorplan (clone); 169.4 mW at tt on the workload (SRAMs 71.3 mW) in pass 1 | `runs/closure_pass6.rst`, clone and pass 1, signoff power and ir |
+| Routing, DRC and LVS | clean | routing, DRC and LVS pass on f93acff, whose detailed route converged to 0 violations in nine iterations (38 min on 8 threads). Clone of dc486ea: 40,105 routing markers, 12 of 15 DRC rule items, 4,868 LVS shorts | signoff routing, drc, lvs; `runs/closure_pass6.rst` |
+| Antennas | none | 2,339 nets over the ratio on f93acff, worst 1,666.57 against 400.00 on met3, with antenna repair left out of the flow; 2,788 on the clone of dc486ea after jumpers | signoff antenna, `runs/closure_pass6.rst` |
+| Slew and capacitance | Liberty and sign-off limits | 11,231 slew pins (worst 17.91 ns on the scan_en tree) and 1,786 capacitance pins over at ss on f93acff; the flow now repairs after the trees and ties each SRAM on its own (3 left on estimated wires of main); 13,501 and 1,995 on the clone of dc486ea | signoff electrical, `runs/closure_pass6.rst` |
+| Power and static IR drop | drop at most 3% per rail | 0.59% on VDD and 0.60% on VSS (10.7 and 10.8 mV) on the present grid, power 146.3 mW on the workload (f93acff); 0.74% on the earlier grid (clone of dc486ea) | signoff ir and power, `runs/signoff.csv` |
 | Utilization and outline | 45%, 1.4:1 | 45.6% at the floorplan and 47.4% placed with the units kept (every floorplan rule passes, 33 of 33), 46.9% placed flat; 48.7% on the clone's final database; 1.400:1, the outline frozen at 55dad42 | `tests/floorplan`, `runs/synth_mapping.rst` |
 | Size | about 40,000 placed cells, NUM_STREAMS in 16 to 40 | 113,581 cells after synthesis with the units kept and mapped by unit at NUM_STREAMS 16, 109,346 flat (`runs/synth_mapping.rst`); the specification's planned size is corrected | specification |
 
 ## Closed and open
 
-Closed: the specification, interface manual and review table under `doc/`; the full RTL with the two PSFP changes after the freeze; the self-checking bench of twelve runs with 97.8% line and 96.8% branch coverage; the unit tests, the cut-through latency test, the four-state run and the clock-stop check; the constraints of both modes; the flow through routing, fill and the GDS, with clock trees and repair at both corners in both modes; the hand-off views and the reset timing check on the final database; floorplan I with both SRAM rows facing one logic field, judged against the earlier floorplan and two other arrangements, and its second design review (`doc/design_review.rst`, findings F1 to F6); the power grid derived from its IR budget with feed straps through the rows' gaps; the clock trees built by the flow against a written insertion budget; unit names on every cell; the scan chains, shifted through in simulation; the floorplan rules check; the outline; a whole sign-off run in both modes, recorded in `runs/signoff.csv` and `runs/signoff_pass1.rst`, and every sign-off check on the clean clone of commit dc486ea, over two runs (`runs/signoff_pass5.rst`).
+Closed: the specification, interface manual and review table under `doc/`; the full RTL with the two PSFP changes after the freeze; the self-checking bench of twelve runs with 97.8% line and 96.8% branch coverage; the unit tests, the cut-through latency test, the four-state run and the clock-stop check; the constraints of both modes; the flow through routing, fill and the GDS, with clock trees and repair at both corners in both modes; the hand-off views and the reset timing check on the final database; floorplan I with both SRAM rows facing one logic field, judged against the earlier floorplan and two other arrangements, and its second design review (`doc/design_review.rst`, findings F1 to F6); the power grid derived from its IR budget with feed straps through the rows' gaps; the clock trees built by the flow against a written insertion budget; unit names on every cell; the scan chains, shifted through in simulation; the floorplan rules check; the outline; a whole sign-off run in both modes on a converged route with routing, DRC, LVS and IR drop clean, recorded in `runs/signoff.csv` and `runs/closure_pass6.rst`.
 
 Open, with their figures in the table above and in `signoff/pending`:
 
-- Routing. The detailed route of the closure run of commit f93acff converged (0 violations after nine iterations in 38 minutes), though its global route after the trees still overflows by 1,002, most of it on met4, where the feed straps take capacity (`runs/closure_pass6.rst`). Its sign-off routing, DRC and LVS results are in its record.
+- Antennas. 2,339 nets break the ratio on f93acff, with antenna repair left out of the flow. The global route after the trees still overflows by 1,002, most of it on met4, where the feed straps take capacity, though the detailed route converges (`runs/closure_pass6.rst`).
 - Repair on the global route's wires and antenna repair are left out of the flow, because the incremental global route that each of their moves waits on had not finished after 7 and 27 minutes (`runs/closure_pass6.rst`). The last fixes are to come from a scripted ECO stage on the routed database, which the flow does not have yet.
 - Timing and electrical. On the extracted wires of f93acff the core misses setup by 6.969 ns at ss and hold by 0.067 ns at ff, with 12,943 slew and capacitance violations, from gate enables that the clock trees left long and unrepaired and from constant nets. The clock-tree stage now repairs slew and capacitance after the trees and every SRAM has its own tie cell (817 violations on estimated wires down to 3); no route has run with these changes.
 - Clock trees: with the flow's own trees the core misses its limits at ss (4.020 ns insertion, 0.894 ns skew on estimated wires) and the host its skew (0.701 ns); every port clock passes, and every clock passes at tt and ff (`runs/clock_trees.rst`). The written budget is 0.3 to 1.2 ns short of the measured paths, mostly in the gated branches.
 - The hierarchical synthesis with a mapping per unit, the SRAM capture flops beside their pins, the electrical repair after the trees and the SRAM tie cells were merged after the closure run started, so no run of main's head has gone past the clock-tree stage (on 4 threads: every floorplan rule, core -0.178 ns on 2 endpoints after the trees).
-- The whole run time of `make signoff` has not been measured in one run: the clean clone of dc486ea was split over two sign-off runs (`runs/signoff_pass5.rst`), and the closure runs were continued in their clone as the flow was mended.
+- The run time of `make signoff` is measured from the floorplan stage on (8,728 s): the third closure run reused its clone's synthesis of the same netlist.
 - The block is 2.8 times the planned cell count; the specification gives the synthesized size.
 
 There is one level, `galeras_tsw`, so flat timing across a hierarchy does not apply.
