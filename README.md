@@ -12,7 +12,7 @@ The placement of floorplan I (run I of `runs/floorplan_pass6.rst`, same colours)
 
 ## Targets and results
 
-Figures marked f93acff come from the closure run of that commit on floorplan I (`runs/closure_pass6.rst`), still running when this table was written. Figures marked pass 1 come from the whole sign-off run of commit 30a92fe on the database of the first full pass (RTL of commit 11c7a4a), with extracted wires. Figures marked clone come from the clean-clone `make signoff` run of commit dc486ea (`runs/signoff_pass5.rst`): its final database, its timing reports on extracted wires (`make reports`), the project's checks on it and the sign-off command's two runs. Figures marked 441f6f1 come from the clean clone of that commit (`runs/route_pass4.rst`). Figures marked 55dad42 come from the RTL and bench of that commit, and 5312fa7 marks the bench's case data of the merge. The other layout figures name their runs. Setup is at ss_100C_1v60 and hold at ff_n40C_1v95. Every slack that involves an SRAM rests on the macros' typical-only Liberty with a 10% derate.
+Figures marked f93acff come from the closure run of that commit on floorplan I (`runs/closure_pass6.rst`): its final database, the project's reports and checks on it and the sign-off command's whole run. Figures marked pass 1 come from the whole sign-off run of commit 30a92fe on the database of the first full pass (RTL of commit 11c7a4a), with extracted wires. Figures marked clone come from the clean-clone `make signoff` run of commit dc486ea (`runs/signoff_pass5.rst`): its final database, its timing reports on extracted wires (`make reports`), the project's checks on it and the sign-off command's two runs. Figures marked 441f6f1 come from the clean clone of that commit (`runs/route_pass4.rst`). Figures marked 55dad42 come from the RTL and bench of that commit, and 5312fa7 marks the bench's case data of the merge. The other layout figures name their runs. Setup is at ss_100C_1v60 and hold at ff_n40C_1v95. Every slack that involves an SRAM rests on the macros' typical-only Liberty with a 10% derate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -31,7 +31,7 @@ Figures marked f93acff come from the closure run of that commit on floorplan I (
 | Clock insertion and skew (`tests/clocks`) | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns, every corner | on the routed, extracted wires of f93acff with the flow's own trees: at ss the core fails (4.819 ns, skew 1.328 ns), the host (2.360 and 0.503 ns) and every port clock (at most 2.482 and 0.422 ns) pass; every clock passes at tt and ff. On the clone of dc486ea with the earlier trees and floorplan: core 6.77 and 1.46 ns, host 6.09 and 2.23 ns at ss | `tests/clocks`, `runs/closure_pass6.rst`, `runs/clock_trees.rst` |
 | Global routing on met1 to met4 | no overflow | 1,002 after the trees in the closure run of f93acff (met4 807, met3 173) with the flow's derating of met1 to met4 (0.45, 0.35, 0.2, 0.1) and 15 extra iterations; 7 to 15 in the judged routes of placements without clock trees on the present grid (`runs/grid_budget.rst`, `runs/synth_mapping.rst`); 2,714 in the clone of dc486ea | `runs/closure_pass6.rst`, `runs/signoff_pass5.rst` |
 | Routing, DRC and LVS | clean | routing, DRC and LVS pass on f93acff, whose detailed route converged to 0 violations in nine iterations (38 min on 8 threads). Clone of dc486ea: 40,105 routing markers, 12 of 15 DRC rule items, 4,868 LVS shorts | signoff routing, drc, lvs; `runs/closure_pass6.rst` |
-| Antennas | none | 2,339 nets over the ratio on f93acff, worst 1,666.57 against 400.00 on met3, with antenna repair left out of the flow; 2,788 on the clone of dc486ea after jumpers | signoff antenna, `runs/closure_pass6.rst` |
+| Antennas | none | 2,339 nets over the ratio on f93acff (one of them 1,666.57 against 400.00 on met3), with antenna repair left out of the flow; 2,788 on the clone of dc486ea after jumpers | signoff antenna, `runs/closure_pass6.rst` |
 | Slew and capacitance | Liberty and sign-off limits | 11,231 slew pins (worst 17.91 ns on the scan_en tree) and 1,786 capacitance pins over at ss on f93acff; the flow now repairs after the trees and ties each SRAM on its own (3 left on estimated wires of main); 13,501 and 1,995 on the clone of dc486ea | signoff electrical, `runs/closure_pass6.rst` |
 | Power and static IR drop | drop at most 3% per rail | 0.59% on VDD and 0.60% on VSS (10.7 and 10.8 mV) on the present grid, power 146.3 mW on the workload (f93acff); 0.74% on the earlier grid (clone of dc486ea) | signoff ir and power, `runs/signoff.csv` |
 | Utilization and outline | 45%, 1.4:1 | 45.6% at the floorplan and 47.4% placed with the units kept (every floorplan rule passes, 33 of 33), 46.9% placed flat; 48.7% on the clone's final database; 1.400:1, the outline frozen at 55dad42 | `tests/floorplan`, `runs/synth_mapping.rst` |
