@@ -46,8 +46,8 @@ Open, with their figures in the table above and in `signoff/pending`:
 - Antennas. 2,339 nets break the ratio on f93acff, with antenna repair left out of the flow. The global route after the trees still overflows by 1,002, most of it on met4, where the feed straps take capacity, though the detailed route converges (`runs/closure_pass6.rst`).
 - Repair on the global route's wires and antenna repair are left out of the flow, because the incremental global route that each of their moves waits on had not finished after 7 and 27 minutes (`runs/closure_pass6.rst`). The last fixes are to come from a scripted ECO stage on the routed database, which the flow does not have yet.
 - Timing and electrical. On the extracted wires of f93acff the core misses setup by 6.969 ns at ss and hold by 0.067 ns at ff, with 12,943 slew and capacitance violations, from gate enables that the clock trees left long and unrepaired and from constant nets. The clock-tree stage now repairs slew and capacitance after the trees and every SRAM has its own tie cell (817 violations on estimated wires down to 3); no route has run with these changes.
-- Clock trees: with the flow's own trees the core misses its limits at ss (4.020 ns insertion, 0.894 ns skew on estimated wires) and the host its skew (0.701 ns); every port clock passes, and every clock passes at tt and ff (`runs/clock_trees.rst`). The written budget is 0.3 to 1.2 ns short of the measured paths, mostly in the gated branches.
-- The hierarchical synthesis with a mapping per unit, the SRAM capture flops beside their pins, the electrical repair after the trees and the SRAM tie cells were merged after the closure run started, so no run of main's head has gone past the clock-tree stage (on 4 threads: every floorplan rule, core -0.178 ns on 2 endpoints after the trees).
+- Clock trees: on the routed wires of f93acff the core misses its limits at ss (4.819 ns insertion, 1.328 ns skew), and the sign-off's clock slew fails at tt (396 ps on 819 pins); the host and every port clock pass at ss, and every clock passes at tt and ff (`runs/closure_pass6.rst`, `runs/clock_trees.rst`). The written budget is 0.3 to 1.2 ns short of the measured paths, mostly in the gated branches.
+- The hierarchical synthesis with a mapping per unit, the electrical repair after the trees and the SRAM tie cells were merged after the closure run started. Main's head went to the global route on 4 threads: every floorplan rule passes and the core is at -0.178 ns after the trees, but its global route overflows by 1,928 and puts the core at -4.650 ns on its wires, against 1,002 and -3.331 ns for the flat netlist of f93acff, so the next run has to judge the flat netlist against the units kept (`runs/closure_pass6.rst`).
 - The run time of `make signoff` is measured from the floorplan stage on (8,728 s): the third closure run reused its clone's synthesis of the same netlist.
 - The block is 2.8 times the planned cell count; the specification gives the synthesized size.
 
