@@ -172,10 +172,10 @@ um from its root).
         FDB3 half-cycle read keeps 1.09 ns               flops stay with the placer, since
         at ss with ideal clocks.                         beside the row they cost 1.06 ns
                                                          of core setup.
-   F3   The farthest core flop is 3,573     serious      An insertion budget for every       tests/clocks on the clock-tree
-        um from the west-edge root mux.                  tree and designed trees: an         database. Open: core 4.020 ns
-        With buffers every 400 um a                      inverter trunk of double width and  and 0.894 ns skew at ss
-        straight path already takes 3.9                  spacing with 1,000 um steps,        (runs/clock_trees.rst)
+   F3   The farthest core flop is 3,573     serious      An insertion budget for every       tests/clocks on the routed
+        um from the west-edge root mux.                  tree and designed trees: an         database. Open: core 4.819 ns
+        With buffers every 400 um a                      inverter trunk of double width and  and 1.328 ns skew at ss
+        straight path already takes 3.9                  spacing with 1,000 um steps,        (runs/closure_pass6.rst)
         ns at ss, over the 3.5 ns limit.                 median splits and leaves of 22.
    F4   Port slices spread over 1.5 mm,     moderate     Port slices held in global          tests/clocks on the clock-tree
         so the receive trees of ports 4                  placement were tried and taken      database: every port clock
