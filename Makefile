@@ -1,16 +1,19 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
+# Nothing built is removed as an intermediate file.
+.SECONDARY:
 
 BUILD ?= build/flow
 NUM_THREADS ?= 8
 NUM_STREAMS ?= 16
+KEEP_UNITS ?= 0
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 export BUILD_DIR := $(BUILD)
-export NUM_THREADS NUM_STREAMS RTL_FILES
+export NUM_THREADS NUM_STREAMS KEEP_UNITS RTL_FILES
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit
@@ -61,7 +64,7 @@ $(BUILD)/views/%.lef:
 
 # synthesis
 $(BUILD)/synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) flow/synth.tcl,NUM_STREAMS=$(NUM_STREAMS),kit views|synthesis)
+	$(call stamp,$(RTL_FILES) flow/synth.tcl,NUM_STREAMS=$(NUM_STREAMS) KEEP_UNITS=$(KEEP_UNITS),kit views|synthesis)
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	yosys -c flow/synth.tcl > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
@@ -134,8 +137,38 @@ route: $(BUILD)/route.odb
 $(BUILD)/detail.stamp: $(BUILD)/route.odb FORCE
 	$(call stamp,$(BUILD)/route.odb $(FLOW_TCL) flow/stages.tcl flow/detail.tcl,NUM_THREADS=$(NUM_THREADS),kit views|placement|routing)
 
-$(BUILD)/final.odb: $(BUILD)/detail.stamp
+$(BUILD)/detail.odb: $(BUILD)/detail.stamp
 	$(OPENROAD) flow/detail.tcl > $(BUILD)/detail.log
+
+# ECO on the routed database, in rounds: each reads the wires of the
+# database before it, extracted at ss and ff, repairs on them and routes
+# the nets that it touched again (flow/eco.tcl)
+ECO_ROUNDS ?= 1
+ECO_LAST := $(if $(filter 0,$(ECO_ROUNDS)),detail,eco$(ECO_ROUNDS))
+$(BUILD)/%_slow.spef $(BUILD)/%_fast.spef: $(BUILD)/%.odb flow/extract.tcl
+	EXTRACT_STAGE=$* EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl > $(BUILD)/extract_$*_slow.log & slow=$$!; \
+	EXTRACT_STAGE=$* EXTRACT_CORNER=fast $(OPENROAD) flow/extract.tcl > $(BUILD)/extract_$*_fast.log & fast=$$!; \
+	wait $$slow && wait $$fast
+
+$(BUILD)/eco1.stamp: $(BUILD)/detail.odb FORCE
+	$(call stamp,$(BUILD)/detail.odb $(FLOW_TCL) flow/scan.tcl flow/stages.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc,NUM_THREADS=$(NUM_THREADS),kit views|placement|clock tree|routing)
+
+$(BUILD)/eco1_func.odb: $(BUILD)/eco1.stamp $(BUILD)/detail_slow.spef
+	ECO_ROUND=1 ECO_PART=func $(OPENROAD) flow/eco.tcl > $(BUILD)/eco1_func.log
+
+$(BUILD)/eco2_func.odb: $(BUILD)/eco1.odb $(BUILD)/eco1_slow.spef
+	ECO_ROUND=2 ECO_PART=func $(OPENROAD) flow/eco.tcl > $(BUILD)/eco2_func.log
+
+$(BUILD)/eco%.odb: $(BUILD)/eco%_func.odb
+	ECO_ROUND=$* ECO_PART=shift $(OPENROAD) flow/eco.tcl > $(BUILD)/eco$*.log
+	grep '^eco:' $(BUILD)/eco$*.log
+
+$(BUILD)/final.stamp: FORCE
+	@mkdir -p $(@D)
+	@echo ECO_ROUNDS=$(ECO_ROUNDS) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/final.odb: $(BUILD)/$(ECO_LAST).odb $(BUILD)/final.stamp flow/final.tcl
+	FINAL_SOURCE=$(ECO_LAST) $(OPENROAD) flow/final.tcl > $(BUILD)/final.log
 
 final: $(BUILD)/final.odb
 
@@ -205,14 +238,19 @@ ir: $(BUILD)/cts.odb
 	$(OPENROAD) flow/ir.tcl > $(BUILD)/ir.log || { tail -5 $(BUILD)/ir.log; exit 1; }
 	grep -E '^(cell activity|VDD drop|VSS drop)' $(BUILD)/ir.log
 
+# reports by unit, on a netlist of their own with the units kept as modules
+# (KEEP_UNITS=1) in build/units
+UNITS_BUILD := build/units
 # cells, area and flops by unit, written into the specification
-unit_sizes: $(BUILD)/floorplan.odb
-	$(OPENROAD) -log $(BUILD)/unit_sizes.log flow/unit_sizes.tcl > /dev/null
+unit_sizes:
+	$(MAKE) KEEP_UNITS=1 BUILD=$(UNITS_BUILD) $(UNITS_BUILD)/floorplan.odb
+	BUILD_DIR=$(UNITS_BUILD) $(OPENROAD) -log $(UNITS_BUILD)/unit_sizes.log flow/unit_sizes.tcl > /dev/null
 
 # wire of the long nets by the pair of units they join
-unit_flows: $(BUILD)/place.odb
-	$(OPENROAD) -log $(BUILD)/unit_flows.log flow/unit_flows.tcl > /dev/null
-	python3 flow/unit_flows.py $(BUILD)/unit_flows.txt | tee $(BUILD)/unit_flows_report.txt
+unit_flows:
+	$(MAKE) KEEP_UNITS=1 BUILD=$(UNITS_BUILD) $(UNITS_BUILD)/place.odb
+	BUILD_DIR=$(UNITS_BUILD) $(OPENROAD) -log $(UNITS_BUILD)/unit_flows.log flow/unit_flows.tcl > /dev/null
+	python3 flow/unit_flows.py $(UNITS_BUILD)/unit_flows.txt | tee $(UNITS_BUILD)/unit_flows_report.txt
 
 # checks
 # recovery and removal on every reset endpoint, on the wires of the reports

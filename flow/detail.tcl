@@ -36,5 +36,4 @@ check_placement -verbose
 check_supplies
 check_macros
 
-write_stage final
-write_def $build_dir/final.def
+write_stage detail

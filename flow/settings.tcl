@@ -15,12 +15,22 @@ set abc_period_ps 12000
 set abc_driver sky130_fd_sc_hd__buf_2
 set abc_load_ff 20
 set tie_cell {sky130_fd_sc_hd__conb_1 HI LO}
+# The layout is built from a flat netlist, every part mapped for delay.
+# With the units kept as modules through mapping (KEEP_UNITS=1), the global
+# route after the trees overflowed 1,928 with the core at -4.650 ns when the
+# units below were mapped for delay and the rest for area, and 2,160 at
+# -6.385 ns with all of them for delay (125,878 cells, 1.041 mm2), against
+# 1,155 at -3.505 ns flat (109,496 cells, 0.968 mm2), the same flow from the
+# floorplan on (runs/synth_hierarchy.rst). Kept units serve the reports by
+# unit (make unit_sizes, make unit_flows), which build their own netlist.
+set keep_units [expr {[info exists ::env(KEEP_UNITS)] ? $::env(KEEP_UNITS) : 0}]
 set synth_units {
   mii_rx mii_tx async_fifo rx_port tx_port header_stage fdb psfp
   queue_manager tx_select reg_port csr clock_stop pass_through
 }
-# ABC maps the units below for delay against the slow corner, and the other
-# units and the top level by its stock script, which maps for area. The
+# With the units kept, ABC maps the units below for delay against the slow
+# corner, and the other units and the top level by its stock script, which
+# maps for area. The
 # stock script alone left the core 5.9 ns short at placement, in the PSFP
 # table, tx_select and the queue manager. With those three for delay, paths
 # from tx_port into the queue manager and from the header stage into the FDB
@@ -193,5 +203,11 @@ set antenna_after_route 0
 # detail.log.
 set route_end_iteration 63
 set route_seed 42
+# ECO on the routed database (flow/eco.tcl): margins and limits of its
+# repair, and the number of rounds, each extracted again before the next
+set eco_setup_margin 0.05
+set eco_setup_passes 10
+set eco_hold_margin 0.05
+set eco_hold_buffer_percent 5
 set filler_masters {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_*}
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane

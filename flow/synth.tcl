@@ -11,13 +11,15 @@ foreach master $sram_masters {
 read_slang --top $top -G NUM_STREAMS=$::env(NUM_STREAMS) --ignore-assertions --keep-hierarchy {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
-# units kept as modules
+# units kept as modules, for the reports by unit
 # The elaborator gives every instance its own module, named after its
-# path. Units stay modules through mapping, so that each cell keeps its
-# unit's path once the flow flattens the netlist by name, and the wrappers
-# are flattened into their parents.
-foreach unit $synth_units {
-  setattr -mod -set keep_hierarchy 1 $unit\$*
+# path. With KEEP_UNITS=1, units stay modules through mapping, so that each
+# cell keeps its unit's path once the flow flattens the netlist by name, and
+# the wrappers are flattened into their parents.
+if {$keep_units} {
+  foreach unit $synth_units {
+    setattr -mod -set keep_hierarchy 1 $unit\$*
+  }
 }
 
 # reset stages kept apart
@@ -49,17 +51,21 @@ puts $file "set_driving_cell $abc_driver"
 puts $file "set_load [expr {$abc_load_ff / 1000.0}]"
 close $file
 
-# mapping by unit
-foreach unit $abc_delay_units {
-  if {$unit ni $synth_units} {
-    error "$unit is mapped for delay but is not kept as a unit"
-  }
-  select -assert-min 1 $unit\$*
-  setattr -mod -set abc_delay 1 $unit\$*
-}
+# mapping, for delay throughout, or by unit when the units are kept
 set abc_args [list -liberty $slow_lib {*}$dont_use_args -constr $constraints -D $abc_period_ps]
-abc {*}$abc_args -script $abc_delay_script A:abc_delay
-abc {*}$abc_args A:abc_delay %n
+if {$keep_units} {
+  foreach unit $abc_delay_units {
+    if {$unit ni $synth_units} {
+      error "$unit is mapped for delay but is not kept as a unit"
+    }
+    select -assert-min 1 $unit\$*
+    setattr -mod -set abc_delay 1 $unit\$*
+  }
+  abc {*}$abc_args -script $abc_delay_script A:abc_delay
+  abc {*}$abc_args A:abc_delay %n
+} else {
+  abc {*}$abc_args -script $abc_delay_script
+}
 
 splitnets
 opt_clean -purge

@@ -106,9 +106,9 @@ reason = "lockup latches join the receive and transmit halves of each port's sca
 # crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr.ch_ack_reg", "u_reg_port.hc_req_reg", "u_reg_port.stop_req_pass_reg", "u_clock_stop.stop_ack_core_reg",
+from = ["ch_ack_reg", "hc_req_reg", "stop_req_pass_reg", "u_clock_stop.stop_ack_core_reg",
   "g_port[*].u_mii_rx.alive_toggle_reg", "g_port[*].u_mii_tx.alive_toggle_reg",
-  "g_tx_port[*].u_tx_port.abort_reg", "g_port[*].u_mii_tx.abort_ack_reg",
+  "g_port[*].u_mii_tx.abort_reg", "g_port[*].u_mii_tx.abort_ack_reg",
   "g_port[*].u_rx_fifo.rd_pointer[*]_reg", "g_port[*].u_rx_fifo.rd_pointer_gray[*]_reg",
   "g_port[*].u_rx_fifo.u_wr_pointer_sync.d[*]_reg",
   "g_port[*].u_tx_fifo.rd_pointer[*]_reg", "g_port[*].u_tx_fifo.rd_pointer_gray[*]_reg",
@@ -117,14 +117,14 @@ reason = "handshake levels, clock-alive toggles and Gray-coded FIFO pointers, ea
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr.ch_rdata[*]_reg", "u_csr.ch_err_reg"]
-to = ["u_reg_port.reg_rdata[*]_reg", "u_reg_port.reg_err_reg"]
+from = ["ch_rdata[*]_reg", "ch_err_reg"]
+to = ["reg_rdata[*]_reg", "reg_err_reg"]
 reason = "the answer is held in csr's flops from before ch_ack rises until hc_req falls, and reg_port takes it on the synchronized ch_ack"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.hc_write_reg", "u_reg_port.hc_wdata[*]_reg", "u_reg_port.hc_addr[*]_reg"]
-to = ["u_csr.cfg_write_reg", "u_csr.cfg_wdata[*]_reg", "u_csr.cfg_addr[*]_reg"]
+from = ["hc_write_reg", "hc_wdata[*]_reg", "hc_addr[*]_reg"]
+to = ["cfg_write_reg", "cfg_wdata[*]_reg", "cfg_addr[*]_reg"]
 reason = "the request is held in reg_port's flops from before hc_req rises until ch_ack is seen, and csr takes it on the synchronized hc_req"
 
 [[crossing]]

@@ -1,0 +1,150 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] stages.tcl]
+
+# ECO on the routed database
+# One round of repair on the wires that the detailed router drew, in two
+# sessions, since the shift constraints cannot be read over the functional
+# ones. The first (ECO_PART func) repairs slew, capacitance, setup and hold
+# in functional mode; the second (ECO_PART shift) repairs hold in shift
+# mode, legalizes the new and resized cells alone, removes the wires of
+# every net whose pins were added, resized or moved, and routes those nets
+# again, globally and then in detail. Wires come from extraction at ss and
+# ff (flow/extract.tcl).
+set round $::env(ECO_ROUND)
+set part $::env(ECO_PART)
+set source [expr {$round == 1 ? "detail" : "eco[expr {$round - 1}]"}]
+set snapshot $build_dir/eco${round}_snapshot.tcl
+
+read_db $build_dir/[expr {$part eq "func" ? $source : "eco${round}_func"}].odb
+set block [ord::get_db_block]
+load_corners
+set ::clock_tree_built 1
+read_constraints $part
+set_parasitic_estimates
+set_dont_use $place_dont_use
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# The resizer refuses an estimate under extracted wires (EST-0104), so a
+# net that repair adds has no wire in its figures until the next extraction;
+# resizing keeps a net's extracted wire.
+read_spef -corner slow $build_dir/${source}_slow.spef
+read_spef -corner fast $build_dir/${source}_fast.spef
+report_timing_summary $build_dir/eco${round}_${part}_before.txt
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+proc inst_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+if {$part eq "func"} {
+  # Each instance's master and place, and each net's pins, before the edits.
+  set before_insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_insts [$inst getName] [inst_state $inst]
+  }
+  set before_nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set before_nets [$net getName] [net_pins $net]
+  }
+  set file [open $snapshot w]
+  puts $file [list set before_insts $before_insts]
+  puts $file [list set before_nets $before_nets]
+  close $file
+
+  # scan_en and test_mode are constant in both modes, so their case analysis
+  # is lifted for the electrical repair, as after the trees.
+  remove_fillers
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+  read_constraints func
+  repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_setup_passes
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
+  write_stage eco${round}_func
+  exit
+}
+
+# shift mode
+source $snapshot
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
+join_corridor
+
+# legalization of the new and resized cells alone
+# Cells of the corridor fence stay free: the legalizer places a fence's
+# cells together and cannot place a locked one (DPL-0017).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name] || [$inst getGroup] ne "NULL"} continue
+  if {[lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+connect_supplies
+detailed_placement -max_displacement $legalize_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+check_supplies
+
+# nets to route again
+# A net is routed again when its pins changed, or when one of its
+# instances is new, resized or moved.
+set changed_insts 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [inst_state $inst]} continue
+  incr changed_insts
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] 1
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: $changed_insts instances new, resized or moved; [dict size $touched] nets touched, $destroyed wires removed"
+
+# The global router routes only the nets that have no wire.
+foreach {layer adjustment} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+puts "eco: global route at [clock format [clock seconds] -format %T]"
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
+  -congestion_report_file $build_dir/eco${round}_congestion.rpt
+puts "eco: detailed route at [clock format [clock seconds] -format %T]"
+detailed_route -droute_end_iter $route_end_iteration -or_seed $route_seed \
+  -output_drc $build_dir/eco${round}_drc.rpt -verbose 1
+puts "eco: done at [clock format [clock seconds] -format %T]"
+
+filler_placement $filler_masters
+connect_supplies
+check_placement -verbose
+check_supplies
+check_macros
+write_stage eco$round
