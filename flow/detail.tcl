@@ -14,6 +14,18 @@ foreach {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion -verbose
+
+# antennas
+# Jumpers and diodes on the global route, before the detailed router reads
+# its guides. With congestion allowed, a round takes minutes; on the flat
+# netlist of fe5196e the first round found 3,991 nets over the ratio, put
+# in 1,469 jumpers and 11,141 diodes, and the second round's diodes could
+# not all be legalized (DPL-0036), so one round is run.
+if {$antenna_iterations > 0} {
+  repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin {*}$antenna_options
+  connect_supplies
+  check_placement -verbose
+}
 detailed_route -droute_end_iter $route_end_iteration -or_seed $route_seed \
   -output_drc $build_dir/detail_drc.rpt -verbose 1
 

@@ -55,10 +55,8 @@ if {$route_repair} {
   global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/route_congestion_repair.rpt
 }
 
-# antennas
-if {$antenna_iterations > 0} {
-  repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin {*}$antenna_options
-}
+# Antennas are repaired in the detailed stage, on its own global route, so
+# that the jumpers stay in the guides that the detailed router follows.
 connect_supplies
 check_placement -verbose
 check_supplies

@@ -190,13 +190,13 @@ set route_congestion_iterations 15
 # waiting on the incremental global route (runs/closure_pass6.rst)
 set route_repair 0
 set diode_master sky130_fd_sc_hd__diode_2
-# Antenna repair is left out for now, at the global route and after the
-# detailed route. On floorplan I the first round put in 10,752 diodes for
-# 4,034 nets, all legalized, and the incremental global route that follows
-# had not finished after 27 minutes (runs/closure_pass6.rst).
-set antenna_iterations 0
+# Antenna repair runs on the detailed stage's global route (flow/detail.tcl).
+# Without -allow_congestion, the incremental global route after the first
+# round's 10,752 diodes had not finished in 27 minutes (runs/closure_pass6.rst);
+# with it, a round takes minutes.
+set antenna_iterations 1
 set antenna_ratio_margin 30
-set antenna_options {}
+set antenna_options {-allow_congestion}
 set antenna_after_route 0
 # The detailed router runs until it converges or reaches the last of its
 # 64 iterations, counted from 0; each iteration's count and time is in
