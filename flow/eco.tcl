@@ -38,6 +38,19 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
+# The fill stage placed decap cells as well as fill cells, and
+# remove_fillers takes only the fill cells (CORE SPACER), so every cell that
+# it placed goes by its name.
+proc remove_fill {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "eco: $removed fill and decap cells removed"
+}
 proc inst_state {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
@@ -60,7 +73,7 @@ if {$part eq "func"} {
 
   # scan_en and test_mode are constant in both modes, so their case analysis
   # is lifted for the electrical repair, as after the trees.
-  remove_fillers
+  remove_fill
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design
   read_constraints func
@@ -72,6 +85,7 @@ if {$part eq "func"} {
 
 # shift mode
 source $snapshot
+remove_fill
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
 join_corridor
 
@@ -89,9 +103,16 @@ foreach inst [$block getInsts] {
   }
 }
 connect_supplies
-detailed_placement -max_displacement $legalize_displacement
+set failed [catch {detailed_placement -max_displacement $legalize_displacement} message]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+# On f93acff's routed database the legalizer could not place 45 of the
+# cells around locked ones (DPL-0036), so it then runs with every cell free;
+# the cells that it moves have their nets routed again.
+if {$failed} {
+  puts "eco: legalization around locked cells failed ($message), legalizing with every cell free"
+  detailed_placement -max_displacement $legalize_displacement
 }
 check_placement -verbose
 check_supplies

@@ -213,3 +213,36 @@ and fanout buffers) equal to the hierarchical ``synth.v``. The clock trees,
 the route stage and every routed check were not run. The RTL checks of ``make
 ci`` (``make function`` and ``make unit``) do not read the netlist and were
 not run again.
+
+Flat against units kept at the global route
+-------------------------------------------
+
+After the closure run of f93acff (flat netlist, ``runs/closure_pass6.rst``)
+and the merge of the units kept, the electrical repair after the trees and
+the SRAM tie cells, three netlists went from synthesis to the route stage's
+global route (after the trees, 15 extra congestion iterations, slack on the
+global route's wires at ss_100C_1v60) in clean clones of 5307c5f on 4
+threads each, with the same flow from the floorplan on:
+
+.. table:: Netlists at the global route
+
+   ================================================  ========  ========  ========  =========  ========  ========
+   Netlist                                           Cells     Area      Core WNS  Core WNS   Overflow  met4
+                                                               (mm2)     trees     global                overflow
+   ================================================  ========  ========  ========  =========  ========  ========
+   units kept, 7 units for delay, rest for area      113,581   1.011     -0.178    -4.650     1,928     936
+   units kept, every unit for delay                  125,878   1.041     -0.095    -6.385     2,160     1,055
+   flat, every part for delay                        109,496   0.968     -0.241    -3.505     1,155     941
+   ================================================  ========  ========  ========  =========  ========  ========
+
+The cells and area are ``synth_cells.txt``, the slack after the trees is
+``cts_func_timing.txt`` (placement parasitics) and the global figures are
+``route_global_timing.txt`` and the final congestion report of
+``route.log``. The kept units judged better on the trees' estimate, but
+their global route overflowed more and their slack on the routed estimate
+was worse, as in the comparison above; with every unit mapped for delay the
+netlist grew by 12,297 cells. The layout is therefore built flat again, and
+the units are kept only for the reports by unit: ``make unit_sizes`` and
+``make unit_flows`` synthesize with ``KEEP_UNITS=1`` into ``build/units``.
+The first row is the route stage of main's head in ``runs/closure_pass6.rst``
+(8 threads), the other two were run for this comparison.
