@@ -17,8 +17,8 @@ Stages
    Target       Database                Work
    ===========  ======================  =========================================================
    synth        ``synth.v``             Yosys with ``read_slang`` on the files of ``design.json``,
-                                        units kept as modules, mapped at ss_100C_1v60, SRAMs as
-                                        black boxes
+                                        flat, mapped for delay at ss_100C_1v60, SRAMs as black
+                                        boxes (units kept as modules with ``KEEP_UNITS=1``)
    floorplan    ``floorplan.odb``       scan flops, outline, SRAMs, keep-outs, corridor fence,
                                         pins, taps
    pdn          ``pdn.odb``             ring, straps, rails, SRAM grids, supply pins
@@ -28,9 +28,13 @@ Stages
    cts          ``tree.odb``,           clock trees at the slow corner, then setup and hold
                 ``cts_func.odb``,       repair at both corners in functional mode, then hold
                 ``cts.odb``             repair in shift mode
-   route        ``route.odb``           global route, repair on its wires, antenna diodes
-   final        ``final.odb``,          detailed route, antenna repair, fill
-                ``final.def``
+   route        ``route.odb``           global route, judged; repair on its wires (off)
+   detail       ``detail.odb``          global route again, antenna jumpers and diodes, detailed
+                                        route, fill
+   eco          ``eco1_func.odb``,      extraction at ss and ff, repair on the extracted wires
+                ``eco1.odb``            in both modes, the touched nets routed again, fill
+   final        ``final.odb``,          the last ECO round's database (``ECO_ROUNDS``, 1 by
+                ``final.def``           default)
    gds          ``final.gds``           KLayout stream of the DEF with the kit's cell and SRAM
                                         GDS
    reports      ``report_*.txt``        timing on extracted wires, one mode and corner a session
@@ -376,25 +380,40 @@ slew, capacitance, setup and hold on the global route's wires
 route repeated the extra iterations, and on placement m its
 ``repair_design`` printed no progress past its first row in 25 minutes
 (``runs/route_pass3.rst``).
-``repair_antennas`` mends the nets that break the antenna rules, with a ratio
-margin of 30%. In the first full pass it uses jumpers alone, because the
-diodes could not be legalized in the congested centre (``DPL-0036``). The SRAM
-inputs carry an antenna gate area of 0.06 um2 in the flow's LEF copies, since
-the kit's LEF gives none and the router would otherwise treat a wire into an
-SRAM pin as harmless.
+The SRAM inputs carry an antenna gate area of 0.06 um2 in the flow's LEF
+copies, since the kit's LEF gives none and the router would otherwise treat a
+wire into an SRAM pin as harmless.
 
 The detailed router refuses overflowing guides from another session
 (``DRT-0352``), so the detailed-route stage makes the global route again with
-congestion allowed before it routes on met1 to met4. It stops after its
-second iteration (``route_end_iteration`` 1) if it has not converged, which
-keeps ``make signoff`` within a working session while the route does not
-converge (47,563 violations after two iterations in the clean clone of
-commit ``dc486ea``, and 43,465 after a third, ``runs/route_pass5.rst``),
-and the antenna violations of the routed wires are reported rather than
-repaired with a second route. ``make judge_detail`` runs the global route
-and the first detailed-route iteration on a placed database, to judge a
-placement by the router's own count. Fill and decap cells close the rows.
+congestion allowed. ``repair_antennas`` then runs one round on that global
+route with a ratio margin of 30% and ``-allow_congestion``, so that its
+jumpers stay in the guides that the detailed router reads: without
+``-allow_congestion`` the incremental route after its diodes had not finished
+in 27 minutes (``runs/closure_pass6.rst``), with it the round takes minutes,
+and a second round could not legalize all its diodes (``DPL-0036``). The
+detailed router runs until it converges or reaches its 64th iteration, on
+met1 to met4. ``make judge_detail`` runs the global route and the first
+detailed-route iteration on a placed database, to judge a placement by the
+router's own count. Fill and decap cells close the rows.
 
+ECO
+---
+
+The last repair is made on the wires that the detailed router drew
+(``flow/eco.tcl``), since the global route's estimate of them was several
+nanoseconds short of the extracted wires on the core paths
+(``runs/closure_pass6.rst``). ``flow/extract.tcl`` extracts the routed
+database at ss and at ff, a session each. The functional session reads both
+SPEF files, removes the fill and decap cells, repairs slew and capacitance
+(with scan_en and test_mode free, as after the trees), then setup and hold;
+the shift session repairs hold in shift mode, legalizes the new and resized
+cells with the others locked (or every cell free if that fails), removes the
+wires of every net whose pins were added, resized or moved, and routes those
+nets again, globally (the global router takes only nets without a wire) and
+then in detail, before fill closes the rows. The resizer refuses an estimate
+under extracted wires, so a net that it adds has no wire in its figures until
+the reports extract the result again.
 The GDS is streamed by KLayout from ``final.def`` with the kit's cell GDS
 and the SRAM GDS, through a technology file whose LEF paths count from the
 DEF's folder. The DEF reader puts the block's pins on the pin datatype alone,

@@ -7,9 +7,9 @@ source [file join [file dirname [info script]] stages.tcl]
 # sessions, since the shift constraints cannot be read over the functional
 # ones. The first (ECO_PART func) repairs slew, capacitance, setup and hold
 # in functional mode; the second (ECO_PART shift) repairs hold in shift
-# mode, legalizes the new and resized cells alone, removes the wires of
-# every net whose pins were added, resized or moved, and routes those nets
-# again, globally and then in detail. Wires come from extraction at ss and
+# mode, legalizes the new and resized cells alone, counts the nets whose
+# pins were added, resized or moved, and routes the block again, globally
+# with its antenna round and then in detail. Wires come from extraction at ss and
 # ff (flow/extract.tcl).
 set round $::env(ECO_ROUND)
 set part $::env(ECO_PART)
@@ -139,25 +139,35 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
+puts "eco: $changed_insts instances new, resized or moved; [dict size $touched] nets touched"
+
+# every signal net routed again
+# With only the touched nets' wires removed, the detailed router stopped
+# with a pin that had no access point on a net that had kept its wire
+# (DRT-1231, u_tx_select.base_time[119]_reg/RESET_B, f93acff's database),
+# so every signal wire is removed and the block is routed again as in the
+# detailed stage, with its antenna round.
 set destroyed 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts "eco: $changed_insts instances new, resized or moved; [dict size $touched] nets touched, $destroyed wires removed"
-
-# The global router routes only the nets that have no wire.
+puts "eco: $destroyed wires removed"
 foreach {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 puts "eco: global route at [clock format [clock seconds] -format %T]"
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
   -congestion_report_file $build_dir/eco${round}_congestion.rpt
+if {$antenna_iterations > 0} {
+  repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin {*}$antenna_options
+  connect_supplies
+  check_placement -verbose
+}
 puts "eco: detailed route at [clock format [clock seconds] -format %T]"
 detailed_route -droute_end_iter $route_end_iteration -or_seed $route_seed \
   -output_drc $build_dir/eco${round}_drc.rpt -verbose 1
