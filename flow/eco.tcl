@@ -91,11 +91,14 @@ join_corridor
 
 # legalization of the new and resized cells alone
 # Cells of the corridor fence stay free: the legalizer places a fence's
-# cells together and cannot place a locked one (DPL-0017).
+# cells together and cannot place a locked one (DPL-0017). Tie cells stay
+# free as well, since the legalizer kept a conb_1's padding only while it
+# could move it (DPL-0033 at tie_BUF2 when it was locked).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before_insts $name] || [$inst getGroup] ne "NULL"} continue
+  if {[[$inst getMaster] getName] eq [lindex $tie_cell 0]} continue
   if {[lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
