@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] stages.tcl]
 # in functional mode; the second (ECO_PART shift) repairs hold in shift
 # mode, legalizes the new and resized cells alone, counts the nets whose
 # pins were added, resized or moved, and routes the block again, globally
-# with its antenna round and then in detail. Wires come from extraction at ss and
+# with an antenna round of jumpers and then in detail. Wires come from extraction at ss and
 # ff (flow/extract.tcl).
 set round $::env(ECO_ROUND)
 set part $::env(ECO_PART)
@@ -149,7 +149,7 @@ puts "eco: $changed_insts instances new, resized or moved; [dict size $touched] 
 # with a pin that had no access point on a net that had kept its wire
 # (DRT-1231, u_tx_select.base_time[119]_reg/RESET_B, f93acff's database),
 # so every signal wire is removed and the block is routed again as in the
-# detailed stage, with its antenna round.
+# detailed stage, with an antenna round of jumpers.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
@@ -166,10 +166,11 @@ foreach {layer adjustment} $route_layer_adjustment {
 puts "eco: global route at [clock format [clock seconds] -format %T]"
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
   -congestion_report_file $build_dir/eco${round}_congestion.rpt
+# The antenna round puts in jumpers alone: the detailed stage's diodes are
+# still in place, and in the release clone the legalizer could not place
+# the diodes of a second round among them (DPL-0036).
 if {$antenna_iterations > 0} {
-  repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin {*}$antenna_options
-  connect_supplies
-  check_placement -verbose
+  repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin {*}$antenna_options -jumper_only
 }
 puts "eco: detailed route at [clock format [clock seconds] -format %T]"
 detailed_route -droute_end_iter $route_end_iteration -or_seed $route_seed \
