@@ -177,6 +177,10 @@ detailed_route -droute_end_iter $route_end_iteration -or_seed $route_seed \
   -output_drc $build_dir/eco${round}_drc.rpt -verbose 1
 puts "eco: done at [clock format [clock seconds] -format %T]"
 
+# The fill closes the rows around the tie cells as in the detailed stage,
+# which sets no padding: with the conb_1 padding of the legalization still
+# set, check_placement failed on seven tie cells after the fill (DPL-0033).
+set_placement_padding -masters [lindex $tie_cell 0] -left 0 -right 0
 filler_placement $filler_masters
 connect_supplies
 check_placement -verbose
