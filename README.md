@@ -2,40 +2,40 @@
 
 Galeras-TSW is the relay of a six-port 100BASE-T1 zonal Ethernet switch. It receives frames on six MII ports, runs the IEEE 802.1Q forwarding process as a pipeline (VLAN classification, a two-way hashed filtering database with learning and aging, per-stream filtering and policing), keeps every frame in an 8 KB shared buffer, and sends it through strict priority behind time-aware gates. Frames of traffic classes 6 and 7 may leave before they have been received in full, and such a frame whose FCS fails is cut short and ends with an inverted FCS. The block is one flat level, `galeras_tsw`, in sky130hd with nine sky130 SRAM macros. The core runs at 83.3 MHz, and the port and core clocks can be stopped.
 
-![Routed block](runs/final_pass6.png)
+![Routed block](runs/final_pass7.png)
 
-The picture is the routed database of the closure run of commit f93acff (`runs/closure_pass6.rst`), drawn by `flow/picture.py` from its DEF: cells are coloured by unit (header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red at the corridor's west end), SRAMs dark grey (the FDB and gate list row under the corridor, the packet buffer row on the south edge), wires not drawn.
+The picture is the routed database of the detailed stage in the clean-clone run of commit 152cc32 (`runs/closure_pass7.rst`), drawn by `flow/picture.py` from its DEF: cells are coloured by unit (header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red at the corridor's west end, antenna diodes and other top-level cells light blue), SRAMs dark grey (the FDB and gate list row under the corridor, the packet buffer row on the south edge), wires not drawn.
 
-The block is not signed off. The closure work of this pass rearranged the floorplan so that both SRAM rows face one open logic field (`runs/floorplan_pass6.rst`), derived the power grid from its IR budget with feed straps through the rows' gaps (`runs/grid_budget.rst`), built every clock tree by the flow's own procedures against a written insertion budget (`runs/clock_trees.rst`), fixed each SRAM's read capture flops beside its pins (`runs/sram_neighbours.rst`), and kept the units' names through synthesis with a mapping chosen per unit on the outline frozen at commit 55dad42 (`runs/synth_hierarchy.rst`, `runs/synth_mapping.rst`). A clean clone of commit f93acff (flat netlist, before the hierarchical synthesis was merged) ran `make signoff` to its end on 8 threads, 8,728 s from the floorplan on (`runs/closure_pass6.rst`): its detailed route converged in nine iterations and 38 minutes, and routing, DRC, LVS, IR drop (0.59% and 0.60%), port skew, power and every other sign-off check pass except antenna (2,339 nets), slack (setup -6.980 ns at ss on 2,094 endpoints, hold -0.086 ns at ff), clock slew at tt (396 ps on 819 pins) and electrical (11,231 slew and 1,786 capacitance pins). The timing and electrical misses come from gate enables that the clock trees left long and from constant nets (scan_en, the SRAM ties); the clock-tree stage now repairs them and each SRAM has its own tie cell (817 violations on estimated wires down to 3), but no route has run with that yet. Repair on the global route's wires and antenna repair are left out of the flow, because the incremental global route that each of their moves waits on did not finish in 7 and 27 minutes. The RTL was frozen at commit 11c7a4a and changed after the freeze in commits 9bf4461 and 55dad42 (`runs/route_pass2.rst`). The outline is the one that the floorplan stage derived at commit 55dad42 and now takes from its settings (specification, section "Area and outline"): the core is 3,203.0 by 2,273.9 um (7.283 mm2) and the die 3,243.5 by 2,317.4 um (7.516 mm2).
+The block is not signed off. A clean clone of commit 152cc32 ran the whole flow on 8 threads with the flat netlist again (109,496 cells; the units kept judged worse at the global route, `runs/synth_hierarchy.rst`), slew and capacitance repair after the trees, one antenna round on the detailed stage's global route, and a new ECO stage that repairs on the extracted wires and routes the block again (`runs/closure_pass7.rst`). The detailed route converged in ten iterations and 41 minutes. Because the ECO's route takes another 45 minutes, the whole sign-off in this session ran on the detailed stage's database (`make signoff ECO_ROUNDS=0` in a second clone of the same commit, 5,256 s from the final database on) and ended SIGNOFF OPEN: routing, DRC, LVS, IR drop, power, goals and every other check pass, and antenna (662 nets), slack (setup -3.878 ns at ss on 1,338 endpoints, hold -0.149 ns at ff), clocks (clock slew 1,082.6 ps at tt, core port skew 0.688 ns) and electrical (12,755 slew and 1,771 capacitance pins) stay open, with `runs/signoff.csv` recorded. The flow's default ECO round then ran to its end in the first clone: on its extracted wires `make reports` reads -3.943 ns at ss on 655 endpoints (TNS -470.8 ns against -1,465.8 ns) and 2,654 slew and 315 capacitance pins; the sign-off command has not run on that database. Release 1.0 waits for the closure issue.
 
-The placement of floorplan I (run I of `runs/floorplan_pass6.rst`, same colours) is in `runs/place_pass6_i.png`.
+The RTL was frozen at commit 11c7a4a and changed after the freeze in commits 9bf4461 and 55dad42 (`runs/route_pass2.rst`). The outline is the one that the floorplan stage derived at commit 55dad42 and now takes from its settings (specification, section "Area and outline"): the core is 3,203.0 by 2,273.9 um (7.283 mm2) and the die 3,243.5 by 2,317.4 um (7.516 mm2).
 
 ## Targets and results
 
-Figures marked f93acff come from the closure run of that commit on floorplan I (`runs/closure_pass6.rst`): its final database, the project's reports and checks on it and the sign-off command's whole run. Figures marked pass 1 come from the whole sign-off run of commit 30a92fe on the database of the first full pass (RTL of commit 11c7a4a), with extracted wires. Figures marked clone come from the clean-clone `make signoff` run of commit dc486ea (`runs/signoff_pass5.rst`): its final database, its timing reports on extracted wires (`make reports`), the project's checks on it and the sign-off command's two runs. Figures marked 441f6f1 come from the clean clone of that commit (`runs/route_pass4.rst`). Figures marked 55dad42 come from the RTL and bench of that commit, and 5312fa7 marks the bench's case data of the merge. The other layout figures name their runs. Setup is at ss_100C_1v60 and hold at ff_n40C_1v95. Every slack that involves an SRAM rests on the macros' typical-only Liberty with a 10% derate.
+Figures marked 152cc32 come from the run of that commit in `runs/closure_pass7.rst` (detailed stage, whole sign-off; ECO round, project reports only). Figures marked f93acff come from the closure run of that commit on floorplan I (`runs/closure_pass6.rst`): its final database, the project's reports and checks on it and the sign-off command's whole run. Figures marked pass 1 come from the whole sign-off run of commit 30a92fe on the database of the first full pass (RTL of commit 11c7a4a), with extracted wires. Figures marked clone come from the clean-clone `make signoff` run of commit dc486ea (`runs/signoff_pass5.rst`): its final database, its timing reports on extracted wires (`make reports`), the project's checks on it and the sign-off command's two runs. Figures marked 441f6f1 come from the clean clone of that commit (`runs/route_pass4.rst`). Figures marked 55dad42 come from the RTL and bench of that commit, and 5312fa7 marks the bench's case data of the merge. The other layout figures name their runs. Setup is at ss_100C_1v60 and hold at ff_n40C_1v95. Every slack that involves an SRAM rests on the macros' typical-only Liberty with a 10% derate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Forwarding decisions at line rate | at most 93 core cycles each | 92.95 | signoff bench, 55dad42 and pass 1 |
 | Cut-through latency, C-TAG pop to first transmit FIFO word | at most 12 core cycles | 10, unicast and each copy of a frame flooded to five idle ports | `tests/latency`, 55dad42 |
 | Clock stop and restart under traffic | under 50,000 cycles, no corrupted frame with a good FCS, no cost to other ports, a frame 300 cycles after return forwarded | 35,297 cycles, 0, 0, 7 of 7; the same on the clone's final netlist, from each of the sign-off's four gatesim starts (cells without delay) | `tests/clockstop`, 55dad42; clone, `runs/handoff_pass5.rst` |
-| Recovery and removal on every reset endpoint | slack at least 0 at ss and ff | every asynchronous reset pin timed and met on the extracted wires of f93acff, whose route converged: recovery at least 2.452 ns at ss, removal at least 0.094 ns at ff; also on the clone of dc486ea (2.438 and 0.082 ns) | `tests/resets`, `runs/closure_pass6.rst`, `runs/handoff_pass5.rst` |
+| Recovery and removal on every reset endpoint | slack at least 0 at ss and ff | all 13,527 asynchronous reset pins timed and met on the extracted wires of 152cc32 (detailed stage): recovery at least 3.342 ns at ss (core), removal at least 0.085 ns at ff (tx5); f93acff: 2.452 and 0.094 ns | `tests/resets`, `runs/closure_pass7.rst` |
 | Coverage of the RTL by the bench | 90% of lines and branches | 97.8% lines, 96.8% branches | signoff coverage, 55dad42 (97.8% and 96.8% in pass 1) |
 | Mutants | 85% over all modules, 70% in control logic | 26 of 30 (86.7%), 18 of 20 (90%); the four survivors never reach a port, or only after about a million frames (`doc/verification.rst`) | signoff mutants, 5312fa7 |
 | No unknown control output after reset, four-state | none | none in 1,500 core cycles | `tests/xstate`, 55dad42 |
 | Scan shift through every chain | all 16 chains | 16 of 16 on the final databases of the clone and of 441f6f1, the globally routed database of pass 1, the placed database of commit 2120f4a and run m's clock-tree database (commit 9d14c20) | `tests/scan` |
 | Pass-through budgets (10 ns in, 11 ns out) | met at ss, hold at ff | +5.911 ns into the read stage and +4.178 ns out of the write stage at ss, hold +0.373 ns in and +0.270 ns out at ff, both stages at the west end (f93acff) | `runs/closure_pass6.rst` |
-| Setup, extracted wires | WNS 0 | -6.980 ns at ss on 2,094 endpoints (f93acff, signoff slack; `make reports` -6.969 ns), from gate enables and constant nets left unrepaired after the trees; -9.722 ns on the clone of dc486ea | signoff slack, `runs/closure_pass6.rst` |
-| Hold, extracted wires | at least 0 | -0.086 ns at ff on 68 endpoints and -0.120 ns at ss on 1 in functional mode; shift-mode hold -0.177 ns at ff on 119 endpoints and pt_rd_out output hold -0.062 ns at ff (f93acff); -0.163 ns at ff on the clone of dc486ea | signoff slack |
-| Clock port skew and slew (sign-off) | port skew core 0.5 ns, host 0.6 ns, test clock 1.2 ns; clock slew 150 ps | port skew passes at every corner on f93acff; clock slew 396 ps at tt on 819 of 21,625 pins (f93acff). Clone of dc486ea: port skew 0.673, 1.738 and 1.263 ns at ss | signoff clocks |
-| Clock insertion and skew (`tests/clocks`) | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns, every corner | on the routed, extracted wires of f93acff with the flow's own trees: at ss the core fails (4.819 ns, skew 1.328 ns), the host (2.360 and 0.503 ns) and every port clock (at most 2.482 and 0.422 ns) pass; every clock passes at tt and ff. On the clone of dc486ea with the earlier trees and floorplan: core 6.77 and 1.46 ns, host 6.09 and 2.23 ns at ss | `tests/clocks`, `runs/closure_pass6.rst`, `runs/clock_trees.rst` |
-| Global routing on met1 to met4 | no overflow | 1,002 after the trees in the closure run of f93acff (met4 807, met3 173) with the flow's derating of met1 to met4 (0.45, 0.35, 0.2, 0.1) and 15 extra iterations; 7 to 15 in the judged routes of placements without clock trees on the present grid (`runs/grid_budget.rst`, `runs/synth_mapping.rst`); 2,714 in the clone of dc486ea | `runs/closure_pass6.rst`, `runs/signoff_pass5.rst` |
-| Routing, DRC and LVS | clean | routing, DRC and LVS pass on f93acff, whose detailed route converged to 0 violations in nine iterations (38 min on 8 threads). Clone of dc486ea: 40,105 routing markers, 12 of 15 DRC rule items, 4,868 LVS shorts | signoff routing, drc, lvs; `runs/closure_pass6.rst` |
-| Antennas | none | 2,339 nets over the ratio on f93acff (one of them 1,666.57 against 400.00 on met3), with antenna repair left out of the flow; 2,788 on the clone of dc486ea after jumpers | signoff antenna, `runs/closure_pass6.rst` |
-| Slew and capacitance | Liberty and sign-off limits | 11,231 slew pins (worst 17.91 ns on the scan_en tree) and 1,786 capacitance pins over at ss on f93acff; the flow now repairs after the trees and ties each SRAM on its own (3 left on estimated wires of main); 13,501 and 1,995 on the clone of dc486ea | signoff electrical, `runs/closure_pass6.rst` |
+| Setup, extracted wires | WNS 0 | -3.878 ns at ss on 1,338 endpoints (152cc32, detailed stage, signoff slack); after the ECO round -3.943 ns on 655 endpoints, TNS -470.8 ns (`make reports`, not signed off); -6.980 ns on f93acff | signoff slack, `runs/closure_pass7.rst` |
+| Hold, extracted wires | at least 0 | -0.149 ns at ff on 211 endpoints and -0.288 ns at tt on 88 in functional mode; shift hold -0.611 ns at ss on 42, pt_rd_out output hold -0.140 ns at ss (152cc32, detailed stage); after the ECO round -0.220 ns at ff on 15 (`make reports`) | signoff slack, `runs/closure_pass7.rst` |
+| Clock port skew and slew (sign-off) | port skew core 0.5 ns, host 0.6 ns, test clock 1.2 ns; clock slew 150 ps | core port skew 0.688 ns and test 1.241 ns at ss; clock slew 1,082.6 ps at tt on 864 of 21,641 pins (152cc32, detailed stage); f93acff: port skew passed, slew 396 ps | signoff clocks |
+| Clock insertion and skew (`tests/clocks`) | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns, every corner | 152cc32, detailed stage: at ss the core fails (5.221 ns, skew 1.592 ns), host (2.267, 0.486 ns) and every port clock (at most 2.458, 0.342 ns) pass; every clock passes at tt; at ff the core skew fails (0.646 ns) | `tests/clocks`, `runs/closure_pass7.rst` |
+| Global routing on met1 to met4 | no overflow | 1,155 after the trees on 152cc32 (met4 941, met3 208, met2 6) with the flow's derating and 15 extra iterations; the detailed route still converges | `runs/closure_pass7.rst` |
+| Routing, DRC and LVS | clean | pass on 152cc32 (detailed stage, converged in ten iterations, 41 min on 8 threads); the ECO's route also converged | signoff routing, drc, lvs |
+| Antennas | none | 662 nets over the ratio on 152cc32 after one antenna round (1,513 jumpers, 11,298 diodes); 2,339 on f93acff without repair | signoff antenna, `runs/closure_pass7.rst` |
+| Slew and capacitance | Liberty and sign-off limits | 12,755 slew and 1,771 capacitance pins over at ss on 152cc32 (detailed stage); 2,654 and 315 after the ECO round (`make reports`) | signoff electrical, `runs/closure_pass7.rst` |
 | Power and static IR drop | drop at most 3% per rail | 0.59% on VDD and 0.60% on VSS (10.7 and 10.8 mV) on the present grid, power 146.3 mW on the workload (f93acff); 0.74% on the earlier grid (clone of dc486ea) | signoff ir and power, `runs/signoff.csv` |
 | Utilization and outline | 45%, 1.4:1 | 45.6% at the floorplan and 47.4% placed with the units kept (every floorplan rule passes, 33 of 33), 46.9% placed flat; 48.7% on the clone's final database; 1.400:1, the outline frozen at 55dad42 | `tests/floorplan`, `runs/synth_mapping.rst` |
-| Size | about 40,000 placed cells, NUM_STREAMS in 16 to 40 | 113,581 cells after synthesis with the units kept and mapped by unit at NUM_STREAMS 16, 109,346 flat (`runs/synth_mapping.rst`); the specification's planned size is corrected | specification |
+| Size | about 40,000 placed cells, NUM_STREAMS in 16 to 40 | 109,496 cells after flat synthesis at NUM_STREAMS 16 (113,581 with the units kept); the specification's planned size is corrected | specification, `runs/synth_hierarchy.rst` |
 
 ## Closed and open
 
@@ -43,13 +43,12 @@ Closed: the specification, interface manual and review table under `doc/`; the f
 
 Open, with their figures in the table above and in `signoff/pending`:
 
-- Antennas. 2,339 nets break the ratio on f93acff, with antenna repair left out of the flow. The global route after the trees still overflows by 1,002, most of it on met4, where the feed straps take capacity, though the detailed route converges (`runs/closure_pass6.rst`).
-- Repair on the global route's wires and antenna repair are left out of the flow, because the incremental global route that each of their moves waits on had not finished after 7 and 27 minutes (`runs/closure_pass6.rst`). The last fixes are to come from a scripted ECO stage on the routed database, which the flow does not have yet.
-- Timing and electrical. On the extracted wires of f93acff the core misses setup by 6.969 ns at ss and hold by 0.067 ns at ff, with 12,943 slew and capacitance violations, from gate enables that the clock trees left long and unrepaired and from constant nets. The clock-tree stage now repairs slew and capacitance after the trees and every SRAM has its own tie cell (817 violations on estimated wires down to 3); no route has run with these changes.
-- Clock trees: on the routed wires of f93acff the core misses its limits at ss (4.819 ns insertion, 1.328 ns skew), and the sign-off's clock slew fails at tt (396 ps on 819 pins); the host and every port clock pass at ss, and every clock passes at tt and ff (`runs/closure_pass6.rst`, `runs/clock_trees.rst`). The written budget is 0.3 to 1.2 ns short of the measured paths, mostly in the gated branches.
-- The hierarchical synthesis with a mapping per unit, the electrical repair after the trees and the SRAM tie cells were merged after the closure run started. Main's head went to the global route on 4 threads: every floorplan rule passes and the core is at -0.178 ns after the trees, but its global route overflows by 1,928 and puts the core at -4.650 ns on its wires, against 1,002 and -3.331 ns for the flat netlist of f93acff, so the next run has to judge the flat netlist against the units kept (`runs/closure_pass6.rst`).
-- The run time of `make signoff` is measured from the floorplan stage on (8,728 s): the third closure run reused its clone's synthesis of the same netlist.
-- The block is 2.8 times the planned cell count; the specification gives the synthesized size.
+- Slack, electrical and clocks, from the sign-off of 152cc32's detailed stage (`runs/closure_pass7.rst`). The worst paths run through drivers that placement sized for shorter wires. The ECO round, now the flow's default, takes the TNS to a third and the electrical violations to a fifth, but not the WNS, because it routes the whole block again; the sign-off command has not judged its database yet.
+- Antennas: 662 nets after one round; a second round cannot legalize its diodes, and 1,111 of the diodes stand in the corridor fence, which fails the floorplan rule corridor_contents (one of 33).
+- Clock trees: core insertion 5.221 ns and skew 1.592 ns at ss, skew 0.646 ns at ff, and clock slew at tt.
+- The global route after the trees still overflows by 1,155, mostly on met4; repair on its wires stays off, replaced by the ECO on extracted wires.
+- Release 1.0 (issue 12) waits for the end of closure.
+- The block is 2.7 times the planned cell count; the specification gives the synthesized size.
 
 There is one level, `galeras_tsw`, so flat timing across a hierarchy does not apply.
 
