@@ -9,7 +9,7 @@ register stages of each direction of the pass-through bus, which belong to the
 CPU subsystem. Its signals, budgets and registers are given in the interface
 manual, and the behaviour behind them in the specification.
 
-The block is not signed off, because its detailed route does not converge.
+The block is not signed off: its detailed route now converges, and setup, hold, antennas, clocks and electrical limits stay open (``runs/closure_pass7.rst``).
 Every figure below that rests on routed wires comes from the final database of
 the clean-clone ``make signoff`` run of commit dc486ea
 (``runs/signoff_pass5.rst``), read as recorded in ``runs/handoff_pass5.rst``,

@@ -84,6 +84,9 @@ after its fifth or tenth extra iteration from route_first on.
    closure_pass6, second     global route      -1.649   -473.3   0.010    967       \-       \-
    closure_pass6, third      detailed route    -6.969   -1,860   -0.067   1,033     0        \-
    closure_pass6, sign-off   whole sign-off    -6.980   -1,878   -0.086   \-        \-       1.294 cells
+   synth_hierarchy, flat     global route      -3.505   -669.4   -0.085   1,155     \-       0.968 cells
+   closure_pass7, detail     whole sign-off    -3.878   -1,481   -0.149   1,155     0        \-
+   closure_pass7, ECO        detailed route    -3.943   -470.8   -0.220   \-        0        \-
    ========================  ================  =======  =======  =======  ========  =======  ===========
 
 The synthesis figures are before placement, with no wires, and include no
