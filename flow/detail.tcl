@@ -24,6 +24,7 @@ global_route -congestion_iterations $route_congestion_iterations -allow_congesti
 if {$antenna_iterations > 0} {
   repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin {*}$antenna_options
   connect_supplies
+  join_corridor
   check_placement -verbose
 }
 detailed_route -droute_end_iter $route_end_iteration -or_seed $route_seed \

@@ -15,6 +15,9 @@ proc load_corners {} {
 # Repeaters that repair put on the pass-through bus join the corridor fence.
 # A repeater joins when it lies in the corridor and shares a net with the bus
 # or with a member, so that a buffer of another tree is never pulled in.
+# Antenna diodes join on the same terms: the antenna round places them
+# beside the gates that they protect without regard to the fence, and a
+# diode on a pass-through net in the fence belongs to the corridor.
 proc join_corridor {} {
   set block [ord::get_db_block]
   set group [$block findGroup corridor]
@@ -27,7 +30,8 @@ proc join_corridor {} {
   while {$added} {
     set added 0
     foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || ![is_repeater $inst]} continue
+      set diode [expr {[[$inst getMaster] getName] eq $::diode_master}]
+      if {[$inst getGroup] ne "NULL" || !([is_repeater $inst] || $diode)} continue
       # Hold delay cells that repair put outside the fence join it as well,
       # so that legalization moves them in; clock buffers outside stay out.
       lassign [inst_center $inst] x y
@@ -55,7 +59,7 @@ proc join_corridor {} {
       }
     }
   }
-  puts "corridor: $joined repeaters joined the fence"
+  puts "corridor: $joined repeaters and diodes joined the fence"
 }
 
 # Stops the run when the timer finds unconstrained endpoints or clocks
