@@ -135,7 +135,7 @@ route: $(BUILD)/route.odb
 
 # detailed route, antenna repair and fill
 $(BUILD)/detail.stamp: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb $(FLOW_TCL) flow/stages.tcl flow/detail.tcl,NUM_THREADS=$(NUM_THREADS),kit views|placement|routing)
+	$(call stamp,$(BUILD)/route.odb $(FLOW_TCL) flow/scan.tcl flow/stages.tcl flow/detail.tcl,NUM_THREADS=$(NUM_THREADS),kit views|placement|routing)
 
 $(BUILD)/detail.odb: $(BUILD)/detail.stamp
 	$(OPENROAD) flow/detail.tcl > $(BUILD)/detail.log

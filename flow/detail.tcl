@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] stages.tcl]
 
 read_db $build_dir/route.odb
