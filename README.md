@@ -6,7 +6,7 @@ Galeras-TSW is the relay of a six-port 100BASE-T1 zonal Ethernet switch. It rece
 
 The picture is the routed database of the detailed stage in the clean-clone run of commit 152cc32 (`runs/closure_pass7.rst`), drawn by `flow/picture.py` from its DEF: cells are coloured by unit (header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red at the corridor's west end, antenna diodes and other top-level cells light blue), SRAMs dark grey (the FDB and gate list row under the corridor, the packet buffer row on the south edge), wires not drawn.
 
-The block is not signed off. A clean clone of commit 152cc32 ran the whole flow on 8 threads with the flat netlist again (109,496 cells; the units kept judged worse at the global route, `runs/synth_hierarchy.rst`), slew and capacitance repair after the trees, one antenna round on the detailed stage's global route, and a new ECO stage that repairs on the extracted wires and routes the block again (`runs/closure_pass7.rst`). The detailed route converged in ten iterations and 41 minutes. Because the ECO's route takes another 45 minutes, the whole sign-off in this session ran on the detailed stage's database (`make signoff ECO_ROUNDS=0` in a second clone of the same commit, 5,256 s from the final database on) and ended SIGNOFF OPEN: routing, DRC, LVS, IR drop, power, goals and every other check pass, and antenna (662 nets), slack (setup -3.878 ns at ss on 1,338 endpoints, hold -0.149 ns at ff), clocks (clock slew 1,082.6 ps at tt, core port skew 0.688 ns) and electrical (12,755 slew and 1,771 capacitance pins) stay open, with `runs/signoff.csv` recorded. The flow's default ECO round then ran to its end in the first clone: on its extracted wires `make reports` reads -3.943 ns at ss on 655 endpoints (TNS -470.8 ns against -1,465.8 ns) and 2,654 slew and 315 capacitance pins; the sign-off command has not run on that database. Release 1.0 waits for the closure issue.
+The block is not signed off. A clean clone of commit 152cc32 ran the whole flow on 8 threads with the flat netlist again (109,496 cells; the units kept judged worse at the global route, `runs/synth_hierarchy.rst`), slew and capacitance repair after the trees, one antenna round on the detailed stage's global route, and a new ECO stage that repairs on the extracted wires and routes the block again (`runs/closure_pass7.rst`). The detailed route converged in ten iterations and 41 minutes. Because the ECO's route takes another 45 minutes, the whole sign-off in this session ran on the detailed stage's database (`make signoff ECO_ROUNDS=0` in a second clone of the same commit, 5,256 s from the final database on) and ended SIGNOFF OPEN: routing, DRC, LVS, IR drop, power, goals and every other check pass, and antenna (662 nets), slack (setup -3.878 ns at ss on 1,338 endpoints, hold -0.149 ns at ff), clocks (clock slew 1,082.6 ps at tt, core port skew 0.688 ns) and electrical (12,755 slew and 1,771 capacitance pins) stay open, with `runs/signoff.csv` recorded. The flow's default ECO round then ran to its end in the first clone: on its extracted wires `make reports` reads -3.943 ns at ss on 655 endpoints (TNS -470.8 ns against -1,465.8 ns) and 2,654 slew and 315 capacitance pins; the sign-off command has not run on that database. Release 1.0 waits for the closure issue. A later session made antenna diodes on pass-through nets members of the corridor group (commits b664b64 to 49a715c, `runs/closure_pass8.rst`); its release run of 49a715c had to stop with the session, so no figure here comes from it and release 1.0 has not been made.
 
 The RTL was frozen at commit 11c7a4a and changed after the freeze in commits 9bf4461 and 55dad42 (`runs/route_pass2.rst`). The outline is the one that the floorplan stage derived at commit 55dad42 and now takes from its settings (specification, section "Area and outline"): the core is 3,203.0 by 2,273.9 um (7.283 mm2) and the die 3,243.5 by 2,317.4 um (7.516 mm2).
 
@@ -44,10 +44,10 @@ Closed: the specification, interface manual and review table under `doc/`; the f
 Open, with their figures in the table above and in `signoff/pending`:
 
 - Slack, electrical and clocks, from the sign-off of 152cc32's detailed stage (`runs/closure_pass7.rst`). The worst paths run through drivers that placement sized for shorter wires. The ECO round, now the flow's default, takes the TNS to a third and the electrical violations to a fifth, but not the WNS, because it routes the whole block again; the sign-off command has not judged its database yet.
-- Antennas: 662 nets after one round; a second round cannot legalize its diodes, and 1,111 of the diodes stand in the corridor fence, which fails the floorplan rule corridor_contents (one of 33).
+- Antennas: 662 nets after one round; a second round cannot legalize its diodes. On 152cc32, 1,111 of the diodes stood in the corridor fence outside its group, which failed the floorplan rule corridor_contents (one of 33); since 49a715c the detailed stage takes 1,109 of them into the group (a scratch run of its antenna round), and two that straddle the fence's edge stay outside, so the rule is not yet seen to pass on a routed database (`runs/closure_pass8.rst`).
 - Clock trees: core insertion 5.221 ns and skew 1.592 ns at ss, skew 0.646 ns at ff, and clock slew at tt.
 - The global route after the trees still overflows by 1,155, mostly on met4; repair on its wires stays off, replaced by the ECO on extracted wires.
-- Release 1.0 (issue 12) waits for the end of closure.
+- Release 1.0 (issue 12) has not been made: the clean-clone run of 49a715c meant for it (about four hours) could not end within its session (`runs/closure_pass8.rst`).
 - The block is 2.7 times the planned cell count; the specification gives the synthesized size.
 
 There is one level, `galeras_tsw`, so flat timing across a hierarchy does not apply.
@@ -76,7 +76,7 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 | `make bench` | the bench on the RTL through the sign-off command |
 | `python3 model/generate_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
 
-`build/` is a link to a folder outside the checkout when made by hand, and an ordinary folder in a fresh clone. Every stage is redone when the content of its inputs changes. `make -j3 ci` (through `.ci/run`, with an empty HOME) passed in a clean clone of commit b933b85 in 1,190 s with nothing else running, and in ones of commit 96ca8c0 (floorplan I, the new grid, clock trees and SRAM neighbours) in 1,126 s and of commit 0314b65 (with the units kept and the electrical repair after the trees; later commits change only documents) in 973 s, both with `NUM_THREADS=4` at nice 19 beside a closure run.
+`build/` is a link to a folder outside the checkout when made by hand, and an ordinary folder in a fresh clone. Every stage is redone when the content of its inputs changes. `make -j3 ci` (through `.ci/run`, with an empty HOME) passed in a clean clone of commit b933b85 in 1,190 s with nothing else running, and in ones of commit 96ca8c0 (floorplan I, the new grid, clock trees and SRAM neighbours) in 1,126 s and of commit 0314b65 (with the units kept and the electrical repair after the trees; later commits change only documents) in 973 s, both with `NUM_THREADS=4` at nice 19 beside a closure run; later, in one of commit ddbabe8 in 608 s, the same way.
 
 ## Contents
 
