@@ -87,7 +87,7 @@ after its fifth or tenth extra iteration from route_first on.
    synth_hierarchy, flat     global route      -3.505   -669.4   -0.085   1,155     \-       0.968 cells
    closure_pass7, detail     whole sign-off    -3.878   -1,481   -0.149   1,155     0        \-
    closure_pass7, ECO        detailed route    -3.943   -470.8   -0.220   \-        0        \-
-   closure_pass8             stopped           \-       \-       \-       \-        \-       \-
+   closure_pass8             detailed route    \-       \-       \-       1,155     0        \-
    ========================  ================  =======  =======  =======  ========  =======  ===========
 
 The synthesis figures are before placement, with no wires, and include no

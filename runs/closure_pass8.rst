@@ -59,6 +59,23 @@ CI
 (8 threads, with the first closure run beside it) and of ``ddbabe8``
 (608 s, ``NUM_THREADS=4`` at nice 19 beside the second closure run).
 
+Run of 49a715c up to the detailed stage
+---------------------------------------
+
+The third clone repeated the stages of ``152cc32`` exactly up to the
+detailed route: the route stage's global route again overflowed by 1,155,
+the antenna round again found 4,018 nets, put in 1,513 jumpers and 11,298
+diodes, and the detailed route went through the same counts (80,358,
+37,385, 34,391, 4,038, 350, 43, 30, 20, 20, 0), in 23 min 54 s here against
+41 min 14 s in ``152cc32``'s run. ``check_antennas`` again found 662 nets
+and 825 pins. The stage's log reads ``corridor: 1109 repeaters and diodes
+joined the fence``. ``tests/floorplan`` on its ``detail.odb`` then read::
+
+   FAIL corridor_contents: 1538 pass-through cells, 0 of them outside, 2 other cells inside
+
+against 1,111 other cells on ``152cc32``: the two diodes that straddle the
+fence's edge. Every other rule of the check passed.
+
 What did not happen
 -------------------
 
@@ -66,7 +83,7 @@ Two stopped runs and the time that the session lost left no room for the
 whole run: with the detailed route (about 41 minutes), the ECO round
 (about an hour) and the sign-off from the final database on (5,256 s on
 ``152cc32``), the run of ``49a715c`` needs about four hours, and the
-session had to land before that. The run was therefore stopped with the
-session, no sign-off command ran on a new database, and release 1.0 was not
-made. Every figure of the README and of ``signoff/pending`` still comes from
+session had to land before that. When the session landed the run was in the
+ECO round's shift session; it stops with the session, no sign-off command
+ran on a new database, and release 1.0 was not made. Every figure of the README and of ``signoff/pending`` still comes from
 ``152cc32`` (``runs/closure_pass7.rst``).

@@ -44,7 +44,7 @@ Closed: the specification, interface manual and review table under `doc/`; the f
 Open, with their figures in the table above and in `signoff/pending`:
 
 - Slack, electrical and clocks, from the sign-off of 152cc32's detailed stage (`runs/closure_pass7.rst`). The worst paths run through drivers that placement sized for shorter wires. The ECO round, now the flow's default, takes the TNS to a third and the electrical violations to a fifth, but not the WNS, because it routes the whole block again; the sign-off command has not judged its database yet.
-- Antennas: 662 nets after one round; a second round cannot legalize its diodes. On 152cc32, 1,111 of the diodes stood in the corridor fence outside its group, which failed the floorplan rule corridor_contents (one of 33); since 49a715c the detailed stage takes 1,109 of them into the group (a scratch run of its antenna round), and two that straddle the fence's edge stay outside, so the rule is not yet seen to pass on a routed database (`runs/closure_pass8.rst`).
+- Antennas: 662 nets after one round; a second round cannot legalize its diodes. On 152cc32, 1,111 of the diodes stood in the corridor fence outside its group, which failed the floorplan rule corridor_contents (one of 33); since 49a715c the detailed stage takes 1,109 of them into the group, and on the detailed database of 49a715c the rule fails on the two that straddle the fence's edge (`runs/closure_pass8.rst`).
 - Clock trees: core insertion 5.221 ns and skew 1.592 ns at ss, skew 0.646 ns at ff, and clock slew at tt.
 - The global route after the trees still overflows by 1,155, mostly on met4; repair on its wires stays off, replaced by the ECO on extracted wires.
 - Release 1.0 (issue 12) has not been made: the clean-clone run of 49a715c meant for it (about four hours) could not end within its session (`runs/closure_pass8.rst`).
