@@ -87,7 +87,9 @@ if {$part eq "func"} {
 source $snapshot
 remove_fill
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
-join_corridor
+# The legalization below moves the two antenna diodes that straddled the
+# fence's edge on 49a715c's detailed database (runs/closure_pass8.rst) inside.
+join_corridor 1
 
 # legalization of the new and resized cells alone
 # Cells of the corridor fence stay free: the legalizer places a fence's

@@ -20,7 +20,9 @@ proc load_corners {} {
 # diode on a pass-through net in the fence belongs to the corridor. On the
 # first run of ddbabe8, two of 1,111 such diodes straddled the fence's edge
 # and failed the region check (DPL-0008).
-proc join_corridor {} {
+# legalized: a legalization follows, so a diode that straddles the fence's
+# edge joins as well and is moved wholly inside.
+proc join_corridor {{legalized 0}} {
   set block [ord::get_db_block]
   set group [$block findGroup corridor]
   if {$group eq "NULL"} {
@@ -39,10 +41,10 @@ proc join_corridor {} {
       lassign [inst_center $inst] x y
       set inside [expr {$x >= [$fence xMin] && $x <= [$fence xMax] && $y >= [$fence yMin] && $y <= [$fence yMax]}]
       if {!$inside && ![regexp {__(dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} continue
-      # No legalization follows the antenna round, so a diode joins only
-      # when it lies wholly in the fence.
+      # No legalization follows the antenna round, so there a diode joins
+      # only when it lies wholly in the fence.
       set box [$inst getBBox]
-      if {$diode && ([$box xMin] < [$fence xMin] || [$box xMax] > [$fence xMax] || [$box yMin] < [$fence yMin] || [$box yMax] > [$fence yMax])} continue
+      if {$diode && !$legalized && ([$box xMin] < [$fence xMin] || [$box xMax] > [$fence xMax] || [$box yMin] < [$fence yMin] || [$box yMax] > [$fence yMax])} continue
       set touches 0
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
