@@ -41,18 +41,27 @@ estimate_parasitics -global_routing
 report_timing_summary $build_dir/route_global_timing.txt
 
 # repair on global-route wires
-# Setup and hold only. repair_design reroutes each net that it buffers
-# through the global router's maze stage at once, and on floorplan I it had
-# buffered nothing after 6 minutes (runs/closure_pass6.rst); slew and
-# capacitance are repaired at placement and after the trees.
-if {$route_repair} {
-  global_route -start_incremental
+# The worst paths on the global route run through drivers that placement
+# sized for shorter wires: the router detours around the crowded logic
+# field, so a nand3_1 whose pins span 258 um drove 0.286 pF there at 6.5 ns
+# of slew. Each round repairs slew, capacitance and setup on the global
+# route's parasitics, outside incremental mode (inside it each move waited
+# on the incremental global route, runs/closure_pass6.rst), legalizes, and
+# routes the block globally again for the next round's parasitics. On the
+# route database of 461d378 two rounds took the core from -3.505 to -0.721
+# ns on the global route's wires and the overflow from 1,155 to 1,025
+# (runs/closure_pass9.rst).
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+  repair_design -slew_margin $route_design_margin -cap_margin $route_design_margin
   repair_timing -setup -setup_margin $cts_setup_margin -max_passes $cts_setup_passes
-  repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
   join_corridor
   connect_supplies
   detailed_placement -max_displacement $legalize_displacement
-  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/route_congestion_repair.rpt
+  check_placement -verbose
+  global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+    -congestion_report_file $build_dir/route_congestion_repair$round.rpt -congestion_report_iter_step 5 -verbose
+  estimate_parasitics -global_routing
+  report_timing_summary $build_dir/route_repair${round}_timing.txt
 }
 
 # Antennas are repaired in the detailed stage, on its own global route, so

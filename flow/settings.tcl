@@ -185,10 +185,13 @@ set test_balance_tolerance 0.45
 # route), and was 2,371 after 20 and 3,597 after 25, which took another 24
 # minutes (runs/route_pass4.rst)
 set route_congestion_iterations 15
-# repair on the global route's wires: on floorplan I with an overflow of
-# 1,034, repair_timing had made no move after 7 minutes, each move
-# waiting on the incremental global route (runs/closure_pass6.rst)
-set route_repair 0
+# repair on the global route's wires, outside incremental mode
+# (flow/route.tcl): rounds of repair, legalization and a new global route;
+# the second round of the scratch trial took the core from -0.950 to
+# -0.721 ns, with less to gain after it (runs/closure_pass9.rst)
+set route_repair_rounds 2
+# slew and capacitance margin of that repair, in percent
+set route_design_margin 10
 set diode_master sky130_fd_sc_hd__diode_2
 # Antenna repair runs on the detailed stage's global route (flow/detail.tcl).
 # Without -allow_congestion, the incremental global route after the first
