@@ -165,6 +165,11 @@ set cts_trunk_step 1000
 set cts_tap_sinks 160
 set cts_leaf_sinks 22
 set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+# largest half perimeter of a leaf's registers, um; at 300 the core got 57
+# more leaves and its skew at the tree stage rose from 0.727 to 0.848 ns, at
+# 600 one core leaf and four host leaves split, the core's skew stayed and
+# the host's fell from 0.484 to 0.421 ns (runs/closure_pass9.rst)
+set cts_leaf_span 600
 set cts_gate_master sky130_fd_sc_hd__sdlclkp_4
 set cts_gate_leaves 3
 set cts_gate_span 600

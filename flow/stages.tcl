@@ -511,10 +511,14 @@ proc build_leaves {domain net groups master_name} {
 # than gate_leaves, or its registers spread over more than gate_span (half
 # perimeter), the gate drives two levels of splits to the leaves and its
 # tree is four levels shorter than the registers', which get at least four
-# levels then. Hung six levels short, on the trunk's own net, such gates
-# loaded it with wires across the core and made every register 0.9 ns
-# later.
-proc build_tree {domain net levels leaf_size gate_span gate_leaves inverter buffer rule} {
+# levels then. No leaf spans more than leaf_span (half perimeter): on the
+# release run of 461d378 one leaf behind the transmission selection's bus
+# gate drove 11 registers over 1.3 mm, and after the route its clock slew
+# was 2.7 ns at tt (runs/closure_pass9.rst). Hung six levels short, on the
+# trunk's own net, such gates loaded it with wires across the core and made
+# every register 0.9 ns later.
+proc build_tree {domain net levels leaf_size leaf_span gate_span gate_leaves inverter buffer rule} {
+  set span [um $leaf_span]
   set points {}
   set gate_points {}
   foreach iterm [$net getITerms] {
@@ -537,11 +541,11 @@ proc build_tree {domain net levels leaf_size gate_span gate_leaves inverter buff
         set gate_tree [build_splits ${domain}_gate[incr ::clock_gate_count] $gclk $gated 2 $inverter ""]
         foreach node [dict get $gate_tree 2] {
           lassign $node tap members
-          build_leaves $domain $tap [leaf_groups $members $leaf_size inf] $buffer
+          build_leaves $domain $tap [leaf_groups $members $leaf_size $span] $buffer
         }
         set class 4
       } else {
-        build_leaves $domain $gclk [leaf_groups $gated $leaf_size inf] $buffer
+        build_leaves $domain $gclk [leaf_groups $gated $leaf_size $span] $buffer
         set class 2
       }
       $iterm disconnect
@@ -555,7 +559,7 @@ proc build_tree {domain net levels leaf_size gate_span gate_leaves inverter buff
   set leaves 0
   foreach node [dict get $tree $levels] {
     lassign $node tap members
-    incr leaves [build_leaves $domain $tap [leaf_groups $members $leaf_size inf] $buffer]
+    incr leaves [build_leaves $domain $tap [leaf_groups $members $leaf_size $span] $buffer]
   }
 
   set gates 0
