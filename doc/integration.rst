@@ -9,11 +9,10 @@ register stages of each direction of the pass-through bus, which belong to the
 CPU subsystem. Its signals, budgets and registers are given in the interface
 manual, and the behaviour behind them in the specification.
 
-The block is not signed off: its detailed route now converges, and setup, hold, antennas, clocks and electrical limits stay open (``runs/closure_pass7.rst``).
-Every figure below that rests on routed wires comes from the final database of
-the clean-clone ``make signoff`` run of commit dc486ea
-(``runs/signoff_pass5.rst``), read as recorded in ``runs/handoff_pass5.rst``,
-and will move once the route converges.
+The block is not signed off: release 1.0 (commit 461d378) leaves antennas,
+setup, hold, clocks and electrical limits open (``runs/closure_pass9.rst``).
+Every figure below that rests on routed wires comes from the final database
+of that release's clean-clone ``make signoff`` run, after its ECO round.
 
 Clocks
 ======
@@ -55,31 +54,34 @@ Clock insertion
 ---------------
 
 The table gives the insertion of each tree from its pin to the clock pins of
-its registers, as ``tests/clocks`` measured it on the extracted wires of the
-unconverged route (``runs/handoff_pass5.rst``). The specification limits it
-to 3.5 ns for core and host and 3.0 ns for the port clocks, with 0.6 and 0.5
-ns of skew, and the trees miss those limits at ss, so the chip must allow for
-the figures below until a later layout meets them.
+its registers, as ``tests/clocks`` measured it on the release's final
+database: on extracted wires at ss and ff, on the placement estimate at tt,
+for which the flow writes no SPEF. The specification limits it to 3.5 ns for
+core and host and 3.0 ns for the port clocks, with 0.6 and 0.5 ns of skew.
+The core misses both at ss and its skew at ff, through one leaf of the
+transmission selection that spans 1.3 mm (its registers are the latest
+figure of the core row), and rx3's skew misses at ss, so the chip must allow
+for the figures below until a later layout meets them.
 
 .. table:: Insertion from the pin, mean and latest register, in ns
 
    ======  ============  ============  ============
    Clock   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
    ======  ============  ============  ============
-   core    6.12, 6.77    3.38, 3.74    2.19, 2.44
-   host    5.66, 6.09    3.15, 3.40    2.03, 2.18
-   rx0     2.25, 2.33    1.23, 1.26    0.81, 0.84
-   rx1     2.24, 2.32    1.23, 1.27    0.81, 0.83
-   rx2     2.42, 2.51    1.32, 1.37    0.86, 0.89
-   rx3     2.51, 2.58    1.38, 1.42    0.91, 0.94
-   rx4     2.90, 3.00    1.59, 1.68    1.04, 1.09
-   rx5     3.21, 3.33    1.77, 1.83    1.15, 1.19
-   tx0     2.22, 2.50    1.23, 1.37    0.81, 0.90
-   tx1     1.99, 2.11    1.09, 1.14    0.72, 0.75
-   tx2     1.91, 1.94    1.06, 1.07    0.70, 0.71
-   tx3     1.92, 2.01    1.06, 1.09    0.70, 0.72
-   tx4     2.19, 2.23    1.21, 1.22    0.79, 0.80
-   tx5     2.43, 2.46    1.36, 1.37    0.90, 0.91
+   core    3.97, 6.37    1.98, 2.33    1.51, 2.59
+   host    2.01, 2.24    1.20, 1.39    0.79, 0.91
+   rx0     1.90, 1.97    1.10, 1.18    0.70, 0.78
+   rx1     1.86, 1.96    1.09, 1.13    0.69, 0.72
+   rx2     2.09, 2.17    1.19, 1.23    0.77, 0.81
+   rx3     2.36, 2.97    1.18, 1.23    0.87, 1.23
+   rx4     2.13, 2.21    1.22, 1.26    0.78, 0.81
+   rx5     2.51, 2.60    1.26, 1.29    0.91, 0.95
+   tx0     1.70, 1.83    0.98, 1.03    0.64, 0.66
+   tx1     1.58, 1.75    0.93, 0.99    0.60, 0.64
+   tx2     1.48, 1.63    0.88, 0.93    0.57, 0.59
+   tx3     1.57, 1.75    0.92, 0.99    0.60, 0.64
+   tx4     1.45, 1.60    0.89, 0.94    0.56, 0.58
+   tx5     1.47, 1.65    0.89, 0.96    0.56, 0.60
    ======  ============  ============  ============
 
 The register port, the core stop handshake and the pass-through bus are timed
@@ -152,13 +154,38 @@ Every reset input must be free of glitches, because any low pulse is a reset.
 The wire from each reset pin to the two flops of each of its synchronizers is
 bounded to 12 ns, and every flop behind a synchronizer or stage is timed for
 recovery and removal against its own clock. ``make resets`` lists them by
-domain. On the unconverged route (``runs/handoff_pass5.rst``) all 13,511
-asynchronous reset pins are timed and none fails at ss_100C_1v60 or
-ff_n40C_1v95. The worst recovery slack is 2.438 ns at ss, on the core reset
-tree, and the worst removal slack 0.082 ns at ff, in the transmit FIFO of
-port 2. The core reset reaches its latest flop 8.65 ns after the clock edge
-at its stage flop at ss, within the 12 ns cycle, and at ff its earliest
-arrival in that tree comes 2.0 ns after the capture clock at the flop.
+domain. On the release's final database all 13,527 asynchronous reset pins
+are timed and none fails at ss_100C_1v60 or ff_n40C_1v95:
+
+.. table:: Recovery and removal by reset domain, worst slack in ns (release 1.0)
+
+   ======  =========  ==============  ==============  ==============  ==============
+   Domain  Endpoints  Recovery, ss    Removal, ss     Recovery, ff    Removal, ff
+   ======  =========  ==============  ==============  ==============  ==============
+   core    11,976     1.813           0.360           8.173           0.093
+   host    639        15.279          1.413           17.986          0.355
+   rx0     75         35.565          1.236           37.755          0.373
+   rx1     75         35.664          0.710           37.773          0.202
+   rx2     75         36.455          0.655           38.024          0.195
+   rx3     75         34.780          0.498           37.494          0.136
+   rx4     75         36.524          0.615           38.020          0.186
+   rx5     75         36.727          0.475           38.084          0.128
+   tx0     64         36.768          0.706           38.108          0.209
+   tx1     64         36.591          0.509           38.081          0.145
+   tx2     64         36.377          0.449           37.963          0.136
+   tx3     64         35.739          0.506           37.832          0.152
+   tx4     64         36.130          0.349           37.830          0.085
+   tx5     64         37.114          0.311           38.200          0.085
+   ======  =========  ==============  ==============  ==============  ==============
+
+The endpoints are the flops behind each domain's synchronizers and
+registered reset stages; the 78 flops of the synchronizers themselves are
+timed by the 12 ns bound from their reset pins, which every one meets. The
+worst core recovery lies in the transmission selection's reset tree, whose
+latest flop is reached 9.318 ns after the clock edge at its stage flop at
+ss, within the 12 ns cycle; at ff the earliest arrival in the core comes
+0.376 ns after the launching clock pin, and removal still holds by 0.135
+ns there.
 
 Core stop handshake
 ===================
@@ -384,8 +411,9 @@ back once before the target ends.
 The timing models include the block's clock insertion in every arc from a
 clock pin, and the buf_2 drive that the constraints put on every input, clock
 pins included. The written SDC names the reference pin of each port budget
-as chosen at the slow corner. The models and wires come from the unconverged
-route, and every figure that involves an SRAM rests on the SRAMs' typical
+as chosen at the slow corner. The models and wires come from release 1.0's
+final database, whose setup, hold and clock limits are still open, and every
+figure that involves an SRAM rests on the SRAMs' typical
 Liberty with a 10% derate, so the views are fit for planning the chip but not
 for its sign-off.
 

@@ -88,6 +88,12 @@ after its fifth or tenth extra iteration from route_first on.
    closure_pass7, detail     whole sign-off    -3.878   -1,481   -0.149   1,155     0        \-
    closure_pass7, ECO        detailed route    -3.943   -470.8   -0.220   \-        0        \-
    closure_pass8             detailed route    \-       \-       \-       1,155     0        \-
+   closure_pass9, release    whole sign-off    -2.913   -499.2   -0.426   1,155     0        1.342 cells
+   closure_pass9, crit 10    global route      -3.505   -669.4   -0.085   1,155     \-       \-
+   closure_pass9, cugr       global route      -15.261  -6,607   -0.795   281,745   \-       \-
+   closure_pass9, repair 1   global route      -1.115   -29.09   -0.082   1,077     \-       \-
+   closure_pass9, repair 2   global route      -0.721   -17.06   -0.090   1,025     \-       \-
+   closure_pass9, 6a9be7c    global route      -0.651   -5.016   -0.062   1,095     \-       \-
    ========================  ================  =======  =======  =======  ========  =======  ===========
 
 The synthesis figures are before placement, with no wires, and include no
@@ -166,6 +172,18 @@ The signoff_pass5 row is the sign-off command's timing on the clean clone
 of ``dc486ea``, over two runs (the first was killed for want of memory);
 its DRC and LVS counts are in its record. The signoff_pass1 row is the sign-off command's own timing on extracted wires
 of the route_pass1 database; its DRC and LVS counts are in its record.
+
+The closure_pass9 release row is the sign-off command's timing on release
+1.0 (setup at ss, hold at ff in functional mode), the route stage's overflow,
+the ECO route's final count and the recorded cell area. The other
+closure_pass9 rows are trials on the route database of the release
+run of ``461d378``, in scratch sessions on 3 or 4 threads: the core's
+timing on the global route's wires at ss (hold over both corners) and that
+route's overflow, for the timing-driven global route (crit 10), the CUGR
+router (its total wire overflow), one and two rounds of repair on the
+global route's wires with a new global route after each, and the route
+stage of ``6a9be7c`` run alone on a copy of the release run's clock-tree
+database.
 
 The synth_hierarchy rows place the flat netlist and the one with the units
 kept, both on 4 threads: placement timing, the overflow of ``make judge`` on
