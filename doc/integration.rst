@@ -183,9 +183,9 @@ registered reset stages; the 78 flops of the synchronizers themselves are
 timed by the 12 ns bound from their reset pins, which every one meets. The
 worst core recovery lies in the transmission selection's reset tree, whose
 latest flop is reached 9.318 ns after the clock edge at its stage flop at
-ss, within the 12 ns cycle; at ff the earliest arrival in the core comes
-0.376 ns after the launching clock pin, and removal still holds by 0.135
-ns there.
+ss, within the 12 ns cycle; at ff the earliest core reset arrives at
+1.702 ns, after its flop's clock at 1.468 ns, with 0.135 ns of removal
+slack.
 
 Core stop handshake
 ===================

@@ -20,7 +20,7 @@ Figures marked release come from the release run, the clean-clone `make signoff`
 |---|---|---|---|
 | Forwarding decisions at line rate | at most 93 core cycles each | 92.95 | signoff bench, release |
 | Cut-through latency, C-TAG pop to first transmit FIFO word | at most 12 core cycles | 10, unicast and each copy of a frame flooded to five idle ports | `tests/latency`, 55dad42 and the release run |
-| Clock stop and restart under traffic | under 50,000 cycles, no corrupted frame with a good FCS, no cost to other ports, a frame 300 cycles after return forwarded | 35,297 cycles, 12 stops, 0, 0, 7 of 7 on the RTL; the same on the final netlist of the release, from each of the sign-off's four gate-level starts (seed1, seed2, seed3, ones; cells without delay) | `tests/clockstop`, 55dad42; `make clockstop_netlist`, release |
+| Clock stop and restart under traffic | under 50,000 cycles, no corrupted frame with a good FCS, no cost to other ports, a frame 300 cycles after return forwarded | 35,297 cycles, 12 stops (each port's two clocks once, tx3 alone once, the core five times), 0 corrupted frames with a good FCS, 0 frames lost at other ports, 7 of 7 first frames forwarded 320 to 324 cycles after a port's return, on the RTL; the same on the final netlist of the release, from each of the sign-off's four gate-level starts (seed1, seed2, seed3, ones; cells without delay) | `tests/clockstop`, 55dad42; `make clockstop_netlist`, release |
 | Recovery and removal on every reset endpoint | slack at least 0 at ss and ff | all 13,527 asynchronous reset pins timed and met on the extracted wires: recovery at least 1.813 ns at ss (core, `u_tx_select_reset`), removal at least 0.085 ns at ff (tx4, tx5); the table by domain is in `doc/integration.rst` | `tests/resets`, release |
 | Coverage of the RTL by the bench | 90% of lines and branches | 97.8% lines, 96.8% branches | signoff coverage, release |
 | Mutants | 85% over all modules, 70% in control logic | 26 of 30 (86.7%), 18 of 20 (90%); the four survivors never reach a port, or only after about a million frames (`doc/verification.rst`) | signoff mutants, release (the same draw as 5312fa7) |
@@ -38,6 +38,15 @@ Figures marked release come from the release run, the clean-clone `make signoff`
 | Power and static IR drop | drop at most 3% per rail | 0.68% (12.2 mV), power 146.6 mW on the workload | signoff ir and power, release |
 | Utilization and outline | 45%, 1.4:1 | 45.04% at the floorplan, 48.3% on the final database (cells, taps and macros; every floorplan rule passes); 1.400:1, the outline frozen at 55dad42 | `tests/floorplan`, release |
 | Size | about 40,000 placed cells, NUM_STREAMS in 16 to 40 | 109,496 cells after flat synthesis at NUM_STREAMS 16; the specification's planned size is corrected | signoff size, release; `runs/synth_hierarchy.rst` |
+
+Recovery and removal by reset domain on the release's final database (`tests/resets`, extracted wires; worst slack in ns over each domain's endpoints behind its synchronizers and reset stages, whose 78 synchronizer flops meet the 12 ns bound from their pins). The core reset reaches its latest flop 9.318 ns after the clock edge at its stage flop at ss, within the 12 ns cycle, and at ff no core reset arrives before the capture clock (the earliest at 1.702 ns, against its flop's clock at 1.468 ns, with 0.135 ns of removal slack).
+
+| Domain | Endpoints | Recovery ss | Removal ss | Recovery ff | Removal ff |
+|---|---|---|---|---|---|
+| core | 11,976 | 1.813 | 0.360 | 8.173 | 0.093 |
+| host | 639 | 15.279 | 1.413 | 17.986 | 0.355 |
+| rx0 to rx5 | 75 each | at least 34.780 (rx3) | at least 0.475 (rx5) | at least 37.494 (rx3) | at least 0.128 (rx5) |
+| tx0 to tx5 | 64 each | at least 35.739 (tx3) | at least 0.311 (tx5) | at least 37.830 (tx4) | at least 0.085 (tx4, tx5) |
 
 ## Closed and open
 
