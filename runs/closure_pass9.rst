@@ -121,6 +121,25 @@ Project checks on the final database:
 
 ``runs/signoff.csv`` holds the run's figures (``--record``).
 
+Release verdict
+---------------
+
+``signoff run signoff/galeras_tsw.toml -j 6 --release`` then ran on the same
+build folder from a clone of ``461d378`` beside the project's folder, so that
+the lock was compared (its own ``--out``; 20:34 to 21:27 UTC)::
+
+   SIGNOFF FAIL galeras_tsw (not signed off): 25 passed; failed: antenna, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+``lock`` passed. The four open classes fail under the release bars with the
+figures above. ``record`` failed on two figures, because it compares with
+the ``runs/signoff.csv`` of ``461d378``, which still held ``152cc32``'s::
+
+   fail hold_slack_ns: -0.92106, recorded as -0.61129 (within 0.24)
+   fail setup_slack_ns: -2.9127, recorded as -3.8784 (within 0.24)
+
+The release run's own record was committed after the run. Release 1.0 is
+therefore recorded as not signed off.
+
 Why setup fails on the global route
 -----------------------------------
 
