@@ -682,7 +682,8 @@ clock pin. A trunk of ``clkinv_16`` pairs, on wires of double width and
 spacing, runs from the mux to the middle of the tree's registers. From there
 the registers are split in halves of equal count, two inverters at each
 node, until a tap serves at most 160 of them, and each tap drives
-``clkbuf_16`` leaves of at most 22 registers. The SRAM clock pins are
+``clkbuf_16`` leaves of at most 22 registers, whose registers span at most
+600 um (half perimeter), below a clock gate as well. The SRAM clock pins are
 registers of the core tree. An inverter pair is used because at ss it
 drives a clock wire about twice as fast as a ``clkbuf_16``, and the even
 count of splits keeps the clock's polarity at every register.
