@@ -409,9 +409,14 @@ back once before the target ends.
    ============================  ====================================================================
 
 The timing models include the block's clock insertion in every arc from a
-clock pin, and the buf_2 drive that the constraints put on every input, clock
-pins included. The written SDC names the reference pin of each port budget
-as chosen at the slow corner. The models and wires come from release 1.0's
+clock pin. They leave out the buf_2 drive that the constraints put on every input, clock pins included,
+since the chip's own drivers come on top of a model: on release 1.0's final
+database, leaving it out took about 0.12 ns off each clock pin's arcs at ss
+(core_clk 3.390 to 3.276 ns; runs/closure_pass10.rst). Release 1.0's own
+views still include it. The written SDC keeps the buf_2 drive, and names the
+reference pin of each port budget as chosen at the slow corner with that
+drive held back (one of them, for scan_in[2], differs from the pin that the
+constraints choose with it). The models and wires come from release 1.0's
 final database, whose setup, hold and clock limits are still open, and every
 figure that involves an SRAM rests on the SRAMs' typical
 Liberty with a 10% derate, so the views are fit for planning the chip but not

@@ -39,13 +39,43 @@ timed "parasitics $corner" {
   read_spef $spef
 }
 
+# The input driving cells are held back while the timing model is written:
+# write_timing_model counts an input's driving cell into every arc from it,
+# and the chip's own drivers come on top of the model. They are applied
+# before the SDC is written, which keeps them.
 set ::clock_tree_built 1
+set driving_cells {}
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  lappend ::driving_cells $args
+}
 timed "constraints $mode" {
   read_constraints $mode
+}
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+if {[llength $driving_cells] == 0} {
+  utl::error FLW 60 "constraints/$mode.sdc sets no input driving cell"
+}
+proc apply_driving_cells {} {
+  foreach command $::driving_cells {
+    set_driving_cell {*}$command
+  }
+}
+
+if {$mode eq "func"} {
+  # a copy of the file, not of a link to it
+  timed "spef $suffix" {
+    exec cp -L $spef $views_dir/galeras_tsw_$suffix.spef
+  }
+  timed "liberty $suffix" {
+    write_timing_model -library_name galeras_tsw_$suffix -cell_name galeras_tsw $views_dir/galeras_tsw_$suffix.lib
+  }
 }
 
 # constraints as applied after the trees, with each port budget's reference
 # pin chosen at the slow corner
+apply_driving_cells
 if {$corner eq "slow"} {
   timed "sdc $mode" {
     write_sdc -no_timestamp -digits 4 $views_dir/galeras_tsw_$mode.sdc
@@ -53,15 +83,6 @@ if {$corner eq "slow"} {
 }
 if {$mode ne "func"} {
   exit
-}
-
-# a copy of the file, not of a link to it
-timed "spef $suffix" {
-  exec cp -L $spef $views_dir/galeras_tsw_$suffix.spef
-}
-
-timed "liberty $suffix" {
-  write_timing_model -library_name galeras_tsw_$suffix -cell_name galeras_tsw $views_dir/galeras_tsw_$suffix.lib
 }
 
 if {$corner eq "slow"} {
