@@ -9,8 +9,8 @@ source [file join [file dirname [info script]] stages.tcl]
 # in functional mode; the second (ECO_PART shift) repairs hold in shift
 # mode, legalizes the new and resized cells alone, counts the nets whose
 # pins were added, resized or moved, and routes the block again, globally
-# with an antenna round of jumpers and then in detail. Wires come from extraction at ss and
-# ff (flow/extract.tcl).
+# with an antenna round of jumpers and diodes and then in detail. Wires
+# come from extraction at ss and ff (flow/extract.tcl).
 set round $::env(ECO_ROUND)
 set part $::env(ECO_PART)
 set source [expr {$round == 1 ? "detail" : "eco[expr {$round - 1}]"}]
@@ -146,38 +146,120 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed_insts instances new, resized or moved; [dict size $touched] nets touched"
 
+# Removes the wires of the named nets, or of every signal net.
+proc destroy_wires {{names {}}} {
+  set block [ord::get_db_block]
+  set nets [expr {[llength $names] ? [lmap name $names {$block findNet $name}] : [$block getNets]}]
+  set destroyed 0
+  foreach net $nets {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: $destroyed wires removed"
+  return $destroyed
+}
+
+# antennas on the global route
+# Jumpers and diodes, as in the detailed stage, for the nets that the new
+# global route takes over the ratio with its margin. The legalizer inside
+# the repair could not place 18 diodes on release 1.0's routed database
+# (DPL-0036): 11 on the tie net of the GCL SRAM's unused port, whose gates
+# sit at the core's corner, and 7 on a pass-through net in the corridor
+# fence. Those are removed and their nets left as they are; the fence
+# admits other cells while the repair places its diodes, every new diode
+# over it then joins its group, and the new diodes are legalized with the
+# cells outside the group locked, under an incremental global route
+# (runs/closure_pass10.rst).
+proc place_antenna_diodes {} {
+  global diode_master antenna_iterations antenna_ratio_margin antenna_options legalize_displacement
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  set region [$block findRegion corridor]
+  $region setRegionType INCLUSIVE
+  utl::redirectStringBegin
+  set failed [catch {repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin {*}$antenna_options} message]
+  set log [utl::redirectStringEnd]
+  $region setRegionType EXCLUSIVE
+  puts $log
+  if {$failed && ![string match *DPL-0036* $message]} {
+    error $message
+  }
+  set unplaced [regexp -all -inline -line {DPL-0035\]\s+(\S+)$} $log]
+  foreach {line name} $unplaced {
+    odb::dbInst_destroy [$block findInst $name]
+  }
+  puts "eco: [expr {[llength $unplaced] / 2}] diodes that could not be placed removed"
+  connect_supplies
+  set group [$block findGroup corridor]
+  set fence [lindex [$region getBoundaries] 0]
+  set new 0
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    incr new
+    # the repair leaves its diodes FIRM, which the legalizer does not move
+    $inst setPlacementStatus PLACED
+    set box [$inst getBBox]
+    if {[$box xMax] > [$fence xMin] && [$box xMin] < [$fence xMax] && [$box yMax] > [$fence yMin] && [$box yMin] < [$fence yMax]} {
+      $group addInst $inst
+      incr joined
+    }
+  }
+  puts "eco: $new new diodes, $joined of them over the corridor fence joined its group"
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![dict exists $before [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set failed [catch {detailed_placement -max_displacement $legalize_displacement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    puts "eco: legalization of the diodes around locked cells failed ($message), legalizing with every cell free"
+    detailed_placement -max_displacement $legalize_displacement
+  }
+  global_route -end_incremental -allow_congestion
+  check_placement -verbose
+}
+
 # every signal net routed again
 # With only the touched nets' wires removed, the detailed router stopped
-# with a pin that had no access point on a net that had kept its wire
-# (DRT-1231, u_tx_select.base_time[119]_reg/RESET_B, f93acff's database),
-# so every signal wire is removed and the block is routed again as in the
-# detailed stage, with an antenna round of jumpers.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco: $destroyed wires removed"
+# with a pin that had no access point on a net that had kept its wire:
+# u_tx_select.base_time[119]_reg/RESET_B on f93acff's database, and
+# hc_wdata[10]_reg/RESET_B on 461d378's, where the nets of every cell
+# within three sites of a changed one in its row were removed as well. On
+# 461d378's ECO database, diodes put in after the route stopped it the same
+# way at u_tx_select.g_port[2].following_gates[2]_reg/RESET_B
+# (runs/closure_pass10.rst). So every signal wire is removed, and the block
+# is routed again as in the detailed stage.
+destroy_wires
 foreach {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 puts "eco: global route at [clock format [clock seconds] -format %T]"
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
   -congestion_report_file $build_dir/eco${round}_congestion.rpt
-# The antenna round puts in jumpers alone: the detailed stage's diodes are
-# still in place, and in the release clone the legalizer could not place
-# the diodes of a second round among them (DPL-0036).
 if {$antenna_iterations > 0} {
-  repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin {*}$antenna_options -jumper_only
+  place_antenna_diodes
 }
 puts "eco: detailed route at [clock format [clock seconds] -format %T]"
 detailed_route -droute_end_iter $route_end_iteration -or_seed $route_seed \
   -output_drc $build_dir/eco${round}_drc.rpt -verbose 1
 puts "eco: done at [clock format [clock seconds] -format %T]"
+check_antennas -report_file $build_dir/eco${round}_antenna.rpt
+puts "eco: [ant::antenna_violation_count] nets over the antenna ratio"
 
 # The fill closes the rows around the tie cells as in the detailed stage,
 # which sets no padding: with the conb_1 padding of the legalization still
