@@ -28,11 +28,13 @@ Stages
    cts          ``tree.odb``,           clock trees at the slow corner, then setup and hold
                 ``cts_func.odb``,       repair at both corners in functional mode, then hold
                 ``cts.odb``             repair in shift mode
-   route        ``route.odb``           global route, judged; repair on its wires (off)
+   route        ``route.odb``           global route, then two rounds of repair on its wires,
+                                        each followed by a new global route
    detail       ``detail.odb``          global route again, antenna jumpers and diodes, detailed
                                         route, fill
    eco          ``eco1_func.odb``,      extraction at ss and ff, repair on the extracted wires
-                ``eco1.odb``            in both modes, the touched nets routed again, fill
+                ``eco1.odb``            in both modes, every signal net routed again with
+                                        antenna jumpers and diodes, fill
    final        ``final.odb``,          the last ECO round's database (``ECO_ROUNDS``, 1 by
                 ``final.def``           default)
    gds          ``final.gds``           KLayout stream of the DEF with the kit's cell and SRAM

@@ -9,10 +9,12 @@ register stages of each direction of the pass-through bus, which belong to the
 CPU subsystem. Its signals, budgets and registers are given in the interface
 manual, and the behaviour behind them in the specification.
 
-The block is not signed off: release 1.0 (commit 461d378) leaves antennas,
-setup, hold, clocks and electrical limits open (``runs/closure_pass9.rst``).
-Every figure below that rests on routed wires comes from the final database
-of that release's clean-clone ``make signoff`` run, after its ECO round.
+The block is not signed off: release 1.0 (commit 461d378,
+``runs/closure_pass9.rst``) and the later clean-clone ``make signoff`` run of
+commit 58cfd80 (``runs/closure_pass10.rst``) leave antennas, setup, hold,
+clocks and electrical limits open. Every figure below that rests on routed
+wires comes from the final database of the run of 58cfd80, after its ECO
+round, unless it names release 1.0.
 
 Clocks
 ======
@@ -54,34 +56,33 @@ Clock insertion
 ---------------
 
 The table gives the insertion of each tree from its pin to the clock pins of
-its registers, as ``tests/clocks`` measured it on the release's final
-database: on extracted wires at ss and ff, on the placement estimate at tt,
+its registers, as ``tests/clocks`` measured it on the final database of
+the run of 58cfd80: on extracted wires at ss and ff, on the placement estimate at tt,
 for which the flow writes no SPEF. The specification limits it to 3.5 ns for
 core and host and 3.0 ns for the port clocks, with 0.6 and 0.5 ns of skew.
-The core misses both at ss and its skew at ff, through one leaf of the
-transmission selection that spans 1.3 mm (its registers are the latest
-figure of the core row), and rx3's skew misses at ss, so the chip must allow
-for the figures below until a later layout meets them.
+The core misses both at ss (insertion 4.75 ns, skew 1.30 ns); every other
+clock and corner meets them. The chip must allow for the core's figures
+below until a later layout meets them.
 
 .. table:: Insertion from the pin, mean and latest register, in ns
 
    ======  ============  ============  ============
    Clock   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
    ======  ============  ============  ============
-   core    3.97, 6.37    1.98, 2.33    1.51, 2.59
-   host    2.01, 2.24    1.20, 1.39    0.79, 0.91
-   rx0     1.90, 1.97    1.10, 1.18    0.70, 0.78
-   rx1     1.86, 1.96    1.09, 1.13    0.69, 0.72
-   rx2     2.09, 2.17    1.19, 1.23    0.77, 0.81
-   rx3     2.36, 2.97    1.18, 1.23    0.87, 1.23
-   rx4     2.13, 2.21    1.22, 1.26    0.78, 0.81
-   rx5     2.51, 2.60    1.26, 1.29    0.91, 0.95
-   tx0     1.70, 1.83    0.98, 1.03    0.64, 0.66
+   core    3.86, 4.75    1.98, 2.30    1.47, 1.75
+   host    2.00, 2.16    1.21, 1.32    0.79, 0.84
+   rx0     1.88, 1.97    1.10, 1.17    0.70, 0.76
+   rx1     1.84, 1.94    1.09, 1.13    0.68, 0.71
+   rx2     2.11, 2.31    1.19, 1.23    0.77, 0.87
+   rx3     2.07, 2.19    1.18, 1.23    0.75, 0.79
+   rx4     2.22, 2.31    1.22, 1.25    0.81, 0.84
+   rx5     2.38, 2.46    1.25, 1.30    0.86, 0.89
+   tx0     1.69, 1.81    0.98, 1.03    0.64, 0.66
    tx1     1.58, 1.75    0.93, 0.99    0.60, 0.64
-   tx2     1.48, 1.63    0.88, 0.93    0.57, 0.59
-   tx3     1.57, 1.75    0.92, 0.99    0.60, 0.64
-   tx4     1.45, 1.60    0.89, 0.94    0.56, 0.58
-   tx5     1.47, 1.65    0.89, 0.96    0.56, 0.60
+   tx2     1.47, 1.61    0.88, 0.93    0.56, 0.58
+   tx3     1.56, 1.75    0.92, 0.98    0.60, 0.64
+   tx4     1.47, 1.61    0.89, 0.94    0.57, 0.59
+   tx5     1.48, 1.68    0.89, 0.95    0.57, 0.61
    ======  ============  ============  ============
 
 The register port, the core stop handshake and the pass-through bus are timed
@@ -154,28 +155,28 @@ Every reset input must be free of glitches, because any low pulse is a reset.
 The wire from each reset pin to the two flops of each of its synchronizers is
 bounded to 12 ns, and every flop behind a synchronizer or stage is timed for
 recovery and removal against its own clock. ``make resets`` lists them by
-domain. On the release's final database all 13,527 asynchronous reset pins
+domain. On the final database of the run of 58cfd80 all 13,527 asynchronous reset pins
 are timed and none fails at ss_100C_1v60 or ff_n40C_1v95:
 
-.. table:: Recovery and removal by reset domain, worst slack in ns (release 1.0)
+.. table:: Recovery and removal by reset domain, worst slack in ns (run of 58cfd80)
 
    ======  =========  ==============  ==============  ==============  ==============
    Domain  Endpoints  Recovery, ss    Removal, ss     Recovery, ff    Removal, ff
    ======  =========  ==============  ==============  ==============  ==============
-   core    11,976     1.813           0.360           8.173           0.093
-   host    639        15.279          1.413           17.986          0.355
-   rx0     75         35.565          1.236           37.755          0.373
-   rx1     75         35.664          0.710           37.773          0.202
-   rx2     75         36.455          0.655           38.024          0.195
-   rx3     75         34.780          0.498           37.494          0.136
-   rx4     75         36.524          0.615           38.020          0.186
-   rx5     75         36.727          0.475           38.084          0.128
-   tx0     64         36.768          0.706           38.108          0.209
-   tx1     64         36.591          0.509           38.081          0.145
-   tx2     64         36.377          0.449           37.963          0.136
-   tx3     64         35.739          0.506           37.832          0.152
-   tx4     64         36.130          0.349           37.830          0.085
-   tx5     64         37.114          0.311           38.200          0.085
+   core    11,976     3.515           0.350           8.975           0.091
+   host    639        15.702          1.341           18.111          0.352
+   rx0     75         35.829          1.040           37.813          0.325
+   rx1     75         35.802          0.644           37.825          0.181
+   rx2     75         36.548          0.473           38.038          0.139
+   rx3     75         36.178          0.546           37.931          0.175
+   rx4     75         36.575          0.579           38.034          0.181
+   rx5     75         36.968          0.433           38.138          0.127
+   tx0     64         36.766          0.699           38.110          0.206
+   tx1     64         36.546          0.510           38.067          0.147
+   tx2     64         36.354          0.449           37.957          0.136
+   tx3     64         35.798          0.497           37.842          0.150
+   tx4     64         36.111          0.352           37.825          0.086
+   tx5     64         37.122          0.308           38.198          0.084
    ======  =========  ==============  ==============  ==============  ==============
 
 The endpoints are the flops behind each domain's synchronizers and
@@ -409,18 +410,19 @@ back once before the target ends.
    ============================  ====================================================================
 
 The timing models include the block's clock insertion in every arc from a
-clock pin. They leave out the buf_2 drive that the constraints put on every input, clock pins included,
-since the chip's own drivers come on top of a model: on release 1.0's final
-database, leaving it out took about 0.12 ns off each clock pin's arcs at ss
-(core_clk 3.390 to 3.276 ns; runs/closure_pass10.rst). Release 1.0's own
-views still include it. The written SDC keeps the buf_2 drive, and names the
-reference pin of each port budget as chosen at the slow corner with that
-drive held back (one of them, for scan_in[2], differs from the pin that the
-constraints choose with it). The models and wires come from release 1.0's
-final database, whose setup, hold and clock limits are still open, and every
-figure that involves an SRAM rests on the SRAMs' typical
-Liberty with a 10% derate, so the views are fit for planning the chip but not
-for its sign-off.
+clock pin. They leave out the buf_2 drive that the constraints put on every
+input, clock pins included, since the chip's own drivers come on top of a
+model: on release 1.0's final database, leaving it out took about 0.12 ns
+off each clock pin's arcs at ss (core_clk 3.390 to 3.276 ns;
+``runs/closure_pass10.rst``); release 1.0's own views still include it. The
+written SDC keeps the buf_2 drive, and names the reference pin of each port
+budget as chosen at the slow corner with that drive held back (on release
+1.0's database one of them, for scan_in[2], differed from the pin that the
+constraints choose with it). The models and wires come from the final
+database of the run of 58cfd80, whose setup, hold and clock limits are still
+open, and every figure that involves an SRAM rests on the SRAMs' typical
+Liberty with a 10% derate, so the views are fit for planning the chip but
+not for its sign-off.
 
 Power
 =====

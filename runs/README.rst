@@ -94,6 +94,7 @@ after its fifth or tenth extra iteration from route_first on.
    closure_pass9, repair 1   global route      -1.115   -29.09   -0.082   1,077     \-       \-
    closure_pass9, repair 2   global route      -0.721   -17.06   -0.090   1,025     \-       \-
    closure_pass9, 6a9be7c    global route      -0.651   -5.016   -0.062   1,095     \-       \-
+   closure_pass10, run       whole sign-off    -3.137   -255.4   -0.034   1,119     0        1.366 cells
    ========================  ================  =======  =======  =======  ========  =======  ===========
 
 The synthesis figures are before placement, with no wires, and include no
@@ -184,6 +185,13 @@ router (its total wire overflow), one and two rounds of repair on the
 global route's wires with a new global route after each, and the route
 stage of ``6a9be7c`` run alone on a copy of the release run's clock-tree
 database.
+
+The closure_pass10 row is the sign-off command's timing on the clean-clone
+run of ``58cfd80`` (setup at ss, hold at ff in functional mode), the route
+stage's overflow after the trees (1,095 after its two repair rounds), the
+ECO route's final count and the recorded cell area. Its scratch trials on
+release 1.0's ECO databases are counted in antenna nets and are in the
+record only.
 
 The synth_hierarchy rows place the flat netlist and the one with the units
 kept, both on 4 threads: placement timing, the overflow of ``make judge`` on
