@@ -5,9 +5,10 @@ This session ran ``make signoff`` on 8 threads in a clean clone of the
 project, with the two changes of the last session that had been judged only
 on release 1.0's databases: the route stage's repair rounds on the global
 route's wires (``6a9be7c``) and clock leaves bounded by span (``535a319``).
-Beside it, scratch sessions on release 1.0's ECO databases tried three ways
-to leave fewer nets over the antenna ratio after the ECO, and one of them
-went into the run before its ECO stage began.
+Beside it, scratch sessions on release 1.0's ECO databases (4 threads each,
+so 12 threads ran for most of the run) tried four ways to leave fewer nets
+over the antenna ratio after the ECO, and one of them went into the run
+before its ECO stage began.
 
 The run
 -------
@@ -23,8 +24,8 @@ while it ran, each before the first stage that reads the file it changes:
   in the ECO's antenna round, below). Only the ECO stage reads it, and its
   stamp, written at 23:35, holds that file's content.
 
-Every stage before the ECO thus ran on the same inputs as in ``58cfd80``,
-and the run is the one that a clean clone of ``58cfd80`` gives at 8 threads.
+Every stage thus ran on the same inputs as in a clean clone of
+``58cfd80``; such a clone was not run separately.
 
 .. table:: Stages of the run (8 threads)
 
@@ -161,7 +162,7 @@ Release 1.0's ECO left 1,052 nets over the antenna ratio, where its detailed
 stage had left 662: the ECO removes every signal wire and routes the block
 again with a round of jumpers alone. ``check_antennas`` on release 1.0's ECO
 database counts the same 1,052 nets as the sign-off command. Three ways were
-tried, each on a copy of release 1.0's databases in a scratch folder with
+tried first, each on a copy of release 1.0's databases in a scratch folder with
 the stage's own script, 4 threads:
 
 1. Route the touched nets alone. The shift session's snapshot gave 4,323
