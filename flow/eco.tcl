@@ -8,9 +8,10 @@ source [file join [file dirname [info script]] stages.tcl]
 # ones. The first (ECO_PART func) repairs slew, capacitance, setup and hold
 # in functional mode; the second (ECO_PART shift) repairs hold in shift
 # mode, legalizes the new and resized cells alone, counts the nets whose
-# pins were added, resized or moved, and routes the block again, globally
-# with an antenna round of jumpers and diodes and then in detail. Wires
-# come from extraction at ss and ff (flow/extract.tcl).
+# pins were added, resized or moved, and routes those nets again, globally
+# with an antenna round of jumpers and diodes and then in detail, followed
+# by rounds of diodes on the routed wires. Wires come from extraction at ss
+# and ff (flow/extract.tcl).
 set round $::env(ECO_ROUND)
 set part $::env(ECO_PART)
 set source [expr {$round == 1 ? "detail" : "eco[expr {$round - 1}]"}]
@@ -174,7 +175,9 @@ proc destroy_wires {{names {}}} {
 # over it then joins its group, and the new diodes are legalized with the
 # cells outside the group locked, under an incremental global route
 # (runs/closure_pass10.rst).
-proc place_antenna_diodes {} {
+# With reroute set, the nets that get a new diode lose their wires and are
+# routed again by the incremental global route.
+proc place_antenna_diodes {{reroute 0}} {
   global diode_master antenna_iterations antenna_ratio_margin antenna_options legalize_displacement
   set block [ord::get_db_block]
   set before [dict create]
@@ -214,6 +217,11 @@ proc place_antenna_diodes {} {
   }
   puts "eco: $new new diodes, $joined of them over the corridor fence joined its group"
   global_route -start_incremental
+  if {$reroute} {
+    set names [diode_nets $before]
+    destroy_wires $names
+    mark_nets $names
+  }
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || ![dict exists $before [$inst getName]]} continue
@@ -234,32 +242,135 @@ proc place_antenna_diodes {} {
   check_placement -verbose
 }
 
-# every signal net routed again
-# With only the touched nets' wires removed, the detailed router stopped
-# with a pin that had no access point on a net that had kept its wire:
-# u_tx_select.base_time[119]_reg/RESET_B on f93acff's database, and
-# hc_wdata[10]_reg/RESET_B on 461d378's, where the nets of every cell
-# within three sites of a changed one in its row were removed as well. On
-# 461d378's ECO database, diodes put in after the route stopped it the same
-# way at u_tx_select.g_port[2].following_gates[2]_reg/RESET_B
-# (runs/closure_pass10.rst). So every signal wire is removed, and the block
-# is routed again as in the detailed stage.
-destroy_wires
+# Marks the named nets for the incremental global route: removing a wire
+# leaves a net clean for it, so one pin of each is connected again.
+proc mark_nets {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} continue
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Routes the block in detail. Beside wires that were kept, the detailed
+# router can stop in its first iteration at a pin without an access point
+# (DRT-1231): u_tx_select.base_time[119]_reg/RESET_B on f93acff's database,
+# hc_wdata[10]_reg/RESET_B and u_tx_select.g_port[2].following_gates[2]_reg/RESET_B
+# on 461d378's (runs/closure_pass10.rst). The wires of every net on each
+# instance that it names are then removed, those nets are routed again
+# globally in incremental mode, and the detailed route starts again, up to
+# eco_route_retries times.
+proc route_detail {label} {
+  global build_dir route_end_iteration route_seed eco_route_retries
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    puts "eco: detailed route $label, attempt $attempt, at [clock format [clock seconds] -format %T]"
+    utl::teeStringBegin
+    set failed [catch {detailed_route -droute_end_iter $route_end_iteration -or_seed $route_seed \
+      -output_drc $build_dir/${label}_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      puts "eco: detailed route $label done at [clock format [clock seconds] -format %T]"
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {[llength $pins] == 0 || $attempt > $eco_route_retries} {
+      error "detailed route $label stopped on attempt $attempt: $message"
+    }
+    set names {}
+    foreach {line pin} $pins {
+      set inst [$block findInst [regsub {/[^/]+$} $pin {}]]
+      if {$inst eq "NULL"} {
+        error "detailed route $label: no instance for $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        lappend names [$net getName]
+      }
+    }
+    set names [lsort -unique $names]
+    puts "eco: [expr {[llength $pins] / 2}] pins without an access point ([join [lmap {line pin} $pins {set pin}] {, }]), [llength $names] nets routed again"
+    global_route -start_incremental
+    destroy_wires $names
+    mark_nets $names
+    global_route -end_incremental -allow_congestion
+  }
+}
+
+# Nets whose pins lie on a new diode.
+proc diode_nets {before} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# the touched nets routed again
+# Only the touched nets lose their wires; the rest keep theirs and the
+# guides of the detailed stage's global route, on whose wires the repair
+# above was timed. The ECO of 58cfd80's run routed every signal net again on
+# a new global route, and the worst setup path went from -1.123 ns after the
+# repair to -3.137 ns at sign-off on a net rerouted longer
+# (runs/closure_pass10.rst). The global router routes only the nets that
+# have no wire (3,113 on that run's database); the antenna round of jumpers
+# and diodes follows on that route. On the same database the first detailed
+# route stopped at _112447_/Y (DRT-1231) and the second passed it.
 foreach {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+destroy_wires [dict keys $touched]
 puts "eco: global route at [clock format [clock seconds] -format %T]"
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
   -congestion_report_file $build_dir/eco${round}_congestion.rpt
 if {$antenna_iterations > 0} {
   place_antenna_diodes
 }
-puts "eco: detailed route at [clock format [clock seconds] -format %T]"
-detailed_route -droute_end_iter $route_end_iteration -or_seed $route_seed \
-  -output_drc $build_dir/eco${round}_drc.rpt -verbose 1
-puts "eco: done at [clock format [clock seconds] -format %T]"
+# Should the detailed route stop for another cause, or after its retries,
+# every signal wire is removed and the block routed again globally and in
+# detail, as the ECO of 58cfd80 did.
+if {[catch {route_detail eco${round}} message]} {
+  puts "eco: $message; every signal net routed again"
+  destroy_wires
+  global_route -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
+    -congestion_report_file $build_dir/eco${round}_congestion_all.rpt
+  if {$antenna_iterations > 0} {
+    place_antenna_diodes
+  }
+  route_detail eco${round}_all
+}
 check_antennas -report_file $build_dir/eco${round}_antenna.rpt
 puts "eco: [ant::antenna_violation_count] nets over the antenna ratio"
+
+# antennas on the routed wires
+# The wires that were kept carry the detailed stage's antenna violations,
+# and the repair above does not see them. Diodes go in on the routed wires,
+# the nets that get one lose their wires and are routed again.
+for {set antenna_round 1} {$antenna_round <= $eco_antenna_rounds && [ant::antenna_violation_count] > 0} {incr antenna_round} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  place_antenna_diodes 1
+  set names [diode_nets $before]
+  puts "eco: antenna round $antenna_round, [llength $names] nets with new diodes"
+  if {[llength $names] == 0} break
+  route_detail eco${round}_antenna$antenna_round
+  check_antennas -report_file $build_dir/eco${round}_antenna$antenna_round.rpt
+  puts "eco: [ant::antenna_violation_count] nets over the antenna ratio"
+}
 
 # The fill closes the rows around the tie cells as in the detailed stage,
 # which sets no padding: with the conb_1 padding of the legalization still
