@@ -33,7 +33,7 @@ all: place
 # content rather than dates.
 # A stage reads only its own sections of the settings. A section runs from
 # its heading to the next heading; comment lines inside it belong to it.
-SETTINGS_SECTIONS := kit views|synthesis|scan|floorplan|power grid|placement|checks|clock tree|routing
+SETTINGS_SECTIONS := kit views|synthesis|scan|floorplan|power grid|placement|checks|clock tree|routing|eco
 define stamp
 	@mkdir -p $(@D)
 	@{ echo '$(2)'; sha256sum $(1); awk -v want='$(3)' -v all='$(SETTINGS_SECTIONS)' \
@@ -151,7 +151,7 @@ $(BUILD)/%_slow.spef $(BUILD)/%_fast.spef: $(BUILD)/%.odb flow/extract.tcl
 	wait $$slow && wait $$fast
 
 $(BUILD)/eco1.stamp: $(BUILD)/detail.odb FORCE
-	$(call stamp,$(BUILD)/detail.odb $(FLOW_TCL) flow/scan.tcl flow/stages.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc,NUM_THREADS=$(NUM_THREADS),kit views|placement|clock tree|routing)
+	$(call stamp,$(BUILD)/detail.odb $(FLOW_TCL) flow/scan.tcl flow/stages.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc,NUM_THREADS=$(NUM_THREADS),kit views|placement|clock tree|routing|eco)
 
 $(BUILD)/eco1_func.odb: $(BUILD)/eco1.stamp $(BUILD)/detail_slow.spef
 	ECO_ROUND=1 ECO_PART=func $(OPENROAD) flow/eco.tcl > $(BUILD)/eco1_func.log

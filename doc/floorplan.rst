@@ -33,8 +33,9 @@ Stages
    detail       ``detail.odb``          global route again, antenna jumpers and diodes, detailed
                                         route, fill
    eco          ``eco1_func.odb``,      extraction at ss and ff, repair on the extracted wires
-                ``eco1.odb``            in both modes, every signal net routed again with
-                                        antenna jumpers and diodes, fill
+                ``eco1.odb``            in both modes, the touched nets routed again with
+                                        antenna jumpers and diodes (the detailed route starts
+                                        again after a pin without an access point), fill
    final        ``final.odb``,          the last ECO round's database (``ECO_ROUNDS``, 1 by
                 ``final.def``           default)
    gds          ``final.gds``           KLayout stream of the DEF with the kit's cell and SRAM

@@ -178,7 +178,7 @@ proc destroy_wires {{names {}}} {
 # With reroute set, the nets that get a new diode lose their wires and are
 # routed again by the incremental global route.
 proc place_antenna_diodes {{reroute 0}} {
-  global diode_master antenna_iterations antenna_ratio_margin antenna_options legalize_displacement
+  global build_dir diode_master antenna_iterations antenna_ratio_margin antenna_options legalize_displacement
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -186,9 +186,15 @@ proc place_antenna_diodes {{reroute 0}} {
   }
   set region [$block findRegion corridor]
   $region setRegionType INCLUSIVE
+  # During the first round on routed wires (58cfd80's ECO database) a text
+  # file named with unprintable bytes appeared in the working folder, so
+  # the repair runs in the build folder.
+  set folder [pwd]
+  cd $build_dir
   utl::redirectStringBegin
   set failed [catch {repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin {*}$antenna_options} message]
   set log [utl::redirectStringEnd]
+  cd $folder
   $region setRegionType EXCLUSIVE
   puts $log
   if {$failed && ![string match *DPL-0036* $message]} {

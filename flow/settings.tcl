@@ -217,10 +217,13 @@ set eco_setup_margin 0.05
 set eco_setup_passes 10
 set eco_hold_margin 0.05
 set eco_hold_buffer_percent 5
-# detailed routes that the ECO starts again after a pin without an access
-# point (DRT-1231), and its rounds of diodes on the routed wires (none yet:
-# the round has not been run on a full database)
-set eco_route_retries 6
-set eco_antenna_rounds 0
 set filler_masters {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_*}
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+# eco
+# Read by the ECO stage alone (flow/eco.tcl). Detailed routes that it starts
+# again after a pin without an access point (DRT-1231), and its rounds of
+# diodes on the routed wires: on the ECO database of 58cfd80's run, one
+# round took the nets over the antenna ratio from 235 to 46
+# (runs/closure_pass11.rst).
+set eco_route_retries 6
+set eco_antenna_rounds 1
