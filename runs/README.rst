@@ -95,6 +95,7 @@ after its fifth or tenth extra iteration from route_first on.
    closure_pass9, repair 2   global route      -0.721   -17.06   -0.090   1,025     \-       \-
    closure_pass9, 6a9be7c    global route      -0.651   -5.016   -0.062   1,095     \-       \-
    closure_pass10, run       whole sign-off    -3.137   -255.4   -0.034   1,119     0        1.366 cells
+   closure_pass11, run A     whole sign-off    -1.930   -106.1   0.006    1,119     0        1.362 cells
    ========================  ================  =======  =======  =======  ========  =======  ===========
 
 The synthesis figures are before placement, with no wires, and include no
@@ -192,6 +193,12 @@ stage's overflow after the trees (1,095 after its two repair rounds), the
 ECO route's final count and the recorded cell area. Its scratch trials on
 release 1.0's ECO databases are counted in antenna nets and are in the
 record only.
+
+The closure_pass11 run A row is the sign-off command's timing on the
+clean-clone run of ``639490f`` with ``7172bd4`` pulled before its ECO stage
+(setup at ss; hold is the recorded worst over both modes and every corner,
+all met), the route stage's overflow after the trees, the ECO route's final
+count and the recorded cell area.
 
 The synth_hierarchy rows place the flat netlist and the one with the units
 kept, both on 4 threads: placement timing, the overflow of ``make judge`` on

@@ -6,7 +6,7 @@ Galeras-TSW is the relay of a six-port 100BASE-T1 zonal Ethernet switch. It rece
 
 The picture is the final database of the clean-clone run of commit 58cfd80 (`runs/closure_pass10.rst`), drawn by `flow/picture.py` from its DEF: cells are coloured by unit (header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red at the corridor's west end, antenna diodes and other top-level cells light blue), SRAMs dark grey (the FDB and gate list row under the corridor, the packet buffer row on the south edge), wires not drawn.
 
-**The block is not signed off.** Release 1.0 is commit 461d378 (`runs/closure_pass9.rst`). The latest whole run is a clean clone of commit 58cfd80, which ran `make signoff` on 8 threads from an empty build folder in 13,701 s (`runs/closure_pass10.rst`): synthesis, the trees with leaves bounded by span, the route stage with two repair rounds on the global route's wires, the detailed route (converged in ten iterations), the ECO round with jumpers and diodes on its global route and its route (converged in ten), the GDS, the reports, the project's checks and every hand-off view. The sign-off command ended `SIGNOFF OPEN`: 24 checks pass, among them routing, DRC, LVS, equivalence, gate-level simulation, IR drop and power, and antenna (433 nets, 1,052 on release 1.0), slack (setup -3.137 ns at ss on 534 endpoints; hold -0.034 ns at ff in functional mode and -0.206 ns at ff in shift mode), clocks (clock slew 260.2 ps at tt, core port skew 0.558 ns) and electrical (2,211 slew and 164 capacitance pins at ss) stay open. Every figure of the table below comes from that run unless it names another.
+**The block is not signed off.** Release 1.0 is commit 461d378 (`runs/closure_pass9.rst`). The latest whole run is a clean clone of commit 58cfd80, which ran `make signoff` on 8 threads from an empty build folder in 13,701 s (`runs/closure_pass10.rst`): synthesis, the trees with leaves bounded by span, the route stage with two repair rounds on the global route's wires, the detailed route (converged in ten iterations), the ECO round with jumpers and diodes on its global route and its route (converged in ten), the GDS, the reports, the project's checks and every hand-off view. The sign-off command ended `SIGNOFF OPEN`: 24 checks pass, among them routing, DRC, LVS, equivalence, gate-level simulation, IR drop and power, and antenna (433 nets, 1,052 on release 1.0), slack (setup -3.137 ns at ss on 534 endpoints; hold -0.034 ns at ff in functional mode and -0.206 ns at ff in shift mode), clocks (clock slew 260.2 ps at tt, core port skew 0.558 ns) and electrical (2,211 slew and 164 capacitance pins at ss) stay open. Every figure of the table below comes from that run unless it names another. A later clean-clone run of 639490f with 7172bd4's ECO stage, which routes only the nets that the ECO touched, ended `SIGNOFF OPEN` with the same four classes open but smaller: antenna 235 nets, setup -1.930 ns at ss on 360 endpoints with every hold met in both modes, electrical 970 slew and 49 capacitance pins at ss, clocks (clock slew 266.5 ps at tt, core port skew 0.590 ns); `tests/clocks` fails on the core at ss (4.958 ns, skew 1.639 ns) and at ff (skew 0.645 ns); `runs/signoff.csv` is its record (`runs/closure_pass11.rst`).
 
 The RTL was frozen at commit 11c7a4a and changed after the freeze in commits 9bf4461 and 55dad42 (`runs/route_pass2.rst`). The outline is the one that the floorplan stage derived at commit 55dad42 and now takes from its settings (specification, section "Area and outline"): the core is 3,203.0 by 2,273.9 um (7.283 mm2) and the die 3,243.5 by 2,317.4 um (7.516 mm2).
 
