@@ -35,7 +35,8 @@ Stages
    eco          ``eco1_func.odb``,      extraction at ss and ff, repair on the extracted wires
                 ``eco1.odb``            in both modes, the touched nets routed again with
                                         antenna jumpers and diodes (the detailed route starts
-                                        again after a pin without an access point), fill
+                                        again after a pin without an access point), a round of
+                                        diodes on the routed wires, fill
    final        ``final.odb``,          the last ECO round's database (``ECO_ROUNDS``, 1 by
                 ``final.def``           default)
    gds          ``final.gds``           KLayout stream of the DEF with the kit's cell and SRAM

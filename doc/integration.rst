@@ -10,11 +10,12 @@ CPU subsystem. Its signals, budgets and registers are given in the interface
 manual, and the behaviour behind them in the specification.
 
 The block is not signed off: release 1.0 (commit 461d378,
-``runs/closure_pass9.rst``) and the later clean-clone ``make signoff`` run of
-commit 58cfd80 (``runs/closure_pass10.rst``) leave antennas, setup, hold,
-clocks and electrical limits open. Every figure below that rests on routed
-wires comes from the final database of the run of 58cfd80, after its ECO
-round, unless it names release 1.0.
+``runs/closure_pass9.rst``) and the later ``make signoff`` runs of commits
+58cfd80 (``runs/closure_pass10.rst``) and 267691e (run B of
+``runs/closure_pass11.rst``) leave antennas, setup, clocks and electrical
+limits open; on the run of 267691e every hold check passes. Every figure
+below that rests on routed wires comes from the final database of the run of
+267691e, after its ECO round, unless it names another run.
 
 Clocks
 ======
@@ -57,11 +58,11 @@ Clock insertion
 
 The table gives the insertion of each tree from its pin to the clock pins of
 its registers, as ``tests/clocks`` measured it on the final database of
-the run of 58cfd80: on extracted wires at ss and ff, on the placement estimate at tt,
+the run of 267691e: on extracted wires at ss and ff, on the placement estimate at tt,
 for which the flow writes no SPEF. The specification limits it to 3.5 ns for
 core and host and 3.0 ns for the port clocks, with 0.6 and 0.5 ns of skew.
-The core misses both at ss (insertion 4.75 ns, skew 1.30 ns); every other
-clock and corner meets them. The chip must allow for the core's figures
+The core misses both at ss (insertion 4.95 ns, skew 1.63 ns) and its skew at
+ff (0.64 ns); every other clock and corner meets them. The chip must allow for the core's figures
 below until a later layout meets them.
 
 .. table:: Insertion from the pin, mean and latest register, in ns
@@ -69,20 +70,20 @@ below until a later layout meets them.
    ======  ============  ============  ============
    Clock   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
    ======  ============  ============  ============
-   core    3.86, 4.75    1.98, 2.30    1.47, 1.75
-   host    2.00, 2.16    1.21, 1.32    0.79, 0.84
-   rx0     1.88, 1.97    1.10, 1.17    0.70, 0.76
-   rx1     1.84, 1.94    1.09, 1.13    0.68, 0.71
-   rx2     2.11, 2.31    1.19, 1.23    0.77, 0.87
-   rx3     2.07, 2.19    1.18, 1.23    0.75, 0.79
-   rx4     2.22, 2.31    1.22, 1.25    0.81, 0.84
-   rx5     2.38, 2.46    1.25, 1.30    0.86, 0.89
-   tx0     1.69, 1.81    0.98, 1.03    0.64, 0.66
-   tx1     1.58, 1.75    0.93, 0.99    0.60, 0.64
-   tx2     1.47, 1.61    0.88, 0.93    0.56, 0.58
-   tx3     1.56, 1.75    0.92, 0.98    0.60, 0.64
-   tx4     1.47, 1.61    0.89, 0.94    0.57, 0.59
-   tx5     1.48, 1.68    0.89, 0.95    0.57, 0.61
+   core    3.68, 4.95    1.98, 2.32    1.41, 1.90
+   host    1.98, 2.18    1.20, 1.32    0.78, 0.84
+   rx0     1.87, 1.94    1.10, 1.17    0.69, 0.74
+   rx1     1.84, 1.93    1.09, 1.13    0.68, 0.71
+   rx2     2.33, 2.42    1.19, 1.23    0.85, 0.89
+   rx3     2.34, 2.47    1.18, 1.23    0.86, 0.90
+   rx4     2.31, 2.39    1.22, 1.25    0.84, 0.87
+   rx5     2.20, 2.26    1.25, 1.30    0.81, 0.83
+   tx0     1.70, 1.82    0.98, 1.03    0.64, 0.66
+   tx1     1.63, 1.79    0.93, 0.99    0.62, 0.66
+   tx2     1.46, 1.60    0.88, 0.93    0.56, 0.58
+   tx3     1.54, 1.72    0.92, 0.99    0.59, 0.62
+   tx4     1.44, 1.58    0.89, 0.94    0.56, 0.58
+   tx5     1.48, 1.67    0.89, 0.95    0.57, 0.61
    ======  ============  ============  ============
 
 The register port, the core stop handshake and the pass-through bus are timed
@@ -155,28 +156,28 @@ Every reset input must be free of glitches, because any low pulse is a reset.
 The wire from each reset pin to the two flops of each of its synchronizers is
 bounded to 12 ns, and every flop behind a synchronizer or stage is timed for
 recovery and removal against its own clock. ``make resets`` lists them by
-domain. On the final database of the run of 58cfd80 all 13,527 asynchronous reset pins
+domain. On the final database of the run of 267691e all 13,527 asynchronous reset pins
 are timed and none fails at ss_100C_1v60 or ff_n40C_1v95:
 
-.. table:: Recovery and removal by reset domain, worst slack in ns (run of 58cfd80)
+.. table:: Recovery and removal by reset domain, worst slack in ns (run of 267691e)
 
    ======  =========  ==============  ==============  ==============  ==============
    Domain  Endpoints  Recovery, ss    Removal, ss     Recovery, ff    Removal, ff
    ======  =========  ==============  ==============  ==============  ==============
-   core    11,976     3.515           0.350           8.975           0.091
-   host    639        15.702          1.341           18.111          0.352
-   rx0     75         35.829          1.040           37.813          0.325
-   rx1     75         35.802          0.644           37.825          0.181
-   rx2     75         36.548          0.473           38.038          0.139
-   rx3     75         36.178          0.546           37.931          0.175
-   rx4     75         36.575          0.579           38.034          0.181
-   rx5     75         36.968          0.433           38.138          0.127
-   tx0     64         36.766          0.699           38.110          0.206
-   tx1     64         36.546          0.510           38.067          0.147
-   tx2     64         36.354          0.449           37.957          0.136
-   tx3     64         35.798          0.497           37.842          0.150
-   tx4     64         36.111          0.352           37.825          0.086
-   tx5     64         37.122          0.308           38.198          0.084
+   core    11,976     3.977           0.355           9.097           0.093
+   host    639        15.638          1.366           18.090          0.359
+   rx0     75         35.903          0.963           37.839          0.299
+   rx1     75         35.822          0.658           37.828          0.184
+   rx2     75         36.757          0.470           38.113          0.138
+   rx3     75         36.233          0.541           37.953          0.170
+   rx4     75         36.551          0.568           38.022          0.177
+   rx5     75         37.000          0.428           38.144          0.125
+   tx0     64         36.778          0.694           38.108          0.205
+   tx1     64         36.582          0.507           38.075          0.145
+   tx2     64         36.365          0.440           37.961          0.133
+   tx3     64         35.823          0.499           37.849          0.151
+   tx4     64         36.169          0.340           37.848          0.083
+   tx5     64         37.169          0.307           38.218          0.083
    ======  =========  ==============  ==============  ==============  ==============
 
 The endpoints are the flops behind each domain's synchronizers and
@@ -419,7 +420,7 @@ written SDC keeps the buf_2 drive, and names the reference pin of each port
 budget as chosen at the slow corner with that drive held back (on release
 1.0's database one of them, for scan_in[2], differed from the pin that the
 constraints choose with it). The models and wires come from the final
-database of the run of 58cfd80, whose setup, hold and clock limits are still
+database of the run of 267691e, whose setup and clock limits are still
 open, and every figure that involves an SRAM rests on the SRAMs' typical
 Liberty with a 10% derate, so the views are fit for planning the chip but
 not for its sign-off.

@@ -96,6 +96,7 @@ after its fifth or tenth extra iteration from route_first on.
    closure_pass9, 6a9be7c    global route      -0.651   -5.016   -0.062   1,095     \-       \-
    closure_pass10, run       whole sign-off    -3.137   -255.4   -0.034   1,119     0        1.366 cells
    closure_pass11, run A     whole sign-off    -1.930   -106.1   0.006    1,119     0        1.362 cells
+   closure_pass11, run B     whole sign-off    -1.924   -107.6   0.006    1,119     0        1.366 cells
    ========================  ================  =======  =======  =======  ========  =======  ===========
 
 The synthesis figures are before placement, with no wires, and include no
@@ -198,7 +199,9 @@ The closure_pass11 run A row is the sign-off command's timing on the
 clean-clone run of ``639490f`` with ``7172bd4`` pulled before its ECO stage
 (setup at ss; hold is the recorded worst over both modes and every corner,
 all met), the route stage's overflow after the trees, the ECO route's final
-count and the recorded cell area.
+count and the recorded cell area. The run B row is the same for the run of
+``267691e`` on run A's build, whose ECO adds a round of diodes on the routed
+wires; its ECO route's final count is that of the route after the round.
 
 The synth_hierarchy rows place the flat netlist and the one with the units
 kept, both on 4 threads: placement timing, the overflow of ``make judge`` on

@@ -184,6 +184,101 @@ Causes found on run A's databases
 * The worst slew and capacitance pins are still port 2's receive registers,
   1 mm west of their pins (``wire5993`` drives 309.7 fF at ss).
 
+Run B: the ECO with its diode round
+-----------------------------------
+
+``267691e`` turns the round of diodes on the routed wires on
+(``eco_antenna_rounds`` 1) and moves the two ECO settings into their own
+section. A clone of it, with a copy of run A's build folder up to the
+detailed stage (its ECO, final and report files left out), ran ``make
+signoff`` on 8 threads from 05:29 UTC, beside run A's sign-off and CI. The
+stamps of the synthesis to detailed stages hold the same inputs in
+``639490f`` and ``267691e`` (the settings sections that they read are
+unchanged, which was compared section by section before the start), so make
+rebuilt only the extracted wires of the detailed stage (``flow/extract.tcl``
+is newer in a fresh clone), the ECO stage and everything after it. Run B is
+therefore the run of ``267691e`` from the detailed stage on, on the same
+stages before it as a clean clone of that commit would build.
+
+.. table:: The ECO's shift session in run B (8 threads, beside other runs)
+
+   ====================================  ==========================================
+   Figure                                Value
+   ====================================  ==========================================
+   functional session                    the same as run A: -1.123 ns with 18
+                                         endpoints left, 258 hold buffers
+   touched, antenna round, first route   the same as run A: restart after
+                                         ``_112447_/Y``, then 93,480 ... 0 in ten
+                                         iterations, 52 min 45 s; 235 nets over the
+                                         antenna ratio
+   diode round on the routed wires       550 violations found, 1,518 diodes (31
+                                         unplaced and removed, 57 in the corridor
+                                         group), 545 nets routed again
+   its detailed route                    24,814, 5,043, 4,103, 699, 178, 34, 25,
+                                         25, 0 violations; 18 min 30 s with pin
+                                         access
+   antennas on the routed wires          46 nets (``check_antennas``)
+   ====================================  ==========================================
+
+``make signoff`` took 10,395 s (exit 1: sign-off open and ``tests/clocks``
+fails), with the ECO stage from 05:29 to 07:02 and the sign-off command's
+run beside CI. The sign-off command's run ended::
+
+   SIGNOFF OPEN galeras_tsw (not signed off): 24 passed; open: antenna, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+.. table:: Sign-off classes, run A against run B
+
+   ==========  =========================================  ===========================================
+   Class       run A (7172bd4's ECO)                      run B (267691e)
+   ==========  =========================================  ===========================================
+   antenna     235 nets                                   46 nets, among them ``_036829_`` on met2 at
+                                                          ``_096855_/A`` (ratio 554 against 400)
+   slack       setup -1.930 ns ss on 360 endpoints, TNS   setup -1.924 ns ss on 368 of 46,977
+               -106.1 ns; every other item passes         endpoints, TNS -107.6 ns (the same path);
+                                                          every hold, output hold, recovery,
+                                                          removal and pulse-width item passes
+   clocks      clock slew 266.5 ps tt on 764 pins; core   clock slew 266.8 ps tt on 765 pins; core
+               port skew 0.590 ns ss                      port skew 0.600 ns ss (``cfg_wdata[10]_reg``
+                                                          at 4.122 ns, mean 3.522)
+   electrical  970 slew and 49 capacitance pins ss;       1,158 slew and 50 capacitance pins ss
+               210 and 2 tt, 171 and 2 ff                 (worst ``g_port[2].u_mii_rx.rxd_in[2]_reg/D``
+                                                          5.778 ns; ``wire5993/X`` 314 fF); 212 and 2
+                                                          tt, 171 and 2 ff
+   ir, power   VDD 0.65%, VSS 0.67%; 146.6 mW             VDD 0.65% (11.7 mV), VSS 0.67% (12.1 mV);
+                                                          146.6 mW
+   others      24 pass                                    24 pass, among them routing, drc, lvs,
+                                                          equiv, gatesim and the test port skew
+   ==========  =========================================  ===========================================
+
+The diode round took the antenna count from 235 to 46, and its 1,518 diodes
+added load: 188 more slew pins at ss, the worst of them at the same port 2
+receive registers.
+
+Project checks on run B's final database:
+
+* ``tests/clocks`` fails as in run A: at ss the core's insertion is 3.323 to
+  4.949 ns (mean 3.683) with 1.627 ns of skew, at ff its skew is 0.642 ns
+  (insertion 1.260 to 1.902). Host (2.180, 0.404 ns at ss) and every port
+  clock (at most 2.473 and 0.424 ns, rx3) pass at every corner; at tt every
+  clock passes on the placement estimate (core 2.319, 0.466 ns).
+* ``tests/resets``: all 13,527 asynchronous reset pins timed and met. Worst
+  recovery at ss: core 3.977 ns (``u_header_stage_reset``), host 15.638, rx
+  35.822 (rx1), tx 35.823 (tx3); worst removal at ff: core 0.093 ns
+  (``g_port[3].u_rx_fifo_rd_reset``), host 0.359, rx 0.125 (rx5), tx 0.083
+  (tx4 and tx5). The core reset's latest flop is reached 7.548 ns after its
+  stage flop's clock at ss.
+* ``tests/scan``: 16 of 16 chains shift, 21,635 registers on chains.
+* ``tests/floorplan``: every rule passes, 48.6% utilization.
+* The clock-stop check on the RTL and on the final netlist from each of the
+  sign-off's four gate-level starts: 12 stops in 35,297 core cycles, 0
+  corrupted frames with a good FCS, 0 frames lost at other ports, 7 of 7
+  first frames forwarded 320 to 324 cycles after a port's return.
+* ``make views``: GDS, abstract LEF, Liberty at ss, tt and ff, both
+  netlists, SPEF at each corner and both modes' SDC, each written in a
+  session of its own and read back.
+
+``runs/signoff.csv`` holds run B's figures (``--record``).
+
 What did not happen
 -------------------
 
@@ -191,4 +286,6 @@ What did not happen
   the tree and placement stages, and a run from there did not fit in the
   session.
 * No second ECO round (``ECO_ROUNDS=2``) was run.
-* ``signoff run --release`` was not run on run A's build.
+* ``signoff run --release`` was not run on either build.
+* Run B was not repeated in a clean clone of ``267691e``; its stages before
+  the ECO come from run A's clone, with the same stamps.
