@@ -224,6 +224,8 @@ set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 # again after a pin without an access point (DRT-1231), and its rounds of
 # diodes on the routed wires: on the ECO database of 58cfd80's run, one
 # round took the nets over the antenna ratio from 235 to 46
-# (runs/closure_pass11.rst).
+# (runs/closure_pass11.rst). Rounds stop once no net is over the ratio; each
+# further one routes only the nets that got diodes (13 to 18 minutes for
+# the first).
 set eco_route_retries 6
-set eco_antenna_rounds 1
+set eco_antenna_rounds 3
