@@ -51,7 +51,10 @@ dict for {domain mux} $roots {
     incr levels 2
   }
   lassign [build_trunk $domain $mux [box_middle $points] $cts_trunk_step $cts_inverter clock_trunk] net inverters length
-  build_tree $domain $net $levels $cts_leaf_sinks $cts_leaf_span $cts_gate_span $cts_gate_leaves $cts_inverter $cts_leaf_buffer clock_trunk
+  set port [regexp {^[rt]x[0-5]$} $domain]
+  set leaf_sinks [expr {$port ? $cts_port_leaf_sinks : $cts_leaf_sinks}]
+  set gate_leaves [expr {$port ? $cts_port_gate_leaves : $cts_gate_leaves}]
+  build_tree $domain $net $levels $leaf_sinks $cts_leaf_span $cts_gate_span $gate_leaves $cts_inverter $cts_leaf_buffer clock_trunk
   puts [format "trunk: %-5s %.0f um from the mux, %d inverters" $domain [expr {$length / 1000.0}] $inverters]
 }
 

@@ -163,7 +163,17 @@ set fast_lib $cell_lib_dir/sky130_fd_sc_hd__$fast_corner.lib
 set cts_inverter sky130_fd_sc_hd__clkinv_16
 set cts_trunk_step 1000
 set cts_tap_sinks 160
-set cts_leaf_sinks 22
+# Leaves of the core and host trees: their taps are halved at the median
+# down to at most cts_leaf_sinks. With 22, the core's taps of about 280
+# registers gave leaves of 17 or 18, whose clkbuf_16 left 660 clock pins
+# over the 150 ps slew limit at tt on the tree stage's estimate (765 at the
+# sign-off of 267691e), host leaves among them. With 12 (leaves of 8 or 9)
+# 11 were left, for 0.07 to 0.13 ns more core insertion at ss. A clock gate
+# keeps its class (cts_gate_leaves) with up to 5 such leaves, 60 registers
+# against 66 before. The port trees keep 22 and 3: with 12 their skew rose
+# by up to 0.17 ns at ss (runs/closure_pass12.rst).
+set cts_leaf_sinks 12
+set cts_port_leaf_sinks 22
 set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 # largest half perimeter of a leaf's registers, um; at 300 the core got 57
 # more leaves and its skew at the tree stage rose from 0.727 to 0.848 ns, at
@@ -171,7 +181,8 @@ set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 # the host's fell from 0.484 to 0.421 ns (runs/closure_pass9.rst)
 set cts_leaf_span 600
 set cts_gate_master sky130_fd_sc_hd__sdlclkp_4
-set cts_gate_leaves 3
+set cts_gate_leaves 5
+set cts_port_gate_leaves 3
 set cts_gate_span 600
 set cts_setup_margin 0.0
 set cts_setup_passes 10
