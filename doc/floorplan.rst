@@ -331,12 +331,16 @@ registers and SRAM clock pins are split at the median of the longer side of
 their box, with two ``clkinv_16`` at each node that drive to the middle of
 each half. The number of levels is even, at least two, and large enough
 that a tap serves at most 160 registers (``cts_tap_sinks``), six for the
-core. Each tap drives ``clkbuf_16`` leaves of at most 22 registers
-(``cts_leaf_sinks``), which the same median split forms.
+core. Each tap drives ``clkbuf_16`` leaves, which the same median split
+forms: at most 12 registers on the core and host trees
+(``cts_leaf_sinks``), at most 22 on the port trees
+(``cts_port_leaf_sinks``). Leaves of up to 22 on the core left 660 clock
+pins over the 150 ps slew limit at tt on the tree stage's estimate
+(``runs/closure_pass12.rst``).
 
 Each clock gate moves to the middle of its registers and drives them
-through leaves of its own. Where those would be more than three
-(``cts_gate_leaves``), or the registers spread over more than 600 um of half
+through leaves of its own. Where those would be more than five on the core
+and host (``cts_gate_leaves``) or three on a port (``cts_port_gate_leaves``), or the registers spread over more than 600 um of half
 perimeter (``cts_gate_span``), the gate drives two levels of splits to its
 leaves instead. The gates of a clock form a split tree of their own from
 the end of the trunk, two levels shorter than the registers' tree, or four

@@ -682,8 +682,10 @@ clock pin. A trunk of ``clkinv_16`` pairs, on wires of double width and
 spacing, runs from the mux to the middle of the tree's registers. From there
 the registers are split in halves of equal count, two inverters at each
 node, until a tap serves at most 160 of them, and each tap drives
-``clkbuf_16`` leaves of at most 22 registers, whose registers span at most
-600 um (half perimeter), below a clock gate as well. The SRAM clock pins are
+``clkbuf_16`` leaves of at most 12 registers on the core and host trees and
+22 on the port trees, whose registers span at most 600 um (half perimeter),
+below a clock gate as well. A leaf of 17 or 18 core registers already
+exceeds the 150 ps clock slew limit at tt before routing. The SRAM clock pins are
 registers of the core tree. An inverter pair is used because at ss it
 drives a clock wire about twice as fast as a ``clkbuf_16``, and the even
 count of splits keeps the clock's polarity at every register.
@@ -692,7 +694,8 @@ Each clock gate sits in the middle of its own registers and drives them
 through its own leaves. The gates have a tree of splits of their own from
 the end of the trunk, two levels shorter than the registers' tree, because a
 gate and its leaves take about as long as two splits and a leaf. A gate
-whose registers need more than three leaves, or lie more than 600 um apart
+whose registers need more than five leaves (three on a port tree), or lie
+more than 600 um apart
 (half perimeter), drives two levels of splits to them and hangs four levels
 short.
 
