@@ -97,6 +97,7 @@ after its fifth or tenth extra iteration from route_first on.
    closure_pass10, run       whole sign-off    -3.137   -255.4   -0.034   1,119     0        1.366 cells
    closure_pass11, run A     whole sign-off    -1.930   -106.1   0.006    1,119     0        1.362 cells
    closure_pass11, run B     whole sign-off    -1.924   -107.6   0.006    1,119     0        1.366 cells
+   closure_pass12, leaves    clock trees       -0.255   -0.267   0.100    1,384     \-       \-
    ========================  ================  =======  =======  =======  ========  =======  ===========
 
 The synthesis figures are before placement, with no wires, and include no

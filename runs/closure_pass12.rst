@@ -111,3 +111,46 @@ split ``clock_split_core_gates4_6``, which drives 12 clock gates in a box of
 1,430 by 528 um; below the gate two levels of splits reach leaves up to
 538 um wide. The 48 gates with splits share four such taps, since their
 tree has two levels over the whole core.
+
+The clean-clone run of fa3dd91
+------------------------------
+
+The clone of ``a764b14`` that made the trials' placement pulled
+``aa72285`` (up to three rounds of diodes on the routed wires, in the
+``eco`` section only) at 09:39 and started ``make signoff`` on 8 threads;
+that run was stopped in its route stage at 10:10, when the trials above
+chose the smaller leaves. The clone then pulled ``fa3dd91`` and started
+``make signoff`` again at 10:27 UTC. The stamps of synthesis, floorplan,
+power grid, global placement and placement hold the same inputs in
+``a764b14`` and ``fa3dd91`` (only the clock-tree and ``eco`` sections and
+``flow/cts.tcl`` changed), so make began at the tree stage; the build
+folder was empty at 09:00 and held only this clone's own stages. The run
+shared the machine with the scratch trials, a CI run on 4 threads and
+two scratch global routes on 4 threads, so its times are longer than on
+a quiet machine.
+
+Figures up to 14:40 UTC, when this record was written (from the clone's
+``build/flow`` logs):
+
+* Tree stage: the arrivals given above; functional repair ended at
+  -0.255 ns core setup on the placement estimate, hold 0.100 ns at ff.
+* Route stage (10:41 to 11:59): overflow 1,384 after the trees (1,119 in
+  the run of ``267691e``), 1,233 and 1,276 after its two repair rounds
+  (1,095). The stage's own timing after them read core -4.072 ns (TNS
+  -22.7 ns, 149 endpoints). A scratch session that read the stage's
+  ``route.odb``, routed it globally again with the same settings on 4
+  threads and estimated the wires from that route gave core -1.018 ns
+  (``u_header_stage.u_fdb.flag_pending_reg`` to ``entry_valid[228]_reg``,
+  through a ``nand3_2`` driving 0.319 pF), so the -4.072 ns belongs to the
+  stage's last global route and not to the cells. The first repair round
+  took 46 minutes, beside CI.
+* Detailed stage (11:59 to 13:57): 2,903 antenna violations on its global
+  route after the diode round; the detailed route went 79,041, 36,019,
+  33,655, 4,355, 554, 79, 7, 2, 2, 0 violations in 1 h 34 min.
+* ECO, functional session: on the detailed stage's extracted wires before
+  repair, core setup -2.623 ns (TNS -529.6 ns, 931 endpoints) and hold
+  -1.022 ns. Its repair and the shift session were running at 14:40.
+
+Not yet known, and not claimed here: the ECO's results, the sign-off
+command's verdict, ``tests/clocks`` and the clock slew on routed wires.
+The README and ``signoff/pending`` still give the run of ``267691e``.

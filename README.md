@@ -8,6 +8,8 @@ The picture is the final database of the run of commit 267691e (run B of `runs/c
 
 **The block is not signed off.** Release 1.0 is commit 461d378 (`runs/closure_pass9.rst`). The latest whole run is that of commit 267691e (run B of `runs/closure_pass11.rst`): a clean clone of 639490f ran `make signoff` on 8 threads from an empty build folder (run A, 15,280 s), and a clone of 267691e then ran `make signoff` on a copy of run A's build, in which only the ECO stage and what follows it were built again, since the stamps of every earlier stage hold the same inputs in both commits (run B took 10,395 s from 05:29, partly beside run A's sign-off and CI). Its ECO round routes only the nets that it touched, starting the detailed router again after a pin without an access point, and puts a round of diodes on the routed wires. The sign-off command ended `SIGNOFF OPEN`: 24 checks pass, among them routing, DRC, LVS, equivalence, gate-level simulation, IR drop and power, and every hold, recovery, removal and pulse-width check in both modes; antenna (46 nets; 433 on the run of 58cfd80), slack (setup -1.924 ns at ss on 368 endpoints; -3.137 ns on 534), clocks (clock slew 266.8 ps at tt, core port skew 0.600 ns) and electrical (1,158 slew and 50 capacitance pins at ss; 2,211 and 164) stay open. Every figure of the table below comes from that run unless it names another.
 
+Since that run the clock trees give the core and host leaves of at most 12 registers (commit fa3dd91), which on the tree stage's estimate took the clock pins over the 150 ps slew limit at tt from 660 to 11 (`runs/closure_pass12.rst`, with eight other tree changes judged there and not kept). A clean-clone `make signoff` of fa3dd91 was still running when this README was written; none of its figures are in the table below, which stays that of 267691e.
+
 The RTL was frozen at commit 11c7a4a and changed after the freeze in commits 9bf4461 and 55dad42 (`runs/route_pass2.rst`). The outline is the one that the floorplan stage derived at commit 55dad42 and now takes from its settings (specification, section "Area and outline"): the core is 3,203.0 by 2,273.9 um (7.283 mm2) and the die 3,243.5 by 2,317.4 um (7.516 mm2).
 
 ## Targets and results
