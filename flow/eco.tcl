@@ -78,7 +78,13 @@ if {$part eq "func"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design
   read_constraints func
-  repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_setup_passes
+  # No gate cloning: on fa3dd91's run the repair cloned 28 gates, one of
+  # them (clone6276, of _113847_) 480 um from its driver, an a32oi_1 whose
+  # new wire the repair could not see under the extracted ones; at sign-off
+  # that driver took 4.49 ns at 0.156 pF and the path to
+  # u_header_stage.psfp_rdata[3]_reg missed by 4.649 ns
+  # (runs/closure_pass12.rst).
+  repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_setup_passes -skip_gate_cloning
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
   write_stage eco${round}_func
   exit
