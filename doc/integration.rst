@@ -11,11 +11,12 @@ manual, and the behaviour behind them in the specification.
 
 The block is not signed off: release 1.0 (commit 461d378,
 ``runs/closure_pass9.rst``) and the later ``make signoff`` runs of commits
-58cfd80 (``runs/closure_pass10.rst``) and 267691e (run B of
-``runs/closure_pass11.rst``) leave antennas, setup, clocks and electrical
-limits open; on the run of 267691e every hold check passes. Every figure
-below that rests on routed wires comes from the final database of the run of
-267691e, after its ECO round, unless it names another run.
+58cfd80 (``runs/closure_pass10.rst``), 267691e (run B of
+``runs/closure_pass11.rst``) and fa3dd91 (``runs/closure_pass12.rst``) leave
+antennas, setup, clocks and electrical limits open; on the run of fa3dd91
+hold misses by 0.078 ns at ff in shift mode on four synchronizer inputs.
+Every figure below that rests on routed wires comes from the final database
+of the run of fa3dd91, after its ECO round, unless it names another run.
 
 Clocks
 ======
@@ -58,11 +59,12 @@ Clock insertion
 
 The table gives the insertion of each tree from its pin to the clock pins of
 its registers, as ``tests/clocks`` measured it on the final database of
-the run of 267691e: on extracted wires at ss and ff, on the placement estimate at tt,
+the run of fa3dd91: on extracted wires at ss and ff, on the placement estimate at tt,
 for which the flow writes no SPEF. The specification limits it to 3.5 ns for
 core and host and 3.0 ns for the port clocks, with 0.6 and 0.5 ns of skew.
-The core misses both at ss (insertion 4.95 ns, skew 1.63 ns) and its skew at
-ff (0.64 ns); every other clock and corner meets them. The chip must allow for the core's figures
+The core misses both at ss (insertion 5.25 ns, skew 1.77 ns) and its skew at
+ff (0.63 ns), and rx3 misses its skew at ss (0.65 ns); every other clock and
+corner meets them. The chip must allow for the core's figures
 below until a later layout meets them.
 
 .. table:: Insertion from the pin, mean and latest register, in ns
@@ -70,20 +72,20 @@ below until a later layout meets them.
    ======  ============  ============  ============
    Clock   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
    ======  ============  ============  ============
-   core    3.68, 4.95    1.98, 2.32    1.41, 1.90
-   host    1.98, 2.18    1.20, 1.32    0.78, 0.84
-   rx0     1.87, 1.94    1.10, 1.17    0.69, 0.74
-   rx1     1.84, 1.93    1.09, 1.13    0.68, 0.71
-   rx2     2.33, 2.42    1.19, 1.23    0.85, 0.89
-   rx3     2.34, 2.47    1.18, 1.23    0.86, 0.90
-   rx4     2.31, 2.39    1.22, 1.25    0.84, 0.87
-   rx5     2.20, 2.26    1.25, 1.30    0.81, 0.83
-   tx0     1.70, 1.82    0.98, 1.03    0.64, 0.66
-   tx1     1.63, 1.79    0.93, 0.99    0.62, 0.66
-   tx2     1.46, 1.60    0.88, 0.93    0.56, 0.58
-   tx3     1.54, 1.72    0.92, 0.99    0.59, 0.62
-   tx4     1.44, 1.58    0.89, 0.94    0.56, 0.58
-   tx5     1.48, 1.67    0.89, 0.95    0.57, 0.61
+   core    3.97, 5.25    2.03, 2.38    1.51, 1.94
+   host    1.87, 2.16    1.13, 1.30    0.72, 0.83
+   rx0     1.88, 1.98    1.10, 1.17    0.70, 0.75
+   rx1     1.87, 1.96    1.09, 1.13    0.69, 0.72
+   rx2     2.05, 2.14    1.19, 1.23    0.76, 0.78
+   rx3     2.37, 2.81    1.18, 1.23    0.87, 1.06
+   rx4     2.11, 2.19    1.22, 1.25    0.78, 0.80
+   rx5     2.52, 2.63    1.25, 1.29    0.92, 0.95
+   tx0     1.75, 1.87    0.98, 1.03    0.67, 0.68
+   tx1     1.58, 1.76    0.93, 0.99    0.60, 0.64
+   tx2     1.45, 1.59    0.88, 0.92    0.56, 0.58
+   tx3     1.54, 1.73    0.93, 0.99    0.59, 0.63
+   tx4     1.46, 1.60    0.89, 0.94    0.56, 0.58
+   tx5     1.49, 1.67    0.89, 0.95    0.57, 0.61
    ======  ============  ============  ============
 
 The register port, the core stop handshake and the pass-through bus are timed
@@ -156,28 +158,28 @@ Every reset input must be free of glitches, because any low pulse is a reset.
 The wire from each reset pin to the two flops of each of its synchronizers is
 bounded to 12 ns, and every flop behind a synchronizer or stage is timed for
 recovery and removal against its own clock. ``make resets`` lists them by
-domain. On the final database of the run of 267691e all 13,527 asynchronous reset pins
+domain. On the final database of the run of fa3dd91 all 13,527 asynchronous reset pins
 are timed and none fails at ss_100C_1v60 or ff_n40C_1v95:
 
-.. table:: Recovery and removal by reset domain, worst slack in ns (run of 267691e)
+.. table:: Recovery and removal by reset domain, worst slack in ns (run of fa3dd91)
 
    ======  =========  ==============  ==============  ==============  ==============
    Domain  Endpoints  Recovery, ss    Removal, ss     Recovery, ff    Removal, ff
    ======  =========  ==============  ==============  ==============  ==============
-   core    11,976     3.977           0.355           9.097           0.093
-   host    639        15.638          1.366           18.090          0.359
-   rx0     75         35.903          0.963           37.839          0.299
-   rx1     75         35.822          0.658           37.828          0.184
-   rx2     75         36.757          0.470           38.113          0.138
-   rx3     75         36.233          0.541           37.953          0.170
-   rx4     75         36.551          0.568           38.022          0.177
-   rx5     75         37.000          0.428           38.144          0.125
-   tx0     64         36.778          0.694           38.108          0.205
-   tx1     64         36.582          0.507           38.075          0.145
-   tx2     64         36.365          0.440           37.961          0.133
-   tx3     64         35.823          0.499           37.849          0.151
-   tx4     64         36.169          0.340           37.848          0.083
-   tx5     64         37.169          0.307           38.218          0.083
+   core    11,976     3.409           0.318           8.931           0.099
+   host    639        15.608          1.300           18.092          0.344
+   rx0     75         35.756          1.004           37.794          0.310
+   rx1     75         35.863          0.621           37.844          0.176
+   rx2     75         36.770          0.462           38.103          0.135
+   rx3     75         35.723          0.564           37.773          0.182
+   rx4     75         36.562          0.541           38.030          0.169
+   rx5     75         36.913          0.440           38.122          0.129
+   tx0     64         36.753          0.707           38.101          0.210
+   tx1     64         36.537          0.486           38.059          0.139
+   tx2     64         36.361          0.440           37.958          0.134
+   tx3     64         35.875          0.506           37.862          0.153
+   tx4     64         36.174          0.347           37.845          0.085
+   tx5     64         37.162          0.308           38.212          0.083
    ======  =========  ==============  ==============  ==============  ==============
 
 The endpoints are the flops behind each domain's synchronizers and
@@ -420,8 +422,8 @@ written SDC keeps the buf_2 drive, and names the reference pin of each port
 budget as chosen at the slow corner with that drive held back (on release
 1.0's database one of them, for scan_in[2], differed from the pin that the
 constraints choose with it). The models and wires come from the final
-database of the run of 267691e, whose setup and clock limits are still
-open, and every figure that involves an SRAM rests on the SRAMs' typical
+database of the run of fa3dd91, whose setup, hold, clock and electrical
+limits are still open, and every figure that involves an SRAM rests on the SRAMs' typical
 Liberty with a 10% derate, so the views are fit for planning the chip but
 not for its sign-off.
 

@@ -98,6 +98,9 @@ after its fifth or tenth extra iteration from route_first on.
    closure_pass11, run A     whole sign-off    -1.930   -106.1   0.006    1,119     0        1.362 cells
    closure_pass11, run B     whole sign-off    -1.924   -107.6   0.006    1,119     0        1.366 cells
    closure_pass12, leaves    clock trees       -0.255   -0.267   0.100    1,384     \-       \-
+   closure_pass12, run       whole sign-off    -4.659   -81.2    -0.078   1,384     0        \-
+   closure_pass12, E0        global route      -3.68    -915.9   \-       1,384     77,651   \-
+   closure_pass12, E8        global route      -4.26    -567.4   \-       100       84,559   \-
    ========================  ================  =======  =======  =======  ========  =======  ===========
 
 The synthesis figures are before placement, with no wires, and include no
@@ -203,6 +206,14 @@ all met), the route stage's overflow after the trees, the ECO route's final
 count and the recorded cell area. The run B row is the same for the run of
 ``267691e`` on run A's build, whose ECO adds a round of diodes on the routed
 wires; its ECO route's final count is that of the route after the round.
+
+The closure_pass12 run row is the same for the clean-clone run of
+``fa3dd91`` (hold is the shift mode's at ff, the only one missed); its ECO
+route's final count is that of the third diode round. The E0 and E8 rows
+are scratch global routes of that run's clock-tree database, with the route
+stage's layers (E0) and with met5 open to signals and clocks (E8): the
+timing is on the global route's estimate before any repair, and the DRC
+column is the count after one detailed iteration.
 
 The synth_hierarchy rows place the flat netlist and the one with the units
 kept, both on 4 threads: placement timing, the overflow of ``make judge`` on
