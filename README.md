@@ -50,7 +50,7 @@ Recovery and removal by reset domain on the final database of 267691e (`tests/re
 
 ## Closed and open
 
-Closed: the specification, interface manual and review table under `doc/`; the full RTL with the two PSFP changes after the freeze; the self-checking bench of twelve runs with 97.8% line and 96.8% branch coverage; the unit tests, the cut-through latency test, the four-state run and the clock-stop check; the constraints of both modes; the flow through routing, fill and the GDS, with clock trees and repair at both corners in both modes; the hand-off views and the reset timing check on the final database; floorplan I with both SRAM rows facing one logic field, judged against the earlier floorplan and two other arrangements, and its second design review (`doc/design_review.rst`, findings F1 to F6); the power grid derived from its IR budget with feed straps through the rows' gaps; the clock trees built by the flow against a written insertion budget; unit names on every cell; the scan chains, shifted through in simulation; the floorplan rules check, every rule passing on the final database of 267691e (utilization fails on that of fa3dd91, under Open); the outline; the release run, a clean-clone `make signoff` of 461d378 from synthesis to every hand-off view in 13,758 s, with routing, DRC, LVS, equivalence, gate-level simulation, IR drop and power clean in both modes, recorded in `runs/closure_pass9.rst`; the clean-clone runs of 58cfd80 (13,701 s, `runs/closure_pass10.rst`) and of 639490f with 7172bd4's ECO (run A, 15,280 s) and the run of 267691e on run A's build (run B, `runs/signoff.csv` and `runs/closure_pass11.rst`), each with the same checks clean, and the clean-clone run of fa3dd91 (`runs/closure_pass12.rst`), with routing and LVS clean; both required results, recovery and removal on every reset pin and the clock stop on the final netlist, shown on each run; the leaf-span limit of the clock trees (the clock slew fell from 2,717.7 to about 260 ps); the clock slew of the leaves of 12 registers (50 pins over on the run of fa3dd91, 765 on 267691e). Hold was met in both modes at every corner on the run of 267691e and misses in shift mode on that of fa3dd91 (under Open).
+Closed: the specification, interface manual and review table under `doc/`; the full RTL with the two PSFP changes after the freeze; the self-checking bench of twelve runs with 97.8% line and 96.8% branch coverage; the unit tests, the cut-through latency test, the four-state run and the clock-stop check; the constraints of both modes; the flow through routing, fill and the GDS, with clock trees and repair at both corners in both modes; the hand-off views and the reset timing check on the final database; floorplan I with both SRAM rows facing one logic field, judged against the earlier floorplan and two other arrangements, and its second design review (`doc/design_review.rst`, findings F1 to F6); the power grid derived from its IR budget with feed straps through the rows' gaps; the clock trees built by the flow against a written insertion budget; unit names on every cell; the scan chains, shifted through in simulation; the floorplan rules check, every rule passing on the final database of 267691e (utilization fails on that of fa3dd91, under Open); the outline; the release run, a clean-clone `make signoff` of 461d378 from synthesis to every hand-off view in 13,758 s, with routing, DRC, LVS, equivalence, gate-level simulation, IR drop and power clean in both modes, recorded in `runs/closure_pass9.rst`; the clean-clone runs of 58cfd80 (13,701 s, `runs/closure_pass10.rst`) and of 639490f with 7172bd4's ECO (run A, 15,280 s) and the run of 267691e on run A's build (run B, `runs/signoff.csv` and `runs/closure_pass11.rst`), each with the same checks clean, and the clean-clone run of fa3dd91 (`runs/closure_pass12.rst`), with routing and LVS clean; both required results, recovery and removal on every reset pin and the clock stop on the final netlist, shown on each run; the leaf-span limit of the clock trees (the clock slew fell from 2,717.7 to about 260 ps). Hold was met in both modes at every corner on the run of 267691e and misses in shift mode on that of fa3dd91 (under Open).
 
 Open, with their figures in the table above and in `signoff/pending`:
 
