@@ -98,7 +98,7 @@ after its fifth or tenth extra iteration from route_first on.
    closure_pass11, run A     whole sign-off    -1.930   -106.1   0.006    1,119     0        1.362 cells
    closure_pass11, run B     whole sign-off    -1.924   -107.6   0.006    1,119     0        1.366 cells
    closure_pass12, leaves    clock trees       -0.255   -0.267   0.100    1,384     \-       \-
-   closure_pass12, run       whole sign-off    -4.659   -81.2    -0.078   1,384     0        \-
+   closure_pass12, run       whole sign-off    -4.659   -81.2    -0.078   1,384     0        1.394 cells
    closure_pass12, E0        global route      -3.68    -915.9   \-       1,384     77,651   \-
    closure_pass12, E8        global route      -4.26    -567.4   \-       100       84,559   \-
    ========================  ================  =======  =======  =======  ========  =======  ===========

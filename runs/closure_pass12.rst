@@ -153,7 +153,10 @@ The run's ECO and sign-off
 --------------------------
 
 The session that started the run ended at 14:49 UTC during the ECO's shift
-session, which stopped every run. In the next session ``make signoff`` was
+session, which stopped every run. ``make signoff`` in the clone then took
+21,122 s from 15:21 to 21:16 UTC (exit 1: sign-off open, ``tests/clocks``
+and ``tests/floorplan`` fail), of which the ECO's shift session took 15:21
+to 18:40. In the next session ``make signoff`` was
 started again in the same clone at 15:21 UTC on 8 threads. The functional
 session's database and snapshot (``eco1_func.odb``, written at 14:11) were
 newer than the stage's stamp and its extracted wires, so make began at the
@@ -228,8 +231,7 @@ setup repair (commit below); that change has not run.
 
 The sign-off command's run on the final database ended::
 
-   (not ended at 21:05 UTC: drc still running; 22 checks passed by
-   then, antenna, electrical, slack and clocks open)
+   SIGNOFF OPEN galeras_tsw (not signed off): 24 passed; open: antenna, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 .. table:: Sign-off classes, run B of 267691e against this run
 
@@ -250,7 +252,7 @@ The sign-off command's run on the final database ended::
                and 2 tt, 171 and 2 ff                       (worst ``g_port[4].u_mii_rx.rxd_in[0]_reg/D``
                                                             5.691 ns; ``wire6252/X`` 304.1 fF); 263 and
                                                             7 tt, 189 and 4 ff
-   others      24 pass                                      every other check that had ended by 21:05 UTC passes, among them lvs, equiv, gatesim, mutants, ir and power
+   others      24 pass                                      24 pass, among them routing, drc (6,599 s into the command's run), lvs, equiv, gatesim, mutants, ir (VDD 0.71%, VSS 0.73%) and power (155.6 mW)
    ==========  ===========================================  ===========================================
 
 With the leaves of 12 registers the clock slew fell from 765 pins to 50;
@@ -282,7 +284,7 @@ Project checks on the final database:
   the 4% repair allowance); 48.6% on run B.
 * The clock-stop check on the RTL: 12 stops in 35,297 core cycles, 0
   corrupted frames with a good FCS, 0 frames lost at other ports, 7 of 7
-  first frames forwarded. The check on the final netlist runs after the sign-off command and had not run at 21:05 UTC.
+  first frames forwarded. The same on the final netlist from each of the sign-off's four gate-level starts (``make clockstop_netlist``).
 * ``make views`` wrote and read back every hand-off view.
 
 ``runs/signoff.csv`` holds this run's figures (``--record``).

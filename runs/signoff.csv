@@ -1,15 +1,15 @@
 name,figure,value
 galeras_tsw,bench_decision_cycles,92.95
-galeras_tsw,cell_area_um2,1.3661e+06
+galeras_tsw,cell_area_um2,1.39402e+06
 galeras_tsw,core_area_um2,7.28332e+06
 galeras_tsw,die_area_um2,7.51652e+06
-galeras_tsw,excepted_endpoints,3098
+galeras_tsw,excepted_endpoints,3094
 galeras_tsw,exceptions,13
-galeras_tsw,hold_slack_ns,0.00644
+galeras_tsw,hold_slack_ns,-0.07798
 galeras_tsw,max_delays_ns,52
 galeras_tsw,period_ns,12
-galeras_tsw,power_mw,146.598
-galeras_tsw,setup_slack_ns,-1.92434
+galeras_tsw,power_mw,155.607
+galeras_tsw,setup_slack_ns,-4.65863
 galeras_tsw,synth_cells,109496
-galeras_tsw,timed_endpoints,108096
-galeras_tsw,wire_length_um,1.07033e+07
+galeras_tsw,timed_endpoints,108094
+galeras_tsw,wire_length_um,1.08432e+07

@@ -6,7 +6,7 @@ Galeras-TSW is the relay of a six-port 100BASE-T1 zonal Ethernet switch. It rece
 
 The picture is the final database of the run of commit fa3dd91 (`runs/closure_pass12.rst`), drawn by `flow/picture.py` from its DEF: cells are coloured by unit (header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red at the corridor's west end, antenna diodes and other top-level cells light blue), SRAMs dark grey (the FDB and gate list row under the corridor, the packet buffer row on the south edge), wires not drawn.
 
-**The block is not signed off.** Release 1.0 is commit 461d378 (`runs/closure_pass9.rst`). The latest whole run is the clean-clone `make signoff` of commit fa3dd91 (`runs/closure_pass12.rst`): a clone of a764b14 built synthesis to placement from an empty build folder on 8 threads (1,288 s), pulled fa3dd91, whose stamps of those stages hold the same inputs, and ran `make signoff` from the tree stage at 10:27 UTC on 2026-12-23. That session ended during the ECO stage; `make signoff` in the same clone then finished the ECO and everything after it (from 15:21 UTC; still running at 21:05 UTC), so the run has no single measured time. At 21:05 UTC the sign-off command's DRC was still running; 22 of its checks had passed, among them routing, LVS, equivalence, gate-level simulation, mutants, IR drop and power, and every recovery, removal and pulse-width check in both modes; antenna (14 nets; 46 on run B of 267691e), slack (setup -4.659 ns at ss on 192 endpoints, whose worst path the ECO made by cloning a gate 480 um from its driver; hold -0.078 ns at ff in shift mode on 4 synchronizer inputs), clocks (clock slew 173.5 ps at tt on 50 pins; 266.8 ps on 765 in run B; the core port skew now passes) and electrical (1,357 slew and 67 capacitance pins at ss, port 4 and port 2 receive registers) stay open. Every figure of the table below comes from that run unless it names another.
+**The block is not signed off.** Release 1.0 is commit 461d378 (`runs/closure_pass9.rst`). The latest whole run is the clean-clone `make signoff` of commit fa3dd91 (`runs/closure_pass12.rst`): a clone of a764b14 built synthesis to placement from an empty build folder on 8 threads (1,288 s), pulled fa3dd91, whose stamps of those stages hold the same inputs, and ran `make signoff` from the tree stage at 10:27 UTC on 2026-12-23. That session ended during the ECO stage; `make signoff` in the same clone then finished the ECO and everything after it (21,122 s from 15:21 UTC, partly beside scratch sessions and CI), so the run has no single measured time. The sign-off command ended `SIGNOFF OPEN`: 24 checks pass, among them routing, DRC, LVS, equivalence, gate-level simulation, mutants, IR drop and power, and every recovery, removal and pulse-width check in both modes; antenna (14 nets; 46 on run B of 267691e), slack (setup -4.659 ns at ss on 192 endpoints, whose worst path the ECO made by cloning a gate 480 um from its driver; hold -0.078 ns at ff in shift mode on 4 synchronizer inputs), clocks (clock slew 173.5 ps at tt on 50 pins; 266.8 ps on 765 in run B; the core port skew now passes) and electrical (1,357 slew and 67 capacitance pins at ss, port 4 and port 2 receive registers) stay open. Every figure of the table below comes from that run unless it names another.
 
 Since that run the ECO's setup repair clones no gates (commit c980896), which has not run. The same record reads the run's worst paths and clock wires: the core's gate-tree nets were routed up to twice as long as the tree stage estimated, once the route stage had dropped their non-default rules, and a global route of the run's clock-tree database with met5 open to signals and clocks (met2 to met5 for clocks) left an overflow of 100 against 1,384 and the core's latest register 0.83 ns earlier, but a first detailed iteration with more violations (84,559 against 77,651); that layer change is not in the flow.
 
@@ -20,7 +20,7 @@ Figures marked fa3dd91 come from the `make signoff` run of that commit (`runs/cl
 |---|---|---|---|
 | Forwarding decisions at line rate | at most 93 core cycles each | 92.95 | signoff bench, release |
 | Cut-through latency, C-TAG pop to first transmit FIFO word | at most 12 core cycles | 10, unicast and each copy of a frame flooded to five idle ports | `tests/latency`, 55dad42 and the release run |
-| Clock stop and restart under traffic | under 50,000 cycles, no corrupted frame with a good FCS, no cost to other ports, a frame 300 cycles after return forwarded | 35,297 cycles, 12 stops (each port's two clocks once, tx3 alone once, the core five times), 0 corrupted frames with a good FCS, 0 frames lost at other ports, 7 of 7 first frames forwarded 320 to 324 cycles after a port's return, on the RTL; the same on the final netlist of 267691e, from each of the sign-off's four gate-level starts (seed1, seed2, seed3, ones; cells without delay) | `tests/clockstop`, 55dad42; `make clockstop_netlist`, 267691e |
+| Clock stop and restart under traffic | under 50,000 cycles, no corrupted frame with a good FCS, no cost to other ports, a frame 300 cycles after return forwarded | 35,297 cycles, 12 stops (each port's two clocks once, tx3 alone once, the core five times), 0 corrupted frames with a good FCS, 0 frames lost at other ports, 7 of 7 first frames forwarded 320 to 324 cycles after a port's return, on the RTL; the same on the final netlist of fa3dd91, from each of the sign-off's four gate-level starts (seed1, seed2, seed3, ones; cells without delay) | `tests/clockstop`, 55dad42; `make clockstop_netlist`, fa3dd91 |
 | Recovery and removal on every reset endpoint | slack at least 0 at ss and ff | all 13,527 asynchronous reset pins timed and met on the extracted wires: recovery at least 3.409 ns at ss (core, `u_header_stage_reset`), removal at least 0.083 ns at ff (tx5); the table by domain is in `doc/integration.rst` | `tests/resets`, fa3dd91 |
 | Coverage of the RTL by the bench | 90% of lines and branches | 97.8% lines, 96.8% branches | signoff coverage, release |
 | Mutants | 85% over all modules, 70% in control logic | 26 of 30 (86.7%), 18 of 20 (90%); the four survivors never reach a port, or only after about a million frames (`doc/verification.rst`) | signoff mutants, release (the same draw as 5312fa7) |
@@ -32,10 +32,10 @@ Figures marked fa3dd91 come from the `make signoff` run of that commit (`runs/cl
 | Clock port skew and slew (sign-off) | port skew core 0.5 ns, host 0.6 ns, test clock 1.2 ns; clock slew 150 ps | every port skew passes; clock slew 173.5 ps at tt on 50 of 21,641 pins (u_header_stage.u_psfp.way_valid[0]_reg/CLK; 267691e 266.8 ps on 765 pins, release 2,717.7 ps) | signoff clocks, fa3dd91 |
 | Clock insertion and skew (`tests/clocks`) | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns, every corner | fails on the core at ss (3.480 to 5.248 ns, mean 3.970, skew 1.768 ns) and ff (skew 0.626 ns), and on rx3 at ss (skew 0.647 ns, g_port[3].u_mii_rx.er_in_reg at 2.815 ns); host (2.158, 0.465 ns) and every other port clock pass at ss; every clock passes at tt on the placement estimate. 267691e: core 4.949 and 1.627 ns at ss. Table by clock and corner in `doc/integration.rst` | `tests/clocks`, fa3dd91 |
 | Global routing on met1 to met4 | no overflow | 1,384 after the trees, 1,233 and 1,276 after the route stage's two repair rounds (267691e: 1,119 and 1,095); the detailed route still converges | route stage, fa3dd91 |
-| Routing, DRC and LVS | clean | routing and LVS pass; DRC was still running at 21:05 UTC: the detailed stage converged in ten iterations (1 h 34 min on 8 threads, beside other runs); the ECO's route of the touched nets in eight after one restart at DRT-1231, and its three diode rounds in nine, seven and five | signoff routing, drc, lvs, fa3dd91 |
+| Routing, DRC and LVS | clean | pass: the detailed stage converged in ten iterations (1 h 34 min on 8 threads, beside other runs); the ECO's route of the touched nets in eight after one restart at DRT-1231, and its three diode rounds in nine, seven and five | signoff routing, drc, lvs, fa3dd91 |
 | Antennas | none | 14 nets over the ratio: 2,903 on the detailed stage's global route after its diode round, 219 after the ECO's route with jumpers and 4,856 diodes on its global route, 37, 14 and 14 after its three rounds of 1,325, 267 and 114 diodes on the routed wires, whose 12 unplaced diodes a round are removed (267691e: 46) | signoff antenna, fa3dd91 |
 | Slew and capacitance | Liberty and sign-off limits | 1,357 slew pins (worst 5.691 ns, g_port[4].u_mii_rx.rxd_in[0]_reg/D) and 67 capacitance pins (wire6252/X 304.1 fF against 81.5 fF) at ss, 263 and 7 at tt, 189 and 4 at ff; 267691e 1,158 and 50 at ss | signoff electrical, fa3dd91 |
-| Power and static IR drop | drop at most 3% per rail | VDD 0.71% (12.7 mV), VSS 0.73% (13.2 mV) | signoff ir and power, fa3dd91 |
+| Power and static IR drop | drop at most 3% per rail | VDD 0.71% (12.7 mV), VSS 0.73% (13.2 mV), power 155.6 mW on the workload (267691e: 0.65%, 0.67%, 146.6 mW) | signoff ir and power, fa3dd91 |
 | Utilization and outline | 45%, 1.4:1 | 45.04% at the floorplan, 49.0% on the final database (cells, taps, diodes and macros), which fails the floorplan check's 49% bound (45% and the 4% repair allowance); every other floorplan rule passes; 1.400:1, the outline frozen at 55dad42 | `tests/floorplan`, fa3dd91 |
 | Size | about 40,000 placed cells, NUM_STREAMS in 16 to 40 | 109,496 cells after flat synthesis at NUM_STREAMS 16; the specification's planned size is corrected | signoff size, release; `runs/synth_hierarchy.rst` |
 
@@ -50,7 +50,7 @@ Recovery and removal by reset domain on the final database of 267691e (`tests/re
 
 ## Closed and open
 
-Closed: the specification, interface manual and review table under `doc/`; the full RTL with the two PSFP changes after the freeze; the self-checking bench of twelve runs with 97.8% line and 96.8% branch coverage; the unit tests, the cut-through latency test, the four-state run and the clock-stop check; the constraints of both modes; the flow through routing, fill and the GDS, with clock trees and repair at both corners in both modes; the hand-off views and the reset timing check on the final database; floorplan I with both SRAM rows facing one logic field, judged against the earlier floorplan and two other arrangements, and its second design review (`doc/design_review.rst`, findings F1 to F6); the power grid derived from its IR budget with feed straps through the rows' gaps; the clock trees built by the flow against a written insertion budget; unit names on every cell; the scan chains, shifted through in simulation; the floorplan rules check, every rule passing on the final database of 267691e (utilization fails on that of fa3dd91, under Open); the outline; the release run, a clean-clone `make signoff` of 461d378 from synthesis to every hand-off view in 13,758 s, with routing, DRC, LVS, equivalence, gate-level simulation, IR drop and power clean in both modes, recorded in `runs/closure_pass9.rst`; the clean-clone runs of 58cfd80 (13,701 s, `runs/closure_pass10.rst`) and of 639490f with 7172bd4's ECO (run A, 15,280 s) and the run of 267691e on run A's build (run B, `runs/signoff.csv` and `runs/closure_pass11.rst`), each with the same checks clean, and the clean-clone run of fa3dd91 (`runs/closure_pass12.rst`), with routing and LVS clean; both required results, recovery and removal on every reset pin and the clock stop on the final netlist, shown on each run; the leaf-span limit of the clock trees (the clock slew fell from 2,717.7 to about 260 ps). Hold was met in both modes at every corner on the run of 267691e and misses in shift mode on that of fa3dd91 (under Open).
+Closed: the specification, interface manual and review table under `doc/`; the full RTL with the two PSFP changes after the freeze; the self-checking bench of twelve runs with 97.8% line and 96.8% branch coverage; the unit tests, the cut-through latency test, the four-state run and the clock-stop check; the constraints of both modes; the flow through routing, fill and the GDS, with clock trees and repair at both corners in both modes; the hand-off views and the reset timing check on the final database; floorplan I with both SRAM rows facing one logic field, judged against the earlier floorplan and two other arrangements, and its second design review (`doc/design_review.rst`, findings F1 to F6); the power grid derived from its IR budget with feed straps through the rows' gaps; the clock trees built by the flow against a written insertion budget; unit names on every cell; the scan chains, shifted through in simulation; the floorplan rules check, every rule passing on the final database of 267691e (utilization fails on that of fa3dd91, under Open); the outline; the release run, a clean-clone `make signoff` of 461d378 from synthesis to every hand-off view in 13,758 s, with routing, DRC, LVS, equivalence, gate-level simulation, IR drop and power clean in both modes, recorded in `runs/closure_pass9.rst`; the clean-clone runs of 58cfd80 (13,701 s, `runs/closure_pass10.rst`) and of 639490f with 7172bd4's ECO (run A, 15,280 s) and the run of 267691e on run A's build (run B, `runs/signoff.csv` and `runs/closure_pass11.rst`), each with the same checks clean, and the clean-clone run of fa3dd91 (`runs/closure_pass12.rst`, `runs/signoff.csv`), with the same checks clean; both required results, recovery and removal on every reset pin and the clock stop on the final netlist, shown on each run; the leaf-span limit of the clock trees (the clock slew fell from 2,717.7 to about 260 ps). Hold was met in both modes at every corner on the run of 267691e and misses in shift mode on that of fa3dd91 (under Open).
 
 Open, with their figures in the table above and in `signoff/pending`:
 
@@ -93,7 +93,7 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 | `make bench` | the bench on the RTL through the sign-off command |
 | `python3 model/generate_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
 
-`build/` is a link to a folder outside the checkout when made by hand, and an ordinary folder in a fresh clone. Every stage is redone when the content of its inputs changes. `make -j3 ci` (through `.ci/run`, with an empty HOME) passed in a clean clone of commit b933b85 in 1,190 s with nothing else running, and in ones of commit 96ca8c0 (floorplan I, the new grid, clock trees and SRAM neighbours) in 1,126 s and of commit 0314b65 (with the units kept and the electrical repair after the trees; later commits change only documents) in 973 s, both with `NUM_THREADS=4` at nice 19 beside a closure run; later, in one of commit ddbabe8 in 608 s and of commit 461d378 (the release) in about 1,050 s, the same way.
+`build/` is a link to a folder outside the checkout when made by hand, and an ordinary folder in a fresh clone. Every stage is redone when the content of its inputs changes. `make -j3 ci` (through `.ci/run`, with an empty HOME) passed in a clean clone of commit b933b85 in 1,190 s with nothing else running, and in ones of commit 96ca8c0 (floorplan I, the new grid, clock trees and SRAM neighbours) in 1,126 s and of commit 0314b65 (with the units kept and the electrical repair after the trees; later commits change only documents) in 973 s, both with `NUM_THREADS=4` at nice 19 beside a closure run; later, in one of commit ddbabe8 in 608 s and of commit 461d378 (the release) in about 1,050 s, the same way. The latest: a clean clone of commit c980896 in 2,056 s with `NUM_THREADS=4` beside the sign-off of the run of fa3dd91; the commits after it change only documents and run records.
 
 ## Contents
 
