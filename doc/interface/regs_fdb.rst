@@ -49,7 +49,8 @@ leaves its result in the same registers. The host polls COMMAND until busy is
    1 write entry      writes the entry keyed by the address and VLAN   status 0 with INDEX at the entry, or
                       index into the way that holds the key, else a    status 2 with nothing written
                       free way, else (for a static entry only) a way
-                      that holds a dynamic entry
+                      that holds a dynamic entry, and sets the age
+                      flag, as a learn does
    2 read by key      looks the key up                                 status 0 with ENTRY and INDEX of the
                                                                        entry, or status 1 with valid 0
    3 read by index    reads way INDEX[8], set INDEX[7:0]               status 0 with MAC_HIGH, MAC_LOW and ENTRY

@@ -18,8 +18,9 @@ after the access is accepted, whatever the state of the core.
 
 A write to ID or STATUS and any access to another address in the window
 answer reg_err and change nothing. STATUS bit 2 follows core_rst_n through a
-synchronizer that never misses a pulse. It rises within two host cycles of
-core_rst_n falling and falls three host cycles after core_rst_n rises.
+synchronizer that never misses a pulse. It rises at the second or third host
+clock edge after core_rst_n falls and falls at the fifth or sixth host clock
+edge after core_rst_n rises.
 
 Access against core stop
 ~~~~~~~~~~~~~~~~~~~~~~~~

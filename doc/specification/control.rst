@@ -277,8 +277,9 @@ Core reset seen from the host
 reg_port watches core_rst_n through a flop that is set asynchronously by the
 core reset and cleared only after its synchronized copy has been seen, so a
 core reset pulse of any width reaches the host domain. The synchronized flag
-is STATUS bit 2 (core in reset). It rises two to three host cycles after
-core_rst_n falls and falls three host cycles after core_rst_n rises. While it
+is STATUS bit 2 (core in reset). It rises at the second or third host clock
+edge after core_rst_n falls and falls at the fifth or sixth host clock edge
+after core_rst_n rises. While it
 is high, a core access is answered with reg_err without crossing, and an
 outstanding access is answered with reg_err and the host half of the crossing
 is cleared. The core half is cleared by the core reset itself.

@@ -291,7 +291,10 @@ the ends of its ports in round-robin order once their decision is made and
 hands them to psfp one at a time. For a frame that reached the verdict:
 
 * a frame that the verdict dropped counts as dropped;
-* a frame longer than the stream's maximum SDU (end_bytes) counts as dropped;
+* a frame longer than the stream's maximum SDU (end_bytes) counts as dropped.
+  end_bytes saturates at 2047, so a frame of more than 2047 bytes is charged
+  as 2047 bytes and, under a maximum SDU of 2047, counts as passed although
+  rx_port drops it;
 * every other frame counts as passed and, with the meter enabled, its length
   is subtracted from the token count.
 
