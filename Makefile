@@ -301,9 +301,9 @@ early: $(BUILD)/place.odb
 scan_check: $(BUILD)/place.odb
 	tests/scan/run.sh $(BUILD)/place.odb
 
-# function checks of the sign-off command, mutants included
+# function checks of the sign-off command, mutants and coverage included
 function:
-	signoff run signoff/galeras_tsw.toml --only lock,design,bench,mutants --out build/signoff/function -j 6
+	signoff run signoff/galeras_tsw.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j 6
 
 # unit tests, the cut-through latency (which must also fail at a limit of 5
 # cycles), the four-state run and the clock-stop results

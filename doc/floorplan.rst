@@ -56,8 +56,9 @@ results depend on it. ``NUM_STREAMS`` (16 by default, as in the top) is passed t
 (``place.png``), ``make floorplan_check`` holds it to the rules below,
 ``make floorplan_check_fails`` shows that the check rejects a copy with one
 SRAM turned and one capture flop moved 150 um from its pin, and ``make
-early`` runs the sign-off command's early checks on it. ``make ci`` runs these, the sign-off command's lock, design, bench and
-mutant checks (``make function``), and the unit and latency tests
+early`` runs the sign-off command's early checks on it. ``make ci`` runs
+these, the sign-off command's lock, design, bench, mutant and coverage checks
+(``make function``), and the unit and latency tests
 (``make unit``). A later clock tree stage sets ``::clock_tree_built``
 to 1 and calls ``read_constraints`` again, so that the port budgets follow
 the tree.

@@ -77,7 +77,7 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks with mutants, unit tests, the latency test and its failure at a limit of 5, the four-state run, the clock-stop check, the flow through placement, the floorplan rules check and its failure on a turned SRAM, the scan shift on the placed database, and the sign-off early checks |
+| `make ci` | the test command: sign-off function checks with mutants and coverage, unit tests, the latency test and its failure at a limit of 5, the four-state run, the clock-stop check, the flow through placement, the floorplan rules check and its failure on a turned SRAM, the scan shift on the placed database, and the sign-off early checks |
 | `make place` | synthesis, floorplan, power grid, global placement and scan stitching, repair and legalization, into `build/flow/` |
 | `make judge` | a global route of the placed database, its overflow summed in squares of 400 um and by net |
 | `make ir` | the static drop of both rails on the clock-tree database at the last sign-off's cell power and 6 mW in each SRAM; fails above 1.5% |
