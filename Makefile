@@ -305,11 +305,13 @@ scan_check: $(BUILD)/place.odb
 function:
 	signoff run signoff/galeras_tsw.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j 6
 
-# unit tests, the cut-through latency (which must also fail at a limit of 5
-# cycles), the four-state run and the clock-stop results
+# unit tests, the reset crossings on the whole top, the cut-through latency
+# (which must also fail at a limit of 5 cycles), the four-state run and the
+# clock-stop results
 unit:
 	tests/unit/ports/run.sh
 	tests/unit/relay/run.sh
+	tests/unit/crossings/run.sh
 	tests/unit/control/run.sh
 	tests/unit/decision/run.sh
 	tests/latency/run.sh

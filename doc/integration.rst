@@ -112,7 +112,12 @@ the clock of its domain. The core reset then passes one more registered
 from a flop. A reset reaches a neighbouring domain only as a synchronized
 indication, which clears that domain's side of the FIFO or handshake between
 the two, so the chip never has to assert two resets together to bring the
-block to a consistent state.
+block to a consistent state. An indication that is also read as data passes
+two more flops of the neighbouring domain, so that it falls, as it rises, at a
+clock edge of that domain. This holds for a port reset in the core and for
+the core reset in every port domain. The core side of a FIFO leaves a core
+reset only after the port side has been through it, so a port clock that is
+stopped during a core reset holds that port's FIFOs in reset until it returns.
 
 .. table:: Reset inputs
 
@@ -123,19 +128,24 @@ block to a consistent state.
                   clock, so the core leaves reset on the    then miiN_tx_en stays low. Frames arriving are dropped at the
                   third core clock edge after the pin       MII. Core register windows answer reg_err, window 0x0000 to
                   rises. The port sides of all 12 FIFOs     0x00FF answers and shows the core in reset, and core_stop_ack
-                  leave reset through a reset_sync on each  is 0. The pass-through bus and the host registers work on.
-                  port clock.
+                  are cleared at the second or third port   is 0. The pass-through bus and the host registers work on.
+                  clock edge after the pin falls and
+                  leave reset at the fourth or fifth edge
+                  after it rises. The core side of each
+                  FIFO leaves reset at the third or
+                  fourth core clock edge after the next
+                  port clock edge.
    host_rst_n     reset_sync on the host clock, two host    No register request is acknowledged, pt_wr_out, pt_rd_out and
                   clock edges                               core_stop_ack are 0, and a stop request is withdrawn from the
                                                             core. Forwarding goes on.
    miiN_rx_rst_n  reset_sync on the receive clock, two      miiN_rxd, miiN_rx_dv and miiN_rx_er are ignored. The open frame
                   receive clock edges, and on the core      of port N is aborted, so its cut-through copies end shortened
-                  clock for the core side of receive FIFO   with an inverted FCS and its stored copy is dropped. The
-                  N                                         register port reads port N as receive down.
+                  clock for rx_port N and the core side of  with an inverted FCS and its stored copy is dropped. The
+                  receive FIFO N, four core clock edges     register port reads port N as receive down.
    miiN_tx_rst_n  reset_sync on the transmit clock, two     miiN_tx_en falls at once, so the frame on the wire stops
                   transmit clock edges, and on the core     without an FCS of its own, and the frames and queues of port N
-                  clock for the core side of transmit FIFO  are released. Other ports send their copies unchanged. The
-                  N                                         register port reads port N as transmit down.
+                  clock for tx_port N and the core side of  are released. Other ports send their copies unchanged. The
+                  transmit FIFO N, four core clock edges    register port reads port N as transmit down.
    =============  ========================================  ==============================================================
 
 A FIFO side in reset shows no free slot to its writer and no entry to its
@@ -360,7 +370,7 @@ instead, and says so where nothing does.
    set_case_analysis 0             func    test_mode                               selects the functional clock at all 14 root muxes and      every functional testbench run holds test_mode at 0; no
                                                                                    takes the reset bypasses out of the path                   assertion
    set_case_analysis 0             func    scan_en                                 leaves every clock gate to its enable                      every testbench run holds scan_en at 0; no assertion
-   set_max_delay 12.0              func    from core_rst_n, host_rst_n,            a reset is asserted asynchronously and released through a  ``make resets`` finds the 78 synchronizer flops that it
+   set_max_delay 12.0              func    from core_rst_n, host_rst_n,            a reset is asserted asynchronously and released through a  ``make resets`` finds the 126 synchronizer flops that it
    -ignore_clock_latency                   miiN_rx_rst_n, miiN_tx_rst_n            two-flop reset_sync, so its wire is only bounded, to one   times and every other reset pin timed by recovery and
                                                                                    period of the fastest domain that it reaches               removal
    set_false_path -hold            func    from the same reset inputs              an asynchronous assertion has no hold relation to any      none; the crossings check of the sign-off takes each

@@ -104,10 +104,16 @@ and synchronizer flop stays a flop of its own in the netlist, also where
 stages share their clock and input. The reset of
 one domain is carried into a neighbouring domain only as a synchronized reset
 indication, and is used there to clear the neighbouring side of a shared FIFO
-or handshake. In test_mode every reset synchronizer, registered reset stage
-and synchronized reset indication is bypassed at its output and passes the
-reset input of its domain, so that shifting through these flops never clears
-the flops behind them.
+or handshake. Where the indication is also read as data, its ``reset_sync``
+has two more flops behind it, so that it falls at a clock edge of the
+neighbouring domain as well as rising at one. The core reads a port reset in
+port_up and in the free count of the transmit FIFO, which feed the requests to
+the queue manager. A port reads the core reset in the free count of its receive
+FIFO (mii_rx) and in the head entry of its transmit FIFO (mii_tx). In
+test_mode every reset synchronizer, registered reset stage and synchronized
+reset indication is bypassed at its output and passes the reset input of its
+domain, so that shifting through these flops never clears the flops behind
+them.
 
 =====
 Ports
@@ -218,7 +224,8 @@ of its start:
 * its traffic class is 6 or 7;
 * the egress port is up, has no frame in transmission and has nothing queued
   at the frame's class or above;
-* the gate of the class is open with time left for the class's maximum SDU.
+* the gate of the class is open with time left for the class's maximum SDU
+  after the rest of the previous frame on the wire.
 
 Every other copy of the frame is queued at the frame end if the frame is good,
 and is dropped otherwise.
@@ -317,8 +324,9 @@ gate control list of up to 32 entries for each port, held in one shared 256x32
 SRAM at addresses 32p to 32p+31 for port p, against a 64-bit time in
 nanoseconds that advances every core cycle. An entry holds the gate state of
 the eight classes and an interval. A class may start a frame only while its
-gate is open with time left for the class's maximum SDU, so a frame started
-under an open gate ends before the gate closes. While a port's list is
+gate is open with time left for the rest of the previous frame on the wire and
+for the class's maximum SDU, so a frame started under an open gate ends before
+the gate closes. While a port's list is
 disabled all its gates are open. The control section gives the list engine and
 the time registers.
 
@@ -359,10 +367,10 @@ reader, so no port accepts a word while the logic behind it is in reset.
                   frames, time and counters are lost and    until the core leaves reset, and every    shows the core in reset
                   the gate lists are disabled, and both     port counts as down until the core sees
                   sides of all 12 FIFOs                     its clocks again
-   host_rst_n     reg_port, host halves of the register     forwarding goes on, pt_wr_out and         no request is acknowledged, and the core
-                  crossing and of the stop handshake,       pt_rd_out are 0, core_stop_ack is 0 and   half of an access in flight drops its
-                  pass-through registers                    a stop request is withdrawn from the      acknowledge
-                                                            core until the host leaves reset
+   host_rst_n     reg_port except its held request, host    forwarding goes on, pt_wr_out and         no request is acknowledged, and the core
+                  halves of the register crossing and of    pt_rd_out are 0, core_stop_ack is 0 and   half of an access in flight drops its
+                  the stop handshake, pass-through          a stop request is withdrawn from the      acknowledge
+                  registers                                 core until the host leaves reset
    miiN_rx_rst_n  mii_rx N, both sides of receive FIFO N,   the open frame of port N is aborted, so   answered normally, port N reads as
                   port N marked down in rx_port N           its cut-through copies end shortened      receive down
                                                             with an inverted FCS and its stored copy

@@ -21,6 +21,7 @@ OP_SYNC = 8
 OP_SYNC_TX = 9
 OP_WINDOW = 10
 OP_UNTIL = 11
+OP_GATE = 12
 
 FLAG_RX_ER = 1
 FLAG_DRIBBLE = 2
@@ -134,6 +135,11 @@ class Script:
     def window(self, frame_id, port, earliest_ns, latest_ns):
         """The frame must start on port between these times after the reference mark."""
         self.words += [(OP_WINDOW << 28) | (port << 24) | frame_id, earliest_ns, latest_ns]
+
+    def gate(self, port, traffic_class, opens_ns, closes_ns=0xFFFFFFFF):
+        """Frames of the class on port must start and end between these times after the reference mark, and
+        each one after the first in the window must follow the one before it with the shortest gap."""
+        self.words += [(OP_GATE << 28) | (port << 24) | (traffic_class << 16), opens_ns, closes_ns]
 
     def until(self, nanoseconds):
         """Waits until this time after the reference mark."""
@@ -277,6 +283,7 @@ EVENT_RX_ERROR_RESET = 18
 EVENT_RX_RESET_STOP = 19
 EVENT_HOST_RESET_ACCESS = 20
 EVENT_CORE_RESET_ACCESS = 21
+EVENT_TX_RESET_PULSE = 22
 
 # core cycles after a port's clocks return before its frames must pass, with a margin
 RETURN_NS = 320 * 12
@@ -496,6 +503,18 @@ def resets(script):
     script.drain(1000)
     check_buffer_empty(script)
 
+    # a transmit reset of one clock in a 200-byte frame on port 1, with the next frame for port 1 ending on
+    # port 2 0.26 to 0.36 us after the reset, early enough to be queued when the port returns
+    for delay in (5500, 5450, 5400):
+        send(script, 0, station(1), length=200)
+        script.sync_transmit(1)
+        send(script, 2, station(1))
+        script.wait(delay)
+        script.event(EVENT_TX_RESET_PULSE, 1)
+        script.wait(RETURN_NS)
+        script.drain(1000)
+    check_buffer_empty(script)
+
 
 def clockstop(script):
     """Port and core clocks stopped and restarted at random phases under traffic."""
@@ -681,6 +700,39 @@ def gates(script):
     script.window(frame_id, 3, 134000, 144000)
     script.drain(1000)
 
+    # class 3 frames queued while its gate is closed: two of them fit in each open entry, T(3) = 9,600 ns
+    script.until(160000)
+    script.write(max_sdu(3), 100)
+    base = 170000
+    closed = 16000
+    entries = []
+    for opened in (26000, 27500):
+        entries += [(0x00, closed), (0x08, opened)]
+    for entry, (open_classes, interval) in enumerate(entries):
+        script.write(gcl(3, entry), (open_classes << 24) | interval)
+    script.write(gate_register(3, LIST_LENGTH), len(entries))
+    script.write(gate_register(3, BASE_TIME_LOW), base)
+    script.write(gate_register(3, BASE_TIME_HIGH), 0)
+    script.write(gate_register(3, GATE_ENABLE), 1)
+    start = base
+    for entry, (open_classes, interval) in enumerate(entries):
+        if open_classes:
+            # the frame may reach the wire a little before the bench's time of the opening
+            script.gate(3, 3, start - 500, start + interval)
+        else:
+            script.until(start + 3000)
+            for port in ((0, 1, 2, 4) if entry == 0 else (0, 1)):
+                send(script, port, station(3), length=100, pcp=3)
+        start += interval
+
+    # the rest leaves back to back once the list is disabled
+    script.until(start)
+    script.gate(3, 3, start)
+    script.write(gate_register(3, GATE_ENABLE), 0)
+    script.wait(1000)
+    script.drain(1000)
+    script.write(max_sdu(3), 64)
+
     # the time follows the increment register
     script.event(EVENT_TIME, 12 * 16, (3 << 16) | TIME_LOW)
     script.write(TIME_INCREMENT, 0x000D0000)
@@ -688,6 +740,51 @@ def gates(script):
     script.write(TIME_INCREMENT, 0x000C0000)
     script.read(TIME_INCREMENT, 0x000C0000)
     script.read(TIME_HIGH, 0)
+
+    # every list of 1 ns entries keeps the list SRAM busy in every cycle until its one long last entry, so a
+    # list access in that time outlasts the 64-cycle limit of the unit
+    script.write(TIME_SET_LOW, 0)
+    script.write(TIME_SET_HIGH, 0)
+    script.mark(4)
+    script.time_ns = 0
+    base = 125000
+    entries = 32
+    short = (0xFF << 24) | 1
+    long = (0xFF << 24) | 0xFFFFFF
+    for port in range(NUM_PORTS):
+        for entry in range(entries):
+            script.write(gcl(port, entry), long if entry == entries - 1 else short)
+        script.write(gate_register(port, LIST_LENGTH), entries)
+        script.write(gate_register(port, BASE_TIME_LOW), base)
+        script.write(gate_register(port, BASE_TIME_HIGH), 0)
+    for port in range(NUM_PORTS):
+        script.write(gate_register(port, GATE_ENABLE), 1)
+
+    # a list write that times out changes nothing, and the register write after it lands in its register;
+    # the write is sent just after the lists start, so that it waits through most of their busy first round
+    script.until(base + 300)
+    script.write(gcl(2, 20), 0x00ABCDEF, error=True)
+    script.write(max_sdu(5), 1225)
+    script.read(max_sdu(5), 1225, 0x7FF)
+    script.until(base + 6000)
+    script.read(gcl(2, 20), short)
+    for entry in range(entries):
+        script.read(gcl(0, entry), long if entry == entries - 1 else short)
+    script.write(max_sdu(5), 64)
+
+    # with 1 ns entries throughout, a list read times out and the registers still answer at once
+    for port in range(NUM_PORTS):
+        script.write(gcl(port, entries - 1), short)
+        script.write(gate_register(port, GATE_ENABLE), 0)
+    for port in range(NUM_PORTS):
+        script.write(gate_register(port, GATE_ENABLE), 1)
+    script.read(gate_register(0, GATE_STATUS), 0x00FF0002, 0x00FF0003)
+    script.read(gcl(1, 3), error=True)
+    script.read(gate_register(0, GATE_STATUS), 0x00FF0002, 0x00FF0003)
+    for port in range(NUM_PORTS):
+        script.write(gate_register(port, GATE_ENABLE), 0)
+        script.read(gate_register(port, GATE_STATUS), 0x00FF0000, 0x00FF0003)
+    script.read(gcl(1, 3), short)
 
 
 def regport(script):
@@ -721,6 +818,10 @@ def regport(script):
     for step, delay in enumerate(range(1, 200, 12)):
         script.event(EVENT_CORE_RESET_ACCESS, delay, TIME_SET_LOW | (1 << 16) if step % 2 else PORT_STATUS)
     script.read(PORT_STATUS, ALL_UP)
+
+    # reads of GATE_STATUS_0, which reads 0x00FF0000 before and after a core reset, answer reg_err or that value
+    for delay in range(0, 301, 10):
+        script.event(EVENT_CORE_RESET_ACCESS, delay, gate_register(0, GATE_STATUS) | (1 << 17))
 
     # a core access accepted before core_stop_req completes, one in or after its first cycle gets reg_err
     for advance, refused in ((3, 0), (1, 0), (0, 1), (-2, 1)):

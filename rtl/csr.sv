@@ -76,6 +76,7 @@ module csr (
   logic        answer_ok;
   logic        answer_error;
   logic [31:0] answer_rdata;
+  logic        hold_clk;
 
   sync_2ff u_request_sync (
     .clk   (clk),
@@ -253,8 +254,6 @@ module csr (
       answer_ok <= 1'b0;
       answer_error <= 1'b0;
       ch_ack <= 1'b0;
-      ch_err <= 1'b0;
-      ch_rdata <= '0;
     end else begin
       case (state)
         STATE_IDLE: begin
@@ -292,8 +291,6 @@ module csr (
           if (!request_sync) begin
             state <= STATE_IDLE;
           end else begin
-            ch_err <= local_refused;
-            ch_rdata <= local_rdata;
             ch_ack <= 1'b1;
             state <= STATE_ACK;
           end
@@ -314,8 +311,6 @@ module csr (
         end
 
         STATE_ANSWER: begin
-          ch_err <= answer_error;
-          ch_rdata <= answer_ok ? answer_rdata : 32'd0;
           if (request_dropped || !request_sync) begin
             state <= STATE_IDLE;
           end else begin
@@ -331,6 +326,27 @@ module csr (
           end
         end
       endcase
+    end
+  end
+
+  // answer to the host
+  // These flops have no reset. reg_port can still take the answer for two
+  // host cycles after a core reset has cleared ch_ack, so the reset must not
+  // clear the answer under it.
+  clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (state == STATE_ANSWER || state == STATE_LOCAL && request_sync),
+    .scan_en   (scan_en),
+    .clk_gated (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    if (state == STATE_ANSWER) begin
+      ch_err <= answer_error;
+      ch_rdata <= answer_ok ? answer_rdata : 32'd0;
+    end else begin
+      ch_err <= local_refused;
+      ch_rdata <= local_rdata;
     end
   end
 

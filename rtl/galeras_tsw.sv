@@ -213,6 +213,7 @@ module galeras_tsw #(
   reset_stage u_header_stage_reset (
     .clk       (core_clk_root),
     .rst_in_n  (core_rst_sync_n),
+    .ready     (1'b1),
     .test_mode (test_mode),
     .rst_pin_n (core_rst_n),
     .rst_n     (header_stage_rst_n)
@@ -221,6 +222,7 @@ module galeras_tsw #(
   reset_stage u_queue_manager_reset (
     .clk       (core_clk_root),
     .rst_in_n  (core_rst_sync_n),
+    .ready     (1'b1),
     .test_mode (test_mode),
     .rst_pin_n (core_rst_n),
     .rst_n     (queue_manager_rst_n)
@@ -229,6 +231,7 @@ module galeras_tsw #(
   reset_stage u_tx_select_reset (
     .clk       (core_clk_root),
     .rst_in_n  (core_rst_sync_n),
+    .ready     (1'b1),
     .test_mode (test_mode),
     .rst_pin_n (core_rst_n),
     .rst_n     (tx_select_rst_n)
@@ -237,6 +240,7 @@ module galeras_tsw #(
   reset_stage u_csr_reset (
     .clk       (core_clk_root),
     .rst_in_n  (core_rst_sync_n),
+    .ready     (1'b1),
     .test_mode (test_mode),
     .rst_pin_n (core_rst_n),
     .rst_n     (csr_rst_n)
@@ -245,6 +249,7 @@ module galeras_tsw #(
   reset_stage u_clock_stop_reset (
     .clk       (core_clk_root),
     .rst_in_n  (core_rst_sync_n),
+    .ready     (1'b1),
     .test_mode (test_mode),
     .rst_pin_n (core_rst_n),
     .rst_n     (clock_stop_rst_n)
@@ -252,12 +257,20 @@ module galeras_tsw #(
 
   // port slices: clocks, resets, mii and both fifos
   logic [PORTS-1:0]    rx_rst_n;
+  logic [PORTS-1:0]    rx_core_rst_n;
+  logic [PORTS-1:0]    rx_core_reset_done;
+  logic [PORTS-1:0]    rx_fifo_pin_rst_n;
   logic [PORTS-1:0]    rx_fifo_wr_rst_n;
+  logic [PORTS-1:0]    rx_fifo_rd_ready;
   logic [PORTS-1:0]    rx_fifo_rd_rst_n;
   logic [PORTS-1:0]    rx_port_rst_n;
   logic [PORTS-1:0]    rx_port_unit_rst_n;
   logic [PORTS-1:0]    tx_rst_n;
+  logic [PORTS-1:0]    tx_core_rst_n;
+  logic [PORTS-1:0]    tx_core_reset_done;
+  logic [PORTS-1:0]    tx_fifo_pin_rst_n;
   logic [PORTS-1:0]    tx_fifo_rd_rst_n;
+  logic [PORTS-1:0]    tx_fifo_wr_ready;
   logic [PORTS-1:0]    tx_fifo_wr_rst_n;
   logic [PORTS-1:0]    tx_port_rst_n;
   logic [PORTS-1:0]    tx_port_unit_rst_n;
@@ -306,21 +319,44 @@ module galeras_tsw #(
 
     reset_sync u_rx_fifo_wr_reset_sync (
       .clk       (rx_clk_root[p]),
-      .arst_n    (rx_rst_pin_n[p] & core_rst_n),
+      .arst_n    (rx_rst_pin_n[p]),
       .test_mode (test_mode),
-      .rst_n     (rx_fifo_wr_rst_n[p])
+      .rst_n     (rx_fifo_pin_rst_n[p])
     );
 
-    reset_sync u_rx_port_reset_sync (
+    // core reset on the receive clock
+    // mii_rx reads the free count of the write side, so a core reset clears
+    // that side only at a receive clock edge
+    reset_sync #(.SYNC_ASSERTION(1'b1), .REPORT(1'b1)) u_rx_core_reset_sync (
+      .clk       (rx_clk_root[p]),
+      .arst_n    (core_rst_n),
+      .test_mode (test_mode),
+      .rst_n     (rx_core_rst_n[p]),
+      .completed (rx_core_reset_done[p])
+    );
+
+    assign rx_fifo_wr_rst_n[p] = rx_fifo_pin_rst_n[p] & rx_core_rst_n[p];
+
+    reset_sync #(.SYNC_ASSERTION(1'b1)) u_rx_port_reset_sync (
       .clk       (core_clk_root),
       .arst_n    (rx_rst_pin_n[p]),
       .test_mode (test_mode),
       .rst_n     (rx_port_rst_n[p])
     );
 
+    // The core side leaves a core reset only after the write side has been
+    // cleared by it, which may wait for a stopped receive clock.
+    sync_2ff u_rx_fifo_ready_sync (
+      .clk   (core_clk_root),
+      .rst_n (core_rst_sync_n),
+      .d     (rx_core_reset_done[p]),
+      .q     (rx_fifo_rd_ready[p])
+    );
+
     reset_stage u_rx_fifo_rd_reset (
       .clk       (core_clk_root),
       .rst_in_n  (core_rst_sync_n & rx_port_rst_n[p]),
+      .ready     (rx_fifo_rd_ready[p]),
       .test_mode (test_mode),
       .rst_pin_n (core_rst_n & rx_rst_pin_n[p]),
       .rst_n     (rx_fifo_rd_rst_n[p])
@@ -329,6 +365,7 @@ module galeras_tsw #(
     reset_stage u_rx_port_reset (
       .clk       (core_clk_root),
       .rst_in_n  (core_rst_sync_n),
+      .ready     (1'b1),
       .test_mode (test_mode),
       .rst_pin_n (core_rst_n),
       .rst_n     (rx_port_unit_rst_n[p])
@@ -344,21 +381,42 @@ module galeras_tsw #(
 
     reset_sync u_tx_fifo_rd_reset_sync (
       .clk       (tx_clk_root[p]),
-      .arst_n    (tx_rst_pin_n[p] & core_rst_n),
+      .arst_n    (tx_rst_pin_n[p]),
       .test_mode (test_mode),
-      .rst_n     (tx_fifo_rd_rst_n[p])
+      .rst_n     (tx_fifo_pin_rst_n[p])
     );
 
-    reset_sync u_tx_port_reset_sync (
+    // core reset on the transmit clock
+    // mii_tx reads the head entry of the read side, so a core reset clears
+    // that side only at a transmit clock edge
+    reset_sync #(.SYNC_ASSERTION(1'b1), .REPORT(1'b1)) u_tx_core_reset_sync (
+      .clk       (tx_clk_root[p]),
+      .arst_n    (core_rst_n),
+      .test_mode (test_mode),
+      .rst_n     (tx_core_rst_n[p]),
+      .completed (tx_core_reset_done[p])
+    );
+
+    assign tx_fifo_rd_rst_n[p] = tx_fifo_pin_rst_n[p] & tx_core_rst_n[p];
+
+    reset_sync #(.SYNC_ASSERTION(1'b1)) u_tx_port_reset_sync (
       .clk       (core_clk_root),
       .arst_n    (tx_rst_pin_n[p]),
       .test_mode (test_mode),
       .rst_n     (tx_port_rst_n[p])
     );
 
+    sync_2ff u_tx_fifo_ready_sync (
+      .clk   (core_clk_root),
+      .rst_n (core_rst_sync_n),
+      .d     (tx_core_reset_done[p]),
+      .q     (tx_fifo_wr_ready[p])
+    );
+
     reset_stage u_tx_fifo_wr_reset (
       .clk       (core_clk_root),
       .rst_in_n  (core_rst_sync_n & tx_port_rst_n[p]),
+      .ready     (tx_fifo_wr_ready[p]),
       .test_mode (test_mode),
       .rst_pin_n (core_rst_n & tx_rst_pin_n[p]),
       .rst_n     (tx_fifo_wr_rst_n[p])
@@ -367,6 +425,7 @@ module galeras_tsw #(
     reset_stage u_tx_port_reset (
       .clk       (core_clk_root),
       .rst_in_n  (core_rst_sync_n),
+      .ready     (1'b1),
       .test_mode (test_mode),
       .rst_pin_n (core_rst_n),
       .rst_n     (tx_port_unit_rst_n[p])
@@ -593,6 +652,7 @@ module galeras_tsw #(
   logic [PORTS-1:0]   sel_valid;
   logic [3*PORTS-1:0] sel_class;
   logic [8*PORTS-1:0] gate_ok;
+  logic [4*PORTS-1:0] words_ahead;
 
   tx_select u_tx_select (
     .clk            (core_clk_root),
@@ -600,6 +660,7 @@ module galeras_tsw #(
     .scan_en        (scan_en),
     .queue_nonempty (queue_nonempty),
     .port_busy      (port_busy),
+    .words_ahead    (words_ahead),
     .sel_valid      (sel_valid),
     .sel_class      (sel_class),
     .gate_ok        (gate_ok),
@@ -765,6 +826,7 @@ module galeras_tsw #(
       .idle              (tx_idle[p]),
       .ev_tx_frame       (ev_tx_frame[p]),
       .ev_tx_abort       (ev_tx_abort[p]),
+      .words_ahead       (words_ahead[4*p +: 4]),
       .rx_words          (rx_words),
       .rx_end_valid      (end_valid),
       .rx_end_good       (end_good),

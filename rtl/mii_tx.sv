@@ -20,7 +20,8 @@ module mii_tx (
   localparam logic [2:0] GAP = 3'd5;
 
   // tx_en also stays low through one idle and one wait cycle, so 22 gap
-  // steps give the 24 nibble clocks of the interframe gap
+  // steps give the 24 nibble clocks of the interframe gap. Reset leaves
+  // into the gap as well, because a reset cuts the frame on the wire.
   localparam logic [4:0] GAP_LAST = 5'd21;
 
   logic        abort_sync;
@@ -152,7 +153,7 @@ module mii_tx (
   // correct fcs of the bytes sent
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
+      state <= GAP;
       step <= 5'd0;
       crc <= 32'hffffffff;
       txd <= 4'd0;

@@ -132,6 +132,8 @@ module reg_port (
   end
 
   // host half of the crossing
+  // The request has no reset, because csr may be sampling it when a host
+  // reset falls, and it is read only while hc_req is high.
   clock_gate u_request_gate (
     .clk       (clk),
     .enable    (launch),
@@ -139,16 +141,10 @@ module reg_port (
     .clk_gated (request_clk)
   );
 
-  always_ff @(posedge request_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hc_write <= 1'b0;
-      hc_addr <= '0;
-      hc_wdata <= '0;
-    end else begin
-      hc_write <= reg_write;
-      hc_addr <= reg_addr;
-      hc_wdata <= reg_wdata;
-    end
+  always_ff @(posedge request_clk) begin
+    hc_write <= reg_write;
+    hc_addr <= reg_addr;
+    hc_wdata <= reg_wdata;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -13,6 +13,7 @@ module tx_port (
   output logic         idle,
   output logic         ev_tx_frame,
   output logic         ev_tx_abort,
+  output logic [3:0]   words_ahead,
   input  logic [59:0]  rx_words,
   input  logic [5:0]   rx_end_valid,
   input  logic [5:0]   rx_end_good,
@@ -322,6 +323,18 @@ module tx_port (
           end
         end
       endcase
+    end
+  end
+
+  // words ahead of a new frame on the wire
+  // counted for a start two cycles later, so the write of this cycle and an
+  // abort entry of the next are included. A frame of fewer than ten words
+  // may not have finished its preamble yet, which adds two words.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_ahead <= 4'd0;
+    end else begin
+      words_ahead <= 4'd9 - fifo_free + {3'd0, fifo_write} + {3'd0, abort_now && wrote_any} + ((wrote_any && (word < 10'd10)) ? 4'd2 : 4'd0);
     end
   end
 

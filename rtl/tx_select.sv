@@ -4,6 +4,7 @@ module tx_select (
   input  logic        scan_en,
   input  logic [47:0] queue_nonempty,
   input  logic [5:0]  port_busy,
+  input  logic [23:0] words_ahead,
   output logic [5:0]  sel_valid,
   output logic [17:0] sel_class,
   output logic [47:0] gate_ok,
@@ -24,6 +25,7 @@ module tx_select (
   localparam logic [1:0] HOST_IDLE = 2'd0;
   localparam logic [1:0] HOST_WAIT = 2'd1;
   localparam logic [1:0] HOST_READ = 2'd2;
+  localparam logic [1:0] HOST_DROPPED = 2'd3;
 
   // time counter
   logic [63:0] time_ns;
@@ -79,6 +81,7 @@ module tx_select (
   logic [25:0] time_after_step [NUM_PORTS];
   logic [NUM_PORTS-1:0] entry_ends;
   logic [25:0] time_changed [NUM_PORTS];
+  logic [25:0] time_after_wire [NUM_PORTS];
 
   // gate list memory and its pipeline
   logic        gcl_enable;
@@ -114,6 +117,8 @@ module tx_select (
   logic        bus_acked;
   logic [1:0]  host_state;
   logic        host_start;
+  logic [5:0]  host_wait;
+  logic        host_late;
   logic [11:0] offset;
   logic        offset_global;
   logic        offset_class;
@@ -409,7 +414,11 @@ module tx_select (
     end
   end
 
-  assign host_grant = (host_state == HOST_WAIT) & ~fetch_any;
+  // a list access gets the SRAM only in its first 48 cycles of waiting, so
+  // that its answer reaches csr before the unit time-out of 64 cycles. After
+  // that it is dropped without an answer, and csr gives it reg_err.
+  assign host_late = host_wait[5] & host_wait[4];
+  assign host_grant = (host_state == HOST_WAIT) & ~host_late & ~fetch_any;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -497,6 +506,16 @@ module tx_select (
   // host access sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      host_wait <= '0;
+    end else if (host_state == HOST_WAIT) begin
+      host_wait <= host_wait + 6'd1;
+    end else begin
+      host_wait <= '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       host_state <= HOST_IDLE;
       cfg_ack <= 1'b0;
       cfg_err <= 1'b0;
@@ -524,6 +543,15 @@ module tx_select (
             host_state <= HOST_IDLE;
           end else if (host_grant) begin
             host_state <= HOST_READ;
+          end else if (host_late) begin
+            host_state <= HOST_DROPPED;
+          end
+        end
+
+        // the dropped access still holds the bus until csr lowers cfg_req
+        HOST_DROPPED: begin
+          if (!bus_request) begin
+            host_state <= HOST_IDLE;
           end
         end
 
@@ -751,13 +779,22 @@ module tx_select (
   end
 
   // gate state and time left against each class
+  // the time left is first reduced by the words still ahead on the wire,
+  // at 320 ns each
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_wire
+    logic [6:0] word_units;
+
+    assign word_units = {3'd0, words_ahead[port * 4 +: 4]} + {1'b0, words_ahead[port * 4 +: 4], 2'd0};
+    assign time_after_wire[port] = time_left[port] - {13'd0, word_units, 6'd0};
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gate_ok <= '1;
     end else begin
       for (int port = 0; port < NUM_PORTS; port++) begin
         for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
-          gate_ok[port * NUM_CLASSES + class_index] <= list_state[port] != LIST_RUNNING || (current_gates[port][class_index] && !time_left[port][25] && time_left[port][24:0] >= {7'd0, transmit_time[class_index]});
+          gate_ok[port * NUM_CLASSES + class_index] <= list_state[port] != LIST_RUNNING || (current_gates[port][class_index] && !time_after_wire[port][25] && time_after_wire[port][24:0] >= {7'd0, transmit_time[class_index]});
         end
       end
     end

@@ -112,20 +112,21 @@ from = ["ch_ack_reg", "hc_req_reg", "stop_req_pass_reg", "u_clock_stop.stop_ack_
   "g_port[*].u_rx_fifo.rd_pointer[*]_reg", "g_port[*].u_rx_fifo.rd_pointer_gray[*]_reg",
   "g_port[*].u_rx_fifo.u_wr_pointer_sync.d[*]_reg",
   "g_port[*].u_tx_fifo.rd_pointer[*]_reg", "g_port[*].u_tx_fifo.rd_pointer_gray[*]_reg",
-  "g_port[*].u_tx_fifo.u_wr_pointer_sync.d[*]_reg"]
-reason = "handshake levels, clock-alive toggles and Gray-coded FIFO pointers, each through a two-flop synchronizer"
+  "g_port[*].u_tx_fifo.u_wr_pointer_sync.d[*]_reg",
+  "g_port[*].u_rx_core_reset_sync.completed_reg", "g_port[*].u_tx_core_reset_sync.completed_reg"]
+reason = "handshake levels, clock-alive toggles, Gray-coded FIFO pointers and each port domain's report that it has been through a core reset, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["ch_rdata[*]_reg", "ch_err_reg"]
 to = ["reg_rdata[*]_reg", "reg_err_reg"]
-reason = "the answer is held in csr's flops from before ch_ack rises until hc_req falls, and reg_port takes it on the synchronized ch_ack"
+reason = "the answer is held in csr's flops from before ch_ack rises until the next answer, with no reset, and reg_port takes it on the synchronized ch_ack"
 
 [[crossing]]
 scheme = "qualified"
 from = ["hc_write_reg", "hc_wdata[*]_reg", "hc_addr[*]_reg"]
 to = ["cfg_write_reg", "cfg_wdata[*]_reg", "cfg_addr[*]_reg"]
-reason = "the request is held in reg_port's flops from before hc_req rises until ch_ack is seen, and csr takes it on the synchronized hc_req"
+reason = "the request is held in reg_port's flops from before hc_req rises until the next request, with no reset, and csr takes it on the synchronized hc_req"
 
 [[crossing]]
 scheme = "qualified"
@@ -133,7 +134,15 @@ from = ["g_port[*].u_rx_fifo.entries[*]_reg", "g_port[*].u_tx_fifo.entries[*]_re
 reason = "FIFO words are written before the Gray write pointer moves past them and read only under the synchronized pointer"
 
 [[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["g_port[*].u_rx_core_reset_sync.g_report.asserted_reg", "g_port[*].u_rx_core_reset_sync.completed_reg",
+  "g_port[*].u_tx_core_reset_sync.g_report.asserted_reg", "g_port[*].u_tx_core_reset_sync.completed_reg"]
+reason = "the core reset clears the two report flops of each port domain's core reset synchronizer even with the port clock stopped, and they set only after the indication behind them has fallen and risen, with 0 at the input of completed at any release, so the core holds the core sides of the port's FIFOs until the port sides have been cleared"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "host_rst_n", "mii*_rx_rst_n", "mii*_tx_rst_n"]
-reason = "each reset input is asserted asynchronously and released through a two-flop reset synchronizer in every domain it reaches"
+reason = "each reset input is asserted asynchronously and released through a two-flop reset synchronizer in every domain it reaches, and where a domain reads another domain's reset as data (a port reset in the core, the core reset in each port domain) two more flops of that domain follow, so that the assertion is also seen at a clock edge"

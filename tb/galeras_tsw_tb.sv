@@ -29,6 +29,7 @@ module galeras_tsw_tb;
   localparam logic [3:0] OP_SYNC_TX = 4'd9;
   localparam logic [3:0] OP_WINDOW = 4'd10;
   localparam logic [3:0] OP_UNTIL = 4'd11;
+  localparam logic [3:0] OP_GATE = 4'd12;
 
   // frame flags
   localparam int FLAG_RX_ER = 0;
@@ -44,6 +45,9 @@ module galeras_tsw_tb;
   localparam logic [3:0] TIMING_STORE = 4'd2;
 
   localparam real FOREVER = 1.0e30;
+
+  // interframe gap in transmit clocks
+  localparam int GAP_CLOCKS = 24;
 
   localparam logic [15:0] PORT_STATUS = 16'h0100;
 
@@ -194,6 +198,16 @@ module galeras_tsw_tb;
   real window_from [MAX_FRAMES];
   real window_to [MAX_FRAMES];
   real reference_time;
+
+  // open gate windows of one class on one port, after the reference mark
+  localparam int MAX_GATES = 32;
+  int gate_count;
+  int gate_port [MAX_GATES];
+  int gate_class [MAX_GATES];
+  real gate_from [MAX_GATES];
+  real gate_to [MAX_GATES];
+  int gate_frames [MAX_GATES];
+
   bit [5:0] frame_cut [MAX_FRAMES];
   logic [17:0] frame_original [MAX_FRAMES];
   bit [5:0] frame_intact [MAX_FRAMES];
@@ -217,6 +231,9 @@ module galeras_tsw_tb;
   bit tx_in_frame [NUM_PORTS];
   int tx_nibbles [NUM_PORTS];
   real tx_first_time [NUM_PORTS];
+  real tx_last_time [NUM_PORTS];
+  int tx_quiet [NUM_PORTS];
+  int tx_gap [NUM_PORTS];
   logic [3:0] tx_nibble [NUM_PORTS][MAX_NIBBLES];
   logic [7:0] tx_byte [NUM_PORTS][MAX_NIBBLES / 2];
   real last_tx_time;
@@ -532,6 +549,47 @@ module galeras_tsw_tb;
     endcase
   endfunction
 
+  // the reference mark follows the time set by a register access, so the
+  // bench times run slightly behind the time register and the end check is
+  // lenient by that much
+  function automatic void check_gate(int port, int id);
+    real start;
+    real finish;
+    int found;
+    bit listed;
+    start = tx_first_time[port] - reference_time;
+    finish = tx_last_time[port] - reference_time;
+    found = -1;
+    listed = 1'b0;
+    for (int index = 0; index < gate_count; index++) begin
+      if (gate_port[index] == port && gate_class[index] == int'(frame_class[id])) begin
+        listed = 1'b1;
+        if (start >= gate_from[index] && start < gate_to[index]) begin
+          found = index;
+        end
+      end
+    end
+    if (!listed) begin
+      return;
+    end
+    if (found < 0) begin
+      error($sformatf("port %0d frame %0d (class %0d) started %0.1f ns after the time was set, with its gate closed",
+                      port, id, frame_class[id], start));
+      return;
+    end
+    if (finish > gate_to[found]) begin
+      error($sformatf("port %0d frame %0d (class %0d) ended %0.1f ns after the time was set, %0.1f ns after its gate closed",
+                      port, id, frame_class[id], finish, finish - gate_to[found]));
+    end
+
+    // frames queued before the window opens leave back to back
+    if (gate_frames[found] > 0 && tx_gap[port] > GAP_CLOCKS) begin
+      error($sformatf("port %0d frame %0d (class %0d) started %0d transmit clocks after the frame before it, not %0d",
+                      port, id, frame_class[id], tx_gap[port], GAP_CLOCKS));
+    end
+    gate_frames[found]++;
+  endfunction
+
   function automatic void tx_check(int port);
     int count;
     int id;
@@ -655,6 +713,8 @@ module galeras_tsw_tb;
                       port, id, frame_class[id], tx_first_time[port] - reference_time, window_from[id], window_to[id]));
     end
 
+    check_gate(port, id);
+
     if (code == INTACT || code == SHORTENED) begin
       if (frame_timing[id] == TIMING_CUT && !cut) begin
         error($sformatf("port %0d frame %0d (class %0d) started at %0.1f ns, after its reception ended at %0.1f ns",
@@ -670,11 +730,18 @@ module galeras_tsw_tb;
   function automatic void tx_sample(int port);
     if (tx_en[port] === 1'b1) begin
       last_tx_time = $realtime;
+      tx_last_time[port] = $realtime;
       if (!tx_in_frame[port]) begin
         tx_in_frame[port] = 1'b1;
         tx_nibbles[port] = 0;
         tx_first_time[port] = $realtime;
+        tx_gap[port] = tx_quiet[port];
+        if (tx_quiet[port] < GAP_CLOCKS) begin
+          error($sformatf("port %0d started a frame %0d transmit clocks after the previous one ended", port,
+                          tx_quiet[port]));
+        end
       end
+      tx_quiet[port] = 0;
       if (tx_nibbles[port] < MAX_NIBBLES) begin
         tx_nibble[port][tx_nibbles[port]] = txd[port];
       end
@@ -683,6 +750,7 @@ module galeras_tsw_tb;
       if (tx_en[port] !== 1'b0 && core_rst_n && tx_rst_n[port]) begin
         error($sformatf("port %0d TX_EN is unknown", port));
       end
+      tx_quiet[port]++;
       if (tx_in_frame[port]) begin
         tx_in_frame[port] = 1'b0;
         tx_check(port);
@@ -1376,8 +1444,10 @@ module galeras_tsw_tb;
   // a core access met by a core reset at a given time after the edge that accepted it
   // STATUS bit 2 rises within two host cycles of core_rst_n falling, so an answer later than that must be
   // reg_err, and a write is never carried out since the reset lasts eight host cycles
-  task automatic access_against_core_reset(bit write, logic [15:0] address, real delay);
+  task automatic access_against_core_reset(bit write, logic [15:0] address, real delay, bit check_data);
     logic [31:0] rdata;
+    logic [31:0] previous;
+    logic [31:0] answer;
     bit failed;
     bit answered;
     real accept_time;
@@ -1385,6 +1455,13 @@ module galeras_tsw_tb;
     real answer_time;
     int waited;
 
+    // a register that the core reset leaves as it is must read the same in any answer without reg_err
+    if (check_data) begin
+      reg_access(1'b0, address, 32'd0, previous, failed);
+      if (failed) begin
+        error($sformatf("read of 0x%04h before a core reset answered reg_err", address));
+      end
+    end
     repeat (10) host_cycle();
     reg_req = 1'b1;
     reg_write = write;
@@ -1401,6 +1478,7 @@ module galeras_tsw_tb;
         answered = 1'b1;
         answer_time = $realtime;
         failed = reg_err;
+        answer = reg_rdata;
       end
     end
     reset_time = $realtime;
@@ -1413,6 +1491,7 @@ module galeras_tsw_tb;
         answered = 1'b1;
         answer_time = $realtime;
         failed = reg_err;
+        answer = reg_rdata;
       end
     end
     reg_req = 1'b0;
@@ -1429,6 +1508,9 @@ module galeras_tsw_tb;
                       answer_time - reset_time));
     end else if (answer_time <= reset_time && failed) begin
       error($sformatf("access to 0x%04h answered reg_err before core_rst_n fell", address));
+    end else if (check_data && !write && !failed && answer != previous) begin
+      error($sformatf("read of 0x%04h met by a core reset %0.1f ns after acceptance gave 0x%08h, expected 0x%08h",
+                      address, delay, answer, previous));
     end
 
     repeat (8) host_cycle();
@@ -1560,7 +1642,18 @@ module galeras_tsw_tb;
         rx_disturb_until[port] = $realtime + 300.0 * core_period;
       end
       8'd20: access_in_host_reset(extra[16], extra[15:0], real'(argument));
-      8'd21: access_against_core_reset(extra[16], extra[15:0], real'(argument));
+      8'd21: access_against_core_reset(extra[16], extra[15:0], real'(argument), extra[17]);
+      8'd22: begin
+        // a transmit reset of one transmit clock
+        fragments_allowed = 1'b1;
+        tx_disturb_until[port] = FOREVER;
+        relax_unseen(port);
+        @(negedge tx_clk[port]);
+        tx_rst_n[port] = 1'b0;
+        @(negedge tx_clk[port]);
+        tx_rst_n[port] = 1'b1;
+        tx_disturb_until[port] = $realtime + 300.0 * core_period;
+      end
       default: error($sformatf("script event %0d is unknown", kind));
     endcase
   endtask
@@ -1660,6 +1753,19 @@ module galeras_tsw_tb;
           window_port[id] = word[27:24];
           window_from[id] = real'(script[pc + 1]);
           window_to[id] = real'(script[pc + 2]);
+          pc += 3;
+        end
+        OP_GATE: begin
+          if (gate_count < MAX_GATES) begin
+            gate_port[gate_count] = word[27:24];
+            gate_class[gate_count] = word[23:16];
+            gate_from[gate_count] = real'(script[pc + 1]);
+            gate_to[gate_count] = real'(script[pc + 2]);
+            gate_frames[gate_count] = 0;
+            gate_count++;
+          end else begin
+            error("too many gate windows to record");
+          end
           pc += 3;
         end
         OP_UNTIL: begin
@@ -1853,6 +1959,7 @@ module galeras_tsw_tb;
     shortened_seen = 0;
     corrupted_good = 0;
     stop_count = 0;
+    gate_count = 0;
     frame_count = 1;
     last_tx_time = 0.0;
     last_rx_time = 0.0;
@@ -1907,6 +2014,9 @@ module galeras_tsw_tb;
       tx_in_frame[port] = 1'b0;
       tx_nibbles[port] = 0;
       tx_first_time[port] = 0.0;
+      tx_last_time[port] = 0.0;
+      tx_quiet[port] = 1000;
+      tx_gap[port] = 0;
       tx_frames[port] = 0;
       rx_rst_n[port] = 1'b0;
       tx_rst_n[port] = 1'b0;

@@ -66,6 +66,9 @@ Access against reset
    reset ends
    ================================================  ==================================================
 
+A read that is answered in the cycles between core_rst_n falling and STATUS
+bit 2 rising gets reg_err or the value read, never cleared data.
+
 core_rst_n must be held low for at least four host cycles (80 ns). A shorter
 pulse is still reported in STATUS and answers the outstanding access with
 reg_err, but the core may then carry out that access after it leaves reset.

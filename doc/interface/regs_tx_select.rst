@@ -51,7 +51,9 @@ List write against the list engine
 
 The list engine has priority on the SRAM, and a host read or write of a list
 entry waits for a cycle that no port needs. A write is acknowledged when it
-is granted and is in the SRAM from the next cycle.
+is granted and is in the SRAM from the next cycle. An access that finds no
+free cycle within 48 core cycles answers reg_err after the unit time-out and
+changes nothing. The next access is served normally.
 
 .. table:: Host write to an entry of a running list
 

@@ -23,6 +23,8 @@ Time and gate control lists
    scan_en         1      in         forces the clock gates open
    queue_nonempty  48     in         bit 8p+c set while queue c of port p holds a frame
    port_busy       6      in         port has a frame in transmission or starting
+   words_ahead     24     in         words of the previous frame still ahead on the wire,
+                                     bits [4p+3:4p] for port p (see tx_port)
    sel_valid       6      out        port has a class to start (registered)
    sel_class       18     out        class to start, bits [3p+2:3p] for port p (registered)
    gate_ok         48     out        bit 8p+c set while class c of port p may start a frame
@@ -98,26 +100,33 @@ tx_select registers cfg_req, cfg_write, cfg_addr and cfg_wdata before any
 decode, because the register bus comes from csr at the far side of the die. An
 access is therefore taken in the second cycle of cfg_req, and a register
 access is answered in the cycle after that. Host reads and writes of list
-entries use the cycles in which no port requests a read. A host read returns
-the SRAM contents. A host write reaches the SRAM in the cycle it is granted
-and is used the next time the engine reads that entry. The current entry and
-the prefetched entry of a running list keep the values read before the write
-until the list comes round to them again. The ordering rules are given with
-the registers of tx_select in the interface manual.
+entries use the cycles in which no port requests a read. A list access that
+has not been granted such a cycle within 48 cycles of being taken is dropped
+without an answer, so that its answer can never reach csr after the unit time-
+out. csr then answers it with reg_err, and tx_select takes no further access
+until cfg_req has fallen. A host read returns the SRAM contents. A host write
+reaches the SRAM in the cycle it is granted and is used the next time the
+engine reads that entry. The current entry and the prefetched entry of a
+running list keep the values read before the write until the list comes round
+to them again. The ordering rules are given with the registers of tx_select in
+the interface manual.
 
 Transmission selection
 ======================
 
 A class may start a frame on a port when its gate is open and the time left
-in the current entry covers the transmission of the longest frame that the
-class allows. The transmission time of class c is
+in the current entry covers the rest of the previous frame and then the
+transmission of the longest frame that the class allows. A start can be
+granted while the previous frame still fills the transmit FIFO, so the rest
+of that frame is counted as W(p) x 320 ns, where W(p) is words_ahead of port
+p. The transmission time of class c is
 
    T(c) = (MAX_SDU(c) + 20) x 80 ns
 
 where the 20 bytes are the preamble with SFD and the interframe gap, and one
 byte takes 80 ns on a 100 Mb/s link. It is computed when MAX_SDU(c) is
-written and kept in flops, so the gate check in every cycle is a single
-compare. At the reset value of 1522 bytes, T(c) is 123,360 ns.
+written and kept in flops. At the reset value of 1522 bytes, T(c) is
+123,360 ns.
 
 .. table:: Registered outputs of tx_select in cycle n + 1
 
@@ -125,7 +134,8 @@ compare. At the reset value of 1522 bytes, T(c) is 123,360 ns.
    Output                 Value
    =====================  ================================================================
    gate_ok[8p+c]          1 when list p is not running in cycle n, otherwise gate c of the
-                          current entry open and time left at least T(c), both in cycle n
+                          current entry open and time left at least T(c) + W(p) x 320 ns,
+                          all in cycle n
    sel_valid[p]           port_busy[p] low and some class c with queue_nonempty[8p+c] and
                           gate_ok[8p+c] set, all in cycle n
    sel_class[3p+2:3p]     the highest such class, 0 when sel_valid[p] is low
@@ -209,7 +219,9 @@ An access to 0x0000 to 0x00FF, or one with reg_addr[1:0] not zero, is answered
 by reg_port in the host cycle after it is accepted. reg_ack is a registered
 output, so an access is accepted in a cycle in which reg_req is high and
 reg_ack is low. Every other access is a core access. reg_port registers
-hc_write, hc_addr and hc_wdata and raises hc_req in the same cycle. csr
+hc_write, hc_addr and hc_wdata and raises hc_req in the same cycle. These
+three registers have no reset, because they are read only while hc_req is
+high and a host reset must not change them while csr samples them. csr
 synchronizes hc_req with ``sync_2ff`` and then samples the other hc signals,
 which have been stable since hc_req rose. It passes the access to the unit
 that owns the window, or answers it from its own registers, and raises ch_ack
@@ -282,7 +294,11 @@ edge after core_rst_n falls and falls at the fifth or sixth host clock edge
 after core_rst_n rises. While it
 is high, a core access is answered with reg_err without crossing, and an
 outstanding access is answered with reg_err and the host half of the crossing
-is cleared. The core half is cleared by the core reset itself.
+is cleared. The core half is cleared by the core reset itself, except ch_err
+and ch_rdata. They have no reset and keep the last answer, because the
+synchronized ch_ack lags the reset as STATUS bit 2 does, and reg_port can
+still take an answer in those cycles. Such an access gets its own answer,
+reg_err or the value read.
 
 After the flag falls, and after the host reset, reg_port waits four host
 cycles before it starts a core access, so that csr has seen hc_req low and
@@ -294,9 +310,10 @@ an access that the host has already answered with reg_err. A shorter core
 reset is still seen by the host, but an access accepted during it may be
 carried out after reg_err has been answered.
 
-A host reset alone clears reg_port, and no access is accepted while the host
-reset is asserted. An access in flight is lost. csr finishes it with its
-unit, sees hc_req low, and drops or never raises ch_ack, so a write that had
-already crossed is carried out. clock_stop lowers stop_req while the host is
-in reset. The core then lowers its acknowledge, and the request is passed on
-again once the host has left reset if core_stop_req is still high.
+A host reset alone clears reg_port except the held request, and no access is
+accepted while the host reset is asserted. An access in flight is lost. csr
+finishes it with its unit, sees hc_req low, and drops or never raises ch_ack,
+so a write that had already crossed is carried out. clock_stop lowers stop_req
+while the host is in reset. The core then lowers its acknowledge, and the
+request is passed on again once the host has left reset if core_stop_req is
+still high.

@@ -131,7 +131,8 @@ falls. An abort that arrives during the preamble lets the preamble finish and
 ends the frame after the first byte.
 
 A transmit reset drops tx_en at once, so the frame on the wire stops without
-an FCS of its own.
+an FCS of its own. mii_tx leaves reset in its gap, and tx_en stays low for at
+least 24 nibble clocks after the reset ends.
 
 FIFO entry format
 =================
@@ -187,7 +188,12 @@ read side is in reset, so neither side accepts a transfer while the logic
 behind it is in reset. Each side is reset by its own rst_n. The two sides must
 be reset together, because a pointer that returns to zero on one side alone
 is not a Gray step. The top therefore resets both sides of a FIFO from the
-reset of either domain, each released in its own domain.
+reset of either domain, each released in its own domain. After a core reset
+the core side is released only once the port side has been cleared by the
+same reset and released again, because a port side whose clock is stopped
+keeps its pointers until the clock returns. The core side would otherwise see
+the old write pointer of a receive FIFO as entries, or the old read pointer of
+a transmit FIFO as free slots.
 
 Depth and thresholds
 --------------------

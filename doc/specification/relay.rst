@@ -186,6 +186,17 @@ ends it with an inverted FCS. A frame of which no word was written
 before it turned bad leaves nothing in the FIFO. After the last entry the port
 returns its reference and is idle again.
 
+The next frame can be started as soon as the port is idle, while up to eight
+entries of the previous frame are still in the transmit FIFO. For the gate
+check of tx_select, the port counts in words_ahead the 4-byte words that are
+still ahead of a new frame on the wire: the entries that fifo_free shows as
+taken, the word held by mii_tx, the write of the current cycle and an abort
+entry decided in the current cycle. The last two are included because
+fifo_free shows a write only in the next cycle and words_ahead is registered,
+while the gate check is made for a start two cycles later. A frame that wrote
+at least one word but fewer than ten adds two words, because its preamble may
+not have been sent yet. words_ahead is therefore at most 13.
+
 Cut-through timing
 ==================
 
@@ -222,7 +233,9 @@ Port down and return
 A port is down while its clock detector has seen no change of the
 synchronized alive_toggle for 16 core cycles, or while its synchronized reset
 indication (port_rst_n) is low. The reset indication covers a reset pulse
-that is too short for the detector. Both detectors start as down after a core
+that is too short for the detector. It comes from a core flop, so it changes
+only at a core clock edge. It falls at the second or third edge after the
+reset pin falls and rises at the fourth or fifth edge after the pin rises. Both detectors start as down after a core
 reset, so a port is used only once its clock has been seen.
 
 A receive port that goes down ends its open frame bad, which cuts every
@@ -270,7 +283,8 @@ join the three units.
    fifo_rdata        37     in         receive FIFO head entry
    fifo_read         1      out        pops the head entry
    alive_toggle      1      in         raw toggle of the receive clock
-   port_rst_n        1      in         receive reset indication, low while in reset
+   port_rst_n        1      in         receive reset indication, low while in reset,
+                                       from a core flop
    port_up           1      out        receive port up
    stop_req          1      in         core stop requested
    idle              1      out        between frames
@@ -315,11 +329,14 @@ join the three units.
    alive_toggle       1      in         raw toggle of the transmit clock
    abort              1      out        level to mii_tx while the port is down
    abort_ack          1      in         raw acknowledge from mii_tx
-   port_rst_n         1      in         transmit reset indication, low while in reset
+   port_rst_n         1      in         transmit reset indication, low while in reset,
+                                        from a core flop
    port_up            1      out        transmit port up
    idle               1      out        no frame in progress, or port down
    ev_tx_frame        1      out        one cycle per frame sent in full
    ev_tx_abort        1      out        one cycle per frame cut short or dropped
+   words_ahead        4      out        words still ahead of a new frame on the wire
+                                        (registered)
    rx_words           60     in         rxq_words of the six receive ports
    rx_end_valid       6      in         end_valid of the six receive ports
    rx_end_good        6      in         end_good of the six receive ports

@@ -60,6 +60,9 @@ module tb_control;
   logic        ch_ack;
   logic        ch_err;
   logic [31:0] ch_rdata;
+  logic        hc_write_seen;
+  logic [15:0] hc_addr_seen;
+  logic [31:0] hc_wdata_seen;
   logic [15:0] cfg_addr;
   logic [31:0] cfg_wdata;
   logic        cfg_write;
@@ -125,14 +128,36 @@ module tb_control;
     .core_idle     (core_idle)
   );
 
+  // crossing wires with skew
+  // every one of the 49 bits reaches csr with its own delay of 0.02 to 2.42 ns,
+  // so that a change at any time other than a launch can be sampled as a
+  // mix of old and new bits, as it would be on the die
+  logic [48:0] crossing_bits;
+  logic [48:0] crossing_seen;
+
+  assign crossing_bits = {hc_write, hc_addr, hc_wdata};
+  assign {hc_write_seen, hc_addr_seen, hc_wdata_seen} = crossing_seen;
+
+  for (genvar b = 0; b < 49; b++) begin : g_crossing_skew
+    localparam realtime DELAY = 0.02 + ((b * 19) % 49) * 0.05;
+
+    initial begin
+      crossing_seen[b] = 1'b0;
+    end
+
+    always @(crossing_bits[b]) begin
+      crossing_seen[b] <= #(DELAY) crossing_bits[b];
+    end
+  end
+
   csr u_csr (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
     .scan_en        (1'b0),
     .hc_req         (hc_req),
-    .hc_write       (hc_write),
-    .hc_addr        (hc_addr),
-    .hc_wdata       (hc_wdata),
+    .hc_write       (hc_write_seen),
+    .hc_addr        (hc_addr_seen),
+    .hc_wdata       (hc_wdata_seen),
     .ch_ack         (ch_ack),
     .ch_err         (ch_err),
     .ch_rdata       (ch_rdata),
@@ -338,6 +363,31 @@ module tb_control;
     end
   end
 
+  // unit accesses during the host reset sweep must be the write as sent
+  logic        sweep_active = 1'b0;
+  logic [15:0] sweep_addr;
+  logic [31:0] sweep_wdata;
+  logic [2:0]  unit_requests_before = '0;
+
+  always @(posedge core_clk) begin
+    unit_requests_before <= {cfg_req_ts, cfg_req_qm, cfg_req_hs};
+    if (sweep_active && ({cfg_req_ts, cfg_req_qm, cfg_req_hs} & ~unit_requests_before) != 3'd0) begin
+      if (!cfg_write || cfg_addr !== sweep_addr || cfg_wdata !== sweep_wdata) begin
+        fail($sformatf("unit access write %b at %h data %h, host sent a write at %h data %h", cfg_write, cfg_addr, cfg_wdata, sweep_addr, sweep_wdata));
+      end
+    end
+  end
+
+  function automatic logic [31:0] unit_word(input int unit, input int index);
+    if (unit == 0) begin
+      return u_header_stage.memory[index];
+    end
+    if (unit == 1) begin
+      return u_queue_manager.memory[index];
+    end
+    return u_tx_select.memory[index];
+  endfunction
+
   task automatic wait_status(input int bit_index, input logic value);
     logic [31:0] rdata;
     logic err;
@@ -358,6 +408,9 @@ module tb_control;
     logic err;
     int launched;
     int writes_before;
+    int carried;
+    int cut_writes;
+    realtime lead;
 
     for (int unit = 0; unit < 3; unit++) begin
       for (int index = 0; index < 64; index++) begin
@@ -650,13 +703,66 @@ module tb_control;
     unit_read(16'h5040);
     unit_read(16'h1700 + 16'h0004);
 
+    // host reset falling 0.4 ns after to 2.8 ns before the core edge at
+    // which csr samples a write, in steps of 0.1 ns
+    carried = 0;
+    cut_writes = 0;
+    sweep_addr = 16'h5300 + 16'h007c;
+    sweep_active = 1'b1;
+    for (int step = 0; step < 33; step++) begin
+      lead = (step - 4) * 0.1;
+      sweep_wdata = 32'hffff_ffff ^ 32'(step << 20);
+      writes_before = writes_hs + writes_qm + writes_ts;
+      #1;
+      reg_req = 1'b1;
+      reg_write = 1'b1;
+      reg_addr = sweep_addr;
+      reg_wdata = sweep_wdata;
+      @(posedge u_csr.request_sync);
+      #(2.0 * core_half_period - lead);
+      host_rst_pin = 1'b0;
+      #1;
+      reg_req = 1'b0;
+      repeat (2) @(posedge host_clk);
+      #3;
+      host_rst_pin = 1'b1;
+      while (!host_rst_n) begin
+        @(posedge host_clk);
+      end
+      repeat (60) @(posedge host_clk);
+
+      cut_writes++;
+      checks++;
+      if (u_csr.state != 3'd0) begin
+        fail($sformatf("csr busy after a host reset %.1f ns before its sampling edge", lead));
+      end
+      if (unit_word(2, 31) === sweep_wdata) begin
+        expected[2][31] = sweep_wdata;
+        carried++;
+      end
+      for (int unit = 0; unit < 3; unit++) begin
+        for (int index = 0; index < 64; index++) begin
+          if (unit_word(unit, index) !== expected[unit][index]) begin
+            fail($sformatf("host reset %.1f ns before the sampling edge: unit %0d word %0d is %h, expected %h", lead, unit, index, unit_word(unit, index), expected[unit][index]));
+            expected[unit][index] = unit_word(unit, index);
+          end
+        end
+      end
+      if (writes_hs + writes_qm + writes_ts > writes_before + 1) begin
+        fail($sformatf("host reset %.1f ns before the sampling edge: %0d unit writes", lead, writes_hs + writes_qm + writes_ts - writes_before));
+      end
+    end
+    sweep_active = 1'b0;
+    unit_read(16'h537c);
+    unit_read(16'h1700 + 16'h0004);
+
     repeat (20) @(posedge host_clk);
     checks++;
     if (misrouted_hs + misrouted_qm + misrouted_ts != 0) begin
       fail("access sent to the wrong unit");
     end
 
-    $display("control: %0d checks, %0d core accesses crossed", checks, core_requests_launched);
+    $display("control: %0d checks, %0d core accesses crossed, %0d of %0d writes cut by a host reset carried out", checks, core_requests_launched, carried, cut_writes);
     if (errors == 0) begin
       $display("PASS tb_control");
     end else begin
