@@ -118,6 +118,9 @@ clock edge of that domain. This holds for a port reset in the core and for
 the core reset in every port domain. The core side of a FIFO leaves a core
 reset only after the port side has been through it, so a port clock that is
 stopped during a core reset holds that port's FIFOs in reset until it returns.
+In the same way the port side of a FIFO leaves a port reset only after the
+core side has been through it, so a port reset during a core clock stop holds
+that port's FIFOs in reset until the core clock returns.
 
 .. table:: Reset inputs
 
@@ -130,7 +133,7 @@ stopped during a core reset holds that port's FIFOs in reset until it returns.
                   rises. The port sides of all 12 FIFOs     0x00FF answers and shows the core in reset, and core_stop_ack
                   are cleared at the second or third port   is 0. The pass-through bus and the host registers work on.
                   clock edge after the pin falls and
-                  leave reset at the fourth or fifth edge
+                  leave reset at the fifth or sixth edge
                   after it rises. The core side of each
                   FIFO leaves reset at the third or
                   fourth core clock edge after the next
@@ -141,11 +144,19 @@ stopped during a core reset holds that port's FIFOs in reset until it returns.
    miiN_rx_rst_n  reset_sync on the receive clock, two      miiN_rxd, miiN_rx_dv and miiN_rx_er are ignored. The open frame
                   receive clock edges, and on the core      of port N is aborted, so its cut-through copies end shortened
                   clock for rx_port N and the core side of  with an inverted FCS and its stored copy is dropped. The
-                  receive FIFO N, four core clock edges     register port reads port N as receive down.
+                  receive FIFO N, four core clock edges.    register port reads port N as receive down.
+                  The write side of receive FIFO N leaves
+                  reset at the third or fourth receive
+                  clock edge after the fifth core clock
+                  edge.
    miiN_tx_rst_n  reset_sync on the transmit clock, two     miiN_tx_en falls at once, so the frame on the wire stops
                   transmit clock edges, and on the core     without an FCS of its own, and the frames and queues of port N
                   clock for tx_port N and the core side of  are released. Other ports send their copies unchanged. The
-                  transmit FIFO N, four core clock edges    register port reads port N as transmit down.
+                  transmit FIFO N, four core clock edges.   register port reads port N as transmit down.
+                  The read side of transmit FIFO N leaves
+                  reset at the third or fourth transmit
+                  clock edge after the fifth core clock
+                  edge.
    =============  ========================================  ==============================================================
 
 A FIFO side in reset shows no free slot to its writer and no entry to its
@@ -370,7 +381,7 @@ instead, and says so where nothing does.
    set_case_analysis 0             func    test_mode                               selects the functional clock at all 14 root muxes and      every functional testbench run holds test_mode at 0; no
                                                                                    takes the reset bypasses out of the path                   assertion
    set_case_analysis 0             func    scan_en                                 leaves every clock gate to its enable                      every testbench run holds scan_en at 0; no assertion
-   set_max_delay 12.0              func    from core_rst_n, host_rst_n,            a reset is asserted asynchronously and released through a  ``make resets`` finds the 126 synchronizer flops that it
+   set_max_delay 12.0              func    from core_rst_n, host_rst_n,            a reset is asserted asynchronously and released through a  ``make resets`` finds the 150 synchronizer flops that it
    -ignore_clock_latency                   miiN_rx_rst_n, miiN_tx_rst_n            two-flop reset_sync, so its wire is only bounded, to one   times and every other reset pin timed by recovery and
                                                                                    period of the fastest domain that it reaches               removal
    set_false_path -hold            func    from the same reset inputs              an asynchronous assertion has no hold relation to any      none; the crossings check of the sign-off takes each

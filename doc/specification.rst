@@ -109,7 +109,10 @@ has two more flops behind it, so that it falls at a clock edge of the
 neighbouring domain as well as rising at one. The core reads a port reset in
 port_up and in the free count of the transmit FIFO, which feed the requests to
 the queue manager. A port reads the core reset in the free count of its receive
-FIFO (mii_rx) and in the head entry of its transmit FIFO (mii_tx). In
+FIFO (mii_rx) and in the head entry of its transmit FIFO (mii_tx). A FIFO
+side that a reset reaches directly leaves it only after the other side has
+been through the synchronized indication, so a clock that is stopped in the
+other domain holds both sides in reset until it returns. In
 test_mode every reset synchronizer, registered reset stage and synchronized
 reset indication is bypassed at its output and passes the reset input of its
 domain, so that shifting through these flops never clears the flops behind

@@ -260,19 +260,23 @@ module galeras_tsw #(
   logic [PORTS-1:0]    rx_core_rst_n;
   logic [PORTS-1:0]    rx_core_reset_done;
   logic [PORTS-1:0]    rx_fifo_pin_rst_n;
+  logic [PORTS-1:0]    rx_fifo_wr_ready;
   logic [PORTS-1:0]    rx_fifo_wr_rst_n;
   logic [PORTS-1:0]    rx_fifo_rd_ready;
   logic [PORTS-1:0]    rx_fifo_rd_rst_n;
   logic [PORTS-1:0]    rx_port_rst_n;
+  logic [PORTS-1:0]    rx_port_reset_done;
   logic [PORTS-1:0]    rx_port_unit_rst_n;
   logic [PORTS-1:0]    tx_rst_n;
   logic [PORTS-1:0]    tx_core_rst_n;
   logic [PORTS-1:0]    tx_core_reset_done;
   logic [PORTS-1:0]    tx_fifo_pin_rst_n;
+  logic [PORTS-1:0]    tx_fifo_rd_ready;
   logic [PORTS-1:0]    tx_fifo_rd_rst_n;
   logic [PORTS-1:0]    tx_fifo_wr_ready;
   logic [PORTS-1:0]    tx_fifo_wr_rst_n;
   logic [PORTS-1:0]    tx_port_rst_n;
+  logic [PORTS-1:0]    tx_port_reset_done;
   logic [PORTS-1:0]    tx_port_unit_rst_n;
 
   logic [PORTS-1:0]    rxf_write;
@@ -335,13 +339,30 @@ module galeras_tsw #(
       .completed (rx_core_reset_done[p])
     );
 
-    assign rx_fifo_wr_rst_n[p] = rx_fifo_pin_rst_n[p] & rx_core_rst_n[p];
-
-    reset_sync #(.SYNC_ASSERTION(1'b1)) u_rx_port_reset_sync (
+    reset_sync #(.SYNC_ASSERTION(1'b1), .REPORT(1'b1)) u_rx_port_reset_sync (
       .clk       (core_clk_root),
       .arst_n    (rx_rst_pin_n[p]),
       .test_mode (test_mode),
-      .rst_n     (rx_port_rst_n[p])
+      .rst_n     (rx_port_rst_n[p]),
+      .completed (rx_port_reset_done[p])
+    );
+
+    // The write side leaves a port reset only after the core side has been
+    // cleared by it, which may wait for a stopped core clock.
+    sync_2ff u_rx_fifo_wr_ready_sync (
+      .clk   (rx_clk_root[p]),
+      .rst_n (rx_fifo_pin_rst_n[p]),
+      .d     (rx_port_reset_done[p]),
+      .q     (rx_fifo_wr_ready[p])
+    );
+
+    reset_stage u_rx_fifo_wr_reset (
+      .clk       (rx_clk_root[p]),
+      .rst_in_n  (rx_fifo_pin_rst_n[p] & rx_core_rst_n[p]),
+      .ready     (rx_fifo_wr_ready[p]),
+      .test_mode (test_mode),
+      .rst_pin_n (rx_rst_pin_n[p] & core_rst_n),
+      .rst_n     (rx_fifo_wr_rst_n[p])
     );
 
     // The core side leaves a core reset only after the write side has been
@@ -397,13 +418,30 @@ module galeras_tsw #(
       .completed (tx_core_reset_done[p])
     );
 
-    assign tx_fifo_rd_rst_n[p] = tx_fifo_pin_rst_n[p] & tx_core_rst_n[p];
-
-    reset_sync #(.SYNC_ASSERTION(1'b1)) u_tx_port_reset_sync (
+    reset_sync #(.SYNC_ASSERTION(1'b1), .REPORT(1'b1)) u_tx_port_reset_sync (
       .clk       (core_clk_root),
       .arst_n    (tx_rst_pin_n[p]),
       .test_mode (test_mode),
-      .rst_n     (tx_port_rst_n[p])
+      .rst_n     (tx_port_rst_n[p]),
+      .completed (tx_port_reset_done[p])
+    );
+
+    // The read side leaves a port reset only after the core side has been
+    // cleared by it, which may wait for a stopped core clock.
+    sync_2ff u_tx_fifo_rd_ready_sync (
+      .clk   (tx_clk_root[p]),
+      .rst_n (tx_fifo_pin_rst_n[p]),
+      .d     (tx_port_reset_done[p]),
+      .q     (tx_fifo_rd_ready[p])
+    );
+
+    reset_stage u_tx_fifo_rd_reset (
+      .clk       (tx_clk_root[p]),
+      .rst_in_n  (tx_fifo_pin_rst_n[p] & tx_core_rst_n[p]),
+      .ready     (tx_fifo_rd_ready[p]),
+      .test_mode (test_mode),
+      .rst_pin_n (tx_rst_pin_n[p] & core_rst_n),
+      .rst_n     (tx_fifo_rd_rst_n[p])
     );
 
     sync_2ff u_tx_fifo_ready_sync (

@@ -113,8 +113,9 @@ from = ["ch_ack_reg", "hc_req_reg", "stop_req_pass_reg", "u_clock_stop.stop_ack_
   "g_port[*].u_rx_fifo.u_wr_pointer_sync.d[*]_reg",
   "g_port[*].u_tx_fifo.rd_pointer[*]_reg", "g_port[*].u_tx_fifo.rd_pointer_gray[*]_reg",
   "g_port[*].u_tx_fifo.u_wr_pointer_sync.d[*]_reg",
-  "g_port[*].u_rx_core_reset_sync.completed_reg", "g_port[*].u_tx_core_reset_sync.completed_reg"]
-reason = "handshake levels, clock-alive toggles, Gray-coded FIFO pointers and each port domain's report that it has been through a core reset, each through a two-flop synchronizer"
+  "g_port[*].u_rx_core_reset_sync.completed_reg", "g_port[*].u_tx_core_reset_sync.completed_reg",
+  "g_port[*].u_rx_port_reset_sync.completed_reg", "g_port[*].u_tx_port_reset_sync.completed_reg"]
+reason = "handshake levels, clock-alive toggles, Gray-coded FIFO pointers, each port domain's report that it has been through a core reset and the core's report that it has been through a port reset, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -136,10 +137,12 @@ reason = "FIFO words are written before the Gray write pointer moves past them a
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["core_rst_n"]
+from = ["core_rst_n", "mii*_rx_rst_n", "mii*_tx_rst_n"]
 to = ["g_port[*].u_rx_core_reset_sync.g_report.asserted_reg", "g_port[*].u_rx_core_reset_sync.completed_reg",
-  "g_port[*].u_tx_core_reset_sync.g_report.asserted_reg", "g_port[*].u_tx_core_reset_sync.completed_reg"]
-reason = "the core reset clears the two report flops of each port domain's core reset synchronizer even with the port clock stopped, and they set only after the indication behind them has fallen and risen, with 0 at the input of completed at any release, so the core holds the core sides of the port's FIFOs until the port sides have been cleared"
+  "g_port[*].u_tx_core_reset_sync.g_report.asserted_reg", "g_port[*].u_tx_core_reset_sync.completed_reg",
+  "g_port[*].u_rx_port_reset_sync.g_report.asserted_reg", "g_port[*].u_rx_port_reset_sync.completed_reg",
+  "g_port[*].u_tx_port_reset_sync.g_report.asserted_reg", "g_port[*].u_tx_port_reset_sync.completed_reg"]
+reason = "a reset clears the two report flops of its synchronizer in a neighbouring domain even with that domain's clock stopped, and they set only after the indication behind them has fallen and risen, with 0 at the input of completed at any release, so that the FIFO sides of the reset's own domain stay in reset until the other sides have been cleared"
 
 [[crossing]]
 scheme = "reset"
