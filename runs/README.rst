@@ -101,6 +101,8 @@ after its fifth or tenth extra iteration from route_first on.
    closure_pass12, run       whole sign-off    -4.659   -81.2    -0.078   1,384     0        1.394 cells
    closure_pass12, E0        global route      -3.68    -915.9   \-       1,384     77,651   \-
    closure_pass12, E8        global route      -4.26    -567.4   \-       100       84,559   \-
+   clock_layers, met3        global route      -3.68    -915.9   \-       1,384     77,651   \-
+   clock_layers, met2        global route      -3.38    -769.7   \-       286       74,791   \-
    ========================  ================  =======  =======  =======  ========  =======  ===========
 
 The synthesis figures are before placement, with no wires, and include no
@@ -214,6 +216,10 @@ are scratch global routes of that run's clock-tree database, with the route
 stage's layers (E0) and with met5 open to signals and clocks (E8): the
 timing is on the global route's estimate before any repair, and the DRC
 column is the count after one detailed iteration.
+
+The clock_layers rows are the same kind of scratch route on the clock-tree
+database of ``56a284e``, with the clock nets on met3 to met4 (the flow then,
+which gives E0's figures again) and on met2 to met4 (the flow now).
 
 The synth_hierarchy rows place the flat netlist and the one with the units
 kept, both on 4 threads: placement timing, the overflow of ``make judge`` on
