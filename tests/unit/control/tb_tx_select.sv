@@ -9,6 +9,7 @@ module tb_tx_select;
   logic        rst_n = 1'b1;
   logic [47:0] queue_nonempty = '0;
   logic [5:0]  port_busy = '0;
+  logic [23:0] words_ahead = '0;
   logic [5:0]  sel_valid;
   logic [17:0] sel_class;
   logic [47:0] gate_ok;
@@ -29,6 +30,7 @@ module tb_tx_select;
     .scan_en        (1'b0),
     .queue_nonempty (queue_nonempty),
     .port_busy      (port_busy),
+    .words_ahead    (words_ahead),
     .sel_valid      (sel_valid),
     .sel_class      (sel_class),
     .gate_ok        (gate_ok),
@@ -123,9 +125,21 @@ module tb_tx_select;
   int          gate_open_cycles [NUM_PORTS * NUM_CLASSES];
   logic        model_armed = 1'b0;
   logic        count_edges = 1'b0;
+  logic [5:0]  zero_words = '0;
+  int          words_seen [NUM_PORTS][16];
+  int          exact_fits = 0;
+  int          close_misses = 0;
 
   function automatic int transmit_time(input int class_index);
     return (int'(model_max_sdu_used[class_index]) + 20) * 80;
+  endfunction
+
+  function automatic int words_of(input int port);
+    return int'(words_ahead[port * 4 +: 4]);
+  endfunction
+
+  function automatic int time_needed(input int port, input int class_index);
+    return transmit_time(class_index) + words_of(port) * 320;
   endfunction
 
   // host writes as the model sees them, applied at the accepting edge
@@ -191,6 +205,9 @@ module tb_tx_select;
         model_max_sdu[class_index] <= 11'd1522;
         model_max_sdu_used[class_index] <= 11'd1522;
       end
+      model_gate_ok <= '1;
+      model_sel_valid <= '0;
+      model_sel_class <= '0;
     end else begin
       logic [16:0] sum;
       logic [8:0] step_now;
@@ -238,12 +255,12 @@ module tb_tx_select;
           end
         end
         for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
-          model_gate_ok[port * 8 + class_index] <= model_state[port] != 2 || (model_gates[port][class_index] && model_left[port] >= transmit_time(class_index));
+          model_gate_ok[port * 8 + class_index] <= model_state[port] != 2 || (model_gates[port][class_index] && model_left[port] >= time_needed(port, class_index));
         end
         model_sel_valid[port] <= 1'b0;
         model_sel_class[port * 3 +: 3] <= '0;
         for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
-          if (queue_nonempty[port * 8 + class_index] && gate_ok[port * 8 + class_index] && !port_busy[port]) begin
+          if (queue_nonempty[port * 8 + class_index] && model_gate_ok[port * 8 + class_index] && !port_busy[port]) begin
             model_sel_valid[port] <= 1'b1;
             model_sel_class[port * 3 +: 3] <= 3'(class_index);
           end
@@ -297,11 +314,58 @@ module tb_tx_select;
     end
   end
 
+  // words ahead at the gate check, and the margins they leave
+  always @(posedge clk) begin
+    if (rst_n && model_armed) begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (model_state[port] == 2) begin
+          words_seen[port][words_of(port)]++;
+          for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+            if (model_gates[port][class_index] && words_of(port) > 0 && model_left[port] == time_needed(port, class_index)) begin
+              exact_fits++;
+            end
+            if (model_gates[port][class_index] && words_of(port) > 0 && model_left[port] == time_needed(port, class_index) - 1) begin
+              close_misses++;
+            end
+          end
+        end
+      end
+    end
+  end
+
   // queue and busy stimulus
   always @(posedge clk) begin
     #2;
     queue_nonempty = {$urandom, $urandom};
     port_busy = 6'($urandom) & 6'($urandom);
+  end
+
+  // words ahead stimulus
+  // half of the values are steered so that T(c) + W x 320 ns comes within
+  // 160 ns of the time left of an open class, because uniform values almost
+  // never land on the exact fit or the 1 ns miss
+  always @(posedge clk) begin
+    #2;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      int words;
+      int margins [$];
+      margins.delete();
+      words = $urandom_range(15, 0);
+      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+        int margin;
+        margin = model_left[port] - transmit_time(class_index);
+        if (model_state[port] == 2 && model_gates[port][class_index] && margin >= -160 && margin < 15 * 320 + 160) begin
+          margins.push_back(margin);
+        end
+      end
+      if (margins.size() > 0 && $urandom_range(1, 0) == 1) begin
+        words = (margins[$urandom_range(margins.size() - 1, 0)] + 160) / 320;
+      end
+      if (zero_words[port]) begin
+        words = 0;
+      end
+      words_ahead[port * 4 +: 4] = 4'(words);
+    end
   end
 
   task automatic wait_entry(input int port, input int entry, input int minimum_left);
@@ -427,6 +491,11 @@ module tb_tx_select;
     // pending state reads back, then the lists run
     read_expect(port_register(4, 4), 32'h00ff_0001, 1'b0);
     repeat (3000) @(posedge clk);
+
+    // port 5 opens classes 7 and 6 for exactly T(c), so its words stay at
+    // zero while the gate edges are counted
+    zero_words[5] = 1'b1;
+    repeat (2) @(posedge clk);
     count_edges = 1'b1;
 
     // host reads of list entries while the engine runs
@@ -487,6 +556,7 @@ module tb_tx_select;
     if (gate_falls[1 * 8 + 7] < 10 || gate_falls[5 * 8 + 7] < 10 || gate_falls[5 * 8 + 6] < 10 || gate_rises[0 * 8 + 0] < 1 || gate_open_cycles[5 * 8 + 7] != gate_rises[5 * 8 + 7] || gate_open_cycles[5 * 8 + 6] != gate_rises[5 * 8 + 6]) begin
       fail($sformatf("gate edges: %0d %0d %0d %0d, one-cycle openings %0d of %0d and %0d of %0d", gate_falls[1 * 8 + 7], gate_falls[5 * 8 + 7], gate_falls[5 * 8 + 6], gate_rises[0 * 8 + 0], gate_open_cycles[5 * 8 + 7], gate_rises[5 * 8 + 7], gate_open_cycles[5 * 8 + 6], gate_rises[5 * 8 + 6]));
     end
+    zero_words[5] = 1'b0;
 
     // maximum SDU changed under running lists
     write_expect(16'h503c, 32'd20, 1'b0);
@@ -517,7 +587,21 @@ module tb_tx_select;
       end
     end
 
-    $display("tx_select: %0d checks, %0d port 1 class 7 gate closings, %0d list reads", checks, gate_falls[15], fetches[0] + fetches[1] + fetches[2] + fetches[3] + fetches[4] + fetches[5]);
+    // every word count on every running list, and both sides of the edge
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int words = 0; words < 16; words++) begin
+        checks++;
+        if (words_seen[port][words] == 0) begin
+          fail($sformatf("port %0d: list never checked with %0d words ahead", port, words));
+        end
+      end
+    end
+    checks++;
+    if (exact_fits < 20 || close_misses < 20) begin
+      fail($sformatf("word term edges: %0d exact fits, %0d misses by 1 ns", exact_fits, close_misses));
+    end
+
+    $display("tx_select: %0d checks, %0d port 1 class 7 gate closings, %0d list reads, %0d exact fits and %0d misses by 1 ns with words ahead", checks, gate_falls[15], fetches[0] + fetches[1] + fetches[2] + fetches[3] + fetches[4] + fetches[5], exact_fits, close_misses);
     if (errors == 0) begin
       $display("PASS tb_tx_select");
     end else begin
