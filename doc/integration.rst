@@ -128,13 +128,13 @@ that port's FIFOs in reset until the core clock returns.
    Pin            Release inside the block                  Seen at the ports while the reset of this domain alone is low
    =============  ========================================  ==============================================================
    core_rst_n     reset_sync and reset_stage on the core    A frame on a transmit wire ends early with an inverted FCS,
-                  clock, so the core leaves reset on the    then miiN_tx_en stays low. Frames arriving are dropped at the
-                  third core clock edge after the pin       MII. Core register windows answer reg_err, window 0x0000 to
-                  rises. The port sides of all 12 FIFOs     0x00FF answers and shows the core in reset, and core_stop_ack
-                  are cleared at the second or third port   is 0. The pass-through bus and the host registers work on.
-                  clock edge after the pin falls and
-                  leave reset at the fifth or sixth edge
-                  after it rises. The core side of each
+                  clock, so the core leaves reset on the    then miiN_tx_en stays low. A frame whose first word mii_tx
+                  third core clock edge after the pin       took before its FIFO side was cleared starts up to the fourth
+                  rises. The port sides of all 12 FIFOs     transmit clock edge after the pin falls and ends the same way.
+                  are cleared at the second or third port   Frames arriving are dropped at the MII. Core register windows
+                  clock edge after the pin falls and        answer reg_err, window 0x0000 to 0x00FF answers and shows the
+                  leave reset at the fifth or sixth edge    core in reset, and core_stop_ack is 0. The pass-through bus
+                  after it rises. The core side of each     and the host registers work on.
                   FIFO leaves reset at the third or
                   fourth core clock edge after the next
                   port clock edge.
@@ -242,8 +242,10 @@ manual. The steps are these:
 
 Before it stops core_clk the chip must have seen core_stop_ack high, and it
 must keep every supply on during the stop, the SRAM supply included, because
-the stored frames stay in the buffer SRAMs. While the core is stopped, frames
-that arrive are dropped at the MII receivers, and port clocks may stop and
+the stored frames stay in the buffer SRAMs. While the core is stopped, a frame
+that arrives fills its receive FIFO and is then dropped at the MII receiver,
+so it leaves after the restart cut short with an inverted FCS (classes 6 and
+7) or not at all. Port clocks may stop and
 restart, since the clock-alive detectors judge them once the core runs again.
 After core_clk restarts the chip waits for core_stop_ack to fall before it
 relies on a core register access. A frame that starts 300 core cycles after

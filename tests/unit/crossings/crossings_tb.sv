@@ -28,6 +28,7 @@ module crossings_tb;
   logic         tx_rst_n [PORTS];
   logic [3:0]   txd [PORTS];
   logic         tx_en [PORTS];
+  logic         core_stop_req = 1'b0;
   logic         reg_req = 1'b0;
   logic         reg_write = 1'b0;
   logic [15:0]  reg_addr = 16'd0;
@@ -110,7 +111,7 @@ module crossings_tb;
     .reg_ack       (reg_ack),
     .reg_err       (reg_err),
     .reg_rdata     (reg_rdata),
-    .core_stop_req (1'b0),
+    .core_stop_req (core_stop_req),
     .core_stop_ack (core_stop_ack),
     .pt_wr_in      (128'd0),
     .pt_wr_out     (pt_wr_out),
@@ -124,8 +125,14 @@ module crossings_tb;
   realtime core_edge = 0.0;
   realtime rx_edge [PORTS];
   realtime tx_edge [PORTS];
+  bit      core_run = 1'b1;
 
-  always #6.0 core_clk = ~core_clk;
+  // a stop lets the high phase finish and holds the clock low
+  always #6.0 begin
+    if (core_run || core_clk) begin
+      core_clk = ~core_clk;
+    end
+  end
   always #10.0 host_clk = ~host_clk;
 
   always @(posedge core_clk) begin
@@ -364,6 +371,47 @@ module crossings_tb;
                    $realtime, p, tx_lead);
         end
         tx_pending = 1'b0;
+      end
+    end
+  end
+
+  // fifo pointers of each port
+  logic [3:0] rx_write_pointer [PORTS];
+  logic [3:0] rx_read_pointer [PORTS];
+  logic [3:0] tx_write_pointer [PORTS];
+  logic [3:0] tx_read_pointer [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_pointer
+    assign rx_write_pointer[p] = dut.g_port[p].u_rx_fifo.wr_pointer;
+    assign rx_read_pointer[p] = dut.g_port[p].u_rx_fifo.rd_pointer;
+    assign tx_write_pointer[p] = dut.g_port[p].u_tx_fifo.wr_pointer;
+    assign tx_read_pointer[p] = dut.g_port[p].u_tx_fifo.rd_pointer;
+  end
+
+  // port sides held in reset
+  // after a port reset in a core stop, the port side of the FIFO must show
+  // no free slot to mii_rx and no entry to mii_tx until the core clock returns
+  bit hold_rx [PORTS];
+  bit hold_tx [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_hold
+    initial begin
+      hold_rx[p] = 1'b0;
+      hold_tx[p] = 1'b0;
+    end
+
+    always @(negedge rx_clk[p]) begin
+      if (hold_rx[p] && dut.g_port[p].u_rx_fifo.wr_free != 4'd0) begin
+        fail($sformatf("receive FIFO %0d shows %0d free slots to mii_rx before the core clock returns", p,
+                       dut.g_port[p].u_rx_fifo.wr_free));
+        hold_rx[p] = 1'b0;
+      end
+    end
+
+    always @(negedge tx_clk[p]) begin
+      if (hold_tx[p] && dut.g_port[p].u_tx_fifo.rd_valid) begin
+        fail($sformatf("transmit FIFO %0d shows an entry to mii_tx before the core clock returns", p));
+        hold_tx[p] = 1'b0;
       end
     end
   end
@@ -628,6 +676,34 @@ module crossings_tb;
     end
   endtask
 
+  // planned frames, each to a learned station
+  int planned_id [$];
+  int planned_port [$];
+
+  task automatic plan(input int source, input int destination, input int length);
+    int id;
+    id = make_frame(source, station(destination), length);
+    send_later(source, id);
+    planned_id.push_back(id);
+    planned_port.push_back(destination);
+  endtask
+
+  task automatic check_planned();
+    wait_quiet(3000.0, 200000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      int expected [$];
+      foreach (planned_id[k]) begin
+        if (planned_port[k] == p) begin
+          expected.push_back(planned_id[k]);
+        end
+      end
+      expect_frames(p, expected);
+    end
+    planned_id = {};
+    planned_port = {};
+    clear_logs();
+  endtask
+
   // register port
   task automatic register_read(input logic [15:0] address, output logic [31:0] value);
     @(posedge host_clk);
@@ -688,9 +764,40 @@ module crossings_tb;
     end
   endtask
 
+  // core stop handshake
+  task automatic stop_core_clock();
+    @(posedge host_clk);
+    #1.0;
+    core_stop_req = 1'b1;
+    for (int count = 0; count < 6250 && core_stop_ack !== 1'b1; count++) begin
+      @(posedge host_clk);
+    end
+    if (core_stop_ack !== 1'b1) begin
+      fail("core_stop_ack did not rise within 125 us of core_stop_req");
+      return;
+    end
+    core_run = 1'b0;
+    #(CORE_PERIOD);
+  endtask
+
+  task automatic restart_core_clock();
+    core_run = 1'b1;
+    @(posedge host_clk);
+    #1.0;
+    core_stop_req = 1'b0;
+    for (int count = 0; count < 100 && core_stop_ack !== 1'b0; count++) begin
+      @(posedge host_clk);
+    end
+    if (core_stop_ack !== 1'b0) begin
+      fail("core_stop_ack did not fall after the core clock returned");
+    end
+  endtask
+
   task automatic power_on();
     core_rst_n = 1'b0;
     host_rst_n = 1'b0;
+    core_stop_req = 1'b0;
+    core_run = 1'b1;
     for (int p = 0; p < PORTS; p++) begin
       rx_rst_n[p] = 1'b0;
       tx_rst_n[p] = 1'b0;
@@ -860,6 +967,16 @@ module crossings_tb;
     end_case(name);
   endtask
 
+  // let a frame that starts on a transmit wire up to the fourth transmit edge
+  // after core_rst_n falls end cut short. The core reset clears the port side
+  // of the FIFO only at the second or third edge, so mii_tx can still take a
+  // first word before that and starts its preamble two clocks later.
+  function automatic void core_reset_window(output realtime cut_until [PORTS]);
+    for (int p = 0; p < PORTS; p++) begin
+      cut_until[p] = $realtime + lead(tx_edge[p], PORT_PERIOD) + 4.0 * PORT_PERIOD;
+    end
+  endfunction
+
   // core_rst_n falls shortly before the receive edge at which mii_rx of port
   // 2 writes the first word of a frame into its FIFO
   task automatic test_core_reset_at_receive_write(input realtime offset);
@@ -869,6 +986,7 @@ module crossings_tb;
     bit found;
     realtime reset_time;
     realtime release_time;
+    realtime cut_until [PORTS];
     name = $sformatf("core_reset_at_receive_write_%0dps", int'(offset * 1000.0));
     begin_case(name);
 
@@ -891,10 +1009,11 @@ module crossings_tb;
     #(PORT_PERIOD - 1.0 - offset);
     reset_time = $realtime;
     core_rst_n = 1'b0;
+    core_reset_window(cut_until);
     #80.0;
     core_rst_n = 1'b1;
     release_time = $realtime;
-    check_core_reset(name, reset_time, release_time);
+    check_core_reset(name, reset_time, release_time, cut_until);
     end_case(name);
   endtask
 
@@ -906,6 +1025,7 @@ module crossings_tb;
     bit found;
     realtime reset_time;
     realtime release_time;
+    realtime cut_until [PORTS];
     name = $sformatf("core_reset_at_transmit_load_%0dps", int'(offset * 1000.0));
     begin_case(name);
 
@@ -924,15 +1044,91 @@ module crossings_tb;
     #(PORT_PERIOD - 1.0 - offset);
     reset_time = $realtime;
     core_rst_n = 1'b0;
+    core_reset_window(cut_until);
     #80.0;
     core_rst_n = 1'b1;
     release_time = $realtime;
-    check_core_reset(name, reset_time, release_time);
+    check_core_reset(name, reset_time, release_time, cut_until);
+    end_case(name);
+  endtask
+
+  // a receive or transmit port reset pulses while the core clock is stopped,
+  // with both FIFOs of the port away from pointer zero. Frames that arrive
+  // during the stop are dropped at the MII.
+  task automatic test_port_reset_in_core_stop(input bit transmit, input int clocks);
+    string name;
+    string side;
+    int port;
+    int into;
+    int from;
+    int dropped;
+    side = "receive";
+    port = 2;
+    if (transmit) begin
+      side = "transmit";
+      port = 3;
+    end
+    into = (port + 2) % PORTS;
+    from = (port + 4) % PORTS;
+    name = $sformatf("%s_reset_in_core_stop_%0dns", side, int'(clocks * PORT_PERIOD));
+    begin_case(name);
+
+    // odd word counts
+    plan(port, into, 65);
+    plan(port, into, 129);
+    plan(port, into, 65);
+    plan(from, port, 97);
+    plan(from, port, 129);
+    plan(from, port, 65);
+    plan(from, port, 97);
+    plan(from, port, 65);
+    check_planned();
+    if (rx_write_pointer[port] == 4'd0 || rx_read_pointer[port] == 4'd0
+        || tx_write_pointer[port] == 4'd0 || tx_read_pointer[port] == 4'd0) begin
+      fail($sformatf("the FIFOs of port %0d are at pointer zero before the stop", port));
+    end
+
+    stop_core_clock();
+    #500.0;
+    // the hold check starts after the falling edge, which the watchers
+    // would otherwise sample in the same time step
+    if (transmit) begin
+      @(negedge tx_clk[port]);
+      tx_rst_n[port] = 1'b0;
+      #1.0;
+      hold_tx[port] = 1'b1;
+      #(clocks * PORT_PERIOD - 1.0);
+      tx_rst_n[port] = 1'b1;
+    end else begin
+      @(negedge rx_clk[port]);
+      rx_rst_n[port] = 1'b0;
+      #1.0;
+      hold_rx[port] = 1'b1;
+      #(clocks * PORT_PERIOD - 1.0);
+      rx_rst_n[port] = 1'b1;
+    end
+    #1000.0;
+    dropped = make_frame(port, station(into), 100);
+    send(port, dropped);
+    #2000.0;
+    hold_rx[port] = 1'b0;
+    hold_tx[port] = 1'b0;
+
+    restart_core_clock();
+    wait_cycles(300);
+    for (int p = 0; p < PORTS; p++) begin
+      plan(p, (p + 1) % PORTS, 100);
+    end
+    plan(port, into, 65);
+    plan(from, port, 65);
+    check_planned();
+    check_buffer();
     end_case(name);
   endtask
 
   // ports after a core reset
-  task automatic check_core_reset(input string name, input realtime reset_time, input realtime release_time);
+  task automatic check_core_reset(input string name, input realtime reset_time, input realtime release_time,
+                                  input realtime cut_until [PORTS]);
     int after [PORTS];
     wait_quiet(3000.0, 200000.0);
     for (int p = 0; p < PORTS; p++) begin
@@ -943,7 +1139,7 @@ module crossings_tb;
       end
     end
     for (int p = 0; p < PORTS; p++) begin
-      expect_frames(p, '{}, reset_time);
+      expect_frames(p, '{}, cut_until[p]);
     end
     clear_logs();
 
@@ -972,6 +1168,10 @@ module crossings_tb;
     test_transmit_reset_at_read(0.8);
     test_core_reset_at_receive_write(0.3);
     test_core_reset_at_transmit_load(0.3);
+    test_port_reset_in_core_stop(1'b0, 1);
+    test_port_reset_in_core_stop(1'b0, 8);
+    test_port_reset_in_core_stop(1'b1, 1);
+    test_port_reset_in_core_stop(1'b1, 8);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
