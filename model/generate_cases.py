@@ -486,18 +486,30 @@ def resets(script):
     check_buffer_empty(script)
 
     # receive resets held across a core stop: on port 0 swept in 3 ns steps over the request for the
-    # first cell, which comes about 100 ns after byte 16, and on port 2 between the first cell and
+    # first cell, which comes 70 to 100 ns after byte 16, and on port 2 between the first cell and
     # the decision of a class 7 frame to idle port 4
     for step in range(16):
         victim, _, _ = send(script, 0, station(3), pcp=0)
         script.sync(victim, 16)
-        script.wait(80 + 3 * step)
+        script.wait(59 + 3 * step)
         script.event(EVENT_RX_RESET_STOP, 0, 5000)
+
     for delay in (150, 190, 230, 260):
         victim, _, _ = send(script, 2, station(4), pcp=7)
         script.sync(victim, 16)
         script.wait(delay)
         script.event(EVENT_RX_RESET_STOP, 2, 5000)
+
+    # receive resets of one clock on port 2 in the same span, with no core stop. A frame lost before its
+    # decision must not start on port 4, so a frame from port 0 to port 4 must leave before port 2 sends again
+    for delay in (130, 160, 190, 220, 250):
+        victim, _, _ = send(script, 2, station(4), pcp=7)
+        script.sync(victim, 16)
+        script.wait(delay)
+        script.event(EVENT_RX_RESET_PULSE, 2)
+        script.wait(RETURN_NS)
+        send(script, 0, station(4), pcp=0)
+        script.drain(1000)
     script.wait(RETURN_NS)
     traffic(len(plan) + 2)
     script.drain(1000)
@@ -785,6 +797,30 @@ def gates(script):
         script.write(gate_register(port, GATE_ENABLE), 0)
         script.read(gate_register(port, GATE_STATUS), 0x00FF0000, 0x00FF0003)
     script.read(gcl(1, 3), short)
+
+    # a cut-through copy cut short after fewer than ten words leaves W(4) at least two words, so an entry
+    # that opens class 2 for T(2) + 480 ns is too short and the queued frame waits for the next entry
+    send(script, 0, station(4), pcp=7, flags=FLAG_TRUNCATE, error_byte=34, timing=TIMING_CUT)
+    script.drain(1000)
+    script.write(TIME_SET_LOW, 0)
+    script.write(TIME_SET_HIGH, 0)
+    script.mark(4)
+    script.time_ns = 0
+    base = 10000
+    entries = [(0x00, 20000), (0x04, (64 + 20) * 80 + 480), (0x04, 20000)]
+    for entry, (open_classes, interval) in enumerate(entries):
+        script.write(gcl(4, entry), (open_classes << 24) | interval)
+    script.write(gate_register(4, LIST_LENGTH), len(entries))
+    script.write(gate_register(4, BASE_TIME_LOW), base)
+    script.write(gate_register(4, BASE_TIME_HIGH), 0)
+    script.write(gate_register(4, GATE_ENABLE), 1)
+    script.until(12000)
+    frame_id, _, _ = send(script, 1, station(4), pcp=2)
+    opens = base + entries[0][1] + entries[1][1]
+    script.window(frame_id, 4, opens - 500, opens + 3000)
+    script.until(opens + entries[2][1])
+    script.write(gate_register(4, GATE_ENABLE), 0)
+    script.drain(1000)
 
 
 def regport(script):
@@ -1137,9 +1173,11 @@ def psfp(script):
         for stream in others:
             send(script, (stream + 3) % NUM_PORTS, macs[stream], pcp=0)
         script.drain(1000)
-    # stream 5 passes a second frame, so that its passed count (2) and dropped
-    # count (1) share no bit and a read of one cannot return the other's bits
-    send(script, (5 + 3) % NUM_PORTS, macs[5], pcp=0)
+    # each of these streams passes a second frame, so that its passed count (2)
+    # and dropped count (1) share no bit and a read of one cannot return the
+    # other's bits
+    for stream in others:
+        send(script, (stream + 3) % NUM_PORTS, macs[stream], pcp=0)
     script.drain(1000)
 
     for stream in range(model.NUM_STREAMS):
