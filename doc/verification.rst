@@ -414,14 +414,20 @@ request. No unit may then see a write other than the one sent.
    ===========================================  ==========  ====================================================
    Case                                         Mended RTL  RTL before the mend
    ===========================================  ==========  ====================================================
-   receive and transmit resets at the grant     pass        fail (56a284e): no frame from the port after the
-   and the read, 0.3 and 0.8 ns                             reset, or a word in another port's frame
-   core reset at a receive write and a          pass        not run on 56a284e
-   transmit load
-   port resets in a core stop, 4 cases          pass        fail (9d2f913) at the port-side check only; the
-                                                            frame checks pass there, because the core side
-                                                            is cleared at the core edge at which its
+   receive resets at the grant, 0.3 and 0.8 ns  pass        fail (56a284e): port 2 forwards none of three
+                                                            frames after the reset, and 127 of 128 cells are
+                                                            free
+   transmit resets at the read, 0.3 and 0.8 ns  pass        fail (56a284e): port 5 loses a frame and sends an
+                                                            800-byte copy with a bad FCS
+   core reset at a receive write                pass        fail (56a284e): a 196-byte frame leaves five ports
+                                                            with a bad FCS after the reset
+   core reset at a transmit load                pass        pass (56a284e)
+   receive resets in a core stop, 2 cases       pass        fail (56a284e and 9d2f913) at the port-side check
+                                                            only; the frame checks pass there, because the
+                                                            core side is cleared at the core edge at which its
                                                             synchronizer first shows the new pointer
+   transmit resets in a core stop, 2 cases      pass        pass (56a284e), fail (9d2f913) at the port-side
+                                                            check only
    host reset against the sampling edge         pass        fail (56a284e): a unit sees a write mixed from two
    (tests/unit/control)                                     requests
    ===========================================  ==========  ====================================================
