@@ -389,13 +389,14 @@ instead, and says so where nothing does.
    set_false_path -hold            func    from the same reset inputs              an asynchronous assertion has no hold relation to any      none; the crossings check of the sign-off takes each
                                                                                    clock                                                      reset input as a reset crossing
    set_max_delay 12.0              func    between core and rxN, core and txN,     FIFO words, Gray pointers, clock-alive toggles, abort      the crossings check of the sign-off (7 of 7 in
-   -ignore_clock_latency                   both ways                               levels and reset indications cross only through two-flop   ``runs/signoff_pass5.rst``); no proof that each bus
-                                                                                   synchronizers or under a synchronized pointer, so the      keeps its skew
-                                                                                   skew among the bits is bounded to the core period
+   -ignore_clock_latency                   both ways                               levels and reset indications cross only through two-flop   ``runs/signoff_pass5.rst``); the reset crossing cases of
+                                                                                   synchronizers or under a synchronized pointer, so the      ``tests/unit/crossings``, which skew the requests at the
+                                                                                   skew among the bits is bounded to the core period          queue manager; no proof that each bus keeps its skew
    set_false_path -hold            func    the same clock pairs                    no hold relation between unrelated clocks                  none needed beyond the crossings check
    set_max_delay 12.0              func    between host and core, both ways        the register access and the stop handshake are levels      the crossings check of the sign-off; the register and
-   -ignore_clock_latency                                                           held under a synchronized request, so the skew among the   resets runs of the testbench exercise the handshake; no
-                                                                                   bits is bounded to the core period                         assertion
+   -ignore_clock_latency                                                           held under a synchronized request, so the skew among the   resets runs of the testbench exercise the handshake, and
+                                                                                   bits is bounded to the core period                         ``tests/unit/control`` skews the 49 request bits against
+                                                                                                                                              a host reset at csr's sampling edge; no assertion
    set_false_path -hold            func    the same clock pairs                    no hold relation between unrelated clocks                  none needed beyond the crossings check
    set_max_delay 40.0              func    from rxN to txN                         the only such path is the lockup latch that joins the two  on the clone's database the latch is each port's only
    -ignore_clock_latency                                                           halves of the port chain, which carries data in scan       such path (``runs/handoff_pass5.rst``); no check
