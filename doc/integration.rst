@@ -148,7 +148,8 @@ that port's FIFOs in reset until the core clock returns.
                   The write side of receive FIFO N leaves
                   reset at the third or fourth receive
                   clock edge after the fifth core clock
-                  edge.
+                  edge, and at the earliest at the fifth
+                  receive clock edge after the pin rises.
    miiN_tx_rst_n  reset_sync on the transmit clock, two     miiN_tx_en falls at once, so the frame on the wire stops
                   transmit clock edges, and on the core     without an FCS of its own, and the frames and queues of port N
                   clock for tx_port N and the core side of  are released. Other ports send their copies unchanged. The
@@ -156,7 +157,8 @@ that port's FIFOs in reset until the core clock returns.
                   The read side of transmit FIFO N leaves
                   reset at the third or fourth transmit
                   clock edge after the fifth core clock
-                  edge.
+                  edge, and at the earliest at the fifth
+                  transmit clock edge after the pin rises.
    =============  ========================================  ==============================================================
 
 A FIFO side in reset shows no free slot to its writer and no entry to its

@@ -402,7 +402,8 @@ free cells again. A frame cut by a core reset may start up to the fourth
 transmit edge after core_rst_n falls, because the port sides of the FIFOs are
 cleared at the second or third. In the core-stop cases the port side of the
 reset port's FIFO must also show no free slot and no entry until the core
-clock returns.
+clock returns. Two of them also stop the port's clocks through the reset and
+restart them about 12.6 us before the core clock.
 
 In ``tests/unit/control`` the 49 bits of the held register request reach csr
 with delays of their own, 0.02 to 2.42 ns, and a host reset falls from 0.4 ns
@@ -723,10 +724,13 @@ the ports shows them. No run has been made with any of them in place.
    transmit FIFO 1             write taken when full     tx_port writes only while fifo_free exceeds the
                                                          reads in its pipeline, so a write never meets a
                                                          full FIFO.
-   port 3, first stage of the  never reset               While the transmit reset is low and the transmit
-   synchronizer that releases                            clock runs, the stage loads the cleared report
-   the transmit FIFO's read                              anyway. It keeps an old 1 only when the transmit
-   side                                                  clock is stopped through the reset and returns
-                                                         before the core clock, which the bench does not
-                                                         drive.
+   port 3, first stage of the  never reset               The report that it carries is cleared by the same
+   synchronizer that releases                            pin, so the stage loads 0 at the first transmit
+   the transmit FIFO's read                              edge after the clock returns, while the pin's own
+   side                                                  synchronizer still holds the output stage in
+                                                         reset. The read side then leaves reset one edge
+                                                         sooner, and only once the core has been through
+                                                         the reset. Two crossing cases with the port's
+                                                         clocks stopped through the reset pass with this
+                                                         change in a scratch copy of the RTL.
    ==========================  ========================  ================================================

@@ -126,8 +126,11 @@ module crossings_tb;
   realtime rx_edge [PORTS];
   realtime tx_edge [PORTS];
   bit      core_run = 1'b1;
+  bit      rx_run [PORTS];
+  bit      tx_run [PORTS];
 
-  // a stop lets the high phase finish and holds the clock low
+  // a stop lets the high phase finish and holds the clock low, and a restart
+  // keeps the old phase
   always #6.0 begin
     if (core_run || core_clk) begin
       core_clk = ~core_clk;
@@ -142,14 +145,26 @@ module crossings_tb;
   for (genvar p = 0; p < PORTS; p++) begin : g_clock
     initial begin
       rx_clk[p] = 1'b0;
+      rx_run[p] = 1'b1;
       #(1.3 + 6.1 * p);
-      forever #20.0 rx_clk[p] = ~rx_clk[p];
+      forever begin
+        #20.0;
+        if (rx_run[p] || rx_clk[p]) begin
+          rx_clk[p] = ~rx_clk[p];
+        end
+      end
     end
 
     initial begin
       tx_clk[p] = 1'b0;
+      tx_run[p] = 1'b1;
       #(4.4 + 6.1 * p);
-      forever #20.0 tx_clk[p] = ~tx_clk[p];
+      forever begin
+        #20.0;
+        if (tx_run[p] || tx_clk[p]) begin
+          tx_clk[p] = ~tx_clk[p];
+        end
+      end
     end
 
     always @(posedge rx_clk[p]) begin
@@ -799,6 +814,8 @@ module crossings_tb;
     core_stop_req = 1'b0;
     core_run = 1'b1;
     for (int p = 0; p < PORTS; p++) begin
+      rx_run[p] = 1'b1;
+      tx_run[p] = 1'b1;
       rx_rst_n[p] = 1'b0;
       tx_rst_n[p] = 1'b0;
       rx_abandon[p] = 1'b0;
@@ -1126,6 +1143,84 @@ module crossings_tb;
     end_case(name);
   endtask
 
+  // as above, but the port's clocks are stopped too while the reset pulses,
+  // and they return some microseconds before the core clock. The flops of
+  // the port side then see the end of the reset with no edge during it.
+  task automatic test_port_reset_in_port_and_core_stop(input bit transmit);
+    string name;
+    string side;
+    int port;
+    int into;
+    int from;
+    int dropped;
+    side = "receive";
+    port = 2;
+    if (transmit) begin
+      side = "transmit";
+      port = 3;
+    end
+    into = (port + 2) % PORTS;
+    from = (port + 4) % PORTS;
+    name = $sformatf("%s_reset_in_port_and_core_stop", side);
+    begin_case(name);
+
+    // odd word counts
+    plan(port, into, 65);
+    plan(port, into, 129);
+    plan(port, into, 65);
+    plan(from, port, 97);
+    plan(from, port, 129);
+    plan(from, port, 65);
+    plan(from, port, 97);
+    plan(from, port, 65);
+    check_planned();
+    if (rx_write_pointer[port] == 4'd0 || rx_read_pointer[port] == 4'd0
+        || tx_write_pointer[port] == 4'd0 || tx_read_pointer[port] == 4'd0) begin
+      fail($sformatf("the FIFOs of port %0d are at pointer zero before the stop", port));
+    end
+
+    stop_core_clock();
+    #500.0;
+    rx_run[port] = 1'b0;
+    tx_run[port] = 1'b0;
+    #500.0;
+
+    // reset pulse with every clock of the crossing stopped
+    if (transmit) begin
+      tx_rst_n[port] = 1'b0;
+      hold_tx[port] = 1'b1;
+      #(8.0 * PORT_PERIOD);
+      tx_rst_n[port] = 1'b1;
+    end else begin
+      rx_rst_n[port] = 1'b0;
+      hold_rx[port] = 1'b1;
+      #(8.0 * PORT_PERIOD);
+      rx_rst_n[port] = 1'b1;
+    end
+    #500.0;
+
+    // port clocks back, core clock still stopped
+    rx_run[port] = 1'b1;
+    tx_run[port] = 1'b1;
+    #1000.0;
+    dropped = make_frame(port, station(into), 100);
+    send(port, dropped);
+    #2000.0;
+    hold_rx[port] = 1'b0;
+    hold_tx[port] = 1'b0;
+
+    restart_core_clock();
+    wait_cycles(300);
+    for (int p = 0; p < PORTS; p++) begin
+      plan(p, (p + 1) % PORTS, 100);
+    end
+    plan(port, into, 65);
+    plan(from, port, 65);
+    check_planned();
+    check_buffer();
+    end_case(name);
+  endtask
+
   // ports after a core reset
   task automatic check_core_reset(input string name, input realtime reset_time, input realtime release_time,
                                   input realtime cut_until [PORTS]);
@@ -1172,6 +1267,8 @@ module crossings_tb;
     test_port_reset_in_core_stop(1'b0, 8);
     test_port_reset_in_core_stop(1'b1, 1);
     test_port_reset_in_core_stop(1'b1, 8);
+    test_port_reset_in_port_and_core_stop(1'b0);
+    test_port_reset_in_port_and_core_stop(1'b1);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
