@@ -337,12 +337,16 @@ either outcome before that.
 
 A port whose clock is stopped with its alive flop at 1 is marked up for 16
 core cycles after a core reset, because the synchronizer behind the flop
-starts from 0 and its first edge after the reset counts as a change. In a
-trial of the bench that stopped receive port 1's clock and then reset the
-core, the first PORT_STATUS read after the reset returned 0x073F, with
-receive port 1 up, where the specification says that both detectors start as
-down after a core reset. This is an open fault of the RTL, and no run checks
-it, since the check fails on the RTL as it is.
+starts from 0 and its first edge after the reset counts as a change. The
+specification says that both detectors start as down after a core reset.
+This is an open fault of the RTL. ``make misses`` runs the two cases of it in
+the crossings bench (plusarg ``+misses``), which stop the receive or transmit
+clock of port 1 with the flop at 1, reset the core, and watch the port for 40
+core cycles and in the earliest PORT_STATUS read. The receive case fails:
+receive port 1 is up in 16 of the 40 cycles, and PORT_STATUS reads 0x3F3F
+320 ns after the reset. The transmit case passes, since tx_up also waits for
+the transmit link to return, which needs the stopped clock, although its
+detector is up for the same 16 cycles. Neither case is in ``make ci``.
 
 Code that the runs do not reach is listed under the coverage results.
 

@@ -1256,6 +1256,136 @@ module crossings_tb;
     check_buffer();
   endtask
 
+  // a port clock stopped after the edge that set its alive flop, then a
+  // core reset once the port reads as down. The detector must hold the port
+  // down from the release on, so the first PORT_STATUS read allowed after
+  // the reset must show it down too.
+  task automatic test_core_reset_after_clock_stop(input bit transmit);
+    string name;
+    string side;
+    int status_bit;
+    bit flop;
+    bit up;
+    bit alive;
+    int first_up;
+    int up_cycles;
+    int alive_cycles;
+    logic [31:0] value;
+    realtime release_time;
+    realtime answer_time;
+    side = transmit ? "transmit" : "receive";
+    status_bit = transmit ? 9 : 1;
+    name = $sformatf("%s_clock_stop_then_core_reset", side);
+    begin_case(name);
+
+    // stop with the alive flop at 1
+    flop = 1'b0;
+    for (int count = 0; count < 4 && !flop; count++) begin
+      if (transmit) begin
+        @(posedge tx_clk[1]);
+        #1.0;
+        flop = dut.g_port[1].u_mii_tx.alive_toggle;
+      end else begin
+        @(posedge rx_clk[1]);
+        #1.0;
+        flop = dut.g_port[1].u_mii_rx.alive_toggle;
+      end
+    end
+    if (transmit) begin
+      tx_run[1] = 1'b0;
+    end else begin
+      rx_run[1] = 1'b0;
+    end
+    #(2.0 * PORT_PERIOD);
+    flop = transmit ? dut.g_port[1].u_mii_tx.alive_toggle : dut.g_port[1].u_mii_rx.alive_toggle;
+    if (!flop) begin
+      fail($sformatf("the alive flop of %s port 1 is 0 with its clock stopped", side));
+    end
+
+    // port down before the reset
+    value = 32'hffffffff;
+    for (int count = 0; count < 20 && value[status_bit]; count++) begin
+      register_read(16'h0100, value);
+    end
+    if (value[status_bit]) begin
+      fail($sformatf("%s port 1 still reads as up with its clock stopped (PORT_STATUS 0x%04h)", side, value[15:0]));
+    end
+
+    core_rst_n = 1'b0;
+    #80.0;
+    core_rst_n = 1'b1;
+    release_time = $realtime;
+
+    first_up = 0;
+    up_cycles = 0;
+    alive_cycles = 0;
+    fork
+      begin
+        for (int cycle = 1; cycle <= 40; cycle++) begin
+          @(posedge core_clk);
+          #1.0;
+          up = transmit ? dut.tx_up[1] : dut.rx_up[1];
+          alive = transmit ? dut.g_tx_port[1].u_tx_port.alive : dut.g_rx_port[1].u_rx_port.alive;
+          if (up && first_up == 0) begin
+            first_up = cycle;
+          end
+          up_cycles += int'(up);
+          alive_cycles += int'(alive);
+        end
+      end
+
+      // STATUS is read back to back until bit 2 clears, and PORT_STATUS is
+      // presented in the cycle after that answer, because a core access
+      // taken while the host still sees the core in reset gets reg_err
+      begin
+        @(posedge host_clk);
+        #1.0;
+        reg_req = 1'b1;
+        reg_write = 1'b0;
+        reg_addr = 16'h0004;
+        for (int count = 0; count < 100 && !(reg_ack === 1'b1 && reg_rdata[2] === 1'b0); count++) begin
+          @(posedge host_clk);
+          #1.0;
+        end
+        if (reg_ack !== 1'b1 || reg_rdata[2] !== 1'b0) begin
+          fail("STATUS bit 2 did not clear within 100 host cycles of the core reset");
+        end
+        reg_addr = 16'h0100;
+        for (int count = 0; count < 400 && reg_ack !== 1'b0; count++) begin
+          @(posedge host_clk);
+          #1.0;
+        end
+        for (int count = 0; count < 400 && reg_ack !== 1'b1; count++) begin
+          @(posedge host_clk);
+          #1.0;
+        end
+        value = reg_rdata;
+        answer_time = $realtime;
+        if (reg_ack !== 1'b1 || reg_err !== 1'b0) begin
+          fail("the first PORT_STATUS read after the core reset was not answered without reg_err");
+          value = 32'd0;
+        end
+        reg_req = 1'b0;
+        @(posedge host_clk);
+        #1.0;
+      end
+    join
+
+    if (up_cycles > 0) begin
+      fail($sformatf("%s port 1 was up in %0d of the 40 core cycles after the core reset, from cycle %0d", side,
+                     up_cycles, first_up));
+    end
+    if (alive_cycles > 0 && up_cycles == 0) begin
+      $display("NOTE at %0.1f ns: the clock detector of %s port 1 was up for %0d core cycles after the core reset",
+               $realtime, side, alive_cycles);
+    end
+    if (value[status_bit]) begin
+      fail($sformatf("PORT_STATUS read 0x%04h, answered %0.1f ns after the core reset, shows %s port 1 up", value[15:0],
+                     answer_time - release_time, side));
+    end
+    end_case(name);
+  endtask
+
   initial begin
     test_receive_reset_at_grant(0.3);
     test_receive_reset_at_grant(0.8);
@@ -1269,6 +1399,12 @@ module crossings_tb;
     test_port_reset_in_core_stop(1'b1, 8);
     test_port_reset_in_port_and_core_stop(1'b0);
     test_port_reset_in_port_and_core_stop(1'b1);
+
+    // known misses, left out of the default run
+    if ($test$plusargs("misses")) begin
+      test_core_reset_after_clock_stop(1'b0);
+      test_core_reset_after_clock_stop(1'b1);
+    end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
