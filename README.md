@@ -6,7 +6,9 @@ Galeras-TSW is the relay of a six-port 100BASE-T1 zonal Ethernet switch. It rece
 
 The picture is the final database of the run of commit fa3dd91 (`runs/closure_pass12.rst`), drawn by `flow/picture.py` from its DEF: cells are coloured by unit (header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red at the corridor's west end, antenna diodes and other top-level cells light blue), SRAMs dark grey (the FDB and gate list row under the corridor, the packet buffer row on the south edge), wires not drawn.
 
-**The block is not signed off.** Release 1.0 is commit 461d378 (`runs/closure_pass9.rst`). The latest whole run is the clean-clone `make signoff` of commit fa3dd91 (`runs/closure_pass12.rst`): a clone of a764b14 built synthesis to placement from an empty build folder on 8 threads (1,288 s), pulled fa3dd91, whose stamps of those stages hold the same inputs, and ran `make signoff` from the tree stage at 10:27 UTC on 2026-12-23. That session ended during the ECO stage; `make signoff` in the same clone then finished the ECO and everything after it (21,122 s from 15:21 UTC, partly beside scratch sessions and CI), so the run has no single measured time. The sign-off command ended `SIGNOFF OPEN`: 24 checks pass, among them routing, DRC, LVS, equivalence, gate-level simulation, mutants, IR drop and power, and every recovery, removal and pulse-width check in both modes; antenna (14 nets; 46 on run B of 267691e), slack (setup -4.659 ns at ss on 192 endpoints, whose worst path the ECO made by cloning a gate 480 um from its driver; hold -0.078 ns at ff in shift mode on 4 synchronizer inputs), clocks (clock slew 173.5 ps at tt on 50 pins; 266.8 ps on 765 in run B; the core port skew now passes) and electrical (1,357 slew and 67 capacitance pins at ss, port 4 and port 2 receive registers) stay open. Every figure of the table below comes from that run unless it names another.
+**The block is not signed off, and its layout is of the RTL before the latest mends.** Six defects of the RTL were found at the block's ports and in its reset crossings after the run of fa3dd91, and are mended in commits 9d2f913 and de4ce46, each with a test that fails before the mend: a frame started under a gate while the previous frame still filled the transmit FIFO could end after the gate closed; a gate list access that timed out left tx_select waiting and carried out a later request as a list access; the frame after one cut by a transmit reset followed it by 20 clocks; a port reset reached the queue manager's capture flops as asynchronous data, and the core reset reached the port sides of the FIFOs the same way; a core reset during a register read gave reg_ack without reg_err and with cleared data; a host reset cleared the held register request while csr could sample it. A clean-clone `make signoff` of de4ce46 started at 15:56 UTC on 2026-12-24 (`runs/closure_pass13.rst`). Its route stage left 305 of overflow and -1.294 ns of core setup on its own wire estimate (1,276 and -4.072 ns on the run of fa3dd91), and it was in its detailed route when this README was written, so nothing of it is signed off. Every layout figure below is of fa3dd91 and so of the RTL before the mends; the function figures name the commit they come from.
+
+Release 1.0 is commit 461d378 (`runs/closure_pass9.rst`). The latest whole run is the clean-clone `make signoff` of commit fa3dd91 (`runs/closure_pass12.rst`): a clone of a764b14 built synthesis to placement from an empty build folder on 8 threads (1,288 s), pulled fa3dd91, whose stamps of those stages hold the same inputs, and ran `make signoff` from the tree stage at 10:27 UTC on 2026-12-23. That session ended during the ECO stage; `make signoff` in the same clone then finished the ECO and everything after it (21,122 s from 15:21 UTC, partly beside scratch sessions and CI), so the run has no single measured time. The sign-off command ended `SIGNOFF OPEN`: 24 checks pass, among them routing, DRC, LVS, equivalence, gate-level simulation, mutants, IR drop and power, and every recovery, removal and pulse-width check in both modes; antenna (14 nets; 46 on run B of 267691e), slack (setup -4.659 ns at ss on 192 endpoints, whose worst path the ECO made by cloning a gate 480 um from its driver; hold -0.078 ns at ff in shift mode on 4 synchronizer inputs), clocks (clock slew 173.5 ps at tt on 50 pins; 266.8 ps on 765 in run B; the core port skew now passes) and electrical (1,357 slew and 67 capacitance pins at ss, port 4 and port 2 receive registers) stay open. Every figure of the table below comes from that run unless it names another.
 
 Since that run the ECO's setup repair clones no gates (commit c980896), which has not run. The same record reads the run's worst paths and clock wires: the core's gate-tree nets were routed up to twice as long as the tree stage estimated, once the route stage had dropped their non-default rules, and a global route of the run's clock-tree database with met5 open to signals and clocks (met2 to met5 for clocks) left an overflow of 100 against 1,384 and the core's latest register 0.83 ns earlier, but a first detailed iteration with more violations (84,559 against 77,651); that layer change is not in the flow.
 
@@ -18,13 +20,13 @@ Figures marked fa3dd91 come from the `make signoff` run of that commit (`runs/cl
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Forwarding decisions at line rate | at most 93 core cycles each | 92.95 | signoff bench, release |
-| Cut-through latency, C-TAG pop to first transmit FIFO word | at most 12 core cycles | 10, unicast and each copy of a frame flooded to five idle ports | `tests/latency`, 55dad42 and the release run |
-| Clock stop and restart under traffic | under 50,000 cycles, no corrupted frame with a good FCS, no cost to other ports, a frame 300 cycles after return forwarded | 35,297 cycles, 12 stops (each port's two clocks once, tx3 alone once, the core five times), 0 corrupted frames with a good FCS, 0 frames lost at other ports, 7 of 7 first frames forwarded 320 to 324 cycles after a port's return, on the RTL; the same on the final netlist of fa3dd91, from each of the sign-off's four gate-level starts (seed1, seed2, seed3, ones; cells without delay) | `tests/clockstop`, 55dad42; `make clockstop_netlist`, fa3dd91 |
+| Forwarding decisions at line rate | at most 93 core cycles each | 92.95 | signoff bench, fd14f81 and the release |
+| Cut-through latency, C-TAG pop to first transmit FIFO word | at most 12 core cycles | 10, unicast and each copy of a frame flooded to five idle ports | `tests/latency`, de4ce46 and the release run |
+| Clock stop and restart under traffic | under 50,000 cycles, no corrupted frame with a good FCS, no cost to other ports, a frame 300 cycles after return forwarded | 35,297 cycles, 12 stops (each port's two clocks once, tx3 alone once, the core five times), 0 corrupted frames with a good FCS, 0 frames lost at other ports, 7 of 7 first frames forwarded 320 to 324 cycles after a port's return, on the RTL of de4ce46; the same on the final netlist of fa3dd91, from each of the sign-off's four gate-level starts (seed1, seed2, seed3, ones; cells without delay) | `tests/clockstop`, de4ce46; `make clockstop_netlist`, fa3dd91 |
 | Recovery and removal on every reset endpoint | slack at least 0 at ss and ff | all 13,527 asynchronous reset pins timed and met on the extracted wires: recovery at least 3.409 ns at ss (core, `u_header_stage_reset`), removal at least 0.083 ns at ff (tx5); the table by domain is in `doc/integration.rst` | `tests/resets`, fa3dd91 |
-| Coverage of the RTL by the bench | 90% of lines and branches | 97.8% lines, 96.8% branches | signoff coverage, release |
-| Mutants | 85% over all modules, 70% in control logic | 26 of 30 (86.7%), 18 of 20 (90%); the four survivors never reach a port, or only after about a million frames (`doc/verification.rst`) | signoff mutants, release (the same draw as 5312fa7) |
-| No unknown control output after reset, four-state | none | none in 1,500 core cycles | `tests/xstate`, 55dad42 and the release run |
+| Coverage of the RTL by the bench | 90% of lines and branches | 97.8% lines, 97.0% branches | signoff coverage, fd14f81 |
+| Mutants | 85% over all modules, 70% in control logic | 26 of 30 (86.7%), 18 of 20 (90%) on the draw of the mended RTL (23 of 30 before the bench cases of fd14f81); the six survivors are read in the RTL in `doc/verification.rst` | signoff mutants, fd14f81 |
+| No unknown control output after reset, four-state | none | none in 1,500 core cycles | `tests/xstate`, de4ce46 and the release run |
 | Scan shift through every chain | all 16 chains | 16 of 16, 21,635 registers on chains, on the final database | `tests/scan`, fa3dd91 |
 | Pass-through budgets (10 ns in, 11 ns out) | met at ss, hold at ff | +5.911 ns into the read stage and +4.178 ns out of the write stage at ss, hold +0.373 ns in and +0.270 ns out at ff, both stages at the west end (f93acff) | `runs/closure_pass6.rst` |
 | Setup, extracted wires | WNS 0 | -4.659 ns at ss on 192 endpoints, TNS -81.2 ns (u_header_stage.u_psfp.response_register[2]_reg to psfp_rdata[3]_reg, through an a32oi_1 that drives 0.156 pF since the ECO cloned its load 480 um away); the tx_select paths of the detailed stage, launched 2.5 ns after their capture by the core's gate trees, at -2.00 ns; 267691e: -1.924 ns on 368 endpoints, TNS -107.6 ns | signoff slack, fa3dd91 |
@@ -50,9 +52,12 @@ Recovery and removal by reset domain on the final database of 267691e (`tests/re
 
 ## Closed and open
 
-Closed: the specification, interface manual and review table under `doc/`; the full RTL with the two PSFP changes after the freeze; the self-checking bench of twelve runs with 97.8% line and 96.8% branch coverage; the unit tests, the cut-through latency test, the four-state run and the clock-stop check; the constraints of both modes; the flow through routing, fill and the GDS, with clock trees and repair at both corners in both modes; the hand-off views and the reset timing check on the final database; floorplan I with both SRAM rows facing one logic field, judged against the earlier floorplan and two other arrangements, and its second design review (`doc/design_review.rst`, findings F1 to F6); the power grid derived from its IR budget with feed straps through the rows' gaps; the clock trees built by the flow against a written insertion budget; unit names on every cell; the scan chains, shifted through in simulation; the floorplan rules check, every rule passing on the final database of 267691e (utilization fails on that of fa3dd91, under Open); the outline; the release run, a clean-clone `make signoff` of 461d378 from synthesis to every hand-off view in 13,758 s, with routing, DRC, LVS, equivalence, gate-level simulation, IR drop and power clean in both modes, recorded in `runs/closure_pass9.rst`; the clean-clone runs of 58cfd80 (13,701 s, `runs/closure_pass10.rst`) and of 639490f with 7172bd4's ECO (run A, 15,280 s) and the run of 267691e on run A's build (run B, `runs/signoff.csv` and `runs/closure_pass11.rst`), each with the same checks clean, and the clean-clone run of fa3dd91 (`runs/closure_pass12.rst`, `runs/signoff.csv`), with the same checks clean; both required results, recovery and removal on every reset pin and the clock stop on the final netlist, shown on each run; the leaf-span limit of the clock trees (the clock slew fell from 2,717.7 to about 260 ps). Hold was met in both modes at every corner on the run of 267691e and misses in shift mode on that of fa3dd91 (under Open).
+Closed: the specification, interface manual and review table under `doc/`; the full RTL with the two PSFP changes after the freeze and the mends of the six defects above (9d2f913, de4ce46), with top-level cases in the gates, resets and regport runs, a skewed-request case in `tests/unit/control` and the reset crossing cases of `tests/unit/crossings` (`doc/verification.rst`, section "Reset crossings"); the self-checking bench of twelve runs with 97.8% line and 96.8% branch coverage; the unit tests, the cut-through latency test, the four-state run and the clock-stop check; the constraints of both modes; the flow through routing, fill and the GDS, with clock trees and repair at both corners in both modes; the hand-off views and the reset timing check on the final database; floorplan I with both SRAM rows facing one logic field, judged against the earlier floorplan and two other arrangements, and its second design review (`doc/design_review.rst`, findings F1 to F6); the power grid derived from its IR budget with feed straps through the rows' gaps; the clock trees built by the flow against a written insertion budget; unit names on every cell; the scan chains, shifted through in simulation; the floorplan rules check, every rule passing on the final database of 267691e (utilization fails on that of fa3dd91, under Open); the outline; the release run, a clean-clone `make signoff` of 461d378 from synthesis to every hand-off view in 13,758 s, with routing, DRC, LVS, equivalence, gate-level simulation, IR drop and power clean in both modes, recorded in `runs/closure_pass9.rst`; the clean-clone runs of 58cfd80 (13,701 s, `runs/closure_pass10.rst`) and of 639490f with 7172bd4's ECO (run A, 15,280 s) and the run of 267691e on run A's build (run B, `runs/signoff.csv` and `runs/closure_pass11.rst`), each with the same checks clean, and the clean-clone run of fa3dd91 (`runs/closure_pass12.rst`, `runs/signoff.csv`), with the same checks clean; both required results, recovery and removal on every reset pin and the clock stop on the final netlist, shown on each run; the leaf-span limit of the clock trees (the clock slew fell from 2,717.7 to about 260 ps). Hold was met in both modes at every corner on the run of 267691e and misses in shift mode on that of fa3dd91 (under Open).
 
 Open, with their figures in the table above and in `signoff/pending`:
+
+- The layout and sign-off of the mended RTL: the run of de4ce46 had not ended when this was written, so its routing, DRC, LVS, timing on extracted wires, the project's checks on its final database and its sign-off verdict are not known. Until they end, the layout figures, the gate-level clock-stop results and the hand-off views are those of fa3dd91, whose RTL has the six defects.
+- A port whose clock is stopped with its alive flop at 1 is marked up for 16 core cycles after a core reset, against the specification's rule that both clock detectors start as down. It was found while the mutant cases were written and is not mended; `make misses` runs its two cases, of which the receive one fails (receive port 1 up in 16 of 40 core cycles after the reset) and the transmit one passes only because tx_up waits for the stopped transmit link (`doc/verification.rst`).
 
 - Setup: -4.659 ns at ss on 192 endpoints. The worst three end at the PSFP read registers, behind a gate that the ECO cloned 480 um from its driver on a net whose new wire its repair could not see; the ECO no longer clones gates (c980896, not yet run). The next paths, in transmission selection at -2.00 ns, are launched 2.5 ns after their capture, below clock gates whose gate-tree nets the route drew up to twice as long as the tree stage estimated.
 - Hold: -0.078 ns at ff in shift mode at four synchronizer first stages.
@@ -91,9 +96,10 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 | `WIRE_DB=db.odb WIRE_OUT=f openroad -exit flow/wire_sources.tcl`, then `python3 flow/wire_sources.py f` | each signal net's length with the cell or port behind its buffers, and the nets over 500 um summed by source |
 | `openroad -exit flow/net_lengths.tcl`, then `python3 flow/net_lengths.py build/flow/net_lengths.txt` | each signal net's half-perimeter length on the placed database (`NET_STAGE` names another stage), summed by length band, driver and unit |
 | `make bench` | the bench on the RTL through the sign-off command |
+| `make misses` | the cases of known faults that are not mended, which fail on the RTL as it is (`doc/verification.rst`); not part of `make ci` |
 | `python3 model/generate_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
 
-`build/` is a link to a folder outside the checkout when made by hand, and an ordinary folder in a fresh clone. Every stage is redone when the content of its inputs changes. `make -j3 ci` (through `.ci/run`, with an empty HOME) passed in a clean clone of commit b933b85 in 1,190 s with nothing else running, and in ones of commit 96ca8c0 (floorplan I, the new grid, clock trees and SRAM neighbours) in 1,126 s and of commit 0314b65 (with the units kept and the electrical repair after the trees; later commits change only documents) in 973 s, both with `NUM_THREADS=4` at nice 19 beside a closure run; later, in one of commit ddbabe8 in 608 s and of commit 461d378 (the release) in about 1,050 s, the same way. The latest: a clean clone of commit c980896 in 2,056 s with `NUM_THREADS=4` beside the sign-off of the run of fa3dd91; the commits after it change only documents and run records.
+`build/` is a link to a folder outside the checkout when made by hand, and an ordinary folder in a fresh clone. Every stage is redone when the content of its inputs changes. `make -j3 ci` (through `.ci/run`, with an empty HOME) passed in a clean clone of commit b933b85 in 1,190 s with nothing else running, and in ones of commit 96ca8c0 (floorplan I, the new grid, clock trees and SRAM neighbours) in 1,126 s and of commit 0314b65 (with the units kept and the electrical repair after the trees; later commits change only documents) in 973 s, both with `NUM_THREADS=4` at nice 19 beside a closure run; later, in one of commit ddbabe8 in 608 s and of commit 461d378 (the release) in about 1,050 s, the same way. Then a clean clone of commit c980896 in 2,056 s with `NUM_THREADS=4` beside the sign-off of the run of fa3dd91. The latest: a clean clone of commit 866a769 (the mended RTL and its tests) in 1,104 s with `NUM_THREADS=4` beside the detailed route of the run of de4ce46; the commits after it change only documents and run records.
 
 ## Contents
 
