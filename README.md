@@ -10,7 +10,7 @@ The picture is the final database of the run of commit fa3dd91 (`runs/closure_pa
 
 Release 1.0 is commit 461d378 (`runs/closure_pass9.rst`). The latest whole run is the clean-clone `make signoff` of commit fa3dd91 (`runs/closure_pass12.rst`): a clone of a764b14 built synthesis to placement from an empty build folder on 8 threads (1,288 s), pulled fa3dd91, whose stamps of those stages hold the same inputs, and ran `make signoff` from the tree stage at 10:27 UTC on 2026-12-23. That session ended during the ECO stage; `make signoff` in the same clone then finished the ECO and everything after it (21,122 s from 15:21 UTC, partly beside scratch sessions and CI), so the run has no single measured time. The sign-off command ended `SIGNOFF OPEN`: 24 checks pass, among them routing, DRC, LVS, equivalence, gate-level simulation, mutants, IR drop and power, and every recovery, removal and pulse-width check in both modes; antenna (14 nets; 46 on run B of 267691e), slack (setup -4.659 ns at ss on 192 endpoints, whose worst path the ECO made by cloning a gate 480 um from its driver; hold -0.078 ns at ff in shift mode on 4 synchronizer inputs), clocks (clock slew 173.5 ps at tt on 50 pins; 266.8 ps on 765 in run B; the core port skew now passes) and electrical (1,357 slew and 67 capacitance pins at ss, port 4 and port 2 receive registers) stay open. Every figure of the table below comes from that run unless it names another.
 
-Since that run the ECO's setup repair clones no gates (commit c980896), which has not run. The same record reads the run's worst paths and clock wires: the core's gate-tree nets were routed up to twice as long as the tree stage estimated, once the route stage had dropped their non-default rules, and a global route of the run's clock-tree database with met5 open to signals and clocks (met2 to met5 for clocks) left an overflow of 100 against 1,384 and the core's latest register 0.83 ns earlier, but a first detailed iteration with more violations (84,559 against 77,651); that layer change is not in the flow.
+Since that run the ECO's setup repair clones no gates (commit c980896), which the run of de4ce46 is the first to use. The same record reads the run's worst paths and clock wires: the core's gate-tree nets were routed up to twice as long as the tree stage estimated, once the route stage had dropped their non-default rules, and a global route of the run's clock-tree database with met5 open to signals and clocks (met2 to met5 for clocks) left an overflow of 100 against 1,384 and the core's latest register 0.83 ns earlier, but a first detailed iteration with more violations (84,559 against 77,651); that layer change is not in the flow. The clock nets on met2 to met4 alone gave 286 and 74,791 (`runs/clock_layers.rst`), and the flow now uses them.
 
 The RTL was frozen at commit 11c7a4a and changed after the freeze in commits 9bf4461 and 55dad42 (`runs/route_pass2.rst`). The outline is the one that the floorplan stage derived at commit 55dad42 and now takes from its settings (specification, section "Area and outline"): the core is 3,203.0 by 2,273.9 um (7.283 mm2) and the die 3,243.5 by 2,317.4 um (7.516 mm2).
 
@@ -52,7 +52,7 @@ Recovery and removal by reset domain on the final database of 267691e (`tests/re
 
 ## Closed and open
 
-Closed: the specification, interface manual and review table under `doc/`; the full RTL with the two PSFP changes after the freeze and the mends of the six defects above (9d2f913, de4ce46), with top-level cases in the gates, resets and regport runs, a skewed-request case in `tests/unit/control` and the reset crossing cases of `tests/unit/crossings` (`doc/verification.rst`, section "Reset crossings"); the self-checking bench of twelve runs with 97.8% line and 96.8% branch coverage; the unit tests, the cut-through latency test, the four-state run and the clock-stop check; the constraints of both modes; the flow through routing, fill and the GDS, with clock trees and repair at both corners in both modes; the hand-off views and the reset timing check on the final database; floorplan I with both SRAM rows facing one logic field, judged against the earlier floorplan and two other arrangements, and its second design review (`doc/design_review.rst`, findings F1 to F6); the power grid derived from its IR budget with feed straps through the rows' gaps; the clock trees built by the flow against a written insertion budget; unit names on every cell; the scan chains, shifted through in simulation; the floorplan rules check, every rule passing on the final database of 267691e (utilization fails on that of fa3dd91, under Open); the outline; the release run, a clean-clone `make signoff` of 461d378 from synthesis to every hand-off view in 13,758 s, with routing, DRC, LVS, equivalence, gate-level simulation, IR drop and power clean in both modes, recorded in `runs/closure_pass9.rst`; the clean-clone runs of 58cfd80 (13,701 s, `runs/closure_pass10.rst`) and of 639490f with 7172bd4's ECO (run A, 15,280 s) and the run of 267691e on run A's build (run B, `runs/signoff.csv` and `runs/closure_pass11.rst`), each with the same checks clean, and the clean-clone run of fa3dd91 (`runs/closure_pass12.rst`, `runs/signoff.csv`), with the same checks clean; both required results, recovery and removal on every reset pin and the clock stop on the final netlist, shown on each run; the leaf-span limit of the clock trees (the clock slew fell from 2,717.7 to about 260 ps). Hold was met in both modes at every corner on the run of 267691e and misses in shift mode on that of fa3dd91 (under Open).
+Closed: the specification, interface manual and review table under `doc/`; the full RTL with the two PSFP changes after the freeze and the mends of the six defects above (9d2f913, de4ce46), with top-level cases in the gates, resets and regport runs, a skewed-request case in `tests/unit/control` and the reset crossing cases of `tests/unit/crossings` (`doc/verification.rst`, section "Reset crossings"); the self-checking bench of twelve runs with 97.8% line and 97.0% branch coverage; the unit tests, the cut-through latency test, the four-state run and the clock-stop check; the constraints of both modes; the flow through routing, fill and the GDS, with clock trees and repair at both corners in both modes; the hand-off views and the reset timing check on the final database; floorplan I with both SRAM rows facing one logic field, judged against the earlier floorplan and two other arrangements, and its second design review (`doc/design_review.rst`, findings F1 to F6); the power grid derived from its IR budget with feed straps through the rows' gaps; the clock trees built by the flow against a written insertion budget; unit names on every cell; the scan chains, shifted through in simulation; the floorplan rules check, every rule passing on the final database of 267691e (utilization fails on that of fa3dd91, under Open); the outline; the release run, a clean-clone `make signoff` of 461d378 from synthesis to every hand-off view in 13,758 s, with routing, DRC, LVS, equivalence, gate-level simulation, IR drop and power clean in both modes, recorded in `runs/closure_pass9.rst`; the clean-clone runs of 58cfd80 (13,701 s, `runs/closure_pass10.rst`) and of 639490f with 7172bd4's ECO (run A, 15,280 s) and the run of 267691e on run A's build (run B, `runs/signoff.csv` and `runs/closure_pass11.rst`), each with the same checks clean, and the clean-clone run of fa3dd91 (`runs/closure_pass12.rst`, `runs/signoff.csv`), with the same checks clean; both required results, recovery and removal on every reset pin and the clock stop on the final netlist, shown on each run; the leaf-span limit of the clock trees (the clock slew fell from 2,717.7 to about 260 ps). Hold was met in both modes at every corner on the run of 267691e and misses in shift mode on that of fa3dd91 (under Open).
 
 Open, with their figures in the table above and in `signoff/pending`:
 
@@ -62,10 +62,10 @@ Open, with their figures in the table above and in `signoff/pending`:
 - Setup: -4.659 ns at ss on 192 endpoints. The worst three end at the PSFP read registers, behind a gate that the ECO cloned 480 um from its driver on a net whose new wire its repair could not see; the ECO no longer clones gates (c980896, not yet run). The next paths, in transmission selection at -2.00 ns, are launched 2.5 ns after their capture, below clock gates whose gate-tree nets the route drew up to twice as long as the tree stage estimated.
 - Hold: -0.078 ns at ff in shift mode at four synchronizer first stages.
 - Electrical: 1,357 slew and 67 capacitance pins at ss, the worst at the pin buffers of port 4 and port 2 receive registers; the diodes of the ECO's rounds count as load.
-- Clocks: the core's insertion and skew at ss (5.248 and 1.768 ns), its skew at ff (0.626 ns) and rx3's skew at ss (0.647 ns) in `tests/clocks`; clock slew 173.5 ps at tt on 50 pins. The route stage drops the clock nets' non-default rules and routes them on met3 and met4 among the signals; global routes with other layers are in `runs/closure_pass12.rst`.
+- Clocks: the core's insertion and skew at ss (5.248 and 1.768 ns), its skew at ff (0.626 ns) and rx3's skew at ss (0.647 ns) in `tests/clocks`; clock slew 173.5 ps at tt on 50 pins. On that run the route stage dropped the clock nets' non-default rules and routed them on met3 and met4 among the signals; global routes with other layers are in `runs/closure_pass12.rst`, and the flow now routes them on met2 to met4 (`runs/clock_layers.rst`), which the run of de4ce46 uses.
 - Antennas: 14 nets after the ECO's three rounds of diodes on the routed wires.
 - Utilization: 49.0% on the final database fails the floorplan check's 49% bound.
-- The global route after the trees still overflows by 1,384 (1,276 after the repair rounds), though the detailed route converges.
+- The global route after the trees overflowed by 1,384 on the run of fa3dd91 (1,276 after the repair rounds), though the detailed route converged; with the clocks on met2 to met4 the run of de4ce46 left 265 (305 after the repair rounds).
 - The block is 2.7 times the planned cell count; the specification gives the synthesized size.
 
 There is one level, `galeras_tsw`, so flat timing across a hierarchy does not apply.
