@@ -103,6 +103,7 @@ after its fifth or tenth extra iteration from route_first on.
    closure_pass12, E8        global route      -4.26    -567.4   \-       100       84,559   \-
    clock_layers, met3        global route      -3.68    -915.9   \-       1,384     77,651   \-
    clock_layers, met2        global route      -3.38    -769.7   \-       286       74,791   \-
+   closure_pass13            final database    -3.659   -753.8   -0.103   265       0        \-
    ========================  ================  =======  =======  =======  ========  =======  ===========
 
 The synthesis figures are before placement, with no wires, and include no
@@ -216,6 +217,12 @@ are scratch global routes of that run's clock-tree database, with the route
 stage's layers (E0) and with met5 open to signals and clocks (E8): the
 timing is on the global route's estimate before any repair, and the DRC
 column is the count after one detailed iteration.
+
+The closure_pass13 row is the clean-clone ``make signoff`` run of
+``de4ce46``, the mended RTL, up to its final database: the project's reports
+on extracted wires (core at ss, hold the shift mode's at ff, the only one
+missed), the overflow of the route stage's global route after the trees and
+the count after the ECO's last detailed route.
 
 The clock_layers rows are the same kind of scratch route on the clock-tree
 database of ``56a284e``, with the clock nets on met3 to met4 (the flow then,
