@@ -104,6 +104,9 @@ names = ["scan_lockup_*"]
 reason = "lockup latches join the receive and transmit halves of each port's scan chain"
 
 # crossings
+# the completed flops of u_rx_port_reset_sync and u_tx_port_reset_sync keep
+# the name of the net that they drive in the netlist, the d input of the
+# port-side ready synchronizer
 [[crossing]]
 scheme = "synchroniser"
 from = ["ch_ack_reg", "hc_req_reg", "stop_req_pass_reg", "u_clock_stop.stop_ack_core_reg",
@@ -114,7 +117,7 @@ from = ["ch_ack_reg", "hc_req_reg", "stop_req_pass_reg", "u_clock_stop.stop_ack_
   "g_port[*].u_tx_fifo.rd_pointer[*]_reg", "g_port[*].u_tx_fifo.rd_pointer_gray[*]_reg",
   "g_port[*].u_tx_fifo.u_wr_pointer_sync.d[*]_reg",
   "g_port[*].u_rx_core_reset_sync.completed_reg", "g_port[*].u_tx_core_reset_sync.completed_reg",
-  "g_port[*].u_rx_port_reset_sync.completed_reg", "g_port[*].u_tx_port_reset_sync.completed_reg"]
+  "g_port[*].u_rx_fifo_wr_ready_sync.d_reg", "g_port[*].u_tx_fifo_rd_ready_sync.d_reg"]
 reason = "handshake levels, clock-alive toggles, Gray-coded FIFO pointers, each port domain's report that it has been through a core reset and the core's report that it has been through a port reset, each through a two-flop synchronizer"
 
 [[crossing]]
@@ -140,8 +143,8 @@ modes = ["func"]
 from = ["core_rst_n", "mii*_rx_rst_n", "mii*_tx_rst_n"]
 to = ["g_port[*].u_rx_core_reset_sync.g_report.asserted_reg", "g_port[*].u_rx_core_reset_sync.completed_reg",
   "g_port[*].u_tx_core_reset_sync.g_report.asserted_reg", "g_port[*].u_tx_core_reset_sync.completed_reg",
-  "g_port[*].u_rx_port_reset_sync.g_report.asserted_reg", "g_port[*].u_rx_port_reset_sync.completed_reg",
-  "g_port[*].u_tx_port_reset_sync.g_report.asserted_reg", "g_port[*].u_tx_port_reset_sync.completed_reg"]
+  "g_port[*].u_rx_port_reset_sync.g_report.asserted_reg", "g_port[*].u_rx_fifo_wr_ready_sync.d_reg",
+  "g_port[*].u_tx_port_reset_sync.g_report.asserted_reg", "g_port[*].u_tx_fifo_rd_ready_sync.d_reg"]
 reason = "a reset clears the two report flops of its synchronizer in a neighbouring domain even with that domain's clock stopped, and they set only after the indication behind them has fallen and risen, with 0 at the input of completed at any release, so that the FIFO sides of the reset's own domain stay in reset until the other sides have been cleared"
 
 [[crossing]]
