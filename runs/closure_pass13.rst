@@ -124,11 +124,62 @@ load (a cut frame that starts 100 ns after core_rst_n falls), which the
 bench of ``a3dfb6c`` accepts under the documented clearing time; every
 other unit test passed.
 
+Sign-off command
+----------------
+
+``make signoff`` started the sign-off command at about 20:40. By 21:27 it
+had reported these checks (the rest, DRC, mutants, levels, goals, faults and
+the record, were still running):
+
+.. table:: Sign-off checks of the run of de4ce46 reported by 21:27
+
+   ============  =======  ==========================================================
+   Check         Result   Figures
+   ============  =======  ==========================================================
+   design        pass     14 of 14
+   size          pass     2 of 2
+   bench         pass     29 of 29
+   structure     pass     7 of 7
+   equiv         pass     6 of 6
+   coverage      pass     3 of 3
+   placement     pass     4 of 4
+   grid          pass     7 of 7
+   macros        pass     11 of 11
+   parasitics    pass     3 of 3
+   corners       pass     12 of 12
+   power         pass     16 of 16
+   ir            pass     2 of 2
+   gatesim       pass     24 of 24
+   lvs           pass     11 of 11
+   routing       pass     6 of 6
+   sdc           pass     34 of 34
+   constrained   pass     19 of 19
+   exceptions    pass     3 of 3
+   crossings     fail     4 of 8: the completed flops of u_rx/tx_port_reset_sync
+                          are named after the net that they drive in the netlist,
+                          so the entries of ``de4ce46`` matched nothing; with the
+                          entries of ``d409e2b`` a run of this check alone on the
+                          same final database passes 8 of 8
+   antenna       open     19 nets (u_pass_through.rd_stage[48] on met2 at ratio
+                          1,586, tie_GCL_hi on met3 at the GCL SRAM's csb1)
+   electrical    open     slew 1,582, 305 and 204 pins at ss, tt and ff (worst the
+                          diodes on wire6494's net, 8.542 ns at ss); capacitance
+                          87, 7 and 4 pins (wire6494/X 453.1 fF)
+   slack         open     setup -3.665 ns at ss on 440 endpoints (update_refill_reg
+                          to tokens[234]_reg); recovery -0.791 ns at ss at one pin;
+                          shift hold -0.120 ns at ff on 43 endpoints and -0.027 ns
+                          at tt on one (port 4 receive registers)
+   clocks        open     clock slew 210.6 ps at tt on 81 of 21,852 pins
+                          (u_tx_select.bus_wdata[12]_reg/CLK); port skews pass
+   ============  =======  ==========================================================
+
 What did not happen
 -------------------
 
-The session that started the run ended before the hand-off views and the
-sign-off command had finished, so the run has no sign-off verdict, no
-gate-level clock-stop results and no measured total time.
+The session that started the run ended while the sign-off command was still
+running DRC and the mutants, so the run has no sign-off verdict, no
+clock-stop check of its gate-level runs (``make clockstop_netlist``) and no
+measured total time. With the crossing entries of ``de4ce46`` its verdict
+could not have been better than SIGNOFF FAIL.
 The build folder of the run stays at ``/var/cache/galeras_tsw/run6`` on the
 machine that ran it, where ``make signoff`` would go on from the views.

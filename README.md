@@ -6,7 +6,7 @@ Galeras-TSW is the relay of a six-port 100BASE-T1 zonal Ethernet switch. It rece
 
 The picture is the final database of the run of commit fa3dd91 (`runs/closure_pass12.rst`), drawn by `flow/picture.py` from its DEF: cells are coloured by unit (header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red at the corridor's west end, antenna diodes and other top-level cells light blue), SRAMs dark grey (the FDB and gate list row under the corridor, the packet buffer row on the south edge), wires not drawn.
 
-**The block is not signed off, and the layout of its mended RTL has no sign-off yet.** Six defects of the RTL were found at the block's ports and in its reset crossings after the run of fa3dd91, and are mended in commits 9d2f913 and de4ce46, each with a test that fails before the mend: a frame started under a gate while the previous frame still filled the transmit FIFO could end after the gate closed; a gate list access that timed out left tx_select waiting and carried out a later request as a list access; the frame after one cut by a transmit reset followed it by 20 clocks; a port reset reached the queue manager's capture flops as asynchronous data, and the core reset reached the port sides of the FIFOs the same way; a core reset during a register read gave reg_ack without reg_err and with cleared data; a host reset cleared the held register request while csr could sample it. A clean-clone `make signoff` of de4ce46 started at 15:56 UTC on 2026-12-24 (`runs/closure_pass13.rst`, `runs/final_pass13.png`) and wrote its final database at 20:09: routing converged, with 265 of overflow after the trees against 1,384 on fa3dd91; on its extracted wires core setup is -3.659 ns on 439 endpoints (TNS -753.8 ns) at ss, one reset pin misses recovery by 0.787 ns, functional hold is met at ff and shift hold misses by 0.103 ns, `tests/clocks` fails only at ss (core 5.059 ns and 1.475 ns of skew, rx3 skew 0.671 ns), 19 nets stay over the antenna ratio and utilization is 49.2%. Its worst paths and the recovery miss are drivers that the ECO's diode rounds loaded after its repair. The session that ran it ended before the run's hand-off views and sign-off command had finished, so it has no verdict and no gate-level results. Every layout figure below is of fa3dd91 and so of the RTL before the mends; the function figures name the commit they come from.
+**The block is not signed off, and the layout of its mended RTL has no sign-off yet.** Six defects of the RTL were found at the block's ports and in its reset crossings after the run of fa3dd91, and are mended in commits 9d2f913 and de4ce46, each with a test that fails before the mend: a frame started under a gate while the previous frame still filled the transmit FIFO could end after the gate closed; a gate list access that timed out left tx_select waiting and carried out a later request as a list access; the frame after one cut by a transmit reset followed it by 20 clocks; a port reset reached the queue manager's capture flops as asynchronous data, and the core reset reached the port sides of the FIFOs the same way; a core reset during a register read gave reg_ack without reg_err and with cleared data; a host reset cleared the held register request while csr could sample it. A clean-clone `make signoff` of de4ce46 started at 15:56 UTC on 2026-12-24 (`runs/closure_pass13.rst`, `runs/final_pass13.png`) and wrote its final database at 20:09: routing converged, with 265 of overflow after the trees against 1,384 on fa3dd91; on its extracted wires core setup is -3.659 ns on 439 endpoints (TNS -753.8 ns) at ss, one reset pin misses recovery by 0.787 ns, functional hold is met at ff and shift hold misses by 0.103 ns, `tests/clocks` fails only at ss (core 5.059 ns and 1.475 ns of skew, rx3 skew 0.671 ns), 19 nets stay over the antenna ratio and utilization is 49.2%. Its worst paths and the recovery miss are drivers that the ECO's diode rounds loaded after its repair. Its sign-off command had passed routing, LVS, equivalence, gate-level simulation (24 of 24 runs), power and IR drop by 21:27 UTC, and left antenna (19 nets), slack (setup -3.665 ns, the recovery miss, shift hold -0.120 ns at ff), clocks (clock slew 210.6 ps at tt on 81 pins) and electrical open, with DRC and the mutants still running. Its crossings check failed because two report flops were listed under their RTL names, which the netlist does not keep; commit d409e2b lists them as the netlist names them, and that check alone then passes 8 of 8 on the same database. The run has no verdict in this README. Every layout figure below is of fa3dd91 and so of the RTL before the mends; the function figures name the commit they come from.
 
 Release 1.0 is commit 461d378 (`runs/closure_pass9.rst`). The latest whole run is the clean-clone `make signoff` of commit fa3dd91 (`runs/closure_pass12.rst`): a clone of a764b14 built synthesis to placement from an empty build folder on 8 threads (1,288 s), pulled fa3dd91, whose stamps of those stages hold the same inputs, and ran `make signoff` from the tree stage at 10:27 UTC on 2026-12-23. That session ended during the ECO stage; `make signoff` in the same clone then finished the ECO and everything after it (21,122 s from 15:21 UTC, partly beside scratch sessions and CI), so the run has no single measured time. The sign-off command ended `SIGNOFF OPEN`: 24 checks pass, among them routing, DRC, LVS, equivalence, gate-level simulation, mutants, IR drop and power, and every recovery, removal and pulse-width check in both modes; antenna (14 nets; 46 on run B of 267691e), slack (setup -4.659 ns at ss on 192 endpoints, whose worst path the ECO made by cloning a gate 480 um from its driver; hold -0.078 ns at ff in shift mode on 4 synchronizer inputs), clocks (clock slew 173.5 ps at tt on 50 pins; 266.8 ps on 765 in run B; the core port skew now passes) and electrical (1,357 slew and 67 capacitance pins at ss, port 4 and port 2 receive registers) stay open. Every figure of the table below comes from that run unless it names another.
 
@@ -56,7 +56,7 @@ Closed: the specification, interface manual and review table under `doc/`; the f
 
 Open, with their figures in the table above and in `signoff/pending`:
 
-- The sign-off of the mended RTL: the run of de4ce46 reached its final database, the project's reports and checks on it (figures above and in `runs/closure_pass13.rst`), but not the end of its hand-off views or the sign-off command. Its setup (-3.659 ns), its recovery miss, its shift hold, its slew and capacitance pins, its core clock at ss and its utilization are open; the ECO's diode rounds load drivers after its repair, and a repair after the last round is the next change, not yet made. The table's layout figures, the gate-level clock-stop results and the hand-off views are those of fa3dd91, whose RTL has the six defects.
+- The sign-off of the mended RTL: the run of de4ce46 reached its final database, the project's reports and checks on it (figures above and in `runs/closure_pass13.rst`), and most of the sign-off command's checks (above), but no verdict. Its setup (-3.659 ns), its recovery miss, its shift hold, its slew and capacitance pins, its core clock at ss and its utilization are open; the ECO's diode rounds load drivers after its repair, and a repair after the last round is the next change, not yet made. The table's layout figures, the gate-level clock-stop results and the hand-off views are those of fa3dd91, whose RTL has the six defects.
 - A port whose clock is stopped with its alive flop at 1 is marked up for 16 core cycles after a core reset, against the specification's rule that both clock detectors start as down. It was found while the mutant cases were written and is not mended; `make misses` runs its two cases, of which the receive one fails (receive port 1 up in 16 of 40 core cycles after the reset) and the transmit one passes only because tx_up waits for the stopped transmit link (`doc/verification.rst`).
 
 The items below are those of the sign-off of fa3dd91.
