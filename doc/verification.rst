@@ -693,7 +693,7 @@ first cell, and adds one-clock receive resets of port 2 between a class 7
 frame's first cell and its decision, each followed by a frame from port 0
 that must reach port 4. The gates run holds a class 2 frame on port 4 to
 the next entry after a cut-through copy that was cut after fewer than ten
-words, which counts two words ahead. The psfp run passes a second frame on
+words, whose start counts five words ahead. The psfp run passes a second frame on
 every other stream, so that the passed and dropped counts share no bit.
 
 The cutthrough run holds the flooded copy on port 4 to the transmit edge on

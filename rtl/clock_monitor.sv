@@ -8,6 +8,7 @@ module clock_monitor (
   logic       toggle_sync;
   logic       toggle_last;
   logic [4:0] quiet_cycles;
+  logic [1:0] settle;
 
   sync_2ff u_sync (
     .clk   (clk),
@@ -17,13 +18,20 @@ module clock_monitor (
   );
 
   // starts as down, so that a port is only used once its clock is seen
+  // The synchronizer leaves reset at 0 whatever the alive flop holds, so
+  // changes are counted only from the third cycle after a reset, once both
+  // compared samples come from the flop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_last <= 1'b0;
+      settle <= 2'd0;
       quiet_cycles <= 5'd16;
     end else begin
       toggle_last <= toggle_sync;
-      if (toggle_sync != toggle_last) begin
+      if (settle != 2'd3) begin
+        settle <= settle + 2'd1;
+      end
+      if ((settle == 2'd3) && (toggle_sync != toggle_last)) begin
         quiet_cycles <= 5'd0;
       end else if (quiet_cycles != 5'd16) begin
         quiet_cycles <= quiet_cycles + 5'd1;

@@ -690,7 +690,7 @@ module galeras_tsw #(
   logic [PORTS-1:0]   sel_valid;
   logic [3*PORTS-1:0] sel_class;
   logic [8*PORTS-1:0] gate_ok;
-  logic [4*PORTS-1:0] words_ahead;
+  logic [6*PORTS-1:0] words_ahead;
 
   tx_select u_tx_select (
     .clk            (core_clk_root),
@@ -864,7 +864,7 @@ module galeras_tsw #(
       .idle              (tx_idle[p]),
       .ev_tx_frame       (ev_tx_frame[p]),
       .ev_tx_abort       (ev_tx_abort[p]),
-      .words_ahead       (words_ahead[4*p +: 4]),
+      .words_ahead       (words_ahead[6*p +: 6]),
       .rx_words          (rx_words),
       .rx_end_valid      (end_valid),
       .rx_end_good       (end_good),

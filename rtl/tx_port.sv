@@ -13,7 +13,7 @@ module tx_port (
   output logic         idle,
   output logic         ev_tx_frame,
   output logic         ev_tx_abort,
-  output logic [3:0]   words_ahead,
+  output logic [5:0]   words_ahead,
   input  logic [59:0]  rx_words,
   input  logic [5:0]   rx_end_valid,
   input  logic [5:0]   rx_end_good,
@@ -97,6 +97,9 @@ module tx_port (
   logic        abort_entry;
   logic        down_now;
   logic [9:0]  start_last_word;
+  logic [9:0]  start_history;
+  logic [9:0]  start_window;
+  logic [3:0]  starts_ahead;
 
   // port state
   clock_monitor u_monitor (
@@ -328,13 +331,26 @@ module tx_port (
 
   // words ahead of a new frame on the wire
   // counted for a start two cycles later, so the write of this cycle and an
-  // abort entry of the next are included. A frame of fewer than ten words
-  // may not have finished its preamble yet, which adds two words.
+  // abort entry of the next are included. The FIFO and mii_tx hold at most
+  // nine entries, so a frame start with fewer than ten data entries written
+  // after it may still have its preamble and the gap before it ahead, five
+  // words for each such start.
+  assign start_window = (fifo_write && !fifo_wdata[36]) ? {start_history[8:0], fifo_wdata[34]} : start_history;
+
+  always_comb begin
+    starts_ahead = 4'd0;
+    for (int entry = 0; entry < 10; entry++) begin
+      starts_ahead = starts_ahead + {3'd0, start_window[entry]};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      words_ahead <= 4'd0;
+      start_history <= 10'd0;
+      words_ahead <= 6'd0;
     end else begin
-      words_ahead <= 4'd9 - fifo_free + {3'd0, fifo_write} + {3'd0, abort_now && wrote_any} + ((wrote_any && (word < 10'd10)) ? 4'd2 : 4'd0);
+      start_history <= start_window;
+      words_ahead <= 6'd9 - {2'd0, fifo_free} + {5'd0, fifo_write} + {5'd0, abort_now && wrote_any} + {starts_ahead, 2'd0} + {2'd0, starts_ahead};
     end
   end
 

@@ -4,7 +4,7 @@ module tx_select (
   input  logic        scan_en,
   input  logic [47:0] queue_nonempty,
   input  logic [5:0]  port_busy,
-  input  logic [23:0] words_ahead,
+  input  logic [35:0] words_ahead,
   output logic [5:0]  sel_valid,
   output logic [17:0] sel_class,
   output logic [47:0] gate_ok,
@@ -782,10 +782,10 @@ module tx_select (
   // the time left is first reduced by the words still ahead on the wire,
   // at 320 ns each
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_wire
-    logic [6:0] word_units;
+    logic [8:0] word_units;
 
-    assign word_units = {3'd0, words_ahead[port * 4 +: 4]} + {1'b0, words_ahead[port * 4 +: 4], 2'd0};
-    assign time_after_wire[port] = time_left[port] - {13'd0, word_units, 6'd0};
+    assign word_units = {3'd0, words_ahead[port * 6 +: 6]} + {1'b0, words_ahead[port * 6 +: 6], 2'd0};
+    assign time_after_wire[port] = time_left[port] - {11'd0, word_units, 6'd0};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -23,8 +23,8 @@ Time and gate control lists
    scan_en         1      in         forces the clock gates open
    queue_nonempty  48     in         bit 8p+c set while queue c of port p holds a frame
    port_busy       6      in         port has a frame in transmission or starting
-   words_ahead     24     in         words of the previous frame still ahead on the wire,
-                                     bits [4p+3:4p] for port p (see tx_port)
+   words_ahead     36     in         words of the previous frames still ahead on the wire,
+                                     bits [6p+5:6p] for port p (see tx_port)
    sel_valid       6      out        port has a class to start (registered)
    sel_class       18     out        class to start, bits [3p+2:3p] for port p (registered)
    gate_ok         48     out        bit 8p+c set while class c of port p may start a frame
@@ -118,8 +118,9 @@ A class may start a frame on a port when its gate is open and the time left
 in the current entry covers the rest of the previous frame and then the
 transmission of the longest frame that the class allows. A start can be
 granted while the previous frame still fills the transmit FIFO, so the rest
-of that frame is counted as W(p) x 320 ns, where W(p) is words_ahead of port
-p. The transmission time of class c is
+of that frame, with the gaps and preambles of any short frames still ahead,
+is counted as W(p) x 320 ns, where W(p) is words_ahead of port p. The
+transmission time of class c is
 
    T(c) = (MAX_SDU(c) + 20) x 80 ns
 

@@ -193,9 +193,15 @@ still ahead of a new frame on the wire: the entries that fifo_free shows as
 taken, the word held by mii_tx, the write of the current cycle and an abort
 entry decided in the current cycle. The last two are included because
 fifo_free shows a write only in the next cycle and words_ahead is registered,
-while the gate check is made for a start two cycles later. A frame that wrote
-at least one word but fewer than ten adds two words, because its preamble may
-not have been sent yet. words_ahead is therefore at most 13.
+while the gate check is made for a start two cycles later. The FIFO and
+mii_tx hold at most nine entries, so the start of a frame is past on the wire
+once ten data entries have been written from it on. Until then the frame's
+preamble and the interframe gap before it may still be ahead, and the port
+adds five words for it. This holds for every frame whose first word is among
+the last ten data entries written, so a run of short frames (a cut-through
+copy cut after a few words) is counted with each of its gaps. words_ahead is
+therefore at most 61 (nine entries, the write, the abort entry and ten
+starts).
 
 Cut-through timing
 ==================
@@ -335,7 +341,7 @@ join the three units.
    idle               1      out        no frame in progress, or port down
    ev_tx_frame        1      out        one cycle per frame sent in full
    ev_tx_abort        1      out        one cycle per frame cut short or dropped
-   words_ahead        4      out        words still ahead of a new frame on the wire
+   words_ahead        6      out        words still ahead of a new frame on the wire
                                         (registered)
    rx_words           60     in         rxq_words of the six receive ports
    rx_end_valid       6      in         end_valid of the six receive ports

@@ -9,7 +9,7 @@ module tb_tx_select;
   logic        rst_n = 1'b1;
   logic [47:0] queue_nonempty = '0;
   logic [5:0]  port_busy = '0;
-  logic [23:0] words_ahead = '0;
+  logic [35:0] words_ahead = '0;
   logic [5:0]  sel_valid;
   logic [17:0] sel_class;
   logic [47:0] gate_ok;
@@ -135,7 +135,7 @@ module tb_tx_select;
   endfunction
 
   function automatic int words_of(input int port);
-    return int'(words_ahead[port * 4 +: 4]);
+    return int'(words_ahead[port * 6 +: 6]);
   endfunction
 
   function automatic int time_needed(input int port, input int class_index);
@@ -364,7 +364,7 @@ module tb_tx_select;
       if (zero_words[port]) begin
         words = 0;
       end
-      words_ahead[port * 4 +: 4] = 4'(words);
+      words_ahead[port * 6 +: 6] = 6'(words);
     end
   end
 
