@@ -240,7 +240,12 @@ Runs
                           all six lists entries of 1 ns that keep the list SRAM busy, where a
                           list write that times out must change nothing, a MAX_SDU write after
                           it must land in its register, and a list read that times out must
-                          leave GATE_STATUS and GATE_ENABLE answering at once
+                          leave GATE_STATUS and GATE_ENABLE answering at once; on port 5 six
+                          open entries of 20.25 to 21.5 us for classes 3 and 7, each with a
+                          queued 100-byte class 3 frame, a 28-byte class 7 runt cut through
+                          behind it as 12 bytes and an inverted FCS, and a second 100-byte class 3
+                          frame queued while the runt is written, which must end inside the open
+                          entry or wait for the class 3 entry after it
    +test=badfcs           bad FCS, receive error, odd length and truncation on classes 7 and 6 (cut
                           short) and classes 0 to 5 (dropped); flooded bad frames; runts; a station
                           whose frame was bad is not learned; class 7 frames that end with their
@@ -335,18 +340,27 @@ were dropped and those cut off from 33 ns on were carried out. The testbench
 takes a write as crossed after 3 core cycles, as described above, and accepts
 either outcome before that.
 
-A port whose clock is stopped with its alive flop at 1 is marked up for 16
-core cycles after a core reset, because the synchronizer behind the flop
-starts from 0 and its first edge after the reset counts as a change. The
-specification says that both detectors start as down after a core reset.
-This is an open fault of the RTL. ``make misses`` runs the two cases of it in
-the crossings bench (plusarg ``+misses``), which stop the receive or transmit
-clock of port 1 with the flop at 1, reset the core, and watch the port for 40
-core cycles and in the earliest PORT_STATUS read. The receive case fails:
-receive port 1 is up in 16 of the 40 cycles, and PORT_STATUS reads 0x3F3F
-320 ns after the reset. The transmit case passes, since tx_up also waits for
-the transmit link to return, which needs the stopped clock, although its
-detector is up for the same 16 cycles. Neither case is in ``make ci``.
+A port reset pulsed while that port's receive clock is stopped with its alive
+flop at 1 clears the flop without a clock edge, so the detector sees one
+change and marks the port up for 16 core cycles, of which those after the
+core's view of the reset has risen again show the port up. This is an open
+fault of the RTL against the specification's rule that a port is used only
+once its clock has been seen. ``make misses`` runs its case in the crossings
+bench (plusarg ``+misses``): with a 40 ns pulse receive port 1 is up in 12 of
+the 43 core cycles watched and one of three PORT_STATUS reads shows it up. The
+same case with a 200 ns pulse passes only because the detector's 16 cycles
+end before the reset indication rises. Pulses of under about 150 ns are
+expected to fail the same way. The transmit side was not tried. The case is
+not in ``make ci``.
+
+The gates run declares a gate's end against its reference mark, which lags
+the time register by an amount that was not measured, so a frame that ends
+less than that lag after its gate closes is not caught. Before the mend of
+words_ahead for short frames, the case on port 5 failed at four of its six
+entries, the least by 99 ns. The runt in that case is cut through after 12
+bytes only while it starts within about 0.2 us of its scripted time. If a
+later timing change moves it out of that window, the runt is stored and
+dropped, and the case then fails on its expected outcome.
 
 Code that the runs do not reach is listed under the coverage results.
 
@@ -408,6 +422,9 @@ cleared at the second or third. In the core-stop cases the port side of the
 reset port's FIFO must also show no free slot and no entry until the core
 clock returns. Two of them also stop the port's clocks through the reset and
 restart them about 12.6 us before the core clock.
+Two cases stop the receive or the transmit clock of port 1 with its alive
+flop at 1, reset the core, and check that the port stays down for 40 core
+cycles after the release and in the earliest PORT_STATUS read.
 
 In ``tests/unit/control`` the 49 bits of the held register request reach csr
 with delays of their own, 0.02 to 2.42 ns, and a host reset falls from 0.4 ns
@@ -435,6 +452,10 @@ request. No unit may then see a write other than the one sent.
                                                             check only
    host reset against the sampling edge         pass        fail (56a284e): a unit sees a write mixed from two
    (tests/unit/control)                                     requests
+   receive detector after a core reset, port    pass        fail (8f43e81): receive port 1 up in 16 of 40 core
+   clock stopped with the alive flop at 1                   cycles, PORT_STATUS 0x3F3F 320 ns after the reset
+   transmit detector after a core reset, same   pass        pass (8f43e81), the detector is up for 16 cycles but
+                                                            tx_up waits for the transmit link
    ===========================================  ==========  ====================================================
 
 Clock-stop check

@@ -822,6 +822,54 @@ def gates(script):
     script.write(gate_register(4, GATE_ENABLE), 0)
     script.drain(1000)
 
+    # class 3 frame C queued behind a cut-through copy B cut after three words, while frame A ahead of B is still
+    # on the wire: the gap and preamble of B count against the time left, so C ends before the close or waits
+    script.write(max_sdu(3), 100)
+    script.write(max_sdu(7), 100)
+    script.write(TIME_SET_LOW, 0)
+    script.write(TIME_SET_HIGH, 0)
+    script.mark(4)
+    script.time_ns = 0
+
+    # a held C leaves in the class 3 entry after each open one, so the next A keeps its timing
+    base = 10000
+    closed = 14000
+    spare = 12000
+    lengths = (20250, 20500, 20750, 21000, 21250, 21500)
+    entries = []
+    for opened in lengths:
+        entries += [(0x00, closed), (0x88, opened), (0x08, spare)]
+    for entry, (open_classes, interval) in enumerate(entries):
+        script.write(gcl(5, entry), (open_classes << 24) | interval)
+    script.write(gate_register(5, LIST_LENGTH), len(entries))
+    script.write(gate_register(5, BASE_TIME_LOW), base)
+    script.write(gate_register(5, BASE_TIME_HIGH), 0)
+    script.write(gate_register(5, GATE_ENABLE), 1)
+
+    # B is decided just after A's last word is written and leaves as 12 bytes and the inverted FCS. Its start is
+    # tight, because 0.2 us either way changes the copy by a word and 0.3 us earlier it is stored and dropped.
+    start = base
+    for opened in lengths:
+        opens = start + closed
+        closes = opens + opened
+        script.gate(5, 3, opens - 500, closes)
+        script.gate(5, 7, opens - 500, closes)
+        script.gate(5, 3, closes, closes + spare)
+        script.until(start + 500)
+        send(script, 0, station(5), length=100, pcp=3)
+        script.until(opens - frame_ns(100, gap=0) + 7000)
+        send(script, 2, station(5), length=100, pcp=3)
+        script.until(opens + 4100)
+        send(script, 1, station(5), length=28, pcp=7)
+        start = closes + spare
+
+    script.until(start)
+    script.write(gate_register(5, GATE_ENABLE), 0)
+    script.drain(1000)
+    script.write(max_sdu(3), 64)
+    script.write(max_sdu(7), 64)
+    check_buffer_empty(script)
+
 
 def regport(script):
     """Register port protocol, accesses against core stop and core reset, and refused addresses."""

@@ -1256,29 +1256,16 @@ module crossings_tb;
     check_buffer();
   endtask
 
-  // a port clock stopped after the edge that set its alive flop, then a
-  // core reset once the port reads as down. The detector must hold the port
-  // down from the release on, so the first PORT_STATUS read allowed after
-  // the reset must show it down too.
-  task automatic test_core_reset_after_clock_stop(input bit transmit);
-    string name;
+  // stop a clock of port 1 just after the edge that set its alive flop, and
+  // wait until PORT_STATUS shows that direction down
+  task automatic stop_port_1_with_alive_flop_high(input bit transmit);
     string side;
     int status_bit;
     bit flop;
-    bit up;
-    bit alive;
-    int first_up;
-    int up_cycles;
-    int alive_cycles;
     logic [31:0] value;
-    realtime release_time;
-    realtime answer_time;
     side = transmit ? "transmit" : "receive";
     status_bit = transmit ? 9 : 1;
-    name = $sformatf("%s_clock_stop_then_core_reset", side);
-    begin_case(name);
 
-    // stop with the alive flop at 1
     flop = 1'b0;
     for (int count = 0; count < 4 && !flop; count++) begin
       if (transmit) begin
@@ -1302,7 +1289,6 @@ module crossings_tb;
       fail($sformatf("the alive flop of %s port 1 is 0 with its clock stopped", side));
     end
 
-    // port down before the reset
     value = 32'hffffffff;
     for (int count = 0; count < 20 && value[status_bit]; count++) begin
       register_read(16'h0100, value);
@@ -1310,6 +1296,29 @@ module crossings_tb;
     if (value[status_bit]) begin
       fail($sformatf("%s port 1 still reads as up with its clock stopped (PORT_STATUS 0x%04h)", side, value[15:0]));
     end
+  endtask
+
+  // a core reset while a port clock is stopped with its alive flop at 1. The
+  // port must stay down from the release on, in the first PORT_STATUS read
+  // allowed after the reset too.
+  task automatic test_stopped_port_stays_down_after_core_reset(input bit transmit);
+    string name;
+    string side;
+    int status_bit;
+    bit up;
+    bit alive;
+    int first_up;
+    int up_cycles;
+    int alive_cycles;
+    logic [31:0] value;
+    realtime release_time;
+    realtime answer_time;
+    side = transmit ? "transmit" : "receive";
+    status_bit = transmit ? 9 : 1;
+    name = $sformatf("stopped_%s_port_stays_down_after_core_reset", side);
+    begin_case(name);
+
+    stop_port_1_with_alive_flop_high(transmit);
 
     core_rst_n = 1'b0;
     #80.0;
@@ -1386,6 +1395,87 @@ module crossings_tb;
     end_case(name);
   endtask
 
+  // a reset pulse on mii1_rx_rst_n while the receive clock of port 1 is
+  // stopped with its alive flop at 1. The reset clears the flop without a
+  // clock edge, which the detector sees as one change, and the port must
+  // still stay down through the pulse and for 40 core cycles after it.
+  task automatic test_stopped_port_stays_down_after_port_reset(input realtime width);
+    string name;
+    bit window_open;
+    bit up;
+    int cycles;
+    int up_cycles;
+    int reads;
+    int up_reads;
+    logic [31:0] value;
+    realtime pulse_end;
+    realtime first_up;
+    realtime first_up_read;
+    name = $sformatf("stopped_receive_port_stays_down_after_port_reset_%0dns", int'(width));
+    begin_case(name);
+
+    stop_port_1_with_alive_flop_high(1'b0);
+    if (dut.rx_up[1]) begin
+      fail("receive port 1 is up before the reset pulse");
+    end
+
+    @(posedge host_clk);
+    #1.0;
+    window_open = 1'b1;
+    pulse_end = 0.0;
+    cycles = 0;
+    up_cycles = 0;
+    reads = 0;
+    up_reads = 0;
+    fork
+      begin
+        rx_rst_n[1] = 1'b0;
+        #(width);
+        rx_rst_n[1] = 1'b1;
+        pulse_end = $realtime;
+        repeat (40) @(posedge core_clk);
+        window_open = 1'b0;
+      end
+
+      begin
+        while (window_open) begin
+          @(posedge core_clk);
+          #1.0;
+          cycles++;
+          up = dut.rx_up[1];
+          if (up && up_cycles == 0) begin
+            first_up = $realtime;
+          end
+          up_cycles += int'(up);
+        end
+      end
+
+      begin
+        while (window_open) begin
+          register_read(16'h0100, value);
+          reads++;
+          if (value[1] && up_reads == 0) begin
+            first_up_read = $realtime;
+          end
+          up_reads += int'(value[1]);
+        end
+      end
+    join
+
+    if (dut.g_port[1].u_mii_rx.alive_toggle) begin
+      fail("the alive flop of receive port 1 is still 1 after the reset pulse");
+    end
+    if (up_cycles > 0) begin
+      fail($sformatf("receive port 1 was up in %0d of %0d core cycles, first %0.1f ns after the reset pulse ended",
+                     up_cycles, cycles, first_up - pulse_end));
+    end
+    if (up_reads > 0) begin
+      fail($sformatf("%0d of %0d PORT_STATUS reads show receive port 1 up, the first answered %0.1f ns after the pulse ended",
+                     up_reads, reads, first_up_read - pulse_end));
+    end
+    end_case(name);
+  endtask
+
   initial begin
     test_receive_reset_at_grant(0.3);
     test_receive_reset_at_grant(0.8);
@@ -1399,11 +1489,13 @@ module crossings_tb;
     test_port_reset_in_core_stop(1'b1, 8);
     test_port_reset_in_port_and_core_stop(1'b0);
     test_port_reset_in_port_and_core_stop(1'b1);
+    test_stopped_port_stays_down_after_core_reset(1'b0);
+    test_stopped_port_stays_down_after_core_reset(1'b1);
 
     // known misses, left out of the default run
     if ($test$plusargs("misses")) begin
-      test_core_reset_after_clock_stop(1'b0);
-      test_core_reset_after_clock_stop(1'b1);
+      test_stopped_port_stays_down_after_port_reset(40.0);
+      test_stopped_port_stays_down_after_port_reset(200.0);
     end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

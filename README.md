@@ -57,7 +57,7 @@ Closed: the specification, interface manual and review table under `doc/`; the f
 Open, with their figures in the table above and in `signoff/pending`:
 
 - The sign-off of the mended RTL: the run of de4ce46 reached its final database, the project's reports and checks on it (figures above and in `runs/closure_pass13.rst`), and most of the sign-off command's checks (above), but no verdict. Its setup (-3.659 ns), its recovery miss, its shift hold, its slew and capacitance pins, its core clock at ss and its utilization are open; the ECO's diode rounds load drivers after its repair, and a repair after the last round is the next change, not yet made. The table's layout figures, the gate-level clock-stop results and the hand-off views are those of fa3dd91, whose RTL has the six defects.
-- A port whose clock is stopped with its alive flop at 1 is marked up for 16 core cycles after a core reset, against the specification's rule that both clock detectors start as down. It was found while the mutant cases were written and is not mended; `make misses` runs its two cases, of which the receive one fails (receive port 1 up in 16 of 40 core cycles after the reset) and the transmit one passes only because tx_up waits for the stopped transmit link (`doc/verification.rst`).
+- A port reset pulsed while the port's receive clock is stopped with its alive flop at 1 marks the port up for up to 16 core cycles, against the specification's rule that a port is used only once its clock has been seen. It was found while the clock detector was mended for a core reset (752b2ba) and is not mended; `make misses` runs its case, which fails with a 40 ns pulse (`doc/verification.rst`).
 
 The items below are those of the sign-off of fa3dd91.
 
