@@ -355,9 +355,8 @@ not in ``make ci``.
 
 The gates run declares a gate's end against its reference mark, which lags
 the time register by an amount that was not measured, so a frame that ends
-less than that lag after its gate closes is not caught. Before the mend of
-words_ahead for short frames, the case on port 5 failed at four of its six
-entries, the least by 99 ns. The runt in that case is cut through after 12
+less than that lag after its gate closes is not caught. The runt in the
+case on port 5 is cut through after 12
 bytes only while it starts within about 0.2 us of its scripted time. If a
 later timing change moves it out of that window, the runt is stored and
 dropped, and the case then fails on its expected outcome.
@@ -431,32 +430,25 @@ with delays of their own, 0.02 to 2.42 ns, and a host reset falls from 0.4 ns
 after to 2.8 ns before the core edge at which csr samples the synchronized
 request. No unit may then see a write other than the one sent.
 
-.. table:: Results of the crossing cases (mended RTL and the RTL before each mend)
+.. table:: Cases of the crossing benches
 
-   ===========================================  ==========  ====================================================
-   Case                                         Mended RTL  RTL before the mend
-   ===========================================  ==========  ====================================================
-   receive resets at the grant, 0.3 and 0.8 ns  pass        fail (56a284e): port 2 forwards none of three
-                                                            frames after the reset, and 127 of 128 cells are
-                                                            free
-   transmit resets at the read, 0.3 and 0.8 ns  pass        fail (56a284e): port 5 loses a frame and sends an
-                                                            800-byte copy with a bad FCS
-   core reset at a receive write                pass        fail (56a284e): a 196-byte frame leaves five ports
-                                                            with a bad FCS after the reset
-   core reset at a transmit load                pass        pass (56a284e)
-   receive resets in a core stop, 2 cases       pass        fail (56a284e and 9d2f913) at the port-side check
-                                                            only; the frame checks pass there, because the
-                                                            core side is cleared at the core edge at which its
-                                                            synchronizer first shows the new pointer
-   transmit resets in a core stop, 2 cases      pass        pass (56a284e), fail (9d2f913) at the port-side
-                                                            check only
-   host reset against the sampling edge         pass        fail (56a284e): a unit sees a write mixed from two
-   (tests/unit/control)                                     requests
-   receive detector after a core reset, port    pass        fail (8f43e81): receive port 1 up in 16 of 40 core
-   clock stopped with the alive flop at 1                   cycles, PORT_STATUS 0x3F3F 320 ns after the reset
-   transmit detector after a core reset, same   pass        pass (8f43e81), the detector is up for 16 cycles but
-                                                            tx_up waits for the transmit link
-   ===========================================  ==========  ====================================================
+   ===========================================  =================================================
+   Case                                         Checked
+   ===========================================  =================================================
+   receive resets at the grant, 0.3 and 0.8 ns  frames after the reset, buffer free again
+   transmit resets at the read, 0.3 and 0.8 ns  no lost frame, no long copy with a bad FCS
+   core reset at a receive write                no frame with a bad FCS after the reset
+   core reset at a transmit load                a cut frame starts by the fourth transmit edge
+   receive resets in a core stop, 2 cases       port side holds until the core clock returns
+   transmit resets in a core stop, 2 cases      port side holds until the core clock returns
+   receive and transmit detectors after a core  port 1 down for 40 core cycles and in the first
+   reset, port clock stopped, alive flop at 1   PORT_STATUS read
+   host reset against the sampling edge         no unit sees a write mixed from two requests
+   (tests/unit/control)
+   ===========================================  =================================================
+
+Every case passes on the RTL of commit 752b2ba. Their results on the RTL
+before each mend are in the run records (``runs/rtl_mends.rst``).
 
 Clock-stop check
 ================
@@ -706,16 +698,15 @@ commit de4ce46), catches 26 of the 30 mutants drawn over all modules (86.7%,
 against a bar of 85%) and 18 of the 20 drawn in control logic (90%, against a
 bar of 70%). Three further mutants were proved equivalent and one was set
 aside (a status select of csr without its reset), and none of them is
-counted. The RTL changes of commits 9d2f913 and de4ce46 brought a new draw,
-of which the bench before fd14f81 caught 23 of 30. Three checks were then
-added for the survivors that reach a port. The resets run asserts the port 0
-receive resets of its core stop sweep earlier, where rx_port waits for its
-first cell, and adds one-clock receive resets of port 2 between a class 7
-frame's first cell and its decision, each followed by a frame from port 0
-that must reach port 4. The gates run holds a class 2 frame on port 4 to
-the next entry after a cut-through copy that was cut after fewer than ten
-words, whose start counts five words ahead. The psfp run passes a second frame on
-every other stream, so that the passed and dropped counts share no bit.
+counted. Three checks of the bench aim at mutants that reach a port. The
+resets run asserts the port 0 receive resets of its core stop sweep where
+rx_port waits for its first cell, and adds one-clock receive resets of port 2
+between a class 7 frame's first cell and its decision, each followed by a
+frame from port 0 that must reach port 4. The gates run holds a class 2 frame
+on port 4 to the next entry after a cut-through copy that was cut after fewer
+than ten words, whose start counts five words ahead. The psfp run passes a
+second frame on every other stream, so that the passed and dropped counts
+share no bit.
 
 The cutthrough run holds the flooded copy on port 4 to the transmit edge on
 which every copy starts, 520 to 560 ns after byte 16 begins on port 2. The
