@@ -693,18 +693,22 @@ testbench rather than an exclusion.
 Mutants
 -------
 
-The sign-off mutant check, run on the twelve runs of commit fd14f81 (RTL of
-commit de4ce46), catches 26 of the 30 mutants drawn over all modules (86.7%,
-against a bar of 85%) and 18 of the 20 drawn in control logic (90%, against a
-bar of 70%). Three further mutants were proved equivalent and one was set
-aside (a status select of csr without its reset), and none of them is
-counted. Three checks of the bench aim at mutants that reach a port. The
+The sign-off mutant check, run on the twelve runs of commit c53e345 (RTL of
+commit 752b2ba), catches 26 of the 30 mutants drawn over all modules (86.7%,
+against a bar of 85%) and 17 of the 20 drawn in control logic (85%, against a
+bar of 70%). Four further mutants were proved equivalent and one was set
+aside, and none of them is counted. Of the survivors, one (mutant 28, a
+frame start in words_ahead of port 2 left uncounted) is caught by the case
+that the gates run added after that check; the check has not been run again
+with it. Four checks of the bench aim at mutants that reach a port. The
 resets run asserts the port 0 receive resets of its core stop sweep where
 rx_port waits for its first cell, and adds one-clock receive resets of port 2
 between a class 7 frame's first cell and its decision, each followed by a
 frame from port 0 that must reach port 4. The gates run holds a class 2 frame
 on port 4 to the next entry after a cut-through copy that was cut after fewer
-than ten words, whose start counts five words ahead. The psfp run passes a
+than ten words, whose start counts five words ahead, and on port 2 holds a
+class 3 frame behind a class 7 runt that leaves eight data words, whose start
+is then the eighth in the count of words_ahead. The psfp run passes a
 second frame on every other stream, so that the passed and dropped counts
 share no bit.
 
@@ -730,13 +734,17 @@ the ports shows them. No run has been made with any of them in place.
    mii_rx of port 0, er_in     never reset               er_in is used only with dv_in, which is reset,
                                                          and both load from the pins at the first edge
                                                          after the release.
-   clock_monitor of receive    first synchronizer stage  After a core reset the stage passes the alive
-   port 1                      never reset               flop one core cycle sooner, so rx_up can change
-                                                         one cycle earlier.
    receive FIFO 0, entry 7     clock gate CLK inverted   The entry loads in the middle of its write cycle
                                                          the data that the next rising edge would load,
                                                          and it is read only after the write pointer,
                                                          which still moves at the rising edge, has crossed.
+   clock_monitor of transmit   settle[0] stuck at 1      Changes are counted from the first cycle after a
+   port 2                                                core reset, so a stopped transmit clock whose
+                                                         alive flop is 1 marks the detector up for 16
+                                                         cycles. tx_up also waits for mii_tx to raise and
+                                                         then lower its abort acknowledge, which it cannot
+                                                         do with its clock stopped, so no port and no
+                                                         register shows the detector.
    transmit FIFO 1             write taken when full     tx_port writes only while fifo_free exceeds the
                                                          reads in its pipeline, so a write never meets a
                                                          full FIFO.

@@ -866,6 +866,47 @@ def gates(script):
     script.until(start)
     script.write(gate_register(5, GATE_ENABLE), 0)
     script.drain(1000)
+
+    # port 2 runs the same schedule with a runt B of 44 bytes, which leaves as 32 bytes and the inverted FCS. The start
+    # of B is then seven data entries back when C is decided, with its preamble still on the wire, and neither open
+    # entry covers T(3) with the five words of that start, so C waits for the spare entry both times.
+    script.write(TIME_SET_LOW, 0)
+    script.write(TIME_SET_HIGH, 0)
+    script.mark(4)
+    script.time_ns = 0
+    lengths = (22550, 23200)
+    entries = []
+    for opened in lengths:
+        entries += [(0x00, closed), (0x88, opened), (0x08, spare)]
+    for entry, (open_classes, interval) in enumerate(entries):
+        script.write(gcl(2, entry), (open_classes << 24) | interval)
+    script.write(gate_register(2, LIST_LENGTH), len(entries))
+    script.write(gate_register(2, BASE_TIME_LOW), base)
+    script.write(gate_register(2, BASE_TIME_HIGH), 0)
+    script.write(gate_register(2, GATE_ENABLE), 1)
+
+    # C would end a few hundred ns after the first close if that start were not counted. In the second entry it
+    # would still fit, and a B cut to seven words lets it go, so the window on C also holds B to eight words. The
+    # sends of B and C each have at least 0.5 us of room either way.
+    start = base
+    for opened in lengths:
+        opens = start + closed
+        closes = opens + opened
+        script.gate(2, 3, opens - 500, closes)
+        script.gate(2, 7, opens - 500, closes)
+        script.gate(2, 3, closes, closes + spare)
+        script.until(start + 500)
+        send(script, 0, station(2), length=100, pcp=3)
+        script.until(opens - frame_ns(100, gap=0) + 8400)
+        frame_id, _, _ = send(script, 3, station(2), length=100, pcp=3)
+        script.window(frame_id, 2, closes - 500, closes + 3000)
+        script.until(opens + 4900)
+        send(script, 1, station(2), length=44, pcp=7)
+        start = closes + spare
+
+    script.until(start)
+    script.write(gate_register(2, GATE_ENABLE), 0)
+    script.drain(1000)
     script.write(max_sdu(3), 64)
     script.write(max_sdu(7), 64)
     check_buffer_empty(script)

@@ -190,8 +190,9 @@ The next frame can be started as soon as the port is idle, while up to eight
 entries of the previous frame are still in the transmit FIFO. For the gate
 check of tx_select, the port counts in words_ahead the 4-byte words that are
 still ahead of a new frame on the wire: the entries that fifo_free shows as
-taken, the word held by mii_tx, the write of the current cycle and an abort
-entry decided in the current cycle. The last two are included because
+taken, one word for mii_tx (counted whether or not it holds one), the write
+of the current cycle and an abort entry decided in the current cycle. The
+write and the abort entry are included because
 fifo_free shows a write only in the next cycle and words_ahead is registered,
 while the gate check is made for a start two cycles later. The FIFO and
 mii_tx hold at most nine entries, so the start of a frame is past on the wire
