@@ -693,24 +693,21 @@ testbench rather than an exclusion.
 Mutants
 -------
 
-The sign-off mutant check, run on the twelve runs of commit c53e345 (RTL of
-commit 752b2ba), catches 26 of the 30 mutants drawn over all modules (86.7%,
-against a bar of 85%) and 17 of the 20 drawn in control logic (85%, against a
-bar of 70%). Four further mutants were proved equivalent and one was set
-aside, and none of them is counted. Of the survivors, one (mutant 28, a
-frame start in words_ahead of port 2 left uncounted) is caught by the case
-that the gates run added after that check; the check has not been run again
-with it. Four checks of the bench aim at mutants that reach a port. The
-resets run asserts the port 0 receive resets of its core stop sweep where
-rx_port waits for its first cell, and adds one-clock receive resets of port 2
-between a class 7 frame's first cell and its decision, each followed by a
-frame from port 0 that must reach port 4. The gates run holds a class 2 frame
-on port 4 to the next entry after a cut-through copy that was cut after fewer
-than ten words, whose start counts five words ahead, and on port 2 holds a
-class 3 frame behind a class 7 runt that leaves eight data words, whose start
-is then the eighth in the count of words_ahead. The psfp run passes a
-second frame on every other stream, so that the passed and dropped counts
-share no bit.
+The sign-off mutant check, run on the twelve runs of commit 466ccac (RTL of
+commit 752b2ba) in CI, catches 27 of the 30 mutants drawn over all modules
+(90%, against a bar of 85%) and 17 of the 20 drawn in control logic (85%,
+against a bar of 70%). Four further mutants were proved equivalent and one
+was set aside, and none of them is counted. Four checks of the bench aim at
+mutants that reach a port. The resets run asserts the port 0 receive resets
+of its core stop sweep where rx_port waits for its first cell, and adds
+one-clock receive resets of port 2 between a class 7 frame's first cell and
+its decision, each followed by a frame from port 0 that must reach port 4.
+The gates run holds a class 2 frame on port 4 to the next entry after a
+cut-through copy that was cut after fewer than ten words, whose start counts
+five words ahead, and on port 2 holds a class 3 frame behind a class 7 runt
+that leaves eight data words, whose start is then the eighth in the count of
+words_ahead. The psfp run passes a second frame on every other stream, so
+that the passed and dropped counts share no bit.
 
 The cutthrough run holds the flooded copy on port 4 to the transmit edge on
 which every copy starts, 520 to 560 ns after byte 16 begins on port 2. The
