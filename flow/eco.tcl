@@ -98,17 +98,6 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_
 # fence's edge on 49a715c's detailed database (runs/closure_pass8.rst) inside.
 join_corridor 1
 
-# The antenna repair of an earlier round leaves every cell FIRM, which the
-# legalizer does not move, so every FIRM cell is set back to PLACED. On the
-# second round tried on de4ce46's run, 86 resized cells overlapped their
-# neighbours (DPL-0033). The 23 cells that the floorplan and tree stages hold
-# FIRM are then locked below like any other unchanged cell.
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
 # legalization of the new and resized cells alone
 # Cells of the corridor fence stay free: the legalizer places a fence's
 # cells together and cannot place a locked one (DPL-0017). Tie cells stay
