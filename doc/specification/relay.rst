@@ -242,8 +242,12 @@ synchronized alive_toggle for 16 core cycles, or while its synchronized reset
 indication (port_rst_n) is low. The reset indication covers a reset pulse
 that is too short for the detector. It comes from a core flop, so it changes
 only at a core clock edge. It falls at the second or third edge after the
-reset pin falls and rises at the fourth or fifth edge after the pin rises. Both detectors start as down after a core
-reset, so a port is used only once its clock has been seen.
+reset pin falls and rises at the fourth or fifth edge after the pin rises.
+Both detectors start as down after a core reset, so a port is used only once
+its clock has been seen. The synchronizer behind the alive flop leaves a core
+reset at 0, so a detector counts changes only from the third core cycle after
+the reset, when both compared samples come from the flop. A port whose clock
+stopped with its alive flop at 1 then stays down.
 
 A receive port that goes down ends its open frame bad, which cuts every
 cut-through copy short and drops every stored copy. It then discards FIFO
