@@ -104,6 +104,8 @@ after its fifth or tenth extra iteration from route_first on.
    clock_layers, met3        global route      -3.68    -915.9   \-       1,384     77,651   \-
    clock_layers, met2        global route      -3.38    -769.7   \-       286       74,791   \-
    closure_pass13            final database    -3.659   -753.8   -0.103   265       0        \-
+   eco_second_round          ECO round 2       -0.349   \-       0.050    \-        2,138    \-
+   closure_pass14            whole sign-off    -4.073   -510.8   -0.056   246       0        1.417 cells
    ========================  ================  =======  =======  =======  ========  =======  ===========
 
 The synthesis figures are before placement, with no wires, and include no

@@ -118,3 +118,35 @@ met by its margin on the detailed stage's wires.
 The clock trees changed with the new placement: the core's skew at ss rose
 to 1.703 ns, and the receive trees of ports 2 and 5 now miss at ss, where
 rx3 missed on the run of ``de4ce46``.
+
+Sign-off
+--------
+
+``make signoff`` ran the sign-off command (``signoff run -j 6 --record``)
+from 02:38 to 03:44 UTC on the clone pulled to commit ``209420c``, whose
+flow inputs are those of ``752b2ba``. It ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN galeras_tsw (not signed off): 24 passed; open: antenna, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+   fail setup/func/ss_100C_1v60: -4.0728 ns (at least 0), u_header_stage.u_psfp.update_refill_reg/Q to u_header_stage.u_psfp.tokens[166]_reg/D; 311 of 47588 endpoints miss
+   fail hold/func/ff_n40C_1v95: -0.055643 ns (at least 0), u_tx_select.bus_addr[1]_reg/Q to u_header_stage.u_fdb.capture_low[37]_reg/SCD; 2 of 47330 endpoints miss
+   fail slew/func/tt_025C_1v80: 191.16 ps (at most 150), u_header_stage.u_fdb.capture_static[1]_reg/CLK; 74 of 21948 pins over
+   fail slew/func/ss_100C_1v60: 1497 pins over; worst g_port[5].u_mii_rx.rxd_in[0]_reg/D 5.956 ns (at most 1.5)
+   fail nets: 11 nets break an antenna rule: tie_GCL_hi on met3 at u_tx_select.u_gcl.u_macro/csb1 (ratio 10667.33, at most 400.00)
+
+Routing (0 opens, shorts or rule violations on 124,090 signal nets), DRC
+(236 KLayout rules), LVS (567,866 instances), equivalence, gate-level
+simulation (24 of 24 runs from four starts), crossings (8 of 8), mutants (27
+of 30 and 17 of 20), coverage, IR drop (0.69% on each rail) and power (156.2
+mW) pass, as do every recovery, removal and pulse-width check. The lock is
+not applicable in a clone outside the project's folder. The record wrote 14
+figures to ``runs/signoff.csv``.
+
+Not checked
+-----------
+
+The hand-off views were written and read back by ``make views``, but not
+compared with those of earlier runs. The clock-stop run of the final netlist
+(``make clockstop_netlist``) followed the sign-off and is not part of this
+record.
