@@ -147,6 +147,14 @@ Not checked
 -----------
 
 The hand-off views were written and read back by ``make views``, but not
-compared with those of earlier runs. The clock-stop run of the final netlist
-(``make clockstop_netlist``) followed the sign-off and is not part of this
-record.
+compared with those of earlier runs.
+
+Clock stop on the final netlist
+-------------------------------
+
+``make clockstop_netlist`` then read the sign-off's gate-level clockstop runs
+of the final netlist from its four starts (seed1, seed2, seed3, ones). Each
+passed: 12 stops in 35,297 core cycles, no corrupted frame with a good FCS,
+no frame lost at other ports, and 7 of 7 first frames forwarded 320 to 324
+core cycles after a port's return. ``make signoff`` reported 10,728 s from
+its restart at 00:37, with exit status 1 because the sign-off is open.

@@ -18,7 +18,7 @@ Function figures come from CI's run of commit 466ccac (the RTL of 752b2ba with t
 |---|---|---|---|
 | Forwarding decisions at line rate | at most 93 core cycles each | 92.95 | signoff bench, 466ccac |
 | Cut-through latency, C-TAG pop to first transmit FIFO word | at most 12 core cycles | 10, unicast and each copy of a frame flooded to five idle ports | `tests/latency`, 466ccac |
-| Clock stop and restart under traffic | under 50,000 cycles, no corrupted frame with a good FCS, no cost to other ports, a frame 300 cycles after return forwarded | 35,297 cycles, 12 stops (each port's two clocks once, tx3 alone once, the core five times), 0 corrupted frames with a good FCS, 0 frames lost at other ports, 7 of 7 first frames forwarded 320 to 324 cycles after a port's return, on the RTL; the final netlist's clock-stop run was still going when this README was written | `tests/clockstop`, 466ccac and 752b2ba's run; `make clockstop_netlist`, 752b2ba |
+| Clock stop and restart under traffic | under 50,000 cycles, no corrupted frame with a good FCS, no cost to other ports, a frame 300 cycles after return forwarded | 35,297 cycles, 12 stops (each port's two clocks once, tx3 alone once, the core five times), 0 corrupted frames with a good FCS, 0 frames lost at other ports, 7 of 7 first frames forwarded 320 to 324 cycles after a port's return, on the RTL; the same on the final netlist of 752b2ba from each of the sign-off's four gate-level starts (seed1, seed2, seed3, ones; cells without delay) | `tests/clockstop`, 466ccac and 752b2ba's run; `make clockstop_netlist`, 752b2ba |
 | Recovery and removal on every reset endpoint | slack at least 0 at ss and ff | all 13,704 asynchronous reset pins timed and met on the extracted wires: recovery at least 3.159 ns at ss (core, `u_header_stage_reset`), removal at least 0.070 ns at ff (core); table by domain below | `tests/resets`, 752b2ba |
 | Coverage of the RTL by the bench | 90% of lines and branches | 97.95% lines, 97.26% branches | signoff coverage, 466ccac |
 | Mutants | 85% over all modules, 70% in control logic | 27 of 30 (90%), 17 of 20 (85%); the survivors are read in the RTL in `doc/verification.rst` | signoff mutants, 466ccac |
