@@ -93,7 +93,7 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 | `make misses` | the cases of known faults that are not mended, which fail on the RTL as it is (`doc/verification.rst`); not part of `make ci` |
 | `python3 model/generate_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
 
-`build/` is a link to a folder outside the checkout when made by hand, and an ordinary folder in a fresh clone. Every stage is redone when the content of its inputs changes. `make -j3 ci` (through `.ci/run`, with an empty HOME and `NUM_THREADS=4`) passed in a clean clone of commit 466ccac in 1,313 s beside the route stages of the run of 752b2ba; the commits after it change documents, run records and `signoff/pending`, and change `flow/eco.tcl` and restore it.
+`build/` is a link to a folder outside the checkout when made by hand, and an ordinary folder in a fresh clone. Every stage is redone when the content of its inputs changes. `make -j3 ci` (through `.ci/run`, with an empty HOME and `NUM_THREADS=4`) passed in a clean clone of commit 5e35e97 in 1,205 s with nothing else running, and in one of commit 466ccac in 1,313 s beside the route stages of the run of 752b2ba; the commits after 5e35e97 change only this README.
 
 ## Contents
 
