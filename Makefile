@@ -25,7 +25,7 @@ PYTHON_EXE ?= python3
 VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib $(BUILD)/views/$(sram).lef)
 FLOW_TCL := flow/common.tcl
 
-.PHONY: all synth floorplan pdn global place judge judge_detail ir unit_sizes unit_flows cts route final gds reports views resets resets_fails clockstop_netlist scan_check final_checks signoff bench function unit floorplan_check floorplan_check_fails early misses ci clean FORCE
+.PHONY: all synth floorplan pdn global place judge judge_detail ir unit_sizes unit_flows cts route final gds reports views resets resets_fails clockstop_netlist scan_check final_checks signoff bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
 all: place
 
 # Each stage depends on a stamp that holds checksums of its inputs and
@@ -319,11 +319,6 @@ unit:
 	  echo "latency test passed a limit of 5 cycles"; exit 1; fi
 	tests/xstate/run.sh
 	python3 tests/clockstop/check.py --build build/clockstop
-
-# listed misses: cases of faults that are known and not mended, which fail
-# on the RTL as it is (doc/verification.rst)
-misses:
-	CROSSINGS_BUILD=build/crossings/misses CROSSINGS_PLUSARGS=+misses tests/unit/crossings/run.sh
 
 ci: function unit floorplan_check floorplan_check_fails early scan_check
 

@@ -267,6 +267,7 @@ module galeras_tsw #(
   logic [PORTS-1:0]    rx_port_rst_n;
   logic [PORTS-1:0]    rx_port_reset_done;
   logic [PORTS-1:0]    rx_port_unit_rst_n;
+  logic [PORTS-1:0]    rx_monitor_rst_n;
   logic [PORTS-1:0]    tx_rst_n;
   logic [PORTS-1:0]    tx_core_rst_n;
   logic [PORTS-1:0]    tx_core_reset_done;
@@ -278,6 +279,7 @@ module galeras_tsw #(
   logic [PORTS-1:0]    tx_port_rst_n;
   logic [PORTS-1:0]    tx_port_reset_done;
   logic [PORTS-1:0]    tx_port_unit_rst_n;
+  logic [PORTS-1:0]    tx_monitor_rst_n;
 
   logic [PORTS-1:0]    rxf_write;
   logic [37*PORTS-1:0] rxf_wdata;
@@ -392,6 +394,17 @@ module galeras_tsw #(
       .rst_n     (rx_port_unit_rst_n[p])
     );
 
+    // The clock detector is also held in the core's view of the port reset,
+    // which clears the alive flop without a clock edge.
+    reset_stage u_rx_monitor_reset (
+      .clk       (core_clk_root),
+      .rst_in_n  (core_rst_sync_n & rx_port_rst_n[p]),
+      .ready     (1'b1),
+      .test_mode (test_mode),
+      .rst_pin_n (core_rst_n & rx_rst_pin_n[p]),
+      .rst_n     (rx_monitor_rst_n[p])
+    );
+
     // transmit side resets
     reset_sync u_tx_reset_sync (
       .clk       (tx_clk_root[p]),
@@ -467,6 +480,17 @@ module galeras_tsw #(
       .test_mode (test_mode),
       .rst_pin_n (core_rst_n),
       .rst_n     (tx_port_unit_rst_n[p])
+    );
+
+    // The clock detector is also held in the core's view of the port reset,
+    // which clears the alive flop without a clock edge.
+    reset_stage u_tx_monitor_reset (
+      .clk       (core_clk_root),
+      .rst_in_n  (core_rst_sync_n & tx_port_rst_n[p]),
+      .ready     (1'b1),
+      .test_mode (test_mode),
+      .rst_pin_n (core_rst_n & tx_rst_pin_n[p]),
+      .rst_n     (tx_monitor_rst_n[p])
     );
 
     // receive
@@ -756,6 +780,7 @@ module galeras_tsw #(
       .fifo_read        (rxf_read[p]),
       .alive_toggle     (rx_alive_toggle[p]),
       .port_rst_n       (rx_port_rst_n[p]),
+      .monitor_rst_n    (rx_monitor_rst_n[p]),
       .port_up          (rx_up[p]),
       .stop_req         (stop_core),
       .idle             (rx_idle[p]),
@@ -860,6 +885,7 @@ module galeras_tsw #(
       .abort             (tx_abort[p]),
       .abort_ack         (tx_abort_ack[p]),
       .port_rst_n        (tx_port_rst_n[p]),
+      .monitor_rst_n     (tx_monitor_rst_n[p]),
       .port_up           (tx_up[p]),
       .idle              (tx_idle[p]),
       .ev_tx_frame       (ev_tx_frame[p]),

@@ -9,6 +9,7 @@ module rx_port #(
   output logic        fifo_read,
   input  logic        alive_toggle,
   input  logic        port_rst_n,
+  input  logic        monitor_rst_n,
   output logic        port_up,
   input  logic        stop_req,
   output logic        idle,
@@ -98,9 +99,11 @@ module rx_port #(
   logic        clk_hold;
 
   // port state
+  // The detector is held in reset with the port, since a port reset clears
+  // the alive flop without a clock edge and that change is no clock seen.
   clock_monitor u_monitor (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (monitor_rst_n),
     .alive_toggle (alive_toggle),
     .alive        (alive)
   );

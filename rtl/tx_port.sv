@@ -9,6 +9,7 @@ module tx_port (
   output logic         abort,
   input  logic         abort_ack,
   input  logic         port_rst_n,
+  input  logic         monitor_rst_n,
   output logic         port_up,
   output logic         idle,
   output logic         ev_tx_frame,
@@ -102,9 +103,11 @@ module tx_port (
   logic [3:0]  starts_ahead;
 
   // port state
+  // The detector is held in reset with the port, since a port reset clears
+  // the alive flop without a clock edge and that change is no clock seen.
   clock_monitor u_monitor (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (monitor_rst_n),
     .alive_toggle (alive_toggle),
     .alive        (alive)
   );

@@ -1395,28 +1395,36 @@ module crossings_tb;
     end_case(name);
   endtask
 
-  // a reset pulse on mii1_rx_rst_n while the receive clock of port 1 is
-  // stopped with its alive flop at 1. The reset clears the flop without a
-  // clock edge, which the detector sees as one change, and the port must
-  // still stay down through the pulse and for 40 core cycles after it.
-  task automatic test_stopped_port_stays_down_after_port_reset(input realtime width);
+  // a reset pulse on mii1_rx_rst_n or mii1_tx_rst_n while that clock of
+  // port 1 is stopped with its alive flop at 1. The reset clears the flop
+  // without a clock edge, and that change is no clock seen: the port and its
+  // clock detector must stay down through the pulse and for 40 core cycles
+  // after it, and the port must come up once its clock returns.
+  task automatic test_stopped_port_stays_down_after_port_reset(input bit transmit, input realtime width);
     string name;
+    string side;
+    int status_bit;
     bit window_open;
     bit up;
+    bit alive;
     int cycles;
     int up_cycles;
+    int alive_cycles;
     int reads;
     int up_reads;
+    int back_cycles;
     logic [31:0] value;
     realtime pulse_end;
     realtime first_up;
     realtime first_up_read;
-    name = $sformatf("stopped_receive_port_stays_down_after_port_reset_%0dns", int'(width));
+    side = transmit ? "transmit" : "receive";
+    status_bit = transmit ? 9 : 1;
+    name = $sformatf("stopped_%s_port_stays_down_after_port_reset_%0dns", side, int'(width));
     begin_case(name);
 
-    stop_port_1_with_alive_flop_high(1'b0);
-    if (dut.rx_up[1]) begin
-      fail("receive port 1 is up before the reset pulse");
+    stop_port_1_with_alive_flop_high(transmit);
+    if (transmit ? dut.tx_up[1] : dut.rx_up[1]) begin
+      fail($sformatf("%s port 1 is up before the reset pulse", side));
     end
 
     @(posedge host_clk);
@@ -1425,13 +1433,20 @@ module crossings_tb;
     pulse_end = 0.0;
     cycles = 0;
     up_cycles = 0;
+    alive_cycles = 0;
     reads = 0;
     up_reads = 0;
     fork
       begin
-        rx_rst_n[1] = 1'b0;
-        #(width);
-        rx_rst_n[1] = 1'b1;
+        if (transmit) begin
+          tx_rst_n[1] = 1'b0;
+          #(width);
+          tx_rst_n[1] = 1'b1;
+        end else begin
+          rx_rst_n[1] = 1'b0;
+          #(width);
+          rx_rst_n[1] = 1'b1;
+        end
         pulse_end = $realtime;
         repeat (40) @(posedge core_clk);
         window_open = 1'b0;
@@ -1442,11 +1457,13 @@ module crossings_tb;
           @(posedge core_clk);
           #1.0;
           cycles++;
-          up = dut.rx_up[1];
+          up = transmit ? dut.tx_up[1] : dut.rx_up[1];
+          alive = transmit ? dut.g_tx_port[1].u_tx_port.alive : dut.g_rx_port[1].u_rx_port.alive;
           if (up && up_cycles == 0) begin
             first_up = $realtime;
           end
           up_cycles += int'(up);
+          alive_cycles += int'(alive);
         end
       end
 
@@ -1454,25 +1471,52 @@ module crossings_tb;
         while (window_open) begin
           register_read(16'h0100, value);
           reads++;
-          if (value[1] && up_reads == 0) begin
+          if (value[status_bit] && up_reads == 0) begin
             first_up_read = $realtime;
           end
-          up_reads += int'(value[1]);
+          up_reads += int'(value[status_bit]);
         end
       end
     join
 
-    if (dut.g_port[1].u_mii_rx.alive_toggle) begin
-      fail("the alive flop of receive port 1 is still 1 after the reset pulse");
+    if (transmit ? dut.g_port[1].u_mii_tx.alive_toggle : dut.g_port[1].u_mii_rx.alive_toggle) begin
+      fail($sformatf("the alive flop of %s port 1 is still 1 after the reset pulse", side));
     end
     if (up_cycles > 0) begin
-      fail($sformatf("receive port 1 was up in %0d of %0d core cycles, first %0.1f ns after the reset pulse ended",
-                     up_cycles, cycles, first_up - pulse_end));
+      fail($sformatf("%s port 1 was up in %0d of %0d core cycles, first %0.1f ns after the reset pulse ended",
+                     side, up_cycles, cycles, first_up - pulse_end));
+    end
+    if (alive_cycles > 0) begin
+      fail($sformatf("the clock detector of %s port 1 was up in %0d of %0d core cycles after the reset pulse",
+                     side, alive_cycles, cycles));
     end
     if (up_reads > 0) begin
-      fail($sformatf("%0d of %0d PORT_STATUS reads show receive port 1 up, the first answered %0.1f ns after the pulse ended",
-                     up_reads, reads, first_up_read - pulse_end));
+      fail($sformatf("%0d of %0d PORT_STATUS reads show %s port 1 up, the first answered %0.1f ns after the pulse ended",
+                     up_reads, reads, side, first_up_read - pulse_end));
     end
+
+    // the clock returns: the port comes up and relays again
+    if (transmit) begin
+      tx_run[1] = 1'b1;
+    end else begin
+      rx_run[1] = 1'b1;
+    end
+    back_cycles = 0;
+    up = 1'b0;
+    while (!up && back_cycles < 300) begin
+      @(posedge core_clk);
+      #1.0;
+      back_cycles++;
+      up = transmit ? dut.tx_up[1] : dut.rx_up[1];
+    end
+    if (!up) begin
+      fail($sformatf("%s port 1 is not up 300 core cycles after its clock returned", side));
+    end
+    wait_cycles(300);
+    plan(1, 3, 65);
+    plan(4, 1, 65);
+    check_planned();
+    check_buffer();
     end_case(name);
   endtask
 
@@ -1491,12 +1535,10 @@ module crossings_tb;
     test_port_reset_in_port_and_core_stop(1'b1);
     test_stopped_port_stays_down_after_core_reset(1'b0);
     test_stopped_port_stays_down_after_core_reset(1'b1);
-
-    // known misses, left out of the default run
-    if ($test$plusargs("misses")) begin
-      test_stopped_port_stays_down_after_port_reset(40.0);
-      test_stopped_port_stays_down_after_port_reset(200.0);
-    end
+    test_stopped_port_stays_down_after_port_reset(1'b0, 40.0);
+    test_stopped_port_stays_down_after_port_reset(1'b0, 200.0);
+    test_stopped_port_stays_down_after_port_reset(1'b1, 40.0);
+    test_stopped_port_stays_down_after_port_reset(1'b1, 200.0);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

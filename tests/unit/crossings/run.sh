@@ -39,7 +39,7 @@ verilator --binary -Wno-INITIALDLY --timing -j 4 --timescale 1ns/1ps \
   $files "$here/crossings_tb.sv" \
   > "$build/verilator.log" 2>&1 || { grep -m 20 '%Error' "$build/verilator.log" || tail -40 "$build/verilator.log"; exit 1; }
 
-# extra plusargs, split on spaces (+misses adds the known misses)
+# extra plusargs, split on spaces
 "$build/obj/crossings_tb" ${CROSSINGS_PLUSARGS:-} | tee "$build/sim.log"
 
 summary="$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/sim.log" | tail -1 || true)"
