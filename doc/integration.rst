@@ -144,8 +144,9 @@ that port's FIFOs in reset until the core clock returns.
    miiN_rx_rst_n  reset_sync on the receive clock, two      miiN_rxd, miiN_rx_dv and miiN_rx_er are ignored. The open frame
                   receive clock edges, and on the core      of port N is aborted, so its cut-through copies end shortened
                   clock for rx_port N and the core side of  with an inverted FCS and its stored copy is dropped. The
-                  receive FIFO N, four core clock edges.    register port reads port N as receive down.
-                  The write side of receive FIFO N leaves
+                  receive FIFO N, four core clock edges,    register port reads port N as receive down, and after the
+                  and for its clock detector, five or six.  release as receive up only once a receive clock edge of port N
+                  The write side of receive FIFO N leaves   has been seen, also where the reset came during a clock stop.
                   reset at the third or fourth receive
                   clock edge after the fifth core clock
                   edge, and at the earliest at the fifth
@@ -153,8 +154,9 @@ that port's FIFOs in reset until the core clock returns.
    miiN_tx_rst_n  reset_sync on the transmit clock, two     miiN_tx_en falls at once, so the frame on the wire stops
                   transmit clock edges, and on the core     without an FCS of its own, and the frames and queues of port N
                   clock for tx_port N and the core side of  are released. Other ports send their copies unchanged. The
-                  transmit FIFO N, four core clock edges.   register port reads port N as transmit down.
-                  The read side of transmit FIFO N leaves
+                  transmit FIFO N, four core clock edges,   register port reads port N as transmit down, and after the
+                  and for its clock detector, five or six.  release as transmit up only once a transmit clock edge of port
+                  The read side of transmit FIFO N leaves   N has been seen, also where the reset came during a clock stop.
                   reset at the third or fourth transmit
                   clock edge after the fifth core clock
                   edge, and at the earliest at the fifth

@@ -107,8 +107,8 @@ indication, and is used there to clear the neighbouring side of a shared FIFO
 or handshake. Where the indication is also read as data, its ``reset_sync``
 has two more flops behind it, so that it falls at a clock edge of the
 neighbouring domain as well as rising at one. The core reads a port reset in
-port_up and in the free count of the transmit FIFO, which feed the requests to
-the queue manager. A port reads the core reset in the free count of its receive
+port_up, in the reset of the port's clock-alive detector and in the free count
+of the transmit FIFO, which feed the requests to the queue manager. A port reads the core reset in the free count of its receive
 FIFO (mii_rx) and in the head entry of its transmit FIFO (mii_tx). A FIFO
 side that a reset reaches directly leaves it only after the other side has
 been through the synchronized indication, so a clock that is stopped in the
@@ -402,7 +402,9 @@ Every port clock has a clock-alive detector. A flop toggles on every rising
 edge of the port clock, is synchronized into the core, and the port is marked
 down after 16 core cycles without a change. A running port clock changes it
 every 3.3 core cycles. The port is also marked down while its synchronized
-reset indication is low. Traffic never judges a clock, because a transmit FIFO
+reset indication is low, and the detector is held in reset with it, because a
+port reset clears the toggle flop without a clock edge: after a port reset the
+port is up only once its clock has been seen again. Traffic never judges a clock, because a transmit FIFO
 legitimately stays full for 160 core cycles across the gap and preamble
 between two frames.
 

@@ -340,19 +340,6 @@ were dropped and those cut off from 33 ns on were carried out. The testbench
 takes a write as crossed after 3 core cycles, as described above, and accepts
 either outcome before that.
 
-A port reset pulsed while that port's receive clock is stopped with its alive
-flop at 1 clears the flop without a clock edge, so the detector sees one
-change and marks the port up for 16 core cycles, of which those after the
-core's view of the reset has risen again show the port up. This is an open
-fault of the RTL against the specification's rule that a port is used only
-once its clock has been seen. ``make misses`` runs its case in the crossings
-bench (plusarg ``+misses``): with a 40 ns pulse receive port 1 is up in 12 of
-the 43 core cycles watched and one of three PORT_STATUS reads shows it up. The
-same case with a 200 ns pulse passes only because the detector's 16 cycles
-end before the reset indication rises. Pulses of under about 150 ns are
-expected to fail the same way. The transmit side was not tried. The case is
-not in ``make ci``.
-
 The gates run declares a gate's end against its reference mark, which lags
 the time register by an amount that was not measured, so a frame that ends
 less than that lag after its gate closes is not caught. The runt in the
@@ -443,11 +430,15 @@ request. No unit may then see a write other than the one sent.
    transmit resets in a core stop, 2 cases      port side holds until the core clock returns
    receive and transmit detectors after a core  port 1 down for 40 core cycles and in the first
    reset, port clock stopped, alive flop at 1   PORT_STATUS read
+   receive and transmit detectors after a port  port 1 and its detector down for 40 core cycles
+   reset of 40 and 200 ns, port clock stopped,  and in every PORT_STATUS read; the port up within
+   alive flop at 1                              300 core cycles of its clock's return, then a
+                                                frame each way through it
    host reset against the sampling edge         no unit sees a write mixed from two requests
    (tests/unit/control)
    ===========================================  =================================================
 
-Every case passes on the RTL of commit 752b2ba. Their results on the RTL
+Every case passes on the RTL of commit b00427a. Their results on the RTL
 before each mend are in the run records (``runs/rtl_mends.rst``).
 
 Clock-stop check

@@ -5,8 +5,10 @@ Eight defects of the RTL were found at the block's ports and in its reset
 crossings after the run of ``fa3dd91`` (``runs/closure_pass12.rst``). Six are
 mended in commits ``9d2f913`` and ``de4ce46``, two in ``752b2ba``. Each has a
 test that was run on the RTL before its mend and on the mended RTL. The
-layout of the RTL of ``de4ce46`` is recorded in ``runs/closure_pass13.rst``;
-the RTL of ``752b2ba`` is laid out again as a whole.
+layout of the RTL of ``de4ce46`` is recorded in ``runs/closure_pass13.rst``,
+that of ``752b2ba`` in ``runs/closure_pass14.rst``. A ninth defect, in the
+same clock detectors, was listed open at ``6d2b386`` and is mended in
+``b00427a`` (item 9).
 
 Mends
 -----
@@ -34,6 +36,9 @@ Mends
    8     752b2ba     the clock detectors count changes only from the     ``tests/unit/crossings``, port 1's
                      third core cycle after a reset                      clocks stopped with the alive flop at
                                                                          1, then a core reset
+   9     b00427a     the clock detectors are also held in reset with     ``tests/unit/crossings``, port 1's
+                     the core's view of their port reset                 clocks stopped with the alive flop at
+                                                                         1, then a port reset of 40 or 200 ns
    ====  ==========  ==================================================  ======================================
 
 Results before and after
@@ -92,9 +97,54 @@ which the bench before commit ``fd14f81`` caught 23 of 30 over all modules.
 The three checks of ``fd14f81`` raised it to 26 of 30 and 18 of 20 in control
 logic (``doc/verification.rst``).
 
+Item 9
+------
+
+Item 8 left one way to mark a stopped port up: a port reset clears the alive
+flop of mii_rx or mii_tx asynchronously, without a clock edge, and
+clock_monitor, reset only with the core, counted that fall as a change and
+held alive for 16 core cycles. The core's view of a short port reset rises at
+the fourth or fifth core edge after the pin, and port_up was 1 for the rest of
+those cycles. It was listed as an open fault at ``6d2b386``, run by ``make
+misses`` on the receive side only. Commit ``b00427a`` gives each detector a
+reset_stage of its own, cleared by the core reset or the core's view of the
+port reset, and runs the case on both sides in the default crossings run,
+with the detector checked as well as the port, and with the clock brought back
+and a frame sent each way through port 1 afterwards.
+
+``tests/unit/crossings/run.sh`` with the bench of ``b00427a``, on the RTL of
+``6d2b386`` (``CROSSINGS_RTL``) and on that of ``b00427a``:
+
+.. code-block:: text
+
+   6d2b386:
+   ERROR at 2128511.0 ns: receive port 1 was up in 12 of 43 core cycles, first 38.0 ns after the reset pulse ended
+   ERROR at 2128511.0 ns: the clock detector of receive port 1 was up in 16 of 43 core cycles after the reset pulse
+   ERROR at 2128511.0 ns: 1 of 3 PORT_STATUS reads show receive port 1 up, the first answered 140.0 ns after the pulse ended
+   FAIL stopped_receive_port_stays_down_after_port_reset_40ns (0 capture splits)
+   ERROR at 2195731.0 ns: the clock detector of receive port 1 was up in 16 of 57 core cycles after the reset pulse
+   FAIL stopped_receive_port_stays_down_after_port_reset_200ns (0 capture splits)
+   ERROR at 2262751.0 ns: the clock detector of transmit port 1 was up in 16 of 43 core cycles after the reset pulse
+   FAIL stopped_transmit_port_stays_down_after_port_reset_40ns (0 capture splits)
+   ERROR at 2330191.0 ns: the clock detector of transmit port 1 was up in 16 of 57 core cycles after the reset pulse
+   FAIL stopped_transmit_port_stays_down_after_port_reset_200ns (0 capture splits)
+   14 passed, 4 failed
+
+   b00427a:
+   PASS stopped_receive_port_stays_down_after_port_reset_40ns (0 capture splits)
+   PASS stopped_receive_port_stays_down_after_port_reset_200ns (0 capture splits)
+   PASS stopped_transmit_port_stays_down_after_port_reset_40ns (0 capture splits)
+   PASS stopped_transmit_port_stays_down_after_port_reset_200ns (0 capture splits)
+   18 passed, 0 failed
+
+On ``6d2b386`` a 200 ns pulse hides the fault at the port, because the
+detector's 16 cycles end before the reset indication rises, and the transmit
+port hides it because its link state also waits for mii_tx's abort
+acknowledge; the detector itself is up for 16 cycles in all four. No port of
+the block was seen up by this on the transmit side.
+
 Not run
 -------
 
-The transmit side of the fault that ``make misses`` shows for a port reset
-during a receive clock stop was not tried. No layout or gate-level run was
-made of the RTL of ``8f43e81`` for item 7 or 8.
+No layout or gate-level run was made of the RTL of ``8f43e81`` for item 7 or
+8. Item 9 is laid out with the whole RTL of ``b00427a``.

@@ -249,6 +249,20 @@ reset at 0, so a detector counts changes only from the third core cycle after
 the reset, when both compared samples come from the flop. A port whose clock
 stopped with its alive flop at 1 then stays down.
 
+A port reset clears the alive flop without a clock edge, which is no clock
+seen. Each detector is therefore also reset by a reset_stage of its own
+(u_rx_monitor_reset, u_tx_monitor_reset), cleared by the core reset or by the
+port's reset indication and released at the core edge after both are high,
+so five or six core edges after the port reset pin rises. The change that the
+port reset makes is counted at the third core edge after the pin falls at the
+earliest. The indication falls at the second or third edge and clears the
+detector just after it, and port_up and the transmit link state also need the
+indication, so no core edge sees the port up. The detector leaves reset with its synchronizer at
+0, as after a core reset, and the alive flop stays 0 until the port's clock
+runs, so a port reset during a clock stop leaves the port down until the
+clock returns. In test mode the stage passes the core reset pin and the port
+reset pin, like the other stages.
+
 A receive port that goes down ends its open frame bad, which cuts every
 cut-through copy short and drops every stored copy. It then discards FIFO
 entries until its port is up and a first entry is at the head of the FIFO. A
@@ -296,6 +310,8 @@ join the three units.
    alive_toggle      1      in         raw toggle of the receive clock
    port_rst_n        1      in         receive reset indication, low while in reset,
                                        from a core flop
+   monitor_rst_n     1      in         reset of the clock detector: the unit reset or
+                                       the reset indication, from u_rx_monitor_reset
    port_up           1      out        receive port up
    stop_req          1      in         core stop requested
    idle              1      out        between frames
@@ -342,6 +358,8 @@ join the three units.
    abort_ack          1      in         raw acknowledge from mii_tx
    port_rst_n         1      in         transmit reset indication, low while in reset,
                                         from a core flop
+   monitor_rst_n      1      in         reset of the clock detector: the unit reset or
+                                        the reset indication, from u_tx_monitor_reset
    port_up            1      out        transmit port up
    idle               1      out        no frame in progress, or port down
    ev_tx_frame        1      out        one cycle per frame sent in full

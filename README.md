@@ -8,6 +8,8 @@ The picture is the final database of the run of commit 752b2ba (`runs/closure_pa
 
 **The block is not signed off.** Every figure below comes from the clean-clone `make signoff` of commit 752b2ba unless it names another source (`runs/closure_pass14.rst`). That RTL mends eight defects found at the block's ports and in its reset crossings after the run of fa3dd91, each with a test that fails before its mend (`runs/rtl_mends.rst`): a frame started while earlier frames still filled the transmit FIFO, or right behind a short frame, could end after its gate closed; a gate list access that timed out left tx_select waiting; the frame after one cut by a transmit reset followed it too closely; port resets and the core reset reached capture flops of the other domain as asynchronous data; a core reset during a register read gave reg_ack without reg_err; a host reset cleared the held register request while csr could sample it; and a port whose clock stopped with its alive flop at 1 was marked up after a core reset. No ECO script or metal patch was made for them: the layout was built again from synthesis, so there is nothing of that kind to run at an older commit.
 
+Commit b00427a mends a ninth defect (`runs/rtl_mends.rst`): a port reset clears the port's alive flop without a clock edge, and the clock detector took that change for a clock seen, so a short receive reset during a receive clock stop showed the stopped port up for up to 12 core cycles. Each port's two clock detectors are now held in reset with the core's view of their port reset; the crossings cases of such a reset on both sides, at 40 and 200 ns, fail before the mend and pass after it, in `make ci`. A clean-clone `make signoff` of b00427a started at 15:37 UTC on 2026-12-28; until its record lands, the layout figures here are those of 752b2ba, whose RTL lacks this mend.
+
 The run started at 22:27 UTC on 2026-12-24 on 12 threads, was stopped during its detailed route so that it would keep one ECO round, and went on from there (`runs/closure_pass14.rst`); its final database was written at 02:12. Its sign-off command (`signoff run --record`, 02:38 to 03:44 UTC) ended `SIGNOFF OPEN galeras_tsw (not signed off): 24 passed; open: antenna, slack, clocks, electrical`. Routing, DRC, LVS, equivalence, gate-level simulation (24 of 24 runs), crossings, mutants, coverage, IR drop and power pass, and so does every recovery, removal and pulse-width check in both modes: both results that the requirements ask for beyond closure hold on this layout. Setup (-4.073 ns at ss), hold (-0.056 ns at ff), clock slew (191.2 ps at tt), slew and capacitance, and 11 antenna nets stay open, with utilization (49.3%) and the clock insertion and skew of `tests/clocks`.
 
 ## Targets and results
@@ -59,7 +61,6 @@ Open, with their figures above and in `signoff/pending`:
 - Antennas: 11 nets after the ECO's three rounds of diodes on the routed wires.
 - Utilization: 49.3% on the final database fails the floorplan check's 49% bound.
 - The global route after the trees overflows by 246 (208 after the repair rounds), though the detailed route converges.
-- A port reset pulsed while the port's receive clock is stopped with its alive flop at 1 marks the port up for up to 16 core cycles, against the specification's rule that a port is used only once its clock has been seen. It was found while the clock detector was mended for a core reset and is not mended; `make misses` runs its case, which fails with a 40 ns pulse (`doc/verification.rst`).
 - The block is 2.8 times the planned cell count; the specification gives the synthesized size.
 
 There is one level, `galeras_tsw`, so flat timing across a hierarchy does not apply.
@@ -90,7 +91,6 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 | `WIRE_DB=db.odb WIRE_OUT=f openroad -exit flow/wire_sources.tcl`, then `python3 flow/wire_sources.py f` | each signal net's length with the cell or port behind its buffers, and the nets over 500 um summed by source |
 | `openroad -exit flow/net_lengths.tcl`, then `python3 flow/net_lengths.py build/flow/net_lengths.txt` | each signal net's half-perimeter length on the placed database (`NET_STAGE` names another stage), summed by length band, driver and unit |
 | `make bench` | the bench on the RTL through the sign-off command |
-| `make misses` | the cases of known faults that are not mended, which fail on the RTL as it is (`doc/verification.rst`); not part of `make ci` |
 | `python3 model/generate_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
 
 `build/` is a link to a folder outside the checkout when made by hand, and an ordinary folder in a fresh clone. Every stage is redone when the content of its inputs changes. `make -j3 ci` (through `.ci/run`, with an empty HOME and `NUM_THREADS=4`) passed in a clean clone of commit 5e35e97 in 1,205 s with nothing else running, and in one of commit 466ccac in 1,313 s beside the route stages of the run of 752b2ba; the commits after 5e35e97 change only this README.
