@@ -76,6 +76,7 @@ if {$part eq "func"} {
   # is lifted for the electrical repair, as after the trees.
   remove_fill
   unset_case_analysis [get_ports {scan_en test_mode}]
+  set_dont_use $eco_weak_buffers
   repair_design
   read_constraints func
   # No gate cloning: on fa3dd91's run the repair cloned 28 gates, one of
@@ -85,6 +86,7 @@ if {$part eq "func"} {
   # u_header_stage.psfp_rdata[3]_reg missed by 4.649 ns
   # (runs/closure_pass12.rst).
   repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_setup_passes -skip_gate_cloning
+  unset_dont_use $eco_weak_buffers
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
   write_stage eco${round}_func
   exit

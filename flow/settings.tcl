@@ -243,3 +243,10 @@ set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 # the first).
 set eco_route_retries 6
 set eco_antenna_rounds 3
+# A buffer that the ECO's electrical or setup repair puts in drives a net
+# with no wire in the repair's figures (EST-0104, flow/eco.tcl): on
+# 752b2ba's run split6771, a clkbuf_1 of the setup repair, drove 27 pins and
+# 0.318 pF of routed wire in 4.49 ns on the worst setup path
+# (runs/closure_pass14.rst). Those two repairs do without the weakest
+# buffers; hold repair keeps them.
+set eco_weak_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
