@@ -684,9 +684,9 @@ testbench rather than an exclusion.
 Mutants
 -------
 
-The sign-off mutant check, run on the twelve runs of commit 466ccac (RTL of
-commit 752b2ba) in CI, catches 27 of the 30 mutants drawn over all modules
-(90%, against a bar of 85%) and 17 of the 20 drawn in control logic (85%,
+The sign-off mutant check, run on the twelve runs with the RTL of commit
+b00427a (its function checks at c1505c7), catches 27 of the 30 mutants drawn
+over all modules (90%, against a bar of 85%) and 17 of the 20 drawn in control logic (85%,
 against a bar of 70%). Four further mutants were proved equivalent and one
 was set aside, and none of them is counted. Four checks of the bench aim at
 mutants that reach a port. The resets run asserts the port 0 receive resets
@@ -732,7 +732,9 @@ the ports shows them. No run has been made with any of them in place.
                                                          cycles. tx_up also waits for mii_tx to raise and
                                                          then lower its abort acknowledge, which it cannot
                                                          do with its clock stopped, so no port and no
-                                                         register shows the detector.
+                                                         register shows the detector. After a port reset
+                                                         the synchronizer and the alive flop are both 0,
+                                                         so the mutant changes nothing there.
    transmit FIFO 1             write taken when full     tx_port writes only while fifo_free exceeds the
                                                          reads in its pipeline, so a write never meets a
                                                          full FIFO.
