@@ -15,8 +15,11 @@ The block is not signed off: release 1.0 (commit 461d378,
 ``runs/closure_pass11.rst``) and fa3dd91 (``runs/closure_pass12.rst``) leave
 antennas, setup, clocks and electrical limits open; on the run of fa3dd91
 hold misses by 0.078 ns at ff in shift mode on four synchronizer inputs.
-Every figure below that rests on routed wires comes from the final database
-of the run of fa3dd91, after its ECO round, unless it names another run.
+The latest run, of b00427a (``runs/closure_pass15.rst``), leaves the same
+four open. Every figure below that rests on routed wires comes from the
+final database of the run of fa3dd91, after its ECO round, unless it names
+another run; the clock insertion and reset timing tables are of the run of
+b00427a.
 
 Clocks
 ======
@@ -59,12 +62,11 @@ Clock insertion
 
 The table gives the insertion of each tree from its pin to the clock pins of
 its registers, as ``tests/clocks`` measured it on the final database of
-the run of fa3dd91: on extracted wires at ss and ff, on the placement estimate at tt,
-for which the flow writes no SPEF. The specification limits it to 3.5 ns for
-core and host and 3.0 ns for the port clocks, with 0.6 and 0.5 ns of skew.
-The core misses both at ss (insertion 5.25 ns, skew 1.77 ns) and its skew at
-ff (0.63 ns), and rx3 misses its skew at ss (0.65 ns); every other clock and
-corner meets them. The chip must allow for the core's figures
+the run of b00427a (``runs/closure_pass15.rst``): on extracted wires at ss and
+ff, on the placement estimate at tt, for which the flow writes no SPEF. The
+specification limits it to 3.5 ns for core and host and 3.0 ns for the port
+clocks, with 0.6 and 0.5 ns of skew. The core misses both at ss (insertion
+5.21 ns, skew 1.42 ns); every other clock and corner meets them. The chip must allow for the core's figures
 below until a later layout meets them.
 
 .. table:: Insertion from the pin, mean and latest register, in ns
@@ -72,20 +74,20 @@ below until a later layout meets them.
    ======  ============  ============  ============
    Clock   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
    ======  ============  ============  ============
-   core    3.97, 5.25    2.03, 2.38    1.51, 1.94
-   host    1.87, 2.16    1.13, 1.30    0.72, 0.83
-   rx0     1.88, 1.98    1.10, 1.17    0.70, 0.75
-   rx1     1.87, 1.96    1.09, 1.13    0.69, 0.72
-   rx2     2.05, 2.14    1.19, 1.23    0.76, 0.78
-   rx3     2.37, 2.81    1.18, 1.23    0.87, 1.06
-   rx4     2.11, 2.19    1.22, 1.25    0.78, 0.80
-   rx5     2.52, 2.63    1.25, 1.29    0.92, 0.95
-   tx0     1.75, 1.87    0.98, 1.03    0.67, 0.68
-   tx1     1.58, 1.76    0.93, 0.99    0.60, 0.64
-   tx2     1.45, 1.59    0.88, 0.92    0.56, 0.58
-   tx3     1.54, 1.73    0.93, 0.99    0.59, 0.63
-   tx4     1.46, 1.60    0.89, 0.94    0.56, 0.58
-   tx5     1.49, 1.67    0.89, 0.95    0.57, 0.61
+   core    4.26, 5.21    2.03, 2.38    1.66, 1.96
+   host    1.78, 1.92    1.03, 1.14    0.67, 0.71
+   rx0     1.97, 2.10    1.13, 1.22    0.73, 0.81
+   rx1     1.99, 2.07    1.13, 1.18    0.74, 0.77
+   rx2     2.14, 2.31    1.21, 1.32    0.80, 0.88
+   rx3     2.18, 2.26    1.19, 1.22    0.80, 0.82
+   rx4     2.23, 2.31    1.27, 1.32    0.81, 0.84
+   rx5     2.29, 2.35    1.25, 1.32    0.85, 0.88
+   tx0     1.74, 1.87    1.00, 1.05    0.67, 0.69
+   tx1     1.57, 1.72    0.94, 0.99    0.61, 0.63
+   tx2     1.56, 1.68    0.92, 0.96    0.60, 0.61
+   tx3     1.83, 1.95    0.97, 1.01    0.70, 0.72
+   tx4     1.48, 1.64    0.90, 0.96    0.57, 0.60
+   tx5     1.57, 1.68    0.92, 0.96    0.61, 0.61
    ======  ============  ============  ============
 
 The register port, the core stop handshake and the pass-through bus are timed
@@ -183,38 +185,39 @@ Every reset input must be free of glitches, because any low pulse is a reset.
 The wire from each reset pin to the two flops of each of its synchronizers is
 bounded to 12 ns, and every flop behind a synchronizer or stage is timed for
 recovery and removal against its own clock. ``make resets`` lists them by
-domain. On the final database of the run of fa3dd91 all 13,527 asynchronous reset pins
-are timed and none fails at ss_100C_1v60 or ff_n40C_1v95:
+domain. On the final database of the run of b00427a all 13,716 asynchronous
+reset pins are timed and none fails at ss_100C_1v60 or ff_n40C_1v95:
 
-.. table:: Recovery and removal by reset domain, worst slack in ns (run of fa3dd91)
+.. table:: Recovery and removal by reset domain, worst slack in ns (run of b00427a)
 
    ======  =========  ==============  ==============  ==============  ==============
    Domain  Endpoints  Recovery, ss    Removal, ss     Recovery, ff    Removal, ff
    ======  =========  ==============  ==============  ==============  ==============
-   core    11,976     3.409           0.318           8.931           0.099
-   host    639        15.608          1.300           18.092          0.344
-   rx0     75         35.756          1.004           37.794          0.310
-   rx1     75         35.863          0.621           37.844          0.176
-   rx2     75         36.770          0.462           38.103          0.135
-   rx3     75         35.723          0.564           37.773          0.182
-   rx4     75         36.562          0.541           38.030          0.169
-   rx5     75         36.913          0.440           38.122          0.129
-   tx0     64         36.753          0.707           38.101          0.210
-   tx1     64         36.537          0.486           38.059          0.139
-   tx2     64         36.361          0.440           37.958          0.134
-   tx3     64         35.875          0.506           37.862          0.153
-   tx4     64         36.174          0.347           37.845          0.085
-   tx5     64         37.162          0.308           38.212          0.083
+   core    12,106     3.835           0.278           8.916           0.098
+   host    590        15.444          1.235           18.034          0.308
+   rx0     78         36.097          0.747           37.885          0.222
+   rx1     78         36.193          0.581           37.930          0.162
+   rx2     78         35.858          0.257           37.758          0.103
+   rx3     78         36.568          0.434           38.037          0.152
+   rx4     78         36.479          0.462           38.016          0.140
+   rx5     78         36.654          0.395           38.084          0.101
+   tx0     67         36.752          0.423           38.104          0.114
+   tx1     67         36.619          0.475           38.058          0.133
+   tx2     67         36.529          0.652           38.033          0.194
+   tx3     67         36.596          0.448           38.054          0.129
+   tx4     67         36.480          0.508           38.009          0.171
+   tx5     67         36.514          0.695           38.041          0.189
    ======  =========  ==============  ==============  ==============  ==============
 
 The endpoints are the flops behind each domain's synchronizers and
-registered reset stages; the 78 flops of the synchronizers themselves are
+registered reset stages; the 150 flops of the synchronizers themselves are
 timed by the 12 ns bound from their reset pins, which every one meets. The
 worst core recovery lies in the transmission selection's reset tree, whose
-latest flop is reached 9.318 ns after the clock edge at its stage flop at
+latest flop is reached 7.485 ns after the clock edge at its stage flop at
 ss, within the 12 ns cycle; at ff the earliest core reset arrives at
-1.702 ns, after its flop's clock at 1.468 ns, with 0.135 ns of removal
-slack.
+1.981 ns, 0.436 ns after its launching clock pin, at the stage flop of port
+3's receive clock detector, and the core's worst removal slack, 0.098 ns,
+is on that stage's tree.
 
 Core stop handshake
 ===================

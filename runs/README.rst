@@ -106,6 +106,7 @@ after its fifth or tenth extra iteration from route_first on.
    closure_pass13            final database    -3.659   -753.8   -0.103   265       0        \-
    eco_second_round          ECO round 2       -0.349   \-       0.050    \-        2,138    \-
    closure_pass14            whole sign-off    -4.073   -510.8   -0.056   246       0        1.417 cells
+   closure_pass15            whole sign-off    -3.263   -789.3   -0.038   282       0        \-
    ========================  ================  =======  =======  =======  ========  =======  ===========
 
 The synthesis figures are before placement, with no wires, and include no
@@ -243,3 +244,7 @@ outline, with the same figures: the flat netlist of commit ``6835244``
 placed on 8 threads, every unit mapped for delay, and five lists of units
 mapped for delay with the rest for area, all with the reset stages kept. E
 is the flow's list.
+The closure_pass15 row gives the sign-off's setup at ss and its worst hold,
+which is in shift mode at ff (functional hold is met), the overflow of the
+route stage's global route after the trees, and the DRC count of the
+sign-off's routing check; its cell area was not read.

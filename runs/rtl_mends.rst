@@ -147,4 +147,5 @@ Not run
 -------
 
 No layout or gate-level run was made of the RTL of ``8f43e81`` for item 7 or
-8. Item 9 is laid out with the whole RTL of ``b00427a``.
+8. Item 9 is laid out with the whole RTL of ``b00427a``
+(``runs/closure_pass15.rst``).
