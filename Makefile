@@ -25,7 +25,7 @@ PYTHON_EXE ?= python3
 VIEWS := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram).lib $(BUILD)/views/$(sram).lef)
 FLOW_TCL := flow/common.tcl
 
-.PHONY: all synth floorplan pdn global place judge judge_detail ir unit_sizes unit_flows cts route final gds reports views resets resets_fails clockstop_netlist scan_check final_checks signoff bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
+.PHONY: all synth floorplan pdn global place judge judge_detail ir unit_sizes unit_flows cts route final gds reports views resets resets_fails clockstop_netlist scan_check antenna_check antenna_fails final_checks signoff bench function unit floorplan_check floorplan_check_fails early ci clean FORCE
 all: place
 
 # Each stage depends on a stamp that holds checksums of its inputs and
@@ -301,6 +301,15 @@ early: $(BUILD)/place.odb
 scan_check: $(BUILD)/place.odb
 	tests/scan/run.sh $(BUILD)/place.odb
 
+# antennas on the GDS, with the metal, gates and diffusion inside the cells
+# and SRAMs, which the router's and the sign-off command's checks read from
+# the LEF views; and the check itself failing on its bad test layouts
+antenna_check: $(BUILD)/final.gds
+	tests/antenna/run.sh $(BUILD)/final.gds
+
+antenna_fails:
+	tests/antenna/fails.sh
+
 # function checks of the sign-off command, mutants and coverage included
 function:
 	signoff run signoff/galeras_tsw.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j 6
@@ -320,7 +329,7 @@ unit:
 	tests/xstate/run.sh
 	python3 tests/clockstop/check.py --build build/clockstop
 
-ci: function unit floorplan_check floorplan_check_fails early scan_check
+ci: function unit floorplan_check floorplan_check_fails early scan_check antenna_fails
 
 # the whole sign-off from a clean checkout: every stage to GDS, the timing
 # reports, the project's own checks and the hand-off views on the final
@@ -328,8 +337,9 @@ ci: function unit floorplan_check floorplan_check_fails early scan_check
 # netlist runs. The command runs even when one of the project's checks fails,
 # the target fails if any part did, and the run time goes to
 # signoff_time.txt.
-final_checks: $(BUILD)/final.odb
+final_checks: $(BUILD)/final.odb $(BUILD)/final.gds
 	status=0; \
+	tests/antenna/run.sh $(BUILD)/final.gds || status=1; \
 	tests/scan/run.sh $(BUILD)/final.odb || status=1; \
 	tests/clocks/run.sh $(BUILD)/final.odb || status=1; \
 	tests/resets/run.sh $(BUILD)/final.odb || status=1; \
