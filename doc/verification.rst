@@ -596,7 +596,9 @@ Project tests
 
 ``make unit`` runs the four-state simulation and the clock-stop check after
 the unit and latency tests. ``make ci`` also runs the scan shift on the
-placed database. ``tests/scan/fails.sh`` is run by hand.
+placed database and ``tests/antenna/fails.sh``. ``tests/scan/fails.sh`` is
+run by hand. The antenna check on the GDS (``tests/antenna``) runs in ``make
+final_checks``; its figures are in the layout's run record.
 
 .. table:: Results of the project tests
 
@@ -628,6 +630,10 @@ Each test was also seen to fail on a bad input.
                     frame leaves)
    tests/scan       one SCD in chain 3 reconnected by ``tests/scan/fails.sh``, so that chain
                     3 fails with 1,183 errors and the other 15 chains pass
+   tests/antenna    ``tests/antenna/fails.sh``: a 1 mm met3 wire into an inverter fails
+                    (ratio 6,530.51 against 2,736.24), and a 155 um met3 wire joined to its
+                    driver only through met4 fails (1,035.56 against 400); the same wire
+                    joined below met4, and a 20 um wire, pass
    ===============  ==========================================================================
 
 Coverage
