@@ -204,7 +204,7 @@ dict for {role inst} $roles {
     if {$level eq ""} continue
     set pin [string map {[ _ ] ""} [[$iterm getMTerm] getName]]
     set tie [odb::dbInst_create $block $tie_lib_master tie_${role}_$pin]
-    set own [odb::dbNet_create $block tie_${role}_$pin]
+    set own [odb::dbNet_create $block tie_${role}_${pin}_[string tolower $level]]
     [$tie findITerm $level] connect $own
     $iterm disconnect
     $iterm connect $own
