@@ -457,7 +457,7 @@ hand-drawn met3 net with a branch up to an SRAM's met4 pin, both gave
 2,123.5 against 2,736.24 on met3, neither counting the SRAM pin there; on a
 longer one with five diodes joined to it only through met4, both gave 2,909.5
 against 2,736.24, counting none of the diodes.
-It takes about ten minutes on one thread and 5.5 GB at this size.
+It checks the layers in two processes (``ANTENNA_JOBS``) of about 9 GB each on the routed block with its fill.
 ``tests/antenna/fails.sh`` (in ``make ci``) draws four small layouts with
 ``tests/antenna/cases.py`` and requires the check to pass a short wire and a
 155 um met3 wire joined to its driver below met4, and to fail a 1 mm met3

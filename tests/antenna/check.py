@@ -12,6 +12,7 @@ below it joins them.
 
 usage: check.py GDS TOP TECH_LEF REPORT
 LIMIT_SCALE (default 1) scales every limit, to see the check fail.
+ANTENNA_LAYERS, a list of layer names, checks those layers alone.
 Prints ANTENNA PASS or ANTENNA FAIL last; exits 1 on a failure or on any
 input it cannot read.
 """
@@ -117,7 +118,14 @@ def main():
 
     lines = []
     total = 0
-    for layer in [n for n in STACK if n in rules]:
+    layers = [n for n in STACK if n in rules]
+    if os.environ.get("ANTENNA_LAYERS"):
+        chosen = os.environ["ANTENNA_LAYERS"].split()
+        for name in chosen:
+            if name not in layers:
+                fail(f"ANTENNA_LAYERS names {name}, which has no antenna rule")
+        layers = [n for n in layers if n in chosen]
+    for layer in layers:
         t0 = time.time()
         if all(layout.find_layer(*gds_layer) is None for gds_layer in GDS[layer]):
             print(f"{layer}: no shapes in the layout, nothing to check")

@@ -39,13 +39,36 @@ if [[ $layout == *.odb ]]; then
 fi
 
 top=${ANTENNA_TOP:-galeras_tsw}
+# The layers are checked in ANTENNA_JOBS processes (2 by default, each about
+# 9 GB on the final GDS), which take the layers in turn.
+jobs=${ANTENNA_JOBS:-2}
+layers=$(awk '/^LAYER /{name=$2} /ANTENNADIFF(SIDE)?AREARATIO/{print name}' "$tech_lef" | uniq)
+[ -n "$layers" ] || { echo "FAIL: no antenna rule in $tech_lef"; exit 1; }
+rm -f "$out"/report*.txt "$out"/check_*.log "$out"/check_*.err
+pids=()
+for job in $(seq 1 "$jobs"); do
+  mine=$(echo $layers | tr ' ' '\n' | awk -v j="$job" -v n="$jobs" '(NR - 1) % n == j - 1' | tr '\n' ' ')
+  [ -n "$mine" ] || continue
+  ANTENNA_LAYERS="$mine" timeout 3600 "$python" tests/antenna/check.py "$gds" "$top" "$tech_lef" "$out/report_$job.txt" \
+    > "$out/check_$job.log" 2> "$out/check_$job.err" &
+  pids+=($!)
+done
 status=0
-timeout 3600 "$python" tests/antenna/check.py "$gds" "$top" "$tech_lef" "$out/report.txt" \
-  > "$out/check.log" 2> "$out/check.err" || status=$?
-grep -v '^Warning' "$out/check.err" || true
-cat "$out/check.log"
-if [ -s "$out/check.err" ] && grep -q '^Warning' "$out/check.err"; then
-  echo "FAIL: KLayout warned while measuring (see $out/check.err)"
-  status=1
-fi
-[ $status -eq 0 ] && grep -qx 'ANTENNA PASS' "$out/check.log" || { echo "ANTENNA FAIL $layout"; exit 1; }
+for pid in "${pids[@]}"; do
+  wait "$pid" || status=1
+done
+cat "$out"/report_*.txt > "$out/report.txt" 2>/dev/null || true
+for log in "$out"/check_*.log; do
+  job=${log##*_}; job=${job%.log}
+  grep -v '^Warning' "$out/check_$job.err" || true
+  cat "$log"
+  if grep -q '^Warning' "$out/check_$job.err"; then
+    echo "FAIL: KLayout warned while measuring (see $out/check_$job.err)"
+    status=1
+  fi
+  grep -qx 'ANTENNA PASS' "$log" || status=1
+done
+checked=$(cat "$out"/check_*.log | grep -cE '^[a-z0-9]+: ([0-9]+ nets,|no shapes in the layout)')
+[ "$checked" -eq "$(echo $layers | wc -w)" ] || { echo "FAIL: $checked of $(echo $layers | wc -w) layers reported"; status=1; }
+echo "$(wc -l < "$out/report.txt") net pieces over an antenna limit in $out/report.txt"
+[ $status -eq 0 ] && echo "ANTENNA PASS $layout" || { echo "ANTENNA FAIL $layout"; exit 1; }
