@@ -35,9 +35,8 @@ Stages
    eco          ``eco1_func.odb``,      extraction at ss and ff, repair on the extracted wires
                 ``eco1.odb``            in both modes, the touched nets routed again with
                                         antenna jumpers and diodes (the detailed route starts
-                                        again after a pin without an access point), rounds in
-                                        which the nets still over the antenna ratio are routed
-                                        again the same way, fill
+                                        again after a pin without an access point), a round of
+                                        diodes on the routed wires, fill
    final        ``final.odb``,          the last ECO round's database (``ECO_ROUNDS``, 1 by
                 ``final.def``           default)
    gds          ``final.gds``           KLayout stream of the DEF with the kit's cell and SRAM
@@ -396,9 +395,7 @@ wire into an SRAM pin as harmless. Every input of the kit's cell LEF already
 has a gate area, and every one equals the poly over diffusion that its GDS
 draws on that pin (1,311 inputs measured with KLayout); the SRAMs' GDS draws
 0.6 um2 of gate behind each address, chip select, write enable, data and mask
-input and 0.222 um2 behind each clock, so 0.06 is the smaller figure. The
-second port's inputs of every SRAM are tied inactive, each by a tie cell of
-its own that global placement puts beside the pin, where rows reach it.
+input and 0.222 um2 behind each clock, so 0.06 is the smaller figure.
 
 The detailed router refuses overflowing guides from another session
 (``DRT-0352``), so the detailed-route stage makes the global route again with
@@ -427,12 +424,7 @@ the shift session repairs hold in shift mode, legalizes the new and resized
 cells with the others locked (or every cell free if that fails), removes the
 wires of every net whose pins were added, resized or moved, and routes those
 nets again, globally (the global router takes only nets without a wire) and
-then in detail. Then, for up to three rounds (``eco_antenna_rounds``), the
-nets that ``check_antennas`` still finds over the ratio lose their wires, are
-routed again globally, get jumpers and diodes from ``repair_antennas`` on that
-route, and are routed in detail: a diode put in on routed wires protects a
-piece of metal only where the router joins it at or below that layer, so
-diodes alone seldom suffice. Fill then closes the rows. The resizer refuses an estimate
+then in detail, before fill closes the rows. The resizer refuses an estimate
 under extracted wires, so a net that it adds has no wire in its figures until
 the reports extract the result again.
 The GDS is streamed by KLayout from ``final.def`` with the kit's cell GDS
@@ -456,8 +448,11 @@ to met4 and the same limits, and on met1 the same or higher ratios. On a
 hand-drawn met3 net with a branch up to an SRAM's met4 pin, both gave
 2,123.5 against 2,736.24 on met3, neither counting the SRAM pin there; on a
 longer one with five diodes joined to it only through met4, both gave 2,909.5
-against 2,736.24, counting none of the diodes.
-It checks the layers in two processes (``ANTENNA_JOBS``) of about 9 GB each on the routed block with its fill.
+against 2,736.24, counting none of the diodes. On the detailed stage's
+database of this block (``runs/antenna_pass16.rst``) every one of the 669
+nets that it found over a limit was among the 706 that ``check_antennas``
+found. It checks the layers in two processes (``ANTENNA_JOBS``) of about 9 GB
+each, about 25 minutes on the routed block with its fill.
 ``tests/antenna/fails.sh`` (in ``make ci``) draws four small layouts with
 ``tests/antenna/cases.py`` and requires the check to pass a short wire and a
 155 um met3 wire joined to its driver below met4, and to fail a 1 mm met3

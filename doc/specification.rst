@@ -619,9 +619,8 @@ between the east pins and its registers.
 The port slices hold mii_rx, mii_tx, both FIFOs, rx_port and tx_port, about
 0.30 mm2 of cells. Read data of every SRAM arrives after the falling edge of
 the clock and is captured in flops placed within 100 um of the macro pins. No
-SRAM uses its second port, whose pins are tied inactive, each by a tie cell
-of its own, so that no constant net runs from one macro to the next or along
-a macro's edges.
+SRAM uses its second port, whose pins are tied inactive by a tie cell of
+each SRAM's own, so that no constant net runs from one macro to the next.
 
 Power grid and IR drop
 ======================

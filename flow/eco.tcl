@@ -10,8 +10,7 @@ source [file join [file dirname [info script]] stages.tcl]
 # mode, legalizes the new and resized cells alone, counts the nets whose
 # pins were added, resized or moved, and routes those nets again, globally
 # with an antenna round of jumpers and diodes and then in detail, followed
-# by rounds in which the nets still over the antenna ratio are routed again
-# in the same way. Wires come from extraction at ss
+# by rounds of diodes on the routed wires. Wires come from extraction at ss
 # and ff (flow/extract.tcl).
 set round $::env(ECO_ROUND)
 set part $::env(ECO_PART)
@@ -370,41 +369,20 @@ check_antennas -report_file $build_dir/eco${round}_antenna.rpt
 puts "eco: [ant::antenna_violation_count] nets over the antenna ratio"
 
 # antennas on the routed wires
-# Diodes put in on routed wires protect a piece of metal only where the
-# router joins them to it at or below its layer, so they seldom suffice. The
-# nets still over the ratio therefore lose their wires and are routed again
-# globally, the repair puts jumpers and diodes on that new global route with
-# its margin, as on the route above, and the detailed route follows.
-proc antenna_nets {report} {
-  set names {}
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^Net: (\S+)} $line -> name]} {
-      if {[[ord::get_db_block] findNet $name] eq "NULL"} {
-        puts "eco: warning: $report names $name, which is no net of the block"
-      } else {
-        lappend names $name
-      }
-    }
-  }
-  close $file
-  return [lsort -unique $names]
-}
-set antenna_report $build_dir/eco${round}_antenna.rpt
+# The wires that were kept carry the detailed stage's antenna violations,
+# and the repair above does not see them. Diodes go in on the routed wires,
+# the nets that get one lose their wires and are routed again.
 for {set antenna_round 1} {$antenna_round <= $eco_antenna_rounds && [ant::antenna_violation_count] > 0} {incr antenna_round} {
-  set names [antenna_nets $antenna_report]
-  if {[llength $names] != [ant::antenna_violation_count]} {
-    puts "eco: warning: $antenna_report names [llength $names] nets, the check counted [ant::antenna_violation_count]"
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
   }
+  place_antenna_diodes 1
+  set names [diode_nets $before]
+  puts "eco: antenna round $antenna_round, [llength $names] nets with new diodes"
   if {[llength $names] == 0} break
-  puts "eco: antenna round $antenna_round, [llength $names] nets routed again: [join [lrange $names 0 19] {, }]"
-  destroy_wires $names
-  global_route -congestion_iterations $route_congestion_iterations -allow_congestion -verbose \
-    -congestion_report_file $build_dir/eco${round}_antenna${antenna_round}_congestion.rpt
-  place_antenna_diodes
   route_detail eco${round}_antenna$antenna_round
-  set antenna_report $build_dir/eco${round}_antenna$antenna_round.rpt
-  check_antennas -report_file $antenna_report
+  check_antennas -report_file $build_dir/eco${round}_antenna$antenna_round.rpt
   puts "eco: [ant::antenna_violation_count] nets over the antenna ratio"
 }
 

@@ -183,15 +183,15 @@ set members [corridor_cells]
 puts "floorplan: [llength $members] pass-through cells in the corridor"
 
 # ties of the unused ports
-# The second port of every SRAM is tied inactive. Its tied inputs lie on
-# three edges of the macro, so a tie cell shared by them drives nets that
-# run along those edges, past the antenna ratio on met3 and with slow
-# edges. Each tied input gets a tie cell of its own, which global placement
-# puts beside the pin.
+# The second port of every SRAM is tied inactive. One tie cell for the
+# whole netlist left a constant net that ran past every macro, with 6 ns of
+# slew at its far pins, so each SRAM gets a tie cell of its own, which
+# global placement puts beside it.
 lassign $tie_cell tie_master tie_high tie_low
 set tie_lib_master [[ord::get_db] findMaster $tie_master]
 dict for {role inst} $roles {
-  set ties 0
+  set tie ""
+  set tie_nets [dict create]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![$iterm isInputSignal]} continue
@@ -202,18 +202,20 @@ dict for {role inst} $roles {
       }
     }
     if {$level eq ""} continue
-    set pin [string map {[ _ ] ""} [[$iterm getMTerm] getName]]
-    set tie [odb::dbInst_create $block $tie_lib_master tie_${role}_$pin]
-    set own [odb::dbNet_create $block tie_${role}_${pin}_[string tolower $level]]
-    [$tie findITerm $level] connect $own
+    if {$tie eq ""} {
+      set tie [odb::dbInst_create $block $tie_lib_master tie_$role]
+    }
+    if {![dict exists $tie_nets $level]} {
+      set own [odb::dbNet_create $block tie_${role}_[string tolower $level]]
+      [$tie findITerm $level] connect $own
+      dict set tie_nets $level $own
+    }
     $iterm disconnect
-    $iterm connect $own
-    incr ties
+    $iterm connect [dict get $tie_nets $level]
   }
-  if {$ties == 0} {
+  if {$tie eq ""} {
     utl::error FLW 29 "SRAM $role has no tied input"
   }
-  puts "floorplan: $ties tie cells for the unused port of $role"
 }
 connect_supplies
 

@@ -235,11 +235,12 @@ set filler_masters {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_*}
 set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 # eco
 # Read by the ECO stage alone (flow/eco.tcl). Detailed routes that it starts
-# again after a pin without an access point (DRT-1231), and its antenna
-# rounds, in each of which the nets over the antenna ratio are routed again
-# with jumpers and diodes on their new global route. Rounds stop once no
-# net is over the ratio; each detailed route of a round took 13 to 18
-# minutes on earlier runs.
+# again after a pin without an access point (DRT-1231), and its rounds of
+# diodes on the routed wires: on the ECO database of 58cfd80's run, one
+# round took the nets over the antenna ratio from 235 to 46
+# (runs/closure_pass11.rst). Rounds stop once no net is over the ratio; each
+# further one routes only the nets that got diodes (13 to 18 minutes for
+# the first).
 set eco_route_retries 6
 set eco_antenna_rounds 3
 # A buffer that the ECO's electrical or setup repair puts in drives a net
