@@ -107,6 +107,7 @@ after its fifth or tenth extra iteration from route_first on.
    eco_second_round          ECO round 2       -0.349   \-       0.050    \-        2,138    \-
    closure_pass14            whole sign-off    -4.073   -510.8   -0.056   246       0        1.417 cells
    closure_pass15            whole sign-off    -3.263   -789.3   -0.038   282       0        \-
+   antenna_pass16            detailed route    -2.461   -285.7   -0.706   325       0        \-
    ========================  ================  =======  =======  =======  ========  =======  ===========
 
 The synthesis figures are before placement, with no wires, and include no
