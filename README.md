@@ -93,7 +93,7 @@ The project needs the machine's `signoff` command, which is its sign-off (only `
 | `make bench` | the bench on the RTL through the sign-off command |
 | `python3 model/generate_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
 
-`build/` is a link to a folder outside the checkout when made by hand, and an ordinary folder in a fresh clone. Every stage is redone when the content of its inputs changes. `make -j3 ci` (through `.ci/run`, with an empty HOME and `NUM_THREADS=4`) passed in a clean clone of commit cd461df, which holds the RTL and tests of b00427a, in 1,734 s beside the clock-tree and route stages of that RTL's layout run (earlier: 5e35e97 in 1,205 s with nothing else running).
+`build/` is a link to a folder outside the checkout when made by hand, and an ordinary folder in a fresh clone. Every stage is redone when the content of its inputs changes. `make -j3 ci` (through `.ci/run`, with an empty HOME and `NUM_THREADS=4`) passed in a clean clone of commit 7f59dc7 in 1,269 s with nothing else large running; later commits change only documents and run records (earlier: cd461df, which holds the RTL and tests of b00427a, in 1,734 s).
 
 ## Contents
 
