@@ -56,6 +56,60 @@ proc inst_state {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Buffers that drive antenna diodes alone
+# The repair counts a diode's pin as a load: to lighten a critical net, its
+# setup repair can move that net's diodes behind a new buffer, which then
+# drives nothing but them over the wire between the two. The router's
+# antenna check takes a net with no input pin for one without a gate and
+# skips it, while the delay cells that the repair buffers with
+# (dlymetal6s2s_1, dlymetal6s4s_1) have a gate of 0.126 um2 on their output
+# inside the cell, against which that wire is measured on the GDS. Such a
+# buffer or inverter is taken out with its diodes and its output net; the
+# net that fed it loses a pin, so it is routed again, and the antenna repair
+# that follows protects its gates anew.
+proc remove_diode_buffers {} {
+  global diode_master
+  set block [ord::get_db_block]
+  set removed 0
+  set diodes 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0} continue
+    set drivers {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $diode_master} {
+        lappend loads [$iterm getInst]
+      } elseif {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        set loads {}
+        break
+      }
+    }
+    if {[llength $loads] == 0 || [llength $drivers] != 1} continue
+    set driver [lindex $drivers 0]
+    set inputs 0
+    set outputs 0
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { incr inputs }
+      if {[$iterm isOutputSignal]} { incr outputs }
+    }
+    if {$inputs != 1 || $outputs != 1} {
+      puts "eco: [$net getName] drives only diodes from [$driver getName] ([[$driver getMaster] getName]), which is not a buffer, and is left as it is"
+      continue
+    }
+    puts "eco: [$driver getName] ([[$driver getMaster] getName]) drives only the [llength $loads] diodes of [$net getName]; removed with them"
+    foreach inst $loads {
+      odb::dbInst_destroy $inst
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    incr diodes [llength $loads]
+  }
+  puts "eco: $removed buffers that drove only diodes removed, with $diodes diodes"
+}
+
 if {$part eq "func"} {
   # Each instance's master and place, and each net's pins, before the edits.
   set before_insts [dict create]
@@ -88,6 +142,7 @@ if {$part eq "func"} {
   repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_setup_passes -skip_gate_cloning
   unset_dont_use $eco_weak_buffers
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
+  remove_diode_buffers
   write_stage eco${round}_func
   exit
 }
@@ -96,6 +151,7 @@ if {$part eq "func"} {
 source $snapshot
 remove_fill
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
+remove_diode_buffers
 # The legalization below moves the two antenna diodes that straddled the
 # fence's edge on 49a715c's detailed database (runs/closure_pass8.rst) inside.
 join_corridor 1
