@@ -72,6 +72,7 @@ proc remove_diode_buffers {} {
   set block [ord::get_db_block]
   set removed 0
   set diodes 0
+  set freed {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0} continue
     set drivers {}
@@ -100,6 +101,9 @@ proc remove_diode_buffers {} {
     }
     puts "eco: [$driver getName] ([[$driver getMaster] getName]) drives only the [llength $loads] diodes of [$net getName]; removed with them"
     foreach inst $loads {
+      if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+        lappend freed $number
+      }
       odb::dbInst_destroy $inst
     }
     odb::dbInst_destroy $driver
@@ -108,6 +112,25 @@ proc remove_diode_buffers {} {
     incr diodes [llength $loads]
   }
   puts "eco: $removed buffers that drove only diodes removed, with $diodes diodes"
+  # The antenna repair names its diodes ANTENNA_ and a number, and it
+  # crashed (exit 139) in the shift session on a database from which four of
+  # them had been removed here, leaving ANTENNA_1 to ANTENNA_10944 with a
+  # gap, so the highest-numbered diodes take the freed names.
+  set numbers [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+      dict set numbers $number $inst
+    }
+  }
+  set highest [lsort -integer -decreasing [dict keys $numbers]]
+  foreach number [lsort -integer $freed] {
+    set top [lindex $highest 0]
+    if {$top eq "" || $top < $number} break
+    set highest [lrange $highest 1 end]
+    if {![[dict get $numbers $top] rename ANTENNA_$number]} {
+      utl::error FLW 62 "diode ANTENNA_$top could not be renamed ANTENNA_$number"
+    }
+  }
 }
 
 if {$part eq "func"} {
