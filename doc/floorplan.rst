@@ -420,7 +420,14 @@ nanoseconds short of the extracted wires on the core paths
 database at ss and at ff, a session each. The functional session reads both
 SPEF files, removes the fill and decap cells, repairs slew and capacitance
 (with scan_en and test_mode free, as after the trees), then setup and hold;
-the shift session repairs hold in shift mode, legalizes the new and resized
+the shift session repairs hold in shift mode. After the repairs of each
+session, a buffer or inverter whose output net has antenna diodes as its only
+pins is removed with those diodes and that net: the setup repair counts a
+diode as a load and can move a net's diodes behind a new buffer, and
+``check_antennas`` skips a net without an input pin, while the delay cells
+that the repair buffers with (``dlymetal6s2s_1``, ``dlymetal6s4s_1``) draw a
+0.126 um2 gate on their output inside the cell, which the GDS measures that
+wire against. The shift session then legalizes the new and resized
 cells with the others locked (or every cell free if that fails), removes the
 wires of every net whose pins were added, resized or moved, and routes those
 nets again, globally (the global router takes only nets without a wire) and

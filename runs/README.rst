@@ -108,6 +108,7 @@ after its fifth or tenth extra iteration from route_first on.
    closure_pass14            whole sign-off    -4.073   -510.8   -0.056   246       0        1.417 cells
    closure_pass15            whole sign-off    -3.263   -789.3   -0.038   282       0        \-
    antenna_pass16            detailed route    -2.461   -285.7   -0.706   325       0        \-
+   antenna_pass17            final database    -3.125   -762.9   -0.042   282       \-       \-
    ========================  ================  =======  =======  =======  ========  =======  ===========
 
 The synthesis figures are before placement, with no wires, and include no
@@ -249,3 +250,6 @@ The closure_pass15 row gives the sign-off's setup at ss and its worst hold,
 which is in shift mode at ff (functional hold is met), the overflow of the
 route stage's global route after the trees, and the DRC count of the
 sign-off's routing check; its cell area was not read.
+The antenna_pass17 row gives the flow's reports on the final database
+(extracted wires), its hold the worst in shift mode at ff (functional hold
+0.033 ns); the sign-off ran only its antenna check on that layout.

@@ -6,7 +6,7 @@ Galeras-TSW is the relay of a six-port 100BASE-T1 zonal Ethernet switch. It rece
 
 The picture is the final database of the run of commit b00427a (`runs/closure_pass15.rst`), drawn by `flow/picture.py` from its DEF: cells are coloured by unit (header stage orange, transmission selection purple, queue manager green, receive and transmit ports blue, FIFOs and MII units grey, register path yellow, pass-through red at the corridor's west end, antenna diodes and other top-level cells light blue), SRAMs dark grey (the FDB and gate list row under the corridor, the packet buffer row on the south edge), wires not drawn.
 
-**The block is not signed off.** The flow at the head differs from the one that made the layout below only by the GDS antenna check (`tests/antenna`) and the final stage's renaming of any net named like an instance. Every layout figure below comes from the clean-clone `make signoff` of the RTL of commit b00427a, run with the flow of c1505c7, unless it names another source (`runs/closure_pass15.rst`). That RTL mends nine defects found at the block's ports and in its reset crossings after the run of fa3dd91, each with a test that fails before its mend (`runs/rtl_mends.rst`): a frame started while earlier frames still filled the transmit FIFO, or right behind a short frame, could end after its gate closed; a gate list access that timed out left tx_select waiting; the frame after one cut by a transmit reset followed it too closely; port resets and the core reset reached capture flops of the other domain as asynchronous data; a core reset during a register read gave reg_ack without reg_err; a host reset cleared the held register request while csr could sample it; a port whose clock stopped with its alive flop at 1 was marked up after a core reset; and a port reset during a clock stop, which clears the alive flop without a clock edge, showed the stopped port up for up to 12 core cycles (b00427a: each clock detector is now held in reset with the core's view of its port reset). No ECO script or metal patch was made for them: the layout was built again from synthesis, so there is nothing of that kind to run at an older commit.
+**The block is not signed off.** The flow at the head differs from the one that made the layout below by the GDS antenna check (`tests/antenna`), the final stage's renaming of any net named like an instance, and the ECO's removal of any buffer that drives only antenna diodes, with those diodes (`runs/antenna_pass17.rst`); the layout of the head's flow (run of e7f89c3) has been through the sign-off command's antenna check and `tests/antenna` only. Every layout figure below comes from the clean-clone `make signoff` of the RTL of commit b00427a, run with the flow of c1505c7, unless it names another source (`runs/closure_pass15.rst`). That RTL mends nine defects found at the block's ports and in its reset crossings after the run of fa3dd91, each with a test that fails before its mend (`runs/rtl_mends.rst`): a frame started while earlier frames still filled the transmit FIFO, or right behind a short frame, could end after its gate closed; a gate list access that timed out left tx_select waiting; the frame after one cut by a transmit reset followed it too closely; port resets and the core reset reached capture flops of the other domain as asynchronous data; a core reset during a register read gave reg_ack without reg_err; a host reset cleared the held register request while csr could sample it; a port whose clock stopped with its alive flop at 1 was marked up after a core reset; and a port reset during a clock stop, which clears the alive flop without a clock edge, showed the stopped port up for up to 12 core cycles (b00427a: each clock detector is now held in reset with the core's view of its port reset). No ECO script or metal patch was made for them: the layout was built again from synthesis, so there is nothing of that kind to run at an older commit.
 
 The run started at 15:37 UTC on 2026-12-28 on 12 threads; its clone was pulled to c1505c7 during synthesis, a commit that changes only the ECO stage (buf_1 and clkbuf_1 kept out of its electrical and setup repairs), and its final database was written at 20:14. Its sign-off command (`signoff run --record`, started at 20:16 beside the rest of the run's checks) ended `SIGNOFF OPEN galeras_tsw (not signed off): 24 passed; open: antenna, slack, clocks, electrical` after 4,020 s. Routing, DRC, LVS, equivalence, gate-level simulation (24 of 24 runs), crossings, mutants, coverage, IR drop and power pass, and so does every recovery, removal and pulse-width check; functional hold is met. Setup (-3.263 ns at ss), shift-mode hold (-0.038 ns at ff), clock slew (189.6 ps at tt), slew and capacitance, and 13 antenna nets stay open, with utilization (49.5%) and the core's clock insertion and skew at ss in `tests/clocks`. Both results that the requirements ask for beyond closure hold on this layout: recovery and removal on all 13,716 reset pins at ss and ff (`tests/resets`), and the clock stop on the final netlist from all four of the sign-off's gate-level starts (`make clockstop_netlist`).
 
@@ -31,8 +31,8 @@ Function figures come from the sign-off command's function checks on the RTL of 
 | Clock insertion and skew (`tests/clocks`) | core and host 3.5 and 0.6 ns, ports 3.0 and 0.5 ns, every corner | fails on the core at ss (3.782 to 5.205 ns, skew 1.423 ns); the host and every port clock pass at ss, and every clock passes at tt and ff | `tests/clocks`, b00427a |
 | Global routing on met1 to met4 | no overflow | 282 after the trees, 241 and 234 after the route stage's two repair rounds; the detailed route converges | route stage, b00427a |
 | Routing, DRC and LVS | clean | pass: 0 opens, shorts or rule violations on 124,691 signal nets, 236 KLayout DRC rules clean, LVS over 570,558 instances and 124,983 nets clean; the detailed stage converged in nine iterations (43 min on 12 threads), the ECO's route of the touched nets in eleven after one restart at DRT-1231, and each of its three diode rounds | signoff routing, drc, lvs, b00427a |
-| Antennas | none | 13 nets over the ratio after the ECO's three diode rounds (627 after the detailed stage, 243 after the ECO's route); on the GDS, with the gates and metal inside the macros, net6729 (driver split6745/X, a split buffer of the ECO) breaks the met3 side-area rule at 5,296 against 2,772, a net that the sign-off does not name | signoff antenna, b00427a (the tie cells of three SRAMs' csb1 on met3: tie_BUF2_hi at 16,456, tie_FDB0_hi at 10,980 and tie_GCL_hi at 10,667, against limits that the SRAM pins' gate area sets); the GDS figure is from a measurement outside the project on that run's GDS; the cause on net6729 is not known |
-| Antennas on the GDS (`tests/antenna`) | none | no figure: `tests/antenna` has not run on the handed-off layout's GDS | \- |
+| Antennas | none | 13 nets over the ratio after the ECO's three diode rounds (627 after the detailed stage, 243 after the ECO's route); on the GDS, with the gates and metal inside the macros, net6729 (driver split6745/X, a split buffer of the ECO) breaks the met3 side-area rule at 5,296 against 2,772, a net that the sign-off does not name | signoff antenna, b00427a (the tie cells of three SRAMs' csb1 on met3: tie_BUF2_hi at 16,456, tie_FDB0_hi at 10,980 and tie_GCL_hi at 10,667, against limits that the SRAM pins' gate area sets); the GDS figure is from a measurement outside the project on that run's GDS. net6729's driver split6745, a dlymetal6s2s_1 of the ECO's setup repair, drove only four antenna diodes: `check_antennas` skips a net without an input pin, and the cell draws a 0.126 um2 gate on its output (`runs/antenna_pass17.rst`) |
+| Antennas on the GDS (`tests/antenna`) | none | not run on the handed-off layout's GDS. On the GDS of the head's flow (run of e7f89c3): 15 net pieces on 14 nets over a limit, every net among the 17 of the sign-off's antenna check on that layout, none on the GDS alone; net6729 is not in that layout | `tests/antenna` and `signoff run --only antenna`, e7f89c3 (`runs/antenna_pass17.rst`) |
 | Slew and capacitance | Liberty and sign-off limits | 1,208 slew and 81 capacitance pins at ss, 11 and 1 at ff in the flow's report (worst split6731/X at 3.97 ns and 274 fF) | flow report; signoff electrical (1,380 slew and 81 capacitance pins at ss, 292 and 8 at tt, 180 and 1 at ff), b00427a |
 | Power and static IR drop | drop at most 3% per rail | VDD 0.72% and VSS 0.74% (12.9 and 13.3 mV), power 156.8 mW on the workload | signoff ir and power, b00427a |
 | Utilization and outline | 45%, 1.4:1 | 45.3% at the floorplan, 49.5% on the final database (cells, taps, diodes and macros), which fails the floorplan check's 49% bound (45% and the 4% repair allowance); every other floorplan rule passes; 1.400:1, the outline frozen at 55dad42 | `tests/floorplan`, b00427a |
@@ -57,7 +57,7 @@ Open, with their figures above and in `signoff/pending`:
 - Hold: -0.038 ns at ff in shift mode on 25 endpoints in the sign-off; functional hold is met.
 - Electrical: 1,208 slew and 81 capacitance pins at ss in the flow's report, led by the ECO's split buffers and the diodes on their nets.
 - Clocks: the core's insertion and skew at ss in `tests/clocks`, and the sign-off's clock slew at tt (189.6 ps on 93 pins).
-- Antennas: on the handed-off layout, 13 nets over the ratio in the sign-off's check after the ECO's three rounds of diodes on the routed wires, the worst the tie cells of three SRAMs' unused csb1 inputs on met3, and on its GDS net6729 (driver split6745/X) at 5,296 against 2,772 on met3, which the sign-off's check, reading the LEF views, does not name; the cause on net6729 is not known. The sign-off command cannot see the gates, diffusion and metal inside the cells and SRAMs, so `tests/antenna` stands in for that part (a `tool:` row in `signoff/pending`); it has not run on the handed-off layout's GDS.
+- Antennas: on the handed-off layout, 13 nets over the ratio in the sign-off's check after the ECO's three rounds of diodes on the routed wires, the worst the tie cells of three SRAMs' unused csb1 inputs on met3, and on its GDS net6729 (driver split6745/X) at 5,296 against 2,772 on met3, which the sign-off's check, reading the LEF views, does not name. That net was a buffer of the ECO's setup repair driving only antenna diodes; the head's ECO removes such buffers with their diodes. On the layout of the head's flow (run of e7f89c3) the sign-off's antenna check finds 17 nets (the three tie nets, net4920 on met3, three nets on met1 and ten pass-through input nets `pt_wr_in[...]` at 421 to 660 against 400), and `tests/antenna` 14 nets on its GDS, all among those 17 (`runs/antenna_pass17.rst`). The sign-off command cannot see the gates, diffusion and metal inside the cells and SRAMs, so `tests/antenna` stands in for that part (a `tool:` row in `signoff/pending`).
 - Utilization: 49.5% on the final database fails the floorplan check's 49% bound.
 - The global route after the trees overflows by 282 (234 after the repair rounds), though the detailed route converges.
 - The block is 2.8 times the planned cell count; the specification gives the synthesized size.
