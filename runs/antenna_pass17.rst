@@ -90,7 +90,8 @@ DRT-1231 (four pins, among them
 ``u_queue_manager.record_bytes[25]_reg/RESET_B``). Its three diode rounds on
 the routed wires (1,340, 301 and 141 new diodes) left 17 nets over the ratio
 in ``check_antennas``, and the final database and GDS were written at 03:05
-and 03:06.
+and 03:06 (``runs/final_pass17.png``, drawn by ``flow/picture.py`` from
+the final DEF).
 
 On that layout:
 
